@@ -1,0 +1,525 @@
+elster-eco specification
+========================
+
+elster-eco repairs timing on a block that has already been placed, routed and
+extracted. You give it the routed DEF, the Verilog netlist, SPEF for each
+corner, the RVT, LVT and SLVT Liberty sets and one SDC for each mode. It
+returns a routed and extracted block, a Tcl change list that reproduces that
+block when it is sourced on the starting DEF, and a report that gives a reason
+for every violation it left.
+
+The tool has two halves that talk through plain text files. The Tcl layer
+runs inside OpenROAD and owns everything that needs the database: loading and
+checking the input, timing, free sites, routing occupancy, applying changes,
+the ECO route and extraction. The engine (``elster-eco-engine``) is a C++
+program that reads a snapshot and the Liberty files and makes every decision.
+Because the files are the only interface, each half can be tested alone and
+any round can be replayed from its folder.
+
+Scenes
+------
+
+A scene is one mode at one corner. Every block has two modes and two corners,
+so there are four scenes, named ``MODE.CORNER`` (for example ``func.slow``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - Liberty
+     - RC
+     - judged for
+   * - slow
+     - SS, 0.63 V, 100 C
+     - maximum
+     - setup, slew, capacitance
+   * - fast
+     - FF, 0.77 V, 0 C
+     - minimum
+     - hold, slew, capacitance
+
+Every SDC sets 5% early and late derates on cells and nets. A cell that has
+only one Liberty view, such as a fakeram7 macro, is used at both corners and
+must carry at least 10% early and late derate in every SDC.
+
+Commands
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - what it does
+   * - ``elster-eco run BLOCK --out DIR [--rounds N]``
+     - loads, checks and repairs the block in at most N rounds (default 3),
+       and writes ``DIR/final``
+   * - ``elster-eco export BLOCK --out DIR``
+     - loads and checks the block and writes one snapshot
+   * - ``elster-eco replay BLOCK CHANGES --out DIR``
+     - sources a change list on the block's DEF and writes DEF, Verilog and
+       ``placement.tsv`` without routing
+   * - ``elster-eco-engine plan ...``
+     - reads a snapshot and writes a change list, predicted slacks and a
+       report
+   * - ``elster-eco-engine check ...``
+     - reads re-timed slacks of an applied change list and withdraws the
+       changes that broke their bounds, with their dependants
+
+Every command prints each step with its run time. The exit codes are shared.
+
+.. list-table::
+   :header-rows: 1
+
+   * - code
+     - meaning
+   * - 0
+     - the command finished, whether or not every bar is met
+   * - 1
+     - a step failed after the input was accepted (a tool error, a crash, a
+       missing output); the message names the step
+   * - 2
+     - bad or unsupported input; the message names the file and the object,
+       and nothing was written to the design or the output folder apart from
+       ``DIR/error.txt``
+
+The input is refused, before any change, on any of these: a missing or
+unreadable file, a corner or a mode missing from the block file, a corner
+without one of the three Vt sets, a DEF instance that the Verilog lacks or the
+reverse, an unplaced instance, a row whose site is not an ASAP7 site, a
+single-view cell without its 10% derate in some mode, and a SPEF whose design
+name differs from the DEF's.
+
+Block file
+----------
+
+A block file describes one routed block. Each line is a Tcl list whose first
+word is a keyword. Blank lines and lines starting with ``#`` are ignored.
+Paths are relative to the block file's folder and may use ``$FLOW_HOME`` and
+``$PLATFORM_DIR`` (which defaults to ``$FLOW_HOME/platforms/asap7``). The
+first line is the format line.
+
+.. code-block:: tcl
+
+   elster-eco-block 1
+   design    memctl
+   lef       $PLATFORM_DIR/lef/asap7_tech_1x_201209.lef $PLATFORM_DIR/lef/asap7sc7p5t_28_R_1x_220121a.lef ...
+   def       start/6_final.def
+   verilog   start/6_final.v
+   liberty   slow RVT  $PLATFORM_DIR/lib/NLDM/asap7sc7p5t_AO_RVT_SS_nldm_211120.lib.gz ...
+   liberty   slow LVT  ...
+   liberty   slow SLVT ...
+   liberty   slow other $PLATFORM_DIR/lib/NLDM/fakeram7_256x34.lib ...
+   liberty   fast RVT  ...
+   spef      slow start/slow.spef
+   spef      fast start/fast.spef
+   extract   slow $PLATFORM_DIR/rcx_patterns.rules max
+   extract   fast $PLATFORM_DIR/rcx_patterns.rules min
+   rc        $PLATFORM_DIR/setRC.tcl
+   sdc       func    sdc/func.sdc
+   sdc       coremux sdc/coremux.sdc
+   option    hold_guard_ps 5
+
+.. list-table::
+   :header-rows: 1
+
+   * - keyword
+     - arguments
+   * - ``design``
+     - top module name, equal to the DEF's DESIGN
+   * - ``lef``
+     - technology LEF first, then cell and macro LEFs
+   * - ``def``, ``verilog``
+     - the routed block
+   * - ``liberty``
+     - corner (``slow`` or ``fast``), set (``RVT``, ``LVT``, ``SLVT`` or
+       ``other``), files; ``other`` holds macros and any cell outside the
+       three Vt sets
+   * - ``spef``
+     - corner, file
+   * - ``extract``
+     - corner, OpenRCX rules file, and the rules' corner (``max`` or ``min``)
+       used when the route step extracts that corner
+   * - ``rc``
+     - a Tcl file of ``set_layer_rc`` and ``set_wire_rc`` commands used for
+       the estimate on edited nets
+   * - ``sdc``
+     - mode name, SDC file; the first mode named is the functional mode
+   * - ``option``
+     - name and value, from the option table below
+
+.. list-table::
+   :header-rows: 1
+
+   * - option
+     - default
+     - meaning
+   * - ``hold_guard_ps``
+     - 5
+     - margin above zero that a fast-corner hold endpoint keeps after a move
+   * - ``area_budget_pct``
+     - 2.5
+     - added cell area, in percent of the start, after which the engine adds
+       no cell
+   * - ``search_radius_um``
+     - 20
+     - largest distance from the target point at which a new cell is placed
+   * - ``spare_tracks``
+     - 2
+     - free M2 and M3 tracks that a gcell and its neighbours must keep after a
+       fix is placed there
+   * - ``max_paths``
+     - 20000
+     - most paths exported for one scene and check
+
+Snapshot
+--------
+
+A snapshot is a folder of tab-separated files. Each file begins with a format
+line, ``#elster-eco-snapshot``, ``1`` and the file's kind separated by tabs,
+followed by one header line of column names. Times are in ps, capacitance in
+fF, distance in um and resistance in kohm. A flag is ``0`` or ``1``, and a
+value that does not apply is ``-``. Names are written exactly as OpenROAD's
+``get_full_name`` gives them, and a pin is ``INSTANCE/PIN`` or a port name.
+Columns that repeat for each scene or corner carry its name after a dot, in
+the order of ``scenes.tsv`` or of the corners in it.
+
+A reader must reject a file with another format line, a missing column, a row
+with the wrong number of fields or a number it cannot parse, naming the file
+and the line.
+
+``scenes.tsv``
+
+.. list-table::
+   :header-rows: 1
+
+   * - column
+     - contents
+   * - scene
+     - ``MODE.CORNER``
+   * - mode, corner
+     - the mode name and ``slow`` or ``fast``
+   * - check
+     - what the scene is judged for: ``setup`` (slow) or ``hold`` (fast)
+   * - cell_early, cell_late, net_early, net_late
+     - the SDC's derate factors for standard cells and nets (for example
+       0.95 and 1.05)
+   * - wns_setup, tns_setup, wns_hold, tns_hold
+     - the scene's figures from the Tcl layer's timer
+
+``libraries.tsv``: corner, set (``RVT``, ``LVT``, ``SLVT``, ``other``) and
+path, one row for each Liberty file the block file names.
+
+``layers.tsv``: layer, direction (``H`` or ``V``), pitch, and for each corner
+``res.CORNER`` (kohm/um) and ``cap.CORNER`` (fF/um) from the ``rc`` file.
+
+``masters.tsv``: master, width, height, site, class (the LEF class such as
+``CORE`` or ``BLOCK``). ``master_pins.tsv``: master, pin, direction, layer,
+and the rectangle ``xlo ylo xhi yhi`` relative to the origin in orientation
+R0, one row for each shape. Both cover every master in the LEF files.
+
+``cells.tsv``
+
+.. list-table::
+   :header-rows: 1
+
+   * - column
+     - contents
+   * - instance, master
+     - names
+   * - x, y
+     - lower-left origin of the placed cell
+   * - orient
+     - DEF orientation (``N``, ``FS`` and so on)
+   * - status
+     - ``PLACED``, ``FIXED`` or ``FIRM``
+   * - dont_touch
+     - set by ``set_dont_touch`` in any SDC or in the database
+   * - kind
+     - ``logic``, ``sequential``, ``clock`` (on the clock network), ``tap``,
+       ``fill``, ``macro``, ``tie`` or ``port`` (port buffer)
+
+``nets.tsv``
+
+.. list-table::
+   :header-rows: 1
+
+   * - column
+     - contents
+   * - net
+     - name
+   * - driver
+     - the driving pin or input port, or ``-``
+   * - fanout
+     - number of loads
+   * - loads
+     - the load pins and output ports, separated by spaces, taken from the
+       database's connectivity and never from timing-graph fanout, because
+       ASAP7 full and half adders have output-to-output arcs (OpenROAD pull
+       request "Prevent hold repair from buffering internal output arcs")
+   * - total_cap.CORNER, wire_cap.CORNER, wire_res.CORNER
+     - from the corner's SPEF
+   * - dont_touch, clock, special
+     - flags; ``special`` marks supply and other special nets
+
+``pins.tsv``
+
+.. list-table::
+   :header-rows: 1
+
+   * - column
+     - contents
+   * - pin, instance, net
+     - names; instance is ``-`` for a port
+   * - direction
+     - ``input``, ``output`` or ``inout``
+   * - x, y
+     - centre of the pin's first shape, or of the port
+   * - endpoint
+     - the pin ends a timing check (a register or macro data or enable
+       input, an output port)
+   * - clock
+     - the pin is on the clock network
+   * - setup_slack.SCENE, hold_slack.SCENE
+     - worst slack of the paths through the pin
+   * - slew.SCENE, max_slew.SCENE
+     - worst transition at the pin and the limit that applies (Liberty or
+       SDC, the tighter)
+   * - cap.SCENE, max_cap.SCENE
+     - for a driver, its load and the limit that applies
+
+``paths.tsv`` holds, for every endpoint whose slack in a scene is below zero
+(setup at the slow corner, hold at the fast corner) and for every fast-corner
+setup and slow-corner hold endpoint below zero, the worst path, one row for
+each pin on it from the launching clock pin to the endpoint.
+
+.. list-table::
+   :header-rows: 1
+
+   * - column
+     - contents
+   * - path
+     - a number that groups the rows of one path
+   * - scene, check
+     - the scene and ``setup`` or ``hold``
+   * - endpoint, slack
+     - repeated on every row of the path
+   * - point
+     - the pin's place on the path, from 0
+   * - pin, edge
+     - the pin and ``r`` or ``f``
+   * - arrival, delay
+     - arrival time and the increment of the arc that ends at this pin
+   * - slew, load
+     - transition at the pin, and the load a driver pin sees (``-`` for an
+       input)
+
+``sites.tsv``: row, y, height, orient, site, site_width and a free interval
+``x_lo x_hi``, one row for each interval. Filler cells count as free. Taps,
+macros, placement blockages and macro halos never do.
+
+``gcells.tsv``: col, row, ``x_lo y_lo x_hi y_hi``, and for each routing layer
+``cap.LAYER`` and ``used.LAYER``, the tracks that the gcell offers and the
+tracks that the routed wires take, counted from the wires and not from the
+global router's guides.
+
+Change list
+-----------
+
+A change list is a Tcl file that OpenROAD sources on a loaded block. It uses
+only ``replace_cell``, ``make_net``, ``make_instance``, ``place_inst``,
+``connect_pin`` and ``disconnect_pin``, always with explicit names, masters,
+locations and orientations, and every name is a braced Tcl word. The file
+starts with two comment lines, and each change is a group of commands after a
+``# change`` line that gives its number and its attributes as ``key=value``
+words.
+
+.. code-block:: tcl
+
+   # elster-eco change list 1
+   # design memctl round 1
+   # change 3 kind=vt_swap purpose=setup target={u_sched/q_reg[3]/D} depends= area_um2=0
+   replace_cell {u_sched/_1234_} NAND2x1_ASAP7_75t_L
+   # change 4 kind=buffer purpose=hold target={ram_3/addr_in[2]} depends=3 area_um2=0.0875
+   make_net {eco_r1_n4}
+   make_instance {eco_r1_c4} BUFx2_ASAP7_75t_R
+   place_inst -name {eco_r1_c4} -origin {41.580 118.260} -orientation R0 -status PLACED
+   disconnect_pin {net_812} {ram_3/addr_in[2]}
+   connect_pin {net_812} {eco_r1_c4/A}
+   connect_pin {eco_r1_n4} {eco_r1_c4/Y}
+   connect_pin {eco_r1_n4} {ram_3/addr_in[2]}
+
+.. list-table::
+   :header-rows: 1
+
+   * - attribute
+     - values
+   * - kind
+     - ``vt_swap``, ``resize``, ``buffer`` (load split), ``clone``, ``delay``
+       (hold delay insertion)
+   * - purpose
+     - ``setup``, ``hold``, ``slew``, ``cap``
+   * - target
+     - the endpoint or pin the change was made for
+   * - depends
+     - the changes, by number, that this one relies on through a net they
+       created or setup room they made
+   * - area_um2
+     - added cell area, negative for a smaller cell
+
+New cells are named ``eco_rROUND_cNUMBER`` and new nets ``eco_rROUND_nNUMBER``.
+A resized cell keeps its origin. The apply layer never legalizes, so the
+placement after sourcing the file is exactly the one the file gives. A
+withdrawn change is removed from the file together with its dependants.
+
+``DIR/final/changes.tcl`` holds the accepted changes of every round up to the
+round that is delivered, in order, with the changes withdrawn by any check or
+route step removed. Sourcing it on the starting DEF must give the delivered
+netlist and placement, and the judge checks this with ``elster-eco replay``.
+
+Check loop
+----------
+
+After a change list is applied, the Tcl layer re-times the block, with the
+starting SPEF on untouched nets and the ``rc`` estimate on edited ones, and
+writes ``timing.tsv``: pin, then ``setup_slack.SCENE`` and
+``hold_slack.SCENE`` for every endpoint, and ``electrical.tsv``: pin, scene,
+kind (``slew`` or ``cap``), value and limit for every violation. The engine's
+``check`` command withdraws every change whose predicted region holds an
+endpoint or pin that now breaks the change's bound, together with its
+dependants, and writes the reduced change list. The loop repeats until a pass
+withdraws nothing. After two passes a whole dependent group is withdrawn at
+once.
+
+Engine acceptance rules
+-----------------------
+
+The engine predicts, for every candidate, the slack change in all four scenes
+on every pin it can reach, and accepts it only if all of these hold in the
+prediction:
+
+* no slew or capacitance limit is newly broken;
+* every fast-corner hold endpoint stays at or above the hold guard, or at or
+  above its slack before the move where that is already lower;
+* every slow-corner hold endpoint and fast-corner setup endpoint stays at or
+  above the smaller of zero and its start slack;
+* every slow-corner setup endpoint stays at or above its mode's starting WNS;
+* a setup or electrical move lowers no slow-corner setup endpoint below the
+  smaller of zero and its start slack, and a setup move must raise the
+  predicted slow-corner TNS summed over both modes;
+* a hold move spends only positive setup room, so every slow-corner setup
+  endpoint stays at or above the smaller of zero and its slack before the
+  move.
+
+Violations are worked in the order electrical, setup, hold, because hold fixes
+need the setup room that the earlier moves make. The engine never edits a
+clock net, a clock cell, a macro, a tap, a filler or a dont-touch cell or net,
+and stops adding cells when the added area reaches ``area_budget_pct``.
+
+Report
+------
+
+``report.tsv`` has one row for every violation left in the delivered block, by
+the tool's own timer, in every scene.
+
+.. list-table::
+   :header-rows: 1
+
+   * - column
+     - contents
+   * - scene, check
+     - the scene and ``setup``, ``hold``, ``slew`` or ``cap``
+   * - object
+     - the endpoint or pin
+   * - start, final
+     - slack (or value over the limit) at the start and in the delivered
+       round
+   * - reason
+     - one reason from the table below
+   * - detail
+     - the figures behind the reason, for example the needed delay, the
+       setup room and the limiting scene
+
+.. list-table::
+   :header-rows: 1
+
+   * - reason
+     - meaning
+   * - ``hold_setup_conflict``
+     - no insertion point or side branch has the slow-corner room that the
+       needed delay costs, even after the setup speed-up
+   * - ``no_room``
+     - no usable site with spare tracks lies within the search radius
+   * - ``dont_touch``
+     - every move would touch a dont-touch cell or net
+   * - ``area_budget``
+     - the area budget was spent
+   * - ``macro_pin``
+     - the violation is on a macro pin that no move can reach
+   * - ``clock_network``
+     - the violation is on the clock network, which the tool never edits
+   * - ``no_legal_move``
+     - no candidate passed the acceptance rules
+   * - ``not_realised``
+     - a change was predicted to fix it but the re-timed or routed block
+       still fails, and no later round fixed it
+
+``report.txt`` gives the same per scene as counts by reason, with each
+round's WNS, TNS and violation counts and each step's run time.
+
+Output folder
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - contents
+   * - ``DIR/roundN/snapshot``
+     - the round's snapshot
+   * - ``DIR/roundN/plan``
+     - ``changes.tcl``, ``predicted.tsv``, ``report.tsv``, ``plan.log``
+   * - ``DIR/roundN/check``
+     - each pass's ``timing.tsv``, ``electrical.tsv`` and ``withdrawn.tsv``
+   * - ``DIR/roundN/route``
+     - the routed round: ``DESIGN.odb``, ``DESIGN.def``, ``DESIGN.v``,
+       ``slow.spef``, ``fast.spef``, ``changes.tcl`` after the route's
+       withdrawals, ``figures.tsv``
+   * - ``DIR/final``
+     - the best round's block, the cumulative ``changes.tcl``, ``report.tsv``,
+       ``report.txt`` and a block file that describes the result
+
+Bars
+----
+
+The bars are measured by the judge, never by the tool's own timer: signoff's
+checks and a measure script in a fresh ``sta`` process on signoff's extracted
+parasitics and final netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bar
+     - measured in
+     - met when
+   * - hold
+     - fast corner, both modes
+     - no endpoint below zero, apart from listed cases shown to be unfixable
+   * - slew and capacitance
+     - both corners, both modes
+     - no pin over its Liberty or SDC limit
+   * - setup TNS
+     - slow corner, summed over both modes
+     - at most 20% of the start
+   * - setup WNS
+     - slow corner, each mode
+     - no endpoint below that mode's starting WNS
+   * - other violations
+     - router and DRC markers, fast-corner setup, slow-corner hold, pulse
+       width, fanout
+     - no worse than a rerun with no edits
+   * - area
+     - standard-cell area without fill and taps
+     - at most 3% above the start
+   * - legality
+     - placement, opens, shorts, equivalence, dont-touch, change-list replay
+     - clean, proved, dont-touch objects identical, replay equal
