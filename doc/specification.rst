@@ -313,6 +313,9 @@ each pin on it from the launching clock pin to the endpoint.
      - transition at the pin, and the load a driver pin sees (``-`` for an
        input)
 
+``options.tsv``: option and value, one row for each option of the block file,
+defaults included.
+
 ``sites.tsv``: row, y, height, orient, site, site_width and a free interval
 ``x_lo x_hi``, one row for each interval. Filler cells count as free. Taps,
 macros, placement blockages and macro halos never do.
@@ -375,6 +378,36 @@ withdrawn change is removed from the file together with its dependants.
 round that is delivered, in order, with the changes withdrawn by any check or
 route step removed. Sourcing it on the starting DEF must give the delivered
 netlist and placement, and the judge checks this with ``elster-eco replay``.
+
+Engine commands
+---------------
+
+The Tcl layer calls the engine twice in each round. You can call it yourself
+on a saved snapshot.
+
+.. code-block:: sh
+
+   elster-eco-engine plan  --snapshot DIR --out DIR [--start DIR] [--round N] [--option NAME=VALUE ...]
+   elster-eco-engine check --snapshot DIR --plan DIR --timing FILE --electrical FILE --out DIR [--pass N]
+
+``plan`` reads the snapshot, its ``options.tsv`` (option and value, from the
+block file's ``option`` lines) and every Liberty file that ``libraries.tsv``
+names. ``--start`` names the first round's snapshot, whose slacks are the start
+slacks of the acceptance rules and whose cell area is the base of the area
+budget; it defaults to ``--snapshot``. ``--round`` numbers the new cells and
+nets. ``--option`` overrides a value of ``options.tsv``. It writes
+``changes.tcl``, ``predicted.tsv`` (endpoint, then ``setup_slack.SCENE`` and
+``hold_slack.SCENE`` before and after, for every endpoint that a change
+reaches), ``report.tsv`` with the violations that the plan does not fix,
+``summary.tsv`` (scene, check, predicted WNS, TNS and violation count before
+and after) and ``plan.log``.
+
+``check`` reads the plan folder and the re-timed ``timing.tsv`` and
+``electrical.tsv``, and writes ``withdrawn.tsv`` (change, the pin and scene
+that caused the withdrawal, the bound and the re-timed value, and ``dependant``
+for a change withdrawn with another) and the reduced ``changes.tcl``. A pass
+that withdraws nothing writes the change list unchanged and an empty
+``withdrawn.tsv`` with its header.
 
 Check loop
 ----------
