@@ -1,0 +1,63 @@
+// Cell library with families and Vt variants
+#pragma once
+
+#include <map>
+#include <memory>
+#include <string>
+#include <vector>
+
+#include "eco/liberty.h"
+
+namespace eco {
+
+enum class Vt { RVT, LVT, SLVT, Other };
+enum Corner { Slow = 0, Fast = 1, CornerCount = 2 };
+
+// One ASAP7 master, seen at both corners
+struct Master {
+  std::string name;        // e.g. NAND2x1_ASAP7_75t_L
+  std::string family;      // function and footprint key, e.g. NAND2
+  std::string drive;       // e.g. x1, xp5
+  double drive_rank = 0;   // numeric drive strength for ordering (xp5 = 0.5)
+  Vt vt = Vt::Other;
+  double area = 0.0;
+  double width = 0.0;      // from masters.tsv when known, else area / row height
+  const LibCell* view[CornerCount] = {nullptr, nullptr};
+  bool is_buffer = false;  // one input, one output, positive unate
+  bool is_inverter = false;
+  bool is_delay = false;   // a hold-delay cell family such as HB*
+  bool usable = true;      // false for dont_use, tie, fill, tap, clock-only cells
+};
+
+class Library {
+ public:
+  // Loads every file of libraries.tsv (corner, set, path); Vt comes from the set.
+  void load(const std::vector<std::tuple<std::string, std::string, std::string>>& files);
+  void setMasterWidths(const std::map<std::string, double>& widths);
+
+  const Master* master(const std::string& name) const;
+  // Same family and drive, other Vt, or nullptr
+  const Master* vtVariant(const Master& m, Vt vt) const;
+  // Same family and Vt, ordered by drive
+  std::vector<const Master*> sizes(const Master& m) const;
+  // Usable buffers and delay cells of one Vt, or all Vt when Vt::Other
+  std::vector<const Master*> buffers(Vt vt = Vt::Other) const;
+
+  // Arc delay and output slew at one corner, before derates; rise and fall worst
+  struct ArcResult { double delay = 0, slew = 0; bool found = false; };
+  ArcResult arc(const Master& m, Corner corner, const std::string& from, const std::string& to,
+                double input_slew, double load) const;
+  double inputCap(const Master& m, Corner corner, const std::string& pin) const;
+  // Setup or hold constraint of a sequential input pin
+  double constraint(const Master& m, Corner corner, const std::string& pin, bool setup,
+                    double data_slew, double clock_slew) const;
+
+ private:
+  std::map<std::string, std::unique_ptr<Master>> masters_;
+  std::vector<std::unique_ptr<LibertyLibrary>> libraries_;
+};
+
+Vt parseVt(const std::string& set);
+const char* vtName(Vt vt);
+
+}  // namespace eco
