@@ -1,0 +1,154 @@
+Design review
+=============
+
+The plan was reviewed before any design work by engineers who had no part in
+it and were given only the requirements and the plan. Each finding below came
+with a concrete failing case and was checked against the plan and the
+installed platform files. The plan was then changed as the fix column says. A
+second reading of the plan and the requirements added the findings from P1
+onwards. Later changes of the architecture add rows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 10 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - A1
+     - An SRAM address endpoint starts at -40 ps slow setup and -8 ps fast
+       hold. Vt swaps take it to -2 ps, then a hold buffer (13 ps fast, about
+       30 ps slow) takes it back to -32 ps. A floor of the smaller of start
+       slack and zero accepts this, so most setup gains at SRAM inputs are
+       given back and the TNS cut ends near 71%.
+     - fatal to the TNS bar
+     - A hold move spends only positive setup room. Every slow setup endpoint
+       stays at or above the smaller of zero and its slack before the move.
+       The engine keeps a running slow TNS for each mode.
+     - unit test with a shared setup and hold endpoint; memory controller TNS
+       per mode before and after the hold step
+   * - A2
+     - An endpoint at -20 ps hold needs 25 ps with its guard band and has
+       45 ps of slow room, so a plain comparison finds no conflict. Two BUFx2
+       cost 70 ps at the slow corner, every insertion fails, and the endpoint
+       ends as "no legal move" without the side-branch search.
+     - serious for the hold bar
+     - Each insertion point is judged by the slow-corner cost of the cheapest
+       whole-cell insertion that meets the derated fast need, with delay
+       cells ranked by slow cost per fast picosecond. The side-branch search
+       and the setup speed-up start whenever no point passes.
+     - unit test with that slack pair; count of hold-setup conflicts in each
+       full-size report, each with its figures
+   * - A3
+     - A slew buffer creates net n_split and a hold cell is later placed on
+       it. The check withdraws the slew buffer, the hold cell stays, and its
+       replay fails on a missing net. A hold buffer accepted on room that a
+       withdrawn Vt swap made is likewise routed below its bound.
+     - serious, fatal to the round
+     - Each change records the changes it relies on. A withdrawal takes its
+       dependants, and the reduced list is applied and re-timed until a pass
+       withdraws nothing.
+     - unit test of withdrawal with a dependent pair; replay of every
+       delivered change list
+   * - A4
+     - A hold fix is placed in an ECC XOR tree where every gcell is full on
+       M2 and M3. The held route cannot reach its pins, the retry fails, and
+       the round keeps an open. DRT-1231 can also stop the router with no
+       markers. Nothing was re-timed after the last round.
+     - fatal to legality
+     - Sites need spare M2 and M3 tracks in their gcell and its neighbours. A
+       change whose nets still fail, or that stops the router, is withdrawn
+       with its dependants and its nets' wiring restored. Every round is
+       re-timed after its route, and the best round is delivered.
+     - reduced-block case with a fix forced into a full region; signoff
+       routing check on every delivered block
+   * - A5
+     - A setup fix upsizes a launch flop whose right neighbour abuts, so it
+       grows left by one site. Its origin moves 54 nm, the CLK pin leaves the
+       held clock via, and the flop is unclocked.
+     - serious for legality
+     - A resized cell keeps its origin and grows only to the right. A cell
+       with a pin on a clock or dont-touch net is resized only where that
+       pin's shape stays where it was.
+     - unit test on a site map with a gap on the left only; frozen and
+       routing checks at full size
+   * - A6
+     - The fakeram7 macros have only a typical view (0.7 V, 218 ps clock to
+       output, 50 ps hold), used at both corners. With 5% derates signoff's
+       SDC check fails every result, and the start is about 11 ps optimistic
+       on every SRAM read path.
+     - serious, voids the start
+     - Every SDC of the memory controller puts 10% early and late derates on
+       the fakeram7 cells before the start is built. The load step refuses a
+       single-view cell with less.
+     - signoff SDC check on the start; a load test with the derate removed
+   * - A7
+     - The run-time budget left out the check step and priced a plain ECO
+       detailed route at 5 minutes, where about 9 minutes at 45,000 cells,
+       and 15 to 25 with a DRT-1231 restart, were seen. Three rounds came to
+       108 to 168 minutes.
+     - minor (an aim)
+     - One OpenROAD session per round for load, export, the engine calls,
+       the check loop and the re-time. Held routing of edited nets only, with
+       the plain route as a fallback.
+     - measured step times in each full-size run record
+   * - A8
+     - CI was planned at 20 minutes, but the reduced block through the stock
+       flow, the tool, the measure and planted faults that each rerun a flow
+       came to 26 to 50 minutes.
+     - serious for CI
+     - No planted fault needs a second stock-flow run. Engine faults are
+       caught by the unit tests, Tcl faults by a rerun of the tool on the
+       reduced start already built, and the constraint fault by signoff's
+       early SDC check. The reduced block stays at 3,000 to 5,000 cells.
+     - CI time printed by the CI script
+   * - P1
+     - Round 1 accepts buffers eco_1 and eco_2, and the router stops on
+       eco_2, so the route step withdraws it. The round's change list still
+       inserts eco_2. Round 2 resizes eco_1 and is delivered. Sourcing round
+       2's list on the start fails, and sourcing both inserts eco_2, which is
+       not in the judged netlist, while every bar passes.
+     - serious, the main output is wrong
+     - Each round's list is rewritten after its route without withdrawn
+       changes. The delivered list holds every round up to the delivered one
+       as one file, and the judge replays it on the start and compares
+       netlist and placement.
+     - replay comparison in the CI run of the reduced block and in every
+       full-size judge run
+   * - P2
+     - Endpoint A starts at -40 ps and B at -10 ps. Move 1 brings A to 0, so
+       TNS is -10 ps. Move 2 upsizes a gate on B's path and loads a driver
+       shared with A, so B reaches 0 and A falls to -35 ps. Each endpoint is
+       above its own start floor, so the move passes, and the cut drops from
+       80% to 30%.
+     - serious for the TNS bar
+     - A setup move must also raise the predicted slow-corner TNS summed over
+       both modes.
+     - unit test with that pair of endpoints
+   * - P3
+     - An SRAM read path holds 58 ps of fast hold and 0 ps of slow hold,
+       because the macro's single view gives the same clock to output at both
+       corners. A setup move swaps a shared gate to SLVT and slow hold falls
+       to -10 ps, a violation that a no-edit rerun does not have. Fast-corner
+       setup is unguarded in the same way.
+     - serious for the other-violations bar
+     - In every scene a move may not take slow-corner hold or fast-corner
+       setup below the smaller of zero and its start slack. The check loop
+       applies the same bounds.
+     - unit test with that slack set
+   * - P4
+     - A read of address A with tag 3 has crossed to the PHY side when the
+       core alone is reset. After reset the host reads address B and tag 3
+       is used again. The PHY side returns A's data with tag 3, and the
+       reorder buffer delivers it as B's data. ECC passes, because the word
+       is valid.
+     - serious for the test block's function
+     - A reset of either the core or the PHY domain flushes both FIFOs. Read
+       tags carry an epoch bit that the core flips at each of its resets, and
+       a return with a stale epoch is discarded. Host ready stays low while
+       the core is in reset and until every outstanding read has returned or
+       been discarded.
+     - memory controller smoke test, core-only reset with a read in flight;
+       the message model of the scheduler's ordering
