@@ -1,0 +1,726 @@
+Memory controller test block (memctl)
+=====================================
+
+``memctl`` is a memory controller that takes read and write commands from a
+host port, holds them in SRAM-backed queues and buffers, reorders them by bank
+and row, and drives a DFI-like interface to a PHY. Read data is checked and
+corrected by a SECDED code and is returned to the host in the order in which
+the reads were accepted. A register bus sets the timing and the scheduling
+policy and reads the error counters.
+
+The block exists to test the ECO tool on real logic. It is compact,
+parameterized SystemVerilog in ``tests/cases/memctl/rtl``, it is taken through
+the stock flow without extra closure effort, and it has no logic that serves
+only to reach a size.
+
+Clocks and modes
+----------------
+
+The design has three clock domains.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - domain
+     - contents
+   * - ``core_clk``
+     - core
+     - host ports, command queue, scheduler, write-data buffer, reorder
+       buffer, ECC, status counters
+   * - ``phy_clk``
+     - PHY side
+     - DFI command and data registers, bank timers, outstanding-read queue
+   * - ``reg_clk``
+     - register bus
+     - APB slave and the register file
+
+The PHY side is clocked by the output of a clock mux, ``u_phy_clock_mux``,
+which is selected by the static input ``phy_clk_sel``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``phy_clk_sel``
+     - PHY side clock
+   * - ``func``
+     - 0
+     - ``phy_clk``
+   * - ``coremux``
+     - 1
+     - ``core_clk``
+
+The mux is one AO22x2 cell (``u_phy_clock_mux/u_mux``, A1 = ``phy_clk``,
+B1 = ``core_clk``) with an INVx1 (``u_phy_clock_mux/u_select_inv``) on its
+select. Both cells are instantiated by name and must be kept as they are
+(dont-touch). The mux is not glitch-free, so ``phy_clk_sel`` may change only
+while ``phy_rst_n`` is asserted. In ``coremux`` the PHY side and the core run
+from one clock, but every crossing between them keeps its synchronizers and
+Gray-code FIFOs, so the logic is the same in both modes.
+
+The three clocks are unrelated in ``func``. No path between two domains is
+timed as a synchronous path. The crossings are listed under
+`Clock-domain crossings`_.
+
+Parameters
+----------
+
+``memctl`` with its defaults is the full-size block. ``memctl_small``, in the
+same folder, instantiates ``memctl`` with the reduced parameters and is the
+top of the reduced configuration.
+
+.. list-table::
+   :header-rows: 1
+
+   * - parameter
+     - full
+     - reduced
+     - meaning
+   * - ``DATA_WIDTH``
+     - 128
+     - 32
+     - host data word, bits
+   * - ``LANE_WIDTH``
+     - 64
+     - 32
+     - data bits under one SECDED code
+   * - ``ROW_BITS``
+     - 14
+     - 11
+     - row address bits (at least 11, see DFI)
+   * - ``BANK_BITS``
+     - 3
+     - 1
+     - bank address bits
+   * - ``COL_BITS``
+     - 7
+     - 4
+     - column address bits (at most 10)
+   * - ``TAG_WIDTH``
+     - 8
+     - 4
+     - host read tag bits
+   * - ``QUEUE_DEPTH``
+     - 16
+     - 4
+     - scheduler window entries
+   * - ``FIFO_DEPTH``
+     - 8
+     - 4
+     - entries of each asynchronous FIFO, a power of two
+   * - ``BUFFER_DEPTH``
+     - 64
+     - 16
+     - entries of the write-data buffer and of the reorder buffer, at most 64
+
+A lane of L data bits carries a Hamming code of r check bits, the smallest r
+with 2^r >= L + r + 1, and one overall parity bit. A 64-bit lane therefore
+has 8 check bits (72 bits stored) and a 32-bit lane has 7 (39 bits).
+``CODE_WIDTH`` is the stored width of one data word, 144 bits at full size.
+
+Ports
+-----
+
+Clocks, resets and mode
+^^^^^^^^^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - description
+   * - ``core_clk``
+     - in
+     - 1
+     - core clock
+   * - ``core_rst_n``
+     - in
+     - 1
+     - core reset, active low, asserted asynchronously
+   * - ``phy_clk``
+     - in
+     - 1
+     - PHY clock in ``func``
+   * - ``phy_rst_n``
+     - in
+     - 1
+     - PHY-side reset, active low, asserted asynchronously
+   * - ``reg_clk``
+     - in
+     - 1
+     - register bus clock
+   * - ``reg_rst_n``
+     - in
+     - 1
+     - register bus reset, active low, asserted asynchronously
+   * - ``phy_clk_sel``
+     - in
+     - 1
+     - static, 0 for ``func`` and 1 for ``coremux``
+
+Host command port (``core_clk``)
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+A command is accepted in a cycle where ``host_cmd_valid`` and
+``host_cmd_ready`` are both high. The address is a word address,
+``{row, bank, column}`` from the most significant bit down.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - description
+   * - ``host_cmd_valid``
+     - in
+     - 1
+     - a command is offered
+   * - ``host_cmd_ready``
+     - out
+     - 1
+     - the command is accepted in this cycle if valid is high
+   * - ``host_cmd_write``
+     - in
+     - 1
+     - 1 for a write, 0 for a read
+   * - ``host_cmd_addr``
+     - in
+     - ``ROW_BITS + BANK_BITS + COL_BITS``
+     - word address (24 bits at full size)
+   * - ``host_cmd_tag``
+     - in
+     - ``TAG_WIDTH``
+     - read tag, returned with the response; ignored on a write
+   * - ``host_cmd_wdata``
+     - in
+     - ``DATA_WIDTH``
+     - write data
+   * - ``host_cmd_wstrb``
+     - in
+     - ``DATA_WIDTH/8``
+     - write byte enables
+
+Writes are posted and get no response. A lane is written only if all of its
+byte enables are set. A lane whose enables are neither all set nor all clear
+is not written, and the write is counted in ``PARTIAL_WRITES``, because a
+partial lane needs a read-modify-write of its code, which this block does not
+have.
+
+Host response port (``core_clk``)
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Every accepted read gets exactly one response, in acceptance order.
+``host_rsp_valid`` stays high with stable outputs until ``host_rsp_ready``
+is sampled high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - description
+   * - ``host_rsp_valid``
+     - out
+     - 1
+     - a response is offered
+   * - ``host_rsp_ready``
+     - in
+     - 1
+     - the host takes the response
+   * - ``host_rsp_tag``
+     - out
+     - ``TAG_WIDTH``
+     - tag of the read
+   * - ``host_rsp_data``
+     - out
+     - ``DATA_WIDTH``
+     - read data (zero when aborted)
+   * - ``host_rsp_status``
+     - out
+     - 2
+     - 0 good, 1 corrected, 2 uncorrectable, 3 aborted
+
+The status is the worst over the lanes of the word. A read is aborted when a
+PHY reset takes it (see `Resets`_).
+
+Register bus (``reg_clk``)
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The register bus is an APB slave with byte addresses. A transfer may be
+extended by ``reg_pready`` (see `Registers`_).
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - description
+   * - ``reg_psel``
+     - in
+     - 1
+     - slave selected
+   * - ``reg_penable``
+     - in
+     - 1
+     - access phase
+   * - ``reg_pwrite``
+     - in
+     - 1
+     - 1 for a write
+   * - ``reg_paddr``
+     - in
+     - 8
+     - byte address
+   * - ``reg_pwdata``
+     - in
+     - 32
+     - write data
+   * - ``reg_prdata``
+     - out
+     - 32
+     - read data, valid in the cycle where ``reg_pready`` is high
+   * - ``reg_pready``
+     - out
+     - 1
+     - the transfer ends in this cycle
+   * - ``reg_pslverr``
+     - out
+     - 1
+     - the address is not a register
+
+DFI-like PHY interface (PHY side clock)
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Every output is driven from a flip-flop. One command is issued per cycle at
+most, and write data goes out in the same cycle as its write command.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - description
+   * - ``dfi_cs_n``
+     - out
+     - 1
+     - chip select, low for a command
+   * - ``dfi_ras_n``, ``dfi_cas_n``, ``dfi_we_n``
+     - out
+     - 1 each
+     - command code
+   * - ``dfi_bank``
+     - out
+     - ``BANK_BITS``
+     - bank
+   * - ``dfi_address``
+     - out
+     - ``ROW_BITS``
+     - row for an activate, column for a read or write, bit 10 set for a
+       precharge of all banks
+   * - ``dfi_wrdata_en``
+     - out
+     - 1
+     - write data valid
+   * - ``dfi_wrdata``
+     - out
+     - ``CODE_WIDTH``
+     - coded write data, lane 0 in the low bits
+   * - ``dfi_wrdata_mask``
+     - out
+     - ``DATA_WIDTH/LANE_WIDTH``
+     - 1 where a lane is not written
+   * - ``dfi_rddata_en``
+     - out
+     - 1
+     - high with each read command
+   * - ``dfi_rddata_valid``
+     - in
+     - 1
+     - read data is returned
+   * - ``dfi_rddata``
+     - in
+     - ``CODE_WIDTH``
+     - coded read data
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - ``ras_n``
+     - ``cas_n``
+     - ``we_n``
+   * - activate
+     - 0
+     - 1
+     - 1
+   * - precharge (all banks if ``dfi_address[10]``)
+     - 0
+     - 1
+     - 0
+   * - read
+     - 1
+     - 0
+     - 1
+   * - write
+     - 1
+     - 0
+     - 0
+
+The memory must return read data in the order of the read commands, one word
+for each ``dfi_rddata_valid`` cycle, at any fixed or varying latency. After
+``phy_rst_n`` the controller assumes that every bank is precharged and that
+no read is in flight.
+
+Operation
+---------
+
+Command path
+^^^^^^^^^^^^
+
+An accepted command is written into the command queue, a 256-entry FIFO in
+SRAM. A write takes a free entry of the write-data buffer, which holds its
+coded data and lane enables. A read takes the next entry of the reorder
+buffer, which will hold its data, and its tag is written there too. The
+command queue entry carries the command, the address and the buffer entry.
+
+The SRAMs have a single port, so the core alternates between a write cycle
+(commands accepted, read data stored) and a read cycle (the scheduler window
+refilled, a command issued, a response read out). ``host_cmd_ready`` can
+therefore be high in every second cycle at most. It is low while any of
+these holds: the core or the PHY side is in reset, a drain after a core reset
+is in progress, the command queue is full, or the command's buffer has no
+free entry.
+
+The scheduler sees a window of ``QUEUE_DEPTH`` commands in flip-flops,
+refilled from the head of the command queue in acceptance order. When a
+command enters the window, its address is compared with every command already
+there, and the matches are recorded as dependencies.
+
+Ordering rules
+^^^^^^^^^^^^^^
+
+These rules define the order in which commands reach the PHY and the host.
+
+#. A command never passes an older command to the same address. Read after
+   write, write after write, write after read and read after read to one
+   address keep their acceptance order.
+#. Any other command may be picked in any order. The scheduler picks the
+   oldest command whose bank has its row open (a row hit), and otherwise the
+   oldest command, for which it issues the precharge or activate that it
+   needs.
+#. Row hits may overtake an older command at most ``STARVE_LIMIT`` times in
+   a row. Then the oldest command is served first.
+#. Commands reach the PHY side through one FIFO, so the PHY executes them in
+   issue order.
+#. Read responses leave the reorder buffer in acceptance order, whatever the
+   order of their return.
+
+Because of rules 1 and 4, a read returns the data of the newest write to its
+address accepted before it, unless a reset took that write.
+
+The scheduler issues at most one command every second core cycle. Its bank
+state tracks which row it has opened in each bank. The timers that make the
+commands legal for the memory are on the PHY side.
+
+PHY side
+^^^^^^^^
+
+The PHY side takes commands from the command FIFO in order and drives each
+onto the DFI when its bank timers allow it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - waits for
+     - starts
+   * - activate
+     - ``T_RP`` since the bank's precharge
+     - ``T_RCD`` and ``T_RAS``
+   * - read, write
+     - ``T_RCD`` since the bank's activate
+     -
+   * - precharge
+     - ``T_RAS`` since the bank's activate
+     - ``T_RP``
+   * - precharge all
+     - ``T_RAS`` of every bank
+     - ``T_RP`` of every bank
+
+A read is issued only while the reads in flight and the entries of the return
+FIFO together are fewer than ``FIFO_DEPTH``, so returned data always has room
+and ``dfi_rddata_valid`` is never held off. The entry and epoch of each read
+are kept in the outstanding-read queue until its data returns, and then go
+back to the core with the data through the return FIFO.
+
+Read return and reorder buffer
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The core stores returned coded data in the reorder buffer at the read's
+entry. The oldest read is read out as soon as it is complete, decoded,
+corrected and counted, and offered on the response port. The ECC decoder
+thus sits between the reorder buffer SRAMs and the response register.
+
+ECC
+^^^
+
+``memctl_ecc`` encodes each lane on the way into the write-data buffer and
+decodes it on the way out of the reorder buffer, so the code covers the data
+through both buffers and the PHY. The module has no state. The ECC test block
+instantiates the same module.
+
+.. list-table::
+   :header-rows: 1
+
+   * - errors in a lane
+     - result with ``ECC_CORRECT`` set
+   * - none
+     - data as stored, status good
+   * - one, in any of the stored bits
+     - data corrected, status corrected
+   * - two
+     - data as stored, status uncorrectable
+
+With ``ECC_CORRECT`` clear, data is returned as stored, the status is good
+and nothing is counted.
+
+Registers
+---------
+
+Registers are 32 bits wide. Writes to read-only registers and reads or writes
+of other addresses end with ``reg_pslverr``. Reset values are the values that
+the core and PHY side use after their own reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - fields (reset value)
+   * - 0x00
+     - ``PHY_TIMING``
+     - rw
+     - [4:0] ``T_RCD`` (4), [12:8] ``T_RP`` (4), [20:16] ``T_RAS`` (10), in
+       PHY-side cycles, each at least 1
+   * - 0x04
+     - ``CORE_CONFIG``
+     - rw
+     - [0] ``ECC_CORRECT`` (1), [1] ``ROW_HIT_FIRST`` (1), [15:8]
+       ``STARVE_LIMIT`` (8)
+   * - 0x08
+     - ``ECC_CORRECTED``
+     - ro
+     - responses with status corrected, saturating at 0xffff
+   * - 0x0c
+     - ``ECC_UNCORRECTABLE``
+     - ro
+     - responses with status uncorrectable, saturating at 0xffff
+   * - 0x10
+     - ``PARTIAL_WRITES``
+     - ro
+     - writes with a partly enabled lane, saturating at 0xffff
+   * - 0x14
+     - ``ERROR_TAG``
+     - ro
+     - [31] set after an uncorrectable read, [``TAG_WIDTH``-1:0] its tag
+
+The read-only registers are counted in the core. A read of one of them
+requests a copy through a synchronized handshake and ends when the copy
+arrives, so it waits while the core is in reset. A write of ``PHY_TIMING`` or
+``CORE_CONFIG`` ends at once and starts a handshake that copies the register
+to its domain. A second write waits until the copy is done. The values held
+in the PHY side and the core change only at the end of a handshake, while
+the register file holds them steady.
+
+Resets
+------
+
+Each domain has its own active-low reset, asserted asynchronously and
+released through a two-stage synchronizer in its own clock. No port accepts a
+transfer while the logic behind it is in reset. A reset of the core or of the
+PHY side flushes both asynchronous FIFOs, whose pointers on both sides are
+held in reset until the reset has been released in both domains.
+
+Read tags carry an epoch bit. The core flips it when its reset is released,
+and a PHY reset clears it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset alone
+     - effect
+   * - ``core_rst_n``
+     - The core clears its queues, window, buffers, counters and
+       configuration copy. Every command that the core held, or that was in
+       the command FIFO, is lost, and no response is given for reads that it
+       had accepted. The PHY side keeps its timers and finishes the reads it
+       has issued. On release, the core flips the epoch, issues a precharge of
+       all banks and sends a fence through the command FIFO, and the PHY side
+       returns the fence behind every read it held. The core discards every
+       read return until the fence comes back. ``host_cmd_ready`` stays low
+       from the reset until then, so no old read can be taken as new data.
+       The register file copies ``CORE_CONFIG`` to the core again.
+   * - ``phy_rst_n``
+     - The PHY side clears its timers, its outstanding reads and the DFI
+       outputs, which go idle. The core drops every command it holds that has
+       not been issued, and every read that has not returned is answered with
+       status aborted, in order. The core's row state is cleared and it
+       precharges all banks before any other command. ``host_cmd_ready`` is
+       low until the PHY side is out of reset. The register file copies
+       ``PHY_TIMING`` to the PHY side again.
+   * - ``reg_rst_n``
+     - The register file returns to its reset values, and both are copied to
+       the core and the PHY side when the reset ends. A register access in
+       progress is lost. Commands are not affected.
+
+A write that was accepted but had not reached the DFI when a core or PHY
+reset began may or may not have been done, so the memory then holds either
+its data or an older write's. A read accepted after the reset sees one of
+them.
+
+Because the epoch is one bit, two core resets in a row could bring it back to
+the value of a read that the PHY side still holds. Such a read returns before
+the fence, while every return is discarded, so it is never delivered.
+
+Clock-domain crossings
+----------------------
+
+Every crossing uses one of the schemes below. Synchronizer stages are named
+``sync_ff1`` and ``sync_ff2`` and must be kept as they are (dont-touch).
+
+.. list-table::
+   :header-rows: 1
+
+   * - from
+     - to
+     - signals
+     - scheme
+   * - ``core_clk``
+     - PHY side
+     - command FIFO
+     - Gray-code FIFO, pointers through ``sync_ff`` pairs
+   * - PHY side
+     - ``core_clk``
+     - return FIFO
+     - Gray-code FIFO, pointers through ``sync_ff`` pairs
+   * - ``reg_clk``
+     - ``core_clk``
+     - ``CORE_CONFIG``
+     - four-phase request and acknowledge through ``sync_ff`` pairs, data
+       held steady while the request is high
+   * - ``reg_clk``
+     - PHY side
+     - ``PHY_TIMING``
+     - as above
+   * - ``core_clk``
+     - ``reg_clk``
+     - status registers
+     - as above, the core holds the copy steady while its acknowledge is high
+   * - each reset input
+     - every domain that it acts on
+     - reset
+     - asynchronous assert, release through a ``sync_ff`` pair, then a
+       second ``sync_ff`` pair where the reset is used as a level
+
+The data of the handshakes and of the FIFO storage is not synchronized. Its
+paths need a maximum delay shorter than two periods of the receiving clock.
+
+SRAMs
+-----
+
+The block uses 12 fakeram7 macros at full size and 6 in the reduced
+configuration. Each is placed as one instance in ``memctl_sram``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - use
+     - macro
+     - count (full)
+     - bits used
+   * - command queue
+     - ``fakeram7_256x34``
+     - 1
+     - 31: write, address 24, buffer entry 6
+   * - write-data buffer, data
+     - ``fakeram7_256x32``
+     - 4
+     - 32 each
+   * - write-data buffer, code
+     - ``fakeram7_64x21``
+     - 1
+     - 18: check bits 2 x 8, lane enables 2
+   * - reorder buffer, data
+     - ``fakeram7_256x32``
+     - 4
+     - 32 each
+   * - reorder buffer, code
+     - ``fakeram7_64x21``
+     - 1
+     - 16: check bits 2 x 8
+   * - reorder buffer, tag
+     - ``fakeram7_64x21``
+     - 1
+     - 8: host tag
+
+The data macros are 256 deep but only ``BUFFER_DEPTH`` entries are used,
+because no 32-bit-wide macro with a model is shallower. The macros have only a
+typical Liberty view.
+
+Derivation of the main sizes
+----------------------------
+
+The data word is 128 bits. A 256x32 macro is the narrowest one with a model
+that holds 32 bits, so each buffer needs 128 / 32 = 4 data macros. With
+64-bit lanes the code of a word is 2 x 8 = 16 bits, which fits one 64x21
+macro beside the two lane enables. The command queue entry is 1 + 24 + 6 =
+31 bits, which fits one 256x34. The reorder buffer needs one more 64x21 for
+the tags, so the count is 1 + (4 + 1) + (4 + 1) + 1 = 12.
+
+The buffers hold 64 entries, the depth of the 64x21 macros. A read is in
+flight for about 4 core cycles of issue and crossing, 2 to 3 PHY-side cycles
+of crossing, up to ``T_RP + T_RCD`` = 8 PHY-side cycles of bank timing, the
+memory's read latency (about 10) and 4 to 5 cycles of return crossing and
+storage, so about 30 core cycles with the two clocks at similar rates. At one
+command every two core cycles, 15 reads are in flight at full rate, and 64
+entries leave room for a PHY side running at half the core's rate and for
+responses held by the host. The same holds for writes, which wait in the
+buffer until they are issued.
+
+The command queue holds at most 64 reads and 64 writes, because each needs a
+buffer entry, so its 256 entries never fill.
+
+The window has 16 entries, two for each of the 8 banks, so that each bank can
+have a row hit waiting while another command prepares the bank.
+
+A Gray-code FIFO runs at full rate when its depth covers the round trip of a
+pointer: one cycle to write, two synchronizer cycles on the far side, one to
+read, and two synchronizer cycles back. That is 6 cycles, rounded up to 8.
+The outstanding-read queue has the same depth as the return FIFO, since it
+bounds what the return FIFO must absorb.
+
+Cell counts
+-----------
+
+The counts below come from synthesis of the two configurations.
+
+To be measured.
+
+Verification
+------------
+
+The smoke test is ``tests/cases/memctl/Makefile.smoke``. See
+`Smoke test`_.
+
+Smoke test
+^^^^^^^^^^
+
+To be written.
