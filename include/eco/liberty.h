@@ -8,12 +8,15 @@
 
 namespace eco {
 
-// NLDM table, index_1 is input transition and index_2 output load
+// NLDM table in ps and fF, whatever the file's own units and variable order.
+// Delay and transition tables: index1 is the input transition, index2 the output load.
+// Constraint tables: index1 is the constrained pin's transition, index2 the related pin's.
+// A table that does not depend on one of the two has the single point 0 on that axis.
 struct Table {
   std::vector<double> index1;
   std::vector<double> index2;
   std::vector<double> values;  // row-major, index1 outer
-  double lookup(double slew, double load) const;  // bilinear, extrapolates at the edges
+  double lookup(double x1, double x2) const;  // bilinear, extrapolates at the edges
   bool empty() const { return values.empty(); }
 };
 
@@ -24,12 +27,15 @@ struct TimingArc {
   std::string related_pin;
   ArcType type = ArcType::Combinational;
   Sense sense = Sense::NonUnate;
+  std::string type_name;  // timing_type as written, combinational when absent
+  std::string when;       // state condition, empty when the arc always applies
   Table cell_rise, cell_fall, rise_transition, fall_transition;
   Table rise_constraint, fall_constraint;
+  bool isDelay() const { return !cell_rise.empty() || !cell_fall.empty(); }
 };
 
 struct LibPin {
-  std::string name;
+  std::string name;       // a bus bit is written name[i]
   std::string direction;  // input, output, inout, internal
   std::string function;   // output function, empty for inputs
   double capacitance = 0.0;
@@ -43,7 +49,9 @@ struct LibCell {
   std::string name;
   double area = 0.0;
   bool dont_use = false;
-  bool sequential = false;  // has ff, latch or a clocked arc
+  bool sequential = false;  // has ff, latch, statetable or a clocked arc
+  bool clock_cell = false;  // is_clock_cell or clock_gating_integrated_cell
+  int line = 0;             // line of the cell group in its file
   std::vector<LibPin> pins;
   const LibPin* pin(const std::string& name) const;
 };
@@ -51,6 +59,8 @@ struct LibCell {
 struct LibertyLibrary {
   std::string name;
   std::string file;
+  double time_scale = 1.0;  // file time unit in ps
+  double cap_scale = 1.0;   // file capacitance unit in fF
   double default_max_transition = -1.0;
   std::map<std::string, LibCell> cells;
 };

@@ -4,6 +4,7 @@
 #include <map>
 #include <memory>
 #include <string>
+#include <tuple>
 #include <vector>
 
 #include "eco/liberty.h"
@@ -26,34 +27,55 @@ struct Master {
   bool is_buffer = false;  // one input, one output, positive unate
   bool is_inverter = false;
   bool is_delay = false;   // a hold-delay cell family such as HB*
-  bool usable = true;      // false for dont_use, tie, fill, tap, clock-only cells
+  bool clock_only = false; // CK* families, or marked as clock cells in the Liberty
+  bool usable = true;      // false for dont_use, tie, fill, tap, decap, clock-only cells
 };
 
 class Library {
  public:
   // Loads every file of libraries.tsv (corner, set, path); Vt comes from the set.
-  void load(const std::vector<std::tuple<std::string, std::string, std::string>>& files);
+  // Files are read on up to `threads` threads.
+  void load(const std::vector<std::tuple<std::string, std::string, std::string>>& files, int threads = 3);
   void setMasterWidths(const std::map<std::string, double>& widths);
+  // Marks masters whose names match any glob pattern (* and ?) as unusable
+  void markDontUse(const std::vector<std::string>& patterns);
 
   const Master* master(const std::string& name) const;
-  // Same family and drive, other Vt, or nullptr
+  const std::map<std::string, std::unique_ptr<Master>>& masters() const { return masters_; }
+  // The corner's view, or the other corner's for a cell with a single view
+  const LibCell* view(const Master& m, Corner corner) const;
+
+  // Same family and drive, other Vt, usable and of the same width, or nullptr
   const Master* vtVariant(const Master& m, Vt vt) const;
-  // Same family and Vt, ordered by drive
+  // Usable masters of the same family and Vt, and m itself, ordered by drive
   std::vector<const Master*> sizes(const Master& m) const;
   // Usable buffers and delay cells of one Vt, or all Vt when Vt::Other
   std::vector<const Master*> buffers(Vt vt = Vt::Other) const;
 
-  // Arc delay and output slew at one corner, before derates; rise and fall worst
-  struct ArcResult { double delay = 0, slew = 0; bool found = false; };
+  // Arc delay and output slew at one corner, before derates. delay and slew are the worst
+  // (largest) over rise, fall and every state condition; delay_min and slew_min the smallest.
+  struct ArcResult {
+    double delay = 0, slew = 0;
+    double delay_min = 0, slew_min = 0;
+    double rise_delay = 0, fall_delay = 0, rise_slew = 0, fall_slew = 0;  // worst per output edge
+    bool found = false;
+  };
   ArcResult arc(const Master& m, Corner corner, const std::string& from, const std::string& to,
                 double input_slew, double load) const;
+  // Same, with separate input rise and fall transitions: a positive-unate arc's output rise
+  // follows the input rise, a negative-unate one the input fall, a non-unate one the worse;
+  // a rising-edge arc uses the clock's rise for both output edges
+  ArcResult arcEdges(const Master& m, Corner corner, const std::string& from, const std::string& to,
+                     double input_rise_slew, double input_fall_slew, double load) const;
   double inputCap(const Master& m, Corner corner, const std::string& pin) const;
-  // Setup or hold constraint of a sequential input pin
+  // Setup or hold constraint of a sequential input pin, the larger of rise and fall;
+  // 0 when the pin has no such check
   double constraint(const Master& m, Corner corner, const std::string& pin, bool setup,
                     double data_slew, double clock_slew) const;
 
  private:
   std::map<std::string, std::unique_ptr<Master>> masters_;
+  std::map<std::string, std::vector<Master*>> families_;
   std::vector<std::unique_ptr<LibertyLibrary>> libraries_;
 };
 
