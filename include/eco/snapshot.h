@@ -1,8 +1,10 @@
 // Snapshot reader
 #pragma once
 
+#include <initializer_list>
 #include <map>
 #include <string>
+#include <string_view>
 #include <unordered_map>
 #include <vector>
 
@@ -107,5 +109,44 @@ struct Design {
 
 // Reads every file of a snapshot folder. Throws InputError naming the file and line.
 Design readSnapshot(const std::string& folder);
+
+// One tab-separated file: an optional format line ("#elster-eco-snapshot", "1", kind),
+// a header of column names, then rows. Every error is an InputError naming the file and line.
+class TsvReader {
+ public:
+  TsvReader(const std::string& path, const std::string& kind, bool format_line);
+  TsvReader(const TsvReader&) = delete;
+  TsvReader& operator=(const TsvReader&) = delete;
+
+  const std::string& path() const { return path_; }
+  const std::vector<std::string>& header() const { return header_; }
+  int lineNumber() const { return line_number_; }
+
+  int column(const std::string& name) const;  // throws when missing
+  bool hasColumn(const std::string& name) const;
+
+  // Moves to the next row and checks its field count; blank lines are skipped
+  bool next();
+
+  std::string_view field(int column) const { return fields_[column]; }
+  std::string text(int column) const { return std::string(fields_[column]); }
+  double number(int column) const;
+  double optional(int column) const;  // kNone for '-'
+  int integer(int column) const;
+  bool flag(int column) const;        // 0 or 1
+  std::string oneOf(int column, std::initializer_list<const char*> allowed) const;
+  [[noreturn]] void fail(const std::string& message) const;
+
+ private:
+  bool nextLine();
+
+  std::string path_, text_;
+  size_t position_ = 0;
+  int line_number_ = 0, header_line_ = 0;
+  std::string_view line_;
+  std::vector<std::string_view> fields_;
+  std::vector<std::string> header_;
+  std::unordered_map<std::string, int> columns_;
+};
 
 }  // namespace eco
