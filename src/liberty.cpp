@@ -290,7 +290,12 @@ std::string readWhole(const std::string& path) {
     if (count == 0) break;
     text.append(chunk.data(), static_cast<size_t>(count));
   }
+
+  // a truncated or corrupt gzip stream ends early with an error instead of a short read
+  int code = Z_OK;
+  std::string message = gzerror(file, &code);
   gzclose(file);
+  if (code != Z_OK && code != Z_STREAM_END) throw InputError(path + ": read error: " + message);
   return text;
 }
 
@@ -322,9 +327,25 @@ class Builder {
       else if (attribute.name == "delay_model" && single(attribute) != "table_lookup")
         fail(attribute.line, "unsupported delay_model " + std::string(single(attribute)));
     }
+
+    // slews are converted to the 10-90% measure, as OpenSTA does between libraries
+    double lower[2] = {20, 20}, upper[2] = {80, 80}, derate = 1.0;
+    for (const Attribute& attribute : root.attributes) {
+      if (attribute.name == "slew_lower_threshold_pct_rise") lower[0] = number(attribute);
+      else if (attribute.name == "slew_lower_threshold_pct_fall") lower[1] = number(attribute);
+      else if (attribute.name == "slew_upper_threshold_pct_rise") upper[0] = number(attribute);
+      else if (attribute.name == "slew_upper_threshold_pct_fall") upper[1] = number(attribute);
+      else if (attribute.name == "slew_derate_from_library") derate = number(attribute);
+    }
+    if (lower[0] != lower[1] || upper[0] != upper[1])
+      fail(root.line, "rise and fall slew thresholds differ, which is not supported");
+    if (!(upper[0] > lower[0]) || !(derate > 0)) fail(root.line, "bad slew thresholds or slew_derate_from_library");
+    library_.slew_ratio = derate * 80.0 / (upper[0] - lower[0]);
+    library_.slew_scale = library_.time_scale * library_.slew_ratio;
+
     for (const Attribute& attribute : root.attributes)
       if (attribute.name == "default_max_transition")
-        library_.default_max_transition = number(attribute) * library_.time_scale;
+        library_.default_max_transition = number(attribute) * library_.slew_scale;
 
     // templates and bus types
     for (const Group& group : root.groups) {
@@ -432,7 +453,7 @@ class Builder {
   }
 
   // Normalizes a table to the axes of Table, in ps and fF
-  Table readTable(const Group& group, bool constraint) const {
+  Table readTable(const Group& group, bool constraint, bool transition = false) const {
     if (group.args.size() > 1) fail(group.line, std::string(group.type) + " needs one template name");
     Template shape;
     shape.variables.resize(3);
@@ -489,7 +510,7 @@ class Builder {
     for (int i = 0; i < dimensions; ++i) source_of[axes[i] == first ? 0 : 1] = i;
 
     Table table;
-    double scale_of_axis[2] = {library_.time_scale, constraint ? library_.time_scale : library_.cap_scale};
+    double scale_of_axis[2] = {library_.slew_scale, constraint ? library_.slew_scale : library_.cap_scale};
     std::vector<double>* targets[2] = {&table.index1, &table.index2};
     for (int k = 0; k < 2; ++k) {
       if (source_of[k] < 0) {
@@ -501,9 +522,10 @@ class Builder {
     size_t n1 = table.index1.size(), n2 = table.index2.size();
     table.values.resize(n1 * n2);
     bool transposed = dimensions == 2 && source_of[0] == 1;
+    double scale = transition ? library_.slew_scale : library_.time_scale;
     for (size_t i = 0; i < n1; ++i)
       for (size_t j = 0; j < n2; ++j)
-        table.values[i * n2 + j] = (transposed ? values[j * n1 + i] : values[i * n2 + j]) * library_.time_scale;
+        table.values[i * n2 + j] = (transposed ? values[j * n1 + i] : values[i * n2 + j]) * scale;
     return table;
   }
 
@@ -553,8 +575,8 @@ class Builder {
     for (const Group& table : group.groups) {
       if (table.type == "cell_rise") arc.cell_rise = readTable(table, false);
       else if (table.type == "cell_fall") arc.cell_fall = readTable(table, false);
-      else if (table.type == "rise_transition") arc.rise_transition = readTable(table, false);
-      else if (table.type == "fall_transition") arc.fall_transition = readTable(table, false);
+      else if (table.type == "rise_transition") arc.rise_transition = readTable(table, false, true);
+      else if (table.type == "fall_transition") arc.fall_transition = readTable(table, false, true);
       else if (table.type == "rise_constraint") arc.rise_constraint = readTable(table, true);
       else if (table.type == "fall_constraint") arc.fall_constraint = readTable(table, true);
     }
@@ -578,7 +600,7 @@ class Builder {
       } else if (attribute.name == "rise_capacitance") rise_cap = number(attribute) * library_.cap_scale;
       else if (attribute.name == "fall_capacitance") fall_cap = number(attribute) * library_.cap_scale;
       else if (attribute.name == "max_capacitance") pin.max_capacitance = number(attribute) * library_.cap_scale;
-      else if (attribute.name == "max_transition") pin.max_transition = number(attribute) * library_.time_scale;
+      else if (attribute.name == "max_transition") pin.max_transition = number(attribute) * library_.slew_scale;
       else if (attribute.name == "clock") pin.clock = flag(attribute);
     }
     if (!has_cap && (rise_cap >= 0 || fall_cap >= 0)) pin.capacitance = std::max(rise_cap, fall_cap);
@@ -623,6 +645,7 @@ class Builder {
     LibCell cell;
     cell.name = std::string(group.args[0]);
     cell.line = group.line;
+    cell.slew_ratio = library_.slew_ratio;
     if (library_.cells.count(cell.name)) fail(group.line, "cell " + cell.name + " is defined twice");
 
     for (const Attribute& attribute : group.attributes) {
@@ -651,21 +674,22 @@ class Builder {
 
     // a related pin that names a bus stands for each of its bits
     for (LibPin& pin : cell.pins) {
+      bool to_bus = std::any_of(pin.arcs.begin(), pin.arcs.end(),
+                                [&](const TimingArc& arc) { return buses.count(arc.related_pin) > 0; });
+      if (!to_bus) continue;
       std::vector<TimingArc> expanded;
-      bool changed = false;
       for (TimingArc& arc : pin.arcs) {
         auto bus = buses.find(arc.related_pin);
         if (bus == buses.end()) {
           expanded.push_back(std::move(arc));
           continue;
         }
-        changed = true;
         for (const std::string& bit : bus->second) {
           expanded.push_back(arc);
           expanded.back().related_pin = bit;
         }
       }
-      if (changed) pin.arcs = std::move(expanded);
+      pin.arcs = std::move(expanded);
     }
 
     for (const LibPin& pin : cell.pins) {

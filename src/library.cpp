@@ -329,6 +329,11 @@ Library::ArcResult Library::arcEdges(const Master& m, Corner corner, const std::
   return result;
 }
 
+double Library::slewRatio(const Master& m, Corner corner) const {
+  const LibCell* cell = view(m, corner);
+  return cell ? cell->slew_ratio : 1.0;
+}
+
 double Library::inputCap(const Master& m, Corner corner, const std::string& pin) const {
   const LibCell* cell = view(m, corner);
   if (!cell) throw InputError("master " + m.name + " has no Liberty view");

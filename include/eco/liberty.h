@@ -8,7 +8,9 @@
 
 namespace eco {
 
-// NLDM table in ps and fF, whatever the file's own units and variable order.
+// NLDM table in ps and fF, whatever the file's own units and variable order. Transitions
+// are on the 10-90% measure with no slew derate, the ASAP7 libraries' own, so a library
+// measured between other thresholds (fakeram7 uses 20-80%) is rescaled as OpenSTA does.
 // Delay and transition tables: index1 is the input transition, index2 the output load.
 // Constraint tables: index1 is the constrained pin's transition, index2 the related pin's.
 // A table that does not depend on one of the two has the single point 0 on that axis.
@@ -52,6 +54,7 @@ struct LibCell {
   bool sequential = false;  // has ff, latch, statetable or a clocked arc
   bool clock_cell = false;  // is_clock_cell or clock_gating_integrated_cell
   int line = 0;             // line of the cell group in its file
+  double slew_ratio = 1.0;  // its library's slew_ratio
   std::vector<LibPin> pins;
   const LibPin* pin(const std::string& name) const;
 };
@@ -61,6 +64,8 @@ struct LibertyLibrary {
   std::string file;
   double time_scale = 1.0;  // file time unit in ps
   double cap_scale = 1.0;   // file capacitance unit in fF
+  double slew_scale = 1.0;  // file transition to ps on the 10-90% measure
+  double slew_ratio = 1.0;  // own measure to the 10-90% one, in the same time unit
   double default_max_transition = -1.0;
   std::map<std::string, LibCell> cells;
 };

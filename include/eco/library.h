@@ -67,6 +67,9 @@ class Library {
   // a rising-edge arc uses the clock's rise for both output edges
   ArcResult arcEdges(const Master& m, Corner corner, const std::string& from, const std::string& to,
                      double input_rise_slew, double input_fall_slew, double load) const;
+  // Factor from a transition on this master's own pins, as OpenSTA reports it there, to the
+  // 10-90% measure of every table here (1 for ASAP7 cells, 4/3 for fakeram7 at 20-80%)
+  double slewRatio(const Master& m, Corner corner) const;
   double inputCap(const Master& m, Corner corner, const std::string& pin) const;
   // Setup or hold constraint of a sequential input pin, the larger of rise and fall;
   // 0 when the pin has no such check
