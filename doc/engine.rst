@@ -1,0 +1,361 @@
+elster-eco engine
+=================
+
+The engine ``elster-eco-engine`` makes every decision of an ECO round. It
+reads one snapshot of the routed block and the Liberty files that the
+snapshot names, predicts the effect of each candidate change in all four
+scenes, and keeps only the changes that pass the acceptance rules of the
+specification (section Engine acceptance rules). You normally never call it
+yourself, because the Tcl layer calls ``plan`` and ``check`` in each round,
+but you can run it on a saved snapshot to see what it would do and why it
+left a violation.
+
+Running a plan
+--------------
+
+.. code-block:: sh
+
+   elster-eco-engine plan --snapshot run/round1/snapshot --out /tmp/plan1
+   elster-eco-engine plan --snapshot run/round2/snapshot --start run/round1/snapshot \
+       --round 2 --out /tmp/plan2 --option area_budget_pct=1.5
+
+``--start`` gives the slacks that the acceptance rules compare against and
+the area that the budget is counted from. Leave it out in the first round.
+``--option`` overrides one value of ``options.tsv`` for this call only. The
+command prints each step with its run time, and exits with 0 when it wrote a
+plan, 2 on bad input (the message names the file and the object, and only
+``error.txt`` is written to the output folder), and 1 when a step failed
+after the input was accepted.
+
+The plan folder contains these files.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``changes.tcl``
+     - the change list, in the format of the specification (section Change
+       list)
+   * - ``regions.tsv``
+     - the bounds each change was accepted on, read by ``check``
+   * - ``predicted.tsv``
+     - every endpoint a change reaches, with its slacks before and after
+   * - ``report.tsv``
+     - one row for every violation the plan leaves, with its reason
+   * - ``summary.tsv``
+     - WNS, TNS and violation count of each scene and check, before and
+       after the plan
+   * - ``report.txt``
+     - the same as counts by reason, with the changes by kind, the area and
+       the run time of each step
+   * - ``plan.log``
+     - every accepted change with its figures, and each phase's run time
+
+The design name on the change list's second line is taken from a ``design``
+row of ``options.tsv``. Without that row the list is written for ``block``.
+
+Order of work
+-------------
+
+Violations are worked in three phases, always in this order:
+
+1. electrical: every net with a slew or capacitance violation, the worst
+   ratio of value to limit first;
+2. setup: every endpoint below zero setup slack, the worst first;
+3. hold: every endpoint below zero hold slack, the worst first.
+
+Hold comes last because a hold fix costs slow-corner delay, and it may spend
+only the positive setup room that is left after the electrical and setup
+moves. Within a phase the engine takes one violation at a time, builds its
+candidates, judges all of them and accepts the best one. It repeats this
+until the violation is predicted fixed or no candidate passes. Every accepted
+change becomes part of the predicted state, so the next candidate is judged
+on the block with all earlier changes applied.
+
+Moves
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - move
+     - kind
+     - used for
+     - candidates
+     - cost
+   * - Vt swap toward SLVT
+     - ``vt_swap``
+     - setup
+     - the eight cells of the worst listed path with the largest arc delay,
+       each to every faster Vt
+     - no area, less hold slack
+   * - upsizing
+     - ``resize``
+     - setup, slew, capacitance
+     - the next two drives (three for an electrical fix) of the same family
+       and Vt
+     - free sites on the right of the cell
+   * - load split
+     - ``buffer``
+     - slew, capacitance, setup
+     - for an electrical fix, the farther half of the loads behind an RVT
+       buffer up to x8; for setup, every load of a critical net except the
+       next pin of the path, behind an RVT buffer up to x4
+     - a new cell and net
+   * - driver clone
+     - ``clone``
+     - slew, capacitance
+     - a copy of a combinational driver with one output, taking the farther
+       half of the loads
+     - a new cell and net, more load on the driver's inputs
+   * - Vt swap toward RVT, downsizing
+     - ``vt_swap``, ``resize``
+     - hold
+     - every cell of the worst hold path, to each slower Vt and one drive
+       smaller
+     - no area or less, less setup slack
+   * - delay insertion
+     - ``delay``
+     - hold
+     - a chain of buffers in front of the endpoint or of another input pin
+       of the hold path
+     - new cells and nets, slow-corner delay
+
+A candidate is judged by the prediction in every scene. Among the candidates
+that pass, the electrical phase takes the largest reduction of the net's
+worst violation, the setup phase the largest gain of slow-corner TNS summed
+over both modes (a move that adds area counts half), and the hold phase the
+largest gain of hold slack at the endpoint.
+
+New masters keep to the stock flow's dont-use list for ASAP7 (``*x1p*`` and
+``*xp*``), because the fractional drives have poor pin access, and never use a
+clock-only family such as the CK cells.
+
+Acceptance rules
+----------------
+
+Each rule applies to the predicted value of every pin the move reaches. A
+value that already breaks its bound before the move only has to get no worse.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - scenes
+     - the move is refused when
+   * - slew, capacitance
+     - all
+     - a pin goes over its limit, or a pin already over it gets worse
+   * - hold
+     - fast corner
+     - an endpoint falls below the hold guard (``hold_guard_ps``), or below
+       its slack before the move where that is already lower
+   * - hold
+     - slow corner
+     - an endpoint falls below the smaller of zero and its start slack
+   * - setup
+     - fast corner
+     - an endpoint falls below the smaller of zero and its start slack
+   * - setup
+     - slow corner
+     - an endpoint falls below its mode's starting WNS
+   * - setup, electrical and setup moves
+     - slow corner
+     - an endpoint falls below the smaller of zero and its start slack, or
+       (setup moves only) the slow-corner TNS summed over both modes does
+       not rise
+   * - setup, hold moves
+     - slow corner
+     - an endpoint falls below the smaller of zero and its slack before the
+       move, so a hold move spends only positive room
+
+The start slack is the slack in the ``--start`` snapshot. A pin that is new
+since the start uses its slack in the current snapshot.
+
+Hold fixes and hold-setup conflicts
+-----------------------------------
+
+For each hold endpoint the engine first tries the moves that cost no area:
+Vt swaps back toward RVT and downsizing on the worst hold path. It then
+inserts delay.
+
+A delay cell gives less at the fast corner than it costs at the slow one, and
+cells come in whole units, so the engine costs every insertion as a whole
+chain. Each usable buffer and HB cell of every Vt is given a fast-corner
+gain (its smaller arc delay at the fast corner with the fast scenes' early
+derate) and a slow-corner cost (its larger arc delay at the slow corner with
+the slow scenes' late derate), both at a nominal input slew and a load of
+its own input plus 0.3 fF. The cheapest chain of up to eight cells whose
+gains add up to the need (the hold guard minus the worst fast-corner slack)
+is found by dynamic programming in 0.1 ps steps, so a cheap cell ranked by
+cost per picosecond is preferred until a smaller one finishes the need.
+
+Every input pin of the hold path is an insertion point, from the endpoint
+back to the launching flop. A delay there also delays every setup path
+through the pin, so a point passes only if its own setup room, the smallest
+setup slack through the pin over both slow scenes, covers the chain's cost.
+Points that pass are judged by the prediction, the shortest chain first.
+A side branch before the short and long paths join usually has more room
+than the endpoint.
+
+When no point passes, or every point that passed was refused by a slow-corner
+setup rule, the endpoint is a hold-setup conflict. The engine then takes the
+point that came closest, follows the worst setup path through it in the
+limiting slow scene (back to its startpoint by the worst input slack and on
+to its endpoint by the worst load slack), and swaps up to four cells of that
+path that are not on the hold path toward SLVT. These swaps are hold moves
+(``purpose=hold``) and must raise the predicted setup slack at the setup
+path's endpoint. The insertion is then tried again, and depends on the swaps.
+If it still fails, the endpoint is reported as ``hold_setup_conflict`` with
+the needed delay, the best point, its cost, its room and the limiting scene.
+
+Placement
+---------
+
+The site map starts from the free intervals of ``sites.tsv``. A new cell (or a
+chain of cells, which abut in one interval) goes to the nearest site-aligned
+position whose centre is within ``search_radius_um`` of the target point,
+measured as Manhattan distance. The target is the pin in front of which a
+delay chain goes, the centre of the moved loads for a buffer or clone, or the
+midpoint between driver and load for a buffer on a net with one load. Every
+free interval in reach is tried in each gcell column it crosses, nearest
+first.
+
+A position is usable only where routing stays possible. Its gcell must keep
+``spare_tracks`` free M2 tracks and M3 tracks after every fix already placed
+there, counting one track on each layer for every new pin, and each of its
+four neighbours must keep ``spare_tracks`` as it is. A layer with no capacity
+in a neighbour, such as over a macro, is not counted. This is a filter, not a
+ranking: the nearest usable position wins. A fix that finds none is refused
+with ``no_room``.
+
+A resized cell keeps its origin and grows into free sites on its right, so
+no other cell moves. Sites that a smaller cell frees go back to the map. A
+cell with a pin on a clock or dont-touch net is resized only where that pin's
+shapes, placed with the cell's orientation, stay exactly where they were. The
+same test is applied to Vt swaps, which share the layout.
+
+Protected objects
+-----------------
+
+The engine never edits a clock net, a clock cell (``kind`` clock), a macro, a
+tap, a filler, a tie cell or a dont-touch cell or net. In practice this means:
+
+* only ``logic``, ``sequential`` and ``port`` cells are swapped, resized or
+  cloned;
+* loads are moved only off nets that are neither clock, dont-touch nor
+  special, and only load pins of editable cells are moved;
+* a clone is made only when every input net of the driver is editable,
+  because the clone connects to them;
+* a flop keeps its clock pin shape through the resize rule above.
+
+Area budget
+-----------
+
+The base is the standard-cell area of the ``--start`` snapshot without
+fillers, taps and macros, from the Liberty areas. Changes of earlier rounds
+count against the budget as the growth of the current snapshot over that
+base. A move that adds area is refused once the total would pass
+``area_budget_pct`` of the base, and a move that frees area gives it back.
+The default of 2.5% leaves a reserve below the 3% bar for later rounds.
+
+Dependencies and regions
+------------------------
+
+Every change lists in ``depends`` the earlier changes it relies on:
+
+* a change to a cell that an earlier change swapped or resized, or on a net
+  that an earlier change split;
+* a hold move that lowers an endpoint's slow setup slack into room that
+  earlier changes made there (without their gains it would break its floor),
+  and likewise a move that lowers a fast hold slack into hold slack that
+  earlier changes made;
+* a delay insertion on the Vt swaps of its setup speed-up.
+
+Within one round a net or load pin is split at most once, so later changes
+never need a net that an earlier one of the same round created.
+
+``regions.tsv`` lists, for each change, every pin and scene on which the
+prediction lowered a value, with the bound the change was accepted on. The
+``check`` command withdraws a change when the re-timed value breaks one of
+its bounds: a setup or hold slack below the bound, a slew or load above it.
+Pins of new cells appear under their new names.
+
+.. list-table::
+   :header-rows: 1
+
+   * - column
+     - contents
+   * - change
+     - the change number
+   * - object
+     - the endpoint or pin
+   * - scene
+     - the scene name
+   * - check
+     - ``setup``, ``hold``, ``slew`` or ``cap``
+   * - bound
+     - the bound, in ps or fF
+   * - predicted
+     - the predicted value after the change
+
+Reports
+-------
+
+``report.tsv`` has one row for every violation the plan leaves in the
+prediction, in every scene, for setup and hold slack at endpoints and for
+slew and capacitance at every pin. ``start`` and ``final`` are the slack in
+ps, or the limit minus the value for slew (ps) and capacitance (fF), in the
+start snapshot and after the plan. Each row has one reason.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reason
+     - given when
+   * - ``clock_network``
+     - the pin is on the clock network, or every move was refused because it
+       would touch it
+   * - ``hold_setup_conflict``
+     - no insertion point had the setup room for the cheapest chain, even
+       after the setup speed-up
+   * - ``dont_touch``
+     - no candidate could be built because every move would touch a
+       dont-touch cell or net
+   * - ``macro_pin``
+     - the pin is a macro pin and no candidate could be built
+   * - ``area_budget``
+     - at least one candidate was refused because the budget was spent
+   * - ``no_room``
+     - at least one candidate found no usable site, or no free sites on the
+       right for a resize, and none was refused for area
+   * - ``no_legal_move``
+     - every candidate was refused by the acceptance rules, or none could be
+       built for another cause
+   * - ``not_realised``
+     - not given by the plan. It marks a violation that a change was
+       predicted to fix but that the re-timed or routed block still shows
+
+The ``detail`` column gives the figures behind the reason: the number of
+candidates and the cause each was refused for, the last rule broken with its
+pin, scene and value, and for a conflict the needed delay, the cost and the
+room.
+
+``summary.tsv`` has one row per scene and check (``setup``, ``hold``,
+``slew``, ``cap``) with ``wns_before``, ``tns_before``, ``count_before``,
+``wns_after``, ``tns_after`` and ``count_after``. For slew and capacitance
+the values are the limit minus the value, so negative is a violation here
+too. ``predicted.tsv`` has the endpoint and, for each scene,
+``setup_slack_before``, ``setup_slack_after``, ``hold_slack_before`` and
+``hold_slack_after`` with the scene name after a dot.
+
+Limits of the current engine
+----------------------------
+
+* A load that is a top-level port is never moved, so an output port with a
+  hold violation can be fixed only on a side branch.
+* Setup moves use the paths listed in ``paths.tsv``. An endpoint without a
+  listed path is not worked.
+* A net or load pin is split at most once per round. Further splits wait for
+  the next round's snapshot.
