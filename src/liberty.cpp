@@ -646,6 +646,7 @@ class Builder {
     cell.name = std::string(group.args[0]);
     cell.line = group.line;
     cell.slew_ratio = library_.slew_ratio;
+    cell.default_max_transition = library_.default_max_transition;
     if (library_.cells.count(cell.name)) fail(group.line, "cell " + cell.name + " is defined twice");
 
     for (const Attribute& attribute : group.attributes) {

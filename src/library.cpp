@@ -334,6 +334,19 @@ double Library::slewRatio(const Master& m, Corner corner) const {
   return cell ? cell->slew_ratio : 1.0;
 }
 
+double Library::maxTransition(const Master& m, Corner corner, const std::string& pin) const {
+  const LibCell* cell = view(m, corner);
+  const LibPin* found = cell ? cell->pin(pin) : nullptr;
+  if (!found) return -1.0;
+  return found->max_transition >= 0 ? found->max_transition : cell->default_max_transition;
+}
+
+double Library::maxCapacitance(const Master& m, Corner corner, const std::string& pin) const {
+  const LibCell* cell = view(m, corner);
+  const LibPin* found = cell ? cell->pin(pin) : nullptr;
+  return found ? found->max_capacitance : -1.0;
+}
+
 double Library::inputCap(const Master& m, Corner corner, const std::string& pin) const {
   const LibCell* cell = view(m, corner);
   if (!cell) throw InputError("master " + m.name + " has no Liberty view");

@@ -55,6 +55,7 @@ struct LibCell {
   bool clock_cell = false;  // is_clock_cell or clock_gating_integrated_cell
   int line = 0;             // line of the cell group in its file
   double slew_ratio = 1.0;  // its library's slew_ratio
+  double default_max_transition = -1.0;  // its library's, -1 when absent
   std::vector<LibPin> pins;
   const LibPin* pin(const std::string& name) const;
 };

@@ -70,6 +70,11 @@ class Library {
   // Factor from a transition on this master's own pins, as OpenSTA reports it there, to the
   // 10-90% measure of every table here (1 for ASAP7 cells, 4/3 for fakeram7 at 20-80%)
   double slewRatio(const Master& m, Corner corner) const;
+  // Liberty limits of a pin, -1 when the Liberty sets none. A pin without its own
+  // max_transition takes its library's default_max_transition. Both transitions are on the
+  // 10-90% measure, so divide by slewRatio to compare with a snapshot's max_slew.
+  double maxTransition(const Master& m, Corner corner, const std::string& pin) const;
+  double maxCapacitance(const Master& m, Corner corner, const std::string& pin) const;
   double inputCap(const Master& m, Corner corner, const std::string& pin) const;
   // Setup or hold constraint of a sequential input pin, the larger of rise and fall;
   // 0 when the pin has no such check
