@@ -146,7 +146,6 @@ std::string checkChange(const Change& change, const std::set<int>& earlier) {
   if (!std::isfinite(change.area_um2)) return "area is not a number";
   for (int id : change.depends)
     if (!earlier.count(id)) return "depends on change " + std::to_string(id) + ", which is not an earlier change";
-  if (change.commands.empty()) return "change " + std::to_string(change.id) + " has no commands";
   return "";
 }
 
@@ -233,6 +232,7 @@ void writeChangeList(const ChangeList& list, const std::string& path) {
   std::set<int> earlier;
   for (const Change& change : list.changes) {
     std::string reason = checkChange(change, earlier);
+    if (reason.empty() && change.commands.empty()) reason = "no commands";
     for (size_t i = 0; reason.empty() && i < change.commands.size(); ++i) {
       reason = checkCommand(change.commands[i]);
       if (!reason.empty()) reason = "'" + change.commands[i] + "': " + reason;
@@ -340,9 +340,7 @@ ChangeList readChangeList(const std::string& path) {
       }
       for (const char* key : {"kind", "purpose", "target", "depends", "area_um2"})
         if (!seen.count(key)) throw fail(line_number, std::string("missing attribute ") + key);
-      change.commands.push_back("");  // placeholder so checkChange sees a command
       std::string reason = checkChange(change, earlier);
-      change.commands.clear();
       if (!reason.empty()) throw fail(line_number, reason);
       earlier.insert(change.id);
       list.changes.push_back(std::move(change));
