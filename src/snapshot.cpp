@@ -587,6 +587,13 @@ double Design::option(const std::string& name, double fallback) const {
   return value;
 }
 
+std::vector<Scene> readScenes(const std::string& folder) {
+  Design design;
+  design.folder = folder;
+  readScenes(design);
+  return design.scenes;
+}
+
 Design readSnapshot(const std::string& folder) {
   Design design;
   design.folder = folder;

@@ -107,8 +107,11 @@ struct Design {
   double option(const std::string& name, double fallback) const;
 };
 
-// Reads every file of a snapshot folder. Throws InputError naming the file and line.
+// Reads every file of a snapshot folder. Throws InputError naming the file and line. Each file
+// is FOLDER/KIND.tsv, and KIND is the third word of its format line.
 Design readSnapshot(const std::string& folder);
+// Reads scenes.tsv alone
+std::vector<Scene> readScenes(const std::string& folder);
 
 // One tab-separated file: an optional format line ("#elster-eco-snapshot", "1", kind),
 // a header of column names, then rows. Every error is an InputError naming the file and line.
