@@ -178,8 +178,11 @@ A snapshot is a folder of tab-separated files. Each file begins with a format
 line, ``#elster-eco-snapshot``, ``1`` and the file's kind separated by tabs,
 followed by one header line of column names. Times are in ps, capacitance in
 fF, distance in um and resistance in kohm. A flag is ``0`` or ``1``, and a
-value that does not apply is ``-``. Names are written exactly as OpenROAD's
-``get_full_name`` gives them, and a pin is ``INSTANCE/PIN`` or a port name.
+value that does not apply is ``-``. Instance and net names are written
+exactly as the database stores them (``getName`` of the dbInst or dbNet, so a
+flattened register keeps its escapes, as in ``u_sched.q_reg\[3\]``), and a
+pin is ``INSTANCE/PIN`` or a port name. OpenSTA's commands accept these names
+as they are.
 Columns that repeat for each scene or corner carry its name after a dot, in
 the order of ``scenes.tsv`` or of the corners in it.
 
@@ -329,8 +332,9 @@ Change list
 -----------
 
 A change list is a Tcl file that OpenROAD sources on a loaded block. It uses
-only ``replace_cell``, ``make_net``, ``make_instance``, ``place_inst``,
-``connect_pin`` and ``disconnect_pin``, always with explicit names, masters,
+only ``replace_cell``, ``odb::dbNet_create``, ``make_instance``,
+``place_inst``, ``connect_pin`` and ``disconnect_pin``, always with explicit
+names, masters,
 locations and orientations, and every name is a braced Tcl word. The file
 starts with two comment lines, and each change is a group of commands after a
 ``# change`` line that gives its number and its attributes as ``key=value``
@@ -343,7 +347,7 @@ words.
    # change 3 kind=vt_swap purpose=setup target={u_sched/q_reg[3]/D} depends= area_um2=0
    replace_cell {u_sched/_1234_} NAND2x1_ASAP7_75t_L
    # change 4 kind=buffer purpose=hold target={ram_3/addr_in[2]} depends=3 area_um2=0.0875
-   make_net {eco_r1_n4}
+   odb::dbNet_create [ord::get_db_block] {eco_r1_n4}
    make_instance {eco_r1_c4} BUFx2_ASAP7_75t_R
    place_inst -name {eco_r1_c4} -origin {41.580 118.260} -orientation R0 -status PLACED
    disconnect_pin {net_812} {ram_3/addr_in[2]}
@@ -370,7 +374,9 @@ words.
      - added cell area, negative for a smaller cell
 
 New cells are named ``eco_rROUND_cNUMBER`` and new nets ``eco_rROUND_nNUMBER``.
-A resized cell keeps its origin. The apply layer never legalizes, so the
+A new net is made with ``odb::dbNet_create`` because ``make_net`` in
+this OpenROAD appends a number to the name it is given. A resized cell keeps
+its origin. The apply layer never legalizes, so the
 placement after sourcing the file is exactly the one the file gives. A
 withdrawn change is removed from the file together with its dependants.
 
