@@ -188,6 +188,13 @@ std::string checkCommand(const std::string& line) {
   std::vector<std::string> words;
   std::string error;
   if (line.find('\n') != std::string::npos || line.find('\r') != std::string::npos) return "line end inside a command";
+  // new nets come from OpenDB, because make_net appends a number to the name
+  const std::string net_create = "odb::dbNet_create [ord::get_db_block] ";
+  if (line.compare(0, net_create.size(), net_create) == 0) {
+    if (!splitWords(line.substr(net_create.size()), words, error)) return error;
+    if (words.size() != 1) return "odb::dbNet_create takes the block and one net";
+    return words[0].empty() ? "empty net name" : "";
+  }
   if (!splitWords(line, words, error)) return error;
   if (words.empty()) return "empty command";
   const std::string& command = words[0];
@@ -199,10 +206,6 @@ std::string checkCommand(const std::string& line) {
     if (words.size() != 3) return command + " takes an instance and a master";
     std::string reason = name(1);
     return reason.empty() ? master(2) : reason;
-  }
-  if (command == "make_net") {
-    if (words.size() != 2) return "make_net takes one net";
-    return name(1);
   }
   if (command == "connect_pin" || command == "disconnect_pin") {
     if (words.size() != 3) return command + " takes a net and a pin";
