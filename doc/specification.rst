@@ -170,6 +170,11 @@ first line is the format line.
    * - ``max_paths``
      - 20000
      - most paths exported for one scene and check
+   * - ``dont_use``
+     - empty
+     - masters that the engine never places, as a Tcl list of glob patterns;
+       give the flow's own list (for ASAP7 ``*x1p*_ASAP7* *xp*_ASAP7* SDF*
+       ICG*``) so that the tool uses the cells the flow was allowed to use
 
 Snapshot
 --------
