@@ -1,7 +1,7 @@
 # Change list apply
 
 namespace eval eco {
-    variable change_commands {replace_cell make_net make_instance place_inst connect_pin disconnect_pin}
+    variable change_commands {replace_cell odb::dbNet_create make_instance place_inst connect_pin disconnect_pin}
 
     # applied changes in order, each a dict of number, undo, cells, nets
     variable applied {}
@@ -103,8 +103,11 @@ proc eco::check_command_form {file line command} {
         replace_cell - make_instance - connect_pin - disconnect_pin {
             set count 2
         }
-        make_net {
-            set count 1
+        odb::dbNet_create {
+            if {[llength $words] != 2 || [lindex $words 0] ne {[ord::get_db_block]}} {
+                eco::change_error $file $line "odb::dbNet_create takes \[ord::get_db_block\] and a net name"
+            }
+            return
         }
         place_inst {
             if {[llength $words] % 2 != 0} {
@@ -215,9 +218,10 @@ proc eco::prepare_command {command} {
             }
             lappend undo [list replace_cell $name [$old_master getName]]
         }
-        make_net {
+        odb::dbNet_create {
+            set name [lindex $command 2]
             if {[$block findNet $name] ne "NULL"} {
-                error "make_net: net $name exists"
+                error "odb::dbNet_create: net $name exists"
             }
             lappend undo [list delete_net $name]
             lappend nets $name
@@ -308,6 +312,11 @@ proc eco::build_rows {} {
     }
     set heights [lsort -integer -unique [lmap {y info} $row_sites {lindex $info 3}]]
 
+    # fill masters of the input, used again after routing
+    variable fill_masters
+    set record_fill [expr {![info exists fill_masters]}]
+    set masters {}
+
     # instances, blockages and halos
     foreach inst [$block getInsts] {
         if {![$inst isPlaced]} {
@@ -315,6 +324,9 @@ proc eco::build_rows {} {
         }
         set box [$inst getBBox]
         set kind [expr {[[$inst getMaster] getType] eq "CORE_SPACER" ? "fill" : "cell"}]
+        if {$kind eq "fill" && $record_fill} {
+            dict set masters [[$inst getMaster] getName] 1
+        }
         set xlo [$box xMin]
         set ylo [$box yMin]
         set xhi [$box xMax]
@@ -334,6 +346,9 @@ proc eco::build_rows {} {
         }
         set box [$blockage getBBox]
         eco::add_to_rows "placement blockage" blockage [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }
+    if {$record_fill} {
+        set fill_masters [dict keys $masters]
     }
     set rows_valid 1
 }
@@ -476,19 +491,14 @@ proc eco::restore_fill {name master x y orient status source supplies} {
     }
 }
 
-# Run one change list command. OpenROAD's make_net appends a number to the
-# name it is given, so the net is renamed to the name in the list.
+# Run one change list command
 proc eco::run_command {command} {
     set name [lindex $command 1]
     switch -- [lindex $command 0] {
-        make_net {
-            set net [uplevel #0 [list make_net $name]]
-            if {$net eq "" || $net eq "0"} {
-                error "no net was made"
-            }
-            set db_net [sta::sta_to_db_net $net]
-            if {[$db_net getName] ne $name} {
-                $db_net rename $name
+        odb::dbNet_create {
+            set name [lindex $command 2]
+            if {[uplevel #0 $command] eq "NULL" || [[ord::get_db_block] findNet $name] eq "NULL"} {
+                error "net $name was not made"
             }
         }
         make_instance {
