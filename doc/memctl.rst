@@ -533,8 +533,9 @@ the core and PHY side use after their own reset.
      - [31] set after an uncorrectable read, [``TAG_WIDTH``-1:0] its tag
 
 The read-only registers are counted in the core. A read of one of them
-requests a copy through a synchronized handshake and ends when the copy
-arrives, so it waits while the core is in reset. A write of ``PHY_TIMING`` or
+requests a copy of all four through a synchronized handshake, holds the copy
+in the register domain and ends in the next cycle, so it waits while the core
+is in reset. A write of ``PHY_TIMING`` or
 ``CORE_CONFIG`` ends at once and starts a handshake that copies the register
 to its domain. A second write waits until the copy is done. The values held
 in the PHY side and the core change only at the end of a handshake, while
@@ -647,7 +648,7 @@ configuration. Each is placed as one instance in ``memctl_sram``.
      - count (full)
      - bits used
    * - command queue
-     - ``fakeram7_256x34``
+     - ``fakeram7_256x32``
      - 1
      - 31: write, address 24, buffer entry 6
    * - write-data buffer, data
@@ -682,7 +683,7 @@ The data word is 128 bits. A 256x32 macro is the narrowest one with a model
 that holds 32 bits, so each buffer needs 128 / 32 = 4 data macros. With
 64-bit lanes the code of a word is 2 x 8 = 16 bits, which fits one 64x21
 macro beside the two lane enables. The command queue entry is 1 + 24 + 6 =
-31 bits, which fits one 256x34. The reorder buffer needs one more 64x21 for
+31 bits, which fits one 256x32. The reorder buffer needs one more 64x21 for
 the tags, so the count is 1 + (4 + 1) + (4 + 1) + 1 = 12.
 
 The buffers hold 64 entries, the depth of the 64x21 macros. A read is in
@@ -717,10 +718,76 @@ To be measured.
 Verification
 ------------
 
-The smoke test is ``tests/cases/memctl/Makefile.smoke``. See
-`Smoke test`_.
+The smoke test is a self-checking Verilator testbench,
+``tests/cases/memctl/tb/memctl_tb.sv``, that drives the full-size ``memctl``
+through its ports only. It holds a reference model of the memory at the host
+level and a model of the memory behind the DFI, and it checks the following:
+
+* every response against the values that its address may hold, its tag and
+  order against the accepted reads, and its status against the errors
+  injected into the stored word;
+* every DFI command against the bank state and the reset values of
+  ``T_RCD``, ``T_RP`` and ``T_RAS``, and every DFI write against the host
+  write that it carries;
+* the reset rules at the ports: ``host_cmd_ready`` low while the core or the
+  PHY side is in reset, no response while the core is in reset, idle DFI
+  outputs while the PHY side is in reset and no completed register transfer
+  while the register bus is in reset;
+* the status registers against the responses that the bench has seen.
+
+Errors are injected only into words that no command in flight touches, so
+the status of every later read is known.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it covers
+   * - ``traffic``
+     - random reads and writes with stalls on both host ports, partial
+       writes and errors injected between rounds, with the PHY clock at 1,
+       0.7 and 1.4 times the core's rate
+   * - ``coremux``
+     - the same traffic with ``phy_clk_sel`` = 1
+   * - ``ordering``
+     - read after write, write after write, write after read and read after
+       read to one address, row hits that may pass an older command, and
+       random traffic on 8 addresses
+   * - ``core_reset``, ``core_reset_coremux``
+     - three core resets in mid-traffic with a read latency of 40 cycles, so
+       reads return after the reset and must be dropped, one of them repeated
+       before the old reads return, and a command held on the port so that
+       it is offered in the first cycle after each reset
+   * - ``phy_reset``, ``phy_reset_coremux``
+     - three PHY resets in mid-traffic, with aborted reads, a command offered
+       in the first cycle after each reset and a precharge of all banks as
+       the first DFI command
+   * - ``reg_reset``
+     - register readback, errors on unused and read-only addresses, a larger
+       ``T_RCD`` seen on the DFI, a register reset during a status read and
+       traffic, an access in the first cycle after it, and the reset values
+       copied to the core and the PHY side
+   * - ``ecc``
+     - one and two flipped bits in each lane, correction switched off, and
+       errors under random traffic
 
 Smoke test
 ^^^^^^^^^^
 
-To be written.
+You run the smoke test from the project's root:
+
+.. code-block:: sh
+
+   make -f tests/cases/memctl/Makefile.smoke            # lint, synth, smoke
+   make -f tests/cases/memctl/Makefile.smoke bad-input  # must report a failure
+   make -f tests/cases/memctl/Makefile.smoke cells      # ORFS synthesis counts
+
+The runs are those of the bench in ``tests/cases/memctl/design.json``, so
+signoff's bench check runs the same ones. Each prints its progress and ends
+with ``BENCH PASS`` or ``BENCH FAIL``, and the make target fails unless all
+pass. Outputs go to ``build/memctl-rtl``.
+
+The platform's fakeram7 models OR each write into the old word, which no real
+SRAM does. The smoke test therefore compiles copies of them, made under
+``build/memctl-rtl/models`` at build time, in which that expression is a
+plain write. Signoff's bench makes the same change.

@@ -85,10 +85,6 @@ module memctl_phy #(
     for (int b = 0; b < BANKS; b++) all_ras_done &= ras_wait[b] == '0;
   end
 
-  function automatic logic [4:0] start(logic [4:0] cycles);
-    return cycles == '0 ? '0 : cycles - 1'b1;
-  endfunction
-
   // outstanding reads and fences, in issue order
   logic [SLOT_BITS+1:0] outstanding [FIFO_DEPTH];
   logic [COUNT_BITS-1:0] outstanding_count;
@@ -131,11 +127,11 @@ module memctl_phy #(
       if (command_pop)
         case (kind)
           KIND_ACT: begin
-            rcd_wait[bank] <= start(t_rcd);
-            ras_wait[bank] <= start(t_ras);
+            rcd_wait[bank] <= t_rcd - 1'b1;
+            ras_wait[bank] <= t_ras - 1'b1;
           end
-          KIND_PRE: rp_wait[bank] <= start(t_rp);
-          KIND_PREA: for (int b = 0; b < BANKS; b++) rp_wait[b] <= start(t_rp);
+          KIND_PRE: rp_wait[bank] <= t_rp - 1'b1;
+          KIND_PREA: for (int b = 0; b < BANKS; b++) rp_wait[b] <= t_rp - 1'b1;
           default: ;
         endcase
     end

@@ -75,24 +75,29 @@ module memctl_regs #(
   assign core_busy = core_config_request || core_ack;
   assign phy_busy = phy_config_request || phy_ack;
 
+  logic phy_written, core_written;
+
+  assign phy_written = write_phy && !phy_busy;
+  assign core_written = write_core && !core_busy;
+
   always_comb begin
     reg_pready = access;
     reg_pslverr = access && (!known || (reg_pwrite && reg_paddr >= ADDR_CORRECTED));
-    reg_prdata = '0;
-    if (write_phy) reg_pready = !phy_busy;
-    if (write_core) reg_pready = !core_busy;
+    if (write_phy) reg_pready = phy_written;
+    if (write_core) reg_pready = core_written;
     if (read_status) reg_pready = status_held;
-    if (access && !reg_pwrite)
-      case (reg_paddr)
-        ADDR_PHY_TIMING:  reg_prdata = {11'd0, phy_config[14:10], 3'd0, phy_config[9:5], 3'd0, phy_config[4:0]};
-        ADDR_CORE_CONFIG: reg_prdata = {16'd0, core_config[9:2], 6'd0, core_config[1:0]};
-        ADDR_CORRECTED:   reg_prdata = {16'd0, held_corrected};
-        ADDR_UNCORRECTED: reg_prdata = {16'd0, held_uncorrectable};
-        ADDR_PARTIAL:     reg_prdata = {16'd0, held_partial};
-        ADDR_ERROR_TAG:   reg_prdata = {held_error_tag[TAG_WIDTH], (31 - TAG_WIDTH)'(0), held_error_tag[TAG_WIDTH-1:0]};
-        default:          reg_prdata = '0;
-      endcase
   end
+
+  always_comb
+    case (reg_paddr)
+      ADDR_PHY_TIMING:  reg_prdata = {11'd0, phy_config[14:10], 3'd0, phy_config[9:5], 3'd0, phy_config[4:0]};
+      ADDR_CORE_CONFIG: reg_prdata = {16'd0, core_config[9:2], 6'd0, core_config[1:0]};
+      ADDR_CORRECTED:   reg_prdata = {16'd0, held_corrected};
+      ADDR_UNCORRECTED: reg_prdata = {16'd0, held_uncorrectable};
+      ADDR_PARTIAL:     reg_prdata = {16'd0, held_partial};
+      ADDR_ERROR_TAG:   reg_prdata = {held_error_tag[TAG_WIDTH], (31 - TAG_WIDTH)'(0), held_error_tag[TAG_WIDTH-1:0]};
+      default:          reg_prdata = '0;
+    endcase
 
   // registers
   always_ff @(posedge reg_clk or negedge rst_n)
@@ -100,9 +105,9 @@ module memctl_regs #(
       phy_config  <= PHY_TIMING_RESET;
       core_config <= CORE_CONFIG_RESET;
     end else begin
-      if (write_phy && !phy_busy)
+      if (phy_written)
         phy_config <= {reg_pwdata[20:16], reg_pwdata[12:8], reg_pwdata[4:0]};
-      if (write_core && !core_busy)
+      if (core_written)
         core_config <= {reg_pwdata[15:8], reg_pwdata[1:0]};
     end
 
@@ -120,7 +125,7 @@ module memctl_regs #(
       else if (!core_config_request && !core_ack && core_dirty && core_up)
         core_config_request <= 1'b1;
 
-      if (write_core && !core_busy || !core_up)
+      if (core_written || !core_up)
         core_dirty <= 1'b1;
       else if (!core_config_request && !core_ack && core_up)
         core_dirty <= 1'b0;
@@ -136,7 +141,7 @@ module memctl_regs #(
       else if (!phy_config_request && !phy_ack && phy_dirty && phy_up)
         phy_config_request <= 1'b1;
 
-      if (write_phy && !phy_busy || !phy_up)
+      if (phy_written || !phy_up)
         phy_dirty <= 1'b1;
       else if (!phy_config_request && !phy_ack && phy_up)
         phy_dirty <= 1'b0;

@@ -287,8 +287,11 @@ module memctl_tb;
     end
   end
 
+  int stalled;
+
   always @(posedge core_clk) begin
     core_cycle++;
+    if (host_cmd_valid && !host_cmd_ready && core_rst_n && phy_rst_n) stalled++;
     if (host_cmd_valid && host_cmd_ready) begin
       if (trace) $display("[%0t] host %s %0h tag %0h", $time, host_cmd_write ? "write" : "read", host_cmd_addr, host_cmd_tag);
       if (host_cmd_write) begin
@@ -358,7 +361,7 @@ module memctl_tb;
   longint return_due [$];
   bit return_old [$];
   int old_returns, after_reset_commands;
-  int min_rcd_seen = 1000;
+  int min_rcd_seen, min_rp_seen, min_ras_seen;
   logic [3:0] first_command;
   bit watch_first;
 
@@ -427,6 +430,7 @@ module memctl_tb;
           3'b011: begin
             if (bank_open[bank]) fail($sformatf("activate of open bank %0d", bank));
             if (phy_cycle - pre_time[bank] < MIN_RP) fail($sformatf("tRP broken on bank %0d", bank));
+            if (phy_cycle - pre_time[bank] < min_rp_seen) min_rp_seen = int'(phy_cycle - pre_time[bank]);
             bank_open[bank] <= 1'b1;
             open_row[bank] = int'(dfi_address);
             act_time[bank] = phy_cycle;
@@ -435,6 +439,7 @@ module memctl_tb;
             for (int b = 0; b < BANKS; b++)
               if (b == bank || dfi_address[10]) begin
                 if (bank_open[b] && phy_cycle - act_time[b] < MIN_RAS) fail($sformatf("tRAS broken on bank %0d", b));
+                if (bank_open[b] && phy_cycle - act_time[b] < min_ras_seen) min_ras_seen = int'(phy_cycle - act_time[b]);
                 bank_open[b] <= 1'b0;
                 pre_time[b] = phy_cycle;
               end
@@ -537,6 +542,27 @@ module memctl_tb;
   // --------------------------------------------------------------------
   // sequences
 
+  task automatic clear_spacing();
+    min_rcd_seen = 1000;
+    min_rp_seen = 1000;
+    min_ras_seen = 1000;
+  endtask
+
+  // The shortest spacing seen on the DFI must equal the programmed timing,
+  // since a command that waits at the head of the FIFO leaves on time.
+  task automatic check_spacing(int rcd, int rp, int ras);
+    checks++;
+    if (min_rcd_seen != rcd || min_rp_seen != rp || min_ras_seen != ras)
+      fail($sformatf("shortest tRCD, tRP, tRAS seen %0d %0d %0d, programmed %0d %0d %0d",
+                     min_rcd_seen, min_rp_seen, min_ras_seen, rcd, rp, ras));
+    else
+      $display("memctl_tb: shortest DFI spacing %0d %0d %0d as programmed", rcd, rp, ras);
+  endtask
+
+  function automatic logic [31:0] timing(int rcd, int rp, int ras);
+    return {11'd0, 5'(ras), 3'd0, 5'(rp), 3'd0, 5'(rcd)};
+  endfunction
+
   task automatic core_cycles(int count);
     repeat (count) @(posedge core_clk);
   endtask
@@ -597,7 +623,9 @@ module memctl_tb;
 
   task automatic test_traffic(bit coremux);
     start(coremux);
-    register_write(8'h00, {11'd0, 5'd12, 3'd0, 5'd5, 3'd0, 5'd5});
+    register_write(8'h00, timing(5, 5, 12));
+    core_cycles(40);
+    clear_spacing();
     partial_percent = 5;
     for (int round = 0; round < 8; round++) begin
       $display("memctl_tb: traffic round %0d", round);
@@ -607,6 +635,7 @@ module memctl_tb;
       run_traffic(150);
     end
     settle(4000);
+    check_spacing(5, 5, 12);
     check_counters();
     $display("FIGURE cycles %0d", core_cycle);
     $display("memctl_tb: %0d reads, %0d writes, %0d responses", accepted_reads, accepted_writes, responses);
@@ -650,6 +679,17 @@ module memctl_tb;
     valid_percent = 90;
     run_traffic(600);
     settle(4000);
+    $display("memctl_tb: slow memory, so that the buffers fill");
+    register_write(8'h00, timing(31, 31, 31));
+    core_cycles(40);
+    stalled = 0;
+    for (int i = 0; i < 80; i++) push(1, pool_address(i % 2 == 0 ? 0 : 4) + i / 2 % 4, random_word());
+    for (int i = 0; i < 80; i++) push(0, pool_address(i % 2 == 0 ? 1 : 5), '0);
+    settle(40000);
+    checks++;
+    if (stalled < 200) fail($sformatf("the host port stalled only %0d cycles with the buffers full", stalled));
+    $display("memctl_tb: host port stalled %0d cycles", stalled);
+    register_write(8'h00, timing(4, 4, 10));
     check_counters();
   endtask
 
@@ -745,22 +785,27 @@ module memctl_tb;
     bit error;
     start(0);
     $display("memctl_tb: register timing and readback");
-    register_write(8'h00, {11'd0, 5'd14, 3'd0, 5'd6, 3'd0, 5'd9});
-    register_expect(8'h00, {11'd0, 5'd14, 3'd0, 5'd6, 3'd0, 5'd9});
     register_write(8'h04, 32'h0000_0401);
+    register_write(8'h00, timing(3, 7, 20));
+    register_write(8'h00, timing(9, 6, 14));
+    register_expect(8'h00, timing(9, 6, 14));
     register_expect(8'h04, 32'h0000_0401);
     apb(1, 8'h08, 0, read, error);
     checks++;
     if (!error) fail("write to a read-only register ended without an error");
+    apb(1, 8'h18, 0, read, error);
+    checks++;
+    if (!error) fail("write to an unused address ended without an error");
     apb(0, 8'h40, 0, read, error);
     checks++;
     if (!error) fail("read of an unused address ended without an error");
+    register_expect(8'h00, timing(9, 6, 14));
+    register_expect(8'h04, 32'h0000_0401);
     core_cycles(40);
-    min_rcd_seen = 1000;
-    run_traffic(300);
+    clear_spacing();
+    run_traffic(400);
     settle(4000);
-    checks++;
-    if (min_rcd_seen < 9) fail($sformatf("activate to access took %0d cycles with T_RCD 9", min_rcd_seen));
+    check_spacing(9, 6, 14);
     $display("memctl_tb: register reset during traffic and an access");
     traffic = 1;
     @(negedge reg_clk);
@@ -790,11 +835,10 @@ module memctl_tb;
     run_traffic(300);
     traffic = 0;
     settle(4000);
-    min_rcd_seen = 1000;
-    run_traffic(200);
+    clear_spacing();
+    run_traffic(400);
     settle(4000);
-    checks++;
-    if (min_rcd_seen > 6) fail($sformatf("T_RCD not back to its reset value: %0d cycles seen", min_rcd_seen));
+    check_spacing(4, 4, 10);
     register_expect(8'h04, 32'h0000_0803);
     check_counters();
   endtask
