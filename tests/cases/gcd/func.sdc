@@ -3,7 +3,7 @@
 current_design gcd
 
 # core clock
-set period 400
+set period 700
 create_clock -name core_clock -period $period [get_ports clk]
 set_clock_uncertainty -setup 10 [get_clocks core_clock]
 set_clock_uncertainty -hold 5 [get_clocks core_clock]
