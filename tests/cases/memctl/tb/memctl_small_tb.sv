@@ -1,0 +1,19 @@
+// Memory controller smoke test, reduced configuration
+
+`timescale 1ns/1ps
+
+module memctl_small_tb;
+
+  // the reduced configuration of memctl_small
+  localparam int DATA_WIDTH = 32;
+  localparam int LANE_WIDTH = 32;
+  localparam int ROW_BITS   = 11;
+  localparam int BANK_BITS  = 1;
+  localparam int COL_BITS   = 4;
+  localparam int TAG_WIDTH  = 4;
+
+  `include "memctl_tb_body.svh"
+
+  memctl_small dut (.*);
+
+endmodule

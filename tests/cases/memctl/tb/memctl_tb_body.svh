@@ -1,0 +1,897 @@
+// Memory controller testbench body, shared by both configurations
+
+  localparam int ADDR_WIDTH = ROW_BITS + BANK_BITS + COL_BITS;
+  localparam int LANES      = DATA_WIDTH / LANE_WIDTH;
+  localparam int LANE_CODE  = LANE_WIDTH + (LANE_WIDTH > 57 ? 8 : LANE_WIDTH > 26 ? 7 : 6);
+  localparam int CODE_WIDTH = LANES * LANE_CODE;
+  localparam int BANKS      = 1 << BANK_BITS;
+
+  // memory timing limits, equal to the register reset values
+  localparam int MIN_RCD = 4;
+  localparam int MIN_RP  = 4;
+  localparam int MIN_RAS = 10;
+
+  localparam logic [1:0] GOOD = 0, CORRECTED = 1, UNCORRECTABLE = 2, ABORTED = 3;
+
+  typedef logic [DATA_WIDTH-1:0] word_t;
+  typedef logic [CODE_WIDTH-1:0] code_t;
+
+  // test selection
+  string test;
+  int seed, errors, checks;
+  real core_period, phy_period, reg_period;
+  bit corrupt_reference, trace;
+
+  initial begin
+    if (!$value$plusargs("test=%s", test)) test = "traffic";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("period_ns=%f", core_period)) core_period = 0.4;
+    if (!$value$plusargs("phy_period_ns=%f", phy_period)) phy_period = 0.4;
+    if (!$value$plusargs("reg_period_ns=%f", reg_period)) reg_period = 0.8;
+    corrupt_reference = $test$plusargs("corrupt_reference");
+    trace = $test$plusargs("trace");
+    void'($urandom(seed));
+  end
+
+  // clocks
+  logic core_clk = 1'b0, phy_clk = 1'b0, reg_clk = 1'b0;
+  logic phy_clk_sel;
+  wire  phy_side_clk = phy_clk_sel ? core_clk : phy_clk;
+
+  // assert every reset with an edge, so that asynchronous resets act
+  initial begin
+    #0.05;
+    {core_rst_n, phy_rst_n, reg_rst_n} = 3'b000;
+  end
+
+  initial begin
+    #0.1;
+    forever #(core_period / 2.0) core_clk = !core_clk;
+  end
+
+  initial begin
+    #0.37;
+    forever #(phy_period / 2.0) phy_clk = !phy_clk;
+  end
+
+  initial begin
+    #0.71;
+    forever #(reg_period / 2.0) reg_clk = !reg_clk;
+  end
+
+  // design
+  logic core_rst_n = 1'b1, phy_rst_n = 1'b1, reg_rst_n = 1'b1;
+  logic host_cmd_valid = 1'b0, host_cmd_write = 1'b0, host_cmd_ready;
+  logic [ADDR_WIDTH-1:0] host_cmd_addr = '0;
+  logic [TAG_WIDTH-1:0] host_cmd_tag = '0;
+  word_t host_cmd_wdata = '0;
+  logic [DATA_WIDTH/8-1:0] host_cmd_wstrb = '0;
+  logic host_rsp_valid, host_rsp_ready = 1'b0;
+  logic [TAG_WIDTH-1:0] host_rsp_tag;
+  word_t host_rsp_data;
+  logic [1:0] host_rsp_status;
+  logic reg_psel = 1'b0, reg_penable = 1'b0, reg_pwrite = 1'b0;
+  logic [7:0] reg_paddr = '0;
+  logic [31:0] reg_pwdata = '0, reg_prdata;
+  logic reg_pready, reg_pslverr;
+  logic dfi_cs_n, dfi_ras_n, dfi_cas_n, dfi_we_n, dfi_wrdata_en, dfi_rddata_en;
+  logic [BANK_BITS-1:0] dfi_bank;
+  logic [ROW_BITS-1:0] dfi_address;
+  code_t dfi_wrdata;
+  logic [LANES-1:0] dfi_wrdata_mask;
+  logic dfi_rddata_valid = 1'b0;
+  code_t dfi_rddata = '0;
+
+  // progress and failure reports
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 10) $display("[%0t] FAIL %s", $time, message);
+  endfunction
+
+  task automatic finish_run();
+    if (errors == 0 && checks > 0) begin
+      $display("memctl_tb: %s passed, %0d checks", test, checks);
+      $display("BENCH PASS");
+      $finish;
+    end else begin
+      $display("memctl_tb: %s failed, %0d errors in %0d checks", test, errors, checks);
+      $display("BENCH FAIL");
+      $fatal(1, "memctl_tb failed");
+    end
+  endtask
+
+  // watchdog
+  int limit_us = 200;
+
+  initial begin
+    #1;
+    void'($value$plusargs("limit_us=%d", limit_us));
+    #(limit_us * 1000.0);
+    fail($sformatf("watchdog: no verdict after %0d us", limit_us));
+    finish_run();
+  end
+
+  // --------------------------------------------------------------------
+  // reference model
+
+  typedef struct {
+    logic [TAG_WIDTH-1:0] tag;
+    int address;
+    word_t allowed [$];
+    logic [1:0] status;
+    bit abort_ok;
+  } read_t;
+
+  typedef struct {
+    int address;
+    word_t data;
+    logic [LANES-1:0] lanes;
+  } write_t;
+
+  word_t allowed [int][$];
+  logic [2*LANES-1:0] flips [int];
+  int busy [int];
+  read_t expected [$];
+  write_t pending [$];
+  write_t limbo [$];
+  int expected_corrected, expected_uncorrectable, expected_partial;
+  logic [TAG_WIDTH:0] expected_error_tag;
+
+  function automatic word_t merge(word_t old, word_t data, logic [LANES-1:0] lanes);
+    for (int lane = 0; lane < LANES; lane++)
+      if (lanes[lane]) old[lane*LANE_WIDTH +: LANE_WIDTH] = data[lane*LANE_WIDTH +: LANE_WIDTH];
+    return old;
+  endfunction
+
+  function automatic logic [1:0] status_of(int address);
+    logic [1:0] status = GOOD;
+    if (!flips.exists(address)) return GOOD;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (flips[address][2*lane +: 2] == 2) status = UNCORRECTABLE;
+      else if (flips[address][2*lane +: 2] == 1 && status == GOOD) status = CORRECTED;
+    end
+    return status;
+  endfunction
+
+  function automatic void accept_write(int address, word_t data, logic [DATA_WIDTH/8-1:0] strobes);
+    logic [LANES-1:0] lanes;
+    bit partial = 0;
+    word_t widened [$];
+    for (int lane = 0; lane < LANES; lane++) begin
+      lanes[lane] = &strobes[lane*LANE_WIDTH/8 +: LANE_WIDTH/8];
+      partial |= |strobes[lane*LANE_WIDTH/8 +: LANE_WIDTH/8] && !lanes[lane];
+    end
+    if (partial) expected_partial++;
+    if (!allowed.exists(address)) allowed[address] = '{'0};
+    foreach (allowed[address][i]) widened.push_back(merge(allowed[address][i], data, lanes));
+    allowed[address] = widened;
+    if (flips.exists(address))
+      for (int lane = 0; lane < LANES; lane++)
+        if (lanes[lane]) flips[address][2*lane +: 2] = 0;
+    pending.push_back('{address, data, lanes});
+    busy[address] = busy.exists(address) ? busy[address] + 1 : 1;
+  endfunction
+
+  function automatic void accept_read(int address, logic [TAG_WIDTH-1:0] tag);
+    read_t read;
+    read.tag = tag;
+    read.address = address;
+    read.allowed = allowed.exists(address) ? allowed[address] : '{'0};
+    read.status = status_of(address);
+    read.abort_ok = 0;
+    expected.push_back(read);
+    busy[address] = busy.exists(address) ? busy[address] + 1 : 1;
+  endfunction
+
+  // A reset may drop any write that has not reached the DFI, so each address
+  // may then hold the memory's word or any pending write's.
+  word_t memory_data [int];
+
+  function automatic void widen_for_reset();
+    foreach (pending[i]) begin
+      int address = pending[i].address;
+      word_t now = memory_data.exists(address) ? memory_data[address] : '0;
+      bit known = 0;
+      foreach (allowed[address][j]) known |= allowed[address][j] == now;
+      if (!known) allowed[address].push_back(now);
+      foreach (pending[k])
+        if (pending[k].address == address) begin
+          known = 0;
+          foreach (allowed[address][j]) known |= allowed[address][j] == pending[k].data;
+          if (!known) allowed[address].push_back(pending[k].data);
+        end
+    end
+    busy.delete();
+    limbo = pending;
+    pending.delete();
+  endfunction
+
+  // --------------------------------------------------------------------
+  // host command driver
+
+  typedef struct {
+    bit write;
+    int address;
+    word_t data;
+    logic [DATA_WIDTH/8-1:0] strobes;
+  } command_t;
+
+  command_t script [$];
+  bit traffic = 0, holding = 0;
+  int valid_percent = 70, write_percent = 50, partial_percent = 0;
+  int address_pool = 32;
+  logic [TAG_WIDTH-1:0] next_tag = 0;
+  int accepted_reads, accepted_writes, responses, aborted, discarded_window;
+  longint core_cycle;
+
+  function automatic int address_of(int bank, int row, int column);
+    return (row << (BANK_BITS + COL_BITS)) | (bank << COL_BITS) | column;
+  endfunction
+
+  // the pool spreads over up to four banks and two rows in each
+  localparam int POOL_BANKS = BANKS < 4 ? BANKS : 4;
+
+  function automatic int pool_address(int index);
+    return address_of(index % POOL_BANKS, (index / POOL_BANKS) % 2, index / (2 * POOL_BANKS));
+  endfunction
+
+  function automatic word_t random_word();
+    word_t word;
+    for (int i = 0; i < DATA_WIDTH / 32; i++) word[i*32 +: 32] = $urandom;
+    return word;
+  endfunction
+
+  function automatic command_t random_command();
+    command_t command;
+    command.write = ($urandom % 100) < write_percent;
+    command.address = pool_address($urandom % address_pool);
+    command.data = random_word();
+    command.strobes = '1;
+    if (($urandom % 100) < partial_percent) begin
+      command.strobes = '0;
+      command.strobes[($urandom % LANES) * LANE_WIDTH/8 +: LANE_WIDTH/8] = '1;
+      if ($urandom % 2) command.strobes[$urandom % (DATA_WIDTH/8)] = !command.strobes[0];
+    end
+    return command;
+  endfunction
+
+  always @(negedge core_clk) begin
+    if (!holding) begin
+      command_t command;
+      automatic bit offer = 0;
+      if (script.size() != 0) begin
+        command = script.pop_front();
+        offer = 1;
+      end else if (traffic && ($urandom % 100) < valid_percent) begin
+        command = random_command();
+        offer = 1;
+      end
+      host_cmd_valid <= offer;
+      if (offer) begin
+        holding = 1;
+        host_cmd_write <= command.write;
+        host_cmd_addr <= ADDR_WIDTH'(command.address);
+        host_cmd_wdata <= command.data;
+        host_cmd_wstrb <= command.strobes;
+        host_cmd_tag <= next_tag;
+      end
+    end
+  end
+
+  int stalled;
+
+  always @(posedge core_clk) begin
+    core_cycle++;
+    if (host_cmd_valid && !host_cmd_ready && core_rst_n && phy_rst_n) stalled++;
+    if (host_cmd_valid && host_cmd_ready) begin
+      if (trace) $display("[%0t] host %s %0h tag %0h", $time, host_cmd_write ? "write" : "read", host_cmd_addr, host_cmd_tag);
+      if (host_cmd_write) begin
+        accept_write(int'(host_cmd_addr), host_cmd_wdata, host_cmd_wstrb);
+        accepted_writes++;
+      end else begin
+        accept_read(int'(host_cmd_addr), host_cmd_tag);
+        accepted_reads++;
+      end
+      next_tag <= next_tag + 1'b1;
+      holding = 0;
+    end
+  end
+
+  // --------------------------------------------------------------------
+  // host response checker
+
+  int ready_percent = 80;
+
+  always @(negedge core_clk) host_rsp_ready <= ($urandom % 100) < ready_percent;
+
+  always @(posedge core_clk)
+    if (host_rsp_valid && host_rsp_ready) begin
+      responses++;
+      checks++;
+      if (expected.size() == 0) begin
+        fail($sformatf("response tag %0h with no read outstanding", host_rsp_tag));
+      end else begin
+        automatic read_t read = expected.pop_front();
+        automatic bit matched = 0;
+        automatic word_t data = host_rsp_data;
+        if (corrupt_reference) data[0] = !data[0];
+        if (busy.exists(read.address) && busy[read.address] > 0) busy[read.address]--;
+        if (host_rsp_tag != read.tag)
+          fail($sformatf("response tag %0h, expected %0h", host_rsp_tag, read.tag));
+        if (host_rsp_status == ABORTED) begin
+          aborted++;
+          if (!read.abort_ok) fail($sformatf("read %0h aborted without a PHY reset", read.tag));
+        end else if (host_rsp_status != read.status) begin
+          fail($sformatf("read %0h of %0h: status %0d, expected %0d", read.tag, read.address,
+                         host_rsp_status, read.status));
+        end else if (host_rsp_status != UNCORRECTABLE) begin
+          foreach (read.allowed[i]) matched |= data == read.allowed[i];
+          if (!matched)
+            fail($sformatf("read %0h of %0h: data %h is no value it may return (first %h)",
+                           read.tag, read.address, data, read.allowed[0]));
+        end
+        if (host_rsp_status == CORRECTED) expected_corrected++;
+        if (host_rsp_status == UNCORRECTABLE) begin
+          expected_uncorrectable++;
+          expected_error_tag = {1'b1, read.tag};
+        end
+      end
+    end
+
+  // --------------------------------------------------------------------
+  // memory behind the DFI, with error injection
+
+  code_t store [int];
+  logic [BANKS-1:0] bank_open;
+  int open_row [BANKS];
+  longint act_time [BANKS], pre_time [BANKS];
+  longint phy_cycle;
+  int reset_cycles;
+  int read_latency = 6;
+  code_t return_data [$];
+  longint return_due [$];
+  bit return_old [$];
+  int old_returns, after_reset_commands;
+  int min_rcd_seen, min_rp_seen, min_ras_seen;
+  logic [3:0] first_command;
+  bit watch_first;
+
+  function automatic word_t data_of(code_t code);
+    word_t data;
+    for (int lane = 0; lane < LANES; lane++) data[lane*LANE_WIDTH +: LANE_WIDTH] = code[lane*LANE_CODE +: LANE_WIDTH];
+    return data;
+  endfunction
+
+  function automatic void dfi_write(int address, code_t code, logic [LANES-1:0] mask);
+    code_t word = store.exists(address) ? store[address] : '0;
+    int found = -1;
+    for (int lane = 0; lane < LANES; lane++)
+      if (!mask[lane]) word[lane*LANE_CODE +: LANE_CODE] = code[lane*LANE_CODE +: LANE_CODE];
+    store[address] = word;
+    memory_data[address] = data_of(word);
+    foreach (pending[i])
+      if (found < 0 && pending[i].address == address) found = i;
+    if (found >= 0) begin
+      checks++;
+      if (pending[found].lanes != ~mask) fail($sformatf("write to %0h with lane mask %b", address, mask));
+      else if (data_of(code) != merge(data_of(code), pending[found].data, ~mask))
+        fail($sformatf("write to %0h carries data %h, expected %h", address, data_of(code), pending[found].data));
+      busy[address]--;
+      pending.delete(found);
+    end else begin
+      foreach (limbo[i])
+        if (found < 0 && limbo[i].address == address) found = i;
+      if (found >= 0) limbo.delete(found);
+      else fail($sformatf("DFI write to %0h that no host write asked for", address));
+    end
+  endfunction
+
+  always @(posedge phy_side_clk) begin
+    if (!phy_rst_n) begin
+      bank_open <= '0;
+      for (int b = 0; b < BANKS; b++) begin
+        act_time[b] = -1000;
+        pre_time[b] = -1000;
+      end
+      return_data.delete();
+      return_due.delete();
+      return_old.delete();
+      dfi_rddata_valid <= 1'b0;
+      reset_cycles++;
+      if (reset_cycles > 2) begin
+        checks++;
+        if (!dfi_cs_n || dfi_wrdata_en || dfi_rddata_en) fail("DFI not idle while the PHY side is in reset");
+      end
+    end else begin
+      automatic int bank = int'(dfi_bank);
+      automatic int column = int'(dfi_address) & ((1 << COL_BITS) - 1);
+      automatic int address = (open_row[bank] << (BANK_BITS + COL_BITS)) | (bank << COL_BITS) | column;
+      phy_cycle++;
+      reset_cycles = 0;
+      if (trace && !dfi_cs_n)
+        $display("[%0t] DFI %b%b%b bank %0d address %0h mask %b", $time, dfi_ras_n, dfi_cas_n, dfi_we_n, dfi_bank, dfi_address, dfi_wrdata_mask);
+      if (!dfi_cs_n) begin
+        if (watch_first) begin
+          first_command = {dfi_ras_n, dfi_cas_n, dfi_we_n, dfi_address[10]};
+          watch_first = 0;
+        end
+        after_reset_commands++;
+        checks++;
+        case ({dfi_ras_n, dfi_cas_n, dfi_we_n})
+          3'b011: begin
+            if (bank_open[bank]) fail($sformatf("activate of open bank %0d", bank));
+            if (phy_cycle - pre_time[bank] < MIN_RP) fail($sformatf("tRP broken on bank %0d", bank));
+            if (phy_cycle - pre_time[bank] < min_rp_seen) min_rp_seen = int'(phy_cycle - pre_time[bank]);
+            bank_open[bank] <= 1'b1;
+            open_row[bank] = int'(dfi_address);
+            act_time[bank] = phy_cycle;
+          end
+          3'b010: begin
+            for (int b = 0; b < BANKS; b++)
+              if (b == bank || dfi_address[10]) begin
+                if (bank_open[b] && phy_cycle - act_time[b] < MIN_RAS) fail($sformatf("tRAS broken on bank %0d", b));
+                if (bank_open[b] && phy_cycle - act_time[b] < min_ras_seen) min_ras_seen = int'(phy_cycle - act_time[b]);
+                bank_open[b] <= 1'b0;
+                pre_time[b] = phy_cycle;
+              end
+          end
+          3'b101, 3'b100: begin
+            if (!bank_open[bank]) fail($sformatf("access to closed bank %0d", bank));
+            if (phy_cycle - act_time[bank] < MIN_RCD) fail($sformatf("tRCD broken on bank %0d", bank));
+            if (phy_cycle - act_time[bank] < min_rcd_seen) min_rcd_seen = int'(phy_cycle - act_time[bank]);
+            if (dfi_we_n) begin
+              automatic code_t word = store.exists(address) ? store[address] : '0;
+              if (!dfi_rddata_en) fail("read command without dfi_rddata_en");
+              return_data.push_back(word);
+              return_due.push_back(phy_cycle + read_latency);
+              return_old.push_back(1'b0);
+            end else begin
+              if (!dfi_wrdata_en) fail("write command without dfi_wrdata_en");
+              dfi_write(address, dfi_wrdata, dfi_wrdata_mask);
+            end
+          end
+          default: fail("unknown DFI command");
+        endcase
+      end else if (dfi_wrdata_en || dfi_rddata_en) begin
+        fail("DFI data enable without a command");
+      end
+      dfi_rddata_valid <= 1'b0;
+      if (return_due.size() != 0 && return_due[0] <= phy_cycle) begin
+        dfi_rddata_valid <= 1'b1;
+        dfi_rddata <= return_data.pop_front();
+        void'(return_due.pop_front());
+        if (return_old.pop_front()) old_returns++;
+      end
+    end
+  end
+
+  // Flip stored bits of a word that no command in flight touches.
+  function automatic bit inject(int address, int lane, int count);
+    code_t word = store.exists(address) ? store[address] : '0;
+    int first = $urandom % LANE_CODE;
+    int second = (first + 1 + $urandom % (LANE_CODE - 1)) % LANE_CODE;
+    if (busy.exists(address) && busy[address] != 0) return 0;
+    if (flips.exists(address) && flips[address][2*lane +: 2] != 0) return 0;
+    word[lane*LANE_CODE + first] = !word[lane*LANE_CODE + first];
+    if (count == 2) word[lane*LANE_CODE + second] = !word[lane*LANE_CODE + second];
+    store[address] = word;
+    if (!flips.exists(address)) flips[address] = '0;
+    flips[address][2*lane +: 2] = 2'(count);
+    return 1;
+  endfunction
+
+  // --------------------------------------------------------------------
+  // reset rules at the ports, with every reset changed away from clock
+  // edges so that the bench and the design agree on the cycle
+
+  always @(posedge core_clk) begin
+    if ((!core_rst_n || !phy_rst_n) && host_cmd_ready) begin
+      checks++;
+      fail("host port ready while the logic behind it is in reset");
+    end
+    if (!core_rst_n && host_rsp_valid) fail("response offered while the core is in reset");
+  end
+
+  always @(posedge reg_clk)
+    if (!reg_rst_n && reg_psel && reg_penable && reg_pready) fail("register bus ready while in reset");
+
+  // --------------------------------------------------------------------
+  // register bus
+
+  task automatic apb(bit write, logic [7:0] address, logic [31:0] data, output logic [31:0] read, output bit error);
+    @(negedge reg_clk);
+    reg_psel <= 1'b1;
+    reg_pwrite <= write;
+    reg_paddr <= address;
+    reg_pwdata <= data;
+    @(negedge reg_clk);
+    reg_penable <= 1'b1;
+    do @(posedge reg_clk); while (!reg_pready);
+    read = reg_prdata;
+    error = reg_pslverr;
+    @(negedge reg_clk);
+    reg_psel <= 1'b0;
+    reg_penable <= 1'b0;
+  endtask
+
+  task automatic register_write(logic [7:0] address, logic [31:0] data);
+    logic [31:0] read;
+    bit error;
+    apb(1, address, data, read, error);
+    checks++;
+    if (error) fail($sformatf("register write to %0h ended with an error", address));
+  endtask
+
+  task automatic register_expect(logic [7:0] address, logic [31:0] value);
+    logic [31:0] read;
+    bit error;
+    apb(0, address, 0, read, error);
+    checks++;
+    if (error || read != value) fail($sformatf("register %0h reads %0h, expected %0h", address, read, value));
+  endtask
+
+  // --------------------------------------------------------------------
+  // sequences
+
+  task automatic clear_spacing();
+    min_rcd_seen = 1000;
+    min_rp_seen = 1000;
+    min_ras_seen = 1000;
+  endtask
+
+  // The shortest spacing seen on the DFI must equal the programmed timing,
+  // since a command that waits at the head of the FIFO leaves on time.
+  task automatic check_spacing(int rcd, int rp, int ras);
+    checks++;
+    if (min_rcd_seen != rcd || min_rp_seen != rp || min_ras_seen != ras)
+      fail($sformatf("shortest tRCD, tRP, tRAS seen %0d %0d %0d, programmed %0d %0d %0d",
+                     min_rcd_seen, min_rp_seen, min_ras_seen, rcd, rp, ras));
+    else
+      $display("memctl_tb: shortest DFI spacing %0d %0d %0d as programmed", rcd, rp, ras);
+  endtask
+
+  function automatic logic [31:0] timing(int rcd, int rp, int ras);
+    return {11'd0, 5'(ras), 3'd0, 5'(rp), 3'd0, 5'(rcd)};
+  endfunction
+
+  task automatic core_cycles(int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  task automatic start(bit coremux);
+    phy_clk_sel = coremux;
+    $display("memctl_tb: test %s, seed %0d, phy_clk_sel %0d, periods %.2f %.2f %.2f ns",
+             test, seed, coremux, core_period, phy_period, reg_period);
+    core_cycles(5);
+    #(core_period * 0.3);
+    phy_rst_n = 1'b1;
+    core_cycles(3);
+    #(core_period * 0.3);
+    core_rst_n = 1'b1;
+    #(reg_period * 2.3);
+    reg_rst_n = 1'b1;
+    while (!host_cmd_ready) core_cycles(1);
+    $display("memctl_tb: out of reset at %0t", $time);
+  endtask
+
+  // wait until every accepted command has been answered or written
+  task automatic settle(int most_cycles);
+    int waited = 0;
+    while ((expected.size() != 0 || pending.size() != 0 || holding || script.size() != 0) && waited < most_cycles) begin
+      core_cycles(1);
+      waited++;
+    end
+    if (waited >= most_cycles)
+      fail($sformatf("%0d reads and %0d writes still outstanding", expected.size(), pending.size()));
+  endtask
+
+  task automatic run_traffic(int count);
+    int target = accepted_reads + accepted_writes + count;
+    traffic = 1;
+    while (accepted_reads + accepted_writes < target) core_cycles(1);
+    traffic = 0;
+  endtask
+
+  task automatic check_counters();
+    register_expect(8'h08, expected_corrected);
+    register_expect(8'h0c, expected_uncorrectable);
+    register_expect(8'h10, expected_partial);
+    register_expect(8'h14, {expected_error_tag[TAG_WIDTH], (31 - TAG_WIDTH)'(0), expected_error_tag[TAG_WIDTH-1:0]});
+  endtask
+
+  task automatic clear_counts();
+    expected_corrected = 0;
+    expected_uncorrectable = 0;
+    expected_partial = 0;
+    expected_error_tag = '0;
+  endtask
+
+  task automatic inject_some(int count);
+    int done = 0;
+    for (int tries = 0; tries < 100 && done < count; tries++)
+      done += inject(pool_address($urandom % address_pool), $urandom % LANES, 1 + ($urandom % 2));
+  endtask
+
+  task automatic test_traffic(bit coremux);
+    start(coremux);
+    register_write(8'h00, timing(5, 5, 12));
+    core_cycles(40);
+    clear_spacing();
+    partial_percent = 5;
+    for (int round = 0; round < 8; round++) begin
+      $display("memctl_tb: traffic round %0d", round);
+      inject_some(2);
+      valid_percent = 30 + 10 * round;
+      ready_percent = 100 - 8 * round;
+      run_traffic(150);
+    end
+    settle(4000);
+    check_spacing(5, 5, 12);
+    check_counters();
+    $display("FIGURE cycles %0d", core_cycle);
+    $display("memctl_tb: %0d reads, %0d writes, %0d responses", accepted_reads, accepted_writes, responses);
+  endtask
+
+  // same-address sequences that the scheduler must keep in order
+  task automatic push(bit write, int address, word_t data);
+    script.push_back('{write, address, data, '1});
+  endtask
+
+  task automatic test_ordering();
+    int a = address_of(0, 0, 0), b = address_of(0, 1, 0), c = address_of(1, 0, 0);
+    start(0);
+    address_pool = 8;
+    $display("memctl_tb: read after write, write after write, write after read");
+    for (int round = 0; round < 20; round++) begin
+      push(1, a, random_word());
+      push(0, a, '0);
+      push(1, b, random_word());
+      push(1, a, random_word());
+      push(0, b, '0);
+      push(0, a, '0);
+      push(1, a, random_word());
+      push(0, c, '0);
+      push(1, c, random_word());
+      push(1, c, random_word());
+      push(0, c, '0);
+      settle(2000);
+    end
+    $display("memctl_tb: row hits passing an older conflict");
+    for (int round = 0; round < 20; round++) begin
+      push(0, b, '0);
+      push(1, address_of(0, 1, 1), random_word());
+      push(0, a, '0);
+      push(0, address_of(0, 0, 1), '0);
+      push(1, a, random_word());
+      push(0, a, '0);
+    end
+    settle(4000);
+    $display("memctl_tb: random traffic on %0d addresses", address_pool);
+    valid_percent = 90;
+    run_traffic(600);
+    settle(4000);
+    $display("memctl_tb: slow memory, so that the buffers fill");
+    register_write(8'h00, timing(31, 31, 31));
+    core_cycles(40);
+    stalled = 0;
+    for (int i = 0; i < 80; i++) push(1, address_of(0, i % 2, i / 2 % 4), random_word());
+    for (int i = 0; i < 80; i++) push(0, address_of(1, i % 2, 0), '0);
+    settle(40000);
+    checks++;
+    if (stalled < 200) fail($sformatf("the host port stalled only %0d cycles with the buffers full", stalled));
+    $display("memctl_tb: host port stalled %0d cycles", stalled);
+    register_write(8'h00, timing(4, 4, 10));
+    check_counters();
+  endtask
+
+  // hold a command on the port across a reset, so it is offered in the
+  // first cycle after the reset ends
+  task automatic offer_held(bit write);
+    traffic = 0;
+    core_cycles(2);
+    if (!holding) begin
+      push(write, pool_address($urandom % address_pool), random_word());
+      while (!holding) core_cycles(1);
+    end
+  endtask
+
+  task automatic test_core_reset(bit coremux);
+    start(coremux);
+    read_latency = 40;
+    for (int round = 0; round < 3; round++) begin
+      longint released;
+      $display("memctl_tb: core reset %0d in mid-traffic", round);
+      write_percent = 30;
+      traffic = 1;
+      while (return_due.size() < 3) core_cycles(1);
+      #(core_period * 0.3);
+      core_rst_n = 1'b0;
+      traffic = 0;
+      foreach (return_old[i]) return_old[i] = 1'b1;
+      widen_for_reset();
+      expected.delete();
+      clear_counts();
+      core_cycles(4);
+      if (round == 2) begin
+        $display("memctl_tb: second core reset before the old reads return");
+        #(core_period * 0.3);
+        core_rst_n = 1'b1;
+        core_cycles(6);
+        #(core_period * 0.3);
+        core_rst_n = 1'b0;
+        core_cycles(3);
+      end
+      offer_held(round == 1);
+      #(core_period * 0.3);
+      core_rst_n = 1'b1;
+      released = core_cycle;
+      while (holding) core_cycles(1);
+      $display("memctl_tb: first command accepted %0d cycles after release", core_cycle - released);
+      checks++;
+      if (return_old.size() == 0 && old_returns == 0) fail("no read was left in flight by the reset");
+      run_traffic(200);
+      settle(6000);
+      limbo.delete();
+    end
+    checks++;
+    if (old_returns == 0) fail("no old read came back after a core reset");
+    $display("memctl_tb: %0d old reads came back after core resets and were dropped", old_returns);
+    check_counters();
+  endtask
+
+  task automatic test_phy_reset(bit coremux);
+    start(coremux);
+    for (int round = 0; round < 3; round++) begin
+      $display("memctl_tb: PHY reset %0d in mid-traffic", round);
+      traffic = 1;
+      valid_percent = 90;
+      while (expected.size() < 6) core_cycles(1);
+      #(core_period * 0.3);
+      phy_rst_n = 1'b0;
+      traffic = 0;
+      widen_for_reset();
+      foreach (expected[i]) expected[i].abort_ok = 1;
+      core_cycles(8 + 3 * round);
+      offer_held(round != 1);
+      watch_first = 1;
+      @(negedge phy_side_clk);
+      phy_rst_n = 1'b1;
+      while (holding) core_cycles(1);
+      core_cycles(40);
+      checks++;
+      if (watch_first || first_command != 4'b0101)
+        fail($sformatf("first command after the PHY reset is %b, not a precharge of all banks", first_command));
+      run_traffic(200);
+      settle(6000);
+      limbo.delete();
+    end
+    checks++;
+    if (aborted == 0) fail("no read was aborted by a PHY reset");
+    $display("memctl_tb: %0d reads aborted by PHY resets", aborted);
+    check_counters();
+  endtask
+
+  task automatic test_reg_reset();
+    logic [31:0] read;
+    bit error;
+    start(0);
+    $display("memctl_tb: register timing and readback");
+    register_write(8'h04, 32'h0000_0401);
+    register_write(8'h00, timing(3, 7, 20));
+    register_write(8'h00, timing(9, 6, 14));
+    register_expect(8'h00, timing(9, 6, 14));
+    register_expect(8'h04, 32'h0000_0401);
+    apb(1, 8'h08, 0, read, error);
+    checks++;
+    if (!error) fail("write to a read-only register ended without an error");
+    apb(1, 8'h18, 0, read, error);
+    checks++;
+    if (!error) fail("write to an unused address ended without an error");
+    apb(0, 8'h40, 0, read, error);
+    checks++;
+    if (!error) fail("read of an unused address ended without an error");
+    register_expect(8'h00, timing(9, 6, 14));
+    register_expect(8'h04, 32'h0000_0401);
+    core_cycles(40);
+    clear_spacing();
+    run_traffic(400);
+    settle(4000);
+    check_spacing(9, 6, 14);
+    $display("memctl_tb: register reset during traffic and an access");
+    traffic = 1;
+    @(negedge reg_clk);
+    reg_psel <= 1'b1;
+    reg_pwrite <= 1'b0;
+    reg_paddr <= 8'h08;
+    @(negedge reg_clk);
+    reg_penable <= 1'b1;
+    @(posedge reg_clk);
+    reg_rst_n = 1'b0;
+    #(reg_period * 3);
+    reg_psel <= 1'b0;
+    reg_penable <= 1'b0;
+    @(negedge reg_clk);
+    reg_psel <= 1'b1;
+    reg_pwrite <= 1'b0;
+    reg_paddr <= 8'h00;
+    @(posedge reg_clk);
+    reg_rst_n = 1'b1;
+    reg_penable <= 1'b1;
+    do @(posedge reg_clk); while (!reg_pready);
+    checks++;
+    if (reg_prdata != {11'd0, 5'd10, 3'd0, 5'd4, 3'd0, 5'd4}) fail($sformatf("PHY_TIMING reads %0h after reset", reg_prdata));
+    @(negedge reg_clk);
+    reg_psel <= 1'b0;
+    reg_penable <= 1'b0;
+    run_traffic(300);
+    traffic = 0;
+    settle(4000);
+    clear_spacing();
+    run_traffic(400);
+    settle(4000);
+    check_spacing(4, 4, 10);
+    register_expect(8'h04, 32'h0000_0803);
+    check_counters();
+  endtask
+
+  task automatic test_ecc();
+    int a = pool_address(3);
+    word_t value = random_word();
+    start(0);
+    $display("memctl_tb: single and double errors in each lane");
+    push(1, a, value);
+    settle(1000);
+    for (int lane = 0; lane < LANES; lane++)
+      for (int count = 1; count <= 2; count++)
+        for (int round = 0; round < 8; round++) begin
+          checks++;
+          if (!inject(a, lane, count)) fail("address busy at injection");
+          push(0, a, '0);
+          push(0, a, '0);
+          settle(1000);
+          push(1, a, value);
+          settle(1000);
+        end
+    check_counters();
+    $display("memctl_tb: correction off");
+    register_write(8'h04, 32'h0000_0802);
+    core_cycles(20);
+    checks++;
+    void'(inject(a, 0, 1));
+    flips[a] = '0;
+    push(0, a, '0);
+    begin
+      word_t raw = data_of(store[a]);
+      allowed[a] = '{raw};
+    end
+    settle(1000);
+    check_counters();
+    register_write(8'h04, 32'h0000_0803);
+    push(1, a, value);
+    settle(1000);
+    $display("memctl_tb: errors under random traffic");
+    partial_percent = 10;
+    for (int round = 0; round < 6; round++) begin
+      inject_some(4);
+      run_traffic(120);
+    end
+    settle(4000);
+    check_counters();
+  endtask
+
+  initial begin
+    #0.5;
+    case (test)
+      "traffic":      test_traffic(0);
+      "coremux":      test_traffic(1);
+      "ordering":     test_ordering();
+      "core_reset":   test_core_reset(0);
+      "core_reset_coremux": test_core_reset(1);
+      "phy_reset":    test_phy_reset(0);
+      "phy_reset_coremux":  test_phy_reset(1);
+      "reg_reset":    test_reg_reset();
+      "ecc":          test_ecc();
+      default:        fail($sformatf("unknown test %s", test));
+    endcase
+    finish_run();
+  end
