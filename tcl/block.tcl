@@ -10,6 +10,7 @@ namespace eval eco {
         search_radius_um 20
         spare_tracks 2
         max_paths 20000
+        dont_use {}
     }
 }
 
@@ -212,7 +213,11 @@ proc eco::read_block {file} {
                 if {$name in $option_seen} {
                     eco::input_error $file $where "option $name is given twice"
                 }
-                if {![string is double -strict $value] || $value < 0} {
+                if {$name eq "dont_use"} {
+                    if {[catch {llength $value}]} {
+                        eco::input_error $file $where "option dont_use needs a Tcl list of master patterns"
+                    }
+                } elseif {![string is double -strict $value] || $value < 0} {
                     eco::input_error $file $where "option $name needs a number of zero or more, not '$value'"
                 }
                 if {$name eq "max_paths" && (![string is integer -strict $value] || $value < 1)} {

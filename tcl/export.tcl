@@ -31,13 +31,33 @@ proc eco::ff {farads} {
     return [format %.4f [expr {$farads * 1e15}]]
 }
 
-proc eco::um {dbu} {
+proc eco::microns {dbu} {
     variable dbu_per_um
+    if {![info exists dbu_per_um]} {
+        set dbu_per_um [[ord::get_db_tech] getDbUnitsPerMicron]
+    }
     return [format %.3f [expr {double($dbu) / $dbu_per_um}]]
 }
 
+# The timer's names drop the database's escapes (u_a.q\[3\] becomes
+# u_a.q[3]). Snapshot files keep the database's form.
 proc eco::unescape {name} {
     return [string map {\\ {}} $name]
+}
+
+proc eco::db_pin_name {pin} {
+    set object [sta::sta_to_db_pin $pin]
+    if {[string match *dbITerm* $object]} {
+        return [[$object getInst] getName]/[[$object getMTerm] getName]
+    }
+    if {[string match *dbBTerm* $object]} {
+        return [$object getName]
+    }
+    set port [sta::sta_to_db_port [$pin port]]
+    if {[string match *dbBTerm* $port]} {
+        return [$port getName]
+    }
+    return [get_full_name $pin]
 }
 
 proc eco::scene_object {scene} {
@@ -165,7 +185,7 @@ proc eco::write_layers {block dir} {
             continue
         }
         set direction [expr {[$layer getDirection] eq "HORIZONTAL" ? "H" : "V"}]
-        set row [list [$layer getName] $direction [eco::um [$layer getPitch]]]
+        set row [list [$layer getName] $direction [eco::microns [$layer getPitch]]]
         foreach corner [dict get $block corners] {
             set scene [eco::scene_object $mode.$corner]
             lappend row [format %.6g [expr {[est::layer_resistance $layer $scene] * 1e-9}]] \
@@ -185,8 +205,8 @@ proc eco::write_masters {dir} {
             if {[$master getSite] ne "NULL"} {
                 set site [[$master getSite] getName]
             }
-            puts $masters [join [list [$master getName] [eco::um [$master getWidth]] \
-                [eco::um [$master getHeight]] $site [$master getType]] "\t"]
+            puts $masters [join [list [$master getName] [eco::microns [$master getWidth]] \
+                [eco::microns [$master getHeight]] $site [$master getType]] "\t"]
             foreach mterm [$master getMTerms] {
                 set direction [string tolower [$mterm getIoType]]
                 foreach mpin [$mterm getMPins] {
@@ -196,8 +216,8 @@ proc eco::write_masters {dir} {
                             continue
                         }
                         puts $shapes [join [list [$master getName] [$mterm getName] $direction \
-                            [$layer getName] [eco::um [$box xMin]] [eco::um [$box yMin]] \
-                            [eco::um [$box xMax]] [eco::um [$box yMax]]] "\t"]
+                            [$layer getName] [eco::microns [$box xMin]] [eco::microns [$box yMin]] \
+                            [eco::microns [$box xMax]] [eco::microns [$box yMax]]] "\t"]
                     }
                 }
             }
@@ -269,6 +289,18 @@ proc eco::limit_report {kind scene {violators 0}} {
     return $values
 }
 
+# Pins that end a timing check. The timer also lists driver pins that
+# drive nothing (unused adder outputs), which end no check.
+proc eco::check_endpoints {} {
+    set pins {}
+    foreach pin [sta::endpoints] {
+        if {![$pin is_driver] || [$pin is_top_level_port]} {
+            lappend pins $pin
+        }
+    }
+    return $pins
+}
+
 # Worst setup and hold slack through a pin in each scene, in seconds.
 proc eco::pin_slacks {pin} {
     variable infinity
@@ -327,7 +359,7 @@ proc eco::write_pins {block dir} {
         set cap_limits($scene) [eco::limit_report cap $scene]
     }
     set endpoints {}
-    foreach pin [sta::endpoints] {
+    foreach pin [eco::check_endpoints] {
         dict set endpoints [get_full_name $pin] 1
     }
 
@@ -338,16 +370,15 @@ proc eco::write_pins {block dir} {
         if {[eco::physical_only [$inst getMaster]]} {
             continue
         }
-        set inst_name [eco::unescape [$inst getName]]
+        set inst_name [$inst getName]
         foreach iterm [$inst getITerms] {
             set mterm [$iterm getMTerm]
             if {[$mterm getSigType] in {POWER GROUND}} {
                 continue
             }
-            set name $inst_name/[$mterm getName]
             set location [eco::place_point $inst [eco::mterm_centre $mterm]]
-            set net [$iterm getNet]
-            lappend rows [list $name $inst_name $net [string tolower [$mterm getIoType]] $location]
+            lappend rows [list $inst_name/[$mterm getName] $inst_name [$iterm getNet] \
+                [string tolower [$mterm getIoType]] $location]
         }
     }
     foreach bterm [$db_block getBTerms] {
@@ -361,18 +392,19 @@ proc eco::write_pins {block dir} {
 
     foreach entry $rows {
         lassign $entry name inst_name net direction location
-        set pin [sta::find_pin $name]
+        set timer_name [eco::unescape $name]
+        set pin [sta::find_pin $timer_name]
         set net_name -
         if {$net ne "NULL"} {
-            set net_name [eco::unescape [$net getName]]
+            set net_name [$net getName]
         }
         set is_clock [expr {$pin ne "NULL" && [sta::is_clock $pin] ? 1 : 0}]
         if {$is_clock && $direction eq "output" && $inst_name ne "-"} {
             dict set clock_instances $inst_name 1
         }
         set row [list $name $inst_name $net_name $direction \
-            [eco::um [lindex $location 0]] [eco::um [lindex $location 1]] \
-            [dict exists $endpoints $name] $is_clock]
+            [eco::microns [lindex $location 0]] [eco::microns [lindex $location 1]] \
+            [dict exists $endpoints $timer_name] $is_clock]
         set slacks {}
         if {$pin ne "NULL"} {
             set slacks [eco::pin_slacks $pin]
@@ -386,19 +418,19 @@ proc eco::write_pins {block dir} {
                     lappend row -
                 }
             }
-            if {[dict exists $slew_limits($scene) $name]} {
-                lassign [dict get $slew_limits($scene) $name] slew limit
+            if {[dict exists $slew_limits($scene) $timer_name]} {
+                lassign [dict get $slew_limits($scene) $timer_name] slew limit
                 lappend row [format %.3f $slew] [format %.3f $limit]
             } elseif {$pin ne "NULL"} {
                 lappend row [eco::ps [eco::vertex_slew $pin $scene]] -
             } else {
                 lappend row - -
             }
-            if {$driver && [dict exists $cap_limits($scene) $name]} {
-                lassign [dict get $cap_limits($scene) $name] cap limit
+            if {$driver && [dict exists $cap_limits($scene) $timer_name]} {
+                lassign [dict get $cap_limits($scene) $timer_name] cap limit
                 lappend row [format %.4f $cap] [format %.4f $limit]
             } elseif {$driver && $net_name ne "-"} {
-                set sta_net [sta::find_net $net_name]
+                set sta_net [sta::find_net [eco::unescape $net_name]]
                 if {$sta_net eq "NULL"} {
                     lappend row - -
                 } else {
@@ -468,13 +500,13 @@ proc eco::write_cells {dir clock_instances} {
 
     set channel [eco::table $dir cells {instance master x y orient status dont_touch kind}]
     foreach inst [[ord::get_db_block] getInsts] {
-        set name [eco::unescape [$inst getName]]
+        set name [$inst getName]
         set master [$inst getMaster]
         set kind [eco::master_kind $master]
         if {$kind in {logic buffer}} {
             if {[dict exists $clock_instances $name]} {
                 set kind clock
-            } elseif {[dict exists $registers $name]} {
+            } elseif {[dict exists $registers [eco::unescape $name]]} {
                 set kind sequential
             } elseif {$kind eq "buffer" && [eco::port_buffer $inst]} {
                 set kind port
@@ -487,7 +519,7 @@ proc eco::write_cells {dir clock_instances} {
         if {[dict exists $orients $orient]} {
             set orient [dict get $orients $orient]
         }
-        puts $channel [join [list $name [$master getName] [eco::um $x] [eco::um $y] $orient \
+        puts $channel [join [list $name [$master getName] [eco::microns $x] [eco::microns $y] $orient \
             [$inst getPlacementStatus] [$inst isDoNotTouch] $kind] "\t"]
     }
     close $channel
@@ -511,7 +543,7 @@ proc eco::write_nets {block dir} {
     }
 
     foreach net [[ord::get_db_block] getNets] {
-        set name [eco::unescape [$net getName]]
+        set name [$net getName]
         set special [expr {[$net isSpecial] || [$net getSigType] in {POWER GROUND}}]
         set flags [list [$net isDoNotTouch] [dict exists $clock_nets [$net getName]] $special]
         if {$special} {
@@ -531,7 +563,7 @@ proc eco::write_nets {block dir} {
             if {[$mterm getSigType] in {POWER GROUND}} {
                 continue
             }
-            set pin [eco::unescape [[$iterm getInst] getName]]/[$mterm getName]
+            set pin [[$iterm getInst] getName]/[$mterm getName]
             if {[$mterm getIoType] eq "OUTPUT" && $driver eq "-"} {
                 set driver $pin
             } else {
@@ -551,7 +583,7 @@ proc eco::write_nets {block dir} {
         }
         set row [list $name $driver [llength $loads] $load_list]
 
-        set sta_net [sta::find_net $name]
+        set sta_net [sta::find_net [eco::unescape $name]]
         foreach corner $corners {
             if {$sta_net eq "NULL"} {
                 lappend row - - -
@@ -656,7 +688,7 @@ proc eco::write_paths {block dir} {
                     break
                 }
                 incr number
-                set prefix [list $number $scene $check [get_full_name [$end pin]] [eco::ps $slack]]
+                set prefix [list $number $scene $check [eco::db_pin_name [$end pin]] [eco::ps $slack]]
                 set steps [get_property $end points]
 
                 # points as {pin edge arrival}
@@ -675,7 +707,7 @@ proc eco::write_paths {block dir} {
                     lassign $point pin edge arrival
                     set delay [expr {$previous eq "" ? 0.0 : $arrival - $previous}]
                     set previous $arrival
-                    puts $channel [join [concat $prefix [list $index [get_full_name $pin] [string index $edge 0] \
+                    puts $channel [join [concat $prefix [list $index [eco::db_pin_name $pin] [string index $edge 0] \
                         [eco::ps $arrival] [eco::ps $delay] [eco::slew_at $pin $edge $scene_object $min_max] \
                         [eco::load_at $pin $scene_object $min_max]]] "\t"]
                     incr index
@@ -776,15 +808,15 @@ proc eco::write_sites {dir} {
             if {[dict exists $orients $orient]} {
                 set orient [dict get $orients $orient]
             }
-            set prefix [list [$row getName] [eco::um $low] [eco::um [$site getHeight]] $orient \
-                [$site getName] [eco::um $site_width]]
+            set prefix [list [$row getName] [eco::microns $low] [eco::microns [$site getHeight]] $orient \
+                [$site getName] [eco::microns $site_width]]
             set cursor [$box xMin]
             foreach interval [concat [eco::merge_intervals $taken($row)] [list [list $row_high $row_high]]] {
                 lassign $interval taken_low taken_high
                 set free_low [expr {$origin + int(ceil(double($cursor - $origin) / $site_width)) * $site_width}]
                 set free_high [expr {$origin + int(floor(double(min($taken_low, $row_high) - $origin) / $site_width)) * $site_width}]
                 if {$free_high > $free_low} {
-                    puts $channel [join [concat $prefix [eco::um $free_low] [eco::um $free_high]] "\t"]
+                    puts $channel [join [concat $prefix [eco::microns $free_low] [eco::microns $free_high]] "\t"]
                 }
                 if {$taken_high > $cursor} {
                     set cursor $taken_high
@@ -992,7 +1024,7 @@ proc eco::write_gcells {dir} {
         for {set row 0} {$row < [llength $ys] - 1} {incr row} {
             set y_lo [lindex $ys $row]
             set y_hi [lindex $ys $row+1]
-            set values [list $column $row [eco::um $x_lo] [eco::um $y_lo] [eco::um $x_hi] [eco::um $y_hi]]
+            set values [list $column $row [eco::microns $x_lo] [eco::microns $y_lo] [eco::microns $x_hi] [eco::microns $y_hi]]
             for {set i 0} {$i < [llength $layers]} {incr i} {
                 if {$horizontal($i)} {
                     set capacity [eco::count_between $tracks($i) $y_lo $y_hi]

@@ -3,6 +3,9 @@
 namespace eval eco {
     variable single_view_derate 0.10
     variable loaded {}
+    variable scene_parasitics 0
+    variable current_spef {}
+    variable estimated_nets {}
 }
 
 proc eco::step {label body} {
@@ -129,15 +132,33 @@ proc eco::spef_divider {file} {
     return [expr {$divider eq "" ? "/" : $divider}]
 }
 
+# Read a corner's SPEF. Before the first estimate on edited nets the
+# scenes share one set of parasitics for each corner, named after the
+# corner. The estimator replaces those with one set for each scene, named
+# after the scene, so from then on the file is read into each scene of the
+# corner. Reading a corner drops the estimates on its nets.
 proc eco::read_spef_file {corner file} {
+    variable scene_parasitics
+    variable current_spef
+    variable estimated_nets
+    variable loaded
+    set names [list $corner]
+    if {$scene_parasitics} {
+        set names [lmap mode [dict get $loaded modes] {string cat $mode . $corner}]
+    }
+
     # Read with the file's own divider so that flat names keep their
     # slashes, then go back to the default for later commands.
-    sta::set_path_divider [eco::spef_divider $file]
-    set code [catch {read_spef -name $corner $file} message]
-    sta::set_path_divider /
-    if {$code} {
-        return -code error $message
+    foreach name $names {
+        sta::set_path_divider [eco::spef_divider $file]
+        set code [catch {read_spef -name $name $file} message]
+        sta::set_path_divider /
+        if {$code} {
+            return -code error $message
+        }
     }
+    dict set current_spef $corner $file
+    set estimated_nets {}
 }
 
 proc eco::load_block {block args} {
@@ -264,11 +285,28 @@ proc eco::load_block {block args} {
         eco::check_liberty_cover $block $layout_file $library_of
     }
 
-    # modes and scenes
+    # Read the parasitics and define the scenes ahead of the SDCs, so that
+    # an SDC that measures clock arrivals (at_mean_arrival) sees the
+    # extracted layout at every corner.
+    eco::step "read SPEF" {
+        foreach corner [dict get $block corners] {
+            set path [dict get $spef $corner]
+            eco::read_input $path SPEF {eco::read_spef_file $corner $path}
+        }
+        foreach mode [dict get $block modes] {
+            sta::set_mode_cmd $mode
+            foreach corner [dict get $block corners] {
+                define_scene $mode.$corner -mode $mode \
+                    -liberty [eco::liberty_files $block $corner] -spef $corner
+            }
+        }
+    }
+
     eco::step "read SDC" {
         set ::clock_tree_built 1
         foreach mode [dict get $block modes] {
             set sdc_file [dict get $block sdc $mode]
+            eco::select_mode $block $mode
             if {[catch {read_sdc -mode $mode $sdc_file} message]} {
                 eco::input_error $sdc_file "mode $mode" [lindex [split [string trim $message] "\n"] 0]
             }
@@ -276,19 +314,6 @@ proc eco::load_block {block args} {
         sta::set_analysis_type_cmd on_chip_variation
         sta::set_recovery_removal_checks_enabled 1
         sta::set_gated_clk_checks_enabled 1
-    }
-
-    eco::step "read SPEF" {
-        foreach corner [dict get $block corners] {
-            set path [dict get $spef $corner]
-            eco::read_input $path SPEF {eco::read_spef_file $corner $path}
-        }
-        foreach mode [dict get $block modes] {
-            foreach corner [dict get $block corners] {
-                define_scene $mode.$corner -mode $mode \
-                    -liberty [eco::liberty_files $block $corner] -spef $corner
-            }
-        }
 
         # The routed clock tree is timed as built. A mode is selected
         # through one of its scenes because set_mode does not switch the

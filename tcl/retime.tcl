@@ -1,8 +1,145 @@
 # Re-time after changes
 
-# eco::retime BLOCK DIR ?-edited NETS? writes timing.tsv, electrical.tsv and
-# figures.tsv into DIR. The nets in NETS get the rc estimate in place of
-# their SPEF parasitics.
+# The extracted SPEF on every net, then the rc estimate on the edited ones.
+proc eco::estimate_edited {block nets} {
+    variable scene_parasitics
+    variable current_spef
+    variable estimated_nets
+
+    # Start the estimator once. Its first full estimate replaces every SPEF
+    # value, and the SPEF is read again below.
+    if {!$scene_parasitics} {
+        est::set_parasitics_src placement
+        estimate_parasitics -placement
+        set scene_parasitics 1
+    }
+    dict for {corner file} $current_spef {
+        eco::read_spef_file $corner $file
+    }
+
+    foreach name $nets {
+        set net [sta::find_net [eco::unescape $name]]
+        if {$net eq "NULL"} {
+            error "elster-eco: re-time: edited net $name is not in the design"
+        }
+        est::estimate_parasitic_net $net
+    }
+    set estimated_nets $nets
+}
+
+proc eco::write_timing {block dir} {
+    set scenes [eco::scene_names $block]
+    set columns pin
+    foreach scene $scenes {
+        lappend columns setup_slack.$scene hold_slack.$scene
+    }
+    set channel [eco::table $dir timing $columns]
+    set names {}
+    foreach pin [eco::check_endpoints] {
+        lappend names [list [eco::db_pin_name $pin] $pin]
+    }
+    foreach entry [lsort -index 0 $names] {
+        lassign $entry name pin
+        set slacks [eco::pin_slacks $pin]
+        set row [list $name]
+        foreach scene $scenes {
+            foreach check {setup hold} {
+                if {[dict exists $slacks $scene,$check]} {
+                    lappend row [eco::ps [dict get $slacks $scene,$check]]
+                } else {
+                    lappend row -
+                }
+            }
+        }
+        puts $channel [join $row "\t"]
+    }
+    close $channel
+}
+
+# Slew and capacitance violations in every scene, and their counts.
+proc eco::write_electrical {block dir} {
+    set channel [eco::table $dir electrical {pin scene kind value limit}]
+    set counts {}
+    foreach scene [eco::scene_names $block] {
+        foreach kind {slew cap} {
+            set violations [eco::limit_report $kind $scene 1]
+            dict set counts $scene $kind [dict size $violations]
+            foreach timer_name [lsort [dict keys $violations]] {
+                lassign [dict get $violations $timer_name] value limit
+                set pin [sta::find_pin $timer_name]
+                set name $timer_name
+                if {$pin ne "NULL"} {
+                    set name [eco::db_pin_name $pin]
+                }
+                puts $channel [join [list $name $scene $kind $value $limit] "\t"]
+            }
+        }
+    }
+    close $channel
+    return $counts
+}
+
+proc eco::write_figures {block dir electrical} {
+    set channel [eco::table $dir figures {scene figure value}]
+    foreach scene [eco::scene_names $block] {
+        set object [eco::scene_object $scene]
+        foreach {check min_max} {setup max hold min} {
+            set worst [sta::worst_slack_scene $object $min_max]
+            if {$worst > 0} {
+                set worst 0.0
+            }
+            puts $channel "$scene\t${check}_wns\t[eco::ps $worst]"
+            puts $channel "$scene\t${check}_tns\t[eco::ps [sta::total_negative_slack_scene_cmd $object $min_max]]"
+            puts $channel "$scene\t${check}_violators\t[eco::violators $scene $min_max]"
+        }
+        puts $channel "$scene\tslew_violators\t[dict get $electrical $scene slew]"
+        puts $channel "$scene\tcap_violators\t[dict get $electrical $scene cap]"
+    }
+    close $channel
+}
+
+# Endpoints below zero slack in one scene.
+proc eco::violators {scene min_max} {
+    variable infinity
+    set count 0
+    foreach end [find_timing_paths -scenes $scene -path_delay $min_max -slack_max 0 \
+            -group_path_count 100000000 -endpoint_path_count 1] {
+        set slack [$end slack]
+        if {$slack < 0 && abs($slack) < $infinity * 1e-12} {
+            incr count
+        }
+    }
+    return $count
+}
+
 proc eco::retime {block dir args} {
-    error "elster-eco: eco::retime is not implemented yet"
+    set edited {}
+    foreach {option value} $args {
+        switch -- $option {
+            -edited {set edited $value}
+            default {error "elster-eco: eco::retime: unknown option $option"}
+        }
+    }
+    file mkdir $dir
+
+    # Nets estimated by an earlier pass get their SPEF back even when this
+    # pass edits none.
+    variable estimated_nets
+    if {[llength $edited] > 0 || [llength $estimated_nets] > 0} {
+        eco::step "estimate [llength $edited] edited nets" {
+            eco::estimate_edited $block $edited
+        }
+    }
+    eco::step "update timing" {
+        sta::find_requireds
+    }
+    eco::step "write timing.tsv" {
+        eco::write_timing $block $dir
+    }
+    eco::step "write electrical.tsv" {
+        set electrical [eco::write_electrical $block $dir]
+    }
+    eco::step "write figures.tsv" {
+        eco::write_figures $block $dir $electrical
+    }
 }
