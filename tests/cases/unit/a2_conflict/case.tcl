@@ -1,0 +1,20 @@
+# Hold endpoints whose delay costs more than their setup room
+
+set design a2_conflict
+set default_wire_cap 0.5
+set clock_nets {clk clk2}
+
+# Capture ff_e and ff_e2 late for their fast-corner hold violations and set
+# their slow-corner setup room with the launch latency of ff_l1 and the
+# period of clk2. ff_e2 has a single path, so it has no side branch. The
+# room is 35 ps, not the 45 ps of the review case, because two
+# BUFx2_ASAP7_75t_SL give about 25 ps at the fast corner for about 41 ps at
+# the slow one, so 45 ps would leave a legal insertion at the endpoint.
+proc constraints {mode corner} {
+    create_clock -name clk -period 300 [get_ports clk]
+    create_clock -name clk2 -period 69 [get_ports clk2]
+    set_clock_transition 20 [get_clocks {clk clk2}]
+    set_clock_latency 199.9 [get_pins ff_l1/CLK]
+    set_clock_latency 47.24 [get_pins ff_e/CLK]
+    set_clock_latency 46.13 [get_pins ff_e2/CLK]
+}

@@ -1,0 +1,37 @@
+# Unit tests
+
+find_program(TCLSH tclsh REQUIRED)
+find_program(OPENSTA sta REQUIRED)
+
+set(UNIT_BUILD ${PROJECT_SOURCE_DIR}/build/unit)
+set(UNIT_ENVIRONMENT
+  ECO_ENGINE=$<TARGET_FILE:elster-eco-engine>
+  ECO_UNIT_BUILD=${UNIT_BUILD})
+
+# Register one ctest test for each name, run by a script with the name.
+function(unit_tests script label timeout)
+  foreach(name ${ARGN})
+    add_test(NAME ${name} COMMAND ${TCLSH} ${CMAKE_CURRENT_SOURCE_DIR}/${script} ${name})
+    set_tests_properties(${name} PROPERTIES
+      LABELS ${label}
+      ENVIRONMENT "${UNIT_ENVIRONMENT}"
+      TIMEOUT ${timeout})
+  endforeach()
+endfunction()
+
+# engine tests on hand-written snapshots
+unit_tests(moves.tcl unit 900
+  vt_swap_setup hold_swap_back upsize_setup load_split_slew clone_setup hold_delay)
+unit_tests(review.tcl unit 900
+  a1_shared_endpoint a2_conflict a3_dependants a5_left_gap p2_tns p3_other_checks)
+unit_tests(limits.tcl unit 900
+  dont_touch clock_network no_room area_budget full_adder)
+unit_tests(change_list.tcl unit 900
+  change_list)
+unit_tests(bad_snapshot.tcl unit 900
+  snapshot_form bad_format_line bad_missing_column bad_short_row bad_number)
+
+# Tcl layer tests on a routed block named by ECO_TEST_BLOCK
+unit_tests(block.tcl block 2400
+  block_good block_missing_corner block_missing_mode block_missing_vt
+  block_def_verilog block_unplaced block_macro_derate block_missing_file)

@@ -1,0 +1,178 @@
+# Move tests
+
+source [file join [file dirname [info script]] harness.tcl]
+
+set vt_rank {R 0 L 1 SL 2}
+
+# Plan a case and run the rules that every plan keeps.
+proc plan_case {case args} {
+    set snapshot [build_snapshot $case]
+    set view [load_snapshot $snapshot]
+    set plan_dir [plan $snapshot 1 {*}$args]
+    set result [check_plan $view $plan_dir]
+    dict set result view $view
+    return $result
+}
+
+# Check that an endpoint is predicted fixed and has no report row.
+proc check_fixed {result endpoint kind scenes {floor 0}} {
+    foreach scene $scenes {
+        set after [predicted_after [dict get $result predicted] $endpoint $kind $scene]
+        check {[is_number $after] && $after >= $floor - 0.01} "$kind at $endpoint in $scene is predicted at or above $floor (predicted [expr {$after eq "" ? "nothing" : $after}])"
+        check {[llength [report_rows [dict get $result report] $endpoint $kind $scene]] == 0} "$endpoint has no $kind row for $scene in report.tsv"
+    }
+}
+
+# Return the replace_cell commands of some changes as {instance master} pairs.
+proc replacements {changes} {
+    set result {}
+    foreach change $changes {
+        foreach command [change_commands $change] {
+            if {[lindex $command 0] eq "replace_cell"} {
+                lappend result [lrange $command 1 2]
+            }
+        }
+    }
+    return $result
+}
+
+proc test_vt_swap_setup {} {
+    set result [plan_case vt_swap_setup]
+    set model [dict get $result model]
+    set view [dict get $result view]
+    set swaps [changes_where $model kind vt_swap purpose setup]
+    check {[llength $swaps] > 0} "the plan holds a Vt swap for setup"
+
+    # check every swap keeps the size and moves toward SLVT
+    foreach pair [replacements $swaps] {
+        lassign $pair instance master
+        set old [dict get $view cell_index $instance master]
+        check {[master_size $old] eq [master_size $master]} "swap of $instance keeps the size ($old to $master)"
+        check {[dict get $::vt_rank [master_vt $master]] > [dict get $::vt_rank [master_vt $old]]} "swap of $instance moves toward SLVT ($old to $master)"
+    }
+
+    # check nothing but swaps, because no site is free within reach
+    check {[llength [dict get $model changes]] == [llength $swaps]} "every change is a Vt swap ([llength [dict get $model changes]] changes)"
+    check_fixed $result ff_b/D setup [slow_scenes]
+}
+
+proc test_hold_swap_back {} {
+    set result [plan_case hold_swap_back]
+    set model [dict get $result model]
+    set view [dict get $result view]
+    set moves [changes_where $model kind {vt_swap resize} purpose hold]
+    check {[llength $moves] > 0} "the plan holds a Vt swap or a resize for hold"
+
+    # check every move slows the cell without adding area
+    foreach change $moves {
+        check {[dict get $change area_um2] <= 0.0005} "hold change [dict get $change number] adds no area ([dict get $change area_um2] um2)"
+    }
+    foreach pair [replacements $moves] {
+        lassign $pair instance master
+        set old [dict get $view cell_index $instance master]
+        set back [expr {[dict get $::vt_rank [master_vt $master]] < [dict get $::vt_rank [master_vt $old]]}]
+        set smaller [expr {[master_function $master] eq [master_function $old] &&
+            [dict get $view masters $master width] <= [dict get $view masters $old width] && $master ne $old}]
+        check {$back || $smaller} "$instance goes back toward RVT or down in size ($old to $master)"
+    }
+    check {[llength [changes_where $model kind {buffer clone delay}]] == 0} "no cell is added for the hold fix"
+    check_fixed $result ff_d/D hold [fast_scenes] [option_value $view hold_guard_ps]
+}
+
+proc test_upsize_setup {} {
+    set result [plan_case upsize_setup]
+    set model [dict get $result model]
+    set view [dict get $result view]
+    set resizes [changes_where $model kind resize purpose {setup slew}]
+    set pairs [replacements $resizes]
+    check {[lsearch -exact -index 0 $pairs u6] >= 0} "the plan resizes the driver u6"
+
+    # check the new size fits the free sites on the right and keeps the origin
+    foreach pair $pairs {
+        lassign $pair instance master
+        if {$instance ne "u6"} {
+            continue
+        }
+        set old [dict get $view cell_index u6 master]
+        check {[master_function $master] eq [master_function $old]} "u6 keeps its function ($old to $master)"
+        check {[dict get $view masters $master width] > [dict get $view masters $old width]} "u6 grows ($old to $master)"
+        set x [dict get $view cell_index u6 x]
+        lassign [dict get $model place u6] x_after y_after
+        check {abs($x_after - $x) < 0.0005} "u6 keeps its origin x $x"
+    }
+    check_fixed $result ff_f/D setup [slow_scenes]
+}
+
+proc test_load_split_slew {} {
+    set result [plan_case load_split_slew]
+    set model [dict get $result model]
+    set view [dict get $result view]
+    set buffers [changes_where $model kind buffer purpose {slew cap}]
+    check {[llength $buffers] > 0} "the plan holds a load-splitting buffer for slew or capacitance"
+
+    # check the buffer takes some loads of n_fan and is driven from it
+    set loads [split [dict get $view net_index n_fan loads] " "]
+    foreach cell [dict get $model new_cells] {
+        set input [pin_net_after $model $cell/A]
+        set output [pin_net_after $model $cell/Y]
+        check {$input eq "n_fan" || [string match eco_* $input]} "new cell $cell is driven from n_fan or another new net ($input)"
+        if {$output eq ""} {
+            continue
+        }
+        set moved [lsearch -all -inline -not [dict get $model pins $output] $cell/Y]
+        foreach pin $moved {
+            check {$pin in $loads || [string match eco_* $pin]} "$pin moved behind $cell was a load of n_fan"
+        }
+    }
+    check {[llength [dict get $model pins n_fan]] < [llength $loads] + 1} "n_fan drives fewer pins after the split ([expr {[llength [dict get $model pins n_fan]] - 1}] loads)"
+    foreach pin $loads {
+        check {[pin_net_after $model $pin] ne ""} "$pin is still connected"
+    }
+}
+
+proc test_clone_setup {} {
+    set result [plan_case clone_setup]
+    set model [dict get $result model]
+    set view [dict get $result view]
+    set clones [changes_where $model kind clone purpose setup]
+    check {[llength $clones] > 0} "the plan holds a driver clone for setup"
+
+    # check the clone copies u_drv and takes some of its loads
+    set loads [split [dict get $view net_index n_c loads] " "]
+    foreach cell [dict get $model new_cells] {
+        set master [cell_master $model $cell]
+        check {[master_function $master] eq "INV"} "clone $cell is an inverter like u_drv ($master)"
+        check {[pin_net_after $model $cell/A] eq "q_src"} "clone $cell is driven from q_src like u_drv"
+        set output [pin_net_after $model $cell/Y]
+        set moved [lsearch -all -inline -not [dict get $model pins $output] $cell/Y]
+        check {[llength $moved] > 0} "clone $cell drives some loads ([llength $moved])"
+        foreach pin $moved {
+            check {$pin in $loads} "$pin moved to $cell was a load of n_c"
+        }
+    }
+    foreach endpoint $loads {
+        check_fixed $result $endpoint setup [slow_scenes]
+    }
+}
+
+proc test_hold_delay {} {
+    set result [plan_case hold_delay]
+    set model [dict get $result model]
+    set view [dict get $result view]
+    set delays [changes_where $model kind delay purpose hold target ff_i/D]
+    check {[llength $delays] > 0} "the plan holds a delay insertion for ff_i/D"
+
+    # check ff_i/D now hangs off new cells fed from q_h
+    set net [pin_net_after $model ff_i/D]
+    check {[string match eco_r1_n* $net]} "ff_i/D is on a new net after replay ($net)"
+    set cell [lindex [split [net_driver $model $view $net] /] 0]
+    check {[string match eco_r1_c* $cell]} "the new net is driven by a new cell ($cell)"
+    for {set step 0} {$step < 8 && [string match eco_r1_c* $cell]} {incr step} {
+        set net [lindex [input_nets $model $view $cell] 0]
+        set cell [lindex [split [net_driver $model $view $net] /] 0]
+    }
+    check {$net eq "q_h"} "the inserted cells are fed from q_h ($net)"
+    check_fixed $result ff_i/D hold [fast_scenes] [option_value $view hold_guard_ps]
+}
+
+unit_test [lindex $argv 0] test_[lindex $argv 0]

@@ -1,0 +1,116 @@
+# Scene timing dump for a unit case
+
+set case_dir $env(ECO_CASE_DIR)
+set mode $env(ECO_MODE)
+set corner $env(ECO_CORNER)
+
+# load libraries, netlist and case settings
+foreach library [split [string trim $env(ECO_LIBRARIES)] "\n"] {
+    read_liberty $library
+}
+set wire_cap {}
+set default_wire_cap 0.2
+source $case_dir/case.tcl
+read_verilog $case_dir/design.v
+link_design $design
+
+# set wire loads, clocks and derates
+foreach net [get_nets *] {
+    set name [get_full_name $net]
+    set cap [expr {[dict exists $wire_cap $name] ? [dict get $wire_cap $name] : $default_wire_cap}]
+    set_load $cap $net
+}
+constraints $mode $corner
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+proc number {value} {
+    if {$value eq "" || [string match -nocase *inf* $value]} {
+        return -
+    }
+    return [format %.2f $value]
+}
+
+# collect pin and port figures
+set pins {}
+foreach pin [get_pins *] {
+    set direction [get_property $pin direction]
+    if {$direction ni {input output inout}} {
+        continue
+    }
+    set net [get_nets -of_objects $pin]
+    if {$net eq ""} {
+        continue
+    }
+    dict set pins [get_full_name $pin] [list $direction [number [get_property $pin slack_max]] \
+        [number [get_property $pin slack_min]] [number [get_property $pin slew_max]] [get_full_name $net]]
+}
+foreach port [get_ports *] {
+    dict set pins [get_full_name $port] [list [get_property $port direction] \
+        [number [get_property $port slack_max]] [number [get_property $port slack_min]] \
+        [number [get_property $port slew_max]] [get_full_name $port]]
+}
+
+# collect net capacitance
+set nets {}
+foreach net [get_nets *] {
+    set name [get_full_name $net]
+    sta::redirect_string_begin
+    report_net -digits 3 $name
+    set text [sta::redirect_string_end]
+    if {![regexp {Total capacitance:\s*([0-9.]+)(?:-([0-9.]+))?} $text -> low high]} {
+        error "no total capacitance for net $name"
+    }
+    dict set nets $name [expr {$high eq "" ? $low : $high}]
+}
+
+# collect the worst path of every failing check
+proc path_rows {endpoint delay_type} {
+    sta::redirect_string_begin
+    report_checks -path_delay $delay_type -to $endpoint -fields {slew cap} -digits 2 -format full
+    set text [sta::redirect_string_end]
+    set rows {}
+    foreach line [split $text "\n"] {
+        if {[string match "*data arrival time*" $line]} {
+            break
+        }
+        if {![regexp {^\s*([-0-9. ]+?)\s+([v^])\s+(\S+)\s+\(} $line -> numbers edge pin]} {
+            continue
+        }
+        set values [regexp -all -inline {\S+} $numbers]
+        if {[llength $values] == 4} {
+            lassign $values load slew delay arrival
+        } elseif {[llength $values] == 3} {
+            lassign $values slew delay arrival
+            set load -
+        } else {
+            continue
+        }
+        lappend rows [list $pin [expr {$edge eq "^" ? "r" : "f"}] $arrival $delay $slew $load]
+    }
+    return $rows
+}
+
+set endpoints {}
+foreach pin [all_registers -data_pins] {
+    lappend endpoints [get_full_name $pin]
+}
+foreach port [all_outputs] {
+    lappend endpoints [get_full_name $port]
+}
+set paths {}
+foreach pin $endpoints {
+    lassign [dict get $pins $pin] direction setup hold
+    if {$setup ne "-" && $setup < 0} {
+        lappend paths [list setup $pin $setup [path_rows $pin max]]
+    }
+    if {$hold ne "-" && $hold < 0} {
+        lappend paths [list hold $pin $hold [path_rows $pin min]]
+    }
+}
+
+set out [open $env(ECO_DUMP) w]
+puts $out [list pins $pins nets $nets paths $paths endpoints $endpoints]
+close $out

@@ -1,0 +1,90 @@
+# Unit tests
+
+The unit tests check the engine and the Tcl layer against the specification.
+Each test prints its name, every check with `ok` or `FAIL`, and a closing
+`PASS` or `FAIL` line. ctest runs them and prints its own summary.
+
+```sh
+make unit                                   # every test, through ctest
+cd build/engine && ctest -L unit            # engine tests only
+ECO_TEST_BLOCK=build/memctl-small/start/memctl.block ctest -L block
+tclsh tests/unit/moves.tcl hold_delay       # one test by hand
+tclsh tests/unit/snapshot.tcl a2_conflict   # build a case and print its slacks
+```
+
+## Engine tests
+
+An engine test builds the snapshot of a case from `tests/cases/unit` in
+`build/unit/TEST/snapshot`, runs `elster-eco-engine plan` on it and reads
+the plan folder. Every plan must keep these rules, whatever the case:
+
+- the change list has the specified header, change lines and commands, every
+  name is a braced word, new cells and nets follow `eco_rROUND_cN` and
+  `eco_rROUND_nN`, and `area_um2` matches the LEF areas of its commands;
+- the list replays on a model of the snapshot netlist: every pin it
+  disconnects is on that net, no pin is connected twice, every net keeps one
+  driver, and every new cell has its inputs connected and is placed;
+- new cells lie in free intervals of `sites.tsv` on the site grid, resized
+  cells keep their origin and grow into free sites on their right, and no two
+  of them overlap;
+- dont-touch, clock, tap, filler and macro cells and dont-touch, clock and
+  special nets are never named;
+- the predicted slacks keep the acceptance rules of the specification, and
+  the predicted slow-corner setup TNS over both modes does not fall;
+- every start violation that is not predicted fixed has a report row with a
+  reason from the fixed list.
+
+Each test then checks its own case. The table gives what each one looks for.
+
+| test | passes when |
+|---|---|
+| vt_swap_setup | the RVT path to `ff_b/D` is fixed by Vt swaps toward SLVT alone |
+| hold_swap_back | the SLVT path to `ff_d/D` is fixed for hold by swaps back or downsizing, with no added cell |
+| upsize_setup | `u6` is resized into the free sites on its right with its origin kept |
+| load_split_slew | a buffer takes loads of `n_fan` off `ff_g/QN` |
+| clone_setup | a clone of `u_drv` on `q_src` takes some of the eight critical loads, and all are fixed |
+| hold_delay | cells fed from `q_h` are inserted before `ff_i/D` and fix its hold |
+| a1_shared_endpoint | no hold change on the setup path of `ff_e/D` leaves it below zero |
+| a2_conflict | `ff_e/D` is fixed on its side branch and `ff_e2/D` is reported as `hold_setup_conflict` |
+| a3_dependants | check withdraws a change and its dependants, and the reduced list replays |
+| a5_left_gap | `ff_p` is never resized or moved, since its only free site is on its left |
+| p2_tns | `g` is not upsized, because that lowers the summed slow TNS |
+| p3_other_checks | the swap of `s` and any hold fix of `ff_e5/D` are refused |
+| dont_touch | `dt`, `dt2` and their nets are never named, `ff_e1/D` is fixed and `ff_e2/D` is reported as `dont_touch` |
+| clock_network | the clock network is never named and its slew violation is reported as `clock_network` |
+| no_room | both hold violations are reported as `no_room` |
+| area_budget | the added area stays within 4.3% of the start and the rest is reported as `area_budget` |
+| full_adder | the fix on `n_con` never names `u_fa/SN` or `n_sn` |
+| change_list | plans with rounds 2 and 3 name their new cells and nets after the round |
+| snapshot_form | every case builds into a snapshot of the specified form |
+| bad_format_line, bad_missing_column, bad_short_row, bad_number | plan exits with code 2, names the file and line, and writes nothing but `error.txt` |
+
+The specification leaves some details open, and the tests read them as
+follows. The kind on a snapshot format line is the file name without `.tsv`.
+Per-scene and per-corner columns are grouped by quantity, and the gcell
+columns go in pairs (`cap.M1`, `used.M1`, `cap.M2` and so on). Directions in
+`master_pins.tsv` are lowercase, as in `pins.tsv`. Columns of
+`predicted.tsv` and `summary.tsv` are found by their quantity, scene and the
+words `before` and `after`. `depends` is a comma-separated list.
+`timing.tsv` and `electrical.tsv` for the check command carry a format line
+like the snapshot files. The area budget is a limit that the added area
+never passes.
+
+## Block tests
+
+The block tests take a routed block from `ECO_TEST_BLOCK`, write bad copies
+of it into `build/unit/TEST` and run `elster-eco export` on each. Each must
+exit with code 2, name the file and the object, and leave no snapshot in the
+output folder. `block_good` exports the unchanged block and checks the form
+of its snapshot. Without `ECO_TEST_BLOCK` every block test fails. The
+`elster-eco` command is taken from `ECO_COMMAND`, or `bin/elster-eco`.
+
+| test | bad input | object named |
+|---|---|---|
+| block_missing_corner | no `liberty`, `spef` or `extract` line for the fast corner | `fast` |
+| block_missing_mode | the second `sdc` line removed | `mode` |
+| block_missing_vt | no `liberty slow SLVT` line | `SLVT` |
+| block_def_verilog | one instance removed from a copy of the Verilog | the instance |
+| block_unplaced | one instance of a copy of the DEF made `UNPLACED` | the instance |
+| block_macro_derate | the fakeram derate lines removed from a copy of the first SDC | `fakeram` |
+| block_missing_file | the slow SPEF pointed at a file that does not exist | the file |
