@@ -18,9 +18,9 @@
 
   // test selection
   string test;
-  int seed, errors, checks;
+  int seed, errors = 0, checks = 0;
   real core_period, phy_period, reg_period;
-  bit corrupt_reference, trace;
+  bit corrupt_reference = 0, trace = 0;
 
   initial begin
     if (!$value$plusargs("test=%s", test)) test = "traffic";
@@ -43,6 +43,13 @@
     #0.05;
     {core_rst_n, phy_rst_n, reg_rst_n} = 3'b000;
   end
+
+  // Judge the reset rules from the third edge of each clock, since a reset
+  // that starts asserted acts only at the first edge.
+  int core_edges = 0, reg_edges = 0;
+
+  always @(posedge core_clk) if (core_edges < 3) core_edges++;
+  always @(posedge reg_clk) if (reg_edges < 3) reg_edges++;
 
   initial begin
     #0.1;
@@ -134,8 +141,15 @@
   read_t expected [$];
   write_t pending [$];
   write_t limbo [$];
-  int expected_corrected, expected_uncorrectable, expected_partial;
-  logic [TAG_WIDTH:0] expected_error_tag;
+  int expected_corrected = 0, expected_uncorrectable = 0, expected_partial = 0;
+  logic [TAG_WIDTH:0] expected_error_tag = '0;
+
+  // Read missing keys with 'if', because with random starts a '?:' can
+  // return the random default of a missing key from its other arm.
+  function automatic void note_busy(int address);
+    if (busy.exists(address)) busy[address]++;
+    else busy[address] = 1;
+  endfunction
 
   function automatic word_t merge(word_t old, word_t data, logic [LANES-1:0] lanes);
     for (int lane = 0; lane < LANES; lane++)
@@ -169,18 +183,19 @@
       for (int lane = 0; lane < LANES; lane++)
         if (lanes[lane]) flips[address][2*lane +: 2] = 0;
     pending.push_back('{address, data, lanes});
-    busy[address] = busy.exists(address) ? busy[address] + 1 : 1;
+    note_busy(address);
   endfunction
 
   function automatic void accept_read(int address, logic [TAG_WIDTH-1:0] tag);
     read_t read;
     read.tag = tag;
     read.address = address;
-    read.allowed = allowed.exists(address) ? allowed[address] : '{'0};
+    if (allowed.exists(address)) read.allowed = allowed[address];
+    else read.allowed = '{'0};
     read.status = status_of(address);
     read.abort_ok = 0;
     expected.push_back(read);
-    busy[address] = busy.exists(address) ? busy[address] + 1 : 1;
+    note_busy(address);
   endfunction
 
   // A reset may drop any write that has not reached the DFI, so each address
@@ -189,9 +204,13 @@
 
   function automatic void widen_for_reset();
     foreach (pending[i]) begin
-      int address = pending[i].address;
-      word_t now = memory_data.exists(address) ? memory_data[address] : '0;
-      bit known = 0;
+      int address;
+      word_t now;
+      bit known;
+      address = pending[i].address;
+      now = '0;
+      if (memory_data.exists(address)) now = memory_data[address];
+      known = 0;
       foreach (allowed[address][j]) known |= allowed[address][j] == now;
       if (!known) allowed[address].push_back(now);
       foreach (pending[k])
@@ -221,8 +240,8 @@
   int valid_percent = 70, write_percent = 50, partial_percent = 0;
   int address_pool = 32;
   logic [TAG_WIDTH-1:0] next_tag = 0;
-  int accepted_reads, accepted_writes, responses, aborted, discarded_window;
-  longint core_cycle;
+  int accepted_reads = 0, accepted_writes = 0, responses = 0, aborted = 0;
+  longint core_cycle = 0;
 
   function automatic int address_of(int bank, int row, int column);
     return (row << (BANK_BITS + COL_BITS)) | (bank << COL_BITS) | column;
@@ -258,7 +277,8 @@
   always @(negedge core_clk) begin
     if (!holding) begin
       command_t command;
-      automatic bit offer = 0;
+      bit offer;
+      offer = 0;
       if (script.size() != 0) begin
         command = script.pop_front();
         offer = 1;
@@ -278,7 +298,7 @@
     end
   end
 
-  int stalled;
+  int stalled = 0;
 
   always @(posedge core_clk) begin
     core_cycle++;
@@ -311,9 +331,12 @@
       if (expected.size() == 0) begin
         fail($sformatf("response tag %0h with no read outstanding", host_rsp_tag));
       end else begin
-        automatic read_t read = expected.pop_front();
-        automatic bit matched = 0;
-        automatic word_t data = host_rsp_data;
+        read_t read;
+        bit matched;
+        word_t data;
+        read = expected.pop_front();
+        matched = 0;
+        data = host_rsp_data;
         if (corrupt_reference) data[0] = !data[0];
         if (busy.exists(read.address) && busy[read.address] > 0) busy[read.address]--;
         if (host_rsp_tag != read.tag)
@@ -342,19 +365,25 @@
   // memory behind the DFI, with error injection
 
   code_t store [int];
-  logic [BANKS-1:0] bank_open;
+  logic [BANKS-1:0] bank_open = '0;
   int open_row [BANKS];
   longint act_time [BANKS], pre_time [BANKS];
-  longint phy_cycle;
-  int reset_cycles;
+  longint phy_cycle = 0;
+  int reset_cycles = 0;
   int read_latency = 6;
   code_t return_data [$];
   longint return_due [$];
   bit return_old [$];
-  int old_returns, after_reset_commands;
-  int min_rcd_seen, min_rp_seen, min_ras_seen;
-  logic [3:0] first_command;
-  bit watch_first;
+  int old_returns = 0;
+  int min_rcd_seen = 1000, min_rp_seen = 1000, min_ras_seen = 1000;
+  logic [3:0] first_command = '0;
+  bit watch_first = 0;
+  code_t read_word;
+
+  function automatic code_t stored(int address);
+    if (store.exists(address)) return store[address];
+    return '0;
+  endfunction
 
   function automatic word_t data_of(code_t code);
     word_t data;
@@ -363,7 +392,7 @@
   endfunction
 
   function automatic void dfi_write(int address, code_t code, logic [LANES-1:0] mask);
-    code_t word = store.exists(address) ? store[address] : '0;
+    code_t word = stored(address);
     int found = -1;
     for (int lane = 0; lane < LANES; lane++)
       if (!mask[lane]) word[lane*LANE_CODE +: LANE_CODE] = code[lane*LANE_CODE +: LANE_CODE];
@@ -403,9 +432,12 @@
         if (!dfi_cs_n || dfi_wrdata_en || dfi_rddata_en) fail("DFI not idle while the PHY side is in reset");
       end
     end else begin
-      automatic int bank = int'(dfi_bank);
-      automatic int column = int'(dfi_address) & ((1 << COL_BITS) - 1);
-      automatic int address = (open_row[bank] << (BANK_BITS + COL_BITS)) | (bank << COL_BITS) | column;
+      int bank;
+      int column;
+      int address;
+      bank = int'(dfi_bank);
+      column = int'(dfi_address) & ((1 << COL_BITS) - 1);
+      address = (open_row[bank] << (BANK_BITS + COL_BITS)) | (bank << COL_BITS) | column;
       phy_cycle++;
       reset_cycles = 0;
       if (trace && !dfi_cs_n)
@@ -415,7 +447,6 @@
           first_command = {dfi_ras_n, dfi_cas_n, dfi_we_n, dfi_address[10]};
           watch_first = 0;
         end
-        after_reset_commands++;
         checks++;
         case ({dfi_ras_n, dfi_cas_n, dfi_we_n})
           3'b011: begin
@@ -440,9 +471,9 @@
             if (phy_cycle - act_time[bank] < MIN_RCD) fail($sformatf("tRCD broken on bank %0d", bank));
             if (phy_cycle - act_time[bank] < min_rcd_seen) min_rcd_seen = int'(phy_cycle - act_time[bank]);
             if (dfi_we_n) begin
-              automatic code_t word = store.exists(address) ? store[address] : '0;
+              read_word = stored(address);
               if (!dfi_rddata_en) fail("read command without dfi_rddata_en");
-              return_data.push_back(word);
+              return_data.push_back(read_word);
               return_due.push_back(phy_cycle + read_latency);
               return_old.push_back(1'b0);
             end else begin
@@ -467,7 +498,7 @@
 
   // Flip stored bits of a word that no command in flight touches.
   function automatic bit inject(int address, int lane, int count);
-    code_t word = store.exists(address) ? store[address] : '0;
+    code_t word = stored(address);
     int first = $urandom % LANE_CODE;
     int second = (first + 1 + $urandom % (LANE_CODE - 1)) % LANE_CODE;
     if (busy.exists(address) && busy[address] != 0) return 0;
@@ -484,7 +515,7 @@
   // reset rules at the ports, with every reset changed away from clock
   // edges so that the bench and the design agree on the cycle
 
-  always @(posedge core_clk) begin
+  always @(posedge core_clk) if (core_edges >= 2) begin
     if ((!core_rst_n || !phy_rst_n) && host_cmd_ready) begin
       checks++;
       fail("host port ready while the logic behind it is in reset");
@@ -493,7 +524,7 @@
   end
 
   always @(posedge reg_clk)
-    if (!reg_rst_n && reg_psel && reg_penable && reg_pready) fail("register bus ready while in reset");
+    if (reg_edges >= 2 && !reg_rst_n && reg_psel && reg_penable && reg_pready) fail("register bus ready while in reset");
 
   // --------------------------------------------------------------------
   // register bus
