@@ -195,7 +195,7 @@ proc test_block_unplaced {} {
     set lines [block_lines [test_block]]
     set def [expand [block_value $lines def]]
     set text [read_text $def]
-    set pattern {\n\s*-\s+([A-Za-z_][A-Za-z0-9_]*)\s+[A-Za-z0-9_]+_ASAP7_75t_[RLS]+[^;]*?(\+\s*PLACED\s*\(\s*-?\d+\s+-?\d+\s*\)\s*[NSEWF]+)}
+    set pattern {\n\s*-\s+([A-Za-z_][A-Za-z0-9_]*)\s+(?!FILLER|TAPCELL|DECAP)[A-Za-z0-9_]+_ASAP7_75t_[RLS]+[^;]*?(\+\s*PLACED\s*\(\s*-?\d+\s+-?\d+\s*\)\s*[NSEWF]+)}
     if {![regexp -indices $pattern $text - name_range placed_range]} {
         abort "no placed standard cell with a plain name found in [file tail $def]"
     }

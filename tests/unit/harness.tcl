@@ -915,6 +915,12 @@ proc check_change_list {view path {expect_round 1}} {
         dict set model master $name [dict get $cell master]
         dict set model place $name [list [dict get $cell x] [dict get $cell y] [dict get $cell orient]]
     }
+    dict set model input_ports {}
+    dict for {name pin} [dict get $view pin_index] {
+        if {[dict get $pin instance] eq "-" && [dict get $pin direction] eq "input"} {
+            dict set model input_ports $name 1
+        }
+    }
     dict for {name net} $nets {
         set members {}
         foreach pin [concat [dict get $net driver] [split [dict get $net loads] " "]] {
@@ -1028,7 +1034,7 @@ proc master_area {masters master} {
 
 proc pin_drives {model masters pin} {
     if {[string first / $pin] < 0} {
-        return 0
+        return [expr {[dict exists $model input_ports $pin]}]
     }
     set instance [join [lrange [split $pin /] 0 end-1] /]
     set name [lindex [split $pin /] end]
@@ -1140,7 +1146,7 @@ proc replay_command {model_name view change line values round} {
                 if {[dict exists $model pin_net $pin]} {
                     return [list "$where: connect_pin puts $pin on $net while it is still on [dict get $model pin_net $pin]"]
                 }
-                dict lappend model pins $net $pin
+                dict set model pins $net [concat $members [list $pin]]
                 dict set model pin_net $pin $net
             }
             dict lappend model touched_nets $net
@@ -1174,7 +1180,7 @@ proc check_placement {model view} {
         if {$new_width > $old_width + 0.0005} {
             set x_lo [expr {$x + $old_width}]
             set x_hi [expr {$x + $new_width}]
-            if {![inside_free $intervals $y $x_lo $x_hi]} {
+            if {[inside_free $intervals $y $x_lo $x_hi] eq ""} {
                 lappend faults "resized cell $instance grows over sites that are not free on its right ([format %.3f $x_lo] to [format %.3f $x_hi] at y $y)"
             }
             lappend claimed [list $instance $y $x_lo $x_hi]
@@ -1190,7 +1196,7 @@ proc check_placement {model view} {
         set width [dict get $masters [dict get $model master $instance] width]
         set x_hi [expr {$x + $width}]
         set row [inside_free $intervals $y $x $x_hi]
-        if {$row eq "" || $row == 0} {
+        if {$row eq ""} {
             lappend faults "new cell $instance at ($x $y) is not inside a free interval of sites.tsv"
             continue
         }
@@ -1507,7 +1513,11 @@ proc check_plan {view plan_dir {round 1}} {
                 if {![is_number $value] || ![is_number $maximum] || $value <= $maximum} {
                     continue
                 }
-                check {$pin in $targets || [llength [report_rows $report $pin $kind $scene]] > 0} \
+                # A change on the pin's net counts, since a load's slew is its driver's.
+                set net [dict get $record net]
+                set driver [expr {[dict exists $nets $net] ? [dict get $nets $net driver] : "-"}]
+                set worked [expr {$pin in $targets || $driver in $targets || $net in $touched_nets}]
+                check {$worked || [llength [report_rows $report $pin $kind $scene]] > 0} \
                     "$kind violation at $pin in $scene ($value over $maximum) has a change or a report row"
             }
         }
