@@ -1,0 +1,38 @@
+# memctl: judge of a routed result
+#
+# One configuration judges the start, a rerun with no edits, the stock repair
+# and the tool's result. Name the result's folder and its design with -D:
+#   signoff run signoff/memctl.toml -D result=build/memctl/eco/final \
+#     --only timing,placement,routing,frozen,equiv,drc --out build/memctl/judge/eco
+
+include = "signoff/memctl.limits.toml"
+design = "tests/cases/memctl/design.json"
+
+[vars]
+result = "build/memctl/start"
+start = "build/memctl/start"
+top = "memctl"
+sdc = "tests/cases/memctl/sdc"
+
+[files]
+synth = "$start/$top.synth.v"
+odb = "$result/$top.odb"
+gds = "$result/$top.gds"
+
+[[mode]]
+name = "func"
+sdc = ["$sdc/func.sdc"]
+
+[[mode]]
+name = "coremux"
+sdc = ["$sdc/coremux.sdc"]
+
+[[macro]]
+name = "fakeram7_256x32"
+
+[[macro]]
+name = "fakeram7_64x21"
+
+[frozen]
+start = "$start/$top.odb"
+keep = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
