@@ -277,13 +277,24 @@ proc eco::limit_report {kind scene {violators 0}} {
     sta::redirect_string_begin
     if {$kind eq "slew"} {
         sta::report_slew_checks NULL 100000000 $violators 0 $scenes max
+        set title "max slew"
     } else {
         sta::report_capacitance_checks NULL 100000000 $violators 0 $scenes max
+        set title "max capacitance"
     }
     set text [sta::redirect_string_end]
+
+    # Every line must be understood, so that a changed report format stops
+    # the export instead of dropping limits.
     set values {}
-    foreach {whole pin limit value} [regexp -all -inline -line \
-            {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+-?[0-9.]+\s+\((?:MET|VIOLATED)\)} $text] {
+    foreach line [split $text "\n"] {
+        set line [string trim $line]
+        if {$line eq "" || $line eq $title || [regexp {^-+$} $line] || [regexp {^Pin\s+Limit\s+\S+\s+Slack$} $line]} {
+            continue
+        }
+        if {![regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+-?[0-9.]+\s+\((?:MET|VIOLATED)\)$} $line -> pin limit value]} {
+            error "elster-eco: unparsed line in the timer's $title report of scene $scene: $line"
+        }
         dict set values $pin [list $value $limit]
     }
     return $values
@@ -394,6 +405,9 @@ proc eco::write_pins {block dir} {
         lassign $entry name inst_name net direction location
         set timer_name [eco::unescape $name]
         set pin [sta::find_pin $timer_name]
+        if {$pin eq "NULL" && $net ne "NULL"} {
+            error "elster-eco: pin $name is in the database but not in the timer's netlist"
+        }
         set net_name -
         if {$net ne "NULL"} {
             set net_name [$net getName]

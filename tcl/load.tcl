@@ -109,6 +109,10 @@ proc eco::verilog_instances {file top} {
     return $result
 }
 
+proc eco::count_of {count noun} {
+    return "$count $noun[expr {$count == 1 ? {} : {s}}]"
+}
+
 proc eco::physical_only {master} {
     foreach pattern {COVER* RING PAD_SPACER CORE_FEEDTHROUGH CORE_SPACER CORE_ANTENNACELL CORE_WELLTAP ENDCAP*} {
         if {[string match $pattern [$master getType]]} {
@@ -308,7 +312,11 @@ proc eco::load_block {block args} {
             set sdc_file [dict get $block sdc $mode]
             eco::select_mode $block $mode
             if {[catch {read_sdc -mode $mode $sdc_file} message]} {
-                eco::input_error $sdc_file "mode $mode" [lindex [split [string trim $message] "\n"] 0]
+                set message [lindex [split [string trim $message] "\n"] 0]
+                if {[regexp {, (\d+) ([A-Z]+-\d+)$} $message -> line code]} {
+                    set message "line $line: $code (the timer's message is in the log above)"
+                }
+                eco::input_error $sdc_file "mode $mode" $message
             }
         }
         sta::set_analysis_type_cmd on_chip_variation
@@ -412,15 +420,15 @@ proc eco::check_layout {block layout_file verilog_file verilog_instances} {
     }
     if {[llength $unplaced] > 0} {
         eco::input_error $layout_file "instance [lindex $unplaced 0]" \
-            "not placed ([llength $unplaced] unplaced instances in all)"
+            "not placed, [eco::count_of [llength $unplaced] {unplaced instance}] in all"
     }
     if {[llength $missing] > 0} {
         eco::input_error $verilog_file "instance [lindex $missing 0]" \
-            "in the layout but not in the Verilog ([llength $missing] such instances in all)"
+            "in the layout but not in the Verilog, [eco::count_of [llength $missing] instance] missing in all"
     }
     if {[dict size $verilog_masters] > 0} {
         eco::input_error $layout_file "instance [lindex [dict keys $verilog_masters] 0]" \
-            "in the Verilog but not in the layout ([dict size $verilog_masters] such instances in all)"
+            "in the Verilog but not in the layout, [eco::count_of [dict size $verilog_masters] instance] missing in all"
     }
 }
 
@@ -484,7 +492,7 @@ proc eco::mode_derates {block} {
                 set target [list cells $names]
             }
             if {![regexp {\s(-?[0-9.]+(?:[eE][-+]?[0-9]+)?)\s*(\[|$)} $line -> value]} {
-                continue
+                error "elster-eco: mode $mode: unparsed derate line written by the timer: $line"
             }
             foreach kind $kinds {
                 lappend entries [dict create kind $kind side $side target $target value $value]
@@ -551,11 +559,18 @@ proc eco::check_single_view_derates {block library_of derates} {
                             }
                         }
                     }
-                    set needed [expr {$side eq "early" ? 1.0 - $single_view_derate : 1.0 + $single_view_derate}]
-                    set short [expr {$side eq "early" ? $value > $needed + 1e-6 : $value < $needed - 1e-6}]
+                    if {$side eq "early"} {
+                        set needed [format %.2f [expr {1.0 - $single_view_derate}]]
+                        set short [expr {$value > $needed + 1e-6}]
+                        set bound "or less"
+                    } else {
+                        set needed [format %.2f [expr {1.0 + $single_view_derate}]]
+                        set short [expr {$value < $needed - 1e-6}]
+                        set bound "or more"
+                    }
                     if {$short} {
                         eco::input_error [dict get $block sdc $mode] "lib cell $cell" \
-                            "has a single Liberty view for both corners and needs a $side cell derate of $needed in mode $mode, the mode sets $value"
+                            "has one Liberty view for both corners and needs a $side cell derate of $needed $bound in mode $mode, the mode sets $value"
                     }
                 }
             }
