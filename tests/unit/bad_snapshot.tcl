@@ -27,7 +27,9 @@ proc expect_refusal {snapshot name line} {
     }
     check {$code == 2} "plan exits with code 2 (got $code)"
     check {[string first $name $message] >= 0} "the message names $name"
-    check {[regexp "(^|\[^0-9\])$line(\[^0-9\]|\$)" [string map [list $name {}] $message]]} "the message names line $line"
+    # Accept "line N" or "FILE:N", so that other numbers in the message do not count.
+    set pattern "(\[Ll\]ine\\s+|[string map {. \\.} $name]:)${line}(\[^0-9\]|\$)"
+    check {[regexp $pattern $message]} "the message names line $line"
     set written [expr {[file isdirectory $out] ? [glob -nocomplain -tails -directory $out *] : {}}]
     check {[llength [lsearch -all -inline -not $written error.txt]] == 0} "nothing but error.txt is written to the output folder ([join $written])"
 }

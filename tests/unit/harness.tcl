@@ -910,7 +910,8 @@ proc check_change_list {view path {expect_round 1}} {
     set masters [dict get $view masters]
 
     # build the netlist model
-    set model [dict create master {} place {} pins {} pin_net {} new_cells {} new_nets {} resized {} touched_cells {} touched_nets {}]
+    set model [dict create master {} place {} pins {} pin_net {} new_cells {} new_nets {} resized {} \
+        touched_cells {} touched_nets {} change_area {}]
     dict for {name cell} $cells {
         dict set model master $name [dict get $cell master]
         dict set model place $name [list [dict get $cell x] [dict get $cell y] [dict get $cell orient]]
@@ -1391,8 +1392,9 @@ proc check_reported {report object check scenes reasons} {
     foreach scene $scenes {
         set rows [report_rows $report $object $check $scene]
         set given [lmap row $rows {dict get $row reason}]
+        set wanted [expr {$reasons eq $::reasons ? "a reason from the fixed list" : "reason [join $reasons { or }]"}]
         check {[llength $rows] > 0 && [lindex $given 0] in $reasons} \
-            "$object has a $check row for $scene with reason [join $reasons { or }] (report gives [expr {[llength $given] ? [join $given ,] : "no row"}])"
+            "$object has a $check row for $scene with $wanted (report gives [expr {[llength $given] ? [join $given ,] : "no row"}])"
     }
 }
 

@@ -68,7 +68,7 @@ columns go in pairs (`cap.M1`, `used.M1`, `cap.M2` and so on). Directions in
 words `before` and `after`. `depends` is a comma-separated list.
 `timing.tsv` and `electrical.tsv` for the check command carry a format line
 like the snapshot files. The area budget is a limit that the added area
-never passes.
+never passes. A refusal names the line as `line N` or `FILE:N`.
 
 ## Block tests
 
