@@ -348,7 +348,8 @@ void readNets(Design& design, const bool corners[CornerCount], std::vector<NetRe
     entry.dont_touch = file.flag(dont_touch);
     entry.clock = file.flag(clock);
     entry.special = file.flag(special);
-    int count = file.integer(fanout);
+    // a net without loads, such as a supply net, may give '-'
+    int count = file.field(fanout) == "-" ? 0 : file.integer(fanout);
     if (count < 0) file.fail("negative fanout");
     NetRefs ref{file.text(driver), file.text(loads), file.lineNumber()};
 

@@ -10,7 +10,8 @@
 
 namespace eco {
 
-// One candidate edit, before it is accepted
+// One candidate edit, before it is accepted. Cell, net and pin indexes refer to
+// Predictor::current(), which keeps the snapshot's indexes and appends committed objects.
 struct Edit {
   enum Kind { VtSwap, Resize, Buffer, Clone, Delay } kind = VtSwap;
   int cell = -1;                 // VtSwap, Resize, Clone: the cell changed or cloned
@@ -19,33 +20,45 @@ struct Edit {
   std::vector<int> moved_loads;  // Buffer, Clone, Delay: load pins moved to the new driver
   std::vector<std::string> chain;  // Delay: masters of a chain of cells, first nearest the driver
   double x = 0, y = 0;           // Buffer, Clone, Delay: origin of the new cell(s)
+  // Names given to the inserted cells (one per chain element) and to the net each of them
+  // drives; commit() invents names when these are empty
+  std::vector<std::string> new_cells, new_nets;
 };
 
-// Predicted effect on one pin in one scene
+// Predicted effect on one pin in one scene. Slack fields hold the new value for an endpoint
+// that the edit reaches, and the current value where only the other check changed.
 struct PinEffect {
-  int pin = -1;
+  int pin = -1;                // -1 for a pin of an inserted cell, named in new_pin
+  std::string new_pin;         // e.g. "0/Y": inserted cell 0 (chain order), pin Y
   int scene = -1;
   double setup_slack = kNone;  // new worst setup slack through the pin
   double hold_slack = kNone;
   double slew = kNone;         // new transition where it changed
   double cap = kNone;          // new driver load where it changed
+  double max_slew = kNone;     // limit after the edit, with slew or cap
+  double max_cap = kNone;
 };
 
 struct Prediction {
   std::vector<PinEffect> effects;  // endpoints and electrically changed pins only
   double added_area = 0;
   std::vector<double> tns_setup;   // per scene, after the edit
+  std::vector<double> wns_setup, tns_hold, wns_hold;
   bool valid = true;               // false when the model cannot judge the edit
   std::string note;
+  long visited = 0;                // pins the slack bound visited
 };
 
 // Keeps the current predicted state of the design and answers what-if queries.
+// predict() reuses scratch space, so one Predictor must not be queried from two threads.
 class Predictor {
  public:
   Predictor(const Design& design, const Library& library);
 
   Prediction predict(const Edit& edit) const;
-  // Makes the edit part of the current state, so later predictions include it
+  // Makes the edit part of the current state, so later predictions include it. The state is
+  // recomputed without the early cut-off that predict() takes at safe slack, so a committed
+  // edit can lower positive slacks that its prediction did not list.
   void commit(const Edit& edit, const Prediction& prediction);
 
   // Current predicted values
@@ -55,9 +68,14 @@ class Predictor {
   double cap(int pin, int scene) const;
   double tnsSetup(int scene) const;
   double wnsSetup(int scene) const;
+  double tnsHold(int scene) const;
+  double wnsHold(int scene) const;
 
   // Endpoints whose worst path runs through a pin, from the snapshot's paths and connectivity
   std::vector<int> endpointsThrough(int pin) const;
+
+  // The design with every committed edit applied and every slack, slew and load predicted
+  const Design& current() const;
 
  private:
   struct State;

@@ -1,0 +1,2036 @@
+// Slack prediction
+#include "eco/predictor.h"
+
+#include <algorithm>
+#include <array>
+#include <cmath>
+#include <functional>
+#include <limits>
+#include <map>
+#include <queue>
+#include <set>
+#include <unordered_map>
+#include <unordered_set>
+
+#include "eco/error.h"
+
+namespace eco {
+
+namespace {
+
+constexpr double kInf = std::numeric_limits<double>::infinity();
+constexpr double kDefaultSlew = 10.0;       // ps, used where the snapshot gives no transition
+constexpr double kCreditTolerance = 0.01;   // ps, a listed path is still the pin's worst within this
+constexpr long kVisitLimit = 2000000;       // pins one bound may visit before the edit is refused
+const double kLn9 = std::log(9.0);
+
+bool known(double value) { return value > -0.5 * kNone && value < 0.5 * kNone; }
+
+// Slack loss of an arc or a pin per edge at its end (0 rise, 1 fall); positive is worse
+struct Loss {
+  double setup[2] = {0, 0};
+  double hold[2] = {0, 0};
+  void add(const Loss& other) {
+    for (int e = 0; e < 2; ++e) {
+      setup[e] += other.setup[e];
+      hold[e] += other.hold[e];
+    }
+  }
+  double worst(bool for_setup) const {
+    const double* values = for_setup ? setup : hold;
+    return std::max(values[0], values[1]);
+  }
+  double edge(bool for_setup, int e) const { return for_setup ? setup[e] : hold[e]; }
+  bool zero() const { return !setup[0] && !setup[1] && !hold[0] && !hold[1]; }
+};
+
+// One arc at one corner: delay and output transition per output edge, worst and best over
+// the arc's state conditions
+struct ArcTiming {
+  bool found[2] = {false, false};
+  double delay_max[2] = {0, 0}, delay_min[2] = {0, 0};
+  double slew_max[2] = {0, 0};
+  bool any() const { return found[0] || found[1]; }
+  double worstSlew() const {
+    double result = 0;
+    for (int e = 0; e < 2; ++e)
+      if (found[e]) result = std::max(result, slew_max[e]);
+    return result;
+  }
+};
+
+struct Electrical {
+  double slew = kNone, cap = kNone, max_slew = kNone, max_cap = kNone;
+};
+
+// Transition change per edge (0 rise, 1 fall), with the small and the large load estimate
+struct Shift {
+  double lo[2] = {0, 0}, hi[2] = {0, 0};
+  bool zero() const { return !lo[0] && !lo[1] && !hi[0] && !hi[1]; }
+  double largest() const { return std::max(hi[0], hi[1]); }
+  double smallest() const { return std::min(lo[0], lo[1]); }
+};
+
+// Edges an arc connects: bit 1 keeps the edge (positive unate), bit 2 inverts it
+constexpr unsigned char kSame = 1, kOpposite = 2, kBoth = 3;
+
+bool allowed(unsigned char mask, int from_edge, int to_edge) {
+  return from_edge == to_edge ? (mask & kSame) != 0 : (mask & kOpposite) != 0;
+}
+
+unsigned char maskOf(const TimingArc& arc) {
+  if (arc.type == ArcType::RisingEdge || arc.type == ArcType::FallingEdge) return kBoth;
+  if (arc.sense == Sense::PositiveUnate) return kSame;
+  if (arc.sense == Sense::NegativeUnate) return kOpposite;
+  return kBoth;
+}
+
+struct Link {
+  int pin = -1;
+  unsigned char mask = kSame;
+};
+
+struct CellArc {
+  std::string from, to;
+  unsigned char mask = 0;
+};
+
+// Per-um wire RC of the lowest routing layers, smallest and largest
+struct WireRc {
+  double r_min = 0, r_max = 0, c_min = 0, c_max = 0;
+};
+
+double manhattan(double x1, double y1, double x2, double y2) { return std::fabs(x1 - x2) + std::fabs(y1 - y2); }
+
+struct Point {
+  double x = 0, y = 0;
+};
+
+double hpwl(const std::vector<Point>& points) {
+  if (points.empty()) return 0;
+  double xl = points[0].x, xh = xl, yl = points[0].y, yh = yl;
+  for (const Point& p : points) {
+    xl = std::min(xl, p.x);
+    xh = std::max(xh, p.x);
+    yl = std::min(yl, p.y);
+    yh = std::max(yh, p.y);
+  }
+  return (xh - xl) + (yh - yl);
+}
+
+// Everything an edit changes in one scene
+struct ScenePerturbation {
+  std::map<std::pair<int, int>, Loss> arcs;       // existing arcs (from, to) whose delay changes
+  std::map<std::pair<int, int>, Loss> composite;  // new connections that replace the fanin of 'to'
+  std::map<int, Loss> local;                      // seen by every path through the pin
+  std::map<int, Electrical> electrical;           // existing pins whose slew or load changes
+  std::vector<PinEffect> new_pins;                // pins of inserted cells
+
+  void addArc(int from, int to, const Loss& loss) {
+    if (!loss.zero()) arcs[{from, to}].add(loss);
+  }
+  void addLocal(int pin, const Loss& loss) {
+    if (!loss.zero()) local[pin].add(loss);
+  }
+};
+
+// The whole edit: structure plus the per-scene changes
+struct EditModel {
+  bool valid = true;
+  std::string note;
+  std::set<int> replaced;  // pins whose netlist fanin is replaced by composite arcs
+  std::vector<ScenePerturbation> scenes;
+  double added_area = 0;
+
+  // inserted cells, in chain order
+  struct NewCell {
+    const Master* master = nullptr;
+    std::string in_port, out_port;
+    double x = 0, y = 0;
+  };
+  std::vector<NewCell> new_cells;
+  // per scene and new pin name: slack through it is the worst over the moved loads
+  std::vector<std::map<std::string, Electrical>> new_electrical;
+  std::vector<std::array<double, CornerCount>> new_net_cap, new_net_res;
+
+  void invalid(const std::string& why) {
+    if (valid) note = why;
+    valid = false;
+  }
+};
+
+// Listed paths of one scene and check after an edit
+struct AnalysisUpdate {
+  std::vector<std::pair<int, double>> paths;  // listed path, new slack
+};
+
+// Result of one slack bound (one scene, one check)
+struct BoundResult {
+  std::vector<std::pair<int, double>> endpoints;  // endpoint, new slack
+  std::vector<int> covered;                       // endpoints whose every path changed
+  bool aborted = false;
+  long visited = 0;
+};
+
+}  // namespace
+
+struct Predictor::State {
+  Design current;
+  const Library* library = nullptr;
+  std::vector<const Master*> masters;  // per cell
+
+  // netlist timing graph: net arcs from driver to loads, cell arcs from Liberty
+  std::vector<std::vector<Link>> fanout, fanin;
+  std::vector<double> level;
+  std::unordered_map<std::string, std::vector<CellArc>> cell_arcs;
+
+  // listed paths
+  std::vector<std::vector<std::pair<int, int>>> paths_at;  // per pin: path, point
+  std::vector<double> path_slack;
+
+  std::vector<int> endpoints;
+  std::vector<double> tns_setup, wns_setup, tns_hold, wns_hold;
+  WireRc wire[CornerCount];
+  double hold_guard = 5;
+  int invented = 0;
+
+  // scratch of the slack bounds, two entries per pin (rise, fall)
+  mutable std::vector<int> forward_stamp, backward_stamp;
+  mutable std::vector<double> forward_bound, forward_loss, backward_bound, backward_loss;
+  mutable std::vector<char> forward_active, backward_active;
+  mutable std::vector<int> forward_touched, backward_touched;
+  mutable int stamp = 0;
+  std::vector<std::multiset<double>> setup_values, hold_values;  // endpoint slacks per scene
+
+  const std::vector<CellArc>& arcsOf(const Master* master);
+  unsigned char linkMask(int from, int to) const {
+    for (const Link& link : fanin[to])
+      if (link.pin == from) return link.mask;
+    return kBoth;
+  }
+  bool propagates(int cell) const;
+  void addPinToGraph();
+  void buildGraph();
+  void computeLevels();
+  void computeFigures();
+
+  double slack(int pin, int scene, bool setup) const {
+    const Pin& p = current.pins[pin];
+    return setup ? p.setup_slack[scene] : p.hold_slack[scene];
+  }
+  // The worst slack through a pin as a floor for the old slack of a path through it. A clock pin's
+  // slack describes the clock network, not the data paths launched from it, so it gives none.
+  double tightening(int pin, int scene, bool setup) const {
+    if (current.pins[pin].clock) return -kInf;
+    double value = slack(pin, scene, setup);
+    return known(value) ? value : -kInf;
+  }
+  int pinOf(int cell, const std::string& port) const {
+    for (int pin : current.cells[cell].pins)
+      if (current.pins[pin].port_name == port) return pin;
+    return -1;
+  }
+  bool isOutput(int pin) const {
+    const Pin& p = current.pins[pin];
+    if (p.cell < 0) return p.direction == "input";  // an input port drives its net
+    return p.direction == "output" || (p.direction == "inout" && p.net >= 0 && current.nets[p.net].driver == pin);
+  }
+  double slewAt(int pin, int scene) const {
+    double value = current.pins[pin].slew[scene];
+    return known(value) ? value : kDefaultSlew;
+  }
+  double pinCap(int pin, Corner corner) const;
+  double loadAt(int driver, int scene) const;
+  Point position(int pin) const { return {current.pins[pin].x, current.pins[pin].y}; }
+
+  ArcTiming arcTiming(const Master& master, Corner corner, const std::string& from, const std::string& to,
+                      const double slew[2], double load) const;
+  ArcTiming arcTiming(const Master& master, Corner corner, const std::string& from, const std::string& to,
+                      double slew, double load) const {
+    double both[2] = {slew, slew};
+    return arcTiming(master, corner, from, to, both, load);
+  }
+  double libraryLimit(const Master& master, Corner corner, const std::string& port, bool slew_limit) const;
+
+  // model building
+  void driverChange(EditModel& model, int scene, int out, const Master& before, const Master& after,
+                    double load_lo, double load_hi, const std::map<int, Shift>& input_shift, Shift& slew_shift,
+                    std::pair<double, double>& delay_shift) const;
+  void loadSlewChange(EditModel& model, int scene, int pin, const Shift& shift, const Master* master_after) const;
+  void wireChange(EditModel& model, int scene, int net, double delta_lo, double delta_hi,
+                  const std::set<int>& skip) const;
+  void clockShift(EditModel& model, int scene, int net, double shift_lo, double shift_hi) const;
+  double oldWireDelay(int driver, int load, int scene, bool upper) const;
+
+  void modelCellChange(EditModel& model, const Edit& edit) const;
+  void modelInsertion(EditModel& model, const Edit& edit) const;
+  void modelClone(EditModel& model, const Edit& edit) const;
+  EditModel model(const Edit& edit) const;
+
+  // slack bounds
+  double pathLoss(const EditModel& model, int scene, bool setup, int path) const;
+  BoundResult forward(const EditModel& model, int scene, bool setup, bool cut_off) const;
+  void backward(const EditModel& model, int scene, bool setup) const;
+
+  Prediction predict(const Edit& edit, bool commit_mode, EditModel* keep);
+  void commitAnalysis(const EditModel& model, int scene, bool setup, const AnalysisUpdate& update,
+                      const std::vector<std::pair<int, double>>& covered);
+  void applyStructure(const Edit& edit, const EditModel& model);
+  void resizeScratch();
+};
+
+// ---------------------------------------------------------------------------------------------
+// Graph
+
+const std::vector<CellArc>& Predictor::State::arcsOf(const Master* master) {
+  static const std::vector<CellArc> none;
+  if (!master) return none;
+  auto found = cell_arcs.find(master->name);
+  if (found != cell_arcs.end()) return found->second;
+
+  // collect delay arcs that a data path can follow, over both corners
+  std::map<std::pair<std::string, std::string>, unsigned char> arcs;
+  for (int corner = 0; corner < CornerCount; ++corner) {
+    const LibCell* cell = library->view(*master, static_cast<Corner>(corner));
+    if (!cell) continue;
+    for (const LibPin& pin : cell->pins) {
+      for (const TimingArc& arc : pin.arcs) {
+        if (!arc.isDelay()) continue;
+        if (arc.type != ArcType::Combinational && arc.type != ArcType::Other) continue;
+        arcs[{arc.related_pin, pin.name}] |= maskOf(arc);
+      }
+    }
+  }
+  auto& entry = cell_arcs[master->name];
+  for (const auto& [ends, mask] : arcs) entry.push_back({ends.first, ends.second, mask});
+  return entry;
+}
+
+bool Predictor::State::propagates(int cell) const {
+  const Cell& c = current.cells[cell];
+  if (c.kind == "sequential" || c.kind == "macro" || c.kind == "tap" || c.kind == "fill") return false;
+  const Master* master = masters[cell];
+  if (!master) return false;
+  const LibCell* view = library->view(*master, Slow);
+  return view && !view->sequential;
+}
+
+void Predictor::State::buildGraph() {
+  size_t count = current.pins.size();
+  fanout.assign(count, {});
+  fanin.assign(count, {});
+
+  // net arcs
+  for (const Net& net : current.nets) {
+    if (net.driver < 0 || net.special) continue;
+    for (int load : net.loads) {
+      fanout[net.driver].push_back({load, kSame});
+      fanin[load].push_back({net.driver, kSame});
+    }
+  }
+
+  // cell arcs of combinational cells
+  for (size_t c = 0; c < current.cells.size(); ++c) {
+    if (!propagates(static_cast<int>(c))) continue;
+    for (const CellArc& arc : arcsOf(masters[c])) {
+      int a = pinOf(static_cast<int>(c), arc.from), b = pinOf(static_cast<int>(c), arc.to);
+      if (a < 0 || b < 0) continue;
+      fanout[a].push_back({b, arc.mask});
+      fanin[b].push_back({a, arc.mask});
+    }
+  }
+  computeLevels();
+}
+
+// Levels in topological order. Pins on a combinational loop get levels after every pin that
+// the sort reached, so the bound treats the loop as cut.
+void Predictor::State::computeLevels() {
+  size_t count = current.pins.size();
+  level.assign(count, -1);
+  std::vector<int> pending(count, 0);
+  std::vector<int> ready;
+  for (size_t p = 0; p < count; ++p) {
+    pending[p] = static_cast<int>(fanin[p].size());
+    if (!pending[p]) {
+      ready.push_back(static_cast<int>(p));
+      level[p] = 0;
+    }
+  }
+  double top = 0;
+  while (!ready.empty()) {
+    int pin = ready.back();
+    ready.pop_back();
+    for (const Link& link : fanout[pin]) {
+      int next = link.pin;
+      level[next] = std::max(level[next], level[pin] + 1);
+      top = std::max(top, level[next]);
+      if (--pending[next] == 0) ready.push_back(next);
+    }
+  }
+  for (size_t p = 0; p < count; ++p)
+    if (pending[p] > 0) level[p] = ++top;
+}
+
+void Predictor::State::computeFigures() {
+  size_t scenes = current.scenes.size();
+  tns_setup.assign(scenes, 0);
+  tns_hold.assign(scenes, 0);
+  wns_setup.assign(scenes, kNone);
+  wns_hold.assign(scenes, kNone);
+  for (int pin : endpoints) {
+    const Pin& p = current.pins[pin];
+    for (size_t s = 0; s < scenes; ++s) {
+      if (known(p.setup_slack[s])) {
+        tns_setup[s] += std::min(0.0, p.setup_slack[s]);
+        wns_setup[s] = std::min(wns_setup[s], p.setup_slack[s]);
+      }
+      if (known(p.hold_slack[s])) {
+        tns_hold[s] += std::min(0.0, p.hold_slack[s]);
+        wns_hold[s] = std::min(wns_hold[s], p.hold_slack[s]);
+      }
+    }
+  }
+}
+
+// ---------------------------------------------------------------------------------------------
+// Library lookups
+
+// Each output edge takes the input edges its arc's unateness allows, with that edge's transition
+ArcTiming Predictor::State::arcTiming(const Master& master, Corner corner, const std::string& from,
+                                      const std::string& to, const double slew[2], double load) const {
+  ArcTiming result;
+  const LibCell* cell = library->view(master, corner);
+  const LibPin* pin = cell ? cell->pin(to) : nullptr;
+  if (!pin) return result;
+  double ratio = library->slewRatio(master, corner);
+
+  for (const TimingArc& arc : pin->arcs) {
+    if (arc.related_pin != from || !arc.isDelay()) continue;
+    const Table* delay[2] = {&arc.cell_rise, &arc.cell_fall};
+    const Table* transition[2] = {&arc.rise_transition, &arc.fall_transition};
+    unsigned char mask = maskOf(arc);
+    for (int e = 0; e < 2; ++e) {
+      if (delay[e]->empty()) continue;
+      for (int in = 0; in < 2; ++in) {
+        if (arc.type == ArcType::RisingEdge ? in != 0 : arc.type == ArcType::FallingEdge ? in != 1 : !allowed(mask, in, e))
+          continue;
+        double table_slew = std::max(0.0, slew[in]) * ratio;
+        double d = delay[e]->lookup(table_slew, load);
+        double s = transition[e]->empty() ? 0.0 : transition[e]->lookup(table_slew, load) / ratio;
+        if (!result.found[e]) {
+          result.found[e] = true;
+          result.delay_max[e] = result.delay_min[e] = d;
+          result.slew_max[e] = s;
+        } else {
+          result.delay_max[e] = std::max(result.delay_max[e], d);
+          result.delay_min[e] = std::min(result.delay_min[e], d);
+          result.slew_max[e] = std::max(result.slew_max[e], s);
+        }
+      }
+    }
+  }
+  return result;
+}
+
+double Predictor::State::libraryLimit(const Master& master, Corner corner, const std::string& port,
+                                      bool slew_limit) const {
+  const LibCell* cell = library->view(master, corner);
+  const LibPin* pin = cell ? cell->pin(port) : nullptr;
+  if (!pin) return kNone;
+  double value = slew_limit ? pin->max_transition : pin->max_capacitance;
+  return value > 0 ? value : kNone;
+}
+
+double Predictor::State::pinCap(int pin, Corner corner) const {
+  const Pin& p = current.pins[pin];
+  if (p.cell < 0) return 0.0;
+  const Master* master = masters[p.cell];
+  if (!master) return 0.0;
+  const LibCell* cell = library->view(*master, corner);
+  const LibPin* lib_pin = cell ? cell->pin(p.port_name) : nullptr;
+  return lib_pin ? lib_pin->capacitance : 0.0;
+}
+
+double Predictor::State::loadAt(int driver, int scene) const {
+  double value = current.pins[driver].cap[scene];
+  if (known(value)) return value;
+  int net = current.pins[driver].net;
+  if (net < 0) return 0.0;
+  Corner corner = current.scenes[scene].corner;
+  const Net& n = current.nets[net];
+  double load = known(n.wire_cap[corner]) ? n.wire_cap[corner] : 0.0;
+  for (int pin : n.loads) load += pinCap(pin, corner);
+  return load;
+}
+
+// Wire delay from a driver to one load before the edit, from a listed path of the same corner
+// where there is one; otherwise the smallest (star Elmore on the layer RC) or largest (lumped
+// net RC) estimate, so that each check gets its own conservative side
+double Predictor::State::oldWireDelay(int driver, int load, int scene, bool upper) const {
+  Corner corner = current.scenes[scene].corner;
+  for (const auto& [path_index, point] : paths_at[load]) {
+    const Path& path = current.paths[path_index];
+    if (point == 0 || path.points[point - 1].pin != driver) continue;
+    const Scene& other = current.scenes[path.scene];
+    if (other.corner != corner || !known(path.points[point].delay)) continue;
+    double derate = path.setup ? other.net_late : other.net_early;
+    return path.points[point].delay / (derate > 0 ? derate : 1.0);
+  }
+  const Net& net = current.nets[current.pins[load].net];
+  if (upper) {
+    double res = known(net.wire_res[corner]) ? net.wire_res[corner] : 0.0;
+    double cap = known(net.total_cap[corner]) ? net.total_cap[corner] : 0.0;
+    for (int pin : net.loads) cap += known(net.total_cap[corner]) ? 0.0 : pinCap(pin, corner);
+    return res * cap;
+  }
+  const WireRc& rc = wire[corner];
+  double length = manhattan(current.pins[driver].x, current.pins[driver].y, current.pins[load].x, current.pins[load].y);
+  return rc.r_min * length * (rc.c_min * length / 2 + pinCap(load, corner));
+}
+
+// ---------------------------------------------------------------------------------------------
+// Edit model
+
+// Arcs into an existing output pin after a master change, a load change to [lo, hi] and input
+// transition shifts. Gives the output transition shift and the arrival shift (lo, hi).
+void Predictor::State::driverChange(EditModel& model, int scene, int out, const Master& before,
+                                    const Master& after, double load_lo, double load_hi,
+                                    const std::map<int, Shift>& input_shift, Shift& slew_shift,
+                                    std::pair<double, double>& delay_shift) const {
+  const Scene& sc = current.scenes[scene];
+  Corner corner = sc.corner;
+  ScenePerturbation& perturbation = model.scenes[scene];
+  const Pin& pin = current.pins[out];
+  double load = loadAt(out, scene);
+  slew_shift = Shift();
+  delay_shift = {kInf, -kInf};
+
+  const LibCell* view = library->view(before, corner);
+  const LibPin* lib_pin = view ? view->pin(pin.port_name) : nullptr;
+  if (!lib_pin) {
+    model.invalid("no Liberty arcs for " + pin.name);
+    return;
+  }
+
+  double old_slew[2] = {0, 0}, new_slew_lo[2] = {0, 0}, new_slew_hi[2] = {0, 0};
+  std::set<std::string> seen;
+  for (const TimingArc& arc : lib_pin->arcs) {
+    if (!arc.isDelay() || !seen.insert(arc.related_pin).second) continue;
+    if (arc.type != ArcType::Combinational && arc.type != ArcType::Other && arc.type != ArcType::RisingEdge &&
+        arc.type != ArcType::FallingEdge)
+      continue;
+    int from = pinOf(pin.cell, arc.related_pin);
+    if (from < 0) continue;
+    double slew = slewAt(from, scene);
+    Shift shift;
+    auto shifted = input_shift.find(from);
+    if (shifted != input_shift.end()) shift = shifted->second;
+    double slew_hi[2] = {slew + shift.hi[0], slew + shift.hi[1]};
+    double slew_lo[2] = {slew + shift.lo[0], slew + shift.lo[1]};
+
+    ArcTiming old_timing = arcTiming(before, corner, arc.related_pin, pin.port_name, slew, load);
+    ArcTiming hi = arcTiming(after, corner, arc.related_pin, pin.port_name, slew_hi, load_hi);
+    ArcTiming lo = arcTiming(after, corner, arc.related_pin, pin.port_name, slew_lo, load_lo);
+    if (!hi.any()) {
+      model.invalid(after.name + " lacks the arc " + arc.related_pin + " to " + pin.port_name);
+      return;
+    }
+
+    Loss loss;
+    for (int e = 0; e < 2; ++e) {
+      if (!old_timing.found[e] || !hi.found[e] || !lo.found[e]) continue;
+      double late = hi.delay_max[e] - old_timing.delay_max[e];
+      double early = lo.delay_min[e] - old_timing.delay_min[e];
+      loss.setup[e] = late * sc.cell_late;
+      loss.hold[e] = -early * sc.cell_early;
+      delay_shift.first = std::min(delay_shift.first, early);
+      delay_shift.second = std::max(delay_shift.second, late);
+    }
+    perturbation.addArc(from, out, loss);
+    for (int edge = 0; edge < 2; ++edge) {
+      if (old_timing.found[edge]) old_slew[edge] = std::max(old_slew[edge], old_timing.slew_max[edge]);
+      if (hi.found[edge]) new_slew_hi[edge] = std::max(new_slew_hi[edge], hi.slew_max[edge]);
+      if (lo.found[edge]) new_slew_lo[edge] = std::max(new_slew_lo[edge], lo.slew_max[edge]);
+    }
+  }
+  if (!known(delay_shift.second)) delay_shift = {0, 0};
+  for (int edge = 0; edge < 2; ++edge) {
+    slew_shift.hi[edge] = new_slew_hi[edge] - old_slew[edge];
+    slew_shift.lo[edge] = new_slew_lo[edge] - old_slew[edge];
+  }
+
+  // electrical state of the output
+  Electrical& e = perturbation.electrical[out];
+  e.slew = slewAt(out, scene) + std::max(0.0, slew_shift.largest());
+  e.cap = load_hi;
+  e.max_slew = pin.max_slew[scene];
+  e.max_cap = pin.max_cap[scene];
+  if (&before != &after) {
+    // a Liberty limit follows the master; an SDC limit stays
+    for (bool slew_limit : {true, false}) {
+      double old_lib = libraryLimit(before, corner, pin.port_name, slew_limit);
+      double new_lib = libraryLimit(after, corner, pin.port_name, slew_limit);
+      double& limit = slew_limit ? e.max_slew : e.max_cap;
+      if (known(old_lib) && known(limit) && std::fabs(limit - old_lib) < 1e-3)
+        limit = new_lib;
+      else if (known(new_lib))
+        limit = known(limit) ? std::min(limit, new_lib) : new_lib;
+    }
+  }
+}
+
+// A load pin sees a new input transition: its cell's arcs and its own checks change
+void Predictor::State::loadSlewChange(EditModel& model, int scene, int pin, const Shift& shift,
+                                      const Master* master_after) const {
+  const Scene& sc = current.scenes[scene];
+  Corner corner = sc.corner;
+  ScenePerturbation& perturbation = model.scenes[scene];
+  const Pin& p = current.pins[pin];
+  double slew = slewAt(pin, scene);
+
+  Electrical& e = perturbation.electrical[pin];
+  e.slew = slew + shift.largest();
+  e.max_slew = p.max_slew[scene];
+  if (p.cell < 0) return;
+  const Master* before = masters[p.cell];
+  const Master* after = master_after ? master_after : before;
+  if (!before) return;
+
+  // timing checks at a register or macro input
+  if (p.endpoint && !propagates(p.cell)) {
+    int clock_pin = -1;
+    for (int other : current.cells[p.cell].pins)
+      if (current.pins[other].clock && current.pins[other].direction == "input") clock_pin = other;
+    double clock_slew = clock_pin >= 0 ? slewAt(clock_pin, scene) : kDefaultSlew;
+    double ratio = library->slewRatio(*before, corner);
+    Loss loss;
+    double setup_before = library->constraint(*before, corner, p.port_name, true, slew * ratio, clock_slew * ratio);
+    double setup_after = library->constraint(*after, corner, p.port_name, true,
+                                             std::max(0.0, slew + shift.largest()) * ratio, clock_slew * ratio);
+    double hold_before = library->constraint(*before, corner, p.port_name, false, slew * ratio, clock_slew * ratio);
+    double hold_after_lo = library->constraint(*after, corner, p.port_name, false,
+                                               std::max(0.0, slew + shift.smallest()) * ratio, clock_slew * ratio);
+    double hold_after_hi = library->constraint(*after, corner, p.port_name, false,
+                                               std::max(0.0, slew + shift.largest()) * ratio, clock_slew * ratio);
+    for (int edge = 0; edge < 2; ++edge) {
+      loss.setup[edge] = setup_after - setup_before;
+      loss.hold[edge] = std::max(hold_after_lo, hold_after_hi) - hold_before;
+    }
+    perturbation.addLocal(pin, loss);
+    return;
+  }
+  if (master_after) return;  // the changed cell's own arcs are handled as a driver
+
+  // clock to output arcs of a register whose clock transition moves
+  if (!propagates(p.cell)) {
+    if (!p.clock) return;
+    for (int out : current.cells[p.cell].pins) {
+      if (!isOutput(out)) continue;
+      double load = loadAt(out, scene);
+      const std::string& to = current.pins[out].port_name;
+      double slew_hi[2] = {slew + shift.hi[0], slew + shift.hi[1]};
+      double slew_lo[2] = {slew + shift.lo[0], slew + shift.lo[1]};
+      ArcTiming old_timing = arcTiming(*before, corner, p.port_name, to, slew, load);
+      ArcTiming hi = arcTiming(*before, corner, p.port_name, to, slew_hi, load);
+      ArcTiming lo = arcTiming(*before, corner, p.port_name, to, slew_lo, load);
+      Loss loss;
+      for (int edge = 0; edge < 2; ++edge) {
+        if (!old_timing.found[edge]) continue;
+        loss.setup[edge] = (std::max(hi.delay_max[edge], lo.delay_max[edge]) - old_timing.delay_max[edge]) * sc.cell_late;
+        loss.hold[edge] = -(std::min(hi.delay_min[edge], lo.delay_min[edge]) - old_timing.delay_min[edge]) * sc.cell_early;
+      }
+      perturbation.addArc(pin, out, loss);
+    }
+    return;
+  }
+
+  // arcs of the load cell, one stage downstream
+  double slew_hi[2] = {slew + shift.hi[0], slew + shift.hi[1]};
+  double slew_lo[2] = {slew + shift.lo[0], slew + shift.lo[1]};
+  for (const Link& link : fanout[pin]) {
+    int out = link.pin;
+    if (current.pins[out].cell != p.cell) continue;
+    double load = loadAt(out, scene);
+    const std::string& to = current.pins[out].port_name;
+    ArcTiming old_timing = arcTiming(*before, corner, p.port_name, to, slew, load);
+    ArcTiming hi = arcTiming(*before, corner, p.port_name, to, slew_hi, load);
+    ArcTiming lo = arcTiming(*before, corner, p.port_name, to, slew_lo, load);
+    Loss loss;
+    for (int edge = 0; edge < 2; ++edge) {
+      if (!old_timing.found[edge]) continue;
+      double late = std::max(hi.delay_max[edge], lo.delay_max[edge]) - old_timing.delay_max[edge];
+      double early = std::min(hi.delay_min[edge], lo.delay_min[edge]) - old_timing.delay_min[edge];
+      loss.setup[edge] = late * sc.cell_late;
+      loss.hold[edge] = -early * sc.cell_early;
+    }
+    perturbation.addArc(pin, out, loss);
+  }
+}
+
+// Load change on an existing net: every driver-to-load wire delay moves by at most the net's
+// resistance times the change (Elmore)
+void Predictor::State::wireChange(EditModel& model, int scene, int net, double delta_lo, double delta_hi,
+                                  const std::set<int>& skip) const {
+  const Scene& sc = current.scenes[scene];
+  const Net& n = current.nets[net];
+  if (n.driver < 0) return;
+  double res = known(n.wire_res[sc.corner]) ? n.wire_res[sc.corner] : 0.0;
+  Loss loss;
+  for (int e = 0; e < 2; ++e) {
+    loss.setup[e] = std::max(0.0, delta_hi) * res * sc.net_late;
+    loss.hold[e] = std::max(0.0, -delta_lo) * res * sc.net_early;
+  }
+  for (int load : n.loads)
+    if (!skip.count(load)) model.scenes[scene].addArc(n.driver, load, loss);
+}
+
+// A clock net driver that moves by [lo, hi] moves the clock of every register below it. Launch
+// and capture are shifted apart, so paths between two of those registers lose the common-path
+// credit and are judged a little pessimistically.
+void Predictor::State::clockShift(EditModel& model, int scene, int net, double shift_lo, double shift_hi) const {
+  const Scene& sc = current.scenes[scene];
+  ScenePerturbation& perturbation = model.scenes[scene];
+  std::vector<int> stack{net};
+  std::unordered_set<int> seen_nets{net};
+  std::unordered_set<int> registers;
+  while (!stack.empty()) {
+    int n = stack.back();
+    stack.pop_back();
+    for (int load : current.nets[n].loads) {
+      int cell = current.pins[load].cell;
+      if (cell < 0) continue;
+      if (propagates(cell)) {
+        for (const Link& link : fanout[load]) {
+          int next = current.pins[link.pin].net;
+          if (next >= 0 && seen_nets.insert(next).second) stack.push_back(next);
+        }
+      } else {
+        registers.insert(cell);
+      }
+    }
+  }
+  Loss launch, capture;
+  for (int e = 0; e < 2; ++e) {
+    launch.setup[e] = shift_hi * sc.cell_late;
+    launch.hold[e] = -shift_lo * sc.cell_early;
+    capture.setup[e] = -shift_lo * sc.cell_early;
+    capture.hold[e] = shift_hi * sc.cell_late;
+  }
+  for (int cell : registers) {
+    for (int pin : current.cells[cell].pins) {
+      if (isOutput(pin)) perturbation.addLocal(pin, launch);
+      else if (current.pins[pin].endpoint) perturbation.addLocal(pin, capture);
+    }
+  }
+}
+
+// Vt swap or resize of one cell: its own arcs, the drivers of its inputs through the input
+// capacitance, and the transition it passes to the next stage
+void Predictor::State::modelCellChange(EditModel& model, const Edit& edit) const {
+  if (edit.cell < 0 || edit.cell >= static_cast<int>(current.cells.size())) {
+    model.invalid("no such cell");
+    return;
+  }
+  const Cell& cell = current.cells[edit.cell];
+  const Master* before = masters[edit.cell];
+  const Master* after = library->master(edit.new_master);
+  if (!before || !after) {
+    model.invalid("master of " + cell.name + " or " + edit.new_master + " is not in the Liberty files");
+    return;
+  }
+  model.added_area = after->area - before->area;
+
+  for (size_t s = 0; s < current.scenes.size(); ++s) {
+    int scene = static_cast<int>(s);
+    Corner corner = current.scenes[s].corner;
+
+    // input capacitance change, per input net
+    std::map<int, double> delta_by_net;
+    for (int pin : cell.pins) {
+      const Pin& p = current.pins[pin];
+      if (isOutput(pin) || p.net < 0 || current.nets[p.net].special) continue;
+      const LibCell* old_view = library->view(*before, corner);
+      const LibCell* new_view = library->view(*after, corner);
+      const LibPin* old_pin = old_view ? old_view->pin(p.port_name) : nullptr;
+      const LibPin* new_pin = new_view ? new_view->pin(p.port_name) : nullptr;
+      if (!new_pin) {
+        model.invalid(after->name + " has no pin " + p.port_name);
+        return;
+      }
+      delta_by_net[p.net] += new_pin->capacitance - (old_pin ? old_pin->capacitance : 0.0);
+    }
+
+    // upstream drivers
+    std::map<int, Shift> input_shift;
+    for (const auto& [net, delta] : delta_by_net) {
+      const Net& n = current.nets[net];
+      Shift slew_shift;
+      std::pair<double, double> delay_shift{0, 0};
+      int driver_cell = n.driver >= 0 ? current.pins[n.driver].cell : -1;
+      if (driver_cell >= 0 && masters[driver_cell] && driver_cell != edit.cell) {
+        double load = loadAt(n.driver, scene);
+        const Master& m = *masters[driver_cell];
+        driverChange(model, scene, n.driver, m, m, load + delta, load + delta, {}, slew_shift, delay_shift);
+        if (n.clock) clockShift(model, scene, net, delay_shift.first, delay_shift.second);
+      }
+      wireChange(model, scene, net, delta, delta, {});
+      for (int load : n.loads) {
+        if (current.pins[load].cell == edit.cell)
+          input_shift[load] = slew_shift;
+        else if (!slew_shift.zero())
+          loadSlewChange(model, scene, load, slew_shift, nullptr);
+      }
+    }
+
+    // the cell itself and the stage after it
+    for (int out : cell.pins) {
+      if (!isOutput(out) || current.pins[out].net < 0) continue;
+      const Net& n = current.nets[current.pins[out].net];
+      double load = loadAt(out, scene);
+      Shift slew_shift;
+      std::pair<double, double> delay_shift;
+      driverChange(model, scene, out, *before, *after, load, load, input_shift, slew_shift, delay_shift);
+      if (n.clock) clockShift(model, scene, current.pins[out].net, delay_shift.first, delay_shift.second);
+      for (int next : n.loads) loadSlewChange(model, scene, next, slew_shift, nullptr);
+    }
+
+    // checks at the cell's own register inputs
+    for (int pin : cell.pins) {
+      if (!current.pins[pin].endpoint || isOutput(pin)) continue;
+      Shift shift = input_shift.count(pin) ? input_shift[pin] : Shift();
+      loadSlewChange(model, scene, pin, shift, after);
+    }
+    if (!model.valid) return;
+  }
+}
+
+namespace {
+
+// Input and output port of a one-input, one-output master
+bool bufferPorts(const Library& library, const Master& master, std::string& in, std::string& out) {
+  const LibCell* cell = library.view(master, Slow);
+  if (!cell) return false;
+  in.clear();
+  out.clear();
+  for (const LibPin& pin : cell->pins) {
+    if (pin.direction == "input") {
+      if (!in.empty()) return false;
+      in = pin.name;
+    } else if (pin.direction == "output") {
+      if (!out.empty()) return false;
+      out = pin.name;
+    }
+  }
+  return !in.empty() && !out.empty();
+}
+
+// Centre of a master pin's first shape, placed at an origin in orientation N
+Point pinPosition(const Design& design, const std::string& master, const std::string& port, double x, double y,
+                  double width) {
+  auto found = design.masters.find(master);
+  if (found != design.masters.end()) {
+    for (const MasterGeometry::Shape& shape : found->second.shapes)
+      if (shape.pin == port) return {x + (shape.xlo + shape.xhi) / 2, y + (shape.ylo + shape.yhi) / 2};
+    return {x + found->second.width / 2, y + found->second.height / 2};
+  }
+  return {x + width / 2, y + 0.135};
+}
+
+double masterWidth(const Design& design, const Master& master) {
+  auto found = design.masters.find(master.name);
+  return found != design.masters.end() ? found->second.width : master.width;
+}
+
+double elmore(const WireRc& rc, double length, double load_cap) {
+  return rc.r_max * length * (rc.c_max * length / 2 + load_cap);
+}
+
+}  // namespace
+
+// A buffer or a chain of delay cells between a net's driver and some of its loads
+void Predictor::State::modelInsertion(EditModel& model, const Edit& edit) const {
+  if (edit.net < 0 || edit.net >= static_cast<int>(current.nets.size())) {
+    model.invalid("no such net");
+    return;
+  }
+  const Net& net = current.nets[edit.net];
+  if (net.driver < 0) {
+    model.invalid("net " + net.name + " has no driver");
+    return;
+  }
+  if (net.clock || net.special) {
+    model.invalid("net " + net.name + " is a clock or special net");
+    return;
+  }
+  std::set<int> moved(edit.moved_loads.begin(), edit.moved_loads.end());
+  if (moved.empty()) {
+    model.invalid("no loads to move");
+    return;
+  }
+  for (int load : moved) {
+    if (std::find(net.loads.begin(), net.loads.end(), load) == net.loads.end()) {
+      model.invalid("moved load is not on net " + net.name);
+      return;
+    }
+  }
+  std::vector<int> remaining;
+  for (int load : net.loads)
+    if (!moved.count(load)) remaining.push_back(load);
+
+  // the inserted cells, abutted left to right
+  std::vector<std::string> chain = edit.chain;
+  if (edit.kind != Edit::Delay || chain.empty()) chain = {edit.new_master};
+  double x = edit.x;
+  for (const std::string& name : chain) {
+    const Master* master = library->master(name);
+    EditModel::NewCell cell;
+    if (!master || !bufferPorts(*library, *master, cell.in_port, cell.out_port)) {
+      model.invalid(name + " is not a one-input, one-output cell in the Liberty files");
+      return;
+    }
+    cell.master = master;
+    cell.x = x;
+    cell.y = edit.y;
+    x += masterWidth(current, *master);
+    model.added_area += master->area;
+    model.new_cells.push_back(cell);
+  }
+  const EditModel::NewCell& first = model.new_cells.front();
+  const EditModel::NewCell& last = model.new_cells.back();
+  Point first_in = pinPosition(current, first.master->name, first.in_port, first.x, first.y, first.master->width);
+  Point last_out = pinPosition(current, last.master->name, last.out_port, last.x, last.y, last.master->width);
+
+  int driver = net.driver;
+  int driver_cell = current.pins[driver].cell;
+  Point driver_point = position(driver);
+
+  for (size_t s = 0; s < current.scenes.size(); ++s) {
+    int scene = static_cast<int>(s);
+    const Scene& sc = current.scenes[s];
+    Corner corner = sc.corner;
+    const WireRc& rc = wire[corner];
+    ScenePerturbation& perturbation = model.scenes[s];
+
+    // the new net after the last cell
+    double moved_cap = 0, star = 0;
+    std::vector<Point> new_points{last_out};
+    for (int load : moved) {
+      moved_cap += pinCap(load, corner);
+      star += manhattan(last_out.x, last_out.y, current.pins[load].x, current.pins[load].y);
+      new_points.push_back(position(load));
+    }
+    double new_lo = moved_cap + rc.c_min * hpwl(new_points);
+    double new_hi = moved_cap + rc.c_max * star;
+
+    // the split net keeps the driver, the other loads and the first cell's input
+    double first_cap = library->view(*first.master, corner) && library->view(*first.master, corner)->pin(first.in_port)
+                           ? library->view(*first.master, corner)->pin(first.in_port)->capacitance
+                           : 0.0;
+    double old_load = loadAt(driver, scene);
+    double remaining_cap = 0;
+    double nearest = manhattan(driver_point.x, driver_point.y, first_in.x, first_in.y);
+    std::vector<Point> split_points{driver_point, first_in};
+    for (int load : remaining) {
+      remaining_cap += pinCap(load, corner);
+      nearest = std::min(nearest, manhattan(current.pins[load].x, current.pins[load].y, first_in.x, first_in.y));
+      split_points.push_back(position(load));
+    }
+    double driver_hi = std::max(0.0, old_load - moved_cap) + first_cap + rc.c_max * nearest;
+    double driver_lo = std::min(driver_hi, remaining_cap + first_cap + rc.c_min * hpwl(split_points));
+
+    Shift slew_shift;
+    std::pair<double, double> delay_shift{0, 0};
+    if (driver_cell >= 0 && masters[driver_cell]) {
+      const Master& m = *masters[driver_cell];
+      driverChange(model, scene, driver, m, m, driver_lo, driver_hi, {}, slew_shift, delay_shift);
+    }
+    for (int load : remaining) loadSlewChange(model, scene, load, slew_shift, nullptr);
+    wireChange(model, scene, edit.net, driver_lo - old_load, driver_hi - old_load, moved);
+
+    // walk the chain, keeping the delay per output edge
+    double wire_in = elmore(rc, nearest, first_cap);
+    double slew_hi = std::sqrt(std::pow(slewAt(driver, scene) + slew_shift.largest(), 2) + std::pow(kLn9 * wire_in, 2));
+    double slew_lo = std::max(0.0, slewAt(driver, scene) + slew_shift.smallest());
+    double late[2] = {0, 0}, early[2] = {0, 0};
+    for (size_t k = 0; k < model.new_cells.size(); ++k) {
+      const EditModel::NewCell& cell = model.new_cells[k];
+      const LibCell* view = library->view(*cell.master, corner);
+      double load_lo = new_lo, load_hi = new_hi;
+      if (k + 1 < model.new_cells.size()) {
+        const EditModel::NewCell& next = model.new_cells[k + 1];
+        const LibCell* next_view = library->view(*next.master, corner);
+        load_lo = load_hi = next_view && next_view->pin(next.in_port) ? next_view->pin(next.in_port)->capacitance : 0.0;
+      }
+      ArcTiming hi = arcTiming(*cell.master, corner, cell.in_port, cell.out_port, slew_hi, load_hi);
+      ArcTiming lo = arcTiming(*cell.master, corner, cell.in_port, cell.out_port, slew_lo, load_lo);
+      if (!hi.found[0] || !hi.found[1]) {
+        model.invalid(cell.master->name + " lacks a rise or fall arc");
+        return;
+      }
+      bool inverting = cell.master->is_inverter;
+      double next_late[2], next_early[2];
+      for (int e = 0; e < 2; ++e) {
+        int in_edge = inverting ? 1 - e : e;
+        next_late[e] = late[in_edge] + hi.delay_max[e];
+        next_early[e] = early[in_edge] + lo.delay_min[e];
+      }
+      std::copy(next_late, next_late + 2, late);
+      std::copy(next_early, next_early + 2, early);
+
+      // electrical state of the new pins
+      double lower_limit = kNone;
+      for (int load : moved) lower_limit = std::min(lower_limit, current.pins[load].max_slew[s]);
+      PinEffect in_pin, out_pin;
+      in_pin.new_pin = std::to_string(k) + "/" + cell.in_port;
+      in_pin.scene = scene;
+      in_pin.slew = slew_hi;
+      in_pin.max_slew = std::min(lower_limit, libraryLimit(*cell.master, corner, cell.in_port, true));
+      if (view && view->pin(cell.in_port) && !known(in_pin.max_slew) && view->pin(cell.in_port)->max_transition > 0)
+        in_pin.max_slew = view->pin(cell.in_port)->max_transition;
+      out_pin.new_pin = std::to_string(k) + "/" + cell.out_port;
+      out_pin.scene = scene;
+      out_pin.slew = hi.worstSlew();
+      out_pin.cap = load_hi;
+      out_pin.max_slew = std::min(lower_limit, libraryLimit(*cell.master, corner, cell.out_port, true));
+      out_pin.max_cap = libraryLimit(*cell.master, corner, cell.out_port, false);
+      perturbation.new_pins.push_back(in_pin);
+      perturbation.new_pins.push_back(out_pin);
+
+      slew_hi = hi.worstSlew();
+      slew_lo = lo.worstSlew();
+    }
+
+    // the moved loads now arrive through the chain
+    for (int load : moved) {
+      double length = manhattan(last_out.x, last_out.y, current.pins[load].x, current.pins[load].y);
+      double wire_out = elmore(rc, length, pinCap(load, corner));
+      double old_lo = oldWireDelay(driver, load, scene, false);
+      double old_hi = oldWireDelay(driver, load, scene, true);
+      Loss loss;
+      for (int e = 0; e < 2; ++e) {
+        loss.setup[e] = late[e] * sc.cell_late + (wire_in + wire_out - old_lo) * sc.net_late;
+        loss.hold[e] = -(early[e] * sc.cell_early - old_hi * sc.net_early);
+      }
+      perturbation.composite[{driver, load}].add(loss);
+      model.replaced.insert(load);
+
+      double load_slew_hi = std::sqrt(slew_hi * slew_hi + std::pow(kLn9 * wire_out, 2));
+      double old_slew = slewAt(load, scene);
+      Shift shift;
+      for (int e = 0; e < 2; ++e) {
+        shift.lo[e] = slew_lo - old_slew;
+        shift.hi[e] = load_slew_hi - old_slew;
+      }
+      loadSlewChange(model, scene, load, shift, nullptr);
+    }
+    if (!model.valid) return;
+  }
+}
+
+// A copy of a one-output cell that takes over some of its loads
+void Predictor::State::modelClone(EditModel& model, const Edit& edit) const {
+  if (edit.cell < 0 || edit.cell >= static_cast<int>(current.cells.size())) {
+    model.invalid("no such cell");
+    return;
+  }
+  const Cell& cell = current.cells[edit.cell];
+  const Master* original = masters[edit.cell];
+  const Master* copy = library->master(edit.new_master.empty() ? cell.master : edit.new_master);
+  if (!original || !copy) {
+    model.invalid("master of " + cell.name + " or its clone is not in the Liberty files");
+    return;
+  }
+  if (!propagates(edit.cell)) {
+    model.invalid("only combinational cells are cloned");
+    return;
+  }
+  int out = -1;
+  for (int pin : cell.pins) {
+    if (!isOutput(pin)) continue;
+    if (out >= 0) {
+      model.invalid("cell " + cell.name + " has more than one output");
+      return;
+    }
+    out = pin;
+  }
+  int net_index = out >= 0 ? current.pins[out].net : -1;
+  if (net_index < 0 || (edit.net >= 0 && edit.net != net_index)) {
+    model.invalid("the split net is not the output net of " + cell.name);
+    return;
+  }
+  const Net& net = current.nets[net_index];
+  if (net.clock || net.special) {
+    model.invalid("net " + net.name + " is a clock or special net");
+    return;
+  }
+  std::set<int> moved(edit.moved_loads.begin(), edit.moved_loads.end());
+  for (int load : moved) {
+    if (std::find(net.loads.begin(), net.loads.end(), load) == net.loads.end()) {
+      model.invalid("moved load is not on net " + net.name);
+      return;
+    }
+  }
+  if (moved.empty()) {
+    model.invalid("no loads to move");
+    return;
+  }
+  std::vector<int> remaining;
+  for (int load : net.loads)
+    if (!moved.count(load)) remaining.push_back(load);
+
+  EditModel::NewCell clone;
+  clone.master = copy;
+  clone.x = edit.x;
+  clone.y = edit.y;
+  clone.out_port = current.pins[out].port_name;
+  model.new_cells.push_back(clone);
+  model.added_area = copy->area;
+  Point clone_out = pinPosition(current, copy->name, clone.out_port, edit.x, edit.y, copy->width);
+  const std::string& out_port = clone.out_port;
+
+  for (size_t s = 0; s < current.scenes.size(); ++s) {
+    int scene = static_cast<int>(s);
+    const Scene& sc = current.scenes[s];
+    Corner corner = sc.corner;
+    const WireRc& rc = wire[corner];
+    ScenePerturbation& perturbation = model.scenes[s];
+    const LibCell* copy_view = library->view(*copy, corner);
+
+    // every input net gains the clone's input
+    std::map<int, std::pair<double, double>> delta_by_net;
+    std::map<int, Point> input_points;
+    for (int pin : cell.pins) {
+      const Pin& p = current.pins[pin];
+      if (pin == out || p.net < 0 || current.nets[p.net].special) continue;
+      const LibPin* lib_pin = copy_view ? copy_view->pin(p.port_name) : nullptr;
+      if (!lib_pin) {
+        model.invalid(copy->name + " has no pin " + p.port_name);
+        return;
+      }
+      Point point = pinPosition(current, copy->name, p.port_name, edit.x, edit.y, copy->width);
+      input_points[pin] = point;
+      double nearest = kInf;
+      const Net& input_net = current.nets[p.net];
+      if (input_net.driver >= 0)
+        nearest = manhattan(current.pins[input_net.driver].x, current.pins[input_net.driver].y, point.x, point.y);
+      for (int load : input_net.loads)
+        nearest = std::min(nearest, manhattan(current.pins[load].x, current.pins[load].y, point.x, point.y));
+      if (!known(nearest) || nearest == kInf) nearest = 0;
+      auto& delta = delta_by_net[p.net];
+      delta.first += lib_pin->capacitance;
+      delta.second += lib_pin->capacitance + rc.c_max * nearest;
+    }
+    std::map<int, Shift> input_shift;
+    for (const auto& [input_net, delta] : delta_by_net) {
+      const Net& n = current.nets[input_net];
+      Shift slew_shift;
+      std::pair<double, double> delay_shift{0, 0};
+      int driver_cell = n.driver >= 0 ? current.pins[n.driver].cell : -1;
+      if (driver_cell >= 0 && masters[driver_cell]) {
+        double load = loadAt(n.driver, scene);
+        const Master& m = *masters[driver_cell];
+        driverChange(model, scene, n.driver, m, m, load + delta.first, load + delta.second, {}, slew_shift, delay_shift);
+        if (n.clock) clockShift(model, scene, input_net, delay_shift.first, delay_shift.second);
+      }
+      wireChange(model, scene, input_net, delta.first, delta.second, {});
+      for (int load : n.loads) {
+        if (current.pins[load].cell == edit.cell)
+          input_shift[load] = slew_shift;
+        else if (!slew_shift.zero())
+          loadSlewChange(model, scene, load, slew_shift, nullptr);
+      }
+    }
+
+    // the original keeps the other loads
+    double moved_cap = 0, remaining_cap = 0, star = 0;
+    std::vector<Point> old_points{position(out)}, new_points{clone_out};
+    for (int load : moved) {
+      moved_cap += pinCap(load, corner);
+      star += manhattan(clone_out.x, clone_out.y, current.pins[load].x, current.pins[load].y);
+      new_points.push_back(position(load));
+    }
+    for (int load : remaining) {
+      remaining_cap += pinCap(load, corner);
+      old_points.push_back(position(load));
+    }
+    double old_load = loadAt(out, scene);
+    double driver_hi = std::max(0.0, old_load - moved_cap);
+    double driver_lo = std::min(driver_hi, remaining_cap + rc.c_min * hpwl(old_points));
+    Shift slew_shift;
+    std::pair<double, double> delay_shift;
+    driverChange(model, scene, out, *original, *original, driver_lo, driver_hi, input_shift, slew_shift, delay_shift);
+    for (int load : remaining) loadSlewChange(model, scene, load, slew_shift, nullptr);
+    wireChange(model, scene, net_index, driver_lo - old_load, driver_hi - old_load, moved);
+
+    // the clone drives the moved loads
+    double new_lo = moved_cap + rc.c_min * hpwl(new_points);
+    double new_hi = moved_cap + rc.c_max * star;
+    double clone_slew_hi = 0, clone_slew_lo = 0;
+    for (int pin : cell.pins) {
+      if (pin == out || !input_points.count(pin)) continue;
+      const std::string& in_port = current.pins[pin].port_name;
+      Shift shift = input_shift.count(pin) ? input_shift[pin] : Shift();
+      double slew = slewAt(pin, scene);
+      double slew_hi[2] = {slew + shift.hi[0], slew + shift.hi[1]};
+      double slew_lo[2] = {slew + shift.lo[0], slew + shift.lo[1]};
+      ArcTiming hi = arcTiming(*copy, corner, in_port, out_port, slew_hi, new_hi);
+      ArcTiming lo = arcTiming(*copy, corner, in_port, out_port, slew_lo, new_lo);
+      ArcTiming old_timing = arcTiming(*original, corner, in_port, out_port, slew, old_load);
+      if (!hi.any()) continue;
+      clone_slew_hi = std::max(clone_slew_hi, hi.worstSlew());
+      clone_slew_lo = std::max(clone_slew_lo, lo.worstSlew());
+      for (int load : moved) {
+        double length = manhattan(clone_out.x, clone_out.y, current.pins[load].x, current.pins[load].y);
+        double wire_out = elmore(rc, length, pinCap(load, corner));
+        double old_lo = oldWireDelay(out, load, scene, false);
+        double old_hi = oldWireDelay(out, load, scene, true);
+        Loss loss;
+        for (int e = 0; e < 2; ++e) {
+          if (!old_timing.found[e] || !hi.found[e] || !lo.found[e]) continue;
+          loss.setup[e] = (hi.delay_max[e] - old_timing.delay_max[e]) * sc.cell_late + (wire_out - old_lo) * sc.net_late;
+          loss.hold[e] = -((lo.delay_min[e] - old_timing.delay_min[e]) * sc.cell_early - old_hi * sc.net_early);
+        }
+        perturbation.composite[{pin, load}].add(loss);
+      }
+
+      PinEffect in_pin;
+      in_pin.new_pin = "0/" + in_port;
+      in_pin.scene = scene;
+      in_pin.slew = slew + shift.largest();
+      in_pin.max_slew = current.pins[pin].max_slew[s];
+      perturbation.new_pins.push_back(in_pin);
+    }
+    PinEffect out_pin;
+    out_pin.new_pin = "0/" + out_port;
+    out_pin.scene = scene;
+    out_pin.slew = clone_slew_hi;
+    out_pin.cap = new_hi;
+    out_pin.max_slew = current.pins[out].max_slew[s];
+    out_pin.max_cap = libraryLimit(*copy, corner, out_port, false);
+    if (known(current.pins[out].max_cap[s]))
+      out_pin.max_cap = std::min(out_pin.max_cap, current.pins[out].max_cap[s]);
+    perturbation.new_pins.push_back(out_pin);
+
+    for (int load : moved) {
+      model.replaced.insert(load);
+      double length = manhattan(clone_out.x, clone_out.y, current.pins[load].x, current.pins[load].y);
+      double wire_out = elmore(rc, length, pinCap(load, corner));
+      double load_slew_hi = std::sqrt(clone_slew_hi * clone_slew_hi + std::pow(kLn9 * wire_out, 2));
+      double old_slew = slewAt(load, scene);
+      Shift shift;
+      for (int e = 0; e < 2; ++e) {
+        shift.lo[e] = clone_slew_lo - old_slew;
+        shift.hi[e] = load_slew_hi - old_slew;
+      }
+      loadSlewChange(model, scene, load, shift, nullptr);
+    }
+    if (!model.valid) return;
+  }
+}
+
+EditModel Predictor::State::model(const Edit& edit) const {
+  EditModel model;
+  model.scenes.resize(current.scenes.size());
+  switch (edit.kind) {
+    case Edit::VtSwap:
+    case Edit::Resize:
+      modelCellChange(model, edit);
+      break;
+    case Edit::Buffer:
+    case Edit::Delay:
+      modelInsertion(model, edit);
+      break;
+    case Edit::Clone:
+      modelClone(model, edit);
+      break;
+  }
+  return model;
+}
+
+// ---------------------------------------------------------------------------------------------
+// Slack bounds
+
+// Loss of one listed path under the edit, or NaN when the edit removes the path as listed
+double Predictor::State::pathLoss(const EditModel& model, int scene, bool setup, int path_index) const {
+  const ScenePerturbation& perturbation = model.scenes[scene];
+  const std::vector<PathPoint>& points = current.paths[path_index].points;
+  auto arcLoss = [&](const std::map<std::pair<int, int>, Loss>& arcs, int from, int to, int edge) -> const Loss* {
+    auto found = arcs.find({from, to});
+    (void)edge;
+    return found == arcs.end() ? nullptr : &found->second;
+  };
+
+  double total = 0;
+  for (size_t k = 0; k < points.size(); ++k) {
+    int pin = points[k].pin;
+    int edge = points[k].edge == 'f' ? 1 : 0;
+
+    // a composite arc from two points back replaces this point's arc and local change
+    bool bypassed = k >= 1 && k + 1 < points.size() && model.replaced.count(points[k + 1].pin) &&
+                    perturbation.composite.count({points[k - 1].pin, points[k + 1].pin});
+    if (bypassed) continue;
+
+    if (k >= 1) {
+      if (model.replaced.count(pin)) {
+        const Loss* loss = arcLoss(perturbation.composite, points[k - 1].pin, pin, edge);
+        if (!loss && k >= 2) loss = arcLoss(perturbation.composite, points[k - 2].pin, pin, edge);
+        if (!loss) return std::nan("");
+        total += loss->edge(setup, edge);
+      } else if (const Loss* loss = arcLoss(perturbation.arcs, points[k - 1].pin, pin, edge)) {
+        total += loss->edge(setup, edge);
+      }
+    }
+    auto local = perturbation.local.find(pin);
+    if (local != perturbation.local.end()) total += local->second.edge(setup, edge);
+  }
+  return total;
+}
+
+// Lower bound on the new slack of every path that the edit changes, in topological order from
+// the changed arcs, for each edge at each pin. V is a bound on the new slack of the changed paths
+// through the pin and D the largest loss any of them has taken so far. A path that reaches pin q
+// from r keeps every pin's old worst slack S as a floor on its own old slack, so
+//   V(q) = min over r of max(V(r), S(q) - D(r)) - loss(r, q),   D(q) = max over r of D(r) + loss(r, q).
+// An edge whose changed paths have lost nothing (D <= 0) is not followed further. With the cut-off,
+// a pin whose bound is already at or above the safe level (0 for setup, the hold guard for hold)
+// is not followed past the last changed arc either, because no rule can fail behind it.
+BoundResult Predictor::State::forward(const EditModel& model, int scene, bool setup, bool cut_off) const {
+  BoundResult result;
+  const ScenePerturbation& perturbation = model.scenes[scene];
+  forward_touched.clear();
+
+  // index the changed arcs by their end
+  struct Changed {
+    int from;
+    unsigned char mask;
+    double loss[2];
+  };
+  std::unordered_map<int, std::vector<Changed>> into;
+  std::unordered_map<int, std::vector<int>> composite_from;
+  for (const auto& [arc, loss] : perturbation.arcs)
+    into[arc.second].push_back({arc.first, linkMask(arc.first, arc.second), {loss.edge(setup, 0), loss.edge(setup, 1)}});
+  for (const auto& [arc, loss] : perturbation.composite) {
+    into[arc.second].push_back({arc.first, kBoth, {loss.edge(setup, 0), loss.edge(setup, 1)}});
+    composite_from[arc.first].push_back(arc.second);
+  }
+
+  using Entry = std::pair<double, int>;
+  std::priority_queue<Entry, std::vector<Entry>, std::greater<Entry>> queue;
+  double last_target = -kInf;
+  auto target = [&](int pin) {
+    queue.emplace(level[pin], pin);
+    last_target = std::max(last_target, level[pin]);
+  };
+  for (const auto& [pin, arcs] : into) target(pin);
+  for (const auto& [pin, loss] : perturbation.local) target(pin);
+
+  double safe = setup ? 0.0 : std::max(0.0, hold_guard);
+  auto active = [&](int pin, int edge) { return forward_stamp[pin] == stamp && forward_active[2 * pin + edge]; };
+  auto anyActive = [&](int pin) { return active(pin, 0) || active(pin, 1); };
+
+  while (!queue.empty()) {
+    int pin = queue.top().second;
+    queue.pop();
+    if (forward_stamp[pin] == stamp) continue;
+    forward_stamp[pin] = stamp;
+    forward_active[2 * pin] = forward_active[2 * pin + 1] = 0;
+    forward_touched.push_back(pin);
+    if (++result.visited > kVisitLimit) {
+      result.aborted = true;
+      return result;
+    }
+
+    double floor = tightening(pin, scene, setup);
+    double bound[2] = {kInf, kInf}, loss[2] = {-kInf, -kInf};
+    bool any[2] = {false, false};
+    auto contribute = [&](int from, unsigned char mask, const double arc_loss[2]) {
+      for (int out = 0; out < 2; ++out) {
+        for (int in = 0; in < 2; ++in) {
+          if (!allowed(mask, in, out)) continue;
+          double from_bound = tightening(from, scene, setup), from_loss = 0;
+          if (active(from, in)) {
+            from_bound = forward_bound[2 * from + in];
+            from_loss = forward_loss[2 * from + in];
+          }
+          bound[out] = std::min(bound[out], std::max(from_bound, floor - from_loss) - arc_loss[out]);
+          loss[out] = std::max(loss[out], from_loss + arc_loss[out]);
+          any[out] = true;
+        }
+      }
+    };
+
+    // changed arcs, then unchanged arcs from pins that carry changed paths
+    auto changed = into.find(pin);
+    if (changed != into.end())
+      for (const Changed& entry : changed->second) contribute(entry.from, entry.mask, entry.loss);
+    if (!model.replaced.count(pin)) {
+      static const double none[2] = {0, 0};
+      for (const Link& link : fanin[pin]) {
+        if (!anyActive(link.pin)) continue;
+        bool counted = false;
+        if (changed != into.end())
+          for (const Changed& entry : changed->second) counted |= entry.from == link.pin;
+        if (!counted) contribute(link.pin, link.mask, none);
+      }
+    }
+
+    // every incoming arc changed: a load moved behind a new cell, or each fanin in the changed set
+    bool all_changed = model.replaced.count(pin) != 0;
+    if (!all_changed && changed != into.end() && !fanin[pin].empty()) {
+      all_changed = true;
+      for (const Link& link : fanin[pin]) {
+        bool found = false;
+        for (const Changed& entry : changed->second) found |= entry.from == link.pin;
+        all_changed &= found;
+      }
+    }
+
+    // a change at the pin itself reaches every path through it, the unchanged ones too
+    auto local = perturbation.local.find(pin);
+    if (local != perturbation.local.end() && known(slack(pin, scene, setup))) {
+      for (int edge = 0; edge < 2; ++edge) {
+        double local_loss = local->second.edge(setup, edge);
+        double unchanged = all_changed && any[edge] ? kInf : floor;
+        bound[edge] = std::min(bound[edge], unchanged) - local_loss;
+        loss[edge] = std::max(loss[edge], all_changed && any[edge] ? -kInf : 0.0) + local_loss;
+        any[edge] = true;
+      }
+    }
+
+    bool carries = false, safe_everywhere = true;
+    double worst = kInf, worst_any = kInf;
+    for (int edge = 0; edge < 2; ++edge) {
+      if (!any[edge]) continue;
+      forward_bound[2 * pin + edge] = bound[edge];
+      forward_loss[2 * pin + edge] = loss[edge];
+      worst_any = std::min(worst_any, bound[edge]);
+      if (loss[edge] <= 0) continue;
+      forward_active[2 * pin + edge] = 1;
+      carries = true;
+      worst = std::min(worst, bound[edge]);
+      safe_everywhere &= bound[edge] >= safe;
+    }
+
+    // An endpoint whose every path changed has its bound for all of them, so a gain counts too
+    if (current.pins[pin].endpoint && known(slack(pin, scene, setup))) {
+      bool covered = all_changed || local != perturbation.local.end();
+      if (covered && worst_any < kInf) {
+        result.endpoints.emplace_back(pin, worst_any);
+        result.covered.push_back(pin);
+      } else if (carries) {
+        result.endpoints.emplace_back(pin, std::min(slack(pin, scene, setup), worst));
+      }
+    }
+    if (!carries) continue;
+
+    if (cut_off && safe_everywhere && level[pin] > last_target) continue;
+    for (const Link& link : fanout[pin])
+      if (!model.replaced.count(link.pin)) queue.emplace(level[link.pin], link.pin);
+    auto composites = composite_from.find(pin);
+    if (composites != composite_from.end())
+      for (int next : composites->second) queue.emplace(level[next], next);
+  }
+  return result;
+}
+
+// The same bound seen from the other side: for a pin upstream of the changed arcs, W is a bound
+// on the new slack of the changed paths through it and L the largest loss they take after it.
+// Used on commit to lower the worst slack of pins in the fan-in cone.
+void Predictor::State::backward(const EditModel& model, int scene, bool setup) const {
+  const ScenePerturbation& perturbation = model.scenes[scene];
+  backward_touched.clear();
+  struct Changed {
+    int to;
+    unsigned char mask;
+    double loss[2];
+  };
+  std::unordered_map<int, std::vector<Changed>> out_of;
+  std::unordered_map<int, std::vector<int>> into;
+  for (const auto& [arc, loss] : perturbation.arcs) {
+    out_of[arc.first].push_back({arc.second, linkMask(arc.first, arc.second), {loss.edge(setup, 0), loss.edge(setup, 1)}});
+    into[arc.second].push_back(arc.first);
+  }
+  for (const auto& [arc, loss] : perturbation.composite) {
+    out_of[arc.first].push_back({arc.second, kBoth, {loss.edge(setup, 0), loss.edge(setup, 1)}});
+    into[arc.second].push_back(arc.first);
+  }
+  auto localLoss = [&](int pin, int edge) {
+    auto found = perturbation.local.find(pin);
+    if (found == perturbation.local.end() || !known(slack(pin, scene, setup))) return 0.0;
+    return found->second.edge(setup, edge);
+  };
+
+  using Entry = std::pair<double, int>;
+  std::priority_queue<Entry> queue;
+  auto pushSources = [&](int pin) {
+    if (!model.replaced.count(pin))
+      for (const Link& link : fanin[pin]) queue.emplace(level[link.pin], link.pin);
+    auto found = into.find(pin);
+    if (found != into.end())
+      for (int from : found->second) queue.emplace(level[from], from);
+  };
+  for (const auto& [pin, arcs] : out_of) queue.emplace(level[pin], pin);
+  for (const auto& [pin, loss] : perturbation.local) pushSources(pin);
+
+  auto active = [&](int pin, int edge) { return backward_stamp[pin] == stamp && backward_active[2 * pin + edge]; };
+  long visited = 0;
+  while (!queue.empty()) {
+    int pin = queue.top().second;
+    queue.pop();
+    if (backward_stamp[pin] == stamp) continue;
+    backward_stamp[pin] = stamp;
+    backward_active[2 * pin] = backward_active[2 * pin + 1] = 0;
+    backward_touched.push_back(pin);
+    if (++visited > kVisitLimit) return;
+
+    double floor = tightening(pin, scene, setup);
+    double bound[2] = {kInf, kInf}, loss[2] = {-kInf, -kInf};
+    bool any[2] = {false, false};
+    auto contribute = [&](int to, unsigned char mask, const double arc_loss[2], bool changed_arc) {
+      for (int here = 0; here < 2; ++here) {
+        for (int there = 0; there < 2; ++there) {
+          if (!allowed(mask, here, there)) continue;
+          double step = arc_loss[there] + localLoss(to, there);
+          if (!changed_arc && !active(to, there) && step == 0) continue;
+          double to_bound = tightening(to, scene, setup), to_loss = 0;
+          if (active(to, there)) {
+            to_bound = backward_bound[2 * to + there];
+            to_loss = backward_loss[2 * to + there];
+          }
+          bound[here] = std::min(bound[here], std::max(to_bound - step, floor - step - to_loss));
+          loss[here] = std::max(loss[here], to_loss + step);
+          any[here] = true;
+        }
+      }
+    };
+
+    std::vector<int> counted;
+    auto changed = out_of.find(pin);
+    if (changed != out_of.end()) {
+      for (const Changed& entry : changed->second) {
+        contribute(entry.to, entry.mask, entry.loss, true);
+        counted.push_back(entry.to);
+      }
+    }
+    static const double none[2] = {0, 0};
+    for (const Link& link : fanout[pin]) {
+      if (model.replaced.count(link.pin) || std::find(counted.begin(), counted.end(), link.pin) != counted.end())
+        continue;
+      contribute(link.pin, link.mask, none, false);
+    }
+
+    bool carries = false;
+    for (int edge = 0; edge < 2; ++edge) {
+      if (!any[edge]) continue;
+      backward_bound[2 * pin + edge] = bound[edge];
+      backward_loss[2 * pin + edge] = loss[edge];
+      if (loss[edge] <= 0) continue;
+      backward_active[2 * pin + edge] = 1;
+      carries = true;
+    }
+    if (carries && !current.pins[pin].clock) pushSources(pin);
+  }
+}
+
+// ---------------------------------------------------------------------------------------------
+// Prediction and commit
+
+Prediction Predictor::State::predict(const Edit& edit, bool commit_mode, EditModel* keep) {
+  Prediction prediction;
+  EditModel edit_model = model(edit);
+  prediction.added_area = edit_model.added_area;
+  size_t scene_count = current.scenes.size();
+  prediction.tns_setup = tns_setup;
+  prediction.wns_setup = wns_setup;
+  prediction.tns_hold = tns_hold;
+  prediction.wns_hold = wns_hold;
+  if (!edit_model.valid) {
+    prediction.valid = false;
+    prediction.note = edit_model.note;
+    return prediction;
+  }
+
+  std::map<std::pair<int, int>, PinEffect> effects;
+  auto effect = [&](int pin, int scene) -> PinEffect& {
+    PinEffect& entry = effects[{pin, scene}];
+    if (entry.pin < 0) {
+      const Pin& p = current.pins[pin];
+      entry.pin = pin;
+      entry.scene = scene;
+      entry.setup_slack = p.setup_slack[scene];
+      entry.hold_slack = p.hold_slack[scene];
+      entry.max_slew = p.max_slew[scene];
+      entry.max_cap = p.max_cap[scene];
+    }
+    return entry;
+  };
+
+  for (size_t s = 0; s < scene_count; ++s) {
+    int scene = static_cast<int>(s);
+    const ScenePerturbation& perturbation = edit_model.scenes[s];
+    for (bool setup : {true, false}) {
+      ++stamp;
+      BoundResult bound = forward(edit_model, scene, setup, !commit_mode);
+      prediction.visited += bound.visited;
+      if (bound.aborted) {
+        prediction.valid = false;
+        prediction.note = "the changed cone is too large to bound";
+        return prediction;
+      }
+      std::map<int, double> after(bound.endpoints.begin(), bound.endpoints.end());
+      const std::vector<int>& bound_result_covered = bound.covered;
+
+      // credit along listed paths whose worst slack is still their endpoint's
+      std::set<int> affected;
+      auto collect = [&](int pin) {
+        for (const auto& [path, point] : paths_at[pin])
+          if (current.paths[path].scene == scene && current.paths[path].setup == setup) affected.insert(path);
+      };
+      for (const auto& [arc, loss] : perturbation.arcs) collect(arc.second);
+      for (const auto& [arc, loss] : perturbation.composite) collect(arc.second);
+      for (const auto& [pin, loss] : perturbation.local) collect(pin);
+
+      AnalysisUpdate update;
+      std::map<int, double> credited;
+      for (int path : affected) {
+        double loss = pathLoss(edit_model, scene, setup, path);
+        if (std::isnan(loss)) continue;
+        double value = path_slack[path] - loss;
+        update.paths.emplace_back(path, value);
+        int endpoint = current.paths[path].endpoint;
+        if (std::fabs(slack(endpoint, scene, setup) - path_slack[path]) > kCreditTolerance) continue;
+        double bound = kInf;
+        for (int edge = 0; edge < 2; ++edge)
+          if (forward_stamp[endpoint] == stamp && forward_active[2 * endpoint + edge])
+            bound = std::min(bound, forward_bound[2 * endpoint + edge]);
+        if (std::find(bound_result_covered.begin(), bound_result_covered.end(), endpoint) != bound_result_covered.end())
+          bound = std::min(bound, after[endpoint]);
+        after[endpoint] = std::min(value, bound);
+      }
+
+      // record endpoint effects
+      for (const auto& [pin, value] : after) {
+        PinEffect& entry = effect(pin, scene);
+        (setup ? entry.setup_slack : entry.hold_slack) = value;
+        double old_value = slack(pin, scene, setup);
+        double& tns = setup ? prediction.tns_setup[s] : prediction.tns_hold[s];
+        tns += std::min(0.0, value) - std::min(0.0, old_value);
+      }
+      {
+        // WNS: the smallest unchanged value, or a new one
+        const std::multiset<double>& values = setup ? setup_values[s] : hold_values[s];
+        std::multiset<double> skipped;
+        double smallest = kNone;
+        for (const auto& [pin, value] : after) {
+          skipped.insert(slack(pin, scene, setup));
+          smallest = std::min(smallest, value);
+        }
+        for (double value : values) {
+          auto match = skipped.find(value);
+          if (match != skipped.end()) {
+            skipped.erase(match);
+            continue;
+          }
+          smallest = std::min(smallest, value);
+          break;
+        }
+        (setup ? prediction.wns_setup[s] : prediction.wns_hold[s]) = smallest;
+      }
+
+      if (commit_mode) {
+        backward(edit_model, scene, setup);
+        std::vector<std::pair<int, double>> covered;
+        for (int pin : bound.covered) covered.emplace_back(pin, after[pin]);
+        commitAnalysis(edit_model, scene, setup, update, covered);
+      }
+    }
+
+    // electrical effects
+    for (const auto& [pin, electrical] : perturbation.electrical) {
+      PinEffect& entry = effect(pin, scene);
+      entry.slew = electrical.slew;
+      entry.cap = electrical.cap;
+      if (known(electrical.max_slew)) entry.max_slew = electrical.max_slew;
+      if (known(electrical.max_cap)) entry.max_cap = electrical.max_cap;
+    }
+    for (const PinEffect& entry : perturbation.new_pins) prediction.effects.push_back(entry);
+  }
+  for (auto& [key, entry] : effects) prediction.effects.push_back(entry);
+  if (keep) *keep = std::move(edit_model);
+  return prediction;
+}
+
+// New worst slack of every pin the two bounds touched. For each edge at the pin, either of
+//   min(S, V) - L+   (prefix bound, less the largest loss after the pin)
+//   min(S, W) - D+   (suffix bound, less the largest loss before the pin)
+// holds for every path through it, so the pin takes the better of the two, the worse edge, and
+// never more than its old value, unless a listed path that is its worst gets better.
+void Predictor::State::commitAnalysis(const EditModel& model, int scene, bool setup, const AnalysisUpdate& update,
+                                      const std::vector<std::pair<int, double>>& covered) {
+  (void)model;
+  std::unordered_map<int, double> updates;
+  auto fActive = [&](int pin, int edge) { return forward_stamp[pin] == stamp && forward_active[2 * pin + edge]; };
+  auto bActive = [&](int pin, int edge) { return backward_stamp[pin] == stamp && backward_active[2 * pin + edge]; };
+  auto prefixLoss = [&](int pin, int edge) {
+    return fActive(pin, edge) ? std::max(0.0, forward_loss[2 * pin + edge]) : 0.0;
+  };
+  auto suffixLoss = [&](int pin, int edge) {
+    return bActive(pin, edge) ? std::max(0.0, backward_loss[2 * pin + edge]) : 0.0;
+  };
+
+  auto consider = [&](int pin) {
+    double old_value = slack(pin, scene, setup);
+    if (!known(old_value) || updates.count(pin)) return;
+    double value = kInf;
+    for (int edge = 0; edge < 2; ++edge) {
+      double prefix = fActive(pin, edge) ? std::min(old_value, forward_bound[2 * pin + edge]) : old_value;
+      double suffix = bActive(pin, edge) ? std::min(old_value, backward_bound[2 * pin + edge]) : old_value;
+      value = std::min(value, std::max(prefix - suffixLoss(pin, edge), suffix - prefixLoss(pin, edge)));
+    }
+    updates[pin] = std::min(old_value, value);
+  };
+  for (int pin : forward_touched) consider(pin);
+  for (int pin : backward_touched) consider(pin);
+
+  // listed paths that stay the worst through their pins carry their new slack
+  std::unordered_map<int, double> credited;
+  for (const auto& [path, value] : update.paths) {
+    double old_path = path_slack[path];
+    for (const PathPoint& point : current.paths[path].points) {
+      int pin = point.pin;
+      double old_value = slack(pin, scene, setup);
+      if (!known(old_value) || std::fabs(old_value - old_path) > kCreditTolerance) continue;
+      double candidate = value;
+      for (int edge = 0; edge < 2; ++edge) {
+        if (fActive(pin, edge)) candidate = std::min(candidate, forward_bound[2 * pin + edge] - suffixLoss(pin, edge));
+        if (bActive(pin, edge)) candidate = std::min(candidate, backward_bound[2 * pin + edge] - prefixLoss(pin, edge));
+      }
+      auto found = credited.find(pin);
+      credited[pin] = found == credited.end() ? candidate : std::min(found->second, candidate);
+    }
+  }
+  for (const auto& [pin, value] : credited) updates[pin] = value;
+  for (const auto& [pin, value] : covered) updates[pin] = value;
+  for (const auto& [path, value] : update.paths) path_slack[path] = value;
+
+  // apply
+  for (const auto& [pin, value] : updates) {
+    Pin& p = current.pins[pin];
+    double& target = setup ? p.setup_slack[scene] : p.hold_slack[scene];
+    if (p.endpoint) {
+      std::multiset<double>& values = setup ? setup_values[scene] : hold_values[scene];
+      auto found = values.find(target);
+      if (found != values.end()) values.erase(found);
+      values.insert(value);
+    }
+    target = value;
+  }
+}
+
+void Predictor::State::resizeScratch() {
+  size_t count = current.pins.size();
+  forward_stamp.resize(count, 0);
+  backward_stamp.resize(count, 0);
+  forward_bound.resize(2 * count, 0);
+  forward_loss.resize(2 * count, 0);
+  backward_bound.resize(2 * count, 0);
+  backward_loss.resize(2 * count, 0);
+  forward_active.resize(2 * count, 0);
+  backward_active.resize(2 * count, 0);
+  paths_at.resize(count);
+  fanout.resize(count);
+  fanin.resize(count);
+  level.resize(count, 0);
+}
+
+// Netlist change of a committed edit. New pins take the worst slack over the loads they now
+// drive, because every path through them continues to one of those loads.
+void Predictor::State::applyStructure(const Edit& edit, const EditModel& model) {
+  size_t scene_count = current.scenes.size();
+  auto newName = [&](const std::vector<std::string>& names, size_t k, const char* kind) {
+    if (k < names.size() && !names[k].empty()) return names[k];
+    return "eco_predicted_" + std::string(kind) + std::to_string(invented++);
+  };
+  auto electricalOf = [&](size_t scene, const std::string& name, PinEffect& out) {
+    for (const PinEffect& entry : model.scenes[scene].new_pins)
+      if (entry.new_pin == name) out = entry;
+  };
+  auto addPin = [&](const std::string& port, int cell, int net, const std::string& direction, Point point,
+                    const std::string& local_name) {
+    Pin pin;
+    pin.name = current.cells[cell].name + "/" + port;
+    pin.port_name = port;
+    pin.direction = direction;
+    pin.cell = cell;
+    pin.net = net;
+    pin.x = point.x;
+    pin.y = point.y;
+    pin.setup_slack.assign(scene_count, kNone);
+    pin.hold_slack.assign(scene_count, kNone);
+    pin.slew.assign(scene_count, kNone);
+    pin.max_slew.assign(scene_count, kNone);
+    pin.cap.assign(scene_count, kNone);
+    pin.max_cap.assign(scene_count, kNone);
+    for (size_t s = 0; s < scene_count; ++s) {
+      PinEffect entry;
+      electricalOf(s, local_name, entry);
+      pin.slew[s] = entry.slew;
+      pin.max_slew[s] = entry.max_slew;
+      if (direction == "output") {
+        pin.cap[s] = entry.cap;
+        pin.max_cap[s] = entry.max_cap;
+      }
+    }
+    int index = static_cast<int>(current.pins.size());
+    current.pin_index[pin.name] = index;
+    current.cells[cell].pins.push_back(index);
+    current.pins.push_back(std::move(pin));
+    resizeScratch();
+    return index;
+  };
+  auto addCell = [&](const EditModel::NewCell& spec, const std::string& name) {
+    Cell cell;
+    cell.name = name;
+    cell.master = spec.master->name;
+    cell.orient = "N";
+    cell.status = "PLACED";
+    cell.kind = "logic";
+    cell.x = spec.x;
+    cell.y = spec.y;
+    int index = static_cast<int>(current.cells.size());
+    current.cell_index[name] = index;
+    current.cells.push_back(std::move(cell));
+    masters.push_back(spec.master);
+    return index;
+  };
+  auto addNet = [&](const std::string& name) {
+    Net net;
+    net.name = name;
+    int index = static_cast<int>(current.nets.size());
+    current.net_index[name] = index;
+    current.nets.push_back(std::move(net));
+    return index;
+  };
+  auto connect = [&](int from, int to, unsigned char mask) {
+    fanout[from].push_back({to, mask});
+    fanin[to].push_back({from, mask});
+  };
+  auto disconnect = [&](int from, int to) {
+    auto& out = fanout[from];
+    out.erase(std::remove_if(out.begin(), out.end(), [&](const Link& link) { return link.pin == to; }), out.end());
+    auto& in = fanin[to];
+    in.erase(std::remove_if(in.begin(), in.end(), [&](const Link& link) { return link.pin == from; }), in.end());
+  };
+  auto worstOver = [&](const std::vector<int>& loads, int target) {
+    for (size_t s = 0; s < scene_count; ++s) {
+      double setup = kNone, hold = kNone;
+      for (int load : loads) {
+        setup = std::min(setup, current.pins[load].setup_slack[s]);
+        hold = std::min(hold, current.pins[load].hold_slack[s]);
+      }
+      current.pins[target].setup_slack[s] = setup;
+      current.pins[target].hold_slack[s] = hold;
+    }
+  };
+  std::vector<int> moved(edit.moved_loads.begin(), edit.moved_loads.end());
+  std::sort(moved.begin(), moved.end());
+  moved.erase(std::unique(moved.begin(), moved.end()), moved.end());
+
+  if (edit.kind == Edit::VtSwap || edit.kind == Edit::Resize) {
+    current.cells[edit.cell].master = edit.new_master;
+    masters[edit.cell] = library->master(edit.new_master);
+    return;
+  }
+
+  if (edit.kind == Edit::Buffer || edit.kind == Edit::Delay) {
+    int split = edit.net;
+    int driver = current.nets[split].driver;
+    double low = level[driver], high = kInf;
+    for (int load : moved) high = std::min(high, level[load]);
+    if (high == kInf || high <= low) high = low + 1;
+    double step = (high - low) / (2.0 * model.new_cells.size() + 1);
+
+    // take the moved loads off the split net
+    std::vector<int>& loads = current.nets[split].loads;
+    loads.erase(std::remove_if(loads.begin(), loads.end(),
+                               [&](int pin) { return std::binary_search(moved.begin(), moved.end(), pin); }),
+                loads.end());
+    for (int load : moved) disconnect(driver, load);
+
+    int previous_net = split, previous_driver = driver;
+    for (size_t k = 0; k < model.new_cells.size(); ++k) {
+      const EditModel::NewCell& spec = model.new_cells[k];
+      int cell = addCell(spec, newName(edit.new_cells, k, "c"));
+      int net = addNet(newName(edit.new_nets, k, "n"));
+      Point in_point = pinPosition(current, spec.master->name, spec.in_port, spec.x, spec.y, spec.master->width);
+      Point out_point = pinPosition(current, spec.master->name, spec.out_port, spec.x, spec.y, spec.master->width);
+      int in = addPin(spec.in_port, cell, previous_net, "input", in_point, std::to_string(k) + "/" + spec.in_port);
+      int out = addPin(spec.out_port, cell, net, "output", out_point, std::to_string(k) + "/" + spec.out_port);
+      current.nets[previous_net].loads.push_back(in);
+      current.nets[net].driver = out;
+      connect(previous_driver, in, kSame);
+      connect(in, out, spec.master->is_inverter ? kOpposite : kSame);
+      level[in] = low + step * (2 * k + 1);
+      level[out] = low + step * (2 * k + 2);
+      previous_net = net;
+      previous_driver = out;
+    }
+    for (int load : moved) {
+      current.nets[previous_net].loads.push_back(load);
+      current.pins[load].net = previous_net;
+      connect(previous_driver, load, kSame);
+    }
+    for (Cell* cell = &current.cells[current.cells.size() - model.new_cells.size()];
+         cell != current.cells.data() + current.cells.size(); ++cell)
+      for (int pin : cell->pins) worstOver(moved, pin);
+  } else if (edit.kind == Edit::Clone) {
+    const EditModel::NewCell& spec = model.new_cells.front();
+    int original = edit.cell;
+    int out = -1;
+    for (int pin : current.cells[original].pins)
+      if (isOutput(pin)) out = pin;
+    int split = current.pins[out].net;
+    int cell = addCell(spec, newName(edit.new_cells, 0, "c"));
+    int net = addNet(newName(edit.new_nets, 0, "n"));
+
+    std::vector<int>& loads = current.nets[split].loads;
+    loads.erase(std::remove_if(loads.begin(), loads.end(),
+                               [&](int pin) { return std::binary_search(moved.begin(), moved.end(), pin); }),
+                loads.end());
+    for (int load : moved) disconnect(out, load);
+
+    std::vector<int> original_pins = current.cells[original].pins;
+    int clone_out = -1;
+    std::vector<int> clone_inputs;
+    for (int pin : original_pins) {
+      std::string port = current.pins[pin].port_name;
+      Point point = pinPosition(current, spec.master->name, port, spec.x, spec.y, spec.master->width);
+      if (pin == out) {
+        clone_out = addPin(port, cell, net, "output", point, "0/" + port);
+        level[clone_out] = level[out];
+        continue;
+      }
+      int input_net = current.pins[pin].net;
+      double input_level = level[pin];
+      int clone_in = addPin(port, cell, input_net, "input", point, "0/" + port);
+      level[clone_in] = input_level;
+      clone_inputs.push_back(clone_in);
+      if (input_net >= 0) {
+        current.nets[input_net].loads.push_back(clone_in);
+        if (current.nets[input_net].driver >= 0) connect(current.nets[input_net].driver, clone_in, kSame);
+      }
+    }
+    current.nets[net].driver = clone_out;
+    for (const CellArc& arc : arcsOf(spec.master)) {
+      int a = pinOf(cell, arc.from), b = pinOf(cell, arc.to);
+      if (a >= 0 && b >= 0) connect(a, b, arc.mask);
+    }
+    for (int load : moved) {
+      current.nets[net].loads.push_back(load);
+      current.pins[load].net = net;
+      connect(clone_out, load, kSame);
+    }
+    for (int pin : current.cells[cell].pins) worstOver(moved, pin);
+  }
+}
+
+// ---------------------------------------------------------------------------------------------
+// Predictor
+
+Predictor::Predictor(const Design& design, const Library& library)
+    : design_(design), library_(library), state_(std::make_shared<State>()) {
+  State& state = *state_;
+  state.current = design;
+  state.library = &library;
+  state.hold_guard = design.option("hold_guard_ps", 5.0);
+
+  state.masters.reserve(design.cells.size());
+  for (const Cell& cell : design.cells) state.masters.push_back(library.master(cell.master));
+
+  // wire RC of the three lowest routing layers; M1 carries a token capacitance in the rc file
+  for (int corner = 0; corner < CornerCount; ++corner) {
+    WireRc& rc = state.wire[corner];
+    int taken = 0;
+    for (const Layer& layer : design.layers) {
+      if (layer.cap[corner] < 0.01 || taken == 3) continue;
+      if (!taken) {
+        rc.r_min = rc.r_max = layer.res[corner];
+        rc.c_min = rc.c_max = layer.cap[corner];
+      }
+      rc.r_min = std::min(rc.r_min, layer.res[corner]);
+      rc.r_max = std::max(rc.r_max, layer.res[corner]);
+      rc.c_min = std::min(rc.c_min, layer.cap[corner]);
+      rc.c_max = std::max(rc.c_max, layer.cap[corner]);
+      ++taken;
+    }
+  }
+
+  state.resizeScratch();
+  state.buildGraph();
+
+  state.path_slack.reserve(design.paths.size());
+  for (size_t p = 0; p < design.paths.size(); ++p) {
+    state.path_slack.push_back(design.paths[p].slack);
+    const std::vector<PathPoint>& points = design.paths[p].points;
+    for (size_t k = 0; k < points.size(); ++k)
+      state.paths_at[points[k].pin].emplace_back(static_cast<int>(p), static_cast<int>(k));
+  }
+
+  for (size_t p = 0; p < design.pins.size(); ++p)
+    if (design.pins[p].endpoint) state.endpoints.push_back(static_cast<int>(p));
+  state.computeFigures();
+  size_t scene_count = design.scenes.size();
+  state.setup_values.assign(scene_count, {});
+  state.hold_values.assign(scene_count, {});
+  for (int pin : state.endpoints) {
+    for (size_t s = 0; s < scene_count; ++s) {
+      if (known(design.pins[pin].setup_slack[s])) state.setup_values[s].insert(design.pins[pin].setup_slack[s]);
+      if (known(design.pins[pin].hold_slack[s])) state.hold_values[s].insert(design.pins[pin].hold_slack[s]);
+    }
+  }
+}
+
+Prediction Predictor::predict(const Edit& edit) const { return state_->predict(edit, false, nullptr); }
+
+void Predictor::commit(const Edit& edit, const Prediction& prediction) {
+  if (!prediction.valid) throw StepError("an edit that could not be predicted was committed: " + prediction.note);
+  State& state = *state_;
+  EditModel model;
+  Prediction full = state.predict(edit, true, &model);
+  if (!full.valid) throw StepError("a committed edit could not be predicted again: " + full.note);
+
+  // electrical state
+  for (size_t s = 0; s < model.scenes.size(); ++s) {
+    for (const auto& [pin, electrical] : model.scenes[s].electrical) {
+      Pin& p = state.current.pins[pin];
+      if (known(electrical.slew)) p.slew[s] = electrical.slew;
+      if (known(electrical.cap)) p.cap[s] = electrical.cap;
+      if (known(electrical.max_slew)) p.max_slew[s] = electrical.max_slew;
+      if (known(electrical.max_cap)) p.max_cap[s] = electrical.max_cap;
+    }
+  }
+  state.applyStructure(edit, model);
+  state.computeFigures();
+}
+
+double Predictor::setupSlack(int pin, int scene) const { return state_->current.pins[pin].setup_slack[scene]; }
+double Predictor::holdSlack(int pin, int scene) const { return state_->current.pins[pin].hold_slack[scene]; }
+double Predictor::slew(int pin, int scene) const { return state_->current.pins[pin].slew[scene]; }
+double Predictor::cap(int pin, int scene) const { return state_->current.pins[pin].cap[scene]; }
+double Predictor::tnsSetup(int scene) const { return state_->tns_setup[scene]; }
+double Predictor::wnsSetup(int scene) const { return state_->wns_setup[scene]; }
+double Predictor::tnsHold(int scene) const { return state_->tns_hold[scene]; }
+double Predictor::wnsHold(int scene) const { return state_->wns_hold[scene]; }
+const Design& Predictor::current() const { return state_->current; }
+
+std::vector<int> Predictor::endpointsThrough(int pin) const {
+  const State& state = *state_;
+  std::set<int> result;
+  if (pin >= 0 && pin < static_cast<int>(state.paths_at.size()))
+    for (const auto& [path, point] : state.paths_at[pin]) result.insert(state.current.paths[path].endpoint);
+  if (pin >= 0 && pin < static_cast<int>(state.current.pins.size()) && state.current.pins[pin].endpoint)
+    result.insert(pin);
+  return std::vector<int>(result.begin(), result.end());
+}
+
+}  // namespace eco
