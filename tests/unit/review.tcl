@@ -13,6 +13,17 @@ proc plan_case {case args} {
     return $result
 }
 
+# Return the replace_cell commands of a change as {instance master} pairs.
+proc replacements {change} {
+    set result {}
+    foreach command [change_commands $change] {
+        if {[lindex $command 0] eq "replace_cell"} {
+            lappend result [lrange $command 1 2]
+        }
+    }
+    return $result
+}
+
 # Changes whose commands name any of some objects.
 proc changes_naming {changes objects} {
     set result {}
@@ -40,8 +51,15 @@ proc test_a1_shared_endpoint {} {
     set predicted [dict get $result predicted]
 
     # check no hold move spends setup room that is not positive
-    set setup_path {ff_l1 g1 g2 g3 m ff_e q_l1 n_g1 n_g2 n_g3 n_m ff_e/D m/A m/Y}
-    set on_path [changes_naming [changes_where $model purpose hold] $setup_path]
+    set setup_path {ff_l1 g1 g2 g3 ff_e q_l1 n_g1 n_g2 n_g3 n_m ff_e/D m/A m/Y}
+    set hold_changes [changes_where $model purpose hold]
+    set on_path [changes_naming $hold_changes $setup_path]
+    foreach change $hold_changes {
+        if {[lsearch -exact -index 0 [replacements $change] m] < 0 || $change in $on_path} {
+            continue
+        }
+        lappend on_path $change
+    }
     foreach scene [slow_scenes] {
         set after [predicted_after $predicted ff_e/D setup $scene]
         check {[is_number $after] && $after >= -40.01} "ff_e/D setup in $scene is predicted at or above its start (predicted $after)"
