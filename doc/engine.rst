@@ -128,9 +128,11 @@ worst violation, the setup phase the largest gain of slow-corner TNS summed
 over both modes (a move that adds area counts half), and the hold phase the
 largest gain of hold slack at the endpoint.
 
-New masters keep to the stock flow's dont-use list for ASAP7 (``*x1p*`` and
-``*xp*``), because the fractional drives have poor pin access, and never use a
-clock-only family such as the CK cells.
+New masters never match a pattern of the ``dont_use`` option and never come
+from a clock-only family such as the CK cells. Give ``dont_use`` the flow's
+own list, because without it the engine also places the fractional drives
+(``HB1xp67``, ``NAND2xp5``) that the ASAP7 flow keeps out for their poor pin
+access.
 
 Acceptance rules
 ----------------
@@ -306,7 +308,7 @@ Reports
 ``report.tsv`` has one row for every violation the plan leaves in the
 prediction, in every scene, for setup and hold slack at endpoints and for
 slew and capacitance at every pin. ``start`` and ``final`` are the slack in
-ps, or the limit minus the value for slew (ps) and capacitance (fF), in the
+ps, or the value over the limit for slew (ps) and capacitance (fF), in the
 start snapshot and after the plan. Each row has one reason.
 
 .. list-table::

@@ -26,6 +26,7 @@ struct PlanOptions {
   double area_budget_pct = 2.5;
   double search_radius_um = 20;
   int spare_tracks = 2;
+  std::vector<std::string> dont_use;  // glob patterns of masters never placed
 };
 
 // One bound a change was accepted on. The check withdraws the change when the re-timed value of
@@ -44,7 +45,7 @@ struct LeftViolation {
   int pin = -1;
   int scene = -1;
   std::string check;  // setup, hold, slew, cap
-  double start = kNone, final = kNone;  // slack, or limit minus value for slew and cap
+  double start = kNone, final = kNone;  // slack, or the value over the limit for slew and cap
   Reason reason = Reason::NoLegalMove;
   std::string detail;
 };
@@ -94,6 +95,8 @@ class Planner {
   std::function<void(const std::string&, double)> step_;
 };
 
+// LEF area of a master from masters.tsv, else its Liberty area; -1 when neither knows it
+double masterArea(const Design& design, const Library& library, const std::string& name);
 // Standard-cell area of a design without fill, taps and macros
 double standardCellArea(const Design& design, const Library& library);
 

@@ -1,0 +1,1764 @@
+// Change planner
+#include "eco/planner.h"
+
+#include <algorithm>
+#include <chrono>
+#include <cmath>
+#include <iomanip>
+#include <map>
+#include <ostream>
+#include <set>
+#include <sstream>
+#include <unordered_map>
+#include <unordered_set>
+
+#include "eco/error.h"
+
+namespace eco {
+
+const char* reasonName(Reason reason) {
+  switch (reason) {
+    case Reason::HoldSetupConflict: return "hold_setup_conflict";
+    case Reason::NoRoom: return "no_room";
+    case Reason::DontTouch: return "dont_touch";
+    case Reason::AreaBudget: return "area_budget";
+    case Reason::MacroPin: return "macro_pin";
+    case Reason::ClockNetwork: return "clock_network";
+    case Reason::NoLegalMove: return "no_legal_move";
+    case Reason::NotRealised: return "not_realised";
+  }
+  return "no_legal_move";
+}
+
+double masterArea(const Design& design, const Library& library, const std::string& name) {
+  auto geometry = design.masters.find(name);
+  if (geometry != design.masters.end()) return geometry->second.width * geometry->second.height;
+  const Master* master = library.master(name);
+  return master ? master->area : -1.0;
+}
+
+double standardCellArea(const Design& design, const Library& library) {
+  double area = 0;
+  for (const auto& cell : design.cells) {
+    if (cell.kind == "fill" || cell.kind == "tap" || cell.kind == "macro") continue;
+    double own = masterArea(design, library, cell.master);
+    if (own < 0) {
+      throw InputError(design.folder + "/cells.tsv: instance " + cell.name + ": master " + cell.master +
+                       " is in neither masters.tsv nor the Liberty files");
+    }
+    area += own;
+  }
+  return area;
+}
+
+namespace {
+
+constexpr double kEps = 1e-3;       // ps, fF: smaller changes count as none
+constexpr int kSetupTries = 8;      // accepted moves per setup endpoint
+constexpr int kSetupCells = 8;      // cells of a path tried per setup move, by arc delay
+constexpr int kElectricalTries = 4;
+constexpr int kHoldTries = 4;
+constexpr int kMaxChain = 8;        // delay cells in one insertion
+constexpr int kSpeedupTries = 4;
+
+double seconds(std::chrono::steady_clock::time_point since) {
+  return std::chrono::duration<double>(std::chrono::steady_clock::now() - since).count();
+}
+
+std::string fixed(double value, int digits = 1) {
+  if (value == kNone) return "-";
+  std::ostringstream out;
+  out << std::fixed << std::setprecision(digits) << value;
+  return out.str();
+}
+
+std::string coordinate(double value) {
+  std::ostringstream out;
+  out << std::fixed << std::setprecision(3) << value;
+  return out.str();
+}
+
+// Candidates refused for each cause, while one violation is worked
+struct Blockers {
+  int candidates = 0;  // judged by the prediction or stopped by area or room
+  int rules = 0, room = 0, area = 0;
+  int dont_touch = 0, clock = 0;  // moves not generated
+  bool conflict = false;
+  std::string last_rule, last_room, conflict_detail;
+
+  void add(const Blockers& other) {
+    candidates += other.candidates;
+    rules += other.rules;
+    room += other.room;
+    area += other.area;
+    dont_touch += other.dont_touch;
+    clock += other.clock;
+    if (!other.last_rule.empty()) last_rule = other.last_rule;
+    if (!other.last_room.empty()) last_room = other.last_room;
+  }
+};
+
+struct Candidate {
+  Edit edit;
+  std::string kind;     // vt_swap, resize, buffer, clone, delay
+  std::string purpose;  // setup, hold, slew, cap
+  int target = -1;      // pin the move is made for
+  int cell = -1;        // vt_swap, resize, clone
+  const Master* from = nullptr;
+  const Master* to = nullptr;           // vt_swap, resize, and the clone's master
+  std::vector<const Master*> inserted;  // buffer and delay cells, first nearest the driver
+  int net = -1;
+  std::vector<int> loads;
+  double target_x = 0, target_y = 0;
+  double area = 0;
+  std::vector<int> extra_depends;
+
+  // filled when judged
+  Prediction prediction;
+  SiteMap::Spot spot;
+  double block_width = 0;
+  double tns_gain = 0;
+  std::string failed_rule;  // setup, hold, slew, cap, tns or invalid
+  std::vector<RegionBound> bounds;
+};
+
+// One delay cell with its fast-corner gain and slow-corner cost, derates included
+struct DelayUnit {
+  const Master* master;
+  double fast_gain, slow_gain, slow_cost;
+};
+
+struct Outcome {
+  Blockers blockers;
+  bool worked = false;
+};
+
+// Key of one pin in one scene for one kind of slack
+long long slackKey(int pin, int scene, bool setup) {
+  return (static_cast<long long>(pin) * 64 + scene) * 2 + (setup ? 1 : 0);
+}
+
+}  // namespace
+
+struct Planner::Impl {
+  const Design& d;
+  const Design& start;
+  const Library& lib;
+  Predictor& pred;
+  SiteMap& sites;
+  PlanOptions opt;
+  std::ostream& log;
+
+  std::vector<int> slow_scenes, fast_scenes;
+  std::vector<int> start_scene;      // start scene index per scene
+  std::vector<double> start_wns;     // per scene, the mode's starting setup WNS
+  std::vector<int> start_pin;        // start pin index per pin, -1 when new since the start
+
+  std::vector<const Master*> master;  // current master per cell
+  std::vector<int> cell_owner, net_owner;
+  std::vector<char> pin_moved, net_split;
+  std::unordered_map<long long, std::vector<std::pair<int, double>>> gains;
+  std::set<int> reached;
+
+  std::unordered_map<int, std::vector<int>> setup_paths, hold_paths;
+  std::map<std::pair<int, std::string>, Outcome> outcomes;
+
+  double start_area = 0, spent_before = 0, budget = 0, added = 0;
+  long predictions = 0;
+  int next_cell = 1, next_net = 1;
+  ChangeList list;
+  std::vector<RegionBound> regions;
+  std::map<std::string, int> accepted;
+  std::map<long long, std::pair<std::vector<const Master*>, double>> chain_cache;
+  std::vector<DelayUnit> units;
+  std::unordered_map<std::string, std::pair<size_t, std::string>> refused;  // by the change count it was judged at
+  std::vector<const Master*> split_buffers;
+
+  Impl(const Design& design, const Design& start_design, const Library& library,
+       Predictor& predictor, SiteMap& site_map, const PlanOptions& options, std::ostream& out)
+      : d(design), start(start_design), lib(library), pred(predictor), sites(site_map),
+        opt(options), log(out) {}
+
+  // ---------------------------------------------------------------- set-up
+
+  void prepare() {
+    for (size_t s = 0; s < d.scenes.size(); ++s) {
+      (d.scenes[s].corner == Slow ? slow_scenes : fast_scenes).push_back(static_cast<int>(s));
+      int other = start.scene(d.scenes[s].name);
+      if (other < 0) {
+        throw InputError(start.folder + "/scenes.tsv: scene " + d.scenes[s].name +
+                         " of the snapshot is missing");
+      }
+      start_scene.push_back(other);
+    }
+
+    // map pins to the start
+    start_pin.assign(d.pins.size(), -1);
+    for (size_t p = 0; p < d.pins.size(); ++p) {
+      if (&start == &d) {
+        start_pin[p] = static_cast<int>(p);
+        continue;
+      }
+      auto found = start.pin_index.find(d.pins[p].name);
+      if (found != start.pin_index.end()) start_pin[p] = found->second;
+    }
+
+    // take each mode's starting WNS
+    for (size_t s = 0; s < d.scenes.size(); ++s) {
+      const Scene& scene = start.scenes[start_scene[s]];
+      double wns = scene.wns_setup;
+      if (wns == kNone) {
+        wns = 0;
+        for (const auto& pin : start.pins) {
+          if (pin.endpoint && pin.setup_slack[start_scene[s]] != kNone)
+            wns = std::min(wns, pin.setup_slack[start_scene[s]]);
+        }
+      }
+      // a mode without violations has a WNS of zero, not its worst positive slack
+      start_wns.push_back(std::min(0.0, wns));
+    }
+
+    // resolve masters
+    master.assign(d.cells.size(), nullptr);
+    int unknown = 0;
+    for (size_t c = 0; c < d.cells.size(); ++c) {
+      master[c] = lib.master(d.cells[c].master);
+      if (!master[c] && editableKind(d.cells[c].kind)) ++unknown;
+    }
+    if (unknown > 0) log << "note: " << unknown << " logic cells have no Liberty master and are not edited\n";
+
+    cell_owner.assign(d.cells.size(), 0);
+    net_owner.assign(d.nets.size(), 0);
+    pin_moved.assign(d.pins.size(), 0);
+    net_split.assign(d.nets.size(), 0);
+
+    for (size_t i = 0; i < d.paths.size(); ++i) {
+      const Path& path = d.paths[i];
+      (path.setup ? setup_paths : hold_paths)[path.endpoint].push_back(static_cast<int>(i));
+    }
+
+    // size the area budget
+    start_area = standardCellArea(start, lib);
+    spent_before = &start == &d ? 0.0 : standardCellArea(d, lib) - start_area;
+    budget = start_area * opt.area_budget_pct / 100.0;
+    list.round = opt.round;
+    split_buffers = buffers(false);
+    log << "area: start " << fixed(start_area, 2) << " um2, budget " << fixed(budget, 2)
+        << " um2, spent by earlier rounds " << fixed(spent_before, 2) << " um2\n";
+  }
+
+  // ---------------------------------------------------------------- helpers
+
+  // LEF area, which the area bar is measured in
+  double area(const Master* m) const { return masterArea(d, lib, m->name); }
+
+  static bool editableKind(const std::string& kind) {
+    return kind == "logic" || kind == "sequential" || kind == "port";
+  }
+
+  double startSetup(int pin, int scene) const {
+    int other = start_pin[pin];
+    if (other < 0) return d.pins[pin].setup_slack[scene];
+    return start.pins[other].setup_slack[start_scene[scene]];
+  }
+
+  double startHold(int pin, int scene) const {
+    int other = start_pin[pin];
+    if (other < 0) return d.pins[pin].hold_slack[scene];
+    return start.pins[other].hold_slack[start_scene[scene]];
+  }
+
+  bool isMacroPin(int pin) const {
+    int cell = d.pins[pin].cell;
+    return cell >= 0 && d.cells[cell].kind == "macro";
+  }
+
+  bool onClock(int pin) const {
+    const Pin& p = d.pins[pin];
+    if (p.clock) return true;
+    if (p.net >= 0 && d.nets[p.net].clock) return true;
+    return p.cell >= 0 && d.cells[p.cell].kind == "clock";
+  }
+
+  // Whether a cell may be swapped, resized or cloned; counts the refusal
+  bool cellEditable(int cell, Blockers& blockers) const {
+    const Cell& c = d.cells[cell];
+    if (c.kind == "clock") {
+      ++blockers.clock;
+      return false;
+    }
+    if (c.dont_touch) {
+      ++blockers.dont_touch;
+      return false;
+    }
+    if (!editableKind(c.kind) || !master[cell]) return false;
+    return true;
+  }
+
+  // Whether a net's loads may be moved to a new driver; counts the refusal
+  bool netEditable(int net, Blockers& blockers) const {
+    if (net < 0) return false;
+    const Net& n = d.nets[net];
+    if (n.clock) {
+      ++blockers.clock;
+      return false;
+    }
+    if (n.dont_touch) {
+      ++blockers.dont_touch;
+      return false;
+    }
+    if (n.special || n.driver < 0 || net_split[net]) return false;
+    int driver_cell = d.pins[n.driver].cell;
+    if (driver_cell >= 0 && d.cells[driver_cell].dont_touch) {
+      ++blockers.dont_touch;
+      return false;
+    }
+    return true;
+  }
+
+  // A load pin that may be moved to a new net
+  bool movable(int pin) const {
+    const Pin& p = d.pins[pin];
+    if (p.cell < 0 || pin_moved[pin] || p.clock) return false;
+    const Cell& cell = d.cells[p.cell];
+    return !cell.dont_touch && cell.kind != "clock";
+  }
+
+  const LibCell* view(const Master* m, Corner corner) const { return lib.view(*m, corner); }
+
+  std::string pinOf(const Master* m, const char* direction) const {
+    const LibCell* cell = view(m, Slow);
+    if (!cell) return "";
+    for (const auto& pin : cell->pins) {
+      if (pin.direction == direction) return pin.name;
+    }
+    return "";
+  }
+
+  bool combinational(const Master* m) const {
+    const LibCell* cell = view(m, Slow);
+    return cell && !cell->sequential;
+  }
+
+  int outputPins(int cell, int* only) const {
+    int count = 0;
+    for (int pin : d.cells[cell].pins) {
+      if (d.pins[pin].direction == "output" && d.pins[pin].net >= 0) {
+        ++count;
+        *only = pin;
+      }
+    }
+    return count;
+  }
+
+  double pinCap(int pin) const {
+    const Pin& p = d.pins[pin];
+    if (p.cell < 0 || !master[p.cell]) return 0.5;
+    return lib.inputCap(*master[p.cell], Slow, p.port_name);
+  }
+
+  std::string newName(bool cell) {
+    for (;;) {
+      int& counter = cell ? next_cell : next_net;
+      std::string name = "eco_r" + std::to_string(opt.round) + (cell ? "_c" : "_n") +
+                         std::to_string(counter++);
+      if (cell && !d.cell_index.count(name)) return name;
+      if (!cell && !d.net_index.count(name)) return name;
+    }
+  }
+
+  std::vector<const Master*> buffers(bool delay_cells) const {
+    std::vector<const Master*> result;
+    for (const Master* m : lib.buffers(Vt::Other)) {
+      if (!m->usable || m->vt == Vt::Other) continue;
+      if (!delay_cells && m->is_delay) continue;
+      if (pinOf(m, "input").empty() || pinOf(m, "output").empty()) continue;
+      result.push_back(m);
+    }
+    return result;
+  }
+
+  // ---------------------------------------------------------------- candidates
+
+  void vtCandidates(int cell, bool faster, const std::string& purpose, int target,
+                    std::vector<Candidate>& out) const {
+    const Master* m = master[cell];
+    if (!m || m->vt == Vt::Other) return;
+    static const Vt order[] = {Vt::RVT, Vt::LVT, Vt::SLVT};
+    int at = m->vt == Vt::RVT ? 0 : m->vt == Vt::LVT ? 1 : 2;
+    for (int i = 0; i < 3; ++i) {
+      if (faster ? i <= at : i >= at) continue;
+      const Master* variant = lib.vtVariant(*m, order[i]);
+      if (!variant) continue;
+      Candidate c;
+      c.kind = "vt_swap";
+      c.purpose = purpose;
+      c.target = target;
+      c.cell = cell;
+      c.from = m;
+      c.to = variant;
+      c.area = area(variant) - area(m);
+      c.edit.kind = Edit::VtSwap;
+      c.edit.cell = cell;
+      c.edit.new_master = variant->name;
+      out.push_back(c);
+    }
+  }
+
+  void sizeCandidates(int cell, bool up, int steps, const std::string& purpose, int target,
+                      std::vector<Candidate>& out) const {
+    const Master* m = master[cell];
+    if (!m) return;
+    auto sizes = lib.sizes(*m);
+    auto at = std::find(sizes.begin(), sizes.end(), m);
+    if (at == sizes.end()) return;
+    std::vector<const Master*> picked;
+    if (up) {
+      for (auto it = at + 1; it != sizes.end() && static_cast<int>(picked.size()) < steps; ++it) {
+        if ((*it)->drive_rank > m->drive_rank) picked.push_back(*it);
+      }
+    } else {
+      for (auto it = at; it != sizes.begin() && static_cast<int>(picked.size()) < steps;) {
+        --it;
+        if ((*it)->drive_rank < m->drive_rank) picked.push_back(*it);
+      }
+    }
+    for (const Master* size : picked) {
+      Candidate c;
+      c.kind = "resize";
+      c.purpose = purpose;
+      c.target = target;
+      c.cell = cell;
+      c.from = m;
+      c.to = size;
+      c.area = area(size) - area(m);
+      c.edit.kind = Edit::Resize;
+      c.edit.cell = cell;
+      c.edit.new_master = size->name;
+      out.push_back(c);
+    }
+  }
+
+  void bufferCandidate(int net, const std::vector<int>& loads, const Master* buffer,
+                       const std::string& purpose, int target, std::vector<Candidate>& out) const {
+    if (loads.empty()) return;
+    Candidate c;
+    c.kind = "buffer";
+    c.purpose = purpose;
+    c.target = target;
+    c.net = net;
+    c.loads = loads;
+    c.inserted = {buffer};
+    c.area = area(buffer);
+
+    // aim at the moved loads, or half way to a single one
+    double x = 0, y = 0;
+    for (int load : loads) {
+      x += d.pins[load].x;
+      y += d.pins[load].y;
+    }
+    x /= loads.size();
+    y /= loads.size();
+    if (loads.size() == 1 && d.nets[net].driver >= 0) {
+      x = (x + d.pins[d.nets[net].driver].x) / 2;
+      y = (y + d.pins[d.nets[net].driver].y) / 2;
+    }
+    c.target_x = x;
+    c.target_y = y;
+    c.edit.kind = Edit::Buffer;
+    c.edit.new_master = buffer->name;
+    c.edit.net = net;
+    c.edit.moved_loads = loads;
+    out.push_back(c);
+  }
+
+  void cloneCandidate(int cell, int out_pin, const std::vector<int>& loads,
+                      const std::string& purpose, int target, std::vector<Candidate>& out) const {
+    const Master* m = master[cell];
+    if (!m || !combinational(m) || loads.empty()) return;
+    for (int pin : d.cells[cell].pins) {
+      const Pin& p = d.pins[pin];
+      if (p.direction != "input") continue;
+      if (p.net < 0) return;
+      const Net& net = d.nets[p.net];
+      if (net.clock || net.dont_touch || net.special || net_split[p.net]) return;
+    }
+    Candidate c;
+    c.kind = "clone";
+    c.purpose = purpose;
+    c.target = target;
+    c.cell = cell;
+    c.to = m;
+    c.net = d.pins[out_pin].net;
+    c.loads = loads;
+    c.area = area(m);
+    double x = 0, y = 0;
+    for (int load : loads) {
+      x += d.pins[load].x;
+      y += d.pins[load].y;
+    }
+    c.target_x = x / loads.size();
+    c.target_y = y / loads.size();
+    c.edit.kind = Edit::Clone;
+    c.edit.cell = cell;
+    c.edit.new_master = m->name;
+    c.edit.net = c.net;
+    c.edit.moved_loads = loads;
+    out.push_back(c);
+  }
+
+  void delayCandidate(int pin, const std::vector<const Master*>& chain, int target,
+                      std::vector<Candidate>& out) const {
+    Candidate c;
+    c.kind = "delay";
+    c.purpose = "hold";
+    c.target = target;
+    c.net = d.pins[pin].net;
+    c.loads = {pin};
+    c.inserted = chain;
+    for (const Master* m : chain) c.area += area(m);
+    c.target_x = d.pins[pin].x;
+    c.target_y = d.pins[pin].y;
+    c.edit.kind = Edit::Delay;
+    c.edit.net = c.net;
+    c.edit.moved_loads = {pin};
+    c.edit.new_master = chain.front()->name;
+    for (const Master* m : chain) c.edit.chain.push_back(m->name);
+    out.push_back(c);
+  }
+
+  // Loads of a net ordered by distance from its driver, farthest first
+  std::vector<int> loadsByDistance(int net) const {
+    const Net& n = d.nets[net];
+    std::vector<int> loads;
+    for (int load : n.loads) {
+      if (movable(load)) loads.push_back(load);
+    }
+    if (n.driver < 0) return loads;
+    const Pin& driver = d.pins[n.driver];
+    std::sort(loads.begin(), loads.end(), [&](int a, int b) {
+      double da = std::fabs(d.pins[a].x - driver.x) + std::fabs(d.pins[a].y - driver.y);
+      double db = std::fabs(d.pins[b].x - driver.x) + std::fabs(d.pins[b].y - driver.y);
+      return da > db;
+    });
+    return loads;
+  }
+
+  // ---------------------------------------------------------------- judging
+
+  double slowTnsGain(const Prediction& p) const {
+    double gain = 0;
+    for (const auto& e : p.effects) {
+      if (e.pin < 0 || e.pin >= static_cast<int>(d.pins.size())) continue;
+      if (e.setup_slack == kNone || d.scenes[e.scene].corner != Slow || !d.pins[e.pin].endpoint) continue;
+      double before = pred.setupSlack(e.pin, e.scene);
+      if (before == kNone) before = 0;
+      gain += std::min(0.0, e.setup_slack) - std::min(0.0, before);
+    }
+    return gain;
+  }
+
+  // Applies the acceptance rules to a prediction and collects the bounds the change relies on
+  bool rules(Candidate& c) {
+    const Prediction& p = c.prediction;
+    bool hold_move = c.purpose == "hold";
+    c.bounds.clear();
+    auto nameOf = [&](const PinEffect& e) { return e.pin >= 0 ? d.pins[e.pin].name : "new pin " + e.new_pin; };
+    auto fail = [&](const std::string& rule, const PinEffect& e, double value, double bound) {
+      c.failed_rule = rule;
+      std::ostringstream out;
+      out << rule << " at " << nameOf(e) << " in " << d.scenes[e.scene].name << ": " << fixed(value, 2)
+          << " against " << fixed(bound, 2);
+      c.prediction.note = out.str();
+      return false;
+    };
+    // pins of inserted cells are named "#INDEX/PIN" until the change is accepted and its cells named
+    auto keep = [&](const std::string& check, const PinEffect& e, double bound, double value) {
+      RegionBound region;
+      region.object = e.pin >= 0 ? d.pins[e.pin].name : "#" + e.new_pin;
+      region.scene = d.scenes[e.scene].name;
+      region.check = check;
+      region.bound = bound;
+      region.predicted = value;
+      c.bounds.push_back(region);
+    };
+
+    for (const auto& e : p.effects) {
+      if (e.pin >= static_cast<int>(d.pins.size()) || e.scene < 0) continue;
+      bool slow = d.scenes[e.scene].corner == Slow;
+
+      // electrical limits, on inserted pins too
+      double slew_limit = e.max_slew != kNone ? e.max_slew : e.pin >= 0 ? d.pins[e.pin].max_slew[e.scene] : kNone;
+      double cap_limit = e.max_cap != kNone ? e.max_cap : e.pin >= 0 ? d.pins[e.pin].max_cap[e.scene] : kNone;
+      if (e.slew != kNone && slew_limit != kNone) {
+        double before = e.pin >= 0 ? pred.slew(e.pin, e.scene) : kNone;
+        bool was_over = before != kNone && before > slew_limit + kEps;
+        if (e.slew > slew_limit + kEps && (!was_over || e.slew > before + kEps))
+          return fail("slew", e, e.slew, was_over ? before : slew_limit);
+        if (before == kNone || e.slew > before + kEps) keep("slew", e, was_over ? before : slew_limit, e.slew);
+      }
+      if (e.cap != kNone && cap_limit != kNone) {
+        double before = e.pin >= 0 ? pred.cap(e.pin, e.scene) : kNone;
+        bool was_over = before != kNone && before > cap_limit + kEps;
+        if (e.cap > cap_limit + kEps && (!was_over || e.cap > before + kEps))
+          return fail("cap", e, e.cap, was_over ? before : cap_limit);
+        if (before == kNone || e.cap > before + kEps) keep("cap", e, was_over ? before : cap_limit, e.cap);
+      }
+      if (e.pin < 0 || e.pin >= static_cast<int>(d.pins.size()) || !d.pins[e.pin].endpoint) continue;
+
+      // hold slack: the guard at the fast corner, the start slack at the slow one
+      if (e.hold_slack != kNone) {
+        double before = pred.holdSlack(e.pin, e.scene);
+        double bound = slow ? std::min(0.0, startHold(e.pin, e.scene))
+                            : std::min(opt.hold_guard_ps, before == kNone ? opt.hold_guard_ps : before);
+        if (before != kNone) bound = std::min(bound, before);
+        if (bound != kNone && e.hold_slack < bound - kEps) return fail("hold", e, e.hold_slack, bound);
+        if (before == kNone || e.hold_slack < before - kEps) keep("hold", e, bound, e.hold_slack);
+      }
+
+      // setup slack: the start slack at the fast corner; the mode's WNS and the move's own floor at the slow one
+      if (e.setup_slack != kNone) {
+        double before = pred.setupSlack(e.pin, e.scene);
+        double start_slack = startSetup(e.pin, e.scene);
+        double floor = start_slack == kNone ? 0.0 : std::min(0.0, start_slack);
+        double bound = floor;
+        if (slow) {
+          if (hold_move) floor = before == kNone ? 0.0 : std::min(0.0, before);
+          bound = std::max(start_wns[e.scene], floor);
+        }
+        if (before != kNone) bound = std::min(bound, before);
+        if (e.setup_slack < bound - kEps) return fail("setup", e, e.setup_slack, bound);
+        if (before == kNone || e.setup_slack < before - kEps) keep("setup", e, bound, e.setup_slack);
+      }
+    }
+
+    c.tns_gain = slowTnsGain(p);
+    if (c.purpose == "setup" && c.tns_gain <= kEps) {
+      c.failed_rule = "tns";
+      c.prediction.note = "slow-corner TNS does not rise (" + fixed(c.tns_gain, 3) + " ps)";
+      return false;
+    }
+    return true;
+  }
+
+  // Area, placement and prediction of one candidate; false with the cause counted
+  bool judge(Candidate& c, Blockers& blockers) {
+    ++blockers.candidates;
+    c.failed_rule.clear();
+
+    // a swap or resize refused on the same predicted state is refused again
+    std::string key;
+    if (c.kind == "vt_swap" || c.kind == "resize") {
+      key = c.purpose + " " + std::to_string(c.cell) + " " + c.to->name;
+      auto found = refused.find(key);
+      if (found != refused.end() && found->second.first == list.changes.size()) {
+        ++blockers.rules;
+        blockers.last_rule = found->second.second;
+        c.failed_rule = "cached";
+        return false;
+      }
+    }
+
+    // area budget
+    if (c.area > kEps && spent_before + added + c.area > budget + kEps) {
+      ++blockers.area;
+      c.failed_rule = "area";
+      return false;
+    }
+
+    // placement
+    if (c.kind == "vt_swap" || c.kind == "resize") {
+      auto resize = sites.checkResize(c.cell, c.to->name);
+      if (!resize.ok) {
+        if (resize.reason == "no_room") {
+          ++blockers.room;
+          blockers.last_room = resize.detail;
+        } else if (resize.reason == "clock_network") {
+          --blockers.candidates;
+          ++blockers.clock;
+        } else if (resize.reason == "dont_touch") {
+          --blockers.candidates;
+          ++blockers.dont_touch;
+        } else {
+          ++blockers.rules;
+          blockers.last_rule = resize.detail;
+        }
+        c.failed_rule = resize.reason;
+        return false;
+      }
+    } else {
+      std::vector<const Master*> placed = c.inserted;
+      if (c.kind == "clone") placed = {c.to};
+      c.block_width = 0;
+      for (const Master* m : placed) c.block_width += m->width;
+      std::string site;
+      if (auto found = d.masters.find(placed.front()->name); found != d.masters.end()) site = found->second.site;
+      c.spot = sites.find(c.target_x, c.target_y, c.block_width, opt.search_radius_um,
+                          2 * static_cast<int>(placed.size()), site);
+      if (!c.spot.found) {
+        ++blockers.room;
+        blockers.last_room = c.spot.detail;
+        c.failed_rule = "no_room";
+        return false;
+      }
+      c.edit.x = c.spot.x;
+      c.edit.y = c.spot.y;
+    }
+
+    // prediction and acceptance rules
+    c.prediction = pred.predict(c.edit);
+    ++predictions;
+    if (!c.prediction.valid) {
+      ++blockers.rules;
+      c.failed_rule = "invalid";
+      blockers.last_rule = "not predicted: " + c.prediction.note;
+      return false;
+    }
+    if (!rules(c)) {
+      ++blockers.rules;
+      blockers.last_rule = c.prediction.note;
+      if (!key.empty()) refused[key] = {list.changes.size(), c.prediction.note};
+      return false;
+    }
+    return true;
+  }
+
+  // ---------------------------------------------------------------- accepting
+
+  // place_inst takes the origin of the master's own frame, so a mirrored cell is given the
+  // corner of its box that the mirror maps the master's origin to
+  std::string placeCommand(const std::string& name, const Master* m, double x, double y,
+                           const std::string& orient) const {
+    double width = m->width, height = 0.27;
+    if (auto found = d.masters.find(m->name); found != d.masters.end()) {
+      width = found->second.width;
+      height = found->second.height;
+    }
+    std::string db = dbOrient(orient);
+    if (db == "MX" || db == "R180") y += height;
+    if (db == "MY" || db == "R180") x += width;
+    return "place_inst -name " + tclWord(name) + " -origin {" + coordinate(x) + " " + coordinate(y) +
+           "} -orientation " + db + " -status PLACED";
+  }
+
+  // make_net would append a number to the name, so new nets come from OpenDB
+  static std::string makeNet(const std::string& name) {
+    return "odb::dbNet_create [ord::get_db_block] " + tclWord(name);
+  }
+
+  std::vector<std::string> commands(const Candidate& c) const {
+    std::vector<std::string> lines;
+    if (c.kind == "vt_swap" || c.kind == "resize") {
+      lines.push_back("replace_cell " + tclWord(d.cells[c.cell].name) + " " + c.to->name);
+      return lines;
+    }
+    const std::string& net = d.nets[c.net].name;
+    if (c.kind == "clone") {
+      const std::string& cell = c.edit.new_cells.front();
+      const std::string& new_net = c.edit.new_nets.front();
+      std::string output;
+      lines.push_back(makeNet(new_net));
+      lines.push_back("make_instance " + tclWord(cell) + " " + c.to->name);
+      lines.push_back(placeCommand(cell, c.to, c.spot.x, c.spot.y, c.spot.orient));
+      for (int pin : d.cells[c.cell].pins) {
+        const Pin& p = d.pins[pin];
+        if (p.net < 0) continue;
+        if (p.direction == "input") {
+          lines.push_back("connect_pin " + tclWord(d.nets[p.net].name) + " " + tclWord(cell + "/" + p.port_name));
+        } else if (p.net == c.net) {
+          output = p.port_name;
+        }
+      }
+      for (int load : c.loads) lines.push_back("disconnect_pin " + tclWord(net) + " " + tclWord(d.pins[load].name));
+      lines.push_back("connect_pin " + tclWord(new_net) + " " + tclWord(cell + "/" + output));
+      for (int load : c.loads) lines.push_back("connect_pin " + tclWord(new_net) + " " + tclWord(d.pins[load].name));
+      return lines;
+    }
+
+    // buffer and delay chains: cells abut from left to right in one free interval
+    const auto& cells = c.edit.new_cells;
+    const auto& nets = c.edit.new_nets;
+    for (const auto& name : nets) lines.push_back(makeNet(name));
+    double x = c.spot.x;
+    for (size_t i = 0; i < c.inserted.size(); ++i) {
+      lines.push_back("make_instance " + tclWord(cells[i]) + " " + c.inserted[i]->name);
+      lines.push_back(placeCommand(cells[i], c.inserted[i], x, c.spot.y, c.spot.orient));
+      x += c.inserted[i]->width;
+    }
+    for (int load : c.loads) lines.push_back("disconnect_pin " + tclWord(net) + " " + tclWord(d.pins[load].name));
+    std::string driving = net;
+    for (size_t i = 0; i < c.inserted.size(); ++i) {
+      lines.push_back("connect_pin " + tclWord(driving) + " " + tclWord(cells[i] + "/" + pinOf(c.inserted[i], "input")));
+      lines.push_back("connect_pin " + tclWord(nets[i]) + " " + tclWord(cells[i] + "/" + pinOf(c.inserted[i], "output")));
+      driving = nets[i];
+    }
+    for (int load : c.loads) lines.push_back("connect_pin " + tclWord(driving) + " " + tclWord(d.pins[load].name));
+    return lines;
+  }
+
+  // Changes whose gains at an endpoint this move spends: without them it would break its floor
+  void roomDepends(const Candidate& c, std::set<int>& depends) const {
+    for (const auto& e : c.prediction.effects) {
+      if (e.pin < 0 || e.pin >= static_cast<int>(d.pins.size()) || !d.pins[e.pin].endpoint) continue;
+      bool slow = d.scenes[e.scene].corner == Slow;
+      for (int kind = 0; kind < 2; ++kind) {
+        bool setup = kind == 0;
+        double value = setup ? e.setup_slack : e.hold_slack;
+        if (value == kNone) continue;
+        double before = setup ? pred.setupSlack(e.pin, e.scene) : pred.holdSlack(e.pin, e.scene);
+        if (before == kNone || value >= before - kEps) continue;
+        double threshold;
+        if (setup && slow && c.purpose == "hold") {
+          threshold = 0.0;
+        } else if (!setup && !slow) {
+          threshold = opt.hold_guard_ps;
+        } else {
+          continue;
+        }
+        auto found = gains.find(slackKey(e.pin, e.scene, setup));
+        if (found == gains.end()) continue;
+        double total = 0;
+        for (const auto& gain : found->second) total += gain.second;
+        if (value - total < std::min(threshold, before - total) - kEps) {
+          for (const auto& gain : found->second) depends.insert(gain.first);
+        }
+      }
+    }
+  }
+
+  int accept(Candidate& c) {
+    Change change;
+    change.id = static_cast<int>(list.changes.size()) + 1;
+    change.kind = c.kind;
+    change.purpose = c.purpose;
+    change.target = c.target >= 0 ? d.pins[c.target].name : "";
+    change.area_um2 = c.area;
+
+    // dependencies through cells, nets and setup room
+    std::set<int> depends(c.extra_depends.begin(), c.extra_depends.end());
+    if (c.cell >= 0) {
+      depends.insert(cell_owner[c.cell]);
+      for (int pin : d.cells[c.cell].pins) {
+        if (d.pins[pin].net >= 0) depends.insert(net_owner[d.pins[pin].net]);
+      }
+    }
+    if (c.net >= 0) {
+      depends.insert(net_owner[c.net]);
+      int driver = d.nets[c.net].driver;
+      if (driver >= 0 && d.pins[driver].cell >= 0) depends.insert(cell_owner[d.pins[driver].cell]);
+    }
+    roomDepends(c, depends);
+    depends.erase(0);
+    change.depends.assign(depends.begin(), depends.end());
+
+    // name the new cells and nets
+    c.edit.new_cells.clear();
+    c.edit.new_nets.clear();
+    size_t created = c.kind == "clone" ? 1 : c.inserted.size();
+    for (size_t i = 0; i < created; ++i) {
+      c.edit.new_cells.push_back(newName(true));
+      c.edit.new_nets.push_back(newName(false));
+    }
+    for (auto& bound : c.bounds) {
+      if (bound.object.empty() || bound.object[0] != '#') continue;
+      auto slash = bound.object.find('/');
+      size_t index = std::stoul(bound.object.substr(1, slash - 1));
+      if (index < c.edit.new_cells.size()) bound.object = c.edit.new_cells[index] + bound.object.substr(slash);
+    }
+    change.commands = commands(c);
+
+    // update the site map and the predicted state
+    if (c.kind == "vt_swap" || c.kind == "resize") {
+      sites.resize(c.cell, c.to->name);
+    } else {
+      std::vector<const Master*> placed = c.kind == "clone" ? std::vector<const Master*>{c.to} : c.inserted;
+      sites.reserve(c.spot, c.block_width, 2 * static_cast<int>(placed.size()));
+    }
+    for (const auto& e : c.prediction.effects) {
+      if (e.pin < 0 || e.pin >= static_cast<int>(d.pins.size()) || !d.pins[e.pin].endpoint) continue;
+      if (e.setup_slack != kNone) {
+        double before = pred.setupSlack(e.pin, e.scene);
+        if (before != kNone && e.setup_slack > before + kEps)
+          gains[slackKey(e.pin, e.scene, true)].push_back({change.id, e.setup_slack - before});
+      }
+      if (e.hold_slack != kNone) {
+        double before = pred.holdSlack(e.pin, e.scene);
+        if (before != kNone && e.hold_slack > before + kEps)
+          gains[slackKey(e.pin, e.scene, false)].push_back({change.id, e.hold_slack - before});
+      }
+      reached.insert(e.pin);
+    }
+    pred.commit(c.edit, c.prediction);
+
+    // record ownership for later dependencies
+    if (c.cell >= 0 && c.kind != "clone") {
+      master[c.cell] = c.to;
+      cell_owner[c.cell] = change.id;
+    }
+    if (c.net >= 0) {
+      net_owner[c.net] = change.id;
+      net_split[c.net] = 1;
+      for (int load : c.loads) pin_moved[load] = 1;
+    }
+    for (auto& bound : c.bounds) {
+      bound.change = change.id;
+      regions.push_back(bound);
+    }
+    for (const auto& bound : c.bounds) change.region.push_back(bound.object);
+    std::sort(change.region.begin(), change.region.end());
+    change.region.erase(std::unique(change.region.begin(), change.region.end()), change.region.end());
+
+    added += c.area;
+    ++accepted[c.purpose + " " + c.kind];
+    log << "accept " << change.id << " " << c.purpose << " " << c.kind << " target=" << change.target;
+    if (c.cell >= 0) log << " cell=" << d.cells[c.cell].name;
+    if (c.from && c.to) log << " " << c.from->name << "->" << c.to->name;
+    if (!c.inserted.empty()) {
+      log << " cells=";
+      for (size_t i = 0; i < c.inserted.size(); ++i) log << (i ? "," : "") << c.inserted[i]->name;
+      log << " at=" << coordinate(c.spot.x) << "," << coordinate(c.spot.y);
+    }
+    log << " tns_gain=" << fixed(c.tns_gain, 2) << " area=" << fixed(c.area, 4);
+    if (!change.depends.empty()) {
+      log << " depends=";
+      for (size_t i = 0; i < change.depends.size(); ++i) log << (i ? "," : "") << change.depends[i];
+    }
+    log << "\n";
+    list.changes.push_back(std::move(change));
+    return list.changes.back().id;
+  }
+
+  Outcome& outcome(int pin, const std::string& check) { return outcomes[{pin, check}]; }
+
+  // ---------------------------------------------------------------- electrical
+
+  // Worst excess over the limit on a net's pins, in each pin's own unit; 0 when clean
+  double netExcess(int net, const Prediction* prediction, bool* cap_violation) const {
+    const Net& n = d.nets[net];
+    std::vector<int> pins = n.loads;
+    if (n.driver >= 0) pins.push_back(n.driver);
+    std::unordered_map<long long, const PinEffect*> changed;
+    if (prediction) {
+      for (const auto& e : prediction->effects) changed[static_cast<long long>(e.pin) * 64 + e.scene] = &e;
+    }
+    double worst = 0;
+    for (int pin : pins) {
+      const Pin& p = d.pins[pin];
+      for (size_t s = 0; s < d.scenes.size(); ++s) {
+        auto found = changed.find(static_cast<long long>(pin) * 64 + s);
+        const PinEffect* e = found == changed.end() ? nullptr : found->second;
+        double slew = e && e->slew != kNone ? e->slew : pred.slew(pin, s);
+        double cap = e && e->cap != kNone ? e->cap : pred.cap(pin, s);
+        if (slew != kNone && p.max_slew[s] != kNone && slew > p.max_slew[s]) {
+          worst = std::max(worst, (slew - p.max_slew[s]) / std::max(p.max_slew[s], 1.0));
+        }
+        if (cap != kNone && p.max_cap[s] != kNone && cap > p.max_cap[s]) {
+          worst = std::max(worst, (cap - p.max_cap[s]) / std::max(p.max_cap[s], 0.1));
+          if (cap_violation) *cap_violation = true;
+        }
+      }
+    }
+    return worst;
+  }
+
+  // The load a new buffer would drive, against its own limit
+  bool bufferCanDrive(const Master* buffer, const std::vector<int>& loads) const {
+    const LibCell* cell = view(buffer, Slow);
+    if (!cell) return false;
+    double load = 0;
+    for (int pin : loads) load += pinCap(pin) + 0.2;
+    for (const auto& pin : cell->pins) {
+      if (pin.direction == "output" && pin.max_capacitance > 0 && load > pin.max_capacitance) return false;
+    }
+    return true;
+  }
+
+  void electrical() {
+    std::map<int, double> nets;
+    std::map<int, std::vector<std::pair<int, std::string>>> violators;
+    for (size_t p = 0; p < d.pins.size(); ++p) {
+      const Pin& pin = d.pins[p];
+      if (pin.net < 0) continue;
+      for (size_t s = 0; s < d.scenes.size(); ++s) {
+        double slew = pred.slew(p, s), cap = pred.cap(p, s);
+        if (slew != kNone && pin.max_slew[s] != kNone && slew > pin.max_slew[s]) {
+          nets[pin.net] = std::max(nets[pin.net], slew / std::max(pin.max_slew[s], 1.0));
+          violators[pin.net].push_back({static_cast<int>(p), "slew"});
+        }
+        if (cap != kNone && pin.max_cap[s] != kNone && cap > pin.max_cap[s]) {
+          nets[pin.net] = std::max(nets[pin.net], cap / std::max(pin.max_cap[s], 0.1));
+          violators[pin.net].push_back({static_cast<int>(p), "cap"});
+        }
+      }
+    }
+    std::vector<std::pair<double, int>> order;
+    for (const auto& entry : nets) order.push_back({-entry.second, entry.first});
+    std::sort(order.begin(), order.end());
+    log << "electrical: " << order.size() << " nets with slew or capacitance violations\n";
+
+    for (const auto& entry : order) {
+      int net = entry.second;
+      Blockers blockers;
+      fixNet(net, blockers);
+      for (const auto& violator : violators[net]) {
+        Outcome& o = outcome(violator.first, violator.second);
+        o.worked = true;
+        o.blockers.add(blockers);
+      }
+    }
+  }
+
+  void fixNet(int net, Blockers& blockers) {
+    const Net& n = d.nets[net];
+    if (n.clock) {
+      ++blockers.clock;
+      return;
+    }
+    for (int attempt = 0; attempt < kElectricalTries; ++attempt) {
+      bool cap_violation = false;
+      double before = netExcess(net, nullptr, &cap_violation);
+      if (before <= 0) return;
+      std::string purpose = cap_violation ? "cap" : "slew";
+      std::vector<Candidate> candidates;
+
+      // upsize the driver
+      int driver = n.driver;
+      int driver_cell = driver >= 0 ? d.pins[driver].cell : -1;
+      if (driver_cell >= 0 && cellEditable(driver_cell, blockers))
+        sizeCandidates(driver_cell, true, 3, purpose, driver, candidates);
+
+      // split the loads or clone the driver
+      if (netEditable(net, blockers)) {
+        auto loads = loadsByDistance(net);
+        std::vector<int> far(loads.begin(), loads.begin() + (loads.size() + 1) / 2);
+        for (const Master* buffer : split_buffers) {
+          if (buffer->vt != Vt::RVT || buffer->drive_rank > 8) continue;
+          if (!bufferCanDrive(buffer, far)) continue;
+          bufferCandidate(net, far, buffer, purpose, driver, candidates);
+        }
+        if (driver_cell >= 0 && loads.size() >= 2 && !d.cells[driver_cell].dont_touch &&
+            editableKind(d.cells[driver_cell].kind) && d.cells[driver_cell].kind != "port") {
+          int only = -1;
+          if (outputPins(driver_cell, &only) == 1 && only == driver)
+            cloneCandidate(driver_cell, driver, far, purpose, driver, candidates);
+        }
+      }
+      if (candidates.empty()) return;
+
+      // take the largest reduction, then the least area
+      Candidate* best = nullptr;
+      double best_score = 0;
+      for (auto& c : candidates) {
+        if (!judge(c, blockers)) continue;
+        double after = netExcess(net, &c.prediction, nullptr);
+        if (after >= before - kEps) {
+          ++blockers.rules;
+          blockers.last_rule = "does not reduce the violation on " + n.name;
+          continue;
+        }
+        double score = (before - after) * 100.0 + (after <= 0 ? 1000.0 : 0.0) - c.area;
+        if (!best || score > best_score) {
+          best = &c;
+          best_score = score;
+        }
+      }
+      if (!best) return;
+      accept(*best);
+    }
+  }
+
+  // ---------------------------------------------------------------- setup
+
+  double worstSetup(int pin, bool slow_only, int* scene) const {
+    double worst = kNone;
+    for (size_t s = 0; s < d.scenes.size(); ++s) {
+      if (slow_only && d.scenes[s].corner != Slow) continue;
+      double slack = pred.setupSlack(pin, s);
+      if (slack != kNone && (worst == kNone || slack < worst)) {
+        worst = slack;
+        if (scene) *scene = static_cast<int>(s);
+      }
+    }
+    return worst;
+  }
+
+  // The listed path of an endpoint in a scene, or the worst listed one in any scene
+  const Path* listedPath(const std::unordered_map<int, std::vector<int>>& paths, int endpoint, int scene) const {
+    auto found = paths.find(endpoint);
+    if (found == paths.end()) return nullptr;
+    const Path* best = nullptr;
+    for (int index : found->second) {
+      const Path& path = d.paths[index];
+      if (path.scene == scene) return &path;
+      if (!best || path.slack < best->slack) best = &path;
+    }
+    return best;
+  }
+
+  struct Stage {
+    int cell = -1, out_pin = -1, next_pin = -1;
+    double delay = 0;
+  };
+
+  std::vector<Stage> stages(const Path& path) const {
+    std::vector<Stage> result;
+    for (size_t k = 0; k < path.points.size(); ++k) {
+      const PathPoint& point = path.points[k];
+      const Pin& pin = d.pins[point.pin];
+      if (pin.cell < 0 || pin.direction != "output") continue;
+      Stage stage;
+      stage.cell = pin.cell;
+      stage.out_pin = point.pin;
+      stage.next_pin = k + 1 < path.points.size() ? path.points[k + 1].pin : -1;
+      stage.delay = point.delay == kNone ? 0 : point.delay;
+      result.push_back(stage);
+    }
+    return result;
+  }
+
+  void setup() {
+    std::vector<std::pair<double, int>> targets;
+    for (size_t p = 0; p < d.pins.size(); ++p) {
+      if (!d.pins[p].endpoint) continue;
+      double worst = worstSetup(p, false, nullptr);
+      if (worst != kNone && worst < 0) targets.push_back({worst, static_cast<int>(p)});
+    }
+    std::sort(targets.begin(), targets.end());
+    log << "setup: " << targets.size() << " endpoints below zero\n";
+
+    for (const auto& target : targets) {
+      int endpoint = target.second;
+      Outcome& o = outcome(endpoint, "setup");
+      o.worked = true;
+      for (int attempt = 0; attempt < kSetupTries; ++attempt) {
+        int scene = -1;
+        double worst = worstSetup(endpoint, false, &scene);
+        if (worst == kNone || worst >= 0) break;
+        const Path* path = listedPath(setup_paths, endpoint, scene);
+        if (!path) {
+          o.blockers.last_rule = "no path listed in paths.tsv";
+          break;
+        }
+        std::vector<Candidate> candidates;
+        setupCandidates(*path, endpoint, o.blockers, candidates);
+        if (candidates.empty()) break;
+
+        // take the largest TNS gain; area costs half of it
+        Candidate* best = nullptr;
+        double best_score = 0;
+        for (auto& c : candidates) {
+          if (!judge(c, o.blockers)) continue;
+          double score = c.tns_gain * (c.area > kEps ? 0.5 : 1.0);
+          if (!best || score > best_score) {
+            best = &c;
+            best_score = score;
+          }
+        }
+        if (!best) break;
+        accept(*best);
+      }
+    }
+  }
+
+  void setupCandidates(const Path& path, int endpoint, Blockers& blockers, std::vector<Candidate>& out) {
+    auto list_of = stages(path);
+    std::sort(list_of.begin(), list_of.end(), [](const Stage& a, const Stage& b) { return a.delay > b.delay; });
+    if (list_of.size() > static_cast<size_t>(kSetupCells)) list_of.resize(kSetupCells);
+    for (const auto& stage : list_of) {
+      if (!cellEditable(stage.cell, blockers)) continue;
+      vtCandidates(stage.cell, true, "setup", endpoint, out);
+      sizeCandidates(stage.cell, true, 2, "setup", endpoint, out);
+
+      // move the loads off the critical net
+      int net = d.pins[stage.out_pin].net;
+      if (net < 0 || d.nets[net].loads.size() < 3 || stage.next_pin < 0) continue;
+      if (!netEditable(net, blockers)) continue;
+      std::vector<int> side;
+      for (int load : d.nets[net].loads) {
+        if (load != stage.next_pin && movable(load)) side.push_back(load);
+      }
+      if (side.size() < 2) continue;
+      for (const Master* buffer : split_buffers) {
+        if (buffer->vt != Vt::RVT || buffer->drive_rank > 4) continue;
+        if (!bufferCanDrive(buffer, side)) continue;
+        bufferCandidate(net, side, buffer, "setup", endpoint, out);
+      }
+    }
+  }
+
+  // ---------------------------------------------------------------- hold
+
+  // Delay that an endpoint still needs at the fast corner (to the guard) and at the slow corner (to zero)
+  void holdNeed(int endpoint, double* fast, double* slow, int* fast_scene) const {
+    *fast = 0;
+    *slow = 0;
+    for (int s : fast_scenes) {
+      double slack = pred.holdSlack(endpoint, s);
+      if (slack != kNone && slack < 0 && opt.hold_guard_ps - slack > *fast) {
+        *fast = opt.hold_guard_ps - slack;
+        if (fast_scene) *fast_scene = s;
+      }
+    }
+    for (int s : slow_scenes) {
+      double slack = pred.holdSlack(endpoint, s);
+      if (slack != kNone && slack < 0) *slow = std::max(*slow, -slack);
+    }
+  }
+
+  // Delay of each candidate cell at a nominal slew and load, with the scenes' derates
+  std::vector<DelayUnit> delayUnits() const {
+    double early = 1, late = 1, slow_early = 1;
+    for (int s : fast_scenes) early = std::min(early, d.scenes[s].cell_early);
+    for (int s : slow_scenes) late = std::max(late, d.scenes[s].cell_late);
+    for (int s : slow_scenes) slow_early = std::min(slow_early, d.scenes[s].cell_early);
+    std::vector<DelayUnit> units;
+  std::unordered_map<std::string, std::pair<size_t, std::string>> refused;  // by the change count it was judged at
+    for (const Master* m : buffers(true)) {
+      // large buffers load the split net heavily and waste area as delay cells
+      if (!m->is_delay && m->drive_rank > 4) continue;
+      std::string in = pinOf(m, "input"), out = pinOf(m, "output");
+      double load = lib.inputCap(*m, Fast, in) + 0.3;
+      auto fast = lib.arc(*m, Fast, in, out, 10.0, load);
+      auto slow = lib.arc(*m, Slow, in, out, 20.0, lib.inputCap(*m, Slow, in) + 0.3);
+      if (!fast.found || !slow.found || fast.delay_min <= 0) continue;
+      units.push_back({m, fast.delay_min * early, slow.delay_min * slow_early, slow.delay * late});
+    }
+    std::sort(units.begin(), units.end(), [](const DelayUnit& a, const DelayUnit& b) {
+      return a.slow_cost / a.fast_gain < b.slow_cost / b.fast_gain;
+    });
+    return units;
+  }
+
+  // Cheapest whole-cell chain by slow-corner cost that gives the fast-corner need
+  std::pair<std::vector<const Master*>, double> cheapestChain(double need_fast, double need_slow) {
+    long long key = std::llround(need_fast * 10) * 100000 + std::llround(need_slow * 10);
+    auto cached = chain_cache.find(key);
+    if (cached != chain_cache.end()) return cached->second;
+
+    if (units.empty()) units = delayUnits();
+    std::pair<std::vector<const Master*>, double> result{{}, kNone};
+    if (units.empty()) return result;
+
+    // cover the need in 0.1 ps steps with at most kMaxChain cells
+    int need = static_cast<int>(std::ceil(need_fast * 10));
+    std::vector<std::vector<double>> cost(kMaxChain + 1, std::vector<double>(need + 1, kNone));
+    std::vector<std::vector<std::pair<int, int>>> from(kMaxChain + 1, std::vector<std::pair<int, int>>(need + 1, {-1, -1}));
+    std::vector<std::vector<double>> slow_gain(kMaxChain + 1, std::vector<double>(need + 1, 0));
+    cost[0][0] = 0;
+    for (int k = 0; k < kMaxChain; ++k) {
+      for (int j = 0; j <= need; ++j) {
+        if (cost[k][j] == kNone) continue;
+        for (size_t u = 0; u < units.size(); ++u) {
+          int next = std::min(need, j + static_cast<int>(std::floor(units[u].fast_gain * 10)));
+          double total = cost[k][j] + units[u].slow_cost;
+          if (total < cost[k + 1][next]) {
+            cost[k + 1][next] = total;
+            from[k + 1][next] = {j, static_cast<int>(u)};
+            slow_gain[k + 1][next] = slow_gain[k][j] + units[u].slow_gain;
+          }
+        }
+      }
+    }
+    int best_k = -1;
+    for (int k = 1; k <= kMaxChain; ++k) {
+      if (cost[k][need] == kNone || slow_gain[k][need] + kEps < need_slow) continue;
+      if (best_k < 0 || cost[k][need] < cost[best_k][need]) best_k = k;
+    }
+    if (best_k > 0) {
+      std::vector<const Master*> chain;
+      for (int k = best_k, j = need; k > 0; --k) {
+        auto step = from[k][j];
+        chain.push_back(units[step.second].master);
+        j = step.first;
+      }
+      result = {chain, cost[best_k][need]};
+    }
+    chain_cache[key] = result;
+    return result;
+  }
+
+  // Setup room of a pin over the slow scenes, and the scene that limits it
+  double room(int pin, int* scene) const {
+    double worst = kNone;
+    for (int s : slow_scenes) {
+      double slack = pred.setupSlack(pin, s);
+      if (slack == kNone) continue;
+      if (worst == kNone || slack < worst) {
+        worst = slack;
+        if (scene) *scene = s;
+      }
+    }
+    return worst;
+  }
+
+  double holdImprovement(const Candidate& c, int endpoint) const {
+    double gain = kNone;
+    for (const auto& e : c.prediction.effects) {
+      if (e.pin != endpoint || e.hold_slack == kNone || d.scenes[e.scene].corner != Fast) continue;
+      double before = pred.holdSlack(endpoint, e.scene);
+      if (before == kNone || before >= opt.hold_guard_ps) continue;
+      double delta = e.hold_slack - before;
+      gain = gain == kNone ? delta : std::min(gain, delta);
+    }
+    return gain == kNone ? 0 : gain;
+  }
+
+  void hold() {
+    std::vector<std::pair<double, int>> targets;
+    for (size_t p = 0; p < d.pins.size(); ++p) {
+      if (!d.pins[p].endpoint) continue;
+      double worst = kNone;
+      for (size_t s = 0; s < d.scenes.size(); ++s) {
+        double slack = pred.holdSlack(p, s);
+        if (slack != kNone && (worst == kNone || slack < worst)) worst = slack;
+      }
+      if (worst != kNone && worst < 0) targets.push_back({worst, static_cast<int>(p)});
+    }
+    std::sort(targets.begin(), targets.end());
+    log << "hold: " << targets.size() << " endpoints below zero\n";
+    for (const auto& target : targets) fixHold(target.second);
+  }
+
+  void fixHold(int endpoint) {
+    Outcome& o = outcome(endpoint, "hold");
+    o.worked = true;
+    Blockers& blockers = o.blockers;
+    if (onClock(endpoint)) {
+      ++blockers.clock;
+      return;
+    }
+    double need_fast = 0, need_slow = 0;
+    int fast_scene = fast_scenes.empty() ? -1 : fast_scenes.front();
+    holdNeed(endpoint, &need_fast, &need_slow, &fast_scene);
+    if (need_fast <= 0 && need_slow <= 0) return;
+    const Path* path = listedPath(hold_paths, endpoint, fast_scene);
+    if (!path) {
+      blockers.last_rule = "no hold path listed in paths.tsv";
+      return;
+    }
+    std::unordered_set<int> on_path;
+    for (const auto& point : path->points) {
+      if (d.pins[point.pin].cell >= 0) on_path.insert(d.pins[point.pin].cell);
+    }
+
+    // slow the hold path down without area: Vt back toward RVT, or a smaller drive
+    for (int attempt = 0; attempt < kHoldTries && need_fast > 0; ++attempt) {
+      std::vector<Candidate> candidates;
+      for (const auto& stage : stages(*path)) {
+        if (!cellEditable(stage.cell, blockers)) continue;
+        vtCandidates(stage.cell, false, "hold", endpoint, candidates);
+        sizeCandidates(stage.cell, false, 1, "hold", endpoint, candidates);
+      }
+      Candidate* best = nullptr;
+      double best_gain = 0;
+      for (auto& c : candidates) {
+        if (!judge(c, blockers)) continue;
+        double gain = holdImprovement(c, endpoint);
+        if (gain > best_gain + kEps) {
+          best = &c;
+          best_gain = gain;
+        }
+      }
+      if (!best) break;
+      accept(*best);
+      holdNeed(endpoint, &need_fast, &need_slow, nullptr);
+    }
+
+    // insert delay at the endpoint or on a side branch of the hold path
+    std::vector<int> speedups;
+    for (int attempt = 0; attempt < kHoldTries && (need_fast > 0 || need_slow > 0); ++attempt) {
+      Insertion tried = insertDelay(*path, endpoint, need_fast, need_slow, speedups, blockers);
+      if (tried.accepted) {
+        holdNeed(endpoint, &need_fast, &need_slow, nullptr);
+        continue;
+      }
+      if (!tried.conflict) break;
+
+      // no point has the room: speed up the setup path that limits the best one, then try again
+      if (!speedups.empty() || !speedUp(tried, on_path, endpoint, speedups, blockers)) {
+        blockers.conflict = true;
+        std::ostringstream detail;
+        detail << "needs " << fixed(need_fast) << " ps at " << d.scenes[fast_scene].name << ", best point "
+               << (tried.point >= 0 ? d.pins[tried.point].name : "-") << " costs " << fixed(tried.cost)
+               << " ps against " << fixed(tried.room) << " ps setup room in "
+               << (tried.scene >= 0 ? d.scenes[tried.scene].name : "-");
+        if (!speedups.empty()) detail << " after " << speedups.size() << " Vt swaps";
+        blockers.conflict_detail = detail.str();
+        break;
+      }
+    }
+  }
+
+  // Input pins along a path in order, the endpoint last. A path may list only the output pins,
+  // so the input that each stage's cell takes from the previous stage is found by connectivity.
+  std::vector<int> pathInputs(const Path& path) const {
+    std::vector<int> inputs;
+    for (size_t k = 0; k < path.points.size(); ++k) {
+      int pin = path.points[k].pin;
+      const Pin& p = d.pins[pin];
+      if (p.direction == "input") {
+        if (inputs.empty() || inputs.back() != pin) inputs.push_back(pin);
+        continue;
+      }
+      if (k == 0 || p.cell < 0) continue;
+      const Pin& previous = d.pins[path.points[k - 1].pin];
+      if (previous.direction == "input" || previous.net < 0) continue;
+      for (int input : d.cells[p.cell].pins) {
+        if (d.pins[input].direction == "input" && d.pins[input].net == previous.net) {
+          inputs.push_back(input);
+          break;
+        }
+      }
+    }
+    return inputs;
+  }
+
+  struct Insertion {
+    bool accepted = false, conflict = false;
+    int point = -1, scene = -1;
+    double cost = kNone, room = kNone;
+  };
+
+  Insertion insertDelay(const Path& path, int endpoint, double need_fast, double need_slow,
+                        const std::vector<int>& speedups, Blockers& blockers) {
+    Insertion result;
+    struct Point {
+      int pin;
+      double room, cost;
+      int scene;
+      std::vector<const Master*> chain;
+    };
+    std::vector<Point> points;
+    bool generated = false;
+
+    // cost every input pin of the path, from the endpoint back
+    auto inputs = pathInputs(path);
+    for (size_t k = inputs.size(); k-- > 0;) {
+      int pin = inputs[k];
+      const Pin& p = d.pins[pin];
+      if (p.cell < 0 || p.direction != "input" || onClock(pin) || !movable(pin)) continue;
+      if (!netEditable(p.net, blockers)) continue;
+      generated = true;
+      auto chain = cheapestChain(need_fast, need_slow);
+      if (chain.first.empty()) continue;
+      int scene = -1;
+      double available = room(pin, &scene);
+      points.push_back({pin, available == kNone ? 1e9 : available, chain.second, scene, chain.first});
+    }
+    if (!generated) return result;
+
+    // keep the points whose own room covers the cost, cheapest first
+    std::vector<Point*> passing;
+    Point* closest = nullptr;
+    for (auto& point : points) {
+      if (point.cost <= std::max(0.0, point.room) + kEps) passing.push_back(&point);
+      if (!closest || point.room - point.cost > closest->room - closest->cost) closest = &point;
+    }
+    std::stable_sort(passing.begin(), passing.end(), [](const Point* a, const Point* b) {
+      return a->chain.size() < b->chain.size();
+    });
+    bool setup_refused = passing.empty();
+    for (Point* point : passing) {
+      std::vector<Candidate> candidates;
+      delayCandidate(point->pin, point->chain, endpoint, candidates);
+      Candidate& c = candidates.front();
+      c.extra_depends = speedups;
+      if (!judge(c, blockers)) {
+        if (c.failed_rule == "setup") setup_refused = true;
+        continue;
+      }
+      if (holdImprovement(c, endpoint) <= kEps && need_fast > 0) {
+        ++blockers.rules;
+        blockers.last_rule = "delay at " + d.pins[point->pin].name + " does not reach " + d.pins[endpoint].name;
+        continue;
+      }
+      accept(c);
+      result.accepted = true;
+      return result;
+    }
+    result.conflict = setup_refused;
+    if (closest) {
+      result.point = closest->pin;
+      result.scene = closest->scene;
+      result.cost = closest->cost;
+      result.room = closest->room;
+    }
+    return result;
+  }
+
+  // Follows the worst setup path through a pin in one scene, back to its startpoint and on to
+  // its endpoint, by the worst slack at each step
+  std::vector<int> setupPathCells(int pin, int scene, int* endpoint) const {
+    std::vector<int> cells;
+    *endpoint = -1;
+    int current = pin;
+    for (int step = 0; step < 200; ++step) {
+      const Pin& p = d.pins[current];
+      if (p.net < 0) break;
+      int driver = d.nets[p.net].driver;
+      if (driver < 0 || d.pins[driver].cell < 0) break;
+      int cell = d.pins[driver].cell;
+      cells.push_back(cell);
+      if (d.cells[cell].kind == "sequential" || d.cells[cell].kind == "macro") break;
+      int next = -1;
+      double worst = kNone;
+      for (int input : d.cells[cell].pins) {
+        if (d.pins[input].direction != "input" || d.pins[input].clock) continue;
+        double slack = pred.setupSlack(input, scene);
+        if (slack != kNone && (worst == kNone || slack < worst)) {
+          worst = slack;
+          next = input;
+        }
+      }
+      if (next < 0) break;
+      current = next;
+    }
+    current = pin;
+    for (int step = 0; step < 200; ++step) {
+      const Pin& p = d.pins[current];
+      if (p.endpoint) {
+        *endpoint = current;
+        break;
+      }
+      if (p.cell < 0) break;
+      int cell = p.cell;
+      if (d.cells[cell].kind == "sequential" || d.cells[cell].kind == "macro") break;
+      cells.push_back(cell);
+      int next = -1;
+      double worst = kNone;
+      for (int out : d.cells[cell].pins) {
+        if (d.pins[out].direction != "output" || d.pins[out].net < 0) continue;
+        for (int load : d.nets[d.pins[out].net].loads) {
+          double slack = pred.setupSlack(load, scene);
+          if (slack != kNone && (worst == kNone || slack < worst)) {
+            worst = slack;
+            next = load;
+          }
+        }
+      }
+      if (next < 0) break;
+      current = next;
+    }
+    return cells;
+  }
+
+  bool speedUp(const Insertion& tried, const std::unordered_set<int>& hold_cells, int endpoint,
+               std::vector<int>& speedups, Blockers& blockers) {
+    if (tried.point < 0 || tried.scene < 0) return false;
+    int setup_endpoint = -1;
+    auto cells = setupPathCells(tried.point, tried.scene, &setup_endpoint);
+    if (setup_endpoint < 0) return false;
+    for (int attempt = 0; attempt < kSpeedupTries; ++attempt) {
+      std::vector<Candidate> candidates;
+      for (int cell : cells) {
+        if (hold_cells.count(cell)) continue;
+        if (!cellEditable(cell, blockers)) continue;
+        vtCandidates(cell, true, "hold", endpoint, candidates);
+      }
+      Candidate* best = nullptr;
+      double best_gain = 0;
+      for (auto& c : candidates) {
+        if (!judge(c, blockers)) continue;
+        double gain = 0;
+        for (const auto& e : c.prediction.effects) {
+          if (e.pin != setup_endpoint || e.scene != tried.scene || e.setup_slack == kNone) continue;
+          gain = e.setup_slack - pred.setupSlack(setup_endpoint, tried.scene);
+        }
+        if (gain > best_gain + kEps) {
+          best = &c;
+          best_gain = gain;
+        }
+      }
+      if (!best) break;
+      speedups.push_back(accept(*best));
+    }
+    return !speedups.empty();
+  }
+
+  // ---------------------------------------------------------------- report
+
+  Reason reasonFor(int pin, const std::string& check, std::string* detail) const {
+    auto found = outcomes.find({pin, check});
+    if (onClock(pin)) {
+      *detail = "pin on the clock network";
+      return Reason::ClockNetwork;
+    }
+    if (found == outcomes.end() || !found->second.worked) {
+      *detail = "no move was tried";
+      return Reason::NoLegalMove;
+    }
+    const Blockers& b = found->second.blockers;
+    std::ostringstream counts;
+    counts << "candidates " << b.candidates << ", refused by rules " << b.rules << ", room " << b.room
+           << ", area " << b.area << "; not generated for dont-touch " << b.dont_touch << ", clock " << b.clock;
+    if (b.conflict) {
+      *detail = b.conflict_detail;
+      return Reason::HoldSetupConflict;
+    }
+    if (b.candidates == 0) {
+      if (b.dont_touch > 0) {
+        *detail = counts.str();
+        return Reason::DontTouch;
+      }
+      if (isMacroPin(pin)) {
+        *detail = "no move reaches the macro pin; " + counts.str();
+        return Reason::MacroPin;
+      }
+      if (b.clock > 0) {
+        *detail = counts.str();
+        return Reason::ClockNetwork;
+      }
+      *detail = "no candidate move" + (b.last_rule.empty() ? std::string() : ": " + b.last_rule);
+      return Reason::NoLegalMove;
+    }
+    if (b.area > 0) {
+      *detail = "budget " + fixed(budget, 2) + " um2 spent; " + counts.str();
+      return Reason::AreaBudget;
+    }
+    if (b.room > 0) {
+      *detail = b.last_room + "; " + counts.str();
+      return Reason::NoRoom;
+    }
+    *detail = (b.last_rule.empty() ? std::string("no improving candidate") : b.last_rule) + "; " + counts.str();
+    return Reason::NoLegalMove;
+  }
+
+  void leftViolations(PlanResult& result) const {
+    auto startValue = [&](int pin, int scene, const std::string& check) {
+      int other = start_pin[pin];
+      if (other < 0) return kNone;
+      const Pin& p = start.pins[other];
+      int s = start_scene[scene];
+      if (check == "setup") return p.setup_slack[s];
+      if (check == "hold") return p.hold_slack[s];
+      if (check == "slew") return p.slew[s] == kNone || p.max_slew[s] == kNone ? kNone : p.slew[s] - p.max_slew[s];
+      return p.cap[s] == kNone || p.max_cap[s] == kNone ? kNone : p.cap[s] - p.max_cap[s];
+    };
+    for (size_t p = 0; p < d.pins.size(); ++p) {
+      const Pin& pin = d.pins[p];
+      for (size_t s = 0; s < d.scenes.size(); ++s) {
+        std::vector<std::pair<std::string, double>> found;
+        if (pin.endpoint) {
+          double setup = pred.setupSlack(p, s), hold = pred.holdSlack(p, s);
+          if (setup != kNone && setup < 0) found.push_back({"setup", setup});
+          if (hold != kNone && hold < 0) found.push_back({"hold", hold});
+        }
+        double slew = pred.slew(p, s), cap = pred.cap(p, s);
+        if (slew != kNone && pin.max_slew[s] != kNone && slew > pin.max_slew[s])
+          found.push_back({"slew", slew - pin.max_slew[s]});
+        if (cap != kNone && pin.max_cap[s] != kNone && cap > pin.max_cap[s])
+          found.push_back({"cap", cap - pin.max_cap[s]});
+        for (const auto& entry : found) {
+          LeftViolation left;
+          left.pin = static_cast<int>(p);
+          left.scene = static_cast<int>(s);
+          left.check = entry.first;
+          left.start = startValue(p, s, entry.first);
+          left.final = entry.second;
+          left.reason = reasonFor(p, entry.first, &left.detail);
+          result.left.push_back(left);
+        }
+      }
+    }
+  }
+
+  void figures(PlanResult& result) const {
+    for (size_t s = 0; s < d.scenes.size(); ++s) {
+      for (const char* check : {"setup", "hold", "slew", "cap"}) {
+        SceneFigures row;
+        row.scene = static_cast<int>(s);
+        row.check = check;
+        bool any_before = false, any_after = false;
+        auto add = [](double value, double& wns, double& tns, int& count, bool& any) {
+          if (value == kNone) return;
+          wns = any ? std::min(wns, value) : value;
+          any = true;
+          if (value < 0) {
+            tns += value;
+            ++count;
+          }
+        };
+        for (size_t p = 0; p < d.pins.size(); ++p) {
+          const Pin& pin = d.pins[p];
+          std::string kind = check;
+          double before = kNone, after = kNone;
+          if (kind == "setup" || kind == "hold") {
+            if (!pin.endpoint) continue;
+            before = kind == "setup" ? pin.setup_slack[s] : pin.hold_slack[s];
+            after = kind == "setup" ? pred.setupSlack(p, s) : pred.holdSlack(p, s);
+          } else if (kind == "slew") {
+            if (pin.max_slew[s] == kNone) continue;
+            if (pin.slew[s] != kNone) before = pin.max_slew[s] - pin.slew[s];
+            double value = pred.slew(p, s);
+            if (value != kNone) after = pin.max_slew[s] - value;
+          } else {
+            if (pin.max_cap[s] == kNone) continue;
+            if (pin.cap[s] != kNone) before = pin.max_cap[s] - pin.cap[s];
+            double value = pred.cap(p, s);
+            if (value != kNone) after = pin.max_cap[s] - value;
+          }
+          add(before, row.wns_before, row.tns_before, row.count_before, any_before);
+          add(after, row.wns_after, row.tns_after, row.count_after, any_after);
+        }
+        result.summary.push_back(row);
+      }
+    }
+  }
+
+  void endpointsReached(PlanResult& result) const {
+    for (int pin : reached) {
+      EndpointSlacks row;
+      row.pin = pin;
+      for (size_t s = 0; s < d.scenes.size(); ++s) {
+        row.setup_before.push_back(d.pins[pin].setup_slack[s]);
+        row.hold_before.push_back(d.pins[pin].hold_slack[s]);
+        row.setup_after.push_back(pred.setupSlack(pin, s));
+        row.hold_after.push_back(pred.holdSlack(pin, s));
+      }
+      result.predicted.push_back(row);
+    }
+  }
+};
+
+Planner::Planner(const Design& design, const Design& start, const Library& library, Predictor& predictor,
+                 SiteMap& sites, const PlanOptions& options, std::ostream& log)
+    : impl_(std::make_unique<Impl>(design, start, library, predictor, sites, options, log)) {}
+
+Planner::~Planner() = default;
+
+void Planner::onStep(std::function<void(const std::string&, double)> callback) { step_ = std::move(callback); }
+
+PlanResult Planner::run() {
+  Impl& plan = *impl_;
+  auto step = [&](const std::string& name, auto&& work) {
+    auto begin = std::chrono::steady_clock::now();
+    work();
+    double took = seconds(begin);
+    plan.log << name << ": " << fixed(took, 2) << " s, " << plan.list.changes.size() << " changes, "
+             << plan.predictions << " candidates judged\n";
+    if (step_) step_(name, took);
+  };
+
+  step("prepare", [&] { plan.prepare(); });
+  step("electrical", [&] { plan.electrical(); });
+  step("setup", [&] { plan.setup(); });
+  step("hold", [&] { plan.hold(); });
+
+  PlanResult result;
+  step("report", [&] {
+    plan.leftViolations(result);
+    plan.figures(result);
+    plan.endpointsReached(result);
+  });
+  result.changes = plan.list;
+  result.regions = plan.regions;
+  result.start_area = plan.start_area;
+  result.spent_before = plan.spent_before;
+  result.added_area = plan.added;
+  result.budget_area = plan.budget;
+  result.predictions = plan.predictions;
+  result.accepted = plan.accepted;
+  return result;
+}
+
+}  // namespace eco
