@@ -1,0 +1,296 @@
+Export and re-time
+==================
+
+The export layer loads a routed block into one OpenROAD session, checks it,
+and writes the snapshot that the engine plans from. The same session later
+re-times the block after a change list has been applied, and again after the
+ECO route and extraction. Its code is ``tcl/block.tcl`` (the block file),
+``tcl/load.tcl`` (loading and input checks), ``tcl/export.tcl`` (the snapshot)
+and ``tcl/retime.tcl`` (the re-time). The file formats are those of the
+specification, sections Block file, Snapshot and Check loop.
+
+Loading both modes and both corners
+-----------------------------------
+
+OpenROAD 26Q2 carries OpenSTA 3, which times several modes and corners in one
+session. A scene is one mode at one corner, so a block with two modes has
+four scenes, named ``MODE.CORNER``. You get them all from one
+``eco::load_block`` call, and every figure of the export is taken from that
+one session.
+
+The load reads, in this order:
+
+#. the LEF files, the technology LEF first;
+#. every Liberty file of both corners, each file once;
+#. the DEF, or the odb given with ``-odb``;
+#. the SPEF of each corner with ``read_spef -name CORNER``;
+#. the modes, created with ``set_mode``, and the scenes, with
+   ``define_scene MODE.CORNER -mode MODE -liberty FILES -spef CORNER``;
+#. each mode's SDC with ``read_sdc -mode MODE``, after
+   ``set ::clock_tree_built 1``;
+#. the ``rc`` file, for the estimate on edited nets.
+
+Every clock that is not virtual is then propagated, and the session times
+with on-chip variation, recovery and removal checks and clock-gating checks,
+as the judge does. The SDCs are read after the scenes because an SDC that
+asks for clock arrivals while it is read (``at_mean_arrival`` of the signoff
+helper) must see the extracted parasitics. With the SDCs read ahead of the
+SPEF and the scenes, the gcd block's func.slow WNS also came out 3.4 ps away
+from the single-scene reference described under Accuracy, although its SDC
+asks for no arrivals.
+
+Three behaviours of this OpenROAD are worked around and are worth knowing if
+you extend the layer:
+
+* ``set_mode`` does not change the command mode once scenes exist. A mode is
+  selected by ``sta::set_cmd_scene`` on one of its scenes
+  (``eco::select_mode``).
+* ``define_scene`` fails on a mode that does not exist yet, so the modes are
+  made with ``set_mode`` first.
+* ``write_sdc`` has no ``-mode`` option and writes the command mode. The
+  derate check uses it after selecting each mode in turn.
+
+Liberty cells of the second corner are mapped onto the first corner's cells
+arc by arc. The RVT SIMPLE library of the FF corner in this platform
+(``asap7sc7p5t_SIMPLE_RVT_FF_nldm_211120.lib.gz``, a link to the 250407
+release) has an extra non-unate arc on the XOR, XNOR and half-adder cells,
+which the SS library lacks, and the timer warns with STA-1111 for each. The
+accuracy check below shows no effect on gcd. Watch the ECC datapath, whose
+XOR trees use these cells most.
+
+Input checks
+------------
+
+Every check runs before anything is written, and a refused input raises an
+error with the errorcode ``ECO INPUT``, which the driver turns into exit 2
+and ``DIR/error.txt``. The message has the form
+``elster-eco: FILE: OBJECT: what is wrong``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - input
+     - refused when
+     - file and object named
+   * - block file
+     - the format line is missing, a keyword or option is unknown, a line
+       has the wrong number of words, a value is given twice, or an option
+       value is not a number
+     - the block file, its line and keyword
+   * - any named file
+     - it does not exist or cannot be read
+     - the block file, the line and the path
+   * - corners and modes
+     - ``slow`` or ``fast`` has no ``liberty``, ``spef`` or ``extract``
+       line, or fewer than two modes are named
+     - the block file, the corner or ``sdc``
+   * - Vt sets
+     - a corner lacks RVT, LVT or SLVT, or a file under a set holds a cell
+       of another Vt
+     - the block file and corner, or the Liberty file and the cell
+   * - DEF
+     - its DESIGN is not the block's design
+     - the DEF and its DESIGN
+   * - SPEF
+     - its ``*DESIGN`` is not the block's design
+     - the SPEF and its ``*DESIGN``
+   * - netlist
+     - a DEF instance is missing from the Verilog, a Verilog instance is
+       missing from the DEF, or the masters differ
+     - the file that lacks it and the first instance, with the count
+   * - placement
+     - an instance is unplaced
+     - the DEF and the first instance, with the count
+   * - rows
+     - a row's site is not ``asap7sc7p5t`` or ``asap7sc7p5t_pg``
+     - the DEF and the row
+   * - Liberty cover
+     - a logic master has no Liberty cell at one corner
+     - the layout, the master and an instance of it
+   * - single-view cells
+     - a cell whose Liberty file serves both corners has less than 10%
+       early or late cell derate in some mode
+     - the mode's SDC and the library cell
+   * - SDC
+     - the timer rejects a command
+     - the SDC, the mode and the line
+
+Physical-only instances (fill, decap, taps, end caps) are left out of the
+netlist comparison, as ``write_verilog`` leaves them out of the netlist.
+``tests/cases/gcd/bad_inputs.sh`` breaks a copy of the gcd block in 14 ways,
+one for each row above apart from the Liberty cover, and expects exit 2 with
+the file and the object in the message. All 14 were refused in
+``build/gcd/bad-inputs``.
+
+The snapshot
+------------
+
+``eco::export_snapshot BLOCK DIR`` writes every file of the specification.
+Times are in ps, capacitance in fF, distance in um and resistance in kohm.
+Instance, net and pin names are the database's own, escapes included, and
+the layer converts them where it asks the timer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - taken from
+   * - ``scenes.tsv``
+     - the global cell and net derates of each mode, read back with
+       ``write_sdc``, and each scene's WNS (clipped at zero) and TNS
+   * - ``libraries.tsv``, ``options.tsv``
+     - the block file, option defaults included
+   * - ``layers.tsv``
+     - the routing layers' pitch and the ``rc`` file's layer resistance and
+       capacitance as the estimator holds them
+   * - ``masters.tsv``, ``master_pins.tsv``
+     - every master of the LEF files and every shape of its pins
+   * - ``cells.tsv``
+     - every instance. The kind follows the master (macro, tap, fill, tie)
+       and then the timer (clock when an output is on a clock network,
+       sequential for registers, port for a buffer on a block pin's net)
+   * - ``nets.tsv``
+     - driver and loads from the database's ITerms and BTerms, and per corner
+       the net's total and wire capacitance and the total resistance of its
+       parasitic network
+   * - ``pins.tsv``
+     - every signal pin of every logic instance and every block pin, with
+       each scene's worst setup and hold slack, slew, capacitance and limits
+   * - ``paths.tsv``
+     - ``find_timing_paths`` for each scene and check, one path for each
+       endpoint below zero, at most ``max_paths``, with the launching
+       register's clock pin added ahead of its output
+   * - ``sites.tsv``
+     - the rows minus every placed instance that is not fill, with macro
+       halos and placement blockages, snapped to the site grid
+   * - ``gcells.tsv``
+     - the layout's GCELLGRID, the routing tracks and the routed wires
+
+Loads come from the database's connectivity and never from the timing graph,
+because the output-to-output arcs of ASAP7 full and half adders would make a
+second output look like a load of the first (OpenROAD pull request "Prevent
+hold repair from buffering internal output arcs").
+
+The slack of a pin in a scene is the smallest slack over the timing tags of
+that scene at the pin's vertices. The scene is the second word of a tag's
+name. One vertex path iterator per pin, edge and analysis gives all four
+scenes at once, which is far cheaper than one report per pin. Slews and
+capacitances that have a limit, and the limits themselves, come from the
+timer's own limit reports (one report for each scene and kind). Those
+reports print two decimals, so slew and its limit are exact to 0.01 ps and
+capacitance to 0.01 fF. A pin without a limit gets its slew from the vertex
+and ``-`` as the limit. Every line of a limit report must parse, or the
+export stops.
+
+A pin ends a timing check when the timer lists it as an endpoint and it
+drives nothing, or it is a block output. The timer also lists driver pins
+that drive no load (unused adder outputs), and those are not endpoints here.
+
+A gcell's capacity on a layer is the number of that layer's tracks in its
+preferred direction inside the gcell, less what macro obstructions and
+routing blockages cover. The use on a layer is summed over every routed
+segment of every signal net (``dbWirePathItr``) and every special wire: a
+shape counts the tracks that lie within its width (at least one), times the
+fraction of the gcell's length it runs along. A wire that crosses a gcell on
+one track uses 1.00 there, and a 0.57 um strap across a 0.57 um gcell uses
+the tracks under it. Vias are not counted. Global routing guides are not
+read. Without a GCELLGRID in the layout the grid is 15 M3 pitches.
+
+Re-time after changes
+---------------------
+
+``eco::retime BLOCK DIR -edited NETS`` writes ``timing.tsv`` (every endpoint's
+setup and hold slack in each scene), ``electrical.tsv`` (every slew and
+capacitance violation) and ``figures.tsv`` (for each scene the WNS, TNS and
+number of violating endpoints for setup and hold, and the numbers of slew
+and capacitance violations). Untouched nets keep their SPEF, and the nets in
+NETS get the ``rc`` file's estimate.
+
+When a pin is connected or disconnected, the timer drops that net's SPEF
+network, so an edited net would otherwise be timed with no wire at all. The
+re-time therefore estimates the edited nets with
+``est::estimate_parasitic_net`` (a Steiner tree with the ``rc`` file's layer
+values). That command crashes in this OpenROAD until the estimator has run
+once, and its first run (``estimate_parasitics -placement``) replaces every
+scene's parasitics with a set of its own, named after the scene. The first
+re-time with edits therefore runs the full estimate once, reads each corner's
+SPEF again into each scene's set, and then estimates the edited nets. Every
+later re-time reads the SPEF again first, so a net whose change was withdrawn
+gets its SPEF back. After the first estimate the session holds the
+parasitics once per scene instead of once per corner.
+
+``eco::read_spef_file CORNER FILE`` reads a new extraction into the right
+sets whichever state the session is in, and the route step uses it after
+extraction. A re-time with no edited nets and no estimate left in place
+reads nothing again.
+
+Accuracy
+--------
+
+``tests/cases/gcd/accuracy.tcl BLOCK OUT`` exports the block and times each
+scene alone in a fresh ``sta`` session, the way the judge does: that
+corner's Liberty, the Verilog netlist, the corner's SPEF read with its own
+divider, the signoff SDC helper, the mode's SDC, propagated clocks, on-chip
+variation. It compares every endpoint's setup and hold slack and each
+scene's WNS and TNS, and fails when an endpoint differs by more than the
+tolerance (0.5 ps unless given) or is missing.
+
+On the gcd development block (``build/gcd/accuracy``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - scene
+     - check
+     - endpoints
+     - WNS export / reference (ps)
+     - TNS export / reference (ps)
+     - largest endpoint difference (ps)
+   * - func.slow
+     - setup
+     - 53
+     - -122.656 / -122.656
+     - -381.578 / -381.578
+     - 0.000
+   * - func.fast
+     - hold
+     - 53
+     - 0 / 0
+     - 0 / 0
+     - 0.000
+   * - func.fast
+     - setup
+     - 53
+     - 0 / 0
+     - 0 / 0
+     - 0.005
+   * - turbo.slow
+     - setup
+     - 53
+     - -178.656 / -178.656
+     - -2283.286 / -2283.285
+     - 0.000
+   * - turbo.fast
+     - hold
+     - 53
+     - 0 / 0
+     - 0 / 0
+     - 0.000
+
+The same run with a tolerance of 0.001 ps fails, as it should
+(``build/gcd/accuracy-tight``). The gcd block has no hold violation at the
+fast corner, so the hold rows compare positive slacks only.
+
+This compares the timer set-up on the same parasitics. The judge also
+extracts the layout afresh. The comparison with the judge's own figures
+(``tcl/judge/measure.tcl`` on signoff's extraction) has not been run yet,
+because no signoff run of a start exists so far. It will be added here with
+its run folder once the memory controller's start is judged.
+
+Run time and memory
+-------------------
+
+Each step prints its time, and the export prints its total and the session's
+peak memory. On gcd (455 logic cells) the load takes 15 s, 13 s of it for the
+30 Liberty files, and the export 1.1 s at 711 MB
+(``build/gcd/drv-export/export.log``).
