@@ -1,0 +1,4 @@
+# Murphi models, run outside CI
+
+model:
+	$(MAKE) -C model model MODEL_BUILD=$(BUILD)/model
