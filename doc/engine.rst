@@ -352,6 +352,135 @@ too. ``predicted.tsv`` has the endpoint and, for each scene,
 ``setup_slack_before``, ``setup_slack_after``, ``hold_slack_before`` and
 ``hold_slack_after`` with the scene name after a dot.
 
+Slack prediction
+----------------
+
+Every candidate is judged on a prediction of the block after the change, in
+all four scenes. The prediction never re-times the block. It starts from the
+snapshot's own slacks, transitions and loads, and adds only what the change
+alters: each changed delay is the NLDM value after the change minus the NLDM
+value before it, both looked up at the snapshot's transition and load, so
+most of the difference between the table lookup and the timer cancels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - what the change alters
+     - how it is predicted
+   * - the arcs of the changed cell
+     - delay and output transition for each output edge from the new
+       master's tables, at the snapshot's input transition and load; the
+       scene's late cell derate for setup and early cell derate for hold; of
+       several state conditions the largest delay for setup and the smallest
+       for hold
+   * - the driver of each input net
+     - the change of input capacitance is added to the driver's load and its
+       arcs are looked up again
+   * - the transition one stage on
+     - the change of output transition, per edge, is added at every load pin,
+       and the load cell's arcs (or the setup and hold constraints of a
+       register input) are looked up again at the new transition
+   * - the wire of a net whose load changes
+     - each driver-to-load delay moves by at most the net's SPEF resistance
+       times the change of load, the Elmore bound
+   * - a new net
+     - Elmore delay on the RC of the three lowest routing layers of
+       ``layers.tsv``, over the Manhattan distance from the new driver to
+       each load
+   * - a load moved behind a new cell
+     - its old wire delay comes from a listed path of the same corner where
+       there is one, otherwise from the estimate that errs on the safe side
+       for the check
+   * - the load of a clock net
+     - the clock of every register below the net moves by the driver's delay
+       change, launch and capture separately
+
+A net whose shape the change alters has two load estimates. The large one
+keeps the old wire and adds the largest capacitance per micron over the
+distance to the new pin (or over the sum of driver-to-load distances for a new
+net); the small one takes the smallest capacitance per micron over the
+half-perimeter of the pins. Setup is predicted with the large load and hold
+with the small one, so each check sees the smaller of its two slacks.
+
+Propagation to the endpoints
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The changed arcs reach the endpoints through the netlist: the connectivity of
+``nets.tsv`` and the combinational arcs of the Liberty cells, with their
+unateness. The cone stops at registers and macros. The snapshot gives the
+worst slack S of the paths through every pin but lists only the worst path of
+each violating endpoint, so the engine bounds the paths it cannot see. Each
+pin's S is a floor for the old slack of every path through it, and a path's
+loss is the sum of its changed arcs. A clock pin is the exception: its slack
+describes the clock network, so it gives no floor for the paths that its
+register launches. Walking the cone in topological order,
+for each pin q and each edge,
+
+.. code-block:: text
+
+   V(q) = min over changed fanins r of ( max(V(r), S(q) - D(r)) - loss(r, q) )
+   D(q) = max over changed fanins r of ( D(r) + loss(r, q) )
+
+V is a lower bound on the new slack of every changed path through q, and D the
+largest loss that any of them has taken so far. An endpoint's new slack is the
+smaller of its old slack and V. The bound holds whatever the paths that the
+snapshot does not list, which is why a degradation is never under-predicted by
+the propagation. A branch whose loss is zero or negative is not followed.
+
+A gain is counted in two cases only:
+
+* along the endpoint's listed worst path, while that path is still the
+  endpoint's worst (its slack equals the endpoint's within 0.01 ps); the gain
+  is the exact change along the path, edge by edge;
+* at an endpoint whose every incoming arc changed, such as a register input
+  moved behind a delay cell, because it has no unchanged path left.
+
+Judging and committing
+~~~~~~~~~~~~~~~~~~~~~~
+
+When a candidate is judged, the walk stops at a pin whose bound is at or above
+zero for setup (the hold guard for hold) once no changed arc lies beyond it,
+because no acceptance rule can fail behind that pin. When a change is
+accepted, the whole cone is walked, and the fan-in cone as well, where the
+same bound seen from the endpoints lowers the worst slack of every pin
+upstream of the change. The next candidate is then judged on the lowered
+values, so a positive slack that an accepted change used up is not counted
+again. New cells take the worst slack of the loads they drive.
+
+The prediction gives the new setup and hold slack of every endpoint that the
+change reaches, the new transition, load and limits of every pin whose
+electrical state changes (pins of new cells included), and the TNS and WNS of
+each scene. A Liberty limit of a resized cell follows the new master; a limit
+set in the SDC stays.
+
+What is left out
+~~~~~~~~~~~~~~~~
+
+These choices make the prediction err on the safe side:
+
+* every path through a pin is assumed to be as critical as the pin's worst,
+  for both edges, because the snapshot gives one slack per pin;
+* a gain at an endpoint whose listed path does not run through the change is
+  not counted, and neither is a gain on a path that is not listed;
+* the wire of a net that loses loads keeps its old capacitance for setup;
+* a clock shift moves launch and capture apart without the common-path
+  credit.
+
+These effects are not modelled, and their error can go either way:
+
+* a transition change two or more stages on;
+* the delay of an input port's driving cell when its load changes;
+* separate rise and fall input transitions and pin capacitances (the worst
+  transition and the Liberty ``capacitance`` are used);
+* paths that the snapshot does not list at an endpoint whose listed path got
+  a gain. This is the one optimistic choice: a second path within the gain of
+  the first limits the endpoint. The check loop withdraws a change whose
+  re-timed slack breaks its bound.
+
+A combinational loop is cut where the topological sort meets it. A candidate
+whose cone takes more than two million pins is not judged, and is refused
+as one the prediction cannot judge.
+
 Limits of the current engine
 ----------------------------
 
