@@ -509,7 +509,7 @@ the core and PHY side use after their own reset.
      - ``PHY_TIMING``
      - rw
      - [4:0] ``T_RCD`` (4), [12:8] ``T_RP`` (4), [20:16] ``T_RAS`` (10), in
-       PHY-side cycles, each at least 1
+       PHY-side cycles, where 0 stands for 32
    * - 0x04
      - ``CORE_CONFIG``
      - rw

@@ -156,14 +156,14 @@ module memctl_regs #(
     end else if (status_held) begin
       status_request <= 1'b0;
       status_held <= 1'b0;
-    end else if (read_status && status_request && status_ack_synced) begin
+    end else if (status_request && status_ack_synced) begin
       status_held <= 1'b1;
-    end else if (read_status && !status_request && !status_ack_synced) begin
+    end else if (read_status && !status_ack_synced) begin
       status_request <= 1'b1;
     end
 
   always_ff @(posedge reg_clk)
-    if (read_status && status_request && status_ack_synced && !status_held) begin
+    if (status_request && status_ack_synced && !status_held) begin
       held_corrected <= status_corrected;
       held_uncorrectable <= status_uncorrectable;
       held_partial <= status_partial;

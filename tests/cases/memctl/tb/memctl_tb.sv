@@ -10,6 +10,7 @@ module memctl_tb;
   localparam int ROW_BITS   = 14;
   localparam int BANK_BITS  = 3;
   localparam int COL_BITS   = 7;
+  localparam int BUFFER_DEPTH = 64;
   localparam int TAG_WIDTH  = 8;
 
   `include "memctl_tb_body.svh"

@@ -645,7 +645,7 @@
 
   task automatic test_traffic(bit coremux);
     start(coremux);
-    register_write(8'h00, timing(5, 5, 12));
+    register_write(8'h00, timing(5, 8, 12));
     core_cycles(40);
     clear_spacing();
     partial_percent = 5;
@@ -657,7 +657,7 @@
       run_traffic(150);
     end
     settle(4000);
-    check_spacing(5, 5, 12);
+    check_spacing(5, 8, 12);
     check_counters();
     $display("FIGURE cycles %0d", core_cycle);
     $display("memctl_tb: %0d reads, %0d writes, %0d responses", accepted_reads, accepted_writes, responses);
@@ -702,12 +702,14 @@
     run_traffic(600);
     settle(4000);
     $display("memctl_tb: slow memory, so that the buffers fill");
-    register_write(8'h00, timing(31, 31, 31));
+    register_write(8'h00, timing(29, 30, 31));
     core_cycles(40);
+    clear_spacing();
     stalled = 0;
     for (int i = 0; i < 80; i++) push(1, address_of(0, i % 2, i / 2 % 4), random_word());
     for (int i = 0; i < 80; i++) push(0, address_of(1, i % 2, 0), '0);
     settle(40000);
+    check_spacing(29, 30, 31);
     checks++;
     if (stalled < 200) fail($sformatf("the host port stalled only %0d cycles with the buffers full", stalled));
     $display("memctl_tb: host port stalled %0d cycles", stalled);
@@ -774,9 +776,15 @@
     start(coremux);
     for (int round = 0; round < 3; round++) begin
       $display("memctl_tb: PHY reset %0d in mid-traffic", round);
+      if (round == 1) begin
+        $display("memctl_tb: slow memory, so that every reorder buffer entry waits");
+        register_write(8'h00, timing(31, 31, 31));
+        write_percent = 0;
+      end
       traffic = 1;
       valid_percent = 90;
-      while (expected.size() < 6) core_cycles(1);
+      while (expected.size() < (round == 1 ? BUFFER_DEPTH : 6)) core_cycles(1);
+      write_percent = 50;
       #(core_period * 0.3);
       phy_rst_n = 1'b0;
       traffic = 0;
@@ -792,12 +800,13 @@
       checks++;
       if (watch_first || first_command != 4'b0101)
         fail($sformatf("first command after the PHY reset is %b, not a precharge of all banks", first_command));
+      if (round == 1) register_write(8'h00, timing(4, 4, 10));
       run_traffic(200);
       settle(6000);
       limbo.delete();
     end
     checks++;
-    if (aborted == 0) fail("no read was aborted by a PHY reset");
+    if (aborted < BUFFER_DEPTH) fail($sformatf("only %0d reads were aborted by PHY resets", aborted));
     $display("memctl_tb: %0d reads aborted by PHY resets", aborted);
     check_counters();
   endtask
@@ -809,8 +818,8 @@
     $display("memctl_tb: register timing and readback");
     register_write(8'h04, 32'h0000_0401);
     register_write(8'h00, timing(3, 7, 20));
-    register_write(8'h00, timing(9, 6, 14));
-    register_expect(8'h00, timing(9, 6, 14));
+    register_write(8'h00, timing(9, 10, 17));
+    register_expect(8'h00, timing(9, 10, 17));
     register_expect(8'h04, 32'h0000_0401);
     apb(1, 8'h08, 0, read, error);
     checks++;
@@ -821,13 +830,13 @@
     apb(0, 8'h40, 0, read, error);
     checks++;
     if (!error) fail("read of an unused address ended without an error");
-    register_expect(8'h00, timing(9, 6, 14));
+    register_expect(8'h00, timing(9, 10, 17));
     register_expect(8'h04, 32'h0000_0401);
     core_cycles(40);
     clear_spacing();
     run_traffic(400);
     settle(4000);
-    check_spacing(9, 6, 14);
+    check_spacing(9, 10, 17);
     $display("memctl_tb: register reset during traffic and an access");
     traffic = 1;
     @(negedge reg_clk);
