@@ -237,7 +237,7 @@ proc read_lef {path} {
             continue
         }
         switch -- $keyword {
-            CLASS { dict set masters $master class [join [lrange $words 1 end]] }
+            CLASS { dict set masters $master class [join [lrange $words 1 end] _] }
             SIZE { dict set masters $master width [lindex $words 1]; dict set masters $master height [lindex $words 3] }
             SITE { dict set masters $master site [lindex $words 1] }
             PIN {
@@ -466,13 +466,8 @@ proc build_snapshot {case {folder snapshot}} {
             [dict get $settings wire_res $net] : 0.02}]
         set row [list $net $driver [llength $loads] [expr {[llength $loads] ? [join $loads " "] : "-"}]]
         foreach corner $corners {
-            lappend row [format_number [dict get $dumps func.$corner nets $net]]
-        }
-        foreach corner $corners {
-            lappend row [format_number $wire]
-        }
-        foreach corner $corners {
-            lappend row [format %.3f $resistance]
+            lappend row [format_number [dict get $dumps func.$corner nets $net]] [format_number $wire] \
+                [format %.3f $resistance]
         }
         lappend row [expr {$net in [dict get $settings dont_touch_nets]}] \
             [expr {$net in [dict get $settings clock_nets]}] \
@@ -480,13 +475,13 @@ proc build_snapshot {case {folder snapshot}} {
         lappend net_rows $row
     }
     write_tsv [file join $snapshot nets.tsv] nets \
-        {net driver fanout loads total_cap.slow total_cap.fast wire_cap.slow wire_cap.fast wire_res.slow wire_res.fast dont_touch clock special} \
+        {net driver fanout loads total_cap.slow wire_cap.slow wire_res.slow total_cap.fast wire_cap.fast wire_res.fast dont_touch clock special} \
         $net_rows
 
     # pins
     set header {pin instance net direction x y endpoint clock}
-    foreach quantity {setup_slack hold_slack slew max_slew cap max_cap} {
-        foreach scene $::scene_names {
+    foreach scene $::scene_names {
+        foreach quantity {setup_slack hold_slack slew max_slew cap max_cap} {
             lappend header $quantity.$scene
         }
     }
@@ -508,27 +503,15 @@ proc build_snapshot {case {folder snapshot}} {
         }
         set row [list $pin $instance $net $direction {*}$location [expr {$pin in $endpoints}] \
             [expr {$net in [dict get $settings clock_nets]}]]
-        foreach index {1 2 3} {
-            foreach scene $::scene_names {
-                lappend row [lindex [dict get $dumps $scene pins $pin] $index]
-            }
-        }
         foreach scene $::scene_names {
-            if {$instance eq "-"} {
-                lappend row -
-            } else {
-                lappend row 320.00
-            }
-        }
-        foreach scene $::scene_names {
+            set corner [lindex [split $scene .] 1]
+            lappend row {*}[lrange [dict get $dumps $scene pins $pin] 1 3]
+            lappend row [expr {$instance eq "-" ? "-" : "320.00"}]
             if {$drives} {
                 lappend row [format_number [dict get $dumps $scene nets $net]]
             } else {
                 lappend row -
             }
-        }
-        foreach scene $::scene_names {
-            set corner [lindex [split $scene .] 1]
             if {$drives && $limit_pin ne "" && [dict exists $limits $corner $limit_pin]} {
                 lappend row [format_number [dict get $limits $corner $limit_pin]]
             } else {

@@ -61,9 +61,11 @@ Each test then checks its own case. The table gives what each one looks for.
 
 The specification leaves some details open, and the tests read them as
 follows. The kind on a snapshot format line is the file name without `.tsv`.
-Per-scene and per-corner columns are grouped by quantity, and the gcell
-columns go in pairs (`cap.M1`, `used.M1`, `cap.M2` and so on). Directions in
-`master_pins.tsv` are lowercase, as in `pins.tsv`. Columns of
+Per-scene and per-corner columns are grouped by scene or corner, and the
+gcell columns go in pairs (`cap.M1`, `used.M1`, `cap.M2` and so on), as
+`elster-eco export` writes them. A master's class is the LEF class with
+underscores (`CORE_WELLTAP`), and directions in `master_pins.tsv` are
+lowercase, as in `pins.tsv`. Columns of
 `predicted.tsv` and `summary.tsv` are found by their quantity, scene and the
 words `before` and `after`. `depends` is a comma-separated list.
 `timing.tsv` and `electrical.tsv` for the check command carry a format line
