@@ -1282,7 +1282,7 @@ proc report_rows {rows object {check ""} {scene ""}} {
 # Read predicted.tsv into endpoint -> {setup|hold} -> scene -> {before after}.
 # The specification names the quantities but not the column names, so a
 # column counts when its name holds the quantity, the scene and one of
-# before or after.
+# before or start, or after or final.
 proc read_predicted {path} {
     set table [read_tsv $path]
     set header [dict get $table header]
@@ -1290,15 +1290,27 @@ proc read_predicted {path} {
     foreach kind {setup hold} {
         foreach scene $::scene_names {
             foreach moment {before after} {
+                set words [dict get {before {before start} after {after final}} $moment]
                 set found -1
+                set plain -1
                 set index 0
                 foreach name $header {
                     set lower [string tolower $name]
-                    if {[string first ${kind}_slack $lower] >= 0 && [string first $scene $lower] >= 0 &&
-                        [string first $moment $lower] >= 0} {
-                        set found $index
+                    if {[string first ${kind}_slack $lower] >= 0 && [string first $scene $lower] >= 0} {
+                        if {$lower eq "${kind}_slack.$scene"} {
+                            set plain $index
+                        }
+                        foreach word $words {
+                            if {[string first $word $lower] >= 0} {
+                                set found $index
+                            }
+                        }
                     }
                     incr index
+                }
+                # A column without either word is the value before the plan.
+                if {$found < 0 && $moment eq "before"} {
+                    set found $plain
                 }
                 if {$found < 0} {
                     abort "predicted.tsv has no column for ${kind}_slack.$scene $moment (header: $header)"
@@ -1322,14 +1334,14 @@ proc read_predicted {path} {
 
 # Read summary.tsv into scene -> check -> {tns_before tns_after}. As with
 # predicted.tsv, a TNS column counts when its name holds tns and one of
-# before or after.
+# before or start, or after or final.
 proc read_summary {path} {
     set table [read_tsv $path]
     set header [string tolower [dict get $table header]]
     set scene_column [lsearch -exact $header scene]
     set check_column [lsearch -exact $header check]
-    set before [lsearch -regexp $header {tns.*before|before.*tns}]
-    set after [lsearch -regexp $header {tns.*after|after.*tns}]
+    set before [lsearch -regexp $header {tns.*(before|start)|(before|start).*tns}]
+    set after [lsearch -regexp $header {tns.*(after|final)|(after|final).*tns}]
     if {$scene_column < 0 || $check_column < 0 || $before < 0 || $after < 0} {
         abort "summary.tsv has no scene, check and TNS before and after columns (header: [dict get $table header])"
     }

@@ -7,9 +7,10 @@ set clock_nets {clk clk2}
 # Capture ff_e and ff_e2 late for their fast-corner hold violations and set
 # their slow-corner setup room with the launch latency of ff_l1 and the
 # period of clk2. ff_e2 has a single path, so it has no side branch. The
-# room is 35 ps, not the 45 ps of the review case, because two
-# BUFx2_ASAP7_75t_SL give about 25 ps at the fast corner for about 41 ps at
-# the slow one, so 45 ps would leave a legal insertion at the endpoint.
+# room is 35 ps, not the 45 ps of case A2 of the design review. OpenSTA on
+# the platform's NLDM tables gives two BUFx2_ASAP7_75t_SL at a 1.5 fF load
+# about 25 ps at the fast corner for about 41 ps at the slow one, so 45 ps
+# would leave a legal insertion at the endpoint.
 proc constraints {mode corner} {
     create_clock -name clk -period 300 [get_ports clk]
     create_clock -name clk2 -period 69 [get_ports clk2]

@@ -67,7 +67,7 @@ gcell columns go in pairs (`cap.M1`, `used.M1`, `cap.M2` and so on), as
 underscores (`CORE_WELLTAP`), and directions in `master_pins.tsv` are
 lowercase, as in `pins.tsv`. Columns of
 `predicted.tsv` and `summary.tsv` are found by their quantity, scene and the
-words `before` and `after`. `depends` is a comma-separated list.
+words `before` or `start` and `after` or `final`. `depends` is a comma-separated list.
 `timing.tsv` and `electrical.tsv` for the check command carry a format line
 like the snapshot files. The area budget is a limit that the added area
 never passes. A refusal names the line as `line N` or `FILE:N`.
