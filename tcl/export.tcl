@@ -672,10 +672,20 @@ proc eco::slew_at {pin edge scene_object min_max} {
 }
 
 proc eco::load_at {pin scene_object min_max} {
-    if {![$pin is_driver]} {
+    set drives [$pin is_driver]
+    if {!$drives && [$pin is_top_level_port] && [get_property $pin direction] eq "input"} {
+        set drives 1
+    }
+    if {!$drives} {
         return -
     }
     set net [$pin net]
+    if {$net eq "NULL" && [$pin is_top_level_port]} {
+        set term [$pin term]
+        if {$term ne "NULL"} {
+            set net [$term net]
+        }
+    }
     if {$net eq "NULL"} {
         return -
     }
