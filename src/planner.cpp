@@ -558,6 +558,30 @@ struct Planner::Impl {
     return gain;
   }
 
+  // An inserted cell's input sits on a net that already exists: the split net for a buffer or
+  // delay chain, the driver's input nets for a clone. Its slew before the move is that net's.
+  double inputSlewBefore(const Candidate& c, const PinEffect& e) const {
+    auto slash = e.new_pin.find('/');
+    if (slash == std::string::npos || e.new_pin.compare(0, slash, "0") != 0) return kNone;
+    std::string port = e.new_pin.substr(slash + 1);
+    if (c.kind == "clone") {
+      for (int pin : d.cells[c.cell].pins) {
+        if (d.pins[pin].port_name == port && d.pins[pin].direction == "input") return pred.slew(pin, e.scene);
+      }
+      return kNone;
+    }
+    if (c.inserted.empty() || c.net < 0 || port != pinOf(c.inserted.front(), "input")) return kNone;
+    double worst = kNone;
+    const Net& net = d.nets[c.net];
+    std::vector<int> pins = net.loads;
+    if (net.driver >= 0) pins.push_back(net.driver);
+    for (int pin : pins) {
+      double slew = pred.slew(pin, e.scene);
+      if (slew != kNone && (worst == kNone || slew > worst)) worst = slew;
+    }
+    return worst;
+  }
+
   // Applies the acceptance rules to a prediction and collects the bounds the change relies on
   bool rules(Candidate& c) {
     const Prediction& p = c.prediction;
@@ -591,7 +615,7 @@ struct Planner::Impl {
       double slew_limit = e.max_slew != kNone ? e.max_slew : e.pin >= 0 ? d.pins[e.pin].max_slew[e.scene] : kNone;
       double cap_limit = e.max_cap != kNone ? e.max_cap : e.pin >= 0 ? d.pins[e.pin].max_cap[e.scene] : kNone;
       if (e.slew != kNone && slew_limit != kNone) {
-        double before = e.pin >= 0 ? pred.slew(e.pin, e.scene) : kNone;
+        double before = e.pin >= 0 ? pred.slew(e.pin, e.scene) : inputSlewBefore(c, e);
         bool was_over = before != kNone && before > slew_limit + kEps;
         if (e.slew > slew_limit + kEps && (!was_over || e.slew > before + kEps))
           return fail("slew", e, e.slew, was_over ? before : slew_limit);
@@ -659,13 +683,6 @@ struct Planner::Impl {
       }
     }
 
-    // area budget
-    if (c.area > kEps && spent_before + added + c.area > budget + kEps) {
-      ++blockers.area;
-      c.failed_rule = "area";
-      return false;
-    }
-
     // placement
     if (c.kind == "vt_swap" || c.kind == "resize") {
       auto resize = sites.checkResize(c.cell, c.to->name);
@@ -718,6 +735,13 @@ struct Planner::Impl {
       ++blockers.rules;
       blockers.last_rule = c.prediction.note;
       if (!key.empty()) refused[key] = {list.changes.size(), c.prediction.note};
+      return false;
+    }
+
+    // area budget, last, so that area_budget names a move that was legal otherwise
+    if (c.area > kEps && spent_before + added + c.area > budget + kEps) {
+      ++blockers.area;
+      c.failed_rule = "area";
       return false;
     }
     return true;
@@ -1616,7 +1640,7 @@ struct Planner::Impl {
       return Reason::AreaBudget;
     }
     if (b.room > 0) {
-      *detail = b.last_room + "; " + counts.str();
+      *detail = b.last_room + (b.last_rule.empty() ? std::string() : "; last rule: " + b.last_rule) + "; " + counts.str();
       return Reason::NoRoom;
     }
     *detail = (b.last_rule.empty() ? std::string("no improving candidate") : b.last_rule) + "; " + counts.str();

@@ -419,15 +419,6 @@ SiteMap::Resize SiteMap::checkResize(int cell, const std::string& new_master) co
     return result;
   }
 
-  // grow only into free sites on the right
-  result.extra_width = to->width - from->width;
-  if (nm(result.extra_width) > 0 && nm(freeRight(cell)) < nm(result.extra_width)) {
-    result.reason = "no_room";
-    result.detail = "needs " + format(result.extra_width) + " um right of " + placed.name +
-                    ", has " + format(freeRight(cell));
-    return result;
-  }
-
   // keep the shapes of pins on held nets
   for (int pin_index : placed.pins) {
     const Pin& pin = map.design.pins[pin_index];
@@ -450,6 +441,15 @@ SiteMap::Resize SiteMap::checkResize(int cell, const std::string& new_master) co
                       net.name + " would move in " + new_master;
       return result;
     }
+  }
+
+  // grow only into free sites on the right
+  result.extra_width = to->width - from->width;
+  if (nm(result.extra_width) > 0 && nm(freeRight(cell)) < nm(result.extra_width)) {
+    result.reason = "no_room";
+    result.detail = "needs " + format(result.extra_width) + " um right of " + placed.name +
+                    ", has " + format(freeRight(cell));
+    return result;
   }
   result.ok = true;
   return result;
