@@ -16,6 +16,7 @@
 #include <vector>
 
 #include "eco/changes.h"
+#include "eco/check.h"
 #include "eco/error.h"
 #include "eco/library.h"
 #include "eco/planner.h"
@@ -272,9 +273,26 @@ int plan(const Arguments& args, Steps& steps) {
 }
 
 int check(const Arguments& args, Steps& steps) {
-  (void)args;
-  (void)steps;
-  throw StepError("check is not built yet");
+  CheckOptions options;
+  options.snapshot = required(args, "--snapshot");
+  options.plan = required(args, "--plan");
+  options.timing = required(args, "--timing");
+  options.electrical = required(args, "--electrical");
+  options.out = required(args, "--out");
+  options.pass = args.values.count("--pass") ? positive("--pass", args.values.at("--pass")) : 1;
+
+  // withdraw and write the reduced list
+  std::ostringstream log;
+  log << "snapshot " << options.snapshot << "\nplan " << options.plan << "\ntiming " << options.timing
+      << "\nelectrical " << options.electrical << "\npass " << options.pass << "\n";
+  CheckResult result = steps.run("check", [&] { return runCheck(options, log); });
+  std::ofstream check_log(options.out + "/check.log");
+  check_log << log.str();
+  for (const auto& step : steps.times()) check_log << "step " << step.first << " " << step.second << " s\n";
+  if (!check_log) throw StepError("cannot write " + options.out + "/check.log");
+  std::printf("check: pass %d, %zu changes kept, %zu withdrawn, written to %s\n", options.pass,
+              result.kept.changes.size(), result.withdrawn.size(), options.out.c_str());
+  return 0;
 }
 
 void writeError(const std::string& out, const std::string& message) {
