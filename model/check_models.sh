@@ -22,20 +22,31 @@ mkdir -p "$build_dir"
 passed=0
 failed=0
 
-while IFS=$'\t' read -r name fault expected; do
+while IFS=$'\t' read -r name settings expected; do
   [[ -z "$name" || "$name" == \#* ]] && continue
-  if [[ -z "${fault:-}" || -z "${expected:-}" ]]; then
+  if [[ -z "${settings:-}" || -z "${expected:-}" ]]; then
     echo "model: FAIL, unparsed line in checks.tsv: $name"
     failed=$((failed + 1))
     continue
   fi
   source_file=$model_dir/$name.m
-  label="$name fault $fault"
+  label="$name $settings"
+  tag=$(tr ' =' '-' <<<"$settings" | tr 'A-Z' 'a-z')
 
-  # plant the fault in a copy of the model
-  variant=$(sed "s/^  FAULT : 0;/  FAULT : $fault;/" "$source_file")
-  if [[ "$fault" != 0 ]] && ! grep -q "^  FAULT : $fault;" <<<"$variant"; then
-    echo "model: FAIL, $label: no FAULT constant to set"
+  # set the constants of this variant, every one must exist
+  variant=$(cat "$source_file")
+  missing=""
+  for setting in $settings; do
+    [[ "$setting" == - ]] && continue
+    constant=${setting%%=*}
+    value=${setting#*=}
+    if ! grep -qE "^  $constant +: [0-9]+;" <<<"$variant"; then
+      missing="$missing $constant"
+    fi
+    variant=$(sed -E "s/^(  $constant +): [0-9]+;/\1: $value;/" <<<"$variant")
+  done
+  if [[ -n "$missing" ]]; then
+    echo "model: FAIL, $label: no constant$missing in $name.m"
     failed=$((failed + 1))
     continue
   fi
@@ -43,7 +54,7 @@ while IFS=$'\t' read -r name fault expected; do
   # key the run on the content of everything that decides its result
   key=$(printf '%s\n' "$variant" "$rumur_version" "$cflags" "$threads" "$time_limit" \
         "$expected" "$(cat "$0")" | sha256sum | cut -c1-16)
-  run_dir=$build_dir/$name-f$fault-$key
+  run_dir=$build_dir/$name-$tag-$key
   mkdir -p "$run_dir"
 
   if [[ -f "$run_dir/verdict" ]]; then
@@ -63,7 +74,7 @@ while IFS=$'\t' read -r name fault expected; do
       timeout "$time_limit" "$run_dir/checker" > "$run_dir/checker.log" 2>&1
       status=$?
       seconds=$(( $(date +%s) - start ))
-      states=$(grep -E '^\s+[0-9]+ states, ' "$run_dir/checker.log" | sed -E 's/^\s+//')
+      states=$(grep -E '^\s+[0-9]+ states, ' "$run_dir/checker.log" | sed -E 's/^\s+//; s/\.$//')
       if [[ $status == 124 ]]; then
         verdict="FAIL (time-out after ${time_limit} s)"
       elif [[ "$expected" == pass ]]; then
@@ -92,7 +103,7 @@ while IFS=$'\t' read -r name fault expected; do
   else
     failed=$((failed + 1))
   fi
-done < "$model_dir/checks.tsv"
+done < "${MODEL_CHECKS:-$model_dir/checks.tsv}"
 
 echo "model: $passed passed, $failed failed"
 [[ $failed == 0 && $passed -gt 0 ]]
