@@ -161,8 +161,9 @@ clock or dont-touch nets and that cross the gcells around each failure (one
 gcell on every side) are released and routed again with the edited nets. If
 that fails too, the changes whose nets, cells or pins the failures reach are
 withdrawn with their dependants, the remaining list is applied again, the
-input wiring of every net that is no longer routed is restored from the input
-DEF, and the route is run again. A stop of the detailed router on a pin
+input wiring of every net that is no longer routed (released nets included)
+is restored from the input DEF, and the edited nets are routed again on their
+own, with a release only if that fails once more. A stop of the detailed router on a pin
 without an access point (DRT-1231) withdraws the change that owns the pin,
 or, where no change touches it, releases that pin's net. Markers between held
 nets alone were in the input and are left as they are. No round is passed on
@@ -278,5 +279,6 @@ which a replay does not do.
 
 ``make tool-test`` runs the Tcl layer's tests on the gcd development block:
 apply and exact undo, placement refusals, the held route (held nets unchanged,
-no opens, an open seen when vias are cut), extraction, the driver's exit codes
-and a replay that equals the routed block.
+no opens, an open seen when vias are cut), a change whose cell is walled in
+with metal and is withdrawn while the others route, extraction, the driver's
+exit codes and a replay that equals the routed block.

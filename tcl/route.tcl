@@ -778,14 +778,15 @@ proc eco::route_edited {block dir changes} {
 
     set withdrawn {}
     set released {}
+    set release_tried 0
     set destroyed {}
     set attempt 0
     set routed {}
     set pre_existing {}
     while {1} {
         incr attempt
-        if {$attempt > 5} {
-            error "route: no clean route after 5 attempts"
+        if {$attempt > 8} {
+            error "route: no clean route after 8 attempts"
         }
         set records [eco::applied_records]
         set edited {}
@@ -892,7 +893,8 @@ proc eco::route_edited {block dir changes} {
             }
             unset pin
         } else {
-            if {[llength $released] == 0 && [llength [dict get $result release]] > 0} {
+            if {!$release_tried && [llength [dict get $result release]] > 0} {
+                set release_tried 1
                 set released [eco::routable_nets [dict get $result release]]
                 puts "elster-eco: route: releasing [llength $released] nets around the failures"
                 continue
@@ -925,6 +927,11 @@ proc eco::route_edited {block dir changes} {
         }
         dict set times withdraw$attempt [eco::seconds_since $start]
         puts "elster-eco: route: withdrew changes [join $drop ,]"
+
+        # Route the rest on its own first. Released nets get their input
+        # wiring back and are released again only if that route fails.
+        set released {}
+        set release_tried 0
     }
 
     # fill and write the routed block

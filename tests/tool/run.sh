@@ -32,6 +32,11 @@ openroad -no_init -no_splash -threads 4 -exit "$root/tests/tool/apply_route.tcl"
 grep -E '^(PASS|FAIL|test:)' "$TOOL_TEST_OUT/apply_route.log"
 tally "$TOOL_TEST_OUT/apply_route.log" apply_route
 
+echo "tool tests: route failure and withdrawal"
+openroad -no_init -no_splash -threads 4 -exit "$root/tests/tool/route_failure.tcl" >"$TOOL_TEST_OUT/route_failure.log" 2>&1
+grep -E '^(PASS|FAIL|test:)' "$TOOL_TEST_OUT/route_failure.log"
+tally "$TOOL_TEST_OUT/route_failure.log" route_failure
+
 echo "tool tests: driver"
 "$root/tests/tool/driver.sh" | tee "$TOOL_TEST_OUT/driver.log"
 tally "$TOOL_TEST_OUT/driver.log" driver
