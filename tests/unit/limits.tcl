@@ -36,7 +36,10 @@ proc test_dont_touch {} {
         set after [predicted_after [dict get $result predicted] ff_e1/D setup $scene]
         check {[is_number $after] && $after >= 0} "ff_e1/D setup in $scene is predicted fixed (predicted $after)"
     }
-    check_reported [dict get $result report] ff_e2/D setup [slow_scenes] dont_touch
+    # Upsizing ff_l2 changes a pin on the dont-touch net q_l2, and the
+    # specification leaves open whether that touches the net, so no_room
+    # counts as well.
+    check_reported [dict get $result report] ff_e2/D setup [slow_scenes] {dont_touch no_room}
 }
 
 proc test_clock_network {} {

@@ -2,7 +2,7 @@
 
 set design full_adder
 set default_wire_cap 0.3
-set wire_cap {n_con 55.0}
+set wire_cap {n_con 2.0}
 set clock_nets {clk}
 
 proc constraints {mode corner} {

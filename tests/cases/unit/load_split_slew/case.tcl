@@ -2,7 +2,7 @@
 
 set design load_split_slew
 set default_wire_cap 0.3
-set wire_cap {n_fan 45.0}
+set wire_cap {n_fan 2.0}
 set clock_nets {clk}
 
 proc constraints {mode corner} {

@@ -12,7 +12,9 @@ test harness turns it into a snapshot in `build/unit/TEST/snapshot`.
 | `gcells.tsv`, `options.tsv` | optional, to replace the ones in `common` |
 
 `common` holds `libraries.tsv`, `layers.tsv`, `gcells.tsv` and
-`options.tsv`. `@PLATFORM_DIR@` in any of these files is replaced by the
+`options.tsv`. The common options set `area_budget_pct` to 100, because the
+default 2.5% of a few cells is less than one buffer. Only `area_budget` sets
+its own budget. `@PLATFORM_DIR@` in any of these files is replaced by the
 platform folder. `masters.tsv` and `master_pins.tsv` are written from the
 platform's cell LEFs.
 
