@@ -50,7 +50,7 @@ Each test then checks its own case. The table gives what each one looks for.
 | a5_left_gap | `ff_p` is never resized or moved, since its only free site is on its left |
 | p2_tns | `g` is not upsized, because that lowers the summed slow TNS |
 | p3_other_checks | the swap of `s` and any hold fix of `ff_e5/D` are refused |
-| dont_touch | `dt`, `dt2` and their nets are never named, `ff_e1/D` is fixed and `ff_e2/D` is reported as `dont_touch` |
+| dont_touch | `dt`, `dt2` and their nets are never named, `ff_e1/D` is fixed and `ff_e2/D` is reported as `dont_touch` or `no_room` |
 | clock_network | the clock network is never named and its slew violation is reported as `clock_network` |
 | no_room | both hold violations are reported as `no_room` |
 | area_budget | the added area stays within 4.3% of the start and the rest is reported as `area_budget` |
@@ -70,7 +70,11 @@ lowercase, as in `pins.tsv`. Columns of
 words `before` or `start` and `after` or `final`. `depends` is a comma-separated list.
 `timing.tsv` and `electrical.tsv` for the check command carry a format line
 like the snapshot files. The area budget is a limit that the added area
-never passes. A refusal names the line as `line N` or `FILE:N`.
+never passes. A refusal names the line as `line N` or `FILE:N`. The hold guard bounds
+the acceptance of a move, so a hold endpoint counts as fixed from zero, and
+one left below the guard is noted in the test output. Whether resizing a
+cell with a pin on a dont-touch net touches that net is left open, so
+`dont_touch` accepts `no_room` for `ff_e2/D`.
 
 ## Block tests
 
