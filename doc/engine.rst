@@ -55,6 +55,20 @@ The plan folder contains these files.
 The design name on the change list's second line is taken from a ``design``
 row of ``options.tsv``. Without that row the list is written for ``block``.
 
+Running a check
+---------------
+
+.. code-block:: sh
+
+   elster-eco-engine check --snapshot run/round1/snapshot --plan run/round1/plan \
+       --timing pass1/timing.tsv --electrical pass1/electrical.tsv --out pass1 --pass 1
+
+``check`` compares the re-timed slacks, slews and loads with the bounds in the
+plan's ``regions.tsv`` and withdraws every change whose bound broke, with its
+dependants. It writes ``withdrawn.tsv``, the reduced ``changes.tcl`` and
+``regions.tsv``, and ``check.log`` to the output folder, which then serves as
+the plan folder of the next pass. The exit codes are those of ``plan``.
+
 Order of work
 -------------
 
@@ -105,9 +119,10 @@ Moves
      - a new cell and net
    * - driver clone
      - ``clone``
-     - slew, capacitance
+     - slew, capacitance, setup
      - a copy of a combinational driver with one output, taking the farther
-       half of the loads
+       half of the loads; for setup also every load but the next pin of the
+       path
      - a new cell and net, more load on the driver's inputs
    * - Vt swap toward RVT, downsizing
      - ``vt_swap``, ``resize``

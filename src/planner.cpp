@@ -1193,15 +1193,21 @@ struct Planner::Impl {
       vtCandidates(stage.cell, true, "setup", endpoint, out);
       sizeCandidates(stage.cell, true, 2, "setup", endpoint, out);
 
-      // move the loads off the critical net
+      // move loads off the critical net, behind a buffer or to a clone of the driver
       int net = d.pins[stage.out_pin].net;
-      if (net < 0 || d.nets[net].loads.size() < 3 || stage.next_pin < 0) continue;
+      if (net < 0 || d.nets[net].loads.size() < 2 || stage.next_pin < 0) continue;
       if (!netEditable(net, blockers)) continue;
       std::vector<int> side;
       for (int load : d.nets[net].loads) {
         if (load != stage.next_pin && movable(load)) side.push_back(load);
       }
+      auto loads = loadsByDistance(net);
+      std::vector<int> far(loads.begin(), loads.begin() + loads.size() / 2);
+      int only = -1;
+      bool clonable = d.cells[stage.cell].kind == "logic" && outputPins(stage.cell, &only) == 1 && only == stage.out_pin;
+      if (clonable && far.size() >= 1) cloneCandidate(stage.cell, stage.out_pin, far, "setup", endpoint, out);
       if (side.size() < 2) continue;
+      if (clonable && side != far) cloneCandidate(stage.cell, stage.out_pin, side, "setup", endpoint, out);
       for (const Master* buffer : split_buffers) {
         if (buffer->vt != Vt::RVT || buffer->drive_rank > 4) continue;
         if (!bufferCanDrive(buffer, side)) continue;
