@@ -3,12 +3,16 @@
 ENGINE_BUILD := $(BUILD)/engine
 ENGINE := $(ENGINE_BUILD)/elster-eco-engine
 
-.PHONY: engine unit
+.PHONY: engine unit unit-block
 engine:
 	cmake -S $(ROOT) -B $(ENGINE_BUILD) -DCMAKE_BUILD_TYPE=RelWithDebInfo >/dev/null
 	cmake --build $(ENGINE_BUILD) -j $(NPROC)
 
 unit: engine
-	cd $(ENGINE_BUILD) && ctest --output-on-failure -j 4
+	cd $(ENGINE_BUILD) && ctest -L unit --output-on-failure -j 4
 
-TEST_TARGETS += unit
+# export and load tests on the reduced memory controller start
+unit-block: engine memctl-small-start
+	cd $(ENGINE_BUILD) && ECO_TEST_BLOCK=$(BUILD)/memctl-small/start/memctl.block ctest -L block --output-on-failure -j 2
+
+TEST_TARGETS += unit unit-block
