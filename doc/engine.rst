@@ -239,6 +239,10 @@ midpoint between driver and load for a buffer on a net with one load. Every
 free interval in reach is tried in each gcell column it crosses, nearest
 first.
 
+New cells take the orientation of their row. ``place_inst -origin`` places
+the origin of the master's own frame, so a cell in an FS row (``MX``) is given
+the upper-left corner of its box, not the lower-left one.
+
 A position is usable only where routing stays possible. Its gcell must keep
 ``spare_tracks`` free M2 tracks and M3 tracks after every fix already placed
 there, counting one track on each layer for every new pin, and each of its
