@@ -4,11 +4,11 @@ module memctl #(
   parameter int DATA_WIDTH   = 128,
   parameter int LANE_WIDTH   = 64,
   parameter int ROW_BITS     = 14,
-  parameter int BANK_BITS    = 3,
+  parameter int BANK_BITS    = 4,
   parameter int COL_BITS     = 7,
   parameter int TAG_WIDTH    = 8,
   parameter int QUEUE_DEPTH  = 16,
-  parameter int FIFO_DEPTH   = 8,
+  parameter int FIFO_DEPTH   = 16,
   parameter int BUFFER_DEPTH = 64,
 
   localparam int ADDR_WIDTH = ROW_BITS + BANK_BITS + COL_BITS,

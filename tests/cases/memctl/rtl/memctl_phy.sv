@@ -6,7 +6,7 @@ module memctl_phy #(
   parameter int SLOT_BITS  = 6,
   parameter int CODE_WIDTH = 144,
   parameter int LANES      = 2,
-  parameter int FIFO_DEPTH = 8,
+  parameter int FIFO_DEPTH = 16,
   parameter int CMD_WIDTH  = 3 + BANK_BITS + ROW_BITS + SLOT_BITS + 1 + LANES + CODE_WIDTH,
   parameter int RET_WIDTH  = 1 + SLOT_BITS + 1 + CODE_WIDTH
 ) (

@@ -2,7 +2,7 @@
 
 module memctl_sched #(
   parameter int ROW_BITS    = 14,
-  parameter int BANK_BITS   = 3,
+  parameter int BANK_BITS   = 4,
   parameter int COL_BITS    = 7,
   parameter int SLOT_BITS   = 6,
   parameter int QUEUE_DEPTH = 16,

@@ -48,7 +48,7 @@ module memctl_small (
 
   memctl #(
     .DATA_WIDTH(32), .LANE_WIDTH(32), .ROW_BITS(11), .BANK_BITS(1), .COL_BITS(4),
-    .TAG_WIDTH(4), .QUEUE_DEPTH(4), .FIFO_DEPTH(4), .BUFFER_DEPTH(16)
+    .TAG_WIDTH(4), .QUEUE_DEPTH(4), .FIFO_DEPTH(2), .BUFFER_DEPTH(8)
   ) u_memctl (.*);
 
 endmodule

@@ -10,7 +10,8 @@ module memctl_small_tb;
   localparam int ROW_BITS   = 11;
   localparam int BANK_BITS  = 1;
   localparam int COL_BITS   = 4;
-  localparam int BUFFER_DEPTH = 16;
+  localparam int BUFFER_DEPTH = 8;
+  localparam int FIFO_DEPTH = 2;
   localparam int TAG_WIDTH  = 4;
 
   `include "memctl_tb_body.svh"

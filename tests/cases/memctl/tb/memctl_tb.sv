@@ -8,9 +8,10 @@ module memctl_tb;
   localparam int DATA_WIDTH = 128;
   localparam int LANE_WIDTH = 64;
   localparam int ROW_BITS   = 14;
-  localparam int BANK_BITS  = 3;
+  localparam int BANK_BITS  = 4;
   localparam int COL_BITS   = 7;
   localparam int BUFFER_DEPTH = 64;
+  localparam int FIFO_DEPTH = 16;
   localparam int TAG_WIDTH  = 8;
 
   `include "memctl_tb_body.svh"

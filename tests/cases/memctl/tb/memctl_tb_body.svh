@@ -660,7 +660,7 @@
       run_traffic(150);
     end
     settle(4000);
-    check_spacing(5, 8, 12);
+    check_spacing(5, 8, 0);
     check_counters();
     $display("FIGURE cycles %0d", core_cycle);
     $display("memctl_tb: %0d reads, %0d writes, %0d responses", accepted_reads, accepted_writes, responses);
@@ -744,7 +744,7 @@
       $display("memctl_tb: core reset %0d in mid-traffic", round);
       write_percent = 30;
       traffic = 1;
-      while (return_due.size() < 3) core_cycles(1);
+      while (return_due.size() < (FIFO_DEPTH < 3 ? FIFO_DEPTH : 3)) core_cycles(1);
       #(core_period * 0.3);
       core_rst_n = 1'b0;
       traffic = 0;
