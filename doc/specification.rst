@@ -379,7 +379,10 @@ words.
      - added cell area, negative for a smaller cell
 
 New cells are named ``eco_rROUND_cNUMBER`` and new nets ``eco_rROUND_nNUMBER``.
-A new net is made with ``odb::dbNet_create`` because ``make_net`` in
+``place_inst -origin`` takes the origin of the master's own frame, as
+OpenROAD defines it, so for a cell in orientation ``FS`` the origin is the
+upper-left corner of its box and lies one row height above the DEF location
+that ``cells.tsv`` gives. A new net is made with ``odb::dbNet_create`` because ``make_net`` in
 this OpenROAD appends a number to the name it is given. A resized cell keeps
 its origin. The apply layer never legalizes, so the
 placement after sourcing the file is exactly the one the file gives. A

@@ -1100,7 +1100,20 @@ proc replay_command {model_name view change line values round} {
                     lappend faults "$where: existing cell $instance is moved from ($x $y) to ($origin)"
                 }
             }
-            dict set model place $instance [list {*}$origin [orientation_name $orientation]]
+            # place_inst -origin is the master frame's origin, so a mirrored or rotated
+            # cell's lower-left corner lies a width or a height away from it
+            set name [orientation_name $orientation]
+            lassign $origin x y
+            if {[dict exists $model master $instance]} {
+                set master [dict get $model master $instance]
+                if {[dict exists $masters $master]} {
+                    set width [dict get $masters $master width]
+                    set height [dict get $masters $master height]
+                    if {$name in {S FN}} { set x [expr {$x - $width}] }
+                    if {$name in {S FS}} { set y [expr {$y - $height}] }
+                }
+            }
+            dict set model place $instance [list [format %.4f $x] [format %.4f $y] $name]
             dict set model placed $instance 1
             dict lappend model touched_cells $instance
         }
