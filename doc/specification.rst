@@ -322,7 +322,7 @@ each pin on it from the launching clock pin to the endpoint.
        input)
 
 ``options.tsv``: option and value, one row for each option of the block file,
-defaults included.
+defaults included, and a row ``design`` with the block's design name.
 
 ``sites.tsv``: row, y, height, orient, site, site_width and a free interval
 ``x_lo x_hi``, one row for each interval. Filler cells count as free. Taps,
