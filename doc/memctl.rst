@@ -90,7 +90,7 @@ top of the reduced configuration.
      - 11
      - row address bits (at least 11, see DFI)
    * - ``BANK_BITS``
-     - 3
+     - 4
      - 1
      - bank address bits
    * - ``COL_BITS``
@@ -106,12 +106,12 @@ top of the reduced configuration.
      - 4
      - scheduler window entries
    * - ``FIFO_DEPTH``
-     - 8
-     - 4
+     - 16
+     - 2
      - entries of each asynchronous FIFO, a power of two
    * - ``BUFFER_DEPTH``
      - 64
-     - 16
+     - 8
      - entries of the write-data buffer and of the reorder buffer, at most 64
 
 A lane of L data bits carries a Hamming code of r check bits, the smallest r
@@ -190,7 +190,7 @@ A command is accepted in a cycle where ``host_cmd_valid`` and
    * - ``host_cmd_addr``
      - in
      - ``ROW_BITS + BANK_BITS + COL_BITS``
-     - word address (24 bits at full size)
+     - word address (25 bits at full size)
    * - ``host_cmd_tag``
      - in
      - ``TAG_WIDTH``
@@ -650,7 +650,7 @@ configuration. Each is placed as one instance in ``memctl_sram``.
    * - command queue
      - ``fakeram7_256x32``
      - 1
-     - 31: write, address 24, buffer entry 6
+     - 32: write, address 25, buffer entry 6
    * - write-data buffer, data
      - ``fakeram7_256x32``
      - 4
@@ -682,38 +682,137 @@ Derivation of the main sizes
 The data word is 128 bits. A 256x32 macro is the narrowest one with a model
 that holds 32 bits, so each buffer needs 128 / 32 = 4 data macros. With
 64-bit lanes the code of a word is 2 x 8 = 16 bits, which fits one 64x21
-macro beside the two lane enables. The command queue entry is 1 + 24 + 6 =
-31 bits, which fits one 256x32. The reorder buffer needs one more 64x21 for
+macro beside the two lane enables. The command queue entry is 1 + 25 + 6 =
+32 bits, which fills one 256x32. The reorder buffer needs one more 64x21 for
 the tags, so the count is 1 + (4 + 1) + (4 + 1) + 1 = 12.
 
 The buffers hold 64 entries, the depth of the 64x21 macros. A read is in
 flight for about 4 core cycles of issue and crossing, 2 to 3 PHY-side cycles
-of crossing, up to ``T_RP + T_RCD`` = 8 PHY-side cycles of bank timing, the
-memory's read latency (about 10) and 4 to 5 cycles of return crossing and
-storage, so about 30 core cycles with the two clocks at similar rates. At one
-command every two core cycles, 15 reads are in flight at full rate, and 64
-entries leave room for a PHY side running at half the core's rate and for
-responses held by the host. The same holds for writes, which wait in the
-buffer until they are issued.
+of crossing, up to ``T_RP + T_RCD`` = 8 PHY-side cycles of bank timing at the
+reset values, the memory's read latency (about 10) and 4 to 5 cycles of return
+crossing and storage, so about 30 core cycles with the two clocks at similar
+rates. At one command every two core cycles, 15 reads are in flight at full
+rate, and 64 entries leave room for a PHY side running at half the core's
+rate and for responses held by the host. The same holds for writes, which
+wait in the buffer until they are issued.
 
 The command queue holds at most 64 reads and 64 writes, because each needs a
 buffer entry, so its 256 entries never fill.
 
-The window has 16 entries, two for each of the 8 banks, so that each bank can
-have a row hit waiting while another command prepares the bank.
+The memory has 16 banks, the count of a common DRAM device, and the window
+has 16 entries, so that every bank can have a command waiting.
 
-A Gray-code FIFO runs at full rate when its depth covers the round trip of a
-pointer: one cycle to write, two synchronizer cycles on the far side, one to
-read, and two synchronizer cycles back. That is 6 cycles, rounded up to 8.
-The outstanding-read queue has the same depth as the return FIFO, since it
-bounds what the return FIFO must absorb.
+A read holds one credit of the return path from its DFI command until the
+PHY side sees that the core has taken its data. That is the memory's read
+latency, one cycle to push, two synchronizer cycles into the core, up to two
+cycles until the next write cycle pops it, and two synchronizer cycles back,
+so the read latency plus 7 cycles with the clocks at similar rates. Since the
+core issues at most one command every second cycle, a read latency of up to
+20 cycles needs (20 + 7) / 2 = 14 credits at full read rate. The FIFOs and
+the outstanding-read queue therefore have 16 entries, the next power of two.
+The command FIFO needs only 6 for its own pointer round trip, and the rest
+holds commands that wait behind bank timing.
+
+The reduced configuration keeps every unit and cuts each size to the least
+that works: 32-bit words with one (39,32) code, 2 banks, a 4-entry window,
+8-entry buffers and 2-entry FIFOs, which allow two reads in flight. It uses
+one command queue macro, one data and one code macro for each buffer and one
+tag macro, so 6 in all.
 
 Cell counts
 -----------
 
-The counts below come from synthesis of the two configurations.
+The counts come from ORFS synthesis for ASAP7 with the RVT, LVT and SLVT
+libraries at the WC corner (Yosys with read_slang and ABC), which you run with
+``make -f tests/cases/memctl/Makefile.smoke cells``. They count standard cells
+after synthesis, so the buffers that placement and repair add are not in
+them. The chosen parameters were measured in ``build/memctl-rtl/cells``.
 
-To be measured.
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - standard cells
+     - flip-flops
+     - cell area (um2)
+     - SRAM macros
+   * - ``memctl``
+     - 46,193
+     - 7,806
+     - 6,471
+     - 12
+   * - ``memctl_small``
+     - 4,433
+     - 861
+     - 657
+     - 6
+
+The sizes were set by parameters alone. Each trial below is the same
+synthesis of ``memctl`` with top-level parameters, in
+``build/memctl-rtl/cells/v*`` and ``s*``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - banks
+     - window
+     - FIFO
+     - buffers
+     - standard cells
+   * - first full size
+     - 8
+     - 16
+     - 8
+     - 64
+     - 27,122
+   * - deeper FIFOs
+     - 8
+     - 16
+     - 16
+     - 64
+     - 40,305
+   * - deeper FIFOs, larger window
+     - 8
+     - 24
+     - 16
+     - 64
+     - 46,316
+   * - deeper FIFOs, 16 banks (chosen)
+     - 16
+     - 16
+     - 16
+     - 64
+     - 46,193
+   * - first reduced
+     - 2
+     - 4
+     - 4
+     - 16
+     - 5,847
+   * - reduced, smaller buffers
+     - 2
+     - 4
+     - 4
+     - 8
+     - 5,394
+   * - reduced, smaller window
+     - 2
+     - 2
+     - 4
+     - 8
+     - 5,015
+   * - reduced, 2-entry FIFOs (chosen)
+     - 2
+     - 4
+     - 2
+     - 8
+     - 4,516
+
+The FIFOs are built of flip-flops. At full size a command entry is 174 bits
+and a return entry 152, so their storage takes (174 + 152) x 16 = 5,216 of the
+7,806 flip-flops. The chosen reduced trial counts 4,516 cells with
+``memctl`` as its top and 4,433 with ``memctl_small``.
 
 Verification
 ------------

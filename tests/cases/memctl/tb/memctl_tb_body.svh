@@ -743,6 +743,19 @@
       longint released;
       $display("memctl_tb: core reset %0d in mid-traffic", round);
       write_percent = 30;
+      if (round == 2) begin
+        // Start the reorder buffer from its first entry, so that the reads
+        // after the next resets take the entries of the reads in flight.
+        $display("memctl_tb: quiet core reset, then reads only");
+        #(core_period * 0.3);
+        core_rst_n = 1'b0;
+        clear_counts();
+        core_cycles(4);
+        #(core_period * 0.3);
+        core_rst_n = 1'b1;
+        while (!host_cmd_ready) core_cycles(1);
+        write_percent = 0;
+      end
       traffic = 1;
       while (return_due.size() < (FIFO_DEPTH < 3 ? FIFO_DEPTH : 3)) core_cycles(1);
       #(core_period * 0.3);
