@@ -936,7 +936,7 @@ proc eco::route_edited {block dir changes} {
 
     # fill and write the routed block
     set start [clock milliseconds]
-    eco::refill [file tail $dir]
+    eco::refill [file tail [file dirname [file normalize $dir]]]
     dict set times fill [eco::seconds_since $start]
     eco::filter_changes $changes [file join $dir changes.tcl] [dict keys $withdrawn]
 
@@ -964,21 +964,99 @@ proc eco::routable_nets {names} {
     return $out
 }
 
-# Fill the gaps that removed fill left, with the fill masters the block uses
+# Fill again where the applied changes removed fill and no cell stands now,
+# widest filler first, with the fill masters the input used
 proc eco::refill {tag} {
     variable fill_masters
     if {![info exists fill_masters] || [llength $fill_masters] == 0} {
         return 0
     }
     set block [ord::get_db_block]
-    set before [llength [$block getInsts]]
-    filler_placement -prefix ECO_FILL_${tag}_ $fill_masters
-    set added {}
-    foreach inst [$block getInsts] {
-        if {[string match ECO_FILL_${tag}_* [$inst getName]]} {
-            eco::connect_supplies $inst
-            lappend added $inst
+    set db [ord::get_db]
+
+    # areas that fill was removed from, by row
+    set cleared {}
+    foreach record [eco::applied_records] {
+        foreach command [dict get $record undo] {
+            if {[lindex $command 0] ne "eco::restore_fill"} {
+                continue
+            }
+            lassign $command -> name master x y orient
+            set width [[$db findMaster $master] getWidth]
+            dict lappend cleared $y [list $x [expr {$x + $width}] $orient]
         }
     }
-    return [llength $added]
+    if {[dict size $cleared] == 0} {
+        return 0
+    }
+
+    # cells that stand in each row now
+    set standing {}
+    foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        dict lappend standing [$box yMin] [list [$box xMin] [$box xMax]]
+    }
+
+    set masters [lsort -integer -decreasing -index 1 [lmap name $fill_masters {
+        list $name [[$db findMaster $name] getWidth]
+    }]]
+    set count 0
+    dict for {y spans} $cleared {
+        foreach span [lsort -integer -index 0 $spans] {
+            lassign $span xlo xhi orient
+
+            # free pieces of the span
+            set pieces [list [list $xlo $xhi]]
+            if {[dict exists $standing $y]} {
+                foreach cell [dict get $standing $y] {
+                    lassign $cell cell_xlo cell_xhi
+                    set next {}
+                    foreach piece $pieces {
+                        lassign $piece a b
+                        if {$cell_xhi <= $a || $cell_xlo >= $b} {
+                            lappend next $piece
+                            continue
+                        }
+                        if {$cell_xlo > $a} {
+                            lappend next [list $a $cell_xlo]
+                        }
+                        if {$cell_xhi < $b} {
+                            lappend next [list $cell_xhi $b]
+                        }
+                    }
+                    set pieces $next
+                }
+            }
+
+            # fill each piece
+            foreach piece $pieces {
+                lassign $piece x end
+                while {$x < $end} {
+                    set placed 0
+                    foreach entry $masters {
+                        lassign $entry master width
+                        if {$x + $width <= $end} {
+                            set name ECO_FILL_${tag}_[incr count]
+                            while {[$block findInst $name] ne "NULL"} {
+                                set name ECO_FILL_${tag}_[incr count]
+                            }
+                            set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+                            $inst setOrient $orient
+                            $inst setLocation $x $y
+                            $inst setPlacementStatus PLACED
+                            eco::connect_supplies $inst
+                            dict lappend standing $y [list $x [expr {$x + $width}]]
+                            set x [expr {$x + $width}]
+                            set placed 1
+                            break
+                        }
+                    }
+                    if {!$placed} {
+                        break
+                    }
+                }
+            }
+        }
+    }
+    return $count
 }

@@ -19,6 +19,15 @@ check apply_overlap {[lindex [dict get $withdrawn 4] 0] eq "illegal_placement"} 
 check apply_dependant {[lindex [dict get $withdrawn 5] 0] eq "dependant"}
 check apply_unknown_master {[lindex [dict get $withdrawn 7] 0] eq "apply_error"}
 set block_db [ord::get_db_block]
+proc check_placement_problems {} {
+    set file [file join $::out check_placement.rpt]
+    file delete $file
+    catch {check_placement -report_file_name $file} message
+    if {[string match "*fail*" [string tolower $message]] || [string match "*error*" [string tolower $message]]} {
+        return [list $message]
+    }
+    return {}
+}
 proc fill_under {names} {
     set block [ord::get_db_block]
     set found {}
@@ -79,6 +88,47 @@ dict for {name words} $before {
     }
 }
 check route_others_held {[llength $moved] == 0} "moved: [lrange $moved 0 5]"
+
+# fill stands again where it was cleared, and nowhere else changed
+proc fill_boxes {def_file} {
+    set boxes {}
+    foreach line [split [eco::read_text $def_file] "\n"] {
+        if {[regexp {^\s*- \S+ ((?:FILLER|DECAP)\S*) .*PLACED \( (\d+) (\d+) \)} $line -> master x y]} {
+            lappend boxes [list $x $y $master]
+        }
+    }
+    return $boxes
+}
+set start_fill [fill_boxes [file join $out start.def]]
+set routed_fill [fill_boxes $routed_def]
+set removed [lmap box $start_fill {expr {$box in $routed_fill ? [continue] : $box}}]
+set added [lmap box $routed_fill {expr {$box in $start_fill ? [continue] : $box}}]
+proc width_of {master} {
+    return [[[ord::get_db] findMaster $master] getWidth]
+}
+set inside 1
+set added_width 0
+foreach box $added {
+    lassign $box x y master
+    incr added_width [width_of $master]
+    set within 0
+    foreach old $removed {
+        lassign $old old_x old_y old_master
+        if {$old_y == $y && $x >= $old_x && $x + [width_of $master] <= $old_x + [width_of $old_master]} {
+            set within 1
+        }
+    }
+    set inside [expr {$inside && $within}]
+}
+set removed_width 0
+foreach box $removed {
+    incr removed_width [width_of [lindex $box 2]]
+}
+
+# cleared width = new and grown cells on it + new fill (eco_r1_c2 and eco_r1_c6 are 270 wide, output53 grew by 54)
+check refill_only_cleared {[llength $added] > 0 && $inside} "removed $removed added $added"
+check refill_fills_gaps {$removed_width == $added_width + 270 + 270 + 54} "removed $removed_width, added $added_width"
+check refill_legal {[llength [check_placement_problems]] == 0} [check_placement_problems]
 
 # every routed net is whole, and the check sees a cut wire
 set entries [eco::def_entries [eco::def_section [eco::read_text $routed_def] NETS]]
