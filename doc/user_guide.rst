@@ -167,8 +167,9 @@ own, with a release only if that fails once more. A stop of the detailed router 
 without an access point (DRT-1231) withdraws the change that owns the pin,
 or, where no change touches it, releases that pin's net. Markers between held
 nets alone were in the input and are left as they are. No round is passed on
-with an open. Fill is placed again in the gaps after routing, with the filler
-masters that the input used. ``DIR/roundN/route/work`` keeps each attempt's
+with an open. After routing, fill is placed again only in the spans that the
+applied changes cleared and no cell now covers, widest filler first, with the
+filler masters that the input used. ``DIR/roundN/route/work`` keeps each attempt's
 DEF, log and result.
 
 Extraction
