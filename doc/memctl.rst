@@ -427,7 +427,23 @@ address accepted before it, unless a reset took that write.
 
 The scheduler issues at most one command every second core cycle. Its bank
 state tracks which row it has opened in each bank. The timers that make the
-commands legal for the memory are on the PHY side.
+commands legal for the memory are on the PHY side, in PHY-side cycles, so the
+scheduler never waits for them.
+
+The ordering rules and the reset rules were model-checked in Murphi before
+the scheduler was written (``make model``). The checks name three hazards of
+a pick stage that reads the window and bank state and updates them a cycle
+later: picking an entry that is already on its way, picking against a bank
+state that an activate or precharge on its way will change, and blocking a
+new entry on one that leaves in the same cycle. The scheduler has none of
+them, because a pick removes its entry from the window and updates the bank
+state in the cycle of the pick, and the window is refilled only in the write
+cycles, while picks happen in the read cycles.
+
+Two commands to one address share a bank and a row, so they are either both
+row hits or both not, and the older one always wins the pick. Rule 1 therefore
+already follows from rule 2, and the blocking recorded at refill changes no
+pick. It is kept so that rule 1 does not depend on the pick policy.
 
 PHY side
 ^^^^^^^^
@@ -870,6 +886,56 @@ the status of every later read is known.
      - one and two flipped bits in each lane, correction switched off, and
        errors under random traffic
 
+Faults of the ordering models
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The Murphi models find a counterexample for each fault planted in them. Each
+has its own case in the smoke test, and ``make -f
+tests/cases/memctl/Makefile.smoke model-faults`` plants the same fault in a
+copy of the RTL and runs those cases on it. The faults are listed in
+``tests/cases/memctl/tb/model_faults.tsv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault in the models
+     - fault planted in the RTL
+     - runs
+     - result
+   * - a command passes an older one to the same address
+     - blocking ignored
+     - ``ordering``, ``traffic``
+     - not visible, since the pick policy keeps same-address order (see
+       `Ordering rules`_)
+   * - the same, with a policy that may pick any command
+     - blocking ignored and the youngest command picked first
+     - ``ordering``, ``traffic``
+     - caught (reads return other data)
+   * - the host port opens right after a core reset, without the drain
+     - no fence requested after a core reset
+     - ``core_reset``, ``core_reset_coremux``
+     - caught (old reads delivered to new reads in the same entries)
+   * - a PHY reset leaves issued reads waiting
+     - waiting reads not aborted
+     - ``phy_reset``
+     - caught (the run hangs)
+   * - the core takes read returns while it drains
+     - returns stored during the drain
+     - ``core_reset``, ``core_reset_coremux``
+     - not visible, since such a return can only fill a free entry, which the
+       next accepted read overwrites
+   * - the pick stage picks an entry already on its way
+     - a picked entry stays in the window
+     - ``traffic``
+     - caught (commands issued again, the run hangs)
+   * - the pick stage ignores an activate or precharge on its way
+     - bank state not updated at the pick
+     - ``traffic``
+     - caught (activate of an open bank)
+
+The model's fault of a new entry blocked by one leaving in the same cycle has
+no counterpart, because refills and picks never share a cycle.
+
 Smoke test
 ^^^^^^^^^^
 
@@ -877,9 +943,10 @@ You run the smoke test from the project's root:
 
 .. code-block:: sh
 
-   make -f tests/cases/memctl/Makefile.smoke            # lint, synth, smoke
-   make -f tests/cases/memctl/Makefile.smoke bad-input  # must report a failure
-   make -f tests/cases/memctl/Makefile.smoke cells      # ORFS synthesis counts
+   make -f tests/cases/memctl/Makefile.smoke               # lint, synth, smoke
+   make -f tests/cases/memctl/Makefile.smoke bad-input     # must report a failure
+   make -f tests/cases/memctl/Makefile.smoke model-faults  # planted faults
+   make -f tests/cases/memctl/Makefile.smoke cells         # ORFS synthesis counts
 
 The runs are those of the bench in ``tests/cases/memctl/design.json``, so
 signoff's bench check runs the same ones. Each prints its progress and ends
