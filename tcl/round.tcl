@@ -106,11 +106,14 @@ proc eco::write_block_file {block file design_files} {
     eco::write_text $file "[join $lines \n]\n"
 }
 
-# Read newly extracted parasitics in place of the loaded ones
+# Read newly extracted parasitics in place of the loaded ones. The re-time
+# reads its SPEF again after an estimate, so it is told the new files too.
 proc eco::reload_parasitics {spefs} {
+    variable current_spef
     dict for {corner file} $spefs {
         eco::read_spef_file $corner $file
     }
+    set current_spef $spefs
 }
 
 # The check loop: apply, re-time, let the engine withdraw, until a pass
