@@ -12,9 +12,9 @@ module memctl_sram #(
   output logic [WIDTH-1:0]         read_data
 );
 
-  // pick the smallest macro that holds the entry
+  // pick the smaller macro that holds the entry, 64x21 or 256x32
   localparam bit SHALLOW = DEPTH <= 64 && WIDTH <= 21;
-  localparam int MACRO_WIDTH = SHALLOW ? 21 : WIDTH <= 32 ? 32 : 34;
+  localparam int MACRO_WIDTH = SHALLOW ? 21 : 32;
   localparam int MACRO_ABITS = SHALLOW ? 6 : 8;
 
   logic [MACRO_WIDTH-1:0] macro_in, macro_out;
@@ -28,12 +28,8 @@ module memctl_sram #(
     fakeram7_64x21 u_macro (
       .clk(clk), .ce_in(enable), .we_in(write), .addr_in(macro_address),
       .wd_in(macro_in), .rd_out(macro_out));
-  end else if (MACRO_WIDTH == 32) begin : g_256x32
+  end else begin : g_256x32
     fakeram7_256x32 u_macro (
-      .clk(clk), .ce_in(enable), .we_in(write), .addr_in(macro_address),
-      .wd_in(macro_in), .rd_out(macro_out));
-  end else begin : g_256x34
-    fakeram7_256x34 u_macro (
       .clk(clk), .ce_in(enable), .we_in(write), .addr_in(macro_address),
       .wd_in(macro_in), .rd_out(macro_out));
   end
