@@ -213,7 +213,8 @@ have.
 Host response port (``core_clk``)
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-Every accepted read gets exactly one response, in acceptance order.
+Every accepted read gets exactly one response, in acceptance order, unless a
+core reset comes first.
 ``host_rsp_valid`` stays high with stable outputs until ``host_rsp_ready``
 is sampled high.
 
@@ -395,8 +396,7 @@ The SRAMs have a single port, so the core alternates between a write cycle
 refilled, a command issued, a response read out). ``host_cmd_ready`` can
 therefore be high in every second cycle at most. It is low while any of
 these holds: the core or the PHY side is in reset, a drain after a core reset
-is in progress, the command queue is full, or the command's buffer has no
-free entry.
+is in progress, the command queue is full, or either buffer is full.
 
 The scheduler sees a window of ``QUEUE_DEPTH`` commands in flip-flops,
 refilled from the head of the command queue in acceptance order. When a
