@@ -254,9 +254,21 @@ proc eco::load_block {block args} {
         }
     }
 
+    # The first corner read links the netlist, and the other corner's cells
+    # are mapped onto it arc by arc. The FF RVT library has non-unate XOR,
+    # XNOR and half-adder arcs that the SS library lacks, so the fast corner
+    # is read first: its arcs then all time as in a fast-only session.
     eco::step "read Liberty" {
         suppress_message STA 1212
-        foreach path [dict get $block libraries] {
+        set order {}
+        foreach corner [lreverse [dict get $block corners]] {
+            foreach path [eco::liberty_files $block $corner] {
+                if {$path ni $order} {
+                    lappend order $path
+                }
+            }
+        }
+        foreach path $order {
             eco::read_input $path Liberty {read_liberty $path}
         }
         set library_of {}

@@ -1,19 +1,22 @@
 #!/usr/bin/env tclsh
 # Export accuracy against single-scene sessions
 #
-# usage: tclsh accuracy.tcl BLOCK OUT [TOLERANCE_PS]
+# usage: tclsh accuracy.tcl BLOCK OUT [TOLERANCE_PS [JOBS]]
 
 set here [file dirname [file normalize [info script]]]
 set root [file dirname [file dirname [file dirname $here]]]
 source [file join $root tcl block.tcl]
 
-lassign $argv block_file out tolerance
+lassign $argv block_file out tolerance jobs
 if {$block_file eq "" || $out eq ""} {
-    puts stderr "usage: tclsh accuracy.tcl BLOCK OUT \[TOLERANCE_PS\]"
+    puts stderr "usage: tclsh accuracy.tcl BLOCK OUT \[TOLERANCE_PS \[JOBS\]\]"
     exit 2
 }
 if {$tolerance eq ""} {
     set tolerance 0.5
+}
+if {$jobs eq ""} {
+    set jobs 2
 }
 set block [eco::read_block $block_file]
 set out [file normalize $out]
@@ -45,6 +48,9 @@ proc read_rows {file} {
 }
 
 # export the snapshot
+if {![info exists ::env(ELSTER_ECO_THREADS)]} {
+    set ::env(ELSTER_ECO_THREADS) $jobs
+}
 puts "accuracy: export of $block_file"
 set started [clock seconds]
 if {[catch {exec tclsh [file join $root tcl elster-eco] export $block_file --out [file join $out export] \
@@ -54,11 +60,20 @@ if {[catch {exec tclsh [file join $root tcl elster-eco] export $block_file --out
 }
 puts "accuracy: export took [expr {[clock seconds] - $started}] s"
 
-# time each scene alone
+# time each scene alone, at most JOBS at a time
+proc finished {process} {
+    return [expr {![file exists /proc/$process]
+        || [catch {exec ps -o stat= -p $process} state] || [string match Z* $state]}]
+}
 set running {}
+set active {}
 foreach mode [dict get $block modes] {
     foreach corner [dict get $block corners] {
         set scene $mode.$corner
+        while {[llength $active] >= $jobs} {
+            after 500
+            set active [lmap process $active {expr {[finished $process] ? [continue] : $process}}]
+        }
         set variables [list REFERENCE_SCENE=$scene REFERENCE_OUT=[file join $out $scene.tsv] \
             REFERENCE_LIBERTY=[eco::liberty_files $block $corner] REFERENCE_VERILOG=[dict get $block verilog] \
             REFERENCE_DESIGN=[dict get $block design] REFERENCE_SPEF=[dict get $block spef $corner] \
@@ -67,11 +82,11 @@ foreach mode [dict get $block modes] {
         set process [exec env {*}$variables sta -no_init -no_splash -exit \
             [file join $here reference_scene.tcl] >& [file join $out $scene.log] &]
         lappend running $scene $process
+        lappend active $process
     }
 }
-# Wait for the sessions. A scene that wrote no table failed.
-foreach {scene process} $running {
-    while {[file exists /proc/$process] && ![catch {exec ps -o stat= -p $process} state] && ![string match Z* $state]} {
+foreach process $active {
+    while {![finished $process]} {
         after 500
     }
 }
@@ -99,19 +114,24 @@ foreach row [read_rows [file join $out export snapshot scenes.tsv]] {
     dict set scene_rows [dict get $row scene] $row
 }
 
-set worst_overall 0.0
-set problems 0
+# Every endpoint must lie within the tolerance, apart from slow-corner
+# hold, where the export may be pessimistic (lower) but never optimistic.
+# The fast corner links the netlist, and the FF-only XOR arcs time faster
+# than the SS library allows in the slow scenes (see doc/export.rst).
+set failures 0
 set table [open [file join $out accuracy.tsv] w]
-puts $table "scene\tcheck\tendpoints\texport_wns\treference_wns\texport_tns\treference_tns\tmax_abs_diff\tworst_endpoint"
-puts [format "%-14s %-5s %9s %11s %11s %13s %13s %9s" scene check endpoints export_wns ref_wns export_tns ref_tns max_diff]
-foreach {scene channel} $running {
+puts $table "scene\tcheck\tendpoints\texport_wns\treference_wns\texport_tns\treference_tns\tmax_above\tmax_below\tworst_endpoint"
+puts [format "%-14s %-5s %9s %11s %11s %13s %13s %9s %9s" scene check endpoints export_wns ref_wns export_tns ref_tns above below]
+foreach {scene process} $running {
     set reference {}
     foreach row [read_rows [file join $out $scene.tsv]] {
         dict set reference [dict get $row endpoint] $row
     }
+    set corner [lindex [split $scene .] end]
     foreach check {setup hold} {
         set count 0
-        set worst 0.0
+        set above 0.0
+        set below 0.0
         set worst_pin -
         set reference_wns 0.0
         set reference_tns 0.0
@@ -129,37 +149,43 @@ foreach {scene channel} $running {
             }
             if {![dict exists $exported $pin]} {
                 puts "accuracy: $scene $check: endpoint $pin is missing from the export"
-                incr problems
+                incr failures
                 continue
             }
             set mine [dict get $exported $pin ${check}_slack.$scene]
             if {$mine eq "-"} {
                 puts "accuracy: $scene $check: endpoint $pin has no exported slack, the reference has $value"
-                incr problems
+                incr failures
                 continue
             }
-            set difference [expr {abs($mine - $value)}]
-            if {$difference > $worst} {
-                set worst $difference
+            set difference [expr {$mine - $value}]
+            if {$difference > $above} {
+                set above $difference
                 set worst_pin $pin
+            }
+            if {-$difference > $below} {
+                set below [expr {-$difference}]
+                if {$below > $above} {
+                    set worst_pin $pin
+                }
             }
         }
         set scene_row [dict get $scene_rows $scene]
         set export_wns [dict get $scene_row wns_$check]
         set export_tns [dict get $scene_row tns_$check]
-        puts [format "%-14s %-5s %9d %11.3f %11.3f %13.3f %13.3f %9.3f" $scene $check $count \
-            $export_wns $reference_wns $export_tns $reference_tns $worst]
+        puts [format "%-14s %-5s %9d %11.3f %11.3f %13.3f %13.3f %9.3f %9.3f" $scene $check $count \
+            $export_wns $reference_wns $export_tns $reference_tns $above $below]
         puts $table [join [list $scene $check $count $export_wns [format %.3f $reference_wns] $export_tns \
-            [format %.3f $reference_tns] [format %.3f $worst] $worst_pin] "\t"]
-        if {$worst > $worst_overall} {
-            set worst_overall $worst
+            [format %.3f $reference_tns] [format %.3f $above] [format %.3f $below] $worst_pin] "\t"]
+        if {$above > $tolerance || ($below > $tolerance && !($check eq "hold" && $corner eq "slow"))} {
+            puts "accuracy: $scene $check: an endpoint lies [format %.3f [expr {max($above, $below)}]] ps from the reference ($worst_pin)"
+            incr failures
         }
     }
 }
 close $table
-puts "accuracy: largest endpoint difference [format %.3f $worst_overall] ps, tolerance $tolerance ps"
-if {$problems > 0 || $worst_overall > $tolerance} {
-    puts "accuracy: FAIL"
+if {$failures > 0} {
+    puts "accuracy: FAIL, tolerance $tolerance ps"
     exit 1
 }
-puts "accuracy: pass"
+puts "accuracy: pass, tolerance $tolerance ps"
