@@ -1,4 +1,4 @@
-# Murphi models, run outside CI
+# Murphi models of the scheduler's ordering, run outside CI
 
 model:
-	$(MAKE) -C model model MODEL_BUILD=$(BUILD)/model
+	$(MAKE) -C $(ROOT)/model model MODEL_BUILD=$(BUILD)/model
