@@ -22,6 +22,7 @@ constexpr double kInf = std::numeric_limits<double>::infinity();
 constexpr double kDefaultSlew = 10.0;       // ps, used where the snapshot gives no transition
 constexpr double kCreditTolerance = 0.01;   // ps, a listed path is still the pin's worst within this
 constexpr long kVisitLimit = 2000000;       // pins one bound may visit before the edit is refused
+constexpr double kNegligible = 1e-3;        // ps; a branch that loses no more than this is not followed
 const double kLn9 = std::log(9.0);
 
 bool known(double value) { return value > -0.5 * kNone && value < 0.5 * kNone; }
@@ -125,9 +126,10 @@ struct ScenePerturbation {
   std::map<int, Loss> local;                      // seen by every path through the pin
   std::map<int, Electrical> electrical;           // existing pins whose slew or load changes
   std::vector<PinEffect> new_pins;                // pins of inserted cells
+  std::set<int> evaluated;                        // outputs whose every incoming arc is in arcs
 
-  void addArc(int from, int to, const Loss& loss) {
-    if (!loss.zero()) arcs[{from, to}].add(loss);
+  void addArc(int from, int to, const Loss& loss, bool keep_zero = false) {
+    if (!loss.zero() || keep_zero) arcs[{from, to}].add(loss);
   }
   void addLocal(int pin, const Loss& loss) {
     if (!loss.zero()) local[pin].add(loss);
@@ -197,7 +199,7 @@ struct Predictor::State {
   // scratch of the slack bounds, two entries per pin (rise, fall)
   mutable std::vector<int> forward_stamp, backward_stamp;
   mutable std::vector<double> forward_bound, forward_loss, backward_bound, backward_loss;
-  mutable std::vector<char> forward_active, backward_active;
+  mutable std::vector<char> forward_active, backward_active, forward_complete;
   mutable std::vector<int> forward_touched, backward_touched;
   mutable int stamp = 0;
   std::vector<std::multiset<double>> setup_values, hold_values;  // endpoint slacks per scene
@@ -214,14 +216,23 @@ struct Predictor::State {
   void computeLevels();
   void computeFigures();
 
-  double slack(int pin, int scene, bool setup) const {
-    const Pin& p = current.pins[pin];
-    return setup ? p.setup_slack[scene] : p.hold_slack[scene];
+  // worst slack per scene and check in flat arrays, kept equal to current.pins
+  std::vector<std::vector<double>> slack_table;  // index 2 * scene + (setup ? 0 : 1)
+  std::vector<char> is_clock;
+  std::vector<int> replaced_stamp;
+  int replaced_id = 0;
+
+  double slack(int pin, int scene, bool setup) const { return slack_table[2 * scene + (setup ? 0 : 1)][pin]; }
+  void setSlack(int pin, int scene, bool setup, double value) {
+    slack_table[2 * scene + (setup ? 0 : 1)][pin] = value;
+    Pin& p = current.pins[pin];
+    (setup ? p.setup_slack[scene] : p.hold_slack[scene]) = value;
   }
+  bool replaced(int pin) const { return replaced_stamp[pin] == replaced_id; }
   // The worst slack through a pin as a floor for the old slack of a path through it. A clock pin's
   // slack describes the clock network, not the data paths launched from it, so it gives none.
   double tightening(int pin, int scene, bool setup) const {
-    if (current.pins[pin].clock) return -kInf;
+    if (is_clock[pin]) return -kInf;
     double value = slack(pin, scene, setup);
     return known(value) ? value : -kInf;
   }
@@ -546,7 +557,7 @@ void Predictor::State::driverChange(EditModel& model, int scene, int out, const 
       delay_shift.first = std::min(delay_shift.first, early);
       delay_shift.second = std::max(delay_shift.second, late);
     }
-    perturbation.addArc(from, out, loss);
+    perturbation.addArc(from, out, loss, true);
     for (int edge = 0; edge < 2; ++edge) {
       if (old_timing.found[edge]) old_slew[edge] = std::max(old_slew[edge], old_timing.slew_max[edge]);
       if (hi.found[edge]) new_slew_hi[edge] = std::max(new_slew_hi[edge], hi.slew_max[edge]);
@@ -554,6 +565,7 @@ void Predictor::State::driverChange(EditModel& model, int scene, int out, const 
     }
   }
   if (!known(delay_shift.second)) delay_shift = {0, 0};
+  perturbation.evaluated.insert(out);
   for (int edge = 0; edge < 2; ++edge) {
     slew_shift.hi[edge] = new_slew_hi[edge] - old_slew[edge];
     slew_shift.lo[edge] = new_slew_lo[edge] - old_slew[edge];
@@ -561,7 +573,7 @@ void Predictor::State::driverChange(EditModel& model, int scene, int out, const 
 
   // electrical state of the output
   Electrical& e = perturbation.electrical[out];
-  e.slew = slewAt(out, scene) + std::max(0.0, slew_shift.largest());
+  e.slew = std::max(0.0, slewAt(out, scene) + slew_shift.largest());
   e.cap = load_hi;
   e.max_slew = pin.max_slew[scene];
   e.max_cap = pin.max_cap[scene];
@@ -1250,34 +1262,52 @@ EditModel Predictor::State::model(const Edit& edit) const {
 // ---------------------------------------------------------------------------------------------
 // Slack bounds
 
-// Loss of one listed path under the edit, or NaN when the edit removes the path as listed
+// Loss of one listed path under the edit, or NaN when the path no longer follows the netlist.
+// A path that lists only driver pins gets each missing input pin back from the connectivity.
 double Predictor::State::pathLoss(const EditModel& model, int scene, bool setup, int path_index) const {
   const ScenePerturbation& perturbation = model.scenes[scene];
   const std::vector<PathPoint>& points = current.paths[path_index].points;
-  auto arcLoss = [&](const std::map<std::pair<int, int>, Loss>& arcs, int from, int to, int edge) -> const Loss* {
-    auto found = arcs.find({from, to});
-    (void)edge;
-    return found == arcs.end() ? nullptr : &found->second;
+  auto linked = [&](int from, int to) {
+    int cell = current.pins[from].cell;
+    if (cell >= 0 && cell == current.pins[to].cell && isOutput(to) && !isOutput(from)) return true;
+    for (const Link& link : fanin[to])
+      if (link.pin == from) return true;
+    return false;
   };
 
+  // pins and edges of the path, with missing input pins restored
+  std::vector<std::pair<int, int>> pins;
+  for (const PathPoint& point : points) {
+    int pin = point.pin, edge = point.edge == 'f' ? 1 : 0;
+    if (!pins.empty() && !linked(pins.back().first, pin)) {
+      int from = pins.back().first, between = -1;
+      for (const Link& link : fanout[from])
+        if (linked(link.pin, pin)) between = link.pin;
+      if (between < 0) return std::nan("");
+      pins.emplace_back(between, pins.back().second);
+    }
+    pins.emplace_back(pin, edge);
+  }
+
   double total = 0;
-  for (size_t k = 0; k < points.size(); ++k) {
-    int pin = points[k].pin;
-    int edge = points[k].edge == 'f' ? 1 : 0;
+  for (size_t k = 0; k < pins.size(); ++k) {
+    auto [pin, edge] = pins[k];
 
     // a composite arc from two points back replaces this point's arc and local change
-    bool bypassed = k >= 1 && k + 1 < points.size() && model.replaced.count(points[k + 1].pin) &&
-                    perturbation.composite.count({points[k - 1].pin, points[k + 1].pin});
+    bool bypassed = k >= 1 && k + 1 < pins.size() && replaced(pins[k + 1].first) &&
+                    perturbation.composite.count({pins[k - 1].first, pins[k + 1].first});
     if (bypassed) continue;
 
     if (k >= 1) {
-      if (model.replaced.count(pin)) {
-        const Loss* loss = arcLoss(perturbation.composite, points[k - 1].pin, pin, edge);
-        if (!loss && k >= 2) loss = arcLoss(perturbation.composite, points[k - 2].pin, pin, edge);
-        if (!loss) return std::nan("");
-        total += loss->edge(setup, edge);
-      } else if (const Loss* loss = arcLoss(perturbation.arcs, points[k - 1].pin, pin, edge)) {
-        total += loss->edge(setup, edge);
+      if (replaced(pin)) {
+        auto found = perturbation.composite.find({pins[k - 1].first, pin});
+        if (found == perturbation.composite.end() && k >= 2)
+          found = perturbation.composite.find({pins[k - 2].first, pin});
+        if (found == perturbation.composite.end()) return std::nan("");
+        total += found->second.edge(setup, edge);
+      } else {
+        auto found = perturbation.arcs.find({pins[k - 1].first, pin});
+        if (found != perturbation.arcs.end()) total += found->second.edge(setup, edge);
       }
     }
     auto local = perturbation.local.find(pin);
@@ -1334,6 +1364,7 @@ BoundResult Predictor::State::forward(const EditModel& model, int scene, bool se
     if (forward_stamp[pin] == stamp) continue;
     forward_stamp[pin] = stamp;
     forward_active[2 * pin] = forward_active[2 * pin + 1] = 0;
+    forward_complete[pin] = 0;
     forward_touched.push_back(pin);
     if (++result.visited > kVisitLimit) {
       result.aborted = true;
@@ -1343,12 +1374,15 @@ BoundResult Predictor::State::forward(const EditModel& model, int scene, bool se
     double floor = tightening(pin, scene, setup);
     double bound[2] = {kInf, kInf}, loss[2] = {-kInf, -kInf};
     bool any[2] = {false, false};
+    // A source whose every path changed passes on its gain as well, so a driver that speeds up
+    // is credited to the new cell it now drives.
     auto contribute = [&](int from, unsigned char mask, const double arc_loss[2]) {
+      bool complete = forward_stamp[from] == stamp && forward_complete[from];
       for (int out = 0; out < 2; ++out) {
         for (int in = 0; in < 2; ++in) {
           if (!allowed(mask, in, out)) continue;
           double from_bound = tightening(from, scene, setup), from_loss = 0;
-          if (active(from, in)) {
+          if (active(from, in) || (complete && forward_loss[2 * from + in] > -kInf)) {
             from_bound = forward_bound[2 * from + in];
             from_loss = forward_loss[2 * from + in];
           }
@@ -1363,7 +1397,7 @@ BoundResult Predictor::State::forward(const EditModel& model, int scene, bool se
     auto changed = into.find(pin);
     if (changed != into.end())
       for (const Changed& entry : changed->second) contribute(entry.from, entry.mask, entry.loss);
-    if (!model.replaced.count(pin)) {
+    if (!replaced(pin)) {
       static const double none[2] = {0, 0};
       for (const Link& link : fanin[pin]) {
         if (!anyActive(link.pin)) continue;
@@ -1374,8 +1408,9 @@ BoundResult Predictor::State::forward(const EditModel& model, int scene, bool se
       }
     }
 
-    // every incoming arc changed: a load moved behind a new cell, or each fanin in the changed set
-    bool all_changed = model.replaced.count(pin) != 0;
+    // every incoming arc changed: a load moved behind a new cell, a driver whose arcs were all
+    // looked up again, or each fanin in the changed set
+    bool all_changed = replaced(pin) || perturbation.evaluated.count(pin) != 0;
     if (!all_changed && changed != into.end() && !fanin[pin].empty()) {
       all_changed = true;
       for (const Link& link : fanin[pin]) {
@@ -1399,12 +1434,13 @@ BoundResult Predictor::State::forward(const EditModel& model, int scene, bool se
 
     bool carries = false, safe_everywhere = true;
     double worst = kInf, worst_any = kInf;
+    forward_complete[pin] = all_changed && any[0] && any[1];
     for (int edge = 0; edge < 2; ++edge) {
+      forward_bound[2 * pin + edge] = any[edge] ? bound[edge] : kInf;
+      forward_loss[2 * pin + edge] = any[edge] ? loss[edge] : -kInf;
       if (!any[edge]) continue;
-      forward_bound[2 * pin + edge] = bound[edge];
-      forward_loss[2 * pin + edge] = loss[edge];
       worst_any = std::min(worst_any, bound[edge]);
-      if (loss[edge] <= 0) continue;
+      if (loss[edge] <= kNegligible) continue;
       forward_active[2 * pin + edge] = 1;
       carries = true;
       worst = std::min(worst, bound[edge]);
@@ -1425,7 +1461,7 @@ BoundResult Predictor::State::forward(const EditModel& model, int scene, bool se
 
     if (cut_off && safe_everywhere && level[pin] > last_target) continue;
     for (const Link& link : fanout[pin])
-      if (!model.replaced.count(link.pin)) queue.emplace(level[link.pin], link.pin);
+      if (!replaced(link.pin)) queue.emplace(level[link.pin], link.pin);
     auto composites = composite_from.find(pin);
     if (composites != composite_from.end())
       for (int next : composites->second) queue.emplace(level[next], next);
@@ -1463,7 +1499,7 @@ void Predictor::State::backward(const EditModel& model, int scene, bool setup) c
   using Entry = std::pair<double, int>;
   std::priority_queue<Entry> queue;
   auto pushSources = [&](int pin) {
-    if (!model.replaced.count(pin))
+    if (!replaced(pin))
       for (const Link& link : fanin[pin]) queue.emplace(level[link.pin], link.pin);
     auto found = into.find(pin);
     if (found != into.end())
@@ -1514,7 +1550,7 @@ void Predictor::State::backward(const EditModel& model, int scene, bool setup) c
     }
     static const double none[2] = {0, 0};
     for (const Link& link : fanout[pin]) {
-      if (model.replaced.count(link.pin) || std::find(counted.begin(), counted.end(), link.pin) != counted.end())
+      if (replaced(link.pin) || std::find(counted.begin(), counted.end(), link.pin) != counted.end())
         continue;
       contribute(link.pin, link.mask, none, false);
     }
@@ -1524,7 +1560,7 @@ void Predictor::State::backward(const EditModel& model, int scene, bool setup) c
       if (!any[edge]) continue;
       backward_bound[2 * pin + edge] = bound[edge];
       backward_loss[2 * pin + edge] = loss[edge];
-      if (loss[edge] <= 0) continue;
+      if (loss[edge] <= kNegligible) continue;
       backward_active[2 * pin + edge] = 1;
       carries = true;
     }
@@ -1549,6 +1585,9 @@ Prediction Predictor::State::predict(const Edit& edit, bool commit_mode, EditMod
     prediction.note = edit_model.note;
     return prediction;
   }
+
+  ++replaced_id;
+  for (int pin : edit_model.replaced) replaced_stamp[pin] = replaced_id;
 
   std::map<std::pair<int, int>, PinEffect> effects;
   auto effect = [&](int pin, int scene) -> PinEffect& {
@@ -1578,7 +1617,6 @@ Prediction Predictor::State::predict(const Edit& edit, bool commit_mode, EditMod
         return prediction;
       }
       std::map<int, double> after(bound.endpoints.begin(), bound.endpoints.end());
-      const std::vector<int>& bound_result_covered = bound.covered;
 
       // credit along listed paths whose worst slack is still their endpoint's
       std::set<int> affected;
@@ -1603,8 +1641,6 @@ Prediction Predictor::State::predict(const Edit& edit, bool commit_mode, EditMod
         for (int edge = 0; edge < 2; ++edge)
           if (forward_stamp[endpoint] == stamp && forward_active[2 * endpoint + edge])
             bound = std::min(bound, forward_bound[2 * endpoint + edge]);
-        if (std::find(bound_result_covered.begin(), bound_result_covered.end(), endpoint) != bound_result_covered.end())
-          bound = std::min(bound, after[endpoint]);
         after[endpoint] = std::min(value, bound);
       }
 
@@ -1709,21 +1745,19 @@ void Predictor::State::commitAnalysis(const EditModel& model, int scene, bool se
       credited[pin] = found == credited.end() ? candidate : std::min(found->second, candidate);
     }
   }
-  for (const auto& [pin, value] : credited) updates[pin] = value;
   for (const auto& [pin, value] : covered) updates[pin] = value;
+  for (const auto& [pin, value] : credited) updates[pin] = value;
   for (const auto& [path, value] : update.paths) path_slack[path] = value;
 
   // apply
   for (const auto& [pin, value] : updates) {
-    Pin& p = current.pins[pin];
-    double& target = setup ? p.setup_slack[scene] : p.hold_slack[scene];
-    if (p.endpoint) {
+    if (current.pins[pin].endpoint) {
       std::multiset<double>& values = setup ? setup_values[scene] : hold_values[scene];
-      auto found = values.find(target);
+      auto found = values.find(slack(pin, scene, setup));
       if (found != values.end()) values.erase(found);
       values.insert(value);
     }
-    target = value;
+    setSlack(pin, scene, setup, value);
   }
 }
 
@@ -1736,11 +1770,26 @@ void Predictor::State::resizeScratch() {
   backward_bound.resize(2 * count, 0);
   backward_loss.resize(2 * count, 0);
   forward_active.resize(2 * count, 0);
+  forward_complete.resize(count, 0);
   backward_active.resize(2 * count, 0);
   paths_at.resize(count);
   fanout.resize(count);
   fanin.resize(count);
   level.resize(count, 0);
+  replaced_stamp.resize(count, 0);
+  size_t known_pins = is_clock.size();
+  is_clock.resize(count, 0);
+  for (size_t p = known_pins; p < count; ++p) is_clock[p] = current.pins[p].clock;
+  slack_table.resize(2 * current.scenes.size());
+  for (size_t s = 0; s < current.scenes.size(); ++s) {
+    for (int check = 0; check < 2; ++check) {
+      std::vector<double>& table = slack_table[2 * s + check];
+      size_t from = table.size();
+      table.resize(count);
+      for (size_t p = from; p < count; ++p)
+        table[p] = check == 0 ? current.pins[p].setup_slack[s] : current.pins[p].hold_slack[s];
+    }
+  }
 }
 
 // Netlist change of a committed edit. New pins take the worst slack over the loads they now
@@ -1828,8 +1877,8 @@ void Predictor::State::applyStructure(const Edit& edit, const EditModel& model) 
         setup = std::min(setup, current.pins[load].setup_slack[s]);
         hold = std::min(hold, current.pins[load].hold_slack[s]);
       }
-      current.pins[target].setup_slack[s] = setup;
-      current.pins[target].hold_slack[s] = hold;
+      setSlack(target, static_cast<int>(s), true, setup);
+      setSlack(target, static_cast<int>(s), false, hold);
     }
   };
   std::vector<int> moved(edit.moved_loads.begin(), edit.moved_loads.end());
