@@ -444,13 +444,16 @@ V is a lower bound on the new slack of every changed path through q, and D the
 largest loss that any of them has taken so far. An endpoint's new slack is the
 smaller of its old slack and V. The bound holds whatever the paths that the
 snapshot does not list, which is why a degradation is never under-predicted by
-the propagation. A branch whose loss is zero or negative is not followed.
+the propagation. A branch that loses 0.001 ps or less is not followed. A pin
+whose every incoming arc changed, such as the driver of a split net, passes
+its gain on as well, because none of its paths is unchanged.
 
 A gain is counted in two cases only:
 
 * along the endpoint's listed worst path, while that path is still the
   endpoint's worst (its slack equals the endpoint's within 0.01 ps); the gain
-  is the exact change along the path, edge by edge;
+  is the exact change along the path, edge by edge, and a path that lists
+  only driver pins has its input pins restored from the connectivity;
 * at an endpoint whose every incoming arc changed, such as a register input
   moved behind a delay cell, because it has no unchanged path left.
 
