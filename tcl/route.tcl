@@ -359,12 +359,19 @@ proc eco::open_terminals {net shapes} {
     foreach link $links {
         eco::union parent {*}$link
     }
-    for {set i 0} {$i < $count} {incr i} {
+    # sweep the boxes in order of their left edge
+    set order [lsort -integer -index 1 [lmap i [lsearch -all $boxes *] {list $i [lindex $boxes $i 1]}]]
+    set sorted [lmap entry $order {lindex $entry 0}]
+    for {set a 0} {$a < $count} {incr a} {
+        set i [lindex $sorted $a]
         lassign [lindex $boxes $i] layer xlo ylo xhi yhi
-        for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
+        for {set b [expr {$a + 1}]} {$b < $count} {incr b} {
+            set j [lindex $sorted $b]
             lassign [lindex $boxes $j] other_layer other_xlo other_ylo other_xhi other_yhi
-            if {$layer eq $other_layer && $xlo <= $other_xhi && $other_xlo <= $xhi
-                    && $ylo <= $other_yhi && $other_ylo <= $yhi} {
+            if {$other_xlo > $xhi} {
+                break
+            }
+            if {$layer eq $other_layer && $ylo <= $other_yhi && $other_ylo <= $yhi} {
                 eco::union parent $i $j
             }
         }
