@@ -1,0 +1,68 @@
+# Tcl layer on the gcd development block
+
+These runs took the apply, ECO route, extraction and driver steps through the
+gcd development block (about 670 cells, two modes, slow and fast corners), to
+decide whether the held route and the replay can be trusted before the
+reduced memory controller exists. The block was built by
+`tests/cases/gcd/build.sh` into `build/gcd/start`.
+
+## Held route
+
+The edited nets are routed in a scratch session in which every other net is
+special metal, then spliced back. On the hand-written list
+`tests/cases/gcd_changes/basic.tcl` (run `build/t2/tooltest`, from
+`make tool-test`), four changes applied and three were refused: an overlap, its
+dependant and an unknown master. Six nets were routed in one attempt, 511
+others were held, and no held net's DEF routing changed. signoff's placement
+and routing checks (rules, opens, shorts) passed on that result and on the
+two-round result below.
+
+| step (gcd, 4 threads)        | seconds |
+|------------------------------|---------|
+| load the block               | 12.9    |
+| hold 511 nets as special     | 0.2     |
+| global route                 | 0.1     |
+| detailed route of 2 to 6 nets | 2.7 to 4.2 |
+| splice, fill, write          | 0.1     |
+
+Most of the detailed route is the router's pin access over every instance, so
+it grows with the block, not with the number of edited nets.
+
+A change whose new cell was walled in with M2 and M3 metal (run
+`build/t2/tt3`, `tests/tool/route_failure.tcl`) left two markers, kept them
+after seven nearby nets were released, and was withdrawn in the third attempt.
+The other changes then routed clean, and the walled change's nets got their
+input wiring back.
+
+## Extraction
+
+The round's SPEF was compared net by net (total capacitance, sum and count of
+resistors) with the SPEF that signoff extracted from the same database.
+
+| layout                                   | nets | nets that differ |
+|------------------------------------------|------|------------------|
+| ORFS gcd, own flow (`build/t2/gcd`)       | 490  | 0                |
+| two-round ECO result (`build/t2/fake/run3`) | 513  | 0                |
+
+## Driver and replay
+
+The driver ran three rounds with a stand-in engine and re-time (run
+`build/t2/fake/run3`, scripts under `build/t2/fake`, not committed): round 2
+started from round 1's routed DEF, round 3 accepted no change, and round 2
+was delivered. With the real engine and the work-in-progress re-time (run
+`build/t2/real1`), the engine planned one resize, the route took 3.3 s, round
+2 planned nothing, and round 1 was delivered (slow-corner TNS -2664.9 to
+-2663.6 ps in the tool's own view).
+
+In both runs, `elster-eco replay` of `final/changes.tcl` on the start DEF in
+a fresh session gave a `placement.tsv` and `connectivity.tsv` equal to the
+delivered block's.
+
+## Not checked
+
+- The DRT-1231 path (a router stop on a pin without an access point) was not
+  seen on gcd, so its withdrawal and release code has not run.
+- Nothing here measures run time at the reduced or full memory controller's
+  size.
+- The stand-in engine made the three-round run; its bars say nothing about
+  the engine.
