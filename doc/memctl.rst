@@ -323,8 +323,8 @@ most, and write data goes out in the same cycle as its write command.
    * - ``dfi_address``
      - out
      - ``ROW_BITS``
-     - row for an activate, column for a read or write, bit 10 set for a
-       precharge of all banks
+     - row for an activate, column for a read or write, 0 for a precharge
+       of one bank and only bit 10 set for a precharge of all banks
    * - ``dfi_wrdata_en``
      - out
      - 1
@@ -859,15 +859,18 @@ the status of every later read is known.
    * - run
      - what it covers
    * - ``traffic``
-     - random reads and writes with stalls on both host ports, partial
+     - random reads and writes over every bank, two rows in each, with
+       stalls on both host ports, partial
        writes and errors injected between rounds, with the PHY clock at 1,
        0.7 and 1.4 times the core's rate
    * - ``coremux``
      - the same traffic with ``phy_clk_sel`` = 1
    * - ``ordering``
      - read after write, write after write, write after read and read after
-       read to one address, row hits that may pass an older command, and
-       random traffic on 8 addresses
+       read to one address, row hits that may pass an older command, random
+       traffic on 8 addresses, the number of row hits that pass an older row
+       conflict with ``STARVE_LIMIT`` 255 and 1 and with ``ROW_HIT_FIRST``
+       clear, and full buffers behind a slow memory
    * - ``core_reset``, ``core_reset_coremux``
      - three core resets in mid-traffic with a read latency of 40 cycles, so
        reads return after the reset and must be dropped, one of them repeated

@@ -151,9 +151,10 @@ module memctl_phy #(
       dfi_wrdata_en <= 1'b0;
       dfi_rddata_en <= 1'b0;
       if (command_pop && kind != KIND_FENCE) begin
+        // A precharge carries no address, and bit 10 selects every bank.
         dfi_bank <= bank;
         dfi_address <= address;
-        if (kind == KIND_PREA) dfi_address[10] <= 1'b1;
+        if (kind == KIND_PRE || kind == KIND_PREA) dfi_address <= ROW_BITS'(kind == KIND_PREA) << 10;
         case (kind)
           KIND_ACT:   {dfi_cs_n, dfi_ras_n, dfi_cas_n, dfi_we_n} <= 4'b0011;
           KIND_PRE,

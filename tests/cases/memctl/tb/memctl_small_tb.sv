@@ -11,6 +11,7 @@ module memctl_small_tb;
   localparam int BANK_BITS  = 1;
   localparam int COL_BITS   = 4;
   localparam int BUFFER_DEPTH = 8;
+  localparam int QUEUE_DEPTH = 4;
   localparam int FIFO_DEPTH = 2;
   localparam int TAG_WIDTH  = 4;
 

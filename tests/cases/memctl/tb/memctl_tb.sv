@@ -11,6 +11,7 @@ module memctl_tb;
   localparam int BANK_BITS  = 4;
   localparam int COL_BITS   = 7;
   localparam int BUFFER_DEPTH = 64;
+  localparam int QUEUE_DEPTH = 16;
   localparam int FIFO_DEPTH = 16;
   localparam int TAG_WIDTH  = 8;
 

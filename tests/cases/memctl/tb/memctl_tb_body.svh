@@ -133,6 +133,7 @@
     int address;
     word_t data;
     logic [LANES-1:0] lanes;
+    int passed;
   } write_t;
 
   word_t allowed [int][$];
@@ -182,7 +183,7 @@
     if (flips.exists(address))
       for (int lane = 0; lane < LANES; lane++)
         if (lanes[lane]) flips[address][2*lane +: 2] = 0;
-    pending.push_back('{address, data, lanes});
+    pending.push_back('{address, data, lanes, 0});
     note_busy(address);
   endfunction
 
@@ -238,7 +239,7 @@
   command_t script [$];
   bit traffic = 0, holding = 0;
   int valid_percent = 70, write_percent = 50, partial_percent = 0;
-  int address_pool = 32;
+  int address_pool = 64;
   logic [TAG_WIDTH-1:0] next_tag = 0;
   int accepted_reads = 0, accepted_writes = 0, responses = 0, aborted = 0;
   longint core_cycle = 0;
@@ -247,11 +248,15 @@
     return (row << (BANK_BITS + COL_BITS)) | (bank << COL_BITS) | column;
   endfunction
 
-  // the pool spreads over up to four banks and two rows in each
-  localparam int POOL_BANKS = BANKS < 4 ? BANKS : 4;
-
+  // The pool takes two rows of a bank, then the next bank, then more
+  // columns, so that a small pool has row conflicts and a large one uses
+  // every bank. Rows and columns differ by bank to vary the address bits.
   function automatic int pool_address(int index);
-    return address_of(index % POOL_BANKS, (index / POOL_BANKS) % 2, index / (2 * POOL_BANKS));
+    int bank, row, column;
+    bank = (index / 2) % BANKS;
+    row = index % 2 == 0 ? 0 : (bank * 40503 + 12345) & ((1 << ROW_BITS) - 1);
+    column = (index / (2 * BANKS) + bank * 37) & ((1 << COL_BITS) - 1);
+    return address_of(bank, row, column);
   endfunction
 
   function automatic word_t random_word();
@@ -298,7 +303,7 @@
     end
   end
 
-  int stalled = 0, passed_writes = 0;
+  int stalled = 0, passed_writes = 0, most_passed = 0;
 
   always @(posedge core_clk) begin
     core_cycle++;
@@ -403,6 +408,8 @@
     if (found >= 0) begin
       checks++;
       if (found > 0) passed_writes++;
+      for (int i = 0; i < found; i++) pending[i].passed++;
+      if (pending[found].passed > most_passed) most_passed = pending[found].passed;
       if (pending[found].lanes != ~mask) fail($sformatf("write to %0h with lane mask %b", address, mask));
       else if (data_of(code) != merge(data_of(code), pending[found].data, ~mask))
         fail($sformatf("write to %0h carries data %h, expected %h", address, data_of(code), pending[found].data));
@@ -671,6 +678,29 @@
     script.push_back('{write, address, data, '1});
   endtask
 
+  // With slow timing and the command FIFO full, the window holds a row
+  // conflict and the row hits behind it, and the number of row hits that
+  // reach the DFI before the conflict shows the pick policy.
+  task automatic check_starvation(logic [31:0] config_value, int least, int most);
+    int bank;
+    bank = BANKS > 2 ? 2 : 1;
+    register_write(8'h04, config_value);
+    core_cycles(20);
+    most_passed = 0;
+    for (int i = 0; i < (FIFO_DEPTH < 3 ? 1 : FIFO_DEPTH / 3); i++)
+      push(1, address_of(bank == 1 ? 0 : BANKS - 1, i % 2, i), random_word());
+    push(1, address_of(bank, 0, 0), random_word());
+    push(1, address_of(bank, 1, 0), random_word());
+    for (int i = 1; i <= 12; i++) push(1, address_of(bank, 0, i), random_word());
+    settle(40000);
+    checks++;
+    if (most_passed < least || most_passed > most)
+      fail($sformatf("CORE_CONFIG %h: %0d row hits passed the conflict, expected %0d to %0d",
+                     config_value, most_passed, least, most));
+    else
+      $display("memctl_tb: CORE_CONFIG %h, %0d row hits passed the conflict", config_value, most_passed);
+  endtask
+
   task automatic test_ordering();
     int a = address_of(0, 0, 0), b = address_of(0, 1, 0), c = address_of(1, 0, 0);
     start(0);
@@ -707,6 +737,12 @@
     checks++;
     if (passed_writes == 0) fail("no write reached the DFI ahead of an older one");
     $display("memctl_tb: %0d writes reached the DFI ahead of an older write", passed_writes);
+    $display("memctl_tb: row hits against an older row conflict");
+    register_write(8'h00, timing(31, 31, 31));
+    check_starvation(32'h0000_ff03, QUEUE_DEPTH > 10 ? 8 : QUEUE_DEPTH - 2, 100);
+    check_starvation(32'h0000_0103, 0, 3);
+    check_starvation(32'h0000_0801, 0, 0);
+    register_write(8'h04, 32'h0000_0803);
     $display("memctl_tb: slow memory, so that the buffers fill");
     register_write(8'h00, timing(29, 30, 31));
     register_write(8'h04, 32'h0000_0801);
