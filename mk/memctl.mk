@@ -4,7 +4,7 @@ MEMCTL_CASE := $(ROOT)/tests/cases/memctl
 MEMCTL_FLOW := $(MEMCTL_CASE)/flow/flow.sh
 MEMCTL_CORES ?= 8
 
-.PHONY: memctl-start memctl-small-start memctl-trial memctl-small-trial memctl-judge-start memctl-small-judge-start
+.PHONY: memctl-start memctl-small-start memctl-trial memctl-small-trial memctl-measure
 
 # Routed starts
 memctl-start:
@@ -18,8 +18,17 @@ memctl-small-start:
 # Period trials, each in its own folder: make memctl-trial PERIOD=400 [UNTIL=grt]
 memctl-trial:
 	$(MEMCTL_FLOW) --config $(MEMCTL_CASE)/flow/config.mk --run $(BUILD)/memctl/trials/p$(PERIOD) \
-	    --period $(PERIOD) --until $(or $(UNTIL),gds) --cores $(MEMCTL_CORES)
+	    --start $(BUILD)/memctl/trials/p$(PERIOD)/start --period $(PERIOD) --until $(or $(UNTIL),gds) \
+	    --cores $(MEMCTL_CORES)
 
 memctl-small-trial:
 	$(MEMCTL_FLOW) --config $(MEMCTL_CASE)/flow/config_small.mk --run $(BUILD)/memctl-small/trials/p$(PERIOD) \
-	    --period $(PERIOD) --until $(or $(UNTIL),gds) --cores $(MEMCTL_CORES)
+	    --start $(BUILD)/memctl-small/trials/p$(PERIOD)/start --period $(PERIOD) --until $(or $(UNTIL),gds) \
+	    --cores $(MEMCTL_CORES)
+
+# Judge measure of a routed folder: make memctl-measure RESULT=DIR OUT=DIR [TOP=memctl] [BLOCK=FILE]
+MEMCTL_TOP = $(or $(TOP),memctl)
+memctl-measure:
+	signoff run signoff/memctl.toml -D result=$(RESULT) -D top=$(MEMCTL_TOP) -D sdc=$(RESULT)/sdc \
+	    --only parasitics --out $(OUT)/signoff
+	tclsh tcl/judge/measure.tcl --block $(or $(BLOCK),$(RESULT)/$(MEMCTL_TOP).block) --out $(OUT)/measure $(OUT)/signoff

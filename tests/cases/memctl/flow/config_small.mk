@@ -7,7 +7,7 @@ export DESIGN_NAME = memctl_small
 export DESIGN_NICKNAME = memctl_small
 
 # floorplan
-export DIE_AREA = 0 0 96 58
-export CORE_AREA = 2.16 2.16 93.84 55.84
+export DIE_AREA = 0 0 104.22 55.62
+export CORE_AREA = 2.16 2.16 102.06 53.46
 export MEMCTL_SRAM_ROWS = bottom
 

@@ -18,6 +18,7 @@ mkdir -p "$start/sdc"
 for ext in odb def v gds; do
     cp "$results/6_final.$ext" "$start/$design.$ext"
 done
+cp "$results/1_2_yosys.v" "$start/$design.synth.v"
 cp "$run"/sdc/func.sdc "$run"/sdc/coremux.sdc "$start/sdc/"
 cp "$run/times.tsv" "$start/times.tsv"
 

@@ -8,8 +8,14 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set channel [expr {round($::env(MEMCTL_SRAM_CHANNEL) * $dbu)}]
-set site_width [expr {round(0.054 * $dbu)}]
 set track [expr {round(0.048 * $dbu)}]
+
+# Start every macro 0.51 um before a VSS strap of the platform's M5 grid
+# (pitch 5.4 um, at x = 2.4 + 5.4k on this core), so that the strap pair
+# crosses its M4 supply pins. A pair that meets only the macro's edge leaves
+# its VDD unconnected (PSM-0069).
+set strap_pitch [expr {round(5.4 * $dbu)}]
+set strap_start [expr {round((2.4 - 0.51) * $dbu)}]
 
 # Collect the macros, widest first
 set macros {}
@@ -30,7 +36,7 @@ foreach entry $macros {
     foreach other $rows {
         if {$next($other) < $next($row)} { set row $other }
     }
-    set x [expr {(($next($row) + $channel + $site_width - 1) / $site_width) * $site_width}]
+    set x [expr {$strap_start + (($next($row) + $channel - $strap_start + $strap_pitch - 1) / $strap_pitch) * $strap_pitch}]
     if {$row eq "bottom"} {
         set y [$core yMin]
     } else {

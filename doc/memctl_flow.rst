@@ -1,0 +1,389 @@
+Memory controller stock flow and judge
+======================================
+
+The memory controller (``memctl``, see the memory controller specification)
+is taken through the stock ORFS flow on the asap7 platform. The routed and
+extracted result is the start on which the ECO tool is measured, and the
+judge described at the end of this guide measures the start and every result
+made from it. The flow is run twice from the same RTL: at full size (top
+``memctl``) and in the reduced configuration (top ``memctl_small``) that CI
+uses.
+
+Running the flow
+----------------
+
+You build the starts with make from the top of the checkout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - result
+   * - ``make memctl-start``
+     - full-size start in ``build/memctl/start/``
+   * - ``make memctl-small-start``
+     - reduced start in ``build/memctl-small/start/``
+   * - ``make memctl-trial PERIOD=PS [UNTIL=STAGE]``
+     - a period trial in ``build/memctl/trials/pPS/``
+   * - ``make memctl-small-trial PERIOD=PS [UNTIL=STAGE]``
+     - the same for the reduced configuration
+
+``MEMCTL_CORES`` sets the cores given to ORFS (8 by default). The driver,
+``tests/cases/memctl/flow/flow.sh``, runs the ORFS stages synth, floorplan,
+place, cts, grt, route, finish and gds in turn. Each stage leaves a stamp
+that holds the SHA-256 of its inputs (the RTL, the SDCs, the flow settings
+and hook scripts that the stage reads) chained with the stamp of the stage
+before it. A stage is run again only when that hash changes, so an edit of a
+hook used after the tree keeps synthesis, floorplan and placement. Every ORFS
+database stays in ``RUN/orfs/results``, and each stage's log and run time are
+in ``RUN/STAGE.log`` and ``RUN/times.tsv``.
+
+A trial writes its own copies of the two SDCs with ``core_period`` and
+``phy_period`` set to ``PERIOD`` and ``reg_period`` to twice that, and leaves
+the committed SDCs alone.
+
+The start folder holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``DESIGN.odb``, ``DESIGN.def``, ``DESIGN.v``, ``DESIGN.gds``
+     - the routed block (ORFS ``6_final``)
+   * - ``DESIGN.synth.v``
+     - the synthesized netlist, which equivalence checks compare against
+   * - ``slow.spef``, ``fast.spef``
+     - parasitics, extracted as the judge extracts them
+   * - ``sdc/func.sdc``, ``sdc/coremux.sdc``
+     - the constraints of the start
+   * - ``DESIGN.block``
+     - the block file, in the format of the ECO tool's specification
+   * - ``times.tsv``
+     - run time of each stage, in seconds
+
+The parasitics come from ``tests/cases/memctl/flow/start.tcl``, which runs
+the same commands as signoff's own extraction: the cut resistances that
+signoff uses for ASAP7 (17.2 ohm for V1 to V3, 11.8 for V4 and V5, 8.2 for V6
+and V7, 6.3 for V8 and V9), ``define_process_corner -ext_model_index 0 X``,
+``extract_parasitics`` with the platform's ``rcx_patterns.rules`` and
+``write_spef``. The platform has one rules set, so ``slow.spef`` and
+``fast.spef`` are the same file.
+
+Flow settings
+-------------
+
+The settings are in ``tests/cases/memctl/flow/config.mk``, and
+``config_small.mk`` changes only the top and the floorplan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setting
+     - value
+   * - libraries
+     - ``ASAP7_USE_VT``
+     - RVT LVT SLVT, so RVT gives the flip-flops, tie cells and clock buffers
+   * - libraries
+     - ``CORNERS``, ``SLOW_LIB_FILES``, ``FAST_LIB_FILES``
+     - slow and fast, with the WC and BC NLDM lists and the fakeram7 Liberty in
+       both
+   * - synthesis
+     - ``CORNER``
+     - WC
+   * - synthesis
+     - ``SYNTH_HDL_FRONTEND``
+     - slang
+   * - floorplan
+     - ``DIE_AREA``, ``CORE_AREA``
+     - see `Floorplan`_
+   * - floorplan
+     - ``MACRO_PLACEMENT_TCL``
+     - ``macro_place.tcl``, with ``MEMCTL_SRAM_CHANNEL`` = 6 um
+   * - floorplan
+     - ``MACRO_PLACE_HALO``
+     - 2 um
+   * - place
+     - ``PLACE_DENSITY``
+     - 0.65
+   * - clock tree
+     - ``PRE_CTS_TCL``
+     - ``pre_cts.tcl``: clock wires estimated on M5
+   * - clock tree
+     - ``SKIP_CTS_REPAIR_TIMING``, ``POST_CTS_TCL``
+     - 1 and ``post_cts.tcl``, which reads the SDC again after
+       ``set ::clock_tree_built 1``, then repairs and legalizes
+   * - clock tree
+     - ``HOLD_SLACK_MARGIN``
+     - 10 ps
+   * - global route
+     - ``SKIP_INCREMENTAL_REPAIR``
+     - 0 (default), so design and timing are repaired after global routing
+   * - finish
+     - ``SKIP_REPORT_METRICS``
+     - 1
+
+Every repair step of the stock flow is on: the setup repair in the floorplan
+step, the design repair in placement, the setup and hold repair after the
+tree and the design and timing repair after global routing. Synthesis may
+pick LVT and SLVT cells, and the repair steps swap Vt as they need.
+
+The flow reads only ``func.sdc`` (``SDC_FILE``), so the stock flow times and
+repairs the func mode alone. The coremux mode is timed first by the judge.
+Because ``SDC_FILE`` is unset after synthesis, the flow passes the SDC's path
+to ``post_cts.tcl`` as ``MEMCTL_SDC``.
+
+Floorplan
+---------
+
+Each fakeram7 macro has every signal pin on its left edge, on M4, so the
+macros are not rotated. ``macro_place.tcl`` places them in R0 along the
+bottom edge of the core, and at full size also along the top edge, widest
+first, each on the shorter row. Every macro keeps a channel of at least
+``MEMCTL_SRAM_CHANNEL`` = 6 um on its left, which faces its pins and opens
+into the logic beside the row. Top-row macros are aligned to the M4 track
+pitch (0.048 um) so that their pins sit on tracks.
+
+A macro also starts 0.51 um before a VSS strap of the platform's M5 grid
+(pitch 5.4 um). A first placement without this rule left the VDD pins of a
+fakeram7_64x21, which is only 5.51 um wide, between two strap pairs, and the
+final report stopped with PSM-0069. The rule moves each macro by up to
+5.4 um, so a channel is 7.84 um wide between two 256x32 macros. With the
+2 um halo on each side, that leaves 3.84 um of rows beside the 43 inputs of a
+256x32 macro, 160 um2, against about 19 um2 for five BUFx2 on every input.
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - macros
+     - core (um)
+     - rows of macros
+   * - full
+     - 9 fakeram7_256x32, 3 fakeram7_64x21
+     - 120.042 x 146.88
+     - bottom and top
+   * - reduced
+     - 3 fakeram7_256x32, 3 fakeram7_64x21
+     - 99.9 x 51.3
+     - bottom
+
+At full size the synthesized standard cells take 6,471 um2 (46,193 cells).
+The flow's buffering, repair and clock tree usually add about a quarter, so
+about 8,100 um2 is expected after routing. With 3,344 um2 of macros, 65%
+utilization needs a core of about 17,600 um2. The two rows of macros need
+99.2 um of width, and a core of 2,223 sites (120.042 um) by 544 rows
+(146.88 um) gives 17,632 um2 with room to the right of both rows. The core
+margin is 2.16 um on every side.
+
+The reduced macros are 42 um tall and need 99.2 um of width in one row, so
+its core is set by them and cannot be as dense: 1,850 sites (99.9 um) by 190
+rows (51.3 um), which leaves nine rows above the macros.
+
+Constraints
+-----------
+
+``tests/cases/memctl/sdc/func.sdc`` and ``coremux.sdc`` are in ps and fF,
+and are arranged by clock and interface.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``phy_clk_sel``
+     - clocks
+   * - func
+     - 0 (case analysis)
+     - ``core_clk`` and ``phy_clk`` at the period P, ``reg_clk`` at 2P
+   * - coremux
+     - 1 (case analysis)
+     - ``core_clk`` at P, ``phy_side_clk`` generated on the mux output from
+       ``core_clk``, ``reg_clk`` at 2P
+
+In coremux the PHY side runs from ``core_clk`` through the mux cell. The
+generated clock ``phy_side_clk`` (``-combinational``) only names that clock,
+so that the DFI port budgets count from the PHY side's own registers, and it
+stays synchronous to ``core_clk``. Paths between the core and the PHY side
+are therefore timed as single-cycle paths in coremux, setup and hold, with no
+exception.
+
+Port budgets
+^^^^^^^^^^^^
+
+Every port budget counts from the mean clock arrival at the registers of its
+clock, through ``at_mean_arrival`` of ``/opt/signoff/sdc.tcl``, so the budgets
+hold before and after the tree. The host, DFI and register bus ports are each
+given 30% of their clock's period outside the block, as input delay and as
+output delay, with a minimum of 0. A path from an input to a register or from
+a register to an output then has 70% of the period inside the block, and a
+path straight through (the APB ``reg_pready`` and ``reg_pslverr`` decode) has
+40%. Inputs are driven by a BUFx2_ASAP7_75t_R, and every output has a 2 fF
+load.
+
+Uncertainty and derates
+^^^^^^^^^^^^^^^^^^^^^^^
+
+Clock uncertainty is 20 ps for setup and 10 ps for hold, on every clock. The
+clocks are propagated after the tree, so the uncertainty covers jitter and the
+difference between the flow's extraction and the judge's, not skew.
+
+Cell and net delays carry 5% early and late derates (0.95 and 1.05). The
+fakeram7 macros have only a typical Liberty view (0.7 V, 25 C), which serves
+both corners, so their cell delays carry 10% early and late derates
+(0.90 and 1.10) instead.
+
+Exceptions
+^^^^^^^^^^
+
+Every exception carries its reason in the SDC, right above it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - exception
+     - modes
+     - reason
+   * - ``set_case_analysis`` on ``phy_clk_sel``
+     - both
+     - selects the mode
+   * - ``set_max_delay -ignore_clock_latency`` P and ``set_false_path -hold``
+       from the three reset inputs
+     - both
+     - asynchronous inputs, each released through a ``sync_ff`` pair
+   * - ``set_max_delay -ignore_clock_latency`` (one period of the receiving
+       clock) and ``set_false_path -hold`` between clocks
+     - func: every pair of the three clocks; coremux: ``reg_clk`` and the
+       other two
+     - every crossing ends in a synchronizer or in a FIFO word or handshake
+       register that is held steady while it is read
+
+The crossing bound is one period of the receiving clock, tighter than the
+two periods that the memory controller specification allows, so that a
+Gray-code pointer's bits arrive within one receiving cycle of each other.
+There is no multicycle path and no false path inside one clock.
+
+Dont-touch
+^^^^^^^^^^
+
+Both SDCs mark dont-touch the synchronizer flops (``*sync_ff*``), the nets
+from every first stage to its second stage, the two cells of the PHY clock
+mux (``u_phy_clock_mux.u_mux`` and ``u_phy_clock_mux.u_select_inv``) and the
+nets on their pins. They are marked only when ``::clock_tree_built`` is 1,
+because before the tree the resizer must buffer the reset nets that reach the
+synchronizer flops (otherwise RSZ-3006 stops global placement) and the tree
+builder must reconnect their clock pins. The flow therefore protects them
+from the repair after the tree on, and a tool that reads the SDC must set
+``::clock_tree_built`` to 1 first, as signoff does.
+
+Names in the SDC start with ``*`` (for example ``*u_phy_clock_mux.u_mux``)
+so that the same file serves ``memctl`` and ``memctl_small``, whose
+instances sit under ``u_memctl``. Kit Liberty files must be read before the
+fakeram7 files, which are in ns and pF, so that the SDC's units are ps and
+fF.
+
+Choosing the period
+-------------------
+
+The period P is the one at which the routed block's slow-corner setup WNS in
+func, measured by the judge after routing and extraction, is 5 to 10% of P
+(negative). Each trial ran in its own folder.
+
+Judge
+-----
+
+Every result is judged by signoff and by the measure script, never by the
+flow or the tool's own timer.
+
+Signoff
+^^^^^^^
+
+``signoff/memctl.limits.toml`` holds the specification's part (kind, kit,
+planned cells, clocks, port budgets, crossing bound, resets), and
+``signoff/memctl.toml`` follows the implementation. Its ``[vars]`` name the
+result's folder (``result``), the start (``start``), the top (``top``) and
+the SDC folder (``sdc``), so one configuration judges the start, a rerun with
+no edits, the stock repair and the tool's result. The checks that bear on a
+result are timing, placement, routing, frozen, equiv and drc. A run empties
+its ``--out`` folder, so give every run its own:
+
+.. code-block:: sh
+
+   signoff run signoff/memctl.toml -D result=build/memctl/eco/final \
+       --only timing,placement,routing,frozen,equiv,drc \
+       --out build/memctl/judge/eco/signoff
+
+``[frozen]`` compares a result with the start's database. It keeps the
+ports, the logic (sizes, buffers and clones may differ), the clock tree, the
+placement of every start cell, the pins, their order and the outline. Leave
+frozen out when you judge the start itself, since signoff refuses a start
+that is the result. Every result folder needs ``TOP.odb`` and ``TOP.gds``.
+
+Measure script
+^^^^^^^^^^^^^^
+
+``tcl/judge/measure.tcl`` reads signoff's final netlist
+(``layout/final.v``) and parasitics (``parasitics/SS.spef`` for the slow
+corner and ``FF.spef`` for the fast one) from a signoff output folder, and
+the Liberty files and SDCs from the start's block file. It times each scene
+in a fresh ``sta`` process (``tcl/judge/scene.tcl``), with propagated clocks,
+on-chip variation and recovery and removal checks on, as signoff does.
+
+.. code-block:: sh
+
+   tclsh tcl/judge/measure.tcl --block build/memctl/start/memctl.block \
+       --out build/memctl/judge/eco/measure build/memctl/judge/eco/signoff
+   tclsh tcl/judge/bars.tcl --start build/memctl/judge/start/measure \
+       --rerun build/memctl/judge/rerun/measure build/memctl/judge/eco/measure
+
+For every scene (``func.slow``, ``func.fast``, ``coremux.slow``,
+``coremux.fast``) it writes WNS, TNS and the violating endpoints for setup
+and hold, slew, capacitance, fanout and pulse-width violations, and the
+standard-cell area without fill, decap, taps and macros, to
+``figures.tsv``, and every endpoint's slow-corner setup slack in both modes
+to ``setup_slack.tsv``. It also writes each dont-touch cell with its master
+and connections, and each dont-touch net with its pins, to
+``SCENE/dont_touch.tsv``, and takes router markers and failed DRC items from
+signoff's ``report.json``.
+
+The script stops with a message and exit code 2 on bad input: a missing
+netlist, SPEF or report, a block file without a corner or mode, a loaded net
+without parasitics, a report line that it cannot parse, or a parsed TNS or
+electrical count that differs from the timer's own.
+
+``bars.tcl`` prints the bar table of the ECO tool's specification (section
+Bars) for a result against the start and, when given, a rerun with no edits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bar
+     - met when
+   * - hold
+     - no fast-corner hold violator in either mode
+   * - slew, capacitance
+     - no violator in any scene
+   * - setup TNS
+     - slow-corner TNS summed over both modes at most 20% of the start's
+   * - setup WNS
+     - each mode's slow-corner WNS at or above the start's
+   * - other violations
+     - fast-corner setup, slow-corner hold, pulse width, fanout, router
+       markers and failed DRC items no more than the rerun's
+   * - area
+     - standard-cell area at most 3% above the start's
+   * - dont-touch
+     - every dont-touch cell and net has the start's master and connections
+
+It exits 0 when every judged bar is met, 1 when one is missed and 2 on bad
+input. Without a rerun the other violations are printed as not judged.
+
+Freeze
+------
+
+Once the start is chosen, ``tests/cases/memctl/frozen.sha256`` lists the
+SHA-256 of the RTL, the SDCs, the flow settings and scripts and the start's
+figures (``runs/memctl-start/figures.tsv``).
+``tests/cases/memctl/check_frozen.sh`` fails if any of them changed or a file
+was added to those folders, and ``check_frozen.sh --write`` writes the list
+again when a new start is chosen.
