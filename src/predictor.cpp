@@ -197,7 +197,7 @@ struct Predictor::State {
   int invented = 0;
 
   // scratch of the slack bounds, two entries per pin (rise, fall)
-  mutable std::vector<int> forward_stamp, backward_stamp;
+  mutable std::vector<int> forward_stamp, backward_stamp, queued_stamp, marked_stamp;
   mutable std::vector<double> forward_bound, forward_loss, backward_bound, backward_loss;
   mutable std::vector<char> forward_active, backward_active, forward_complete;
   mutable std::vector<int> forward_touched, backward_touched;
@@ -218,9 +218,10 @@ struct Predictor::State {
 
   // worst slack per scene and check in flat arrays, kept equal to current.pins
   std::vector<std::vector<double>> slack_table;  // index 2 * scene + (setup ? 0 : 1)
-  std::vector<char> is_clock;
+  std::vector<char> is_clock, is_endpoint;
   std::vector<int> replaced_stamp;
   int replaced_id = 0;
+  bool any_replaced = false;
 
   double slack(int pin, int scene, bool setup) const { return slack_table[2 * scene + (setup ? 0 : 1)][pin]; }
   void setSlack(int pin, int scene, bool setup, double value) {
@@ -228,7 +229,7 @@ struct Predictor::State {
     Pin& p = current.pins[pin];
     (setup ? p.setup_slack[scene] : p.hold_slack[scene]) = value;
   }
-  bool replaced(int pin) const { return replaced_stamp[pin] == replaced_id; }
+  bool replaced(int pin) const { return any_replaced && replaced_stamp[pin] == replaced_id; }
   // The worst slack through a pin as a floor for the old slack of a path through it. A clock pin's
   // slack describes the clock network, not the data paths launched from it, so it gives none.
   double tightening(int pin, int scene, bool setup) const {
@@ -1347,12 +1348,22 @@ BoundResult Predictor::State::forward(const EditModel& model, int scene, bool se
   using Entry = std::pair<double, int>;
   std::priority_queue<Entry, std::vector<Entry>, std::greater<Entry>> queue;
   double last_target = -kInf;
-  auto target = [&](int pin) {
+  auto push = [&](int pin) {
+    if (queued_stamp[pin] == stamp) return;
+    queued_stamp[pin] = stamp;
     queue.emplace(level[pin], pin);
+  };
+  auto target = [&](int pin) {
+    push(pin);
     last_target = std::max(last_target, level[pin]);
   };
   for (const auto& [pin, arcs] : into) target(pin);
   for (const auto& [pin, loss] : perturbation.local) target(pin);
+
+  // pins the edit names, so the lookups below are made only for them
+  for (const auto& [pin, arcs] : into) marked_stamp[pin] = stamp;
+  for (const auto& [pin, loss] : perturbation.local) marked_stamp[pin] = stamp;
+  for (int pin : perturbation.evaluated) marked_stamp[pin] = stamp;
 
   double safe = setup ? 0.0 : std::max(0.0, hold_guard);
   auto active = [&](int pin, int edge) { return forward_stamp[pin] == stamp && forward_active[2 * pin + edge]; };
@@ -1394,7 +1405,8 @@ BoundResult Predictor::State::forward(const EditModel& model, int scene, bool se
     };
 
     // changed arcs, then unchanged arcs from pins that carry changed paths
-    auto changed = into.find(pin);
+    bool marked = marked_stamp[pin] == stamp;
+    auto changed = marked ? into.find(pin) : into.end();
     if (changed != into.end())
       for (const Changed& entry : changed->second) contribute(entry.from, entry.mask, entry.loss);
     if (!replaced(pin)) {
@@ -1410,7 +1422,7 @@ BoundResult Predictor::State::forward(const EditModel& model, int scene, bool se
 
     // every incoming arc changed: a load moved behind a new cell, a driver whose arcs were all
     // looked up again, or each fanin in the changed set
-    bool all_changed = replaced(pin) || perturbation.evaluated.count(pin) != 0;
+    bool all_changed = replaced(pin) || (marked && perturbation.evaluated.count(pin) != 0);
     if (!all_changed && changed != into.end() && !fanin[pin].empty()) {
       all_changed = true;
       for (const Link& link : fanin[pin]) {
@@ -1421,7 +1433,7 @@ BoundResult Predictor::State::forward(const EditModel& model, int scene, bool se
     }
 
     // a change at the pin itself reaches every path through it, the unchanged ones too
-    auto local = perturbation.local.find(pin);
+    auto local = marked ? perturbation.local.find(pin) : perturbation.local.end();
     if (local != perturbation.local.end() && known(slack(pin, scene, setup))) {
       for (int edge = 0; edge < 2; ++edge) {
         double local_loss = local->second.edge(setup, edge);
@@ -1448,7 +1460,7 @@ BoundResult Predictor::State::forward(const EditModel& model, int scene, bool se
     }
 
     // An endpoint whose every path changed has its bound for all of them, so a gain counts too
-    if (current.pins[pin].endpoint && known(slack(pin, scene, setup))) {
+    if (is_endpoint[pin] && known(slack(pin, scene, setup))) {
       bool covered = all_changed || local != perturbation.local.end();
       if (covered && worst_any < kInf) {
         result.endpoints.emplace_back(pin, worst_any);
@@ -1461,10 +1473,10 @@ BoundResult Predictor::State::forward(const EditModel& model, int scene, bool se
 
     if (cut_off && safe_everywhere && level[pin] > last_target) continue;
     for (const Link& link : fanout[pin])
-      if (!replaced(link.pin)) queue.emplace(level[link.pin], link.pin);
+      if (!replaced(link.pin)) push(link.pin);
     auto composites = composite_from.find(pin);
     if (composites != composite_from.end())
-      for (int next : composites->second) queue.emplace(level[next], next);
+      for (int next : composites->second) push(next);
   }
   return result;
 }
@@ -1587,6 +1599,7 @@ Prediction Predictor::State::predict(const Edit& edit, bool commit_mode, EditMod
   }
 
   ++replaced_id;
+  any_replaced = !edit_model.replaced.empty();
   for (int pin : edit_model.replaced) replaced_stamp[pin] = replaced_id;
 
   std::map<std::pair<int, int>, PinEffect> effects;
@@ -1779,7 +1792,13 @@ void Predictor::State::resizeScratch() {
   replaced_stamp.resize(count, 0);
   size_t known_pins = is_clock.size();
   is_clock.resize(count, 0);
-  for (size_t p = known_pins; p < count; ++p) is_clock[p] = current.pins[p].clock;
+  is_endpoint.resize(count, 0);
+  queued_stamp.resize(count, 0);
+  marked_stamp.resize(count, 0);
+  for (size_t p = known_pins; p < count; ++p) {
+    is_clock[p] = current.pins[p].clock;
+    is_endpoint[p] = current.pins[p].endpoint;
+  }
   slack_table.resize(2 * current.scenes.size());
   for (size_t s = 0; s < current.scenes.size(); ++s) {
     for (int check = 0; check < 2; ++check) {
