@@ -285,7 +285,7 @@ struct Predictor::State {
   void backward(const EditModel& model, int scene, bool setup) const;
 
   Prediction predict(const Edit& edit, bool commit_mode, EditModel* keep);
-  void commitAnalysis(const EditModel& model, int scene, bool setup, const AnalysisUpdate& update,
+  void commitAnalysis(int scene, bool setup, const AnalysisUpdate& update,
                       const std::vector<std::pair<int, double>>& covered);
   void applyStructure(const Edit& edit, const EditModel& model);
   void resizeScratch();
@@ -1690,7 +1690,7 @@ Prediction Predictor::State::predict(const Edit& edit, bool commit_mode, EditMod
         backward(edit_model, scene, setup);
         std::vector<std::pair<int, double>> covered;
         for (int pin : bound.covered) covered.emplace_back(pin, after[pin]);
-        commitAnalysis(edit_model, scene, setup, update, covered);
+        commitAnalysis(scene, setup, update, covered);
       }
     }
 
@@ -1714,9 +1714,8 @@ Prediction Predictor::State::predict(const Edit& edit, bool commit_mode, EditMod
 //   min(S, W) - D+   (suffix bound, less the largest loss before the pin)
 // holds for every path through it, so the pin takes the better of the two, the worse edge, and
 // never more than its old value, unless a listed path that is its worst gets better.
-void Predictor::State::commitAnalysis(const EditModel& model, int scene, bool setup, const AnalysisUpdate& update,
+void Predictor::State::commitAnalysis(int scene, bool setup, const AnalysisUpdate& update,
                                       const std::vector<std::pair<int, double>>& covered) {
-  (void)model;
   std::unordered_map<int, double> updates;
   auto fActive = [&](int pin, int edge) { return forward_stamp[pin] == stamp && forward_active[2 * pin + edge]; };
   auto bActive = [&](int pin, int edge) { return backward_stamp[pin] == stamp && backward_active[2 * pin + edge]; };

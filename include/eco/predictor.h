@@ -25,8 +25,9 @@ struct Edit {
   std::vector<std::string> new_cells, new_nets;
 };
 
-// Predicted effect on one pin in one scene. Slack fields hold the new value for an endpoint
-// that the edit reaches, and the current value where only the other check changed.
+// Predicted effect on one pin in one scene. The slack fields hold the predicted value where the
+// edit reaches the endpoint and the current value otherwise; slew and cap are kNone where the
+// edit leaves them, and the limits are the ones that apply after the edit.
 struct PinEffect {
   int pin = -1;                // -1 for a pin of an inserted cell, named in new_pin
   std::string new_pin;         // e.g. "0/Y": inserted cell 0 (chain order), pin Y
