@@ -15,27 +15,44 @@ tclsh tests/faults/draw.tcl --engine 1 --tcl 1 --sdc 1  # add rows
 
 Each row is planted in its own copy of the tracked files in
 `build/faults/ID/tree`, and its catcher is run on that copy and on an
-unfaulted copy in `build/faults/base/tree`. A fault is caught when a check
-that passes on the unfaulted copy fails on the faulted one. Because some
-unit tests still fail, pass sets are compared rather than exit codes.
+unfaulted copy in `build/faults/base/CATCHER/tree`. The copies take the
+files as they are in the checkout, so they hold uncommitted edits too. A
+fault is caught when a check that passes on the unfaulted copy fails on the
+faulted one. Because some unit tests still fail, pass sets are compared
+rather than exit codes.
 
 | catcher | runs | caught when |
 |---|---|---|
-| unit | an incremental build of the copy in `build/faults/ID/engine`, then those ctest tests labelled `unit` that pass on the unfaulted copy | one of them fails |
+| unit | an incremental build of the copy in `build/faults/ID/engine`, then the ctest tests labelled `unit` that pass on the unfaulted copy | one of them fails |
 | tool | `tests/tool/apply_route.tcl` and `tests/tool/driver.sh` on a copy of the gcd start | a check that passes unfaulted fails, or its script ends without a result |
-| sdc | `signoff run --early` on the reduced memory controller start, with `--only sdc,constrained,exceptions` | one of the three checks passes unfaulted and fails |
+| sdc | `signoff run --early` on the routed start of the reduced memory controller | an item of the `sdc`, `constrained` or `exceptions` check passes unfaulted and fails |
 
-`tests/tool/route_failure.tcl` is left out of the tool catcher because one
-run of it takes about eleven minutes, so a fault that only it would see is
-reported as missed. A row whose copy does not build, whose anchor is not
-found exactly once, or whose catcher cannot run on the unfaulted copy stops
-the stage with an error. The runner prints one line per row and ends with
+signoff refuses `--only` together with `--early`, so the early run also
+judges the taps, which are not compared. `tests/tool/route_failure.tcl` is
+left out of the tool catcher because it routes a walled-in cell several
+times and one run of it took about eleven minutes when this stage was set
+up. A fault that only it would see is reported as missed.
+
+A row whose copy does not build, whose anchor is not found exactly once, or
+whose catcher cannot run on the unfaulted copy is reported as not judged.
+The runner prints its progress and one line per row, and ends with
 `N passed, N failed`, where a caught fault counts as passed. Its exit code is
-1 when any row is missed or could not be judged.
+1 when any row is missed or not judged.
 
 Results are kept with the SHA-256 of their inputs (every tracked file, the
-row, and the block or database that the catcher reads), so a rerun with
-nothing changed reuses them.
+row, and the gcd start or the database that the catcher reads), so a rerun
+with nothing changed reuses them.
+
+| option | default |
+|---|---|
+| `--jobs N` | 3 cores, one job for every four cores |
+| `--only ID` | every row that is `open` or `caught` |
+| `--table FILE` | `tests/faults/faults.tsv` |
+| `--out DIR` | `build/faults` |
+| `--gcd-start DIR` | `build/gcd/start` |
+| `--signoff-config FILE` | `signoff/memctl.toml`, with `-D` setting `result`, `start` and `top` to the reduced start |
+| `--signoff-database FILE` | `build/memctl-small/start/memctl_small.odb` |
+| `-D NAME=VALUE` | passed on to signoff, in place of the defaults above |
 
 ## Operators
 
