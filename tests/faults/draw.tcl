@@ -3,17 +3,19 @@
 
 package require Tcl 8.6
 
-set usage "usage: draw.tcl \[--seed N\] \[--engine N\] \[--tcl N\] \[--sdc N\] \[--table FILE\]"
+set usage "usage: draw.tcl \[--seed N\] \[--engine N\] \[--tcl N\] \[--sdc N\] \[--table FILE\] \[--commit REV\]"
 set here [file dirname [file normalize [info script]]]
 set root [file dirname [file dirname $here]]
 set table [file join $here faults.tsv]
 set seed ""
+set revision HEAD
 set counts {engine 0 tcl 0 sdc 0}
 foreach {option value} $argv {
     switch -- $option {
         --seed { set seed $value }
         --engine - --tcl - --sdc { dict set counts [string range $option 2 end] $value }
         --table { set table [file normalize $value] }
+        --commit { set revision $value }
         default { puts stderr $usage; exit 2 }
     }
 }
@@ -32,9 +34,9 @@ if {![string is integer -strict $seed]} {
 # deleted, true and false swapped. Constraints: a number scaled the way that
 # loosens the constraint, a command line deleted.
 set pools {
-    engine {language cpp catcher unit check * pattern {:(glob)src/*.cpp}}
-    tcl {language tcl catcher tool check * pattern {:(glob)tcl/*.tcl}}
-    sdc {language sdc catcher sdc check sdc pattern {:(glob)tests/cases/memctl/sdc/*.sdc}}
+    engine {language cpp catcher unit check * pattern {^src/[^/]*\.cpp$}}
+    tcl {language tcl catcher tool check * pattern {^tcl/[^/]*\.tcl$}}
+    sdc {language sdc catcher sdc check sdc pattern {^tests/cases/memctl/sdc/[^/]*\.sdc$}}
 }
 set operators {
     cpp {relational negate plus_minus constant delete true_false}
@@ -531,7 +533,7 @@ foreach row $rows {
 }
 
 # Draw
-set commit [string range [exec git -C $root rev-parse HEAD] 0 9]
+set commit [string range [exec git -C $root rev-parse $revision] 0 9]
 expr {srand($seed)}
 puts "draw: seed $seed on commit $commit"
 set added {}
@@ -542,8 +544,9 @@ foreach pool {engine tcl sdc} {
     }
     set language [dict get $pools $pool language]
     set pool_lines {}
-    foreach path [split [exec git -C $root ls-files -- [dict get $pools $pool pattern]] "\n"] {
-        set text [exec git -C $root show HEAD:$path]
+    set files [split [exec git -C $root ls-tree -r --name-only $commit] "\n"]
+    foreach path [lsearch -all -inline -regexp $files [dict get $pools $pool pattern]] {
+        set text [exec git -C $root show $commit:$path]
         lappend pool_lines {*}[candidates $language $path $text $taken]
     }
     puts "draw: $pool pool has [llength $pool_lines] candidate lines"

@@ -83,8 +83,10 @@ The pools are `src/*.cpp` for the engine, `tcl/*.tcl` for the Tcl layer and
 is a candidate when an operator applies to it and its trimmed text occurs
 once in its file. The draw picks a line at random from the pool, then one of
 its operators, then one place on the line. The seed and the commit go into
-the `drawn` column, so a draw can be repeated on that commit. Without
-`--seed` the draw takes one from the clock and prints it.
+the `drawn` column. `--commit REV` reads the pools at another commit, so a
+draw can be repeated with its seed and commit on a table that holds only the
+rows drawn before it. Without `--seed` the draw takes one from the clock and
+prints it.
 
 A draw only appends rows. Commit `faults.tsv` before the runner first
 plants a new row.
