@@ -31,7 +31,8 @@ while IFS=$'\t' read -r name settings expected; do
   fi
   source_file=$model_dir/$name.m
   label="$name $settings"
-  tag=$(tr ' =' '-' <<<"$settings" | tr 'A-Z' 'a-z')
+  tag=design
+  [[ "$settings" != - ]] && tag=$(tr ' =' '-' <<<"$settings" | tr 'A-Z' 'a-z')
 
   # set the constants of this variant, every one must exist
   variant=$(cat "$source_file")

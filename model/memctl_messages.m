@@ -14,10 +14,13 @@ const
   -- 3: the host port opens right after a core reset, without the drain
   -- 4: a PHY reset leaves issued reads waiting in the reorder buffer
   -- 5: the core takes read returns while it drains
+  -- 6: a PHY reset does not end a drain
   FAULT : 0;
 
 type
-  Addr       : 0..ADDRS-1;
+  -- Addresses are a scalarset, so Rumur folds states that differ only
+  -- by a swap of the addresses.
+  Addr       : scalarset(ADDRS);
   Value      : 0..VALUES-1;
   Tag        : 0..ROB_DEPTH-1;
   QueueIndex : 0..QUEUE_DEPTH-1;
@@ -379,11 +382,10 @@ begin
   ret_count := ret_count - 1;
   undefine ret_fifo[ret_count];
 
-  -- Discard every read return while draining, whatever its epoch. Two
-  -- resets in a row bring the epoch back to the value of reads still held
-  -- in the PHY, so the epoch check alone cannot tell them from new reads.
-  -- Any fence acknowledge ends the drain, because the core issues nothing
-  -- while it drains, and a late one from an earlier reset is dropped.
+  -- Discard every read return while draining, whatever its epoch, because
+  -- two resets in a row bring the epoch back to that of a read still held
+  -- by the PHY side. Any fence return ends the drain, since the core issues
+  -- nothing while it drains.
   if response.kind = RET_FENCE then
     draining := false;
   elsif (fence_pending | draining) & FAULT != 5 then
@@ -440,9 +442,14 @@ rule "core reset released"
 ==>
 begin
   core_in_reset := false;
-  epoch := !epoch;
-  if FAULT != 3 then
-    fence_pending := true;
+
+  -- Flip the epoch and drain, unless the PHY side is in reset, which holds
+  -- the epoch clear and leaves no old read behind.
+  if !core_sees_phy_rst then
+    epoch := !epoch;
+    if FAULT != 3 then
+      fence_pending := true;
+    endif;
   endif;
 end;
 
@@ -476,8 +483,11 @@ begin
       endif;
     endfor;
   endif;
-  fence_pending := false;
-  draining := false;
+  if FAULT != 6 then
+    fence_pending := false;
+    draining := false;
+  endif;
+  epoch := false;
 end;
 
 rule "PHY reset released"

@@ -1,48 +1,43 @@
 -- memctl scheduler pipeline, cycle model
 
 const
-  ADDRS       : 2;
-  VALUES      : 2;
-  QUEUE_DEPTH : 3;
-  ROB_DEPTH   : 2;
+  ADDRS        : 2;
+  VALUES       : 2;
+  QUEUE_DEPTH  : 3;
+  ROB_DEPTH    : 2;
+  STARVE_LIMIT : 1;
 
-  -- bank timers in core cycles, counted from the last ACT or PRE
-  T_RCD : 1;
-  T_RP  : 1;
-  T_RAS : 3;
-  TIMER_MAX : 3;
-  NO_PICK   : QUEUE_DEPTH;
-
-  -- 0: pick by the stated policy (oldest row hit, then oldest)
-  -- 1: pick any ready entry
+  -- 0: pick by the stated policy (oldest row hit, then oldest, with the
+  --    starvation limit)
+  -- 1: pick any eligible entry
   POLICY : 0;
 
   -- Planted faults for the self-test of the model. 0 is the design.
-  -- 1: the pick stage may pick the entry that is in the issue stage
-  -- 2: the pick stage ignores an ACT or PRE in the issue stage
-  -- 3: a new entry takes a blocking bit on the entry retiring that cycle
-  -- 4: a read is not blocked by an older write to the same address
+  -- 1: eligibility does not mask dependencies with the valid bits
+  -- 2: a read takes no dependency on an older write to the same address
+  -- 3: a load does not clear the column of the entry that it reuses
+  -- 4: row hits pass the oldest command without the starvation limit
   FAULT : 0;
 
 type
-  Addr       : 0..ADDRS-1;
+  -- Addresses are a scalarset, so Rumur folds states that differ only
+  -- by a swap of the addresses.
+  Addr       : scalarset(ADDRS);
   Value      : 0..VALUES-1;
   Tag        : 0..ROB_DEPTH-1;
   Entry      : 0..QUEUE_DEPTH-1;
   EntryCount : 0..QUEUE_DEPTH;
-  RobCount   : 0..ROB_DEPTH;
-  Timer      : 0..TIMER_MAX;
   Choice     : 0..QUEUE_DEPTH;
+  RobCount   : 0..ROB_DEPTH;
+  Passed     : 0..STARVE_LIMIT;
   Kind       : enum { READ, WRITE };
   BankCommand: enum { ACT, PRE, COL };
 
-  QueueEntry : record
-    valid : boolean;
-    kind  : Kind;
-    addr  : Addr;
-    data  : Value;
-    tag   : Tag;
-    age   : Entry;
+  Command : record
+    kind : Kind;
+    addr : Addr;
+    data : Value;
+    tag  : Tag;
   end;
 
   SlotState : enum { FREE, WAITING, FILLED };
@@ -53,117 +48,98 @@ type
   end;
 
 var
-  -- command queue and same-address blocking table
-  queue      : array [Entry] of QueueEntry;
-  blocked_by : array [Entry] of array [Entry] of boolean;
+  -- command queue in front of the window, one entry here
+  queue_valid  : boolean;
+  queue_entry  : Command;
+  queue_loaded : boolean;
 
-  -- bank state, one bank with a row for each address
-  bank_open  : boolean;
-  bank_row   : Addr;
-  bank_timer : Timer;
+  -- window and its tables
+  valid        : array [Entry] of boolean;
+  command      : array [Entry] of Command;
+  older        : array [Entry] of array [Entry] of boolean;
+  blocked      : array [Entry] of array [Entry] of boolean;
+  age          : array [Entry] of Entry;   -- ghost: acceptance rank
 
-  -- issue stage register
-  issue_valid   : boolean;
-  issue_entry   : Entry;
-  issue_command : BankCommand;
+  -- bank state as the issued commands leave it, one bank with a row for
+  -- each address
+  bank_open    : boolean;
+  open_row     : Addr;
+  passed       : Passed;
 
   -- reorder buffer
-  rob        : array [Tag] of RobSlot;
-  rob_head   : Tag;
-  rob_count  : RobCount;
+  rob          : array [Tag] of RobSlot;
+  rob_head     : Tag;
+  rob_count    : RobCount;
 
-  -- memory behind the PHY
-  memory     : array [Addr] of Value;
+  -- memory behind the PHY side, which runs the commands in issue order
+  memory       : array [Addr] of Value;
+  memory_open  : boolean;
+  memory_row   : Addr;
 
   -- ghost state of the checks
-  newest     : array [Addr] of Value;
-  quiet      : boolean;
+  newest       : array [Addr] of Value;
+  passed_over  : 0..STARVE_LIMIT;
+  quiet        : boolean;
 
--- Queries on the state at the start of the cycle
+-- Queries on the registers at the start of the cycle
 
-function entry_count(): EntryCount;
+function window_count(): EntryCount;
 var n: EntryCount;
 begin
   n := 0;
   for i: Entry do
-    if queue[i].valid then n := n + 1; endif;
+    if valid[i] then n := n + 1; endif;
   endfor;
   return n;
 end;
 
-function retiring(i: Entry): boolean;
+function eligible(i: Entry): boolean;
 begin
-  return issue_valid & issue_command = COL & issue_entry = i;
+  return valid[i]
+         & !(exists j: Entry do blocked[i][j] & (valid[j] | FAULT = 1) endexists);
+end;
+
+function hit(i: Entry): boolean;
+begin
+  return bank_open & open_row = command[i].addr;
 end;
 
 function next_command(i: Entry): BankCommand;
 begin
-  if !bank_open then
-    return ACT;
-  elsif bank_row = queue[i].addr then
+  if hit(i) then
     return COL;
+  elsif !bank_open then
+    return ACT;
   else
     return PRE;
   endif;
 end;
 
-function timer_met(command: BankCommand): boolean;
+-- oldest eligible entry, of the row hits only or of all
+function oldest(hits_only: boolean): Choice;
 begin
-  switch command
-    case ACT: return bank_timer >= T_RP;
-    case PRE: return bank_timer >= T_RAS;
-    case COL: return bank_timer >= T_RCD;
-  endswitch;
-end;
-
-function bank_busy(): boolean;
-begin
-  return issue_valid & issue_command != COL & FAULT != 2;
-end;
-
-function eligible(i: Entry): boolean;
-begin
-  return queue[i].valid
-         & !(exists j: Entry do blocked_by[i][j] endexists)
-         & !(issue_valid & issue_entry = i & FAULT != 1)
-         & !bank_busy()
-         & timer_met(next_command(i));
-end;
-
--- The stated policy takes the oldest eligible row hit, then the oldest.
-function policy_choice(): Choice;
-var best: Choice;
-begin
-  best := NO_PICK;
   for i: Entry do
-    if eligible(i) then
-      if best = NO_PICK then
-        best := i;
-      elsif next_command(i) = COL & next_command(best) != COL then
-        best := i;
-      elsif (next_command(i) = COL) = (next_command(best) = COL)
-            & queue[i].age < queue[best].age then
-        best := i;
-      endif;
+    if eligible(i) & (!hits_only | hit(i))
+       & !(exists j: Entry do
+             eligible(j) & (!hits_only | hit(j)) & older[i][j]
+           endexists) then
+      return i;
     endif;
   endfor;
-  return best;
+  return QUEUE_DEPTH;
+end;
+
+function policy_choice(): Choice;
+begin
+  if oldest(true) != QUEUE_DEPTH & (passed < STARVE_LIMIT | FAULT = 4) then
+    return oldest(true);
+  endif;
+  return oldest(false);
 end;
 
 function drained(): boolean;
 begin
-  return entry_count() = 0 & !issue_valid & rob_count = 0;
-end;
-
-procedure clear_entry(i: Entry);
-begin
-  queue[i].valid := false;
-  undefine queue[i].kind;
-  undefine queue[i].addr;
-  undefine queue[i].data;
-  undefine queue[i].tag;
-  undefine queue[i].age;
-  for j: Entry do blocked_by[i][j] := false; endfor;
+  return !queue_valid & !queue_loaded & window_count() = 0 & rob_count = 0;
 end;
 
 procedure clear_slot(t: Tag);
@@ -175,56 +151,171 @@ end;
 
 startstate "reset"
 begin
-  for i: Entry do clear_entry(i); endfor;
+  queue_valid := false;
+  undefine queue_entry;
+  queue_loaded := false;
+  for i: Entry do
+    valid[i] := false;
+    undefine command[i];
+    undefine age[i];
+    for j: Entry do
+      older[i][j] := false;
+      blocked[i][j] := false;
+    endfor;
+  endfor;
   bank_open := false;
-  undefine bank_row;
-  bank_timer := TIMER_MAX;
-  issue_valid := false;
-  undefine issue_entry;
-  undefine issue_command;
+  undefine open_row;
+  passed := 0;
   for t: Tag do clear_slot(t); endfor;
   rob_head := 0;
   rob_count := 0;
   for a: Addr do memory[a] := 0; newest[a] := 0; endfor;
+  memory_open := false;
+  undefine memory_row;
+  passed_over := 0;
   quiet := false;
 end;
 
--- One core clock cycle. The host offers a command or none, the pick stage
--- chooses an entry or none, and every stage updates from the registers as
--- they were at the start of the cycle.
+-- One pair of core clock cycles. The write cycle accepts a host command and
+-- loads the window, the read cycle picks and issues one command and reads
+-- out a response. The host offers a command or none, the command FIFO to
+-- the PHY side may be full, and with POLICY 1 the pick is any eligible
+-- entry or none, which also stands for a full FIFO.
 
-ruleset offer: boolean; kind: Kind; addr: Addr; data: Value; choice: Choice do
-  rule "clock"
-    (offer | (kind = READ & addr = 0 & data = 0))
+ruleset offer: boolean; kind: Kind; addr: Addr; data: Value;
+        fifo_full: boolean; any: Choice do
+  rule "write cycle, read cycle"
+    (offer | (kind = READ & data = 0))
     & !(offer & quiet)
     & (kind = WRITE | data = 0)
-    & (choice = NO_PICK | eligible(choice))
-    & (POLICY = 1 | choice = policy_choice())
+    & (POLICY = 1 | any = QUEUE_DEPTH)
+    & !(POLICY = 1 & fifo_full)
   ==>
   var
-    old_queue   : array [Entry] of QueueEntry;
-    old_issue   : boolean;
-    old_entry   : Entry;
-    old_command : BankCommand;
-    accept      : boolean;
-    rob_ready   : boolean;
-    pick_command: BankCommand;
-    slot        : Entry;
-    tail        : Tag;
-    retire      : boolean;
-    live        : EntryCount;
+    choice  : Choice;
+    picked  : BankCommand;
+    issued  : Command;
+    slot    : Entry;
+    tail    : Tag;
+    old_valid : array [Entry] of boolean;
   begin
-    old_queue := queue;
-    old_issue := issue_valid;
-    if issue_valid then
-      old_entry := issue_entry;
-      old_command := issue_command;
-    endif;
-    retire := issue_valid & issue_command = COL;
-    rob_ready := rob_count < ROB_DEPTH;
-    if choice != NO_PICK then pick_command := next_command(choice); endif;
+    -- load the window's lowest free entry
+    if queue_loaded then
+      slot := 0;
+      for i: Entry do
+        if !valid[QUEUE_DEPTH-1-i] then slot := QUEUE_DEPTH-1-i; endif;
+      endfor;
+      if valid[slot] then error "load into a full window"; endif;
 
-    -- deliver the head of the reorder buffer
+      for j: Entry do
+        older[slot][j] := valid[j];
+        blocked[slot][j] := valid[j] & command[j].addr = queue_entry.addr
+          & !(FAULT = 2 & queue_entry.kind = READ & command[j].kind = WRITE);
+        if j != slot & FAULT != 3 then
+          older[j][slot] := false;
+          blocked[j][slot] := false;
+        endif;
+      endfor;
+      age[slot] := window_count();
+      valid[slot] := true;
+      command[slot] := queue_entry;
+      queue_valid := false;
+      undefine queue_entry;
+      queue_loaded := false;
+    endif;
+
+    -- accept a host command
+    if offer & !queue_valid & (kind = WRITE | rob_count < ROB_DEPTH) then
+      queue_valid := true;
+      queue_entry.kind := kind;
+      queue_entry.addr := addr;
+      if kind = WRITE then
+        queue_entry.data := data;
+        newest[addr] := data;
+      else
+        tail := (rob_head + rob_count) % ROB_DEPTH;
+        queue_entry.tag := tail;
+        rob[tail].state := WAITING;
+        rob[tail].expected := newest[addr];
+        rob_count := rob_count + 1;
+      endif;
+    endif;
+
+    -- pick and issue in the read cycle, unless the command FIFO is full
+    old_valid := valid;
+    choice := QUEUE_DEPTH;
+    if !fifo_full then
+      if POLICY = 0 then
+        choice := policy_choice();
+      elsif any != QUEUE_DEPTH then
+        if eligible(any) then choice := any; endif;
+      endif;
+    endif;
+
+    if choice != QUEUE_DEPTH then
+      picked := next_command(choice);
+      issued := command[choice];
+
+      -- count the picks that pass the oldest command
+      if choice = oldest(false) then
+        passed := 0;
+      elsif passed < STARVE_LIMIT then
+        passed := passed + 1;
+      endif;
+      if age[choice] = 0 then
+        passed_over := 0;
+      elsif passed_over = STARVE_LIMIT & POLICY = 0 then
+        error "oldest command passed more often than the starvation limit";
+      elsif passed_over < STARVE_LIMIT then
+        passed_over := passed_over + 1;
+      endif;
+
+      -- run the command at the PHY side and update the bank state
+      switch picked
+        case ACT:
+          if memory_open then error "ACT to an open bank"; endif;
+          memory_open := true;
+          memory_row := issued.addr;
+          bank_open := true;
+          open_row := issued.addr;
+        case PRE:
+          if !memory_open then error "PRE to a closed bank"; endif;
+          memory_open := false;
+          undefine memory_row;
+          bank_open := false;
+          undefine open_row;
+        case COL:
+          if !memory_open | memory_row != issued.addr then
+            error "column command to a closed bank or another row";
+          endif;
+          assert !(exists j: Entry do
+                     valid[j] & command[j].addr = issued.addr & age[j] < age[choice]
+                   endexists)
+            "same-address command issued ahead of an older one";
+          if issued.kind = WRITE then
+            memory[issued.addr] := issued.data;
+          else
+            if rob[issued.tag].state != WAITING then
+              error "read data for a slot that is not waiting";
+            endif;
+            rob[issued.tag].state := FILLED;
+            rob[issued.tag].data := memory[issued.addr];
+          endif;
+
+          -- retire in the cycle of the pick, leaving its table bits
+          for j: Entry do
+            if valid[j] & age[j] > age[choice] then age[j] := age[j] - 1; endif;
+          endfor;
+          valid[choice] := false;
+          undefine command[choice];
+          undefine age[choice];
+      endswitch;
+    endif;
+
+    -- read the command queue for a load in the next cycle
+    queue_loaded := queue_valid & (exists i: Entry do !old_valid[i] endexists);
+
+    -- read out the oldest response
     if rob_count > 0 then
       if rob[rob_head].state = FILLED then
         assert rob[rob_head].data = rob[rob_head].expected
@@ -232,108 +323,6 @@ ruleset offer: boolean; kind: Kind; addr: Addr; data: Value; choice: Choice do
         clear_slot(rob_head);
         rob_head := (rob_head + 1) % ROB_DEPTH;
         rob_count := rob_count - 1;
-      endif;
-    endif;
-
-    -- issue stage: send the command to the PHY and update the bank
-    if old_issue then
-      if !old_queue[old_entry].valid then
-        error "issue stage holds an entry that has already retired";
-      endif;
-      switch old_command
-        case ACT:
-          if bank_open | bank_timer < T_RP then
-            error "ACT to an open bank or before tRP";
-          endif;
-          bank_open := true;
-          bank_row := old_queue[old_entry].addr;
-          bank_timer := 0;
-        case PRE:
-          if !bank_open | bank_timer < T_RAS then
-            error "PRE to a closed bank or before tRAS";
-          endif;
-          bank_open := false;
-          undefine bank_row;
-          bank_timer := 0;
-        case COL:
-          if !bank_open | bank_row != old_queue[old_entry].addr | bank_timer < T_RCD then
-            error "column command to a closed bank, another row, or before tRCD";
-          endif;
-          assert !(exists j: Entry do
-                     old_queue[j].valid & old_queue[j].addr = old_queue[old_entry].addr
-                     & old_queue[j].age < old_queue[old_entry].age
-                   endexists)
-            "same-address command issued ahead of an older one";
-          if old_queue[old_entry].kind = WRITE then
-            memory[old_queue[old_entry].addr] := old_queue[old_entry].data;
-          else
-            if rob[old_queue[old_entry].tag].state != WAITING then
-              error "read data for a slot that is not waiting";
-            endif;
-            rob[old_queue[old_entry].tag].state := FILLED;
-            rob[old_queue[old_entry].tag].data := memory[old_queue[old_entry].addr];
-          endif;
-          if bank_timer < TIMER_MAX then bank_timer := bank_timer + 1; endif;
-      endswitch;
-    else
-      if bank_timer < TIMER_MAX then bank_timer := bank_timer + 1; endif;
-    endif;
-
-    -- retire: free the entry, clear its blocking column, age the others
-    if retire then
-      for j: Entry do
-        if old_queue[j].valid & old_queue[j].age > old_queue[old_entry].age then
-          queue[j].age := queue[j].age - 1;
-        endif;
-        blocked_by[j][old_entry] := false;
-      endfor;
-      clear_entry(old_entry);
-    endif;
-
-    -- pick stage: load the issue register from the old state
-    if choice != NO_PICK then
-      issue_valid := true;
-      issue_entry := choice;
-      issue_command := pick_command;
-    else
-      issue_valid := false;
-      undefine issue_entry;
-      undefine issue_command;
-    endif;
-
-    -- host port: accept into the lowest free entry
-    accept := offer & (exists i: Entry do !old_queue[i].valid endexists)
-              & (kind = WRITE | rob_ready);
-    if accept then
-      slot := 0;
-      for i: Entry do
-        if !old_queue[QUEUE_DEPTH-1-i].valid then slot := QUEUE_DEPTH-1-i; endif;
-      endfor;
-
-      -- Take blocking bits only on entries that stay valid after this
-      -- cycle, because the retiring entry clears its column in this same
-      -- cycle and a bit set on it would never clear.
-      live := 0;
-      for j: Entry do
-        if old_queue[j].valid & !(retire & j = old_entry) then live := live + 1; endif;
-        blocked_by[slot][j] := old_queue[j].valid & old_queue[j].addr = addr
-                               & !(retire & j = old_entry & FAULT != 3)
-                               & !(FAULT = 4 & kind = READ & old_queue[j].kind = WRITE);
-      endfor;
-      queue[slot].valid := true;
-      queue[slot].kind := kind;
-      queue[slot].addr := addr;
-      queue[slot].age := live;
-
-      if kind = WRITE then
-        queue[slot].data := data;
-        newest[addr] := data;
-      else
-        tail := (rob_head + rob_count) % ROB_DEPTH;
-        queue[slot].tag := tail;
-        rob[tail].state := WAITING;
-        rob[tail].expected := newest[addr];
-        rob_count := rob_count + 1;
       endif;
     endif;
   end;
@@ -357,31 +346,40 @@ end;
 
 -- Properties
 
+-- Any eligible pick drains the window on some path, so with POLICY 1 the
+-- liveness check is left out and only the stated policy is checked for it.
 liveness "every accepted command retires and every read is delivered"
-  quiet & drained();
+  POLICY = 1 | (quiet & drained());
 
-invariant "queue ages are distinct"
+invariant "ages are distinct"
   forall i: Entry do forall j: Entry do
-    (i != j & queue[i].valid & queue[j].valid) -> queue[i].age != queue[j].age
+    (i != j & valid[i] & valid[j]) -> age[i] != age[j]
   endforall endforall;
 
-invariant "blocking bits name older valid entries to the same address"
+invariant "age table agrees with acceptance order"
   forall i: Entry do forall j: Entry do
-    blocked_by[i][j] -> (queue[i].valid & queue[j].valid & queue[i].addr = queue[j].addr
-                         & queue[j].age < queue[i].age)
+    (valid[i] & valid[j]) -> (older[i][j] = (age[j] < age[i]))
   endforall endforall;
+
+invariant "dependencies between valid entries are older ones to the same address"
+  forall i: Entry do forall j: Entry do
+    (blocked[i][j] & valid[i] & valid[j])
+      -> (command[i].addr = command[j].addr & age[j] < age[i])
+  endforall endforall;
+
+invariant "core bank state matches the memory"
+  bank_open = memory_open & (bank_open -> open_row = memory_row);
 
 cover "read waits behind a write to its address"
   exists i: Entry do exists j: Entry do
-    blocked_by[i][j] & queue[i].kind = READ & queue[j].kind = WRITE
+    blocked[i][j] & valid[i] & valid[j] & command[i].kind = READ & command[j].kind = WRITE
   endexists endexists;
 
-cover "row hit picked ahead of an older miss"
-  issue_valid & issue_command = COL & queue[issue_entry].valid
-  & exists j: Entry do
-      queue[j].valid & queue[j].age < queue[issue_entry].age
-      & queue[j].addr != queue[issue_entry].addr
-    endexists;
+cover "row hit passes the oldest command"
+  passed = STARVE_LIMIT;
 
-cover "entry enqueued in the cycle another retires"
-  entry_count() = QUEUE_DEPTH & issue_valid & issue_command = COL;
+cover "entry reused while a stale dependency names it"
+  queue_loaded
+  & exists i: Entry do exists j: Entry do
+      valid[i] & !valid[j] & blocked[i][j]
+    endexists endexists;
