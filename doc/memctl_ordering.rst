@@ -266,8 +266,10 @@ Rules the RTL must follow
 #. A pick that passes the oldest command is counted, and after
    ``STARVE_LIMIT`` such picks in a row the oldest command is picked.
 #. While any domain's view of a core or PHY reset is asserted, both FIFOs
-   are held empty, and the PHY side holds a read's return until the FIFOs
-   leave reset.
+   are held empty and take nothing. The model holds a return at the PHY side
+   until then. Dropping it instead should also be safe, because every read
+   or fence in flight at that time belongs to an earlier reset, but that
+   variant is not modelled.
 
 Planted faults
 --------------
