@@ -4,6 +4,11 @@ namespace eval eco {
     variable route_keywords {ROUTED FIXED COVER NOSHIELD}
     variable tcl_dir [file dirname [file normalize [info script]]]
     variable route_threads 4
+
+    # Detailed route iterations of a held route. A few edited nets settle
+    # within the first iterations, and a failure is released or withdrawn
+    # rather than left to the router's full 64.
+    variable route_end_iteration 12
 }
 
 proc eco::read_text {path} {
@@ -493,7 +498,7 @@ proc eco::held_route_session {settings_file} {
     set start [clock milliseconds]
     set drc [file join $dir drc.rpt]
     if {[dict get $result status] eq "ok"
-            && [catch {detailed_route \
+            && [catch {detailed_route -droute_end_iter [dict get $settings end_iteration] \
                 -output_drc $drc -verbose 1} message]} {
         dict set result status failed
         dict set result error "detailed route: $message"
@@ -746,9 +751,10 @@ proc eco::change_instances {record} {
 proc eco::run_held_route {block dir nets bottom top} {
     variable tcl_dir
     variable route_threads
+    variable route_end_iteration
     file mkdir $dir
     set settings [dict create lef [dict get $block lef] def [file join $dir patched.def] \
-        nets $nets bottom $bottom top $top dir $dir]
+        nets $nets bottom $bottom top $top dir $dir end_iteration $route_end_iteration]
     eco::write_text [file join $dir settings.tcl] $settings
     set script [file join $dir scratch.tcl]
     eco::write_text $script [join [list \

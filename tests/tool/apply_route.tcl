@@ -57,6 +57,14 @@ proc without_date {file} {
 check undo_def {[without_date [file join $out start.def]] eq [without_date [file join $out undone.def]]}
 check undo_verilog {[eco::read_text [file join $out start.v]] eq [eco::read_text [file join $out undone.v]]}
 
+# a moved cell frees its old sites
+puts "test: moved cell"
+set result [eco::apply_changes [file join $root tests cases gcd_changes move.tcl]]
+check move_frees_sites {[dict get $result applied] eq {1 2}} [dict get $result withdrawn]
+eco::undo_changes
+write_def [file join $out undone_move.def]
+check move_undone {[without_date [file join $out start.def]] eq [without_date [file join $out undone_move.def]]}
+
 # a list that breaks the format is refused as input
 puts "test: bad list"
 set bad [file join $out bad.tcl]
