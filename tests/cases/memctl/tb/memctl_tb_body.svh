@@ -385,6 +385,35 @@
   bit watch_first = 0;
   code_t read_word;
 
+  // DFI commands as issued: code {ras_n, cas_n, we_n}, bank, and the full
+  // address for a read or write, the row for an activate
+  typedef struct {
+    logic [2:0] code;
+    int bank;
+    int address;
+  } dfi_entry_t;
+
+  dfi_entry_t dfi_log [$];
+
+  localparam logic [2:0] DFI_ACT = 3'b011, DFI_PRE = 3'b010, DFI_READ = 3'b101, DFI_WRITE = 3'b100;
+
+  function automatic int count_commands(logic [2:0] code, int address);
+    int count = 0;
+    foreach (dfi_log[i]) if (dfi_log[i].code == code && dfi_log[i].address == address) count++;
+    return count;
+  endfunction
+
+  // column commands to an address that reach the DFI before the first
+  // column command to another
+  function automatic int hits_before(int address, int other);
+    int count = 0;
+    foreach (dfi_log[i]) begin
+      if (dfi_log[i].code[1] == 1'b0 && dfi_log[i].address == other) return count;
+      if (dfi_log[i].code[1] == 1'b0 && dfi_log[i].address == address) count++;
+    end
+    return -1;
+  endfunction
+
   function automatic code_t stored(int address);
     if (store.exists(address)) return store[address];
     return '0;
@@ -456,6 +485,8 @@
           watch_first = 0;
         end
         checks++;
+        dfi_log.push_back('{{dfi_ras_n, dfi_cas_n, dfi_we_n}, bank,
+                           dfi_ras_n ? address : int'(dfi_address)});
         case ({dfi_ras_n, dfi_cas_n, dfi_we_n})
           3'b011: begin
             if (bank_open[bank]) fail($sformatf("activate of open bank %0d", bank));
@@ -681,14 +712,28 @@
   // With slow timing and the command FIFO full, the window holds a row
   // conflict and the row hits behind it, and the number of row hits that
   // reach the DFI before the conflict shows the pick policy.
+  // Start from closed banks, since a core reset precharges them all, and
+  // with slow timing fill the command FIFO with writes to another bank, so
+  // that the commands pushed next wait together in the window.
+  task automatic hold_picks(int bank);
+    #(core_period * 0.3);
+    core_rst_n = 1'b0;
+    clear_counts();
+    core_cycles(3);
+    #(core_period * 0.3);
+    core_rst_n = 1'b1;
+    while (!host_cmd_ready) core_cycles(1);
+    core_cycles(40);
+    for (int i = 0; i < (FIFO_DEPTH < 3 ? 1 : FIFO_DEPTH / 3); i++)
+      push(1, address_of((bank + 1) % BANKS, i % 2, i), random_word());
+  endtask
+
   task automatic check_starvation(logic [31:0] config_value, int least, int most);
     int bank;
     bank = BANKS > 2 ? 2 : 1;
     register_write(8'h04, config_value);
-    core_cycles(20);
+    hold_picks(bank);
     most_passed = 0;
-    for (int i = 0; i < (FIFO_DEPTH < 3 ? 1 : FIFO_DEPTH / 3); i++)
-      push(1, address_of(bank == 1 ? 0 : BANKS - 1, i % 2, i), random_word());
     push(1, address_of(bank, 0, 0), random_word());
     push(1, address_of(bank, 1, 0), random_word());
     for (int i = 1; i <= 12; i++) push(1, address_of(bank, 0, i), random_word());
@@ -976,9 +1021,154 @@
     check_counters();
   endtask
 
+  // The cases that the ordering models' counterexamples call for. A and B
+  // are two addresses in different rows of one bank.
+  task automatic expect_reads(int count);
+    checks++;
+    if (responses != count) fail($sformatf("%0d responses, expected %0d", responses, count));
+  endtask
+
+  task automatic test_model_cases();
+    int a, b, mark, hits;
+    word_t one;
+    a = address_of(BANKS - 1, 0, 1);
+    b = address_of(BANKS - 1, 1, 2);
+    one = '0;
+    one[0] = 1'b1;
+    start(0);
+
+    $display("memctl_tb: case double core reset");
+    read_latency = 60;
+    push(0, a, '0);
+    while (return_due.size() == 0) core_cycles(1);
+    mark = old_returns;
+    foreach (return_old[i]) return_old[i] = 1'b1;
+    for (int i = 0; i < 2; i++) begin
+      #(core_period * 0.3);
+      core_rst_n = 1'b0;
+      expected.delete();
+      widen_for_reset();
+      clear_counts();
+      core_cycles(3);
+      #(core_period * 0.3);
+      core_rst_n = 1'b1;
+      core_cycles(4);
+    end
+    mark = responses;
+    push(1, a, one);
+    push(0, a, '0);
+    settle(4000);
+    expect_reads(mark + 1);
+    checks++;
+    if (old_returns == 0) fail("the old read did not come back after the resets");
+    read_latency = 6;
+    limbo.delete();
+
+    $display("memctl_tb: case PHY reset with reads in flight");
+    mark = aborted;
+    read_latency = 60;
+    push(1, a, one);
+    push(0, a, '0);
+    while (return_due.size() == 0) core_cycles(1);
+    #(core_period * 0.3);
+    phy_rst_n = 1'b0;
+    widen_for_reset();
+    foreach (expected[i]) expected[i].abort_ok = 1;
+    core_cycles(6);
+    @(negedge phy_side_clk);
+    phy_rst_n = 1'b1;
+    read_latency = 6;
+    while (!host_cmd_ready) core_cycles(1);
+    settle(4000);
+    checks++;
+    if (aborted != mark + 1) fail("the read in flight at the PHY reset was not aborted");
+    limbo.delete();
+
+    $display("memctl_tb: case PHY reset during a drain");
+    read_latency = 60;
+    push(0, b, '0);
+    while (return_due.size() == 0) core_cycles(1);
+    #(core_period * 0.3);
+    core_rst_n = 1'b0;
+    expected.delete();
+    widen_for_reset();
+    clear_counts();
+    core_cycles(3);
+    #(core_period * 0.3);
+    core_rst_n = 1'b1;
+    core_cycles(15);
+    #(core_period * 0.3);
+    phy_rst_n = 1'b0;
+    core_cycles(6);
+    @(negedge phy_side_clk);
+    phy_rst_n = 1'b1;
+    read_latency = 6;
+    offer_held(1);
+    mark = core_cycle;
+    while (holding) core_cycles(1);
+    settle(4000);
+    $display("memctl_tb: command accepted %0d cycles after it was offered", core_cycle - mark);
+    limbo.delete();
+
+    $display("memctl_tb: case read behind write");
+    push(1, a, random_word());
+    push(0, a, '0);
+    settle(2000);
+
+    $display("memctl_tb: case dependency on a retired entry");
+    push(1, a, random_word());
+    push(0, a, '0);
+    settle(2000);
+
+    $display("memctl_tb: case entry reused");
+    push(0, a, '0);
+    push(0, a, '0);
+    push(1, a, one);
+    push(0, a, '0);
+    settle(2000);
+
+    $display("memctl_tb: case starvation");
+    register_write(8'h04, 32'h0000_0103);
+    register_write(8'h00, timing(31, 31, 31));
+    hold_picks(BANKS - 1);
+    dfi_log.delete();
+    push(0, a, '0);
+    push(1, a, random_word());
+    push(0, b, '0);
+    push(0, a, '0);
+    push(1, a, random_word());
+    settle(2000);
+    hits = hits_before(a, b) - 2;
+    checks++;
+    if (hits < 0 || hits > 1) fail($sformatf("%0d younger row hits to A reached the DFI before read B", hits));
+    register_write(8'h04, 32'h0000_0803);
+    register_write(8'h00, timing(4, 4, 10));
+
+    $display("memctl_tb: case bank busy");
+    push(1, b, random_word());
+    settle(2000);
+    dfi_log.delete();
+    push(0, a, '0);
+    push(0, a, '0);
+    settle(2000);
+    checks++;
+    if (count_commands(DFI_ACT, a >> (BANK_BITS + COL_BITS)) != 1 || count_commands(DFI_READ, a) != 2)
+      fail("two reads of a closed row did not make one activate and two reads");
+
+    $display("memctl_tb: case load beside a retire");
+    for (int gap = 0; gap < 4; gap++) begin
+      push(1, a, random_word());
+      repeat (gap) push(1, b, random_word());
+      push(0, a, '0);
+      settle(2000);
+    end
+    check_counters();
+  endtask
+
   initial begin
     #0.5;
     case (test)
+      "model_cases":  test_model_cases();
       "traffic":      test_traffic(0);
       "coremux":      test_traffic(1);
       "ordering":     test_ordering();

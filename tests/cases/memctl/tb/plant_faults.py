@@ -29,13 +29,13 @@ for number, line in enumerate(Path(args.table).read_text().splitlines(), 1):
     entry = faults.setdefault(name, {"expected": expected, "runs": runs.split(","), "edits": []})
     entry["edits"].append((file, text, replacement))
 
-rtl = [Path(path) for path in args.rtl.split()]
-bench = Path(args.bench)
-extra = args.extra.split()
+rtl = [Path(path).resolve() for path in args.rtl.split()]
+bench = Path(args.bench).resolve()
+extra = [str(Path(path).resolve()) for path in args.extra.split()]
 problems = 0
 
 for name, fault in faults.items():
-    folder = Path(args.out) / name
+    folder = Path(args.out).resolve() / name
     shutil.rmtree(folder, ignore_errors=True)
     (folder / "rtl").mkdir(parents=True)
     copies = []
