@@ -1029,7 +1029,7 @@
   endtask
 
   task automatic test_model_cases();
-    int a, b, mark, hits;
+    int a, b, mark, hits, keep;
     word_t one;
     a = address_of(BANKS - 1, 0, 1);
     b = address_of(BANKS - 1, 1, 2);
@@ -1065,7 +1065,14 @@
     limbo.delete();
 
     $display("memctl_tb: case PHY reset with reads in flight");
+    // Hold the responses, so that reads whose data has come back wait in
+    // the reorder buffer; they must still be delivered with their data.
     mark = aborted;
+    ready_percent = 0;
+    for (int i = 0; i < 3; i++) push(0, address_of(i, 1, 5), '0);
+    while (script.size() != 0 || holding) core_cycles(1);
+    core_cycles(60);
+    keep = expected.size();
     read_latency = 60;
     push(1, a, one);
     push(0, a, '0);
@@ -1073,11 +1080,12 @@
     #(core_period * 0.3);
     phy_rst_n = 1'b0;
     widen_for_reset();
-    foreach (expected[i]) expected[i].abort_ok = 1;
+    for (int i = keep; i < expected.size(); i++) expected[i].abort_ok = 1;
     core_cycles(6);
     @(negedge phy_side_clk);
     phy_rst_n = 1'b1;
     read_latency = 6;
+    ready_percent = 80;
     while (!host_cmd_ready) core_cycles(1);
     settle(4000);
     checks++;
