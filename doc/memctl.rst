@@ -888,15 +888,22 @@ the status of every later read is known.
    * - ``ecc``
      - one and two flipped bits in each lane, correction switched off, and
        errors under random traffic
+   * - ``model_cases``
+     - the testbench cases of Memory controller ordering, in order: double
+       core reset, PHY reset with reads in flight (and with returned reads
+       held in the reorder buffer), PHY reset during a drain, read behind
+       write, dependency on a retired entry, entry reused, starvation, bank
+       busy and load beside a retire
 
 Faults of the ordering models
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The Murphi models find a counterexample for each fault planted in them. Each
-has its own case in the smoke test, and ``make -f
-tests/cases/memctl/Makefile.smoke model-faults`` plants the same fault in a
-copy of the RTL and runs those cases on it. The faults are listed in
-``tests/cases/memctl/tb/model_faults.tsv``.
+The Murphi models (see Memory controller ordering) find a counterexample for
+each fault planted in them. Each has its own case in the smoke test, and
+``make -f tests/cases/memctl/Makefile.smoke model-faults`` plants the same
+fault in a copy of the RTL and runs those cases on it. The faults are listed
+in ``tests/cases/memctl/tb/model_faults.tsv``, and the target fails unless
+each behaves as listed there.
 
 .. list-table::
    :header-rows: 1
@@ -916,15 +923,28 @@ copy of the RTL and runs those cases on it. The faults are listed in
      - caught (reads return other data)
    * - the host port opens right after a core reset, without the drain
      - no fence requested after a core reset
-     - ``core_reset``, ``core_reset_coremux``
+     - ``core_reset``, ``core_reset_coremux``, ``model_cases``
      - caught (old reads delivered to new reads in the same entries)
    * - a PHY reset leaves issued reads waiting
      - waiting reads not aborted
-     - ``phy_reset``
+     - ``phy_reset``, ``model_cases``
      - caught (the run hangs)
+   * - a PHY reset does not end a drain
+     - the drain kept through a PHY reset
+     - ``model_cases``
+     - caught (the host port stays closed)
+   * - (rule 4 of the ordering chapter) a read whose data came back before
+       a PHY reset is delivered as usual
+     - returned reads aborted too
+     - ``model_cases``
+     - caught (a read aborted without cause)
+   * - no starvation limit
+     - the count of passing picks never rises
+     - ``ordering``, ``model_cases``
+     - caught (12 row hits pass the conflict with ``STARVE_LIMIT`` 1)
    * - the core takes read returns while it drains
      - returns stored during the drain
-     - ``core_reset``, ``core_reset_coremux``
+     - ``core_reset``, ``core_reset_coremux``, ``model_cases``
      - not visible, since such a return can only fill a free entry, which the
        next accepted read overwrites
    * - the pick stage picks an entry already on its way
