@@ -476,6 +476,19 @@ struct Planner::Impl {
                       const std::string& purpose, int target, std::vector<Candidate>& out) const {
     const Master* m = master[cell];
     if (!m || !combinational(m) || loads.empty()) return;
+
+    // copy a dont_use master as the next usable drive of its family
+    if (!m->usable) {
+      const Master* usable = nullptr;
+      for (const Master* size : lib.sizes(*m)) {
+        if (size->usable && size->drive_rank > m->drive_rank) {
+          usable = size;
+          break;
+        }
+      }
+      if (!usable) return;
+      m = usable;
+    }
     for (int pin : d.cells[cell].pins) {
       const Pin& p = d.pins[pin];
       if (p.direction != "input") continue;
@@ -1242,7 +1255,6 @@ struct Planner::Impl {
     for (int s : slow_scenes) late = std::max(late, d.scenes[s].cell_late);
     for (int s : slow_scenes) slow_early = std::min(slow_early, d.scenes[s].cell_early);
     std::vector<DelayUnit> units;
-  std::unordered_map<std::string, std::pair<size_t, std::string>> refused;  // by the change count it was judged at
     for (const Master* m : buffers(true)) {
       // large buffers load the split net heavily and waste area as delay cells
       if (!m->is_delay && m->drive_rank > 4) continue;
@@ -1484,8 +1496,11 @@ struct Planner::Impl {
       if (point.cost <= std::max(0.0, point.room) + kEps) passing.push_back(&point);
       if (!closest || point.room - point.cost > closest->room - closest->cost) closest = &point;
     }
+    // Prefer the shortest chain, then the point with the most setup room left after it, so that a
+    // side branch is used before the endpoint spends the room that its own setup path needs.
     std::stable_sort(passing.begin(), passing.end(), [](const Point* a, const Point* b) {
-      return a->chain.size() < b->chain.size();
+      if (a->chain.size() != b->chain.size()) return a->chain.size() < b->chain.size();
+      return a->room - a->cost > b->room - b->cost;
     });
     bool setup_refused = passing.empty();
     for (Point* point : passing) {
