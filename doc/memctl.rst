@@ -598,6 +598,12 @@ and a PHY reset clears it.
        the core and the PHY side when the reset ends. A register access in
        progress is lost. Commands are not affected.
 
+While the PHY side sees a core reset, its end of the return FIFO is held in
+reset, and read data that the memory returns in that time is dropped. Such
+data can only belong to a read from before the reset, which the core would
+discard anyway, and the fence that ends the drain is sent only after both
+ends have left reset.
+
 A write that was accepted but had not reached the DFI when a core or PHY
 reset began may or may not have been done, so the memory then holds either
 its data or an older write's. A read accepted after the reset sees one of
