@@ -68,7 +68,8 @@ Parameters
 
 ``memctl`` with its defaults is the full-size block. ``memctl_small``, in the
 same folder, instantiates ``memctl`` with the reduced parameters and is the
-top of the reduced configuration.
+top of the reduced configuration, so its instance names are those of
+``memctl`` under ``u_memctl``.
 
 .. list-table::
    :header-rows: 1
@@ -981,6 +982,11 @@ The runs are those of the bench in ``tests/cases/memctl/design.json``, so
 signoff's bench check runs the same ones. Each prints its progress and ends
 with ``BENCH PASS`` or ``BENCH FAIL``, and the make target fails unless all
 pass. Outputs go to ``build/memctl-rtl``.
+
+The RTL has no code for simulation only. The smoke test takes the two ASAP7
+cells of the clock mux from the behavioural models in
+``tests/cases/memctl/tb/asap7_cells.v``, and signoff makes its own from the
+Liberty files.
 
 The platform's fakeram7 models OR each write into the old word, which no real
 SRAM does. The smoke test therefore compiles copies of them, made under
