@@ -431,8 +431,9 @@ state tracks which row it has opened in each bank. The timers that make the
 commands legal for the memory are on the PHY side, in PHY-side cycles, so the
 scheduler never waits for them.
 
-The ordering rules and the reset rules were model-checked in Murphi before
-the scheduler was written (``make model``). The checks name three hazards of
+The ordering rules and the reset rules are model-checked in Murphi (see
+Memory controller ordering, which also lists the rules that the RTL must
+keep, and ``make model``). The checks name three hazards of
 a pick stage that reads the window and bank state and updates them a cycle
 later: picking an entry that is already on its way, picking against a bank
 state that an activate or precharge on its way will change, and blocking a
