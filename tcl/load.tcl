@@ -69,7 +69,7 @@ proc eco::verilog_instances {file top} {
     # drop comments and attributes
     regsub -all {/\*.*?\*/} $text " " text
     regsub -all -line {//.*$} $text "" text
-    regsub -all {\(\*.*?\*\)} $text " " text
+    regsub -all -line {\(\*.*?\*\)} $text " " text
 
     # Instances start a line with a master and a name before the opening
     # parenthesis, which is how write_verilog and Yosys lay them out.
@@ -166,14 +166,14 @@ proc eco::read_spef_file {corner file} {
 }
 
 proc eco::load_block {block args} {
-    variable single_view_derate
-    variable vt_sets
     variable loaded
 
     # parse options
+    if {[llength $args] % 2} {
+        error "elster-eco: eco::load_block: option [lindex $args end] needs a value"
+    }
     set odb ""
     set spef [dict get $block spef]
-    set block_file [dict get $block file]
     foreach {option value} $args {
         switch -- $option {
             -odb {
@@ -200,9 +200,6 @@ proc eco::load_block {block args} {
             }
         }
     }
-    if {[llength $args] % 2} {
-        error "elster-eco: eco::load_block: option [lindex $args end] needs a value"
-    }
     dict set block spef $spef
     set design [dict get $block design]
     set def_file [dict get $block def]
@@ -226,7 +223,7 @@ proc eco::load_block {block args} {
                 eco::input_error $path "*DESIGN" "no *DESIGN line in the SPEF header"
             }
             if {$spef_design ne $design} {
-                eco::input_error $path "*DESIGN $spef_design" "the DEF's design is $design"
+                eco::input_error $path "*DESIGN $spef_design" "the block's design is $design"
             }
         }
     }
@@ -367,13 +364,22 @@ proc eco::load_block {block args} {
     return $block
 }
 
-# Every Liberty file under a Vt set must hold only that set's cells.
+# Every Liberty file under a Vt set must hold only that set's cells and
+# be characterised at its corner's supply (SS 0.63 V, FF 0.77 V).
 proc eco::check_liberty_sets {block library_of} {
     set suffix {RVT _R LVT _L SLVT _SL}
+    set supply {slow 0.63 fast 0.77}
     foreach corner [dict get $block corners] {
         dict for {set paths} [dict get $block liberty $corner] {
             foreach path $paths {
                 set library [dict get $library_of $path]
+                set conditions [$library default_operating_conditions]
+                if {$set ne "other" && $conditions ne "NULL"
+                        && abs([$conditions voltage] - [dict get $supply $corner]) > 0.005} {
+                    eco::input_error $path "operating conditions" [format \
+                        "characterised at %.2f V and %.0f C, but corner %s needs %.2f V" [$conditions voltage] \
+                        [$conditions temperature] $corner [dict get $supply $corner]]
+                }
                 set cells [$library find_liberty_cells_matching * 0 0]
                 foreach cell $cells {
                     if {$set ne "other" && ![string match "*_ASAP7_75t[dict get $suffix $set]" [$cell name]]} {
@@ -575,14 +581,16 @@ proc eco::check_single_view_derates {block library_of derates} {
                         set needed [format %.2f [expr {1.0 - $single_view_derate}]]
                         set short [expr {$value > $needed + 1e-6}]
                         set bound "or less"
+                        set article an
                     } else {
                         set needed [format %.2f [expr {1.0 + $single_view_derate}]]
                         set short [expr {$value < $needed - 1e-6}]
                         set bound "or more"
+                        set article a
                     }
                     if {$short} {
                         eco::input_error [dict get $block sdc $mode] "lib cell $cell" \
-                            "has one Liberty view for both corners and needs a $side cell derate of $needed $bound in mode $mode, the mode sets $value"
+                            "has one Liberty view for both corners and needs $article $side cell derate of $needed $bound in mode $mode, the mode sets $value"
                     }
                 }
             }

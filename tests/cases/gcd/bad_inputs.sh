@@ -79,6 +79,11 @@ sed -i -e 's/^liberty slow RVT /liberty slow RVT_ /' -e 's/^liberty slow LVT /li
     -e 's/^liberty slow RVT_ /liberty slow LVT /' "$dir/gcd.block"
 expect_refusal wrong_vt_set asap7sc7p5t_AO_RVT_SS "cell"
 
+# a corner's Vt set from another corner
+dir=$(new_case wrong_corner)
+sed -i '/^liberty fast RVT /s/_FF_/_TT_/g' "$dir/gcd.block"
+expect_refusal wrong_corner asap7sc7p5t_AO_RVT_TT "operating conditions"
+
 # DEF design differs from the block file
 dir=$(new_case design_name)
 sed -i 's/^design gcd/design gcd_top/' "$dir/gcd.block"
