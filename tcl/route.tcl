@@ -463,8 +463,12 @@ proc eco::held_route_session {settings_file} {
     set text [eco::read_text [dict get $settings def]]
     set held {}
     set held_count 0
+    set routing [dict create]
+    foreach name $route_nets {
+        dict set routing $name 1
+    }
     dict for {name entry} [eco::def_entries [eco::def_section $text NETS]] {
-        if {$name in $route_nets} {
+        if {[dict exists $routing $name]} {
             continue
         }
         set words [eco::def_routing $entry]
@@ -850,10 +854,34 @@ proc eco::route_edited {block dir changes} {
         set markers {}
         set regions {}
         set marker_nets {}
+
+        # boxes of the cells that the changes placed or resized
+        set cell_boxes {}
+        foreach record $records {
+            foreach name [dict get $record cells] {
+                set inst [$db_block findInst $name]
+                if {$inst ne "NULL"} {
+                    set box [$inst getBBox]
+                    lappend cell_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                }
+            }
+        }
+
+        # The router may print names without their escapes.
+        set plain {}
+        foreach name $nets {
+            dict set plain [string map {\\ {}} $name] $name
+        }
         foreach marker [dict get $result markers] {
             set sources [lindex $marker 1]
-            set mine [lmap name $sources {expr {$name in $nets ? $name : [continue]}}]
-            if {[llength $mine] == 0} {
+            set mine {}
+            foreach name $sources {
+                set key [string map {\\ {}} $name]
+                if {[dict exists $plain $key]} {
+                    lappend mine [dict get $plain $key]
+                }
+            }
+            if {[llength $mine] == 0 && ![eco::touches_cells [lrange $marker 3 6] $cell_boxes]} {
                 lappend pre_existing $marker
                 continue
             }
@@ -959,6 +987,17 @@ proc eco::route_edited {block dir changes} {
     }
     return [dict create routed $routed withdrawn $withdrawn released $released \
         attempts $attempt layers [list $bottom $top] markers_held [llength $pre_existing] times $times]
+}
+
+proc eco::touches_cells {box cell_boxes} {
+    lassign $box xlo ylo xhi yhi
+    foreach cell $cell_boxes {
+        lassign $cell cell_xlo cell_ylo cell_xhi cell_yhi
+        if {$xlo <= $cell_xhi && $cell_xlo <= $xhi && $ylo <= $cell_yhi && $cell_ylo <= $yhi} {
+            return 1
+        }
+    }
+    return 0
 }
 
 proc eco::routable_nets {names} {
