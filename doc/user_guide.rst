@@ -167,8 +167,10 @@ input wiring of every net that is no longer routed (released nets included)
 is restored from the input DEF, and the edited nets are routed again on their
 own, with a release only if that fails once more. A stop of the detailed router on a pin
 without an access point (DRT-1231) withdraws the change that owns the pin,
-or, where no change touches it, releases that pin's net. Markers between held
-nets alone were in the input and are left as they are. No round is passed on
+or, where no change touches it, releases that pin's net. A marker that names no
+routed net and touches no placed or resized cell lies between held objects
+alone, so it was in the input and is left as it is (the route's log counts
+them). No round is passed on
 with an open. After routing, fill is placed again only in the spans that the
 applied changes cleared and no cell now covers, widest filler first, with the
 filler masters that the input used. ``DIR/roundN/route/work`` keeps each attempt's
