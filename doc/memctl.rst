@@ -761,19 +761,21 @@ them. The chosen parameters were measured in ``build/memctl-rtl/cells``.
      - cell area (um2)
      - SRAM macros
    * - ``memctl``
-     - 46,193
+     - 46,464
      - 7,806
-     - 6,471
+     - 6,470
      - 12
    * - ``memctl_small``
-     - 4,433
+     - 4,524
      - 861
-     - 657
+     - 664
      - 6
 
 The sizes were set by parameters alone. Each trial below is the same
 synthesis of ``memctl`` with top-level parameters, in
-``build/memctl-rtl/cells/v*`` and ``s*``.
+``build/memctl-rtl/cells/v*`` and ``s*``. The trials ran on the RTL before
+a single-bank precharge was made to drive address 0, which added about 270
+cells at full size and 90 in the reduced configuration.
 
 .. list-table::
    :header-rows: 1
@@ -835,7 +837,7 @@ synthesis of ``memctl`` with top-level parameters, in
 
 The FIFOs are built of flip-flops. At full size a command entry is 174 bits
 and a return entry 152, so their storage takes (174 + 152) x 16 = 5,216 of the
-7,806 flip-flops. The chosen reduced trial counts 4,516 cells with
+7,806 flip-flops. The chosen reduced trial counted 4,516 cells with
 ``memctl`` as its top and 4,433 with ``memctl_small``.
 
 Verification
