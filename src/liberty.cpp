@@ -589,7 +589,7 @@ class Builder {
 
   // Attributes and timing of a pin group, applied to one pin record
   void readPinBody(const Group& group, LibPin& pin, LibCell& cell) const {
-    double rise_cap = -1, fall_cap = -1;
+    double rise_cap = -1, fall_cap = -1, range_min = -1;
     bool has_cap = false;
     for (const Attribute& attribute : group.attributes) {
       if (attribute.name == "direction") pin.direction = std::string(single(attribute));
@@ -602,8 +602,14 @@ class Builder {
       else if (attribute.name == "max_capacitance") pin.max_capacitance = number(attribute) * library_.cap_scale;
       else if (attribute.name == "max_transition") pin.max_transition = number(attribute) * library_.slew_scale;
       else if (attribute.name == "clock") pin.clock = flag(attribute);
+      else if (attribute.name == "rise_capacitance_range" || attribute.name == "fall_capacitance_range") {
+        if (attribute.values.size() != 2) fail(attribute.line, std::string(attribute.name) + " needs two numbers");
+        double low = parseNumber(attribute.values[0], attribute.line) * library_.cap_scale;
+        range_min = range_min < 0 ? low : std::min(range_min, low);
+      }
     }
     if (!has_cap && (rise_cap >= 0 || fall_cap >= 0)) pin.capacitance = std::max(rise_cap, fall_cap);
+    pin.capacitance_min = range_min >= 0 ? std::min(range_min, pin.capacitance) : pin.capacitance;
     for (const Group& timing : group.groups) {
       if (timing.type != "timing") continue;
       size_t first = pin.arcs.size();

@@ -251,8 +251,9 @@ struct Predictor::State {
     double value = current.pins[pin].slew[scene];
     return known(value) ? value : kDefaultSlew;
   }
-  double pinCap(int pin, Corner corner) const;
-  double loadAt(int driver, int scene) const;
+  // Early lookups take the lower end of the Liberty capacitance ranges, as min analysis does
+  double pinCap(int pin, Corner corner, bool early = false) const;
+  double loadAt(int driver, int scene, bool early = false) const;
   Point position(int pin) const { return {current.pins[pin].x, current.pins[pin].y}; }
 
   ArcTiming arcTiming(const Master& master, Corner corner, const std::string& from, const std::string& to,
@@ -269,6 +270,8 @@ struct Predictor::State {
                     double load_lo, double load_hi, const std::map<int, Shift>& input_shift, Shift& slew_shift,
                     std::pair<double, double>& delay_shift) const;
   void loadSlewChange(EditModel& model, int scene, int pin, const Shift& shift, const Master* master_after) const;
+  Loss slewLoss(const Master& master, const Scene& sc, const std::string& from, const std::string& to, double slew,
+                const Shift& shift, double load, double load_early) const;
   void wireChange(EditModel& model, int scene, int net, double delta_lo, double delta_hi,
                   const std::set<int>& skip) const;
   void clockShift(EditModel& model, int scene, int net, double shift_lo, double shift_hi) const;
@@ -453,25 +456,32 @@ double Predictor::State::libraryLimit(const Master& master, Corner corner, const
   return value > 0 ? value : kNone;
 }
 
-double Predictor::State::pinCap(int pin, Corner corner) const {
+double Predictor::State::pinCap(int pin, Corner corner, bool early) const {
   const Pin& p = current.pins[pin];
   if (p.cell < 0) return 0.0;
   const Master* master = masters[p.cell];
   if (!master) return 0.0;
   const LibCell* cell = library->view(*master, corner);
   const LibPin* lib_pin = cell ? cell->pin(p.port_name) : nullptr;
-  return lib_pin ? lib_pin->capacitance : 0.0;
+  if (!lib_pin) return 0.0;
+  return early ? lib_pin->capacitance_min : lib_pin->capacitance;
 }
 
-double Predictor::State::loadAt(int driver, int scene) const {
-  double value = current.pins[driver].cap[scene];
-  if (known(value)) return value;
+// The snapshot gives the load of the late analysis; the early one is smaller by the spread of
+// the load pins' capacitance ranges
+double Predictor::State::loadAt(int driver, int scene, bool early) const {
   int net = current.pins[driver].net;
-  if (net < 0) return 0.0;
   Corner corner = current.scenes[scene].corner;
+  double value = current.pins[driver].cap[scene];
+  if (known(value)) {
+    if (early && net >= 0)
+      for (int pin : current.nets[net].loads) value -= pinCap(pin, corner) - pinCap(pin, corner, true);
+    return std::max(0.0, value);
+  }
+  if (net < 0) return 0.0;
   const Net& n = current.nets[net];
   double load = known(n.wire_cap[corner]) ? n.wire_cap[corner] : 0.0;
-  for (int pin : n.loads) load += pinCap(pin, corner);
+  for (int pin : n.loads) load += pinCap(pin, corner, early);
   return load;
 }
 
@@ -513,7 +523,7 @@ void Predictor::State::driverChange(EditModel& model, int scene, int out, const 
   Corner corner = sc.corner;
   ScenePerturbation& perturbation = model.scenes[scene];
   const Pin& pin = current.pins[out];
-  double load = loadAt(out, scene);
+  double load = loadAt(out, scene), load_early = loadAt(out, scene, true);
   slew_shift = Shift();
   delay_shift = {kInf, -kInf};
 
@@ -541,6 +551,7 @@ void Predictor::State::driverChange(EditModel& model, int scene, int out, const 
     double slew_lo[2] = {slew + shift.lo[0], slew + shift.lo[1]};
 
     ArcTiming old_timing = arcTiming(before, corner, arc.related_pin, pin.port_name, slew, load);
+    ArcTiming old_early = arcTiming(before, corner, arc.related_pin, pin.port_name, slew, load_early);
     ArcTiming hi = arcTiming(after, corner, arc.related_pin, pin.port_name, slew_hi, load_hi);
     ArcTiming lo = arcTiming(after, corner, arc.related_pin, pin.port_name, slew_lo, load_lo);
     if (!hi.any()) {
@@ -550,9 +561,9 @@ void Predictor::State::driverChange(EditModel& model, int scene, int out, const 
 
     Loss loss;
     for (int e = 0; e < 2; ++e) {
-      if (!old_timing.found[e] || !hi.found[e] || !lo.found[e]) continue;
+      if (!old_timing.found[e] || !old_early.found[e] || !hi.found[e] || !lo.found[e]) continue;
       double late = hi.delay_max[e] - old_timing.delay_max[e];
-      double early = lo.delay_min[e] - old_timing.delay_min[e];
+      double early = lo.delay_min[e] - old_early.delay_min[e];
       loss.setup[e] = late * sc.cell_late;
       loss.hold[e] = -early * sc.cell_early;
       delay_shift.first = std::min(delay_shift.first, early);
@@ -639,45 +650,42 @@ void Predictor::State::loadSlewChange(EditModel& model, int scene, int pin, cons
     if (!p.clock) return;
     for (int out : current.cells[p.cell].pins) {
       if (!isOutput(out)) continue;
-      double load = loadAt(out, scene);
-      const std::string& to = current.pins[out].port_name;
-      double slew_hi[2] = {slew + shift.hi[0], slew + shift.hi[1]};
-      double slew_lo[2] = {slew + shift.lo[0], slew + shift.lo[1]};
-      ArcTiming old_timing = arcTiming(*before, corner, p.port_name, to, slew, load);
-      ArcTiming hi = arcTiming(*before, corner, p.port_name, to, slew_hi, load);
-      ArcTiming lo = arcTiming(*before, corner, p.port_name, to, slew_lo, load);
-      Loss loss;
-      for (int edge = 0; edge < 2; ++edge) {
-        if (!old_timing.found[edge]) continue;
-        loss.setup[edge] = (std::max(hi.delay_max[edge], lo.delay_max[edge]) - old_timing.delay_max[edge]) * sc.cell_late;
-        loss.hold[edge] = -(std::min(hi.delay_min[edge], lo.delay_min[edge]) - old_timing.delay_min[edge]) * sc.cell_early;
-      }
-      perturbation.addArc(pin, out, loss);
+      perturbation.addArc(pin, out, slewLoss(*before, sc, p.port_name, current.pins[out].port_name, slew, shift,
+                                             loadAt(out, scene), loadAt(out, scene, true)));
     }
     return;
   }
 
   // arcs of the load cell, one stage downstream
-  double slew_hi[2] = {slew + shift.hi[0], slew + shift.hi[1]};
-  double slew_lo[2] = {slew + shift.lo[0], slew + shift.lo[1]};
   for (const Link& link : fanout[pin]) {
     int out = link.pin;
     if (current.pins[out].cell != p.cell) continue;
-    double load = loadAt(out, scene);
-    const std::string& to = current.pins[out].port_name;
-    ArcTiming old_timing = arcTiming(*before, corner, p.port_name, to, slew, load);
-    ArcTiming hi = arcTiming(*before, corner, p.port_name, to, slew_hi, load);
-    ArcTiming lo = arcTiming(*before, corner, p.port_name, to, slew_lo, load);
-    Loss loss;
-    for (int edge = 0; edge < 2; ++edge) {
-      if (!old_timing.found[edge]) continue;
-      double late = std::max(hi.delay_max[edge], lo.delay_max[edge]) - old_timing.delay_max[edge];
-      double early = std::min(hi.delay_min[edge], lo.delay_min[edge]) - old_timing.delay_min[edge];
-      loss.setup[edge] = late * sc.cell_late;
-      loss.hold[edge] = -early * sc.cell_early;
-    }
-    perturbation.addArc(pin, out, loss);
+    perturbation.addArc(pin, out, slewLoss(*before, sc, p.port_name, current.pins[out].port_name, slew, shift,
+                                           loadAt(out, scene), loadAt(out, scene, true)));
   }
+}
+
+// Delay change of one arc whose input transition moves by a shift, late on the late load and
+// early on the early one, the worse of the small and the large shift for each
+Loss Predictor::State::slewLoss(const Master& master, const Scene& sc, const std::string& from, const std::string& to,
+                                double slew, const Shift& shift, double load, double load_early) const {
+  double slew_hi[2] = {slew + shift.hi[0], slew + shift.hi[1]};
+  double slew_lo[2] = {slew + shift.lo[0], slew + shift.lo[1]};
+  ArcTiming old_late = arcTiming(master, sc.corner, from, to, slew, load);
+  ArcTiming hi = arcTiming(master, sc.corner, from, to, slew_hi, load);
+  ArcTiming lo = arcTiming(master, sc.corner, from, to, slew_lo, load);
+  ArcTiming old_early = arcTiming(master, sc.corner, from, to, slew, load_early);
+  ArcTiming hi_early = arcTiming(master, sc.corner, from, to, slew_hi, load_early);
+  ArcTiming lo_early = arcTiming(master, sc.corner, from, to, slew_lo, load_early);
+  Loss loss;
+  for (int edge = 0; edge < 2; ++edge) {
+    if (!old_late.found[edge] || !old_early.found[edge]) continue;
+    double late = std::max(hi.delay_max[edge], lo.delay_max[edge]) - old_late.delay_max[edge];
+    double early = std::min(hi_early.delay_min[edge], lo_early.delay_min[edge]) - old_early.delay_min[edge];
+    loss.setup[edge] = late * sc.cell_late;
+    loss.hold[edge] = -early * sc.cell_early;
+  }
+  return loss;
 }
 
 // Load change on an existing net: every driver-to-load wire delay moves by at most the net's
@@ -757,8 +765,8 @@ void Predictor::State::modelCellChange(EditModel& model, const Edit& edit) const
     int scene = static_cast<int>(s);
     Corner corner = current.scenes[s].corner;
 
-    // input capacitance change, per input net
-    std::map<int, double> delta_by_net;
+    // input capacitance change, per input net, late and early
+    std::map<int, std::pair<double, double>> delta_by_net;
     for (int pin : cell.pins) {
       const Pin& p = current.pins[pin];
       if (isOutput(pin) || p.net < 0 || current.nets[p.net].special) continue;
@@ -770,7 +778,8 @@ void Predictor::State::modelCellChange(EditModel& model, const Edit& edit) const
         model.invalid(after->name + " has no pin " + p.port_name);
         return;
       }
-      delta_by_net[p.net] += new_pin->capacitance - (old_pin ? old_pin->capacitance : 0.0);
+      delta_by_net[p.net].first += new_pin->capacitance - (old_pin ? old_pin->capacitance : 0.0);
+      delta_by_net[p.net].second += new_pin->capacitance_min - (old_pin ? old_pin->capacitance_min : 0.0);
     }
 
     // upstream drivers
@@ -781,12 +790,12 @@ void Predictor::State::modelCellChange(EditModel& model, const Edit& edit) const
       std::pair<double, double> delay_shift{0, 0};
       int driver_cell = n.driver >= 0 ? current.pins[n.driver].cell : -1;
       if (driver_cell >= 0 && masters[driver_cell] && driver_cell != edit.cell) {
-        double load = loadAt(n.driver, scene);
         const Master& m = *masters[driver_cell];
-        driverChange(model, scene, n.driver, m, m, load + delta, load + delta, {}, slew_shift, delay_shift);
+        driverChange(model, scene, n.driver, m, m, loadAt(n.driver, scene, true) + delta.second,
+                     loadAt(n.driver, scene) + delta.first, {}, slew_shift, delay_shift);
         if (n.clock) clockShift(model, scene, net, delay_shift.first, delay_shift.second);
       }
-      wireChange(model, scene, net, delta, delta, {});
+      wireChange(model, scene, net, delta.second, delta.first, {});
       for (int load : n.loads) {
         if (current.pins[load].cell == edit.cell)
           input_shift[load] = slew_shift;
@@ -799,10 +808,10 @@ void Predictor::State::modelCellChange(EditModel& model, const Edit& edit) const
     for (int out : cell.pins) {
       if (!isOutput(out) || current.pins[out].net < 0) continue;
       const Net& n = current.nets[current.pins[out].net];
-      double load = loadAt(out, scene);
       Shift slew_shift;
       std::pair<double, double> delay_shift;
-      driverChange(model, scene, out, *before, *after, load, load, input_shift, slew_shift, delay_shift);
+      driverChange(model, scene, out, *before, *after, loadAt(out, scene, true), loadAt(out, scene), input_shift,
+                   slew_shift, delay_shift);
       if (n.clock) clockShift(model, scene, current.pins[out].net, delay_shift.first, delay_shift.second);
       for (int next : n.loads) loadSlewChange(model, scene, next, slew_shift, nullptr);
     }
@@ -925,31 +934,33 @@ void Predictor::State::modelInsertion(EditModel& model, const Edit& edit) const 
     ScenePerturbation& perturbation = model.scenes[s];
 
     // the new net after the last cell
-    double moved_cap = 0, star = 0;
+    double moved_cap = 0, moved_early = 0, star = 0;
     std::vector<Point> new_points{last_out};
     for (int load : moved) {
       moved_cap += pinCap(load, corner);
+      moved_early += pinCap(load, corner, true);
       star += manhattan(last_out.x, last_out.y, current.pins[load].x, current.pins[load].y);
       new_points.push_back(position(load));
     }
-    double new_lo = moved_cap + rc.c_min * hpwl(new_points);
+    double new_lo = moved_early + rc.c_min * hpwl(new_points);
     double new_hi = moved_cap + rc.c_max * star;
 
     // the split net keeps the driver, the other loads and the first cell's input
-    double first_cap = library->view(*first.master, corner) && library->view(*first.master, corner)->pin(first.in_port)
-                           ? library->view(*first.master, corner)->pin(first.in_port)->capacitance
-                           : 0.0;
-    double old_load = loadAt(driver, scene);
+    const LibCell* first_view = library->view(*first.master, corner);
+    const LibPin* first_pin = first_view ? first_view->pin(first.in_port) : nullptr;
+    double first_cap = first_pin ? first_pin->capacitance : 0.0;
+    double first_early = first_pin ? first_pin->capacitance_min : 0.0;
+    double old_load = loadAt(driver, scene), old_early = loadAt(driver, scene, true);
     double remaining_cap = 0;
     double nearest = manhattan(driver_point.x, driver_point.y, first_in.x, first_in.y);
     std::vector<Point> split_points{driver_point, first_in};
     for (int load : remaining) {
-      remaining_cap += pinCap(load, corner);
+      remaining_cap += pinCap(load, corner, true);
       nearest = std::min(nearest, manhattan(current.pins[load].x, current.pins[load].y, first_in.x, first_in.y));
       split_points.push_back(position(load));
     }
     double driver_hi = std::max(0.0, old_load - moved_cap) + first_cap + rc.c_max * nearest;
-    double driver_lo = std::min(driver_hi, remaining_cap + first_cap + rc.c_min * hpwl(split_points));
+    double driver_lo = std::min(driver_hi, remaining_cap + first_early + rc.c_min * hpwl(split_points));
 
     Shift slew_shift;
     std::pair<double, double> delay_shift{0, 0};
@@ -958,7 +969,7 @@ void Predictor::State::modelInsertion(EditModel& model, const Edit& edit) const 
       driverChange(model, scene, driver, m, m, driver_lo, driver_hi, {}, slew_shift, delay_shift);
     }
     for (int load : remaining) loadSlewChange(model, scene, load, slew_shift, nullptr);
-    wireChange(model, scene, edit.net, driver_lo - old_load, driver_hi - old_load, moved);
+    wireChange(model, scene, edit.net, driver_lo - old_early, driver_hi - old_load, moved);
 
     // walk the chain, keeping the delay per output edge
     double wire_in = elmore(rc, nearest, first_cap);
@@ -972,7 +983,9 @@ void Predictor::State::modelInsertion(EditModel& model, const Edit& edit) const 
       if (k + 1 < model.new_cells.size()) {
         const EditModel::NewCell& next = model.new_cells[k + 1];
         const LibCell* next_view = library->view(*next.master, corner);
-        load_lo = load_hi = next_view && next_view->pin(next.in_port) ? next_view->pin(next.in_port)->capacitance : 0.0;
+        const LibPin* next_pin = next_view ? next_view->pin(next.in_port) : nullptr;
+        load_hi = next_pin ? next_pin->capacitance : 0.0;
+        load_lo = next_pin ? next_pin->capacitance_min : 0.0;
       }
       ArcTiming hi = arcTiming(*cell.master, corner, cell.in_port, cell.out_port, slew_hi, load_hi);
       ArcTiming lo = arcTiming(*cell.master, corner, cell.in_port, cell.out_port, slew_lo, load_lo);
@@ -1130,7 +1143,7 @@ void Predictor::State::modelClone(EditModel& model, const Edit& edit) const {
         nearest = std::min(nearest, manhattan(current.pins[load].x, current.pins[load].y, point.x, point.y));
       if (!known(nearest) || nearest == kInf) nearest = 0;
       auto& delta = delta_by_net[p.net];
-      delta.first += lib_pin->capacitance;
+      delta.first += lib_pin->capacitance_min;
       delta.second += lib_pin->capacitance + rc.c_max * nearest;
     }
     std::map<int, Shift> input_shift;
@@ -1140,9 +1153,9 @@ void Predictor::State::modelClone(EditModel& model, const Edit& edit) const {
       std::pair<double, double> delay_shift{0, 0};
       int driver_cell = n.driver >= 0 ? current.pins[n.driver].cell : -1;
       if (driver_cell >= 0 && masters[driver_cell]) {
-        double load = loadAt(n.driver, scene);
         const Master& m = *masters[driver_cell];
-        driverChange(model, scene, n.driver, m, m, load + delta.first, load + delta.second, {}, slew_shift, delay_shift);
+        driverChange(model, scene, n.driver, m, m, loadAt(n.driver, scene, true) + delta.first,
+                     loadAt(n.driver, scene) + delta.second, {}, slew_shift, delay_shift);
         if (n.clock) clockShift(model, scene, input_net, delay_shift.first, delay_shift.second);
       }
       wireChange(model, scene, input_net, delta.first, delta.second, {});
@@ -1155,28 +1168,29 @@ void Predictor::State::modelClone(EditModel& model, const Edit& edit) const {
     }
 
     // the original keeps the other loads
-    double moved_cap = 0, remaining_cap = 0, star = 0;
+    double moved_cap = 0, moved_early = 0, remaining_cap = 0, star = 0;
     std::vector<Point> old_points{position(out)}, new_points{clone_out};
     for (int load : moved) {
       moved_cap += pinCap(load, corner);
+      moved_early += pinCap(load, corner, true);
       star += manhattan(clone_out.x, clone_out.y, current.pins[load].x, current.pins[load].y);
       new_points.push_back(position(load));
     }
     for (int load : remaining) {
-      remaining_cap += pinCap(load, corner);
+      remaining_cap += pinCap(load, corner, true);
       old_points.push_back(position(load));
     }
-    double old_load = loadAt(out, scene);
+    double old_load = loadAt(out, scene), old_early = loadAt(out, scene, true);
     double driver_hi = std::max(0.0, old_load - moved_cap);
     double driver_lo = std::min(driver_hi, remaining_cap + rc.c_min * hpwl(old_points));
     Shift slew_shift;
     std::pair<double, double> delay_shift;
     driverChange(model, scene, out, *original, *original, driver_lo, driver_hi, input_shift, slew_shift, delay_shift);
     for (int load : remaining) loadSlewChange(model, scene, load, slew_shift, nullptr);
-    wireChange(model, scene, net_index, driver_lo - old_load, driver_hi - old_load, moved);
+    wireChange(model, scene, net_index, driver_lo - old_early, driver_hi - old_load, moved);
 
     // the clone drives the moved loads
-    double new_lo = moved_cap + rc.c_min * hpwl(new_points);
+    double new_lo = moved_early + rc.c_min * hpwl(new_points);
     double new_hi = moved_cap + rc.c_max * star;
     double clone_slew_hi = 0, clone_slew_lo = 0;
     for (int pin : cell.pins) {
@@ -1189,6 +1203,7 @@ void Predictor::State::modelClone(EditModel& model, const Edit& edit) const {
       ArcTiming hi = arcTiming(*copy, corner, in_port, out_port, slew_hi, new_hi);
       ArcTiming lo = arcTiming(*copy, corner, in_port, out_port, slew_lo, new_lo);
       ArcTiming old_timing = arcTiming(*original, corner, in_port, out_port, slew, old_load);
+      ArcTiming old_timing_early = arcTiming(*original, corner, in_port, out_port, slew, old_early);
       if (!hi.any()) continue;
       clone_slew_hi = std::max(clone_slew_hi, hi.worstSlew());
       clone_slew_lo = std::max(clone_slew_lo, lo.worstSlew());
@@ -1199,9 +1214,9 @@ void Predictor::State::modelClone(EditModel& model, const Edit& edit) const {
         double old_hi = oldWireDelay(out, load, scene, true);
         Loss loss;
         for (int e = 0; e < 2; ++e) {
-          if (!old_timing.found[e] || !hi.found[e] || !lo.found[e]) continue;
+          if (!old_timing.found[e] || !old_timing_early.found[e] || !hi.found[e] || !lo.found[e]) continue;
           loss.setup[e] = (hi.delay_max[e] - old_timing.delay_max[e]) * sc.cell_late + (wire_out - old_lo) * sc.net_late;
-          loss.hold[e] = -((lo.delay_min[e] - old_timing.delay_min[e]) * sc.cell_early - old_hi * sc.net_early);
+          loss.hold[e] = -((lo.delay_min[e] - old_timing_early.delay_min[e]) * sc.cell_early - old_hi * sc.net_early);
         }
         perturbation.composite[{pin, load}].add(loss);
       }

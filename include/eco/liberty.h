@@ -41,6 +41,7 @@ struct LibPin {
   std::string direction;  // input, output, inout, internal
   std::string function;   // output function, empty for inputs
   double capacitance = 0.0;
+  double capacitance_min = 0.0;   // lower end of the rise and fall ranges, used by min analysis
   double max_capacitance = -1.0;  // -1 when absent
   double max_transition = -1.0;
   bool clock = false;
