@@ -646,17 +646,27 @@ proc row_finish {id code} {
 
 # Run
 
-set catchers [lsort -unique [lmap id $live {dict get $rows $id catcher}]]
-foreach catcher {unit tool sdc} {
-    if {$catcher ni $catchers} {
-        continue
-    }
-    add_job "unfaulted $catcher" {} [list base_prepare $catcher] [list base_finish $catcher]
-}
+# check every anchor before anything runs
+set planted {}
 foreach id $live {
     set row [dict get $rows $id]
     say "$id: [dict get $row catcher], [dict get $row file], [dict get $row operator] [list [dict get $row original]] to [list [dict get $row mutated]]"
-    add_job $id [list "unfaulted [dict get $row catcher]"] [list row_prepare $id] [list row_finish $id]
+    if {[catch {plant $row} message]} {
+        say "$id: $message"
+        dict set verdicts $id result [list outcome error detail $message]
+        continue
+    }
+    lappend planted $id
+}
+
+set catchers [lsort -unique [lmap id $planted {dict get $rows $id catcher}]]
+foreach catcher {unit tool sdc} {
+    if {$catcher in $catchers} {
+        add_job "unfaulted $catcher" {} [list base_prepare $catcher] [list base_finish $catcher]
+    }
+}
+foreach id $planted {
+    add_job $id [list "unfaulted [dict get $rows $id catcher]"] [list row_prepare $id] [list row_finish $id]
 }
 run_jobs
 

@@ -29,9 +29,9 @@ rather than exit codes.
 
 signoff refuses `--only` together with `--early`, so the early run also
 judges the taps, which are not compared. `tests/tool/route_failure.tcl` is
-left out of the tool catcher because it routes a walled-in cell several
-times and one run of it took about eleven minutes when this stage was set
-up. A fault that only it would see is reported as missed.
+left out of the tool catcher to keep the stage within its time, because it
+routes a walled-in cell several times and takes longer than the other two
+scripts together. A fault that only it would see is reported as missed.
 
 A row whose copy does not build, whose anchor is not found exactly once, or
 whose catcher cannot run on the unfaulted copy is reported as not judged.
