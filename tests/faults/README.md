@@ -7,7 +7,7 @@ plants and judges them. `make faults` runs the whole stage.
 
 ```sh
 make faults                                             # every live row
-tclsh tests/faults/run.tcl --only f2                    # one row
+tclsh tests/faults/run.tcl --only f1                    # one row
 tclsh tests/faults/draw.tcl --engine 1 --tcl 1 --sdc 1  # add rows
 ```
 
