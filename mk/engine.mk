@@ -13,6 +13,6 @@ unit: engine
 
 # export and load tests on the reduced memory controller start
 unit-block: engine memctl-small-start
-	cd $(ENGINE_BUILD) && ECO_TEST_BLOCK=$(BUILD)/memctl-small/start/memctl.block ctest -L block --output-on-failure -j 2
+	cd $(ENGINE_BUILD) && ECO_TEST_BLOCK=$(BUILD)/memctl-small/start/memctl_small.block ctest -L block --output-on-failure -j 2
 
 TEST_TARGETS += unit unit-block
