@@ -109,11 +109,12 @@ The settings are in ``tests/cases/memctl/flow/config.mk``, and
      - 0.65
    * - clock tree
      - ``PRE_CTS_TCL``
-     - ``pre_cts.tcl``: clock wires estimated on M5
+     - ``pre_cts.tcl``: clock wires estimated on M5, and the clock mux's
+       ``core_clk`` input taken off the tree (see `Clock mux`_)
    * - clock tree
      - ``SKIP_CTS_REPAIR_TIMING``, ``POST_CTS_TCL``
-     - 1 and ``post_cts.tcl``, which reads the SDC again after
-       ``set ::clock_tree_built 1``, then repairs and legalizes
+     - 1 and ``post_cts.tcl``, which ties the mux input back, reads the SDC
+       again after ``set ::clock_tree_built 1``, then repairs and legalizes
    * - clock tree
      - ``HOLD_SLACK_MARGIN``
      - 10 ps
@@ -133,6 +134,22 @@ The flow reads only ``func.sdc`` (``SDC_FILE``), so the stock flow times and
 repairs the func mode alone. The coremux mode is timed first by the judge.
 Because ``SDC_FILE`` is unset after synthesis, the flow passes the SDC's path
 to ``post_cts.tcl`` as ``MEMCTL_SDC``.
+
+Clock mux
+^^^^^^^^^
+
+The PHY clock mux (``u_phy_clock_mux.u_mux``, an AO22x2) takes ``phy_clk``
+on A1 and ``core_clk`` on B1. The flow times func only, where B1 is blocked
+by case analysis, and the tree builder then treats B1 as a macro sink of
+``core_clk`` and balances it against the SRAMs with a string of delay
+buffers. In the first routed reduced trial that string clocked the PHY side
+353 ps after the core registers at the fast corner (110 ps) in coremux, which
+left 108 hold violators down to -221 ps on the core-to-PHY crossings.
+``pre_cts.tcl`` therefore disconnects B1 before the tree is built, and
+``post_cts.tcl`` connects it to the root net of ``core_clk`` (the net of the
+input port) again before timing repair. In coremux the PHY side then sees
+the port, the mux and its own tree, as a designer would expect from a mux
+placed at the clock's root.
 
 Floorplan
 ---------

@@ -28,7 +28,8 @@ memctl-small-trial:
 
 # Judge measure of a routed folder: make memctl-measure RESULT=DIR OUT=DIR [TOP=memctl] [BLOCK=FILE]
 MEMCTL_TOP = $(or $(TOP),memctl)
+MEMCTL_DESIGN = $(if $(filter memctl_small,$(MEMCTL_TOP)),design_small,design)
 memctl-measure:
-	signoff run signoff/memctl.toml -D result=$(RESULT) -D top=$(MEMCTL_TOP) -D sdc=$(RESULT)/sdc \
-	    --only parasitics --out $(OUT)/signoff
+	signoff run signoff/memctl.toml -D result=$(RESULT) -D start=$(RESULT) -D top=$(MEMCTL_TOP) -D sdc=$(RESULT)/sdc \
+	    -D design=tests/cases/memctl/$(MEMCTL_DESIGN).json --only parasitics --out $(OUT)/signoff
 	tclsh tcl/judge/measure.tcl --block $(or $(BLOCK),$(RESULT)/$(MEMCTL_TOP).block) --out $(OUT)/measure $(OUT)/signoff

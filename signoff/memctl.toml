@@ -1,14 +1,17 @@
 # memctl: judge of a routed result
 #
 # One configuration judges the start, a rerun with no edits, the stock repair
-# and the tool's result. Name the result's folder and its design with -D:
+# and the tool's result. Name the result's folder with -D:
 #   signoff run signoff/memctl.toml -D result=build/memctl/eco/final \
 #     --only timing,placement,routing,frozen,equiv,drc --out build/memctl/judge/eco
+# The reduced configuration also needs -D top=memctl_small, -D start=... and
+# -D design=tests/cases/memctl/design_small.json.
 
 include = "signoff/memctl.limits.toml"
-design = "tests/cases/memctl/design.json"
+design = "$design"
 
 [vars]
+design = "tests/cases/memctl/design.json"
 result = "build/memctl/start"
 start = "build/memctl/start"
 top = "memctl"

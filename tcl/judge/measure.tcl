@@ -93,12 +93,13 @@ set running [dict create]
 foreach {mode sdc} $modes {
     foreach corner {slow fast} {
         set scene $mode.$corner
-        set env [list JUDGE_SCENE=$scene JUDGE_OUT=[file join $out $scene] JUDGE_TOP=$design \
+        set settings [list JUDGE_SCENE=$scene JUDGE_OUT=[file join $out $scene] JUDGE_TOP=$design \
             JUDGE_LIBS=[dict get $libraries $corner] JUDGE_NETLIST=$netlist \
             JUDGE_SPEF=[dict get $spefs $corner] JUDGE_SDC=$sdc]
         puts "measure: timing $scene"
         set log [file join $out $scene.log]
-        set channel [open |[list env {*}$env sta -no_init -no_splash -exit [file join $judge_dir scene.tcl] >& $log] r]
+        set command {exec sta -no_init -no_splash -exit "$0" > "$JUDGE_LOG" 2>&1}
+        set channel [open |[list env {*}$settings JUDGE_LOG=$log sh -c $command [file join $judge_dir scene.tcl]] r]
         dict set running $scene [list $channel $log]
     }
 }

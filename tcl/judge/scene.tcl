@@ -15,6 +15,7 @@ set out $::env(JUDGE_OUT)
 file mkdir $out
 
 # Read libraries, netlist and parasitics
+suppress_msg 1212
 foreach lib $::env(JUDGE_LIBS) { read_liberty [need_file $lib "Liberty file"] }
 read_verilog [need_file $::env(JUDGE_NETLIST) "netlist"]
 if {![link_design $::env(JUDGE_TOP)]} { fail "netlist does not link as $::env(JUDGE_TOP)" }
@@ -54,9 +55,24 @@ while {[gets $channel line] >= 0} {
     set trimmed [string trim $line]
     if {[regexp {^Found \d+ (partially )?unannotated drivers\.$} $trimmed] || $trimmed eq ""} continue
     if {![regexp {^\S+$} $trimmed]} { fail "$out/annotation.rpt:$number: unparsed line: $line" }
-    # Skip drivers with no load, such as unused adder outputs and tree dummy loads
-    set net [get_nets -quiet -of_objects [get_pins -quiet $trimmed]]
-    if {$net eq "" || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0} continue
+    # Find the driver, whose name may hold brackets of a bus bit or of a flat instance name
+    set pins [get_pins -quiet $trimmed]
+    if {[llength $pins] != 1} { set pins [get_pins -quiet [string map [list {[} {\[} {]} {\]}] $trimmed]] }
+    if {[llength $pins] == 1} {
+        set net [get_nets -quiet -of_objects $pins]
+    } elseif {[llength [get_ports -quiet $trimmed]] == 1} {
+        set net [get_nets -quiet $trimmed]
+    } else {
+        fail "$out/annotation.rpt:$number: $trimmed is not one pin or port"
+    }
+
+    # Skip drivers with no load, such as unread inputs, unused adder outputs and tree dummy loads
+    if {$net eq "" || $net eq "NULL"} continue
+    set loads 0
+    foreach pin [get_pins -quiet -of_objects $net] {
+        if {[get_property $pin direction] eq "input"} { incr loads }
+    }
+    if {$loads == 0} continue
     incr unannotated
 }
 close $channel
@@ -77,7 +93,7 @@ proc parse_endpoints {file} {
         incr number
         set trimmed [string trim $line]
         if {$trimmed eq "" || $trimmed eq "No paths found." || [regexp {^-+$} $trimmed]} continue
-        if {[regexp {^(max_delay/setup|min_delay/hold|recovery|removal|clock_gating_setup|clock_gating_hold) group \S+$} $trimmed]} continue
+        if {[regexp {^(max_delay/setup|min_delay/hold|recovery|removal|clock_gating_setup|clock_gating_hold) group \S.*$} $trimmed]} continue
         if {[regexp {^Required\s+Actual$} $trimmed] || [regexp {^Endpoint\s+Delay\s+Delay\s+Slack$} $trimmed]} continue
         if {[regexp {^(\S+) \([^)]*\)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+) \((VIOLATED|MET)\)$} $trimmed -> pin required arrival slack]} {
             if {![dict exists $slacks $pin] || $slack < [dict get $slacks $pin]} { dict set slacks $pin $slack }
@@ -122,7 +138,7 @@ proc parse_limits {file kinds} {
 # Write each dont-touch object with its master and connections
 proc pin_net {pin} {
     set net [get_nets -quiet -of_objects $pin]
-    return [expr {$net eq "" ? "-" : [get_full_name $net]}]
+    return [expr {$net eq "" || $net eq "NULL" ? "-" : [get_full_name $net]}]
 }
 set rows {}
 foreach object $::dont_touch {
@@ -132,7 +148,8 @@ foreach object $::dont_touch {
             lappend rows [join [list cell [get_full_name $object] [get_property $object ref_name] [lsort -index 0 $pins]] "\t"]
         }
         Net {
-            set pins [lsort [concat [get_full_name [get_pins -quiet -of_objects $object]] [get_full_name [get_ports -quiet -of_objects $object]]]]
+            set pins [lsort [concat [lmap pin [get_pins -quiet -of_objects $object] { get_full_name $pin }] \
+                [lmap port [get_ports -quiet -of_objects $object] { get_full_name $port }]]]
             lappend rows [join [list net [get_full_name $object] - $pins] "\t"]
         }
         default { fail "set_dont_touch names a [sta::object_type $object]" }

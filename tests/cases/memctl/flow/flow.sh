@@ -88,7 +88,7 @@ stage() {
         fi
         local seconds=$(( $(date +%s) - begin ))
         echo "$hash" > "$run/stamps/$name"
-        printf '%s\t%s\n' "$name" "$seconds" >> "$run/times.tsv"
+        echo "$seconds" > "$run/stamps/$name.seconds"
         echo "flow: $name finished in $seconds s"
     fi
     previous=$name

@@ -20,7 +20,9 @@ for ext in odb def v gds; do
 done
 cp "$results/1_2_yosys.v" "$start/$design.synth.v"
 cp "$run"/sdc/func.sdc "$run"/sdc/coremux.sdc "$start/sdc/"
-cp "$run/times.tsv" "$start/times.tsv"
+for stage in synth floorplan place cts grt route finish gds; do
+    printf '%s\t%s\n' "$stage" "$(cat "$run/stamps/$stage.seconds" 2>/dev/null || echo -)"
+done > "$start/times.tsv"
 
 # Extract the parasitics once, since ASAP7 has one rules set for both corners
 echo "gather: extracting parasitics"

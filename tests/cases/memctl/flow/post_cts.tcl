@@ -1,5 +1,13 @@
 # Timing repair after the clock tree
 
+# Tie the PHY clock mux's core_clk input back to the core clock's root net
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match *u_phy_clock_mux.u_mux [$inst getName]]} {
+        [$inst findITerm B1] connect [[ord::get_db_block] findNet $::memctl_mux_clock]
+        puts "post_cts: [$inst getName]/B1 tied to $::memctl_mux_clock"
+    }
+}
+
 # Read the SDC again, so that port budgets count from the built tree
 set ::clock_tree_built 1
 source $::env(MEMCTL_SDC)
