@@ -379,7 +379,7 @@
   code_t return_data [$];
   longint return_due [$];
   bit return_old [$];
-  int old_returns = 0;
+  int old_returns = 0, dfi_reads = 0;
   int min_rcd_seen = 1000, min_rp_seen = 1000, min_ras_seen = 1000;
   logic [3:0] first_command = '0;
   bit watch_first = 0;
@@ -511,6 +511,7 @@
             if (phy_cycle - act_time[bank] < min_rcd_seen) min_rcd_seen = int'(phy_cycle - act_time[bank]);
             if (dfi_we_n) begin
               read_word = stored(address);
+              dfi_reads++;
               if (!dfi_rddata_en) fail("read command without dfi_rddata_en");
               return_data.push_back(read_word);
               return_due.push_back(phy_cycle + read_latency);
@@ -875,6 +876,7 @@
   endtask
 
   task automatic test_phy_reset(bit coremux);
+    int mark;
     start(coremux);
     for (int round = 0; round < 3; round++) begin
       $display("memctl_tb: PHY reset %0d in mid-traffic", round);
@@ -887,13 +889,20 @@
       valid_percent = 90;
       while (expected.size() < (round == 1 ? BUFFER_DEPTH : 6)) core_cycles(1);
       write_percent = 50;
+
+      // Before the first reset nothing is left on the port, so that the
+      // precharge of all banks must go out after it on its own.
+      if (round == 0) begin
+        traffic = 0;
+        while (holding) core_cycles(1);
+      end
       #(core_period * 0.3);
       phy_rst_n = 1'b0;
       traffic = 0;
       widen_for_reset();
       foreach (expected[i]) expected[i].abort_ok = 1;
       core_cycles(8 + 3 * round);
-      offer_held(round != 1);
+      if (round != 0) offer_held(round == 2);
       watch_first = 1;
       @(negedge phy_side_clk);
       phy_rst_n = 1'b1;
@@ -910,6 +919,30 @@
     checks++;
     if (aborted < BUFFER_DEPTH) fail($sformatf("only %0d reads were aborted by PHY resets", aborted));
     $display("memctl_tb: %0d reads aborted by PHY resets", aborted);
+
+    $display("memctl_tb: PHY reset with the reorder buffer full of returned reads");
+    ready_percent = 0;
+    write_percent = 0;
+    valid_percent = 90;
+    mark = dfi_reads - accepted_reads;
+    traffic = 1;
+    while (expected.size() < BUFFER_DEPTH - 1) core_cycles(1);
+    traffic = 0;
+    write_percent = 50;
+    while (dfi_reads - accepted_reads != mark || return_due.size() != 0) core_cycles(1);
+    core_cycles(60);
+    mark = aborted;
+    #(core_period * 0.3);
+    phy_rst_n = 1'b0;
+    widen_for_reset();
+    core_cycles(8);
+    @(negedge phy_side_clk);
+    phy_rst_n = 1'b1;
+    ready_percent = 80;
+    settle(6000);
+    limbo.delete();
+    checks++;
+    if (aborted != mark) fail($sformatf("%0d reads aborted though their data had returned", aborted - mark));
     check_counters();
   endtask
 
