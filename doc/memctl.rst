@@ -592,7 +592,8 @@ and a PHY reset clears it.
        outputs, which go idle. The core drops every command it holds that has
        not been issued, and every read that has not returned is answered with
        status aborted, in order. The core's row state is cleared and it
-       precharges all banks before any other command. ``host_cmd_ready`` is
+       precharges all banks as soon as the PHY side is out of reset, before
+       any other command. ``host_cmd_ready`` is
        low until the PHY side is out of reset. The register file copies
        ``PHY_TIMING`` to the PHY side again.
    * - ``reg_rst_n``
@@ -887,9 +888,12 @@ the status of every later read is known.
        before the old reads return, and a command held on the port so that
        it is offered in the first cycle after each reset
    * - ``phy_reset``, ``phy_reset_coremux``
-     - three PHY resets in mid-traffic, with aborted reads, a command offered
-       in the first cycle after each reset and a precharge of all banks as
-       the first DFI command
+     - three PHY resets in mid-traffic with reads in flight, one of them with
+       every reorder buffer entry waiting, a command offered in the first
+       cycle after the last two, a precharge of all banks as the first DFI
+       command (after the first reset with no command waiting), and a fourth
+       reset with the reorder buffer full of returned reads, none of which may
+       be aborted
    * - ``reg_reset``
      - register readback, errors on unused and read-only addresses, a larger
        ``T_RCD`` seen on the DFI, a register reset during a status read and
