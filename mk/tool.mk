@@ -16,5 +16,5 @@ TOOL_SMALL_ROUNDS ?= 3
 
 .PHONY: tool-small
 tool-small: engine memctl-small-start
-	ELSTER_ECO_THREADS=4 tests/tool/end_to_end.sh $(BUILD)/memctl-small/start/memctl.block \
+	ELSTER_ECO_THREADS=4 tests/tool/end_to_end.sh $(BUILD)/memctl-small/start/memctl_small.block \
 		$(BUILD)/tool-small $(TOOL_SMALL_ROUNDS)
