@@ -909,6 +909,24 @@ the status of every later read is known.
        write, dependency on a retired entry, entry reused, starvation, bank
        busy and load beside a retire
 
+Signoff's function checks
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Signoff builds the same bench from ``design.json`` and judges it. The run
+``signoff run signoff/memctl.toml --only design,bench,coverage`` (folder
+``build/memctl-rtl/signoff/final_dbc``) passed: the design rules, all 12 runs
+(0.59 s of simulation), 100% of 392 lines and 208 of 209 branches (the one
+missed is the saturation of ``ECC_UNCORRECTABLE``). The run with
+``--only bench,mutants`` (folder ``build/memctl-rtl/signoff/official``)
+passed at its bars: 26 of 30 mutants caught (bar 26) and 14 of 20 in
+control logic (bar 14). Five of the survivors are in the same-address
+blocking of the scheduler, which changes no pick under the stated policy (see
+`Ordering rules`_), so no test at the ports can catch them. The others are a
+write strobe of a reorder buffer SRAM during reads, one bit of the free-entry
+OR of the write-data buffer, two conditions that only move the time of a
+configuration copy, and a precharge of all banks that a mutant only delays.
+Gate-level simulation was not run on the final netlist.
+
 Faults of the ordering models
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
