@@ -556,6 +556,10 @@ proc eco::run_undo {undo} {
 
 # Apply one change: its undo script, cells and nets, or an error
 proc eco::apply_one {change} {
+    variable rows
+    variable row_of
+    set saved_rows $rows
+    set saved_row_of $row_of
     set undo {}
     set cells {}
     set nets {}
@@ -586,7 +590,8 @@ proc eco::apply_one {change} {
         set problem [eco::cell_problem $name]
         if {$problem ne ""} {
             eco::run_undo $undo
-            eco::build_rows
+            set rows $saved_rows
+            set row_of $saved_row_of
             error "illegal placement: $problem"
         }
         set box [[[ord::get_db_block] findInst $name] getBBox]
