@@ -267,9 +267,9 @@ Rules the RTL must follow
    ``STARVE_LIMIT`` such picks in a row the oldest command is picked.
 #. While any domain's view of a core or PHY reset is asserted, both FIFOs
    are held empty and take nothing. The model holds a return at the PHY side
-   until then. Dropping it instead should also be safe, because every read
-   or fence in flight at that time belongs to an earlier reset, but that
-   variant is not modelled.
+   until then. The RTL drops it instead, which is safe because every read
+   or fence in flight at that time belongs to an earlier reset. That variant
+   is not modelled, and the smoke test's reset runs are what cover it.
 
 Planted faults
 --------------
