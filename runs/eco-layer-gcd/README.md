@@ -34,6 +34,23 @@ after seven nearby nets were released, and was withdrawn in the third attempt.
 The other changes then routed clean, and the walled change's nets got their
 input wiring back.
 
+The same route was taken through a routed trial of the reduced memory
+controller (run `build/t2/small`, 20,566 components with fill, six SRAMs,
+trial layout `build/memctl-small/trials/p680`). Forty buffer insertions were
+generated next to fill, 24 applied legally and 16 were refused (outside the
+row or over an earlier insertion). The 48 edited nets routed in one attempt
+with 6,315 nets held, and only the 24 existing edited nets had their DEF
+routing changed.
+
+| step (reduced trial, 4 threads, machine load about 18) | seconds |
+|----------------------------------------------------------|---------|
+| apply 40 changes                                         | 0.6     |
+| hold 6,315 nets as special                               | 3.8     |
+| global route                                             | 0.2     |
+| detailed route of 48 nets                                | 48.4    |
+| whole route step                                         | 55.2    |
+| extraction                                               | 1.3     |
+
 ## Extraction
 
 The round's SPEF was compared net by net (total capacitance, sum and count of
@@ -62,7 +79,7 @@ delivered block's.
 
 - The DRT-1231 path (a router stop on a pin without an access point) was not
   seen on gcd, so its withdrawal and release code has not run.
-- Nothing here measures run time at the reduced or full memory controller's
-  size.
+- Nothing here measures run time at the full memory controller's size, and
+  the reduced trial was not a frozen start.
 - The stand-in engine made the three-round run; its bars say nothing about
   the engine.
