@@ -1,0 +1,7 @@
+# memory controller lint, synthesis check and smoke test
+
+.PHONY: smoke
+smoke:
+	$(MAKE) -f $(ROOT)/tests/cases/memctl/Makefile.smoke all bad-input OUT=$(BUILD)/memctl-rtl CORES=4
+
+TEST_TARGETS += smoke
