@@ -356,7 +356,7 @@ double Library::inputCap(const Master& m, Corner corner, const std::string& pin)
 }
 
 double Library::constraint(const Master& m, Corner corner, const std::string& pin, bool setup, double data_slew,
-                           double clock_slew) const {
+                           double clock_slew, int data_edge) const {
   const LibCell* cell = view(m, corner);
   const LibPin* found = cell ? cell->pin(pin) : nullptr;
   if (!found) return 0.0;
@@ -366,8 +366,10 @@ double Library::constraint(const Master& m, Corner corner, const std::string& pi
     bool wanted = setup ? (arc.type == ArcType::SetupRising || arc.type == ArcType::SetupFalling)
                         : (arc.type == ArcType::HoldRising || arc.type == ArcType::HoldFalling);
     if (!wanted) continue;
-    for (const Table* table : {&arc.rise_constraint, &arc.fall_constraint}) {
-      if (table->empty()) continue;
+    const Table* tables[2] = {&arc.rise_constraint, &arc.fall_constraint};
+    for (int edge = 0; edge < 2; ++edge) {
+      const Table* table = tables[edge];
+      if (table->empty() || (data_edge >= 0 && edge != data_edge)) continue;
       double value = table->lookup(data_slew, clock_slew);
       worst = any ? std::max(worst, value) : value;
       any = true;

@@ -60,6 +60,7 @@ constexpr int kElectricalTries = 4;
 constexpr int kHoldTries = 4;
 constexpr int kMaxChain = 8;        // delay cells in one insertion
 constexpr int kSpeedupTries = 4;
+constexpr int kChainRounds = 3;     // chains judged at one insertion point
 
 double seconds(std::chrono::steady_clock::time_point since) {
   return std::chrono::duration<double>(std::chrono::steady_clock::now() - since).count();
@@ -1333,6 +1334,18 @@ struct Planner::Impl {
     return worst;
   }
 
+  // Predicted fast-corner hold slack of an endpoint after a candidate, the worst scene
+  double worstFastHold(const Candidate& c, int endpoint) const {
+    double worst = kNone;
+    for (int s : fast_scenes) {
+      double value = pred.holdSlack(endpoint, s);
+      for (const auto& e : c.prediction.effects)
+        if (e.pin == endpoint && e.scene == s && e.hold_slack != kNone) value = e.hold_slack;
+      if (value != kNone) worst = std::min(worst, value);
+    }
+    return worst == kNone ? opt.hold_guard_ps : worst;
+  }
+
   double holdImprovement(const Candidate& c, int endpoint) const {
     double gain = kNone;
     for (const auto& e : c.prediction.effects) {
@@ -1504,20 +1517,35 @@ struct Planner::Impl {
     });
     bool setup_refused = passing.empty();
     for (Point* point : passing) {
-      std::vector<Candidate> candidates;
-      delayCandidate(point->pin, point->chain, endpoint, candidates);
-      Candidate& c = candidates.front();
-      c.extra_depends = speedups;
-      if (!judge(c, blockers)) {
-        if (c.failed_rule == "setup") setup_refused = true;
-        continue;
+      // The chain is costed at a nominal transition and load, so when the prediction leaves the
+      // endpoint short of the guard, cost a chain for the shortfall as well and judge it again.
+      std::vector<Candidate> kept;
+      std::vector<const Master*> chain = point->chain;
+      double extra = 0;
+      for (int round = 0; round < kChainRounds; ++round) {
+        std::vector<Candidate> candidates;
+        delayCandidate(point->pin, chain, endpoint, candidates);
+        Candidate& c = candidates.front();
+        c.extra_depends = speedups;
+        if (!judge(c, blockers)) {
+          if (c.failed_rule == "setup") setup_refused = true;
+          break;
+        }
+        if (holdImprovement(c, endpoint) <= kEps && need_fast > 0) {
+          ++blockers.rules;
+          blockers.last_rule = "delay at " + d.pins[point->pin].name + " does not reach " + d.pins[endpoint].name;
+          break;
+        }
+        kept = std::move(candidates);
+        double shortfall = opt.hold_guard_ps - worstFastHold(kept.front(), endpoint);
+        if (shortfall <= kEps) break;
+        extra += shortfall;
+        auto longer = cheapestChain(need_fast + extra, need_slow);
+        if (longer.first.empty() || longer.first == chain || longer.second > std::max(0.0, point->room) + kEps) break;
+        chain = longer.first;
       }
-      if (holdImprovement(c, endpoint) <= kEps && need_fast > 0) {
-        ++blockers.rules;
-        blockers.last_rule = "delay at " + d.pins[point->pin].name + " does not reach " + d.pins[endpoint].name;
-        continue;
-      }
-      accept(c);
+      if (kept.empty()) continue;
+      accept(kept.front());
       result.accepted = true;
       return result;
     }

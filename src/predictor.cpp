@@ -126,7 +126,6 @@ struct ScenePerturbation {
   std::map<int, Loss> local;                      // seen by every path through the pin
   std::map<int, Electrical> electrical;           // existing pins whose slew or load changes
   std::vector<PinEffect> new_pins;                // pins of inserted cells
-  std::set<int> evaluated;                        // outputs whose every incoming arc is in arcs
 
   void addArc(int from, int to, const Loss& loss, bool keep_zero = false) {
     if (!loss.zero() || keep_zero) arcs[{from, to}].add(loss);
@@ -169,7 +168,6 @@ struct AnalysisUpdate {
 // Result of one slack bound (one scene, one check)
 struct BoundResult {
   std::vector<std::pair<int, double>> endpoints;  // endpoint, new slack
-  std::vector<int> covered;                       // endpoints whose every path changed
   bool aborted = false;
   long visited = 0;
 };
@@ -192,6 +190,7 @@ struct Predictor::State {
 
   std::vector<int> endpoints;
   std::vector<double> tns_setup, wns_setup, tns_hold, wns_hold;
+  std::vector<double> ideal_clock_slew;  // per scene
   WireRc wire[CornerCount];
   double hold_guard = 5;
   int invented = 0;
@@ -199,7 +198,8 @@ struct Predictor::State {
   // scratch of the slack bounds, two entries per pin (rise, fall)
   mutable std::vector<int> forward_stamp, backward_stamp, queued_stamp, marked_stamp;
   mutable std::vector<double> forward_bound, forward_loss, backward_bound, backward_loss;
-  mutable std::vector<char> forward_active, backward_active, forward_complete;
+  mutable std::vector<double> forward_unchanged;
+  mutable std::vector<char> forward_active, backward_active;
   mutable std::vector<int> forward_touched, backward_touched;
   mutable int stamp = 0;
   std::vector<std::multiset<double>> setup_values, hold_values;  // endpoint slacks per scene
@@ -247,8 +247,11 @@ struct Predictor::State {
     if (p.cell < 0) return p.direction == "input";  // an input port drives its net
     return p.direction == "output" || (p.direction == "inout" && p.net >= 0 && current.nets[p.net].driver == pin);
   }
+  // An ideal clock shows no transition at its pins, so a clock pin without one takes the clock
+  // transition that the scene's listed paths start with
   double slewAt(int pin, int scene) const {
     double value = current.pins[pin].slew[scene];
+    if (is_clock[pin] && !(known(value) && value > 0)) return ideal_clock_slew[scene];
     return known(value) ? value : kDefaultSlew;
   }
   // Early lookups take the lower end of the Liberty capacitance ranges, as min analysis does
@@ -288,8 +291,7 @@ struct Predictor::State {
   void backward(const EditModel& model, int scene, bool setup) const;
 
   Prediction predict(const Edit& edit, bool commit_mode, EditModel* keep);
-  void commitAnalysis(int scene, bool setup, const AnalysisUpdate& update,
-                      const std::vector<std::pair<int, double>>& covered);
+  void commitAnalysis(int scene, bool setup, const AnalysisUpdate& update);
   void applyStructure(const Edit& edit, const EditModel& model);
   void resizeScratch();
 };
@@ -577,7 +579,6 @@ void Predictor::State::driverChange(EditModel& model, int scene, int out, const 
     }
   }
   if (!known(delay_shift.second)) delay_shift = {0, 0};
-  perturbation.evaluated.insert(out);
   for (int edge = 0; edge < 2; ++edge) {
     slew_shift.hi[edge] = new_slew_hi[edge] - old_slew[edge];
     slew_shift.lo[edge] = new_slew_lo[edge] - old_slew[edge];
@@ -627,18 +628,21 @@ void Predictor::State::loadSlewChange(EditModel& model, int scene, int pin, cons
       if (current.pins[other].clock && current.pins[other].direction == "input") clock_pin = other;
     double clock_slew = clock_pin >= 0 ? slewAt(clock_pin, scene) : kDefaultSlew;
     double ratio = library->slewRatio(*before, corner);
+    double data_before = slew * ratio, clock = clock_slew * ratio;
     Loss loss;
-    double setup_before = library->constraint(*before, corner, p.port_name, true, slew * ratio, clock_slew * ratio);
-    double setup_after = library->constraint(*after, corner, p.port_name, true,
-                                             std::max(0.0, slew + shift.largest()) * ratio, clock_slew * ratio);
-    double hold_before = library->constraint(*before, corner, p.port_name, false, slew * ratio, clock_slew * ratio);
-    double hold_after_lo = library->constraint(*after, corner, p.port_name, false,
-                                               std::max(0.0, slew + shift.smallest()) * ratio, clock_slew * ratio);
-    double hold_after_hi = library->constraint(*after, corner, p.port_name, false,
-                                               std::max(0.0, slew + shift.largest()) * ratio, clock_slew * ratio);
+
+    // each data edge against its own table, so that the edges' tables are never mixed
     for (int edge = 0; edge < 2; ++edge) {
+      double data_lo = std::max(0.0, slew + shift.lo[edge]) * ratio;
+      double data_hi = std::max(0.0, slew + shift.hi[edge]) * ratio;
+      double setup_before = library->constraint(*before, corner, p.port_name, true, data_before, clock, edge);
+      double hold_before = library->constraint(*before, corner, p.port_name, false, data_before, clock, edge);
+      double setup_after = std::max(library->constraint(*after, corner, p.port_name, true, data_lo, clock, edge),
+                                    library->constraint(*after, corner, p.port_name, true, data_hi, clock, edge));
+      double hold_after = std::max(library->constraint(*after, corner, p.port_name, false, data_lo, clock, edge),
+                                   library->constraint(*after, corner, p.port_name, false, data_hi, clock, edge));
       loss.setup[edge] = setup_after - setup_before;
-      loss.hold[edge] = std::max(hold_after_lo, hold_after_hi) - hold_before;
+      loss.hold[edge] = hold_after - hold_before;
     }
     perturbation.addLocal(pin, loss);
     return;
@@ -1332,14 +1336,19 @@ double Predictor::State::pathLoss(const EditModel& model, int scene, bool setup,
   return total;
 }
 
-// Lower bound on the new slack of every path that the edit changes, in topological order from
-// the changed arcs, for each edge at each pin. V is a bound on the new slack of the changed paths
+// Lower bound on the new slack of every path through each pin, in topological order from the
+// changed arcs, for each edge at each pin. V is a bound on the new slack of the changed paths
 // through the pin and D the largest loss any of them has taken so far. A path that reaches pin q
 // from r keeps every pin's old worst slack S as a floor on its own old slack, so
 //   V(q) = min over r of max(V(r), S(q) - D(r)) - loss(r, q),   D(q) = max over r of D(r) + loss(r, q).
-// An edge whose changed paths have lost nothing (D <= 0) is not followed further. With the cut-off,
-// a pin whose bound is already at or above the safe level (0 for setup, the hold guard for hold)
-// is not followed past the last changed arc either, because no rule can fail behind it.
+// U bounds the paths through q that no change has reached yet. They keep their old slack, which
+// is at least the worst slack of every pin they pass, so
+//   U(q) = max(S(q), min over unchanged arcs r -> q of U(r)),   with U(r) = S(r) where r is not reached.
+// Every path through q is then at or above min(V, U), which can rise above S(q) when the
+// unchanged paths are better than the changed ones were, so a gain counts without a listed path.
+// An edge whose changed paths moved by no more than kNegligible is not followed further. With the
+// cut-off, a pin whose bound is already at or above the safe level (0 for setup, the hold guard
+// for hold) is not followed past the last changed arc either, because no rule can fail behind it.
 BoundResult Predictor::State::forward(const EditModel& model, int scene, bool setup, bool cut_off) const {
   BoundResult result;
   const ScenePerturbation& perturbation = model.scenes[scene];
@@ -1378,19 +1387,16 @@ BoundResult Predictor::State::forward(const EditModel& model, int scene, bool se
   // pins the edit names, so the lookups below are made only for them
   for (const auto& [pin, arcs] : into) marked_stamp[pin] = stamp;
   for (const auto& [pin, loss] : perturbation.local) marked_stamp[pin] = stamp;
-  for (int pin : perturbation.evaluated) marked_stamp[pin] = stamp;
 
   double safe = setup ? 0.0 : std::max(0.0, hold_guard);
-  auto active = [&](int pin, int edge) { return forward_stamp[pin] == stamp && forward_active[2 * pin + edge]; };
-  auto anyActive = [&](int pin) { return active(pin, 0) || active(pin, 1); };
+  auto visited = [&](int pin) { return forward_stamp[pin] == stamp; };
 
   while (!queue.empty()) {
     int pin = queue.top().second;
     queue.pop();
-    if (forward_stamp[pin] == stamp) continue;
+    if (visited(pin)) continue;
     forward_stamp[pin] = stamp;
     forward_active[2 * pin] = forward_active[2 * pin + 1] = 0;
-    forward_complete[pin] = 0;
     forward_touched.push_back(pin);
     if (++result.visited > kVisitLimit) {
       result.aborted = true;
@@ -1398,92 +1404,82 @@ BoundResult Predictor::State::forward(const EditModel& model, int scene, bool se
     }
 
     double floor = tightening(pin, scene, setup);
-    double bound[2] = {kInf, kInf}, loss[2] = {-kInf, -kInf};
+    double bound[2] = {kInf, kInf}, loss[2] = {-kInf, -kInf}, unchanged[2] = {kInf, kInf};
     bool any[2] = {false, false};
-    // A source whose every path changed passes on its gain as well, so a driver that speeds up
-    // is credited to the new cell it now drives.
-    auto contribute = [&](int from, unsigned char mask, const double arc_loss[2]) {
-      bool complete = forward_stamp[from] == stamp && forward_complete[from];
+    auto changedPaths = [&](int out, double from_bound, double from_loss, double arc_loss) {
+      bound[out] = std::min(bound[out], std::max(from_bound, floor - from_loss) - arc_loss);
+      loss[out] = std::max(loss[out], from_loss + arc_loss);
+      any[out] = true;
+    };
+    // Paths from a source, split into the ones a change reached and the ones it did not. Over a
+    // changed arc the unchanged ones become changed paths that have lost only that arc.
+    auto contribute = [&](int from, unsigned char mask, const double arc_loss[2], bool changed_arc) {
+      bool seen = visited(from);
       for (int out = 0; out < 2; ++out) {
         for (int in = 0; in < 2; ++in) {
           if (!allowed(mask, in, out)) continue;
-          double from_bound = tightening(from, scene, setup), from_loss = 0;
-          if (active(from, in) || (complete && forward_loss[2 * from + in] > -kInf)) {
-            from_bound = forward_bound[2 * from + in];
-            from_loss = forward_loss[2 * from + in];
-          }
-          bound[out] = std::min(bound[out], std::max(from_bound, floor - from_loss) - arc_loss[out]);
-          loss[out] = std::max(loss[out], from_loss + arc_loss[out]);
-          any[out] = true;
+          double from_unchanged = seen ? forward_unchanged[2 * from + in] : tightening(from, scene, setup);
+          if (seen && forward_loss[2 * from + in] > -kInf)
+            changedPaths(out, forward_bound[2 * from + in], forward_loss[2 * from + in], arc_loss[out]);
+          if (from_unchanged == kInf) continue;
+          if (changed_arc)
+            changedPaths(out, from_unchanged, 0.0, arc_loss[out]);
+          else
+            unchanged[out] = std::min(unchanged[out], std::max(from_unchanged, floor));
         }
       }
     };
 
-    // changed arcs, then unchanged arcs from pins that carry changed paths
+    // changed arcs, then the netlist's other arcs into the pin
     bool marked = marked_stamp[pin] == stamp;
     auto changed = marked ? into.find(pin) : into.end();
     if (changed != into.end())
-      for (const Changed& entry : changed->second) contribute(entry.from, entry.mask, entry.loss);
+      for (const Changed& entry : changed->second) contribute(entry.from, entry.mask, entry.loss, true);
     if (!replaced(pin)) {
       static const double none[2] = {0, 0};
       for (const Link& link : fanin[pin]) {
-        if (!anyActive(link.pin)) continue;
         bool counted = false;
         if (changed != into.end())
           for (const Changed& entry : changed->second) counted |= entry.from == link.pin;
-        if (!counted) contribute(link.pin, link.mask, none);
+        if (!counted) contribute(link.pin, link.mask, none, false);
       }
+      if (fanin[pin].empty() && changed == into.end()) unchanged[0] = unchanged[1] = floor;
     }
 
-    // every incoming arc changed: a load moved behind a new cell, a driver whose arcs were all
-    // looked up again, or each fanin in the changed set
-    bool all_changed = replaced(pin) || (marked && perturbation.evaluated.count(pin) != 0);
-    if (!all_changed && changed != into.end() && !fanin[pin].empty()) {
-      all_changed = true;
-      for (const Link& link : fanin[pin]) {
-        bool found = false;
-        for (const Changed& entry : changed->second) found |= entry.from == link.pin;
-        all_changed &= found;
-      }
-    }
-
-    // a change at the pin itself reaches every path through it, the unchanged ones too
+    // a change at the pin itself reaches every path through it
     auto local = marked ? perturbation.local.find(pin) : perturbation.local.end();
     if (local != perturbation.local.end() && known(slack(pin, scene, setup))) {
       for (int edge = 0; edge < 2; ++edge) {
         double local_loss = local->second.edge(setup, edge);
-        double unchanged = all_changed && any[edge] ? kInf : floor;
-        bound[edge] = std::min(bound[edge], unchanged) - local_loss;
-        loss[edge] = std::max(loss[edge], all_changed && any[edge] ? -kInf : 0.0) + local_loss;
-        any[edge] = true;
+        if (unchanged[edge] < kInf) {
+          bound[edge] = std::min(bound[edge], unchanged[edge]);
+          loss[edge] = std::max(loss[edge], 0.0);
+          any[edge] = true;
+        }
+        if (!any[edge]) continue;
+        bound[edge] -= local_loss;
+        loss[edge] += local_loss;
+        unchanged[edge] = kInf;
       }
     }
 
     bool carries = false, safe_everywhere = true;
-    double worst = kInf, worst_any = kInf;
-    forward_complete[pin] = all_changed && any[0] && any[1];
+    double lowest = kInf;
     for (int edge = 0; edge < 2; ++edge) {
       forward_bound[2 * pin + edge] = any[edge] ? bound[edge] : kInf;
       forward_loss[2 * pin + edge] = any[edge] ? loss[edge] : -kInf;
-      if (!any[edge]) continue;
-      worst_any = std::min(worst_any, bound[edge]);
-      if (loss[edge] <= kNegligible) continue;
+      forward_unchanged[2 * pin + edge] = unchanged[edge];
+      if (any[edge] || unchanged[edge] < kInf)
+        lowest = std::min(lowest, std::min(any[edge] ? bound[edge] : kInf, unchanged[edge]));
+      if (!any[edge] || std::fabs(loss[edge]) <= kNegligible) continue;
       forward_active[2 * pin + edge] = 1;
       carries = true;
-      worst = std::min(worst, bound[edge]);
       safe_everywhere &= bound[edge] >= safe;
     }
 
-    // An endpoint whose every path changed has its bound for all of them, so a gain counts too
-    if (is_endpoint[pin] && known(slack(pin, scene, setup))) {
-      bool covered = all_changed || local != perturbation.local.end();
-      if (covered && worst_any < kInf) {
-        result.endpoints.emplace_back(pin, worst_any);
-        result.covered.push_back(pin);
-      } else if (carries) {
-        result.endpoints.emplace_back(pin, std::min(slack(pin, scene, setup), worst));
-      }
-    }
+    // every path into an endpoint is bounded, so its new slack is the lowest bound
+    if (is_endpoint[pin] && known(slack(pin, scene, setup)) && (carries || any[0] || any[1]) && lowest < kInf)
+      result.endpoints.emplace_back(pin, lowest);
     if (!carries) continue;
 
     if (cut_off && safe_everywhere && level[pin] > last_target) continue;
@@ -1703,9 +1699,7 @@ Prediction Predictor::State::predict(const Edit& edit, bool commit_mode, EditMod
 
       if (commit_mode) {
         backward(edit_model, scene, setup);
-        std::vector<std::pair<int, double>> covered;
-        for (int pin : bound.covered) covered.emplace_back(pin, after[pin]);
-        commitAnalysis(scene, setup, update, covered);
+        commitAnalysis(scene, setup, update);
       }
     }
 
@@ -1725,12 +1719,12 @@ Prediction Predictor::State::predict(const Edit& edit, bool commit_mode, EditMod
 }
 
 // New worst slack of every pin the two bounds touched. For each edge at the pin, either of
-//   min(S, V) - L+   (prefix bound, less the largest loss after the pin)
+//   min(V, U) - L+   (prefix bound over every path, less the largest loss after the pin)
 //   min(S, W) - D+   (suffix bound, less the largest loss before the pin)
-// holds for every path through it, so the pin takes the better of the two, the worse edge, and
-// never more than its old value, unless a listed path that is its worst gets better.
-void Predictor::State::commitAnalysis(int scene, bool setup, const AnalysisUpdate& update,
-                                      const std::vector<std::pair<int, double>>& covered) {
+// holds for every path through it, so the pin takes the better of the two and the worse edge.
+// The prefix bound may lie above the old value, where every path that could have been worse
+// took a gain. A clock pin keeps at most its old value, because its slack describes the network.
+void Predictor::State::commitAnalysis(int scene, bool setup, const AnalysisUpdate& update) {
   std::unordered_map<int, double> updates;
   auto fActive = [&](int pin, int edge) { return forward_stamp[pin] == stamp && forward_active[2 * pin + edge]; };
   auto bActive = [&](int pin, int edge) { return backward_stamp[pin] == stamp && backward_active[2 * pin + edge]; };
@@ -1744,13 +1738,20 @@ void Predictor::State::commitAnalysis(int scene, bool setup, const AnalysisUpdat
   auto consider = [&](int pin) {
     double old_value = slack(pin, scene, setup);
     if (!known(old_value) || updates.count(pin)) return;
+    bool seen = forward_stamp[pin] == stamp;
     double value = kInf;
     for (int edge = 0; edge < 2; ++edge) {
-      double prefix = fActive(pin, edge) ? std::min(old_value, forward_bound[2 * pin + edge]) : old_value;
+      double prefix = old_value;
+      if (seen) {
+        double changed = forward_loss[2 * pin + edge] > -kInf ? forward_bound[2 * pin + edge] : kInf;
+        double all = std::min(changed, forward_unchanged[2 * pin + edge]);
+        if (all < kInf) prefix = all;
+      }
       double suffix = bActive(pin, edge) ? std::min(old_value, backward_bound[2 * pin + edge]) : old_value;
       value = std::min(value, std::max(prefix - suffixLoss(pin, edge), suffix - prefixLoss(pin, edge)));
     }
-    updates[pin] = std::min(old_value, value);
+    if (is_clock[pin]) value = std::min(value, old_value);
+    updates[pin] = value;
   };
   for (int pin : forward_touched) consider(pin);
   for (int pin : backward_touched) consider(pin);
@@ -1772,7 +1773,6 @@ void Predictor::State::commitAnalysis(int scene, bool setup, const AnalysisUpdat
       credited[pin] = found == credited.end() ? candidate : std::min(found->second, candidate);
     }
   }
-  for (const auto& [pin, value] : covered) updates[pin] = value;
   for (const auto& [pin, value] : credited) updates[pin] = value;
   for (const auto& [path, value] : update.paths) path_slack[path] = value;
 
@@ -1797,7 +1797,7 @@ void Predictor::State::resizeScratch() {
   backward_bound.resize(2 * count, 0);
   backward_loss.resize(2 * count, 0);
   forward_active.resize(2 * count, 0);
-  forward_complete.resize(count, 0);
+  forward_unchanged.resize(2 * count, 0);
   backward_active.resize(2 * count, 0);
   paths_at.resize(count);
   fanout.resize(count);
@@ -2049,6 +2049,17 @@ Predictor::Predictor(const Design& design, const Library& library)
 
   state.resizeScratch();
   state.buildGraph();
+
+  // take an ideal clock's transition from the start points of the listed paths
+  state.ideal_clock_slew.assign(design.scenes.size(), 0.0);
+  for (const Path& path : design.paths) {
+    if (path.points.empty() || path.scene < 0) continue;
+    const PathPoint& first = path.points.front();
+    if (state.is_clock[first.pin] && known(first.slew))
+      state.ideal_clock_slew[path.scene] = std::max(state.ideal_clock_slew[path.scene], first.slew);
+  }
+  for (double& slew : state.ideal_clock_slew)
+    if (slew <= 0) slew = kDefaultSlew;
 
   state.path_slack.reserve(design.paths.size());
   for (size_t p = 0; p < design.paths.size(); ++p) {

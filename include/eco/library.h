@@ -76,10 +76,10 @@ class Library {
   double maxTransition(const Master& m, Corner corner, const std::string& pin) const;
   double maxCapacitance(const Master& m, Corner corner, const std::string& pin) const;
   double inputCap(const Master& m, Corner corner, const std::string& pin) const;
-  // Setup or hold constraint of a sequential input pin, the larger of rise and fall;
-  // 0 when the pin has no such check
+  // Setup or hold constraint of a sequential input pin for a rising (0) or falling (1) data
+  // edge, or the larger of the two when data_edge is -1; 0 when the pin has no such check
   double constraint(const Master& m, Corner corner, const std::string& pin, bool setup,
-                    double data_slew, double clock_slew) const;
+                    double data_slew, double clock_slew, int data_edge = -1) const;
 
  private:
   std::map<std::string, std::unique_ptr<Master>> masters_;
