@@ -50,13 +50,42 @@ you extend the layer:
 * ``write_sdc`` has no ``-mode`` option and writes the command mode. The
   derate check uses it after selecting each mode in turn.
 
-Liberty cells of the second corner are mapped onto the first corner's cells
-arc by arc. The RVT SIMPLE library of the FF corner in this platform
-(``asap7sc7p5t_SIMPLE_RVT_FF_nldm_211120.lib.gz``, a link to the 250407
-release) has an extra non-unate arc on the XOR, XNOR and half-adder cells,
-which the SS library lacks, and the timer warns with STA-1111 for each. The
-accuracy check below shows no effect on gcd. Watch the ECC datapath, whose
-XOR trees use these cells most.
+The netlist links to the Liberty cells of the corner read first, and the
+other corner's cells are mapped onto them arc by arc. The two corners' files
+do not hold the same arcs everywhere. The FF RVT SIMPLE library of this
+platform (``asap7sc7p5t_SIMPLE_RVT_FF_nldm_211120.lib.gz``, a link to the
+250407 release) has an extra non-unate arc from each input of the XOR, XNOR
+and half-adder cells, which the SS library lacks, and the timer warns with
+STA-1111 for each. An arc that only one corner has is timed in the other
+corner's scenes with the linked corner's tables. The load therefore reads the
+fast corner first, so that every fast-corner arc is timed as in a fast-only
+session. The price is paid at the slow corner, where the extra arcs give
+minimum delays that are too short, so slow-corner hold slack is pessimistic
+on paths through those cells. Slow-corner setup hardly moves, because the
+slower SS arcs set the maximum (0.073 ps at most on the scaling block below).
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner read first
+     - fast-corner hold, largest error
+     - slow-corner hold, largest error
+     - run
+   * - slow
+     - 9.4 ps optimistic (10 of 3,918 endpoints)
+     - exact
+     - ``build/gcd-array/pre/accuracy``
+   * - fast
+     - exact
+     - 127 ps pessimistic (17 of 3,918 endpoints)
+     - ``build/gcd-array/pre/fastfirst``
+
+Both rows come from a scaling block of 110 gcd copies whose outputs meet in
+an XOR tree 110 deep (43,583 instances, placed and estimated, built only for
+this measurement and not part of the repository). The affected endpoints are
+the ends of that tree. An optimistic hold slack at the fast corner would hide
+a violation of the hold bar, while a pessimistic slow-corner hold slack costs
+nothing unless it falls below zero, so the fast corner links.
 
 Input checks
 ------------
@@ -232,54 +261,59 @@ scene alone in a fresh ``sta`` session, the way the judge does: that
 corner's Liberty, the Verilog netlist, the corner's SPEF read with its own
 divider, the signoff SDC helper, the mode's SDC, propagated clocks, on-chip
 variation. It compares every endpoint's setup and hold slack and each
-scene's WNS and TNS, and fails when an endpoint differs by more than the
-tolerance (0.5 ps unless given) or is missing.
+scene's WNS and TNS. It fails when an endpoint is missing or differs by more
+than the tolerance (0.5 ps unless given), except that slow-corner hold may be
+lower than the reference by any amount (see the linked corner above). The
+table reports how far the export lies above and below the reference in each
+scene and check.
 
-On the gcd development block (``build/gcd/accuracy``):
+On the gcd development block (``build/gcd/accuracy``), and on a copy of it
+whose turbo mode carries 40 ps of hold uncertainty, so that both fast scenes
+have hold violations (``build/gcd/holdtest/accuracy``):
 
 .. list-table::
    :header-rows: 1
 
-   * - scene
-     - check
+   * - scene and check
      - endpoints
      - WNS export / reference (ps)
      - TNS export / reference (ps)
-     - largest endpoint difference (ps)
-   * - func.slow
-     - setup
+     - export above / below reference (ps)
+   * - func.slow setup
      - 53
      - -122.656 / -122.656
      - -381.578 / -381.578
-     - 0.000
-   * - func.fast
-     - hold
+     - 0.000 / 0.000
+   * - func.slow hold
      - 53
      - 0 / 0
      - 0 / 0
-     - 0.000
-   * - func.fast
-     - setup
+     - 0.000 / 12.704
+   * - func.fast setup
      - 53
      - 0 / 0
      - 0 / 0
-     - 0.005
-   * - turbo.slow
-     - setup
+     - 0.000 / 0.000
+   * - func.fast hold
+     - 53
+     - 0 / 0
+     - 0 / 0
+     - 0.000 / 0.000
+   * - turbo.slow setup
      - 53
      - -178.656 / -178.656
      - -2283.286 / -2283.285
-     - 0.000
-   * - turbo.fast
-     - hold
+     - 0.000 / 0.000
+   * - turbo.fast hold, 40 ps uncertainty
      - 53
-     - 0 / 0
-     - 0 / 0
-     - 0.000
+     - -27.295 / -27.295
+     - -812.293 / -812.290
+     - 0.000 / 0.000
 
-The same run with a tolerance of 0.001 ps fails, as it should
-(``build/gcd/accuracy-tight``). The gcd block has no hold violation at the
-fast corner, so the hold rows compare positive slacks only.
+The slow-corner hold difference is the linked corner's effect on the XNOR
+cells of gcd's output logic (nine endpoints). With the tolerance set to
+0.001 ps and the slow corner linked, the check failed as it should
+(``build/gcd/accuracy-tight``).
 
 This compares the timer set-up on the same parasitics. The judge also
 extracts the layout afresh. The comparison with the judge's own figures
@@ -291,6 +325,59 @@ Run time and memory
 -------------------
 
 Each step prints its time, and the export prints its total and the session's
-peak memory. On gcd (455 logic cells) the load takes 15 s, 13 s of it for the
-30 Liberty files, and the export 1.1 s at 711 MB
-(``build/gcd/drv-export/export.log``).
+peak memory. The larger block below is the scaling block named under the
+linked corner, here taken through detailed route, fill and an extraction with
+the same commands as the gcd start (43,583 logic and tap instances, 88,078
+with fill, ``build/gcd-array/start``). It is not part of the repository, and
+the memory controller's start will replace it here once it exists.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - gcd, 455 logic cells (s)
+     - scaling block, 43,583 instances (s)
+   * - load (of which Liberty)
+     - 15 (14)
+     - 43 (17)
+   * - timing update
+     - 0.3
+     - 22
+   * - ``pins.tsv``
+     - 0.8
+     - 81
+   * - ``paths.tsv``
+     - 0.1
+     - 21
+   * - ``gcells.tsv``
+     - 0.1
+     - 14
+   * - all other files
+     - 0.4
+     - 9
+   * - export in all
+     - 1.7
+     - 148
+   * - peak memory of the session
+     - 711 MB
+     - 3.9 GB
+   * - re-time without edits
+     - 0.4
+     - 27
+   * - re-time with 100 edited nets
+     - 0.3
+     - 66 to 77
+   * - peak memory after two re-times with edits
+     - not measured
+     - 2.1 GB
+
+The gcd figures come from ``build/gcd/drv-export/export.log`` and
+``build/gcd/probe``, the scaling block's from ``build/gcd-array/accuracy``
+and ``build/gcd-array/start/retime_perf.log``. Scaled by cell count to
+55,000 cells, the export takes about 190 s and the load about 55 s. Most of
+a re-time with edits is the SPEF read into each of the four scenes (41 to
+49 s of the estimate step). On the scaling block every endpoint of the fast
+scenes matched the single-scene reference exactly, slow-corner setup lay at
+most 0.073 ps below it, and slow-corner hold up to 129 ps below it on the
+ends of its XOR tree. The check failed as it should with a tolerance of
+0.05 ps (``build/gcd-array/pre/accuracy-fast-link``).
