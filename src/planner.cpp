@@ -1628,15 +1628,22 @@ struct Planner::Impl {
         if (!cellEditable(cell, blockers)) continue;
         vtCandidates(cell, true, "hold", endpoint, candidates);
       }
+
+      // judge each swap by the room it gives the insertion point over both slow scenes
+      double before = room(tried.point, nullptr);
       Candidate* best = nullptr;
       double best_gain = 0;
       for (auto& c : candidates) {
+        c.edit.watch = {tried.point};
         if (!judge(c, blockers)) continue;
-        double gain = 0;
-        for (const auto& e : c.prediction.effects) {
-          if (e.pin != setup_endpoint || e.scene != tried.scene || e.setup_slack == kNone) continue;
-          gain = e.setup_slack - pred.setupSlack(setup_endpoint, tried.scene);
+        double after = kNone;
+        for (int s : slow_scenes) {
+          double value = pred.setupSlack(tried.point, s);
+          for (const auto& e : c.prediction.effects)
+            if (e.pin == tried.point && e.scene == s && e.setup_slack != kNone) value = e.setup_slack;
+          if (value != kNone) after = std::min(after, value);
         }
+        double gain = before == kNone || after == kNone ? 0.0 : after - before;
         if (gain > best_gain + kEps) {
           best = &c;
           best_gain = gain;

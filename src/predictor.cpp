@@ -1633,7 +1633,7 @@ Prediction Predictor::State::predict(const Edit& edit, bool commit_mode, EditMod
     const ScenePerturbation& perturbation = edit_model.scenes[s];
     for (bool setup : {true, false}) {
       ++stamp;
-      BoundResult bound = forward(edit_model, scene, setup, !commit_mode);
+      BoundResult bound = forward(edit_model, scene, setup, !commit_mode && edit.watch.empty());
       prediction.visited += bound.visited;
       if (bound.aborted) {
         prediction.valid = false;
@@ -1666,6 +1666,18 @@ Prediction Predictor::State::predict(const Edit& edit, bool commit_mode, EditMod
           if (forward_stamp[endpoint] == stamp && forward_active[2 * endpoint + edge])
             bound = std::min(bound, forward_bound[2 * endpoint + edge]);
         after[endpoint] = std::min(value, bound);
+      }
+
+      // watched pins that are not endpoints take the bound over every path through them
+      for (int pin : edit.watch) {
+        if (pin < 0 || pin >= static_cast<int>(current.pins.size()) || is_endpoint[pin] || forward_stamp[pin] != stamp) continue;
+        double lowest = kInf;
+        for (int edge = 0; edge < 2; ++edge) {
+          double changed = forward_loss[2 * pin + edge] > -kInf ? forward_bound[2 * pin + edge] : kInf;
+          lowest = std::min(lowest, std::min(changed, forward_unchanged[2 * pin + edge]));
+        }
+        if (lowest < kInf && known(slack(pin, scene, setup)))
+          (setup ? effect(pin, scene).setup_slack : effect(pin, scene).hold_slack) = lowest;
       }
 
       // record endpoint effects

@@ -23,6 +23,9 @@ struct Edit {
   // Names given to the inserted cells (one per chain element) and to the net each of them
   // drives; commit() invents names when these are empty
   std::vector<std::string> new_cells, new_nets;
+  // Pins whose new slack the prediction must report, endpoints or not. The whole changed cone
+  // is then walked, without the early cut-off at safe slack.
+  std::vector<int> watch;
 };
 
 // Predicted effect on one pin in one scene. The slack fields hold the predicted value where the
