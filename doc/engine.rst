@@ -122,7 +122,8 @@ Moves
      - slew, capacitance, setup
      - a copy of a combinational driver with one output, taking the farther
        half of the loads; for setup also every load but the next pin of the
-       path
+       path. A driver whose master is in ``dont_use`` is copied as the next
+       usable drive of its family
      - a new cell and net, more load on the driver's inputs
    * - Vt swap toward RVT, downsizing
      - ``vt_swap``, ``resize``
@@ -147,7 +148,10 @@ New masters never match a pattern of the ``dont_use`` option and never come
 from a clock-only family such as the CK cells. Give ``dont_use`` the flow's
 own list, because without it the engine also places the fractional drives
 (``HB1xp67``, ``NAND2xp5``) that the ASAP7 flow keeps out for their poor pin
-access.
+access. With the flow's list every ``HB*xp67`` cell is excluded, so the delay
+cells are ``BUFx2`` to ``BUFx4f`` of each Vt. A cell that the start already
+uses with a ``dont_use`` master is still swapped and resized, but only to
+usable masters.
 
 Acceptance rules
 ----------------
@@ -212,9 +216,16 @@ Every input pin of the hold path is an insertion point, from the endpoint
 back to the launching flop. A delay there also delays every setup path
 through the pin, so a point passes only if its own setup room, the smallest
 setup slack through the pin over both slow scenes, covers the chain's cost.
-Points that pass are judged by the prediction, the shortest chain first.
-A side branch before the short and long paths join usually has more room
-than the endpoint.
+Points that pass are judged by the prediction, the shortest chain first and
+then the point with the most room left after the chain. A side branch before
+the short and long paths join usually has more room than the endpoint, so it
+is used first and the endpoint keeps the room that its own setup path needs.
+
+The chain is costed at a nominal transition and load. When the prediction
+leaves the endpoint short of the hold guard, a chain for the need plus the
+shortfall is costed and judged at the same point, up to three times, as long
+as the point's room covers it. The longest chain that passed the rules is
+taken.
 
 When no point passes, or every point that passed was refused by a slow-corner
 setup rule, the endpoint is a hold-setup conflict. The engine then takes the
@@ -222,10 +233,18 @@ point that came closest, follows the worst setup path through it in the
 limiting slow scene (back to its startpoint by the worst input slack and on
 to its endpoint by the worst load slack), and swaps up to four cells of that
 path that are not on the hold path toward SLVT. These swaps are hold moves
-(``purpose=hold``) and must raise the predicted setup slack at the setup
-path's endpoint. The insertion is then tried again, and depends on the swaps.
-If it still fails, the endpoint is reported as ``hold_setup_conflict`` with
-the needed delay, the best point, its cost, its room and the limiting scene.
+(``purpose=hold``), and each must raise the predicted setup room of the
+insertion point over both slow scenes. The prediction of a swap walks the
+whole changed cone for this, without the cut-off at safe slack. The insertion
+is then tried again, and depends on the swaps. If it still fails, the
+endpoint is reported as ``hold_setup_conflict`` with the needed delay, the
+best point, its cost, its room and the limiting scene.
+
+The swaps raise the room only where the point's other paths are provably
+better (section Slack prediction). Because the snapshot lists no path for an
+endpoint that meets setup, the traced path is the engine's own guess, and a
+swap off the real worst path through the point gives no room and is not
+taken.
 
 Placement
 ---------
@@ -326,7 +345,12 @@ Reports
 
 ``report.tsv`` has one row for every violation the plan leaves in the
 prediction, in every scene, for setup and hold slack at endpoints and for
-slew and capacitance at every pin. ``start`` and ``final`` are the slack in
+slew and capacitance at every pin. A hold endpoint that the plan leaves
+between zero and the hold guard gets no row, because it is not a violation.
+The guard bounds what a move may do to other endpoints, and a hold fix that
+cannot reach the guard within the room is still taken when it improves its
+own endpoint. An endpoint left between zero and the guard shows only in
+``predicted.tsv``. ``start`` and ``final`` are the slack in
 ps, or the value over the limit for slew (ps) and capacitance (fF), in the
 start snapshot and after the plan. Each row has one reason.
 
@@ -391,14 +415,19 @@ most of the difference between the table lookup and the timer cancels.
        master's tables, at the snapshot's input transition and load; the
        scene's late cell derate for setup and early cell derate for hold; of
        several state conditions the largest delay for setup and the smallest
-       for hold
+       for hold. Hold lookups use the early load, in which every load pin
+       counts with the lower end of its Liberty capacitance range, as the
+       timer's min analysis does
    * - the driver of each input net
      - the change of input capacitance is added to the driver's load and its
        arcs are looked up again
    * - the transition one stage on
      - the change of output transition, per edge, is added at every load pin,
        and the load cell's arcs (or the setup and hold constraints of a
-       register input) are looked up again at the new transition
+       register input, each data edge in its own table) are looked up again
+       at the new transition. A clock pin that the snapshot gives no
+       transition, as with an ideal clock, takes the transition that the
+       scene's listed paths start with
    * - the wire of a net whose load changes
      - each driver-to-load delay moves by at most the net's SPEF resistance
        times the change of load, the Elmore bound
@@ -441,33 +470,43 @@ for each pin q and each edge,
    D(q) = max over changed fanins r of ( D(r) + loss(r, q) )
 
 V is a lower bound on the new slack of every changed path through q, and D the
-largest loss that any of them has taken so far. An endpoint's new slack is the
-smaller of its old slack and V. The bound holds whatever the paths that the
-snapshot does not list, which is why a degradation is never under-predicted by
-the propagation. A branch that loses 0.001 ps or less is not followed. A pin
-whose every incoming arc changed, such as the driver of a split net, passes
-its gain on as well, because none of its paths is unchanged.
+largest loss that any of them has taken so far. The paths through q that no
+change has reached keep their old slack, which is at least the worst slack of
+every pin they pass, so
 
-A gain is counted in two cases only:
+.. code-block:: text
 
-* along the endpoint's listed worst path, while that path is still the
-  endpoint's worst (its slack equals the endpoint's within 0.01 ps); the gain
-  is the exact change along the path, edge by edge, and a path that lists
-  only driver pins has its input pins restored from the connectivity;
-* at an endpoint whose every incoming arc changed, such as a register input
-  moved behind a delay cell, because it has no unchanged path left.
+   U(q) = max( S(q), min over unchanged arcs r -> q of U(r) ),   U(r) = S(r) for a pin the walk did not reach
+
+bounds them. An arc that changed turns the unchanged paths over it into
+changed ones that have lost only that arc. Every path through q is then at or
+above min(V, U), and that is q's new worst slack, at an endpoint as anywhere
+else. The bound holds whatever the paths that the snapshot does not list,
+which is why a degradation is never under-predicted by the propagation. It
+can also lie above the old slack: when the changed paths gained and the
+unchanged ones were already better, the gain counts without a listed path.
+A branch whose paths moved by 0.001 ps or less, up or down, is not followed.
+
+Along the endpoint's listed worst path, while that path is still the
+endpoint's worst (its slack equals the endpoint's within 0.01 ps), the gain
+is instead the exact change along the path, edge by edge, bounded only by V.
+A path that lists only driver pins has its input pins restored from the
+connectivity.
 
 Judging and committing
 ~~~~~~~~~~~~~~~~~~~~~~
 
 When a candidate is judged, the walk stops at a pin whose bound is at or above
 zero for setup (the hold guard for hold) once no changed arc lies beyond it,
-because no acceptance rule can fail behind that pin. When a change is
-accepted, the whole cone is walked, and the fan-in cone as well, where the
+because no acceptance rule can fail behind that pin. A candidate that names
+pins to watch, as the setup speed-up does, is walked in full. When a change
+is accepted, the whole cone is walked, and the fan-in cone as well, where the
 same bound seen from the endpoints lowers the worst slack of every pin
-upstream of the change. The next candidate is then judged on the lowered
-values, so a positive slack that an accepted change used up is not counted
-again. New cells take the worst slack of the loads they drive.
+upstream of the change. Each pin of the cone takes min(V, U) less the largest
+loss after it, so its slack falls where the change used room up and rises
+where every path through it gained. The next candidate is then judged on
+these values, so a positive slack that an accepted change used up is not
+counted again. New cells take the worst slack of the loads they drive.
 
 The prediction gives the new setup and hold slack of every endpoint that the
 change reaches, the new transition, load and limits of every pin whose
@@ -481,9 +520,18 @@ What is left out
 These choices make the prediction err on the safe side:
 
 * every path through a pin is assumed to be as critical as the pin's worst,
-  for both edges, because the snapshot gives one slack per pin;
-* a gain at an endpoint whose listed path does not run through the change is
-  not counted, and neither is a gain on a path that is not listed;
+  for both edges, because the snapshot gives one slack per pin. The edges can
+  differ a great deal: at an ASAP7 flop input the rising and falling hold
+  times differ by about 15 ps at the fast corner, and in the unit case
+  hold_delay the rising data edge has 17 ps more hold slack than the
+  falling one (OpenSTA, ``report_checks -rise_to``), so a hold chain is
+  predicted about 5 ps short there and a degradation on the better edge is
+  overstated by as much. Only a per-edge slack in the snapshot would remove
+  this;
+* a gain counts only where every path that could be worse took it, so a gain
+  on one of several equally critical fan-ins is not counted;
+* the small load estimate of a split net drops the net's old wire and takes
+  the smallest capacitance per micron over the half-perimeter of its pins;
 * the wire of a net that loses loads keeps its old capacitance for setup;
 * a clock shift moves launch and capture apart without the common-path
   credit.
