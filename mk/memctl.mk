@@ -11,9 +11,12 @@ memctl-start:
 	$(MEMCTL_FLOW) --config $(MEMCTL_CASE)/flow/config.mk --run $(BUILD)/memctl/flow \
 	    --start $(BUILD)/memctl/start --cores $(MEMCTL_CORES)
 
+# The reduced configuration's paths are shorter, so it runs at its own period
+MEMCTL_SMALL_PERIOD := 650
+
 memctl-small-start:
 	$(MEMCTL_FLOW) --config $(MEMCTL_CASE)/flow/config_small.mk --run $(BUILD)/memctl-small/flow \
-	    --start $(BUILD)/memctl-small/start --cores $(MEMCTL_CORES)
+	    --start $(BUILD)/memctl-small/start --period $(MEMCTL_SMALL_PERIOD) --cores $(MEMCTL_CORES)
 
 # Period trials, each in its own folder: make memctl-trial PERIOD=400 [UNTIL=grt]
 memctl-trial:

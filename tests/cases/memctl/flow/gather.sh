@@ -27,7 +27,7 @@ done > "$start/times.tsv"
 # Extract the parasitics once, since ASAP7 has one rules set for both corners
 echo "gather: extracting parasitics"
 PLATFORM_DIR="$FLOW_HOME/platforms/asap7" START_ODB="$start/$design.odb" START_SPEF="$start/slow.spef" \
-    openroad -exit -no_splash -no_init "$flow_dir/start.tcl" > "$start/extract.log" 2>&1 \
+    openroad -exit -no_splash -no_init -threads 1 "$flow_dir/start.tcl" > "$start/extract.log" 2>&1 \
     || { tail "$start/extract.log" >&2; exit 1; }
 cp "$start/slow.spef" "$start/fast.spef"
 

@@ -4,7 +4,7 @@ read_db $::env(START_ODB)
 
 # Set the cut resistances that the judge uses, because the ASAP7 technology
 # LEF gives none
-foreach {name ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
+foreach {name ohms} {V0 0.0 V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
     set layer [[ord::get_db_tech] findLayer $name]
     if {$layer ne "NULL"} { $layer setResistance $ohms }
 }
