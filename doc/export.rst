@@ -248,6 +248,23 @@ later re-time reads the SPEF again first, so a net whose change was withdrawn
 gets its SPEF back. After the first estimate the session holds the
 parasitics once per scene instead of once per corner.
 
+A Vt swap of a full or half adder needs one more repair. These cells have
+arcs between two outputs (CON to SN), and when ``replace_cell`` gives such an
+instance a cell with other arcs, the timer keeps the old cell's output-to-output
+edges beside the new ones, so the old delays win. With the fast corner
+linked, every swap between RVT and LVT or SLVT is of that kind, because the
+FF RVT library has the extra arcs. On gcd, one HAxp5 swap from RVT to SLVT
+re-timed 11 ps worse than a fresh load of the swapped block. The re-time
+therefore disables, in every mode, each output-to-output edge whose arcs
+belong to another cell than the instance's own, wherever an edge of the own
+cell joins the same pins. The edges are enabled again and the choice made
+afresh at each re-time, so a withdrawn change gets its edges back. After
+this, the swap, its undo and a second swap each re-timed exactly as a fresh
+load (``build/gcd/probe2``, timing tables ``r1``, ``r2``, ``r3`` against
+``rf`` and ``r0``). A swap between two cells with the same arcs (LVT and
+SLVT) keeps the old output-to-output arcs and gets no new ones, so that edge
+keeps the old cell's delay. No measurement of that case has been made.
+
 ``eco::read_spef_file CORNER FILE`` reads a new extraction into the right
 sets whichever state the session is in, and the route step uses it after
 extraction. A re-time with no edited nets and no estimate left in place

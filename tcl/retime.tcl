@@ -27,6 +27,90 @@ proc eco::estimate_edited {block nets} {
     set estimated_nets $nets
 }
 
+namespace eval eco {
+    # {mode edge ...} disabled by the last re-time
+    variable disabled_edges {}
+}
+
+proc eco::has_output_arcs {cell_name} {
+    variable output_arc_cells
+    if {![info exists output_arc_cells($cell_name)]} {
+        set found 0
+        set cell [sta::find_liberty_cell $cell_name]
+        if {$cell ne "NULL"} {
+            foreach arc_set [$cell timing_arc_sets] {
+                set from [$arc_set from]
+                if {$from ne "NULL" && [sta::liberty_port_direction $from] eq "output"} {
+                    set found 1
+                    break
+                }
+            }
+        }
+        set output_arc_cells($cell_name) $found
+    }
+    return $output_arc_cells($cell_name)
+}
+
+# Disable the edges that replace_cell leaves behind. When a full or half
+# adder's cell is replaced by one with other arcs (RVT to LVT or SLVT, since
+# the FF RVT library has extra arcs), the timer keeps the old cell's edges
+# between two outputs (CON to SN) beside the new ones, and the old delays
+# win. An old edge is disabled, in every mode, where a new edge joins the
+# same pins. The choice is made again at every re-time, so an undone change
+# gets its edges back.
+proc eco::disable_stale_output_edges {block} {
+    variable disabled_edges
+    foreach {mode edge} $disabled_edges {
+        eco::select_mode $block $mode
+        catch {unset_disable_timing $edge}
+    }
+    set disabled_edges {}
+
+    set stale {}
+    foreach db_inst [[ord::get_db_block] getInsts] {
+        if {![eco::has_output_arcs [[$db_inst getMaster] getName]]} {
+            continue
+        }
+        set inst [sta::find_instance [eco::unescape [$db_inst getName]]]
+        if {$inst eq "NULL"} {
+            continue
+        }
+        set cell [[$inst liberty_cell] name]
+        set groups {}
+        foreach pin [get_pins -of_objects $inst -filter "direction == output"] {
+            foreach edge [get_timing_edges -from $pin] {
+                set to [$edge to_pin]
+                if {[$to instance] ne $inst} {
+                    continue
+                }
+                set arc [lindex [$edge timing_arcs] 0]
+                set current [expr {[[[$arc from] cell] name] eq $cell}]
+                dict lappend groups "$pin $to" [list $edge $current]
+            }
+        }
+        dict for {pair edges} $groups {
+            set fresh [llength [lsearch -all -index 1 $edges 1]]
+            if {$fresh == 0 || $fresh == [llength $edges]} {
+                continue
+            }
+            foreach entry $edges {
+                if {![lindex $entry 1]} {
+                    lappend stale [lindex $entry 0]
+                }
+            }
+        }
+    }
+    foreach mode [dict get $block modes] {
+        eco::select_mode $block $mode
+        foreach edge $stale {
+            set_disable_timing $edge
+            lappend disabled_edges $mode $edge
+        }
+    }
+    eco::select_mode $block [lindex [dict get $block modes] 0]
+    return [llength $stale]
+}
+
 proc eco::write_timing {block dir} {
     set scenes [eco::scene_names $block]
     set columns pin
@@ -129,6 +213,9 @@ proc eco::retime {block dir args} {
         eco::step "estimate [llength $edited] edited nets" {
             eco::estimate_edited $block $edited
         }
+    }
+    eco::step "disable stale edges" {
+        eco::disable_stale_output_edges $block
     }
     eco::step "update timing" {
         sta::find_requireds
