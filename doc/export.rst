@@ -263,7 +263,9 @@ this, the swap, its undo and a second swap each re-timed exactly as a fresh
 load (``build/gcd/probe2``, timing tables ``r1``, ``r2``, ``r3`` against
 ``rf`` and ``r0``). A swap between two cells with the same arcs (LVT and
 SLVT) keeps the old output-to-output arcs and gets no new ones, so that edge
-keeps the old cell's delay. No measurement of that case has been made.
+keeps the old cell's delay. Swapping five FAx1 and one HAxp5 of gcd from
+SLVT to LVT moved no endpoint more than 0.30 ps from a fresh load
+(``build/gcd/probe2``, ``l1x`` against ``l0x``).
 
 ``eco::read_spef_file CORNER FILE`` reads a new extraction into the right
 sets whichever state the session is in, and the route step uses it after
