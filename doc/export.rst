@@ -334,6 +334,13 @@ cells of gcd's output logic (nine endpoints). With the tolerance set to
 0.001 ps and the slow corner linked, the check failed as it should
 (``build/gcd/accuracy-tight``).
 
+The re-time inside a round was compared the same way. A one-round run on
+gcd (``build/gcd/drv-run``, five changes accepted, two of them Vt swaps)
+re-timed its routed and extracted result in the round's own session, after
+the check loop's estimates. Every endpoint of that re-time equalled a fresh
+single-scene session on the delivered block (``build/gcd/drv-run-accuracy``),
+apart from slow-corner hold, which lay at most 7.5 ps below it.
+
 This compares the timer set-up on the same parasitics. The judge also
 extracts the layout afresh. The comparison with the judge's own figures
 (``tcl/judge/measure.tcl`` on signoff's extraction) has not been run yet,
