@@ -1200,11 +1200,19 @@ struct Planner::Impl {
 
   void setupCandidates(const Path& path, int endpoint, Blockers& blockers, std::vector<Candidate>& out) {
     auto list_of = stages(path);
+
+    // Swap every cell of the path and the capturing register, since a swap needs no room; a
+    // faster register also has a shorter setup time. Other moves only for the slowest stages.
+    Blockers swaps;
+    for (const auto& stage : list_of)
+      if (cellEditable(stage.cell, swaps)) vtCandidates(stage.cell, true, "setup", endpoint, out);
+    int capture = d.pins[endpoint].cell;
+    if (capture >= 0 && d.cells[capture].kind == "sequential" && cellEditable(capture, swaps))
+      vtCandidates(capture, true, "setup", endpoint, out);
     std::sort(list_of.begin(), list_of.end(), [](const Stage& a, const Stage& b) { return a.delay > b.delay; });
     if (list_of.size() > static_cast<size_t>(kSetupCells)) list_of.resize(kSetupCells);
     for (const auto& stage : list_of) {
       if (!cellEditable(stage.cell, blockers)) continue;
-      vtCandidates(stage.cell, true, "setup", endpoint, out);
       sizeCandidates(stage.cell, true, 2, "setup", endpoint, out);
 
       // move loads off the critical net, behind a buffer or to a clone of the driver
@@ -1220,13 +1228,30 @@ struct Planner::Impl {
       int only = -1;
       bool clonable = d.cells[stage.cell].kind == "logic" && outputPins(stage.cell, &only) == 1 && only == stage.out_pin;
       if (clonable && far.size() >= 1) cloneCandidate(stage.cell, stage.out_pin, far, "setup", endpoint, out);
+
+      // Side loads with positive setup slack can take the new cell's delay, so they are also
+      // moved on their own, leaving the critical ones on the faster driver.
+      std::vector<int> relaxed;
+      for (int load : side) {
+        double slack = worstSetup(load, true, nullptr);
+        if (slack != kNone && slack > 0) relaxed.push_back(load);
+      }
+      if (!relaxed.empty() && relaxed != side) {
+        if (clonable && relaxed != far) cloneCandidate(stage.cell, stage.out_pin, relaxed, "setup", endpoint, out);
+        splitCandidates(net, relaxed, endpoint, out);
+      }
       if (side.size() < 2) continue;
       if (clonable && side != far) cloneCandidate(stage.cell, stage.out_pin, side, "setup", endpoint, out);
-      for (const Master* buffer : split_buffers) {
-        if (buffer->vt != Vt::RVT || buffer->drive_rank > 4) continue;
-        if (!bufferCanDrive(buffer, side)) continue;
-        bufferCandidate(net, side, buffer, "setup", endpoint, out);
-      }
+      splitCandidates(net, side, endpoint, out);
+    }
+  }
+
+  // RVT buffers up to x4 in front of some loads of a critical net
+  void splitCandidates(int net, const std::vector<int>& loads, int endpoint, std::vector<Candidate>& out) const {
+    for (const Master* buffer : split_buffers) {
+      if (buffer->vt != Vt::RVT || buffer->drive_rank > 4) continue;
+      if (!bufferCanDrive(buffer, loads)) continue;
+      bufferCandidate(net, loads, buffer, "setup", endpoint, out);
     }
   }
 
