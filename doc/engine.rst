@@ -101,29 +101,33 @@ Moves
    * - Vt swap toward SLVT
      - ``vt_swap``
      - setup
-     - the eight cells of the worst listed path with the largest arc delay,
-       each to every faster Vt
+     - every cell of the worst listed path and the register that captures it,
+       each to every faster Vt (a faster register also has a shorter setup
+       time)
      - no area, less hold slack
    * - upsizing
      - ``resize``
      - setup, slew, capacitance
      - the next two drives (three for an electrical fix) of the same family
-       and Vt
+       and Vt; for setup, of the eight cells of the path with the largest
+       arc delay
      - free sites on the right of the cell
    * - load split
      - ``buffer``
      - slew, capacitance, setup
      - for an electrical fix, the farther half of the loads behind an RVT
        buffer up to x8; for setup, every load of a critical net except the
-       next pin of the path, behind an RVT buffer up to x4
+       next pin of the path, and separately only those of them with positive
+       setup slack, behind an RVT buffer up to x4
      - a new cell and net
    * - driver clone
      - ``clone``
      - slew, capacitance, setup
      - a copy of a combinational driver with one output, taking the farther
        half of the loads; for setup also every load but the next pin of the
-       path. A driver whose master is in ``dont_use`` is copied as the next
-       usable drive of its family
+       path, and those of them with positive setup slack. A driver whose
+       master is in ``dont_use`` is copied as the next usable drive of its
+       family
      - a new cell and net, more load on the driver's inputs
    * - Vt swap toward RVT, downsizing
      - ``vt_swap``, ``resize``
