@@ -148,9 +148,10 @@ ECO route
 Only the nets whose pins were edited are routed. The round writes its block
 without those nets' wires, and a scratch OpenROAD session reads that DEF,
 turns every other routed net into special wires shape by shape, and runs
-global and detailed routing. Detailed routing stops after 12 iterations,
-because a few edited nets settle within the first ones, and a failure is
-better released or withdrawn than left to the router's usual 64 iterations. The router cannot move a special wire, so clock,
+global and detailed routing. Detailed routing stops after 6 iterations,
+because edited nets settle within the first ones, while later iterations work
+large tiles for minutes each. A failure is released or withdrawn rather than
+left to the router's usual 64 iterations. The router cannot move a special wire, so clock,
 dont-touch and all other nets keep their wires exactly. The routed nets are
 then checked for router markers and for opens (every pin of a net must be
 joined through its wires and vias), and their wiring is read back into the

@@ -306,11 +306,10 @@ proc eco::build_rows {} {
     foreach row [$block getRows] {
         set box [$row getBBox]
         set site [$row getSite]
-        dict set row_sites [$box yMin] [list [$box xMin] [$box xMax] [$site getWidth] [$site getHeight] \
+        dict lappend row_sites [$box yMin] [list [$box xMin] [$box xMax] [$site getWidth] [$site getHeight] \
             [$row getOrient] [$site getName]]
         dict set rows [$box yMin] {}
     }
-    set heights [lsort -integer -unique [lmap {y info} $row_sites {lindex $info 3}]]
 
     # fill masters of the input, used again after routing
     variable fill_masters
@@ -359,13 +358,13 @@ proc eco::add_to_rows {name kind xlo ylo xhi yhi} {
     variable row_of
 
     # fast path for a cell of one row
-    if {[dict exists $row_sites $ylo] && $yhi - $ylo == [lindex [dict get $row_sites $ylo] 3]} {
+    if {[dict exists $row_sites $ylo] && $yhi - $ylo == [lindex [dict get $row_sites $ylo] 0 3]} {
         dict lappend rows $ylo [list $xlo $xhi $name $kind]
         dict lappend row_of $name $ylo
         return
     }
-    dict for {y info} $row_sites {
-        if {$y < $yhi && $y + [lindex $info 3] > $ylo} {
+    dict for {y segments} $row_sites {
+        if {$y < $yhi && $y + [lindex $segments 0 3] > $ylo} {
             dict lappend rows $y [list $xlo $xhi $name $kind]
             dict lappend row_of $name $y
         }
@@ -406,12 +405,21 @@ proc eco::cell_problem {name} {
     if {![dict exists $row_sites $ylo]} {
         return "$name at [eco::um $xlo] [eco::um $ylo] is not on a row"
     }
-    lassign [dict get $row_sites $ylo] row_xlo row_xhi site_width site_height row_orient
+    # the row segment that holds the cell; macros split rows into several
+    set segment ""
+    foreach candidate [dict get $row_sites $ylo] {
+        lassign $candidate row_xlo row_xhi
+        if {$xlo >= $row_xlo && $xhi <= $row_xhi} {
+            set segment $candidate
+            break
+        }
+    }
+    if {$segment eq ""} {
+        return "$name lies outside every row at y [eco::um $ylo]"
+    }
+    lassign $segment row_xlo row_xhi site_width site_height row_orient
     if {[$master getHeight] != $site_height} {
         return "$name is [eco::um [$master getHeight]] um high, the row [eco::um $site_height] um"
-    }
-    if {$xlo < $row_xlo || $xhi > $row_xhi} {
-        return "$name lies outside its row"
     }
     if {($xlo - $row_xlo) % $site_width != 0} {
         return "$name at x [eco::um $xlo] is off the site grid"

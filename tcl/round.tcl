@@ -139,7 +139,8 @@ proc eco::check_loop {block dir engine snapshot plan} {
         dict for {number reason} [dict get $applied withdrawn] {
             dict set withdrawn $number [list apply {*}$reason]
         }
-        eco::write_withdrawals [file join $pass_dir apply_withdrawn.tsv] [dict get $applied withdrawn]
+        eco::write_withdrawals [file join $pass_dir apply_withdrawn.tsv] \
+            [dict map {number reason} [dict get $applied withdrawn] {list apply {*}$reason}]
         set touched [lsort -unique [concat $touched [dict get $applied nets]]]
 
         # re-time with the estimate on every net touched so far
@@ -280,7 +281,7 @@ proc eco::round_main {settings_file} {
         dict set times route.$name $value
     }
     eco::write_withdrawals [file join $route_dir route_withdrawn.tsv] \
-        [dict map {number reason} [dict get $routed withdrawn] {list $reason}]
+        [dict map {number reason} [dict get $routed withdrawn] {list route $reason -}]
     dict set summary withdrawn_route [dict size [dict get $routed withdrawn]]
     dict set summary accepted [eco::change_count [file join $route_dir changes.tcl]]
     dict set summary routed_nets [llength [dict get $routed routed]]

@@ -5,10 +5,11 @@ namespace eval eco {
     variable tcl_dir [file dirname [file normalize [info script]]]
     variable route_threads 4
 
-    # Detailed route iterations of a held route. A few edited nets settle
-    # within the first iterations, and a failure is released or withdrawn
-    # rather than left to the router's full 64.
-    variable route_end_iteration 12
+    # Detailed route iterations of a held route. Edited nets settle within
+    # the first iterations. Later ones work large stubborn tiles for minutes
+    # each, so a failure is released or withdrawn rather than left to the
+    # router's full 64.
+    variable route_end_iteration 6
 }
 
 proc eco::read_text {path} {
