@@ -268,7 +268,12 @@ proc eco::round_main {settings_file} {
     set checked [eco::check_loop $block [file join $round_dir check] $engine $snapshot $plan]
     dict set times check [eco::seconds_since $started]
     dict set summary check_passes [dict get $checked passes]
-    dict set summary withdrawn_check [dict size [dict get $checked withdrawn]]
+    set by_step {apply 0 check 0}
+    dict for {number reason} [dict get $checked withdrawn] {
+        dict incr by_step [lindex $reason 0]
+    }
+    dict set summary withdrawn_apply [dict get $by_step apply]
+    dict set summary withdrawn_check [dict get $by_step check]
 
     # route the accepted changes
     set route_dir [file join $round_dir route]
