@@ -165,6 +165,57 @@ proc eco::read_spef_file {corner file} {
     set estimated_nets {}
 }
 
+# The signoff SDC helper (at_mean_arrival) measures clock arrivals from
+# every timing tag at the registers, which in this session include the other
+# scenes' tags. While the SDCs are read, two guards make it see the scene
+# whose SDC is read, as in a single-scene session:
+#   - each time an SDC sources the helper, its tag reader is wrapped so that
+#     only the current scene's arrivals are kept;
+#   - a clock of another scene, which the lookup in the current mode does
+#     not find, gets a stand-in clock of the current mode while the helper
+#     reads its tags, and those figures are then dropped.
+proc eco::guard_clock_lookup {} {
+    variable reading_scene
+    if {[info commands ::eco::find_clock_in_mode] ne ""} {
+        return
+    }
+    rename ::sta::find_clock ::eco::find_clock_in_mode
+    proc ::sta::find_clock {name} {
+        set clock [::eco::find_clock_in_mode $name]
+        if {$clock eq "NULL" && [info level] > 1
+                && [uplevel 1 {namespace current}] eq "::clock_arrival"} {
+            set clock [lindex [sta::all_clocks] 0]
+        }
+        return $clock
+    }
+    rename ::source ::eco::tcl_source
+    proc ::source {args} {
+        set code [catch {uplevel 1 [list ::eco::tcl_source {*}$args]} result options]
+        if {[info commands ::clock_arrival::edges] ne ""
+                && [string first eco::reading_scene [info body ::clock_arrival::edges]] < 0} {
+            if {[info commands ::clock_arrival::edges_of_all_scenes] ne ""} {
+                rename ::clock_arrival::edges_of_all_scenes {}
+            }
+            rename ::clock_arrival::edges ::clock_arrival::edges_of_all_scenes
+            proc ::clock_arrival::edges {vertex edge side} {
+                dict filter [edges_of_all_scenes $vertex $edge $side] script {key time} {
+                    expr {[lindex $key 1] eq $::eco::reading_scene}
+                }
+            }
+        }
+        return -options $options $result
+    }
+}
+
+proc eco::release_clock_lookup {} {
+    if {[info commands ::eco::find_clock_in_mode] ne ""} {
+        rename ::sta::find_clock {}
+        rename ::eco::find_clock_in_mode ::sta::find_clock
+        rename ::source {}
+        rename ::eco::tcl_source ::source
+    }
+}
+
 proc eco::load_block {block args} {
     variable loaded
 
@@ -306,21 +357,35 @@ proc eco::load_block {block args} {
             set path [dict get $spef $corner]
             eco::read_input $path SPEF {eco::read_spef_file $corner $path}
         }
-        foreach mode [dict get $block modes] {
-            sta::set_mode_cmd $mode
-            foreach corner [dict get $block corners] {
-                define_scene $mode.$corner -mode $mode \
-                    -liberty [eco::liberty_files $block $corner] -spef $corner
-            }
+        foreach scene [eco::scene_names $block] {
+            sta::set_mode_cmd $scene
+            define_scene $scene -mode $scene \
+                -liberty [eco::liberty_files $block [lindex [split $scene .] end]] \
+                -spef [lindex [split $scene .] end]
         }
     }
 
+    # Each scene gets a timer mode of its own, holding its own copy of its
+    # mode's SDC. With both corners under one timer mode, a generated clock's
+    # latency mixes the corners (coremux of memctl_small timed up to 56 ps
+    # away from single-scene sessions).
     eco::step "read SDC" {
         set ::clock_tree_built 1
-        foreach mode [dict get $block modes] {
+        eco::guard_clock_lookup
+        foreach scene [eco::scene_names $block] {
+            set mode [lindex [split $scene .] 0]
             set sdc_file [dict get $block sdc $mode]
-            eco::select_mode $block $mode
-            if {[catch {read_sdc -mode $mode $sdc_file} message]} {
+            sta::set_cmd_scene [sta::find_scene $scene]
+
+            # The helper's record of ports with a reference-pin input delay
+            # belongs to one mode's constraints.
+            if {[info exists ::clock_arrival::referenced]} {
+                set ::clock_arrival::referenced {}
+            }
+            set ::eco::reading_scene $scene
+            set code [catch {read_sdc -mode $scene $sdc_file} message]
+            if {$code} {
+                eco::release_clock_lookup
                 set message [lindex [split [string trim $message] "\n"] 0]
                 if {[regexp {, (\d+) ([A-Z]+-\d+)$} $message -> line code]} {
                     set message "line $line: $code (the timer's message is in the log above)"
@@ -328,15 +393,24 @@ proc eco::load_block {block args} {
                 eco::input_error $sdc_file "mode $mode" $message
             }
         }
+        eco::release_clock_lookup
+
+        # Read the SPEF again, as signoff does after its SDC. Once an SDC has
+        # asked for arrivals, the timer keeps each driver's reduced load
+        # model, which a later SDC's set_load does not reach (an output
+        # port's wire went missing at the fast corner of memctl_small).
+        foreach corner [dict get $block corners] {
+            eco::read_spef_file $corner [dict get $spef $corner]
+        }
         sta::set_analysis_type_cmd on_chip_variation
         sta::set_recovery_removal_checks_enabled 1
         sta::set_gated_clk_checks_enabled 1
 
-        # The routed clock tree is timed as built. A mode is selected
-        # through one of its scenes because set_mode does not switch the
-        # command mode once scenes exist.
-        foreach mode [dict get $block modes] {
-            eco::select_mode $block $mode
+        # The routed clock tree is timed as built. A timer mode is selected
+        # through its scene because set_mode does not switch the command
+        # mode once scenes exist.
+        foreach scene [eco::scene_names $block] {
+            sta::set_cmd_scene [sta::find_scene $scene]
             foreach clock [all_clocks] {
                 if {![$clock is_virtual]} {
                     set_propagated_clock $clock
@@ -571,7 +645,7 @@ proc eco::check_single_view_derates {block library_of derates} {
                         lassign [dict get $entry target] type names
                         if {$type eq "lib_cells"} {
                             foreach name $names {
-                                if {[string match $name $cell] || [string match $name */$cell]} {
+                                if {[string match [lindex [split $name /] end] $cell]} {
                                     set value [dict get $entry value]
                                 }
                             }

@@ -28,7 +28,7 @@ proc eco::estimate_edited {block nets} {
 }
 
 namespace eval eco {
-    # {mode edge ...} disabled by the last re-time
+    # {scene edge ...} disabled by the last re-time
     variable disabled_edges {}
 }
 
@@ -55,13 +55,13 @@ proc eco::has_output_arcs {cell_name} {
 # adder's cell is replaced by one with other arcs (RVT to LVT or SLVT, since
 # the FF RVT library has extra arcs), the timer keeps the old cell's edges
 # between two outputs (CON to SN) beside the new ones, and the old delays
-# win. An old edge is disabled, in every mode, where a new edge joins the
+# win. An old edge is disabled, in every scene, where a new edge joins the
 # same pins. The choice is made again at every re-time, so an undone change
 # gets its edges back.
 proc eco::disable_stale_output_edges {block} {
     variable disabled_edges
-    foreach {mode edge} $disabled_edges {
-        eco::select_mode $block $mode
+    foreach {scene edge} $disabled_edges {
+        sta::set_cmd_scene [sta::find_scene $scene]
         catch {unset_disable_timing $edge}
     }
     set disabled_edges {}
@@ -100,11 +100,11 @@ proc eco::disable_stale_output_edges {block} {
             }
         }
     }
-    foreach mode [dict get $block modes] {
-        eco::select_mode $block $mode
+    foreach scene [eco::scene_names $block] {
+        sta::set_cmd_scene [sta::find_scene $scene]
         foreach edge $stale {
             set_disable_timing $edge
-            lappend disabled_edges $mode $edge
+            lappend disabled_edges $scene $edge
         }
     }
     eco::select_mode $block [lindex [dict get $block modes] 0]
