@@ -110,7 +110,7 @@ set others {
     "pulse width violators" {func.slow pulse_width_violators func.fast pulse_width_violators coremux.slow pulse_width_violators coremux.fast pulse_width_violators}
     "fanout violators" {func.slow fanout_violators func.fast fanout_violators coremux.slow fanout_violators coremux.fast fanout_violators}
     "router markers" {block router_violations}
-    "DRC items failed" {block drc_items_failed}
+    "DRC violations" {block drc_violations}
 }
 foreach {name pairs} $others {
     set count [total $result $pairs]

@@ -126,20 +126,15 @@ foreach scene $scenes {
     }
 }
 
-# Take router markers and DRC count from signoff's report
+# Take router markers and DRC violations from signoff's report, where its
+# routing and drc checks ran
 set json [::json::json2dict [read_text $report]]
 proc find_figure {dict name} {
     if {[dict exists $dict figures $name]} { return [dict get $dict figures $name] }
     return ""
 }
 set markers [find_figure $json router_violations]
-set drc ""
-if {[dict exists $json checks drc items]} {
-    set drc 0
-    foreach item [dict get $json checks drc items] {
-        if {[dict get $item status] eq "fail"} { incr drc }
-    }
-}
+set drc [find_figure $json drc_violations]
 
 # Write the figures table
 set channel [open [file join $out figures.tsv] w]
@@ -148,7 +143,7 @@ foreach scene $scenes {
     dict for {figure value} [dict get $figures $scene] { puts $channel "$scene\t$figure\t$value" }
 }
 puts $channel "block\trouter_violations\t[expr {$markers eq "" ? "-" : $markers}]"
-puts $channel "block\tdrc_items_failed\t[expr {$drc eq "" ? "-" : $drc}]"
+puts $channel "block\tdrc_violations\t[expr {$drc eq "" ? "-" : $drc}]"
 close $channel
 
 # Write every endpoint's slow-corner setup slack

@@ -31,13 +31,13 @@ Standard-cell area without fill and taps is 797.92 um2. The routed netlist has 6
 
 Signoff agrees with the measure to the last digit it prints:
 
+Signoff passed placement, routing (0 router markers), equiv, drc (0 violations, on 36 of the die's 66 windows), electrical, corners, constrained, clocks and exceptions. It failed slack, as a start must, and sdc, on the periods (see below).
+
 ```
 fail setup/func/SS: -0.043333 ns (at least 0), u_memctl.g_rob_data[0].u_sram.g_256x32.u_macro/rd_out[25] to u_memctl.count_uncorrectable[5]$_DFFE_PN0P_/D; 71 of 991 endpoints miss, by 1.977 ns in all
 fail hold/func/FF: -0.001381 ns (at least 0), host_rsp_ready to u_memctl.host_rsp_valid$_DFFE_PN0P_/D; 1 of 977 endpoints miss, by 0.001381 ns in all
 fail hold/coremux/FF: -0.02239 ns (at least 0), u_memctl.u_return_fifo.storage[1][25]$_DFFE_PP_/Q to u_memctl.g_rob_data[0].u_sram.g_256x32.u_macro/wd_in[25]; 38 of 985 endpoints miss, by 0.5783 ns in all
-PASS  placement    4 of 4 items passed
-PASS  routing      4 of 4 items passed
-PASS  equiv        6 of 6 items passed
+PASS  drc          3 of 3 items passed, 993 s
 ```
 
 The setup misses are SRAM read paths through the SECDED decode into the status counters. The coremux hold misses are return-FIFO words that reach the reorder buffer's SRAM inputs, a crossing in func that is a single-clock path in coremux.
