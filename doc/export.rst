@@ -18,35 +18,59 @@ four scenes, named ``MODE.CORNER``. You get them all from one
 ``eco::load_block`` call, and every figure of the export is taken from that
 one session.
 
+Each scene is given a timer mode of its own, named like the scene, and that
+timer mode holds its own copy of the mode's SDC. A block mode therefore
+reads its SDC once for each corner. With one timer mode serving both
+corners, the timer mixed the corners in a generated clock's latency, and the
+coremux mode of memctl_small, whose PHY side runs on a generated clock
+behind the clock mux, timed up to 56 ps away from single-scene sessions
+(fast-corner hold WNS -47.4 ps against -22.4 ps). With a timer mode for each
+scene it matches them (see Accuracy).
+
 The load reads, in this order:
 
 #. the LEF files, the technology LEF first;
-#. every Liberty file of both corners, each file once;
+#. every Liberty file of both corners, each file once, the fast corner first;
 #. the DEF, or the odb given with ``-odb``;
 #. the SPEF of each corner with ``read_spef -name CORNER``;
-#. the modes, created with ``set_mode``, and the scenes, with
-   ``define_scene MODE.CORNER -mode MODE -liberty FILES -spef CORNER``;
-#. each mode's SDC with ``read_sdc -mode MODE``, after
-   ``set ::clock_tree_built 1``;
+#. the timer modes, created with ``set_mode``, and the scenes, with
+   ``define_scene MODE.CORNER -mode MODE.CORNER -liberty FILES -spef CORNER``;
+#. each mode's SDC into each of its scenes' timer modes with
+   ``read_sdc -mode MODE.CORNER``, after ``set ::clock_tree_built 1``;
+#. the SPEF of each corner again;
 #. the ``rc`` file, for the estimate on edited nets.
 
 Every clock that is not virtual is then propagated, and the session times
 with on-chip variation, recovery and removal checks and clock-gating checks,
-as the judge does. The SDCs are read after the scenes because an SDC that
-asks for clock arrivals while it is read (``at_mean_arrival`` of the signoff
-helper) must see the extracted parasitics. With the SDCs read ahead of the
-SPEF and the scenes, the gcd block's func.slow WNS also came out 3.4 ps away
-from the single-scene reference described under Accuracy, although its SDC
-asks for no arrivals.
+as the judge does.
+
+The SDCs are read after the scenes because an SDC that asks for clock
+arrivals while it is read (``at_mean_arrival`` of the signoff helper) must
+see the extracted parasitics. The SPEF is read once more after the SDCs, as
+signoff does, because once an SDC has asked for arrivals the timer keeps each
+driver's reduced load model, which a later SDC's ``set_load`` does not reach.
+Without the second read, memctl_small's output ports lost their wire at the
+fast corner and timed 3.5 ps optimistic.
+
+The signoff helper is written for a session with one scene. While the SDCs
+are read, the load guards it in two ways. Each time an SDC sources the
+helper, its reader of timing tags is wrapped so that it keeps only the
+arrivals of the scene whose SDC is being read, as a single-scene session
+would see them. And where the helper looks up a clock of another scene by
+name, which the current timer mode does not hold, the lookup returns a clock
+of the current mode, whose figures the helper then drops. Without these,
+the second SDC stopped with ``invalid command name "NULL"``. The helper's
+record of ports that carry a reference-pin input delay is also emptied
+before each SDC, because it belongs to one mode's constraints.
 
 Three behaviours of this OpenROAD are worked around and are worth knowing if
 you extend the layer:
 
-* ``set_mode`` does not change the command mode once scenes exist. A mode is
-  selected by ``sta::set_cmd_scene`` on one of its scenes
-  (``eco::select_mode``).
-* ``define_scene`` fails on a mode that does not exist yet, so the modes are
-  made with ``set_mode`` first.
+* ``set_mode`` does not change the command mode once scenes exist. A timer
+  mode is selected by ``sta::set_cmd_scene`` on its scene
+  (``eco::select_mode`` for a block mode).
+* ``define_scene`` fails on a mode that does not exist yet, so the timer
+  modes are made with ``set_mode`` first.
 * ``write_sdc`` has no ``-mode`` option and writes the command mode. The
   derate check uses it after selecting each mode in turn.
 
@@ -341,11 +365,65 @@ the check loop's estimates. Every endpoint of that re-time equalled a fresh
 single-scene session on the delivered block (``build/gcd/drv-run-accuracy``),
 apart from slow-corner hold, which lay at most 7.5 ps below it.
 
-This compares the timer set-up on the same parasitics. The judge also
-extracts the layout afresh. The comparison with the judge's own figures
-(``tcl/judge/measure.tcl`` on signoff's extraction) has not been run yet,
-because no signoff run of a start exists so far. It will be added here with
-its run folder once the memory controller's start is judged.
+Against the judge
+-----------------
+
+The reduced memory controller start (memctl_small, 6,025 cells, six SRAMs,
+three clocks, the clock mux and its generated clock in coremux) was judged by
+signoff and by the judge's measure script (``tcl/judge/measure.tcl``, output
+in ``build/memctl-small/judge/start/measure``). The export was run on the
+same start with signoff's own SPEF in place of the flow's
+(``build/memctl-small-export/judge-spef``), and its per-scene figures and
+endpoint slacks were compared with the measure's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - scene and check
+     - endpoints
+     - WNS export / judge (ps)
+     - TNS export / judge (ps)
+     - export above / below judge, any endpoint (ps)
+   * - func.slow setup
+     - 1,571
+     - -43.333 / -43.333
+     - -1977.442 / -1977.257
+     - 0.186 / 0.186
+   * - func.fast hold
+     - 1,543
+     - -1.381 / -1.517
+     - -1.381 / -1.517
+     - 0.136 / 0.136
+   * - coremux.slow setup
+     - 1,571
+     - -43.333 / -43.333
+     - -1977.442 / -1977.257
+     - 0.186 / 0.186
+   * - coremux.fast hold
+     - 1,551
+     - -22.390 / -22.390
+     - -578.276 / -578.410
+     - 0.136 / 0.136
+   * - slow-corner hold, both modes
+     - 1,543 and 1,551
+     - -0.336 / -0.605
+     - -0.336 / -0.605
+     - 0.269 / 34.239
+   * - fast-corner setup, both modes
+     - 1,571
+     - 0 / 0
+     - 0 / 0
+     - 0.052 / 0.052
+
+The export's fast-corner hold WNS of func is 0.136 ps optimistic (a host
+input path whose budget counts from a register chosen by
+``at_mean_arrival``), and no endpoint of a bar lies further than 0.19 ps from
+the judge. The cause of these last tenths of a picosecond was not traced.
+The slow-corner hold figures below the judge's are the linked corner's
+pessimism on the ECC logic's XOR cells. The same comparison against
+``tests/cases/gcd/accuracy.tcl``'s own single-scene sessions on the flow's
+SPEF gave the same figures (``build/memctl-small-export/accuracy``), because
+the flow extracts with the same commands as signoff.
 
 Run time and memory
 -------------------
