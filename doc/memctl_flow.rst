@@ -360,8 +360,8 @@ standard-cell area without fill, decap, taps and macros, to
 ``figures.tsv``, and every endpoint's slow-corner setup slack in both modes
 to ``setup_slack.tsv``. It also writes each dont-touch cell with its master
 and connections, and each dont-touch net with its pins, to
-``SCENE/dont_touch.tsv``, and takes router markers and failed DRC items from
-signoff's ``report.json``.
+``SCENE/dont_touch.tsv``, and takes router markers and DRC violations from
+signoff's ``report.json`` when its routing and drc checks ran.
 
 The script stops with a message and exit code 2 on bad input: a missing
 netlist, SPEF or report, a block file without a corner or mode, a loaded net
@@ -386,7 +386,7 @@ Bars) for a result against the start and, when given, a rerun with no edits.
      - each mode's slow-corner WNS at or above the start's
    * - other violations
      - fast-corner setup, slow-corner hold, pulse width, fanout, router
-       markers and failed DRC items no more than the rerun's
+       markers and DRC violations no more than the rerun's
    * - area
      - standard-cell area at most 3% above the start's
    * - dont-touch
