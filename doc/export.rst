@@ -429,59 +429,77 @@ Run time and memory
 -------------------
 
 Each step prints its time, and the export prints its total and the session's
-peak memory. The larger block below is the scaling block named under the
+peak memory. The largest block below is the scaling block named under the
 linked corner, here taken through detailed route, fill and an extraction with
 the same commands as the gcd start (43,583 logic and tap instances, 88,078
 with fill, ``build/gcd-array/start``). It is not part of the repository, and
-the memory controller's start will replace it here once it exists.
+its SDC measures no clock arrivals. The memory controller's full-size start
+will replace it here once it exists.
 
 .. list-table::
    :header-rows: 1
 
-   * - step
-     - gcd, 455 logic cells (s)
-     - scaling block, 43,583 instances (s)
-   * - load (of which Liberty)
-     - 15 (14)
-     - 43 (17)
+   * - step (s)
+     - gcd, 455 logic cells
+     - memctl_small, 6,025 cells
+     - scaling block, 43,583 instances
+   * - read Liberty
+     - 17
+     - 14
+     - 14
+   * - read SPEF, twice
+     - 1.1
+     - 1.8
+     - 16
+   * - read SDC, four times
+     - 0.1
+     - 22
+     - 16
+   * - load in all
+     - 19
+     - 39
+     - 50
    * - timing update
      - 0.3
-     - 22
+     - 4.2
+     - 26
    * - ``pins.tsv``
-     - 0.8
-     - 81
+     - 1.0
+     - 18
+     - 58
    * - ``paths.tsv``
-     - 0.1
+     - 0.2
+     - 0.6
      - 21
    * - ``gcells.tsv``
-     - 0.1
-     - 14
-   * - all other files
-     - 0.4
-     - 9
+     - 0.2
+     - 4.1
+     - 17
    * - export in all
-     - 1.7
-     - 148
+     - 2.2
+     - 29
+     - 128
    * - peak memory of the session
-     - 711 MB
-     - 3.9 GB
-   * - re-time without edits
-     - 0.4
-     - 27
-   * - re-time with 100 edited nets
-     - 0.3
-     - 66 to 77
-   * - peak memory after two re-times with edits
-     - not measured
-     - 2.1 GB
+     - 731 MB
+     - 1.4 GB
+     - 4.0 GB
 
-The gcd figures come from ``build/gcd/drv-export/export.log`` and
-``build/gcd/probe``, the scaling block's from ``build/gcd-array/accuracy``
-and ``build/gcd-array/start/retime_perf.log``. Scaled by cell count to
-55,000 cells, the export takes about 190 s and the load about 55 s. Most of
-a re-time with edits is the SPEF read into each of the four scenes (41 to
-49 s of the estimate step). On the scaling block every endpoint of the fast
+The runs are ``build/gcd/drv-export``, ``build/memctl-small-export/judge-spef``
+and ``build/gcd-array/export-final``. Scaled by cell count to 55,000 cells,
+the export takes about 165 s and the load about 65 s, within the plan's five
+and three minutes. memctl_small's SDCs call ``at_mean_arrival`` three times
+each, and every call updates all timing in all four scenes, so their reading
+grows with the block and with the number of calls. At 45,000 cells that
+reading alone could take several minutes. An attempt to update only the
+arrivals up to the register clock pins made the helper choose wrong
+registers and was dropped.
+
+The re-time, measured on the scaling block before the timer modes were
+split by scene (``build/gcd-array/start/retime_perf.log``), took 27 s
+without edits and 66 to 77 s with 100 edited nets, at 2.1 GB. Most of a
+re-time with edits is the SPEF read into each of the four scenes (41 to 49
+s of the estimate step). On the scaling block every endpoint of the fast
 scenes matched the single-scene reference exactly, slow-corner setup lay at
 most 0.073 ps below it, and slow-corner hold up to 129 ps below it on the
-ends of its XOR tree. The check failed as it should with a tolerance of
-0.05 ps (``build/gcd-array/pre/accuracy-fast-link``).
+ends of its XOR tree (``build/gcd-array/accuracy``). The check failed as it
+should with a tolerance of 0.05 ps (``build/gcd-array/pre/accuracy-fast-link``).
