@@ -61,6 +61,7 @@ constexpr int kHoldTries = 4;
 constexpr int kMaxChain = 8;        // delay cells in one insertion
 constexpr int kSpeedupTries = 4;
 constexpr int kChainRounds = 3;     // chains judged at one insertion point
+constexpr double kMinGain = 0.5;    // ps a longer chain or another point must add to be preferred
 
 double seconds(std::chrono::steady_clock::time_point since) {
   return std::chrono::duration<double>(std::chrono::steady_clock::now() - since).count();
@@ -1541,10 +1542,14 @@ struct Planner::Impl {
       return a->room - a->cost > b->room - b->cost;
     });
     bool setup_refused = passing.empty();
+    std::vector<Candidate> best;
+    double best_value = kNone;
     for (Point* point : passing) {
       // The chain is costed at a nominal transition and load, so when the prediction leaves the
-      // endpoint short of the guard, cost a chain for the shortfall as well and judge it again.
+      // endpoint short of the guard, cost a chain for the shortfall as well and judge it again,
+      // as long as the longer chain still brings the endpoint closer.
       std::vector<Candidate> kept;
+      double kept_value = kNone;
       std::vector<const Master*> chain = point->chain;
       double extra = 0;
       for (int round = 0; round < kChainRounds; ++round) {
@@ -1561,8 +1566,11 @@ struct Planner::Impl {
           blockers.last_rule = "delay at " + d.pins[point->pin].name + " does not reach " + d.pins[endpoint].name;
           break;
         }
+        double value = worstFastHold(c, endpoint);
+        if (!kept.empty() && value <= kept_value + kMinGain) break;
         kept = std::move(candidates);
-        double shortfall = opt.hold_guard_ps - worstFastHold(kept.front(), endpoint);
+        kept_value = value;
+        double shortfall = opt.hold_guard_ps - value;
         if (shortfall <= kEps) break;
         extra += shortfall;
         auto longer = cheapestChain(need_fast + extra, need_slow);
@@ -1570,7 +1578,20 @@ struct Planner::Impl {
         chain = longer.first;
       }
       if (kept.empty()) continue;
-      accept(kept.front());
+
+      // take the first point that reaches the guard, else the one that comes closest, because a
+      // point whose endpoint has other short paths gains only up to them
+      if (kept_value >= opt.hold_guard_ps - kEps) {
+        best = std::move(kept);
+        break;
+      }
+      if (best.empty() || kept_value > best_value + kMinGain) {
+        best = std::move(kept);
+        best_value = kept_value;
+      }
+    }
+    if (!best.empty()) {
+      accept(best.front());
       result.accepted = true;
       return result;
     }

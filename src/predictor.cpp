@@ -1661,10 +1661,14 @@ Prediction Predictor::State::predict(const Edit& edit, bool commit_mode, EditMod
         update.paths.emplace_back(path, value);
         int endpoint = current.paths[path].endpoint;
         if (std::fabs(slack(endpoint, scene, setup) - path_slack[path]) > kCreditTolerance) continue;
+
+        // the endpoint's other paths, changed or not, still bound it
         double bound = kInf;
-        for (int edge = 0; edge < 2; ++edge)
-          if (forward_stamp[endpoint] == stamp && forward_active[2 * endpoint + edge])
-            bound = std::min(bound, forward_bound[2 * endpoint + edge]);
+        for (int edge = 0; edge < 2; ++edge) {
+          if (forward_stamp[endpoint] != stamp) continue;
+          if (forward_active[2 * endpoint + edge]) bound = std::min(bound, forward_bound[2 * endpoint + edge]);
+          bound = std::min(bound, forward_unchanged[2 * endpoint + edge]);
+        }
         after[endpoint] = std::min(value, bound);
       }
 
@@ -1768,7 +1772,9 @@ void Predictor::State::commitAnalysis(int scene, bool setup, const AnalysisUpdat
   for (int pin : forward_touched) consider(pin);
   for (int pin : backward_touched) consider(pin);
 
-  // listed paths that stay the worst through their pins carry their new slack
+  // Listed paths that stay the worst through their pins carry their new slack, at the pins after
+  // the change, where the paths that did not change are bounded too. A pin before it keeps its
+  // value, because its other paths need not pass the change.
   std::unordered_map<int, double> credited;
   for (const auto& [path, value] : update.paths) {
     double old_path = path_slack[path];
@@ -1776,9 +1782,11 @@ void Predictor::State::commitAnalysis(int scene, bool setup, const AnalysisUpdat
       int pin = point.pin;
       double old_value = slack(pin, scene, setup);
       if (!known(old_value) || std::fabs(old_value - old_path) > kCreditTolerance) continue;
+      if (forward_stamp[pin] != stamp) continue;
       double candidate = value;
       for (int edge = 0; edge < 2; ++edge) {
         if (fActive(pin, edge)) candidate = std::min(candidate, forward_bound[2 * pin + edge] - suffixLoss(pin, edge));
+        candidate = std::min(candidate, forward_unchanged[2 * pin + edge] - suffixLoss(pin, edge));
         if (bActive(pin, edge)) candidate = std::min(candidate, backward_bound[2 * pin + edge] - prefixLoss(pin, edge));
       }
       auto found = credited.find(pin);
