@@ -224,12 +224,15 @@ Points that pass are judged by the prediction, the shortest chain first and
 then the point with the most room left after the chain. A side branch before
 the short and long paths join usually has more room than the endpoint, so it
 is used first and the endpoint keeps the room that its own setup path needs.
+The first point whose prediction brings the endpoint to the hold guard is
+taken. When none does, the one that comes closest is taken, because a point
+on one branch gains only up to the endpoint's other short paths.
 
 The chain is costed at a nominal transition and load. When the prediction
 leaves the endpoint short of the hold guard, a chain for the need plus the
 shortfall is costed and judged at the same point, up to three times, as long
-as the point's room covers it. The longest chain that passed the rules is
-taken.
+as the point's room covers it and the longer chain brings the endpoint at
+least 0.5 ps closer.
 
 When no point passes, or every point that passed was refused by a slow-corner
 setup rule, the endpoint is a hold-setup conflict. The engine then takes the
@@ -492,9 +495,10 @@ unchanged ones were already better, the gain counts without a listed path.
 A branch whose paths moved by 0.001 ps or less, up or down, is not followed.
 
 Along the endpoint's listed worst path, while that path is still the
-endpoint's worst (its slack equals the endpoint's within 0.01 ps), the gain
-is instead the exact change along the path, edge by edge, bounded only by V.
-A path that lists only driver pins has its input pins restored from the
+endpoint's worst (its slack equals the endpoint's within 0.01 ps), the new
+slack is the exact change along the path, edge by edge, bounded by V and U of
+the endpoint, so the paths that the snapshot does not list still limit it. A
+path that lists only driver pins has its input pins restored from the
 connectivity.
 
 Judging and committing
@@ -545,11 +549,8 @@ These effects are not modelled, and their error can go either way:
 * a transition change two or more stages on;
 * the delay of an input port's driving cell when its load changes;
 * separate rise and fall input transitions and pin capacitances (the worst
-  transition and the Liberty ``capacitance`` are used);
-* paths that the snapshot does not list at an endpoint whose listed path got
-  a gain. This is the one optimistic choice: a second path within the gain of
-  the first limits the endpoint. The check loop withdraws a change whose
-  re-timed slack breaks its bound.
+  transition and the Liberty ``capacitance`` are used, or the lower end of
+  the capacitance ranges for hold).
 
 A combinational loop is cut where the topological sort meets it. A candidate
 whose cone takes more than two million pins is not judged, and is refused
