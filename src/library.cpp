@@ -363,8 +363,11 @@ double Library::constraint(const Master& m, Corner corner, const std::string& pi
   bool any = false;
   double worst = 0.0;
   for (const TimingArc& arc : found->arcs) {
-    bool wanted = setup ? (arc.type == ArcType::SetupRising || arc.type == ArcType::SetupFalling)
-                        : (arc.type == ArcType::HoldRising || arc.type == ArcType::HoldFalling);
+    // recovery and removal checks of asynchronous pins count as setup and hold
+    bool wanted = setup ? (arc.type == ArcType::SetupRising || arc.type == ArcType::SetupFalling ||
+                           arc.type_name == "recovery_rising" || arc.type_name == "recovery_falling")
+                        : (arc.type == ArcType::HoldRising || arc.type == ArcType::HoldFalling ||
+                           arc.type_name == "removal_rising" || arc.type_name == "removal_falling");
     if (!wanted) continue;
     const Table* tables[2] = {&arc.rise_constraint, &arc.fall_constraint};
     for (int edge = 0; edge < 2; ++edge) {
