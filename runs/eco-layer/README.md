@@ -1,4 +1,4 @@
-# Tcl layer on the gcd development block
+# Tcl layer on the development blocks
 
 These runs took the apply, ECO route, extraction and driver steps through the
 gcd development block (about 670 cells, two modes, slow and fast corners), to
@@ -51,6 +51,37 @@ routing changed.
 | whole route step                                         | 55.2    |
 | extraction                                               | 1.3     |
 
+## Whole tool on the reduced trial
+
+The tool then ran three rounds with the real engine on that trial layout (run
+`build/t2/small/run2`, block file `build/t2/small/trial.block`). The trial is
+not a frozen start: its SDCs are copies of the memory controller's with plain
+`-clock` port delays, because the judge's mean-arrival helper did not load in
+the second mode, and its timing is far from closed. The figures show the
+layer's behaviour, not the bars.
+
+| round | planned | accepted | nets routed (released) | route attempts | route s | round s |
+|-------|---------|----------|------------------------|----------------|---------|---------|
+| 1     | 881     | 881      | 618 (58)               | 2              | 454     | 548     |
+| 2     | 235     | 233      | 14                     | 1              | 51      | 186     |
+| 3     | 67      | 67       | 12                     | 1              | 84      | 209     |
+
+The first route left 3 markers after 6 detailed-route iterations, and the
+release of 58 nearby nets cleared them. In the tool's own view, fast-corner
+hold violations went from 573 to 506 and slow-corner TNS (both modes) from
+-257,124 to -189,898 ps. Round 3 was delivered with 1,181 changes in
+`final/changes.tcl`, and the whole run took 944 s on 4 threads.
+
+signoff's placement, routing (rules, opens, shorts) and parasitics checks
+passed on the delivered database, and the replay of `final/changes.tcl` on
+the trial's DEF gave equal placement and connectivity tables.
+
+An earlier run (`build/t2/small/run1`) found two faults that are fixed: 96
+resizes next to the SRAMs were refused as outside their row, because the row
+index kept one row segment for each y and the macros split rows, and the held
+route ran 12 detailed-route iterations, the last seven of them on 6 stubborn
+markers at up to 2 minutes each (525 s, against 252 s now).
+
 ## Extraction
 
 The round's SPEF was compared net by net (total capacitance, sum and count of
@@ -60,6 +91,7 @@ resistors) with the SPEF that signoff extracted from the same database.
 |------------------------------------------|------|------------------|
 | ORFS gcd, own flow (`build/t2/gcd`)       | 490  | 0                |
 | two-round ECO result (`build/t2/fake/run3`) | 513  | 0                |
+| three-round reduced trial (`build/t2/small/run2`) | 6,508 | 0           |
 
 ## Driver and replay
 
@@ -80,6 +112,6 @@ delivered block's.
 - The DRT-1231 path (a router stop on a pin without an access point) was not
   seen on gcd, so its withdrawal and release code has not run.
 - Nothing here measures run time at the full memory controller's size, and
-  the reduced trial was not a frozen start.
+  the reduced trial was not a frozen start with its own SDCs.
 - The stand-in engine made the three-round run; its bars say nothing about
   the engine.
