@@ -11,10 +11,13 @@ tool-test: tool-gcd-block
 
 TEST_TARGETS += tool-test
 
-# whole tool on the reduced memory controller, with a replay of its list
-TOOL_SMALL_ROUNDS ?= 3
+# Whole tool on the reduced memory controller, with a replay of its list.
+# CI runs one round, which takes about ten minutes on four threads.
+TOOL_SMALL_ROUNDS ?= 1
 
 .PHONY: tool-small
 tool-small: engine memctl-small-start
 	ELSTER_ECO_THREADS=4 tests/tool/end_to_end.sh $(BUILD)/memctl-small/start/memctl_small.block \
 		$(BUILD)/tool-small $(TOOL_SMALL_ROUNDS)
+
+TEST_TARGETS += tool-small
