@@ -494,11 +494,10 @@ reading alone could take several minutes. An attempt to update only the
 arrivals up to the register clock pins made the helper choose wrong
 registers and was dropped.
 
-The re-time, measured on the scaling block before the timer modes were
-split by scene (``build/gcd-array/start/retime_perf.log``), took 27 s
-without edits and 66 to 77 s with 100 edited nets, at 2.1 GB. Most of a
-re-time with edits is the SPEF read into each of the four scenes (41 to 49
-s of the estimate step). On the scaling block every endpoint of the fast
+On the scaling block (``build/gcd-array/start/retime_perf.log``) the
+re-time took 28 s without edits and 54 to 67 s with 100 edited nets, at
+2.1 GB. Most of a re-time with edits is the SPEF read into each of the four
+scenes (33 to 42 s of the estimate step). On the scaling block every endpoint of the fast
 scenes matched the single-scene reference exactly, slow-corner setup lay at
 most 0.073 ps below it, and slow-corner hold up to 129 ps below it on the
 ends of its XOR tree (``build/gcd-array/accuracy``). The check failed as it
