@@ -138,9 +138,11 @@ and ``DIR/error.txt``. The message has the form
        line, or fewer than two modes are named
      - the block file, the corner or ``sdc``
    * - Vt sets
-     - a corner lacks RVT, LVT or SLVT, or a file under a set holds a cell
-       of another Vt
-     - the block file and corner, or the Liberty file and the cell
+     - a corner lacks RVT, LVT or SLVT, a file under a set holds a cell of
+       another Vt, or a file under a Vt set is characterised at another
+       supply than its corner's (SS 0.63 V, FF 0.77 V)
+     - the block file and corner, or the Liberty file and the cell or its
+       operating conditions
    * - DEF
      - its DESIGN is not the block's design
      - the DEF and its DESIGN
@@ -170,10 +172,10 @@ and ``DIR/error.txt``. The message has the form
 
 Physical-only instances (fill, decap, taps, end caps) are left out of the
 netlist comparison, as ``write_verilog`` leaves them out of the netlist.
-``tests/cases/gcd/bad_inputs.sh`` breaks a copy of the gcd block in 14 ways,
-one for each row above apart from the Liberty cover, and expects exit 2 with
-the file and the object in the message. All 14 were refused in
-``build/gcd/bad-inputs``.
+``tests/cases/gcd/bad_inputs.sh`` breaks a copy of the gcd block in 15 ways,
+covering every row above apart from the Liberty cover, and expects exit 2
+with the file and the object in the message and no snapshot written. All 15
+were refused in ``build/gcd/bad-inputs``.
 
 The snapshot
 ------------
