@@ -82,6 +82,33 @@ index kept one row segment for each y and the macros split rows, and the held
 route ran 12 detailed-route iterations, the last seven of them on 6 stubborn
 markers at up to 2 minutes each (525 s, against 252 s now).
 
+## Whole tool on the reduced start
+
+On the frozen reduced start (`build/memctl-small/start/memctl_small.block`),
+`tests/tool/end_to_end.sh` ran three rounds with the engine built from the
+same checkout (run `build/t2/small-start`, 4 threads) and passed its six
+checks, the replay among them.
+
+| round | planned | accepted | nets routed (released) | route attempts | route s | round s |
+|-------|---------|----------|------------------------|----------------|---------|---------|
+| 1     | 102     | 102      | 154 (13)               | 2              | 237     | 330     |
+| 2     | 2       | 2        | 6                      | 1              | 65      | 150     |
+| 3     | 0       | 0        | 0                      | -              | 1       | 83      |
+
+Round 3 accepted no change, so the run stopped there and delivered round 2
+with 104 changes, after 555 s in all. These are the tool's own figures, not
+the judge's:
+
+| result  | fast-corner hold violations | slow-corner setup TNS, both modes (ps) |
+|---------|-----------------------------|----------------------------------------|
+| start   | 39                          | -3,954.9                               |
+| round 1 | 0                           | -2,508.9                               |
+| round 2 | 0                           | -2,286.9                               |
+
+The TNS cut is 42%, short of the 80% bar, and the 16 coremux setup endpoints
+left are reported as no_legal_move. signoff's placement, routing and
+parasitics checks passed on the delivered database.
+
 ## Extraction
 
 The round's SPEF was compared net by net (total capacitance, sum and count of
@@ -92,6 +119,7 @@ resistors) with the SPEF that signoff extracted from the same database.
 | ORFS gcd, own flow (`build/t2/gcd`)       | 490  | 0                |
 | two-round ECO result (`build/t2/fake/run3`) | 513  | 0                |
 | three-round reduced trial (`build/t2/small/run2`) | 6,508 | 0           |
+| delivered reduced start (`build/t2/small-start`) | 6,432 | 0            |
 
 ## Driver and replay
 
