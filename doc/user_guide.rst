@@ -287,4 +287,7 @@ which a replay does not do.
 apply and exact undo, placement refusals, the held route (held nets unchanged,
 no opens, an open seen when vias are cut), a change whose cell is walled in
 with metal and is withdrawn while the others route, extraction, the driver's
-exit codes and a replay that equals the routed block.
+exit codes and a replay that equals the routed block. ``make tool-small`` runs
+the whole tool on the reduced memory controller (one round, or
+``TOOL_SMALL_ROUNDS`` rounds) and compares a replay of its change list with the
+delivered block.
