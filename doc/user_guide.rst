@@ -286,7 +286,8 @@ which a replay does not do.
 ``make tool-test`` runs the Tcl layer's tests on the gcd development block:
 apply and exact undo, placement refusals, the held route (held nets unchanged,
 no opens, an open seen when vias are cut), a change whose cell is walled in
-with metal and is withdrawn while the others route, extraction, the driver's
+with metal and is withdrawn while the others route, a router stop on a pin
+(stood in for the router, which could not be made to stop on gcd), extraction, the driver's
 exit codes and a replay that equals the routed block. ``make tool-small`` runs
 the whole tool on the reduced memory controller (one round, or
 ``TOOL_SMALL_ROUNDS`` rounds) and compares a replay of its change list with the

@@ -37,6 +37,11 @@ openroad -no_init -no_splash -threads 4 -exit "$root/tests/tool/route_failure.tc
 grep -E '^(PASS|FAIL|test:)' "$TOOL_TEST_OUT/route_failure.log"
 tally "$TOOL_TEST_OUT/route_failure.log" route_failure
 
+echo "tool tests: router stops"
+openroad -no_init -no_splash -threads 4 -exit "$root/tests/tool/route_stop.tcl" >"$TOOL_TEST_OUT/route_stop.log" 2>&1
+grep -E '^(PASS|FAIL|test:)' "$TOOL_TEST_OUT/route_stop.log"
+tally "$TOOL_TEST_OUT/route_stop.log" route_stop
+
 echo "tool tests: driver"
 "$root/tests/tool/driver.sh" | tee "$TOOL_TEST_OUT/driver.log"
 tally "$TOOL_TEST_OUT/driver.log" driver

@@ -137,8 +137,11 @@ delivered block's.
 
 ## Not checked
 
-- The DRT-1231 path (a router stop on a pin without an access point) was not
-  seen on gcd, so its withdrawal and release code has not run.
+- The router never stopped with DRT-1231 (a pin without an access point) in
+  these runs, even with a new cell's pins buried under M1 and M2 metal (the
+  router made shorts instead). `tests/tool/route_stop.tcl` stands the stop in
+  for the router's first attempt: the owning change is withdrawn, and a stop
+  on an untouched pin releases that pin's net. The real stop is unchecked.
 - Nothing here measures run time at the full memory controller's size, and
   the reduced trial was not a frozen start with its own SDCs.
 - The stand-in engine made the three-round run; its bars say nothing about
