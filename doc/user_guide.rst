@@ -175,7 +175,8 @@ them). No round is passed on
 with an open. After routing, fill is placed again only in the spans that the
 applied changes cleared and no cell now covers, widest filler first, with the
 filler masters that the input used. ``DIR/roundN/route/work`` keeps each attempt's
-DEF, log and result.
+log, result and marker report; the attempts' DEFs are deleted once the route
+is done, because each is the size of the block.
 
 Extraction
 ~~~~~~~~~~

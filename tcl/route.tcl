@@ -976,6 +976,12 @@ proc eco::route_edited {block dir changes} {
         set release_tried 0
     }
 
+    # The attempts' DEFs are the size of the block, so only their logs,
+    # results and marker reports are kept.
+    foreach file [glob -nocomplain -directory $work attempt*/patched.def attempt*/routed.def splice.def] {
+        file delete $file
+    }
+
     # fill and write the routed block
     set start [clock milliseconds]
     eco::refill [file tail [file dirname [file normalize $dir]]]
