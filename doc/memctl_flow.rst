@@ -35,12 +35,16 @@ that holds the SHA-256 of its inputs (the RTL, the SDCs, the flow settings
 and hook scripts that the stage reads) chained with the stamp of the stage
 before it. A stage is run again only when that hash changes, so an edit of a
 hook used after the tree keeps synthesis, floorplan and placement. Every ORFS
-database stays in ``RUN/orfs/results``, and each stage's log and run time are
-in ``RUN/STAGE.log`` and ``RUN/times.tsv``.
+database stays in ``RUN/orfs/results``, each stage's log is ``RUN/STAGE.log``
+and its run time in seconds is ``RUN/stamps/STAGE.seconds``.
 
 A trial writes its own copies of the two SDCs with ``core_period`` and
 ``phy_period`` set to ``PERIOD`` and ``reg_period`` to twice that, and leaves
-the committed SDCs alone.
+the committed SDCs alone. The reduced start is built the same way at
+``MEMCTL_SMALL_PERIOD`` (650 ps, set in ``mk/memctl.mk``), because its paths
+are shorter than the full block's. A start whose period equals a trial's can
+take the trial's run folder: copy ``build/memctl/trials/pPS`` to
+``build/memctl/flow`` and every stage is found up to date.
 
 The start folder holds:
 
@@ -118,6 +122,9 @@ The settings are in ``tests/cases/memctl/flow/config.mk``, and
    * - clock tree
      - ``HOLD_SLACK_MARGIN``
      - 10 ps
+   * - clock tree, global route
+     - ``TNS_END_PERCENT``
+     - 5 at full size, 100 (the default) in the reduced configuration
    * - global route
      - ``SKIP_INCREMENTAL_REPAIR``
      - 0 (default), so design and timing are repaired after global routing
@@ -125,7 +132,12 @@ The settings are in ``tests/cases/memctl/flow/config.mk``, and
      - ``SKIP_REPORT_METRICS``
      - 1
 
-Every repair step of the stock flow is on: the setup repair in the floorplan
+At full size the setup repair works on the worst 5% of the violating
+endpoints, as the flow suggests for run time. With the default of 100% the
+repair after the tree had reached 620 of 3,576 violating endpoints after 55
+minutes at 4 cores (trial at 1,000 ps, see the start's run record), so a run
+would not have finished in a working day. Every repair step of the stock flow
+is on: the setup repair in the floorplan
 step, the design repair in placement, the setup and hold repair after the
 tree and the design and timing repair after global routing. Synthesis may
 pick LVT and SLVT cells, and the repair steps swap Vt as they need.

@@ -41,6 +41,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(MEMCTL_FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(MEMCTL_FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN ?= 10
+# Repair TNS on the worst 5% of the violating endpoints, as the flow suggests
+# for run time. At 100% the repair after the tree had reached 620 of 3,576
+# endpoints after 55 minutes at 4 cores.
+export TNS_END_PERCENT ?= 5
 
 
 # finish

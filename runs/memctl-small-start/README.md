@@ -42,6 +42,18 @@ PASS  drc          3 of 3 items passed, 993 s
 
 The setup misses are SRAM read paths through the SECDED decode into the status counters. The coremux hold misses are return-FIFO words that reach the reorder buffer's SRAM inputs, a crossing in func that is a single-clock path in coremux.
 
+## Judge on bad input
+
+The measure script was run on three damaged copies of this start's judge folders (`build/memctl-small/judge/bad`), and stopped each time with exit code 2:
+
+| input | message |
+|---|---|
+| signoff folder without `parasitics/FF.spef` | `measure: .../parasitics/FF.spef is missing: run signoff's timing checks with --out ... first` |
+| `FF.spef` cut off after 3 MB | `Error: 1670 .../FF.spef line 127189, syntax error` and `measure: scenes failed: func.fast coremux.fast` |
+| block file without its coremux SDC | `measure: .../nomode.block must name exactly two modes` |
+
+`bars.tcl` given a result folder without `figures.tsv` stopped with `bars: cannot read .../figures.tsv` and exit code 2. The report parser had also stopped on a real line before it learned group names with spaces: `setup.rpt:451: unparsed line: max_delay/setup group path delay`, in the 680 ps trial.
+
 ## Run times
 
 Seconds per stage at 4 cores (`build/memctl-small/start/times.tsv`):
@@ -53,6 +65,8 @@ Seconds per stage at 4 cores (`build/memctl-small/start/times.tsv`):
 ## Placement
 
 `placement.png`: macros grey, flip-flops blue, buffers and inverters added by repair and the tree red, other logic green, taps black, fill light grey. The six macros stand on the bottom edge with their pins to the left.
+
+The start was built before `TNS_END_PERCENT` was set in `config.mk`. `config_small.mk` sets it back to the default of 100, so the reduced settings are unchanged, but the stage hashes now differ and `make memctl-small-start` runs the flow again; that rebuild was not compared with this start.
 
 ## Not met or not checked
 
