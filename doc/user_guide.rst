@@ -72,7 +72,9 @@ Exit codes
      - bad or unsupported input; the message names the file and the object,
        and ``DIR/error.txt`` is the only file written to the output folder
 
-The input checks are those of the specification, section Commands. A change
+The input checks are those of the specification, section Commands. They
+run again at the start of every round, and a later round that refuses its
+input, which is an earlier round's output, ends with code 1. A change
 list given to ``replay`` is input too. A change in it that cannot be applied
 on the block, such as a cell placed over another cell, is refused with exit
 code 2 and the change's number.
