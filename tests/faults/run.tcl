@@ -38,7 +38,7 @@ if {![string is integer -strict $jobs] || $jobs < 1} {
     exit 2
 }
 if {$signoff_config eq "signoff/memctl.toml" && [llength $defines] == 0} {
-    set defines [list result=$small_start start=$small_start top=memctl_small]
+    set defines [list result=$small_start start=$small_start top=memctl_small design=tests/cases/memctl/design_small.json]
 }
 
 # Share the cores: one job for each four cores, each with its share.
