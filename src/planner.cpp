@@ -1201,19 +1201,16 @@ struct Planner::Impl {
 
   void setupCandidates(const Path& path, int endpoint, Blockers& blockers, std::vector<Candidate>& out) {
     auto list_of = stages(path);
-
-    // Swap every cell of the path and the capturing register, since a swap needs no room; a
-    // faster register also has a shorter setup time. Other moves only for the slowest stages.
-    Blockers swaps;
-    for (const auto& stage : list_of)
-      if (cellEditable(stage.cell, swaps)) vtCandidates(stage.cell, true, "setup", endpoint, out);
-    int capture = d.pins[endpoint].cell;
-    if (capture >= 0 && d.cells[capture].kind == "sequential" && cellEditable(capture, swaps))
-      vtCandidates(capture, true, "setup", endpoint, out);
     std::sort(list_of.begin(), list_of.end(), [](const Stage& a, const Stage& b) { return a.delay > b.delay; });
     if (list_of.size() > static_cast<size_t>(kSetupCells)) list_of.resize(kSetupCells);
+
+    // swap the capturing register too, because a faster register has a shorter setup time
+    int capture = d.pins[endpoint].cell;
+    if (capture >= 0 && d.cells[capture].kind == "sequential" && cellEditable(capture, blockers))
+      vtCandidates(capture, true, "setup", endpoint, out);
     for (const auto& stage : list_of) {
       if (!cellEditable(stage.cell, blockers)) continue;
+      vtCandidates(stage.cell, true, "setup", endpoint, out);
       sizeCandidates(stage.cell, true, 2, "setup", endpoint, out);
 
       // move loads off the critical net, behind a buffer or to a clone of the driver
@@ -1247,13 +1244,18 @@ struct Planner::Impl {
     }
   }
 
-  // RVT buffers up to x4 in front of some loads of a critical net
+  // The two smallest RVT buffers up to x4 that can drive some loads of a critical net, in front
+  // of them. Larger ones rarely win and each costs a prediction.
   void splitCandidates(int net, const std::vector<int>& loads, int endpoint, std::vector<Candidate>& out) const {
+    std::vector<const Master*> usable;
     for (const Master* buffer : split_buffers) {
       if (buffer->vt != Vt::RVT || buffer->drive_rank > 4) continue;
-      if (!bufferCanDrive(buffer, loads)) continue;
-      bufferCandidate(net, loads, buffer, "setup", endpoint, out);
+      if (bufferCanDrive(buffer, loads)) usable.push_back(buffer);
     }
+    std::stable_sort(usable.begin(), usable.end(),
+                     [](const Master* a, const Master* b) { return a->drive_rank < b->drive_rank; });
+    if (usable.size() > 2) usable.resize(2);
+    for (const Master* buffer : usable) bufferCandidate(net, loads, buffer, "setup", endpoint, out);
   }
 
   // ---------------------------------------------------------------- hold
