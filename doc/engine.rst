@@ -101,9 +101,9 @@ Moves
    * - Vt swap toward SLVT
      - ``vt_swap``
      - setup
-     - every cell of the worst listed path and the register that captures it,
-       each to every faster Vt (a faster register also has a shorter setup
-       time)
+     - the eight cells of the worst listed path with the largest arc delay
+       and the register that captures it, each to every faster Vt (a faster
+       register also has a shorter setup time)
      - no area, less hold slack
    * - upsizing
      - ``resize``
@@ -118,7 +118,8 @@ Moves
      - for an electrical fix, the farther half of the loads behind an RVT
        buffer up to x8; for setup, every load of a critical net except the
        next pin of the path, and separately only those of them with positive
-       setup slack, behind an RVT buffer up to x4
+       setup slack, behind each of the two smallest RVT buffers up to x4
+       that can drive them
      - a new cell and net
    * - driver clone
      - ``clone``
