@@ -566,3 +566,9 @@ Limits of the current engine
   listed path is not worked.
 * A net or load pin is split at most once per round. Further splits wait for
   the next round's snapshot.
+* Plan time grows with the failing setup endpoints, because each one is
+  worked with up to eight accepted moves and about 40 candidates a move. On
+  the scaling block of the export guide (43,583 instances, 3,536 failing
+  endpoints in each slow scene) the plan took 291 s and 0.84 GB on a shared
+  machine, over the two-minute aim; the reduced memory controller takes
+  about 3 s.
