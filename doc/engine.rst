@@ -569,6 +569,6 @@ Limits of the current engine
 * Plan time grows with the failing setup endpoints, because each one is
   worked with up to eight accepted moves and about 40 candidates a move. On
   the scaling block of the export guide (43,583 instances, 3,536 failing
-  endpoints in each slow scene) the plan took 291 s and 0.84 GB on a shared
-  machine, over the two-minute aim; the reduced memory controller takes
-  about 3 s.
+  endpoints in each slow scene) the plan of commit 416b463 took 291 s and
+  0.84 GB on a shared machine, over the two-minute aim. The reduced memory
+  controller takes about 3 s (run record memctl-small-tool).
