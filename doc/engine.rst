@@ -571,4 +571,5 @@ Limits of the current engine
   the scaling block of the export guide (43,583 instances, 3,536 failing
   endpoints in each slow scene) the plan of commit 416b463 took 291 s and
   0.84 GB on a shared machine, over the two-minute aim. The reduced memory
-  controller takes about 3 s (run record memctl-small-tool).
+  controller takes about 3 s (run record Reduced memory controller through
+  the tool).
