@@ -1,0 +1,23 @@
+# memctl judge: start, no-edit rerun, stock repair and elster-eco
+
+JUDGE := tcl/baseline/judge.sh
+JUDGE_CORES ?= 8
+
+.PHONY: memctl memctl-small-judge replay-compare-test
+
+# Full-size judge, outside CI
+memctl: engine memctl-start
+	$(JUDGE) --start $(BUILD)/memctl/start --top memctl --design tests/cases/memctl/design.json \
+	    --out $(BUILD)/memctl/judge --cores $(JUDGE_CORES)
+
+# Reduced judge for CI. DRC takes about five minutes a result here, so it is
+# left out and the table says so.
+memctl-small-judge: engine memctl-small-start
+	$(JUDGE) --start $(BUILD)/memctl-small/start --top memctl_small --design tests/cases/memctl/design_small.json \
+	    --out $(BUILD)/memctl-small/judge --cores $(JUDGE_CORES) --no-drc
+
+# The replay comparison on gcd, on a list and on a hand-edited copy
+replay-compare-test: tool-gcd-block
+	tests/tool/replay_compare_test.sh $(TOOL_TEST_BLOCK) $(BUILD)/replay-compare-test
+
+TEST_TARGETS += replay-compare-test memctl-small-judge
