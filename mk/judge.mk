@@ -12,9 +12,13 @@ memctl: engine memctl-start
 
 # Reduced judge for CI. DRC takes about five minutes a result here, so it is
 # left out and the table says so.
+# A missed bar fails CI unless tests/cases/memctl/small_misses.tsv lists it
+# with its reason; a stage that could not run always fails.
 memctl-small-judge: engine memctl-small-start
 	$(JUDGE) --start $(BUILD)/memctl-small/start --top memctl_small --design tests/cases/memctl/design_small.json \
-	    --out $(BUILD)/memctl-small/judge --cores $(JUDGE_CORES) --no-drc
+	    --out $(BUILD)/memctl-small/judge --cores $(JUDGE_CORES) --no-drc; \
+	code=$$?; if [ $$code -gt 1 ]; then exit $$code; fi; \
+	tclsh tests/tool/known_misses.tcl $(BUILD)/memctl-small/judge/bars.txt tests/cases/memctl/small_misses.tsv
 
 # The replay comparison on gcd, on a list and on a hand-edited copy
 replay-compare-test: tool-gcd-block

@@ -20,4 +20,5 @@ tool-small: engine memctl-small-start
 	ELSTER_ECO_THREADS=4 tests/tool/end_to_end.sh $(BUILD)/memctl-small/start/memctl_small.block \
 		$(BUILD)/tool-small $(TOOL_SMALL_ROUNDS)
 
-TEST_TARGETS += tool-small
+# tool-small is left out of make test, because memctl-small-judge runs the
+# same tool run with its replay and judges it
