@@ -35,3 +35,15 @@ unit_tests(bad_snapshot.tcl unit 900
 unit_tests(block.tcl block 2400
   block_good block_missing_corner block_missing_mode block_missing_vt
   block_def_verilog block_unplaced block_macro_derate block_missing_file)
+
+# Listed misses: a test named in known_misses.tsv is expected to fail, so
+# ctest fails as soon as it passes and the list must be brought up to date.
+file(STRINGS ${CMAKE_CURRENT_SOURCE_DIR}/known_misses.tsv known_miss_lines REGEX "^[^#]")
+foreach(line ${known_miss_lines})
+  string(REGEX MATCH "^[^\t]+" name "${line}")
+  if(NOT TEST ${name})
+    message(FATAL_ERROR "known_misses.tsv names ${name}, which is no test")
+  endif()
+  set_tests_properties(${name} PROPERTIES WILL_FAIL TRUE)
+  message(STATUS "unit test ${name} is a listed miss")
+endforeach()
