@@ -108,7 +108,7 @@ stage synth "$rtl $run/sdc/func.sdc" orfs do-yosys-canonicalize do-yosys do-1_sy
 
 # Gather the start: routed views, parasitics and block file
 if [ -n "$start" ] && [ "$until" = gds ]; then
-    stage start "$flow_dir/start.tcl $run/sdc/coremux.sdc" \
+    stage start "$flow_dir/start.tcl $flow_dir/gather.sh $run/sdc/coremux.sdc" \
         "$flow_dir/gather.sh" "$run" "$start" "$config"
 fi
 echo "flow: done"

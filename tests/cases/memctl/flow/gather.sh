@@ -67,5 +67,7 @@ macros=$(grep -o 'fakeram7_[0-9x]*' "$start/$design.def" | sort -u)
     echo "rc        $platform/setRC.tcl"
     echo "sdc       func    sdc/func.sdc"
     echo "sdc       coremux sdc/coremux.sdc"
+    # give the tool the platform's own dont-use list, so it places only cells the flow could use
+    echo "option    dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}"
 } > "$start/$design.block"
 echo "gather: wrote $start/$design.block"
