@@ -897,6 +897,12 @@ proc eco::route_edited {block dir changes} {
         if {[dict get $result status] eq "ok" && [llength $markers] == 0 && [dict size $opens] == 0} {
             set start [clock milliseconds]
             eco::splice_routing [file join $attempt_dir routed.def] $nets $work
+            set bare [lmap name $nets {
+                expr {[[$db_block findNet $name] getWire] eq "NULL" ? $name : [continue]}
+            }]
+            if {[llength $bare] > 0} {
+                error "route: [llength $bare] routed nets have no wire after the splice: [lrange $bare 0 4]"
+            }
             dict set times splice [eco::seconds_since $start]
             set routed $nets
             break
