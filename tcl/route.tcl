@@ -922,9 +922,13 @@ proc eco::route_edited {block dir changes} {
             if {![info exists pin]} {
                 error "route: DRT-1231 without a pin name"
             }
+            # The log may give the pin without the escapes of its name.
             set iterm [eco::find_iterm $pin]
+            if {$iterm eq "NULL"} {
+                set iterm [eco::find_plain_iterm $pin]
+            }
             set pin_net [expr {$iterm ne "NULL" && [$iterm getNet] ne "NULL" ? [[$iterm getNet] getName] : ""}]
-            set owner_inst [string range $pin 0 [string last / $pin]-1]
+            set owner_inst [expr {$iterm ne "NULL" ? [[$iterm getInst] getName] : [string range $pin 0 [string last / $pin]-1]}]
             foreach record $records {
                 if {$owner_inst in [eco::change_instances $record] || $pin_net in [dict get $record nets]} {
                     lappend drop [dict get $record number]
@@ -1002,6 +1006,18 @@ proc eco::route_edited {block dir changes} {
         attempts $attempt layers [list $bottom $top] markers_held [llength $pre_existing] times $times]
 }
 
+# A pin named without escapes, found by comparing plain names
+proc eco::find_plain_iterm {pin_name} {
+    set at [string last / $pin_name]
+    set wanted [string range $pin_name 0 $at-1]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string map {\\ {}} [$inst getName]] eq $wanted} {
+            return [$inst findITerm [string range $pin_name $at+1 end]]
+        }
+    }
+    return NULL
+}
+
 proc eco::touches_cells {box cell_boxes} {
     lassign $box xlo ylo xhi yhi
     foreach cell $cell_boxes {
@@ -1033,6 +1049,7 @@ proc eco::routable_nets {names} {
 # widest filler first, with the fill masters the input used
 proc eco::refill {tag} {
     variable fill_masters
+    variable refill_serial
     if {![info exists fill_masters] || [llength $fill_masters] == 0} {
         return 0
     }
@@ -1065,6 +1082,10 @@ proc eco::refill {tag} {
     set masters [lsort -integer -decreasing -index 1 [lmap name $fill_masters {
         list $name [[$db findMaster $name] getWidth]
     }]]
+    # A name is never used twice in a session, even after its cell went.
+    if {![info exists refill_serial]} {
+        set refill_serial 0
+    }
     set count 0
     dict for {y spans} $cleared {
         foreach span [lsort -integer -index 0 $spans] {
@@ -1101,9 +1122,10 @@ proc eco::refill {tag} {
                     foreach entry $masters {
                         lassign $entry master width
                         if {$x + $width <= $end} {
-                            set name ECO_FILL_${tag}_[incr count]
+                            incr count
+                            set name ECO_FILL_${tag}_[incr refill_serial]
                             while {[$block findInst $name] ne "NULL"} {
-                                set name ECO_FILL_${tag}_[incr count]
+                                set name ECO_FILL_${tag}_[incr refill_serial]
                             }
                             set inst [odb::dbInst_create $block [$db findMaster $master] $name]
                             $inst setOrient $orient

@@ -49,5 +49,15 @@ set stop_pin $held_pin
 set routed [eco::route_edited $block [file join $out untouched] $accepted]
 check stop_releases_untouched {[dict size [dict get $routed withdrawn]] == 0 && $held_net in [dict get $routed released]} \
     "withdrawn [dict get $routed withdrawn] released [dict get $routed released]"
-check stop_cases_ran {$stops == 2}
+
+# the log may name the pin without its escapes
+puts "test: stop on a pin named without escapes"
+eco::undo_changes
+set result [eco::apply_changes $accepted]
+set flop [$block_db findInst {ctrl.state.out\[1\]$_DFF_P_}]
+set flop_net [[$flop findITerm D] getNet]
+set stop_pin {ctrl.state.out[1]$_DFF_P_/D}
+set routed [eco::route_edited $block [file join $out plain] $accepted]
+check stop_finds_plain_pin {[$flop_net getName] in [dict get $routed released]} [dict get $routed released]
+check stop_cases_ran {$stops == 3}
 finish
