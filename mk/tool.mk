@@ -12,7 +12,7 @@ tool-test: tool-gcd-block
 TEST_TARGETS += tool-test
 
 # Whole tool on the reduced memory controller, with a replay of its list.
-# CI runs one round, which takes about ten minutes on four threads.
+# One round by default, about five minutes on four threads.
 TOOL_SMALL_ROUNDS ?= 1
 
 .PHONY: tool-small
