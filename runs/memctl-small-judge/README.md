@@ -102,6 +102,17 @@ around them:
 | `repair_timing -hold` stops with `RSZ-3009 insert_buffer failed` where the only loads are dont-touch synchronizer flops | `u_memctl.u_return_fifo.u_write_ptr_sync.d[0]` | marks that net dont-touch for the repair and runs the step again (once here) |
 | `filler_placement` places fill over fill that stands (12,029 overlaps on the trial start) | trial start | puts back each start filler where no cell lands and fills the rest of its span itself |
 
+## Judge on bad input
+
+The judge stopped with exit code 2 on each of these (`build/judge/bad-out`):
+
+| input | what it printed |
+|---|---|
+| a copy of the start without its GDS | `judge: the start has no .../memctl_small.gds` |
+| no `--out` or `--design` | the usage line |
+| a copy of the start whose `slow.spef` names another design | each of the three results failed at the load (`*DESIGN not_memctl_small: the block's design is memctl_small`), the table gave `no result` in their columns, and the judge ended with `stages that failed: eco rerun stock` |
+| a judge folder without stamps, to `table.tcl` | `table: the start was not judged, so no bar can be judged` |
+
 ## Failed or not checked
 
 - The setup TNS bar is missed by elster-eco (see above).
