@@ -84,7 +84,9 @@ foreach net [$db_block getNets] {
 timed global_route {global_route}
 timed start_incremental {global_route -start_incremental}
 
-# Repair on the extracted parasitics of every scene. The resizer stops with
+# Repair on the extracted parasitics of every scene. A net that the resizer
+# changes is timed without wire parasitics (EST-0027), as the stock recipe
+# leaves it. The resizer stops with
 # RSZ-3009 where a hold buffer would go before dont-touch loads only, and
 # has stopped with RSZ-0074 where it could not build a net's tree. Each such
 # net is made dont-touch for the repair and the step is run again. Buffer
