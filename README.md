@@ -128,10 +128,10 @@ one, and the cause as far as it is known.
    full-size judge (`make memctl`) runs it.
 5. **CI takes about 47 minutes, against an aim of 20** (2,820 s in the run
    above, on a machine shared with other jobs). The reduced memory
-   controller through the stock flow takes about 13 minutes of it (detailed
+   controller through the stock flow takes about 15 minutes of it (detailed
    routing alone about 6), the reduced judge, which runs the no-edit rerun,
    the stock repair and the tool and judges all four with signoff, about 14,
-   and the planted faults about 5. The routed reduced block has 6,025 cells, above the 3,000 to
+   and the planted faults about 3. The routed reduced block has 6,025 cells, above the 3,000 to
    5,000 planned, because the tree and hold repair added 1,500.
 6. **The reduced start has no slew or capacitance violation**, so the
    electrical moves are exercised only by unit tests, not at block level.
