@@ -154,9 +154,10 @@ The PHY clock mux (``u_phy_clock_mux.u_mux``, an AO22x2) takes ``phy_clk``
 on A1 and ``core_clk`` on B1. The flow times func only, where B1 is blocked
 by case analysis, and the tree builder then treats B1 as a macro sink of
 ``core_clk`` and balances it against the SRAMs with a string of delay
-buffers. In the first routed reduced trial that string clocked the PHY side
-353 ps after the core registers at the fast corner (110 ps) in coremux, which
-left 108 hold violators down to -221 ps on the core-to-PHY crossings.
+buffers. In a routed reduced trial at 680 ps (reduced run record) that
+string clocked the PHY side 353 ps after the core registers at the fast
+corner (110 ps) in coremux, which left 108 hold violators down to -221 ps on
+the core-to-PHY crossings.
 ``pre_cts.tcl`` therefore disconnects B1 before the tree is built, and
 ``post_cts.tcl`` connects it to the root net of ``core_clk`` (the net of the
 input port) again before timing repair. In coremux the PHY side then sees
@@ -198,7 +199,8 @@ final report stopped with PSM-0069. The rule moves each macro by up to
      - 99.9 x 51.3
      - bottom
 
-At full size the synthesized standard cells take 6,471 um2 (46,193 cells).
+At full size the synthesized standard cells take 6,471 um2 (46,193 cells, in
+the trial at 700 ps).
 The flow's buffering, repair and clock tree usually add about a quarter, so
 about 8,100 um2 is expected after routing. With 3,344 um2 of macros, 65%
 utilization needs a core of about 17,600 um2. The two rows of macros need
@@ -316,7 +318,46 @@ Choosing the period
 
 The period P is the one at which the routed block's slow-corner setup WNS in
 func, measured by the judge after routing and extraction, is 5 to 10% of P
-(negative). Each trial ran in its own folder.
+(negative). Each trial ran in its own folder, and the run records of the two
+starts list every trial with its last figures.
+
+The first guess came from placement. After global placement and the design
+repair, the worst func path at the slow corner arrives about 1,150 ps after
+its clock at full size (placement WNS of -448.6 ps at 700 ps, -249.1 ps at
+900 ps and -169.1 ps at 1,000 ps, ideal clocks, in the trials of the
+full-size run record), mostly in the write-data buffer's slot allocation
+into the SRAM address and in the PHY side's DFI write data. The repair after
+the tree then recovers 100 to 200 ps, more the longer it runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - period (ps)
+     - routed func.slow WNS (ps)
+     - share of the period
+     - decision
+   * - reduced
+     - 680
+     - -19.9
+     - 2.9%
+     - rejected
+   * - reduced
+     - 650
+     - -43.3
+     - 6.7%
+     - chosen
+
+At full size no trial has been routed yet. The setup repair after the tree
+runs for one to two hours at 4 shared cores, and the trials at 990, 1,040
+and 1,100 ps (with ``TNS_END_PERCENT`` = 5) had reached -125.0, -22.2 and
+-30.4 ps in that repair when they were stopped or last read (full-size run
+record). The full-size period is therefore still open, and the committed
+SDCs carry placeholder periods (400 ps for ``core_clk`` and ``phy_clk``,
+800 ps for ``reg_clk``) until it is chosen.
+
+The reduced configuration runs at its own period, 650 ps, because its
+datapath is a quarter as wide and its scheduler window a quarter as deep.
 
 Judge
 -----
