@@ -369,7 +369,10 @@ Signoff
 ^^^^^^^
 
 ``signoff/memctl.limits.toml`` holds the specification's part (kind, kit,
-planned cells, clocks, port budgets, crossing bound, resets), and
+planned cells, clocks, port budgets, crossing bound and the crossings:
+reset inputs, Gray-code pointers and handshake signals into ``sync_ff``
+pairs, and the qualified FIFO words, status copies and configuration
+registers), and
 ``signoff/memctl.toml`` follows the implementation. Its ``[vars]`` name the
 result's folder (``result``), the start (``start``), the top (``top``) and
 the SDC folder (``sdc``), so one configuration judges the start, a rerun with
