@@ -20,7 +20,7 @@ Each trial ran in its own folder, `build/memctl/trials/pPERIOD`, at 4 cores on t
 | 1040 | same | placement -112.5; repair after the tree at -96.6 after 25 min | stopped for the same reason |
 | 1100 | TNS repair 5% | placement -217.5; repair after the tree at -30.4 after 40 min | stopped: heading under 5% |
 | 990 | same | placement -166.4; repair after the tree at -125.0 after 36 min (480 moves) | stopped so that the 1,040 ps trial could use the cores |
-| 1040 | same | placement -122.6 (57% utilization, 10,107 um2 with macros); after the tree step (6,653 s, of which 6,561 s in `repair_timing`): setup WNS -23.9, TNS -570.9, fast-corner hold WNS -38.1, TNS -501.0, 60% utilization ; after global route (1,030 s at 8 cores, 843 s of it in `repair_timing`, 102 hold buffers): setup WNS -8.7, TNS -13.6, no hold violator, 60% utilization | routing at 8 cores; at 0.8% of the period after global route it is too loose for the window |
+| 1040 | same | placement -122.6 (57% utilization, 10,107 um2 with macros); after the tree step (6,653 s, of which 6,561 s in `repair_timing`): setup WNS -23.9, TNS -570.9, fast-corner hold WNS -38.1, TNS -501.0, 60% utilization; after global route (1,030 s at 8 cores, 843 s of it in `repair_timing`, 102 hold buffers): setup WNS -8.7, TNS -13.6, no hold violator, 60% utilization | routing at 8 cores; at 0.8% of the period after global route it is too loose for the window |
 
 Synthesis took 80 s, floorplan 301 s and placement 140 s in the 1,040 ps trial. The worst paths after placement run from the host command port through the write-data buffer's slot allocation into the SRAM address and enable (`g_wdb_data[0].u_sram.g_256x32.u_macro/addr_in`), from the command FIFO's storage through the PHY side's read mux into `dfi_wrdata` (a crossing bounded to one PHY period), and from the reorder buffer's SRAMs through the SECDED decode into the status counters.
 
