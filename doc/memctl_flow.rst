@@ -78,7 +78,7 @@ Flow settings
 -------------
 
 The settings are in ``tests/cases/memctl/flow/config.mk``, and
-``config_small.mk`` changes only the top and the floorplan.
+``config_small.mk`` changes the top, the floorplan and the TNS repair.
 
 .. list-table::
    :header-rows: 1
@@ -135,12 +135,13 @@ The settings are in ``tests/cases/memctl/flow/config.mk``, and
 At full size the setup repair works on the worst 5% of the violating
 endpoints, as the flow suggests for run time. With the default of 100% the
 repair after the tree had reached 620 of 3,576 violating endpoints after 55
-minutes at 4 cores (trial at 1,000 ps, see the start's run record), so a run
-would not have finished in a working day. Every repair step of the stock flow
-is on: the setup repair in the floorplan
-step, the design repair in placement, the setup and hold repair after the
-tree and the design and timing repair after global routing. Synthesis may
-pick LVT and SLVT cells, and the repair steps swap Vt as they need.
+minutes at 4 cores (trial at 1,000 ps, see the full-size run record), and
+that repair alone would have run for hours. At 5% it took 109 minutes in the
+trial at 1,040 ps. Every repair step of the stock flow is on: the setup repair
+in the floorplan step, the design repair in placement, the setup and hold
+repair after the tree and the design and timing repair after global routing.
+Synthesis may pick LVT and SLVT cells, and the repair steps swap Vt as they
+need. The reduced start has 68% RVT, 11% LVT and 21% SLVT cells.
 
 The flow reads only ``func.sdc`` (``SDC_FILE``), so the stock flow times and
 repairs the func mode alone. The coremux mode is timed first by the judge.
@@ -176,9 +177,9 @@ into the logic beside the row. Top-row macros are aligned to the M4 track
 pitch (0.048 um) so that their pins sit on tracks.
 
 A macro also starts 0.51 um before a VSS strap of the platform's M5 grid
-(pitch 5.4 um). A first placement without this rule left the VDD pins of a
-fakeram7_64x21, which is only 5.51 um wide, between two strap pairs, and the
-final report stopped with PSM-0069. The rule moves each macro by up to
+(pitch 5.4 um). Without this rule, the reduced trial at 680 ps left the VDD
+pins of a fakeram7_64x21, which is only 5.51 um wide, between two strap
+pairs, and the final report stopped with PSM-0069. The rule moves each macro by up to
 5.4 um, so a channel is 7.84 um wide between two 256x32 macros. With the
 2 um halo on each side, that leaves 3.84 um of rows beside the 43 inputs of a
 256x32 macro, 160 um2, against about 19 um2 for five BUFx2 on every input.
