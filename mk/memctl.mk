@@ -34,7 +34,7 @@ MEMCTL_TOP = $(or $(TOP),memctl)
 MEMCTL_DESIGN = $(if $(filter memctl_small,$(MEMCTL_TOP)),design_small,design)
 memctl-measure:
 	signoff run signoff/memctl.toml -D result=$(RESULT) -D start=$(RESULT) -D top=$(MEMCTL_TOP) -D sdc=$(RESULT)/sdc \
-	    -D design=tests/cases/memctl/$(MEMCTL_DESIGN).json --only parasitics --out $(OUT)/signoff
+	    -D design=tests/cases/memctl/$(MEMCTL_DESIGN).json -j $(MEMCTL_CORES) --only parasitics --out $(OUT)/signoff
 	tclsh tcl/judge/measure.tcl --block $(or $(BLOCK),$(RESULT)/$(MEMCTL_TOP).block) --out $(OUT)/measure $(OUT)/signoff
 
 # Whole judge of a result against its start:
