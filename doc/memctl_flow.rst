@@ -349,13 +349,12 @@ the tree then recovers 100 to 200 ps, more the longer it runs.
      - 6.7%
      - chosen
 
-At full size no trial has been routed yet. The setup repair after the tree
-runs for one to two hours at 4 shared cores, and the trials at 990, 1,040
-and 1,100 ps (with ``TNS_END_PERCENT`` = 5) had reached -125.0, -22.2 and
--30.4 ps in that repair when they were stopped or last read (full-size run
-record). The full-size period is therefore still open, and the committed
-SDCs carry placeholder periods (400 ps for ``core_clk`` and ``phy_clk``,
-800 ps for ``reg_clk``) until it is chosen.
+At full size one trial has been routed so far. At 1,040 ps the setup repair
+after the tree took 109 minutes, global route left -8.7 ps, and the judge
+measured -45.5 ps after routing and extraction, 4.4% of the period and 6.5 ps
+short of the window (full-size run record). No full-size start has been
+chosen, and the committed SDCs carry placeholder periods (400 ps for
+``core_clk`` and ``phy_clk``, 800 ps for ``reg_clk``) until one is.
 
 The reduced configuration runs at its own period, 650 ps, because its
 datapath is a quarter as wide and its scheduler window a quarter as deep.
