@@ -392,6 +392,10 @@ placement of every start cell, the pins, their order and the outline. Leave
 frozen out when you judge the start itself, since signoff refuses a start
 that is the result. Every result folder needs ``TOP.odb`` and ``TOP.gds``.
 
+``make memctl-judge RESULT=DIR OUT=DIR`` runs these checks (leaving out
+frozen when the result is the start), the measure script and, given
+``START_MEASURE`` and ``RERUN_MEASURE``, the bar table, in that order.
+
 Measure script
 ^^^^^^^^^^^^^^
 
