@@ -47,6 +47,15 @@ Total wire length = 286684 um.
 Took 1529 seconds: detailed_route ...
 ```
 
+Signoff (`make memctl-judge`, run `build/memctl/trials/p1040/judge-full`, 634 s at 4 cores) passed placement, routing (0 router markers), equiv, drc (0 violations), electrical, corners, parasitics, constrained, clocks and exceptions. It failed slack, with the measure's figures to the last digit, and sdc, on the placeholder periods of the limits file:
+
+```
+fail setup/func/SS: -0.045504 ns (at least 0), u_sched.bank[0][27]$_DFFE_PP_/Q to u_sched.open_row[12][4]$_DFFE_PP_/D; 323 of 8226 endpoints miss, by 7.644 ns in all
+fail hold/coremux/FF: -0.012596 ns (at least 0), u_command_fifo.write_gray[3]$_DFFE_PN0P_/QN to u_command_fifo.u_write_ptr_sync.sync_ff1[3]$_DFF_PN0_/D; 35 of 8220 endpoints miss, by 0.2145 ns in all
+PASS  equiv        6 of 6 items passed, 191 s
+PASS  drc          3 of 3 items passed, 634 s
+```
+
 Seconds per stage (`build/memctl/trials/p1040/start/times.tsv`; synthesis to the tree at 4 cores, the rest at 8):
 
 | synth | floorplan | place | cts | grt | route | finish | gds | total |
