@@ -31,7 +31,7 @@ Standard-cell area without fill and taps is 797.92 um2. The routed netlist has 6
 
 Signoff agrees with the measure to the last digit it prints:
 
-Signoff passed placement, routing (0 router markers), equiv, drc (0 violations, on 36 of the die's 66 windows), electrical, corners, constrained, clocks and exceptions, and in a later run with the crossings listed in the limits file, crossings (7 of 7 items, `build/memctl-small/judge/crossings`). It failed slack, as a start must, and sdc, on the periods (see below).
+Signoff passed placement, routing (0 router markers), equiv, drc (0 violations, on 36 of the die's 66 windows, with 10,978 markers in rules that stock blocks break too left unjudged by signoff), electrical, corners, constrained, clocks and exceptions, and in a later run with the crossings listed in the limits file, crossings (7 of 7 items, `build/memctl-small/judge/crossings`). It failed slack, as a start must, and sdc, on the periods (see below).
 
 ```
 fail setup/func/SS: -0.043333 ns (at least 0), u_memctl.g_rob_data[0].u_sram.g_256x32.u_macro/rd_out[25] to u_memctl.count_uncorrectable[5]$_DFFE_PN0P_/D; 71 of 991 endpoints miss, by 1.977 ns in all
