@@ -47,7 +47,7 @@ Total wire length = 286684 um.
 Took 1529 seconds: detailed_route ...
 ```
 
-Signoff (`make memctl-judge`, run `build/memctl/trials/p1040/judge-full`, 634 s at 4 cores) passed placement, routing (0 router markers), equiv, drc (0 violations, on 42 of the die's 208 windows, 15,661 markers in rules that stock blocks break too left unjudged by signoff), electrical, corners, parasitics, constrained, clocks and exceptions. It failed slack, with the measure's figures to the last digit, and sdc, on the placeholder periods of the limits file:
+Signoff (`make memctl-judge`, run `build/memctl/trials/p1040/judge-full`, 634 s at 4 cores) passed crossings (7 of 7, run `build/memctl/trials/p1040/judge-crossings`), placement, routing (0 router markers), equiv, drc (0 violations, on 42 of the die's 208 windows, 15,661 markers in rules that stock blocks break too left unjudged by signoff), electrical, corners, parasitics, constrained, clocks and exceptions. It failed slack, with the measure's figures to the last digit, and sdc, on the placeholder periods of the limits file:
 
 ```
 fail setup/func/SS: -0.045504 ns (at least 0), u_sched.bank[0][27]$_DFFE_PP_/Q to u_sched.open_row[12][4]$_DFFE_PP_/D; 323 of 8226 endpoints miss, by 7.644 ns in all
