@@ -1,10 +1,5 @@
 #!/usr/bin/env tclsh
 # Judge bar table
-#
-# tclsh tcl/judge/bars.tcl --start DIR [--rerun DIR] RESULT_DIR
-#
-# Each DIR holds the figures.tsv that measure.tcl wrote. Exits 0 when every
-# bar is met, 1 when one is missed and 2 on bad input.
 
 proc fail {message} {
     puts stderr "bars: $message"

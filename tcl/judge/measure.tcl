@@ -1,11 +1,5 @@
 #!/usr/bin/env tclsh
 # Judge measure of one result
-#
-# tclsh tcl/judge/measure.tcl --block START.block --out DIR SIGNOFF_DIR
-#
-# Times every scene in its own sta process, on the final netlist and the SPEF
-# that signoff extracted into SIGNOFF_DIR, with the libraries and SDCs of the
-# start's block file, and writes DIR/figures.tsv and DIR/setup_slack.tsv.
 
 package require json
 
