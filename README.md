@@ -97,15 +97,17 @@ Each entry gives what is missed or open, its best figure where there is
 one, and the cause as far as it is known.
 
 1. **The full-size memory controller start does not exist yet.** Period
-   trials at 700, 900, 1,000, 1,040, 1,080 and 1,100 ps have run at 4 cores
-   each. At 1,000 ps the repair after the tree was still at -118 ps WNS over
-   3,576 violating endpoints after about 40 minutes, and the full TNS repair
-   had reached 620 of 3,576 endpoints after 55 minutes, so the flow now
-   repairs TNS on the worst 5% at full size (doc/memctl_flow.rst). No trial
-   has reached detailed routing. The full-size start is therefore not judged,
-   not frozen (`make frozen` checks only the reduced start and says so), and
-   the first release's bars, the full-size baselines and the full-size tool
-   run are all still open.
+   trials ran from 700 to 1,100 ps at 4 cores each. The only routed one, at
+   1,040 ps, ends at func.slow WNS -45.5 ps (4.4% of the period, 6.5 ps short
+   of the 5 to 10% window), TNS -7,644 ps over 323 endpoints, after 9,919 s,
+   of which 6,561 s were the repair after the tree (runs/memctl-start). A
+   trial at 1,000 ps was cut off before routing. The full-size start is
+   therefore not chosen, judged as a start or frozen (`make frozen` checks
+   only the reduced start and says so), and the first release's bars, the
+   full-size baselines and the full-size tool run are still open. The SDCs,
+   limits and design files still carry the 400 ps placeholder period, so
+   setting the chosen period will change the reduced start's frozen inputs,
+   and that freeze will be rewritten with a rerun of the reduced start.
 2. **Setup TNS cut on the reduced start is 42%, against the 80% bar.** The
    judge's table on the reduced start (run `build/memctl-small/judge`, 3
    rounds) gives slow TNS over both modes -3,954.5 ps at the start and
