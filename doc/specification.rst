@@ -175,6 +175,10 @@ first line is the format line.
      - masters that the engine never places, as a Tcl list of glob patterns;
        give the flow's own list (for ASAP7 ``*x1p*_ASAP7* *xp*_ASAP7* SDF*
        ICG*``) so that the tool uses the cells the flow was allowed to use
+   * - ``trace``
+     - 0
+     - with 1, the plan log gets one line for every candidate judged, with
+       its outcome and the rule or bound that refused it
 
 Snapshot
 --------

@@ -34,7 +34,7 @@ const char* kUsage =
     "       elster-eco-engine check --snapshot DIR --plan DIR --timing FILE --electrical FILE --out DIR [--pass N]\n";
 
 const std::set<std::string> kOptions = {"hold_guard_ps", "area_budget_pct", "search_radius_um", "spare_tracks",
-                                        "max_paths", "dont_use"};
+                                        "max_paths", "dont_use", "trace"};
 
 struct Arguments {
   std::string command;
@@ -189,6 +189,9 @@ PlanOptions planOptions(const Design& design, const std::vector<std::string>& ov
   options.spare_tracks = static_cast<int>(spare);
   number("max_paths", 0, 0);
   if (values.count("dont_use")) options.dont_use = tclList(values["dont_use"], "option dont_use");
+  double trace = number("trace", 0, 0);
+  if (trace != 0 && trace != 1) throw InputError("option trace: must be 0 or 1");
+  options.trace = trace == 1;
   return options;
 }
 

@@ -682,6 +682,21 @@ struct Planner::Impl {
 
   // Area, placement and prediction of one candidate; false with the cause counted
   bool judge(Candidate& c, Blockers& blockers) {
+    bool ok = judgeCandidate(c, blockers);
+    if (opt.trace) {
+      log << "candidate " << c.purpose << " " << c.kind;
+      if (c.cell >= 0) log << " cell=" << d.cells[c.cell].name;
+      if (c.to) log << " to=" << c.to->name;
+      if (c.net >= 0) log << " net=" << d.nets[c.net].name;
+      log << " " << (ok ? "ok" : c.failed_rule);
+      if (ok) log << " gain=" << fixed(c.tns_gain, 2);
+      if (!ok && !c.prediction.note.empty()) log << " (" << c.prediction.note << ")";
+      log << "\n";
+    }
+    return ok;
+  }
+
+  bool judgeCandidate(Candidate& c, Blockers& blockers) {
     ++blockers.candidates;
     c.failed_rule.clear();
 

@@ -27,6 +27,7 @@ struct PlanOptions {
   double search_radius_um = 20;
   int spare_tracks = 2;
   std::vector<std::string> dont_use;  // glob patterns of masters never placed
+  bool trace = false;                 // log every judged candidate
 };
 
 // One bound a change was accepted on. The check withdraws the change when the re-timed value of
