@@ -11,6 +11,7 @@ namespace eval eco {
         spare_tracks 2
         max_paths 20000
         dont_use {}
+        trace 0
     }
 }
 
