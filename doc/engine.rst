@@ -464,10 +464,16 @@ Propagation to the endpoints
 The changed arcs reach the endpoints through the netlist: the connectivity of
 ``nets.tsv`` and the combinational arcs of the Liberty cells, with their
 unateness. The cone stops at registers and macros. The snapshot gives the
-worst slack S of the paths through every pin but lists only the worst path of
-each violating endpoint, so the engine bounds the paths it cannot see. Each
-pin's S is a floor for the old slack of every path through it, and a path's
-loss is the sum of its changed arcs. A clock pin is the exception: its slack
+worst slack S of the paths through every pin for each edge at the pin, but
+lists only the worst path of each violating endpoint, so the engine bounds the
+paths it cannot see. A pin's S on one edge is a floor for the old slack of
+every path that passes the pin on that edge, and a path's loss is the sum of
+its changed arcs. The edges must be kept apart because they can differ a
+great deal. When a DFFASRHQNx1 capture register goes from RVT to SLVT, its
+slow-corner setup time falls from 26.3 to 18.4 ps for a rising D but rises
+from 0 to 1 ps for a falling one (SS Liberty tables at 40 ps data and clock
+transition), so a floor shared by both edges would charge the rising path
+with the falling one's loss. A clock pin is the exception: its slack
 describes the clock network, so it gives no floor for the paths that its
 register launches. Walking the cone in topological order,
 for each pin q and each edge,
@@ -496,7 +502,8 @@ unchanged ones were already better, the gain counts without a listed path.
 A branch whose paths moved by 0.001 ps or less, up or down, is not followed.
 
 Along the endpoint's listed worst path, while that path is still the
-endpoint's worst (its slack equals the endpoint's within 0.01 ps), the new
+endpoint's worst on its edge (its slack equals the endpoint's on that edge
+within 0.01 ps), the new
 slack is the exact change along the path, edge by edge, bounded by V and U of
 the endpoint, so the paths that the snapshot does not list still limit it. A
 path that lists only driver pins has its input pins restored from the
@@ -511,11 +518,15 @@ because no acceptance rule can fail behind that pin. A candidate that names
 pins to watch, as the setup speed-up does, is walked in full. When a change
 is accepted, the whole cone is walked, and the fan-in cone as well, where the
 same bound seen from the endpoints lowers the worst slack of every pin
-upstream of the change. Each pin of the cone takes min(V, U) less the largest
-loss after it, so its slack falls where the change used room up and rises
-where every path through it gained. The next candidate is then judged on
-these values, so a positive slack that an accepted change used up is not
-counted again. New cells take the worst slack of the loads they drive.
+upstream of the change. Each edge of each pin in the cone takes min(V, U)
+less the largest loss after it, so its slack falls where the change used room
+up and rises where every path through it gained, and the pin's worst slack is
+the lower edge. The next candidate is then judged on these values, so a
+positive slack that an accepted change used up is not counted again, and room
+that an accepted change made on one edge is seen by the next. New cells take
+the worst slack of the loads they drive, edge by edge through the inversions
+of an inserted chain. The inputs of a clone take the loads' worst edge on
+both edges.
 
 The prediction gives the new setup and hold slack of every endpoint that the
 change reaches, the new transition, load and limits of every pin whose
@@ -528,15 +539,16 @@ What is left out
 
 These choices make the prediction err on the safe side:
 
-* every path through a pin is assumed to be as critical as the pin's worst,
-  for both edges, because the snapshot gives one slack per pin. The edges can
-  differ a great deal: at an ASAP7 flop input the rising and falling hold
-  times differ by about 15 ps at the fast corner, and in the unit case
-  hold_delay the rising data edge has 17 ps more hold slack than the
-  falling one (OpenSTA, ``report_checks -rise_to``), so a hold chain is
+* a snapshot without the edge columns, such as a hand-written one, gives one
+  slack per pin, so every path through a pin is assumed to be as critical as
+  the pin's worst on both edges. At an ASAP7 flop input the rising and
+  falling hold times differ by about 15 ps at the fast corner, and in the
+  unit case hold_delay the rising data edge has 17 ps more hold slack than
+  the falling one (OpenSTA, ``report_checks -rise_to``), so a hold chain is
   predicted about 5 ps short there and a degradation on the better edge is
-  overstated by as much. Only a per-edge slack in the snapshot would remove
-  this;
+  overstated by as much. Both edges of every pin are also kept at the pin's
+  worst after each commit, so such a snapshot is planned exactly as it was
+  before the edge columns existed;
 * a gain counts only where every path that could be worse took it, so a gain
   on one of several equally critical fan-ins is not counted;
 * the small load estimate of a split net drops the net's old wire and takes

@@ -216,25 +216,41 @@ struct Predictor::State {
   void computeLevels();
   void computeFigures();
 
-  // worst slack per scene and check in flat arrays, kept equal to current.pins
+  // worst slack per scene and check, and per edge as well, in flat arrays kept equal to
+  // current.pins
   std::vector<std::vector<double>> slack_table;  // index 2 * scene + (setup ? 0 : 1)
+  std::vector<std::vector<double>> edge_table;   // index 4 * scene + 2 * (setup ? 0 : 1) + edge
   std::vector<char> is_clock, is_endpoint;
   std::vector<int> replaced_stamp;
   int replaced_id = 0;
   bool any_replaced = false;
+  // Without edge slacks in the snapshot both edges stay at the pin's worst after a commit, so
+  // such a snapshot is planned exactly as before the edge columns existed
+  bool edge_slacks = false;
 
   double slack(int pin, int scene, bool setup) const { return slack_table[2 * scene + (setup ? 0 : 1)][pin]; }
-  void setSlack(int pin, int scene, bool setup, double value) {
-    slack_table[2 * scene + (setup ? 0 : 1)][pin] = value;
+  double edgeSlack(int pin, int scene, bool setup, int edge) const {
+    return edge_table[4 * scene + 2 * (setup ? 0 : 1) + edge][pin];
+  }
+  // Sets both edges, and the pin's worst slack as the lower of them
+  void setSlacks(int pin, int scene, bool setup, double rise, double fall) {
+    double value = std::min(rise, fall);
+    if (!edge_slacks) rise = fall = value;
+    int check = setup ? 0 : 1;
+    slack_table[2 * scene + check][pin] = value;
+    edge_table[4 * scene + 2 * check][pin] = rise;
+    edge_table[4 * scene + 2 * check + 1][pin] = fall;
     Pin& p = current.pins[pin];
     (setup ? p.setup_slack[scene] : p.hold_slack[scene]) = value;
+    (setup ? p.setup_edge_slack[scene] : p.hold_edge_slack[scene]) = {rise, fall};
   }
   bool replaced(int pin) const { return any_replaced && replaced_stamp[pin] == replaced_id; }
-  // The worst slack through a pin as a floor for the old slack of a path through it. A clock pin's
-  // slack describes the clock network, not the data paths launched from it, so it gives none.
-  double tightening(int pin, int scene, bool setup) const {
+  // The worst slack through a pin on one edge as a floor for the old slack of a path that passes
+  // the pin on that edge. A clock pin's slack describes the clock network, not the data paths
+  // launched from it, so it gives none.
+  double tightening(int pin, int scene, bool setup, int edge) const {
     if (is_clock[pin]) return -kInf;
-    double value = slack(pin, scene, setup);
+    double value = edgeSlack(pin, scene, setup, edge);
     return known(value) ? value : -kInf;
   }
   int pinOf(int cell, const std::string& port) const {
@@ -1403,11 +1419,11 @@ BoundResult Predictor::State::forward(const EditModel& model, int scene, bool se
       return result;
     }
 
-    double floor = tightening(pin, scene, setup);
+    double floor[2] = {tightening(pin, scene, setup, 0), tightening(pin, scene, setup, 1)};
     double bound[2] = {kInf, kInf}, loss[2] = {-kInf, -kInf}, unchanged[2] = {kInf, kInf};
     bool any[2] = {false, false};
     auto changedPaths = [&](int out, double from_bound, double from_loss, double arc_loss) {
-      bound[out] = std::min(bound[out], std::max(from_bound, floor - from_loss) - arc_loss);
+      bound[out] = std::min(bound[out], std::max(from_bound, floor[out] - from_loss) - arc_loss);
       loss[out] = std::max(loss[out], from_loss + arc_loss);
       any[out] = true;
     };
@@ -1418,14 +1434,14 @@ BoundResult Predictor::State::forward(const EditModel& model, int scene, bool se
       for (int out = 0; out < 2; ++out) {
         for (int in = 0; in < 2; ++in) {
           if (!allowed(mask, in, out)) continue;
-          double from_unchanged = seen ? forward_unchanged[2 * from + in] : tightening(from, scene, setup);
+          double from_unchanged = seen ? forward_unchanged[2 * from + in] : tightening(from, scene, setup, in);
           if (seen && forward_loss[2 * from + in] > -kInf)
             changedPaths(out, forward_bound[2 * from + in], forward_loss[2 * from + in], arc_loss[out]);
           if (from_unchanged == kInf) continue;
           if (changed_arc)
             changedPaths(out, from_unchanged, 0.0, arc_loss[out]);
           else
-            unchanged[out] = std::min(unchanged[out], std::max(from_unchanged, floor));
+            unchanged[out] = std::min(unchanged[out], std::max(from_unchanged, floor[out]));
         }
       }
     };
@@ -1443,7 +1459,7 @@ BoundResult Predictor::State::forward(const EditModel& model, int scene, bool se
           for (const Changed& entry : changed->second) counted |= entry.from == link.pin;
         if (!counted) contribute(link.pin, link.mask, none, false);
       }
-      if (fanin[pin].empty() && changed == into.end()) unchanged[0] = unchanged[1] = floor;
+      if (fanin[pin].empty() && changed == into.end()) std::copy(floor, floor + 2, unchanged);
     }
 
     // a change at the pin itself reaches every path through it
@@ -1542,7 +1558,7 @@ void Predictor::State::backward(const EditModel& model, int scene, bool setup) c
     backward_touched.push_back(pin);
     if (++visited > kVisitLimit) return;
 
-    double floor = tightening(pin, scene, setup);
+    double floor[2] = {tightening(pin, scene, setup, 0), tightening(pin, scene, setup, 1)};
     double bound[2] = {kInf, kInf}, loss[2] = {-kInf, -kInf};
     bool any[2] = {false, false};
     auto contribute = [&](int to, unsigned char mask, const double arc_loss[2], bool changed_arc) {
@@ -1551,12 +1567,12 @@ void Predictor::State::backward(const EditModel& model, int scene, bool setup) c
           if (!allowed(mask, here, there)) continue;
           double step = arc_loss[there] + localLoss(to, there);
           if (!changed_arc && !active(to, there) && step == 0) continue;
-          double to_bound = tightening(to, scene, setup), to_loss = 0;
+          double to_bound = tightening(to, scene, setup, there), to_loss = 0;
           if (active(to, there)) {
             to_bound = backward_bound[2 * to + there];
             to_loss = backward_loss[2 * to + there];
           }
-          bound[here] = std::min(bound[here], std::max(to_bound - step, floor - step - to_loss));
+          bound[here] = std::min(bound[here], std::max(to_bound - step, floor[here] - step - to_loss));
           loss[here] = std::max(loss[here], to_loss + step);
           any[here] = true;
         }
@@ -1660,12 +1676,17 @@ Prediction Predictor::State::predict(const Edit& edit, bool commit_mode, EditMod
         double value = path_slack[path] - loss;
         update.paths.emplace_back(path, value);
         int endpoint = current.paths[path].endpoint;
-        if (std::fabs(slack(endpoint, scene, setup) - path_slack[path]) > kCreditTolerance) continue;
+        int path_edge = current.paths[path].points.back().edge == 'f' ? 1 : 0;
+        if (std::fabs(edgeSlack(endpoint, scene, setup, path_edge) - path_slack[path]) > kCreditTolerance) continue;
 
-        // the endpoint's other paths, changed or not, still bound it
+        // The endpoint's other paths, changed or not, still bound it. Where the walk stopped
+        // short of the endpoint, the other edge keeps its old slack.
         double bound = kInf;
         for (int edge = 0; edge < 2; ++edge) {
-          if (forward_stamp[endpoint] != stamp) continue;
+          if (forward_stamp[endpoint] != stamp) {
+            if (edge_slacks && edge != path_edge) bound = std::min(bound, edgeSlack(endpoint, scene, setup, edge));
+            continue;
+          }
           if (forward_active[2 * endpoint + edge]) bound = std::min(bound, forward_bound[2 * endpoint + edge]);
           bound = std::min(bound, forward_unchanged[2 * endpoint + edge]);
         }
@@ -1734,14 +1755,15 @@ Prediction Predictor::State::predict(const Edit& edit, bool commit_mode, EditMod
   return prediction;
 }
 
-// New worst slack of every pin the two bounds touched. For each edge at the pin, either of
+// New slack of every pin the two bounds touched, per edge at the pin. For each edge, either of
 //   min(V, U) - L+   (prefix bound over every path, less the largest loss after the pin)
 //   min(S, W) - D+   (suffix bound, less the largest loss before the pin)
-// holds for every path through it, so the pin takes the better of the two and the worse edge.
-// The prefix bound may lie above the old value, where every path that could have been worse
-// took a gain. A clock pin keeps at most its old value, because its slack describes the network.
+// holds for every path through the pin on that edge, so the edge takes the better of the two and
+// the pin's worst slack is the worse edge. The prefix bound may lie above the old value, where
+// every path that could have been worse took a gain. A clock pin keeps at most its old value,
+// because its slack describes the network.
 void Predictor::State::commitAnalysis(int scene, bool setup, const AnalysisUpdate& update) {
-  std::unordered_map<int, double> updates;
+  std::unordered_map<int, std::array<double, 2>> updates;
   auto fActive = [&](int pin, int edge) { return forward_stamp[pin] == stamp && forward_active[2 * pin + edge]; };
   auto bActive = [&](int pin, int edge) { return backward_stamp[pin] == stamp && backward_active[2 * pin + edge]; };
   auto prefixLoss = [&](int pin, int edge) {
@@ -1752,11 +1774,11 @@ void Predictor::State::commitAnalysis(int scene, bool setup, const AnalysisUpdat
   };
 
   auto consider = [&](int pin) {
-    double old_value = slack(pin, scene, setup);
-    if (!known(old_value) || updates.count(pin)) return;
+    if (!known(slack(pin, scene, setup)) || updates.count(pin)) return;
     bool seen = forward_stamp[pin] == stamp;
-    double value = kInf;
+    std::array<double, 2> values{kInf, kInf};
     for (int edge = 0; edge < 2; ++edge) {
+      double old_value = edgeSlack(pin, scene, setup, edge);
       double prefix = old_value;
       if (seen) {
         double changed = forward_loss[2 * pin + edge] > -kInf ? forward_bound[2 * pin + edge] : kInf;
@@ -1764,47 +1786,59 @@ void Predictor::State::commitAnalysis(int scene, bool setup, const AnalysisUpdat
         if (all < kInf) prefix = all;
       }
       double suffix = bActive(pin, edge) ? std::min(old_value, backward_bound[2 * pin + edge]) : old_value;
-      value = std::min(value, std::max(prefix - suffixLoss(pin, edge), suffix - prefixLoss(pin, edge)));
+      values[edge] = std::max(prefix - suffixLoss(pin, edge), suffix - prefixLoss(pin, edge));
+      if (is_clock[pin]) values[edge] = std::min(values[edge], old_value);
     }
-    if (is_clock[pin]) value = std::min(value, old_value);
-    updates[pin] = value;
+    updates[pin] = values;
   };
   for (int pin : forward_touched) consider(pin);
   for (int pin : backward_touched) consider(pin);
 
-  // Listed paths that stay the worst through their pins carry their new slack, at the pins after
-  // the change, where the paths that did not change are bounded too. A pin before it keeps its
-  // value, because its other paths need not pass the change.
-  std::unordered_map<int, double> credited;
+  // Listed paths that stay the worst through their pins on their edge carry their new slack, at
+  // the pins after the change, where the paths that did not change are bounded too. A pin before
+  // it keeps its value, because its other paths need not pass the change. Without edge slacks the
+  // credit covers both edges and takes both edges' bounds.
+  std::map<std::pair<int, int>, double> credited;  // pin and edge
   for (const auto& [path, value] : update.paths) {
     double old_path = path_slack[path];
     for (const PathPoint& point : current.paths[path].points) {
-      int pin = point.pin;
-      double old_value = slack(pin, scene, setup);
+      int pin = point.pin, path_edge = point.edge == 'f' ? 1 : 0;
+      double old_value = edgeSlack(pin, scene, setup, path_edge);
       if (!known(old_value) || std::fabs(old_value - old_path) > kCreditTolerance) continue;
       if (forward_stamp[pin] != stamp) continue;
       double candidate = value;
       for (int edge = 0; edge < 2; ++edge) {
+        if (edge_slacks && edge != path_edge) continue;
         if (fActive(pin, edge)) candidate = std::min(candidate, forward_bound[2 * pin + edge] - suffixLoss(pin, edge));
         candidate = std::min(candidate, forward_unchanged[2 * pin + edge] - suffixLoss(pin, edge));
         if (bActive(pin, edge)) candidate = std::min(candidate, backward_bound[2 * pin + edge] - prefixLoss(pin, edge));
       }
-      auto found = credited.find(pin);
-      credited[pin] = found == credited.end() ? candidate : std::min(found->second, candidate);
+      auto key = std::make_pair(pin, edge_slacks ? path_edge : 0);
+      auto found = credited.find(key);
+      credited[key] = found == credited.end() ? candidate : std::min(found->second, candidate);
     }
   }
-  for (const auto& [pin, value] : credited) updates[pin] = value;
+  for (const auto& [key, value] : credited) {
+    auto found = updates.find(key.first);
+    if (found == updates.end())
+      found = updates.emplace(key.first, std::array<double, 2>{edgeSlack(key.first, scene, setup, 0),
+                                                               edgeSlack(key.first, scene, setup, 1)}).first;
+    if (edge_slacks)
+      found->second[key.second] = value;
+    else
+      found->second = {value, value};
+  }
   for (const auto& [path, value] : update.paths) path_slack[path] = value;
 
   // apply
-  for (const auto& [pin, value] : updates) {
+  for (const auto& [pin, values] : updates) {
     if (current.pins[pin].endpoint) {
-      std::multiset<double>& values = setup ? setup_values[scene] : hold_values[scene];
-      auto found = values.find(slack(pin, scene, setup));
-      if (found != values.end()) values.erase(found);
-      values.insert(value);
+      std::multiset<double>& endpoint_values = setup ? setup_values[scene] : hold_values[scene];
+      auto found = endpoint_values.find(slack(pin, scene, setup));
+      if (found != endpoint_values.end()) endpoint_values.erase(found);
+      endpoint_values.insert(std::min(values[0], values[1]));
     }
-    setSlack(pin, scene, setup, value);
+    setSlacks(pin, scene, setup, values[0], values[1]);
   }
 }
 
@@ -1834,6 +1868,7 @@ void Predictor::State::resizeScratch() {
     is_endpoint[p] = current.pins[p].endpoint;
   }
   slack_table.resize(2 * current.scenes.size());
+  edge_table.resize(4 * current.scenes.size());
   for (size_t s = 0; s < current.scenes.size(); ++s) {
     for (int check = 0; check < 2; ++check) {
       std::vector<double>& table = slack_table[2 * s + check];
@@ -1841,6 +1876,16 @@ void Predictor::State::resizeScratch() {
       table.resize(count);
       for (size_t p = from; p < count; ++p)
         table[p] = check == 0 ? current.pins[p].setup_slack[s] : current.pins[p].hold_slack[s];
+
+      // a pin without edge values (one of a committed cell) takes its worst slack on both edges
+      for (int edge = 0; edge < 2; ++edge) {
+        std::vector<double>& edges = edge_table[4 * s + 2 * check + edge];
+        edges.resize(count);
+        for (size_t p = from; p < count; ++p) {
+          const auto& given = check == 0 ? current.pins[p].setup_edge_slack : current.pins[p].hold_edge_slack;
+          edges[p] = s < given.size() ? given[s][edge] : table[p];
+        }
+      }
     }
   }
 }
@@ -1869,6 +1914,8 @@ void Predictor::State::applyStructure(const Edit& edit, const EditModel& model) 
     pin.y = point.y;
     pin.setup_slack.assign(scene_count, kNone);
     pin.hold_slack.assign(scene_count, kNone);
+    pin.setup_edge_slack.assign(scene_count, {kNone, kNone});
+    pin.hold_edge_slack.assign(scene_count, {kNone, kNone});
     pin.slew.assign(scene_count, kNone);
     pin.max_slew.assign(scene_count, kNone);
     pin.cap.assign(scene_count, kNone);
@@ -1923,15 +1970,20 @@ void Predictor::State::applyStructure(const Edit& edit, const EditModel& model) 
     auto& in = fanin[to];
     in.erase(std::remove_if(in.begin(), in.end(), [&](const Link& link) { return link.pin == from; }), in.end());
   };
-  auto worstOver = [&](const std::vector<int>& loads, int target) {
+  // Edge by edge where the inversions between the pin and the loads are known (flip 0 or 1),
+  // otherwise the worst edge of the loads on both edges (flip -1)
+  auto worstOver = [&](const std::vector<int>& loads, int target, int flip) {
     for (size_t s = 0; s < scene_count; ++s) {
-      double setup = kNone, hold = kNone;
-      for (int load : loads) {
-        setup = std::min(setup, current.pins[load].setup_slack[s]);
-        hold = std::min(hold, current.pins[load].hold_slack[s]);
+      for (bool setup : {true, false}) {
+        double edges[2] = {kNone, kNone};
+        for (int load : loads) {
+          const Pin& p = current.pins[load];
+          const std::array<double, 2>& given = setup ? p.setup_edge_slack[s] : p.hold_edge_slack[s];
+          for (int e = 0; e < 2; ++e)
+            edges[e] = std::min(edges[e], flip < 0 ? std::min(given[0], given[1]) : given[e ^ flip]);
+        }
+        setSlacks(target, static_cast<int>(s), setup, edges[0], edges[1]);
       }
-      setSlack(target, static_cast<int>(s), true, setup);
-      setSlack(target, static_cast<int>(s), false, hold);
     }
   };
   std::vector<int> moved(edit.moved_loads.begin(), edit.moved_loads.end());
@@ -1982,9 +2034,16 @@ void Predictor::State::applyStructure(const Edit& edit, const EditModel& model) 
       current.pins[load].net = previous_net;
       connect(previous_driver, load, kSame);
     }
-    for (Cell* cell = &current.cells[current.cells.size() - model.new_cells.size()];
-         cell != current.cells.data() + current.cells.size(); ++cell)
-      for (int pin : cell->pins) worstOver(moved, pin);
+    size_t first_cell = current.cells.size() - model.new_cells.size();
+    int flip = 0;
+    for (size_t k = model.new_cells.size(); k-- > 0;) {
+      const Cell& cell = current.cells[first_cell + k];
+      for (int pin : cell.pins)
+        if (isOutput(pin)) worstOver(moved, pin, flip);
+      flip ^= model.new_cells[k].master->is_inverter ? 1 : 0;
+      for (int pin : cell.pins)
+        if (!isOutput(pin)) worstOver(moved, pin, flip);
+    }
   } else if (edit.kind == Edit::Clone) {
     const EditModel::NewCell& spec = model.new_cells.front();
     int original = edit.cell;
@@ -2032,7 +2091,7 @@ void Predictor::State::applyStructure(const Edit& edit, const EditModel& model) 
       current.pins[load].net = net;
       connect(clone_out, load, kSame);
     }
-    for (int pin : current.cells[cell].pins) worstOver(moved, pin);
+    for (int pin : current.cells[cell].pins) worstOver(moved, pin, pin == clone_out ? 0 : -1);
   }
 }
 
@@ -2044,6 +2103,17 @@ Predictor::Predictor(const Design& design, const Library& library)
   State& state = *state_;
   state.current = design;
   state.library = &library;
+  state.edge_slacks = design.edge_slacks;
+  for (Pin& pin : state.current.pins) {
+    if (pin.setup_edge_slack.size() != design.scenes.size()) {
+      pin.setup_edge_slack.clear();
+      for (double value : pin.setup_slack) pin.setup_edge_slack.push_back({value, value});
+    }
+    if (pin.hold_edge_slack.size() != design.scenes.size()) {
+      pin.hold_edge_slack.clear();
+      for (double value : pin.hold_slack) pin.hold_edge_slack.push_back({value, value});
+    }
+  }
   state.hold_guard = design.option("hold_guard_ps", 5.0);
 
   state.masters.reserve(design.cells.size());

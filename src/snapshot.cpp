@@ -1,6 +1,8 @@
 // Snapshot reader
 #include "eco/snapshot.h"
 
+#include <algorithm>
+#include <array>
 #include <cctype>
 #include <charconv>
 #include <cmath>
@@ -379,6 +381,42 @@ void readPins(Design& design) {
   SceneColumns cap(file, "cap", design.scenes), max_cap(file, "max_cap", design.scenes);
   size_t scene_count = design.scenes.size();
 
+  // The edge columns are optional, but a snapshot that has one of them must have all of them
+  const char* const edge_prefixes[4] = {"setup_slack_rise", "setup_slack_fall", "hold_slack_rise", "hold_slack_fall"};
+  for (const std::string& name : file.header()) {
+    size_t dot = name.find('.');
+    if (dot == std::string::npos) continue;
+    std::string prefix = name.substr(0, dot);
+    if (std::none_of(std::begin(edge_prefixes), std::end(edge_prefixes), [&](const char* p) { return prefix == p; }))
+      continue;
+    design.edge_slacks = true;
+    if (design.scene(name.substr(dot + 1)) < 0)
+      throw InputError(file.path() + ":2: column '" + name + "' names a scene that is not in scenes.tsv");
+  }
+  std::vector<std::array<int, 4>> edge_columns(scene_count, {-1, -1, -1, -1});
+  if (design.edge_slacks)
+    for (size_t s = 0; s < scene_count; ++s)
+      for (int k = 0; k < 4; ++k) edge_columns[s][k] = file.column(std::string(edge_prefixes[k]) + "." + design.scenes[s].name);
+
+  // An edge without a value takes the worst, which must be the lower of the edges that have one
+  auto edgeSlacks = [&](double worst, int rise_column, int fall_column, const std::string& check,
+                        const std::string& scene) {
+    std::array<double, 2> values{worst, worst};
+    if (rise_column < 0) return values;
+    double given[2] = {file.optional(rise_column), file.optional(fall_column)};
+    double lowest = kNone;
+    for (int e = 0; e < 2; ++e) {
+      if (given[e] == kNone) continue;
+      values[e] = given[e];
+      lowest = std::min(lowest, given[e]);
+    }
+    if (lowest == kNone) return values;
+    if (lowest != worst)
+      file.fail(check + "_slack." + scene + " must be the lower of " + check + "_slack_rise." + scene + " and " +
+                check + "_slack_fall." + scene);
+    return values;
+  };
+
   while (file.next()) {
     Pin entry;
     entry.name = file.text(pin);
@@ -416,9 +454,14 @@ void readPins(Design& design) {
     entry.max_slew.resize(scene_count);
     entry.cap.resize(scene_count);
     entry.max_cap.resize(scene_count);
+    entry.setup_edge_slack.resize(scene_count);
+    entry.hold_edge_slack.resize(scene_count);
     for (size_t s = 0; s < scene_count; ++s) {
       entry.setup_slack[s] = file.optional(setup.columns[s]);
       entry.hold_slack[s] = file.optional(hold.columns[s]);
+      const std::string& scene = design.scenes[s].name;
+      entry.setup_edge_slack[s] = edgeSlacks(entry.setup_slack[s], edge_columns[s][0], edge_columns[s][1], "setup", scene);
+      entry.hold_edge_slack[s] = edgeSlacks(entry.hold_slack[s], edge_columns[s][2], edge_columns[s][3], "hold", scene);
       entry.slew[s] = file.optional(slew.columns[s]);
       entry.max_slew[s] = file.optional(max_slew.columns[s]);
       entry.cap[s] = file.optional(cap.columns[s]);

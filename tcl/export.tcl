@@ -312,7 +312,9 @@ proc eco::check_endpoints {} {
     return $pins
 }
 
-# Worst setup and hold slack through a pin in each scene, in seconds.
+# Worst setup and hold slack through a pin in each scene, in seconds, under
+# the keys SCENE,CHECK for both edges and SCENE,CHECK,EDGE for the edge at
+# the pin.
 proc eco::pin_slacks {pin} {
     variable infinity
     set slacks {}
@@ -326,9 +328,11 @@ proc eco::pin_slacks {pin} {
                     if {abs($slack) > $infinity * 1e-12} {
                         continue
                     }
-                    set key [lindex [$path tag] 1],$check
-                    if {![dict exists $slacks $key] || $slack < [dict get $slacks $key]} {
-                        dict set slacks $key $slack
+                    set scene [lindex [$path tag] 1]
+                    foreach key [list $scene,$check $scene,$check,$edge] {
+                        if {![dict exists $slacks $key] || $slack < [dict get $slacks $key]} {
+                            dict set slacks $key $slack
+                        }
                     }
                 }
                 $iterator finish
@@ -360,7 +364,9 @@ proc eco::write_pins {block dir} {
     set scenes [eco::scene_names $block]
     set columns {pin instance net direction x y endpoint clock}
     foreach scene $scenes {
-        lappend columns setup_slack.$scene hold_slack.$scene slew.$scene max_slew.$scene cap.$scene max_cap.$scene
+        lappend columns setup_slack.$scene hold_slack.$scene \
+            setup_slack_rise.$scene setup_slack_fall.$scene hold_slack_rise.$scene hold_slack_fall.$scene \
+            slew.$scene max_slew.$scene cap.$scene max_cap.$scene
     }
     set channel [eco::table $dir pins $columns]
 
@@ -425,9 +431,9 @@ proc eco::write_pins {block dir} {
         }
         set driver [expr {$pin ne "NULL" && [$pin is_driver]}]
         foreach scene $scenes {
-            foreach check {setup hold} {
-                if {[dict exists $slacks $scene,$check]} {
-                    lappend row [eco::ps [dict get $slacks $scene,$check]]
+            foreach key {setup hold setup,rise setup,fall hold,rise hold,fall} {
+                if {[dict exists $slacks $scene,$key]} {
+                    lappend row [eco::ps [dict get $slacks $scene,$key]]
                 } else {
                     lappend row -
                 }

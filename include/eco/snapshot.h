@@ -1,6 +1,7 @@
 // Snapshot reader
 #pragma once
 
+#include <array>
 #include <initializer_list>
 #include <map>
 #include <string>
@@ -44,6 +45,9 @@ struct Pin {
   bool endpoint = false, clock = false;
   // per scene, in scenes order; kNone where unconstrained or absent
   std::vector<double> setup_slack, hold_slack, slew, max_slew, cap, max_cap;
+  // Per scene and edge at the pin (0 rise, 1 fall). An edge the snapshot gives no value for
+  // takes the pin's worst slack, so both edges equal it in a snapshot without edge columns.
+  std::vector<std::array<double, 2>> setup_edge_slack, hold_edge_slack;
 };
 
 struct Net {
@@ -100,6 +104,7 @@ struct Design {
   std::vector<FreeInterval> free_sites;
   std::vector<std::string> gcell_layers;
   std::vector<GCell> gcells;
+  bool edge_slacks = false;  // pins.tsv gives the slack per edge
 
   std::unordered_map<std::string, int> cell_index, pin_index, net_index;
 
