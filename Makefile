@@ -13,6 +13,14 @@ all: engine
 
 include $(sort $(wildcard mk/*.mk))
 
-# CI entry point
-test: $(TEST_TARGETS)
+# CI entry point. Independent stages run side by side: the reduced flow, the
+# smoke test and the unit tests first, then the judge, the planted faults and
+# the block tests.
+TEST_JOBS ?= 3
+TEST_FAULTS_JOBS ?= 4
+.PHONY: test-stages
+test:
+	$(MAKE) -k -j $(TEST_JOBS) --output-sync=line test-stages FAULTS_JOBS=$(TEST_FAULTS_JOBS)
 	@echo "make test: all stages finished"
+
+test-stages: $(TEST_TARGETS)
