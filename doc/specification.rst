@@ -297,9 +297,10 @@ R0, one row for each shape. Both cover every master in the LEF files.
        hold_slack_rise.SCENE, hold_slack_fall.SCENE
      - optional: worst slack of the paths that rise or fall at the pin, as
        the timer's path iterator gives the edge there. Where either is
-       given, setup_slack.SCENE or hold_slack.SCENE must equal the lower
-       one. A snapshot has all four for every scene or none of them, and an
-       edge without a value (``-``, or no columns) takes the pin's worst
+       given, setup_slack.SCENE or hold_slack.SCENE must equal the lower of
+       those given. A snapshot has all four for every scene or none of them,
+       and an edge without a value (``-``, or no columns) takes the pin's
+       worst
    * - slew.SCENE, max_slew.SCENE
      - worst transition at the pin and the limit that applies (Liberty or
        SDC, the tighter)
