@@ -254,6 +254,15 @@ proc test_a5_left_gap {} {
 proc test_p2_tns {} {
     set result [plan_case p2_tns]
     set model [dict get $result model]
+    set view [dict get $result view]
+
+    # check ff_a/D gains more than an upsized g would take from it
+    # (6.5 ps in OpenSTA), so that only the summed TNS rule can refuse g
+    foreach scene [slow_scenes] {
+        set start [start_slack $view ff_a/D setup $scene]
+        set after [predicted_after [dict get $result predicted] ff_a/D setup $scene]
+        check {[is_number $after] && $after >= $start + 6.5} "ff_a/D setup in $scene is predicted at least 6.5 ps above its start $start (predicted $after)"
+    }
 
     # check g is not upsized, which helps ff_b/D less than it costs ff_a/D
     set on_g [changes_naming [dict get $model changes] {g}]

@@ -48,7 +48,7 @@ Each test then checks its own case. The table gives what each one looks for.
 | a2_conflict | `ff_e/D` is fixed on its side branch and `ff_e2/D` is reported as `hold_setup_conflict` |
 | a3_dependants | check withdraws a change and its dependants, and the reduced list replays |
 | a5_left_gap | `ff_p` is never resized or moved, since its only free site is on its left |
-| p2_tns | `g` is not upsized, because that lowers the summed slow TNS |
+| p2_tns | `ff_a/D` gains at least 6.5 ps on its own path, and `g` is not upsized, because that lowers the summed slow TNS |
 | p3_other_checks | the swap of `s` and any hold fix of `ff_e5/D` are refused |
 | dont_touch | `dt`, `dt2` and their nets are never named, `ff_e1/D` is fixed and `ff_e2/D` is reported as `dont_touch` or `no_room` |
 | clock_network | the clock network is never named and its slew violation is reported as `clock_network` |
