@@ -19,7 +19,8 @@ if [[ ! -f $results/6_final.odb || $(cat "$out/flow.hash" 2>/dev/null) != "$flow
   echo "gcd: stock flow into $out/flow (log $out/flow.log)"
   rm -rf "$out/flow" "$out/flow.hash" "$out/start.hash"
   started=$SECONDS
-  if ! make -f "$flow_home/Makefile" DESIGN_CONFIG="$case_dir/config.mk" \
+  # run the flow's own make alone, since its stages break under a parent's job server
+  if ! env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL make -f "$flow_home/Makefile" DESIGN_CONFIG="$case_dir/config.mk" \
       WORK_HOME="$out/flow" NUM_CORES="$cores" >"$out/flow.log" 2>&1; then
     echo "gcd: stock flow failed, see $out/flow.log" >&2
     exit 1
