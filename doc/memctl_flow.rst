@@ -455,6 +455,13 @@ Bars) for a result against the start and, when given, a rerun with no edits.
 It exits 0 when every judged bar is met, 1 when one is missed and 2 on bad
 input. Without a rerun the other violations are printed as not judged.
 
+``make memctl`` (and ``make memctl-small-judge`` for the reduced start) makes
+and judges all four results in one go with ``tcl/baseline/judge.sh``, and
+writes the bar table to ``bars.txt`` in its output folder. It also draws the
+tool's result with ``tcl/judge/eco_png.tcl`` into ``eco/placement.png``:
+the block pale, the cells that the change list adds in magenta and the cells
+that it swaps or resizes in orange.
+
 Freeze
 ------
 

@@ -159,6 +159,12 @@ replay() {
     "$root/bin/elster-eco" replay "$block" "$out/eco/run/final/changes.tcl" --out "$out/eco/replay"
 }
 
+# Placement picture with the list's cells marked
+picture() {
+    ECO_PNG_ODB=$out/eco/run/final/$top.odb ECO_PNG_CHANGES=$out/eco/run/final/changes.tcl \
+        ECO_PNG_OUT=$out/eco/placement.png openroad -exit -no_splash "$root/tcl/judge/eco_png.tcl"
+}
+
 compare() {
     tclsh tests/tool/replay_compare.tcl --block "$block" --out "$out/eco/compare" \
         "$out/eco/run/final/$top.def" "$out/eco/replay/$top.def" > "$out/eco/compare.txt"
@@ -200,6 +206,7 @@ for name in start rerun stock eco; do
         if [ $name = eco ]; then
             stage eco.replay "$stamps/eco.hash" "${tool_files[@]}" -- replay
             stage eco.compare "$stamps/eco.replay.hash" "$root/tests/tool/replay_compare.tcl" -- compare
+            stage eco.picture "$stamps/eco.hash" "$root/tcl/judge/eco_png.tcl" -- picture
         fi
         own=${checks/,frozen/}
         [ $name = start ] || own=$checks
