@@ -509,6 +509,52 @@ the endpoint, so the paths that the snapshot does not list still limit it. A
 path that lists only driver pins has its input pins restored from the
 connectivity.
 
+Propagation by arrival
+~~~~~~~~~~~~~~~~~~~~~~
+
+When ``pins.tsv`` gives arrivals, the check that each scene is judged for
+(setup at the slow corner, hold at the fast one) is also predicted from them.
+The bound is loose wherever a pin lies on paths to worse endpoints, because
+its S then reflects those endpoints and not the one being fixed. Arrivals
+depend only on what lies upstream, so a gain reaches the endpoint it was made
+for.
+
+Walking the changed cone in topological order, each pin's new arrival A' on
+each edge is the latest (for hold, the earliest) over the ways into it:
+
+.. code-block:: text
+
+   A'(q) = max over fan-ins r of ( A'(r) + d(r, q) + change(r, q) )
+
+For the way that sets the old arrival, d is exact, because A(q) - A(r) is the
+arc's old delay there. That way is the one the pin's listed path takes, as
+long as the path's arrival at the pin still equals the pin's own, and
+otherwise the way with the latest estimate A(r) + d, where d is the arc's
+NLDM delay at the present transition and load with the scene's derate. Every
+other way keeps its estimated distance below that one, less 1 ps and 10% of
+the arc delay for the error of the estimate, so a way that comes within that
+of the worst counts as the worst. Only differences between estimates are
+used, so an error they share, such as the NLDM delay at the full load against
+the timer's effective capacitance, cancels. Net arcs have a single fan-in and
+need no estimate. An endpoint's new slack on each edge is its old one less
+its arrival change, and a change of its own setup or hold time counts as a
+change at the pin.
+
+The bound runs as well, and an endpoint takes the higher of the two values.
+The bound is a floor under the predicted arc changes, drawn from the pins'
+slacks downstream. The walk draws on the arrivals upstream and errs low
+wherever its margin makes a side way count as the worst, so it raises an
+endpoint only where the bound cannot see the gain. An endpoint that
+the bound does not reach lies behind pins that stayed at or above the safe
+level or moved by a negligible amount, so its bound there is the lower of its
+old slack and the safe level. The bound alone judges the other check of each
+scene and every cone in which a pin has a slack but no arrival on either
+edge. After a change is accepted, the bound keeps the slack of every pin that
+is not an endpoint, endpoints take the higher value per edge, and the
+arrivals of the cone move by their predicted change. New cells take the
+latest arrival of the pins they stand for, and a clone takes the arrivals of
+the cell it copies. A snapshot without arrivals is planned exactly as before.
+
 Judging and committing
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -555,7 +601,9 @@ These choices make the prediction err on the safe side:
   the smallest capacitance per micron over the half-perimeter of its pins;
 * the wire of a net that loses loads keeps its old capacitance for setup;
 * a clock shift moves launch and capture apart without the common-path
-  credit.
+  credit;
+* an arrival way that comes within 1 ps and 10% of its arc delay of a pin's
+  worst way counts as the worst, so its own change reaches the pin in full.
 
 These effects are not modelled, and their error can go either way:
 
@@ -563,7 +611,13 @@ These effects are not modelled, and their error can go either way:
 * the delay of an input port's driving cell when its load changes;
 * separate rise and fall input transitions and pin capacitances (the worst
   transition and the Liberty ``capacitance`` are used, or the lower end of
-  the capacitance ranges for hold).
+  the capacitance ranges for hold);
+* the NLDM estimate that ranks the ways into a pin when no listed path shows
+  the worst one. A way ranked below its true place by more than the margin
+  hides its share of a change at the pin;
+* the clock behind an arrival. ``pins.tsv`` gives the arrival of each pin's
+  worst path, so where paths of two launch clocks meet, the ways into a pin
+  can carry arrivals of different clocks.
 
 A combinational loop is cut where the topological sort meets it. A candidate
 whose cone takes more than two million pins is not judged, and is refused

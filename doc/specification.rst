@@ -301,6 +301,15 @@ R0, one row for each shape. Both cover every master in the LEF files.
        those given. A snapshot has all four for every scene or none of them,
        and an edge without a value (``-``, or no columns) takes the pin's
        worst
+   * - arrival_rise.SCENE, arrival_fall.SCENE
+     - optional: the arrival at the pin, with derates, of the path that gives
+       the edge's slack in the check the scene is judged for (column
+       ``check`` of ``scenes.tsv``). That is the late arrival of the path
+       behind setup_slack_EDGE.SCENE in a setup scene and the early arrival
+       of the path behind hold_slack_EDGE.SCENE in a hold scene. Each value
+       is given exactly where that edge slack is given. A snapshot with
+       arrivals has both arrival columns for every scene, and the four edge
+       slack columns as well
    * - slew.SCENE, max_slew.SCENE
      - worst transition at the pin and the limit that applies (Liberty or
        SDC, the tighter)

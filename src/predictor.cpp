@@ -172,6 +172,22 @@ struct BoundResult {
   long visited = 0;
 };
 
+// Result of one arrival walk (one scene, the check it is judged for)
+struct WalkResult {
+  std::vector<std::pair<int, std::array<double, 2>>> endpoints;  // endpoint, new slack per edge
+  bool aborted = false;  // too many pins
+  bool missing = false;  // a pin with a slack has no arrival, so the bound must judge
+  long visited = 0;
+};
+
+// One way into a pin for the arrival walk: the fan-in pin and edge, the edge at the pin, and how
+// far that way's old arrival lies below the pin's own (kInf where it carries no timed path)
+struct SideTerm {
+  int from = -1;
+  int in_edge = 0, out_edge = 0;
+  double offset = 0;
+};
+
 }  // namespace
 
 struct Predictor::State {
@@ -300,6 +316,32 @@ struct Predictor::State {
   void modelInsertion(EditModel& model, const Edit& edit) const;
   void modelClone(EditModel& model, const Edit& edit) const;
   EditModel model(const Edit& edit) const;
+
+  // arrivals per scene and edge, for the check each scene is judged for
+  bool arrivals = false;
+  std::vector<std::vector<double>> arrival_table;  // index 2 * scene + edge; kNone where absent
+  mutable std::vector<int> walk_stamp, walk_queued;
+  mutable std::vector<double> walk_delta;  // arrival change per pin and edge, late positive
+  mutable std::vector<int> walk_touched;
+  mutable std::vector<SideTerm> side_terms;
+  mutable int walk_id = 0;
+  bool arrivalCheck(int scene, bool setup) const {
+    return arrivals && (current.scenes[scene].check == "setup") == setup;
+  }
+  // Arrival with the sign of the check, so that a larger value is always the worse one
+  double signedArrival(int pin, int scene, bool setup, int edge) const {
+    double value = arrival_table[2 * scene + edge][pin];
+    return known(value) ? (setup ? value : -value) : kNone;
+  }
+  void setArrival(int pin, int scene, int edge, double value) {
+    arrival_table[2 * scene + edge][pin] = value;
+    current.pins[pin].arrival[scene][edge] = value;
+  }
+  int listedFanin(int pin, int scene, bool setup, int edge, int& from_edge) const;
+  void sideOffsets(int pin, int scene, bool setup, std::vector<SideTerm>& terms) const;
+  WalkResult arrivalWalk(const EditModel& model, int scene, bool setup, bool cut_off) const;
+  void commitArrivals(int scene, bool setup);
+  void setEndpointSlacks(int pin, int scene, bool setup, const std::array<double, 2>& values);
 
   // slack bounds
   double pathLoss(const EditModel& model, int scene, bool setup, int path) const;
@@ -1608,6 +1650,272 @@ void Predictor::State::backward(const EditModel& model, int scene, bool setup) c
 }
 
 // ---------------------------------------------------------------------------------------------
+// Arrival walk
+
+// The fan-in of a pin on a listed path that still shows the pin's own arrival on one edge, or -1
+int Predictor::State::listedFanin(int pin, int scene, bool setup, int edge, int& from_edge) const {
+  double own = arrival_table[2 * scene + edge][pin];
+  if (!known(own)) return -1;
+  int cell = current.pins[pin].cell;
+  for (const auto& [path_index, point] : paths_at[pin]) {
+    const Path& path = current.paths[path_index];
+    if (path.scene != scene || path.setup != setup || point == 0) continue;
+    const PathPoint& here = path.points[point];
+    if ((here.edge == 'f' ? 1 : 0) != edge || std::fabs(here.arrival - own) > kCreditTolerance) continue;
+    const PathPoint& before = path.points[point - 1];
+    from_edge = before.edge == 'f' ? 1 : 0;
+    for (const Link& link : fanin[pin])
+      if (link.pin == before.pin) return link.pin;
+
+    // a path that lists only driver pins names the driver of the input's net
+    for (const Link& link : fanin[pin]) {
+      if (current.pins[link.pin].cell != cell) continue;
+      for (const Link& up : fanin[link.pin])
+        if (up.pin == before.pin) return link.pin;
+    }
+  }
+  return -1;
+}
+
+// Every way into a pin (fan-in pin, its edge, the edge at the pin) with its offset: how far the
+// arrival along that way lies below the pin's own. The pin's arrival comes from one way, the one
+// its listed path takes or else the one with the latest estimate, which is the fan-in's arrival
+// plus the arc's NLDM delay at the present transition and load. The other ways take their
+// estimate's distance below that one, less kSideMargin and kSideShare of the arc delay for the
+// error of the estimate, so a way within that error of the worst counts as the worst. A fan-in
+// edge without an arrival carries no timed path and gets an infinite offset, unless the fan-in
+// has a slack and no arrival on either edge, a gap in the data, where it counts as the worst.
+void Predictor::State::sideOffsets(int pin, int scene, bool setup, std::vector<SideTerm>& terms) const {
+  constexpr double kSideMargin = 1.0;  // ps
+  constexpr double kSideShare = 0.1;
+  terms.clear();
+  int count[2] = {0, 0};
+  for (const Link& link : fanin[pin])
+    for (int out = 0; out < 2; ++out)
+      for (int in = 0; in < 2; ++in)
+        if (allowed(link.mask, in, out)) {
+          terms.push_back({link.pin, in, out, 0.0});
+          ++count[out];
+        }
+  auto timed = [&](const SideTerm& term) { return known(signedArrival(term.from, scene, setup, term.in_edge)); };
+  for (SideTerm& term : terms)
+    if (!timed(term) && (known(signedArrival(term.from, scene, setup, 1 - term.in_edge)) ||
+                         !known(slack(term.from, scene, setup))))
+      term.offset = kInf;
+  if (count[0] < 2 && count[1] < 2) return;
+
+  // estimated arrival along each way
+  const Pin& p = current.pins[pin];
+  const Master* master = p.cell >= 0 ? masters[p.cell] : nullptr;
+  if (!master) return;
+  const Scene& sc = current.scenes[scene];
+  double load = loadAt(pin, scene, !setup);
+  std::vector<double> estimate(terms.size(), kNone), share(terms.size(), 0.0);
+  std::map<int, ArcTiming> timing;
+  for (size_t k = 0; k < terms.size(); ++k) {
+    const SideTerm& term = terms[k];
+    if (term.offset == kInf || !timed(term) || count[term.out_edge] < 2) continue;
+    auto found = timing.find(term.from);
+    if (found == timing.end())
+      found = timing.emplace(term.from, arcTiming(*master, sc.corner, current.pins[term.from].port_name, p.port_name,
+                                                  slewAt(term.from, scene), load)).first;
+    const ArcTiming& arc = found->second;
+    if (!arc.found[term.out_edge]) continue;
+    double delay = setup ? arc.delay_max[term.out_edge] * sc.cell_late : -arc.delay_min[term.out_edge] * sc.cell_early;
+    estimate[k] = signedArrival(term.from, scene, setup, term.in_edge) + delay;
+    share[k] = kSideShare * std::fabs(delay);
+  }
+
+  for (int out = 0; out < 2; ++out) {
+    if (count[out] < 2) continue;
+    double reference = -kInf;
+    int from_edge = 0;
+    int listed = listedFanin(pin, scene, setup, out, from_edge);
+    for (size_t k = 0; k < terms.size(); ++k) {
+      const SideTerm& term = terms[k];
+      if (term.out_edge != out || !known(estimate[k])) continue;
+      if (listed >= 0 ? term.from == listed && term.in_edge == from_edge : estimate[k] > reference)
+        reference = estimate[k];
+    }
+    if (reference == -kInf) continue;
+    for (size_t k = 0; k < terms.size(); ++k) {
+      SideTerm& term = terms[k];
+      if (term.out_edge != out || !known(estimate[k])) continue;
+      term.offset = std::max(0.0, reference - estimate[k] - kSideMargin - share[k]);
+    }
+  }
+}
+
+// New arrivals through the changed cone, in topological order, for one scene and the check it is
+// judged for. Each pin's arrival moves by the largest change over the ways into it, where a way's
+// change is its fan-in's change plus the change of the arc, less the way's offset below the pin's
+// arrival. An endpoint's slack then moves by its arrival change, and its own check's change is a
+// local change at the pin. Arrivals are kept with the sign of the check, so a positive change
+// loses slack for setup and for hold alike. With the cut-off, a pin where every path that a change
+// reached is at or above the safe level is not followed past the last changed arc.
+WalkResult Predictor::State::arrivalWalk(const EditModel& model, int scene, bool setup, bool cut_off) const {
+  WalkResult result;
+  const ScenePerturbation& perturbation = model.scenes[scene];
+  ++walk_id;
+  walk_touched.clear();
+
+  // index the changed arcs by their end
+  struct Changed {
+    int from;
+    bool composite;
+    double loss[2];
+  };
+  std::unordered_map<int, std::vector<Changed>> into;
+  std::unordered_map<int, std::vector<int>> composite_from;
+  for (const auto& [arc, loss] : perturbation.arcs)
+    into[arc.second].push_back({arc.first, false, {loss.edge(setup, 0), loss.edge(setup, 1)}});
+  for (const auto& [arc, loss] : perturbation.composite) {
+    into[arc.second].push_back({arc.first, true, {loss.edge(setup, 0), loss.edge(setup, 1)}});
+    composite_from[arc.first].push_back(arc.second);
+  }
+
+  using Entry = std::pair<double, int>;
+  std::priority_queue<Entry, std::vector<Entry>, std::greater<Entry>> queue;
+  double last_target = -kInf;
+  auto push = [&](int pin) {
+    if (walk_queued[pin] == walk_id) return;
+    walk_queued[pin] = walk_id;
+    queue.emplace(level[pin], pin);
+  };
+  auto target = [&](int pin) {
+    push(pin);
+    last_target = std::max(last_target, level[pin]);
+  };
+  for (const auto& [pin, arcs] : into) target(pin);
+  for (const auto& [pin, loss] : perturbation.local) target(pin);
+
+  double safe = setup ? 0.0 : std::max(0.0, hold_guard);
+  auto change = [&](int pin, int edge) { return walk_stamp[pin] == walk_id ? walk_delta[2 * pin + edge] : 0.0; };
+  std::vector<SideTerm> driver_terms;
+
+  while (!queue.empty()) {
+    int pin = queue.top().second;
+    queue.pop();
+    if (walk_stamp[pin] == walk_id) continue;
+    walk_stamp[pin] = walk_id;
+    walk_delta[2 * pin] = walk_delta[2 * pin + 1] = 0;
+    walk_touched.push_back(pin);
+    if (++result.visited > kVisitLimit) {
+      result.aborted = true;
+      return result;
+    }
+
+    // An edge with an arrival carries a timed path. A pin with a slack but no arrival on
+    // either edge is a gap in the data.
+    bool timed[2];
+    for (int edge = 0; edge < 2; ++edge) timed[edge] = known(signedArrival(pin, scene, setup, edge));
+    if (!timed[0] && !timed[1] && known(slack(pin, scene, setup))) {
+      result.missing = true;
+      return result;
+    }
+
+    double worst[2] = {-kInf, -kInf};
+    auto way = [&](int out, double value) { worst[out] = std::max(worst[out], value); };
+    auto found = into.find(pin);
+    auto lossFrom = [&](int from) -> const double* {
+      if (found == into.end()) return nullptr;
+      for (const Changed& entry : found->second)
+        if (entry.from == from && !entry.composite) return entry.loss;
+      return nullptr;
+    };
+    if (!replaced(pin)) {
+      // the netlist's ways in, then changed arcs that the netlist graph does not hold
+      sideOffsets(pin, scene, setup, side_terms);
+      for (const SideTerm& term : side_terms) {
+        if (term.offset == kInf) continue;
+        const double* loss = lossFrom(term.from);
+        way(term.out_edge, change(term.from, term.in_edge) + (loss ? loss[term.out_edge] : 0.0) - term.offset);
+      }
+      if (found != into.end()) {
+        for (const Changed& entry : found->second) {
+          bool linked = std::any_of(fanin[pin].begin(), fanin[pin].end(),
+                                    [&](const Link& link) { return link.pin == entry.from; });
+          if (linked) continue;
+          for (int out = 0; out < 2; ++out)
+            for (int in = 0; in < 2; ++in) way(out, change(entry.from, in) + entry.loss[out]);
+        }
+      }
+    } else if (found != into.end()) {
+      // A moved load arrives through the new cells only. Ways from a cloned cell's inputs keep
+      // their offsets at the original output.
+      int original = fanin[pin].size() == 1 ? fanin[pin].front().pin : -1;
+      if (original >= 0) sideOffsets(original, scene, setup, driver_terms);
+      for (const Changed& entry : found->second) {
+        for (int out = 0; out < 2; ++out) {
+          for (int in = 0; in < 2; ++in) {
+            double offset = 0;
+            if (original >= 0 && entry.from != original)
+              for (const SideTerm& term : driver_terms)
+                if (term.from == entry.from && term.in_edge == in && term.out_edge == out) offset = term.offset;
+            if (offset == kInf) continue;
+            way(out, change(entry.from, in) + entry.loss[out] - offset);
+          }
+        }
+      }
+    }
+
+    // a change at the pin itself reaches every path through it
+    auto local = perturbation.local.find(pin);
+    bool carries = false, safe_everywhere = true;
+    for (int edge = 0; edge < 2; ++edge) {
+      double value = worst[edge] == -kInf ? 0.0 : worst[edge];
+      if (local != perturbation.local.end()) value += local->second.edge(setup, edge);
+      if (!timed[edge]) value = 0;
+      walk_delta[2 * pin + edge] = value;
+      if (std::fabs(value) <= kNegligible) continue;
+      carries = true;
+      safe_everywhere &= edgeSlack(pin, scene, setup, edge) - std::max(0.0, value) >= safe;
+    }
+    if (!carries) continue;
+
+    // an edge without a timed path takes the pin's worst, as in the snapshot
+    if (is_endpoint[pin]) {
+      std::array<double, 2> slacks;
+      double worst_edge = kNone;
+      for (int edge = 0; edge < 2; ++edge) {
+        slacks[edge] = timed[edge] ? edgeSlack(pin, scene, setup, edge) - walk_delta[2 * pin + edge] : kNone;
+        worst_edge = std::min(worst_edge, slacks[edge]);
+      }
+      for (int edge = 0; edge < 2; ++edge)
+        if (!timed[edge]) slacks[edge] = worst_edge;
+      result.endpoints.emplace_back(pin, slacks);
+    }
+
+    if (cut_off && safe_everywhere && level[pin] > last_target) continue;
+    for (const Link& link : fanout[pin])
+      if (!replaced(link.pin)) push(link.pin);
+    auto composites = composite_from.find(pin);
+    if (composites != composite_from.end())
+      for (int next : composites->second) push(next);
+  }
+  return result;
+}
+
+// Moves the arrivals of every pin the last walk changed
+void Predictor::State::commitArrivals(int scene, bool setup) {
+  for (int pin : walk_touched) {
+    for (int edge = 0; edge < 2; ++edge) {
+      double value = arrival_table[2 * scene + edge][pin];
+      double moved = walk_delta[2 * pin + edge];
+      if (known(value) && moved != 0) setArrival(pin, scene, edge, value + (setup ? moved : -moved));
+    }
+  }
+}
+
+void Predictor::State::setEndpointSlacks(int pin, int scene, bool setup, const std::array<double, 2>& values) {
+  std::multiset<double>& endpoint_values = setup ? setup_values[scene] : hold_values[scene];
+  auto found = endpoint_values.find(slack(pin, scene, setup));
+  if (found != endpoint_values.end()) endpoint_values.erase(found);
+  endpoint_values.insert(std::min(values[0], values[1]));
+  setSlacks(pin, scene, setup, values[0], values[1]);
+}
+
+// ---------------------------------------------------------------------------------------------
 // Prediction and commit
 
 Prediction Predictor::State::predict(const Edit& edit, bool commit_mode, EditModel* keep) {
@@ -1693,6 +2001,36 @@ Prediction Predictor::State::predict(const Edit& edit, bool commit_mode, EditMod
         after[endpoint] = std::min(value, bound);
       }
 
+      // Where the snapshot gives arrivals, the check a scene is judged for is also walked by
+      // arrival, and an endpoint takes the higher of the two values. The bound is a floor drawn
+      // from the pins' slacks downstream, and the walk, drawn from the arrivals upstream, sees
+      // the gains that the bound misses. The bound alone judges a cone in which a pin has a
+      // slack but no arrival.
+      WalkResult walk;
+      bool by_arrival = arrivalCheck(scene, setup);
+      if (by_arrival) {
+        walk = arrivalWalk(edit_model, scene, setup, !commit_mode && edit.watch.empty());
+        prediction.visited += walk.visited;
+        if (walk.aborted) {
+          prediction.valid = false;
+          prediction.note = "the changed cone is too large to bound";
+          return prediction;
+        }
+        by_arrival = !walk.missing;
+      }
+
+      // An endpoint that the bound did not reach lies behind pins whose paths stayed at or
+      // above the safe level or moved by a negligible amount
+      if (by_arrival) {
+        double safe = setup ? 0.0 : std::max(0.0, hold_guard);
+        for (const auto& [pin, values] : walk.endpoints) {
+          double value = std::min(values[0], values[1]);
+          auto found = after.find(pin);
+          double bound = found != after.end() ? found->second : std::min(slack(pin, scene, setup), safe);
+          after[pin] = std::max(bound, value);
+        }
+      }
+
       // watched pins that are not endpoints take the bound over every path through them
       for (int pin : edit.watch) {
         if (pin < 0 || pin >= static_cast<int>(current.pins.size()) || is_endpoint[pin] || forward_stamp[pin] != stamp) continue;
@@ -1736,7 +2074,26 @@ Prediction Predictor::State::predict(const Edit& edit, bool commit_mode, EditMod
 
       if (commit_mode) {
         backward(edit_model, scene, setup);
+
+        // Each endpoint edge takes the higher of the bound and its arrival, where an endpoint
+        // that the full walk did not reach keeps its arrival and so its old slack
+        std::map<int, std::array<double, 2>> by_walk;
+        if (by_arrival) {
+          for (const std::vector<int>* touched : {&forward_touched, &backward_touched})
+            for (int pin : *touched)
+              if (is_endpoint[pin] && known(slack(pin, scene, setup)))
+                by_walk[pin] = {edgeSlack(pin, scene, setup, 0), edgeSlack(pin, scene, setup, 1)};
+          for (const auto& [pin, values] : walk.endpoints) by_walk[pin] = values;
+        }
         commitAnalysis(scene, setup, update);
+        if (by_arrival) {
+          for (auto& [pin, values] : by_walk) {
+            for (int edge = 0; edge < 2; ++edge)
+              values[edge] = std::max(values[edge], edgeSlack(pin, scene, setup, edge));
+            setEndpointSlacks(pin, scene, setup, values);
+          }
+          commitArrivals(scene, setup);
+        }
       }
     }
 
@@ -1867,6 +2224,20 @@ void Predictor::State::resizeScratch() {
     is_clock[p] = current.pins[p].clock;
     is_endpoint[p] = current.pins[p].endpoint;
   }
+  walk_stamp.resize(count, 0);
+  walk_queued.resize(count, 0);
+  walk_delta.resize(2 * count, 0);
+  if (arrivals) {
+    arrival_table.resize(2 * current.scenes.size());
+    for (size_t s = 0; s < current.scenes.size(); ++s) {
+      for (int edge = 0; edge < 2; ++edge) {
+        std::vector<double>& table = arrival_table[2 * s + edge];
+        size_t from = table.size();
+        table.resize(count);
+        for (size_t p = from; p < count; ++p) table[p] = current.pins[p].arrival[s][edge];
+      }
+    }
+  }
   slack_table.resize(2 * current.scenes.size());
   edge_table.resize(4 * current.scenes.size());
   for (size_t s = 0; s < current.scenes.size(); ++s) {
@@ -1916,6 +2287,7 @@ void Predictor::State::applyStructure(const Edit& edit, const EditModel& model) 
     pin.hold_slack.assign(scene_count, kNone);
     pin.setup_edge_slack.assign(scene_count, {kNone, kNone});
     pin.hold_edge_slack.assign(scene_count, {kNone, kNone});
+    if (arrivals) pin.arrival.assign(scene_count, {kNone, kNone});
     pin.slew.assign(scene_count, kNone);
     pin.max_slew.assign(scene_count, kNone);
     pin.cap.assign(scene_count, kNone);
@@ -1986,6 +2358,25 @@ void Predictor::State::applyStructure(const Edit& edit, const EditModel& model) 
       }
     }
   };
+  // New pins take the latest arrival (the earliest for hold) of the pins they stand for, on either
+  // edge, wherever they carry a timed path
+  auto arrivalOver = [&](const std::vector<int>& sources, int target) {
+    if (!arrivals) return;
+    for (size_t s = 0; s < scene_count; ++s) {
+      int scene = static_cast<int>(s);
+      bool setup = current.scenes[s].check == "setup";
+      double worst = -kInf;
+      for (int source : sources)
+        for (int e = 0; e < 2; ++e) {
+          double value = signedArrival(source, scene, setup, e);
+          if (known(value)) worst = std::max(worst, value);
+        }
+      for (int e = 0; e < 2; ++e) {
+        bool timed = known(edgeSlack(target, scene, setup, e)) && worst > -kInf;
+        setArrival(target, scene, e, timed ? (setup ? worst : -worst) : kNone);
+      }
+    }
+  };
   std::vector<int> moved(edit.moved_loads.begin(), edit.moved_loads.end());
   std::sort(moved.begin(), moved.end());
   moved.erase(std::unique(moved.begin(), moved.end()), moved.end());
@@ -2043,6 +2434,7 @@ void Predictor::State::applyStructure(const Edit& edit, const EditModel& model) 
       flip ^= model.new_cells[k].master->is_inverter ? 1 : 0;
       for (int pin : cell.pins)
         if (!isOutput(pin)) worstOver(moved, pin, flip);
+      for (int pin : cell.pins) arrivalOver(moved, pin);
     }
   } else if (edit.kind == Edit::Clone) {
     const EditModel::NewCell& spec = model.new_cells.front();
@@ -2092,6 +2484,10 @@ void Predictor::State::applyStructure(const Edit& edit, const EditModel& model) 
       connect(clone_out, load, kSame);
     }
     for (int pin : current.cells[cell].pins) worstOver(moved, pin, pin == clone_out ? 0 : -1);
+    for (int pin : current.cells[cell].pins) {
+      int twin = pin == clone_out ? out : pinOf(original, current.pins[pin].port_name);
+      arrivalOver({twin}, pin);
+    }
   }
 }
 
@@ -2104,7 +2500,10 @@ Predictor::Predictor(const Design& design, const Library& library)
   state.current = design;
   state.library = &library;
   state.edge_slacks = design.edge_slacks;
+  state.arrivals = design.arrivals;
   for (Pin& pin : state.current.pins) {
+    if (state.arrivals && pin.arrival.size() != design.scenes.size())
+      pin.arrival.assign(design.scenes.size(), {kNone, kNone});
     if (pin.setup_edge_slack.size() != design.scenes.size()) {
       pin.setup_edge_slack.clear();
       for (double value : pin.setup_slack) pin.setup_edge_slack.push_back({value, value});

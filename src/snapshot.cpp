@@ -398,6 +398,25 @@ void readPins(Design& design) {
     for (size_t s = 0; s < scene_count; ++s)
       for (int k = 0; k < 4; ++k) edge_columns[s][k] = file.column(std::string(edge_prefixes[k]) + "." + design.scenes[s].name);
 
+  // The arrival columns are optional too, all or none, and need the edge columns
+  const char* const arrival_prefixes[2] = {"arrival_rise", "arrival_fall"};
+  for (const std::string& name : file.header()) {
+    size_t dot = name.find('.');
+    if (dot == std::string::npos) continue;
+    std::string prefix = name.substr(0, dot);
+    if (prefix != arrival_prefixes[0] && prefix != arrival_prefixes[1]) continue;
+    design.arrivals = true;
+    if (design.scene(name.substr(dot + 1)) < 0)
+      throw InputError(file.path() + ":2: column '" + name + "' names a scene that is not in scenes.tsv");
+  }
+  if (design.arrivals && !design.edge_slacks)
+    throw InputError(file.path() + ":2: arrival columns need the slack columns per edge");
+  std::vector<std::array<int, 2>> arrival_columns(scene_count, {-1, -1});
+  if (design.arrivals)
+    for (size_t s = 0; s < scene_count; ++s)
+      for (int e = 0; e < 2; ++e)
+        arrival_columns[s][e] = file.column(std::string(arrival_prefixes[e]) + "." + design.scenes[s].name);
+
   // An edge without a value takes the worst, which must be the lower of the edges that have one
   auto edgeSlacks = [&](double worst, int rise_column, int fall_column, const std::string& check,
                         const std::string& scene) {
@@ -456,6 +475,7 @@ void readPins(Design& design) {
     entry.max_cap.resize(scene_count);
     entry.setup_edge_slack.resize(scene_count);
     entry.hold_edge_slack.resize(scene_count);
+    if (design.arrivals) entry.arrival.resize(scene_count);
     for (size_t s = 0; s < scene_count; ++s) {
       entry.setup_slack[s] = file.optional(setup.columns[s]);
       entry.hold_slack[s] = file.optional(hold.columns[s]);
@@ -466,6 +486,19 @@ void readPins(Design& design) {
       entry.max_slew[s] = file.optional(max_slew.columns[s]);
       entry.cap[s] = file.optional(cap.columns[s]);
       entry.max_cap[s] = file.optional(max_cap.columns[s]);
+
+      // an arrival comes from the path that gives the judged check's slack on that edge
+      if (!design.arrivals) continue;
+      bool setup_scene = design.scenes[s].check == "setup";
+      for (int e = 0; e < 2; ++e) {
+        double arrival = file.optional(arrival_columns[s][e]);
+        double slack = file.optional(edge_columns[s][(setup_scene ? 0 : 2) + e]);
+        const char* edge = e == 0 ? "rise" : "fall";
+        if ((arrival == kNone) != (slack == kNone))
+          file.fail(std::string("arrival_") + edge + "." + scene + " and " + (setup_scene ? "setup" : "hold") +
+                    "_slack_" + edge + "." + scene + " must both be given or both be '-'");
+        entry.arrival[s][e] = arrival;
+      }
     }
 
     int index = static_cast<int>(design.pins.size());

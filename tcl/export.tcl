@@ -314,7 +314,8 @@ proc eco::check_endpoints {} {
 
 # Worst setup and hold slack through a pin in each scene, in seconds, under
 # the keys SCENE,CHECK for both edges and SCENE,CHECK,EDGE for the edge at
-# the pin.
+# the pin. SCENE,CHECK,EDGE,arrival holds the arrival at the pin of the path
+# that gives that edge's slack, late for setup and early for hold.
 proc eco::pin_slacks {pin} {
     variable infinity
     set slacks {}
@@ -329,10 +330,14 @@ proc eco::pin_slacks {pin} {
                         continue
                     }
                     set scene [lindex [$path tag] 1]
-                    foreach key [list $scene,$check $scene,$check,$edge] {
-                        if {![dict exists $slacks $key] || $slack < [dict get $slacks $key]} {
-                            dict set slacks $key $slack
-                        }
+                    set key $scene,$check
+                    if {![dict exists $slacks $key] || $slack < [dict get $slacks $key]} {
+                        dict set slacks $key $slack
+                    }
+                    set key $scene,$check,$edge
+                    if {![dict exists $slacks $key] || $slack < [dict get $slacks $key]} {
+                        dict set slacks $key $slack
+                        dict set slacks $key,arrival [$path arrival]
                     }
                 }
                 $iterator finish
@@ -366,7 +371,15 @@ proc eco::write_pins {block dir} {
     foreach scene $scenes {
         lappend columns setup_slack.$scene hold_slack.$scene \
             setup_slack_rise.$scene setup_slack_fall.$scene hold_slack_rise.$scene hold_slack_fall.$scene \
+            arrival_rise.$scene arrival_fall.$scene \
             slew.$scene max_slew.$scene cap.$scene max_cap.$scene
+    }
+
+    # arrivals follow the check that each scene is judged for, as in scenes.tsv
+    foreach mode [dict get $block modes] {
+        foreach corner [dict get $block corners] {
+            set judged($mode.$corner) [expr {$corner eq "slow" ? "setup" : "hold"}]
+        }
     }
     set channel [eco::table $dir pins $columns]
 
@@ -431,7 +444,9 @@ proc eco::write_pins {block dir} {
         }
         set driver [expr {$pin ne "NULL" && [$pin is_driver]}]
         foreach scene $scenes {
-            foreach key {setup hold setup,rise setup,fall hold,rise hold,fall} {
+            set check $judged($scene)
+            foreach key [list setup hold setup,rise setup,fall hold,rise hold,fall \
+                             $check,rise,arrival $check,fall,arrival] {
                 if {[dict exists $slacks $scene,$key]} {
                     lappend row [eco::ps [dict get $slacks $scene,$key]]
                 } else {

@@ -48,6 +48,9 @@ struct Pin {
   // Per scene and edge at the pin (0 rise, 1 fall). An edge the snapshot gives no value for
   // takes the pin's worst slack, so both edges equal it in a snapshot without edge columns.
   std::vector<std::array<double, 2>> setup_edge_slack, hold_edge_slack;
+  // Per scene and edge: arrival of the path that gives the edge's slack in the check the scene
+  // is judged for (late for setup, early for hold); empty without arrival columns
+  std::vector<std::array<double, 2>> arrival;
 };
 
 struct Net {
@@ -105,6 +108,7 @@ struct Design {
   std::vector<std::string> gcell_layers;
   std::vector<GCell> gcells;
   bool edge_slacks = false;  // pins.tsv gives the slack per edge
+  bool arrivals = false;     // pins.tsv gives the arrival per edge
 
   std::unordered_map<std::string, int> cell_index, pin_index, net_index;
 
