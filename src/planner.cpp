@@ -1165,6 +1165,10 @@ struct Planner::Impl {
       stage.out_pin = point.pin;
       stage.next_pin = k + 1 < path.points.size() ? path.points[k + 1].pin : -1;
       stage.delay = point.delay == kNone ? 0 : point.delay;
+
+      // count the net the stage drives, because a long wire is fixed at its driver
+      if (k + 1 < path.points.size() && path.points[k + 1].delay != kNone)
+        stage.delay += path.points[k + 1].delay;
       result.push_back(stage);
     }
     return result;
