@@ -152,3 +152,49 @@ onwards. Later changes of the architecture add rows.
        been discarded.
      - memory controller smoke test, core-only reset with a read in flight;
        the message model of the scheduler's ordering
+   * - E1
+     - The prediction by arrival (slack per edge and the arrival of each
+       pin's worst path in the snapshot) was reviewed as a change of the
+       architecture. Endpoint ff_e/D on clka is fed by an AND gate whose
+       other input carries only a path of a second clock. OpenSTA keeps that
+       path's arrival unshifted (229.8 ps against 995.6 ps), so the arrival
+       walk places the second input far below the worst way and credits the
+       whole gain of two swaps: +0.754 ps predicted, -17.800 ps in OpenSTA.
+       Taking the higher of the walk and the slack bound overrides the bound,
+       which had seen the limit, and the check loop does not see it.
+     - serious where paths of two clocks meet; the full-size 1,040 ps trial
+       has such inputs only on cells with positive setup slack
+     - Export the latest arrival over all of a pin's paths as well, and let
+       the walk lift a pin above the bound only where the two agree. Not yet
+       made.
+     - not yet covered; a unit case with two related clocks is needed
+   * - E2
+     - A NAND's side input is ranked by an NLDM estimate at the pin's worst
+       transition (233.1 ps) where the listed path has 168.1 ps, so the
+       estimate is 4.5 ps high, over the 1 ps plus 10% margin, and a side
+       input 4.0 ps below the worst way is taken as further down. The plan
+       predicts -1.428 ps and OpenSTA gives -6.653 ps.
+     - minor; on the 1,040 ps trial the largest such error is about 1.3 ps
+     - Estimate the reference way at the listed path's own transition and
+       the side ways at the pin's worst. Not yet made.
+     - not yet covered
+   * - E3
+     - An endpoint that the bound lowers but the walk does not reach keeps
+       its old slack on commit, and that stale value is the floor of the
+       next candidate's bound. Four hold moves in a row were each judged on
+       +5.406 ps of setup room at ff_e/D, and OpenSTA after them gives
+       -10.919 ps, a slow setup violation made by hold moves.
+     - serious for the rule that a hold move spends only positive setup room;
+       the check loop withdraws such moves when its re-time is exact, at the
+       cost of a pass
+     - Commit the bound where the walk did not reach an endpoint. Not yet
+       made.
+     - not yet covered; a unit case with that hold sequence is needed
+   * - E4
+     - No test exercises the edge slack or arrival columns, and the reader's
+       refusals of them (worst slack not the lower edge, an arrival without
+       its edge slack) are never seen to fail in the project's tests.
+     - minor, a check that is not seen to fail
+     - Let the unit harness write both column sets and add bad-snapshot
+       cases. Not yet made.
+     - not yet covered
