@@ -5,20 +5,20 @@ kit = "asap7"
 cells = 45000
 
 [timing]
-max_delay_ns = 0.8
+max_delay_ns = 2.0
 
 [[timing.clock]]
 name = "core_clk"
-period_ns = 0.4
+period_ns = 1.0
 
 [[timing.clock]]
 name = "phy_clk"
 modes = ["func"]
-period_ns = 0.4
+period_ns = 1.0
 
 [[timing.clock]]
 name = "reg_clk"
-period_ns = 0.8
+period_ns = 2.0
 
 [[timing.clock]]
 name = "*"

@@ -37,8 +37,19 @@ if {![string is integer -strict $jobs] || $jobs < 1} {
     puts stderr $usage
     exit 2
 }
+# The reduced start runs at its own period, which its flow writes into its
+# SDCs. The catcher writes the same into copies of the tree's SDCs, so that a
+# planted fault reaches the check and the periods match design_small.json.
+set small_period {}
 if {$signoff_config eq "signoff/memctl.toml" && [llength $defines] == 0} {
     set defines [list result=$small_start start=$small_start top=memctl_small design=tests/cases/memctl/design_small.json]
+    set channel [open [file join $small_start sdc func.sdc]]
+    regexp -line {^set core_period (\d+)$} [read $channel] -> small_period
+    close $channel
+    if {$small_period eq ""} {
+        puts stderr "faults: no core_period in [file join $small_start sdc func.sdc]"
+        exit 2
+    }
 }
 
 # Share the cores: one job for each four cores, each with its share.
@@ -496,9 +507,21 @@ proc sdc_script {folder} {
     foreach define $::defines {
         append options " -D [quote $define]"
     }
+    set periods ""
+    if {$::small_period ne ""} {
+        append options " -D [quote sdc=$folder/sdc]"
+        set periods "
+mkdir -p [quote $folder/sdc]
+for mode in func coremux; do
+    sed -e 's/^set core_period .*/set core_period $::small_period/' \\
+        -e 's/^set phy_period .*/set phy_period $::small_period/' \\
+        -e 's/^set reg_period .*/set reg_period [expr {2 * $::small_period}]/' \\
+        tests/cases/memctl/sdc/\$mode.sdc > [quote $folder/sdc]/\$mode.sdc || exit 1
+done"
+    }
     return [list $folder "
 cd [quote $folder/tree]
-rm -rf [quote $folder/signoff]
+rm -rf [quote $folder/signoff]$periods
 echo \"signoff early on [file tail $::signoff_database]\"
 timeout 900 signoff run [quote $::signoff_config] -j $::threads$options --out [quote $folder/signoff] \
     --early [quote $::signoff_database] >[quote $folder/signoff.log] 2>&1

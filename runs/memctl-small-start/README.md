@@ -75,3 +75,17 @@ The start was built before `TNS_END_PERCENT` was set in `config.mk`. `config_sma
 - The flow takes 981 s at 4 cores here, above the 10 minutes that CI aims at; detailed routing alone takes 497 s.
 - The routed block has 6,025 cells, above the 3,000 to 5,000 planned for the reduced configuration (4,524 after synthesis).
 - Signoff's sdc check fails on the reduced start, because the limits file holds the full-size periods.
+
+## Freeze
+
+The reduced start's sources, settings and figures are listed in
+`tests/cases/memctl/frozen_small.sha256`, and `make frozen` fails if any of
+them changes. The list was written again once, when the full-size period of
+1,000 ps replaced the 400 ps placeholder in the SDCs, `design.json` and the
+limits file, which both configurations share. The reduced flow sets its own
+period of 650 ps in the SDCs it writes, so these came out byte for byte the
+same, and `make memctl-small-start` found every stage up to date afterwards.
+At the same time `design_small.json` took the reduced periods (0.65, 0.65
+and 1.3 ns) in place of the placeholder, so that signoff's SDC check holds
+the reduced start's SDCs to its own targets. Neither file is read by the
+flow.
