@@ -187,9 +187,10 @@ onwards. Later changes of the architecture add rows.
      - serious for the rule that a hold move spends only positive setup room;
        the check loop withdraws such moves when its re-time is exact, at the
        cost of a pass
-     - Commit the bound where the walk did not reach an endpoint. Not yet
-       made.
-     - not yet covered; a unit case with that hold sequence is needed
+     - Commit the bound where the walk did not reach an endpoint, as the
+       prediction already did.
+     - the reduced start's three-round run (same result, -2,039.1 ps); a
+       unit case with that hold sequence is still needed
    * - E4
      - No test exercises the edge slack or arrival columns, and the reader's
        refusals of them (worst slack not the lower edge, an arrival without

@@ -2075,16 +2075,12 @@ Prediction Predictor::State::predict(const Edit& edit, bool commit_mode, EditMod
       if (commit_mode) {
         backward(edit_model, scene, setup);
 
-        // Each endpoint edge takes the higher of the bound and its arrival, where an endpoint
-        // that the full walk did not reach keeps its arrival and so its old slack
+        // Each endpoint edge that the walk reached takes the higher of the bound and its
+        // arrival. One that the walk did not reach takes the bound, as the prediction did, so
+        // that a loss only the bound sees is never dropped from the committed state.
         std::map<int, std::array<double, 2>> by_walk;
-        if (by_arrival) {
-          for (const std::vector<int>* touched : {&forward_touched, &backward_touched})
-            for (int pin : *touched)
-              if (is_endpoint[pin] && known(slack(pin, scene, setup)))
-                by_walk[pin] = {edgeSlack(pin, scene, setup, 0), edgeSlack(pin, scene, setup, 1)};
+        if (by_arrival)
           for (const auto& [pin, values] : walk.endpoints) by_walk[pin] = values;
-        }
         commitAnalysis(scene, setup, update);
         if (by_arrival) {
           for (auto& [pin, values] : by_walk) {
