@@ -3,7 +3,7 @@
 find_program(TCLSH tclsh REQUIRED)
 find_program(OPENSTA sta REQUIRED)
 
-set(UNIT_BUILD ${PROJECT_SOURCE_DIR}/build/unit)
+set(UNIT_BUILD ${PROJECT_SOURCE_DIR}/build/unit CACHE PATH "Folder for the unit tests' snapshots and plans")
 set(UNIT_ENVIRONMENT
   ECO_ENGINE=$<TARGET_FILE:elster-eco-engine>
   ECO_UNIT_BUILD=${UNIT_BUILD})
@@ -29,7 +29,11 @@ unit_tests(limits.tcl unit 900
 unit_tests(change_list.tcl unit 900
   change_list)
 unit_tests(bad_snapshot.tcl unit 900
-  snapshot_form bad_format_line bad_missing_column bad_short_row bad_number)
+  snapshot_form bad_format_line bad_missing_column bad_short_row bad_number
+  bad_edge_worst bad_edge_one_given bad_arrival_without_slack bad_slack_without_arrival
+  bad_arrival_no_edges bad_edge_scene_missing bad_arrival_scene_missing bad_edge_number)
+unit_tests(edges.tcl unit 900
+  edge_setup_swap)
 
 # Tcl layer tests on a routed block named by ECO_TEST_BLOCK
 unit_tests(block.tcl block 2400

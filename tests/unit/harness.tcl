@@ -19,6 +19,7 @@ set unit_build [env_or ECO_UNIT_BUILD [file join $root_dir build unit]]
 set engine [env_or ECO_ENGINE [file join $root_dir build engine elster-eco-engine]]
 
 set scene_names {func.slow func.fast mode2.slow mode2.fast}
+set edge_quantities {setup_slack_rise setup_slack_fall hold_slack_rise hold_slack_fall arrival_rise arrival_fall}
 set reasons {hold_setup_conflict no_room dont_touch area_budget macro_pin clock_network no_legal_move not_realised}
 set change_kinds {vt_swap resize buffer clone delay}
 set change_purposes {setup hold slew cap}
@@ -322,7 +323,7 @@ proc case_settings {case_dir} {
     set interp [interp create]
     $interp eval {proc constraints {args} {}}
     $interp eval [list source [file join $case_dir case.tcl]]
-    foreach name {design wire_cap wire_res default_wire_cap dont_touch_nets clock_nets special_nets port_xy} {
+    foreach name {design wire_cap wire_res default_wire_cap dont_touch_nets clock_nets special_nets port_xy edge_columns} {
         if {[$interp eval [list info exists $name]]} {
             dict set settings $name [$interp eval [list set $name]]
         } else {
@@ -332,6 +333,9 @@ proc case_settings {case_dir} {
     interp delete $interp
     if {[dict get $settings default_wire_cap] eq ""} {
         dict set settings default_wire_cap 0.2
+    }
+    if {[dict get $settings edge_columns] eq ""} {
+        dict set settings edge_columns 0
     }
     return $settings
 }
@@ -343,10 +347,59 @@ proc format_number {value} {
     return [format %.2f $value]
 }
 
+# Time a case netlist in one scene with OpenSTA and return the dump. The
+# replace_cell commands of a change list are applied first when one is given.
+proc time_scene {case_dir scene files edge_columns prefix {changes ""}} {
+    lassign [split $scene .] mode corner
+    set dump $prefix.tcl
+    file mkdir [file dirname $prefix]
+    file delete $dump
+    set ::env(ECO_CASE_DIR) $case_dir
+    set ::env(ECO_MODE) $mode
+    set ::env(ECO_CORNER) $corner
+    set ::env(ECO_LIBRARIES) [join $files "\n"]
+    set ::env(ECO_DUMP) $dump
+    set ::env(ECO_EDGES) [expr {$edge_columns ? 1 : 0}]
+    set ::env(ECO_CHANGES) $changes
+    lassign [run_command 300 sta -no_init -exit [file join $::unit_dir sta_dump.tcl]] code output
+    write_text $prefix.log $output
+    if {$code != 0 || ![file exists $dump]} {
+        abort "OpenSTA failed on case [file tail $case_dir] in scene $scene (see [file tail $prefix].log)"
+    }
+    return [read_text $dump]
+}
+
+# Re-time a case with the replace_cell commands of a plan's change list and
+# return the dumps by scene.
+proc retime_plan {case changes {edge_columns 1}} {
+    set case_dir [file join $::cases_dir $case]
+    set test_dir [file join $::unit_build $::test_name]
+    set library_file [file join $case_dir libraries.tsv]
+    if {![file exists $library_file]} {
+        set library_file [file join $::cases_dir common libraries.tsv]
+    }
+    set libraries [tsv_records [read_tsv $library_file]]
+    note "re-timing case $case with the replace_cell commands of [file tail $changes] in OpenSTA"
+    set dumps {}
+    foreach scene $::scene_names {
+        set corner [lindex [split $scene .] 1]
+        set files {}
+        foreach library $libraries {
+            if {[dict get $library corner] eq $corner} {
+                lappend files [string map [list @PLATFORM_DIR@ $::platform_dir] [dict get $library path]]
+            }
+        }
+        dict set dumps $scene [time_scene $case_dir $scene $files $edge_columns \
+            [file join $test_dir retime.$scene] $changes]
+    }
+    return $dumps
+}
+
 # Build a case's snapshot in the test folder. The timing files come from
 # OpenSTA on the case netlist, so their delays, slews and loads are the
-# Liberty tables' own.
-proc build_snapshot {case {folder snapshot}} {
+# Liberty tables' own. The edge slack and arrival columns of pins.tsv are
+# written when the case sets edge_columns or the caller asks for them.
+proc build_snapshot {case {folder snapshot} {edge_columns ""}} {
     set case_dir [file join $::cases_dir $case]
     set test_dir [file join $::unit_build $::test_name]
     set snapshot [file join $test_dir $folder]
@@ -364,6 +417,12 @@ proc build_snapshot {case {folder snapshot}} {
     }
     write_master_files $snapshot
     set settings [case_settings $case_dir]
+    if {$edge_columns eq ""} {
+        set edge_columns [dict get $settings edge_columns]
+    }
+    if {$edge_columns} {
+        note "writing edge slack and arrival columns"
+    }
     set cells [tsv_index [read_tsv [file join $snapshot cells.tsv]]]
 
     # time every scene
@@ -377,19 +436,7 @@ proc build_snapshot {case {folder snapshot}} {
                 lappend files [dict get $library path]
             }
         }
-        set dump [file join $test_dir sta.$scene.tcl]
-        file delete $dump
-        set ::env(ECO_CASE_DIR) $case_dir
-        set ::env(ECO_MODE) $mode
-        set ::env(ECO_CORNER) $corner
-        set ::env(ECO_LIBRARIES) [join $files "\n"]
-        set ::env(ECO_DUMP) $dump
-        lassign [run_command 300 sta -no_init -exit [file join $::unit_dir sta_dump.tcl]] code output
-        write_text [file join $test_dir sta.$scene.log] $output
-        if {$code != 0 || ![file exists $dump]} {
-            abort "OpenSTA failed on case $case in scene $scene (see sta.$scene.log)"
-        }
-        dict set dumps $scene [read_text $dump]
+        dict set dumps $scene [time_scene $case_dir $scene $files $edge_columns [file join $test_dir sta.$scene]]
         dict set limits $corner [liberty_limits $files]
     }
     set first [dict get $dumps [lindex $::scene_names 0]]
@@ -480,8 +527,12 @@ proc build_snapshot {case {folder snapshot}} {
 
     # pins
     set header {pin instance net direction x y endpoint clock}
+    set quantities {setup_slack hold_slack slew max_slew cap max_cap}
+    if {$edge_columns} {
+        set quantities [linsert $quantities 2 {*}$::edge_quantities]
+    }
     foreach scene $::scene_names {
-        foreach quantity {setup_slack hold_slack slew max_slew cap max_cap} {
+        foreach quantity $quantities {
             lappend header $quantity.$scene
         }
     }
@@ -505,7 +556,15 @@ proc build_snapshot {case {folder snapshot}} {
             [expr {$net in [dict get $settings clock_nets]}]]
         foreach scene $::scene_names {
             set corner [lindex [split $scene .] 1]
-            lappend row {*}[lrange [dict get $dumps $scene pins $pin] 1 3]
+            lassign [dict get $dumps $scene pins $pin] - setup hold slew
+            if {$edge_columns} {
+                set edges [dict get $dumps $scene edges $pin]
+                set setup [edge_worst $pin $scene setup $setup [lrange $edges 0 1]]
+                set hold [edge_worst $pin $scene hold $hold [lrange $edges 2 3]]
+                lappend row $setup $hold {*}$edges $slew
+            } else {
+                lappend row $setup $hold $slew
+            }
             lappend row [expr {$instance eq "-" ? "-" : "320.00"}]
             if {$drives} {
                 lappend row [format_number [dict get $dumps $scene nets $net]]
@@ -541,6 +600,23 @@ proc build_snapshot {case {folder snapshot}} {
     write_tsv [file join $snapshot paths.tsv] paths \
         {path scene check endpoint slack point pin edge arrival delay slew load} $path_rows
     return $snapshot
+}
+
+# Check that a pin's worst slack is the lower of its edge slacks and return
+# that lower edge, so that the two columns agree to the last digit.
+proc edge_worst {pin scene kind worst edges} {
+    set given [lsearch -all -inline -not $edges -]
+    if {[llength $given] == 0} {
+        if {$worst ne "-"} {
+            abort "OpenSTA gives $pin a $kind slack of $worst in $scene but no path on either edge"
+        }
+        return -
+    }
+    set lower [tcl::mathfunc::min {*}$given]
+    if {$worst eq "-" || abs($worst - $lower) > 0.011} {
+        abort "OpenSTA gives $pin a $kind slack of $worst in $scene, but its edges give $edges"
+    }
+    return [format %.2f $lower]
 }
 
 # Place a pin at the centre of its first shape, turned by the cell's orientation.
@@ -648,6 +724,7 @@ proc check_snapshot_form {snapshot} {
             }
         }
     }
+    lappend faults {*}[edge_column_faults $snapshot]
     if {[llength $corners] != 2 || [llength $scenes] != 4} {
         lappend faults "scenes.tsv has [llength $scenes] scenes over corners $corners, expected four over slow and fast"
     }
@@ -656,6 +733,94 @@ proc check_snapshot_form {snapshot} {
     }
     check {[llength $faults] == 0} "snapshot [file tail $snapshot] has the files, format lines and columns of the Snapshot section"
     return [llength $faults]
+}
+
+# Check the optional edge slack and arrival columns of pins.tsv against the
+# rules of the pins.tsv table and return the faults.
+proc edge_column_faults {snapshot} {
+    set faults {}
+    set scenes_table [read_tsv [file join $snapshot scenes.tsv]]
+    set table [read_tsv [file join $snapshot pins.tsv]]
+    set header [dict get $table header]
+    set edge_kinds {setup_slack_rise setup_slack_fall hold_slack_rise hold_slack_fall}
+    set present {}
+    foreach row [dict get $scenes_table rows] {
+        set scene [lindex $row 0]
+        foreach kind [concat $edge_kinds {arrival_rise arrival_fall}] {
+            if {[lsearch -exact $header $kind.$scene] >= 0} {
+                dict lappend present $kind $scene
+            }
+        }
+    }
+    if {[dict size $present] == 0} {
+        return {}
+    }
+
+    # check whole column sets
+    set scenes [lmap row [dict get $scenes_table rows] {lindex $row 0}]
+    set has_edges [expr {[llength [dict filter $present key *_slack_*]] > 0}]
+    set has_arrivals [expr {[dict exists $present arrival_rise] || [dict exists $present arrival_fall]}]
+    foreach kind $edge_kinds {
+        foreach scene $scenes {
+            if {$has_edges && (![dict exists $present $kind] || $scene ni [dict get $present $kind])} {
+                lappend faults "pins.tsv has edge slack columns but no $kind.$scene"
+            }
+        }
+    }
+    if {$has_arrivals} {
+        foreach kind {arrival_rise arrival_fall} {
+            foreach scene $scenes {
+                if {![dict exists $present $kind] || $scene ni [dict get $present $kind]} {
+                    lappend faults "pins.tsv has arrival columns but no $kind.$scene"
+                }
+            }
+        }
+        if {!$has_edges} {
+            lappend faults "pins.tsv has arrival columns without the edge slack columns"
+        }
+    }
+    if {[llength $faults]} {
+        return $faults
+    }
+
+    # check every row
+    set checks {}
+    foreach row [dict get $scenes_table rows] {
+        dict set checks [lindex $row 0] [lindex $row 3]
+    }
+    foreach row [dict get $table rows] line [dict get $table lines] {
+        set record {}
+        foreach name $header value $row {
+            dict set record $name $value
+        }
+        foreach scene $scenes {
+            foreach kind {setup hold} {
+                set worst [dict get $record ${kind}_slack.$scene]
+                set given {}
+                foreach edge {rise fall} {
+                    set value [dict get $record ${kind}_slack_$edge.$scene]
+                    if {$value ne "-"} {
+                        lappend given $value
+                    }
+                }
+                if {[llength $given] && ($worst eq "-" || abs($worst - [tcl::mathfunc::min {*}$given]) > 0.005)} {
+                    lappend faults "pins.tsv line $line: ${kind}_slack.$scene $worst is not the lower of its edges $given"
+                }
+            }
+            if {!$has_arrivals} {
+                continue
+            }
+            set kind [dict get $checks $scene]
+            foreach edge {rise fall} {
+                set slack [dict get $record ${kind}_slack_$edge.$scene]
+                set arrival [dict get $record arrival_$edge.$scene]
+                if {($slack eq "-") != ($arrival eq "-")} {
+                    lappend faults "pins.tsv line $line: arrival_$edge.$scene is $arrival where ${kind}_slack_$edge.$scene is $slack"
+                }
+            }
+        }
+    }
+    return $faults
 }
 
 # Engine

@@ -14,6 +14,24 @@ source $case_dir/case.tcl
 read_verilog $case_dir/design.v
 link_design $design
 
+# apply a change list
+# Only cell swaps can be replayed here, so any other command stops the dump
+# rather than time a netlist that lacks part of the plan.
+if {[info exists env(ECO_CHANGES)] && $env(ECO_CHANGES) ne ""} {
+    set changes [open $env(ECO_CHANGES) r]
+    foreach line [split [read $changes] "\n"] {
+        if {[string trim $line] eq "" || [string index $line 0] eq "#"} {
+            continue
+        }
+        if {[lindex $line 0] ne "replace_cell"} {
+            error "cannot re-time a change list with command [lindex $line 0]"
+        }
+        puts "applying $line"
+        replace_cell [lindex $line 1] [lindex $line 2]
+    }
+    close $changes
+}
+
 # set wire loads, clocks and derates
 foreach net [get_nets *] {
     set name [get_full_name $net]
@@ -31,6 +49,30 @@ proc number {value} {
         return -
     }
     return [format %.2f $value]
+}
+
+# Return the slack and arrival in ps of the worst path on one edge at a pin,
+# or dashes where no constrained path reaches it.
+proc worst_edge_path {pin edge min_max} {
+    set worst {}
+    foreach vertex [$pin vertices] {
+        set iterator [$vertex path_iterator $edge $min_max]
+        while {[$iterator has_next]} {
+            set path [$iterator next]
+            set slack [$path slack]
+            if {abs($slack) > 1e-3} {
+                continue
+            }
+            if {$worst eq "" || $slack < [lindex $worst 0]} {
+                set worst [list $slack [$path arrival]]
+            }
+        }
+        $iterator finish
+    }
+    if {$worst eq ""} {
+        return {- -}
+    }
+    return [lmap value $worst {format %.2f [expr {$value * 1e12}]}]
 }
 
 # collect pin and port figures
@@ -51,6 +93,33 @@ foreach port [get_ports *] {
     dict set pins [get_full_name $port] [list [get_property $port direction] \
         [number [get_property $port slack_max]] [number [get_property $port slack_min]] \
         [number [get_property $port slew_max]] [get_full_name $port]]
+}
+
+# collect edge slacks and arrivals
+# Call find_requireds before walking the path iterators, or every path's
+# slack comes out as minus its arrival.
+set edges {}
+if {[info exists env(ECO_EDGES)] && $env(ECO_EDGES)} {
+    sta::find_requireds
+    set check [expr {$corner eq "slow" ? "max" : "min"}]
+    dict for {name figures} $pins {
+        if {[string first / $name] >= 0} {
+            set pin [get_pins $name]
+        } else {
+            set pin [sta::find_pin $name]
+        }
+        set row {}
+        foreach min_max {max min} {
+            foreach edge {rise fall} {
+                lassign [worst_edge_path $pin $edge $min_max] slack arrival
+                lappend row $slack
+                if {$min_max eq $check} {
+                    dict set arrivals $edge $arrival
+                }
+            }
+        }
+        dict set edges $name [concat $row [dict get $arrivals rise] [dict get $arrivals fall]]
+    }
 }
 
 # collect net capacitance
@@ -112,5 +181,5 @@ foreach pin $endpoints {
 }
 
 set out [open $env(ECO_DUMP) w]
-puts $out [list pins $pins nets $nets paths $paths endpoints $endpoints]
+puts $out [list pins $pins nets $nets paths $paths endpoints $endpoints edges $edges]
 close $out

@@ -12,6 +12,9 @@ tclsh tests/unit/moves.tcl hold_delay       # one test by hand
 tclsh tests/unit/snapshot.tcl a2_conflict   # build a case and print its slacks
 ```
 
+The tests write into `build/unit`. Configure with `-DUNIT_BUILD=FOLDER`, or
+set `ECO_UNIT_BUILD` for a test run by hand, to use another folder.
+
 ## Engine tests
 
 An engine test builds the snapshot of a case from `tests/cases/unit` in
@@ -58,6 +61,34 @@ Each test then checks its own case. The table gives what each one looks for.
 | change_list | plans with rounds 2 and 3 name their new cells and nets after the round |
 | snapshot_form | every case builds into a snapshot of the specified form |
 | bad_format_line, bad_missing_column, bad_short_row, bad_number | plan exits with code 2, names the file and line, and writes nothing but `error.txt` |
+| edge_setup_swap | with the edge columns `ff_c` is swapped toward SLVT and `ff_c/D` is predicted as a gain within 0.5 ps of an OpenSTA re-time of the plan, while without them `ff_c` is not swapped and `ff_c/D` is reported |
+| bad_edge_worst, bad_edge_one_given | a worst slack that is not the lower of the edge slacks given is refused |
+| bad_arrival_without_slack, bad_slack_without_arrival | an arrival without its edge slack, or an edge slack without its arrival in the scene's check, is refused |
+| bad_arrival_no_edges, bad_edge_scene_missing, bad_arrival_scene_missing | arrival columns without the edge slack columns, and edge or arrival columns for some scenes only, are refused with line 2 named |
+| bad_edge_number | an arrival that does not parse is refused with its line named |
+
+The edge slack and arrival refusals must exit with code 2, name `pins.tsv` and
+write nothing but `error.txt`. The specification asks for the line only for
+missing columns and numbers, so for the row rules a named line is noted and
+not required. Each of these tests also runs the harness's own check of the
+edge columns on the spoiled snapshot, which must find the fault.
+
+## Edge slack and arrival columns
+
+A case that sets `edge_columns` to 1 in its `case.tcl` gets the edge slack
+and arrival columns of `pins.tsv`, and every other case is built without
+them. The harness takes them from OpenSTA's path iterator at each pin, after
+`sta::find_requireds`, because without it the path slacks come out as minus
+the arrivals. For each edge the worst slack of the late paths gives
+`setup_slack_EDGE` and of the early paths `hold_slack_EDGE`, and the arrival
+is that of the worst path of the scene's check (late paths in a slow scene,
+early paths in a fast one). A pin's worst slack is written as the lower of
+its edges, and the snapshot build stops when OpenSTA's worst slack differs
+from it by more than 0.011 ps.
+
+`edge_setup_swap` re-times its plan in OpenSTA: the harness applies the
+`replace_cell` commands of the change list to the case netlist and times the
+four scenes again. A change list with any other command stops the re-time.
 
 The specification leaves some details open, and the tests read them as
 follows. The kind on a snapshot format line is the file name without `.tsv`.

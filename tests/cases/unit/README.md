@@ -6,7 +6,7 @@ test harness turns it into a snapshot in `build/unit/TEST/snapshot`.
 | file | contents |
 |---|---|
 | `design.v` | the netlist, with real ASAP7 masters |
-| `case.tcl` | the design name, wire loads, dont-touch and clock nets, and a `constraints` procedure that sets the clocks for a mode and corner |
+| `case.tcl` | the design name, wire loads, dont-touch and clock nets, `edge_columns` (1 for the edge slack and arrival columns of `pins.tsv`, 0 by default), and a `constraints` procedure that sets the clocks for a mode and corner |
 | `cells.tsv` | placement, dont-touch flags and kinds, in snapshot form |
 | `sites.tsv` | the free site intervals, in snapshot form; space not listed is taken |
 | `gcells.tsv`, `options.tsv` | optional, to replace the ones in `common` |
