@@ -81,4 +81,65 @@ proc test_edge_setup_swap {} {
     }
 }
 
+proc test_arrival_side_gain {} {
+    set target ff_t/D
+    set worse ff_w/D
+
+    # check the case: the side input of g lies on paths to a worse endpoint
+    # but arrives well before the way that sets the arrival at g/Y
+    set snapshot [build_snapshot arrival_side_gain]
+    set view [load_snapshot $snapshot]
+    set pins [dict get $view pin_index]
+    foreach scene [slow_scenes] {
+        set start [dict get $pins $target setup_slack.$scene]
+        set side [dict get $pins g/B setup_slack.$scene]
+        set lead {}
+        foreach edge {rise fall} {
+            set main [column_value [dict get $pins g/A] arrival_$edge.$scene]
+            set branch [column_value [dict get $pins g/B] arrival_$edge.$scene]
+            lappend lead [expr {[is_number $main] && [is_number $branch] ? [format %.2f [expr {$main - $branch}]] : "none"}]
+        }
+        check {$start < 0 && $side < $start && "none" ni $lead && [tcl::mathfunc::min {*}$lead] >= 20} \
+            "in $scene $target fails ($start), g/B has the worse slack $side and arrives $lead ps before g/A"
+    }
+
+    # plan with the columns and re-time the plan in OpenSTA
+    set plan_dir [plan $snapshot]
+    set result [check_plan $view $plan_dir]
+    set dumps [retime_plan arrival_side_gain [file join $plan_dir changes.tcl]]
+    foreach scene [slow_scenes] {
+        set start [start_slack $view $target setup $scene]
+        set predicted [predicted_after [dict get $result predicted] $target setup $scene]
+        set retimed [lindex [dict get $dumps $scene pins $target] 1]
+        # A way into g/Y within 1 ps and 10% of its arc delay of the worst
+        # counts as the worst, so the walk may stay that far below OpenSTA.
+        set delay 0.0
+        foreach edge {rise fall} {
+            set output [column_value [dict get $pins g/Y] arrival_$edge.$scene]
+            set input [column_value [dict get $pins g/A] arrival_$edge.$scene]
+            if {[is_number $output] && [is_number $input]} {
+                set delay [expr {max($delay, $output - $input)}]
+            }
+        }
+        set margin [expr {1.0 + 0.1 * $delay + $::retime_tolerance}]
+        note "$target setup in $scene: start $start, predicted $predicted, OpenSTA $retimed, margin [format %.2f $margin] ps"
+        check {[is_number $predicted] && [is_number $retimed] && $predicted <= $retimed + $::retime_tolerance} \
+            "$target setup in $scene is not predicted above OpenSTA ($predicted against $retimed)"
+        check {[is_number $predicted] && [is_number $retimed] && $predicted >= $retimed - $margin} \
+            "$target setup in $scene is predicted within [format %.2f $margin] ps below OpenSTA ($predicted against $retimed)"
+        set predicted [predicted_after [dict get $result predicted] $worse setup $scene]
+        set retimed [lindex [dict get $dumps $scene pins $worse] 1]
+        note "$worse setup in $scene: predicted $predicted, OpenSTA $retimed"
+        check {[is_number $predicted] && [is_number $retimed] && $predicted <= $retimed + $::retime_tolerance} \
+            "$worse setup in $scene is not predicted above OpenSTA ($predicted against $retimed)"
+    }
+
+    # plan without the columns for comparison
+    set plain [build_snapshot arrival_side_gain plain/snapshot 0]
+    set plain_predicted [read_predicted [file join [plan $plain] predicted.tsv]]
+    foreach scene [slow_scenes] {
+        note "$target setup in $scene without the columns: predicted [predicted_after $plain_predicted $target setup $scene]"
+    }
+}
+
 unit_test [lindex $argv 0] test_[lindex $argv 0]
