@@ -33,7 +33,7 @@ unit_tests(bad_snapshot.tcl unit 900
   bad_edge_worst bad_edge_one_given bad_arrival_without_slack bad_slack_without_arrival
   bad_arrival_no_edges bad_edge_scene_missing bad_arrival_scene_missing bad_edge_number)
 unit_tests(edges.tcl unit 900
-  edge_setup_swap arrival_side_gain)
+  edge_setup_swap arrival_side_gain two_clock_side)
 
 # Tcl layer tests on a routed block named by ECO_TEST_BLOCK
 unit_tests(block.tcl block 2400

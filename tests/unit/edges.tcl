@@ -142,4 +142,38 @@ proc test_arrival_side_gain {} {
     }
 }
 
+proc test_two_clock_side {} {
+    set endpoint ff_e/D
+
+    # check the case: the clkb path through g/B arrives far earlier than the
+    # clka path through g/A, yet its slack is close behind
+    set snapshot [build_snapshot two_clock_side]
+    set view [load_snapshot $snapshot]
+    set pins [dict get $view pin_index]
+    foreach scene [slow_scenes] {
+        set start [dict get $pins $endpoint setup_slack.$scene]
+        set side [dict get $pins g/B setup_slack.$scene]
+        set main [column_value [dict get $pins g/A] arrival_rise.$scene]
+        set branch [column_value [dict get $pins g/B] arrival_rise.$scene]
+        check {[is_number $main] && [is_number $branch] && $start < $side && $side < 0 && $main - $branch >= 100} \
+            "in $scene $endpoint fails ($start), g/B fails less ($side) and arrives at $branch ps against $main ps at g/A"
+    }
+
+    # plan with the columns and re-time the plan in OpenSTA
+    set plan_dir [plan $snapshot]
+    set result [check_plan $view $plan_dir]
+    set dumps [retime_plan two_clock_side [file join $plan_dir changes.tcl]]
+    foreach scene [slow_scenes] {
+        set predicted [predicted_after [dict get $result predicted] $endpoint setup $scene]
+        set retimed [lindex [dict get $dumps $scene pins $endpoint] 1]
+        note "$endpoint setup in $scene: predicted $predicted, OpenSTA $retimed, g/B in OpenSTA [lindex [dict get $dumps $scene pins g/B] 1]"
+        check {[is_number $predicted] && [is_number $retimed] && $predicted <= $retimed + $::retime_tolerance} \
+            "$endpoint setup in $scene is not predicted above OpenSTA ($predicted against $retimed)"
+        if {[is_number $retimed] && $retimed < 0} {
+            check {[llength [report_rows [dict get $result report] $endpoint setup $scene]] > 0} \
+                "$endpoint, at $retimed ps in OpenSTA after the plan, has a setup row for $scene"
+        }
+    }
+}
+
 unit_test [lindex $argv 0] test_[lindex $argv 0]

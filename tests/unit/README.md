@@ -63,6 +63,7 @@ Each test then checks its own case. The table gives what each one looks for.
 | bad_format_line, bad_missing_column, bad_short_row, bad_number | plan exits with code 2, names the file and line, and writes nothing but `error.txt` |
 | edge_setup_swap | with the edge columns `ff_c` is swapped toward SLVT and `ff_c/D` is predicted as a gain within 0.5 ps of an OpenSTA re-time of the plan, while without them `ff_c` is not swapped and `ff_c/D` is reported |
 | arrival_side_gain | with the columns the predicted setup slack of `ff_t/D`, whose side input `g/B` lies on paths to the worse `ff_w/D` but arrives at least 20 ps early, is never above an OpenSTA re-time of the plan and at most 1 ps plus 10% of the arc delay of `g` (and 0.5 ps of rounding) below it, and `ff_w/D` is never predicted above OpenSTA |
+| two_clock_side | with the columns `ff_e/D`, whose side input `g/B` carries only a path of the faster clock `clkb`, is never predicted above an OpenSTA re-time of the plan, and has a report row wherever OpenSTA leaves it below zero |
 | bad_edge_worst, bad_edge_one_given | a worst slack that is not the lower of the edge slacks given is refused |
 | bad_arrival_without_slack, bad_slack_without_arrival | an arrival without its edge slack, or an edge slack without its arrival in the scene's check, is refused |
 | bad_arrival_no_edges, bad_edge_scene_missing, bad_arrival_scene_missing | arrival columns without the edge slack columns, and edge or arrival columns for some scenes only, are refused with line 2 named |
@@ -87,7 +88,7 @@ early paths in a fast one). A pin's worst slack is written as the lower of
 its edges, and the snapshot build stops when OpenSTA's worst slack differs
 from it by more than 0.011 ps.
 
-`edge_setup_swap` and `arrival_side_gain` re-time their plans in OpenSTA: the harness applies the
+`edge_setup_swap`, `arrival_side_gain` and `two_clock_side` re-time their plans in OpenSTA: the harness applies the
 `replace_cell` commands of the change list to the case netlist and times the
 four scenes again. A change list with any other command stops the re-time.
 
