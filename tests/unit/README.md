@@ -88,9 +88,17 @@ early paths in a fast one). A pin's worst slack is written as the lower of
 its edges, and the snapshot build stops when OpenSTA's worst slack differs
 from it by more than 0.011 ps.
 
-`edge_setup_swap`, `arrival_side_gain` and `two_clock_side` re-time their plans in OpenSTA: the harness applies the
-`replace_cell` commands of the change list to the case netlist and times the
-four scenes again. A change list with any other command stops the re-time.
+`edge_setup_swap`, `arrival_side_gain` and `two_clock_side` re-time their
+plans in OpenSTA. The harness applies the `replace_cell` commands of the
+change list to the case netlist and times the four scenes again, and a change
+list with any other command stops the re-time.
+
+These tests compare setup alone. Their clocks are ideal, so `pins.tsv` gives
+the clock pins no transition, and a fast scene without a failing path lists
+no path to take one from. In `edge_setup_swap` the predicted fast hold at
+`ff_c/D` after the swap is 27.83 ps where OpenSTA gives 32.10 ps (run folder
+`build/unit-t4/unit/edge_setup_swap`). With a propagated clock and a 40 ps
+input transition on `clk` the prediction is 31.51 ps.
 
 The specification leaves some details open, and the tests read them as
 follows. The kind on a snapshot format line is the file name without `.tsv`.
