@@ -98,7 +98,8 @@ the clock pins no transition, and a fast scene without a failing path lists
 no path to take one from. In `edge_setup_swap` the predicted fast hold at
 `ff_c/D` after the swap is 27.83 ps where OpenSTA gives 32.10 ps (run folder
 `build/unit-t4/unit/edge_setup_swap`). With a propagated clock and a 40 ps
-input transition on `clk` the prediction is 31.51 ps.
+input transition on `clk`, in a copy of the case, the prediction is 31.51 ps
+(run folder `build/unit-t4/scratch/out/edge_setup_swap`).
 
 The specification leaves some details open, and the tests read them as
 follows. The kind on a snapshot format line is the file name without `.tsv`.
