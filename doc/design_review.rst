@@ -167,7 +167,7 @@ onwards. Later changes of the architecture add rows.
      - Export the latest arrival over all of a pin's paths as well, and let
        the walk lift a pin above the bound only where the two agree. Not yet
        made.
-     - not yet covered; a unit case with two related clocks is needed
+     - unit case two_clock_side, a listed miss until the fix is made
    * - E2
      - A NAND's side input is ranked by an NLDM estimate at the pin's worst
        transition (233.1 ps) where the listed path has 168.1 ps, so the
@@ -196,6 +196,7 @@ onwards. Later changes of the architecture add rows.
        refusals of them (worst slack not the lower edge, an arrival without
        its edge slack) are never seen to fail in the project's tests.
      - minor, a check that is not seen to fail
-     - Let the unit harness write both column sets and add bad-snapshot
-       cases. Not yet made.
-     - not yet covered
+     - The unit harness writes both column sets for a case that asks for
+       them, and eight bad-snapshot cases refuse broken columns.
+     - unit cases bad_edge_worst to bad_arrival_scene_missing,
+       edge_setup_swap and arrival_side_gain
