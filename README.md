@@ -71,24 +71,26 @@ Other targets:
 
 ## Status
 
-The figures below come from a run of `.ci/run` on a clean clone of commit
-582ab00 (build folders named below are that run's), unless another run is
-named. Later commits changed the held route (0d72895, 73b8e4b), on which the
-Tcl layer's tests passed (45 of 45). The first release's bars are judged on the full-size memory
-controller, which does not exist yet, so no bar of the requirements is met
-or missed yet. What follows is what has been built and measured.
+Figures come from the runs named in each row. The CI figures are from a run
+of `.ci/run` on a clean clone of commit 64b99d8 (1,159 s); later commits
+changed the memctl periods and freezes, the SDC fault's catcher, records and
+documents. The first release's bars are judged on the full-size memory
+controller (runs/memctl-tool): every bar is met there except the setup TNS
+cut (known issue 1), and the stock repair's baseline is not finished
+(known issue 18).
 
 | part | state |
 |---|---|
-| tool specification, snapshot, change list, report | written (doc/specification.rst) |
+| tool specification, snapshot, change list, report | written (doc/specification.rst); pins.tsv now also gives slack and arrival per edge |
 | Tcl layer: load with input checks, export, re-time, apply, held ECO route, extraction, driver, replay | built; on the reduced memory controller the export lies within 0.19 ps of the judge on every bar's endpoints (doc/export.rst) |
-| engine: Liberty, library, prediction, moves, acceptance rules, placement, check, report | built; 21 of 23 unit tests pass, 2 are listed misses (known issue 3) |
+| engine: Liberty, library, prediction, moves, acceptance rules, placement, check, report | built; 32 of 34 unit tests pass, and a3_dependants and two_clock_side are listed misses (known issues 3 and 5; run `build/unit-t4`) |
 | memory controller RTL, smoke test, ordering models | built; 24 smoke runs pass, `make model` passes 12 of 12 checks |
 | reduced memory controller start | built at 650 ps and frozen; func slow WNS -43.3 ps (runs/memctl-small-start) |
-| tool on the reduced start, judged | fast-corner hold violations 39 to 0, no slew or capacitance violation, slow setup TNS over both modes -3,954.5 to -2,286.3 ps (42.2% cut, bar 80%), WNS -43.3 to -35.6 ps, area +1.2%, replay equal, signoff placement, routing, frozen and equiv pass (run `build/memctl-small/judge`, runs/memctl-small-judge) |
-| full-size memory controller start | not built; period trials still running (doc/memctl_flow.rst) |
-| baselines and the judge | no-edit rerun, stock post-route repair and the bar table of four results, run on the reduced start; the full-size judge (`make memctl`) has not run |
+| tool on the reduced start, judged in CI | fast-corner hold violations 39 to 0, no slew or capacitance violation, slow setup TNS over both modes -3,954.5 to -2,039.1 ps (48.4% cut, bar 80%), WNS -43.3 to -34.5 ps, area +1.2%, replay equal, signoff placement, routing, frozen and equiv pass (CI run above) |
+| full-size memory controller start | built at 1,000 ps and frozen; func.slow WNS -64.2 ps (6.4%), TNS -9,188 ps per mode over 339 endpoints, coremux.fast hold -11.0 ps over 26 endpoints, 50,920 cells (runs/memctl-start) |
+| full-size baselines and tool run | tool, 3 rounds, judged: coremux.fast hold violations 26 to 0, no slew or capacitance violation, slow setup TNS over both modes -18,376.0 to -16,496.5 ps (10.2% cut, bar 80%), WNS -64.2 to -63.0 ps, area +0.03%, signoff placement, routing, frozen, equiv and drc pass, 2,661 s; no-edit rerun judged equal to the start; stock repair not finished (runs/memctl-tool) |
 | planted faults | 3 of 3 caught (engine, Tcl layer, constraints), 2 further rows judged equivalent (tests/faults/faults.tsv) |
+| CI | 1,159 s on a clean clone, within its aim of about 20 minutes |
 | ECC test block | not started (second release) |
 
 ## Known issues
@@ -96,59 +98,69 @@ or missed yet. What follows is what has been built and measured.
 Each entry gives what is missed or open, its best figure where there is
 one, and the cause as far as it is known.
 
-1. **The full-size memory controller start does not exist yet.** Period
-   trials ran from 700 to 1,100 ps at 4 cores each. The only routed one, at
-   1,040 ps, ends at func.slow WNS -45.5 ps (4.4% of the period, 6.5 ps short
-   of the 5 to 10% window), TNS -7,644 ps over 323 endpoints, after 9,919 s,
-   of which 6,561 s were the repair after the tree (runs/memctl-start). A
-   trial at 1,000 ps was cut off before routing. The full-size start is
-   therefore not chosen, judged as a start or frozen (`make frozen` checks
-   only the reduced start and says so), and the first release's bars, the
-   full-size baselines and the full-size tool run are still open. The SDCs,
-   limits and design files still carry the 400 ps placeholder period, so
-   setting the chosen period will change the reduced start's frozen inputs,
-   and that freeze will be rewritten with a rerun of the reduced start.
-2. **Setup TNS cut on the reduced start is 42%, against the 80% bar.** The
-   judge's table on the reduced start (run `build/memctl-small/judge`, 3
-   rounds) gives slow TNS over both modes -3,954.5 ps at the start and
-   -2,286.3 ps for elster-eco, against -3,674.7 ps for the stock post-route
-   repair. Every endpoint left starts at one SRAM read port and runs through
-   the SECDED syndrome and correction logic. The flow had already made 231
-   of the 292 cells on those paths SLVT, upsizing finds no free sites on the
-   right of the cells, and splits or clones on the shared syndrome nets slow
-   another failing endpoint below its start slack, so the acceptance rules
-   refuse them (runs/memctl-small-tool). The bar is listed as a known miss of
-   the reduced judge in CI (tests/cases/memctl/small_misses.tsv).
-3. **Two engine unit tests fail and are listed misses**
-   (tests/unit/known_misses.tsv). In a3_dependants and p2_tns, a re-time in
-   OpenSTA shows that the case has no move that the acceptance rules refuse
-   in the way the test expects, so the cases need new figures. Withdrawal of
-   a dependant through the check command is therefore tested only on the
-   gcd block (tests/tool), not by a unit test.
+1. **Setup TNS cut on the full-size start is 10.2%, against the 80% bar**
+   (runs/memctl-tool: slow TNS over both modes -18,376.0 ps at the start and
+   -16,496.5 ps after three rounds; every other bar is met). The prediction
+   is close to the routed re-time there (round 1: -8,541.0 ps predicted,
+   -8,446.1 ps routed, func.slow), so the limit is the moves: 636 report
+   rows give `no_room`, because an upsizing may only grow into free sites
+   on its right and no start cell may move; no clone or split was accepted;
+   and the open-row registers that hold 222 of the 339 failing endpoints end
+   on a falling D, where an SLVT register has the longer setup time. The
+   1,040 ps trial with the engine before slack per edge reached 19.8% with
+   the same limits (runs/memctl-p1040-tool). Moves that could reach the bar
+   (moving neighbours to make room, clones placed beside their original,
+   repeaters on long nets) are not built.
+2. **Setup TNS cut on the reduced start is 48.4%, against the 80% bar**
+   (CI run above: slow TNS over both modes -3,954.5 ps at the start,
+   -2,039.1 ps for elster-eco, -3,674.7 ps for the stock post-route repair).
+   Every endpoint left starts at one SRAM read port and runs through the
+   SECDED syndrome and correction logic. The flow had already made most cells
+   on those paths SLVT, upsizing finds no free sites on the right of the
+   cells, and the register `count_uncorrectable[0]` that bounds many
+   candidates has no move left. Three attempts so far: the acceptance rules
+   and moves as planned (42.2%), slack per edge in the snapshot (41.9%), and
+   prediction by arrival (48.4%). A more exact clone and split model, checked
+   against the timer on 20 single changes, planned worse (-2,343.8 ps),
+   because one split whose gain came only from the reroute was then refused.
+   The bar is a listed miss of the reduced judge in CI
+   (tests/cases/memctl/small_misses.tsv).
+3. **a3_dependants fails and is a listed miss** (tests/unit/known_misses.tsv).
+   The plan makes the slew split that the case needs, then reports the
+   hold endpoint behind it as a hold-setup conflict with the setup room of the
+   start (4.5 ps at `f/A`) instead of using the new net, where OpenSTA shows
+   eight BUFx2 fix it with 82.8 ps of setup left. So withdrawal of a
+   dependant through the check command is tested only on the gcd block
+   (tests/tool), not by a unit test. The same probe showed the split's hold
+   gain predicted at 7.4 ps against 14.1 ps in OpenSTA, and a case where the
+   check withdrew a dependent swap and kept the buffer whose bound broke.
 4. **DRC is left out of the reduced judge in CI**, because it takes about
    five minutes a result. It is a listed miss of that judge, and the
    full-size judge (`make memctl`) runs it.
-5. **CI takes about 47 minutes, against an aim of 20** (2,820 s in the run
-   above, on a machine shared with other jobs). The reduced memory
-   controller through the stock flow takes about 15 minutes of it (detailed
-   routing alone about 6), the reduced judge, which runs the no-edit rerun,
-   the stock repair and the tool and judges all four with signoff, about 14,
-   and the planted faults about 3. The routed reduced block has 6,025 cells, above the 3,000 to
-   5,000 planned, because the tree and hold repair added 1,500.
-6. **The reduced start has no slew or capacitance violation**, so the
-   electrical moves are exercised only by unit tests, not at block level.
-7. **The snapshot gives one slack per pin for both edges**, so the
-   prediction overstates degradations (7.3 ps on a 12.9 ps change on gcd)
-   and hold chains can be predicted short. Per-edge slacks would need a
-   change of the snapshot format.
+5. **The prediction by arrival has open review findings** (doc/design_review.rst):
+   where paths of two clocks meet, taking the higher of the walk and the
+   bound can be optimistic (E1, 18.6 ps in a constructed case), and a side
+   input ranked at the wrong transition can hide up to about 1.3 ps on the
+   full-size start (E2). The unit case two_clock_side shows E1 (+0.263 ps
+   predicted, -11.33 ps in OpenSTA) and is a listed miss. E3 (an endpoint
+   that only the bound lowered kept its old slack on commit) is fixed in the
+   engine after the full-size run's build. The new unit cases compare setup
+   only, and plans that add cells are not re-timed against OpenSTA in them.
+6. **The reduced and full-size starts have no slew or capacitance
+   violation**, so the electrical moves are exercised only by unit tests, not
+   at block level.
+7. **The stock flow's TNS repair covers the worst 5% of the violating
+   endpoints** (`TNS_END_PERCENT = 5`) at full size, because a 100% repair
+   after the tree had reached 620 of 3,576 endpoints after 55 minutes. The
+   two repair steps of the start still took 2.8 hours (runs/memctl-start).
 8. **Slow-corner hold is pessimistic in the export** on paths through the
    XOR and half-adder arcs that only the FF Liberty has (12.7 ps on gcd,
    34 ps on the reduced memory controller), because the netlist is linked to
    the fast corner's Liberty. Setup and fast-corner hold are within 0.19 ps
    of the judge on the reduced start (doc/export.rst).
-9. **Plan time on a 43,583-instance block is 291 s**, over the engine's
-   two-minute aim (doc/engine.rst), on a scaling block with 3,536 failing
-   endpoints.
+9. **Memory**: the tool's two OpenROAD sessions at full size peaked at about
+   21 GB together, over the 20 GB budget, and the stock repair's detailed
+   route alone took 18 GB (runs/memctl-p1040-tool).
 10. **The re-time of the check step** (SPEF on untouched nets, an estimate
     on edited ones) differed from the routed re-time by up to 18.7 ps on a
     clone's loads on the reduced start.
@@ -168,3 +180,14 @@ one, and the cause as far as it is known.
     counts it, because there is no read-modify-write path yet (second
     release). Gate-level simulation of the routed netlist was not run.
 16. **The ECC test block** is not started (second release).
+17. **One unit run failed once**: change_list failed in one of four runs
+    when OpenSTA exited without its dump while the case's snapshot was made,
+    and passed in every other run.
+18. **The stock post-route repair has no full-size result yet.** On the
+    frozen start its `repair_timing -setup` (OpenROAD's default TNS
+    repair over every violating endpoint, on global-route parasitics) was
+    still at work after 76 minutes and 940 moves, at WNS -26.7 ps in its own
+    estimate, when this landing was made, so the bar table of
+    runs/memctl-tool has no stock column. On the 1,040 ps trial the same
+    baseline reached its detailed route after about 20 minutes and was
+    stopped there for memory (18 GB). `make memctl` runs it again.
