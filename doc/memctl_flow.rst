@@ -348,13 +348,22 @@ the tree then recovers 100 to 200 ps, more the longer it runs.
      - -43.3
      - 6.7%
      - chosen
+   * - full
+     - 1,040
+     - -45.5
+     - 4.4%
+     - rejected
+   * - full
+     - 1,000
+     - -64.2
+     - 6.4%
+     - chosen
 
-At full size one trial has been routed so far. At 1,040 ps the setup repair
-after the tree took 109 minutes, global route left -8.7 ps, and the judge
-measured -45.5 ps after routing and extraction, 4.4% of the period and 6.5 ps
-short of the window (full-size run record). No full-size start has been
-chosen, and the committed SDCs carry placeholder periods (400 ps for
-``core_clk`` and ``phy_clk``, 800 ps for ``reg_clk``) until one is.
+The committed SDCs carry the full-size periods: 1,000 ps for ``core_clk``
+and ``phy_clk`` and 2,000 ps for ``reg_clk``. At 1,000 ps the repair after
+the tree took 96 minutes and the repair after global route 73 minutes, both
+on the worst 5% of the violating endpoints, and detailed routing 19 minutes
+at 12 cores (full-size start record).
 
 The reduced configuration runs at its own period, 650 ps, because its
 datapath is a quarter as wide and its scheduler window a quarter as deep.
