@@ -269,6 +269,13 @@ listed in the specification, section Report. The rest of ``report.txt``
 counts the rows by scene and reason, gives each result's WNS, TNS and
 violation counts, and each round's step times.
 
+To see why a violation was left, add ``option trace 1`` to the block file
+and run the tool again. The plan log of each round
+(``roundN/plan/plan.log``) then has one line for every candidate the engine
+judged, with its kind, cell or net, and either ``ok`` with its predicted TNS
+gain or the rule that refused it and the bound it broke, for example
+``setup at ... in func.slow: -45.86 against -44.95``.
+
 Checking a result
 -----------------
 
