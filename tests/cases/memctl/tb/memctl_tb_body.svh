@@ -26,8 +26,10 @@
     if (!$value$plusargs("test=%s", test)) test = "traffic";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("period_ns=%f", core_period)) core_period = 0.4;
-    if (!$value$plusargs("phy_period_ns=%f", phy_period)) phy_period = 0.4;
-    if (!$value$plusargs("reg_period_ns=%f", reg_period)) reg_period = 0.8;
+    // Keep the constraints' clock ratios unless a run sets its own, because
+    // signoff's bench check passes only the core period.
+    if (!$value$plusargs("phy_period_ns=%f", phy_period)) phy_period = core_period;
+    if (!$value$plusargs("reg_period_ns=%f", reg_period)) reg_period = 2 * core_period;
     corrupt_reference = $test$plusargs("corrupt_reference");
     trace = $test$plusargs("trace");
     void'($urandom(seed));

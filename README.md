@@ -72,9 +72,15 @@ Other targets:
 ## Status
 
 Figures come from the runs named in each row. The CI figures are from a run
-of `.ci/run` on a clean clone of commit 64b99d8 (1,159 s); later commits
-changed the memctl periods and freezes, the SDC fault's catcher, records and
-documents. The first release's bars are judged on the full-size memory
+of `.ci/run` on a clean clone of commit 34ec204 (1,186 s), which passed every
+stage but the smoke test: with the full-size period of 1,000 ps in
+`design.json`, the testbench ran its reg_reset case with the PHY clock at its
+old default of 0.4 ns, 2.5 times the core clock, and that case failed
+(known issue 19). The next commit gave the testbench the constraints' clock
+ratios as defaults, and the smoke test then passed 24 of 24 runs on this
+machine. The same CI run had 34 of 34 unit tests (two listed misses
+inverted), 8 block tests, 45 Tcl-layer checks, 3 of 3 planted faults caught,
+both freezes and the reduced judge with its two listed misses. The first release's bars are judged on the full-size memory
 controller (runs/memctl-tool): every bar is met there except the setup TNS
 cut (known issue 1), and the stock repair's baseline is not finished
 (known issue 18).
@@ -86,11 +92,11 @@ cut (known issue 1), and the stock repair's baseline is not finished
 | engine: Liberty, library, prediction, moves, acceptance rules, placement, check, report | built; 32 of 34 unit tests pass, and a3_dependants and two_clock_side are listed misses (known issues 3 and 5; run `build/unit-t4`) |
 | memory controller RTL, smoke test, ordering models | built; 24 smoke runs pass, `make model` passes 12 of 12 checks |
 | reduced memory controller start | built at 650 ps and frozen; func slow WNS -43.3 ps (runs/memctl-small-start) |
-| tool on the reduced start, judged in CI | fast-corner hold violations 39 to 0, no slew or capacitance violation, slow setup TNS over both modes -3,954.5 to -2,039.1 ps (48.4% cut, bar 80%), WNS -43.3 to -34.5 ps, area +1.2%, replay equal, signoff placement, routing, frozen and equiv pass (CI run above) |
+| tool on the reduced start, judged in CI | fast-corner hold violations 39 to 0, no slew or capacitance violation, slow setup TNS over both modes -3,954.5 to -2,039.1 ps (48.4% cut, bar 80%), WNS -43.3 to -34.5 ps, area +1.2%, replay equal, signoff placement, routing, frozen and equiv pass (CI run above, and the same figures in the run of 64b99d8) |
 | full-size memory controller start | built at 1,000 ps and frozen; func.slow WNS -64.2 ps (6.4%), TNS -9,188 ps per mode over 339 endpoints, coremux.fast hold -11.0 ps over 26 endpoints, 50,920 cells (runs/memctl-start) |
 | full-size baselines and tool run | tool, 3 rounds, judged: coremux.fast hold violations 26 to 0, no slew or capacitance violation, slow setup TNS over both modes -18,376.0 to -16,496.5 ps (10.2% cut, bar 80%), WNS -64.2 to -63.0 ps, area +0.03%, signoff placement, routing, frozen, equiv and drc pass, 2,661 s; no-edit rerun judged equal to the start; stock repair not finished (runs/memctl-tool) |
 | planted faults | 3 of 3 caught (engine, Tcl layer, constraints), 2 further rows judged equivalent (tests/faults/faults.tsv) |
-| CI | 1,159 s on a clean clone, within its aim of about 20 minutes |
+| CI | 1,159 s on a clean clone of 64b99d8 and 1,186 s on 34ec204, within the aim of about 20 minutes |
 | ECC test block | not started (second release) |
 
 ## Known issues
@@ -191,3 +197,10 @@ one, and the cause as far as it is known.
     runs/memctl-tool has no stock column. On the 1,040 ps trial the same
     baseline reached its detailed route after about 20 minutes and was
     stopped there for memory (18 GB). `make memctl` runs it again.
+19. **The testbench's reg_reset case fails at uneven clock ratios.** With
+    the core clock at 1.0 ns and the PHY clock at 0.4 ns, the shortest tRCD
+    and tRP seen after a register-bus reset were 5 and 5 PHY cycles against
+    the 4 and 4 programmed, and the case checks for the exact minimum
+    (CI run above). At the constraints' ratios (PHY equal to core, register
+    bus twice the core period) it passes. Whether the RTL or the case's
+    expectation of reaching the exact minimum is at fault was not examined.
