@@ -82,8 +82,7 @@ machine. The same CI run had 34 of 34 unit tests (two listed misses
 inverted), 8 block tests, 45 Tcl-layer checks, 3 of 3 planted faults caught,
 both freezes and the reduced judge with its two listed misses. The first release's bars are judged on the full-size memory
 controller (runs/memctl-tool): every bar is met there except the setup TNS
-cut (known issue 1), and the stock repair's baseline is not finished
-(known issue 18).
+cut (known issue 1).
 
 | part | state |
 |---|---|
@@ -94,7 +93,7 @@ cut (known issue 1), and the stock repair's baseline is not finished
 | reduced memory controller start | built at 650 ps and frozen; func slow WNS -43.3 ps (runs/memctl-small-start) |
 | tool on the reduced start, judged in CI | fast-corner hold violations 39 to 0, no slew or capacitance violation, slow setup TNS over both modes -3,954.5 to -2,039.1 ps (48.4% cut, bar 80%), WNS -43.3 to -34.5 ps, area +1.2%, replay equal, signoff placement, routing, frozen and equiv pass (CI run above, and the same figures in the run of 64b99d8) |
 | full-size memory controller start | built at 1,000 ps and frozen; func.slow WNS -64.2 ps (6.4%), TNS -9,188 ps per mode over 339 endpoints, coremux.fast hold -11.0 ps over 26 endpoints, 50,920 cells (runs/memctl-start) |
-| full-size baselines and tool run | tool, 3 rounds, judged: coremux.fast hold violations 26 to 0, no slew or capacitance violation, slow setup TNS over both modes -18,376.0 to -16,496.5 ps (10.2% cut, bar 80%), WNS -64.2 to -63.0 ps, area +0.03%, signoff placement, routing, frozen, equiv and drc pass, 2,661 s; no-edit rerun judged equal to the start; stock repair not finished (runs/memctl-tool) |
+| full-size baselines and tool run | tool, 3 rounds, judged: coremux.fast hold violations 26 to 0, no slew or capacitance violation, slow setup TNS over both modes -18,376.0 to -16,496.5 ps (10.2% cut, bar 80%), WNS -64.2 to -63.0 ps, area +0.03%, signoff placement, routing, frozen, equiv and drc pass, 2,661 s; no-edit rerun judged equal to the start; stock post-route repair: hold fixed, slow TNS -35,639.4 ps, WNS -112.1 ps, frozen fails (runs/memctl-tool) |
 | planted faults | 3 of 3 caught (engine, Tcl layer, constraints), 2 further rows judged equivalent (tests/faults/faults.tsv) |
 | CI | 1,159 s on a clean clone of 64b99d8 and 1,186 s on 34ec204, within the aim of about 20 minutes |
 | ECC test block | not started (second release) |
@@ -189,14 +188,9 @@ one, and the cause as far as it is known.
 17. **One unit run failed once**: change_list failed in one of four runs
     when OpenSTA exited without its dump while the case's snapshot was made,
     and passed in every other run.
-18. **The stock post-route repair has no full-size result yet.** On the
-    frozen start its `repair_timing -setup` (OpenROAD's default TNS
-    repair over every violating endpoint, on global-route parasitics) was
-    still at work after 76 minutes and 940 moves, at WNS -26.7 ps in its own
-    estimate, when this landing was made, so the bar table of
-    runs/memctl-tool has no stock column. On the 1,040 ps trial the same
-    baseline reached its detailed route after about 20 minutes and was
-    stopped there for memory (18 GB). `make memctl` runs it again.
+18. **The full-size judge takes 2.3 hours** (8,231 s at 12 cores), most of
+    it the stock repair (6,372 s, whose `repair_timing` repairs every
+    violating endpoint) and four signoff runs of about 1,200 s each.
 19. **The testbench's reg_reset case fails at uneven clock ratios.** With
     the core clock at 1.0 ns and the PHY clock at 0.4 ns, the shortest tRCD
     and tRP seen after a register-bus reset were 5 and 5 PHY cycles against

@@ -14,28 +14,33 @@ could not reach the run. The Tcl layer was that of the same commit.
 
 ## Result
 
-The stock repair had not finished when this record was written (see below),
-so the judge script had not yet reached its signoff stage. The start, the
-no-edit rerun and the tool's result were therefore judged with the judge
-script's own commands, run by hand in the same form (signoff with timing,
-placement, routing, frozen, equiv and drc at 3 cores each, the measure script
-in fresh sta sessions, and `tcl/judge/bars.tcl`), output in
-`/var/cache/elster-eco/early` (not committed).
+From `build/memctl/judge/bars.txt` (each result judged by its own signoff
+run with timing, placement, routing, frozen, equiv and drc, and by the measure
+script in fresh sta sessions; ps, um2). The judge took 8,231 s in all. The
+start, rerun and tool's result were also judged once by hand with the same
+commands while the stock repair ran (`/var/cache/elster-eco/early`), with
+the same figures.
 
-| bar | start | no-edit rerun | elster-eco, 3 rounds | limit |
-|---|---|---|---|---|
-| hold coremux.fast violators | 26 | 26 | 0 | 0 |
-| hold func.fast violators | 0 | 0 | 0 | 0 |
-| slew and capacitance violators, every scene | 0 | 0 | 0 | 0 |
-| setup TNS slow, both modes (ps) | -18376.0 | -18376.0 | **-16496.5** (10.2% cut) | >= -3675.2 |
-| setup WNS func.slow and coremux.slow (ps) | -64.179 | -64.179 | -62.975 | >= -64.179 |
-| fast-corner setup, slow-corner hold, pulse width, fanout violators | 0 | 0 | 0 | <= rerun |
-| router markers, DRC violations | 0, 0 | 0, 0 | 0, 0 | <= rerun |
-| cell area (um2) | 7133.659 | 7133.659 | 7135.831 (+0.03%) | <= 7347.67 |
-| dont-touch objects changed | | | 0 | 0 |
-| signoff placement, routing, equiv, drc | pass | pass | pass | pass |
-| signoff frozen | | pass | pass | pass |
-| change-list replay | | | equal | equal |
+| bar | start | no-edit rerun | stock repair | elster-eco, 3 rounds | limit |
+|---|---|---|---|---|---|
+| hold coremux.fast violators | 26 | 26 | 0 | 0 | 0 |
+| hold func.fast violators | 0 | 0 | 0 | 0 | 0 |
+| slew and capacitance violators, every scene | 0 | 0 | 0 | 0 | 0 |
+| setup TNS slow, both modes | -18376.0 | -18376.0 | **-35639.4** | **-16496.5** (10.2% cut) | >= -3675.2 |
+| setup WNS func.slow and coremux.slow | -64.179 | -64.179 | **-112.134** | -62.975 | >= -64.179 |
+| fast-corner setup, slow-corner hold, pulse width, fanout violators | 0 | 0 | 0 | 0 | <= rerun |
+| router markers, DRC violations | 0, 0 | 0, 0 | 0, 0 | 0, 0 | <= rerun |
+| cell area | 7133.659 | 7133.659 | 7160.325 | 7135.831 (+0.03%) | <= 7347.67 |
+| dont-touch objects changed | 0 | 0 | 0 | 0 | 0 |
+| signoff placement, routing, equiv, drc | pass | pass | pass | pass | pass |
+| signoff frozen | | pass | **fail** | pass | pass |
+| change-list replay | | | | equal | equal |
+
+The stock repair (OpenROAD's `repair_design` and `repair_timing` on
+global-route parasitics, then detailed placement and an ECO route, 6,372 s)
+fixed hold but doubled the slow TNS and moved 95 start cells, so it fails
+frozen; its repair of hold stopped 16 times on the FIFO pointer nets, which
+the script then held as dont-touch for the repair.
 
 The delivered change list, sourced on the start in a fresh session
 (`elster-eco replay`, 196 s), gave the delivered netlist and placement:
@@ -118,14 +123,6 @@ so more rounds of the same moves would not reach the bar.
 
 ## Failed or not checked
 
-- The stock post-route repair (`tcl/baseline/stock_repair.tcl`) had not
-  finished: its `repair_timing -setup`, which repairs every violating
-  endpoint, was still working after more than an hour on the global-route
-  parasitics. The table therefore has no stock column, and the comparison
-  with the stock repair, which the first release's record asks for, is
-  still open.
-- The judge script was not run to its end, so `build/memctl/judge/bars.txt`
-  does not exist yet; the table above is `bars.tcl` on the hand-run judges.
 - Memory was not measured in this run. On the 1,040 ps trial the tool's two
   sessions peaked at about 21 GB together (runs/memctl-p1040-tool).
 - The engine was rebuilt after this run with a fix for review finding E3
