@@ -72,12 +72,13 @@ the plan folder of the next pass. The exit codes are those of ``plan``.
 Order of work
 -------------
 
-Violations are worked in three phases, always in this order:
+Violations are worked in four phases, always in this order:
 
 1. electrical: every net with a slew or capacitance violation, the worst
    ratio of value to limit first;
 2. setup: every endpoint below zero setup slack, the worst first;
-3. hold: every endpoint below zero hold slack, the worst first.
+3. hold: every endpoint below zero hold slack, the worst first;
+4. setup cone: every cell on a violating slow-corner setup path at once.
 
 Hold comes last because a hold fix costs slow-corner delay, and it may spend
 only the positive setup room that is left after the electrical and setup
@@ -86,6 +87,30 @@ candidates, judges all of them and accepts the best one. It repeats this
 until the violation is predicted fixed or no candidate passes. Every accepted
 change becomes part of the predicted state, so the next candidate is judged
 on the block with all earlier changes applied.
+
+The setup phase works on each endpoint's listed path, which it takes from the
+snapshot and never traces again. On a block whose violations share one deep
+fan-in, speeding the listed path only exposes the next path beside it, and a
+swap on one of several paths that run side by side gains nothing alone. The
+cone pass handles that. It judges every cell that drives a pin below zero
+slow-corner setup slack (its faster Vt variants and next two sizes) on the
+predicted state at the start of the pass, takes the moves that gain at least
+1 ps of slow TNS by gain, and then the Vt swaps that gain nothing alone,
+worst slack first. A cell takes one move. Moves are not judged again after
+each commit, because every commit adds the worst case of its prediction to
+the predicted state, and after a few hundred of them that state is far below
+the block's. Instead each move's fast-corner hold losses, and a resize's
+setup losses, are summed per endpoint against what the acceptance rules left
+that endpoint at the start of the pass. A swap toward a faster Vt slows only
+its drivers, by the larger input capacitance of the faster variant, so its
+setup losses are not summed. The check's re-time withdraws any move whose
+bound the block breaks.
+
+The predicted figures of a plan with a large cone pass are therefore far
+below what the check's re-time finds. On the full-size memory controller's
+start, a round-one plan took 5,226 cone moves and predicted a slow TNS of
+-29,440 ps per mode, where OpenSTA gave -3,318 ps with the same Vt swaps
+(runs/memctl-tool, section Cone pass).
 
 Moves
 -----
@@ -179,7 +204,10 @@ value that already breaks its bound before the move only has to get no worse.
        its slack before the move where that is already lower
    * - hold
      - slow corner
-     - an endpoint falls below the smaller of zero and its start slack
+     - an endpoint falls below the smaller of zero and its start slack, where
+       the value is the better of the slow prediction and the start slack
+       less three times the fast corner's loss since the start in the same
+       mode
    * - setup
      - fast corner
      - an endpoint falls below the smaller of zero and its start slack
@@ -188,9 +216,9 @@ value that already breaks its bound before the move only has to get no worse.
      - an endpoint falls below its mode's starting WNS
    * - setup, electrical and setup moves
      - slow corner
-     - an endpoint falls below the smaller of zero and its start slack, or
-       (setup moves only) the slow-corner TNS summed over both modes does
-       not rise
+     - an endpoint falls more than ``setup_trade_ps`` below the smaller of
+       zero and its start slack, or (setup moves outside the cone pass) the
+       slow-corner TNS summed over both modes does not rise
    * - setup, hold moves
      - slow corner
      - an endpoint falls below the smaller of zero and its slack before the

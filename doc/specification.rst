@@ -175,6 +175,11 @@ first line is the format line.
      - masters that the engine never places, as a Tcl list of glob patterns;
        give the flow's own list (for ASAP7 ``*x1p*_ASAP7* *xp*_ASAP7* SDF*
        ICG*``) so that the tool uses the cells the flow was allowed to use
+   * - ``setup_trade_ps``
+     - 5
+     - slow-corner setup that a setup or electrical move may cost an endpoint
+       below the smaller of zero and its start slack, never below the mode's
+       starting WNS
    * - ``trace``
      - 0
      - with 1, the plan log gets one line for every candidate judged, with
@@ -468,18 +473,34 @@ prediction:
 * no slew or capacitance limit is newly broken;
 * every fast-corner hold endpoint stays at or above the hold guard, or at or
   above its slack before the move where that is already lower;
-* every slow-corner hold endpoint and fast-corner setup endpoint stays at or
-  above the smaller of zero and its start slack;
+* every fast-corner setup endpoint stays at or above the smaller of zero and
+  its start slack;
+* every slow-corner hold endpoint stays at or above the smaller of zero and
+  its start slack. The slow-corner value is the better of two lower bounds:
+  the slow prediction, and the start slack less three times what the fast
+  corner of the same mode has lost since the start;
 * every slow-corner setup endpoint stays at or above its mode's starting WNS;
-* a setup or electrical move lowers no slow-corner setup endpoint below the
-  smaller of zero and its start slack, and a setup move must raise the
-  predicted slow-corner TNS summed over both modes;
+* a setup or electrical move lowers no slow-corner setup endpoint more than
+  ``setup_trade_ps`` below the smaller of zero and its start slack, and a
+  setup move must raise the predicted slow-corner TNS summed over both modes,
+  except in the cone pass;
 * a hold move spends only positive setup room, so every slow-corner setup
   endpoint stays at or above the smaller of zero and its slack before the
   move.
 
 Violations are worked in the order electrical, setup, hold, because hold fixes
-need the setup room that the earlier moves make. The engine never edits a
+need the setup room that the earlier moves make. A cone pass then speeds the
+whole fan-in of the setup violations left. It takes every cell that drives a
+pin with negative slow-corner setup slack and judges its faster Vt variants
+and its next two sizes on the predicted state at the start of the pass. Moves
+that raise the slow TNS by at least 1 ps go first, by gain, and then Vt swaps
+without a gain of their own, worst slack first, because where paths run side
+by side only the last swap shows the gain of them all. Each cell takes one
+move. A swap toward a faster Vt slows nothing but its drivers, through its
+larger input capacitance, so its setup losses are left to the check's
+re-time. The fast-corner hold losses of every move, and the setup losses of a
+resize, are summed per endpoint and may not exceed what the rules above leave
+that endpoint at the start of the pass. The engine never edits a
 clock net, a clock cell, a macro, a tap, a filler or a dont-touch cell or net,
 and stops adding cells when the added area reaches ``area_budget_pct``.
 

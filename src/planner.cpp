@@ -57,6 +57,8 @@ constexpr double kEps = 1e-3;       // ps, fF: smaller changes count as none
 constexpr int kSetupTries = 8;      // accepted moves per setup endpoint
 constexpr int kSetupCells = 8;      // cells of a path tried per setup move, by arc delay
 constexpr int kElectricalTries = 4;
+constexpr double kConeGain = 1.0;
+constexpr double kSlowHoldRatio = 3.0;  // slow-corner delay change per ps at the fast corner, derates included   // ps of slow TNS, both modes, that a cone move must give
 constexpr int kHoldTries = 4;
 constexpr int kMaxChain = 8;        // delay cells in one insertion
 constexpr int kSpeedupTries = 4;
@@ -114,6 +116,9 @@ struct Candidate {
   double target_x = 0, target_y = 0;
   double area = 0;
   std::vector<int> extra_depends;
+  bool enabling = false;  // a swap on a violating path may be taken without a gain of its own
+  std::vector<std::pair<long long, double>> losses;  // endpoint slack key and predicted loss
+  std::unordered_map<long long, double> allowances;  // what each of those endpoints may lose
 
   // filled when judged
   Prediction prediction;
@@ -154,6 +159,7 @@ struct Planner::Impl {
   std::vector<int> slow_scenes, fast_scenes;
   std::vector<int> start_scene;      // start scene index per scene
   std::vector<double> start_wns;     // per scene, the mode's starting setup WNS
+  std::vector<int> fast_twin;        // per scene, the fast scene of the same mode, or -1
   std::vector<int> start_pin;        // start pin index per pin, -1 when new since the start
 
   std::vector<const Master*> master;  // current master per cell
@@ -204,6 +210,11 @@ struct Planner::Impl {
       auto found = start.pin_index.find(d.pins[p].name);
       if (found != start.pin_index.end()) start_pin[p] = found->second;
     }
+
+    fast_twin.assign(d.scenes.size(), -1);
+    for (size_t s = 0; s < d.scenes.size(); ++s)
+      for (int fast : fast_scenes)
+        if (d.scenes[s].corner == Slow && d.scenes[fast].mode == d.scenes[s].mode) fast_twin[s] = fast;
 
     // take each mode's starting WNS
     for (size_t s = 0; s < d.scenes.size(); ++s) {
@@ -622,6 +633,11 @@ struct Planner::Impl {
       c.bounds.push_back(region);
     };
 
+    std::unordered_map<long long, double> fast_hold;
+    for (const auto& e : p.effects)
+      if (e.pin >= 0 && e.scene >= 0 && e.hold_slack != kNone && d.scenes[e.scene].corner != Slow)
+        fast_hold[slackKey(e.pin, e.scene, false)] = e.hold_slack;
+
     for (const auto& e : p.effects) {
       if (e.pin >= static_cast<int>(d.pins.size()) || e.scene < 0) continue;
       bool slow = d.scenes[e.scene].corner == Slow;
@@ -645,6 +661,24 @@ struct Planner::Impl {
       }
       if (e.pin < 0 || e.pin >= static_cast<int>(d.pins.size()) || !d.pins[e.pin].endpoint) continue;
 
+      // Slow-corner hold is also judged through the fast corner of the same mode, whose slacks
+      // the arrival walk keeps close, and the better of the two lower bounds counts. The slow
+      // bound alone piles up every committed move's worst case and soon refuses every move
+      // near a macro pin with hundreds of ps to spare.
+      if (e.hold_slack != kNone && slow && fast_twin[e.scene] >= 0) {
+        int fast = fast_twin[e.scene];
+        auto twin = fast_hold.find(slackKey(e.pin, fast, false));
+        double fast_after = twin != fast_hold.end() ? twin->second : pred.holdSlack(e.pin, fast);
+        double fast_start = startHold(e.pin, fast), slow_start = startHold(e.pin, e.scene);
+        if (fast_after != kNone && fast_start != kNone && slow_start != kNone) {
+          double estimate = std::max(e.hold_slack, slow_start - kSlowHoldRatio * std::max(0.0, fast_start - fast_after));
+          double bound = std::min(0.0, slow_start);
+          if (estimate < bound - kEps) return fail("hold", e, estimate, bound);
+          keep("hold", e, bound, estimate);
+          goto setup_rule;
+        }
+      }
+
       // hold slack: the guard at the fast corner, the start slack at the slow one
       if (e.hold_slack != kNone) {
         double before = pred.holdSlack(e.pin, e.scene);
@@ -655,6 +689,7 @@ struct Planner::Impl {
         if (before == kNone || e.hold_slack < before - kEps) keep("hold", e, bound, e.hold_slack);
       }
 
+    setup_rule:
       // setup slack: the start slack at the fast corner; the mode's WNS and the move's own floor at the slow one
       if (e.setup_slack != kNone) {
         double before = pred.setupSlack(e.pin, e.scene);
@@ -663,6 +698,7 @@ struct Planner::Impl {
         double bound = floor;
         if (slow) {
           if (hold_move) floor = before == kNone ? 0.0 : std::min(0.0, before);
+          else floor -= opt.setup_trade_ps;
           bound = std::max(start_wns[e.scene], floor);
         }
         if (before != kNone) bound = std::min(bound, before);
@@ -672,7 +708,7 @@ struct Planner::Impl {
     }
 
     c.tns_gain = slowTnsGain(p);
-    if (c.purpose == "setup" && c.tns_gain <= kEps) {
+    if (c.purpose == "setup" && c.tns_gain <= kEps && !c.enabling) {
       c.failed_rule = "tns";
       c.prediction.note = "slow-corner TNS does not rise (" + fixed(c.tns_gain, 3) + " ps)";
       return false;
@@ -1216,6 +1252,144 @@ struct Planner::Impl {
         accept(*best);
       }
     }
+  }
+
+  // Cells that drive a pin on a violating slow-corner setup path, with the worst endpoint
+  // that a listed path names through them
+  std::vector<std::pair<int, int>> coneCells() const {
+    std::vector<std::pair<int, int>> result;
+    std::set<int> seen;
+    Blockers ignored;
+    for (size_t p = 0; p < d.pins.size(); ++p) {
+      const Pin& pin = d.pins[p];
+      if (pin.cell < 0 || seen.count(pin.cell)) continue;
+      bool capture = pin.endpoint && d.cells[pin.cell].kind == "sequential";
+      if (pin.direction != "output" && !capture) continue;
+      double slack = worstSetup(static_cast<int>(p), true, nullptr);
+      if (slack == kNone || slack >= -kEps) continue;
+      if (!cellEditable(pin.cell, ignored)) continue;
+      seen.insert(pin.cell);
+      int target = static_cast<int>(p);
+      double worst = kNone;
+      for (int endpoint : pred.endpointsThrough(static_cast<int>(p))) {
+        double value = worstSetup(endpoint, true, nullptr);
+        if (value != kNone && (worst == kNone || value < worst)) {
+          worst = value;
+          target = endpoint;
+        }
+      }
+      result.push_back({pin.cell, target});
+    }
+    return result;
+  }
+
+  // Losses a judged move predicts at endpoints, each with what the endpoint may still lose: down
+  // to the floors of the acceptance rules, or for slow-corner hold to what the fast corner of
+  // the same mode may lose
+  void recordLosses(Candidate& c) const {
+    c.losses.clear();
+    c.allowances.clear();
+    for (const auto& e : c.prediction.effects) {
+      if (e.pin < 0 || e.pin >= static_cast<int>(d.pins.size()) || !d.pins[e.pin].endpoint) continue;
+      bool slow = d.scenes[e.scene].corner == Slow;
+      if (e.setup_slack != kNone) {
+        double before = pred.setupSlack(e.pin, e.scene);
+        if (before != kNone && e.setup_slack < before - kEps) {
+          double start_slack = startSetup(e.pin, e.scene);
+          double bound = start_slack == kNone ? 0.0 : std::min(0.0, start_slack);
+          if (slow) bound = std::max(start_wns[e.scene], bound - opt.setup_trade_ps);
+          bound = std::min(bound, before);
+          long long key = slackKey(e.pin, e.scene, true);
+          c.losses.push_back({key, before - e.setup_slack});
+          c.allowances[key] = before - bound;
+        }
+      }
+      if (e.hold_slack != kNone && !slow) {
+        double before = pred.holdSlack(e.pin, e.scene);
+        if (before != kNone && e.hold_slack < before - kEps) {
+          double allowance = std::max(0.0, before - std::min(opt.hold_guard_ps, before));
+          for (size_t s = 0; s < d.scenes.size(); ++s) {
+            if (fast_twin[s] != e.scene) continue;
+            double slow_start = startHold(e.pin, static_cast<int>(s)), fast_start = startHold(e.pin, e.scene);
+            if (slow_start == kNone || fast_start == kNone) continue;
+            double slow_room = (slow_start - std::min(0.0, slow_start)) / kSlowHoldRatio - (fast_start - before);
+            allowance = std::min(allowance, std::max(0.0, slow_room));
+          }
+          long long key = slackKey(e.pin, e.scene, false);
+          c.losses.push_back({key, before - e.hold_slack});
+          c.allowances[key] = allowance;
+        }
+      }
+    }
+  }
+
+  bool withinAllowance(const Candidate& c, const std::unordered_map<long long, double>& spent) const {
+    for (const auto& [key, loss] : c.losses) {
+      if (c.enabling && (key & 1)) continue;
+      auto found = spent.find(key);
+      double used = found == spent.end() ? 0.0 : found->second;
+      if (used + loss > c.allowances.at(key) + kEps) return false;
+    }
+    return true;
+  }
+
+  // Every cell on a violating slow-corner path is judged on the state the pass begins with: its
+  // faster Vt and its larger sizes, by the slow TNS they give. Moves with a gain go first, by
+  // gain, and then swaps without one, worst path first, because on paths that run side by side
+  // only the last swap shows the gain of them all. A swap toward a faster Vt slows nothing but
+  // its drivers, by its larger input capacitance, so its predicted setup losses are left to the
+  // check's re-time. Its hold losses, and every loss of a resize, are summed per endpoint
+  // against what the endpoint may lose, since judging each move again after the last commit
+  // would pile up the worst case of every committed move. Returns the moves taken.
+  int setupCone() {
+    auto cells = coneCells();
+    std::vector<Candidate> candidates;
+    Blockers blockers;
+    std::map<int, double> cell_slack;
+    for (const auto& [cell, target] : cells) {
+      size_t first = candidates.size();
+      vtCandidates(cell, true, "setup", target, candidates);
+      for (size_t i = first; i < candidates.size(); ++i) candidates[i].enabling = true;
+      sizeCandidates(cell, true, 2, "setup", target, candidates);
+      double worst = kNone;
+      for (int pin : d.cells[cell].pins) {
+        double slack = worstSetup(pin, true, nullptr);
+        if (slack != kNone && (worst == kNone || slack < worst)) worst = slack;
+      }
+      cell_slack[cell] = worst;
+    }
+
+    // rank
+    auto score = [](const Candidate& c) { return c.tns_gain * (c.area > kEps ? 0.5 : 1.0); };
+    std::vector<std::tuple<int, double, size_t>> order;
+    for (size_t i = 0; i < candidates.size(); ++i) {
+      Candidate& c = candidates[i];
+      if (!judge(c, blockers) || !(c.enabling || c.tns_gain >= kConeGain)) continue;
+      recordLosses(c);
+      if (c.tns_gain >= kConeGain)
+        order.push_back({0, -score(c), i});
+      else
+        order.push_back({1, cell_slack[c.cell], i});
+    }
+    std::sort(order.begin(), order.end());
+
+    // take, one move a cell
+    std::unordered_map<long long, double> spent;
+    std::set<int> changed;
+    int taken = 0;
+    for (const auto& [group, ranked, index] : order) {
+      Candidate& c = candidates[index];
+      if (changed.count(c.cell)) continue;
+      if (c.kind == "resize" && !sites.checkResize(c.cell, c.to->name).ok) continue;
+      if (!withinAllowance(c, spent)) continue;
+      for (const auto& [key, loss] : c.losses) spent[key] += loss;
+      accept(c);
+      changed.insert(c.cell);
+      ++taken;
+    }
+    log << "setup cone: " << cells.size() << " cells, " << candidates.size() << " candidates, " << order.size()
+        << " passed, " << taken << " accepted\n";
+    return taken;
   }
 
   void setupCandidates(const Path& path, int endpoint, Blockers& blockers, std::vector<Candidate>& out) {
@@ -1888,8 +2062,11 @@ PlanResult Planner::run() {
 
   step("prepare", [&] { plan.prepare(); });
   step("electrical", [&] { plan.electrical(); });
+  // The cone pass comes last, because it leaves a predicted state too pessimistic to judge
+  // other moves on. It keeps the hold fixes within their allowance.
   step("setup", [&] { plan.setup(); });
   step("hold", [&] { plan.hold(); });
+  step("setup cone", [&] { plan.setupCone(); });
 
   PlanResult result;
   step("report", [&] {

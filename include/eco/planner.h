@@ -28,6 +28,7 @@ struct PlanOptions {
   int spare_tracks = 2;
   std::vector<std::string> dont_use;  // glob patterns of masters never placed
   bool trace = false;                 // log every judged candidate
+  double setup_trade_ps = 5;          // slow setup an endpoint may lose below min(0, start), never below the start WNS
 };
 
 // One bound a change was accepted on. The check withdraws the change when the re-timed value of
