@@ -35,7 +35,7 @@ unit_tests(bad_snapshot.tcl unit 900
 unit_tests(edges.tcl unit 900
   edge_setup_swap arrival_side_gain two_clock_side)
 unit_tests(acceptance.tcl unit 900
-  cone_parallel cone_hold_budget setup_trade setup_trade_wns slow_hold_fast
+  cone_parallel cone_hold_budget cone_hold_pair setup_trade setup_trade_wns slow_hold_fast
   bad_trade_negative bad_trade_text bad_trade_file bad_trade_override)
 
 # Tcl layer tests on a routed block named by ECO_TEST_BLOCK

@@ -254,15 +254,17 @@ proc test_cone_parallel {} {
     check_wns_floor $view $dumps
 }
 
-proc test_cone_hold_budget {} {
+# Check the per-endpoint hold allowance of the cone pass on a case where
+# each of some swaps on the hold path of ff_h fits the allowance alone and
+# every pair of them exceeds it.
+proc check_cone_hold {case hold_cells singles pairs} {
     set endpoint ff_e/D
     set hold_endpoint ff_h/D
-    set hold_cells {b1 b2 b3}
-    set snapshot [build_snapshot cone_hold_budget]
+    set snapshot [build_snapshot $case]
     set view [load_snapshot $snapshot]
     set guard [option_value $view hold_guard_ps]
 
-    # check the case: each swap on the hold path fits the allowance and every pair exceeds it
+    # check the case in OpenSTA
     set allowance {}
     foreach scene [fast_scenes] {
         set start [start_slack $view $hold_endpoint hold $scene]
@@ -273,20 +275,9 @@ proc test_cone_hold_budget {} {
         set start [start_slack $view $endpoint setup $scene]
         check {$start < 0} "$endpoint fails setup in $scene ($start)"
     }
-    set singles {
-        b1_lvt {b1 BUFx2_ASAP7_75t_L}
-        b1_slvt {b1 BUFx2_ASAP7_75t_SL}
-        b2_slvt {b2 BUFx2_ASAP7_75t_SL}
-        b3_slvt {b3 BUFx2_ASAP7_75t_SL}
-    }
-    set pairs {
-        b1_lvt_b2 {b1 BUFx2_ASAP7_75t_L b2 BUFx2_ASAP7_75t_SL}
-        b1_lvt_b3 {b1 BUFx2_ASAP7_75t_L b3 BUFx2_ASAP7_75t_SL}
-        b2_b3 {b2 BUFx2_ASAP7_75t_SL b3 BUFx2_ASAP7_75t_SL}
-    }
-    foreach {set_name variants fits} [list singles $singles 1 pairs $pairs 0] {
+    foreach {variants fits} [list $singles 1 $pairs 0] {
         dict for {label swaps} $variants {
-            set dumps [retime_swaps cone_hold_budget $label $swaps]
+            set dumps [retime_swaps $case $label $swaps]
             foreach scene [fast_scenes] {
                 set start [start_slack $view $hold_endpoint hold $scene]
                 set after [dump_slack $dumps $scene $hold_endpoint hold]
@@ -306,12 +297,13 @@ proc test_cone_hold_budget {} {
     set changed [changed_cells $result $hold_cells]
     note "cells of the hold path changed by the plan: [expr {[dict size $changed] ? $changed : "none"}]"
     check {[dict size $changed] >= 1} "the cone pass takes a swap on the hold path of $hold_endpoint, since each fits alone"
-    check {[dict size $changed] <= 1} "the cone pass takes at most one of b1, b2 and b3, since every pair exceeds the allowance ([dict keys $changed])"
-    set branch [changed_cells $result {a1 a2 a3 a4 b4}]
+    check {[dict size $changed] <= 1} "the cone pass takes at most one of [join $hold_cells {, }], since every pair exceeds the allowance ([dict keys $changed])"
+    set others [lmap cell {a1 a2 a3 a4 b1 b4} {expr {$cell in $hold_cells ? [continue] : $cell}}]
+    set branch [changed_cells $result $others]
     note "other branch cells changed: [expr {[dict size $branch] ? $branch : "none"}]"
 
     # re-time the plan in OpenSTA
-    set dumps [retime_plan cone_hold_budget [file join [dict get $result plan_dir] changes.tcl] 0]
+    set dumps [retime_plan $case [file join [dict get $result plan_dir] changes.tcl] 0]
     foreach scene [fast_scenes] {
         set predicted [predicted_after [dict get $result predicted] $hold_endpoint hold $scene]
         set retimed [dump_slack $dumps $scene $hold_endpoint hold]
@@ -319,10 +311,31 @@ proc test_cone_hold_budget {} {
         check {[is_number $retimed] && $retimed >= $guard} "$hold_endpoint fast hold in $scene stays at or above the guard in OpenSTA ($retimed)"
     }
     foreach scene [slow_scenes] {
-        set retimed [dump_slack $dumps $scene $endpoint setup]
-        note "$endpoint setup in $scene: start [start_slack $view $endpoint setup $scene], OpenSTA $retimed"
+        note "$endpoint setup in $scene: start [start_slack $view $endpoint setup $scene], OpenSTA [dump_slack $dumps $scene $endpoint setup]"
     }
     check_wns_floor $view $dumps
+}
+
+proc test_cone_hold_budget {} {
+    check_cone_hold cone_hold_budget {b1 b2 b3} {
+        b1_lvt {b1 BUFx2_ASAP7_75t_L}
+        b1_slvt {b1 BUFx2_ASAP7_75t_SL}
+        b2_slvt {b2 BUFx2_ASAP7_75t_SL}
+        b3_slvt {b3 BUFx2_ASAP7_75t_SL}
+    } {
+        b1_lvt_b2 {b1 BUFx2_ASAP7_75t_L b2 BUFx2_ASAP7_75t_SL}
+        b1_lvt_b3 {b1 BUFx2_ASAP7_75t_L b3 BUFx2_ASAP7_75t_SL}
+        b2_b3 {b2 BUFx2_ASAP7_75t_SL b3 BUFx2_ASAP7_75t_SL}
+    }
+}
+
+proc test_cone_hold_pair {} {
+    check_cone_hold cone_hold_pair {b2 b3} {
+        b2_slvt {b2 BUFx2_ASAP7_75t_SL}
+        b3_slvt {b3 BUFx2_ASAP7_75t_SL}
+    } {
+        b2_b3 {b2 BUFx2_ASAP7_75t_SL b3 BUFx2_ASAP7_75t_SL}
+    }
 }
 
 # Setup trade allowance
