@@ -167,10 +167,7 @@ onwards. Later changes of the architecture add rows.
      - Export the latest arrival over all of a pin's paths as well, and let
        the walk lift a pin above the bound only where the two agree. Not yet
        made.
-     - unit case two_clock_side. It passes since the cone pass also swaps
-       the clkb path's register, which the endpoint phase never reached. The
-       optimistic walk itself is unchanged, so a case where the second
-       clock's path has no cell to swap would still fail.
+     - unit case two_clock_side, a listed miss until the fix is made
    * - E2
      - A NAND's side input is ranked by an NLDM estimate at the pin's worst
        transition (233.1 ps) where the listed path has 168.1 ps, so the

@@ -95,8 +95,9 @@ swap on one of several paths that run side by side gains nothing alone. The
 cone pass handles that. It judges every cell that drives a pin below zero
 slow-corner setup slack (its faster Vt variants and next two sizes) on the
 predicted state at the start of the pass, takes the moves that gain at least
-1 ps of slow TNS by gain, and then the Vt swaps that gain nothing alone,
-worst slack first. A cell takes one move. Moves are not judged again after
+1 ps of slow TNS by gain, and then the Vt swaps of logic cells that gain
+nothing alone, worst slack first. A register is swapped only for a gain of
+its own, because the SLVT DFFHQx4 has the longer setup time for a falling D. A cell takes one move. Moves are not judged again after
 each commit, because every commit adds the worst case of its prediction to
 the predicted state, and after a few hundred of them that state is far below
 the block's. Instead each move's fast-corner hold losses, and a resize's

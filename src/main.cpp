@@ -155,12 +155,13 @@ std::vector<std::string> tclList(const std::string& text, const std::string& whe
 
 // Options of the snapshot with the command line's overrides, checked by name and range
 PlanOptions planOptions(const Design& design, const std::vector<std::string>& overrides, int round) {
-  std::map<std::string, std::string> values;
+  std::map<std::string, std::string> values, source;
   for (const auto& entry : design.options) {
     if (entry.first == "design") continue;
     if (!kOptions.count(entry.first))
       throw InputError(design.folder + "/options.tsv: option '" + entry.first + "' is not known");
     values[entry.first] = entry.second;
+    source[entry.first] = design.folder + "/options.tsv";
   }
   for (const auto& text : overrides) {
     auto equals = text.find('=');
@@ -168,6 +169,7 @@ PlanOptions planOptions(const Design& design, const std::vector<std::string>& ov
     std::string name = text.substr(0, equals);
     if (!kOptions.count(name)) throw InputError("command line: option '" + name + "' is not known");
     values[name] = text.substr(equals + 1);
+    source[name] = "command line";
   }
   auto number = [&](const std::string& name, double fallback, double low) {
     auto found = values.find(name);
@@ -175,7 +177,7 @@ PlanOptions planOptions(const Design& design, const std::vector<std::string>& ov
     char* end = nullptr;
     double value = std::strtod(found->second.c_str(), &end);
     if (found->second.empty() || *end != '\0' || !std::isfinite(value) || value < low)
-      throw InputError("option " + name + ": '" + found->second + "' is not a number of at least " +
+      throw InputError(source[name] + ": option " + name + ": '" + found->second + "' is not a number of at least " +
                        std::to_string(low));
     return value;
   };
@@ -185,13 +187,13 @@ PlanOptions planOptions(const Design& design, const std::vector<std::string>& ov
   options.area_budget_pct = number("area_budget_pct", options.area_budget_pct, 0);
   options.search_radius_um = number("search_radius_um", options.search_radius_um, 0);
   double spare = number("spare_tracks", options.spare_tracks, 0);
-  if (spare != std::floor(spare)) throw InputError("option spare_tracks: must be a whole number of tracks");
+  if (spare != std::floor(spare)) throw InputError(source["spare_tracks"] + ": option spare_tracks: must be a whole number of tracks");
   options.spare_tracks = static_cast<int>(spare);
   options.setup_trade_ps = number("setup_trade_ps", options.setup_trade_ps, 0);
   number("max_paths", 0, 0);
   if (values.count("dont_use")) options.dont_use = tclList(values["dont_use"], "option dont_use");
   double trace = number("trace", 0, 0);
-  if (trace != 0 && trace != 1) throw InputError("option trace: must be 0 or 1");
+  if (trace != 0 && trace != 1) throw InputError(source["trace"] + ": option trace: must be 0 or 1");
   options.trace = trace == 1;
   return options;
 }

@@ -1335,13 +1335,15 @@ struct Planner::Impl {
 
   // Every cell on a violating slow-corner path is judged on the state the pass begins with: its
   // faster Vt and its larger sizes, by the slow TNS they give. Moves with a gain go first, by
-  // gain, and then swaps without one, worst path first, because on paths that run side by side
-  // only the last swap shows the gain of them all. A swap toward a faster Vt slows nothing but
-  // its drivers, by its larger input capacitance, so its predicted setup losses are left to the
-  // check's re-time. Its hold losses, and every loss of a resize, are summed per endpoint
+  // gain, and then Vt swaps of logic cells without a gain of their own, worst path first,
+  // because on paths that run side by side only the last swap shows the gain of them all. Such
+  // a swap slows nothing but its drivers, by its larger input capacitance, so its predicted
+  // setup losses are left to the check's re-time. Its hold losses, and every loss of a resize, are summed per endpoint
   // against what the endpoint may lose, since judging each move again after the last commit
   // would pile up the worst case of every committed move. Returns the moves taken.
   int setupCone() {
+    // the cone waives the TNS rule, so earlier refusals do not hold here
+    refused.clear();
     auto cells = coneCells();
     std::vector<Candidate> candidates;
     Blockers blockers;
@@ -1349,7 +1351,9 @@ struct Planner::Impl {
     for (const auto& [cell, target] : cells) {
       size_t first = candidates.size();
       vtCandidates(cell, true, "setup", target, candidates);
-      for (size_t i = first; i < candidates.size(); ++i) candidates[i].enabling = true;
+      // A faster register can have the longer setup time, so it must show its own gain
+      for (size_t i = first; i < candidates.size(); ++i)
+        candidates[i].enabling = d.cells[cell].kind == "logic";
       sizeCandidates(cell, true, 2, "setup", target, candidates);
       double worst = kNone;
       for (int pin : d.cells[cell].pins) {
@@ -1381,6 +1385,7 @@ struct Planner::Impl {
       Candidate& c = candidates[index];
       if (changed.count(c.cell)) continue;
       if (c.kind == "resize" && !sites.checkResize(c.cell, c.to->name).ok) continue;
+      if (c.area > kEps && spent_before + added + c.area > budget + kEps) continue;
       if (!withinAllowance(c, spent)) continue;
       for (const auto& [key, loss] : c.losses) spent[key] += loss;
       accept(c);
