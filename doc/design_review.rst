@@ -200,3 +200,75 @@ onwards. Later changes of the architecture add rows.
        them, and eight bad-snapshot cases refuse broken columns.
      - unit cases bad_edge_worst to bad_arrival_scene_missing,
        edge_setup_swap and arrival_side_gain
+   * - E5
+     - The cone pass, the setup trade allowance and slow-corner hold judged
+       through the fast corner were reviewed as a change of the
+       architecture. Seven cells on a violating slow path also carry a short
+       path into ff_e/D whose fast hold is 15.50 ps, while the endpoint's
+       worst fast hold (6.47 ps) comes from another path. Each swap alone
+       shortens the short path by 2.9 to 4.8 ps, less than the 9.03 ps gap,
+       so each is predicted at no loss, nothing is summed and no bound is
+       recorded. Together they take ff_e/D to -7.63 ps fast hold in OpenSTA,
+       and the check withdraws nothing.
+     - serious; fatal to the hold bar in the last round, where no later
+       round's hold phase runs
+     - Open. Sum path losses rather than endpoint slack changes, or record a
+       fast-hold bound wherever the summed loss of the cone's moves on a
+       cell's fan-out could reach the guard.
+     - unit case cone_hold_budget, a listed miss
+   * - E6
+     - A swap that gains nothing alone is taken even where its prediction
+       loses TNS, and its setup losses are not summed. Four INVx8 swaps that
+       share a weak driver, whose side-by-side partners cannot be swapped,
+       lose 13.68 ps of slow TNS in OpenSTA with no endpoint gaining. Where
+       the walk stops at safe slack no bound is recorded, so the check keeps
+       eight upstream swaps that take q_o from +0.50 to -2.87 ps.
+     - serious for the TNS bar
+     - Open. Judge the swaps into one reconvergent gate as a group and take
+       the group only if its joint prediction raises TNS. On the full-size
+       start the swaps gain jointly: without them OpenSTA gives func.slow
+       TNS -6,470.8 ps, with them -4,677.3 ps.
+     - not yet covered
+   * - E7
+     - At ff_e/D the fast corner binds on one path (6.50 ps) and the slow
+       corner on another (+4.00 ps), with the capture clock 106.88 ps later
+       at the slow corner. A swap on the slow-binding path leaves fast hold
+       unchanged, so the estimate keeps 4.00 ps, but OpenSTA gives -7.48 ps.
+       The factor of three also fails per arc: INVx4/A fall RVT to LVT costs
+       7.29 ps at SS against 2.16 ps at FF (3.37 times) with slow
+       transitions twice the fast ones. The check then withdraws every change
+       with a slow-hold bound there, 16 of them.
+     - serious where the slow corner binds hold at the start
+     - Open. Use the fast-corner estimate only where the worst hold path is
+       the same at both corners, and take the ratio per arc from the SS and
+       FF tables. On the full-size start slow hold has 4.8 ps or more at
+       every endpoint and the check re-times it.
+     - not yet covered
+   * - E8
+     - Four BUFx3 resizes each fit an unspent area budget of 0.04 um2 when
+       judged, and the cone took all four (0.06 um2).
+     - serious for the area bar where the cone resizes
+     - The cone checks the budget again when it takes a move.
+     - review case; not yet a unit case
+   * - E9
+     - The setup phase refused a swap for the TNS rule, and the cone, which
+       waives that rule, refused it again from the cache of refusals.
+     - minor
+     - The cone clears the cache before it judges.
+     - unit case cone_parallel
+   * - E10
+     - The plan's report rows come from the predicted state after the cone,
+       which is far below the block: the full-size round-one plan reported
+       390 SRAM pins per scene as hold violations (-55.22 ps) that OpenSTA
+       shows at +20.36 ps or more, with reason no_legal_move.
+     - serious for the report, whose reasons must be true
+     - Open. Build the plan's report from the state at the start of the
+       cone pass plus the per-endpoint sums. The delivered report takes its
+       rows from the routed re-time, so only the reasons are affected.
+     - full-size round-one plan
+   * - E11
+     - The full-size round-one plan took 8 minutes 27 s and 7.3 GB, 314 s of
+       it in the cone pass, against the plan's 2 minutes for the engine.
+     - minor, run time is an aim
+     - Open.
+     - full-size run record

@@ -110,8 +110,8 @@ bound the block breaks.
 The predicted figures of a plan with a large cone pass are therefore far
 below what the check's re-time finds. On the full-size memory controller's
 start, a round-one plan took 5,226 cone moves and predicted a slow TNS of
--29,440 ps per mode, where OpenSTA gave -3,318 ps with the same Vt swaps
-(runs/memctl-tool, section Cone pass).
+-29,440 ps per mode, where OpenSTA gave -4,677 ps with the plan's cell swaps
+(runs/memctl-cone, section Cone pass).
 
 Moves
 -----
