@@ -58,6 +58,7 @@ constexpr int kSetupTries = 8;      // accepted moves per setup endpoint
 constexpr int kSetupCells = 8;      // cells of a path tried per setup move, by arc delay
 constexpr int kElectricalTries = 4;
 constexpr double kConeGain = 1.0;
+constexpr double kConeHoldMargin = 30.0;  // ps of fast hold above the guard, about six swaps on one short path
 constexpr double kSlowHoldRatio = 3.0;  // slow-corner delay change per ps at the fast corner, derates included   // ps of slow TNS, both modes, that a cone move must give
 constexpr int kHoldTries = 4;
 constexpr int kMaxChain = 8;        // delay cells in one insertion
@@ -1351,9 +1352,16 @@ struct Planner::Impl {
     for (const auto& [cell, target] : cells) {
       size_t first = candidates.size();
       vtCandidates(cell, true, "setup", target, candidates);
-      // A faster register can have the longer setup time, so it must show its own gain
-      for (size_t i = first; i < candidates.size(); ++i)
-        candidates[i].enabling = d.cells[cell].kind == "logic";
+      // A faster register can have the longer setup time, so it must show its own gain. A swap
+      // without a gain is summed at no endpoint, so it stays off cells that carry a short path.
+      double hold = kNone;
+      for (int pin : d.cells[cell].pins)
+        for (int scene : fast_scenes) {
+          double slack = pred.holdSlack(pin, scene);
+          if (slack != kNone && (hold == kNone || slack < hold)) hold = slack;
+        }
+      bool enabling = d.cells[cell].kind == "logic" && (hold == kNone || hold >= opt.hold_guard_ps + kConeHoldMargin);
+      for (size_t i = first; i < candidates.size(); ++i) candidates[i].enabling = enabling;
       sizeCandidates(cell, true, 2, "setup", target, candidates);
       double worst = kNone;
       for (int pin : d.cells[cell].pins) {

@@ -45,14 +45,17 @@ unit_tests(block.tcl block 2400
 unit_tests(block_options.tcl block 2400
   block_bad_trade_negative block_bad_trade_text block_trade_good)
 
-# Listed misses: a test named in known_misses.tsv is expected to fail, so
-# ctest fails as soon as it passes and the list must be brought up to date.
+# Listed misses: a test named in known_misses.tsv is expected to fail on its
+# checks, so ctest fails as soon as it passes and the list must be brought up
+# to date. A listed test that cannot run (an abort or a script error) fails too.
 file(STRINGS ${CMAKE_CURRENT_SOURCE_DIR}/known_misses.tsv known_miss_lines REGEX "^[^#]")
 foreach(line ${known_miss_lines})
   string(REGEX MATCH "^[^\t]+" name "${line}")
   if(NOT TEST ${name})
     message(FATAL_ERROR "known_misses.tsv names ${name}, which is no test")
   endif()
-  set_tests_properties(${name} PROPERTIES WILL_FAIL TRUE)
+  set_tests_properties(${name} PROPERTIES
+    PASS_REGULAR_EXPRESSION "FAIL  ${name} \\([0-9]+ failed checks"
+    FAIL_REGULAR_EXPRESSION "  ABORT  ")
   message(STATUS "unit test ${name} is a listed miss")
 endforeach()

@@ -58,9 +58,9 @@ proc unit_test {name body} {
     set started [clock milliseconds]
     if {[catch {uplevel #0 $body} message options]} {
         if {[dict get $options -errorcode] eq {UNIT ABORT}} {
-            puts "  FAIL  $message"
+            puts "  ABORT  $message"
         } else {
-            puts "  FAIL  test script error: $message"
+            puts "  ABORT  test script error: $message"
             puts [dict get $options -errorinfo]
         }
         lappend ::failures $message

@@ -177,8 +177,9 @@ proc test_a3_dependants {} {
             }
         }
     }
+    check {[dict size $dependants] > 0} "the plan makes a dependent pair, so that withdrawal can be tested"
     if {[dict size $dependants] == 0} {
-        abort "the plan made no dependent pair, so withdrawal cannot be tested"
+        return
     }
     set first [lindex [dict keys $dependants] 0]
     set withdrawn [list $first]
