@@ -212,10 +212,13 @@ onwards. Later changes of the architecture add rows.
        and the check withdraws nothing.
      - serious; fatal to the hold bar in the last round, where no later
        round's hold phase runs
-     - Open. Sum path losses rather than endpoint slack changes, or record a
-       fast-hold bound wherever the summed loss of the cone's moves on a
-       cell's fan-out could reach the guard.
-     - unit case cone_hold_budget, a listed miss
+     - In part. A swap without a gain of its own is taken only on a cell
+       whose pins have at least 30 ps of fast hold above the guard, room for
+       about six such swaps on one short path; on the full-size start 436 of
+       the 8,897 cells on violating paths have less. Summing path losses
+       rather than endpoint slack changes is not yet made.
+     - unit case cone_hold_budget, a listed miss (two swaps with a gain of
+       their own); the review's seven-cell case is not yet a unit case
    * - E6
      - A swap that gains nothing alone is taken even where its prediction
        loses TNS, and its setup losses are not summed. Four INVx8 swaps that
