@@ -54,7 +54,8 @@ Commands
      - loads, checks and repairs the block in at most N rounds (default 3),
        and writes ``DIR/final``
    * - ``elster-eco export BLOCK --out DIR``
-     - loads and checks the block and writes one snapshot
+     - loads and checks the block and writes one snapshot to
+       ``DIR/snapshot``
    * - ``elster-eco replay BLOCK CHANGES --out DIR``
      - sources a change list on the block's DEF and writes DEF, Verilog and
        ``placement.tsv`` without routing

@@ -11,6 +11,7 @@ namespace eval eco {
         spare_tracks 2
         max_paths 20000
         dont_use {}
+        setup_trade_ps 5
         trace 0
     }
 }

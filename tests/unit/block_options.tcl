@@ -103,7 +103,7 @@ proc test_block_trade_good {} {
         note "export: $text"
     }
     check {$code == 0} "export exits with code 0 (got $code)"
-    set options [file join $out options.tsv]
+    set options [file join $out snapshot options.tsv]
     if {![file exists $options]} {
         abort "export wrote no options.tsv"
     }
