@@ -2,13 +2,16 @@
 
 JUDGE := tcl/baseline/judge.sh
 JUDGE_CORES ?= 8
+# JUDGE_ARGS=--keep-baselines judges a new tool build against the rerun and
+# stock repair already made for this start
+JUDGE_ARGS ?=
 
 .PHONY: memctl memctl-small-judge replay-compare-test
 
 # Full-size judge, outside CI
 memctl: engine memctl-start
 	$(JUDGE) --start $(BUILD)/memctl/start --top memctl --design tests/cases/memctl/design.json \
-	    --out $(BUILD)/memctl/judge --cores $(JUDGE_CORES)
+	    --out $(BUILD)/memctl/judge --cores $(JUDGE_CORES) $(JUDGE_ARGS)
 
 # Reduced judge for CI. DRC takes about five minutes a result here, so it is
 # left out and the table says so.

@@ -3,12 +3,12 @@
 set -uo pipefail
 
 usage() {
-    echo "usage: judge.sh --start DIR --top TOP --design JSON --out DIR [--cores N] [--rounds N] [--no-drc]" >&2
+    echo "usage: judge.sh --start DIR --top TOP --design JSON --out DIR [--cores N] [--rounds N] [--no-drc] [--keep-baselines]" >&2
     exit 2
 }
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-start="" top="" design="" out="" cores=8 rounds=3 drc=1
+start="" top="" design="" out="" cores=8 rounds=3 drc=1 keep=0
 while [ $# -gt 0 ]; do
     case "$1" in
         --start) start=$(realpath "$2"); shift 2 ;;
@@ -18,6 +18,7 @@ while [ $# -gt 0 ]; do
         --cores) cores="$2"; shift 2 ;;
         --rounds) rounds="$2"; shift 2 ;;
         --no-drc) drc=0; shift ;;
+        --keep-baselines) keep=1; shift ;;
         *) usage ;;
     esac
 done
@@ -183,12 +184,20 @@ signoff_files=("$root/signoff" "$design")
 # Make the three results: the no-edit rerun, the stock repair and the tool's
 say "making the results"
 mkdir -p "$out/rerun" "$out/stock" "$out/eco"
-stage rerun "$start" "${layer[@]}" "$baseline/noedit.tcl" -- rerun
-stage stock "$start" "${layer[@]}" "$baseline/stock_repair.tcl" "$half" -- stock &
-stock_job=$!
+# With --keep-baselines the rerun and the stock repair already in --out stand
+# for this start even where the Tcl layer has changed since they were made.
+if [ $keep = 1 ] && [ -f "$stamps/rerun.hash" ] && [ -f "$stamps/stock.hash" ]; then
+    say "rerun and stock kept from the earlier run in $out (--keep-baselines), not rebuilt"
+    stock_job=
+else
+    [ $keep = 1 ] && say "--keep-baselines: $out has no finished rerun and stock, so both are made"
+    stage rerun "$start" "${layer[@]}" "$baseline/noedit.tcl" -- rerun
+    stage stock "$start" "${layer[@]}" "$baseline/stock_repair.tcl" "$half" -- stock &
+    stock_job=$!
+fi
 stage eco "$start" "${tool_files[@]}" "$rounds" "$half" -- eco &
 eco_job=$!
-wait $stock_job
+[ -n "$stock_job" ] && wait $stock_job
 wait $eco_job
 declare -A results=([start]=$start [rerun]=$out/rerun/result [stock]=$out/stock/result [eco]=$out/eco/run/final)
 
