@@ -1353,11 +1353,12 @@ struct Planner::Impl {
       size_t first = candidates.size();
       vtCandidates(cell, true, "setup", target, candidates);
       // A faster register can have the longer setup time, so it must show its own gain. A swap
-      // without a gain is summed at no endpoint, so it stays off cells that carry a short path.
+      // without a gain is summed at no endpoint, so it stays off cells that carry a short path
+      // in the snapshot's own timing.
       double hold = kNone;
       for (int pin : d.cells[cell].pins)
         for (int scene : fast_scenes) {
-          double slack = pred.holdSlack(pin, scene);
+          double slack = d.pins[pin].hold_slack[scene];
           if (slack != kNone && (hold == kNone || slack < hold)) hold = slack;
         }
       bool enabling = d.cells[cell].kind == "logic" && (hold == kNone || hold >= opt.hold_guard_ps + kConeHoldMargin);
