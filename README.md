@@ -56,7 +56,7 @@ Other targets:
 | `make model` | the Murphi models of the scheduler's ordering (outside CI) |
 | `make memctl-start` | the full-size memory controller through the stock flow, into `build/memctl/start/` |
 | `make memctl-small-start` | the reduced configuration, into `build/memctl-small/start/` |
-| `make memctl` | the full-size judging run: start, no-edit rerun, stock repair and the tool's result, each judged, with the bar table |
+| `make memctl` | the full-size judging run: start, no-edit rerun, stock repair and the tool's result, each judged, with the bar table; `JUDGE_ARGS=--keep-baselines` keeps the rerun and stock repair already made |
 | `make faults` | the planted faults |
 
 ## Running the tool
@@ -72,28 +72,22 @@ Other targets:
 ## Status
 
 Figures come from the runs named in each row. The CI figures are from a run
-of `.ci/run` on a clean clone of commit 34ec204 (1,186 s), which passed every
-stage but the smoke test: with the full-size period of 1,000 ps in
-`design.json`, the testbench ran its reg_reset case with the PHY clock at its
-old default of 0.4 ns, 2.5 times the core clock, and that case failed
-(known issue 19). The next commit gave the testbench the constraints' clock
-ratios as defaults, and the smoke test then passed 24 of 24 runs on this
-machine. The same CI run had 34 of 34 unit tests (two listed misses
-inverted), 8 block tests, 45 Tcl-layer checks, 3 of 3 planted faults caught,
-both freezes and the reduced judge with its two listed misses. The first release's bars are judged on the full-size memory
-controller (runs/memctl-tool): every bar is met there except the setup TNS
-cut (known issue 1).
+of `.ci/run` on a clean clone of commit da405dc, made on this machine while a
+full-size run used half its cores (see the CI row). The first release's bars
+are judged on the full-size memory controller (runs/memctl-cone): every bar
+is met there except the setup TNS cut, which is 65.3% against 80% (known
+issue 1).
 
 | part | state |
 |---|---|
 | tool specification, snapshot, change list, report | written (doc/specification.rst); pins.tsv now also gives slack and arrival per edge |
 | Tcl layer: load with input checks, export, re-time, apply, held ECO route, extraction, driver, replay | built; on the reduced memory controller the export lies within 0.19 ps of the judge on every bar's endpoints (doc/export.rst) |
-| engine: Liberty, library, prediction, moves, acceptance rules, placement, check, report | built; 32 of 34 unit tests pass, and a3_dependants and two_clock_side are listed misses (known issues 3 and 5; run `build/unit-t4`) |
+| engine: Liberty, library, prediction, moves, cone pass, acceptance rules, placement, check, report | built; 44 of 44 unit tests pass with the listed misses failing on their checks, and a3_dependants, cone_hold_budget and two_clock_side are listed misses (known issues 3 and 5) |
 | memory controller RTL, smoke test, ordering models | built; 24 smoke runs pass, `make model` passes 12 of 12 checks |
 | reduced memory controller start | built at 650 ps and frozen; func slow WNS -43.3 ps (runs/memctl-small-start) |
-| tool on the reduced start, judged in CI | fast-corner hold violations 39 to 0, no slew or capacitance violation, slow setup TNS over both modes -3,954.5 to -2,039.1 ps (48.4% cut, bar 80%), WNS -43.3 to -34.5 ps, area +1.2%, replay equal, signoff placement, routing, frozen and equiv pass (CI run above, and the same figures in the run of 64b99d8) |
+| tool on the reduced start, judged in CI | fast-corner hold violations 39 to 0, no slew or capacitance violation, slow setup TNS over both modes -3,954.5 to -2,117.7 ps (46.4% cut, bar 80%), WNS -43.3 to -34.5 ps, area +1.2%, replay equal, signoff placement, routing, frozen and equiv pass (run of the engine of d851ea9 by the reduced judge, build/s7/small-judge) |
 | full-size memory controller start | built at 1,000 ps and frozen; func.slow WNS -64.2 ps (6.4%), TNS -9,188 ps per mode over 339 endpoints, coremux.fast hold -11.0 ps over 26 endpoints, 50,920 cells (runs/memctl-start) |
-| full-size baselines and tool run | tool, 3 rounds, judged: coremux.fast hold violations 26 to 0, no slew or capacitance violation, slow setup TNS over both modes -18,376.0 to -16,496.5 ps (10.2% cut, bar 80%), WNS -64.2 to -63.0 ps, area +0.03%, signoff placement, routing, frozen, equiv and drc pass, 2,661 s; no-edit rerun judged equal to the start; stock post-route repair: hold fixed, slow TNS -35,639.4 ps, WNS -112.1 ps, frozen fails (runs/memctl-tool) |
+| full-size baselines and tool run | tool with the cone pass (engine of dacf19d), 3 rounds, round 2 delivered, judged: coremux.fast hold violations 26 to 0, no slew or capacitance violation, slow setup TNS over both modes -18,376.0 to -6,380.0 ps (65.3% cut, bar 80%), WNS -64.2 to -45.1 ps, area +0.04%, signoff placement, routing, frozen, equiv and drc pass, replay equal, 3,480 s (runs/memctl-cone); the earlier engine reached 10.2% (runs/memctl-tool); no-edit rerun judged equal to the start; stock post-route repair: hold fixed, slow TNS -35,639.4 ps, WNS -112.1 ps, frozen fails |
 | planted faults | 3 of 3 caught (engine, Tcl layer, constraints), 2 further rows judged equivalent (tests/faults/faults.tsv) |
 | CI | 1,159 s on a clean clone of 64b99d8 and 1,186 s on 34ec204, within the aim of about 20 minutes |
 | ECC test block | not started (second release) |
@@ -103,33 +97,38 @@ cut (known issue 1).
 Each entry gives what is missed or open, its best figure where there is
 one, and the cause as far as it is known.
 
-1. **Setup TNS cut on the full-size start is 10.2%, against the 80% bar**
-   (runs/memctl-tool: slow TNS over both modes -18,376.0 ps at the start and
-   -16,496.5 ps after three rounds; every other bar is met). The prediction
-   is close to the routed re-time there (round 1: -8,541.0 ps predicted,
-   -8,446.1 ps routed, func.slow), so the limit is the moves: 636 report
-   rows give `no_room`, because an upsizing may only grow into free sites
-   on its right and no start cell may move; no clone or split was accepted;
-   and the open-row registers that hold 222 of the 339 failing endpoints end
-   on a falling D, where an SLVT register has the longer setup time. The
-   1,040 ps trial with the engine before slack per edge reached 19.8% with
-   the same limits (runs/memctl-p1040-tool). Moves that could reach the bar
-   (moving neighbours to make room, clones placed beside their original,
-   repeaters on long nets) are not built.
-2. **Setup TNS cut on the reduced start is 48.4%, against the 80% bar**
-   (CI run above: slow TNS over both modes -3,954.5 ps at the start,
-   -2,039.1 ps for elster-eco, -3,674.7 ps for the stock post-route repair).
-   Every endpoint left starts at one SRAM read port and runs through the
-   SECDED syndrome and correction logic. The flow had already made most cells
-   on those paths SLVT, upsizing finds no free sites on the right of the
-   cells, and the register `count_uncorrectable[0]` that bounds many
-   candidates has no move left. Three attempts so far: the acceptance rules
-   and moves as planned (42.2%), slack per edge in the snapshot (41.9%), and
-   prediction by arrival (48.4%). A more exact clone and split model, checked
-   against the timer on 20 single changes, planned worse (-2,343.8 ps),
-   because one split whose gain came only from the reroute was then refused.
-   The bar is a listed miss of the reduced judge in CI
-   (tests/cases/memctl/small_misses.tsv).
+1. **Setup TNS cut on the full-size start is 65.3%, against the 80% bar**
+   (runs/memctl-cone: slow TNS over both modes -18,376.0 ps at the start and
+   -6,380.0 ps after round 2 of 3; every other bar is met). Three attempts:
+   the moves and acceptance rules as planned (10.2%, runs/memctl-tool), the
+   same with slack per edge and prediction by arrival (19.8% on the 1,040 ps
+   trial, runs/memctl-p1040-tool), and the cone pass (65.3%). The 240
+   endpoints left all report `no_room`: most cells on their paths are SLVT
+   after round 2, an upsizing may only grow into free sites on its right
+   since no start cell may move, and the scheduler region is dense. Round 3
+   lost 162.6 ps per mode with 211 cone moves, which review finding E6
+   explains, so more rounds of the same moves do not help. The engine was
+   changed after this run (registers take a cone swap only for a gain of
+   their own, a 30 ps fast-hold margin for swaps without a gain, the area
+   budget checked when the cone takes a move), and its round-one plan gives
+   the same OpenSTA figure as this run's (-4,677.9 against -4,677.3 ps per
+   mode). Moves that could reach the bar (moving neighbours to make room,
+   clones placed beside their original, repeaters on long nets) are not
+   built.
+2. **Setup TNS cut on the reduced start is 46.4%, against the 80% bar**
+   (slow TNS over both modes -3,954.5 ps at the start, -2,117.7 ps for
+   elster-eco, -3,674.7 ps for the stock post-route repair). Every endpoint
+   left starts at one SRAM read port and runs through the SECDED syndrome
+   and correction logic. The flow had already made most cells on those paths
+   SLVT, upsizing finds no free sites on the right of the cells, and the
+   register `count_uncorrectable[0]` that bounds many candidates has no move
+   left. Four attempts so far: the acceptance rules and moves as planned
+   (42.2%), slack per edge in the snapshot (41.9%), prediction by arrival
+   (48.4%), and the cone pass (46.4%, 2 points below the one before). A more
+   exact clone and split model, checked against the timer on 20 single
+   changes, planned worse (-2,343.8 ps), because one split whose gain came
+   only from the reroute was then refused. The bar is a listed miss of the
+   reduced judge in CI (tests/cases/memctl/small_misses.tsv).
 3. **a3_dependants fails and is a listed miss** (tests/unit/known_misses.tsv).
    The plan makes the slew split that the case needs, then reports the
    hold endpoint behind it as a hold-setup conflict with the setup room of the
@@ -142,15 +141,22 @@ one, and the cause as far as it is known.
 4. **DRC is left out of the reduced judge in CI**, because it takes about
    five minutes a result. It is a listed miss of that judge, and the
    full-size judge (`make memctl`) runs it.
-5. **The prediction by arrival has open review findings** (doc/design_review.rst):
-   where paths of two clocks meet, taking the higher of the walk and the
-   bound can be optimistic (E1, 18.6 ps in a constructed case), and a side
-   input ranked at the wrong transition can hide up to about 1.3 ps on the
-   full-size start (E2). The unit case two_clock_side shows E1 (+0.263 ps
-   predicted, -11.33 ps in OpenSTA) and is a listed miss. E3 (an endpoint
-   that only the bound lowered kept its old slack on commit) is fixed in the
-   engine after the full-size run's build. The new unit cases compare setup
-   only, and plans that add cells are not re-timed against OpenSTA in them.
+5. **Open review findings** (doc/design_review.rst). Where paths of two
+   clocks meet, taking the higher of the walk and the bound can be optimistic
+   (E1, 18.6 ps in a constructed case; unit case two_clock_side is a listed
+   miss), and a side input ranked at the wrong transition can hide up to
+   about 1.3 ps on the full-size start (E2). In the cone pass, swaps that
+   each leave a short path above the guard can together break fast hold
+   where no bound sees it, which the 30 ps margin covers only in part (E5;
+   unit case cone_hold_budget, with two swaps that each have a gain, is a
+   listed miss); swaps without a gain can lose TNS that the check keeps
+   (E6); the factor of three between slow and fast hold loss fails where the
+   slow corner binds on another path or an arc's ratio is higher, down to
+   -7.48 ps slow hold in a constructed case (E7); the plan's report after a
+   large cone pass gives false hold rows and reasons (E10: 390 SRAM pins per
+   scene at -55 ps, where OpenSTA gives +20 ps or more); and the plan takes
+   up to 390 s and 7.3 GB at full size against the 2 minutes of the plan
+   (E11). E8 and E9 are fixed.
 6. **The reduced and full-size starts have no slew or capacitance
    violation**, so the electrical moves are exercised only by unit tests, not
    at block level.
@@ -165,7 +171,9 @@ one, and the cause as far as it is known.
    of the judge on the reduced start (doc/export.rst).
 9. **Memory**: the tool's two OpenROAD sessions at full size peaked at about
    21 GB together, over the 20 GB budget, and the stock repair's detailed
-   route alone took 18 GB (runs/memctl-p1040-tool).
+   route alone took 18 GB (runs/memctl-p1040-tool). With the cone pass the
+   export session peaks at 10.4 GB and the engine's plan at 7.3 GB, which
+   run at the same time; the total was not measured (runs/memctl-cone).
 10. **The re-time of the check step** (SPEF on untouched nets, an estimate
     on edited ones) differed from the routed re-time by up to 18.7 ps on a
     clone's loads on the reduced start.
@@ -190,11 +198,26 @@ one, and the cause as far as it is known.
     and passed in every other run.
 18. **The full-size judge takes 2.3 hours** (8,231 s at 12 cores), most of
     it the stock repair (6,372 s, whose `repair_timing` repairs every
-    violating endpoint) and four signoff runs of about 1,200 s each.
+    violating endpoint) and four signoff runs of about 1,200 s each. A
+    change of the Tcl layer rebuilds the rerun and the stock repair, so a
+    new tool build is judged with `JUDGE_ARGS=--keep-baselines`, which keeps
+    the ones already made for the start and says so.
 19. **The testbench's reg_reset case fails at uneven clock ratios.** With
     the core clock at 1.0 ns and the PHY clock at 0.4 ns, the shortest tRCD
     and tRP seen after a register-bus reset were 5 and 5 PHY cycles against
-    the 4 and 4 programmed, and the case checks for the exact minimum
-    (CI run above). At the constraints' ratios (PHY equal to core, register
+    the 4 and 4 programmed, and the case checks for the exact minimum (CI
+    run of 34ec204). At the constraints' ratios (PHY equal to core, register
     bus twice the core period) it passes. Whether the RTL or the case's
     expectation of reaching the exact minimum is at fault was not examined.
+20. **The cone pass leaves its predicted state far below the block.** Moves
+    are not judged again after each commit, so the round-one plan at full
+    size predicts -29,440 ps per mode where OpenSTA gives -4,677 ps for its
+    swaps. The endpoint phase and the hold phase therefore run before it,
+    the plan's predicted figures after a cone pass mean little, and the
+    check's re-time is what the round is judged by (doc/engine.rst, Order of
+    work).
+21. **The unit harness's own rule checks predate the trade allowance and
+    the slow-hold rule**: it holds slow setup at the smaller of zero and the
+    start slack and judges slow hold by the slow figure alone, so a case
+    whose plan uses the 5 ps trade fails there. The acceptance cases judge
+    those two rules themselves.
