@@ -83,29 +83,6 @@ proc write_block {lines} {
     return $path
 }
 
-# Run export on a block and check it is refused with the file and object named.
-proc expect_refusal {block file object} {
-    if {![file executable $::eco_command]} {
-        abort "elster-eco command not found at $::eco_command"
-    }
-    set out [file join [file dirname $block] export]
-    note "running elster-eco export [file tail $block]"
-    lassign [run_command 1800 $::eco_command export $block --out $out] code output
-    write_text [file join [file dirname $block] export.out] $output
-    foreach text [lrange [split [string trim $output] "\n"] end-2 end] {
-        note "export: $text"
-    }
-    set message $output
-    if {[file exists [file join $out error.txt]]} {
-        append message "\n" [read_text [file join $out error.txt]]
-    }
-    check {$code == 2} "export exits with code 2 (got $code)"
-    check {[string first [file tail $file] $message] >= 0} "the message names the file [file tail $file]"
-    check {[string first $object $message] >= 0} "the message names $object"
-    set written [expr {[file isdirectory $out] ? [glob -nocomplain -tails -directory $out *] : {}}]
-    check {[llength [lsearch -all -inline -not $written error.txt]] == 0} "the output folder holds no snapshot ([join $written])"
-}
-
 proc test_block_good {} {
     set lines [block_lines [test_block]]
     set block [write_block $lines]

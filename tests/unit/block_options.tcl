@@ -55,53 +55,20 @@ proc block_with_option {name value} {
     return $path
 }
 
-# Run export on a block and check it is refused with the option named.
-proc expect_option_refusal {block name} {
-    if {![file executable $::eco_command]} {
-        abort "elster-eco command not found at $::eco_command"
-    }
-    set out [file join [file dirname $block] export]
-    note "running elster-eco export [file tail $block]"
-    lassign [run_command 1800 $::eco_command export $block --out $out] code output
-    write_text [file join [file dirname $block] export.out] $output
-    foreach text [lrange [split [string trim $output] "\n"] end-2 end] {
-        note "export: $text"
-    }
-    set message $output
-    if {[file exists [file join $out error.txt]]} {
-        append message "\n" [read_text [file join $out error.txt]]
-    }
-    check {$code == 2} "export exits with code 2 (got $code)"
-    check {[string first $name $message] >= 0} "the message names $name"
-    if {[string match -nocase "*unknown option*" $message]} {
-        note "the option is refused as unknown, not for its value"
-    }
-    check {[string first [file tail $block] $message] >= 0} "the message names the block file [file tail $block]"
-    set written [expr {[file isdirectory $out] ? [glob -nocomplain -tails -directory $out *] : {}}]
-    check {[llength [lsearch -all -inline -not $written error.txt]] == 0} "the output folder holds no snapshot ([join $written])"
-}
-
 proc test_block_bad_trade_negative {} {
-    expect_option_refusal [block_with_option setup_trade_ps -2] setup_trade_ps
+    set block [block_with_option setup_trade_ps -2]
+    expect_refusal $block $block setup_trade_ps
 }
 
 proc test_block_bad_trade_text {} {
-    expect_option_refusal [block_with_option setup_trade_ps five] setup_trade_ps
+    set block [block_with_option setup_trade_ps five]
+    expect_refusal $block $block setup_trade_ps
 }
 
 # A valid value must pass through to the snapshot's options.tsv.
 proc test_block_trade_good {} {
     set block [block_with_option setup_trade_ps 3]
-    if {![file executable $::eco_command]} {
-        abort "elster-eco command not found at $::eco_command"
-    }
-    set out [file join [file dirname $block] export]
-    note "running elster-eco export [file tail $block]"
-    lassign [run_command 1800 $::eco_command export $block --out $out] code output
-    write_text [file join [file dirname $block] export.out] $output
-    foreach text [lrange [split [string trim $output] "\n"] end-2 end] {
-        note "export: $text"
-    }
+    lassign [run_export $block] code out message
     check {$code == 0} "export exits with code 0 (got $code)"
     set options [file join $out snapshot options.tsv]
     if {![file exists $options]} {

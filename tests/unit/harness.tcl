@@ -76,6 +76,37 @@ proc unit_test {name body} {
 
 # Commands
 
+# Run elster-eco export on a block into a folder beside it. Returns the exit
+# code, the folder and the output with error.txt appended.
+proc run_export {block} {
+    if {![file executable $::eco_command]} {
+        abort "elster-eco command not found at $::eco_command"
+    }
+    set out [file join [file dirname $block] export]
+    note "running elster-eco export [file tail $block]"
+    lassign [run_command 1800 $::eco_command export $block --out $out] code output
+    write_text [file join [file dirname $block] export.out] $output
+    foreach text [lrange [split [string trim $output] "\n"] end-2 end] {
+        note "export: $text"
+    }
+    set message $output
+    if {[file exists [file join $out error.txt]]} {
+        append message "\n" [read_text [file join $out error.txt]]
+    }
+    return [list $code $out $message]
+}
+
+# Check that export refused a block, named the file and the object, and wrote
+# no snapshot
+proc expect_refusal {block file object} {
+    lassign [run_export $block] code out message
+    check {$code == 2} "export exits with code 2 (got $code)"
+    check {[string first [file tail $file] $message] >= 0} "the message names the file [file tail $file]"
+    check {[string first $object $message] >= 0} "the message names $object"
+    set written [expr {[file isdirectory $out] ? [glob -nocomplain -tails -directory $out *] : {}}]
+    check {[llength [lsearch -all -inline -not $written error.txt]] == 0} "the output folder holds no snapshot ([join $written])"
+}
+
 # Run a program with a time limit and return its exit code and output.
 proc run_command {seconds args} {
     set log [file join $::unit_build .command.[pid].log]
