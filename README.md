@@ -109,9 +109,12 @@ one, and the cause as far as it is known.
    endpoints left all report `no_room`: most cells on their paths are SLVT
    after round 2, an upsizing may only grow into free sites on its right
    since no start cell may move, and the scheduler region is dense. Round 3
-   lost 162.6 ps per mode with 211 cone moves, which review finding E6
-   explains, so more rounds of the same moves do not help. The engine was
-   changed after this run (registers take a cone swap only for a gain of
+   lost 162.6 ps per mode. Its 212 swaps and 13 upsizings gain 243.1 ps
+   per mode in an OpenSTA re-time on round 2's netlist and SPEF without
+   reroute, so the loss came with the ECO route and extraction of the 25
+   nets that the upsizings edited, which was not examined further. Had
+   round 3 kept its planned gain, the cut would be 67.9% (-5,893.8 ps over
+   both modes), still short of the bar. The engine was changed after this run (registers take a cone swap only for a gain of
    their own, a 30 ps fast-hold margin for swaps without a gain, the area
    budget checked when the cone takes a move), and its round-one plan gives
    the same OpenSTA figure as this run's (-4,677.9 against -4,677.3 ps per
@@ -224,3 +227,14 @@ one, and the cause as far as it is known.
     start slack and judges slow hold by the slow figure alone, so a case
     whose plan uses the 5 ps trade fails there. The acceptance cases judge
     those two rules themselves.
+22. **The engine as it stands (d851ea9 and later) has not run end to end
+    at full size.** The full-size figures come from the engine of dacf19d
+    (runs/memctl-cone). The later changes were run on the reduced start in
+    CI, and their round-one plan at full size was re-timed in OpenSTA only.
+    A second full-size run was started and was lost with its build folder
+    before its judge finished, and the full-size start has to be rebuilt
+    with `make memctl-start` (about 3.3 hours at 12 cores) before the next.
+23. **Round 3 at full size lost TNS in its ECO route** (known issue 1). The
+    check step's estimate on edited nets did not see the loss, so a round
+    whose upsizings reroute badly is found only after its route, and the
+    driver's pick of the best round is what keeps it out of the result.

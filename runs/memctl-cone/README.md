@@ -107,11 +107,24 @@ gets to about 59% in one round.
 The 240 endpoints left in the report all give `no_room`. Most cells on their
 paths are SLVT after round 2, so what is left needs upsizing, which may only
 grow into free sites on a cell's right, or cells added in the dense scheduler
-region. Round 3 lost 162.6 ps per mode and 5.9 ps of WNS with 211 cone moves.
-Review finding E6 (doc/design_review.rst) shows how swaps that gain nothing
-alone can lose TNS, and this engine also let registers take such swaps,
-where an SLVT register has the longer setup time for a falling D. The engine
-was changed after this run so that a register must show its own gain.
+region.
+
+Round 3 lost 162.6 ps per mode and 5.9 ps of WNS with 225 changes (212 Vt
+swaps and 13 in-place upsizings). The swaps did not lose it. An OpenSTA
+re-time of round 3's change list as `replace_cell` calls on round 2's routed
+netlist and SPEF, with no reroute, gave:
+
+| scene | setup TNS | WNS |
+|---|---|---|
+| func.slow, round 2 | -3190.0 | -45.1 |
+| func.slow, round 2 with round 3's 225 changes, no reroute | -2946.9 | -45.1 |
+| func.slow, round 3 routed and extracted | -3352.6 | -51.0 |
+
+The changes gained 243.1 ps per mode as planned, with hold unchanged, and the
+routed round is 405.7 ps worse than that. The loss therefore came with the
+ECO route and extraction of the 25 nets that the 13 upsizings edited. Which
+of those nets lost the time, and why the check step's estimate on them did
+not see it, was not examined. The re-time's log was not kept.
 
 ## Failed or not checked
 
@@ -121,4 +134,9 @@ was changed after this run so that a register must show its own gain.
   sees) did not occur here: every round's re-time and the judge show no
   hold violation.
 - The what-if re-times above used OpenSTA's `replace_cell` on the start's
-  netlist and SPEF, without the inserted cells and without rerouting.
+  netlist and SPEF (round one) or on round 2's (round 3), without the
+  inserted cells and without rerouting.
+- The engine of commit d851ea9, which adds the register gain rule, the
+  30 ps fast-hold margin and the area check in the cone pass, has not been
+  run end to end at full size. Its round-one plan was re-timed in OpenSTA
+  only (-4,677.9 ps per mode).
