@@ -72,8 +72,8 @@ Other targets:
 ## Status
 
 Figures come from the runs named in each row. The CI figures are from a run
-of `.ci/run` on a clean clone of commit da405dc (1,156 s), made on this
-machine while a full-size run used half its cores. It passed every stage: 44
+of `.ci/run` on a clean clone of commit 81c2272 (1,177 s), whose code is that
+of da405dc; a run on da405dc itself took 1,156 s. It passed every stage: 44
 of 44 unit tests (three listed misses failing on their checks), 11 block
 tests, 3 of 3 planted faults caught, both freezes, the smoke test and the
 reduced judge with its two listed misses. The first release's bars
@@ -92,7 +92,7 @@ issue 1).
 | full-size memory controller start | built at 1,000 ps and frozen; func.slow WNS -64.2 ps (6.4%), TNS -9,188 ps per mode over 339 endpoints, coremux.fast hold -11.0 ps over 26 endpoints, 50,920 cells (runs/memctl-start) |
 | full-size baselines and tool run | tool with the cone pass (engine of dacf19d), 3 rounds, round 2 delivered, judged: coremux.fast hold violations 26 to 0, no slew or capacitance violation, slow setup TNS over both modes -18,376.0 to -6,380.0 ps (65.3% cut, bar 80%), WNS -64.2 to -45.1 ps, area +0.04%, signoff placement, routing, frozen, equiv and drc pass, replay equal, 3,480 s (runs/memctl-cone); the earlier engine reached 10.2% (runs/memctl-tool); no-edit rerun judged equal to the start; stock post-route repair: hold fixed, slow TNS -35,639.4 ps, WNS -112.1 ps, frozen fails |
 | planted faults | 3 of 3 caught (engine, Tcl layer, constraints), 2 further rows judged equivalent (tests/faults/faults.tsv) |
-| CI | 1,156 s on a clean clone of da405dc, and 1,159 s on 64b99d8 before it, within the aim of about 20 minutes |
+| CI | 1,177 s on a clean clone of 81c2272, 1,156 s on da405dc and 1,159 s on 64b99d8 before it, within the aim of about 20 minutes |
 | ECC test block | not started (second release) |
 
 ## Known issues
