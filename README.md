@@ -72,8 +72,9 @@ Other targets:
 ## Status
 
 Figures come from the runs named in each row. The CI figures are from a run
-of `.ci/run` on a clean clone of commit 81c2272 (1,177 s), whose code is that
-of da405dc; a run on da405dc itself took 1,156 s. It passed every stage: 44
+of `.ci/run` on a clean clone of commit 81c2272 (1,177 s), whose engine and Tcl layer are those of
+da405dc (only the unit harness and documents changed); a run on da405dc
+itself took 1,156 s. It passed every stage: 44
 of 44 unit tests (three listed misses failing on their checks), 11 block
 tests, 3 of 3 planted faults caught, both freezes, the smoke test and the
 reduced judge with its two listed misses. The first release's bars
