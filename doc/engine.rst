@@ -308,7 +308,11 @@ ranking: the nearest usable position wins. A fix that finds none is refused
 with ``no_room``.
 
 A resized cell keeps its origin and grows into free sites on its right, so
-no other cell moves. Sites that a smaller cell frees go back to the map. A
+no other cell moves. ``replace_cell`` keeps the origin of the master's frame,
+which for a cell in orientation FN or S lies on its right edge, so such a
+cell would grow to the left. Its change therefore gives a ``place_inst``
+after the ``replace_cell`` that puts the lower-left corner back. Sites that a
+smaller cell frees go back to the map. A
 cell with a pin on a clock or dont-touch net is resized only where that pin's
 shapes, placed with the cell's orientation, stay exactly where they were. The
 same test is applied to Vt swaps, which share the layout.

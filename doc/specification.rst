@@ -411,7 +411,9 @@ OpenROAD defines it, so for a cell in orientation ``FS`` the origin is the
 upper-left corner of its box and lies one row height above the DEF location
 that ``cells.tsv`` gives. A new net is made with ``odb::dbNet_create`` because ``make_net`` in
 this OpenROAD appends a number to the name it is given. A resized cell keeps
-its origin. The apply layer never legalizes, so the
+the lower-left corner of its box. For a cell in orientation ``FN`` or ``S``,
+whose frame origin is on its right edge, the resize is followed by a
+``place_inst`` that gives that corner again. The apply layer never legalizes, so the
 placement after sourcing the file is exactly the one the file gives. A
 withdrawn change is removed from the file together with its dependants.
 

@@ -840,7 +840,18 @@ struct Planner::Impl {
   std::vector<std::string> commands(const Candidate& c) const {
     std::vector<std::string> lines;
     if (c.kind == "vt_swap" || c.kind == "resize") {
-      lines.push_back("replace_cell " + tclWord(d.cells[c.cell].name) + " " + c.to->name);
+      const Cell& cell = d.cells[c.cell];
+      lines.push_back("replace_cell " + tclWord(cell.name) + " " + c.to->name);
+
+      // replace_cell keeps the master's origin, which a mirrored cell has on its right edge, so
+      // place it again to keep its lower-left corner and grow it to the right
+      auto before = d.masters.find(sites.master(c.cell));
+      auto after = d.masters.find(c.to->name);
+      bool mirrored = cell.orient == "FN" || cell.orient == "S";
+      if (mirrored && before != d.masters.end() && after != d.masters.end() &&
+          std::llround(before->second.width * 1000) != std::llround(after->second.width * 1000)) {
+        lines.push_back(placeCommand(cell.name, c.to, cell.x, cell.y, cell.orient));
+      }
       return lines;
     }
     const std::string& net = d.nets[c.net].name;

@@ -24,6 +24,8 @@ unit_tests(moves.tcl unit 900
   vt_swap_setup hold_swap_back upsize_setup load_split_slew clone_setup hold_delay)
 unit_tests(review.tcl unit 900
   a1_shared_endpoint a2_conflict a3_dependants a5_left_gap p2_tns p3_other_checks)
+unit_tests(resize_room.tcl unit 900
+  left_room_only split_room held_left_room mirrored_resize)
 unit_tests(limits.tcl unit 900
   dont_touch clock_network no_room area_budget full_adder)
 unit_tests(change_list.tcl unit 900

@@ -1251,6 +1251,17 @@ proc replay_command {model_name view change line values round} {
             if {[dict exists $cells $instance] && ![dict exists $model resized $instance]} {
                 dict set model resized $instance [dict get $model master $instance]
             }
+
+            # replace_cell keeps the origin of the master's frame, so a cell in
+            # orientation FN or S keeps its right edge and grows to the left
+            if {[dict exists $model place $instance]} {
+                lassign [dict get $model place $instance] x y orientation
+                if {$orientation in {FN S}} {
+                    set x [expr {$x + [dict get $old width] - [dict get $new width]}]
+                    dict set model place $instance [list [format %.4f $x] $y $orientation]
+                }
+            }
+            dict set model replaced_in $instance $change
             dict set model master $instance $master
             dict lappend model touched_cells $instance
         }
@@ -1290,12 +1301,13 @@ proc replay_command {model_name view change line values round} {
             if {$status ni {PLACED FIRM FIXED}} {
                 lappend faults "$where: status $status is not PLACED, FIRM or FIXED"
             }
-            if {[dict exists $cells $instance]} {
-                lassign [dict get $model place $instance] x y
-                if {abs([lindex $origin 0] - $x) > 0.0005 || abs([lindex $origin 1] - $y) > 0.0005} {
-                    lappend faults "$where: existing cell $instance is moved from ($x $y) to ($origin)"
-                }
+
+            # check an existing cell is placed only after its own replace_cell
+            if {[dict exists $cells $instance] && (![dict exists $model replaced_in $instance] ||
+                    [dict get $model replaced_in $instance] != $change)} {
+                lappend faults "$where: place_inst moves the existing cell $instance, which this change does not resize first"
             }
+
             # place_inst -origin is the master frame's origin, so a mirrored or rotated
             # cell's lower-left corner lies a width or a height away from it
             set name [orientation_name $orientation]
@@ -1307,6 +1319,17 @@ proc replay_command {model_name view change line values round} {
                     set height [dict get $masters $master height]
                     if {$name in {S FN}} { set x [expr {$x - $width}] }
                     if {$name in {S FS}} { set y [expr {$y - $height}] }
+                }
+            }
+
+            # check an existing cell gets its own corner back
+            if {[dict exists $cells $instance]} {
+                set cell [dict get $cells $instance]
+                if {abs($x - [dict get $cell x]) > 0.0005 || abs($y - [dict get $cell y]) > 0.0005 ||
+                        $name ne [dict get $cell orient]} {
+                    lappend faults "$where: place_inst puts the lower-left corner of $instance at\
+                        ([format %.3f $x] [format %.3f $y] $name), not at its own\
+                        ([dict get $cell x] [dict get $cell y] [dict get $cell orient])"
                 }
             }
             dict set model place $instance [list [format %.4f $x] [format %.4f $y] $name]
@@ -1358,6 +1381,8 @@ proc check_placement {model view} {
     set faults {}
     set masters [dict get $view masters]
     set cells [dict get $view cell_index]
+    set nets [dict get $view net_index]
+    set pins [dict get $view pin_index]
     set intervals {}
     foreach site [tsv_records [dict get $view sites]] {
         dict lappend intervals [format %.3f [dict get $site y]] [list [dict get $site x_lo] [dict get $site x_hi] \
@@ -1365,19 +1390,60 @@ proc check_placement {model view} {
     }
     set claimed {}
 
-    # check resized cells
-    dict for {instance old_master} [dict get $model resized] {
-        lassign [dict get $model place $instance] x y
-        set old_width [dict get $masters $old_master width]
-        set new_width [dict get $masters [dict get $model master $instance] width]
-        if {$new_width > $old_width + 0.0005} {
-            set x_lo [expr {$x + $old_width}]
-            set x_hi [expr {$x + $new_width}]
-            if {[inside_free $intervals $y $x_lo $x_hi] eq ""} {
-                lappend faults "resized cell $instance grows over sites that are not free on its right ([format %.3f $x_lo] to [format %.3f $x_hi] at y $y)"
-            }
-            lappend claimed [list $instance $y $x_lo $x_hi]
+    # cells of the snapshot that a change resized or placed
+    set changed [dict keys [dict get $model resized]]
+    set placed [expr {[dict exists $model placed] ? [dict keys [dict get $model placed]] : {}}]
+    foreach instance $placed {
+        if {[dict exists $cells $instance] && $instance ni $changed} {
+            lappend changed $instance
         }
+    }
+
+    # A cell that shrinks gives sites back, so a neighbour may grow into
+    # them. The overlap check below keeps the two apart.
+    set room $intervals
+    foreach instance $changed {
+        set cell [dict get $cells $instance]
+        set x_lo [dict get $cell x]
+        set x_hi [expr {$x_lo + [dict get $masters [dict get $cell master] width]}]
+        dict lappend room [format %.3f [dict get $cell y]] [list $x_lo $x_hi]
+    }
+
+    # check resized cells
+    foreach instance $changed {
+        set cell [dict get $cells $instance]
+        set old_master [dict get $cell master]
+        set new_master [dict get $model master $instance]
+        lassign [dict get $model place $instance] x y orientation
+        if {abs($x - [dict get $cell x]) > 0.0005 || abs($y - [dict get $cell y]) > 0.0005 ||
+                $orientation ne [dict get $cell orient]} {
+            lappend faults "cell $instance moves its lower-left corner from\
+                ([dict get $cell x] [dict get $cell y] [dict get $cell orient]) to ([format %.3f $x] [format %.3f $y] $orientation)"
+        }
+        set x_hi [expr {$x + [dict get $masters $new_master width]}]
+        set key [format %.3f $y]
+        set pieces [expr {[dict exists $room $key] ? [uncovered [dict get $room $key] $x $x_hi] : [list [list $x $x_hi]]}]
+        foreach piece $pieces {
+            lassign $piece lo hi
+            lappend faults "resized cell $instance lies over sites that are not free ([format %.3f $lo] to [format %.3f $hi] at y [format %.3f $y])"
+        }
+
+        # check pins on clock and dont-touch nets keep their shapes
+        foreach pin [dict keys [dict get $masters $old_master pins]] {
+            if {![dict exists $pins $instance/$pin]} {
+                continue
+            }
+            set net [dict get $pins $instance/$pin net]
+            if {![dict exists $nets $net] || !([dict get $nets $net clock] || [dict get $nets $net dont_touch])} {
+                continue
+            }
+            set before [placed_pin_shapes $masters $old_master $pin [dict get $cell x] [dict get $cell y] [dict get $cell orient]]
+            set after [placed_pin_shapes $masters $new_master $pin $x $y $orientation]
+            if {$before ne $after} {
+                lappend faults "cell $instance moves the shapes of pin $pin on the held net $net"
+            }
+        }
+        lappend claimed [list $instance $y $x $x_hi]
     }
 
     # check new cells
@@ -1419,6 +1485,55 @@ proc check_placement {model view} {
         }
     }
     return $faults
+}
+
+# Pieces of x_lo to x_hi that none of the intervals covers.
+proc uncovered {intervals x_lo x_hi} {
+    set pieces [list [list $x_lo $x_hi]]
+    foreach interval $intervals {
+        lassign $interval lo hi
+        set next {}
+        foreach piece $pieces {
+            lassign $piece a b
+            if {$hi <= $a + 0.0005 || $lo >= $b - 0.0005} {
+                lappend next $piece
+                continue
+            }
+            if {$lo > $a + 0.0005} {
+                lappend next [list $a $lo]
+            }
+            if {$hi < $b - 0.0005} {
+                lappend next [list $hi $b]
+            }
+        }
+        set pieces $next
+    }
+    return $pieces
+}
+
+# Shapes of a pin of a cell placed with its lower-left corner at x y, as a
+# sorted list of {layer xlo ylo xhi yhi}.
+proc placed_pin_shapes {masters master pin x y orientation} {
+    if {![dict exists $masters $master pins $pin]} {
+        return {}
+    }
+    set width [dict get $masters $master width]
+    set height [dict get $masters $master height]
+    set shapes {}
+    foreach shape [dict get $masters $master pins $pin shapes] {
+        lassign $shape layer xlo ylo xhi yhi
+        if {$orientation in {FN S}} {
+            lassign [list [expr {$width - $xhi}] [expr {$width - $xlo}]] xlo xhi
+        }
+        if {$orientation in {FS S}} {
+            lassign [list [expr {$height - $yhi}] [expr {$height - $ylo}]] ylo yhi
+        }
+        set box [lmap value [list [expr {$x + $xlo}] [expr {$y + $ylo}] [expr {$x + $xhi}] [expr {$y + $yhi}]] {
+            format %.4f [expr {round($value * 10000) / 10000.0}]
+        }]
+        lappend shapes [concat [list $layer] $box]
+    }
+    return [lsort $shapes]
 }
 
 # Return the free interval that holds x_lo to x_hi in the row at y, or "".

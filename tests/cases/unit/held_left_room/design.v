@@ -1,0 +1,12 @@
+// Weak SLVT AND gate on a long wire, with one input on a dont-touch net and free sites on its left only
+module held_left_room (clk, d_in, enable_hold, q_out);
+  input clk;
+  input d_in;
+  input enable_hold;
+  output q_out;
+  wire q_e, n8;
+
+  DFFHQNx1_ASAP7_75t_SL ff_e (.CLK(clk), .D(d_in), .QN(q_e));
+  AND2x2_ASAP7_75t_SL u6 (.A(q_e), .B(enable_hold), .Y(n8));
+  DFFHQNx1_ASAP7_75t_SL ff_f (.CLK(clk), .D(n8), .QN(q_out));
+endmodule

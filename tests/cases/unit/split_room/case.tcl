@@ -1,0 +1,11 @@
+# Weak SLVT AND gate on a long wire, with two free sites on its right and more on its left
+
+set design split_room
+set default_wire_cap 0.3
+set wire_cap {n8 20.0}
+set clock_nets {clk}
+
+proc constraints {mode corner} {
+    create_clock -name clk -period [dict get {func 107 mode2 109} $mode] [get_ports clk]
+    set_clock_transition 20 [get_clocks clk]
+}

@@ -27,9 +27,19 @@ the plan folder. Every plan must keep these rules, whatever the case:
 - the list replays on a model of the snapshot netlist: every pin it
   disconnects is on that net, no pin is connected twice, every net keeps one
   driver, and every new cell has its inputs connected and is placed;
-- new cells lie in free intervals of `sites.tsv` on the site grid, resized
-  cells keep their origin and grow into free sites on their right, and no two
-  of them overlap;
+- new cells lie in free intervals of `sites.tsv` on the site grid, and no two
+  new or resized cells overlap;
+- a resized cell keeps the lower-left corner of its box and its orientation,
+  and grows only into free sites on its right or sites that a smaller cell
+  gave back. The harness replays `replace_cell` as OpenROAD does, keeping the
+  origin of the master's frame, which is the right edge of a cell in
+  orientation `FN` or `S`. Such a cell therefore needs a `place_inst` after
+  its `replace_cell` to get its corner back;
+- a `place_inst` that names an existing cell must follow that cell's own
+  `replace_cell` in the same change and give exactly its lower-left corner
+  and orientation. Any other move of an existing cell is a fault;
+- the pins of a resized cell that are on a clock or dont-touch net keep their
+  shapes exactly;
 - dont-touch, clock, tap, filler and macro cells and dont-touch, clock and
   special nets are never named;
 - the predicted slacks keep the acceptance rules of the specification, and
@@ -51,6 +61,10 @@ Each test then checks its own case. The table gives what each one looks for.
 | a2_conflict | `ff_e/D` is fixed on its side branch and `ff_e2/D` is reported as `hold_setup_conflict` |
 | a3_dependants | check withdraws a change and its dependants, and the reduced list replays |
 | a5_left_gap | `ff_p` is never resized or moved, since its only free site is on its left |
+| left_room_only | `u6`, abutted by `ff_f` on its right, is never resized or moved although its left sites would hold an upsizing, and `ff_f/D` is reported as `no_room` |
+| split_room | `u6`, with two free sites on its right, too few for any upsizing, and more on its left, is never resized or moved, and `ff_f/D` is reported as `no_room` |
+| held_left_room | `u6`, whose input `B` is on the dont-touch net `enable_hold` and which has room on its left only, is never resized or moved, and `ff_f/D` is reported with a reason from the fixed list |
+| mirrored_resize | `u_fn` (`FN` in an `N` row) and `u_s` (`S` in an `FS` row) are upsized into their right sites, each change gives `place_inst` after `replace_cell` at the new master's frame origin, and both keep their lower-left corner. `u_m` (`FN`) and `u_t` (`S`), with room on their left only, are never resized or moved and their endpoints are reported as `no_room`. No cell moves |
 | p2_tns | `ff_a/D` gains at least 6.5 ps on its own path, and `g` is not upsized, because that lowers the summed slow TNS |
 | p3_other_checks | the swap of `s` and any hold fix of `ff_e5/D` are refused |
 | dont_touch | `dt`, `dt2` and their nets are never named, `ff_e1/D` is fixed and `ff_e2/D` is reported as `dont_touch` or `no_room` |
