@@ -275,3 +275,50 @@ onwards. Later changes of the architecture add rows.
      - minor, run time is an aim
      - Open.
      - full-size run record
+   * - E12
+     - Keeping a routed round's Vt swaps alone when the round loses in its
+       ECO route was reviewed as a change of the architecture. Endpoint E
+       has +3 ps fast hold and a 5 ps guard. A delay chain D takes it to
+       +15 ps, cone swap S1 to +9 ps (recorded as depending on D) and cone
+       swap S2 to +5 ps. S2 was judged on the state before S1, so at its
+       accept its own prediction (+11 ps) lies above the state (+9 ps) and
+       no dependency on D is recorded. Leaving out D and S1 keeps S2 and
+       takes E to -1 ps, with no check to see it.
+     - serious for the hold bar
+     - The kept swaps go through their own check loop with their bounds,
+       which withdraws S2. Every other kind of change is left out with the
+       hold swaps it relied on and all their dependants. Recording the
+       dependency of a cone move against the state it was judged on is not
+       yet made.
+     - run of the driver on the reduced start with the swaps alone forced
+       in round 2 (runs/memctl-small-unrouted); tool test unrouted
+   * - E13
+     - In the same review: the swaps alone were tried only when the routed
+       round was no better than its input, so a round whose route lost
+       240 ps against a planned 243 ps would be kept routed. A violation
+       whose change was left out had no report row and was given
+       ``not_realised`` with no detail, and a failed session left no word
+       in the report.
+     - moderate for the TNS bar, serious for the report
+     - The swaps alone are also tried when the routed slow TNS lies more
+       than 0.5 ps below the round's last check pass, and the better of the
+       two is kept. Each left-out change gets a ``not_realised`` row that
+       names it, and ``report.txt`` gives the routed round's bars, its step
+       times and any failed session. Two sessions built differently time
+       the same block up to 0.09 ps apart, which can decide a near tie.
+     - tool test unrouted; report of the forced run
+   * - E14
+     - A resize of a cell in orientation FN or S with free sites on its
+       right: ``replace_cell`` keeps the origin of the master's frame, which
+       is the cell's right edge, so the cell grows left over sites the
+       engine never reserved. With a neighbour abutting on the left the
+       apply layer withdraws it as an overlap, and over free sites or fill
+       the lower-left corner moves and the judge's frozen check fails. A
+       left shift of a resized start cell, tried on the reduced start, fails
+       the frozen check in the same way.
+     - serious for legality, latent (no logic cell of either start has these
+       orientations)
+     - Such a resize is followed by a ``place_inst`` that puts the
+       lower-left corner back. No start cell is shifted or pushed aside.
+     - unit cases mirrored_resize, left_room_only, split_room and
+       held_left_room

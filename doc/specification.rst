@@ -419,7 +419,8 @@ withdrawn change is removed from the file together with its dependants.
 
 ``DIR/final/changes.tcl`` holds the accepted changes of every round up to the
 round that is delivered, in order, with the changes withdrawn by any check or
-route step removed. Sourcing it on the starting DEF must give the delivered
+route step removed. Of a round kept as its Vt swaps alone, only the swaps
+that passed their own check stand. Sourcing it on the starting DEF must give the delivered
 netlist and placement, and the judge checks this with ``elster-eco replay``.
 
 Engine commands
@@ -554,7 +555,9 @@ the tool's own timer, in every scene.
      - no candidate passed the acceptance rules
    * - ``not_realised``
      - a change was predicted to fix it but the re-timed or routed block
-       still fails, and no later round fixed it
+       still fails, and no later round fixed it; also a change made for it
+       was left out when its round was kept as its Vt swaps alone (the
+       detail names the change)
 
 ``report.txt`` gives the same per scene as counts by reason, with each
 round's WNS, TNS and violation counts and each step's run time.
@@ -577,6 +580,14 @@ Output folder
      - the routed round: ``DESIGN.odb``, ``DESIGN.def``, ``DESIGN.v``,
        ``slow.spef``, ``fast.spef``, ``changes.tcl`` after the route's
        withdrawals, ``figures.tsv``
+   * - ``DIR/roundNu``
+     - a routed round's Vt swaps alone on the round's input: ``plan`` (the
+       kept swaps, their bounds and the report rows of the changes left out),
+       ``check``, ``route`` as above with the input's SPEF, and
+       ``unrouted.log``
+   * - ``DIR/roundNr``
+     - the routed round, moved here when its swaps alone were better and
+       took the name ``DIR/roundN``
    * - ``DIR/final``
      - the best round's block, the cumulative ``changes.tcl``, ``report.tsv``,
        ``report.txt`` and a block file that describes the result

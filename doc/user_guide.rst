@@ -118,10 +118,26 @@ best result so far.
      - the routed block is timed on its own parasitics
      - ``DIR/roundN/route/figures.tsv``
 
+A routed round can lose in its ECO route more than its changes gain, because
+the check step times edited nets on an estimate. When a round that routed
+nets is no better than the result it started from, or its routed slow TNS
+is more than 0.5 ps below its last check pass, its Vt swaps are applied
+alone to the round's input in a session of their own (``DIR/roundNu``). A
+swap keeps every pin shape, so the wires and SPEF of the input stand and
+nothing is routed. Every other kind of change is left out, with the hold
+swaps that such a change relied on and every dependant of those. The kept
+swaps go through their own check loop, so each keeps its bounds. If the
+swaps alone are better than the routed round, they take its place: the
+routed round moves to ``DIR/roundNr``, the swaps alone become
+``DIR/roundN``, and ``report.txt`` says so and gives both rounds' bars. A
+violation whose change was left out is reported as ``not_realised``, with
+the change named in the detail. If the session fails, the run goes on as if
+it had not been tried, and ``report.txt`` says that too.
+
 The run stops early when the tool's own view shows every bar met, when a
-round accepts no change, or when a round is no better than the result it
-started from. A round started again from the same result would make the same
-plan.
+round accepts no change, or when a round, with its swaps alone too, is no
+better than the result it started from. A round started again from the same
+result would make the same plan.
 
 Applying changes
 ~~~~~~~~~~~~~~~~

@@ -327,6 +327,149 @@ proc eco::round_main {settings_file} {
     puts "elster-eco: round $round: $planned planned, [dict get $summary accepted] accepted"
 }
 
+# Changes of a routed round to leave out when its swaps are timed alone:
+# every other kind, the hold swaps that such a change relied on, and every
+# dependant of those. Returns the number kept and the numbers left out.
+proc eco::swaps_alone_drop {file} {
+    set records {}
+    foreach line [split [eco::read_text $file] "\n"] {
+        if {![regexp {^#\s*change\s+(\d+)\s*(.*)$} [string trim $line] -> number rest]} {
+            continue
+        }
+        set kind ""
+        set purpose ""
+        set depends ""
+        regexp {\mkind=(\S+)} $rest -> kind
+        regexp {\mpurpose=(\S+)} $rest -> purpose
+        regexp {\mdepends=([0-9,]*)} $rest -> depends
+        lappend records [dict create number $number kind $kind purpose $purpose \
+            depends [lmap item [split $depends ,] {expr {$item eq "" ? [continue] : $item}}]]
+    }
+    set drop {}
+    foreach record $records {
+        if {[dict get $record kind] ne "vt_swap"} {
+            lappend drop [dict get $record number]
+        }
+    }
+    foreach record $records {
+        if {[dict get $record number] ni $drop} {
+            continue
+        }
+        foreach item [dict get $record depends] {
+            foreach other $records {
+                if {[dict get $other number] == $item && [dict get $other purpose] eq "hold"} {
+                    lappend drop $item
+                }
+            }
+        }
+    }
+    set drop [eco::with_dependants $records [lsort -unique -integer $drop]]
+    return [list [expr {[llength $records] - [llength $drop]}] $drop]
+}
+
+# A round's Vt swaps alone, on the round's input. Swaps keep every pin shape,
+# so the input's wires and parasitics stand and nothing is routed. The
+# settings file is a dict of block, round_dir (the routed round), drop (the
+# changes to leave out), note (why), dir, round and engine.
+proc eco::unrouted_main {settings_file} {
+    set settings [eco::read_text $settings_file]
+    set dir [dict get $settings dir]
+    set round_dir [dict get $settings round_dir]
+    set drop [dict get $settings drop]
+    set times {}
+
+    # read and load the round's input
+    set started [clock milliseconds]
+    set block [eco::step "read block file" {eco::read_block [dict get $settings block]}]
+    set block [eco::load_block $block]
+    dict set times load [eco::seconds_since $started]
+    file delete -force $dir
+    set plan [file join $dir plan]
+    set route_dir [file join $dir route]
+    file mkdir $plan $route_dir
+    set design [dict get $block design]
+
+    # the plan: the routed round's list without the dropped changes, their
+    # bounds, and a report row for what each dropped change was made for
+    set records [eco::read_changes [file join $round_dir route changes.tcl]]
+    eco::filter_changes [file join $round_dir route changes.tcl] [file join $plan changes.tcl] $drop
+    set kept [lmap record $records {
+        expr {[dict get $record number] in $drop ? [continue] : [dict get $record number]}
+    }]
+    set lines {}
+    foreach row [eco::read_table [file join $round_dir plan regions.tsv]] {
+        if {[dict get $row change] in $kept} {
+            lappend lines [join [dict values $row] \t]
+        }
+    }
+    set header [lindex [split [eco::read_text [file join $round_dir plan regions.tsv]] \n] 0]
+    eco::write_text [file join $plan regions.tsv] "[join [concat [list $header] $lines] \n]\n"
+    set scenes {}
+    foreach mode [dict get $block modes] {
+        foreach corner [dict get $block corners] {
+            lappend scenes $mode.$corner
+        }
+    }
+    set rows {}
+    foreach record $records {
+        set attributes [dict get $record attributes]
+        if {[dict get $record number] ni $drop || ![dict exists $attributes target]} {
+            continue
+        }
+        foreach scene $scenes {
+            lappend rows [join [list $scene [dict get $attributes purpose] [dict get $attributes target] - - \
+                not_realised "change [dict get $record number] ([dict get $attributes kind]) was left out with\
+                the routed round, [dict get $settings note]"] \t]
+        }
+    }
+    set report [split [string trimright [eco::read_text [file join $round_dir plan report.tsv]] \n] \n]
+    eco::write_text [file join $plan report.tsv] "[join [concat [lrange $report 0 0] $rows [lrange $report 1 end]] \n]\n"
+    puts "elster-eco: unrouted: [llength $kept] of [llength $records] changes kept, [llength $drop] left out"
+
+    # check the swaps against their bounds; a swap that would need a route is a fault of the list
+    set started [clock milliseconds]
+    set checked [eco::check_loop $block [file join $dir check] [dict get $settings engine] \
+        [file join $round_dir snapshot] $plan]
+    dict set times check [eco::seconds_since $started]
+    set nets {}
+    foreach record [eco::applied_records] {
+        lappend nets {*}[dict get $record nets]
+    }
+    if {[llength $nets] > 0} {
+        eco::step_error "unrouted" "the swaps of [dict get $settings round_dir] edited [llength $nets] nets"
+    }
+    file copy [dict get $checked changes] [file join $route_dir changes.tcl]
+
+    # write the block with the input's parasitics
+    set started [clock milliseconds]
+    set files [dict create def $design.def verilog $design.v]
+    eco::step "write block" {
+        write_db [file join $route_dir $design.odb]
+        write_def [file join $route_dir $design.def]
+        write_verilog -remove_cells [eco::physical_masters] [file join $route_dir $design.v]
+        eco::write_tables $route_dir
+        foreach corner [dict get $block corners] {
+            file copy -force [dict get $block spef $corner] [file join $route_dir $corner.spef]
+            dict set files spef $corner $corner.spef
+        }
+    }
+    dict set times write [eco::seconds_since $started]
+
+    # re-time
+    set started [clock milliseconds]
+    eco::step "re-time unrouted" {
+        eco::retime $block $route_dir
+    }
+    dict set times retime [eco::seconds_since $started]
+    eco::write_block_file $block [file join $route_dir $design.block] $files
+    set accepted [eco::change_count [file join $route_dir changes.tcl]]
+    eco::write_pairs [file join $dir times.tsv] $times
+    eco::write_pairs [file join $dir summary.tsv] [dict create round [dict get $settings round] \
+        design $design input [dict get $settings block] unrouted 1 planned [llength $kept] \
+        check_passes [dict get $checked passes] accepted $accepted routed_nets 0 cell_area_um2 [eco::cell_area]]
+    puts "elster-eco: unrouted: $accepted swaps applied"
+}
+
 # Placement and connectivity of every cell but fill, sorted, for comparing
 # a replay with a delivered block
 proc eco::write_tables {dir} {
