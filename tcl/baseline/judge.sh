@@ -3,12 +3,12 @@
 set -uo pipefail
 
 usage() {
-    echo "usage: judge.sh --start DIR --top TOP --design JSON --out DIR [--cores N] [--rounds N] [--no-drc] [--keep-baselines]" >&2
+    echo "usage: judge.sh --start DIR --top TOP --design JSON --out DIR [--cores N] [--rounds N] [--no-drc] [--no-stock] [--keep-baselines]" >&2
     exit 2
 }
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-start="" top="" design="" out="" cores=8 rounds=3 drc=1 keep=0
+start="" top="" design="" out="" cores=8 rounds=3 drc=1 stock=1 keep=0
 while [ $# -gt 0 ]; do
     case "$1" in
         --start) start=$(realpath "$2"); shift 2 ;;
@@ -18,6 +18,7 @@ while [ $# -gt 0 ]; do
         --cores) cores="$2"; shift 2 ;;
         --rounds) rounds="$2"; shift 2 ;;
         --no-drc) drc=0; shift ;;
+        --no-stock) stock=0; shift ;;
         --keep-baselines) keep=1; shift ;;
         *) usage ;;
     esac
@@ -191,19 +192,38 @@ if [ $keep = 1 ] && [ -f "$stamps/rerun.hash" ] && [ -f "$stamps/stock.hash" ]; 
     stock_job=
 else
     [ $keep = 1 ] && say "--keep-baselines: $out has no finished rerun and stock, so both are made"
-    stage rerun "$start" "${layer[@]}" "$baseline/noedit.tcl" -- rerun
-    stage stock "$start" "${layer[@]}" "$baseline/stock_repair.tcl" "$half" -- stock &
-    stock_job=$!
+    stock_job=
+    if [ $stock = 1 ]; then
+        stage rerun "$start" "${layer[@]}" "$baseline/noedit.tcl" -- rerun
+        stage stock "$start" "${layer[@]}" "$baseline/stock_repair.tcl" "$half" -- stock &
+        stock_job=$!
+    else
+        # without the stock repair's memory the rerun can go beside the tool
+        say "the stock repair is left out of this judge (--no-stock), so the table has no stock column"
+        rm -f "$stamps"/stock.*hash "$stamps/stock.hash"
+        # The start needs no result made, so its signoff run follows the
+        # rerun beside the tool, one at a time to bound the memory in use
+        start_checks=${checks/,frozen/}
+        (
+            stage rerun "$start" "${layer[@]}" "$baseline/noedit.tcl" -- rerun
+            stage start.signoff "$start" "$start" "${signoff_files[@]}" "$start_checks" "$quarter" -- \
+                judge_signoff "$start" "$out/start/signoff" "$start_checks"
+        ) &
+        stock_job=$!
+    fi
 fi
+judged=(start rerun eco)
+[ $stock = 1 ] && judged=(start rerun stock eco)
 stage eco "$start" "${tool_files[@]}" "$rounds" "$half" -- eco &
 eco_job=$!
+
 [ -n "$stock_job" ] && wait $stock_job
 wait $eco_job
 declare -A results=([start]=$start [rerun]=$out/rerun/result [stock]=$out/stock/result [eco]=$out/eco/run/final)
 
 # Judge each result in its own signoff run
 say "judging the results"
-for name in start rerun stock eco; do
+for name in "${judged[@]}"; do
     (
         result=${results[$name]}
         view=$start
@@ -229,7 +249,7 @@ wait
 # measure times four scenes at once
 say "measuring the results"
 running=0
-for name in start rerun stock eco; do
+for name in "${judged[@]}"; do
     if [ -f "$stamps/$name.signoff.hash" ]; then
         stage $name.measure "$stamps/$name.signoff.hash" "$block" "$start/sdc" "$root/tcl/judge" -- \
             measure "$out/$name/signoff" "$out/$name/measure" &
