@@ -287,11 +287,12 @@ onwards. Later changes of the architecture add rows.
      - serious for the hold bar
      - The kept swaps go through their own check loop with their bounds,
        which withdraws S2. Every other kind of change is left out with the
-       hold swaps it relied on and all their dependants. Recording the
-       dependency of a cone move against the state it was judged on is not
-       yet made.
+       hold swaps it relied on and all their dependants. A cone move also
+       depends on every change that made fast hold room at an endpoint
+       where the move loses hold, so S2 depends on D.
      - run of the driver on the reduced start with the swaps alone forced
-       in round 2 (runs/memctl-small-unrouted); tool test unrouted
+       in round 2 (runs/memctl-small-unrouted); tool test unrouted; the
+       review's case is not yet a unit case
    * - E13
      - In the same review: the swaps alone were tried only when the routed
        round was no better than its input, so a round whose route lost

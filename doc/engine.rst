@@ -352,7 +352,11 @@ Every change lists in ``depends`` the earlier changes it relies on:
   earlier changes made there (without their gains it would break its floor),
   and likewise a move that lowers a fast hold slack into hold slack that
   earlier changes made;
-* a delay insertion on the Vt swaps of its setup speed-up.
+* a delay insertion on the Vt swaps of its setup speed-up;
+* a move of the cone pass on every change that made fast hold slack at an
+  endpoint where the move loses hold, because the cone judges its moves on
+  the state before the pass and the rule above would compare against the
+  wrong state.
 
 Within one round a net or load pin is split at most once, so later changes
 never need a net that an earlier one of the same round created.

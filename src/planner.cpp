@@ -950,6 +950,15 @@ struct Planner::Impl {
       if (driver >= 0 && d.pins[driver].cell >= 0) depends.insert(cell_owner[d.pins[driver].cell]);
     }
     roomDepends(c, depends);
+
+    // A cone move was judged on the state before the cone, so roomDepends can miss fast hold
+    // room that an earlier change made and the move spends. It relies on every such change.
+    for (const auto& [key, loss] : c.losses) {
+      if (key % 2 == 1) continue;
+      auto found = gains.find(key);
+      if (found == gains.end()) continue;
+      for (const auto& gain : found->second) depends.insert(gain.first);
+    }
     depends.erase(0);
     change.depends.assign(depends.begin(), depends.end());
 
