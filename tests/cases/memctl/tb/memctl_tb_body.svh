@@ -616,13 +616,24 @@
   // since a command that waits at the head of the FIFO leaves on time. A
   // precharge meets tRAS exactly only when no row hit goes before it, so
   // pass 0 for ras where row hits come first.
+  // The scheduler sends at most one command every second core cycle, so
+  // where that is longer than a programmed spacing in PHY cycles, the
+  // commands arrive too late to wait and the shortest spacing is set by
+  // their arrival, within one PHY cycle of it.
+  function automatic bit spacing_ok(int seen, int programmed);
+    int supply = $rtoi($ceil(2.0 * core_period / phy_period));
+    if (supply <= programmed) return seen == programmed;
+    return seen >= programmed && seen <= supply + 1;
+  endfunction
+
   task automatic check_spacing(int rcd, int rp, int ras);
     checks++;
-    if (min_rcd_seen != rcd || min_rp_seen != rp || ras != 0 && min_ras_seen != ras)
+    if (!spacing_ok(min_rcd_seen, rcd) || !spacing_ok(min_rp_seen, rp) || ras != 0 && !spacing_ok(min_ras_seen, ras))
       fail($sformatf("shortest tRCD, tRP, tRAS seen %0d %0d %0d, programmed %0d %0d %0d",
                      min_rcd_seen, min_rp_seen, min_ras_seen, rcd, rp, ras));
     else
-      $display("memctl_tb: shortest DFI spacing %0d %0d %0d as programmed", rcd, rp, ras);
+      $display("memctl_tb: shortest DFI spacing %0d %0d %0d for %0d %0d %0d programmed",
+               min_rcd_seen, min_rp_seen, min_ras_seen, rcd, rp, ras);
   endtask
 
   function automatic logic [31:0] timing(int rcd, int rp, int ras);
