@@ -301,9 +301,9 @@ onwards. Later changes of the architecture add rows.
        ``not_realised`` with no detail, and a failed session left no word
        in the report.
      - moderate for the TNS bar, serious for the report
-     - The swaps alone are also tried when the routed slow TNS lies more
-       than 0.5 ps below the round's last check pass, and the better of the
-       two is kept. Each left-out change gets a ``not_realised`` row that
+     - The swaps alone are also tried when the routed slow TNS lies below
+       the round's last check pass by more than 1% of the start's slow TNS,
+       and the better of the two is kept. Each left-out change gets a ``not_realised`` row that
        names it, and ``report.txt`` gives the routed round's bars, its step
        times and any failed session. Two sessions built differently time
        the same block up to 0.09 ps apart, which can decide a near tie.

@@ -121,7 +121,8 @@ best result so far.
 A routed round can lose in its ECO route more than its changes gain, because
 the check step times edited nets on an estimate. When a round that routed
 nets is no better than the result it started from, or its routed slow TNS
-is more than 0.5 ps below its last check pass, its Vt swaps are applied
+lies below its last check pass by more than 1% of the start's slow TNS, its
+Vt swaps are applied
 alone to the round's input in a session of their own (``DIR/roundNu``). A
 swap keeps every pin shape, so the wires and SPEF of the input stand and
 nothing is routed. Every other kind of change is left out, with the hold
