@@ -165,6 +165,7 @@ proc eco::write_libraries {block dir} {
 
 proc eco::write_options {block dir} {
     set channel [eco::table $dir options {option value}]
+    puts $channel "design\t[dict get $block design]"
     dict for {name value} [dict get $block options] {
         puts $channel "$name\t$value"
     }

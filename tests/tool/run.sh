@@ -42,6 +42,11 @@ openroad -no_init -no_splash -threads 4 -exit "$root/tests/tool/route_stop.tcl" 
 grep -E '^(PASS|FAIL|test:)' "$TOOL_TEST_OUT/route_stop.log"
 tally "$TOOL_TEST_OUT/route_stop.log" route_stop
 
+echo "tool tests: Vt swaps alone"
+tclsh "$root/tests/tool/unrouted.tcl" >"$TOOL_TEST_OUT/unrouted.log" 2>&1
+grep -E '^(PASS|FAIL|test:)' "$TOOL_TEST_OUT/unrouted.log"
+tally "$TOOL_TEST_OUT/unrouted.log" unrouted
+
 echo "tool tests: driver"
 "$root/tests/tool/driver.sh" | tee "$TOOL_TEST_OUT/driver.log"
 tally "$TOOL_TEST_OUT/driver.log" driver
