@@ -56,7 +56,7 @@ Other targets:
 | `make model` | the Murphi models of the scheduler's ordering (outside CI) |
 | `make memctl-start` | the full-size memory controller through the stock flow, into `build/memctl/start/` |
 | `make memctl-small-start` | the reduced configuration, into `build/memctl-small/start/` |
-| `make memctl` | the full-size judging run: start, no-edit rerun, stock repair and the tool's result, each judged, with the bar table; `JUDGE_ARGS=--keep-baselines` keeps the rerun and stock repair already made |
+| `make memctl` | the full-size judging run: start, no-edit rerun, stock repair and the tool's result, each judged, with the bar table; `JUDGE_ARGS=--keep-baselines` keeps the rerun and stock repair already made, and `JUDGE_ARGS=--no-stock` leaves the stock repair out |
 | `make faults` | the planted faults |
 
 ## Running the tool
@@ -72,28 +72,29 @@ Other targets:
 ## Status
 
 Figures come from the runs named in each row. The CI figures are from a run
-of `.ci/run` on a clean clone of commit 81c2272 (1,177 s), whose engine and Tcl layer are those of
-da405dc (only the unit harness and documents changed); a run on da405dc
-itself took 1,156 s. It passed every stage: 44
-of 44 unit tests (three listed misses failing on their checks), 11 block
-tests, 3 of 3 planted faults caught, both freezes, the smoke test and the
-reduced judge with its two listed misses. The first release's bars
-are judged on the full-size memory controller (runs/memctl-cone): every bar
-is met there except the setup TNS cut, which is 65.3% against 80% (known
+of `.ci/run` on a clean clone of commit 3423afb (1,165 s), whose engine and
+Tcl layer are those of the full-size run below. It passed every stage: 48
+of 48 unit tests (three listed misses failing on their checks), 11 block
+tests, 75 tool tests, 3 of 3 planted faults caught, both freezes, 24 smoke
+runs and the reduced judge with its two listed misses. The first release's
+bars are judged on the full-size memory controller (runs/memctl-cone2,
+tool of 3423afb on a start rebuilt from the committed sources): every bar is
+met there except the setup TNS cut, which is 66.0% against 80% (known
 issue 1).
 
 | part | state |
 |---|---|
 | tool specification, snapshot, change list, report | written (doc/specification.rst); pins.tsv now also gives slack and arrival per edge |
-| Tcl layer: load with input checks, export, re-time, apply, held ECO route, extraction, driver, replay | built; on the reduced memory controller the export lies within 0.19 ps of the judge on every bar's endpoints (doc/export.rst) |
-| engine: Liberty, library, prediction, moves, cone pass, acceptance rules, placement, check, report | built; 44 of 44 unit tests pass with the listed misses failing on their checks, and a3_dependants, cone_hold_budget and two_clock_side are listed misses (known issues 3 and 5) |
+| Tcl layer: load with input checks, export, re-time, apply, held ECO route, extraction, driver with the swaps-alone rule, replay | built; 75 tool tests pass on the gcd block; on the reduced memory controller the export lies within 0.19 ps of the judge on every bar's endpoints (doc/export.rst) |
+| engine: Liberty, library, prediction, moves, cone pass, acceptance rules, placement, check, report | built; 48 of 48 unit tests pass with the listed misses failing on their checks, and a3_dependants, cone_hold_budget and two_clock_side are listed misses (known issues 3 and 5) |
 | memory controller RTL, smoke test, ordering models | built; 24 smoke runs pass, `make model` passes 12 of 12 checks |
 | reduced memory controller start | built at 650 ps and frozen; func slow WNS -43.3 ps (runs/memctl-small-start) |
 | tool on the reduced start, judged in CI | fast-corner hold violations 39 to 0, no slew or capacitance violation, slow setup TNS over both modes -3,954.5 to -2,117.7 ps (46.4% cut, bar 80%), WNS -43.3 to -34.5 ps, area +1.2%, replay equal, signoff placement, routing, frozen and equiv pass (CI run of da405dc) |
-| full-size memory controller start | built at 1,000 ps and frozen; func.slow WNS -64.2 ps (6.4%), TNS -9,188 ps per mode over 339 endpoints, coremux.fast hold -11.0 ps over 26 endpoints, 50,920 cells (runs/memctl-start) |
-| full-size baselines and tool run | tool with the cone pass (engine of dacf19d), 3 rounds, round 2 delivered, judged: coremux.fast hold violations 26 to 0, no slew or capacitance violation, slow setup TNS over both modes -18,376.0 to -6,380.0 ps (65.3% cut, bar 80%), WNS -64.2 to -45.1 ps, area +0.04%, signoff placement, routing, frozen, equiv and drc pass, replay equal, 3,480 s (runs/memctl-cone); the earlier engine reached 10.2% (runs/memctl-tool); no-edit rerun judged equal to the start; stock post-route repair: hold fixed, slow TNS -35,639.4 ps, WNS -112.1 ps, frozen fails |
+| full-size memory controller start | built at 1,000 ps and frozen; func.slow WNS -64.2 ps (6.4%), TNS -9,188 ps per mode over 339 endpoints, coremux.fast hold -11.0 ps over 26 endpoints, 50,920 cells (runs/memctl-start); rebuilt from the committed sources in 11,529 s with every frozen figure equal (runs/memctl-cone2) |
+| full-size tool run | tool of 3423afb, 3 rounds, round 3 kept as its Vt swaps alone, judged: coremux.fast hold violations 26 to 0, no slew or capacitance violation, slow setup TNS over both modes -18,376.0 to -6,253.4 ps (66.0% cut, bar 80%), WNS -64.2 to -45.1 ps, area +0.04%, signoff placement, routing, frozen, equiv and drc pass, replay equal, 3,261 s, 17.1 GB peak (runs/memctl-cone2); the engine of dacf19d reached 65.3% (runs/memctl-cone) and the first engine 10.2% (runs/memctl-tool) |
+| full-size baselines | no-edit rerun judged equal to the start (runs/memctl-cone2); stock post-route repair on the first build of the start: hold fixed, slow TNS -35,639.4 ps, WNS -112.1 ps, frozen fails (runs/memctl-cone) |
 | planted faults | 3 of 3 caught (engine, Tcl layer, constraints), 2 further rows judged equivalent (tests/faults/faults.tsv) |
-| CI | 1,177 s on a clean clone of 81c2272, 1,156 s on da405dc and 1,159 s on 64b99d8 before it, within the aim of about 20 minutes |
+| CI | 1,165 s on a clean clone of 3423afb, 1,177 s on 81c2272 before it, within the aim of about 20 minutes |
 | ECC test block | not started (second release) |
 
 ## Known issues
@@ -101,27 +102,22 @@ issue 1).
 Each entry gives what is missed or open, its best figure where there is
 one, and the cause as far as it is known.
 
-1. **Setup TNS cut on the full-size start is 65.3%, against the 80% bar**
-   (runs/memctl-cone: slow TNS over both modes -18,376.0 ps at the start and
-   -6,380.0 ps after round 2 of 3; every other bar is met). Three attempts:
-   the moves and acceptance rules as planned (10.2%, runs/memctl-tool), the
-   same with slack per edge and prediction by arrival (19.8% on the 1,040 ps
-   trial, runs/memctl-p1040-tool), and the cone pass (65.3%). The 240
-   endpoints left all report `no_room`: most cells on their paths are SLVT
-   after round 2, an upsizing may only grow into free sites on its right
-   since no start cell may move, and the scheduler region is dense. Round 3
-   lost 162.6 ps per mode. Its 212 swaps and 13 upsizings gain 243.1 ps
-   per mode in an OpenSTA re-time on round 2's netlist and SPEF without
-   reroute, so the loss came with the ECO route and extraction of the 25
-   nets that the upsizings edited, which was not examined further. Had
-   round 3 kept its planned gain, the cut would be 67.9% (-5,893.8 ps over
-   both modes), still short of the bar. The engine was changed after this run (registers take a cone swap only for a gain of
-   their own, a 30 ps fast-hold margin for swaps without a gain, the area
-   budget checked when the cone takes a move), and its round-one plan gives
-   the same OpenSTA figure as this run's (-4,677.9 against -4,677.3 ps per
-   mode). Moves that could reach the bar (moving neighbours to make room,
-   clones placed beside their original, repeaters on long nets) are not
-   built.
+1. **Setup TNS cut on the full-size start is 66.0%, against the 80% bar**
+   (runs/memctl-cone2: slow TNS over both modes -18,376.0 ps at the start
+   and -6,253.4 ps delivered; every other bar is met). Four attempts: the
+   moves and acceptance rules as planned (10.2%, runs/memctl-tool), the
+   same with slack per edge and prediction by arrival (19.8% on the
+   1,040 ps trial, runs/memctl-p1040-tool), the cone pass (65.3%,
+   runs/memctl-cone), and the cone pass with round 3 kept as its Vt swaps
+   alone where its ECO route lost (66.0%). The 233 endpoints left start at
+   the scheduler's bank-state registers; their report rows give `no_room`
+   (442 rows) or `not_realised` for the 12 endpoints of the 13 upsizings
+   that round 3 left out (24 rows). Most cells on those paths are SLVT, an
+   upsizing may only grow into free sites on a cell's right, and moving a
+   start cell aside fails the judge's frozen check
+   (runs/memctl-small-shift). Moves not built that could help: swaps of
+   like input pins (which the frozen logic check allows), clones placed
+   beside their original, and repeaters on long nets.
 2. **Setup TNS cut on the reduced start is 46.4%, against the 80% bar**
    (slow TNS over both modes -3,954.5 ps at the start, -2,117.7 ps for
    elster-eco, -3,674.7 ps for the stock post-route repair). Every endpoint
@@ -131,7 +127,10 @@ one, and the cause as far as it is known.
    register `count_uncorrectable[0]` that bounds many candidates has no move
    left. Four attempts so far: the acceptance rules and moves as planned
    (42.2%), slack per edge in the snapshot (41.9%), prediction by arrival
-   (48.4%), and the cone pass (46.4%, 2 points below the one before). A more
+   (48.4%), and the cone pass (46.4%, 2 points below the one before). A
+   resize that shifts its cell left into free sites there reached 48.7% in
+   the tool's own view, and was dropped because it moves start cells, which
+   the judge's frozen check refuses (runs/memctl-small-shift). A more
    exact clone and split model, checked against the timer on 20 single
    changes, planned worse (-2,343.8 ps), because one split whose gain came
    only from the reroute was then refused. The bar is a listed miss of the
@@ -176,11 +175,10 @@ one, and the cause as far as it is known.
    34 ps on the reduced memory controller), because the netlist is linked to
    the fast corner's Liberty. Setup and fast-corner hold are within 0.19 ps
    of the judge on the reduced start (doc/export.rst).
-9. **Memory**: the tool's two OpenROAD sessions at full size peaked at about
-   21 GB together, over the 20 GB budget, and the stock repair's detailed
-   route alone took 18 GB (runs/memctl-p1040-tool). With the cone pass the
-   export session peaks at 10.4 GB and the engine's plan at 7.3 GB, which
-   run at the same time; the total was not measured (runs/memctl-cone).
+9. **Memory**: the tool's OpenROAD sessions and engine together peaked at
+   17.1 GB on the full-size start, during round 1's plan (runs/memctl-cone2,
+   sampled every 5 s), within the 20 GB budget. The stock repair's detailed
+   route alone took 18 GB (runs/memctl-p1040-tool).
 10. **The re-time of the check step** (SPEF on untouched nets, an estimate
     on edited ones) differed from the routed re-time by up to 18.7 ps on a
     clone's loads on the reduced start.
@@ -208,14 +206,20 @@ one, and the cause as far as it is known.
     violating endpoint) and four signoff runs of about 1,200 s each. A
     change of the Tcl layer rebuilds the rerun and the stock repair, so a
     new tool build is judged with `JUDGE_ARGS=--keep-baselines`, which keeps
-    the ones already made for the start and says so.
-19. **The testbench's reg_reset case fails at uneven clock ratios.** With
-    the core clock at 1.0 ns and the PHY clock at 0.4 ns, the shortest tRCD
-    and tRP seen after a register-bus reset were 5 and 5 PHY cycles against
-    the 4 and 4 programmed, and the case checks for the exact minimum (CI
-    run of 34ec204). At the constraints' ratios (PHY equal to core, register
-    bus twice the core period) it passes. Whether the RTL or the case's
-    expectation of reaching the exact minimum is at fault was not examined.
+    the ones already made for the start and says so, or with
+    `JUDGE_ARGS=--no-stock`, which leaves the stock repair out and judges
+    the start beside the tool (4,431 s in runs/memctl-cone2).
+19. **A round kept as its Vt swaps alone is tested only in part.** The
+    path ran on the reduced start with its two conditions forced
+    (runs/memctl-small-unrouted), and the tool tests run its rule and
+    session on the gcd block, and it fired unforced once, in round 3 of
+    runs/memctl-cone2, where no hold fix was left out. The review's hold case (design review, E12) is not a unit case. The
+    session's `plan/report.tsv` gives a `not_realised` row in every scene
+    for each left-out change's target, violated or not (the delivered
+    report takes only the violated ones). A swap that widens a cell and
+    overlaps a neighbour there is withdrawn by the apply step without
+    failing the session. Two OpenROAD sessions built differently time the
+    same block up to 0.09 ps apart, which can decide a near tie (E13).
 20. **The cone pass leaves its predicted state far below the block.** Moves
     are not judged again after each commit, so the round-one plan at full
     size predicts -29,440 ps per mode where OpenSTA gives -4,677 ps for its
@@ -228,14 +232,14 @@ one, and the cause as far as it is known.
     start slack and judges slow hold by the slow figure alone, so a case
     whose plan uses the 5 ps trade fails there. The acceptance cases judge
     those two rules themselves.
-22. **The engine as it stands (d851ea9 and later) has not run end to end
-    at full size.** The full-size figures come from the engine of dacf19d
-    (runs/memctl-cone). The later changes were run on the reduced start in
-    CI, and their round-one plan at full size was re-timed in OpenSTA only.
-    A second full-size run was started and was lost with its build folder
-    before its judge finished, and the full-size start has to be rebuilt
-    with `make memctl-start` (about 3.3 hours at 12 cores) before the next.
-23. **Round 3 at full size lost TNS in its ECO route** (known issue 1). The
-    check step's estimate on edited nets did not see the loss, so a round
-    whose upsizings reroute badly is found only after its route, and the
-    driver's pick of the best round is what keeps it out of the result.
+22. **Round 3 at full size loses TNS in its ECO route.** In
+    runs/memctl-cone2 the routed round 3 lay 761.1 ps over both modes below
+    its check's estimate, spread in steps of about 7 ps over groups of
+    endpoints, while the extracted capacitance of the 26 nets on the 13
+    resized cells changed by only 6.7 fF. The driver now keeps the round's
+    Vt swaps alone in such a case, which gained 127.3 ps over round 2, but
+    the 13 upsizings are lost. Where the check's placement estimate on the
+    edited nets lies against their SPEF was not measured.
+23. **The stock post-route repair was not run on the rebuilt start**, so
+    its column comes from the first build (runs/memctl-cone), whose frozen
+    figures the rebuild gives again.
