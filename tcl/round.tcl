@@ -78,6 +78,14 @@ proc eco::read_pairs {file} {
     return $pairs
 }
 
+# Database, DEF, netlist and tables of a round's result
+proc eco::write_round_block {dir design} {
+    write_db [file join $dir $design.odb]
+    write_def [file join $dir $design.def]
+    write_verilog -remove_cells [eco::physical_masters] [file join $dir $design.v]
+    eco::write_tables $dir
+}
+
 # Block file of a routed round, for the next round and the final folder
 proc eco::write_block_file {block file design_files} {
     set lines [list "elster-eco-block 1" "design [dict get $block design]"]
@@ -298,10 +306,7 @@ proc eco::round_main {settings_file} {
     set started [clock milliseconds]
     set files [dict create def $design.def verilog $design.v]
     eco::step "write block" {
-        write_db [file join $route_dir $design.odb]
-        write_def [file join $route_dir $design.def]
-        write_verilog -remove_cells [eco::physical_masters] [file join $route_dir $design.v]
-        eco::write_tables $route_dir
+        eco::write_round_block $route_dir $design
     }
     dict set times write [eco::seconds_since $started]
 
@@ -444,10 +449,7 @@ proc eco::unrouted_main {settings_file} {
     set started [clock milliseconds]
     set files [dict create def $design.def verilog $design.v]
     eco::step "write block" {
-        write_db [file join $route_dir $design.odb]
-        write_def [file join $route_dir $design.def]
-        write_verilog -remove_cells [eco::physical_masters] [file join $route_dir $design.v]
-        eco::write_tables $route_dir
+        eco::write_round_block $route_dir $design
         foreach corner [dict get $block corners] {
             file copy -force [dict get $block spef $corner] [file join $route_dir $corner.spef]
             dict set files spef $corner $corner.spef

@@ -1927,3 +1927,15 @@ proc master_size {master} {
     regexp {^(.*)_ASAP7_75t_(R|L|SL)$} $master -> size
     return [expr {[info exists size] ? $size : $master}]
 }
+
+# Plan a case and run the rules that every plan keeps
+proc plan_case {case args} {
+    set snapshot [build_snapshot $case]
+    set view [load_snapshot $snapshot]
+    set plan_dir [plan $snapshot 1 {*}$args]
+    set result [check_plan $view $plan_dir]
+    dict set result view $view
+    dict set result snapshot $snapshot
+    dict set result plan_dir $plan_dir
+    return $result
+}

@@ -2,15 +2,6 @@
 
 source [file join [file dirname [info script]] harness.tcl]
 
-proc plan_case {case args} {
-    set snapshot [build_snapshot $case]
-    set view [load_snapshot $snapshot]
-    set plan_dir [plan $snapshot 1 {*}$args]
-    set result [check_plan $view $plan_dir]
-    dict set result view $view
-    return $result
-}
-
 # Words of the change list that name an object or a pin of it.
 proc naming {model objects} {
     set hits {}

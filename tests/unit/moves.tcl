@@ -4,16 +4,6 @@ source [file join [file dirname [info script]] harness.tcl]
 
 set vt_rank {R 0 L 1 SL 2}
 
-# Plan a case and run the rules that every plan keeps.
-proc plan_case {case args} {
-    set snapshot [build_snapshot $case]
-    set view [load_snapshot $snapshot]
-    set plan_dir [plan $snapshot 1 {*}$args]
-    set result [check_plan $view $plan_dir]
-    dict set result view $view
-    return $result
-}
-
 # Check that an endpoint is predicted fixed and has no report row. The hold
 # guard is a floor for the acceptance of a move, so a fixed hold endpoint
 # counts from zero, and one left below the guard is noted.

@@ -2,15 +2,6 @@
 
 source [file join [file dirname [info script]] harness.tcl]
 
-proc plan_case {case args} {
-    set snapshot [build_snapshot $case]
-    set view [load_snapshot $snapshot]
-    set plan_dir [plan $snapshot 1 {*}$args]
-    set result [check_plan $view $plan_dir]
-    dict set result view $view
-    return $result
-}
-
 # Free width that abuts a cell on its left or right side, from sites.tsv.
 proc free_beside {view instance side} {
     set cell [dict get $view cell_index $instance]

@@ -2,17 +2,6 @@
 
 source [file join [file dirname [info script]] harness.tcl]
 
-proc plan_case {case args} {
-    set snapshot [build_snapshot $case]
-    set view [load_snapshot $snapshot]
-    set plan_dir [plan $snapshot 1 {*}$args]
-    set result [check_plan $view $plan_dir]
-    dict set result view $view
-    dict set result snapshot $snapshot
-    dict set result plan_dir $plan_dir
-    return $result
-}
-
 # Return the replace_cell commands of a change as {instance master} pairs.
 proc replacements {change} {
     set result {}
