@@ -238,8 +238,11 @@ one, and the cause as far as it is known.
     endpoints, while the extracted capacitance of the 26 nets on the 13
     resized cells changed by only 6.7 fF. The driver now keeps the round's
     Vt swaps alone in such a case, which gained 127.3 ps over round 2, but
-    the 13 upsizings are lost. Where the check's placement estimate on the
-    edited nets lies against their SPEF was not measured.
+    the 13 upsizings are lost. The check's wire capacitance estimate on
+    the edited nets lay within 1.2 fF of their SPEF, and 2,039 unedited
+    nets changed their extracted capacitance by small amounts, neither of
+    which explains the loss. Resistance and per-stage delays on the losing
+    paths were not compared.
 23. **The stock post-route repair was not run on the rebuilt start**, so
     its column comes from the first build (runs/memctl-cone), whose frozen
     figures the rebuild gives again.

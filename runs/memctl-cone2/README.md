@@ -93,9 +93,15 @@ over groups of endpoints (6.75 ps at each `wdb_free` register, about 7 ps at
 SRAM address pins) rather than on a few long detours. The extracted total
 capacitance of the 26 nets on the resized cells' pins changed by 6.7 fF in
 all against round 2 (the largest, `net9858`, from 6.49 to 9.79 fF), so the
-routes themselves did not grow much. Where the check's placement estimate
-on those nets lies against their SPEF was not measured, and is the next
-thing to look at (README, known issues).
+routes themselves did not grow much. The check's placement estimate of wire
+capacitance on the edited nets, read with `report_net` after applying round
+3's list on round 2 in a separate OpenROAD session, lay within 1.2 fF of
+their round-2 SPEF on the 14 nets that the script parsed. Between round 2
+and round 3r, 2,039 of 51,445 nets changed their extracted total
+capacitance, by 30.1 fF of increases in all, although only 25 nets were
+routed. Neither figure explains 761 ps. Wire resistance and the delay of
+each stage on the losing paths were not compared, and are the next thing to
+look at (README, known issues).
 
 ## Not checked
 
