@@ -96,7 +96,7 @@ all against round 2 (the largest, `net9858`, from 6.49 to 9.79 fF), so the
 routes themselves did not grow much. The check's placement estimate of wire
 capacitance on the edited nets, read with `report_net` after applying round
 3's list on round 2 in a separate OpenROAD session, lay within 1.2 fF of
-their round-2 SPEF on the 14 nets that the script parsed. Between round 2
+their round-2 SPEF on the 9 nets that the script parsed both ways. Between round 2
 and round 3r, 2,039 of 51,445 nets changed their extracted total
 capacitance, by 30.1 fF of increases in all, although only 25 nets were
 routed. Neither figure explains 761 ps. Wire resistance and the delay of
