@@ -72,8 +72,9 @@ Other targets:
 ## Status
 
 Figures come from the runs named in each row. The CI figures are from a run
-of `.ci/run` on a clean clone of commit 3423afb (1,165 s), whose engine and
-Tcl layer are those of the full-size run below. It passed every stage: 48
+of `.ci/run` on a clean clone of commit ce9df90 (1,313 s), whose engine and
+Tcl layer differ from those of the full-size run below (3423afb, CI 1,165 s)
+only by two procedures moved for reuse; later commits change documents only. It passed every stage: 48
 of 48 unit tests (three listed misses failing on their checks), 11 block
 tests, 75 tool tests, 3 of 3 planted faults caught, both freezes, 24 smoke
 runs and the reduced judge with its two listed misses. The first release's
@@ -94,7 +95,7 @@ issue 1).
 | full-size tool run | tool of 3423afb, 3 rounds, round 3 kept as its Vt swaps alone, judged: coremux.fast hold violations 26 to 0, no slew or capacitance violation, slow setup TNS over both modes -18,376.0 to -6,253.4 ps (66.0% cut, bar 80%), WNS -64.2 to -45.1 ps, area +0.04%, signoff placement, routing, frozen, equiv and drc pass, replay equal, 3,261 s, 17.1 GB peak (runs/memctl-cone2); the engine of dacf19d reached 65.3% (runs/memctl-cone) and the first engine 10.2% (runs/memctl-tool) |
 | full-size baselines | no-edit rerun judged equal to the start (runs/memctl-cone2); stock post-route repair on the first build of the start: hold fixed, slow TNS -35,639.4 ps, WNS -112.1 ps, frozen fails (runs/memctl-cone) |
 | planted faults | 3 of 3 caught (engine, Tcl layer, constraints), 2 further rows judged equivalent (tests/faults/faults.tsv) |
-| CI | 1,165 s on a clean clone of 3423afb, 1,177 s on 81c2272 before it, within the aim of about 20 minutes |
+| CI | 1,313 s on a clean clone of ce9df90 and 1,165 s on 3423afb, within the aim of about 20 minutes |
 | ECC test block | not started (second release) |
 
 ## Known issues
