@@ -74,7 +74,7 @@ Other targets:
 Figures come from the runs named in each row. The CI figures are from a run
 of `.ci/run` on a clean clone of commit ce9df90 (1,313 s), whose engine and
 Tcl layer differ from those of the full-size run below (3423afb, CI 1,165 s)
-only by two procedures moved for reuse; later commits change documents only. It passed every stage: 48
+only by one procedure of the Tcl layer drawn out for reuse; later commits change documents only. It passed every stage: 48
 of 48 unit tests (three listed misses failing on their checks), 11 block
 tests, 75 tool tests, 3 of 3 planted faults caught, both freezes, 24 smoke
 runs and the reduced judge with its two listed misses. The first release's
