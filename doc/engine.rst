@@ -93,11 +93,21 @@ snapshot and never traces again. On a block whose violations share one deep
 fan-in, speeding the listed path only exposes the next path beside it, and a
 swap on one of several paths that run side by side gains nothing alone. The
 cone pass handles that. It judges every cell that drives a pin below zero
-slow-corner setup slack (its faster Vt variants and next two sizes) on the
+slow-corner setup slack (its faster Vt variants, its next two sizes and its like-pin swaps) on the
 predicted state at the start of the pass, takes the moves that gain at least
 1 ps of slow TNS by gain, and then the Vt swaps of logic cells that gain
 nothing alone, worst slack first. A register is swapped only for a gain of
-its own, because the SLVT DFFHQx4 has the longer setup time for a falling D. A cell takes one move. Moves are not judged again after
+its own, because the SLVT DFFHQx4 has the longer setup time for a falling D.
+
+Like-pin swaps are tried in the cone pass only. A swap moves a short path
+to a faster pin as often as a long one, and taken one by one in the setup
+phase, swaps spent the fast hold room of registers with wide fan-in cones
+down to the hold guard. On the full-size memory controller's start the cone
+pass then passed 186 of 37,464 candidates, against 7,302 of 20,181 without
+swaps, because nearly every move in those cones lowered that room further.
+In the cone pass their hold losses are summed per endpoint with the others.
+
+A cell takes one move. Moves are not judged again after
 each commit, because every commit adds the worst case of its prediction to
 the predicted state, and after a few hundred of them that state is far below
 the block's. Instead each move's fast-corner hold losses, and a resize's
@@ -156,6 +166,15 @@ Moves
        master is in ``dont_use`` is copied as the next usable drive of its
        family
      - a new cell and net, more load on the driver's inputs
+   * - like-pin swap
+     - ``pin_swap``
+     - setup
+     - in the cone pass only, every pair of like input pins of a
+       combinational cell with one output on a violating slow-corner path,
+       where one of the two carries such a path; the pair must have the same
+       arc sense, and both nets must be editable
+     - no area, a reroute of both nets, less hold slack on the signal that
+       moves to the faster pin
    * - Vt swap toward RVT, downsizing
      - ``vt_swap``, ``resize``
      - hold
@@ -473,6 +492,11 @@ most of the difference between the table lookup and the timer cancels.
        at the new transition. A clock pin that the snapshot gives no
        transition, as with an ideal clock, takes the transition that the
        scene's listed paths start with
+   * - a like-pin swap
+     - each signal is timed through the arc of the pin it moves to, at its
+       own transition, and each input net's driver sees the other pin's
+       capacitance. The two pins lie within one cell, so their wires keep
+       their SPEF delays
    * - the wire of a net whose load changes
      - each driver-to-load delay moves by at most the net's SPEF resistance
        times the change of load, the Elmore bound

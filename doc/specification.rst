@@ -394,7 +394,8 @@ words.
      - values
    * - kind
      - ``vt_swap``, ``resize``, ``buffer`` (load split), ``clone``, ``delay``
-       (hold delay insertion)
+       (hold delay insertion), ``pin_swap`` (two like input pins of one cell
+       trade nets)
    * - purpose
      - ``setup``, ``hold``, ``slew``, ``cap``
    * - target
@@ -416,6 +417,18 @@ whose frame origin is on its right edge, the resize is followed by a
 ``place_inst`` that gives that corner again. The apply layer never legalizes, so the
 placement after sourcing the file is exactly the one the file gives. A
 withdrawn change is removed from the file together with its dependants.
+
+A ``pin_swap`` change is four commands on two input pins of one
+combinational cell whose Liberty function keeps its value when the two trade
+nets: both pins are disconnected, and each is connected to the other's net.
+
+.. code-block:: tcl
+
+   # change 7 kind=pin_swap purpose=setup target={u_sched/q_reg[5]/D} depends= area_um2=0
+   disconnect_pin {net_40} {u_sched/_2001_/A}
+   disconnect_pin {net_41} {u_sched/_2001_/B}
+   connect_pin {net_41} {u_sched/_2001_/A}
+   connect_pin {net_40} {u_sched/_2001_/B}
 
 ``DIR/final/changes.tcl`` holds the accepted changes of every round up to the
 round that is delivered, in order, with the changes withdrawn by any check or

@@ -15,7 +15,7 @@ namespace eco {
 
 namespace {
 
-const std::set<std::string> kKinds = {"vt_swap", "resize", "buffer", "clone", "delay"};
+const std::set<std::string> kKinds = {"vt_swap", "resize", "buffer", "clone", "delay", "pin_swap"};
 const std::set<std::string> kPurposes = {"setup", "hold", "slew", "cap"};
 const std::set<std::string> kOrients = {"R0", "R90", "R180", "R270", "MX", "MY", "MXR90", "MYR90"};
 

@@ -110,7 +110,205 @@ void classify(Master& master, const LibCell& cell) {
   master.usable = master.usable && !cell.dont_use && !special && !master.clock_only;
 }
 
+// Liberty function of one output, as a tree over the cell's inputs
+class BoolExpr {
+ public:
+  BoolExpr(const std::string& text, const std::vector<std::string>& inputs) : text_(text), inputs_(inputs) {
+    root_ = parseOr();
+    skipSpace();
+    if (at_ != text_.size()) ok_ = false;
+  }
+  bool ok() const { return ok_ && root_ >= 0; }
+  bool uses(int input) const {
+    for (const Node& node : nodes_)
+      if (node.op == 'v' && node.input == input) return true;
+    return false;
+  }
+  bool eval(unsigned bits) const { return eval(root_, bits); }
+
+ private:
+  struct Node {
+    char op;  // v input, c constant, ! not, & and, | or, ^ xor
+    int input = -1, left = -1, right = -1;
+    bool value = false;
+  };
+
+  int add(char op, int input = -1, int left = -1, int right = -1) {
+    Node node;
+    node.op = op;
+    node.input = input;
+    node.left = left;
+    node.right = right;
+    nodes_.push_back(node);
+    return static_cast<int>(nodes_.size()) - 1;
+  }
+  void skipSpace() {
+    while (at_ < text_.size() && std::isspace(static_cast<unsigned char>(text_[at_]))) ++at_;
+  }
+  int parseOr() {
+    int left = parseAnd();
+    for (;;) {
+      skipSpace();
+      if (at_ < text_.size() && (text_[at_] == '+' || text_[at_] == '|')) {
+        ++at_;
+        int right = parseAnd();
+        left = add('|', -1, left, right);
+      } else {
+        return left;
+      }
+    }
+  }
+  int parseXor() {
+    int left = parseUnary();
+    for (;;) {
+      skipSpace();
+      if (at_ < text_.size() && text_[at_] == '^') {
+        ++at_;
+        int right = parseUnary();
+        left = add('^', -1, left, right);
+      } else {
+        return left;
+      }
+    }
+  }
+  // a space between two operands is an AND in Liberty, and XOR binds tighter than AND
+  int parseAnd() {
+    int left = parseXor();
+    for (;;) {
+      skipSpace();
+      if (at_ >= text_.size()) return left;
+      char next = text_[at_];
+      if (next == '*' || next == '&') {
+        ++at_;
+        int right = parseXor();
+        left = add('&', -1, left, right);
+      } else if (next == '!' || next == '(' || std::isalnum(static_cast<unsigned char>(next)) || next == '_') {
+        int right = parseXor();
+        left = add('&', -1, left, right);
+      } else {
+        return left;
+      }
+    }
+  }
+  int parseUnary() {
+    skipSpace();
+    if (at_ >= text_.size()) {
+      ok_ = false;
+      return add('c');
+    }
+    int node;
+    if (text_[at_] == '!') {
+      ++at_;
+      int operand = parseUnary();
+      node = add('!', -1, operand);
+    } else if (text_[at_] == '(') {
+      ++at_;
+      node = parseOr();
+      skipSpace();
+      if (at_ < text_.size() && text_[at_] == ')')
+        ++at_;
+      else
+        ok_ = false;
+    } else {
+      size_t start = at_;
+      while (at_ < text_.size() && (std::isalnum(static_cast<unsigned char>(text_[at_])) || text_[at_] == '_' ||
+                                    text_[at_] == '[' || text_[at_] == ']'))
+        ++at_;
+      std::string word = text_.substr(start, at_ - start);
+      if (word == "0" || word == "1") {
+        node = add('c');
+        nodes_[node].value = word == "1";
+      } else {
+        auto found = std::find(inputs_.begin(), inputs_.end(), word);
+        if (word.empty() || found == inputs_.end()) ok_ = false;
+        node = add('v', static_cast<int>(found - inputs_.begin()));
+      }
+    }
+    skipSpace();
+    while (at_ < text_.size() && text_[at_] == '\'') {
+      ++at_;
+      node = add('!', -1, node);
+      skipSpace();
+    }
+    return node;
+  }
+  bool eval(int index, unsigned bits) const {
+    const Node& node = nodes_[index];
+    switch (node.op) {
+      case 'v': return node.input >= 0 && ((bits >> node.input) & 1u);
+      case 'c': return node.value;
+      case '!': return !eval(node.left, bits);
+      case '&': return eval(node.left, bits) && eval(node.right, bits);
+      case '|': return eval(node.left, bits) || eval(node.right, bits);
+      default: return eval(node.left, bits) != eval(node.right, bits);
+    }
+  }
+
+  std::string text_;
+  std::vector<std::string> inputs_;
+  std::vector<Node> nodes_;
+  size_t at_ = 0;
+  int root_ = -1;
+  bool ok_ = true;
+};
+
+// Inputs of a combinational single-output cell that may trade nets. Every view must agree on
+// the function, and a pair needs the same arc sense to the output.
+void findLikePins(Master& master) {
+  master.like_pins.clear();
+  const LibCell* cell = master.view[Slow] ? master.view[Slow] : master.view[Fast];
+  if (!cell || cell->sequential || cell->clock_cell) return;
+  const LibPin* output = nullptr;
+  std::vector<std::string> inputs;
+  for (const LibPin& pin : cell->pins) {
+    if (pin.direction == "output") {
+      if (output) return;
+      output = &pin;
+    } else if (pin.direction == "input") {
+      inputs.push_back(pin.name);
+    } else if (pin.direction != "internal") {
+      return;
+    }
+  }
+  if (!output || output->function.empty() || inputs.size() < 2) return;
+  auto sense = [&](const LibCell* view, const std::string& from) {
+    const LibPin* out = view->pin(output->name);
+    if (!out) return -1;
+    for (const TimingArc& arc : out->arcs)
+      if (arc.related_pin == from && arc.isDelay()) return static_cast<int>(arc.sense);
+    return -1;
+  };
+  for (size_t i = 0; i < inputs.size(); ++i)
+    for (size_t j = i + 1; j < inputs.size(); ++j) {
+      bool like = true;
+      for (const LibCell* view : master.view) {
+        if (!view) continue;
+        const LibPin* out = view->pin(output->name);
+        if (!out || !symmetricInputs(out->function, inputs, inputs[i], inputs[j])) like = false;
+        int first = sense(view, inputs[i]);
+        if (first < 0 || first != sense(view, inputs[j])) like = false;
+      }
+      if (like) master.like_pins.push_back({inputs[i], inputs[j]});
+    }
+}
+
 }  // namespace
+
+bool symmetricInputs(const std::string& function, const std::vector<std::string>& inputs, const std::string& a,
+                     const std::string& b) {
+  int ia = static_cast<int>(std::find(inputs.begin(), inputs.end(), a) - inputs.begin());
+  int ib = static_cast<int>(std::find(inputs.begin(), inputs.end(), b) - inputs.begin());
+  int count = static_cast<int>(inputs.size());
+  if (ia == ib || ia >= count || ib >= count || count > 12) return false;
+  BoolExpr expr(function, inputs);
+  if (!expr.ok() || !expr.uses(ia) || !expr.uses(ib)) return false;
+  for (unsigned bits = 0; bits < (1u << count); ++bits) {
+    unsigned bit_a = (bits >> ia) & 1u, bit_b = (bits >> ib) & 1u;
+    unsigned swapped = (bits & ~((1u << ia) | (1u << ib))) | (bit_a << ib) | (bit_b << ia);
+    if (expr.eval(bits) != expr.eval(swapped)) return false;
+  }
+  return true;
+}
 
 Vt parseVt(const std::string& set) {
   if (set == "RVT") return Vt::RVT;
@@ -205,6 +403,7 @@ void Library::load(const std::vector<std::tuple<std::string, std::string, std::s
     for (const LibCell* cell : master->view)
       if (cell) classify(*master, *cell);
     families_[master->family].push_back(master.get());
+    findLikePins(*master);
   }
 }
 

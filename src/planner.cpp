@@ -58,6 +58,9 @@ constexpr int kSetupTries = 8;      // accepted moves per setup endpoint
 constexpr int kSetupCells = 8;      // cells of a path tried per setup move, by arc delay
 constexpr int kElectricalTries = 4;
 constexpr double kConeGain = 1.0;
+// ps of slow TNS, both modes, that a like-pin swap must give in the cone. Both of its nets are
+// rerouted, which moves their wire delays by a few ps on a small driver.
+constexpr double kPinSwapGain = 5.0;
 constexpr double kConeHoldMargin = 30.0;  // ps of fast hold above the guard, about six swaps on one short path
 constexpr double kSlowHoldRatio = 3.0;  // slow-corner delay change per ps at the fast corner, derates included   // ps of slow TNS, both modes, that a cone move must give
 constexpr int kHoldTries = 4;
@@ -105,7 +108,7 @@ struct Blockers {
 
 struct Candidate {
   Edit edit;
-  std::string kind;     // vt_swap, resize, buffer, clone, delay
+  std::string kind;     // vt_swap, resize, buffer, clone, delay, pin_swap
   std::string purpose;  // setup, hold, slew, cap
   int target = -1;      // pin the move is made for
   int cell = -1;        // vt_swap, resize, clone
@@ -453,6 +456,49 @@ struct Planner::Impl {
     }
   }
 
+  // Like input pins of a combinational cell that trade nets, where one of the two carries a
+  // violating slow-corner setup path. Both nets must be editable, since both are rerouted.
+  void pinSwapCandidates(int cell, const std::string& purpose, int target, std::vector<Candidate>& out) const {
+    const Master* m = master[cell];
+    if (!m || m->like_pins.empty() || d.cells[cell].kind != "logic") return;
+    Blockers ignored;
+    for (const auto& [first, second] : m->like_pins) {
+      int a = -1, b = -1;
+      for (int pin : d.cells[cell].pins) {
+        if (d.pins[pin].port_name == first) a = pin;
+        if (d.pins[pin].port_name == second) b = pin;
+      }
+      if (a < 0 || b < 0 || d.pins[a].net < 0 || d.pins[b].net < 0 || d.pins[a].net == d.pins[b].net) continue;
+
+      // The commands name the snapshot's nets, so a cell, pin or net that an earlier change of
+      // the round touched is left alone.
+      if (cell_owner[cell] || pin_moved[a] || pin_moved[b] || net_split[d.pins[a].net] || net_split[d.pins[b].net])
+        continue;
+      bool editable = true;
+      for (int pin : {a, b}) {
+        const Net& n = d.nets[d.pins[pin].net];
+        if (n.clock || n.dont_touch || n.special || d.pins[pin].clock) editable = false;
+      }
+      if (!editable) continue;
+      double slack_a = worstSetup(a, true, nullptr), slack_b = worstSetup(b, true, nullptr);
+      bool violating = (slack_a != kNone && slack_a < 0) || (slack_b != kNone && slack_b < 0);
+      if (!violating) continue;
+      Candidate c;
+      c.kind = "pin_swap";
+      c.purpose = purpose;
+      c.target = target;
+      c.cell = cell;
+      c.from = m;
+      c.to = m;
+      c.area = 0;
+      c.edit.kind = Edit::PinSwap;
+      c.edit.cell = cell;
+      c.edit.pin_a = a;
+      c.edit.pin_b = b;
+      out.push_back(c);
+    }
+  }
+
   void bufferCandidate(int net, const std::vector<int>& loads, const Master* buffer,
                        const std::string& purpose, int target, std::vector<Candidate>& out) const {
     if (loads.empty()) return;
@@ -626,7 +672,8 @@ struct Planner::Impl {
     // pins of inserted cells are named "#INDEX/PIN" until the change is accepted and its cells named
     auto keep = [&](const std::string& check, const PinEffect& e, double bound, double value) {
       RegionBound region;
-      region.object = e.pin >= 0 ? d.pins[e.pin].name : "#" + e.new_pin;
+      // the predicted design carries the names of pins that an earlier swap moved
+      region.object = e.pin >= 0 ? pred.current().pins[e.pin].name : "#" + e.new_pin;
       region.scene = d.scenes[e.scene].name;
       region.check = check;
       region.bound = bound;
@@ -739,7 +786,10 @@ struct Planner::Impl {
 
     // a swap or resize refused on the same predicted state is refused again
     std::string key;
-    if (c.kind == "vt_swap" || c.kind == "resize") {
+    if (c.kind == "pin_swap") {
+      key = c.purpose + " " + std::to_string(c.cell) + " swap " + std::to_string(c.edit.pin_a) + " " +
+            std::to_string(c.edit.pin_b);
+    } else if (c.kind == "vt_swap" || c.kind == "resize") {
       key = c.purpose + " " + std::to_string(c.cell) + " " + c.to->name;
       auto found = refused.find(key);
       if (found != refused.end() && found->second.first == list.changes.size()) {
@@ -750,8 +800,9 @@ struct Planner::Impl {
       }
     }
 
-    // placement
-    if (c.kind == "vt_swap" || c.kind == "resize") {
+    // placement, which a pin swap leaves as it is
+    if (c.kind == "pin_swap") {
+    } else if (c.kind == "vt_swap" || c.kind == "resize") {
       auto resize = sites.checkResize(c.cell, c.to->name);
       if (!resize.ok) {
         if (resize.reason == "no_room") {
@@ -839,6 +890,17 @@ struct Planner::Impl {
 
   std::vector<std::string> commands(const Candidate& c) const {
     std::vector<std::string> lines;
+    if (c.kind == "pin_swap") {
+      const Pin& a = d.pins[c.edit.pin_a];
+      const Pin& b = d.pins[c.edit.pin_b];
+      const std::string& net_a = d.nets[a.net].name;
+      const std::string& net_b = d.nets[b.net].name;
+      lines.push_back("disconnect_pin " + tclWord(net_a) + " " + tclWord(a.name));
+      lines.push_back("disconnect_pin " + tclWord(net_b) + " " + tclWord(b.name));
+      lines.push_back("connect_pin " + tclWord(net_b) + " " + tclWord(a.name));
+      lines.push_back("connect_pin " + tclWord(net_a) + " " + tclWord(b.name));
+      return lines;
+    }
     if (c.kind == "vt_swap" || c.kind == "resize") {
       const Cell& cell = d.cells[c.cell];
       lines.push_back("replace_cell " + tclWord(cell.name) + " " + c.to->name);
@@ -978,8 +1040,21 @@ struct Planner::Impl {
     }
     change.commands = commands(c);
 
+    // The bounds were found on the pins' names before the swap. Each signal then lies on the
+    // other pin, so a bound on one follows it there.
+    if (c.kind == "pin_swap") {
+      const std::string name_a = d.pins[c.edit.pin_a].name, name_b = d.pins[c.edit.pin_b].name;
+      for (auto& bound : c.bounds) {
+        if (bound.object == name_a)
+          bound.object = name_b;
+        else if (bound.object == name_b)
+          bound.object = name_a;
+      }
+    }
+
     // update the site map and the predicted state
-    if (c.kind == "vt_swap" || c.kind == "resize") {
+    if (c.kind == "pin_swap") {
+    } else if (c.kind == "vt_swap" || c.kind == "resize") {
       sites.resize(c.cell, c.to->name);
     } else {
       std::vector<const Master*> placed = c.kind == "clone" ? std::vector<const Master*>{c.to} : c.inserted;
@@ -1003,8 +1078,12 @@ struct Planner::Impl {
 
     // record ownership for later dependencies
     if (c.cell >= 0 && c.kind != "clone") {
-      master[c.cell] = c.to;
+      if (c.kind != "pin_swap") master[c.cell] = c.to;
       cell_owner[c.cell] = change.id;
+    }
+    if (c.kind == "pin_swap") {
+      pin_moved[c.edit.pin_a] = 1;
+      pin_moved[c.edit.pin_b] = 1;
     }
     if (c.net >= 0) {
       net_owner[c.net] = change.id;
@@ -1384,6 +1463,7 @@ struct Planner::Impl {
       bool enabling = d.cells[cell].kind == "logic" && (hold == kNone || hold >= opt.hold_guard_ps + kConeHoldMargin);
       for (size_t i = first; i < candidates.size(); ++i) candidates[i].enabling = enabling;
       sizeCandidates(cell, true, 2, "setup", target, candidates);
+      pinSwapCandidates(cell, "setup", target, candidates);
       double worst = kNone;
       for (int pin : d.cells[cell].pins) {
         double slack = worstSetup(pin, true, nullptr);
@@ -1397,9 +1477,10 @@ struct Planner::Impl {
     std::vector<std::tuple<int, double, size_t>> order;
     for (size_t i = 0; i < candidates.size(); ++i) {
       Candidate& c = candidates[i];
-      if (!judge(c, blockers) || !(c.enabling || c.tns_gain >= kConeGain)) continue;
+      double least = c.kind == "pin_swap" ? kPinSwapGain : kConeGain;
+      if (!judge(c, blockers) || !(c.enabling || c.tns_gain >= least)) continue;
       recordLosses(c);
-      if (c.tns_gain >= kConeGain)
+      if (c.tns_gain >= least)
         order.push_back({0, -score(c), i});
       else
         order.push_back({1, cell_slack[c.cell], i});

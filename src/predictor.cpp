@@ -303,7 +303,8 @@ struct Predictor::State {
   // model building
   void driverChange(EditModel& model, int scene, int out, const Master& before, const Master& after,
                     double load_lo, double load_hi, const std::map<int, Shift>& input_shift, Shift& slew_shift,
-                    std::pair<double, double>& delay_shift) const;
+                    std::pair<double, double>& delay_shift,
+                    const std::map<std::string, std::string>* remap = nullptr) const;
   void loadSlewChange(EditModel& model, int scene, int pin, const Shift& shift, const Master* master_after) const;
   Loss slewLoss(const Master& master, const Scene& sc, const std::string& from, const std::string& to, double slew,
                 const Shift& shift, double load, double load_early) const;
@@ -315,6 +316,7 @@ struct Predictor::State {
   void modelCellChange(EditModel& model, const Edit& edit) const;
   void modelInsertion(EditModel& model, const Edit& edit) const;
   void modelClone(EditModel& model, const Edit& edit) const;
+  void modelPinSwap(EditModel& model, const Edit& edit) const;
   EditModel model(const Edit& edit) const;
 
   // arrivals per scene and edge, for the check each scene is judged for
@@ -578,7 +580,8 @@ double Predictor::State::oldWireDelay(int driver, int load, int scene, bool uppe
 void Predictor::State::driverChange(EditModel& model, int scene, int out, const Master& before,
                                     const Master& after, double load_lo, double load_hi,
                                     const std::map<int, Shift>& input_shift, Shift& slew_shift,
-                                    std::pair<double, double>& delay_shift) const {
+                                    std::pair<double, double>& delay_shift,
+                                    const std::map<std::string, std::string>* remap) const {
   const Scene& sc = current.scenes[scene];
   Corner corner = sc.corner;
   ScenePerturbation& perturbation = model.scenes[scene];
@@ -612,10 +615,16 @@ void Predictor::State::driverChange(EditModel& model, int scene, int out, const 
 
     ArcTiming old_timing = arcTiming(before, corner, arc.related_pin, pin.port_name, slew, load);
     ArcTiming old_early = arcTiming(before, corner, arc.related_pin, pin.port_name, slew, load_early);
-    ArcTiming hi = arcTiming(after, corner, arc.related_pin, pin.port_name, slew_hi, load_hi);
-    ArcTiming lo = arcTiming(after, corner, arc.related_pin, pin.port_name, slew_lo, load_lo);
+    // a pin swap times the signal at this pin through the arc of the port it moves to
+    std::string related = arc.related_pin;
+    if (remap) {
+      auto mapped = remap->find(related);
+      if (mapped != remap->end()) related = mapped->second;
+    }
+    ArcTiming hi = arcTiming(after, corner, related, pin.port_name, slew_hi, load_hi);
+    ArcTiming lo = arcTiming(after, corner, related, pin.port_name, slew_lo, load_lo);
     if (!hi.any()) {
-      model.invalid(after.name + " lacks the arc " + arc.related_pin + " to " + pin.port_name);
+      model.invalid(after.name + " lacks the arc " + related + " to " + pin.port_name);
       return;
     }
 
@@ -883,6 +892,94 @@ void Predictor::State::modelCellChange(EditModel& model, const Edit& edit) const
       if (!current.pins[pin].endpoint || isOutput(pin)) continue;
       Shift shift = input_shift.count(pin) ? input_shift[pin] : Shift();
       loadSlewChange(model, scene, pin, shift, after);
+    }
+    if (!model.valid) return;
+  }
+}
+
+// Two like input pins trade nets. Each signal then meets the other port's arcs and input
+// capacitance, so the cell is timed as a driver whose arcs are remapped, and each input net's
+// driver sees the other port's load. The pins lie within one cell, so the wires are kept.
+void Predictor::State::modelPinSwap(EditModel& model, const Edit& edit) const {
+  int count = static_cast<int>(current.pins.size());
+  if (edit.cell < 0 || edit.cell >= static_cast<int>(current.cells.size()) || edit.pin_a < 0 ||
+      edit.pin_b < 0 || edit.pin_a >= count || edit.pin_b >= count || edit.pin_a == edit.pin_b) {
+    model.invalid("no such cell or pins");
+    return;
+  }
+  const Cell& cell = current.cells[edit.cell];
+  const Pin& a = current.pins[edit.pin_a];
+  const Pin& b = current.pins[edit.pin_b];
+  const Master* master = masters[edit.cell];
+  if (!master || a.cell != edit.cell || b.cell != edit.cell || isOutput(edit.pin_a) || isOutput(edit.pin_b)) {
+    model.invalid("pins of " + cell.name + " are not two of its inputs");
+    return;
+  }
+  if (!propagates(edit.cell)) {
+    model.invalid(cell.name + " is not combinational");
+    return;
+  }
+  bool like = false;
+  for (const auto& [first, second] : master->like_pins)
+    if ((first == a.port_name && second == b.port_name) || (first == b.port_name && second == a.port_name)) like = true;
+  if (!like) {
+    model.invalid(a.port_name + " and " + b.port_name + " of " + master->name + " are not like pins");
+    return;
+  }
+  if (a.net < 0 || b.net < 0 || a.net == b.net || current.nets[a.net].special || current.nets[b.net].special) {
+    model.invalid("pins of " + cell.name + " are not on two signal nets");
+    return;
+  }
+  std::map<std::string, std::string> remap{{a.port_name, b.port_name}, {b.port_name, a.port_name}};
+
+  for (size_t s = 0; s < current.scenes.size(); ++s) {
+    int scene = static_cast<int>(s);
+    Corner corner = current.scenes[s].corner;
+    const LibCell* view = library->view(*master, corner);
+    const LibPin* lib_a = view ? view->pin(a.port_name) : nullptr;
+    const LibPin* lib_b = view ? view->pin(b.port_name) : nullptr;
+    if (!lib_a || !lib_b) {
+      model.invalid(master->name + " has no pin " + (lib_a ? b.port_name : a.port_name));
+      return;
+    }
+
+    // each input net now loads the other port
+    std::map<int, std::pair<double, double>> delta_by_net;
+    delta_by_net[a.net] = {lib_b->capacitance - lib_a->capacitance, lib_b->capacitance_min - lib_a->capacitance_min};
+    delta_by_net[b.net] = {lib_a->capacitance - lib_b->capacitance, lib_a->capacitance_min - lib_b->capacitance_min};
+
+    // upstream drivers
+    std::map<int, Shift> input_shift;
+    for (const auto& [net, delta] : delta_by_net) {
+      const Net& n = current.nets[net];
+      Shift slew_shift;
+      std::pair<double, double> delay_shift{0, 0};
+      int driver_cell = n.driver >= 0 ? current.pins[n.driver].cell : -1;
+      if (driver_cell >= 0 && masters[driver_cell] && driver_cell != edit.cell) {
+        const Master& m = *masters[driver_cell];
+        driverChange(model, scene, n.driver, m, m, loadAt(n.driver, scene, true) + delta.second,
+                     loadAt(n.driver, scene) + delta.first, {}, slew_shift, delay_shift);
+        if (n.clock) clockShift(model, scene, net, delay_shift.first, delay_shift.second);
+      }
+      wireChange(model, scene, net, delta.second, delta.first, {});
+      for (int load : n.loads) {
+        if (load == edit.pin_a || load == edit.pin_b)
+          input_shift[load] = slew_shift;
+        else if (!slew_shift.zero())
+          loadSlewChange(model, scene, load, slew_shift, nullptr);
+      }
+    }
+
+    // the cell with its arcs remapped, and the stage after it
+    for (int out : cell.pins) {
+      if (!isOutput(out) || current.pins[out].net < 0) continue;
+      const Net& n = current.nets[current.pins[out].net];
+      Shift slew_shift;
+      std::pair<double, double> delay_shift;
+      driverChange(model, scene, out, *master, *master, loadAt(out, scene, true), loadAt(out, scene), input_shift,
+                   slew_shift, delay_shift, &remap);
+      if (n.clock) clockShift(model, scene, current.pins[out].net, delay_shift.first, delay_shift.second);
+      for (int next : n.loads) loadSlewChange(model, scene, next, slew_shift, nullptr);
     }
     if (!model.valid) return;
   }
@@ -1332,6 +1429,9 @@ EditModel Predictor::State::model(const Edit& edit) const {
       break;
     case Edit::Clone:
       modelClone(model, edit);
+      break;
+    case Edit::PinSwap:
+      modelPinSwap(model, edit);
       break;
   }
   return model;
@@ -2380,6 +2480,19 @@ void Predictor::State::applyStructure(const Edit& edit, const EditModel& model) 
   if (edit.kind == Edit::VtSwap || edit.kind == Edit::Resize) {
     current.cells[edit.cell].master = edit.new_master;
     masters[edit.cell] = library->master(edit.new_master);
+    return;
+  }
+
+  // the two pins trade ports, names and places, and keep their nets and timing
+  if (edit.kind == Edit::PinSwap) {
+    Pin& a = current.pins[edit.pin_a];
+    Pin& b = current.pins[edit.pin_b];
+    std::swap(a.port_name, b.port_name);
+    std::swap(a.name, b.name);
+    std::swap(a.x, b.x);
+    std::swap(a.y, b.y);
+    current.pin_index[a.name] = edit.pin_a;
+    current.pin_index[b.name] = edit.pin_b;
     return;
   }
 

@@ -276,6 +276,17 @@ proc eco::prepare_command {command} {
             if {[[$iterm getInst] isDoNotTouch]} {
                 error "dont_touch: [lindex $command 0] on a pin of a dont-touch instance"
             }
+
+            # OpenROAD's disconnect_pin ignores the net it is given, so a stale list would
+            # rewire the pin from whatever net it is on.
+            set current [$iterm getNet]
+            if {[lindex $command 0] eq "disconnect_pin"
+                    && ($current eq "NULL" || [$current getName] ne [$net getName])} {
+                error "disconnect_pin: [lindex $command 2] is not on net $name"
+            }
+            if {[lindex $command 0] eq "connect_pin" && $current ne "NULL"} {
+                error "connect_pin: [lindex $command 2] is already on net [$current getName]"
+            }
             set other [expr {[lindex $command 0] eq "connect_pin" ? "disconnect_pin" : "connect_pin"}]
             lappend undo [list $other $name [lindex $command 2]]
             lappend nets $name

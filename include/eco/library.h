@@ -29,7 +29,15 @@ struct Master {
   bool is_delay = false;   // a hold-delay cell family such as HB*
   bool clock_only = false; // CK* families, or marked as clock cells in the Liberty
   bool usable = true;      // false for dont_use, tie, fill, tap, decap, clock-only cells
+  // Input pairs that can trade nets without changing the function, for a combinational cell
+  // with one output; every view's Liberty function must agree
+  std::vector<std::pair<std::string, std::string>> like_pins;
 };
+
+// True when the Liberty function keeps its value for every input assignment once a and b
+// trade places; false when the function cannot be parsed or does not name both pins
+bool symmetricInputs(const std::string& function, const std::vector<std::string>& inputs,
+                     const std::string& a, const std::string& b);
 
 class Library {
  public:

@@ -13,8 +13,9 @@ namespace eco {
 // One candidate edit, before it is accepted. Cell, net and pin indexes refer to
 // Predictor::current(), which keeps the snapshot's indexes and appends committed objects.
 struct Edit {
-  enum Kind { VtSwap, Resize, Buffer, Clone, Delay } kind = VtSwap;
-  int cell = -1;                 // VtSwap, Resize, Clone: the cell changed or cloned
+  enum Kind { VtSwap, Resize, Buffer, Clone, Delay, PinSwap } kind = VtSwap;
+  int cell = -1;                 // VtSwap, Resize, Clone, PinSwap: the cell changed or cloned
+  int pin_a = -1, pin_b = -1;    // PinSwap: two like input pins of the cell, which trade nets
   std::string new_master;        // VtSwap, Resize: the new master; Buffer, Clone, Delay: the inserted master
   int net = -1;                  // Buffer, Clone, Delay: the net that is split
   std::vector<int> moved_loads;  // Buffer, Clone, Delay: load pins moved to the new driver
