@@ -323,3 +323,38 @@ onwards. Later changes of the architecture add rows.
        lower-left corner back. No start cell is shifted or pushed aside.
      - unit cases mirrored_resize, left_room_only, split_room and
        held_left_room
+   * - E15
+     - The like-pin swap was reviewed as a change of the architecture. A
+       swap's commands named the snapshot's nets, and OpenROAD's
+       ``disconnect_pin`` ignores the net it is given. A NAND3 whose A and B
+       were swapped and then swapped again on A and C was written as
+       NAND3(``q2``, ``e_c``, ``e_c``), dropping ``q1``. A swap on a pin that
+       a hold chain had moved to a new net put the short path back on the
+       undelayed net (fast hold -10.39 ps at the start, -7.64 ps as written,
+       +5.91 ps as intended), with no bound for the check to break. Neither
+       was caught before the judge's frozen and equivalence checks.
+     - fatal to the logic
+     - A swap is made only on a cell, pins and nets that no earlier change
+       of the round touched, and its pins are not moved later in the round.
+       The apply layer refuses a ``disconnect_pin`` whose pin is not on the
+       named net and a ``connect_pin`` whose pin is on a net already.
+     - unit cases pin_swap_setup, pin_swap_hold, pin_swap_unlike,
+       pin_swap_protected and the harness's like-pin rule; tool test
+       pin_swap
+   * - E16
+     - In the same review: a swap was predicted with both nets' SPEF wires
+       kept, but both nets are rerouted. Like-pin delay differences of the
+       ASAP7 cells are 0.1 to 5 ps at the slow corner, while a small driver
+       moves 3 to 13 ps per fF, so the 1.2 fF spread between the check's
+       estimate and SPEF can be larger than a swap's gain. A swap also made
+       every later change on either of its nets depend on it, and a
+       ``^`` in a Liberty function was read with AND binding tighter than
+       XOR, the reverse of OpenSTA.
+     - serious for the TNS bar, minor for the rest
+     - A swap must gain at least 5 ps of slow TNS over both modes in the
+       cone pass. It owns its cell and pins, not its nets. XOR binds tighter
+       than AND. Open: the prediction still keeps the SPEF wires, and an
+       SDC constraint that names an instance pin (a false path through it,
+       case analysis) would follow the pin, not the signal, because the
+       snapshot does not mark such pins.
+     - full-size run record; unit cases above

@@ -102,10 +102,13 @@ its own, because the SLVT DFFHQx4 has the longer setup time for a falling D.
 Like-pin swaps are tried in the cone pass only. A swap moves a short path
 to a faster pin as often as a long one, and taken one by one in the setup
 phase, swaps spent the fast hold room of registers with wide fan-in cones
-down to the hold guard. On the full-size memory controller's start the cone
+down to the hold guard. In a round-one plan on the full-size memory
+controller's start (the round-one snapshot of runs/memctl-cone2), the cone
 pass then passed 186 of 37,464 candidates, against 7,302 of 20,181 without
 swaps, because nearly every move in those cones lowered that room further.
-In the cone pass their hold losses are summed per endpoint with the others.
+In the cone pass their hold losses are summed per endpoint with the others,
+and a swap must gain at least 5 ps of slow TNS, because both of its nets are
+rerouted (see Slack prediction).
 
 A cell takes one move. Moves are not judged again after
 each commit, because every commit adds the worst case of its prediction to
@@ -378,7 +381,10 @@ Every change lists in ``depends`` the earlier changes it relies on:
   wrong state.
 
 Within one round a net or load pin is split at most once, so later changes
-never need a net that an earlier one of the same round created.
+never need a net that an earlier one of the same round created. A like-pin
+swap owns its cell and its two pins. It is made only on a cell, pins and nets
+that no earlier change of the round touched, because its commands name the
+snapshot's nets, and no later change of the round moves its pins.
 
 ``regions.tsv`` lists, for each change, every pin and scene on which the
 prediction lowered a value, with the bound the change was accepted on. The
@@ -495,8 +501,11 @@ most of the difference between the table lookup and the timer cancels.
    * - a like-pin swap
      - each signal is timed through the arc of the pin it moves to, at its
        own transition, and each input net's driver sees the other pin's
-       capacitance. The two pins lie within one cell, so their wires keep
-       their SPEF delays
+       capacitance. Both wires keep their SPEF delays in the prediction,
+       although both nets are rerouted, so the check re-times them on the
+       estimate and the routed round on new SPEF. On a small driver the
+       difference can be a few ps, which the 5 ps least gain of a swap
+       allows for
    * - the wire of a net whose load changes
      - each driver-to-load delay moves by at most the net's SPEF resistance
        times the change of load, the Elmore bound

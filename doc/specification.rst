@@ -508,16 +508,17 @@ prediction:
 Violations are worked in the order electrical, setup, hold, because hold fixes
 need the setup room that the earlier moves make. A cone pass then speeds the
 whole fan-in of the setup violations left. It takes every cell that drives a
-pin with negative slow-corner setup slack and judges its faster Vt variants
-and its next two sizes on the predicted state at the start of the pass. Moves
-that raise the slow TNS by at least 1 ps go first, by gain, and then Vt swaps
+pin with negative slow-corner setup slack and judges its faster Vt variants,
+its next two sizes and its like-pin swaps on the predicted state at the start
+of the pass. Moves that raise the slow TNS by at least 1 ps (5 ps for a
+like-pin swap, whose two nets are rerouted) go first, by gain, and then Vt swaps
 of logic cells without a gain of their own, worst slack first,
 because where paths run side by side only the last swap shows the gain of
 them all. Each cell takes one move. Such a swap slows nothing but its
 drivers, through its larger input capacitance, so its setup losses are left
 to the check's re-time. A register must show its own gain, because its
 faster variant can have the longer setup time. The fast-corner hold losses of every move, and the setup losses of a
-resize, are summed per endpoint and may not exceed what the rules above leave
+resize or a like-pin swap, are summed per endpoint and may not exceed what the rules above leave
 that endpoint at the start of the pass. The engine never edits a
 clock net, a clock cell, a macro, a tap, a filler or a dont-touch cell or net,
 and stops adding cells when the added area reaches ``area_budget_pct``.

@@ -32,6 +32,11 @@ openroad -no_init -no_splash -threads 4 -exit "$root/tests/tool/apply_route.tcl"
 grep -E '^(PASS|FAIL|test:)' "$TOOL_TEST_OUT/apply_route.log"
 tally "$TOOL_TEST_OUT/apply_route.log" apply_route
 
+echo "tool tests: like-pin swap"
+openroad -no_init -no_splash -threads 4 -exit "$root/tests/tool/pin_swap.tcl" >"$TOOL_TEST_OUT/pin_swap.log" 2>&1
+grep -E '^(PASS|FAIL|test:)' "$TOOL_TEST_OUT/pin_swap.log"
+tally "$TOOL_TEST_OUT/pin_swap.log" pin_swap
+
 echo "tool tests: route failure and withdrawal"
 openroad -no_init -no_splash -threads 4 -exit "$root/tests/tool/route_failure.tcl" >"$TOOL_TEST_OUT/route_failure.log" 2>&1
 grep -E '^(PASS|FAIL|test:)' "$TOOL_TEST_OUT/route_failure.log"

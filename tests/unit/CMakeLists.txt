@@ -36,6 +36,8 @@ unit_tests(bad_snapshot.tcl unit 900
   bad_arrival_no_edges bad_edge_scene_missing bad_arrival_scene_missing bad_edge_number)
 unit_tests(edges.tcl unit 900
   edge_setup_swap arrival_side_gain two_clock_side)
+unit_tests(pin_swap.tcl unit 900
+  pin_swap_setup pin_swap_hold pin_swap_unlike pin_swap_protected bad_pin_swap_unlike bad_pin_swap_form)
 unit_tests(acceptance.tcl unit 900
   cone_parallel cone_hold_budget cone_hold_pair setup_trade setup_trade_wns slow_hold_fast
   bad_trade_negative bad_trade_text bad_trade_file bad_trade_override)

@@ -21,7 +21,7 @@ set engine [env_or ECO_ENGINE [file join $root_dir build engine elster-eco-engin
 set scene_names {func.slow func.fast mode2.slow mode2.fast}
 set edge_quantities {setup_slack_rise setup_slack_fall hold_slack_rise hold_slack_fall arrival_rise arrival_fall}
 set reasons {hold_setup_conflict no_room dont_touch area_budget macro_pin clock_network no_legal_move not_realised}
-set change_kinds {vt_swap resize buffer clone delay}
+set change_kinds {vt_swap resize buffer clone delay pin_swap}
 set change_purposes {setup hold slew cap}
 
 # Test results
@@ -379,7 +379,8 @@ proc format_number {value} {
 }
 
 # Time a case netlist in one scene with OpenSTA and return the dump. The
-# replace_cell commands of a change list are applied first when one is given.
+# replace_cell and pin commands of a change list are applied first when one
+# is given.
 proc time_scene {case_dir scene files edge_columns prefix {changes ""}} {
     lassign [split $scene .] mode corner
     set dump $prefix.tcl
@@ -400,8 +401,8 @@ proc time_scene {case_dir scene files edge_columns prefix {changes ""}} {
     return [read_text $dump]
 }
 
-# Re-time a case with the replace_cell commands of a plan's change list and
-# return the dumps by scene.
+# Re-time a case with the replace_cell, disconnect_pin and connect_pin
+# commands of a plan's change list and return the dumps by scene.
 proc retime_plan {case changes {edge_columns 1}} {
     set case_dir [file join $::cases_dir $case]
     set test_dir [file join $::unit_build $::test_name]
@@ -410,7 +411,7 @@ proc retime_plan {case changes {edge_columns 1}} {
         set library_file [file join $::cases_dir common libraries.tsv]
     }
     set libraries [tsv_records [read_tsv $library_file]]
-    note "re-timing case $case with the replace_cell commands of [file tail $changes] in OpenSTA"
+    note "re-timing case $case with the replace_cell and pin commands of [file tail $changes] in OpenSTA"
     set dumps {}
     foreach scene $::scene_names {
         set corner [lindex [split $scene .] 1]
@@ -670,7 +671,7 @@ proc pin_location {cell pin masters} {
 # Load a built snapshot into a dict of indexed tables.
 proc load_snapshot {snapshot} {
     set view {}
-    foreach kind {cells nets pins scenes options sites gcells} {
+    foreach kind {cells nets pins scenes options sites gcells libraries} {
         dict set view $kind [read_tsv [file join $snapshot $kind.tsv]]
     }
     dict set view cell_index [tsv_index [dict get $view cells]]
@@ -1079,6 +1080,17 @@ proc command_form {change line words} {
 # Check a change list against the specification's form and the snapshot,
 # replay it on a model of the netlist and return the model after replay.
 proc check_change_list {view path {expect_round 1}} {
+    lassign [replay_change_list $view $path $expect_round] model faults
+    foreach fault $faults {
+        check 0 "change list: $fault"
+    }
+    check {[llength $faults] == 0} "change list [file tail $path] has the specified form and replays on the snapshot ([llength [dict get $model changes]] changes)"
+    return $model
+}
+
+# Replay a change list on a model of the snapshot netlist and return the
+# model after replay and the faults found.
+proc replay_change_list {view path {expect_round 1}} {
     set parsed [parse_changes $path]
     set faults [dict get $parsed faults]
     if {[dict exists $parsed round] && [dict get $parsed round] != $expect_round} {
@@ -1143,6 +1155,11 @@ proc check_change_list {view path {expect_round 1}} {
             lappend faults "change $number has no commands"
         }
         lappend numbers $number
+        set traded {}
+        if {[dict get $change kind] eq "pin_swap"} {
+            lassign [pin_swap_faults $model $view $change] swap_faults traded
+            lappend faults {*}$swap_faults
+        }
         set area 0.0
         foreach entry [dict get $change commands] {
             lassign $entry line words
@@ -1163,6 +1180,11 @@ proc check_change_list {view path {expect_round 1}} {
                         set area [expr {$area + [master_area $masters [lindex $values 2]] - [master_area $masters $before]}]
                     }
                 }
+            }
+        }
+        foreach {pin net} $traded {
+            if {[pin_net_after $model $pin] ne $net} {
+                lappend faults "change $number: $pin is on '[pin_net_after $model $pin]' after replay, not on $net"
             }
         }
         if {[is_number [dict get $change area_um2]] && abs($area - [dict get $change area_um2]) > 0.002} {
@@ -1197,12 +1219,8 @@ proc check_change_list {view path {expect_round 1}} {
         }
     }
     lappend faults {*}[check_placement $model $view]
-    foreach fault $faults {
-        check 0 "change list: $fault"
-    }
-    check {[llength $faults] == 0} "change list [file tail $path] has the specified form and replays on the snapshot ([llength [dict get $parsed changes]] changes)"
     dict set model changes [dict get $parsed changes]
-    return $model
+    return [list $model $faults]
 }
 
 proc master_area {masters master} {
@@ -1370,6 +1388,272 @@ proc replay_command {model_name view change line values round} {
         }
     }
     return $faults
+}
+
+# Like-pin swaps
+
+# Check a pin_swap change before it is replayed: two disconnect_pin commands
+# on two input pins of one cell, then each pin connected to the other's net,
+# and a Liberty function that keeps its value when the two trade places.
+# Returns the faults and the pin and net pairs expected after replay.
+proc pin_swap_faults {model view change} {
+    set number [dict get $change number]
+    set commands [change_commands $change]
+    set names [lmap command $commands {lindex $command 0}]
+    if {$names ne {disconnect_pin disconnect_pin connect_pin connect_pin}} {
+        return [list [list "change $number: pin_swap is not two disconnect_pin and then two connect_pin commands ([join $names {, }])"] {}]
+    }
+    lassign [lrange [lindex $commands 0] 1 2] net_a pin_a
+    lassign [lrange [lindex $commands 1] 1 2] net_b pin_b
+    set faults {}
+    set connects [lsort [list [lrange [lindex $commands 2] 1 2] [lrange [lindex $commands 3] 1 2]]]
+    if {$connects ne [lsort [list [list $net_b $pin_a] [list $net_a $pin_b]]]} {
+        lappend faults "change $number: pin_swap does not connect $pin_a to $net_b and $pin_b to $net_a"
+    }
+    if {$net_a eq $net_b} {
+        lappend faults "change $number: pin_swap trades $pin_a and $pin_b on the one net $net_a"
+    }
+    set cell_a [join [lrange [split $pin_a /] 0 end-1] /]
+    set cell_b [join [lrange [split $pin_b /] 0 end-1] /]
+    if {$cell_a ne $cell_b || $pin_a eq $pin_b} {
+        lappend faults "change $number: pin_swap names $pin_a and $pin_b, not two pins of one cell"
+    } elseif {![dict exists $model master $cell_a]} {
+        lappend faults "change $number: pin_swap names pins of no known instance $cell_a"
+    } else {
+        set master [dict get $model master $cell_a]
+        foreach fault [like_pin_faults $view $master [lindex [split $pin_a /] end] [lindex [split $pin_b /] end]] {
+            lappend faults "change $number: $fault"
+        }
+    }
+    return [list $faults [list $pin_a $net_b $pin_b $net_a]]
+}
+
+# Check that two pins of a master are inputs that the Liberty function of
+# every output treats alike, in every Liberty file of the snapshot that
+# defines the master. Returns the faults.
+proc like_pin_faults {view master first second} {
+    set files [lmap record [tsv_records [dict get $view libraries]] {dict get $record path}]
+    set faults {}
+    set found 0
+    foreach file [lsort -unique $files] {
+        set cells [liberty_functions $file]
+        if {![dict exists $cells $master]} {
+            continue
+        }
+        incr found
+        set cell [dict get $cells $master]
+        set where "$master in [file tail $file]"
+        if {[dict get $cell sequential]} {
+            lappend faults "$where is sequential, so its pins never trade"
+            continue
+        }
+        set inputs {}
+        set outputs {}
+        dict for {pin record} [dict get $cell pins] {
+            switch -- [dict get $record direction] {
+                input { lappend inputs $pin }
+                output { lappend outputs $pin }
+            }
+        }
+        foreach pin [list $first $second] {
+            if {$pin ni $inputs} {
+                lappend faults "$pin is not an input pin of $where"
+            }
+        }
+        if {[llength $outputs] == 0} {
+            lappend faults "$where has no output pin"
+        }
+        if {[llength $faults]} {
+            continue
+        }
+        foreach output $outputs {
+            set function [dict get $cell pins $output function]
+            if {$function eq ""} {
+                lappend faults "output $output of $where has no function"
+                continue
+            }
+            if {[catch {function_expression $function $inputs} expression]} {
+                lappend faults "function '$function' of $where does not parse: $expression"
+                continue
+            }
+            set witness [function_changes $expression $inputs $first $second]
+            if {$witness ne ""} {
+                lappend faults "$first and $second of $where are not like pins: $output = $function changes at $witness when they trade"
+            }
+        }
+    }
+    if {$found == 0} {
+        lappend faults "no Liberty file of the snapshot defines $master"
+    }
+    return $faults
+}
+
+# Return an input assignment at which the expression changes its value when
+# two inputs trade places, or "" when there is none.
+proc function_changes {expression inputs first second} {
+    set count [llength $inputs]
+    for {set bits 0} {$bits < (1 << $count)} {incr bits} {
+        set assignment {}
+        set index 0
+        foreach input $inputs {
+            dict set assignment $input [expr {($bits >> $index) & 1}]
+            incr index
+        }
+        set traded $assignment
+        dict set traded $first [dict get $assignment $second]
+        dict set traded $second [dict get $assignment $first]
+        if {[function_value $expression $assignment] != [function_value $expression $traded]} {
+            return [join [lmap {input value} $assignment {string cat $input=$value}] " "]
+        }
+    }
+    return ""
+}
+
+proc function_value {expression assignment} {
+    array set value $assignment
+    return [expr $expression]
+}
+
+# Read the cells of a Liberty file into a dict of cell -> sequential and
+# pins -> pin -> direction and function. The result is cached by file.
+proc liberty_functions {path} {
+    if {[info exists ::liberty_cells($path)]} {
+        return $::liberty_cells($path)
+    }
+    if {![file readable $path]} {
+        abort "missing Liberty file $path"
+    }
+
+    # Split the file into statements at semicolons and braces, because
+    # Liberty allows several statements on one line and one over several.
+    set script {
+        BEGIN { RS = "[;{}]" }
+        function group_name(text) { sub(/^[^(]*\(/, "", text); sub(/\).*/, "", text); gsub(/[ \t"]/, "", text); return text }
+        function value_of(text) { sub(/^[^:]*:[ \t]*/, "", text); gsub(/["\\\n]/, "", text); sub(/[ \t]*$/, "", text); return text }
+        { sub(/^[ \t\n]*/, "") }
+        /^cell[ \t]*\(/ { cell = group_name($0); pin = ""; print "cell\t" cell; next }
+        /^(ff|latch|ff_bank|latch_bank|statetable)[ \t]*\(/ { print "sequential\t" cell; next }
+        /^pg_pin[ \t]*\(/ { pin = ""; next }
+        /^pin[ \t]*\(/ { pin = group_name($0); next }
+        /^direction[ \t]*:/ { if (pin != "") print "direction\t" cell "\t" pin "\t" value_of($0); next }
+        /^function[ \t]*:/ { if (pin != "") print "function\t" cell "\t" pin "\t" value_of($0); next }
+    }
+    set key [string range [lindex [exec sha256sum << "$path [file size $path] [file mtime $path] $script"] 0] 0 15]
+    set cache [file join $::unit_build functions-$key.tcl]
+    if {[file exists $cache]} {
+        set ::liberty_cells($path) [read_text $cache]
+        return $::liberty_cells($path)
+    }
+    set cells {}
+    foreach line [split [exec sh -c "zcat -f '$path' | awk '$script'"] "\n"] {
+        set fields [split $line "\t"]
+        switch -- [lindex $fields 0] {
+            cell {
+                dict set cells [lindex $fields 1] [dict create sequential 0 pins {}]
+            }
+            sequential {
+                dict set cells [lindex $fields 1] sequential 1
+            }
+            direction -
+            function {
+                lassign $fields key cell pin value
+                if {![dict exists $cells $cell pins $pin]} {
+                    dict set cells $cell pins $pin [dict create direction - function {}]
+                }
+                dict set cells $cell pins $pin $key $value
+            }
+        }
+    }
+    file mkdir $::unit_build
+    write_text $cache.[pid] $cells
+    file rename -force $cache.[pid] $cache
+    set ::liberty_cells($path) $cells
+    return $cells
+}
+
+# Turn a Liberty function into a Tcl expression over value(PIN). As in
+# OpenSTA, ' and ! bind tightest, then ^, then & * and juxtaposition, then
+# + and |. A name that is not an input, or any other fault, is an error.
+proc function_expression {text inputs} {
+    set tokens [regexp -all -inline {[A-Za-z_][A-Za-z0-9_]*|[01]|[!'()*&+|^]|\S} $text]
+    set state [dict create tokens $tokens at 0 inputs $inputs]
+    set expression [function_or state]
+    if {[dict get $state at] < [llength $tokens]} {
+        error "unexpected '[lindex $tokens [dict get $state at]]'"
+    }
+    return $expression
+}
+
+proc function_peek {state_name} {
+    upvar 1 $state_name state
+    return [lindex [dict get $state tokens] [dict get $state at]]
+}
+
+proc function_next {state_name} {
+    upvar 1 $state_name state
+    set token [lindex [dict get $state tokens] [dict get $state at]]
+    dict incr state at
+    return $token
+}
+
+proc function_or {state_name} {
+    upvar 1 $state_name state
+    set left [function_and state]
+    while {[function_peek state] in {+ |}} {
+        function_next state
+        set left "($left || [function_and state])"
+    }
+    return $left
+}
+
+proc function_and {state_name} {
+    upvar 1 $state_name state
+    set left [function_xor state]
+    while 1 {
+        set token [function_peek state]
+        if {$token in {* &}} {
+            function_next state
+        } elseif {$token eq "" || $token in {+ | ^ ) '}} {
+            return $left
+        }
+        set left "($left && [function_xor state])"
+    }
+}
+
+proc function_xor {state_name} {
+    upvar 1 $state_name state
+    set left [function_unary state]
+    while {[function_peek state] eq "^"} {
+        function_next state
+        set left "($left != [function_unary state])"
+    }
+    return $left
+}
+
+proc function_unary {state_name} {
+    upvar 1 $state_name state
+    set token [function_next state]
+    if {$token eq "!"} {
+        set operand "(![function_unary state])"
+    } elseif {$token eq "("} {
+        set operand [function_or state]
+        if {[function_next state] ne ")"} {
+            error "missing ')'"
+        }
+    } elseif {$token in {0 1}} {
+        set operand $token
+    } elseif {$token in [dict get $state inputs]} {
+        set operand "\$value($token)"
+    } elseif {$token eq ""} {
+        error "the function ends early"
+    } else {
+        error "'$token' is not an input of the cell"
+    }
+    while {[function_peek state] eq "'"} {
+        function_next state
+        set operand "(!$operand)"
+    }
+    return $operand
 }
 
 proc orientation_name {orientation} {

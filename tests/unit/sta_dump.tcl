@@ -15,19 +15,28 @@ read_verilog $case_dir/design.v
 link_design $design
 
 # apply a change list
-# Only cell swaps can be replayed here, so any other command stops the dump
-# rather than time a netlist that lacks part of the plan.
+# Only cell swaps and pin moves can be replayed here, so any other command
+# stops the dump rather than time a netlist that lacks part of the plan.
 if {[info exists env(ECO_CHANGES)] && $env(ECO_CHANGES) ne ""} {
     set changes [open $env(ECO_CHANGES) r]
     foreach line [split [read $changes] "\n"] {
         if {[string trim $line] eq "" || [string index $line 0] eq "#"} {
             continue
         }
-        if {[lindex $line 0] ne "replace_cell"} {
-            error "cannot re-time a change list with command [lindex $line 0]"
+        set command [lindex $line 0]
+        if {$command ni {replace_cell disconnect_pin connect_pin}} {
+            error "cannot re-time a change list with command $command"
         }
         puts "applying $line"
-        replace_cell [lindex $line 1] [lindex $line 2]
+        lassign [lrange $line 1 2] name target
+        # OpenSTA disconnects a pin from whatever net it is on, so check the
+        # named net first.
+        if {$command eq "disconnect_pin" && [get_full_name [get_nets -of_objects [get_pins $target]]] ne $name} {
+            error "$target is not on net $name: $line"
+        }
+        if {![$command $name $target]} {
+            error "OpenSTA refused $line"
+        }
     }
     close $changes
 }

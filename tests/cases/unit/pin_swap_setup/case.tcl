@@ -1,0 +1,13 @@
+# Late signal on the slowest input of an SLVT OR5
+
+set design pin_swap_setup
+set default_wire_cap 0.3
+set clock_nets {clk}
+set edge_columns 1
+
+# Launch ff_l late for the setup failure at ff_q/D.
+proc constraints {mode corner} {
+    create_clock -name clk -period [dict get {func 170 mode2 170.2} $mode] [get_ports clk]
+    set_clock_transition 20 [get_clocks clk]
+    set_clock_latency 40 [get_pins ff_l/CLK]
+}

@@ -27,6 +27,14 @@ the plan folder. Every plan must keep these rules, whatever the case:
 - the list replays on a model of the snapshot netlist: every pin it
   disconnects is on that net, no pin is connected twice, every net keeps one
   driver, and every new cell has its inputs connected and is placed;
+- a `pin_swap` change is two `disconnect_pin` commands on two input pins of
+  one cell, each from its own net, and two `connect_pin` commands that put
+  each pin on the other's net. The harness reads the cell's `function` from
+  every Liberty file of `libraries.tsv` that defines it, with a parser of its
+  own that binds `!` and `'` tightest, then `^`, then AND, then OR, as
+  OpenSTA does. The function of every output must keep its value for every
+  input assignment when the two pins trade places. A sequential cell, a
+  function that does not parse and a master that no file defines are faults;
 - new cells lie in free intervals of `sites.tsv` on the site grid, and no two
   new or resized cells overlap;
 - a resized cell keeps the lower-left corner of its box and its orientation,
@@ -82,6 +90,11 @@ Each test then checks its own case. The table gives what each one looks for.
 | bad_arrival_without_slack, bad_slack_without_arrival | an arrival without its edge slack, or an edge slack without its arrival in the scene's check, is refused |
 | bad_arrival_no_edges, bad_edge_scene_missing, bad_arrival_scene_missing | arrival columns without the edge slack columns, and edge or arrival columns for some scenes only, are refused with line 2 named |
 | bad_edge_number | an arrival that does not parse is refused with its line named |
+| pin_swap_setup | the late signal on `g/E`, the slowest input of an SLVT `OR5x1`, leaves it through one `pin_swap` of the four specified commands, `ff_q/D` is predicted fixed, and an OpenSTA re-time of the plan gives its setup slack within 0.1 ps of the prediction and its fast hold above the guard |
+| pin_swap_hold | with `ff_s` launched early, the swap that fixes `ff_q/D` in OpenSTA also takes its fast hold, set through `g/E`, below the floor of the acceptance rules (the hold guard, or the start slack where that is lower), so `g` keeps its pins and `ff_q/D` is reported |
+| pin_swap_unlike | no `pin_swap` pairs `A1` or `A2` of the `OA21x2` `g` with `B`, although OpenSTA shows that trading `A2` and `B` would gain. A swap of `A1` and `A2` is allowed |
+| pin_swap_protected | `g_dt` (four like inputs on the dont-touch net `q_d`), `g_late` (late signal on the dont-touch net `q_l2`) and `g_ck` (four like inputs on the clock net `clk`) keep their pins and `q_d`, `q_l2` and `clk` are never named, although OpenSTA shows each swap of `A` and `E` would fix its endpoint, and `ff_q1/D`, `ff_q2/D` and `ff_q3/D` are reported |
+| bad_pin_swap_unlike, bad_pin_swap_form | the harness's own rule finds a `pin_swap` of the unlike `A2` and `B`, and one that puts each pin back on its own net, added to a copy of the `pin_swap_unlike` plan |
 
 The edge slack and arrival refusals must exit with code 2, name `pins.tsv` and
 write nothing but `error.txt`. The specification asks for the line only for
@@ -103,9 +116,11 @@ its edges, and the snapshot build stops when OpenSTA's worst slack differs
 from it by more than 0.011 ps.
 
 `edge_setup_swap`, `arrival_side_gain` and `two_clock_side` re-time their
-plans in OpenSTA. The harness applies the `replace_cell` commands of the
-change list to the case netlist and times the four scenes again, and a change
-list with any other command stops the re-time.
+plans in OpenSTA. The harness applies the `replace_cell`, `disconnect_pin`
+and `connect_pin` commands of the change list to the case netlist and times
+the four scenes again, and a change list with any other command stops the
+re-time. OpenSTA takes a pin off whatever net it is on, so the re-time also
+stops when a pin is not on the net that `disconnect_pin` names.
 
 These tests compare setup alone. Their clocks are ideal, so `pins.tsv` gives
 the clock pins no transition, and a fast scene without a failing path lists
@@ -131,6 +146,28 @@ the acceptance of a move, so a hold endpoint counts as fixed from zero, and
 one left below the guard is noted in the test output. Whether resizing a
 cell with a pin on a dont-touch net touches that net is left open, so
 `dont_touch` accepts `no_room` for `ff_e2/D`.
+
+## Like-pin swap cases
+
+In `pin_swap_setup`, `pin_swap_hold` and `pin_swap_unlike` the flip-flop
+`ff_l` is launched 40 ps late into `m`, an `OR5x1` whose other four inputs
+are on `q_s`, and `m` drives `n_late` into the slowest input of `g`. The other
+inputs of `g` carry early signals from `ff_e` and `ff_f`. The falling edge of
+`n_late` fails setup at `ff_q/D` while its rising edge has room, so these
+cases are built with the edge slack and arrival columns. The netlists of
+`pin_swap_setup` and `pin_swap_hold` are the same, and the hold case
+launches `ff_s` 47 ps early, so that the short path from `q_s` through `m`
+sets the fast hold at `ff_q/D` on `g/E`. In `pin_swap_unlike`, `g` is an
+`OA21x2` with `n_late` on `A2`, and the case has its own `libraries.tsv` with
+the OA Liberty files added. In `pin_swap_protected` the late flip-flops drive
+input `E` of each `OR5x1` directly.
+
+Every cell of these cases is SLVT and `sites.tsv` lists no free interval, so
+no Vt swap, resize or new cell can help, and each test checks this first.
+Where the plan must not swap, the test also re-times a hand-written swap in
+OpenSTA to show that it would have fixed or improved the endpoint.
+`pin_swap_setup` re-times its plan as the edge tests do, and compares the
+fast hold at `ff_q/D` as well as the slow setup.
 
 ## Block tests
 

@@ -9,7 +9,7 @@ test harness turns it into a snapshot in `build/unit/TEST/snapshot`.
 | `case.tcl` | the design name, wire loads, dont-touch and clock nets, `edge_columns` (1 for the edge slack and arrival columns of `pins.tsv`, 0 by default), and a `constraints` procedure that sets the clocks for a mode and corner |
 | `cells.tsv` | placement, dont-touch flags and kinds, in snapshot form |
 | `sites.tsv` | the free site intervals, in snapshot form; space not listed is taken |
-| `gcells.tsv`, `options.tsv` | optional, to replace the ones in `common` |
+| `gcells.tsv`, `options.tsv`, `libraries.tsv` | optional, to replace the ones in `common` |
 
 `common` holds `libraries.tsv`, `layers.tsv`, `gcells.tsv` and
 `options.tsv`. The common options set `area_budget_pct` to 100, because the
