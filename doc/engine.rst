@@ -108,7 +108,13 @@ pass then passed 186 of 37,464 candidates, against 7,302 of 20,181 without
 swaps, because nearly every move in those cones lowered that room further.
 In the cone pass their hold losses are summed per endpoint with the others,
 and a swap must gain at least 5 ps of slow TNS, because both of its nets are
-rerouted (see Slack prediction).
+rerouted (see Slack prediction). The held ECO route reroutes a net whole, and
+a long or shared net can come back heavier. In round 3 of
+runs/memctl-pinswap a swap on an OR4 rerouted a net of three loads from
+7.0 fF to 11.3 fF, and the worst endpoints' paths were 12 ps later at that
+gate. Over the round the routed figures lay 1,738 ps per mode below the
+check's. A swap therefore trades only nets of at most two loads and 3 fF of
+wire.
 
 A cell takes one move. Moves are not judged again after
 each commit, because every commit adds the worst case of its prediction to
@@ -175,7 +181,8 @@ Moves
      - in the cone pass only, every pair of like input pins of a
        combinational cell with one output on a violating slow-corner path,
        where one of the two carries such a path; the pair must have the same
-       arc sense, and both nets must be editable
+       arc sense, and both nets must be editable, with at most two loads and
+       3 fF of wire each
      - no area, a reroute of both nets, less hold slack on the signal that
        moves to the faster pin
    * - Vt swap toward RVT, downsizing

@@ -61,6 +61,11 @@ constexpr double kConeGain = 1.0;
 // ps of slow TNS, both modes, that a like-pin swap must give in the cone. Both of its nets are
 // rerouted, which moves their wire delays by a few ps on a small driver.
 constexpr double kPinSwapGain = 5.0;
+// Largest load count and slow-corner wire capacitance (fF, about 20 um of M2 or M3) of a net that a
+// like-pin swap reroutes. In round 3 of runs/memctl-pinswap a swap rerouted a net of three loads
+// and 7.0 fF, which came back at 11.3 fF and 12 ps later on the worst paths through it.
+constexpr size_t kPinSwapLoads = 2;
+constexpr double kPinSwapWireCap = 3.0;
 constexpr double kConeHoldMargin = 30.0;  // ps of fast hold above the guard, about six swaps on one short path
 constexpr double kSlowHoldRatio = 3.0;  // slow-corner delay change per ps at the fast corner, derates included   // ps of slow TNS, both modes, that a cone move must give
 constexpr int kHoldTries = 4;
@@ -474,10 +479,13 @@ struct Planner::Impl {
       // the round touched is left alone.
       if (cell_owner[cell] || pin_moved[a] || pin_moved[b] || net_split[d.pins[a].net] || net_split[d.pins[b].net])
         continue;
+      // Both nets are rerouted whole, with every other wire held. A long or shared net can come
+      // back several fF heavier and slow every path through it, so only short local nets trade.
       bool editable = true;
       for (int pin : {a, b}) {
         const Net& n = d.nets[d.pins[pin].net];
         if (n.clock || n.dont_touch || n.special || d.pins[pin].clock) editable = false;
+        if (n.loads.size() > kPinSwapLoads || n.wire_cap[Slow] > kPinSwapWireCap) editable = false;
       }
       if (!editable) continue;
       double slack_a = worstSetup(a, true, nullptr), slack_b = worstSetup(b, true, nullptr);

@@ -21,7 +21,7 @@ endfunction()
 
 # engine tests on hand-written snapshots
 unit_tests(moves.tcl unit 900
-  vt_swap_setup hold_swap_back upsize_setup load_split_slew clone_setup hold_delay)
+  vt_swap_setup hold_swap_back upsize_setup slower_upsize load_split_slew clone_setup hold_delay)
 unit_tests(review.tcl unit 900
   a1_shared_endpoint a2_conflict a3_dependants a5_left_gap p2_tns p3_other_checks)
 unit_tests(resize_room.tcl unit 900

@@ -98,6 +98,163 @@ proc test_upsize_setup {} {
     check_fixed $result ff_f/D setup [slow_scenes]
 }
 
+# Rise and fall delays of a cell from the late arrivals at its input and
+# output, each given as {rise fall}.
+proc arc_delays {input output} {
+    foreach value [concat $input $output] {
+        if {![is_number $value]} {
+            abort "no arrival to take an arc delay from ($input, $output)"
+        }
+    }
+    return [lmap from $input to $output {format %.2f [expr {$to - $from}]}]
+}
+
+# Arc delays of a buffer in the snapshot, and in an OpenSTA re-time.
+proc start_arcs {view instance scene} {
+    set arrivals {}
+    foreach pin [list $instance/A $instance/Y] {
+        lappend arrivals [list [dict get $view pin_index $pin arrival_rise.$scene] \
+            [dict get $view pin_index $pin arrival_fall.$scene]]
+    }
+    return [arc_delays {*}$arrivals]
+}
+
+proc retimed_arcs {dumps instance scene} {
+    set arrivals {}
+    foreach pin [list $instance/A $instance/Y] {
+        lappend arrivals [lrange [dict get $dumps $scene edges $pin] 4 5]
+    }
+    return [arc_delays {*}$arrivals]
+}
+
+# Slow setup TNS over both modes, at the start or in re-timed dumps.
+proc endpoint_tns {view {dumps ""}} {
+    set total 0.0
+    foreach scene [slow_scenes] {
+        dict for {pin record} [dict get $view pin_index] {
+            if {![dict get $record endpoint]} {
+                continue
+            }
+            set slack [expr {$dumps eq "" ? [start_slack $view $pin setup $scene] : [lindex [dict get $dumps $scene pins $pin] 1]}]
+            if {[is_number $slack] && $slack < 0} {
+                set total [expr {$total + $slack}]
+            }
+        }
+    }
+    return [format %.2f $total]
+}
+
+# Re-time a case with a change list in a folder of its own.
+proc retime_into {case changes label} {
+    set saved $::test_name
+    set ::test_name [file join $saved $label]
+    try {
+        return [retime_plan $case $changes]
+    } finally {
+        set ::test_name $saved
+    }
+}
+
+# Write a change list that resizes one cell, and return its path.
+proc hand_resize {view folder instance master target} {
+    set old [dict get $view cell_index $instance master]
+    set area [format %.5f [expr {[master_area [dict get $view masters] $master] - [master_area [dict get $view masters] $old]}]]
+    file mkdir $folder
+    set path [file join $folder changes.tcl]
+    write_text $path [join [list "# elster-eco change list 1" "# design hand round 1" \
+        "# change 1 kind=resize purpose=setup target={$target} depends= area_um2=$area" \
+        "replace_cell {$instance} {$master}"] \n]\n
+    return $path
+}
+
+proc test_slower_upsize {} {
+    set endpoint ff_dst/D
+    set buffer u_buf
+    set sides {ff_side1/D ff_side2/D}
+    set slower {BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL}
+
+    # check the case: u_buf is the only cell that can change
+    set snapshot [build_snapshot slower_upsize]
+    set view [load_snapshot $snapshot]
+    set masters [dict get $view masters]
+    set master [dict get $view cell_index $buffer master]
+    check {$master eq "BUFx6f_ASAP7_75t_SL"} "$buffer is a BUFx6f_ASAP7_75t_SL ($master)"
+    set faster {}
+    foreach cell [tsv_records [dict get $view cells]] {
+        if {[master_vt [dict get $cell master]] ne "SL"} {
+            lappend faster [dict get $cell instance]
+        }
+    }
+    check {[llength $faster] == 0} "every cell is SLVT already ([expr {[llength $faster] ? $faster : "no other"}])"
+    set sites [tsv_records [dict get $view sites]]
+    set right [expr {[dict get $view cell_index $buffer x] + [dict get $masters $master width]}]
+    set room [expr {[llength $sites] == 1 && abs([dict get [lindex $sites 0] x_lo] - $right) < 0.0005 ?
+        [dict get [lindex $sites 0] x_hi] - $right : 0.0}]
+    check {[llength $sites] == 1 && $room > 0} "the only free interval of sites.tsv starts at the right edge of $buffer ([format %.3f $room] um)"
+    foreach to $slower {
+        set growth [expr {[dict get $masters $to width] - [dict get $masters $master width]}]
+        check {$growth <= $room + 0.0005} "$to fits there ([format %.3f $growth] um more than $master)"
+    }
+
+    # check the load, the input transition and the failing endpoints
+    foreach scene [slow_scenes] {
+        set load [dict get $view pin_index $buffer/Y cap.$scene]
+        set transition [dict get $view pin_index $buffer/A slew.$scene]
+        check {$load >= 10 && $load <= 20 && $transition >= 20 && $transition <= 40} \
+            "$buffer drives $load fF from a $transition ps input transition in $scene"
+        set start [start_slack $view $endpoint setup $scene]
+        set through [start_slack $view $buffer/Y setup $scene]
+        check {$start < 0 && $through == $start} "$endpoint fails setup in $scene ($start) through $buffer"
+        foreach side $sides {
+            set side_start [start_slack $view $side setup $scene]
+            check {$side_start < $start} "$side on the input net of $buffer fails by more in $scene ($side_start)"
+        }
+    }
+
+    # re-time hand-written resizes to the slower drives
+    foreach to $slower {
+        set size [master_size $to]
+        set changes [hand_resize $view [file join $::unit_build $::test_name hand_$size] $buffer $to $endpoint]
+        set dumps [retime_into slower_upsize $changes hand_$size]
+        foreach scene [slow_scenes] {
+            lassign [start_arcs $view $buffer $scene] rise_before fall_before
+            lassign [retimed_arcs $dumps $buffer $scene] rise_after fall_after
+            check {$rise_after > $rise_before && $fall_after > $fall_before} \
+                "$to is slower than $master in OpenSTA in $scene (rise $rise_before to $rise_after ps, fall $fall_before to $fall_after ps)"
+            set start [start_slack $view $endpoint setup $scene]
+            set retimed [lindex [dict get $dumps $scene pins $endpoint] 1]
+            check {[is_number $retimed] && $retimed < $start} "$endpoint setup in $scene falls with $to in OpenSTA ($start to $retimed ps)"
+            foreach side $sides {
+                note "$side setup in $scene with $to: [start_slack $view $side setup $scene] to [lindex [dict get $dumps $scene pins $side] 1] ps"
+            }
+        }
+        note "slow setup TNS over both modes in OpenSTA: [endpoint_tns $view] ps at the start, [endpoint_tns $view $dumps] ps with $to"
+    }
+
+    # plan and check u_buf never takes a slower drive
+    set plan_dir [plan $snapshot]
+    set result [check_plan $view $plan_dir]
+    set model [dict get $result model]
+    set resizes [lmap pair [lsearch -all -inline -index 0 [replacements [dict get $model changes]] $buffer] {lindex $pair 1}]
+    set slower_resizes [lmap to $resizes {expr {$to in $slower ? $to : [continue]}}]
+    check {[llength $slower_resizes] == 0} "$buffer is never resized to BUFx8 or BUFx10 (resizes: [expr {[llength $resizes] ? [join $resizes {, }] : "none"}])"
+    if {[llength $resizes]} {
+        set final [cell_master $model $buffer]
+        set dumps [retime_plan slower_upsize [file join $plan_dir changes.tcl]]
+        foreach scene [slow_scenes] {
+            lassign [start_arcs $view $buffer $scene] rise_before fall_before
+            lassign [retimed_arcs $dumps $buffer $scene] rise_after fall_after
+
+            # Allow 0.02 ps, since each arc is the difference of two arrivals rounded to 0.01 ps.
+            check {$rise_after <= $rise_before + 0.02 && $fall_after <= $fall_before + 0.02} \
+                "$final is no slower than $master in OpenSTA in $scene (rise $rise_before to $rise_after ps, fall $fall_before to $fall_after ps)"
+        }
+    } else {
+        note "$buffer keeps $master, so the plan is not re-timed"
+    }
+    check_reported [dict get $result report] $endpoint setup [slow_scenes] $::reasons
+}
+
 proc test_load_split_slew {} {
     set result [plan_case load_split_slew]
     set model [dict get $result model]

@@ -62,6 +62,7 @@ Each test then checks its own case. The table gives what each one looks for.
 | vt_swap_setup | the RVT path to `ff_b/D` is fixed by Vt swaps toward SLVT alone |
 | hold_swap_back | the SLVT path to `ff_d/D` is fixed for hold by swaps back or downsizing, with no added cell |
 | upsize_setup | `u6` is resized into the free sites on its right with its origin kept |
+| slower_upsize | `u_buf`, an SLVT `BUFx6f` with room on its right for `BUFx8` and `BUFx10`, is never resized to either, and an OpenSTA re-time of each as a hand-written resize shows both arcs of `u_buf` slower and `ff_dst/D` worse. Any other resize of `u_buf` in the plan must be no slower on either arc in a re-time of the plan, and `ff_dst/D` is reported |
 | load_split_slew | a buffer takes loads of `n_fan` off `ff_g/QN` |
 | clone_setup | a clone of `u_drv` on `q_src` takes some of the eight critical loads, and all are fixed |
 | hold_delay | cells fed from `q_h` are inserted before `ff_i/D` and fix its hold |
@@ -168,6 +169,21 @@ Where the plan must not swap, the test also re-times a hand-written swap in
 OpenSTA to show that it would have fixed or improved the endpoint.
 `pin_swap_setup` re-times its plan as the edge tests do, and compares the
 fast hold at `ff_q/D` as well as the slow setup.
+
+## Slower upsizing case
+
+In `slower_upsize` the flip-flop `ff_src` drives `u_buf`, an SLVT `BUFx6f`
+that drives about 14.5 fF on `n_buf` into `ff_dst/D`, and the D pins of
+`ff_side1` and `ff_side2`. `ff_src` and `ff_dst` are clocked 40 ps late, so
+both side registers fail setup by more than `ff_dst/D`. The four free sites
+on the right of `u_buf` hold `BUFx8` or `BUFx10`, no other site is free and
+every cell is SLVT, so no other cell can change. At this load both drives
+are slower than `BUFx6f`, but `BUFx8` has the smaller input capacitance and
+speeds `ff_src`. Its resize therefore raises the summed slow TNS while
+`ff_dst/D` loses less than `setup_trade_ps`, and only a rule on the cell's
+own arcs would keep it out of the plan. The engine has no such rule, so the
+test is a listed miss (`known_misses.tsv`). The test prints the re-timed
+slacks of every endpoint and the slow TNS for both resizes.
 
 ## Block tests
 
