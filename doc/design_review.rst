@@ -352,9 +352,11 @@ onwards. Later changes of the architecture add rows.
        XOR, the reverse of OpenSTA.
      - serious for the TNS bar, minor for the rest
      - A swap must gain at least 5 ps of slow TNS over both modes in the
-       cone pass. It owns its cell and pins, not its nets. XOR binds tighter
-       than AND. Open: the prediction still keeps the SPEF wires, and an
+       cone pass, and trades only nets of at most two loads and 3 fF of
+       wire, after a swap at full size rerouted a net of three loads from
+       7.0 to 11.3 fF. It owns its cell and pins, not its nets. XOR binds
+       tighter than AND. Open: the prediction still keeps the SPEF wires, and an
        SDC constraint that names an instance pin (a false path through it,
        case analysis) would follow the pin, not the signal, because the
        snapshot does not mark such pins.
-     - full-size run record; unit cases above
+     - runs/memctl-pinswap; unit cases above
