@@ -313,6 +313,9 @@ struct Predictor::State {
   void clockShift(EditModel& model, int scene, int net, double shift_lo, double shift_hi) const;
   double oldWireDelay(int driver, int load, int scene, bool upper) const;
 
+  void inputLoadChange(EditModel& model, int scene, int cell,
+                       const std::map<int, std::pair<double, double>>& delta_by_net,
+                       std::map<int, Shift>& input_shift) const;
   void modelCellChange(EditModel& model, const Edit& edit) const;
   void modelInsertion(EditModel& model, const Edit& edit) const;
   void modelClone(EditModel& model, const Edit& edit) const;
@@ -818,6 +821,33 @@ void Predictor::State::clockShift(EditModel& model, int scene, int net, double s
 
 // Vt swap or resize of one cell: its own arcs, the drivers of its inputs through the input
 // capacitance, and the transition it passes to the next stage
+// Input capacitance of a cell changes by a late and an early amount on each input net: the
+// drivers and wires of those nets slow down, and the transition they pass on moves at every
+// load. The cell's own pins get their transition shift back for its arcs.
+void Predictor::State::inputLoadChange(EditModel& model, int scene, int cell,
+                                       const std::map<int, std::pair<double, double>>& delta_by_net,
+                                       std::map<int, Shift>& input_shift) const {
+  for (const auto& [net, delta] : delta_by_net) {
+    const Net& n = current.nets[net];
+    Shift slew_shift;
+    std::pair<double, double> delay_shift{0, 0};
+    int driver_cell = n.driver >= 0 ? current.pins[n.driver].cell : -1;
+    if (driver_cell >= 0 && masters[driver_cell] && driver_cell != cell) {
+      const Master& m = *masters[driver_cell];
+      driverChange(model, scene, n.driver, m, m, loadAt(n.driver, scene, true) + delta.second,
+                   loadAt(n.driver, scene) + delta.first, {}, slew_shift, delay_shift);
+      if (n.clock) clockShift(model, scene, net, delay_shift.first, delay_shift.second);
+    }
+    wireChange(model, scene, net, delta.second, delta.first, {});
+    for (int load : n.loads) {
+      if (current.pins[load].cell == cell)
+        input_shift[load] = slew_shift;
+      else if (!slew_shift.zero())
+        loadSlewChange(model, scene, load, slew_shift, nullptr);
+    }
+  }
+}
+
 void Predictor::State::modelCellChange(EditModel& model, const Edit& edit) const {
   if (edit.cell < 0 || edit.cell >= static_cast<int>(current.cells.size())) {
     model.invalid("no such cell");
@@ -853,27 +883,8 @@ void Predictor::State::modelCellChange(EditModel& model, const Edit& edit) const
       delta_by_net[p.net].second += new_pin->capacitance_min - (old_pin ? old_pin->capacitance_min : 0.0);
     }
 
-    // upstream drivers
     std::map<int, Shift> input_shift;
-    for (const auto& [net, delta] : delta_by_net) {
-      const Net& n = current.nets[net];
-      Shift slew_shift;
-      std::pair<double, double> delay_shift{0, 0};
-      int driver_cell = n.driver >= 0 ? current.pins[n.driver].cell : -1;
-      if (driver_cell >= 0 && masters[driver_cell] && driver_cell != edit.cell) {
-        const Master& m = *masters[driver_cell];
-        driverChange(model, scene, n.driver, m, m, loadAt(n.driver, scene, true) + delta.second,
-                     loadAt(n.driver, scene) + delta.first, {}, slew_shift, delay_shift);
-        if (n.clock) clockShift(model, scene, net, delay_shift.first, delay_shift.second);
-      }
-      wireChange(model, scene, net, delta.second, delta.first, {});
-      for (int load : n.loads) {
-        if (current.pins[load].cell == edit.cell)
-          input_shift[load] = slew_shift;
-        else if (!slew_shift.zero())
-          loadSlewChange(model, scene, load, slew_shift, nullptr);
-      }
-    }
+    inputLoadChange(model, scene, edit.cell, delta_by_net, input_shift);
 
     // the cell itself and the stage after it
     for (int out : cell.pins) {
@@ -948,27 +959,8 @@ void Predictor::State::modelPinSwap(EditModel& model, const Edit& edit) const {
     delta_by_net[a.net] = {lib_b->capacitance - lib_a->capacitance, lib_b->capacitance_min - lib_a->capacitance_min};
     delta_by_net[b.net] = {lib_a->capacitance - lib_b->capacitance, lib_a->capacitance_min - lib_b->capacitance_min};
 
-    // upstream drivers
     std::map<int, Shift> input_shift;
-    for (const auto& [net, delta] : delta_by_net) {
-      const Net& n = current.nets[net];
-      Shift slew_shift;
-      std::pair<double, double> delay_shift{0, 0};
-      int driver_cell = n.driver >= 0 ? current.pins[n.driver].cell : -1;
-      if (driver_cell >= 0 && masters[driver_cell] && driver_cell != edit.cell) {
-        const Master& m = *masters[driver_cell];
-        driverChange(model, scene, n.driver, m, m, loadAt(n.driver, scene, true) + delta.second,
-                     loadAt(n.driver, scene) + delta.first, {}, slew_shift, delay_shift);
-        if (n.clock) clockShift(model, scene, net, delay_shift.first, delay_shift.second);
-      }
-      wireChange(model, scene, net, delta.second, delta.first, {});
-      for (int load : n.loads) {
-        if (load == edit.pin_a || load == edit.pin_b)
-          input_shift[load] = slew_shift;
-        else if (!slew_shift.zero())
-          loadSlewChange(model, scene, load, slew_shift, nullptr);
-      }
-    }
+    inputLoadChange(model, scene, edit.cell, delta_by_net, input_shift);
 
     // the cell with its arcs remapped, and the stage after it
     for (int out : cell.pins) {

@@ -427,6 +427,17 @@ proc retime_plan {case changes {edge_columns 1}} {
     return $dumps
 }
 
+# Re-time a case with a change list in a folder of its own.
+proc retime_into {case changes label} {
+    set saved $::test_name
+    set ::test_name [file join $saved $label]
+    try {
+        return [retime_plan $case $changes]
+    } finally {
+        set ::test_name $saved
+    }
+}
+
 # Build a case's snapshot in the test folder. The timing files come from
 # OpenSTA on the case netlist, so their delays, slews and loads are the
 # Liberty tables' own. The edge slack and arrival columns of pins.tsv are

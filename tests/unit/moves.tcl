@@ -144,17 +144,6 @@ proc endpoint_tns {view {dumps ""}} {
     return [format %.2f $total]
 }
 
-# Re-time a case with a change list in a folder of its own.
-proc retime_into {case changes label} {
-    set saved $::test_name
-    set ::test_name [file join $saved $label]
-    try {
-        return [retime_plan $case $changes]
-    } finally {
-        set ::test_name $saved
-    }
-}
-
 # Write a change list that resizes one cell, and return its path.
 proc hand_resize {view folder instance master target} {
     set old [dict get $view cell_index $instance master]

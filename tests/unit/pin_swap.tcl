@@ -66,17 +66,6 @@ proc retimed_tns_gain {view dumps endpoints} {
     return [format %.2f $gain]
 }
 
-# Re-time a case with a change list in a folder of its own.
-proc retime_into {case changes label} {
-    set saved $::test_name
-    set ::test_name [file join $saved $label]
-    try {
-        return [retime_plan $case $changes]
-    } finally {
-        set ::test_name $saved
-    }
-}
-
 # Check that every cell is SLVT and no site is free, so that neither a Vt
 # swap nor an upsizing nor a new cell is possible.
 proc check_no_other_move {view} {
