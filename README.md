@@ -72,30 +72,30 @@ Other targets:
 ## Status
 
 Figures come from the runs named in each row. The CI figures are from a run
-of `.ci/run` on a clean clone of commit ce9df90 (1,313 s), whose engine and
-Tcl layer differ from those of the full-size run below (3423afb, CI 1,165 s)
-only by one procedure of the Tcl layer drawn out for reuse; later commits change documents only. It passed every stage: 48
-of 48 unit tests (three listed misses failing on their checks), 11 block
-tests, 75 tool tests, 3 of 3 planted faults caught, both freezes, 24 smoke
-runs and the reduced judge with its two listed misses. The first release's
-bars are judged on the full-size memory controller (runs/memctl-cone2,
-tool of 3423afb on a start rebuilt from the committed sources): every bar is
-met there except the setup TNS cut, which is 66.0% against 80% (known
-issue 1).
+of `.ci/run` on a clean clone of commit b8ab62d (1,282 s), whose engine and
+Tcl layer are those of the full-size run below (e30338c). Commit 9ecc10a
+then drew one procedure of the predictor and one of the unit harness out
+for reuse, and later commits change documents only. The CI run passed every
+stage: 55 of 55 unit tests (four listed misses failing on their checks), 11
+block tests, 106 tool tests, 3 of 3 planted faults caught, both freezes, 24
+smoke runs and the reduced judge with its two listed misses. The first
+release's bars are judged on the full-size memory controller
+(runs/memctl-pinswap-local, tool of e30338c): every bar is met there except
+the setup TNS cut, which is 67.1% against 80% (known issue 1).
 
 | part | state |
 |---|---|
 | tool specification, snapshot, change list, report | written (doc/specification.rst); pins.tsv now also gives slack and arrival per edge |
-| Tcl layer: load with input checks, export, re-time, apply, held ECO route, extraction, driver with the swaps-alone rule, replay | built; 75 tool tests pass on the gcd block; on the reduced memory controller the export lies within 0.19 ps of the judge on every bar's endpoints (doc/export.rst) |
-| engine: Liberty, library, prediction, moves, cone pass, acceptance rules, placement, check, report | built; 48 of 48 unit tests pass with the listed misses failing on their checks, and a3_dependants, cone_hold_budget and two_clock_side are listed misses (known issues 3 and 5) |
+| Tcl layer: load with input checks, export, re-time, apply, held ECO route, extraction, driver with the swaps-alone rule, replay | built; 106 tool tests pass on the gcd block; on the reduced memory controller the export lies within 0.19 ps of the judge on every bar's endpoints (doc/export.rst) |
+| engine: Liberty, library, prediction, moves (like-pin swaps among them), cone pass, acceptance rules, placement, check, report | built; 55 of 55 unit tests pass with the listed misses failing on their checks, and a3_dependants, cone_hold_budget, two_clock_side and slower_upsize are listed misses (known issues 3, 5 and 26) |
 | memory controller RTL, smoke test, ordering models | built; 24 smoke runs pass, `make model` passes 12 of 12 checks |
 | reduced memory controller start | built at 650 ps and frozen; func slow WNS -43.3 ps (runs/memctl-small-start) |
-| tool on the reduced start, judged in CI | fast-corner hold violations 39 to 0, no slew or capacitance violation, slow setup TNS over both modes -3,954.5 to -2,117.7 ps (46.4% cut, bar 80%), WNS -43.3 to -34.5 ps, area +1.2%, replay equal, signoff placement, routing, frozen and equiv pass (CI run of da405dc) |
+| tool on the reduced start, judged in CI | fast-corner hold violations 39 to 0, no slew or capacitance violation, slow setup TNS over both modes -3,954.5 to -2,043.1 ps (48.3% cut, bar 80%), WNS -43.3 to -34.5 ps, area +1.2%, replay equal, signoff placement, routing, frozen and equiv pass (CI run of b8ab62d) |
 | full-size memory controller start | built at 1,000 ps and frozen; func.slow WNS -64.2 ps (6.4%), TNS -9,188 ps per mode over 339 endpoints, coremux.fast hold -11.0 ps over 26 endpoints, 50,920 cells (runs/memctl-start); rebuilt from the committed sources in 11,529 s with every frozen figure equal (runs/memctl-cone2) |
-| full-size tool run | tool of 3423afb, 3 rounds, round 3 kept as its Vt swaps alone, judged: coremux.fast hold violations 26 to 0, no slew or capacitance violation, slow setup TNS over both modes -18,376.0 to -6,253.4 ps (66.0% cut, bar 80%), WNS -64.2 to -45.1 ps, area +0.04%, signoff placement, routing, frozen, equiv and drc pass, replay equal, 3,261 s, 17.1 GB peak (runs/memctl-cone2); the engine of dacf19d reached 65.3% (runs/memctl-cone) and the first engine 10.2% (runs/memctl-tool) |
+| full-size tool run | tool of e30338c, 3 rounds, round 3 kept as its Vt swaps alone, judged: coremux.fast hold violations 26 to 0, no slew or capacitance violation, slow setup TNS over both modes -18,376.0 to -6,041.3 ps (67.1% cut, bar 80%), WNS -64.2 to -45.1 ps, area +0.04%, signoff placement, routing, frozen, equiv and drc pass, replay equal (runs/memctl-pinswap-local); like-pin swaps on any net reached 65.2% (tool of 44bb01b, runs/memctl-pinswap), the engine without them 66.0% (3423afb, runs/memctl-cone2, 17.1 GB peak), the engine of dacf19d 65.3% (runs/memctl-cone) and the first engine 10.2% (runs/memctl-tool) |
 | full-size baselines | no-edit rerun judged equal to the start (runs/memctl-cone2); stock post-route repair on the first build of the start: hold fixed, slow TNS -35,639.4 ps, WNS -112.1 ps, frozen fails (runs/memctl-cone) |
 | planted faults | 3 of 3 caught (engine, Tcl layer, constraints), 2 further rows judged equivalent (tests/faults/faults.tsv) |
-| CI | 1,313 s on a clean clone of ce9df90 and 1,165 s on 3423afb, within the aim of about 20 minutes |
+| CI | 1,282 s on a clean clone of b8ab62d, within the aim of about 20 minutes |
 | ECC test block | not started (second release) |
 
 ## Known issues
@@ -103,32 +103,42 @@ issue 1).
 Each entry gives what is missed or open, its best figure where there is
 one, and the cause as far as it is known.
 
-1. **Setup TNS cut on the full-size start is 66.0%, against the 80% bar**
-   (runs/memctl-cone2: slow TNS over both modes -18,376.0 ps at the start
-   and -6,253.4 ps delivered; every other bar is met). Four attempts: the
-   moves and acceptance rules as planned (10.2%, runs/memctl-tool), the
-   same with slack per edge and prediction by arrival (19.8% on the
-   1,040 ps trial, runs/memctl-p1040-tool), the cone pass (65.3%,
-   runs/memctl-cone), and the cone pass with round 3 kept as its Vt swaps
-   alone where its ECO route lost (66.0%). The 233 endpoints left start at
-   the scheduler's bank-state registers; their report rows give `no_room`
-   (442 rows) or `not_realised` for the 12 endpoints of the 13 upsizings
-   that round 3 left out (24 rows). Most cells on those paths are SLVT, an
-   upsizing may only grow into free sites on a cell's right, and moving a
-   start cell aside fails the judge's frozen check
-   (runs/memctl-small-shift). Moves not built that could help: swaps of
-   like input pins (which the frozen logic check allows), clones placed
-   beside their original, and repeaters on long nets.
-2. **Setup TNS cut on the reduced start is 46.4%, against the 80% bar**
-   (slow TNS over both modes -3,954.5 ps at the start, -2,117.7 ps for
-   elster-eco, -3,674.7 ps for the stock post-route repair). Every endpoint
+1. **Setup TNS cut on the full-size start is 67.1%, against the 80% bar**
+   (runs/memctl-pinswap-local: slow TNS over both modes -18,376.0 ps at
+   the start and -6,041.3 ps delivered; every other bar is met). Six
+   attempts: the moves and acceptance rules as planned (10.2%,
+   runs/memctl-tool), the same with slack per edge and prediction by
+   arrival (19.8% on the 1,040 ps trial, runs/memctl-p1040-tool), the cone
+   pass (65.3%, runs/memctl-cone), round 3 kept as its Vt swaps alone where
+   its ECO route lost (66.0%, runs/memctl-cone2), like-pin swaps (65.2%,
+   runs/memctl-pinswap) and like-pin swaps on short local nets only
+   (67.1%). On the result of runs/memctl-cone2, 205 of the 233 endpoints
+   left, with -2,785.5 of the -3,126.7 ps of func.slow TNS, share one
+   trunk from `u_sched.bank[0][13]`, whose clock arrives 75.6 ps after that
+   of the register that captures its worst path (392.2 against 316.6 ps in
+   func.slow). The trunk zig-zags over 50 um and 32 um
+   wires, every cell on it is SLVT, and no cell has free sites on its
+   right. Moving its cells fails the judge's frozen placement check
+   (runs/memctl-small-shift), and its clock may not be edited. The like-pin
+   swaps that a hand-made trial showed to gain there (643 ps per mode in the
+   tool's own re-time) were refused by the engine, because other inputs of
+   the same gates carry paths nearly as late, and each round's ECO route
+   loses part of what its check predicted (known issue 22). Moves not built
+   that could help: clones placed beside their original for a far load
+   (506 ps per mode in a hand-made trial, but the clone model predicts
+   losses there) and repeaters on long nets.
+2. **Setup TNS cut on the reduced start is 48.3%, against the 80% bar**
+   (slow TNS over both modes -3,954.5 ps at the start, -2,043.1 ps for
+   elster-eco in the CI run of b8ab62d, -3,674.7 ps for the stock post-route
+   repair). Every endpoint
    left starts at one SRAM read port and runs through the SECDED syndrome
    and correction logic. The flow had already made most cells on those paths
    SLVT, upsizing finds no free sites on the right of the cells, and the
    register `count_uncorrectable[0]` that bounds many candidates has no move
-   left. Four attempts so far: the acceptance rules and moves as planned
+   left. Five attempts so far: the acceptance rules and moves as planned
    (42.2%), slack per edge in the snapshot (41.9%), prediction by arrival
-   (48.4%), and the cone pass (46.4%, 2 points below the one before). A
+   (48.4%), the cone pass (46.4%, 2 points below the one before), and
+   like-pin swaps on short local nets (48.3%). A
    resize that shifts its cell left into free sites there reached 48.7% in
    the tool's own view, and was dropped because it moves start cells, which
    the judge's frozen check refuses (runs/memctl-small-shift). A more
@@ -199,9 +209,11 @@ one, and the cause as far as it is known.
     counts it, because there is no read-modify-write path yet (second
     release). Gate-level simulation of the routed netlist was not run.
 16. **The ECC test block** is not started (second release).
-17. **One unit run failed once**: change_list failed in one of four runs
-    when OpenSTA exited without its dump while the case's snapshot was made,
-    and passed in every other run.
+17. **Two unit tests failed once each**: change_list failed in one of four
+    runs when OpenSTA exited without its dump while the case's snapshot was
+    made, and bad_trade_override failed once in a run of the suite at six
+    jobs beside a full-size tool run. Both passed alone and in every other
+    run; the cause was not found.
 18. **The full-size judge takes 2.3 hours** (8,231 s at 12 cores), most of
     it the stock repair (6,372 s, whose `repair_timing` repairs every
     violating endpoint) and four signoff runs of about 1,200 s each. A
@@ -213,8 +225,10 @@ one, and the cause as far as it is known.
 19. **A round kept as its Vt swaps alone is tested only in part.** The
     path ran on the reduced start with its two conditions forced
     (runs/memctl-small-unrouted), and the tool tests run its rule and
-    session on the gcd block, and it fired unforced once, in round 3 of
-    runs/memctl-cone2, where no hold fix was left out. The review's hold case (design review, E12) is not a unit case. The
+    session on the gcd block. It fired unforced in round 3 of
+    runs/memctl-cone2, runs/memctl-pinswap and runs/memctl-pinswap-local,
+    and was tried and not kept in round 2 of runs/memctl-pinswap, and no
+    hold fix was left out in any of them. The review's hold case (design review, E12) is not a unit case. The
     session's `plan/report.tsv` gives a `not_realised` row in every scene
     for each left-out change's target, violated or not (the delivered
     report takes only the violated ones). A swap that widens a cell and
@@ -233,17 +247,43 @@ one, and the cause as far as it is known.
     start slack and judges slow hold by the slow figure alone, so a case
     whose plan uses the 5 ps trade fails there. The acceptance cases judge
     those two rules themselves.
-22. **Round 3 at full size loses TNS in its ECO route.** In
-    runs/memctl-cone2 the routed round 3 lay 761.1 ps over both modes below
-    its check's estimate, spread in steps of about 7 ps over groups of
-    endpoints, while the extracted capacitance of the 26 nets on the 13
-    resized cells changed by only 6.7 fF. The driver now keeps the round's
-    Vt swaps alone in such a case, which gained 127.3 ps over round 2, but
-    the 13 upsizings are lost. The check's wire capacitance estimate on
-    the edited nets lay within 1.2 fF of their SPEF, and 2,039 unedited
-    nets changed their extracted capacitance by small amounts, neither of
-    which explains the loss. Resistance and per-stage delays on the losing
-    paths were not compared.
+22. **Routed rounds lose part of what their check predicted.** The check
+    re-times edited nets on a placement estimate, which is optimistic
+    against the held ECO route: in round 2 of runs/memctl-pinswap the wire
+    from `place9833` to `place9832` took 7.4 ps in the check and 13.0 ps
+    once routed, and the round lay 387.5 ps per mode below its check. A
+    reroute can also come back heavier: there a pin swap rerouted `net9912`
+    (three loads) from 7.0 to 11.3 fF, and round 3 lost 1,738.2 ps per mode
+    against its check. In runs/memctl-cone2, round 3 resized `place9778`
+    from BUFx6f to BUFx8, which is slower at its load (known issue 26). The
+    driver keeps a round's Vt swaps alone when its routed form loses, and
+    like-pin swaps now trade only nets of at most two loads and 3 fF of
+    wire, which brought round 2's loss to 91.8 ps per mode
+    (runs/memctl-pinswap-local). The check still estimates every edited
+    net, although a resized cell's net keeps its topology, and the
+    prediction keeps both nets' SPEF wires for a pin swap.
 23. **The stock post-route repair was not run on the rebuilt start**, so
     its column comes from the first build (runs/memctl-cone), whose frozen
     figures the rebuild gives again.
+24. **An SDC constraint that names an instance pin follows the pin through
+    a like-pin swap**, not the signal (a false path through it, case
+    analysis, a disabled arc), because the snapshot does not mark such pins
+    (design review, E16). The memory controller's SDCs name only
+    dont-touch cells, which are never swapped.
+25. **The report's detail leaves out the cone pass.** A row's count of
+    candidates and refusals covers the endpoint phase only, so an endpoint
+    whose only useful move was a swap that the cone refused for hold
+    (unit case pin_swap_hold) reads `no_room` with no word of it.
+26. **An upsizing may be slower at its own load** (slower_upsize is a listed
+    miss). BUFx8 and BUFx10 have a small first stage and are slower than
+    BUFx6f below about 45 fF. A rule that refused such upsizings was tried
+    and taken out, because in a round-two plan at full size it changed
+    three setup-phase resizes, and the cone pass then passed 108 of 11,961
+    candidates against 2,240 without it (runs/memctl-pinswap).
+27. **The cone pass stalls when a setup move leaves the fast hold of a
+    register with a wide fan-in at the guard.** Every cone candidate in that
+    register's fan-in then fails the hold rule on its bound. It was seen
+    twice in plans on full-size snapshots: with like-pin swaps in the setup
+    phase (186 of 37,464 candidates passed, against 7,302 of 20,181), and
+    with the rule of known issue 26. Swaps are therefore tried in the cone
+    pass only, but any setup move can still cause it.
