@@ -316,6 +316,9 @@ struct Predictor::State {
   void inputLoadChange(EditModel& model, int scene, int cell,
                        const std::map<int, std::pair<double, double>>& delta_by_net,
                        std::map<int, Shift>& input_shift) const;
+  void outputChange(EditModel& model, int scene, int cell, const Master& before, const Master& after,
+                    const std::map<int, Shift>& input_shift,
+                    const std::map<std::string, std::string>* remap) const;
   void modelCellChange(EditModel& model, const Edit& edit) const;
   void modelInsertion(EditModel& model, const Edit& edit) const;
   void modelClone(EditModel& model, const Edit& edit) const;
@@ -848,6 +851,22 @@ void Predictor::State::inputLoadChange(EditModel& model, int scene, int cell,
   }
 }
 
+// The outputs of a changed cell as drivers, and the transition they pass one stage on
+void Predictor::State::outputChange(EditModel& model, int scene, int cell, const Master& before,
+                                    const Master& after, const std::map<int, Shift>& input_shift,
+                                    const std::map<std::string, std::string>* remap) const {
+  for (int out : current.cells[cell].pins) {
+    if (!isOutput(out) || current.pins[out].net < 0) continue;
+    const Net& n = current.nets[current.pins[out].net];
+    Shift slew_shift;
+    std::pair<double, double> delay_shift;
+    driverChange(model, scene, out, before, after, loadAt(out, scene, true), loadAt(out, scene), input_shift,
+                 slew_shift, delay_shift, remap);
+    if (n.clock) clockShift(model, scene, current.pins[out].net, delay_shift.first, delay_shift.second);
+    for (int next : n.loads) loadSlewChange(model, scene, next, slew_shift, nullptr);
+  }
+}
+
 void Predictor::State::modelCellChange(EditModel& model, const Edit& edit) const {
   if (edit.cell < 0 || edit.cell >= static_cast<int>(current.cells.size())) {
     model.invalid("no such cell");
@@ -887,16 +906,7 @@ void Predictor::State::modelCellChange(EditModel& model, const Edit& edit) const
     inputLoadChange(model, scene, edit.cell, delta_by_net, input_shift);
 
     // the cell itself and the stage after it
-    for (int out : cell.pins) {
-      if (!isOutput(out) || current.pins[out].net < 0) continue;
-      const Net& n = current.nets[current.pins[out].net];
-      Shift slew_shift;
-      std::pair<double, double> delay_shift;
-      driverChange(model, scene, out, *before, *after, loadAt(out, scene, true), loadAt(out, scene), input_shift,
-                   slew_shift, delay_shift);
-      if (n.clock) clockShift(model, scene, current.pins[out].net, delay_shift.first, delay_shift.second);
-      for (int next : n.loads) loadSlewChange(model, scene, next, slew_shift, nullptr);
-    }
+    outputChange(model, scene, edit.cell, *before, *after, input_shift, nullptr);
 
     // checks at the cell's own register inputs
     for (int pin : cell.pins) {
@@ -963,16 +973,7 @@ void Predictor::State::modelPinSwap(EditModel& model, const Edit& edit) const {
     inputLoadChange(model, scene, edit.cell, delta_by_net, input_shift);
 
     // the cell with its arcs remapped, and the stage after it
-    for (int out : cell.pins) {
-      if (!isOutput(out) || current.pins[out].net < 0) continue;
-      const Net& n = current.nets[current.pins[out].net];
-      Shift slew_shift;
-      std::pair<double, double> delay_shift;
-      driverChange(model, scene, out, *master, *master, loadAt(out, scene, true), loadAt(out, scene), input_shift,
-                   slew_shift, delay_shift, &remap);
-      if (n.clock) clockShift(model, scene, current.pins[out].net, delay_shift.first, delay_shift.second);
-      for (int next : n.loads) loadSlewChange(model, scene, next, slew_shift, nullptr);
-    }
+    outputChange(model, scene, edit.cell, *master, *master, input_shift, &remap);
     if (!model.valid) return;
   }
 }
