@@ -72,11 +72,12 @@ Other targets:
 ## Status
 
 Figures come from the runs named in each row. The CI figures are from a run
-of `.ci/run` on a clean clone of commit b8ab62d (1,282 s), whose engine and
-Tcl layer are those of the full-size run below (e30338c). Commit 9ecc10a
-then drew one procedure of the predictor and one of the unit harness out
-for reuse, and later commits change documents only. The CI run passed every
-stage: 55 of 55 unit tests (four listed misses failing on their checks), 11
+of `.ci/run` on a clean clone of commit df4b9d1 (1,234 s). Its engine
+differs from that of the full-size run below (e30338c) only by two
+procedures of the predictor and one of the unit harness drawn out for
+reuse, its Tcl layer not at all, and later commits change documents only.
+A CI run of b8ab62d, whose engine is the full-size run's, gave the same
+figures in 1,282 s. The CI run passed every stage: 55 of 55 unit tests (four listed misses failing on their checks), 11
 block tests, 106 tool tests, 3 of 3 planted faults caught, both freezes, 24
 smoke runs and the reduced judge with its two listed misses. The first
 release's bars are judged on the full-size memory controller
@@ -90,12 +91,12 @@ the setup TNS cut, which is 67.1% against 80% (known issue 1).
 | engine: Liberty, library, prediction, moves (like-pin swaps among them), cone pass, acceptance rules, placement, check, report | built; 55 of 55 unit tests pass with the listed misses failing on their checks, and a3_dependants, cone_hold_budget, two_clock_side and slower_upsize are listed misses (known issues 3, 5 and 26) |
 | memory controller RTL, smoke test, ordering models | built; 24 smoke runs pass, `make model` passes 12 of 12 checks |
 | reduced memory controller start | built at 650 ps and frozen; func slow WNS -43.3 ps (runs/memctl-small-start) |
-| tool on the reduced start, judged in CI | fast-corner hold violations 39 to 0, no slew or capacitance violation, slow setup TNS over both modes -3,954.5 to -2,043.1 ps (48.3% cut, bar 80%), WNS -43.3 to -34.5 ps, area +1.2%, replay equal, signoff placement, routing, frozen and equiv pass (CI run of b8ab62d) |
+| tool on the reduced start, judged in CI | fast-corner hold violations 39 to 0, no slew or capacitance violation, slow setup TNS over both modes -3,954.5 to -2,043.1 ps (48.3% cut, bar 80%), WNS -43.3 to -34.5 ps, area +1.2%, replay equal, signoff placement, routing, frozen and equiv pass (CI runs of b8ab62d and df4b9d1) |
 | full-size memory controller start | built at 1,000 ps and frozen; func.slow WNS -64.2 ps (6.4%), TNS -9,188 ps per mode over 339 endpoints, coremux.fast hold -11.0 ps over 26 endpoints, 50,920 cells (runs/memctl-start); rebuilt from the committed sources in 11,529 s with every frozen figure equal (runs/memctl-cone2) |
 | full-size tool run | tool of e30338c, 3 rounds, round 3 kept as its Vt swaps alone, judged: coremux.fast hold violations 26 to 0, no slew or capacitance violation, slow setup TNS over both modes -18,376.0 to -6,041.3 ps (67.1% cut, bar 80%), WNS -64.2 to -45.1 ps, area +0.04%, signoff placement, routing, frozen, equiv and drc pass, replay equal (runs/memctl-pinswap-local); like-pin swaps on any net reached 65.2% (tool of 44bb01b, runs/memctl-pinswap), the engine without them 66.0% (3423afb, runs/memctl-cone2, 17.1 GB peak), the engine of dacf19d 65.3% (runs/memctl-cone) and the first engine 10.2% (runs/memctl-tool) |
 | full-size baselines | no-edit rerun judged equal to the start (runs/memctl-cone2); stock post-route repair on the first build of the start: hold fixed, slow TNS -35,639.4 ps, WNS -112.1 ps, frozen fails (runs/memctl-cone) |
 | planted faults | 3 of 3 caught (engine, Tcl layer, constraints), 2 further rows judged equivalent (tests/faults/faults.tsv) |
-| CI | 1,282 s on a clean clone of b8ab62d, within the aim of about 20 minutes |
+| CI | 1,234 s on a clean clone of df4b9d1 and 1,282 s on b8ab62d, within the aim of about 20 minutes |
 | ECC test block | not started (second release) |
 
 ## Known issues
