@@ -56,6 +56,7 @@ namespace {
 constexpr double kEps = 1e-3;       // ps, fF: smaller changes count as none
 constexpr int kSetupTries = 8;      // accepted moves per setup endpoint
 constexpr int kSetupCells = 8;      // cells of a path tried per setup move, by arc delay
+constexpr double kRepeatWireCap = 3.0;  // fF of wire at the slow corner before a net gets a repeater or a clone of its own
 constexpr int kElectricalTries = 4;
 constexpr double kConeGain = 1.0;
 // ps of slow TNS, both modes, that a like-pin swap must give in the cone. Both of its nets are
@@ -508,7 +509,8 @@ struct Planner::Impl {
   }
 
   void bufferCandidate(int net, const std::vector<int>& loads, const Master* buffer,
-                       const std::string& purpose, int target, std::vector<Candidate>& out) const {
+                       const std::string& purpose, int target, std::vector<Candidate>& out,
+                       bool beside_driver = false) const {
     if (loads.empty()) return;
     Candidate c;
     c.kind = "buffer";
@@ -531,6 +533,10 @@ struct Planner::Impl {
       x = (x + d.pins[d.nets[net].driver].x) / 2;
       y = (y + d.pins[d.nets[net].driver].y) / 2;
     }
+    if (beside_driver && d.nets[net].driver >= 0) {
+      x = d.pins[d.nets[net].driver].x;
+      y = d.pins[d.nets[net].driver].y;
+    }
     c.target_x = x;
     c.target_y = y;
     c.edit.kind = Edit::Buffer;
@@ -541,7 +547,8 @@ struct Planner::Impl {
   }
 
   void cloneCandidate(int cell, int out_pin, const std::vector<int>& loads,
-                      const std::string& purpose, int target, std::vector<Candidate>& out) const {
+                      const std::string& purpose, int target, std::vector<Candidate>& out,
+                      bool beside_original = false) const {
     const Master* m = master[cell];
     if (!m || !combinational(m) || loads.empty()) return;
 
@@ -580,6 +587,10 @@ struct Planner::Impl {
     }
     c.target_x = x / loads.size();
     c.target_y = y / loads.size();
+    if (beside_original) {
+      c.target_x = d.pins[out_pin].x;
+      c.target_y = d.pins[out_pin].y;
+    }
     c.edit.kind = Edit::Clone;
     c.edit.cell = cell;
     c.edit.new_master = m->name;
@@ -1529,9 +1540,22 @@ struct Planner::Impl {
       vtCandidates(stage.cell, true, "setup", endpoint, out);
       sizeCandidates(stage.cell, true, 2, "setup", endpoint, out);
 
-      // move loads off the critical net, behind a buffer or to a clone of the driver
       int net = d.pins[stage.out_pin].net;
-      if (net < 0 || d.nets[net].loads.size() < 2 || stage.next_pin < 0) continue;
+      if (net < 0 || stage.next_pin < 0) continue;
+
+      // A long net with one load has nothing to split, so it gets a repeater beside its driver,
+      // and a shared one a repeater half way to the critical load.
+      if (d.nets[net].wire_cap[Slow] >= kRepeatWireCap) {
+        Blockers quiet;
+        if (netEditable(net, quiet) && movable(stage.next_pin)) {
+          bool alone = d.nets[net].loads.size() == 1;
+          for (const Master* buffer : repeaters({stage.next_pin}))
+            bufferCandidate(net, {stage.next_pin}, buffer, "setup", endpoint, out, alone);
+        }
+      }
+
+      // move loads off the critical net, behind a buffer or to a clone of the driver
+      if (d.nets[net].loads.size() < 2) continue;
       if (!netEditable(net, blockers)) continue;
       std::vector<int> side;
       for (int load : d.nets[net].loads) {
@@ -1542,6 +1566,10 @@ struct Planner::Impl {
       int only = -1;
       bool clonable = d.cells[stage.cell].kind == "logic" && outputPins(stage.cell, &only) == 1 && only == stage.out_pin;
       if (clonable && far.size() >= 1) cloneCandidate(stage.cell, stage.out_pin, far, "setup", endpoint, out);
+
+      // give the critical load a clone of its own beside the driver, off the shared wire
+      if (clonable && movable(stage.next_pin) && d.nets[net].wire_cap[Slow] >= kRepeatWireCap)
+        cloneCandidate(stage.cell, stage.out_pin, {stage.next_pin}, "setup", endpoint, out, true);
 
       // Side loads with positive setup slack can take the new cell's delay, so they are also
       // moved on their own, leaving the critical ones on the faster driver.
@@ -1558,6 +1586,29 @@ struct Planner::Impl {
       if (clonable && side != far) cloneCandidate(stage.cell, stage.out_pin, side, "setup", endpoint, out);
       splitCandidates(net, side, endpoint, out);
     }
+  }
+
+  // Buffers of the fastest Vt at drive 4 and 6, or the next larger, that can drive the loads.
+  // A repeater sits on the critical path, so its own delay counts in full.
+  std::vector<const Master*> repeaters(const std::vector<int>& loads) const {
+    std::vector<const Master*> fastest;
+    for (const Master* buffer : split_buffers) {
+      if (buffer->vt != Vt::SLVT || !bufferCanDrive(buffer, loads)) continue;
+      fastest.push_back(buffer);
+    }
+    std::stable_sort(fastest.begin(), fastest.end(), [&](const Master* a, const Master* b) {
+      if (a->drive_rank != b->drive_rank) return a->drive_rank < b->drive_rank;
+      return area(a) < area(b);
+    });
+    std::vector<const Master*> result;
+    for (double rank : {4.0, 6.0}) {
+      for (const Master* buffer : fastest) {
+        if (buffer->drive_rank < rank) continue;
+        if (std::find(result.begin(), result.end(), buffer) == result.end()) result.push_back(buffer);
+        break;
+      }
+    }
+    return result;
   }
 
   // The two smallest RVT buffers up to x4 that can drive some loads of a critical net, in front

@@ -312,6 +312,8 @@ struct Predictor::State {
                   const std::set<int>& skip) const;
   void clockShift(EditModel& model, int scene, int net, double shift_lo, double shift_hi) const;
   double oldWireDelay(int driver, int load, int scene, bool upper) const;
+  double oldWireCap(int driver, int scene) const;
+  double movedWireDelay(int driver, int load, int scene, Point source, double moved_cap) const;
 
   void inputLoadChange(EditModel& model, int scene, int cell,
                        const std::map<int, std::pair<double, double>>& delta_by_net,
@@ -1021,6 +1023,27 @@ double elmore(const WireRc& rc, double length, double load_cap) {
 
 }  // namespace
 
+// Wire capacitance of a driver's net, without the pins on it
+double Predictor::State::oldWireCap(int driver, int scene) const {
+  Corner corner = current.scenes[scene].corner;
+  double cap = loadAt(driver, scene);
+  for (int load : current.nets[current.pins[driver].net].loads) cap -= pinCap(load, corner);
+  return std::max(0.0, cap);
+}
+
+// Upper estimate of the wire delay to a load that a new cell at source takes over from driver.
+// The old route already reaches the load, so its delay, with the step from the old driver to
+// the new one, bounds the star estimate, whose highest layer resistance is far above what a
+// routed net shows over tens of microns.
+double Predictor::State::movedWireDelay(int driver, int load, int scene, Point source, double moved_cap) const {
+  Corner corner = current.scenes[scene].corner;
+  const WireRc& rc = wire[corner];
+  double star = elmore(rc, manhattan(source.x, source.y, current.pins[load].x, current.pins[load].y), pinCap(load, corner));
+  double step = manhattan(source.x, source.y, current.pins[driver].x, current.pins[driver].y);
+  double routed = oldWireDelay(driver, load, scene, true) + elmore(rc, step, moved_cap);
+  return std::min(star, routed);
+}
+
 // A buffer or a chain of delay cells between a net's driver and some of its loads
 void Predictor::State::modelInsertion(EditModel& model, const Edit& edit) const {
   if (edit.net < 0 || edit.net >= static_cast<int>(current.nets.size())) {
@@ -1094,8 +1117,10 @@ void Predictor::State::modelInsertion(EditModel& model, const Edit& edit) const 
       star += manhattan(last_out.x, last_out.y, current.pins[load].x, current.pins[load].y);
       new_points.push_back(position(load));
     }
-    double new_lo = moved_early + rc.c_min * hpwl(new_points);
-    double new_hi = moved_cap + rc.c_max * star;
+    double old_wire = oldWireCap(driver, scene);
+    double step = manhattan(driver_point.x, driver_point.y, last_out.x, last_out.y);
+    double new_hi = moved_cap + std::min(rc.c_max * star, old_wire + rc.c_max * step);
+    double new_lo = std::min(new_hi, moved_early + rc.c_min * hpwl(new_points));
 
     // the split net keeps the driver, the other loads and the first cell's input
     const LibCell* first_view = library->view(*first.master, corner);
@@ -1103,15 +1128,20 @@ void Predictor::State::modelInsertion(EditModel& model, const Edit& edit) const 
     double first_cap = first_pin ? first_pin->capacitance : 0.0;
     double first_early = first_pin ? first_pin->capacitance_min : 0.0;
     double old_load = loadAt(driver, scene), old_early = loadAt(driver, scene, true);
-    double remaining_cap = 0;
+    double remaining_cap = 0, remaining_hi = first_cap;
     double nearest = manhattan(driver_point.x, driver_point.y, first_in.x, first_in.y);
+    double remaining_star = nearest;
     std::vector<Point> split_points{driver_point, first_in};
     for (int load : remaining) {
       remaining_cap += pinCap(load, corner, true);
+      remaining_hi += pinCap(load, corner);
       nearest = std::min(nearest, manhattan(current.pins[load].x, current.pins[load].y, first_in.x, first_in.y));
+      remaining_star += manhattan(driver_point.x, driver_point.y, current.pins[load].x, current.pins[load].y);
       split_points.push_back(position(load));
     }
-    double driver_hi = std::max(0.0, old_load - moved_cap) + first_cap + rc.c_max * nearest;
+    // A driver that keeps few loads near it loses the old wire, which the star shows.
+    double driver_hi = std::min(std::max(0.0, old_load - moved_cap) + first_cap + rc.c_max * nearest,
+                                remaining_hi + rc.c_max * remaining_star);
     double driver_lo = std::min(driver_hi, remaining_cap + first_early + rc.c_min * hpwl(split_points));
 
     Shift slew_shift;
@@ -1180,8 +1210,7 @@ void Predictor::State::modelInsertion(EditModel& model, const Edit& edit) const 
 
     // the moved loads now arrive through the chain
     for (int load : moved) {
-      double length = manhattan(last_out.x, last_out.y, current.pins[load].x, current.pins[load].y);
-      double wire_out = elmore(rc, length, pinCap(load, corner));
+      double wire_out = movedWireDelay(driver, load, scene, last_out, moved_cap);
       double old_lo = oldWireDelay(driver, load, scene, false);
       double old_hi = oldWireDelay(driver, load, scene, true);
       Loss loss;
@@ -1320,8 +1349,9 @@ void Predictor::State::modelClone(EditModel& model, const Edit& edit) const {
     }
 
     // the original keeps the other loads
-    double moved_cap = 0, moved_early = 0, remaining_cap = 0, star = 0;
-    std::vector<Point> old_points{position(out)}, new_points{clone_out};
+    double moved_cap = 0, moved_early = 0, remaining_cap = 0, remaining_hi = 0, star = 0, remaining_star = 0;
+    Point out_point = position(out);
+    std::vector<Point> old_points{out_point}, new_points{clone_out};
     for (int load : moved) {
       moved_cap += pinCap(load, corner);
       moved_early += pinCap(load, corner, true);
@@ -1330,10 +1360,14 @@ void Predictor::State::modelClone(EditModel& model, const Edit& edit) const {
     }
     for (int load : remaining) {
       remaining_cap += pinCap(load, corner, true);
+      remaining_hi += pinCap(load, corner);
+      remaining_star += manhattan(out_point.x, out_point.y, current.pins[load].x, current.pins[load].y);
       old_points.push_back(position(load));
     }
     double old_load = loadAt(out, scene), old_early = loadAt(out, scene, true);
-    double driver_hi = std::max(0.0, old_load - moved_cap);
+    double old_wire = oldWireCap(out, scene);
+    double step = manhattan(out_point.x, out_point.y, clone_out.x, clone_out.y);
+    double driver_hi = std::min(std::max(0.0, old_load - moved_cap), remaining_hi + rc.c_max * remaining_star);
     double driver_lo = std::min(driver_hi, remaining_cap + rc.c_min * hpwl(old_points));
     Shift slew_shift;
     std::pair<double, double> delay_shift;
@@ -1342,8 +1376,8 @@ void Predictor::State::modelClone(EditModel& model, const Edit& edit) const {
     wireChange(model, scene, net_index, driver_lo - old_early, driver_hi - old_load, moved);
 
     // the clone drives the moved loads
-    double new_lo = moved_early + rc.c_min * hpwl(new_points);
-    double new_hi = moved_cap + rc.c_max * star;
+    double new_hi = moved_cap + std::min(rc.c_max * star, old_wire + rc.c_max * step);
+    double new_lo = std::min(new_hi, moved_early + rc.c_min * hpwl(new_points));
     double clone_slew_hi = 0, clone_slew_lo = 0;
     for (int pin : cell.pins) {
       if (pin == out || !input_points.count(pin)) continue;
@@ -1360,8 +1394,7 @@ void Predictor::State::modelClone(EditModel& model, const Edit& edit) const {
       clone_slew_hi = std::max(clone_slew_hi, hi.worstSlew());
       clone_slew_lo = std::max(clone_slew_lo, lo.worstSlew());
       for (int load : moved) {
-        double length = manhattan(clone_out.x, clone_out.y, current.pins[load].x, current.pins[load].y);
-        double wire_out = elmore(rc, length, pinCap(load, corner));
+        double wire_out = movedWireDelay(out, load, scene, clone_out, moved_cap);
         double old_lo = oldWireDelay(out, load, scene, false);
         double old_hi = oldWireDelay(out, load, scene, true);
         Loss loss;
@@ -1393,8 +1426,7 @@ void Predictor::State::modelClone(EditModel& model, const Edit& edit) const {
 
     for (int load : moved) {
       model.replaced.insert(load);
-      double length = manhattan(clone_out.x, clone_out.y, current.pins[load].x, current.pins[load].y);
-      double wire_out = elmore(rc, length, pinCap(load, corner));
+      double wire_out = movedWireDelay(out, load, scene, clone_out, moved_cap);
       double load_slew_hi = std::sqrt(clone_slew_hi * clone_slew_hi + std::pow(kLn9 * wire_out, 2));
       double old_slew = slewAt(load, scene);
       Shift shift;
