@@ -166,14 +166,24 @@ Moves
        setup slack, behind each of the two smallest RVT buffers up to x4
        that can drive them
      - a new cell and net
+   * - repeater
+     - ``buffer``
+     - setup
+     - on a path stage whose net has at least 3 fF of wire at the slow
+       corner, the next pin of the path alone behind the smallest SLVT
+       buffer of drive 4 and of drive 6 or more that can drive it; beside
+       the driver when the pin is the net's only load, half way to it
+       otherwise
+     - a new cell and net, the repeater's own delay on the path
    * - driver clone
      - ``clone``
      - slew, capacitance, setup
      - a copy of a combinational driver with one output, taking the farther
        half of the loads; for setup also every load but the next pin of the
-       path, and those of them with positive setup slack. A driver whose
-       master is in ``dont_use`` is copied as the next usable drive of its
-       family
+       path, and those of them with positive setup slack, and on a net
+       with at least 3 fF of wire the next pin of the path alone, from a
+       clone beside the driver. A driver whose master is in ``dont_use`` is
+       copied as the next usable drive of its family
      - a new cell and net, more load on the driver's inputs
    * - like-pin swap
      - ``pin_swap``
@@ -319,8 +329,10 @@ The site map starts from the free intervals of ``sites.tsv``. A new cell (or a
 chain of cells, which abut in one interval) goes to the nearest site-aligned
 position whose centre is within ``search_radius_um`` of the target point,
 measured as Manhattan distance. The target is the pin in front of which a
-delay chain goes, the centre of the moved loads for a buffer or clone, or the
-midpoint between driver and load for a buffer on a net with one load. Every
+delay chain goes, the centre of the moved loads for a buffer or clone, the
+midpoint between driver and load for a buffer that takes one load, and the
+driver's output pin for a repeater on a net with one load and for a clone that
+takes the critical load alone. Every
 free interval in reach is tried in each gcell column it crosses, nearest
 first.
 
@@ -519,7 +531,11 @@ most of the difference between the table lookup and the timer cancels.
    * - a new net
      - Elmore delay on the RC of the three lowest routing layers of
        ``layers.tsv``, over the Manhattan distance from the new driver to
-       each load
+       each load, but no more than the load's old wire delay (upper
+       estimate) plus the Elmore delay of the step from the old driver to
+       the new one. The old route already reaches the load, while the
+       highest resistance of the three layers over tens of microns gives
+       several times the delay of a routed net
    * - a load moved behind a new cell
      - its old wire delay comes from a listed path of the same corner where
        there is one, otherwise from the estimate that errs on the safe side
@@ -530,9 +546,12 @@ most of the difference between the table lookup and the timer cancels.
 
 A net whose shape the change alters has two load estimates. The large one
 keeps the old wire and adds the largest capacitance per micron over the
-distance to the new pin (or over the sum of driver-to-load distances for a new
-net); the small one takes the smallest capacitance per micron over the
-half-perimeter of the pins. Setup is predicted with the large load and hold
+distance to the new pin, or takes the largest capacitance per micron over the
+sum of the driver-to-load distances where that is less, as for a driver that
+keeps only the new cell's input beside it. For a new net it is the smaller of
+that sum and the old net's wire with the step from the old driver. The small
+one takes the smallest capacitance per micron over the half-perimeter of the
+pins. Setup is predicted with the large load and hold
 with the small one, so each check sees the smaller of its two slacks.
 
 Propagation to the endpoints
@@ -676,7 +695,8 @@ These choices make the prediction err on the safe side:
   on one of several equally critical fan-ins is not counted;
 * the small load estimate of a split net drops the net's old wire and takes
   the smallest capacitance per micron over the half-perimeter of its pins;
-* the wire of a net that loses loads keeps its old capacitance for setup;
+* the wire of a net that loses loads keeps its old capacitance for setup,
+  unless the sum of its driver-to-load distances gives less;
 * a clock shift moves launch and capture apart without the common-path
   credit;
 * an arrival way that comes within 1 ps and 10% of its arc delay of a pin's
@@ -684,6 +704,9 @@ These choices make the prediction err on the safe side:
 
 These effects are not modelled, and their error can go either way:
 
+* the route of a new net. Its wire is bounded by the old route's, which holds
+  only if the router takes the new net along a path no longer than the old
+  one;
 * a transition change two or more stages on;
 * the delay of an input port's driving cell when its load changes;
 * separate rise and fall input transitions and pin capacitances (the worst
