@@ -171,7 +171,8 @@ Moves
      - setup
      - on a path stage whose net has at least 3 fF of wire at the slow
        corner, the next pin of the path alone behind the smallest SLVT
-       buffer of drive 4 and of drive 6 or more that can drive it; beside
+       buffer of drive 4 or more and that of drive 6 or more that can drive
+       it; beside
        the driver when the pin is the net's only load, half way to it
        otherwise
      - a new cell and net, the repeater's own delay on the path

@@ -41,6 +41,8 @@ unit_tests(pin_swap.tcl unit 900
 unit_tests(acceptance.tcl unit 900
   cone_parallel cone_hold_budget cone_hold_pair setup_trade setup_trade_wns slow_hold_fast
   bad_trade_negative bad_trade_text bad_trade_file bad_trade_override)
+unit_tests(repeaters.tcl unit 900
+  repeat_single repeat_shared repeat_short repeat_no_room)
 
 # Tcl layer tests on a routed block named by ECO_TEST_BLOCK
 unit_tests(block.tcl block 2400

@@ -96,6 +96,10 @@ Each test then checks its own case. The table gives what each one looks for.
 | pin_swap_unlike | no `pin_swap` pairs `A1` or `A2` of the `OA21x2` `g` with `B`, although OpenSTA shows that trading `A2` and `B` would gain. A swap of `A1` and `A2` is allowed |
 | pin_swap_protected | `g_dt` (four like inputs on the dont-touch net `q_d`), `g_late` (late signal on the dont-touch net `q_l2`) and `g_ck` (four like inputs on the clock net `clk`) keep their pins and `q_d`, `q_l2` and `clk` are never named, although OpenSTA shows each swap of `A` and `E` would fix its endpoint, and `ff_q1/D`, `ff_q2/D` and `ff_q3/D` are reported |
 | bad_pin_swap_unlike, bad_pin_swap_form | the harness's own rule finds a `pin_swap` of the unlike `A2` and `B`, and one that puts each pin back on its own net, added to a copy of the `pin_swap_unlike` plan |
+| repeat_single | `u_drv`, an SLVT `NAND5xp2` (its family's only drive) with no free site on its right, drives `ff_dst/D` 43 um away over 8 fF of wire. One `buffer` change takes `ff_dst/D` alone behind the smallest SLVT buffer of drive 4 or of drive 6 or more, its centre lies within the search radius of `u_drv/Y`, its commands have the buffer form of the specification, and `ff_dst/D` is predicted better in both slow scenes |
+| repeat_shared | `u_drv`, an SLVT `INVx1` with no room on its right, drives the failing `ff_p/D` 15 um to its left and three passing registers 20 to 24 um to its right over 15 fF. One clone of `u_drv` on its input net takes `ff_p/D` alone with its centre within the search radius of `u_drv/Y`, `n_shared` keeps the other loads, no buffer takes `ff_p/D`, and `ff_p/D` is predicted better |
+| repeat_short | both shapes on 2.9 fF of wire (`NOR5xp2` into `ff_ha/D`, `INVx1` into `ff_hb/D` and three passing registers): no buffer change takes `ff_ha/D` or `ff_hb/D`, and no clone takes either alone |
+| repeat_no_room | the `repeat_single` block with free sites only from 20.5 um of `u_drv/Y` on: no buffer change takes `ff_dst/D`, and it is reported as `no_room` in both slow scenes |
 
 The edge slack and arrival refusals must exit with code 2, name `pins.tsv` and
 write nothing but `error.txt`. The specification asks for the line only for
@@ -184,6 +188,45 @@ speeds `ff_src`. Its resize therefore raises the summed slow TNS while
 own arcs would keep it out of the plan. The engine has no such rule, so the
 test is a listed miss (`known_misses.tsv`). The test prints the re-timed
 slacks of every endpoint and the slow TNS for both resizes.
+
+## Long-wire cases
+
+The `repeat_` cases give a setup path stage a net with more or less than the
+3 fF of wire at which the engine adds a repeater and a clone of the driver
+for the critical load alone. Every driver is SLVT and has no free site on its
+right, so neither a Vt swap nor an upsizing can help. The cases carry the
+edge slack and arrival columns, so each edge of the driver is judged on its
+own slack.
+
+The harness times every net as a lumped capacitance, so these wires have no
+resistance in OpenSTA and their listed paths show no wire delay. A repeater
+therefore gains here only by taking the wire's capacitance off a weak driver,
+and the tests check that effect, not the cut of a resistive wire. The harness
+re-times only change lists of cell swaps and pin moves, so these plans are
+not re-timed. The tests check the prediction and the change list alone.
+
+In `repeat_shared` the failing register lies on the other side of the driver
+from the three passing ones. By the load estimates of the engine guide
+(section Slack prediction), a clone beside the driver that takes `ff_p/D`
+drives only the wire to it, while a driver behind a repeater half way still
+drives the star to the other loads and to the repeater, and the repeater adds
+its own delay on the path. The own clone is therefore expected to win over
+the repeater. The setup phase ranks moves by the TNS they gain, which
+stops counting at zero, so the clock is set such that only the own clone
+brings `ff_p/D` to zero in both modes, and no tie decides the choice.
+
+`repeat_short` drives its single load from `NOR5xp2`, which is weak enough
+that a repeater would pay on 3 fF of wire. With both wires set to 3.0 fF in
+`case.tcl`, the plan takes a `BUFx6f` repeater for `ff_ha/D` and a clone of
+`u_b` for `ff_hb/D` alone, and the test fails on both checks, so only the
+wire rule keeps them out at 2.9 fF.
+
+The harness lists only driver pins and the endpoint in `paths.tsv`. The setup
+phase takes the next pin of a stage from the next row of the path, so a
+critical load that is not the endpoint gets no usable repeater or own clone
+from such a path, because the prediction refuses the candidate with "moved
+load is not on net". The critical load of every case is therefore the register input that ends
+the path.
 
 ## Block tests
 
