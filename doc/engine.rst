@@ -175,15 +175,17 @@ Moves
        it; beside
        the driver when the pin is the net's only load, half way to it
        otherwise
-     - a new cell and net, the repeater's own delay on the path
+     - a new cell and net, the repeater's own delay on the path; it must
+       gain at least 5 ps of slow TNS, because it reroutes a long net
    * - driver clone
      - ``clone``
      - slew, capacitance, setup
      - a copy of a combinational driver with one output, taking the farther
        half of the loads; for setup also every load but the next pin of the
        path, and those of them with positive setup slack, and on a net
-       with at least 3 fF of wire the next pin of the path alone, from a
-       clone beside the driver. A driver whose master is in ``dont_use`` is
+       with at least 3 fF of wire the next pin of the path alone, from an
+       SLVT clone beside the driver whose input nets are as short as those
+       of a like-pin swap, for a gain of at least 5 ps. A driver whose master is in ``dont_use`` is
        copied as the next usable drive of its family
      - a new cell and net, more load on the driver's inputs
    * - like-pin swap
@@ -532,11 +534,14 @@ most of the difference between the table lookup and the timer cancels.
    * - a new net
      - Elmore delay on the RC of the three lowest routing layers of
        ``layers.tsv``, over the Manhattan distance from the new driver to
-       each load, but no more than the load's old wire delay (upper
-       estimate) plus the Elmore delay of the step from the old driver to
-       the new one. The old route already reaches the load, while the
-       highest resistance of the three layers over tens of microns gives
-       several times the delay of a routed net
+       each load stretched by the old net's detour (its wire capacitance
+       over the largest capacitance per micron times the sum of its
+       driver-to-load distances, at least 1), but no more than the load's
+       old wire delay (upper estimate) plus the Elmore delay of the step
+       from the old driver to the new one driving the whole old wire. The
+       old route already reaches the load, while the highest resistance of
+       the three layers over tens of microns gives several times the delay
+       of a routed net
    * - a load moved behind a new cell
      - its old wire delay comes from a listed path of the same corner where
        there is one, otherwise from the estimate that errs on the safe side
@@ -548,9 +553,11 @@ most of the difference between the table lookup and the timer cancels.
 A net whose shape the change alters has two load estimates. The large one
 keeps the old wire and adds the largest capacitance per micron over the
 distance to the new pin, or takes the largest capacitance per micron over the
-sum of the driver-to-load distances where that is less, as for a driver that
-keeps only the new cell's input beside it. For a new net it is the smaller of
-that sum and the old net's wire with the step from the old driver. The small
+sum of the driver-to-load distances, stretched by the old net's detour, where
+that is less, as for a driver that keeps only the new cell's input beside it.
+A net with an output port keeps the old rule, because the port's load is not
+known pin by pin. For a new net it is the smaller of that sum and the old
+net's wire with the step from the old driver. The small
 one takes the smallest capacitance per micron over the half-perimeter of the
 pins. Setup is predicted with the large load and hold
 with the small one, so each check sees the smaller of its two slacks.
@@ -696,8 +703,7 @@ These choices make the prediction err on the safe side:
   on one of several equally critical fan-ins is not counted;
 * the small load estimate of a split net drops the net's old wire and takes
   the smallest capacitance per micron over the half-perimeter of its pins;
-* the wire of a net that loses loads keeps its old capacitance for setup,
-  unless the sum of its driver-to-load distances gives less;
+* the wire of a net that loses loads keeps its old capacitance for setup;
 * a clock shift moves launch and capture apart without the common-path
   credit;
 * an arrival way that comes within 1 ps and 10% of its arc delay of a pin's
@@ -705,9 +711,12 @@ These choices make the prediction err on the safe side:
 
 These effects are not modelled, and their error can go either way:
 
-* the route of a new net. Its wire is bounded by the old route's, which holds
-  only if the router takes the new net along a path no longer than the old
-  one;
+* the route of a new net, and of a net that loses loads. Their wires are
+  bounded by the old route's, or by the star stretched by the old detour,
+  which hold only if the router finds a path no longer than those. In the
+  full-size start, 139 of 480 single-load nets with 3 fF of wire or more
+  carry more wire than the star at the largest capacitance per micron, up to
+  1.36 times;
 * a transition change two or more stages on;
 * the delay of an input port's driving cell when its load changes;
 * separate rise and fall input transitions and pin capacitances (the worst

@@ -57,6 +57,9 @@ constexpr double kEps = 1e-3;       // ps, fF: smaller changes count as none
 constexpr int kSetupTries = 8;      // accepted moves per setup endpoint
 constexpr int kSetupCells = 8;      // cells of a path tried per setup move, by arc delay
 constexpr double kRepeatWireCap = 3.0;  // fF of wire at the slow corner before a net gets a repeater or a clone of its own
+// ps of slow TNS, both modes, that a repeater or an own clone must give. Each reroutes a long
+// net, whose delay the prediction bounds only from the old route.
+constexpr double kRepeatGain = 5.0;
 constexpr int kElectricalTries = 4;
 constexpr double kConeGain = 1.0;
 // ps of slow TNS, both modes, that a like-pin swap must give in the cone. Both of its nets are
@@ -127,6 +130,7 @@ struct Candidate {
   double area = 0;
   std::vector<int> extra_depends;
   bool enabling = false;  // a swap on a violating path may be taken without a gain of its own
+  double least_gain = 0;  // ps of slow TNS, both modes, the move must give
   std::vector<std::pair<long long, double>> losses;  // endpoint slack key and predicted loss
   std::unordered_map<long long, double> allowances;  // what each of those endpoints may lose
 
@@ -510,7 +514,7 @@ struct Planner::Impl {
 
   void bufferCandidate(int net, const std::vector<int>& loads, const Master* buffer,
                        const std::string& purpose, int target, std::vector<Candidate>& out,
-                       bool beside_driver = false) const {
+                       bool beside_driver = false, double least_gain = 0) const {
     if (loads.empty()) return;
     Candidate c;
     c.kind = "buffer";
@@ -537,6 +541,7 @@ struct Planner::Impl {
       x = d.pins[d.nets[net].driver].x;
       y = d.pins[d.nets[net].driver].y;
     }
+    c.least_gain = least_gain;
     c.target_x = x;
     c.target_y = y;
     c.edit.kind = Edit::Buffer;
@@ -551,6 +556,18 @@ struct Planner::Impl {
                       bool beside_original = false) const {
     const Master* m = master[cell];
     if (!m || !combinational(m) || loads.empty()) return;
+
+    // An own clone sits on the critical path, so it takes the fastest Vt, and since the held
+    // route reroutes its input nets whole, they must be as short as those of a like-pin swap.
+    if (beside_original) {
+      if (const Master* fastest = lib.vtVariant(*m, Vt::SLVT); fastest && fastest->usable) m = fastest;
+      for (int pin : d.cells[cell].pins) {
+        const Pin& p = d.pins[pin];
+        if (p.direction != "input" || p.net < 0) continue;
+        const Net& n = d.nets[p.net];
+        if (n.loads.size() > kPinSwapLoads || n.wire_cap[Slow] > kPinSwapWireCap) return;
+      }
+    }
 
     // copy a dont_use master as the next usable drive of its family
     if (!m->usable) {
@@ -590,6 +607,7 @@ struct Planner::Impl {
     if (beside_original) {
       c.target_x = d.pins[out_pin].x;
       c.target_y = d.pins[out_pin].y;
+      c.least_gain = kRepeatGain;
     }
     c.edit.kind = Edit::Clone;
     c.edit.cell = cell;
@@ -778,6 +796,12 @@ struct Planner::Impl {
     if (c.purpose == "setup" && c.tns_gain <= kEps && !c.enabling) {
       c.failed_rule = "tns";
       c.prediction.note = "slow-corner TNS does not rise (" + fixed(c.tns_gain, 3) + " ps)";
+      return false;
+    }
+    if (c.purpose == "setup" && c.tns_gain < c.least_gain - kEps) {
+      c.failed_rule = "tns";
+      c.prediction.note = "slow-corner TNS rises by " + fixed(c.tns_gain, 3) + " ps, less than the " +
+                          fixed(c.least_gain, 1) + " ps a rerouting move must give";
       return false;
     }
     return true;
@@ -1550,7 +1574,7 @@ struct Planner::Impl {
         if (netEditable(net, quiet) && movable(stage.next_pin)) {
           bool alone = d.nets[net].loads.size() == 1;
           for (const Master* buffer : repeaters({stage.next_pin}))
-            bufferCandidate(net, {stage.next_pin}, buffer, "setup", endpoint, out, alone);
+            bufferCandidate(net, {stage.next_pin}, buffer, "setup", endpoint, out, alone, kRepeatGain);
         }
       }
 

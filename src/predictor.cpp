@@ -314,6 +314,8 @@ struct Predictor::State {
   double oldWireDelay(int driver, int load, int scene, bool upper) const;
   double oldWireCap(int driver, int scene) const;
   double movedWireDelay(int driver, int load, int scene, Point source, double moved_cap) const;
+  bool pinCapKnown(int pin) const;
+  double detourRatio(int driver, int scene) const;
 
   void inputLoadChange(EditModel& model, int scene, int cell,
                        const std::map<int, std::pair<double, double>>& delta_by_net,
@@ -1031,17 +1033,34 @@ double Predictor::State::oldWireCap(int driver, int scene) const {
   return std::max(0.0, cap);
 }
 
-// Upper estimate of the wire delay to a load that a new cell at source takes over from driver.
-// The old route already reaches the load, so its delay, with the step from the old driver to
-// the new one, bounds the star estimate, whose highest layer resistance is far above what a
-// routed net shows over tens of microns.
+// How much longer the old route is than the star from its driver, at least 1. A new net that
+// runs where the old one did meets the same obstacles, so its star estimates are scaled by it.
+double Predictor::State::detourRatio(int driver, int scene) const {
+  Corner corner = current.scenes[scene].corner;
+  const WireRc& rc = wire[corner];
+  double star = 0;
+  for (int load : current.nets[current.pins[driver].net].loads)
+    star += manhattan(current.pins[driver].x, current.pins[driver].y, current.pins[load].x, current.pins[load].y);
+  if (star <= 0 || rc.c_max <= 0) return 1.0;
+  return std::max(1.0, oldWireCap(driver, scene) / (rc.c_max * star));
+}
+
+// Upper estimate of the wire delay to a load that a new cell at source takes over from driver:
+// the smaller of the old route's delay, with the step from the old driver to the new one driving
+// the whole old wire, and the star estimate over the detoured distance.
 double Predictor::State::movedWireDelay(int driver, int load, int scene, Point source, double moved_cap) const {
   Corner corner = current.scenes[scene].corner;
   const WireRc& rc = wire[corner];
-  double star = elmore(rc, manhattan(source.x, source.y, current.pins[load].x, current.pins[load].y), pinCap(load, corner));
+  double to_load = manhattan(source.x, source.y, current.pins[load].x, current.pins[load].y);
   double step = manhattan(source.x, source.y, current.pins[driver].x, current.pins[driver].y);
-  double routed = oldWireDelay(driver, load, scene, true) + elmore(rc, step, moved_cap);
-  return std::min(star, routed);
+  double routed = oldWireDelay(driver, load, scene, true) + elmore(rc, step, oldWireCap(driver, scene) + moved_cap);
+  return std::min(routed, elmore(rc, detourRatio(driver, scene) * to_load, pinCap(load, corner)));
+}
+
+// A port's load comes from the SDC, which the predictor does not see pin by pin
+bool Predictor::State::pinCapKnown(int pin) const {
+  const Pin& p = current.pins[pin];
+  return p.cell >= 0 && masters[p.cell];
 }
 
 // A buffer or a chain of delay cells between a net's driver and some of its loads
@@ -1119,7 +1138,8 @@ void Predictor::State::modelInsertion(EditModel& model, const Edit& edit) const 
     }
     double old_wire = oldWireCap(driver, scene);
     double step = manhattan(driver_point.x, driver_point.y, last_out.x, last_out.y);
-    double new_hi = moved_cap + std::min(rc.c_max * star, old_wire + rc.c_max * step);
+    double detour = detourRatio(driver, scene);
+    double new_hi = moved_cap + std::min(old_wire + rc.c_max * step, detour * rc.c_max * star);
     double new_lo = std::min(new_hi, moved_early + rc.c_min * hpwl(new_points));
 
     // the split net keeps the driver, the other loads and the first cell's input
@@ -1131,8 +1151,10 @@ void Predictor::State::modelInsertion(EditModel& model, const Edit& edit) const 
     double remaining_cap = 0, remaining_hi = first_cap;
     double nearest = manhattan(driver_point.x, driver_point.y, first_in.x, first_in.y);
     double remaining_star = nearest;
+    bool star_known = true;
     std::vector<Point> split_points{driver_point, first_in};
     for (int load : remaining) {
+      star_known = star_known && pinCapKnown(load);
       remaining_cap += pinCap(load, corner, true);
       remaining_hi += pinCap(load, corner);
       nearest = std::min(nearest, manhattan(current.pins[load].x, current.pins[load].y, first_in.x, first_in.y));
@@ -1140,8 +1162,8 @@ void Predictor::State::modelInsertion(EditModel& model, const Edit& edit) const 
       split_points.push_back(position(load));
     }
     // A driver that keeps few loads near it loses the old wire, which the star shows.
-    double driver_hi = std::min(std::max(0.0, old_load - moved_cap) + first_cap + rc.c_max * nearest,
-                                remaining_hi + rc.c_max * remaining_star);
+    double driver_hi = std::max(0.0, old_load - moved_cap) + first_cap + rc.c_max * nearest;
+    if (star_known) driver_hi = std::min(driver_hi, remaining_hi + detour * rc.c_max * remaining_star);
     double driver_lo = std::min(driver_hi, remaining_cap + first_early + rc.c_min * hpwl(split_points));
 
     Shift slew_shift;
@@ -1358,7 +1380,9 @@ void Predictor::State::modelClone(EditModel& model, const Edit& edit) const {
       star += manhattan(clone_out.x, clone_out.y, current.pins[load].x, current.pins[load].y);
       new_points.push_back(position(load));
     }
+    bool star_known = true;
     for (int load : remaining) {
+      star_known = star_known && pinCapKnown(load);
       remaining_cap += pinCap(load, corner, true);
       remaining_hi += pinCap(load, corner);
       remaining_star += manhattan(out_point.x, out_point.y, current.pins[load].x, current.pins[load].y);
@@ -1366,8 +1390,10 @@ void Predictor::State::modelClone(EditModel& model, const Edit& edit) const {
     }
     double old_load = loadAt(out, scene), old_early = loadAt(out, scene, true);
     double old_wire = oldWireCap(out, scene);
+    double detour = detourRatio(out, scene);
     double step = manhattan(out_point.x, out_point.y, clone_out.x, clone_out.y);
-    double driver_hi = std::min(std::max(0.0, old_load - moved_cap), remaining_hi + rc.c_max * remaining_star);
+    double driver_hi = std::max(0.0, old_load - moved_cap);
+    if (star_known) driver_hi = std::min(driver_hi, remaining_hi + detour * rc.c_max * remaining_star);
     double driver_lo = std::min(driver_hi, remaining_cap + rc.c_min * hpwl(old_points));
     Shift slew_shift;
     std::pair<double, double> delay_shift;
@@ -1376,7 +1402,7 @@ void Predictor::State::modelClone(EditModel& model, const Edit& edit) const {
     wireChange(model, scene, net_index, driver_lo - old_early, driver_hi - old_load, moved);
 
     // the clone drives the moved loads
-    double new_hi = moved_cap + std::min(rc.c_max * star, old_wire + rc.c_max * step);
+    double new_hi = moved_cap + std::min(old_wire + rc.c_max * step, detour * rc.c_max * star);
     double new_lo = std::min(new_hi, moved_early + rc.c_min * hpwl(new_points));
     double clone_slew_hi = 0, clone_slew_lo = 0;
     for (int pin : cell.pins) {
