@@ -360,3 +360,39 @@ onwards. Later changes of the architecture add rows.
        case analysis) would follow the pin, not the signal, because the
        snapshot does not mark such pins.
      - runs/memctl-pinswap; unit cases above
+   * - E17
+     - Review of the repeater and own-clone candidates and their wire
+       bounds. A ``BUFx2`` 100 um from its single load, with free sites only
+       19 um behind it, got a ``BUFx6f`` repeater predicted at +7.8 ps per
+       mode, because the step from the old driver to the new one was priced
+       as driving the moved pin alone. OpenSTA gives +2.3 ps with the step at
+       the old route's RC and -4.7 ps with it on M2. A driver that keeps an
+       output port lost the port's 2 fF of SDC load in the star estimate, so
+       a clone was predicted to fix the port at +0.9 ps where OpenSTA gives
+       -9.9 ps. A beside-driver repeater on a detoured net claimed the
+       detour back (+50.0 ps predicted, +23.0 ps in OpenSTA). An own clone
+       reroutes its input nets whole, 72 of 132 candidate stages at full size
+       have one over the like-pin swap limit, and a round-three repeater on
+       the full-size snapshot predicted at 1.7 ps pulled about 1,200 cells
+       into the cone pass, which then took 85 moves against 168.
+     - serious for the TNS bar and the starting-WNS bar
+     - The step drives the whole old wire, star estimates are stretched by
+       the old net's detour, a net with an output port keeps the old load
+       rule, a repeater or own clone must gain 5 ps of slow TNS, and an own
+       clone is SLVT with input nets no longer than a like-pin swap's. Open:
+       a load whose fast-corner wire delay comes from the lumped net RC
+       refuses these moves for hold on long nets (a clone of ``place9795``
+       predicted at -63.5 ps fast hold from +81.8 ps), and a clone's own
+       input stub is not timed (2.1 ps at 19 um).
+     - unit cases repeat_single, repeat_shared, repeat_short and
+       repeat_no_room; runs/memctl-repeat-review
+   * - E18
+     - A hand-written snapshot whose paths list only driver pins, as the unit
+       harness writes them, gives the setup phase the next cell's output pin
+       as a stage's next pin, so a repeater or own clone for a critical load
+       that is not the endpoint is refused as not predicted, and the setup
+       split that should leave the next pin on the driver can move it.
+     - minor (the export lists every pin of a path)
+     - None yet. The repeater cases end their critical paths at a register
+       input.
+     - unit case repeat_shared

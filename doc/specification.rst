@@ -500,7 +500,9 @@ prediction:
 * a setup or electrical move lowers no slow-corner setup endpoint more than
   ``setup_trade_ps`` below the smaller of zero and its start slack, and a
   setup move must raise the predicted slow-corner TNS summed over both modes,
-  except in the cone pass;
+  except in the cone pass, and a repeater or a clone beside its original for
+  the critical load alone, which reroutes a long net, must raise it by at
+  least 5 ps;
 * a hold move spends only positive setup room, so every slow-corner setup
   endpoint stays at or above the smaller of zero and its slack before the
   move.
