@@ -544,8 +544,13 @@ most of the difference between the table lookup and the timer cancels.
        of a routed net
    * - a load moved behind a new cell
      - its old wire delay comes from a listed path of the same corner where
-       there is one, otherwise from the estimate that errs on the safe side
-       for the check
+       there is one. Otherwise the snapshot's arrivals give it: the load's
+       arrival less its driver's, over the net derate, is at most the wire
+       delay in a setup scene and at least that in a hold scene, because the
+       driver's arrival is its latest or earliest. That bound is joined with
+       the estimate that errs on the safe side for the check (the net's
+       lumped resistance times capacitance above, the star over the
+       Manhattan distance below)
    * - the load of a clock net
      - the clock of every register below the net moves by the driver's delay
        change, launch and capture separately

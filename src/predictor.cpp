@@ -571,15 +571,33 @@ double Predictor::State::oldWireDelay(int driver, int load, int scene, bool uppe
     return path.points[point].delay / (derate > 0 ? derate : 1.0);
   }
   const Net& net = current.nets[current.pins[load].net];
+
+  // A load's arrival less its driver's is its wire delay where both come from one path. The
+  // load's own worst path may leave the driver earlier in a setup check and later in a hold
+  // check, so the difference is a lower bound in the first and an upper bound in the second.
+  double by_arrival = kNone;
+  const Scene& sc = current.scenes[scene];
+  bool setup_check = sc.check == "setup";
+  if (arrivals && setup_check != upper) {
+    double derate = setup_check ? sc.net_late : sc.net_early;
+    for (int edge = 0; edge < 2; ++edge) {
+      double at_load = arrival_table[2 * scene + edge][load], at_driver = arrival_table[2 * scene + edge][driver];
+      if (!known(at_load) || !known(at_driver)) continue;
+      double delay = std::max(0.0, (at_load - at_driver) / (derate > 0 ? derate : 1.0));
+      if (!known(by_arrival)) by_arrival = delay;
+      else by_arrival = upper ? std::max(by_arrival, delay) : std::min(by_arrival, delay);
+    }
+  }
   if (upper) {
     double res = known(net.wire_res[corner]) ? net.wire_res[corner] : 0.0;
     double cap = known(net.total_cap[corner]) ? net.total_cap[corner] : 0.0;
     for (int pin : net.loads) cap += known(net.total_cap[corner]) ? 0.0 : pinCap(pin, corner);
-    return res * cap;
+    return known(by_arrival) ? std::min(by_arrival, res * cap) : res * cap;
   }
   const WireRc& rc = wire[corner];
   double length = manhattan(current.pins[driver].x, current.pins[driver].y, current.pins[load].x, current.pins[load].y);
-  return rc.r_min * length * (rc.c_min * length / 2 + pinCap(load, corner));
+  double star = rc.r_min * length * (rc.c_min * length / 2 + pinCap(load, corner));
+  return known(by_arrival) ? std::max(by_arrival, star) : star;
 }
 
 // ---------------------------------------------------------------------------------------------
