@@ -43,6 +43,7 @@ unit_tests(acceptance.tcl unit 900
   bad_trade_negative bad_trade_text bad_trade_file bad_trade_override)
 unit_tests(repeaters.tcl unit 900
   repeat_single repeat_shared repeat_short repeat_no_room)
+unit_tests(arrival_bound.tcl unit 900 repeat_arrival_bound)
 
 # Tcl layer tests on a routed block named by ECO_TEST_BLOCK
 unit_tests(block.tcl block 2400

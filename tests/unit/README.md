@@ -100,6 +100,7 @@ Each test then checks its own case. The table gives what each one looks for.
 | repeat_shared | `u_drv`, an SLVT `INVx1` with no room on its right, drives the failing `ff_p/D` 15 um to its left and three passing registers 20 to 24 um to its right over 15 fF. One clone of `u_drv` on its input net takes `ff_p/D` alone with its centre within the search radius of `u_drv/Y`, `n_shared` keeps the other loads, no buffer takes `ff_p/D`, and `ff_p/D` is predicted better |
 | repeat_short | both shapes on 2.9 fF of wire (`NOR5xp2` into `ff_ha/D`, `INVx1` into `ff_hb/D` and three passing registers): no buffer change takes `ff_ha/D` or `ff_hb/D`, and no clone takes either alone |
 | repeat_no_room | the `repeat_single` block with free sites only from 20.5 um of `u_drv/Y` on: no buffer change takes `ff_dst/D`, and it is reported as `no_room` in both slow scenes |
+| repeat_arrival_bound | the `repeat_single` block with 8.0 fF and 3.0 kohm on `n_long`, no listed fast hold path through `ff_dst/D` and its fast arrivals equal to those of `u_drv/Y`: one repeater takes `ff_dst/D` alone, and two OpenSTA re-times of the planned netlist (old wire, shortest route) keep every fast hold endpoint at or above the guard and gain the predicted slow TNS within 1 ps |
 
 The edge slack and arrival refusals must exit with code 2, name `pins.tsv` and
 write nothing but `error.txt`. The specification asks for the line only for
@@ -220,6 +221,18 @@ that a repeater would pay on 3 fF of wire. With both wires set to 3.0 fF in
 `case.tcl`, the plan takes a `BUFx6f` repeater for `ff_ha/D` and a clone of
 `u_b` for `ff_hb/D` alone, and the test fails on both checks, so only the
 wire rule keeps them out at 2.9 fF.
+
+`repeat_arrival_bound` gives `n_long` a lumped R times C of 26.1 ps at the
+fast corner, more than the 22.2 ps of fast hold room above the guard that
+OpenSTA leaves after the repeater, so an estimate from R times C alone
+refuses it. The harness times nets as lumped loads, so the wire delay in
+OpenSTA, and the bound that the arrivals give, are both zero. The test
+therefore does not exercise a non-zero arrival difference, the net derate or
+the setup-scene half of the bound, which a repeater never reaches because
+its moved load is the next pin of a listed slow path. The engine without the
+bound predicts -12.74 ps fast hold and refuses the repeater, so the test fails
+there. The harness's own re-time does not take new instances, so the test
+writes the planned netlist itself and times that.
 
 The harness lists only driver pins and the endpoint in `paths.tsv`. The setup
 phase takes the next pin of a stage from the next row of the path, so a
