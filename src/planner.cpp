@@ -798,7 +798,8 @@ struct Planner::Impl {
       c.prediction.note = "slow-corner TNS does not rise (" + fixed(c.tns_gain, 3) + " ps)";
       return false;
     }
-    if (c.purpose == "setup" && c.tns_gain < c.least_gain - kEps) {
+    // only moves with a least gain of their own, so an enabling swap keeps its exemption
+    if (c.purpose == "setup" && c.least_gain > 0 && c.tns_gain < c.least_gain - kEps) {
       c.failed_rule = "tns";
       c.prediction.note = "slow-corner TNS rises by " + fixed(c.tns_gain, 3) + " ps, less than the " +
                           fixed(c.least_gain, 1) + " ps a rerouting move must give";
