@@ -44,6 +44,7 @@ unit_tests(acceptance.tcl unit 900
 unit_tests(repeaters.tcl unit 900
   repeat_single repeat_shared repeat_short repeat_no_room)
 unit_tests(arrival_bound.tcl unit 900 repeat_arrival_bound)
+unit_tests(cone_enabling.tcl unit 900 cone_enabling_loss)
 
 # Tcl layer tests on a routed block named by ECO_TEST_BLOCK
 unit_tests(block.tcl block 2400

@@ -101,6 +101,7 @@ Each test then checks its own case. The table gives what each one looks for.
 | repeat_short | both shapes on 2.9 fF of wire (`NOR5xp2` into `ff_ha/D`, `INVx1` into `ff_hb/D` and three passing registers): no buffer change takes `ff_ha/D` or `ff_hb/D`, and no clone takes either alone |
 | repeat_no_room | the `repeat_single` block with free sites only from 20.5 um of `u_drv/Y` on: no buffer change takes `ff_dst/D`, and it is reported as `no_room` in both slow scenes |
 | repeat_arrival_bound | the `repeat_single` block with 8.0 fF and 3.0 kohm on `n_long`, no listed fast hold path through `ff_dst/D` and its fast arrivals equal to those of `u_drv/Y`: one repeater takes `ff_dst/D` alone, and two OpenSTA re-times of the planned netlist (old wire, shortest route) keep every fast hold endpoint at or above the guard and gain the predicted slow TNS within 1 ps |
+| cone_enabling_loss | `bp1`, whose swap to a faster Vt slows its driver `d` on the failing path to `ff_x/D`, is swapped in the cone pass with an own gain in `plan.log` below zero and above -1 ps, after every move that gains 1 ps, every cell of both branches into `g` ends at a faster Vt, and an OpenSTA re-time of the plan raises the slow TNS, keeps fast hold at or above the guard and gains more than 1 ps over the same swaps without `bp1` |
 
 The edge slack and arrival refusals must exit with code 2, name `pins.tsv` and
 write nothing but `error.txt`. The specification asks for the line only for
@@ -240,6 +241,26 @@ critical load that is not the endpoint gets no usable repeater or own clone
 from such a path, because the prediction refuses the candidate with "moved
 load is not on net". The critical load of every case is therefore the register input that ends
 the path.
+
+## Cone pass case without an own gain
+
+In `cone_enabling_loss` the RVT branches `bp1` to `bp3` and `br1` to `br4`
+meet at `g` before `ff_e/D`, and a wire load on `p2` puts branch p 0.06 ps
+behind branch r. Branch p starts at `d`, an SLVT `INVx1` that also drives
+`ff_x/D`, which is captured 100 ps early at the slow corner and fails setup
+by about 22 ps less than `ff_e/D`. `d`, `g` and the registers are SLVT and no
+site is free, so nothing can speed `ff_x/D`. The setup phase takes one swap on
+branch p for its 0.06 ps, and the cone pass therefore starts with p ahead.
+The swaps on r then gain on their own, and those on p do not. The faster
+variants of `bp1` have the larger input capacitance, which slows `d`, so the
+own gain of `bp1` is a loss at `ff_x/D`. It is -0.17 ps of slow TNS in
+`plan.log`, and -0.16 ps in OpenSTA with `bp2` at LVT. The re-time without `bp1` shows that the plan needs it (-50.70
+against -65.86 ps of slow TNS). These figures are printed by a ctest run of
+the test on a RelWithDebInfo build of the engine.
+
+An engine that refuses every setup move with a gain below zero leaves `bp1`
+unchanged, and the test fails there on the swap of `bp1` and on its
+`plan.log` line.
 
 ## Block tests
 
