@@ -379,13 +379,18 @@ onwards. Later changes of the architecture add rows.
      - The step drives the whole old wire, star estimates are stretched by
        the old net's detour, a net with an output port keeps the old load
        rule, a repeater or own clone must gain 5 ps of slow TNS, and an own
-       clone is SLVT with input nets no longer than a like-pin swap's. Open:
-       a load whose fast-corner wire delay comes from the lumped net RC
-       refuses these moves for hold on long nets (a clone of ``place9795``
-       predicted at -63.5 ps fast hold from +81.8 ps), and a clone's own
-       input stub is not timed (2.1 ps at 19 um).
-     - unit cases repeat_single, repeat_shared, repeat_short and
-       repeat_no_room; runs/memctl-repeat-review
+       clone is SLVT with input nets no longer than a like-pin swap's. A
+       moved load's old wire delay, where no listed path gives it, is
+       bounded by the snapshot's arrivals (above in a hold scene, below in
+       a setup scene), because the lumped net RC refused these moves for
+       hold on long nets (a clone of ``place9795`` predicted at -63.5 ps
+       fast hold from +81.8 ps). Open: the arrival columns are those of each
+       pin's worst-slack path, so where a driver carries paths of several
+       launch clocks the hold-scene bound can fall below the real wire
+       delay, and a clone's own input stub is not timed (2.1 ps at 19 um).
+     - unit cases repeat_single, repeat_shared, repeat_short,
+       repeat_no_room and repeat_arrival_bound; runs/memctl-repeat and
+       runs/memctl-repeat-arrival
    * - E18
      - A hand-written snapshot whose paths list only driver pins, as the unit
        harness writes them, gives the setup phase the next cell's output pin

@@ -72,31 +72,29 @@ Other targets:
 ## Status
 
 Figures come from the runs named in each row. The CI figures are from a run
-of `.ci/run` on a clean clone of commit df4b9d1 (1,234 s). Its engine
-differs from that of the full-size run below (e30338c) only by two
-procedures of the predictor and one of the unit harness drawn out for
-reuse, its Tcl layer not at all, and later commits change documents only.
-A CI run of b8ab62d, whose engine is the full-size run's, gave the same
-figures in 1,282 s. The CI run passed every stage: 55 of 55 unit tests (four listed misses failing on their checks), 11
-block tests, 106 tool tests, 3 of 3 planted faults caught, both freezes, 24
-smoke runs and the reduced judge with its two listed misses. The first
-release's bars are judged on the full-size memory controller
-(runs/memctl-pinswap-local, tool of e30338c): every bar is met there except
-the setup TNS cut, which is 67.1% against 80% (known issue 1).
+of `.ci/run` on a clean clone of commit 1016d71 (1,146 s). Its engine and
+Tcl layer are those of the full-size run below, and later commits change
+documents and run records only. The CI run passed every stage: 61 of 61
+unit tests (four listed misses failing on their checks), 11 block tests, 106
+tool tests, 3 of 3 planted faults caught, both freezes, 24 smoke runs and the
+reduced judge with its two listed misses. The first release's bars are
+judged on the full-size memory controller
+(runs/memctl-repeat-arrival, tool of 9844f0d): every bar is met there except the setup TNS cut, which is
+68.2% against 80% (known issue 1).
 
 | part | state |
 |---|---|
 | tool specification, snapshot, change list, report | written (doc/specification.rst); pins.tsv now also gives slack and arrival per edge |
 | Tcl layer: load with input checks, export, re-time, apply, held ECO route, extraction, driver with the swaps-alone rule, replay | built; 106 tool tests pass on the gcd block; on the reduced memory controller the export lies within 0.19 ps of the judge on every bar's endpoints (doc/export.rst) |
-| engine: Liberty, library, prediction, moves (like-pin swaps among them), cone pass, acceptance rules, placement, check, report | built; 55 of 55 unit tests pass with the listed misses failing on their checks, and a3_dependants, cone_hold_budget, two_clock_side and slower_upsize are listed misses (known issues 3, 5 and 26) |
+| engine: Liberty, library, prediction, moves (like-pin swaps, repeaters and own clones among them), cone pass, acceptance rules, placement, check, report | built; 61 of 61 unit tests pass with the listed misses failing on their checks, and a3_dependants, cone_hold_budget, two_clock_side and slower_upsize are listed misses (known issues 3, 5 and 26) |
 | memory controller RTL, smoke test, ordering models | built; 24 smoke runs pass, `make model` passes 12 of 12 checks |
 | reduced memory controller start | built at 650 ps and frozen; func slow WNS -43.3 ps (runs/memctl-small-start) |
-| tool on the reduced start, judged in CI | fast-corner hold violations 39 to 0, no slew or capacitance violation, slow setup TNS over both modes -3,954.5 to -2,043.1 ps (48.3% cut, bar 80%), WNS -43.3 to -34.5 ps, area +1.2%, replay equal, signoff placement, routing, frozen and equiv pass (CI runs of b8ab62d and df4b9d1) |
-| full-size memory controller start | built at 1,000 ps and frozen; func.slow WNS -64.2 ps (6.4%), TNS -9,188 ps per mode over 339 endpoints, coremux.fast hold -11.0 ps over 26 endpoints, 50,920 cells (runs/memctl-start); rebuilt from the committed sources in 11,529 s with every frozen figure equal (runs/memctl-cone2) |
-| full-size tool run | tool of e30338c, 3 rounds, round 3 kept as its Vt swaps alone, judged: coremux.fast hold violations 26 to 0, no slew or capacitance violation, slow setup TNS over both modes -18,376.0 to -6,041.3 ps (67.1% cut, bar 80%), WNS -64.2 to -45.1 ps, area +0.04%, signoff placement, routing, frozen, equiv and drc pass, replay equal (runs/memctl-pinswap-local); like-pin swaps on any net reached 65.2% (tool of 44bb01b, runs/memctl-pinswap), the engine without them 66.0% (3423afb, runs/memctl-cone2, 17.1 GB peak), the engine of dacf19d 65.3% (runs/memctl-cone) and the first engine 10.2% (runs/memctl-tool) |
-| full-size baselines | no-edit rerun judged equal to the start (runs/memctl-cone2); stock post-route repair on the first build of the start: hold fixed, slow TNS -35,639.4 ps, WNS -112.1 ps, frozen fails (runs/memctl-cone) |
+| tool on the reduced start, judged in CI | fast-corner hold violations 39 to 0, no slew or capacitance violation, slow setup TNS over both modes -3,954.5 to -2,043.1 ps (48.3% cut, bar 80%), WNS -43.3 to -34.5 ps, area +1.2%, replay equal, signoff placement, routing, frozen and equiv pass (CI runs of b8ab62d, df4b9d1, 091e197 and 1016d71) |
+| full-size memory controller start | built at 1,000 ps and frozen; func.slow WNS -64.2 ps (6.4%), TNS -9,188 ps per mode over 339 endpoints, coremux.fast hold -11.0 ps over 26 endpoints, 50,920 cells (runs/memctl-start); rebuilt from the committed sources in 11,529 s (runs/memctl-cone2) and 12,511 s (runs/memctl-cone-stall), each time with every frozen figure equal |
+| full-size tool run | tool of 9844f0d, 3 rounds, round 3 routed and delivered, judged: coremux.fast hold violations 26 to 0, no slew or capacitance violation, slow setup TNS over both modes -18,376.0 to -5,849.5 ps (68.2% cut, bar 80%), WNS -64.2 to -50.6 ps, area +0.05%, signoff placement, routing, frozen, equiv and drc pass, replay equal, 3,681 s, 18.1 GB peak (runs/memctl-repeat-arrival); the engine of 53b2ad8 reached 69.6% in the tool's own view, not judged (runs/memctl-repeat); like-pin swaps on short nets 67.1% (e30338c, runs/memctl-pinswap-local), on any net 65.2% (44bb01b, runs/memctl-pinswap), the engine without them 66.0% (3423afb, runs/memctl-cone2), the engine of dacf19d 65.3% (runs/memctl-cone) and the first engine 10.2% (runs/memctl-tool) |
+| full-size baselines | no-edit rerun judged equal to the start (runs/memctl-cone2, runs/memctl-repeat-arrival); stock post-route repair on the first build of the start: hold fixed, slow TNS -35,639.4 ps, WNS -112.1 ps, frozen fails (runs/memctl-cone) |
 | planted faults | 3 of 3 caught (engine, Tcl layer, constraints), 2 further rows judged equivalent (tests/faults/faults.tsv) |
-| CI | 1,234 s on a clean clone of df4b9d1 and 1,282 s on b8ab62d, within the aim of about 20 minutes |
+| CI | 1,146 s on a clean clone of 1016d71, within the aim of about 20 minutes (1,495 s on 091e197 beside a full-size stock-flow build) |
 | ECC test block | not started (second release) |
 
 ## Known issues
@@ -104,30 +102,36 @@ the setup TNS cut, which is 67.1% against 80% (known issue 1).
 Each entry gives what is missed or open, its best figure where there is
 one, and the cause as far as it is known.
 
-1. **Setup TNS cut on the full-size start is 67.1%, against the 80% bar**
-   (runs/memctl-pinswap-local: slow TNS over both modes -18,376.0 ps at
-   the start and -6,041.3 ps delivered; every other bar is met). Six
+1. **Setup TNS cut on the full-size start is 68.2%, against the 80% bar**
+   (runs/memctl-repeat-arrival: slow TNS over both modes -18,376.0 ps at
+   the start and -5,849.5 ps delivered; every other bar is met). Eight
    attempts: the moves and acceptance rules as planned (10.2%,
    runs/memctl-tool), the same with slack per edge and prediction by
    arrival (19.8% on the 1,040 ps trial, runs/memctl-p1040-tool), the cone
    pass (65.3%, runs/memctl-cone), round 3 kept as its Vt swaps alone where
    its ECO route lost (66.0%, runs/memctl-cone2), like-pin swaps (65.2%,
-   runs/memctl-pinswap) and like-pin swaps on short local nets only
-   (67.1%). On the result of runs/memctl-cone2, 205 of the 233 endpoints
-   left, with -2,785.5 of the -3,126.7 ps of func.slow TNS, share one
-   trunk from `u_sched.bank[0][13]`, whose clock arrives 75.6 ps after that
-   of the register that captures its worst path (392.2 against 316.6 ps in
-   func.slow). The trunk zig-zags over 50 um and 32 um
-   wires, every cell on it is SLVT, and no cell has free sites on its
-   right. Moving its cells fails the judge's frozen placement check
-   (runs/memctl-small-shift), and its clock may not be edited. The like-pin
-   swaps that a hand-made trial showed to gain there (643 ps per mode in the
-   tool's own re-time) were refused by the engine, because other inputs of
-   the same gates carry paths nearly as late, and each round's ECO route
-   loses part of what its check predicted (known issue 22). Moves not built
-   that could help: clones placed beside their original for a far load
-   (506 ps per mode in a hand-made trial, but the clone model predicts
-   losses there) and repeaters on long nets.
+   runs/memctl-pinswap), like-pin swaps on short local nets only (67.1%,
+   runs/memctl-pinswap-local), repeaters and own clones (69.6% in the
+   tool's own re-time, not judged because the build folder was lost,
+   runs/memctl-repeat), and the same with tighter wire bounds and the
+   arrival bound (68.2%, runs/memctl-repeat-arrival). On the result of
+   runs/memctl-pinswap-local, 209 of the 232 endpoints left, with -2,776 of
+   the -3,020.7 ps of TNS per mode, share an 11-cell trunk from
+   `u_sched.bank[0][13]` through two OR5x2 gates of 64 and 67 ps, whose
+   clock arrives 75.6 ps after that of the register that captures its worst
+   path (392.2 against 316.6 ps in func.slow). Every cell on it is SLVT,
+   no cell has free sites on its right, moving its cells fails the judge's
+   frozen placement check (runs/memctl-small-shift), and its clock may not
+   be edited. Taking an OR5 input off the trunk would change the logic,
+   which the judge's frozen check allows only for sizes, buffers, inverter
+   pairs, clones and like-pin swaps, so it was not built. Hand-made trials
+   in the tool's own re-time gained 643 ps per mode with four like-pin
+   swaps on the trunk, 506 ps with a clone beside its original and 151 ps
+   with a repeater after `_45008_`. The engine refuses those swaps because
+   other inputs of the same gates carry paths nearly as late, and each
+   round's ECO route loses part of what its check predicted (known issue
+   22), 247 and 217 ps per mode in rounds 2 and 3 of
+   runs/memctl-repeat-arrival.
 2. **Setup TNS cut on the reduced start is 48.3%, against the 80% bar**
    (slow TNS over both modes -3,954.5 ps at the start, -2,043.1 ps for
    elster-eco in the CI run of b8ab62d, -3,674.7 ps for the stock post-route
@@ -136,11 +140,12 @@ one, and the cause as far as it is known.
    and correction logic. The flow had already made most cells on those paths
    SLVT, upsizing finds no free sites on the right of the cells, and the
    register `count_uncorrectable[0]` that bounds many candidates has no move
-   left. Five attempts so far: the acceptance rules and moves as planned
+   left. Six attempts so far: the acceptance rules and moves as planned
    (42.2%), slack per edge in the snapshot (41.9%), prediction by arrival
-   (48.4%), the cone pass (46.4%, 2 points below the one before), and
-   like-pin swaps on short local nets (48.3%). A
-   resize that shifts its cell left into free sites there reached 48.7% in
+   (48.4%), the cone pass (46.4%, 2 points below the one before), like-pin
+   swaps on short local nets (48.3%), and repeaters and own clones with the
+   arrival bound on moved loads (48.3% again, -2,043.1 ps in the CI run of
+   091e197, whose three rounds took no repeater). A resize that shifts its cell left into free sites there reached 48.7% in
    the tool's own view, and was dropped because it moves start cells, which
    the judge's frozen check refuses (runs/memctl-small-shift). A more
    exact clone and split model, checked against the timer on 20 single
@@ -174,7 +179,13 @@ one, and the cause as far as it is known.
    large cone pass gives false hold rows and reasons (E10: 390 SRAM pins per
    scene at -55 ps, where OpenSTA gives +20 ps or more); and the plan takes
    up to 390 s and 7.3 GB at full size against the 2 minutes of the plan
-   (E11). E8 and E9 are fixed.
+   (E11). For repeaters and own clones, the arrival bound on a moved load's
+   old wire assumes that its driver's arrival is its latest or earliest,
+   which a driver with paths of several launch clocks breaks, and a clone's
+   own input stub is not timed (E17; unit case repeat_arrival_bound covers
+   only a zero bound in a hold scene). A hand-written snapshot that lists
+   only driver pins in its paths gets no repeater for a load that is not the
+   endpoint (E18). E8 and E9 are fixed.
 6. **The reduced and full-size starts have no slew or capacitance
    violation**, so the electrical moves are exercised only by unit tests, not
    at block level.
@@ -188,8 +199,9 @@ one, and the cause as far as it is known.
    the fast corner's Liberty. Setup and fast-corner hold are within 0.19 ps
    of the judge on the reduced start (doc/export.rst).
 9. **Memory**: the tool's OpenROAD sessions and engine together peaked at
-   17.1 GB on the full-size start, during round 1's plan (runs/memctl-cone2,
-   sampled every 5 s), within the 20 GB budget. The stock repair's detailed
+   18.1 GB on the full-size start, during round 1's plan
+   (runs/memctl-repeat-arrival, sampled every 5 s; 17.1 GB in
+   runs/memctl-cone2), within the 20 GB budget but close to it. The stock repair's detailed
    route alone took 18 GB (runs/memctl-p1040-tool).
 10. **The re-time of the check step** (SPEF on untouched nets, an estimate
     on edited ones) differed from the routed re-time by up to 18.7 ps on a
@@ -222,7 +234,8 @@ one, and the cause as far as it is known.
     new tool build is judged with `JUDGE_ARGS=--keep-baselines`, which keeps
     the ones already made for the start and says so, or with
     `JUDGE_ARGS=--no-stock`, which leaves the stock repair out and judges
-    the start beside the tool (4,431 s in runs/memctl-cone2).
+    the start beside the tool (4,431 s in runs/memctl-cone2, 4,986 s in
+    runs/memctl-repeat-arrival).
 19. **A round kept as its Vt swaps alone is tested only in part.** The
     path ran on the reduced start with its two conditions forced
     (runs/memctl-small-unrouted), and the tool tests run its rule and
@@ -288,3 +301,10 @@ one, and the cause as far as it is known.
     phase (186 of 37,464 candidates passed, against 7,302 of 20,181), and
     with the rule of known issue 26. Swaps are therefore tried in the cone
     pass only, but any setup move can still cause it.
+28. **Unit case cone_enabling_loss is finely balanced.** It needs the setup
+    phase to take one swap for a 0.06 ps lead, and it reads the cone pass
+    from `plan.log` lines that the specification does not fix, so a change
+    of either makes it fail rather than pass without testing its rule. It
+    has no register in its cones, so the rule that a register is swapped
+    only for its own gain is not tested there. The fault it was written for
+    (runs/memctl-cone-stall) had passed every unit test before it.
