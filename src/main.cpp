@@ -34,7 +34,7 @@ const char* kUsage =
     "       elster-eco-engine check --snapshot DIR --plan DIR --timing FILE --electrical FILE --out DIR [--pass N]\n";
 
 const std::set<std::string> kOptions = {"hold_guard_ps", "area_budget_pct", "search_radius_um", "spare_tracks",
-                                        "max_paths", "dont_use", "trace", "setup_trade_ps"};
+                                        "max_paths", "dont_use", "trace", "setup_trade_ps", "trade_ratio"};
 
 struct Arguments {
   std::string command;
@@ -190,6 +190,7 @@ PlanOptions planOptions(const Design& design, const std::vector<std::string>& ov
   if (spare != std::floor(spare)) throw InputError(source["spare_tracks"] + ": option spare_tracks: must be a whole number of tracks");
   options.spare_tracks = static_cast<int>(spare);
   options.setup_trade_ps = number("setup_trade_ps", options.setup_trade_ps, 0);
+  options.trade_ratio = number("trade_ratio", options.trade_ratio, 0);
   number("max_paths", 0, 0);
   if (values.count("dont_use")) options.dont_use = tclList(values["dont_use"], "option dont_use");
   double trace = number("trace", 0, 0);

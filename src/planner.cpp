@@ -718,6 +718,10 @@ struct Planner::Impl {
       c.bounds.push_back(region);
     };
 
+    // how far a setup move takes endpoints below their floors, to be paid for in TNS
+    double below_floor = 0;
+    const PinEffect* first_below = nullptr;
+
     std::unordered_map<long long, double> fast_hold;
     for (const auto& e : p.effects)
       if (e.pin >= 0 && e.scene >= 0 && e.hold_slack != kNone && d.scenes[e.scene].corner != Slow)
@@ -787,12 +791,26 @@ struct Planner::Impl {
           bound = std::max(start_wns[e.scene], floor);
         }
         if (before != kNone) bound = std::min(bound, before);
-        if (e.setup_slack < bound - kEps) return fail("setup", e, e.setup_slack, bound);
+        if (e.setup_slack < bound - kEps) {
+          // a setup move may go below its floor, down to the mode's starting WNS, if it pays for it
+          bool tradable = slow && !hold_move && c.purpose == "setup" && opt.trade_ratio > 0 &&
+                          e.setup_slack >= std::min(start_wns[e.scene], before == kNone ? 0.0 : before) - kEps;
+          if (!tradable) return fail("setup", e, e.setup_slack, bound);
+          if (below_floor == 0) first_below = &e;
+          below_floor += bound - e.setup_slack;
+          bound = std::min(bound, e.setup_slack);
+        }
         if (before == kNone || e.setup_slack < before - kEps) keep("setup", e, bound, e.setup_slack);
       }
     }
 
     c.tns_gain = slowTnsGain(p);
+    if (below_floor > 0 && c.tns_gain < opt.trade_ratio * below_floor - kEps) {
+      fail("setup", *first_below, first_below->setup_slack, first_below->setup_slack + below_floor);
+      c.prediction.note += " (slow-corner TNS rises by " + fixed(c.tns_gain, 3) + " ps, less than " +
+                           fixed(opt.trade_ratio, 0) + " times the " + fixed(below_floor, 3) + " ps below the floors)";
+      return false;
+    }
     if (c.purpose == "setup" && c.tns_gain <= kEps && !c.enabling) {
       c.failed_rule = "tns";
       c.prediction.note = "slow-corner TNS does not rise (" + fixed(c.tns_gain, 3) + " ps)";
@@ -816,6 +834,8 @@ struct Planner::Impl {
       if (c.cell >= 0) log << " cell=" << d.cells[c.cell].name;
       if (c.to) log << " to=" << c.to->name;
       if (c.net >= 0) log << " net=" << d.nets[c.net].name;
+      if (c.kind == "pin_swap" && c.edit.pin_a >= 0 && c.edit.pin_b >= 0)
+        log << " pins=" << d.pins[c.edit.pin_a].port_name << "," << d.pins[c.edit.pin_b].port_name;
       log << " " << (ok ? "ok" : c.failed_rule);
       if (ok) log << " gain=" << fixed(c.tns_gain, 2);
       if (!ok && !c.prediction.note.empty()) log << " (" << c.prediction.note << ")";

@@ -1895,6 +1895,16 @@ void Predictor::State::sideOffsets(int pin, int scene, bool setup, std::vector<S
     share[k] = kSideShare * std::fabs(delay);
   }
 
+  // A single-output cell whose arcs into this edge are all unate gives every path through a
+  // fan-in edge the same required time here, so the fan-ins' slacks differ by exactly the
+  // distance between their ways
+  bool exact_cell = p.cell >= 0 && edge_slacks;
+  if (exact_cell) {
+    int outputs = 0;
+    for (int other : current.cells[p.cell].pins) outputs += isOutput(other) ? 1 : 0;
+    exact_cell = outputs == 1;
+  }
+
   for (int out = 0; out < 2; ++out) {
     if (count[out] < 2) continue;
     double reference = -kInf;
@@ -1907,10 +1917,32 @@ void Predictor::State::sideOffsets(int pin, int scene, bool setup, std::vector<S
         reference = estimate[k];
     }
     if (reference == -kInf) continue;
+
+    // the lowest fan-in slack on this edge, where every way into it is unate and has a slack
+    double lowest = kInf;
+    bool exact = exact_cell;
+    for (size_t k = 0; k < terms.size() && exact; ++k) {
+      const SideTerm& term = terms[k];
+      if (term.out_edge != out || term.offset == kInf) continue;
+      const Link* link = nullptr;
+      for (const Link& candidate : fanin[pin])
+        if (candidate.pin == term.from) link = &candidate;
+      double value = edgeSlack(term.from, scene, setup, term.in_edge);
+      if (!link || link->mask == kBoth || !known(value)) exact = false;
+      else lowest = std::min(lowest, value);
+    }
+
     for (size_t k = 0; k < terms.size(); ++k) {
       SideTerm& term = terms[k];
       if (term.out_edge != out || !known(estimate[k])) continue;
       term.offset = std::max(0.0, reference - estimate[k] - kSideMargin - share[k]);
+
+      // Where the slacks confirm the estimate, the margin is dropped. The estimate still caps the
+      // offset, because a committed change moves arrivals but leaves a side pin's slack at its bound.
+      if (exact && lowest < kInf) {
+        double confirmed = std::min(edgeSlack(term.from, scene, setup, term.in_edge) - lowest, reference - estimate[k]);
+        term.offset = std::max(term.offset, confirmed);
+      }
     }
   }
 }

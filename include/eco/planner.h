@@ -29,6 +29,7 @@ struct PlanOptions {
   std::vector<std::string> dont_use;  // glob patterns of masters never placed
   bool trace = false;                 // log every judged candidate
   double setup_trade_ps = 5;          // slow setup an endpoint may lose below min(0, start), never below the start WNS
+  double trade_ratio = 10;            // TNS gain a setup move must show per ps it takes endpoints below their floors
 };
 
 // One bound a change was accepted on. The check withdraws the change when the re-timed value of
