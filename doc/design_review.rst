@@ -401,3 +401,34 @@ onwards. Later changes of the architecture add rows.
      - None yet. The repeater cases end their critical paths at a register
        input.
      - unit case repeat_shared
+   * - E19
+     - Review of the trade exception (``trade_ratio``). A traded endpoint
+       goes below the floor that every earlier move there recorded as its
+       bound, and the trade's own bound is its predicted value, so the check
+       withdraws the trade and each earlier move at that endpoint. In a
+       hand-written case (an INVx1 upsized on each of two branches, a side
+       endpoint 1.9 ps below its floor after the second) the round ended at
+       the starting -157.36 ps of slow TNS, against -142.56 ps without the
+       exception. The check compares bounds only, so a trade whose gain does
+       not appear is kept, and the cone pass still sums losses against the
+       floors, so it refuses every trading resize or swap.
+     - serious for the TNS bar
+     - The exception is off by default (``trade_ratio`` 0). Open: lower
+       earlier bounds at a traded endpoint to the trade's, give the trade's
+       own bound room, and judge a trade's gain in the check.
+     - unit case setup_trade; runs/memctl-trade-offset
+   * - E20
+     - Review of the confirmed side offsets (``side_slack_offsets``). A
+       fan-in's slack measures its arrival's distance only where every path
+       through it has the same required time. With a false path from one
+       launch register the rise slacks of two fan-ins differed by 169.4 ps
+       while their arrivals differed by 12.2 ps, so the confirmation then
+       rests on the bare estimate without its margin. No wrong prediction
+       was shown in three variants of the case. At full size the option
+       changed ten setup-phase moves of round one, and one of them starved
+       the cone pass (known issue 27).
+     - serious for the TNS bar at full size, none shown for the rest
+     - The option is off by default. Open: confirm only between fan-ins of
+       one clock pair without exceptions, and stop the cone pass from
+       stalling on one endpoint's hold.
+     - unit case side_offset_confirmed; runs/memctl-trade-offset

@@ -260,10 +260,11 @@ value that already breaks its bound before the move only has to get no worse.
    * - setup, electrical and setup moves
      - slow corner
      - an endpoint falls more than ``setup_trade_ps`` below the smaller of
-       zero and its start slack (a setup move may go further, down to the
-       starting WNS, if its TNS gain is at least ``trade_ratio`` times the
-       sum of its losses below those floors), or (setup moves outside the
-       cone pass) the slow-corner TNS summed over both modes does not rise
+       zero and its start slack (with ``trade_ratio`` above 0, a setup move
+       may go further, down to the starting WNS, if its TNS gain is at least
+       ``trade_ratio`` times the sum of its losses below those floors), or
+       (setup moves outside the cone pass) the slow-corner TNS summed over
+       both modes does not rise
    * - setup, hold moves
      - slow corner
      - an endpoint falls below the smaller of zero and its slack before the
@@ -646,8 +647,9 @@ other way keeps its estimated distance below that one, less 1 ps and 10% of
 the arc delay for the error of the estimate, so a way that comes within that
 of the worst counts as the worst. Only differences between estimates are
 used, so an error they share, such as the NLDM delay at the full load against
-the timer's effective capacitance, cancels. At a cell with one output whose
-arcs into the edge are all unate, every path through a fan-in edge has the
+the timer's effective capacitance, cancels. With the block option
+``side_slack_offsets`` 1, at a cell with one output whose arcs into the edge
+are all unate, every path through a fan-in edge has the
 same required time at the output, so the fan-ins' slacks on their edges differ
 by exactly the distance between their ways. There the margin is dropped as far
 as the slacks confirm the estimate: a way's distance is at least the smaller
@@ -655,7 +657,11 @@ of its slack above the lowest fan-in slack and its estimated distance. The
 estimate still caps it, because a committed change moves the arrivals but
 leaves a side pin's slack at its bound. On the full-size start's round-three
 snapshot, the margin alone had hidden a 1.7 ps gain where two branches of one
-trunk meet at an OR5 gate (runs/memctl-trunk-probe). Net arcs have a single fan-in and
+trunk meet at an OR5 gate (runs/memctl-trunk-probe). The option and the
+trade exception are off by default, because on the full-size start's
+round-one snapshot the confirmed offsets changed ten setup-phase moves, one of
+which left the fast hold of ``issued_address[2]`` at the guard, and the cone
+pass then passed 249 of 26,081 candidates (runs/memctl-trade-offset). Net arcs have a single fan-in and
 need no estimate. An endpoint's new slack on each edge is its old one less
 its arrival change, and a change of its own setup or hold time counts as a
 change at the pin.
@@ -724,7 +730,8 @@ These choices make the prediction err on the safe side:
   credit;
 * an arrival way that comes within 1 ps and 10% of its arc delay of a pin's
   worst way counts as the worst, so its own change reaches the pin in full,
-  unless the fan-ins' slacks confirm a larger distance.
+  unless ``side_slack_offsets`` is on and the fan-ins' slacks confirm a
+  larger distance.
 
 These effects are not modelled, and their error can go either way:
 

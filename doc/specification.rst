@@ -182,11 +182,15 @@ first line is the format line.
        below the smaller of zero and its start slack, never below the mode's
        starting WNS
    * - ``trade_ratio``
-     - 10
-     - a setup move may take endpoints further below that floor, never below
-       the mode's starting WNS, if its predicted slow TNS gain is at least
-       this many times the sum of how far it takes them below; 0 turns the
-       exception off
+     - 0
+     - with a value above 0, a setup move may take endpoints further below
+       that floor, never below the mode's starting WNS, if its predicted slow
+       TNS gain is at least this many times the sum of how far it takes them
+       below; 0 turns the exception off
+   * - ``side_slack_offsets``
+     - 0
+     - with 1, the fan-ins' slacks confirm a side way's distance in the
+       arrival walk (engine guide, Propagation by arrival)
    * - ``trace``
      - 0
      - with 1, the plan log gets one line for every candidate judged, with
@@ -508,11 +512,10 @@ prediction:
   setup move must raise the predicted slow-corner TNS summed over both modes,
   except in the cone pass, and a repeater or a clone beside its original for
   the critical load alone, which reroutes a long net, must raise it by at
-  least 5 ps. A setup move may still take endpoints below that floor, down to
-  the mode's starting WNS, when its predicted slow-corner TNS gain is at least
-  ``trade_ratio`` times the sum of how far it takes them below the floor, so
-  that a gain on a trunk shared by hundreds of endpoints is not refused for a
-  few picoseconds on a side path;
+  least 5 ps. With ``trade_ratio`` above 0, a setup move may still take
+  endpoints below that floor, down to the mode's starting WNS, when its
+  predicted slow-corner TNS gain is at least ``trade_ratio`` times the sum of
+  how far it takes them below the floor;
 * a hold move spends only positive setup room, so every slow-corner setup
   endpoint stays at or above the smaller of zero and its slack before the
   move.

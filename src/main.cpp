@@ -34,7 +34,7 @@ const char* kUsage =
     "       elster-eco-engine check --snapshot DIR --plan DIR --timing FILE --electrical FILE --out DIR [--pass N]\n";
 
 const std::set<std::string> kOptions = {"hold_guard_ps", "area_budget_pct", "search_radius_um", "spare_tracks",
-                                        "max_paths", "dont_use", "trace", "setup_trade_ps", "trade_ratio"};
+                                        "max_paths", "dont_use", "trace", "setup_trade_ps", "trade_ratio", "side_slack_offsets"};
 
 struct Arguments {
   std::string command;
@@ -193,6 +193,9 @@ PlanOptions planOptions(const Design& design, const std::vector<std::string>& ov
   options.trade_ratio = number("trade_ratio", options.trade_ratio, 0);
   number("max_paths", 0, 0);
   if (values.count("dont_use")) options.dont_use = tclList(values["dont_use"], "option dont_use");
+  double side = number("side_slack_offsets", 0, 0);
+  if (side != 0 && side != 1) throw InputError(source["side_slack_offsets"] + ": option side_slack_offsets: must be 0 or 1");
+  options.side_slack_offsets = side == 1;
   double trace = number("trace", 0, 0);
   if (trace != 0 && trace != 1) throw InputError(source["trace"] + ": option trace: must be 0 or 1");
   options.trace = trace == 1;
@@ -248,6 +251,7 @@ int plan(const Arguments& args, Steps& steps) {
   checkMasters(design, library);
   SiteMap sites = steps.run("build site map", [&] { return SiteMap(design, options.spare_tracks); });
   Predictor predictor = steps.run("build predictor", [&] { return Predictor(design, library); });
+  predictor.confirmSideWays(options.side_slack_offsets);
 
   // plan the changes
   std::ostringstream log;

@@ -243,6 +243,7 @@ struct Predictor::State {
   // Without edge slacks in the snapshot both edges stay at the pin's worst after a commit, so
   // such a snapshot is planned exactly as before the edge columns existed
   bool edge_slacks = false;
+  bool confirm_side_ways = false;
 
   double slack(int pin, int scene, bool setup) const { return slack_table[2 * scene + (setup ? 0 : 1)][pin]; }
   double edgeSlack(int pin, int scene, bool setup, int edge) const {
@@ -1898,7 +1899,7 @@ void Predictor::State::sideOffsets(int pin, int scene, bool setup, std::vector<S
   // A single-output cell whose arcs into this edge are all unate gives every path through a
   // fan-in edge the same required time here, so the fan-ins' slacks differ by exactly the
   // distance between their ways
-  bool exact_cell = p.cell >= 0 && edge_slacks;
+  bool exact_cell = confirm_side_ways && p.cell >= 0 && edge_slacks;
   if (exact_cell) {
     int outputs = 0;
     for (int other : current.cells[p.cell].pins) outputs += isOutput(other) ? 1 : 0;
@@ -2804,6 +2805,8 @@ void Predictor::commit(const Edit& edit, const Prediction& prediction) {
   state.applyStructure(edit, model);
   state.computeFigures();
 }
+
+void Predictor::confirmSideWays(bool on) { state_->confirm_side_ways = on; }
 
 double Predictor::setupSlack(int pin, int scene) const { return state_->current.pins[pin].setup_slack[scene]; }
 double Predictor::holdSlack(int pin, int scene) const { return state_->current.pins[pin].hold_slack[scene]; }

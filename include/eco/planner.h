@@ -29,7 +29,8 @@ struct PlanOptions {
   std::vector<std::string> dont_use;  // glob patterns of masters never placed
   bool trace = false;                 // log every judged candidate
   double setup_trade_ps = 5;          // slow setup an endpoint may lose below min(0, start), never below the start WNS
-  double trade_ratio = 10;            // TNS gain a setup move must show per ps it takes endpoints below their floors
+  bool side_slack_offsets = false;    // fan-in slacks confirm side ways in the arrival walk
+  double trade_ratio = 0;             // TNS gain a setup move must show per ps it takes endpoints below their floors
 };
 
 // One bound a change was accepted on. The check withdraws the change when the re-timed value of

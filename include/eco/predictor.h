@@ -59,6 +59,8 @@ struct Prediction {
 class Predictor {
  public:
   Predictor(const Design& design, const Library& library);
+  // Lets the fan-ins' slacks confirm a side way's distance in the arrival walk
+  void confirmSideWays(bool on);
 
   Prediction predict(const Edit& edit) const;
   // Makes the edit part of the current state, so later predictions include it. The state is

@@ -35,7 +35,7 @@ unit_tests(bad_snapshot.tcl unit 900
   bad_edge_worst bad_edge_one_given bad_arrival_without_slack bad_slack_without_arrival
   bad_arrival_no_edges bad_edge_scene_missing bad_arrival_scene_missing bad_edge_number)
 unit_tests(edges.tcl unit 900
-  edge_setup_swap arrival_side_gain two_clock_side)
+  edge_setup_swap arrival_side_gain two_clock_side side_offset_confirmed)
 unit_tests(pin_swap.tcl unit 900
   pin_swap_setup pin_swap_hold pin_swap_unlike pin_swap_protected bad_pin_swap_unlike bad_pin_swap_form)
 unit_tests(acceptance.tcl unit 900

@@ -10,10 +10,15 @@ set vt_rank {R 0 L 1 SL 2}
 # checks are intercepted and judged again here: slow setup against its
 # mode's starting WNS and setup_trade_ps below min(0, start), and slow hold
 # as the better of the slow prediction and the start slack less three times
-# the fast corner's loss.
+# the fast corner's loss. The trade exception is a rule on each move, and
+# the plan gives only the sum of its moves, so an endpoint below the trade
+# floor passes when the plan's predicted gain covers trade_ratio times the
+# losses below the floors of all its endpoints. Every move that keeps the
+# rule keeps this sum as well.
 proc check_plan_rules {view plan_dir} {
     set ::rule_predicted [read_predicted [file join $plan_dir predicted.tsv]]
     set ::rule_view $view
+    set ::rule_trade [plan_trade_figures $view $::rule_predicted [read_summary [file join $plan_dir summary.tsv]]]
     rename ::check ::check_direct
     proc ::check {condition message} {
         set passed [uplevel 1 [list expr $condition]]
@@ -39,9 +44,16 @@ proc judge_again {message} {
     set view $::rule_view
     if {$kind eq "setup"} {
         set trade [trade_option $view]
-        set floor [expr {max([start_wns $view $mode.slow], $floor - $trade)}]
+        set wns [start_wns $view $mode.slow]
+        set floor [expr {max($wns, $floor - $trade)}]
         set passed [expr {$after >= $floor - 0.01}]
-        return [list $passed "slow setup at $endpoint in $mode.slow stays at or above the starting WNS and setup_trade_ps $trade below min(0, start) ($after >= $floor)"]
+        if {$passed} {
+            return [list 1 "slow setup at $endpoint in $mode.slow stays at or above the starting WNS and setup_trade_ps $trade below min(0, start) ($after >= $floor)"]
+        }
+        dict with ::rule_trade {
+            set passed [expr {$ratio > 0 && $after >= $wns - 0.01 && $gain >= $ratio * $loss - 0.01}]
+            return [list $passed "slow setup at $endpoint in $mode.slow, below setup_trade_ps $trade under min(0, start) ($after < $floor), stays at or above the starting WNS $wns and the plan's gain covers trade_ratio $ratio times the loss below the floors ([format %.2f $gain] >= $ratio x [format %.3f $loss])"]
+        }
     }
     set value [slow_hold_value $view $::rule_predicted $endpoint $mode $after]
     set passed [expr {[is_number $value] && $value >= $floor - 0.01}]
@@ -55,6 +67,33 @@ proc trade_option {view} {
         return [option_value $view setup_trade_ps]
     }
     return 5
+}
+
+# Value of trade_ratio in a snapshot, or the specified default of 0.
+proc ratio_option {view} {
+    if {[dict exists $view option_index trade_ratio]} {
+        return [option_value $view trade_ratio]
+    }
+    return 0
+}
+
+# Predicted slow TNS gain of a plan over both modes, and the sum over
+# endpoints and slow scenes of how far the plan leaves them below their
+# floor, setup_trade_ps under min(0, start).
+proc plan_trade_figures {view predicted summary} {
+    set trade [trade_option $view]
+    set loss 0.0
+    dict for {endpoint kinds} $predicted {
+        foreach scene [slow_scenes] {
+            set start [start_slack $view $endpoint setup $scene]
+            set after [lindex [dict get $kinds setup $scene] 1]
+            if {[is_number $start] && [is_number $after]} {
+                set loss [expr {$loss + max(0.0, min(0.0, $start) - $trade - $after)}]
+            }
+        }
+    }
+    lassign [slow_tns $summary] before after
+    return [dict create ratio [ratio_option $view] gain [expr {$after - $before}] loss $loss]
 }
 
 # Slow-corner hold value of the acceptance rules: the better of the slow
@@ -377,15 +416,47 @@ proc check_trade_floor {view dumps trade} {
     }
 }
 
+# Build the setup_trade case in a folder of its own with some options set in
+# options.tsv and plan it. A plan that does not finish is a failed check, so
+# the other plans still run.
+proc plan_trade_variant {label options} {
+    set snapshot [build_snapshot setup_trade $label/snapshot]
+    foreach {name value} $options {
+        set_option $snapshot $name $value
+    }
+    set view [load_snapshot $snapshot]
+    if {[catch {plan_built $snapshot $view} result outcome]} {
+        if {[dict get $outcome -errorcode] ne {UNIT ABORT}} {
+            return -options $outcome $result
+        }
+        check 0 "the plan with [join $options { }] finishes ($result)"
+        return {}
+    }
+    return $result
+}
+
+# OpenSTA's and the plan's figures for the trade exception: the slow TNS gain
+# over both modes and the loss below the floor min(0, start) - trade.
+proc trade_loss {view slacks trade} {
+    set loss 0.0
+    foreach scene [slow_scenes] {
+        set start [start_slack $view $::trade_victim setup $scene]
+        set loss [expr {$loss + max(0.0, min(0, $start) - $trade - [dict get $slacks $scene])}]
+    }
+    return $loss
+}
+
 proc test_setup_trade {} {
     set snapshot [build_snapshot setup_trade]
     set view [load_snapshot $snapshot]
     set trade [trade_option $view]
     set small 1
+    set ratio 10
+    set high_ratio 100
 
     # check the case: the resize helps ff_a1 to ff_a3 and costs ff_b more
     # than the small allowance but less than the default
-    note "setup_trade_ps is $trade ps"
+    note "setup_trade_ps is $trade ps, trade_ratio $ratio"
     set figures [trade_figures setup_trade $view]
     check {[dict get $figures tns_after] > [dict get $figures tns_before] + 1} "the resize raises the slow TNS over both modes in OpenSTA"
     foreach scene [slow_scenes] {
@@ -396,6 +467,15 @@ proc test_setup_trade {} {
         check {[dict get $figures $scene] >= [start_wns $view $scene] + 1} "$::trade_victim stays above the starting WNS of $scene"
     }
 
+    # check the case: with the small allowance the OpenSTA gain lies well
+    # between the ratio of 10 and the high ratio times the loss
+    set gain [expr {[dict get $figures tns_after] - [dict get $figures tns_before]}]
+    set loss [trade_loss $view $figures $small]
+    set measured [expr {$loss > 0 ? $gain / $loss : 0}]
+    note "OpenSTA with setup_trade_ps $small: gain [format %.2f $gain] ps, loss below the floors [format %.2f $loss] ps, ratio [format %.1f $measured]"
+    check {$loss > 0 && $measured >= 1.5 * $ratio && $measured <= $high_ratio / 1.5} \
+        "the OpenSTA gain is [format %.1f $measured] times the loss, at least 1.5 times $ratio and at most $high_ratio / 1.5"
+
     # plan with the default allowance: the resize is taken
     set result [plan_built $snapshot $view]
     check {[x_resized $result]} "with setup_trade_ps $trade x is resized ([cell_master [dict get $result model] x])"
@@ -403,12 +483,46 @@ proc test_setup_trade {} {
     check_trade_floor $view $dumps $trade
     check_wns_floor $view $dumps
 
-    # plan with a smaller allowance: the resize is refused
-    set result [plan_case setup_trade small/snapshot --option setup_trade_ps=$small]
-    check {![x_resized $result]} "with setup_trade_ps $small x is not resized ([cell_master [dict get $result model] x])"
-    set dumps [retime_plan setup_trade [file join [dict get $result plan_dir] changes.tcl] 0]
-    check_trade_floor $view $dumps $small
-    check_wns_floor $view $dumps
+    # plan with the small allowance and a ratio of 10: the trade exception
+    # takes the resize
+    set result [plan_trade_variant small_ratio [list setup_trade_ps $small trade_ratio $ratio]]
+    if {$result ne ""} {
+        set plan_figures [dict get $::rule_trade]
+        set predicted_ratio [expr {[dict get $plan_figures loss] > 0 ? [dict get $plan_figures gain] / [dict get $plan_figures loss] : 0}]
+        note "plan with setup_trade_ps $small: predicted gain [format %.2f [dict get $plan_figures gain]] ps, loss below the floors [format %.3f [dict get $plan_figures loss]] ps, ratio [format %.1f $predicted_ratio]"
+        check {[x_resized $result]} "with setup_trade_ps $small and trade_ratio $ratio x is resized ([cell_master [dict get $result model] x])"
+        if {[x_resized $result]} {
+            check {$predicted_ratio >= $ratio && $predicted_ratio < $high_ratio} \
+                "the predicted gain is [format %.1f $predicted_ratio] times the predicted loss, between $ratio and $high_ratio"
+        }
+        set dumps [retime_plan setup_trade [file join [dict get $result plan_dir] changes.tcl] 0]
+        foreach scene [slow_scenes] {
+            set retimed [dump_slack $dumps $scene $::trade_victim setup]
+            set wns [start_wns $view $scene]
+            check {[is_number $retimed] && $retimed >= $wns + 1} \
+                "$::trade_victim setup in $scene stays above the starting WNS $wns in OpenSTA ($retimed)"
+        }
+        check_wns_floor $view $dumps
+        note "slow TNS over both modes: [format %.2f [dump_slow_tns $view $dumps]] ps in OpenSTA after the plan"
+    }
+
+    # plan with the small allowance and the exception off: the floor alone refuses
+    set result [plan_trade_variant small_floor [list setup_trade_ps $small trade_ratio 0]]
+    if {$result ne ""} {
+        check {![x_resized $result]} "with setup_trade_ps $small and trade_ratio 0 x is not resized ([cell_master [dict get $result model] x])"
+        set dumps [retime_plan setup_trade [file join [dict get $result plan_dir] changes.tcl] 0]
+        check_trade_floor $view $dumps $small
+        check_wns_floor $view $dumps
+    }
+
+    # plan with the small allowance and a ratio above the gain: refused
+    set result [plan_trade_variant small_high [list setup_trade_ps $small trade_ratio $high_ratio]]
+    if {$result ne ""} {
+        check {![x_resized $result]} "with setup_trade_ps $small and trade_ratio $high_ratio x is not resized ([cell_master [dict get $result model] x])"
+        set dumps [retime_plan setup_trade [file join [dict get $result plan_dir] changes.tcl] 0]
+        check_trade_floor $view $dumps $small
+        check_wns_floor $view $dumps
+    }
 }
 
 proc test_setup_trade_wns {} {
@@ -462,15 +576,6 @@ proc expect_option_refusal {snapshot args} {
     return $message
 }
 
-# Set an option row of a snapshot's options.tsv.
-proc set_option {snapshot name value} {
-    set path [file join $snapshot options.tsv]
-    set table [read_tsv $path]
-    set rows [lsearch -all -inline -not -index 0 [dict get $table rows] $name]
-    lappend rows [list $name $value]
-    write_tsv $path options [dict get $table header] $rows
-    note "options.tsv: $name set to '$value'"
-}
 
 proc test_bad_trade_negative {} {
     set snapshot [build_snapshot setup_trade]

@@ -176,4 +176,187 @@ proc test_two_clock_side {} {
     }
 }
 
+# Side way confirmed by the fan-in slacks
+
+# Accepted moves of the setup phase from plan.log, as dicts.
+proc setup_phase_accepts {plan_dir} {
+    set accepts {}
+    set inside 0
+    foreach line [split [read_text [file join $plan_dir plan.log]] "\n"] {
+        if {[regexp {^setup: \d+ endpoints below zero} $line]} {
+            set inside 1
+            continue
+        }
+        if {!$inside} {
+            continue
+        }
+        if {[string match "setup: *" $line]} {
+            return $accepts
+        }
+        if {[string match "accept *" $line]} {
+            set pattern {^accept (\d+) setup (\S+) target=\S+ cell=(\S+) (\S+)->(\S+) tns_gain=(\S+) }
+            if {![regexp $pattern $line -> number kind cell old new gain]} {
+                abort "plan.log: cannot read the setup phase line '$line'"
+            }
+            lappend accepts [dict create kind $kind cell $cell old $old new $new gain $gain]
+        }
+    }
+    abort "plan.log has no complete setup phase"
+}
+
+# Setup TNS of the endpoints over the slow scenes of a re-time.
+proc retimed_slow_tns {view dumps} {
+    set total 0.0
+    foreach scene [slow_scenes] {
+        dict for {pin record} [dict get $view pin_index] {
+            set slack [lindex [dict get $dumps $scene pins $pin] 1]
+            if {[dict get $record endpoint] && [is_number $slack] && $slack < 0} {
+                set total [expr {$total + $slack}]
+            }
+        }
+    }
+    return $total
+}
+
+# The fan-in slacks of g come from one required time at g/Y, so they give
+# the side way's distance to rounding. The estimate of the walk may still
+# cap the distance a little below it.
+set confirmed_tolerance 0.1
+
+proc test_side_offset_confirmed {} {
+    set case side_offset_confirmed
+    set target ff_t/D
+    set worse ff_w/D
+    set mover u_c
+
+    # check the case: g/B trails g/A by 0.5 to 3 ps on the failing edge of
+    # ff_t/D, and both carry the paths of the worse ff_w/D through k
+    set snapshot [build_snapshot $case]
+    set_option $snapshot side_slack_offsets 1
+    set view [load_snapshot $snapshot]
+    set pins [dict get $view pin_index]
+    set failing {}
+    set distance {}
+    foreach scene [slow_scenes] {
+        set record [dict get $pins $target]
+        set rise [column_value $record setup_slack_rise.$scene]
+        set fall [column_value $record setup_slack_fall.$scene]
+        if {![is_number $rise] || ![is_number $fall]} {
+            abort "$target has no edge slacks in $scene ($rise, $fall)"
+        }
+        set edge [expr {$fall < $rise ? "fall" : "rise"}]
+        dict set failing $scene $edge
+        set start [dict get $record setup_slack.$scene]
+        set main [column_value [dict get $pins g/A] setup_slack_$edge.$scene]
+        set side [column_value [dict get $pins g/B] setup_slack_$edge.$scene]
+        set output [column_value [dict get $pins g/Y] setup_slack_$edge.$scene]
+        if {![is_number $main] || ![is_number $side] || ![is_number $output]} {
+            abort "g has no $edge slacks in $scene"
+        }
+        dict set distance $scene [expr {$side - $main}]
+        note "$scene $edge edge: $target $start, g/A $main, g/B $side, g/Y $output"
+        check {$start < 0 && $main == $output} "$target fails in $scene ($start) and g/A sets g/Y on the $edge edge"
+        check {[dict get $distance $scene] >= 0.5 && [dict get $distance $scene] <= 3} \
+            "g/B trails g/A by [format %.2f [dict get $distance $scene]] ps of $edge slack in $scene, between 0.5 and 3 ps"
+        check {$side < $start} "g/B has a lower slack than $target in $scene ($side against $start), so the bound cannot see a gain at $target"
+    }
+    set others {}
+    dict for {cell record} [dict get $view cell_index] {
+        if {$cell ne $mover && [master_vt [dict get $record master]] ne "SL"} {
+            lappend others $cell
+        }
+    }
+    check {[llength $others] == 0} "every cell but $mover is SLVT ([expr {[llength $others] ? $others : "none other"}])"
+    check {[llength [dict get $view sites rows]] == 0} "sites.tsv lists no free interval"
+    check {[dict get $view cell_index g master] eq "OR3x1_ASAP7_75t_SL"} "g is an SLVT OR3x1 ([dict get $view cell_index g master])"
+
+    # check in OpenSTA that the LVT swap of u_c gains more at g/A than the distance
+    set swap [file join $::unit_build $::test_name lvt changes.tcl]
+    file mkdir [file dirname $swap]
+    write_text $swap "replace_cell {$mover} BUFx2_ASAP7_75t_L\n"
+    set swapped [retime_into $case $swap lvt]
+    foreach scene [slow_scenes] {
+        set column [expr {[dict get $failing $scene] eq "rise" ? 4 : 5}]
+        set before [column_value [dict get $pins g/A] arrival_[dict get $failing $scene].$scene]
+        set after [lindex [dict get $swapped $scene edges g/A] $column]
+        set gain [expr {$before - $after}]
+        check {$gain >= [dict get $distance $scene] + 1} \
+            "$mover at LVT brings the [dict get $failing $scene] arrival at g/A [format %.2f $gain] ps earlier in $scene in OpenSTA, at least 1 ps more than the distance"
+    }
+
+    # check the distance lies inside the walk's margin of 1 ps and 10% of the arc delay
+    foreach scene [slow_scenes] {
+        set edge [dict get $failing $scene]
+        set delay [expr {[column_value [dict get $pins g/Y] arrival_$edge.$scene] - [column_value [dict get $pins g/A] arrival_$edge.$scene]}]
+        set margin [expr {1.0 + 0.1 * $delay}]
+        check {[dict get $distance $scene] <= $margin - 1} \
+            "the distance [format %.2f [dict get $distance $scene]] ps lies at least 1 ps inside the margin [format %.2f $margin] ps of the $edge arc of g in $scene"
+    }
+
+    # plan and check the setup phase takes the swap for its own gain
+    set plan_dir [plan $snapshot]
+    set result [check_plan $view $plan_dir]
+    set model [dict get $result model]
+    set old [dict get $view cell_index $mover master]
+    set new [cell_master $model $mover]
+    set rank {R 0 L 1 SL 2}
+    check {[master_size $old] eq [master_size $new] && [dict get $rank [master_vt $new]] > [dict get $rank [master_vt $old]]} \
+        "$mover moves toward SLVT with its size kept ($old to $new)"
+    set taken [lmap accept [setup_phase_accepts $plan_dir] {
+        expr {[dict get $accept cell] eq $mover ? [dict get $accept gain] : [continue]}
+    }]
+    note "setup phase gains of $mover in plan.log: [expr {[llength $taken] ? $taken : "none"}]"
+    check {[llength $taken] > 0 && [lindex $taken 0] > 0} "the setup phase takes the swap of $mover with a predicted slow TNS gain"
+
+    # re-time the plan in OpenSTA and compare the gains
+    set dumps [retime_plan $case [file join $plan_dir changes.tcl]]
+    set tolerance $::confirmed_tolerance
+    foreach scene [slow_scenes] {
+        set start [start_slack $view $target setup $scene]
+        set predicted [predicted_after [dict get $result predicted] $target setup $scene]
+        set retimed [lindex [dict get $dumps $scene pins $target] 1]
+        if {![is_number $predicted] || ![is_number $retimed]} {
+            check 0 "$target has a predicted and a re-timed setup slack in $scene ($predicted, $retimed)"
+            continue
+        }
+        set predicted_gain [expr {$predicted - $start}]
+        set retimed_gain [expr {$retimed - $start}]
+        note "$target setup in $scene: start $start, predicted $predicted, OpenSTA $retimed, distance at g [format %.2f [dict get $distance $scene]] ps"
+        check {$retimed_gain >= 0.5} "$target gains [format %.2f $retimed_gain] ps in $scene in OpenSTA"
+        check {$predicted_gain <= $retimed_gain + $tolerance} \
+            "the predicted gain at $target in $scene is not above OpenSTA's by more than $tolerance ps ([format %.2f $predicted_gain] against [format %.2f $retimed_gain])"
+        check {$predicted_gain >= $retimed_gain - $tolerance} \
+            "the predicted gain at $target in $scene is within $tolerance ps below OpenSTA's ([format %.2f $predicted_gain] against [format %.2f $retimed_gain])"
+        set predicted [predicted_after [dict get $result predicted] $worse setup $scene]
+        set retimed [lindex [dict get $dumps $scene pins $worse] 1]
+        note "$worse setup in $scene: start [start_slack $view $worse setup $scene], predicted $predicted, OpenSTA $retimed"
+        check {[is_number $predicted] && [is_number $retimed] && $predicted <= $retimed + $tolerance} \
+            "$worse setup in $scene is not predicted above OpenSTA ($predicted against $retimed)"
+    }
+    set before 0.0
+    foreach scene [slow_scenes] {
+        dict for {pin record} $pins {
+            set slack [start_slack $view $pin setup $scene]
+            if {[dict get $record endpoint] && [is_number $slack] && $slack < 0} {
+                set before [expr {$before + $slack}]
+            }
+        }
+    }
+    set after [retimed_slow_tns $view $dumps]
+    lassign [slow_tns [dict get $result summary]] predicted_before predicted_after
+    set predicted_gain [expr {$predicted_after - $predicted_before}]
+    note "slow TNS over both modes: [format %.2f $before] to [format %.2f $after] ps in OpenSTA, predicted gain [format %.2f $predicted_gain] ps"
+    check {$after > $before + 1} "the plan raises the slow TNS over both modes in OpenSTA by more than 1 ps"
+    check {$predicted_gain <= $after - $before + 2 * $tolerance} "the predicted slow TNS gain is not above OpenSTA's by more than [expr {2 * $tolerance}] ps"
+    set guard [option_value $view hold_guard_ps]
+    foreach scene [fast_scenes] {
+        dict for {pin record} $pins {
+            set hold [lindex [dict get $dumps $scene pins $pin] 2]
+            if {[dict get $record endpoint] && [is_number $hold]} {
+                check {$hold >= $guard} "$pin fast hold in $scene stays at or above the guard in OpenSTA ($hold)"
+            }
+        }
+    }
+}
+
 unit_test [lindex $argv 0] test_[lindex $argv 0]

@@ -2234,3 +2234,13 @@ proc plan_case {case args} {
     dict set result plan_dir $plan_dir
     return $result
 }
+
+# Set an option row of a snapshot's options.tsv.
+proc set_option {snapshot name value} {
+    set path [file join $snapshot options.tsv]
+    set table [read_tsv $path]
+    set rows [lsearch -all -inline -not -index 0 [dict get $table rows] $name]
+    lappend rows [list $name $value]
+    write_tsv $path options [dict get $table header] $rows
+    note "options.tsv: $name set to '$value'"
+}

@@ -86,7 +86,7 @@ judged on the full-size memory controller
 |---|---|
 | tool specification, snapshot, change list, report | written (doc/specification.rst); pins.tsv now also gives slack and arrival per edge |
 | Tcl layer: load with input checks, export, re-time, apply, held ECO route, extraction, driver with the swaps-alone rule, replay | built; 106 tool tests pass on the gcd block; on the reduced memory controller the export lies within 0.19 ps of the judge on every bar's endpoints (doc/export.rst) |
-| engine: Liberty, library, prediction, moves (like-pin swaps, repeaters and own clones among them), cone pass, acceptance rules, placement, check, report | built; 61 of 61 unit tests pass with the listed misses failing on their checks, and a3_dependants, cone_hold_budget, two_clock_side and slower_upsize are listed misses (known issues 3, 5 and 26) |
+| engine: Liberty, library, prediction, moves (like-pin swaps, repeaters and own clones among them), cone pass, acceptance rules, placement, check, report | built; 62 of 62 unit tests pass with the listed misses failing on their checks, and a3_dependants, cone_hold_budget, two_clock_side and slower_upsize are listed misses (known issues 3, 5 and 26) |
 | memory controller RTL, smoke test, ordering models | built; 24 smoke runs pass, `make model` passes 12 of 12 checks |
 | reduced memory controller start | built at 650 ps and frozen; func slow WNS -43.3 ps (runs/memctl-small-start) |
 | tool on the reduced start, judged in CI | fast-corner hold violations 39 to 0, no slew or capacitance violation, slow setup TNS over both modes -3,954.5 to -2,043.1 ps (48.3% cut, bar 80%), WNS -43.3 to -34.5 ps, area +1.2%, replay equal, signoff placement, routing, frozen and equiv pass (CI runs of b8ab62d, df4b9d1, 091e197 and 1016d71) |
@@ -113,8 +113,10 @@ one, and the cause as far as it is known.
    runs/memctl-pinswap), like-pin swaps on short local nets only (67.1%,
    runs/memctl-pinswap-local), repeaters and own clones (69.6% in the
    tool's own re-time, not judged because the build folder was lost,
-   runs/memctl-repeat), and the same with tighter wire bounds and the
-   arrival bound (68.2%, runs/memctl-repeat-arrival). On the result of
+   runs/memctl-repeat), the same with tighter wire bounds and the
+   arrival bound (68.2%, runs/memctl-repeat-arrival), and a trade exception
+   with confirmed side offsets, stopped in round 1 when its plan fell from
+   5,296 to 233 changes (runs/memctl-trade-offset, known issue 27). On the result of
    runs/memctl-pinswap-local, 209 of the 232 endpoints left, with -2,776 of
    the -3,020.7 ps of TNS per mode, share an 11-cell trunk from
    `u_sched.bank[0][13]` through two OR5x2 gates of 64 and 67 ps, whose
@@ -124,14 +126,20 @@ one, and the cause as far as it is known.
    frozen placement check (runs/memctl-small-shift), and its clock may not
    be edited. Taking an OR5 input off the trunk would change the logic,
    which the judge's frozen check allows only for sizes, buffers, inverter
-   pairs, clones and like-pin swaps, so it was not built. Hand-made trials
-   in the tool's own re-time gained 643 ps per mode with four like-pin
-   swaps on the trunk, 506 ps with a clone beside its original and 151 ps
-   with a repeater after `_45008_`. The engine refuses those swaps because
-   other inputs of the same gates carry paths nearly as late, and each
-   round's ECO route loses part of what its check predicted (known issue
-   22), 247 and 217 ps per mode in rounds 2 and 3 of
-   runs/memctl-repeat-arrival.
+   pairs, clones and like-pin swaps, so it was not built. Earlier hand-made
+   trials (643 ps per mode with four like-pin swaps on the trunk, 506 ps
+   with a clone, 151 ps with a repeater) put the swapped nets on the rc
+   estimate against a base on the extracted SPEF, and the estimate alone is
+   2 to 3 ps a net optimistic on this trunk (+1,032.5 ps over both modes for
+   the register's Q net, runs/memctl-trunk-probe). Compared like for like,
+   the best single swaps on the delivered result gain 600.2 ps (`_45008_` A
+   and B), 390.1 ps (`_45023_` A and D) and 359.0 ps (`_48077_` B and C) over
+   both modes before routing. The engine refuses the first because the
+   arrival walk's margin hides its gain where a second branch of the trunk
+   joins, 1.7 ps behind, and, once that is confirmed from the slacks,
+   because a side endpoint would go 1.9 ps below its floor. Each round's ECO
+   route also lands below its check (known issue 22), 247 and 217 ps per
+   mode in rounds 2 and 3 of runs/memctl-repeat-arrival.
 2. **Setup TNS cut on the reduced start is 48.3%, against the 80% bar**
    (slow TNS over both modes -3,954.5 ps at the start, -2,043.1 ps for
    elster-eco in the CI run of b8ab62d, -3,674.7 ps for the stock post-route
@@ -260,10 +268,13 @@ one, and the cause as far as it is known.
     the slow-hold rule**: it holds slow setup at the smaller of zero and the
     start slack and judges slow hold by the slow figure alone, so a case
     whose plan uses the 5 ps trade fails there. The acceptance cases judge
-    those two rules themselves.
+    those two rules themselves, and the trade exception on the plan's summed
+    gain and losses, which is weaker than the rule on each move.
 22. **Routed rounds lose part of what their check predicted.** The check
     re-times edited nets on a placement estimate, which is optimistic
-    against the held ECO route: in round 2 of runs/memctl-pinswap the wire
+    against the held ECO route (on the trunk of runs/memctl-trunk-probe by 2
+    to 3 ps a net, up to +1,032.5 ps of slow TNS over both modes for one
+    net): in round 2 of runs/memctl-pinswap the wire
     from `place9833` to `place9832` took 7.4 ps in the check and 13.0 ps
     once routed, and the round lay 387.5 ps per mode below its check. A
     reroute can also come back heavier: there a pin swap rerouted `net9912`
@@ -300,7 +311,10 @@ one, and the cause as far as it is known.
     twice in plans on full-size snapshots: with like-pin swaps in the setup
     phase (186 of 37,464 candidates passed, against 7,302 of 20,181), and
     with the rule of known issue 26. Swaps are therefore tried in the cone
-    pass only, but any setup move can still cause it.
+    pass only, but any setup move can still cause it, and it did again on
+    the round-one snapshot with `side_slack_offsets` 1, where one of ten
+    changed setup-phase moves left `issued_address[2]/D` at the guard and
+    9,388 cone candidates failed on it (runs/memctl-trade-offset).
 28. **Unit case cone_enabling_loss is finely balanced.** It needs the setup
     phase to take one swap for a 0.06 ps lead, and it reads the cone pass
     from `plan.log` lines that the specification does not fix, so a change
@@ -308,3 +322,17 @@ one, and the cause as far as it is known.
     has no register in its cones, so the rule that a register is swapped
     only for its own gain is not tested there. The fault it was written for
     (runs/memctl-cone-stall) had passed every unit test before it.
+29. **The trade exception and the confirmed side offsets are off by
+    default.** With `trade_ratio` above 0 the check can withdraw a trade
+    together with every earlier move at the traded endpoint, a trade's gain
+    is never checked, and the cone pass cannot trade (design review, E19).
+    With `side_slack_offsets` 1 a fan-in's slack stands for its arrival's
+    distance even where a false path or another clock gives it a different
+    required time (E20), and at full size the option stalled the cone pass
+    of round one (known issue 27). Their unit cases set them on.
+30. **The engine splits no near-critical loads off a critical net.** Its
+    split sets are the side loads with positive slack or every side load,
+    so the Q net of `u_sched.bank[0][13]`, whose side loads include the
+    critical `clone15779`, gets no candidate that moves only `_44728_` and
+    `place13943`. Such a split gained 165.7 ps over both modes before
+    routing (runs/memctl-trunk-probe), so its absence costs little there.

@@ -87,6 +87,8 @@ Each test then checks its own case. The table gives what each one looks for.
 | edge_setup_swap | with the edge columns `ff_c` is swapped toward SLVT and `ff_c/D` is predicted as a gain within 0.5 ps of an OpenSTA re-time of the plan, while without them `ff_c` is not swapped and `ff_c/D` is reported |
 | arrival_side_gain | with the columns the predicted setup slack of `ff_t/D`, whose side input `g/B` lies on paths to the worse `ff_w/D` but arrives at least 20 ps early, is never above an OpenSTA re-time of the plan and at most 1 ps plus 10% of the arc delay of `g` (and 0.5 ps of rounding) below it, and `ff_w/D` is never predicted above OpenSTA |
 | two_clock_side | with the columns `ff_e/D`, whose side input `g/B` carries only a path of the faster clock `clkb`, is never predicted above an OpenSTA re-time of the plan, and has a report row wherever OpenSTA leaves it below zero |
+| side_offset_confirmed | with the columns and `side_slack_offsets` 1, where `g/B` trails `g/A` of the SLVT `OR3x1` `g` by 0.5 to 3 ps of slack on the failing edge of `ff_t/D`, the setup phase swaps `u_c` toward SLVT for a predicted gain of its own, an OpenSTA re-time of the plan raises the slow TNS, and the predicted gain at `ff_t/D` lies within 0.1 ps of OpenSTA's in both slow scenes |
+| setup_trade | the resize of `x` that takes `ff_b/D` 2.52 ps below zero is taken with `setup_trade_ps` 5, and with `setup_trade_ps` 1 it is taken with `trade_ratio` 10 and refused with `trade_ratio` 0 (the default) or 100, and `ff_b/D` stays above the starting WNS in OpenSTA |
 | bad_edge_worst, bad_edge_one_given | a worst slack that is not the lower of the edge slacks given is refused |
 | bad_arrival_without_slack, bad_slack_without_arrival | an arrival without its edge slack, or an edge slack without its arrival in the scene's check, is refused |
 | bad_arrival_no_edges, bad_edge_scene_missing, bad_arrival_scene_missing | arrival columns without the edge slack columns, and edge or arrival columns for some scenes only, are refused with line 2 named |
@@ -153,6 +155,45 @@ the acceptance of a move, so a hold endpoint counts as fixed from zero, and
 one left below the guard is noted in the test output. Whether resizing a
 cell with a pin on a dont-touch net touches that net is left open, so
 `dont_touch` accepts `no_room` for `ff_e2/D`.
+
+## Side way confirmed by the fan-in slacks
+
+In `side_offset_confirmed` the RVT buffer `u_c` drives `g/A` of an SLVT
+`OR3x1`, and `ff_s` is launched 9.5 ps late so that its way
+through `s1` into `g/B` trails by 1.98 ps of slack on the falling edge of
+`ff_t/D` in both slow scenes. `g/Y` drives `ff_t/D` and `k/B`, and `ff_l`,
+launched 62 ps late, sets `ff_w/D` through `k/A`, so the slacks of `g/A` and
+`g/B` are set by `ff_w/D` (-33.71 and -31.73 ps in `func.slow`) and lie
+below that of `ff_t/D` (-13.74 ps). The bound therefore cannot see a gain at
+`ff_t/D`, and only the arrival walk credits it. The fall arc of `g` takes
+29.25 ps, so the walk's margin is 3.93 ps and would hold the whole 1.98 ps.
+The LVT swap of `u_c` alone brings the falling arrival at `g/A` 7.46 ps
+earlier in OpenSTA, so `g/B` sets `g/Y` after it and the real gain at
+`ff_t/D` is the distance. Every other cell is SLVT and no site is free.
+
+The engine that keeps the margin refuses the swap in the setup phase and
+takes it in the cone pass as a swap without a gain of its own, with
+`ff_t/D` predicted unchanged. The test fails there on the setup phase line
+in `plan.log` and on the predicted gain (0.00 against 1.98 ps in OpenSTA).
+A RelWithDebInfo build of the current engine predicts 1.98 ps at `ff_t/D`
+in both slow scenes and 3.96 ps of slow TNS, as OpenSTA gives. The test sets `side_slack_offsets` 1 in the
+snapshot's `options.tsv`, since the rule is off by default.
+
+## Trade exception case
+
+`setup_trade` judges the trade exception on the resize of `x`, which gains
+87.60 ps of slow TNS over both modes in OpenSTA and takes `ff_b/D` from
+1.00 to -2.52 ps in each mode. With `setup_trade_ps` 1 the loss below the
+floors is 3.04 ps in OpenSTA, 28.8 times less than the gain. The plan
+predicts a gain of 59.83 ps against 3.010 ps, 19.9 times. A ratio of 10
+therefore takes the resize and a ratio of 100 refuses it. With
+`trade_ratio` 0, the default, the floor alone refuses it. The options are written into
+the `options.tsv` of each snapshot, so the test's own rule check sees them.
+That check takes the exception at the level of the plan: an endpoint below
+its trade floor passes when it stays at or above the starting WNS and the
+plan's predicted slow TNS gain is at least `trade_ratio` times the summed
+losses below the floors. An engine without the exception refuses the resize
+with a ratio of 10 and stops on `trade_ratio` as an unknown option.
 
 ## Like-pin swap cases
 
