@@ -72,12 +72,14 @@ Other targets:
 ## Status
 
 Figures come from the runs named in each row. The CI figures are from a run
-of `.ci/run` on a clean clone of commit 1016d71 (1,146 s). Its engine and
-Tcl layer are those of the full-size run below, and later commits change
-documents and run records only. The CI run passed every stage: 61 of 61
-unit tests (four listed misses failing on their checks), 11 block tests, 106
-tool tests, 3 of 3 planted faults caught, both freezes, 24 smoke runs and the
-reduced judge with its two listed misses. The first release's bars are
+of `.ci/run` with an empty HOME on a clean clone of commit 7a256f2
+(1,099 s). Its engine plans as that of the full-size run below, since the
+two rules added since are options that are off by default (the round-one plan
+on the full-size start is the same byte for byte), and later commits change
+documents only. The CI run passed every stage: 62 of 62 unit tests (four
+listed misses failing on their checks), 11 block tests, 106 tool tests, 3
+of 3 planted faults caught, both freezes, the smoke runs and the reduced
+judge with its two listed misses (slow TNS -3,954.5 to -2,043.1 ps). The first release's bars are
 judged on the full-size memory controller
 (runs/memctl-repeat-arrival, tool of 9844f0d): every bar is met there except the setup TNS cut, which is
 68.2% against 80% (known issue 1).
@@ -91,10 +93,10 @@ judged on the full-size memory controller
 | reduced memory controller start | built at 650 ps and frozen; func slow WNS -43.3 ps (runs/memctl-small-start) |
 | tool on the reduced start, judged in CI | fast-corner hold violations 39 to 0, no slew or capacitance violation, slow setup TNS over both modes -3,954.5 to -2,043.1 ps (48.3% cut, bar 80%), WNS -43.3 to -34.5 ps, area +1.2%, replay equal, signoff placement, routing, frozen and equiv pass (CI runs of b8ab62d, df4b9d1, 091e197 and 1016d71) |
 | full-size memory controller start | built at 1,000 ps and frozen; func.slow WNS -64.2 ps (6.4%), TNS -9,188 ps per mode over 339 endpoints, coremux.fast hold -11.0 ps over 26 endpoints, 50,920 cells (runs/memctl-start); rebuilt from the committed sources in 11,529 s (runs/memctl-cone2) and 12,511 s (runs/memctl-cone-stall), each time with every frozen figure equal |
-| full-size tool run | tool of 9844f0d, 3 rounds, round 3 routed and delivered, judged: coremux.fast hold violations 26 to 0, no slew or capacitance violation, slow setup TNS over both modes -18,376.0 to -5,849.5 ps (68.2% cut, bar 80%), WNS -64.2 to -50.6 ps, area +0.05%, signoff placement, routing, frozen, equiv and drc pass, replay equal, 3,681 s, 18.1 GB peak (runs/memctl-repeat-arrival); the engine of 53b2ad8 reached 69.6% in the tool's own view, not judged (runs/memctl-repeat); like-pin swaps on short nets 67.1% (e30338c, runs/memctl-pinswap-local), on any net 65.2% (44bb01b, runs/memctl-pinswap), the engine without them 66.0% (3423afb, runs/memctl-cone2), the engine of dacf19d 65.3% (runs/memctl-cone) and the first engine 10.2% (runs/memctl-tool) |
+| full-size tool run | tool of 9844f0d, 3 rounds, round 3 routed and delivered, judged: coremux.fast hold violations 26 to 0, no slew or capacitance violation, slow setup TNS over both modes -18,376.0 to -5,849.5 ps (68.2% cut, bar 80%), WNS -64.2 to -50.6 ps, area +0.05%, signoff placement, routing, frozen, equiv and drc pass, replay equal, 3,681 s, 18.1 GB peak (runs/memctl-repeat-arrival); the engine of 53b2ad8 reached 69.6% in the tool's own view, not judged (runs/memctl-repeat); like-pin swaps on short nets 67.1% (e30338c, runs/memctl-pinswap-local), on any net 65.2% (44bb01b, runs/memctl-pinswap), the engine without them 66.0% (3423afb, runs/memctl-cone2), the engine of dacf19d 65.3% (runs/memctl-cone) and the first engine 10.2% (runs/memctl-tool); the trade exception with confirmed side offsets (49064ca) was stopped in round 1 when its plan fell to 233 changes, and both rules are now options, off by default (runs/memctl-trade-offset) |
 | full-size baselines | no-edit rerun judged equal to the start (runs/memctl-cone2, runs/memctl-repeat-arrival); stock post-route repair on the first build of the start: hold fixed, slow TNS -35,639.4 ps, WNS -112.1 ps, frozen fails (runs/memctl-cone) |
 | planted faults | 3 of 3 caught (engine, Tcl layer, constraints), 2 further rows judged equivalent (tests/faults/faults.tsv) |
-| CI | 1,146 s on a clean clone of 1016d71, within the aim of about 20 minutes (1,495 s on 091e197 beside a full-size stock-flow build) |
+| CI | 1,099 s on a clean clone of 7a256f2 with an empty HOME, within the aim of about 20 minutes (1,146 s on 1016d71) |
 | ECC test block | not started (second release) |
 
 ## Known issues
