@@ -78,7 +78,7 @@ two rules added since are options that are off by default (the round-one plan
 on the full-size start is the same byte for byte), and later commits change
 documents only. The CI run passed every stage: 62 of 62 unit tests (four
 listed misses failing on their checks), 11 block tests, 106 tool tests, 3
-of 3 planted faults caught, both freezes, the smoke runs and the reduced
+of 3 planted faults caught, both freezes, 24 smoke runs and the reduced
 judge with its two listed misses (slow TNS -3,954.5 to -2,043.1 ps). The first release's bars are
 judged on the full-size memory controller
 (runs/memctl-repeat-arrival, tool of 9844f0d): every bar is met there except the setup TNS cut, which is
