@@ -226,6 +226,59 @@ cells are ``BUFx2`` to ``BUFx4f`` of each Vt. A cell that the start already
 uses with a ``dont_use`` master is still swapped and resized, but only to
 usable masters.
 
+Clock-arrival moves
+-------------------
+
+Where the data paths have no faster cell left, a setup violation can often be
+fixed by clocking its launching register earlier or its capturing register
+later. The engine has three such moves, taken after the cone pass and before
+the hold step, on the predicted state that the data-path moves leave.
+
+.. list-table::
+   :header-rows: 1
+
+   * - move
+     - change
+     - effect at the sink
+   * - ``clock_tap``
+     - the sink's clock pin moves to the net that drives its leaf buffer, or
+       to another leaf net driven from that net
+     - earlier (one level up, a buffer delay less) or later or earlier (a
+       sibling leaf)
+   * - ``clock_delay``
+     - a buffer in front of one sink's clock pin
+     - later
+   * - ``clock_resize``
+     - a leaf clock buffer resized within its family
+     - earlier or later at every sink of that buffer
+
+The candidates come from the slow-corner setup violations left. For the
+worst path of each, the engine tries to clock the launching sink earlier
+(``clock_tap``) and the capturing sink later (``clock_tap`` to a later
+sibling, ``clock_delay``). It judges each candidate, takes the one with the
+largest gain in slow TNS summed over both modes, commits it and judges the
+rest again, until no candidate gains 1 ps.
+
+The new arrival at a moved sink is predicted from ``clock.tsv``. For a
+``clock_tap`` it is the arrival at the nearest pin of the new net, plus the
+Elmore delay of a straight wire from there to the sink on the clock layer's
+rc, plus the new net's driver delay change for its added load; the sink's
+clock transition is that pin's transition, degraded along the wire. The old
+net's driver gets faster by the load it loses. A ``clock_delay`` adds the
+buffer's delay at the sink's pin load and the wire to it. The change in late
+and early arrival in each scene is then applied as in the specification
+(section Engine acceptance rules): every path launched at the sink moves by
+it, every check captured there moves the other way, and the sink's own
+clock-to-output delay follows its new clock transition. Every other sink
+below a net whose load changed moves by that net's delay change, which is
+usually well below a picosecond.
+
+A clock pin keeps the clock's own checks, so a move that would leave any
+clock pin's transition above its limit, or a leaf buffer without a load, is
+refused. The tree above the leaf nets is never changed, so the route step
+reroutes only the two nets a ``clock_tap`` touches (or the one net and the new
+net of a ``clock_delay``), on the clock layers, with every other net held.
+
 Acceptance rules
 ----------------
 

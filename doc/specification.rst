@@ -191,6 +191,9 @@ first line is the format line.
      - 0
      - with 1, the fan-ins' slacks confirm a side way's distance in the
        arrival walk (engine guide, Propagation by arrival)
+   * - ``clock_moves``
+     - 1
+     - with 0, the engine makes no clock-arrival move
    * - ``trace``
      - 0
      - with 1, the plan log gets one line for every candidate judged, with
@@ -358,6 +361,28 @@ each pin on it from the launching clock pin to the endpoint.
      - transition at the pin, and the load a driver pin sees (``-`` for an
        input)
 
+``clock.tsv`` holds every pin on the clock network: the driver and input
+pins of each clock cell, and the clock pin of each register and macro.
+
+.. list-table::
+   :header-rows: 1
+
+   * - column
+     - contents
+   * - pin, instance, net
+     - names, as in ``pins.tsv``
+   * - role
+     - ``driver`` (a clock cell's output), ``input`` (a clock cell's input)
+       or ``sink`` (a register's or macro's clock pin)
+   * - root
+     - the clock net at the top of the pin's tree: the net that a port or the
+       last non-buffer clock cell (the clock mux, a gate) drives
+   * - arrival_late.SCENE, arrival_early.SCENE
+     - the latest and earliest arrival of the rising clock edge at the pin,
+       with derates
+   * - slew.SCENE
+     - worst transition at the pin
+
 ``options.tsv``: option and value, one row for each option of the block file,
 defaults included, and a row ``design`` with the block's design name.
 
@@ -405,7 +430,8 @@ words.
    * - kind
      - ``vt_swap``, ``resize``, ``buffer`` (load split), ``clone``, ``delay``
        (hold delay insertion), ``pin_swap`` (two like input pins of one cell
-       trade nets)
+       trade nets), ``clock_tap``, ``clock_delay`` and ``clock_resize``
+       (clock-arrival moves)
    * - purpose
      - ``setup``, ``hold``, ``slew``, ``cap``
    * - target
@@ -439,6 +465,18 @@ nets: both pins are disconnected, and each is connected to the other's net.
    disconnect_pin {net_41} {u_sched/_2001_/B}
    connect_pin {net_41} {u_sched/_2001_/A}
    connect_pin {net_40} {u_sched/_2001_/B}
+
+A ``clock_tap`` change moves the clock pin of one register or macro to
+another clock net of the same tree. A ``clock_delay`` change puts one buffer
+between a sink's clock pin and its net, with its new net, as a ``delay``
+change does on a data pin. A ``clock_resize`` change is a ``replace_cell`` of
+a leaf clock buffer.
+
+.. code-block:: tcl
+
+   # change 12 kind=clock_tap purpose=setup target={g_wdb[3]/ce_in} depends= area_um2=0
+   disconnect_pin {clknet_leaf_151} {u_sched.bank\[0\]\[13\]$_DFFE_PP_/CLK}
+   connect_pin {clknet_5_15__leaf} {u_sched.bank\[0\]\[13\]$_DFFE_PP_/CLK}
 
 ``DIR/final/changes.tcl`` holds the accepted changes of every round up to the
 round that is delivered, in order, with the changes withdrawn by any check or
@@ -520,6 +558,26 @@ prediction:
   endpoint stays at or above the smaller of zero and its slack before the
   move.
 
+Clock-arrival moves follow the same rules as any other setup move. In
+addition:
+
+* a move changes only a clock net below the clock mux and its own root, and
+  never a dont-touch cell or net, the root net, the clock mux or the nets on
+  either side of it;
+* a ``clock_tap`` takes a sink from its leaf net to the net that drives the
+  leaf buffer (one level up) or to another leaf net driven from that same
+  net (its own level), never leaves a leaf buffer without a load, and
+  reaches the new net within ``search_radius_um`` of the sink's clock pin;
+* a ``clock_delay`` goes in front of one sink only, and a ``clock_resize``
+  keeps a leaf buffer in its family and only where every pin shape of the
+  buffer stays in place;
+* the transition at every clock pin that the move changes stays within the
+  limit at that pin in every scene;
+* the prediction shifts every path launched at a moved sink by the change in
+  its late arrival (setup) and early arrival (hold), and every check captured
+  there the other way, in each scene with its own change, and it shifts every
+  sink below a net whose load changes by that net's change in delay.
+
 Violations are worked in the order electrical, setup, hold, because hold fixes
 need the setup room that the earlier moves make. A cone pass then speeds the
 whole fan-in of the setup violations left. It takes every cell that drives a
@@ -535,8 +593,8 @@ to the check's re-time. A register must show its own gain, because its
 faster variant can have the longer setup time. The fast-corner hold losses of every move, and the setup losses of a
 resize or a like-pin swap, are summed per endpoint and may not exceed what the rules above leave
 that endpoint at the start of the pass. The engine never edits a
-clock net, a clock cell, a macro, a tap, a filler or a dont-touch cell or net,
-and stops adding cells when the added area reaches ``area_budget_pct``.
+clock net or a clock cell except by a clock-arrival move, and never a macro,
+a tap, a filler or a dont-touch cell or net, and stops adding cells when the added area reaches ``area_budget_pct``.
 
 Report
 ------

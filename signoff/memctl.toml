@@ -36,6 +36,10 @@ name = "fakeram7_256x32"
 [[macro]]
 name = "fakeram7_64x21"
 
+# clock_tree is left out because the tool's clock-arrival moves change which
+# leaf net a sink hangs on. Every start cell keeps its place, the logic may
+# differ only by buffers and sizes, and equiv still proves each register's
+# clock source and edge.
 [frozen]
 start = "$start/$top.odb"
-keep = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
+keep = ["ports", "logic", "placement", "pins", "pin_order", "outline"]

@@ -15,7 +15,8 @@ namespace eco {
 
 namespace {
 
-const std::set<std::string> kKinds = {"vt_swap", "resize", "buffer", "clone", "delay", "pin_swap"};
+const std::set<std::string> kKinds = {"vt_swap", "resize", "buffer", "clone", "delay", "pin_swap",
+                                      "clock_tap", "clock_delay", "clock_resize"};
 const std::set<std::string> kPurposes = {"setup", "hold", "slew", "cap"};
 const std::set<std::string> kOrients = {"R0", "R90", "R180", "R270", "MX", "MY", "MXR90", "MYR90"};
 

@@ -34,7 +34,7 @@ const char* kUsage =
     "       elster-eco-engine check --snapshot DIR --plan DIR --timing FILE --electrical FILE --out DIR [--pass N]\n";
 
 const std::set<std::string> kOptions = {"hold_guard_ps", "area_budget_pct", "search_radius_um", "spare_tracks",
-                                        "max_paths", "dont_use", "trace", "setup_trade_ps", "trade_ratio", "side_slack_offsets"};
+                                        "max_paths", "dont_use", "trace", "setup_trade_ps", "trade_ratio", "side_slack_offsets", "clock_moves"};
 
 struct Arguments {
   std::string command;
@@ -196,6 +196,9 @@ PlanOptions planOptions(const Design& design, const std::vector<std::string>& ov
   double side = number("side_slack_offsets", 0, 0);
   if (side != 0 && side != 1) throw InputError(source["side_slack_offsets"] + ": option side_slack_offsets: must be 0 or 1");
   options.side_slack_offsets = side == 1;
+  double clock_moves = number("clock_moves", 1, 0);
+  if (clock_moves != 0 && clock_moves != 1) throw InputError(source["clock_moves"] + ": option clock_moves: must be 0 or 1");
+  options.clock_moves = clock_moves == 1;
   double trace = number("trace", 0, 0);
   if (trace != 0 && trace != 1) throw InputError(source["trace"] + ": option trace: must be 0 or 1");
   options.trace = trace == 1;

@@ -754,7 +754,9 @@ struct Planner::Impl {
       // the arrival walk keeps close, and the better of the two lower bounds counts. The slow
       // bound alone piles up every committed move's worst case and soon refuses every move
       // near a macro pin with hundreds of ps to spare.
-      if (e.hold_slack != kNone && slow && fast_twin[e.scene] >= 0) {
+      // A clock move shifts the slow corner by its own arrivals, which the fast corner does not
+      // follow, so its slow-corner hold is judged by the slow prediction alone.
+      if (e.hold_slack != kNone && slow && fast_twin[e.scene] >= 0 && c.kind.compare(0, 6, "clock_") != 0) {
         int fast = fast_twin[e.scene];
         auto twin = fast_hold.find(slackKey(e.pin, fast, false));
         double fast_after = twin != fast_hold.end() ? twin->second : pred.holdSlack(e.pin, fast);
@@ -864,8 +866,8 @@ struct Planner::Impl {
       }
     }
 
-    // placement, which a pin swap leaves as it is
-    if (c.kind == "pin_swap") {
+    // placement, which a pin swap and a clock tap leave as it is
+    if (c.kind == "pin_swap" || c.kind == "clock_tap") {
     } else if (c.kind == "vt_swap" || c.kind == "resize") {
       auto resize = sites.checkResize(c.cell, c.to->name);
       if (!resize.ok) {
@@ -963,6 +965,13 @@ struct Planner::Impl {
       lines.push_back("disconnect_pin " + tclWord(net_b) + " " + tclWord(b.name));
       lines.push_back("connect_pin " + tclWord(net_b) + " " + tclWord(a.name));
       lines.push_back("connect_pin " + tclWord(net_a) + " " + tclWord(b.name));
+      return lines;
+    }
+    if (c.kind == "clock_tap") {
+      const Design& now = pred.current();
+      const Pin& pin = now.pins[c.edit.pin_a];
+      lines.push_back("disconnect_pin " + tclWord(now.nets[pin.net].name) + " " + tclWord(d.pins[c.edit.pin_a].name));
+      lines.push_back("connect_pin " + tclWord(now.nets[c.net].name) + " " + tclWord(d.pins[c.edit.pin_a].name));
       return lines;
     }
     if (c.kind == "vt_swap" || c.kind == "resize") {
@@ -1116,8 +1125,11 @@ struct Planner::Impl {
       }
     }
 
+    // the old clock net of a tap, which the commit below changes
+    int tapped_from = c.kind == "clock_tap" ? pred.current().pins[c.edit.pin_a].net : -1;
+
     // update the site map and the predicted state
-    if (c.kind == "pin_swap") {
+    if (c.kind == "pin_swap" || c.kind == "clock_tap") {
     } else if (c.kind == "vt_swap" || c.kind == "resize") {
       sites.resize(c.cell, c.to->name);
     } else {
@@ -1142,8 +1154,12 @@ struct Planner::Impl {
 
     // record ownership for later dependencies
     if (c.cell >= 0 && c.kind != "clone") {
-      if (c.kind != "pin_swap") master[c.cell] = c.to;
+      if (c.kind != "pin_swap" && c.kind != "clock_tap") master[c.cell] = c.to;
       cell_owner[c.cell] = change.id;
+    }
+    if (tapped_from >= 0 && tapped_from < static_cast<int>(net_owner.size())) {
+      net_owner[tapped_from] = change.id;
+      pin_moved[c.edit.pin_a] = 1;
     }
     if (c.kind == "pin_swap") {
       pin_moved[c.edit.pin_a] = 1;
@@ -1798,6 +1814,165 @@ struct Planner::Impl {
     return gain == kNone ? 0 : gain;
   }
 
+  // ---------------------------------------------------------------- clock arrival
+
+  bool isBuffer(int cell) const {
+    const Master* m = cell >= 0 ? master[cell] : nullptr;
+    return m && m->is_buffer;
+  }
+
+  // A clock net that a clock-arrival move may change: not a root, so below the clock mux, not
+  // dont-touch, driven by a buffer, and loading only buffers and sinks, so not beside the mux
+  bool editableClockNet(int net) const {
+    const Design& now = pred.current();
+    if (net < 0 || net >= static_cast<int>(d.nets.size())) return false;
+    const Net& n = now.nets[net];
+    if (!n.clock || n.dont_touch || n.special || n.driver < 0) return false;
+    int driver_cell = now.pins[n.driver].cell;
+    if (driver_cell < 0 || d.cells[driver_cell].dont_touch || !isBuffer(driver_cell)) return false;
+    auto entry = now.clock_of_pin.find(n.driver);
+    if (entry == now.clock_of_pin.end() || now.clock[entry->second].root == net) return false;
+    for (int load : n.loads) {
+      auto found = now.clock_of_pin.find(load);
+      if (now.pins[load].cell < 0 || found == now.clock_of_pin.end()) return false;
+      // a buffer or an inverter (such as a dummy load) below is fine, the mux or a gate is not
+      const Master* m = master[now.pins[load].cell];
+      if (now.clock[found->second].role == ClockPin::Input && !(m && (m->is_buffer || m->is_inverter))) return false;
+    }
+    return true;
+  }
+
+  // Distance from a pin to the nearest timed pin of a net
+  double clockReach(int pin, int net) const {
+    const Design& now = pred.current();
+    double best = kNone;
+    std::vector<int> pins = now.nets[net].loads;
+    pins.push_back(now.nets[net].driver);
+    for (int other : pins) {
+      if (other < 0 || !now.clock_of_pin.count(other)) continue;
+      double length = std::fabs(now.pins[pin].x - now.pins[other].x) + std::fabs(now.pins[pin].y - now.pins[other].y);
+      best = std::min(best, length);
+    }
+    return best;
+  }
+
+  // Nets a sink's clock pin may move to: the net that feeds its leaf buffer, and the other leaf
+  // nets driven from that net, each only where the arrival there moves the sink the way wanted
+  std::vector<int> clockTaps(int clock_pin, bool earlier) const {
+    const Design& now = pred.current();
+    std::vector<int> taps;
+    int leaf = now.pins[clock_pin].net;
+    if (leaf < 0 || !editableClockNet(leaf) || now.nets[leaf].loads.size() < 2) return taps;
+    int leaf_cell = now.pins[now.nets[leaf].driver].cell;
+    int parent = -1;
+    for (int pin : now.cells[leaf_cell].pins)
+      if (now.pins[pin].direction == "input" && now.pins[pin].net >= 0) parent = now.pins[pin].net;
+    if (parent < 0) return taps;
+    auto own = now.clock_of_pin.find(clock_pin);
+    if (own == now.clock_of_pin.end()) return taps;
+    int first_slow = slow_scenes.empty() ? 0 : slow_scenes.front();
+    double arrival = now.clock[own->second].late[first_slow];
+    std::vector<int> nets{parent};
+    for (int load : now.nets[parent].loads) {
+      int cell = now.pins[load].cell;
+      if (cell < 0 || cell == leaf_cell || !isBuffer(cell)) continue;
+      for (int pin : now.cells[cell].pins)
+        if (isOutput(pin) && now.pins[pin].net >= 0) nets.push_back(now.pins[pin].net);
+    }
+    for (int net : nets) {
+      if (!editableClockNet(net)) continue;
+      double reach = clockReach(clock_pin, net);
+      if (reach == kNone || reach > opt.search_radius_um) continue;
+      auto driver = now.clock_of_pin.find(now.nets[net].driver);
+      double there = now.clock[driver->second].late[first_slow];
+      if (arrival == kNone || there == kNone) continue;
+      if (earlier ? there < arrival : (net != parent && there > arrival)) taps.push_back(net);
+    }
+    return taps;
+  }
+
+  bool isOutput(int pin) const { return d.pins[pin].direction == "output"; }
+
+  // Moves of launching sinks to an earlier clock and of capturing sinks to a later one, for the
+  // slow-corner setup violations left, best gain first, each judged again on the state the
+  // last one leaves
+  void clockPass() {
+    if (!opt.clock_moves) return;
+    if (!d.clock_table) {
+      log << "clock arrival: the snapshot has no clock.tsv, so no clock-arrival move is made\n";
+      return;
+    }
+    const Design& now = pred.current();
+
+    // sinks that launch or capture a violating slow-corner path, with its endpoint
+    std::map<std::pair<int, bool>, int> sinks;  // clock pin and earlier, to the target endpoint
+    for (const Path& path : d.paths) {
+      if (!path.setup || d.scenes[path.scene].corner != Slow || path.points.empty()) continue;
+      double slack = pred.setupSlack(path.endpoint, path.scene);
+      if (slack == kNone || slack >= -kEps) continue;
+      int first = path.points.front().pin;
+      if (first >= 0 && now.clock_of_pin.count(first) && now.clock[now.clock_of_pin.at(first)].role == ClockPin::Sink)
+        sinks.emplace(std::make_pair(first, true), path.endpoint);
+      int cell = d.pins[path.endpoint].cell;
+      if (cell < 0) continue;
+      for (int pin : d.cells[cell].pins)
+        if (now.clock_of_pin.count(pin) && now.clock[now.clock_of_pin.at(pin)].role == ClockPin::Sink)
+          sinks.emplace(std::make_pair(pin, false), path.endpoint);
+    }
+
+    // judge every tap once
+    std::vector<Candidate> queue;
+    Blockers blockers;
+    for (const auto& [key, endpoint] : sinks) {
+      auto [clock_pin, earlier] = key;
+      int cell = d.pins[clock_pin].cell;
+      if (d.cells[cell].dont_touch) continue;
+      for (int net : clockTaps(clock_pin, earlier)) {
+        Candidate c;
+        c.kind = "clock_tap";
+        c.purpose = "setup";
+        c.target = endpoint;
+        c.cell = cell;
+        c.net = net;
+        c.edit.kind = Edit::ClockTap;
+        c.edit.cell = cell;
+        c.edit.pin_a = clock_pin;
+        c.edit.net = net;
+        c.least_gain = 1.0;
+        if (judge(c, blockers)) queue.push_back(c);
+      }
+    }
+
+    // Best gain first. A gain judged before the last accept is stale, so the best is judged
+    // again and taken only while it still beats the next one's older figure.
+    std::set<int> moved_sinks;
+    int taken = 0;
+    auto by_gain = [](const Candidate& a, const Candidate& b) { return a.tns_gain > b.tns_gain; };
+    size_t judged_at = list.changes.size();
+    std::vector<size_t> stamp(queue.size(), judged_at);
+    std::vector<size_t> order(queue.size());
+    for (size_t k = 0; k < order.size(); ++k) order[k] = k;
+    while (!order.empty()) {
+      std::sort(order.begin(), order.end(), [&](size_t a, size_t b) { return by_gain(queue[a], queue[b]); });
+      size_t best = order.front();
+      order.erase(order.begin());
+      Candidate& c = queue[best];
+      if (moved_sinks.count(c.cell)) continue;
+      if (stamp[best] != list.changes.size()) {
+        if (!judge(c, blockers)) continue;
+        stamp[best] = list.changes.size();
+        if (!order.empty() && c.tns_gain < queue[order.front()].tns_gain - kEps) {
+          order.push_back(best);
+          continue;
+        }
+      }
+      accept(c);
+      moved_sinks.insert(c.cell);
+      ++taken;
+    }
+    log << "clock arrival: " << taken << " clock taps of " << queue.size() << " with a gain when first judged\n";
+  }
+
   void hold() {
     std::vector<std::pair<double, int>> targets;
     for (size_t p = 0; p < d.pins.size(); ++p) {
@@ -2284,6 +2459,7 @@ PlanResult Planner::run() {
   // The cone pass comes last, because it leaves a predicted state too pessimistic to judge
   // other moves on. It keeps the hold fixes within their allowance.
   step("setup", [&] { plan.setup(); });
+  step("clock arrival", [&] { plan.clockPass(); });
   step("hold", [&] { plan.hold(); });
   step("setup cone", [&] { plan.setupCone(); });
 

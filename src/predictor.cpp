@@ -153,6 +153,8 @@ struct EditModel {
   // per scene and new pin name: slack through it is the worst over the moved loads
   std::vector<std::map<std::string, Electrical>> new_electrical;
   std::vector<std::array<double, CornerCount>> new_net_cap, new_net_res;
+  // ClockTap: the moved sink's late and early arrival and transition per scene
+  std::vector<std::array<double, 3>> clock_after;
 
   void invalid(const std::string& why) {
     if (valid) note = why;
@@ -328,6 +330,8 @@ struct Predictor::State {
   void modelInsertion(EditModel& model, const Edit& edit) const;
   void modelClone(EditModel& model, const Edit& edit) const;
   void modelPinSwap(EditModel& model, const Edit& edit) const;
+  void modelClockTap(EditModel& model, const Edit& edit) const;
+  void clockShift(EditModel& model, int scene, int net, double shift_lo, double shift_hi, int skip_cell) const;
   EditModel model(const Edit& edit) const;
 
   // arrivals per scene and edge, for the check each scene is judged for
@@ -809,6 +813,11 @@ void Predictor::State::wireChange(EditModel& model, int scene, int net, double d
 // and capture are shifted apart, so paths between two of those registers lose the common-path
 // credit and are judged a little pessimistically.
 void Predictor::State::clockShift(EditModel& model, int scene, int net, double shift_lo, double shift_hi) const {
+  clockShift(model, scene, net, shift_lo, shift_hi, -1);
+}
+
+void Predictor::State::clockShift(EditModel& model, int scene, int net, double shift_lo, double shift_hi,
+                                  int skip_cell) const {
   const Scene& sc = current.scenes[scene];
   ScenePerturbation& perturbation = model.scenes[scene];
   std::vector<int> stack{net};
@@ -825,7 +834,7 @@ void Predictor::State::clockShift(EditModel& model, int scene, int net, double s
           int next = current.pins[link.pin].net;
           if (next >= 0 && seen_nets.insert(next).second) stack.push_back(next);
         }
-      } else {
+      } else if (cell != skip_cell) {
         registers.insert(cell);
       }
     }
@@ -998,6 +1007,120 @@ void Predictor::State::modelPinSwap(EditModel& model, const Edit& edit) const {
     // the cell with its arcs remapped, and the stage after it
     outputChange(model, scene, edit.cell, *master, *master, input_shift, &remap);
     if (!model.valid) return;
+  }
+}
+
+// A sink's clock pin moves to another net of its tree. Every path launched there moves by the
+// change in its late or early arrival and every check captured there the other way, the new
+// net's driver slows by the added load and the old one speeds up, and the sink's clock-to-output
+// delay follows its new clock transition. The common-path credit that the sink shared with the
+// other sinks of its old leaf is lost, which is charged to its hold and to its captured setup.
+void Predictor::State::modelClockTap(EditModel& model, const Edit& edit) const {
+  int pin_count = static_cast<int>(current.pins.size());
+  if (edit.cell < 0 || edit.cell >= static_cast<int>(current.cells.size()) || edit.pin_a < 0 ||
+      edit.pin_a >= pin_count || edit.net < 0 || edit.net >= static_cast<int>(current.nets.size())) {
+    model.invalid("no such sink, clock pin or net");
+    return;
+  }
+  const Pin& sink = current.pins[edit.pin_a];
+  if (sink.cell != edit.cell || sink.net < 0 || sink.net == edit.net) {
+    model.invalid(sink.name + " is not a clock pin of the sink on another net");
+    return;
+  }
+  auto entry = current.clock_of_pin.find(edit.pin_a);
+  if (entry == current.clock_of_pin.end()) {
+    model.invalid("no clock arrival for " + sink.name);
+    return;
+  }
+  const ClockPin& from = current.clock[entry->second];
+  const Net& old_net = current.nets[sink.net];
+  const Net& new_net = current.nets[edit.net];
+  if (old_net.driver < 0 || new_net.driver < 0 || current.pins[old_net.driver].cell < 0 ||
+      current.pins[new_net.driver].cell < 0) {
+    model.invalid("a clock net of " + sink.name + " has no driving cell");
+    return;
+  }
+  const Master* old_master = masters[current.pins[old_net.driver].cell];
+  const Master* new_master = masters[current.pins[new_net.driver].cell];
+  if (!old_master || !new_master) {
+    model.invalid("a clock driver of " + sink.name + " is not in the Liberty files");
+    return;
+  }
+
+  // the nearest timed pin of the new net
+  int tap_pin = -1;
+  double distance = kInf;
+  std::vector<int> candidates = new_net.loads;
+  candidates.push_back(new_net.driver);
+  for (int pin : candidates) {
+    auto found = current.clock_of_pin.find(pin);
+    if (found == current.clock_of_pin.end() || !known(current.clock[found->second].late[0])) continue;
+    double length = manhattan(sink.x, sink.y, current.pins[pin].x, current.pins[pin].y);
+    if (length < distance) {
+      distance = length;
+      tap_pin = pin;
+    }
+  }
+  if (tap_pin < 0) {
+    model.invalid("no pin of " + new_net.name + " has a clock arrival");
+    return;
+  }
+  const ClockPin& tap = current.clock[current.clock_of_pin.at(tap_pin)];
+  int old_driver = old_net.driver, new_driver = new_net.driver;
+
+  model.clock_after.assign(current.scenes.size(), {kNone, kNone, kNone});
+  for (size_t s = 0; s < current.scenes.size(); ++s) {
+    int scene = static_cast<int>(s);
+    const Scene& sc = current.scenes[s];
+    Corner corner = sc.corner;
+    const WireRc& rc = wire[corner];
+    if (!known(from.late[s]) || !known(from.early[s]) || !known(tap.late[s]) || !known(tap.early[s])) {
+      model.invalid("no clock arrival for " + sink.name + " or " + current.pins[tap_pin].name + " in " + sc.name);
+      return;
+    }
+    double pin_late = pinCap(edit.pin_a, corner), pin_early = pinCap(edit.pin_a, corner, true);
+
+    // the new net's driver takes the pin and the wire to it, the old one loses the pin
+    Shift new_slew, old_slew;
+    std::pair<double, double> new_delay, old_delay;
+    driverChange(model, scene, new_driver, *new_master, *new_master,
+                 loadAt(new_driver, scene, true) + pin_early + rc.c_min * distance,
+                 loadAt(new_driver, scene) + pin_late + rc.c_max * distance, {}, new_slew, new_delay);
+    driverChange(model, scene, old_driver, *old_master, *old_master, loadAt(old_driver, scene, true) - pin_early,
+                 loadAt(old_driver, scene) - pin_late, {}, old_slew, old_delay);
+    if (!model.valid) return;
+    clockShift(model, scene, edit.net, new_delay.first, new_delay.second);
+    clockShift(model, scene, sink.net, old_delay.first, old_delay.second, edit.cell);
+
+    // the sink's new arrival and transition
+    double wire_late = rc.r_max * distance * (rc.c_max * distance / 2 + pin_late) * sc.net_late;
+    double wire_early = rc.r_min * distance * (rc.c_min * distance / 2 + pin_early) * sc.net_early;
+    double late = tap.late[s] + wire_late + std::max(0.0, new_delay.second) * sc.cell_late;
+    double early = tap.early[s] + wire_early + std::min(0.0, new_delay.first) * sc.cell_early;
+    double tap_slew = known(tap.slew[s]) ? tap.slew[s] : slewAt(tap_pin, scene);
+    double slew = std::sqrt(std::pow(tap_slew + std::max(0.0, new_slew.largest()), 2) +
+                            std::pow(kLn9 * rc.r_max * distance * (rc.c_max * distance / 2 + pin_late), 2));
+    double late_shift = late - from.late[s], early_shift = early - from.early[s];
+    double credit = std::max(0.0, (from.late[s] - from.early[s]) - (late - early));
+
+    Loss launch, capture;
+    for (int e = 0; e < 2; ++e) {
+      launch.setup[e] = late_shift;
+      launch.hold[e] = -early_shift + credit;
+      capture.setup[e] = -early_shift + credit;
+      capture.hold[e] = late_shift + credit;
+    }
+    ScenePerturbation& perturbation = model.scenes[s];
+    for (int pin : current.cells[edit.cell].pins) {
+      if (isOutput(pin)) perturbation.addLocal(pin, launch);
+      else if (current.pins[pin].endpoint) perturbation.addLocal(pin, capture);
+    }
+
+    // clock to output at the new transition, and the transition against the pin's limit
+    Shift clock_shift;
+    for (int e = 0; e < 2; ++e) clock_shift.lo[e] = clock_shift.hi[e] = slew - slewAt(edit.pin_a, scene);
+    loadSlewChange(model, scene, edit.pin_a, clock_shift, nullptr);
+    model.clock_after[s] = {late, early, slew};
   }
 }
 
@@ -1502,6 +1625,9 @@ EditModel Predictor::State::model(const Edit& edit) const {
       break;
     case Edit::PinSwap:
       modelPinSwap(model, edit);
+      break;
+    case Edit::ClockTap:
+      modelClockTap(model, edit);
       break;
   }
   return model;
@@ -2585,6 +2711,26 @@ void Predictor::State::applyStructure(const Edit& edit, const EditModel& model) 
     return;
   }
 
+  // the sink's clock pin changes nets and takes its predicted arrival
+  if (edit.kind == Edit::ClockTap) {
+    Pin& pin = current.pins[edit.pin_a];
+    Net& old_net = current.nets[pin.net];
+    Net& new_net = current.nets[edit.net];
+    old_net.loads.erase(std::remove(old_net.loads.begin(), old_net.loads.end(), edit.pin_a), old_net.loads.end());
+    if (old_net.driver >= 0) disconnect(old_net.driver, edit.pin_a);
+    new_net.loads.push_back(edit.pin_a);
+    if (new_net.driver >= 0) connect(new_net.driver, edit.pin_a, kSame);
+    pin.net = edit.net;
+    ClockPin& entry = current.clock[current.clock_of_pin.at(edit.pin_a)];
+    for (size_t s = 0; s < scene_count && s < model.clock_after.size(); ++s) {
+      entry.late[s] = model.clock_after[s][0];
+      entry.early[s] = model.clock_after[s][1];
+      entry.slew[s] = model.clock_after[s][2];
+      pin.slew[s] = model.clock_after[s][2];
+    }
+    return;
+  }
+
   // the two pins trade ports, names and places, and keep their nets and timing
   if (edit.kind == Edit::PinSwap) {
     Pin& a = current.pins[edit.pin_a];
@@ -2817,6 +2963,13 @@ double Predictor::wnsSetup(int scene) const { return state_->wns_setup[scene]; }
 double Predictor::tnsHold(int scene) const { return state_->tns_hold[scene]; }
 double Predictor::wnsHold(int scene) const { return state_->wns_hold[scene]; }
 const Design& Predictor::current() const { return state_->current; }
+
+std::pair<double, double> Predictor::clockArrival(int pin, int scene) const {
+  const Design& design = state_->current;
+  auto found = design.clock_of_pin.find(pin);
+  if (found == design.clock_of_pin.end()) return {kNone, kNone};
+  return {design.clock[found->second].late[scene], design.clock[found->second].early[scene]};
+}
 
 std::vector<int> Predictor::endpointsThrough(int pin) const {
   const State& state = *state_;

@@ -7,6 +7,7 @@
 #include <charconv>
 #include <cmath>
 #include <cstdlib>
+#include <filesystem>
 #include <fstream>
 #include <set>
 #include <sstream>
@@ -645,6 +646,41 @@ void readGCells(Design& design) {
   }
 }
 
+// The clock network, where the snapshot has one. Older snapshots have no clock.tsv and get no
+// clock-arrival move.
+void readClock(Design& design) {
+  std::string path = design.folder + "/clock.tsv";
+  if (!std::filesystem::exists(path)) return;
+  TsvReader file = openSnapshotFile(design, "clock");
+  int pin = file.column("pin"), net = file.column("net"), role = file.column("role"), root = file.column("root");
+  std::vector<std::array<int, 3>> columns;
+  for (const Scene& scene : design.scenes)
+    columns.push_back({file.column("arrival_late." + scene.name), file.column("arrival_early." + scene.name),
+                       file.column("slew." + scene.name)});
+  while (file.next()) {
+    ClockPin entry;
+    auto found = design.pin_index.find(file.text(pin));
+    if (found == design.pin_index.end()) file.fail("pin '" + file.text(pin) + "' is not in pins.tsv");
+    entry.pin = found->second;
+    if (design.pins[entry.pin].net < 0 || design.nets[design.pins[entry.pin].net].name != file.text(net))
+      file.fail("pin '" + file.text(pin) + "' is not on net '" + file.text(net) + "' in pins.tsv");
+    std::string kind = file.oneOf(role, {"driver", "input", "sink"});
+    entry.role = kind == "driver" ? ClockPin::Driver : kind == "input" ? ClockPin::Input : ClockPin::Sink;
+    auto root_net = design.net_index.find(file.text(root));
+    if (root_net == design.net_index.end()) file.fail("root net '" + file.text(root) + "' is not in nets.tsv");
+    entry.root = root_net->second;
+    for (const auto& column : columns) {
+      entry.late.push_back(file.optional(column[0]));
+      entry.early.push_back(file.optional(column[1]));
+      entry.slew.push_back(file.optional(column[2]));
+    }
+    if (design.clock_of_pin.count(entry.pin)) file.fail("pin '" + file.text(pin) + "' is listed twice");
+    design.clock_of_pin[entry.pin] = static_cast<int>(design.clock.size());
+    design.clock.push_back(std::move(entry));
+  }
+  design.clock_table = true;
+}
+
 }  // namespace
 
 int Design::scene(const std::string& name) const {
@@ -693,6 +729,7 @@ Design readSnapshot(const std::string& folder) {
   readPaths(design);
   readSites(design);
   readGCells(design);
+  readClock(design);
   return design;
 }
 

@@ -172,7 +172,7 @@ proc eco::master_pin_shapes {master} {
 }
 
 # Undo script and touched objects of one command, taken before it runs
-proc eco::prepare_command {command} {
+proc eco::prepare_command {command {kind ""}} {
     set block [ord::get_db_block]
     set db [ord::get_db]
     set name [lindex $command 1]
@@ -266,7 +266,7 @@ proc eco::prepare_command {command} {
             if {[$net isDoNotTouch]} {
                 error "dont_touch: [lindex $command 0] on the dont-touch net $name"
             }
-            if {[$net getSigType] eq "CLOCK"} {
+            if {[$net getSigType] eq "CLOCK" && $kind ni {clock_tap clock_delay}} {
                 error "clock_network: [lindex $command 0] on the clock net $name"
             }
             set iterm [eco::find_iterm [lindex $command 2]]
@@ -583,7 +583,11 @@ proc eco::apply_one {change} {
     set cells {}
     set nets {}
     foreach command [dict get $change commands] {
-        if {[catch {eco::prepare_command $command} prepared]} {
+        set kind ""
+        if {[dict exists $change attributes kind]} {
+            set kind [dict get $change attributes kind]
+        }
+        if {[catch {eco::prepare_command $command $kind} prepared]} {
             eco::run_undo $undo
             error $prepared
         }

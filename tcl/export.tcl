@@ -99,6 +99,9 @@ proc eco::export_snapshot {block dir} {
     eco::step "write nets.tsv" {
         eco::write_nets $block $dir
     }
+    eco::step "write clock.tsv" {
+        eco::write_clock $block $dir
+    }
     eco::step "write paths.tsv" {
         eco::write_paths $block $dir
     }
@@ -480,6 +483,143 @@ proc eco::write_pins {block dir} {
     }
     close $channel
     return $clock_instances
+}
+
+# Clock network
+
+# Latest and earliest arrival of the rising clock edge at a pin, per scene,
+# in seconds, as {SCENE,late value SCENE,early value}
+proc eco::clock_arrivals {pin} {
+    variable infinity
+    set arrivals {}
+    foreach vertex [$pin vertices] {
+        foreach {min_max key} {max late min early} {
+            set iterator [$vertex path_iterator rise $min_max]
+            while {[$iterator has_next]} {
+                set path [$iterator next]
+                set arrival [$path arrival]
+                if {abs($arrival) > $infinity * 1e-12} {
+                    continue
+                }
+                set scene [lindex [$path tag] 1]
+                if {![dict exists $arrivals $scene,$key]
+                        || ($key eq "late" && $arrival > [dict get $arrivals $scene,$key])
+                        || ($key eq "early" && $arrival < [dict get $arrivals $scene,$key])} {
+                    dict set arrivals $scene,$key $arrival
+                }
+            }
+            $iterator finish
+        }
+    }
+    return $arrivals
+}
+
+proc eco::iterm_name {iterm} {
+    return [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+}
+
+proc eco::clock_buffer {inst} {
+    return [regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]
+}
+
+# Every pin on the clock network with its role, its tree's root net, and
+# its arrivals and transition in each scene. A root is the net that a port
+# or a clock cell other than a buffer or inverter (the mux, a gate) drives.
+proc eco::write_clock {block dir} {
+    set scenes [eco::scene_names $block]
+    set columns {pin instance net role root}
+    foreach scene $scenes {
+        lappend columns arrival_late.$scene arrival_early.$scene slew.$scene
+    }
+    set channel [eco::table $dir clock $columns]
+    set db_block [ord::get_db_block]
+
+    # clock nets: the database's clock nets and every net the timer clocks
+    set nets {}
+    foreach net [$db_block getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set clocked [expr {[$net getSigType] eq "CLOCK"}]
+        if {!$clocked} {
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set pin [sta::find_pin [eco::unescape [eco::iterm_name $iterm]]]
+                    set clocked [expr {$pin ne "NULL" && [sta::is_clock $pin]}]
+                    break
+                }
+            }
+        }
+        if {$clocked} {
+            lappend nets $net
+        }
+    }
+
+    # root of each net, walking up through buffers and inverters
+    set root_of {}
+    foreach net $nets {
+        set walk $net
+        for {set depth 0} {$depth < 64} {incr depth} {
+            set driver ""
+            foreach iterm [$walk getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver $iterm
+                }
+            }
+            if {$driver eq "" || ![eco::clock_buffer [$driver getInst]]} {
+                break
+            }
+            set above ""
+            foreach iterm [[$driver getInst] getITerms] {
+                if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                    set above [$iterm getNet]
+                }
+            }
+            if {$above eq ""} {
+                break
+            }
+            set walk $above
+        }
+        dict set root_of [$net getName] [$walk getName]
+    }
+
+    # the pins, drivers first
+    foreach net $nets {
+        set net_name [$net getName]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isOutputSignal]} {
+                set role driver
+            } elseif {[[$inst getMaster] isSequential] || [[$inst getMaster] getType] eq "BLOCK"} {
+                set role sink
+            } else {
+                set role input
+            }
+            set name [eco::iterm_name $iterm]
+            set pin [sta::find_pin [eco::unescape $name]]
+            set row [list $name [$inst getName] $net_name $role [dict get $root_of $net_name]]
+            set arrivals {}
+            if {$pin ne "NULL"} {
+                set arrivals [eco::clock_arrivals $pin]
+            }
+            foreach scene $scenes {
+                foreach key {late early} {
+                    if {[dict exists $arrivals $scene,$key]} {
+                        lappend row [eco::ps [dict get $arrivals $scene,$key]]
+                    } else {
+                        lappend row -
+                    }
+                }
+                if {$pin ne "NULL"} {
+                    lappend row [eco::ps [eco::vertex_slew $pin $scene]]
+                } else {
+                    lappend row -
+                }
+            }
+            puts $channel [join $row "\t"]
+        }
+    }
+    close $channel
 }
 
 # Cells

@@ -494,7 +494,7 @@ proc eco::held_route_session {settings_file} {
     set bottom [dict get $settings bottom]
     set top [dict get $settings top]
     set start [clock milliseconds]
-    set_routing_layers -signal $bottom-$top
+    set_routing_layers -signal $bottom-$top -clock [dict get $settings clock_bottom]-$top
     if {[catch {global_route -allow_congestion} message]} {
         dict set result status failed
         dict set result error "global route: $message"
@@ -668,6 +668,46 @@ proc eco::routing_layers {entries} {
     return [list [[$tech findRoutingLayer $low] getName] [[$tech findRoutingLayer $high] getName]]
 }
 
+# Lowest layer that carries a tenth of the clock nets' wire length, the clock
+# layers' bottom, so that a changed clock net is routed as the tree was
+proc eco::clock_bottom_layer {entries signal_bottom} {
+    set block [ord::get_db_block]
+    set tech [ord::get_db_tech]
+    set lengths {}
+    set total 0
+    dict for {name entry} $entries {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        foreach {-> layer x1 y1 x2 y2} [regexp -all -inline \
+                {(?:ROUTED|NEW) (\S+) \( (\S+) (\S+) (?:\S+ )?\) \( (\S+) (\S+)} $entry] {
+            if {![string is integer -strict $x1] || ![string is integer -strict $y1]} {
+                continue
+            }
+            set x2 [expr {$x2 eq "*" ? $x1 : $x2}]
+            set y2 [expr {$y2 eq "*" ? $y1 : $y2}]
+            if {![string is integer -strict $x2] || ![string is integer -strict $y2]} {
+                continue
+            }
+            set length [expr {abs($x2 - $x1) + abs($y2 - $y1)}]
+            dict incr lengths $layer $length
+            incr total $length
+        }
+    }
+    set best ""
+    dict for {layer length} $lengths {
+        set level [[$tech findLayer $layer] getRoutingLevel]
+        if {$level > 0 && $length >= 0.1 * $total && ($best eq "" || $level < $best)} {
+            set best $level
+        }
+    }
+    if {$best eq ""} {
+        return $signal_bottom
+    }
+    return [[$tech findRoutingLayer $best] getName]
+}
+
 proc eco::physical_masters {} {
     set masters {}
     foreach lib [[ord::get_db] getLibs] {
@@ -753,13 +793,14 @@ proc eco::change_instances {record} {
 }
 
 # Run one held route in a scratch session
-proc eco::run_held_route {block dir nets bottom top} {
+proc eco::run_held_route {block dir nets bottom top {clock_bottom ""}} {
     variable tcl_dir
     variable route_threads
     variable route_end_iteration
     file mkdir $dir
     set settings [dict create lef [dict get $block lef] def [file join $dir patched.def] \
-        nets $nets bottom $bottom top $top dir $dir end_iteration $route_end_iteration]
+        nets $nets bottom $bottom top $top dir $dir end_iteration $route_end_iteration \
+        clock_bottom [expr {$clock_bottom eq "" ? $bottom : $clock_bottom}]]
     eco::write_text [file join $dir settings.tcl] $settings
     set script [file join $dir scratch.tcl]
     eco::write_text $script [join [list \
@@ -791,8 +832,9 @@ proc eco::route_edited {block dir changes} {
     set input_def [dict get $block def]
     set input_entries [eco::def_entries [eco::def_section [eco::read_text $input_def] NETS]]
     lassign [eco::routing_layers $input_entries] bottom top
+    set clock_bottom [eco::clock_bottom_layer $input_entries $bottom]
     set times [dict create read_input [eco::seconds_since $start]]
-    puts "elster-eco: route: signal layers $bottom to $top"
+    puts "elster-eco: route: signal layers $bottom to $top, clock layers $clock_bottom to $top"
 
     set withdrawn {}
     set released {}
@@ -847,7 +889,7 @@ proc eco::route_edited {block dir changes} {
 
         set start [clock milliseconds]
         puts "elster-eco: route: attempt $attempt, [llength $edited] edited and [llength $released] released nets"
-        set result [eco::run_held_route $block $attempt_dir $nets $bottom $top]
+        set result [eco::run_held_route $block $attempt_dir $nets $bottom $top $clock_bottom]
         dict set times route$attempt [eco::seconds_since $start]
         dict for {name value} [dict get $result times] {
             dict set times route$attempt.$name $value

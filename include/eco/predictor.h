@@ -13,11 +13,12 @@ namespace eco {
 // One candidate edit, before it is accepted. Cell, net and pin indexes refer to
 // Predictor::current(), which keeps the snapshot's indexes and appends committed objects.
 struct Edit {
-  enum Kind { VtSwap, Resize, Buffer, Clone, Delay, PinSwap } kind = VtSwap;
-  int cell = -1;                 // VtSwap, Resize, Clone, PinSwap: the cell changed or cloned
-  int pin_a = -1, pin_b = -1;    // PinSwap: two like input pins of the cell, which trade nets
+  enum Kind { VtSwap, Resize, Buffer, Clone, Delay, PinSwap, ClockTap } kind = VtSwap;
+  int cell = -1;                 // VtSwap, Resize, Clone, PinSwap: the cell changed or cloned; ClockTap: the sink
+  int pin_a = -1, pin_b = -1;    // PinSwap: two like input pins of the cell, which trade nets; ClockTap: pin_a is
+                                 // the sink's clock pin
   std::string new_master;        // VtSwap, Resize: the new master; Buffer, Clone, Delay: the inserted master
-  int net = -1;                  // Buffer, Clone, Delay: the net that is split
+  int net = -1;                  // Buffer, Clone, Delay: the net that is split; ClockTap: the new clock net
   std::vector<int> moved_loads;  // Buffer, Clone, Delay: load pins moved to the new driver
   std::vector<std::string> chain;  // Delay: masters of a chain of cells, first nearest the driver
   double x = 0, y = 0;           // Buffer, Clone, Delay: origin of the new cell(s)
@@ -77,6 +78,9 @@ class Predictor {
   double wnsSetup(int scene) const;
   double tnsHold(int scene) const;
   double wnsHold(int scene) const;
+
+  // Clock arrival at a sink's clock pin as the prediction keeps it (late, early), kNone where unknown
+  std::pair<double, double> clockArrival(int pin, int scene) const;
 
   // Endpoints whose worst path runs through a pin, from the snapshot's paths and connectivity
   std::vector<int> endpointsThrough(int pin) const;

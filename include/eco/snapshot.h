@@ -75,6 +75,15 @@ struct Path {
   std::vector<PathPoint> points;
 };
 
+// One pin of the clock network from clock.tsv
+struct ClockPin {
+  int pin = -1;
+  enum Role { Driver, Input, Sink } role = Sink;
+  int root = -1;  // net at the top of the pin's tree
+  // per scene, in scenes order; kNone where the clock does not reach the pin
+  std::vector<double> late, early, slew;
+};
+
 struct Layer {
   std::string name;
   char direction = 'H';
@@ -109,6 +118,9 @@ struct Design {
   std::vector<GCell> gcells;
   bool edge_slacks = false;  // pins.tsv gives the slack per edge
   bool arrivals = false;     // pins.tsv gives the arrival per edge
+  bool clock_table = false;  // the snapshot has clock.tsv
+  std::vector<ClockPin> clock;
+  std::unordered_map<int, int> clock_of_pin;  // pin index to its clock entry
 
   std::unordered_map<std::string, int> cell_index, pin_index, net_index;
 

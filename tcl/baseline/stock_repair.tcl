@@ -82,11 +82,23 @@ foreach net [$db_block getNets] {
     }
 }
 timed global_route {global_route}
+
+# Start the estimator on the global routes and read the extracted parasitics
+# over it. The resizer then times each net it changes on that net's
+# incremental global route. Without an estimator it timed such a net with no
+# wire at all (EST-0027), so a removed or moved buffer looked free, and the
+# repair doubled slow TNS on the full-size start.
+timed estimate_global_routes {
+    est::set_parasitics_src global_routing
+    estimate_parasitics -global_routing
+    set eco::scene_parasitics 1
+    dict for {corner file} $eco::current_spef {
+        eco::read_spef_file $corner $file
+    }
+}
 timed start_incremental {global_route -start_incremental}
 
-# Repair on the extracted parasitics of every scene. A net that the resizer
-# changes is timed without wire parasitics (EST-0027), as the stock recipe
-# leaves it. The resizer stops with
+# Repair on the extracted parasitics of every scene. The resizer stops with
 # RSZ-3009 where a hold buffer would go before dont-touch loads only, and
 # has stopped with RSZ-0074 where it could not build a net's tree. Each such
 # net is made dont-touch for the repair and the step is run again. Buffer

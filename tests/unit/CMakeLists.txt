@@ -45,6 +45,9 @@ unit_tests(repeaters.tcl unit 900
   repeat_single repeat_shared repeat_short repeat_no_room)
 unit_tests(arrival_bound.tcl unit 900 repeat_arrival_bound)
 unit_tests(cone_enabling.tcl unit 900 cone_enabling_loss)
+unit_tests(clock_moves.tcl unit 900
+  clock_file clock_tap_launch clock_moves_off clock_tap_hold clock_tap_mux clock_tap_dont_touch
+  clock_tap_last_load clock_delay_slew clock_resize_floor bad_clock_plans)
 
 # Tcl layer tests on a routed block named by ECO_TEST_BLOCK
 unit_tests(block.tcl block 2400

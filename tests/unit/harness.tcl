@@ -21,7 +21,8 @@ set engine [env_or ECO_ENGINE [file join $root_dir build engine elster-eco-engin
 set scene_names {func.slow func.fast mode2.slow mode2.fast}
 set edge_quantities {setup_slack_rise setup_slack_fall hold_slack_rise hold_slack_fall arrival_rise arrival_fall}
 set reasons {hold_setup_conflict no_room dont_touch area_budget macro_pin clock_network no_legal_move not_realised}
-set change_kinds {vt_swap resize buffer clone delay pin_swap}
+set change_kinds {vt_swap resize buffer clone delay pin_swap clock_tap clock_delay clock_resize}
+set clock_kinds {clock_tap clock_delay clock_resize}
 set change_purposes {setup hold slew cap}
 
 # Test results
@@ -608,7 +609,12 @@ proc build_snapshot {case {folder snapshot} {edge_columns ""}} {
             } else {
                 lappend row $setup $hold $slew
             }
-            lappend row [expr {$instance eq "-" ? "-" : "320.00"}]
+            # OpenSTA checks no transition on an ideal clock, so its pins have no limit.
+            if {$instance ne "-" && [dict exists $dumps $scene limits $pin]} {
+                lappend row [dict get $dumps $scene limits $pin]
+            } else {
+                lappend row -
+            }
             if {$drives} {
                 lappend row [format_number [dict get $dumps $scene nets $net]]
             } else {
@@ -623,6 +629,7 @@ proc build_snapshot {case {folder snapshot} {edge_columns ""}} {
         lappend pin_rows $row
     }
     write_tsv [file join $snapshot pins.tsv] pins $header $pin_rows
+    write_clock_file $snapshot $dumps $cells $masters $pin_net $net_driver $settings
 
     # paths
     set path_rows {}
@@ -643,6 +650,124 @@ proc build_snapshot {case {folder snapshot} {edge_columns ""}} {
     write_tsv [file join $snapshot paths.tsv] paths \
         {path scene check endpoint slack point pin edge arrival delay slew load} $path_rows
     return $snapshot
+}
+
+# Write clock.tsv from the clock pins that OpenSTA finds in any scene. A pin
+# that carries no clock in a scene gets dashes there, as the unused input of
+# a clock mux does under case analysis.
+proc write_clock_file {snapshot dumps cells masters pin_net net_driver settings} {
+    set clocked {}
+    set sinks {}
+    foreach scene $::scene_names {
+        dict for {pin figures} [dict get $dumps $scene clock] {
+            if {[string first / $pin] < 0} {
+                continue
+            }
+            dict set clocked $pin 1
+            if {[lindex $figures 0]} {
+                dict set sinks $pin 1
+            }
+        }
+    }
+
+    # walk up from the sinks
+    # A clock that reaches a data pin through logic (a clock used as data)
+    # leads to no sink, so those cells are left out of the network.
+    set pins {}
+    set work [dict keys $sinks]
+    while {[llength $work]} {
+        set pin [lindex $work end]
+        set work [lrange $work 0 end-1]
+        if {[dict exists $pins $pin]} {
+            continue
+        }
+        dict set pins $pin [dict exists $sinks $pin]
+        set net [dict get $pin_net $pin]
+        if {![dict exists $net_driver $net]} {
+            continue
+        }
+        set driver [dict get $net_driver $net]
+        if {[string first / $driver] < 0 || [dict exists $pins $driver]} {
+            continue
+        }
+        dict set pins $driver 0
+        set instance [join [lrange [split $driver /] 0 end-1] /]
+        foreach input [signal_pins [dict get $masters [dict get $cells $instance master]] input] {
+            if {[dict exists $clocked $instance/$input]} {
+                lappend work $instance/$input
+            }
+        }
+    }
+
+    # check the case names every clock net
+    foreach pin [dict keys $pins] {
+        set net [dict get $pin_net $pin]
+        if {$net ni [dict get $settings clock_nets]} {
+            abort "clock net $net of $pin is missing from clock_nets in case.tcl"
+        }
+    }
+
+    set header {pin instance net role root}
+    foreach scene $::scene_names {
+        lappend header arrival_late.$scene arrival_early.$scene slew.$scene
+    }
+    set rows {}
+    foreach pin [lsort [dict keys $pins]] {
+        set instance [join [lrange [split $pin /] 0 end-1] /]
+        set master [dict get $masters [dict get $cells $instance master]]
+        set direction [dict get $master pins [lindex [split $pin /] end] direction]
+        if {[dict get $pins $pin]} {
+            set role sink
+        } elseif {$direction eq "output"} {
+            set role driver
+        } else {
+            set role input
+        }
+        set net [dict get $pin_net $pin]
+        set row [list $pin $instance $net $role [clock_root $net $cells $masters $pin_net $net_driver]]
+        foreach scene $::scene_names {
+            if {[dict exists $dumps $scene clock $pin]} {
+                lassign [dict get $dumps $scene clock $pin] - late early
+                lappend row $late $early [lindex [dict get $dumps $scene pins $pin] 3]
+            } else {
+                lappend row - - -
+            }
+        }
+        lappend rows $row
+    }
+    write_tsv [file join $snapshot clock.tsv] clock $header $rows
+}
+
+# Walk up from a clock net through cells of one signal input and one output
+# (buffers and inverters) to the net that a port or another cell drives.
+proc clock_root {net cells masters pin_net net_driver} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        if {![dict exists $net_driver $net]} {
+            return $net
+        }
+        set driver [dict get $net_driver $net]
+        if {[string first / $driver] < 0} {
+            return $net
+        }
+        set instance [join [lrange [split $driver /] 0 end-1] /]
+        set inputs [signal_pins [dict get $masters [dict get $cells $instance master]] input]
+        set outputs [signal_pins [dict get $masters [dict get $cells $instance master]] output]
+        if {[llength $inputs] != 1 || [llength $outputs] != 1 || ![dict exists $pin_net $instance/[lindex $inputs 0]]} {
+            return $net
+        }
+        set net [dict get $pin_net $instance/[lindex $inputs 0]]
+    }
+    abort "clock net $net has no root within 64 levels"
+}
+
+proc signal_pins {master direction} {
+    set names {}
+    dict for {pin view} [dict get $master pins] {
+        if {[dict get $view direction] eq $direction && [dict get $view use] eq "signal"} {
+            lappend names $pin
+        }
+    }
+    return $names
 }
 
 # Check that a pin's worst slack is the lower of its edge slacks and return
@@ -682,9 +807,10 @@ proc pin_location {cell pin masters} {
 # Load a built snapshot into a dict of indexed tables.
 proc load_snapshot {snapshot} {
     set view {}
-    foreach kind {cells nets pins scenes options sites gcells libraries} {
+    foreach kind {cells nets pins scenes options sites gcells libraries clock} {
         dict set view $kind [read_tsv [file join $snapshot $kind.tsv]]
     }
+    dict set view clock_index [tsv_index [dict get $view clock]]
     dict set view cell_index [tsv_index [dict get $view cells]]
     dict set view net_index [tsv_index [dict get $view nets]]
     dict set view pin_index [tsv_index [dict get $view pins]]
@@ -711,6 +837,10 @@ proc check_snapshot_form {snapshot} {
             lappend per_scene $quantity.$scene
         }
     }
+    set per_scene_clock {}
+    foreach scene $scenes {
+        lappend per_scene_clock arrival_late.$scene arrival_early.$scene slew.$scene
+    }
     set per_corner_net {}
     set per_corner_layer {}
     foreach corner $corners {
@@ -730,6 +860,7 @@ proc check_snapshot_form {snapshot} {
         cells {instance master x y orient status dont_touch kind} \
         nets [concat {net driver fanout loads} $per_corner_net {dont_touch clock special}] \
         pins [concat {pin instance net direction x y endpoint clock} $per_scene] \
+        clock [concat {pin instance net role root} $per_scene_clock] \
         paths {path scene check endpoint slack point pin edge arrival delay slew load} \
         options {option value} \
         sites {row y height orient site site_width x_lo x_hi} \
@@ -768,6 +899,9 @@ proc check_snapshot_form {snapshot} {
         }
     }
     lappend faults {*}[edge_column_faults $snapshot]
+    if {[file readable [file join $snapshot clock.tsv]]} {
+        lappend faults {*}[clock_file_faults $snapshot]
+    }
     if {[llength $corners] != 2 || [llength $scenes] != 4} {
         lappend faults "scenes.tsv has [llength $scenes] scenes over corners $corners, expected four over slow and fast"
     }
@@ -776,6 +910,69 @@ proc check_snapshot_form {snapshot} {
     }
     check {[llength $faults] == 0} "snapshot [file tail $snapshot] has the files, format lines and columns of the Snapshot section"
     return [llength $faults]
+}
+
+# Check the rows of clock.tsv against pins.tsv and nets.tsv and return the
+# faults: a known pin on its own net, a role that fits the pin, a clock net
+# for a root, and numbers or dashes with the late arrival not before the
+# early one.
+proc clock_file_faults {snapshot} {
+    set faults {}
+    set table [read_tsv [file join $snapshot clock.tsv]]
+    set pins [tsv_index [read_tsv [file join $snapshot pins.tsv]]]
+    set nets [tsv_index [read_tsv [file join $snapshot nets.tsv]]]
+    set scenes [lmap row [dict get [read_tsv [file join $snapshot scenes.tsv]] rows] {lindex $row 0}]
+    set header [dict get $table header]
+    set columns {pin instance net role root}
+    foreach scene $scenes {
+        lappend columns arrival_late.$scene arrival_early.$scene slew.$scene
+    }
+    foreach column $columns {
+        if {$column ni $header} {
+            return [list "clock.tsv has no column $column"]
+        }
+    }
+    foreach record [tsv_records $table] line [dict get $table lines] {
+        set pin [dict get $record pin]
+        set where "clock.tsv line $line"
+        if {![dict exists $pins $pin]} {
+            lappend faults "$where: $pin is not a pin of pins.tsv"
+            continue
+        }
+        foreach column {instance net} {
+            if {[dict get $record $column] ne [dict get $pins $pin $column]} {
+                lappend faults "$where: $column [dict get $record $column] of $pin differs from pins.tsv ([dict get $pins $pin $column])"
+            }
+        }
+        set direction [dict get $pins $pin direction]
+        set role [dict get $record role]
+        if {$role ni {driver input sink} || ($role eq "driver") != ($direction eq "output")} {
+            lappend faults "$where: role '$role' does not fit the $direction pin $pin"
+        }
+        foreach column {net root} {
+            set net [dict get $record $column]
+            if {![dict exists $nets $net] || ![dict get $nets $net clock]} {
+                lappend faults "$where: $column $net is not a clock net of nets.tsv"
+            }
+        }
+        foreach scene $scenes {
+            set late [dict get $record arrival_late.$scene]
+            set early [dict get $record arrival_early.$scene]
+            set slew [dict get $record slew.$scene]
+            foreach value [list $late $early $slew] {
+                if {$value ne "-" && ![is_number $value]} {
+                    lappend faults "$where: '$value' in $scene is neither a number nor a dash"
+                }
+            }
+            if {[is_number $late] && [is_number $early] && $late < $early - 0.005} {
+                lappend faults "$where: late arrival $late of $pin in $scene is before the early arrival $early"
+            }
+            if {[is_number $late] != [is_number $early]} {
+                lappend faults "$where: $pin has one arrival in $scene without the other"
+            }
+        }
+    }
+    return $faults
 }
 
 # Check the optional edge slack and arrival columns of pins.tsv against the
@@ -1113,7 +1310,7 @@ proc replay_change_list {view path {expect_round 1}} {
 
     # build the netlist model
     set model [dict create master {} place {} pins {} pin_net {} new_cells {} new_nets {} resized {} \
-        touched_cells {} touched_nets {} change_area {}]
+        touched_cells {} touched_nets {} change_area {} change_cells {} change_nets {}]
     dict for {name cell} $cells {
         dict set model master $name [dict get $cell master]
         dict set model place $name [list [dict get $cell x] [dict get $cell y] [dict get $cell orient]]
@@ -1166,6 +1363,8 @@ proc replay_change_list {view path {expect_round 1}} {
             lappend faults "change $number has no commands"
         }
         lappend numbers $number
+        set cells_before [llength [dict get $model touched_cells]]
+        set nets_before [llength [dict get $model touched_nets]]
         set traded {}
         if {[dict get $change kind] eq "pin_swap"} {
             lassign [pin_swap_faults $model $view $change] swap_faults traded
@@ -1202,6 +1401,8 @@ proc replay_change_list {view path {expect_round 1}} {
             lappend faults "change $number: area_um2 is [dict get $change area_um2], its commands add [format %.4f $area] um2"
         }
         dict set model change_area $number $area
+        dict set model change_cells $number [lsort -unique [lrange [dict get $model touched_cells] $cells_before end]]
+        dict set model change_nets $number [lsort -unique [lrange [dict get $model touched_nets] $nets_before end]]
     }
 
     # check the netlist after replay
@@ -2045,13 +2246,13 @@ proc check_plan {view plan_dir {round 1}} {
     # protected objects
     set protected_cells {}
     dict for {name cell} $cells {
-        if {[dict get $cell dont_touch] || [dict get $cell kind] in {clock tap fill macro}} {
+        if {[dict get $cell dont_touch] || [dict get $cell kind] in {tap fill macro}} {
             lappend protected_cells $name
         }
     }
     set protected_nets {}
     dict for {name net} $nets {
-        if {[dict get $net dont_touch] || [dict get $net clock] || [dict get $net special]} {
+        if {[dict get $net dont_touch] || [dict get $net special]} {
             lappend protected_nets $name
         }
     }
@@ -2063,6 +2264,13 @@ proc check_plan {view plan_dir {round 1}} {
     foreach net $protected_nets {
         check {$net ni $touched_nets} "protected net $net is never edited"
     }
+
+    # clock cells and nets
+    set clock_faults [clock_move_faults $view $model]
+    foreach fault $clock_faults {
+        check 0 "clock network: $fault"
+    }
+    check {[llength $clock_faults] == 0} "clock cells and nets are edited only by clock-arrival moves of the specified form ([llength [changes_where $model kind $::clock_kinds]] such changes)"
 
     # acceptance rules on the prediction
     set guard [option_value $view hold_guard_ps]
@@ -2143,6 +2351,218 @@ proc check_plan {view plan_dir {round 1}} {
     lassign [slow_tns $summary] before after
     check {$after >= $before - 0.01} "predicted slow setup TNS over both modes does not fall ($before to $after ps)"
     return [dict create model $model report $report predicted $predicted summary $summary]
+}
+
+# Clock-arrival moves
+
+# The clock tree of a snapshot from clock.tsv, pins.tsv and nets.tsv: its
+# sinks, its buffers with their input and output nets, the leaf buffers that
+# drive sinks, and the held cells and nets that no move may change (every
+# root net, every clock cell other than a buffer or inverter, such as the
+# clock mux, and the nets on either side of such a cell).
+proc clock_structure {view} {
+    set masters [dict get $view masters]
+    set cells [dict get $view cell_index]
+    set nets [dict get $view net_index]
+    set pins [dict get $view pin_index]
+    set tree [dict create sinks {} buffer_in {} buffer_out {} leaf {} held_cells {} held_nets {} clock_cells {}]
+    set inputs {}
+    dict for {pin record} [dict get $view clock_index] {
+        dict lappend tree held_nets [dict get $record root]
+        switch -- [dict get $record role] {
+            sink { dict set tree sinks $pin [dict get $record net] }
+            input { dict set inputs $pin 1 }
+        }
+        if {[dict get $record role] ne "driver"} {
+            continue
+        }
+        set instance [dict get $record instance]
+        dict lappend tree clock_cells $instance
+        set master [dict get $masters [dict get $cells $instance master]]
+        set in [signal_pins $master input]
+        set out [signal_pins $master output]
+        if {[llength $in] == 1 && [llength $out] == 1 && [dict exists $pins $instance/[lindex $in 0]]} {
+            dict set tree buffer_in $instance [dict get $pins $instance/[lindex $in 0] net]
+            dict set tree buffer_out $instance [dict get $record net]
+            continue
+        }
+        dict lappend tree held_cells $instance
+        dict for {name pin_record} $pins {
+            if {[dict get $pin_record instance] eq $instance} {
+                dict lappend tree held_nets [dict get $pin_record net]
+            }
+        }
+    }
+
+    # find the leaf buffers: every load is a sink, and one at least
+    dict for {buffer net} [dict get $tree buffer_out] {
+        set loads [split [dict get $nets $net loads] " "]
+        set sinks [lmap load $loads {expr {[dict exists $tree sinks $load] ? $load : [continue]}}]
+        if {[llength $sinks] > 0 && [llength $sinks] == [llength $loads]} {
+            dict set tree leaf $net $buffer
+        }
+    }
+    dict set tree held_nets [lsort -unique [dict get $tree held_nets]]
+    return $tree
+}
+
+# Check every change of a replayed plan against the clock rules of the
+# specification and return the faults. Only a clock-arrival move may edit a
+# clock cell or net, never a held one, and each kind has its own form.
+proc clock_move_faults {view model} {
+    set tree [clock_structure $view]
+    set cells [dict get $view cell_index]
+    set nets [dict get $view net_index]
+    set pins [dict get $view pin_index]
+    set masters [dict get $view masters]
+    set radius [option_value $view search_radius_um]
+    set faults {}
+    foreach change [dict get $model changes] {
+        set number [dict get $change number]
+        set kind [dict get $change kind]
+        set touched_cells [dict get $model change_cells $number]
+        set touched_nets [dict get $model change_nets $number]
+        set clock_cells [lmap cell $touched_cells {
+            expr {[dict exists $cells $cell] && ([dict get $cells $cell kind] eq "clock" || $cell in [dict get $tree clock_cells]) ? $cell : [continue]}
+        }]
+        set clock_nets [lmap net $touched_nets {
+            expr {[dict exists $nets $net] && [dict get $nets $net clock] ? $net : [continue]}
+        }]
+        if {$kind ni $::clock_kinds} {
+            foreach cell $clock_cells {
+                lappend faults "change $number ($kind) edits the clock cell $cell"
+            }
+            foreach net $clock_nets {
+                lappend faults "change $number ($kind) edits the clock net $net"
+            }
+            continue
+        }
+
+        # check the rules of every clock-arrival move
+        if {[dict get $change purpose] ne "setup"} {
+            lappend faults "change $number ($kind) has purpose [dict get $change purpose], not setup"
+        }
+        foreach cell $touched_cells {
+            if {$cell in [dict get $tree held_cells]} {
+                lappend faults "change $number ($kind) edits $cell, a clock cell that is not a buffer"
+            }
+        }
+        foreach net $touched_nets {
+            if {$net in [dict get $tree held_nets]} {
+                lappend faults "change $number ($kind) edits $net, a root net or a net beside a clock cell that is not a buffer"
+            }
+            if {[dict exists $nets $net] && ![dict get $nets $net clock]} {
+                lappend faults "change $number ($kind) edits the data net $net"
+            }
+        }
+        set commands [change_commands $change]
+        set names [lmap command $commands {lindex $command 0}]
+        switch -- $kind {
+            clock_tap {
+                lappend faults {*}[clock_tap_faults $number $commands $names $tree $view $model $radius]
+            }
+            clock_delay {
+                lappend faults {*}[clock_delay_faults $number $commands $names $tree $view $model]
+            }
+            clock_resize {
+                set instance [lindex $commands 0 1]
+                if {[lindex $names 0] ne "replace_cell" || [lsearch -all -inline -not $names place_inst] ne "replace_cell"} {
+                    lappend faults "change $number: clock_resize is not one replace_cell ([join $names {, }])"
+                } elseif {$instance ni [dict values [dict get $tree leaf]]} {
+                    lappend faults "change $number: clock_resize of $instance, which is not a leaf clock buffer"
+                } elseif {[master_function [dict get $cells $instance master]] ne [master_function [lindex $commands 0 2]]} {
+                    lappend faults "change $number: clock_resize takes $instance from [dict get $cells $instance master] out of its family to [lindex $commands 0 2]"
+                }
+            }
+        }
+    }
+    return $faults
+}
+
+# A clock_tap is one sink's clock pin taken off its leaf net and put on the
+# net that drives the leaf buffer or on another leaf net driven from there.
+proc clock_tap_faults {number commands names tree view model radius} {
+    if {$names ne {disconnect_pin connect_pin}} {
+        return [list "change $number: clock_tap is not disconnect_pin and connect_pin ([join $names {, }])"]
+    }
+    lassign [lindex $commands 0] - old pin
+    lassign [lindex $commands 1] - new second
+    if {$second ne $pin} {
+        return [list "change $number: clock_tap disconnects $pin but connects $second"]
+    }
+    if {![dict exists $tree sinks $pin]} {
+        return [list "change $number: clock_tap moves $pin, which is not a sink of clock.tsv"]
+    }
+    if {![dict exists $tree leaf $old]} {
+        return [list "change $number: clock_tap takes $pin off $old, which is not a leaf net"]
+    }
+    set faults {}
+    set buffer [dict get $tree leaf $old]
+    set above [dict get $tree buffer_in $buffer]
+    set allowed [list $above]
+    dict for {net leaf} [dict get $tree leaf] {
+        if {$leaf ne $buffer && [dict get $tree buffer_in $leaf] eq $above} {
+            lappend allowed $net
+        }
+    }
+    if {$new ni $allowed} {
+        lappend faults "change $number: clock_tap puts $pin on $new, which is neither $above, the net that drives $buffer, nor a leaf net driven from it"
+    }
+    set left [lsearch -all -inline -not [dict get $model pins $old] $buffer/*]
+    if {[llength $left] == 0} {
+        lappend faults "change $number: clock_tap leaves the leaf buffer $buffer without a load"
+    }
+
+    # check the new net is within the search radius of the pin
+    set pins [dict get $view pin_index]
+    set point [list [dict get $pins $pin x] [dict get $pins $pin y]]
+    set nearest {}
+    dict for {name record} $pins {
+        if {[dict get $record net] eq $new && $name ne $pin} {
+            set distance [manhattan_distance $point [list [dict get $record x] [dict get $record y]]]
+            if {$nearest eq "" || $distance < $nearest} {
+                set nearest $distance
+            }
+        }
+    }
+    if {$nearest eq "" || $nearest > $radius + 0.0005} {
+        lappend faults "change $number: the nearest pin of $new lies [expr {$nearest eq "" ? "nowhere" : "[format %.3f $nearest] um"}] from $pin, beyond the search radius of $radius um"
+    }
+    return $faults
+}
+
+# A clock_delay is one buffer between a sink's clock pin and its leaf net,
+# in the form of a delay change, with the sink alone on the new net.
+proc clock_delay_faults {number commands names tree view model} {
+    set form {odb::dbNet_create make_instance place_inst disconnect_pin connect_pin connect_pin connect_pin}
+    if {$names ne $form} {
+        return [list "change $number: clock_delay is not [join $form {, }] ([join $names {, }])"]
+    }
+    set net [lindex $commands 0 2]
+    set cell [lindex $commands 1 1]
+    lassign [lindex $commands 3] - old pin
+    if {![dict exists $tree sinks $pin]} {
+        return [list "change $number: clock_delay goes in front of $pin, which is not a sink of clock.tsv"]
+    }
+    set faults {}
+    set master [dict get [dict get $view masters] [dict get $model master $cell]]
+    set in [signal_pins $master input]
+    set out [signal_pins $master output]
+    if {[llength $in] != 1 || [llength $out] != 1} {
+        return [list "change $number: clock_delay cell $cell ([dict get $model master $cell]) is not a buffer"]
+    }
+    if {[pin_net_after $model $cell/[lindex $in 0]] ne $old} {
+        lappend faults "change $number: the input of $cell is not on $old, the net that $pin left"
+    }
+    set members [lsort [dict get $model pins $net]]
+    if {$members ne [lsort [list $cell/[lindex $out 0] $pin]]} {
+        lappend faults "change $number: the new net $net holds [join $members {, }], not $cell/[lindex $out 0] and $pin alone"
+    }
+    return $faults
+}
+
+proc manhattan_distance {a b} {
+    return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
 }
 
 proc is_number {value} {

@@ -131,6 +131,78 @@ if {[info exists env(ECO_EDGES)] && $env(ECO_EDGES)} {
     }
 }
 
+# collect slew limits
+# Read the limit of every pin from OpenSTA's own check, so that an SDC
+# set_max_transition counts where it is tighter than the Liberty limit.
+set limits {}
+foreach net [get_nets *] {
+    sta::redirect_string_begin
+    report_check_types -max_slew -verbose -net [get_full_name $net] -max_count 100000
+    set text [sta::redirect_string_end]
+    # Every line must be understood, so that another report format stops
+    # the dump instead of dropping limits.
+    set pin ""
+    foreach line [split $text "\n"] {
+        set line [string trim $line]
+        if {[regexp {^Pin (\S+) [\^v]$} $line -> pin]} {
+            continue
+        }
+        if {$pin ne "" && [regexp {^max slew\s+(-?[0-9.]+)$} $line -> limit]} {
+            dict set limits $pin [format %.2f $limit]
+            set pin ""
+            continue
+        }
+        if {$line eq "" || $line eq "max slew" || [regexp {^-+$} $line] ||
+                [regexp {^slew\s+-?[0-9.]+$} $line] || [regexp {^Slack\s+-?[0-9.]+ \((MET|VIOLATED)\)$} $line]} {
+            continue
+        }
+        error "unparsed line in the slew check of net [get_full_name $net]: $line"
+    }
+}
+
+# collect the clock network
+# A tree of buffers passes the rising clock edge as a rising pin edge, but an
+# inverter does not, so every path is taken by the clock edge in its tag.
+sta::find_requireds
+set register_clocks {}
+foreach pin [all_registers -clock_pins] {
+    dict set register_clocks [get_full_name $pin] 1
+}
+set clock_pins {}
+foreach pin [get_pins *] {
+    if {![sta::is_clock $pin]} {
+        continue
+    }
+    set late {}
+    set early {}
+    foreach vertex [$pin vertices] {
+        foreach edge {rise fall} {
+            foreach min_max {max min} {
+                set iterator [$vertex path_iterator $edge $min_max]
+                while {[$iterator has_next]} {
+                    set path [$iterator next]
+                    if {![regexp {^\d+ \S+ [\^v](?:min|max) (\S+) ([\^v])} [$path tag] -> clock clock_edge]} {
+                        error "clock path tag '[$path tag]' at [get_full_name $pin] does not parse"
+                    }
+                    if {$clock eq "unclocked" || $clock_edge ne "^"} {
+                        continue
+                    }
+                    set arrival [expr {[$path arrival] * 1e12}]
+                    if {$min_max eq "max" && ($late eq "" || $arrival > $late)} {
+                        set late $arrival
+                    }
+                    if {$min_max eq "min" && ($early eq "" || $arrival < $early)} {
+                        set early $arrival
+                    }
+                }
+                $iterator finish
+            }
+        }
+    }
+    set name [get_full_name $pin]
+    dict set clock_pins $name [list [dict exists $register_clocks $name] [number $late] [number $early]]
+}
+
 # collect net capacitance
 set nets {}
 foreach net [get_nets *] {
@@ -190,5 +262,6 @@ foreach pin $endpoints {
 }
 
 set out [open $env(ECO_DUMP) w]
-puts $out [list pins $pins nets $nets paths $paths endpoints $endpoints edges $edges]
+puts $out [list pins $pins nets $nets paths $paths endpoints $endpoints edges $edges \
+    limits $limits clock $clock_pins]
 close $out

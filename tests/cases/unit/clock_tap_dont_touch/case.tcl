@@ -1,0 +1,17 @@
+# Late leaf clocks below a dont-touch net and behind a dont-touch leaf buffer
+
+set design clock_tap_dont_touch
+set default_wire_cap 0.3
+set wire_cap {clk_leaf_n 12.0 clk_leaf_o 12.0 clk_t_dt 2.0 clk_t_o 2.0 clk_t2 2.0 clk_leaf_b 1.0}
+set clock_nets {clk clkq clk_t_dt clk_t_o clk_t2 clk_leaf_n clk_leaf_o clk_leaf_b}
+set dont_touch_nets {clk_t_dt clk_leaf_o}
+
+# Clock the capturing registers from a tree of their own, so that no tap
+# between the launching and capturing leaves is in the same tree.
+proc constraints {mode corner} {
+    set period [dict get {func 169 mode2 170} $mode]
+    create_clock -name clk -period $period [get_ports clk]
+    create_clock -name clkq -period $period [get_ports clkq]
+    set_propagated_clock [get_clocks {clk clkq}]
+    set_input_transition 10 [get_ports {clk clkq}]
+}

@@ -48,8 +48,20 @@ the plan folder. Every plan must keep these rules, whatever the case:
   and orientation. Any other move of an existing cell is a fault;
 - the pins of a resized cell that are on a clock or dont-touch net keep their
   shapes exactly;
-- dont-touch, clock, tap, filler and macro cells and dont-touch, clock and
-  special nets are never named;
+- dont-touch, tap, filler and macro cells and dont-touch and special nets
+  are never named;
+- a clock cell or clock net is named only by a `clock_tap`, `clock_delay`
+  or `clock_resize` change of purpose `setup`, and never a root net of
+  `clock.tsv`, a clock cell other than a buffer or inverter (the clock mux,
+  a gate) or a net on any pin of such a cell. A `clock_tap` is one
+  `disconnect_pin` of a sink's clock pin from its leaf net and one
+  `connect_pin` to the net that feeds the leaf buffer or to another leaf net
+  fed from that net, leaves the leaf buffer a load, and reaches a pin of the
+  new net within `search_radius_um` (Manhattan) of the sink's pin. A
+  `clock_delay` has the command form of a `buffer` change, and after replay
+  its buffer is fed from the sink's old net and drives that sink alone. A
+  `clock_resize` is a `replace_cell` of a leaf buffer (one whose loads are
+  all sinks) within its family;
 - the predicted slacks keep the acceptance rules of the specification, and
   the predicted slow-corner setup TNS over both modes does not fall;
 - every start violation that is not predicted fixed has a report row with a
@@ -103,6 +115,16 @@ Each test then checks its own case. The table gives what each one looks for.
 | repeat_short | both shapes on 2.9 fF of wire (`NOR5xp2` into `ff_ha/D`, `INVx1` into `ff_hb/D` and three passing registers): no buffer change takes `ff_ha/D` or `ff_hb/D`, and no clone takes either alone |
 | repeat_no_room | the `repeat_single` block with free sites only from 20.5 um of `u_drv/Y` on: no buffer change takes `ff_dst/D`, and it is reported as `no_room` in both slow scenes |
 | repeat_arrival_bound | the `repeat_single` block with 8.0 fF and 3.0 kohm on `n_long`, no listed fast hold path through `ff_dst/D` and its fast arrivals equal to those of `u_drv/Y`: one repeater takes `ff_dst/D` alone, and two OpenSTA re-times of the planned netlist (old wire, shortest route) keep every fast hold endpoint at or above the guard and gain the predicted slow TNS within 1 ps |
+| clock_file | `clock.tsv` of `clock_tap_mux` gives the roles and roots on both sides of the mux, no row for a data or select pin, a sink the arrivals and transition of its leaf buffer, and the mux output an arrival after the input it passes in each mode. `clock_none` gets the header alone, and the harness's own check finds a missing column, an unknown role and an early arrival after the late one in spoiled copies |
+| clock_tap_launch | one `clock_tap` of exactly `disconnect_pin {clk_leaf_a} {ff_l/CLK}` and `connect_pin {clk_t1} {ff_l/CLK}`, with purpose `setup` and no area, raises the predicted slow TNS, and an OpenSTA re-time of the plan gives `ff_q/D` within 1 ps of the prediction in both slow scenes, every fast hold at or above the guard and no slow endpoint below the starting WNS |
+| clock_moves_off | the `clock_tap_launch` snapshot with `clock_moves` 0 gets no clock-arrival change, no change names `ff_l/CLK`, `clk_leaf_a`, `clk_t1` or `cb_a`, and `ff_q/D` is reported |
+| clock_tap_hold | the tap of `ff_l/CLK` to `clk_t1`, which OpenSTA shows fixing `ff_q/D` and taking `ff_h/D` below the hold guard in `mode2.fast` alone, is refused and `ff_q/D` is reported |
+| clock_tap_mux | the taps of `ff_x/CLK` to `clk_phy_in` (the net beside the mux's input) and of `ff_m/CLK` to `clk_mux` (the mux's output, a root) are refused although OpenSTA shows each gains, no change names the mux or its nets, and `ff_qx/D` and `ff_qm/D` are reported |
+| clock_tap_dont_touch | the taps of `ff_n/CLK` to the dont-touch net `clk_t_dt` and of `ff_o/CLK` off the dont-touch leaf net `clk_leaf_o` of the dont-touch buffer `cb_o` are refused although OpenSTA shows each gains, and `ff_qn/D` and `ff_qo/D` are reported |
+| clock_tap_last_load | the tap of `ff_l/CLK`, the only load of `clk_leaf_g`, to `clk_t1` is refused although OpenSTA shows it gains, and `ff_q/D` is reported |
+| clock_delay_slew | no `clock_delay` goes in front of `ff_q/CLK`, whose only later clock is a `BUFx2` (the only buffer that `dont_use` leaves) at a free site 17.13 um away, which OpenSTA shows over the 16 ps clock transition limit of `clkq`, and `ff_q/D` is reported |
+| clock_resize_floor | `cb_r` keeps its RVT master, although OpenSTA shows each faster Vt raising the slow TNS, because each takes `ff_c/D` on the same leaf more than 2 ps below its floor, and `ff_q/D` is reported |
+| bad_clock_plans | the harness's clock rules pass the tap of `clock_tap_launch` and find each of ten hand-written faults: taps to the mux output, beside the mux, to another tree, off a last load and of a buffer input, a `clock_delay` with two sinks, a `vt_swap` of a clock buffer, and `clock_resize` above the leaves, of the mux and out of the family |
 | cone_enabling_loss | `bp1`, whose swap to a faster Vt slows its driver `d` on the failing path to `ff_x/D`, is swapped in the cone pass with an own gain in `plan.log` below zero and above -1 ps, after every move that gains 1 ps, every cell of both branches into `g` ends at a faster Vt, and an OpenSTA re-time of the plan raises the slow TNS, keeps fast hold at or above the guard and gains more than 1 ps over the same swaps without `bp1` |
 
 The edge slack and arrival refusals must exit with code 2, name `pins.tsv` and
@@ -302,6 +324,68 @@ the test on a RelWithDebInfo build of the engine.
 An engine that refuses every setup move with a gain below zero leaves `bp1`
 unchanged, and the test fails there on the swap of `bp1` and on its
 `plan.log` line.
+
+## Clock-arrival cases
+
+The `clock_` cases time a propagated clock through a small tree of buffers
+with a 10 ps input transition at the clock port. Each launching register
+sits with one or two other sinks on a leaf net of 12 fF, so its leaf buffer
+adds about 46 ps at the slow corner, and the capturing registers sit on a
+lightly loaded RVT leaf buffer of a branch of their own. In every case but
+`clock_tap_launch` and `clock_tap_mux` that branch hangs from a second clock
+port (`clkq`) of the same period, so the capturing leaf lies in another tree,
+as it does in `clock_tap_mux`, whose launching leaves lie under the roots
+`clk_phy` and `clk_mux`.
+The specification leaves open whether a net that feeds only buffers counts
+as a leaf net for a tap at a sink's own level. The harness reads a leaf net
+as one whose loads are all sinks, and the separate tree keeps the refusal
+cases clear of either reading. Every data cell is
+SLVT and `sites.tsv` lists no free site, except in `clock_delay_slew`, so no
+data-path move, upsizing or `clock_delay` can help, and the capturing leaf
+has neither a slower Vt nor a sibling leaf. The one clock move that each case
+is about is therefore the only one left, and each test first shows in
+OpenSTA that the move would gain at least 5 ps at its endpoint in both slow
+scenes.
+
+`clock.tsv` is written from OpenSTA's propagated clock. A pin is on the
+clock network when a clock reaches it and it leads to a register's clock
+pin, so a clock that reaches a data pin through logic (`g_ck` in
+`pin_swap_protected`) adds no rows. The arrivals are those of the paths whose
+clock edge is the rising one, taken from each path's tag, so an inverting
+tree would be read right too. A root is found by walking up through cells
+of one signal input and one output. The case must list every net of the
+network in `clock_nets`, or the build stops. The clocks of the older cases
+are ideal, so their sinks have arrivals from the clock latencies alone and no
+transition.
+
+`max_slew` in `pins.tsv` is the limit of OpenSTA's own slew check, as
+`elster-eco export` writes it, so a `set_max_transition` on a clock counts,
+and the outputs of the SIMPLE Liberty cells get that library's default of
+4000 ps. OpenSTA checks no pin of an ideal clock, so those pins have no
+limit (`-`).
+
+In `clock_tap_hold` a hold uncertainty of 24 ps on `ff_h/CLK` in the second
+mode leaves the short path from `ff_l` to `ff_h/D` 20.39 ps of fast hold
+there and 44.39 ps in func. The tap takes it to -6.46 and 17.54 ps in
+OpenSTA, and keeps slow hold at 4.29 ps or more. In `clock_tap_mux` the AO22
+mux passes `clk_phy` in func and `clk` in the second mode by case analysis on
+`sel` and `sel_n`. In `clock_delay_slew` the capturing register is clocked by
+`clkq`, which carries a 16 ps transition limit, and its launching register by
+`clkd`, because OpenSTA in this installation applies a limit set on a clock
+to its data pins as well and ignores `-clock_path`. The unloaded `QN` of
+`ff_q` keeps 15.24 ps. A `BUFx2_ASAP7_75t_SL` driving the 2.52 fF of the
+shortest route from the free site (17.13 um at the least capacitance per um
+of the layers above M1) gives 19.55 ps at `ff_q/CLK` in the slow scenes. In
+`clock_resize_floor` the LVT and SLVT variants of `cb_r` take `ff_c/D` from
+0.95 to -11.87 and -20.56 ps in func while lifting the slow TNS over both
+modes from -131.08 to -92.66 and -71.16 ps. Every figure of this section is
+printed by the tests in `build/unit-clock/unit`.
+
+The harness's common rules hold every slow setup endpoint at or above the
+smaller of zero and its start slack, which is stricter than the
+`setup_trade_ps` allowance of the specification. No tap here needs the
+allowance, because the data input of every moved sink is unconstrained, and
+`clock_resize_floor` judges the allowance itself.
 
 ## Block tests
 

@@ -18,14 +18,17 @@ its own budget. `@PLATFORM_DIR@` in any of these files is replaced by the
 platform folder. `masters.tsv` and `master_pins.tsv` are written from the
 platform's cell LEFs.
 
-`scenes.tsv`, `pins.tsv`, `nets.tsv` and `paths.tsv` are not kept here. The
+`scenes.tsv`, `pins.tsv`, `nets.tsv`, `clock.tsv` and `paths.tsv` are not kept here. The
 harness times the netlist with OpenSTA in each of the four scenes
 (`func.slow`, `func.fast`, `mode2.slow`, `mode2.fast`), with the SS or FF
 Liberty files of `libraries.tsv`, the wire loads of `case.tcl` and 5% early
 and late derates, and writes the files from the result. Their delays, slews
 and loads are therefore those of the Liberty tables, and the slacks are set
 by the clock periods and latencies in `case.tcl`. Wire resistance is given
-in `nets.tsv` but not timed, so wire delay is zero.
+in `nets.tsv` but not timed, so wire delay is zero. A case with a
+propagated clock must name every net of its clock tree in `clock_nets`, and
+its transition limits are those of OpenSTA's slew check, so a
+`set_max_transition` in `constraints` tightens them.
 
 To change a slack, edit the case's `constraints` procedure and look at the
 result with `tclsh tests/unit/snapshot.tcl CASE`.
