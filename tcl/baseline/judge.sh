@@ -3,18 +3,19 @@
 set -uo pipefail
 
 usage() {
-    echo "usage: judge.sh --start DIR --top TOP --design JSON --out DIR [--cores N] [--rounds N] [--no-drc] [--no-stock] [--keep-baselines]" >&2
+    echo "usage: judge.sh --start DIR --top TOP --design JSON --out DIR [--signoff TOML] [--cores N] [--rounds N] [--no-drc] [--no-stock] [--keep-baselines]" >&2
     exit 2
 }
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-start="" top="" design="" out="" cores=8 rounds=3 drc=1 stock=1 keep=0
+start="" top="" design="" out="" config=signoff/memctl.toml cores=8 rounds=3 drc=1 stock=1 keep=0
 while [ $# -gt 0 ]; do
     case "$1" in
         --start) start=$(realpath "$2"); shift 2 ;;
         --top) top="$2"; shift 2 ;;
         --design) design="$2"; shift 2 ;;
         --out) out="$2"; shift 2 ;;
+        --signoff) config="$2"; shift 2 ;;
         --cores) cores="$2"; shift 2 ;;
         --rounds) rounds="$2"; shift 2 ;;
         --no-drc) drc=0; shift ;;
@@ -146,7 +147,7 @@ view() {
 # it cannot run.
 judge_signoff() {
     local view=$1 dir=$2 checks=$3
-    signoff run signoff/memctl.toml -j "$quarter" -D result="$view" -D start="$start" -D top="$top" \
+    signoff run "$config" -j "$quarter" -D result="$view" -D start="$start" -D top="$top" \
         -D sdc="$start/sdc" -D design="$design" --only "$checks" --out "$dir"
     local code=$?
     [ $code -le 1 ] && [ -f "$dir/report.json" ]
