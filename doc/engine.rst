@@ -231,8 +231,10 @@ Clock-arrival moves
 
 Where the data paths have no faster cell left, a setup violation can often be
 fixed by clocking its launching register earlier or its capturing register
-later. The engine has three such moves, taken after the cone pass and before
-the hold step, on the predicted state that the data-path moves leave.
+later. The plan has three such moves, taken after the setup moves and before
+the hold step, on the predicted state that the setup moves leave. This engine
+builds ``clock_tap`` only; ``clock_delay`` and ``clock_resize`` are specified
+but not yet made (section What is left out).
 
 .. list-table::
    :header-rows: 1
@@ -254,10 +256,14 @@ the hold step, on the predicted state that the data-path moves leave.
 
 The candidates come from the slow-corner setup violations left. For the
 worst path of each, the engine tries to clock the launching sink earlier
-(``clock_tap``) and the capturing sink later (``clock_tap`` to a later
-sibling, ``clock_delay``). It judges each candidate, takes the one with the
-largest gain in slow TNS summed over both modes, commits it and judges the
-rest again, until no candidate gains 1 ps.
+(``clock_tap`` one level up, or to an earlier sibling leaf) and the capturing
+sink later (``clock_tap`` to a later sibling leaf). It judges every candidate
+once, then takes them best gain first. A gain judged before the last accepted
+move is judged again, and the move is taken only while it still beats the
+next candidate's older figure and gains at least 1 ps of slow TNS summed over
+both modes. Each sink moves once in a round. Slow-corner hold is judged by
+the slow prediction alone for a clock move, because the fast corner does not
+follow its arrivals.
 
 The new arrival at a moved sink is predicted from ``clock.tsv``. For a
 ``clock_tap`` it is the arrival at the nearest pin of the new net, plus the
@@ -804,7 +810,12 @@ These effects are not modelled, and their error can go either way:
   hides its share of a change at the pin;
 * the clock behind an arrival. ``pins.tsv`` gives the arrival of each pin's
   worst path, so where paths of two launch clocks meet, the ways into a pin
-  can carry arrivals of different clocks.
+  can carry arrivals of different clocks;
+* for a ``clock_tap``: the route of the new branch and of the whole new net,
+  which the held route reroutes, so every sink below it moves by more than
+  the driver's load change; the moved sink's own setup and hold times at its
+  new clock transition; and the common-path credit on its setup paths to its
+  old leaf's other sinks.
 
 A combinational loop is cut where the topological sort meets it. A candidate
 whose cone takes more than two million pins is not judged, and is refused
@@ -812,6 +823,12 @@ as one the prediction cannot judge.
 
 Limits of the current engine
 ----------------------------
+
+* Of the clock-arrival moves only ``clock_tap`` is made. ``clock_delay`` and
+  ``clock_resize`` are not built.
+* A clock move's gain is judged one move at a time, so a set of launchers
+  that must all move before their common endpoints gain is found only where
+  one of them shows a gain alone.
 
 * A load that is a top-level port is never moved, so an output port with a
   hold violation can be fixed only on a side branch.
