@@ -432,3 +432,86 @@ onwards. Later changes of the architecture add rows.
        one clock pair without exceptions, and stop the cone pass from
        stalling on one endpoint's hold.
      - unit case side_offset_confirmed; runs/memctl-trade-offset
+   * - E21
+     - Review of the clock-arrival moves, on a hand-built tree timed in
+       OpenSTA. A ``clock_tap`` moves register R to a sibling leaf, +4.50 ps
+       late and +3.33 ps early at the slow corner but -0.49 and -0.73 ps at
+       the fast one. The slow-hold rule takes the better of the slow
+       prediction (-1.18 ps) and the start less three times the fast loss
+       (+4.79 ps), accepts the move, and keeps no bound. OpenSTA gives
+       -8.02 ps slow hold at R/D.
+     - fatal to the slow-hold bar
+     - A clock move's slow-corner hold is judged by the slow prediction alone.
+     - none yet; the rule is in the engine's acceptance code
+   * - E22
+     - The moved sink's own setup and hold times are looked up at its old
+       clock transition. In the E21 move the clock slew goes from 51.7 to
+       78.2 ps and the hold time rises by 6.85 ps at the slow corner.
+     - serious
+     - Open. The engine guide lists it among the effects not modelled.
+     - none yet
+   * - E23
+     - Lost common-path credit between a moved sink and its old leaf's other
+       sinks, with the branch resistance of the new net left out: a tap up
+       one level leaves the old leaf-mate's fast hold predicted at +5.5 ps,
+       at the guard, where OpenSTA gives -0.07 ps.
+     - serious for the hold bar
+     - The credit change is charged to the moved sink's hold and captured
+       setup. The branch resistance on the other sinks below the new net
+       is open.
+     - none yet
+   * - E24
+     - The check re-times edited clock nets on the rc estimate, which moves
+       the skew between two leaves by 10.35 ps at the fast corner in the
+       case; on the full-size result the estimate on 40 clock nets took
+       448.8 ps off the slow TNS (runs/memctl-clock-bound).
+     - serious for the check loop
+     - Open. The route step extracts and re-times every round, and the best
+       round by the bar table is delivered.
+     - runs/memctl-clock-bound
+   * - E25
+     - A tap one level up reroutes the whole net above the leaves, so every
+       sink below it moves; with a 30% longer branch the untouched R/D went
+       from +3.32 to -6.51 ps slow hold.
+     - serious
+     - Open. The post-route re-time and the best-round choice catch it; taps
+       to an earlier sibling leaf avoid it.
+     - full-size run of the clock moves
+   * - E26
+     - Signoff's clock checks (clock-pin transition at the typical corner,
+       the port-register arrival window) are outside the rules. A BUFx2
+       ``clock_delay`` in front of an SRAM clock pin gives 90.5 ps at the
+       typical corner.
+     - serious for a ``clock_delay``
+     - ``clock_delay`` is not built. A tap keeps the parent net's transition
+       (48.7 ps at the slow corner on the full-size probe).
+     - runs/memctl-clock-bound
+   * - E27
+     - Clock moves judged on the predicted state after the cone pass, which
+       is far more pessimistic than the timer.
+     - serious for the TNS bar
+     - The clock pass runs after the setup moves and before the hold step
+       and the cone pass.
+     - engine guide, section Clock-arrival moves
+   * - E28
+     - With the frozen check's clock_tree item dropped, a forbidden edit of
+       the tree (a root buffer resized, a sink tapped onto the root net)
+       passes frozen, placement and equiv.
+     - serious for legality judging
+     - Open: keep clock_tree with an exception list made from the delivered
+       clock moves. The engine never names a root net or the mux (unit case
+       clock_tap_mux).
+     - unit cases clock_tap_mux, clock_tap_dont_touch
+   * - E29
+     - A ``clock_delay`` on a sink followed by a ``clock_tap`` of it
+       disconnects the pin from a net it is no longer on, and the list does
+       not apply.
+     - minor
+     - Each sink takes one clock move a round.
+     - engine guide, section Clock-arrival moves
+   * - E30
+     - ``clock_resize`` is listed in the plan and the specification but no
+       candidate rule makes it.
+     - minor
+     - Open: not built (engine guide, Limits of the current engine).
+     - unit case clock_resize_floor (a refusal only)
