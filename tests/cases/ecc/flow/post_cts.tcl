@@ -1,0 +1,13 @@
+# Timing repair after the clock tree
+
+# Read the SDC again, so that port budgets count from the built tree
+set ::clock_tree_built 1
+source $::env(ECC_SDC)
+set_propagated_clock [all_clocks]
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
+# Repair and legalize
+repair_timing_helper
+detailed_placement
+check_placement -verbose
