@@ -16,7 +16,7 @@ include $(sort $(wildcard mk/*.mk))
 # CI entry point. Independent stages run side by side: the reduced flow, the
 # smoke test and the unit tests first, then the judge, the planted faults and
 # the block tests.
-TEST_JOBS ?= 3
+TEST_JOBS ?= 4
 TEST_FAULTS_JOBS ?= 4
 .PHONY: test-stages
 test:
