@@ -17,14 +17,23 @@ proc eco::estimate_edited {block nets} {
         eco::read_spef_file $corner $file
     }
 
+    # A clock net keeps its extracted parasitics, because the estimate moves
+    # every sink on it by several ps against the tree that the router keeps.
+    # A sink that a clock move put on it then sees no wire to its pin.
+    set estimated {}
     foreach name $nets {
+        set db_net [[ord::get_db_block] findNet $name]
+        if {$db_net ne "NULL" && [$db_net getSigType] eq "CLOCK"} {
+            continue
+        }
         set net [sta::find_net [eco::unescape $name]]
         if {$net eq "NULL"} {
             error "elster-eco: re-time: edited net $name is not in the design"
         }
         est::estimate_parasitic_net $net
+        lappend estimated $name
     }
-    set estimated_nets $nets
+    set estimated_nets $estimated
 }
 
 namespace eval eco {
