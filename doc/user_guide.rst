@@ -140,13 +140,32 @@ round accepts no change, or when a round, with its swaps alone too, is no
 better than the result it started from. A round started again from the same
 result would make the same plan.
 
+Clock-arrival moves
+~~~~~~~~~~~~~~~~~~~
+
+Where a setup violation is set by skew rather than by its data path, the
+engine can move a register's or macro's clock pin to another net of the same
+clock tree: up to the net that feeds its leaf buffer, so that its clock
+arrives about one buffer delay earlier, or to a sibling leaf net with a later
+arrival. Such a ``clock_tap`` adds no cell. It never touches a clock root,
+the clock mux or the nets on either side of it, a dont-touch cell or net, or
+a leaf buffer's last load, and it must keep every hold, transition and setup
+bound in all four scenes. The snapshot's ``clock.tsv`` gives the arrivals it
+is judged on. In the check step an edited clock net keeps its extracted
+parasitics, and the moved pin is timed without a wire until the route.
+Turn the moves off with ``option clock_moves 0`` in the block file, for
+example where your sign-off wants the clock tree exactly as the flow built it.
+Note that the judge's frozen check then no longer compares the clock tree
+(signoff/memctl.toml says why).
+
 Applying changes
 ~~~~~~~~~~~~~~~~
 
 A change list is applied change by change, each command as OpenROAD sources
 it. A change is withdrawn, with every change that depends on it, when one of
-its commands fails, when it would edit a dont-touch cell or net or a clock
-net, when a resize moves a pin on a clock or dont-touch net, or when a new,
+its commands fails, when it would edit a dont-touch cell or net, or a clock
+net by any change other than a clock-arrival move, when a resize moves a pin
+on a clock or dont-touch net, or when a new,
 resized or moved cell is not legally placed. A cell is legal when it is a core
 cell of the row height, lies on the site grid of a row, has the row's
 orientation (or its mirror about the y axis), and overlaps no cell, macro,
@@ -176,7 +195,9 @@ then checked for router markers and for opens (every pin of a net must be
 joined through its wires and vias), and their wiring is read back into the
 round's block. Signal routing uses the layers from the lowest to the highest
 that the input's signal wires use, because a DEF does not carry the flow's
-layer range.
+layer range. A clock net that a ``clock_tap`` changed is routed with the rest,
+on the layers from the lowest that carries a tenth of the input's clock
+wiring to the highest signal layer, and every other clock net stays held.
 
 If the routed nets have markers or opens, the unedited nets that are not
 clock or dont-touch nets and that cross the gcells around each failure (one
