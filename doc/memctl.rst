@@ -209,7 +209,8 @@ Writes are posted and get no response. A lane is written only if all of its
 byte enables are set. A lane whose enables are neither all set nor all clear
 is not written, and the write is counted in ``PARTIAL_WRITES``, because a
 partial lane needs a read-modify-write of its code, which this block does not
-have.
+have. The read-modify-write drop merges such a lane instead (see
+`Read-modify-write drop`_).
 
 Host response port (``core_clk``)
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -1017,3 +1018,313 @@ The platform's fakeram7 models OR each write into the old word, which no real
 SRAM does. The smoke test therefore compiles copies of them, made under
 ``build/memctl-rtl/models`` at build time, in which that expression is a
 plain write. Signoff's bench makes the same change.
+
+Read-modify-write drop
+----------------------
+
+The read-modify-write drop is a second version of ``memctl`` in
+``tests/cases/memctl-rmw``. It has the same top, ports, parameters, registers
+and constraints, and everything in this specification holds for it unless
+this section says otherwise. It writes a partial lane by reading the stored
+word, checking and correcting it, merging the new bytes, encoding the lane
+again and writing the word back.
+
+Partial writes
+^^^^^^^^^^^^^^
+
+A write with at least one partial lane is a partial write. Its full lanes
+are encoded on the way into the write-data buffer as before. A partial lane
+has no code yet, so the buffer keeps the lane's byte enables in place of its
+check bits. That needs ``LANE_WIDTH/8`` bits to be at most ``CHECK_BITS``,
+which holds for lanes of up to 64 bits. The command queue entry is 32 bits
+wide and has no spare bit, so one flip-flop for each buffer entry marks the
+partial writes, and a window entry takes that mark when it is loaded.
+
+In the window a partial write is picked like any write. When it is a row hit,
+the scheduler issues a read of the word with the top bit of its tag set and
+leaves the entry valid, now waiting for its data. The PHY side handles that
+read like any other. When its data comes back through the return FIFO, the
+core checks and corrects each lane and keeps the corrected word and a
+double-error flag for each lane in the hold register. From the next read
+cycle the entry is eligible again. When it is picked as a row hit, it issues
+the write-back, retires and frees the hold register. One cycle later the
+word goes to the command FIFO as follows:
+
+* a full lane carries its data and check bits from the buffer;
+* a partial lane takes its enabled bytes from the buffer and the other
+  bytes from the corrected word, with a new code;
+* a lane with no enabled byte is masked.
+
+The scheduler keeps the stalls below and no others. Nothing is bypassed, so
+a younger read of the same word is never served from the hold register and
+reads the memory after the write-back.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stall
+     - reason
+   * - A partial write is not picked for its read while another partial
+       write waits for its data.
+     - The core has one hold register.
+   * - A partial write that waits is not eligible until its data is in the
+       hold register.
+     - The write-back merges that data.
+   * - A partial write that waits keeps its valid bit until its write-back
+       is issued.
+     - Younger commands to its address keep their dependency on it.
+
+Commands to other addresses are picked while a partial write waits. The
+starvation limit counts the picks that pass the oldest eligible command, so a
+partial write that waits for its data is not passed over, and row hits to
+other addresses may go ahead of it for as long as it waits.
+
+Order on one address
+^^^^^^^^^^^^^^^^^^^^
+
+The ordering rules of `Ordering rules`_ hold with a partial write counted as
+a write. Its read and write-back both stay in acceptance order against every
+other command to its address.
+
+.. list-table::
+   :header-rows: 1
+
+   * - older
+     - younger
+     - outcome
+   * - partial write
+     - read
+     - The read is issued after the write-back and returns the merged word.
+   * - partial write
+     - full write
+     - The full write is issued after the write-back, so the memory ends
+       with the full write's data.
+   * - partial write
+     - partial write
+     - The younger one reads after the older one's write-back, so the bytes
+       of both are kept.
+   * - read, full write or partial write
+     - partial write
+     - The partial write's read is issued after the older command, and the
+       PHY side runs commands in issue order, so it merges into the older
+       command's result.
+
+Errors in the stored word
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The read of a partial write is checked and corrected whatever
+``ECC_CORRECT`` says, so that a new code never covers a flipped bit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stored partial lane
+     - result
+   * - no error
+     - the new bytes are merged and the lane is written with a new code
+   * - one flipped bit
+     - the bit is corrected, the new bytes are merged and the lane is
+       written with a new code, so the error is gone. Nothing is counted.
+   * - two flipped bits
+     - the lane is masked in the write-back. It keeps its error, so a later
+       read reports it as uncorrectable, and its new bytes are dropped.
+
+The other lanes of the same write are written as usual. In this drop
+``PARTIAL_WRITES`` counts the writes that dropped the bytes of at least one
+lane for a double-bit error, once each, when the write-back is formed.
+
+Resets during a read-modify-write
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+A partial write is in flight from its acceptance until its write-back reaches
+the DFI. The write-back is one DFI write, so the memory ends with either the
+old word or the merged word, never with part of the merge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset alone
+     - effect on a partial write in flight
+   * - ``core_rst_n``
+     - The core drops the window entry, its buffer entry and the hold
+       register. A read that the PHY side still holds returns during the
+       drain and is discarded with every other return. The memory keeps the
+       old word unless the PHY side had already taken the write-back.
+   * - ``phy_rst_n``
+     - The core drops every command it holds, including a partial write
+       that waits for its data or has its data in the hold register, and
+       clears the hold register. The memory keeps the old word unless the
+       write-back had reached the DFI.
+   * - ``reg_rst_n``
+     - None. The read-modify-write completes.
+
+A partial write accepted after either reset reads the word again, in the
+first cycle after the reset as at any other time. The host port stays
+closed while the logic behind it is in reset, as before.
+
+Files and flow
+^^^^^^^^^^^^^^
+
+``memctl.sv`` and ``memctl_sched.sv`` are the changed modules. Every other
+file under ``rtl``, ``sdc`` and ``flow`` in ``tests/cases/memctl-rmw`` is a
+symbolic link to the first start's file, apart from ``flow/config.mk``, which
+holds the first start's settings. The flow scripts find their case folder
+from their own path, so the linked ``flow.sh`` builds the drop's RTL. The
+synthesis run below read the nine files under ``tests/cases/memctl-rmw/rtl``
+(ORFS ``print-VERILOG_FILES``), and its netlist contains the hold register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - result
+   * - ``make memctl-rmw-smoke``
+     - lint, full-size smoke test and corrupted-reference run, in CI
+   * - ``make memctl-rmw-start``
+     - full-size start in ``build/memctl-rmw/start/``, with the first
+       start's settings and clock, run folder ``build/memctl-rmw/flow``
+   * - ``make memctl-rmw``
+     - the four-result judge of that start in ``build/memctl-rmw/judge``
+   * - ``make -f tests/cases/memctl-rmw/Makefile.smoke``
+     - lint, Yosys check and both smoke benches, and with ``model-faults``
+       the planted faults below
+
+The counts below come from the flow's synthesis stage (run
+``build/memctl-rmw/flow``, stopped after synthesis, 158 s) and from the
+netlist of the first start (``build/memctl/start/memctl.synth.v``), counted
+alike.
+
+.. list-table::
+   :header-rows: 1
+
+   * - netlist
+     - standard cells
+     - flip-flops
+     - cell area (um2)
+     - SRAM macros
+   * - first start
+     - 46,464
+     - 7,806
+     - 6,470
+     - 12
+   * - read-modify-write drop
+     - 49,081
+     - 8,082
+     - 6,859
+     - 12
+
+The drop adds 2,617 cells (5.6%). Its 276 new flip-flops are the hold
+register (128 data bits, 2 error flags and a valid bit), the 64 buffer marks,
+2 bits for each of the 16 window entries, one tag bit in each of the 16
+entries of the command FIFO, the return FIFO and the outstanding-read queue,
+and the issue stage's mark.
+
+Verification of the drop
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+The drop's bench, ``tests/cases/memctl-rmw/tb/memctl_rmw_tb.sv``, includes
+the same body as the first start's bench with ``RMW`` set, which changes the
+reference model for partial writes and adds cases to existing runs, so the
+bench keeps 12 runs. With ``RMW`` clear the body behaves as before: the 24
+runs of the first start's two benches gave the same logs with the changed
+body as with the one before it, wall times aside (``build/memctl-rmw-frozen``
+against ``build/memctl-rmw-frozen-orig``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what ``RMW`` adds
+   * - ``traffic``, ``coremux``
+     - 20% partial writes, half of them with random byte enables
+   * - ``ordering``
+     - random traffic on 8 addresses with 40% partial writes and a read
+       latency of 20 cycles
+   * - ``core_reset``, ``phy_reset`` (and their ``coremux`` runs),
+       ``reg_reset``
+     - that reset alone while a partial write waits for its data, then a
+       partial write to the same word offered in the first cycle after the
+       reset, and a read of it
+   * - ``ecc``
+     - partial writes on words with one and two flipped bits in each lane,
+       and one with ``ECC_CORRECT`` clear
+   * - ``model_cases``
+     - the cases of the read-modify-write model (see Memory controller
+       ordering)
+
+The reference model merges the enabled bytes into every value that a word
+may hold, and checks each DFI write-back against the word as last written.
+After a reset it allows the memory's word with any first few of the pending
+writes to that address applied, since writes to one address reach the DFI in
+order. Errors are not injected in the reset runs, so the bench does not
+check a double-bit error on a partial write that a reset drops.
+
+These results were run on the drop:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - folder
+   * - ``make -f tests/cases/memctl-rmw/Makefile.smoke all bad-input``
+     - lint of both tops, Yosys check (36,064 cells generic, 3,776 for
+       ``memctl_small``), 24 of 24 runs pass, the corrupted reference fails
+     - ``build/memctl-rmw-rtl``
+   * - ``signoff run signoff/memctl.toml -D
+       design=tests/cases/memctl-rmw/design.json --only
+       design,bench,coverage``
+     - pass: design rules, 12 runs (0.51 s of simulation), 417 of 417 lines
+       and 222 of 223 branches (the saturation of ``ECC_UNCORRECTABLE`` is
+       missed, as in the first start)
+     - ``build/memctl-rmw-rtl/signoff/dbc``
+   * - ``model-faults``
+     - the 7 faults below caught, as listed
+     - ``build/memctl-rmw-rtl/faults``
+   * - the same signoff command with ``--only bench,mutants``
+     - fail before any mutant is drawn. With no mutant on, ``phy_reset``
+       fails on the RTL as Yosys reads it, because only 58 reads are
+       aborted where the run asks for at least 64. The first start's bench
+       fails the same way with this signoff, with the bench body before and
+       after the drop (``frozen_mutants`` and ``frozen_orig_mutants`` beside
+       that folder), so the cause is the margin of that run and not the
+       drop. It is not fixed here, since the fix would change the first
+       start's runs.
+     - ``build/memctl-rmw-rtl/signoff/mutants``
+
+The faults of the read-modify-write model are planted in copies of the RTL
+from ``tests/cases/memctl-rmw/tb/model_faults.tsv``. Each is caught by
+``model_cases``, and the table names the other run that was tried.
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault planted in the RTL
+     - ``model_cases``
+     - other run
+   * - a partial write stops blocking once its read is issued
+     - caught (a read returns the old word)
+     - ``ordering`` caught
+   * - a second partial write reads while one waits
+     - caught (its read came before the first write-back)
+     - ``ordering`` caught
+   * - the write-back is eligible before its data returns
+     - caught (write-back with wrong data)
+     - ``ordering`` caught
+   * - read-modify-write data taken during a drain
+     - caught (write-back with stale data)
+     - ``core_reset`` passes
+   * - the hold register kept through a PHY reset
+     - caught (write-back with stale data)
+     - ``phy_reset`` passes
+   * - a lane with a double-bit error merged and written
+     - caught (lane written that should be masked)
+     - ``ecc`` caught
+   * - a new entry takes no dependency on a partial write that waits
+     - caught (a read returns the old word)
+     - ``ordering`` caught
+
+The stale-data faults need a partial write to the same word after the reset,
+and only ``model_cases`` aims its reset at the short time in which the hold
+register is full. Gate-level simulation, the full flow and the judge were
+not run on the drop.

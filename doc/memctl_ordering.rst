@@ -3,10 +3,13 @@ Memory controller ordering
 
 The memctl scheduler reorders commands, and a reset of the core or of the PHY
 side can cut a read in half, so the ordering rules of the block are checked
-with two Murphi models in ``model/``. The message model follows commands,
-read returns and fences across the asynchronous FIFOs through resets of each
+with Murphi models in ``model/``. The message model follows commands, read
+returns and fences across the asynchronous FIFOs through resets of each
 domain. The pipeline model follows the scheduler window cycle by cycle, with
-its tables. Both are run by ``make model`` with Rumur, outside CI.
+its tables. The read-modify-write model does the same for the read-modify-write
+drop (see the memory controller specification), whose partial writes read
+the stored word and write it back later. All three are run by ``make model``
+with Rumur, outside CI.
 
 This chapter belongs to the memory controller specification. The rules in
 `Rules the RTL must follow`_ are part of it, and the cases in
@@ -15,8 +18,8 @@ This chapter belongs to the memory controller specification. The rules in
 Properties
 ----------
 
-Both models check the same properties. A message or a command that a state
-does not expect is an error in either model.
+The models check the same properties. A message or a command that a state
+does not expect is an error in every model.
 
 .. list-table::
    :header-rows: 1
@@ -131,6 +134,65 @@ PHY side), read latency, response back-pressure, resets with the fence and
 the precharge of all banks, and starvation limits other than 1. Its command
 queue has one entry, because a version with two ran past five minutes.
 
+Read-modify-write model
+-----------------------
+
+``model/memctl_rmw.m`` follows the scheduler of the read-modify-write drop
+cycle by cycle, with the same step of two core cycles as the pipeline model
+and the tables of the drop: the window entries with their read or write
+kind, partial flag and waiting bit, the age and dependency tables, the bank
+state with the precharge of all banks after a reset, the starvation count,
+the hold register and the drain. A full write clears every byte of a word
+and a partial write sets one byte, which is enough to tell a lost, stale or
+misplaced write from the right one. Each word in memory carries a flag for a
+double-bit error. Behind the one-entry command FIFO, the PHY side runs the
+commands in issue order and holds one read or fence until the core takes it,
+which may be any later step.
+
+Besides the properties above, the model checks that the memory holds the
+newest write of every address whenever the block is idle, and that a read of
+a word with a double-bit error reports it. A core reset or a PHY reset may
+strike between any two steps. Each resets the core's side at once, and a
+core reset leaves the PHY side's held read or fence, which then returns
+into the drain. A double-bit error may strike a word while the block is idle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - size in the model
+   * - addresses, bytes of a word, values of a byte
+     - 2, 2, 2 (both addresses in one bank, each in its own row)
+   * - window entries, command queue entries, reorder buffer slots
+     - 2, 1, 1
+   * - command FIFO, reads held by the PHY side, hold registers
+     - 1, 1, 1
+   * - ``STARVE_LIMIT``
+     - 1
+
+Two entries in the window are enough for a partial write that waits and a
+younger command to its address or a partial write to the other address.
+Versions with 3 entries were stopped after 900 s. They were development runs
+of an earlier version, in which the PHY side's read came back in the next
+step, and their logs were not kept. With the resets left out and the
+double-bit errors in, one had explored more than 8.4 million states, and with
+both left out another had explored about 2.3 million states and still had
+about 2.25 million liveness proofs to make. The liveness
+property is checked as Rumur defines it, as a state that can be reached from
+every state, so the model needs no switch that stops the traffic.
+
+The model leaves out the following, and the testbench must cover them:
+
+* more than one bank, the bank timers and read latency beyond one held read;
+* single-bit errors, which the model treats like no error;
+* errors that strike while a command to the word is in flight;
+* the stale table bits that the RTL leaves at a retire, which this model
+  clears and the pipeline model covers;
+* the reset synchronizers, the epoch and resets that overlap, which the
+  message model covers;
+* the reorder buffer's order over more than one read, which the other two
+  models cover.
+
 Results
 -------
 
@@ -164,13 +226,25 @@ under ``build/model``.
      - 846,952
      - 92 s
      - ``memctl_pipeline-policy-1-059260c3504871c3``
+   * - read-modify-write
+     - design
+     - no error found
+     - 511,640
+     - 83 s
+     - ``build/model-rmw/memctl_rmw-design-22c3e58e00320370``
 
 The runs used 2 threads each on a machine shared with other jobs, so the
-times are only a guide. Every cover property of both models was hit,
+times are only a guide. Every cover property of the message and pipeline
+models was hit,
 so none of the checks above passes for lack of a case: a stale read return
 discarded, a read aborted by a PHY reset, a read waiting behind a write to
 its address, a row hit passing the oldest command and a window entry reused
-while a stale dependency still names it.
+while a stale dependency still names it. The read-modify-write model's run
+was made with ``MODEL_BUILD=build/model-rmw`` and hit each of its covers: a
+read and a write waiting behind a partial write to their address, a partial
+write waiting for another's data, a row hit passing a partial write that
+waits, a partial write on a word with a double-bit error, read-modify-write
+data dropped in a drain and a partial write waiting when a reset may strike.
 
 What the models found
 ---------------------
@@ -235,8 +309,37 @@ The scheduler leaves its age and dependency bits set when an entry retires.
 That is safe only because of rules 6 and 7, which the planted faults 1 and 3
 of the pipeline model break.
 
+The read-modify-write model was written before the drop's RTL, and its
+faults show what each rule of the drop prevents. Without rule 13, a read of
+the word was issued while the partial write waited and returned the old
+word, whether the read was loaded before the partial write's read or after. Without rule 12, a second partial write read its word while the
+first one waited and its data found the hold register full. Without the
+data stall of rule 11, the write-back was issued before its data had come
+back. Without rule 15, the data of a read issued before a core reset was
+taken into the hold register during the drain, and a PHY reset that left the
+hold register full made the next partial write's data find it full. Without
+rule 16, a word with a double-bit error was written with a new code and the
+memory no longer reported the error.
+
+The first check of starvation in the model named the oldest command by
+acceptance, as the pipeline model does. A partial write that waits for its
+data is then the oldest command but cannot be picked, and the check failed
+after one row hit to the other address (29,622 states, a development run
+with that one line changed, log ``build/model-rmw/dev/probe_age.log``). The
+scheduler should not stall the other addresses for a read in flight, so the
+limit was defined on the oldest eligible command (rule 17), and the check was
+changed to match.
+
+One cover, read-modify-write data dropped in a drain, was first written for
+the time after the fence was sent and was never hit. The core takes the held
+return in the first write cycle after the reset, while the fence is still
+pending, so the cover now counts the whole time from the reset until the
+fence returns.
+
 Rules the RTL must follow
 -------------------------
+
+Rules 11 to 17 belong to the read-modify-write drop.
 
 #. While a drain is in progress, from the release of a core reset until its
    fence returns, the core discards every read return, whatever its epoch.
@@ -270,6 +373,23 @@ Rules the RTL must follow
    until then. The RTL drops it instead, which is safe because every read
    or fence in flight at that time belongs to an earlier reset. That variant
    is not modelled, and the smoke test's reset runs are what cover it.
+#. A partial write is picked like a write. Its first pick as a row hit
+   issues a read of the word and leaves the entry valid and waiting, and the
+   entry is eligible again only once that data is in the hold register.
+#. A partial write is not picked for its read while another entry waits for
+   its data, since the core has one hold register.
+#. A waiting entry keeps its valid bit until its write-back is issued, so
+   every younger command to its address, loaded before or after its read,
+   keeps its dependency on it. A command never reads the merged word from
+   the hold register.
+#. The hold register is freed when the write-back is issued, and the merge
+   in the next cycle still reads it.
+#. Read-modify-write data is dropped during a drain, like every read return,
+   and both a core reset and a PHY reset clear the hold register.
+#. A lane whose stored word has a double-bit error is masked in the
+   write-back, so it keeps its error.
+#. The starvation limit counts picks that pass the oldest eligible command.
+   A partial write that waits for its data is not passed over.
 
 Planted faults
 --------------
@@ -312,6 +432,27 @@ caught again in every ``make model`` run.
    * - pipeline
      - 4: no starvation limit
      - 6,537
+   * - read-modify-write
+     - 1: a partial write stops blocking once its read is issued
+     - 4,167
+   * - read-modify-write
+     - 2: a second partial write may read while one waits
+     - 6,281
+   * - read-modify-write
+     - 3: the write-back is eligible before its data has returned
+     - 4,282
+   * - read-modify-write
+     - 4: read-modify-write data is taken while the core drains
+     - 103,501
+   * - read-modify-write
+     - 5: a PHY reset leaves the hold register full
+     - 109,863
+   * - read-modify-write
+     - 6: a word with a double-bit error is merged and written
+     - 14,452
+   * - read-modify-write
+     - 7: a new entry takes no dependency on a partial write that waits
+     - 4,412
 
 Rumur printed these error lines, in the order of the table (run folders
 under ``build/model`` named after the model and fault, path shortened):
@@ -327,6 +468,13 @@ under ``build/model`` named after the model and fault, path shortened):
    Assertion failed: .../memctl_pipeline.m:291.11-294.63: same-address command issued ahead of an older one
    invariant "age table agrees with acceptance order" failed
    oldest command passed more often than the starvation limit
+   Assertion failed: .../memctl_rmw.m:431.15-434.67: same-address command issued ahead of an older one
+   read-modify-write data with the hold register full
+   write-back issued before its data returned
+   read-modify-write data with the hold register full
+   read-modify-write data with the hold register full
+   invariant "memory holds the newest write once idle" failed
+   Assertion failed: .../memctl_rmw.m:431.15-434.67: same-address command issued ahead of an older one
 
 Testbench cases
 ---------------
@@ -390,10 +538,68 @@ back to back, A and B are two addresses in different rows of one bank, and
        the write is picked
      - the read completes with the written value
 
+The read-modify-write model's cases run only on the drop, with ``RMW`` set in
+the bench, at the end of ``model_cases``. C is an address in another bank,
+and the read latency is 40 cycles unless the sequence gives another. The
+expected order lists the column commands to the word on the DFI, R for a
+read and W for a write.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - from
+     - sequence
+     - expected
+   * - read behind a read-modify-write
+     - faults 1 and 3
+     - partial write A, read A
+     - R W R, and the read returns the merged word
+   * - read loaded while the read-modify-write reads
+     - fault 7
+     - partial write A, then read A offered once the partial write's read is
+       on the DFI
+     - R W R, and the read returns the merged word
+   * - write behind a read-modify-write
+     - fault 1
+     - partial write A, write A, read A
+     - R W W R, and the read returns the full write
+   * - two read-modify-writes to one word
+     - faults 1 and 2
+     - partial write A, partial write A, read A
+     - R W R W R, and the read has the bytes of both
+   * - second read-modify-write waits
+     - fault 2
+     - partial write A, partial write C, read A, read C
+     - C's read reaches the DFI after A's write-back
+   * - row hits pass a read-modify-write that waits
+     - first starvation check
+     - ``STARVE_LIMIT`` 1, partial write A, four reads in A's row
+     - at least one read reaches the DFI between A's read and write-back
+   * - partial write on a word with a double-bit error
+     - fault 6
+     - two flipped bits in lane 0 of B, a partial write to lane 0 and the
+       last lane, read B, at a read latency of 6
+     - R W R with lane 0 masked, the read is uncorrectable and
+       ``PARTIAL_WRITES`` counts the write
+   * - core reset with read-modify-write data on its way
+     - fault 4
+     - partial write A, a core reset once its read is on the DFI, a partial
+       write to A offered in the first cycle after the reset, read A
+     - the old read is dropped, then R W R, and the read returns the second
+       merge into the memory's word
+   * - PHY reset with a write-back waiting
+     - fault 5
+     - ``STARVE_LIMIT`` 255 and a read latency of 20, partial write A,
+       write B to close A's row, 40 writes in C's row, a PHY reset 16
+       cycles after A's data is back, then write A, partial write A, read A
+     - no write-back of A before the reset, then W R W R, and the read
+       returns the new merge
+
 Running the models
 ------------------
 
-You run both models from the project's root:
+You run the models from the project's root:
 
 .. code-block:: sh
 

@@ -15,6 +15,9 @@ module memctl_small_tb;
   localparam int FIFO_DEPTH = 2;
   localparam int TAG_WIDTH  = 4;
 
+  // partial lanes are dropped and counted
+  localparam bit RMW = 0;
+
   `include "memctl_tb_body.svh"
 
   memctl_small dut (.*);

@@ -15,6 +15,9 @@ module memctl_tb;
   localparam int FIFO_DEPTH = 16;
   localparam int TAG_WIDTH  = 8;
 
+  // partial lanes are dropped and counted
+  localparam bit RMW = 0;
+
   `include "memctl_tb_body.svh"
 
   memctl dut (.*);

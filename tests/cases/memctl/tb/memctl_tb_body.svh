@@ -136,6 +136,7 @@
     word_t data;
     logic [LANES-1:0] lanes;
     int passed;
+    logic [DATA_WIDTH/8-1:0] strobes;
   } write_t;
 
   word_t allowed [int][$];
@@ -160,6 +161,15 @@
     return old;
   endfunction
 
+  // the enabled bytes of the written lanes, over the old word
+  function automatic word_t apply_write(word_t old, write_t write);
+    for (int lane = 0; lane < LANES; lane++)
+      if (write.lanes[lane])
+        for (int b = lane*LANE_WIDTH/8; b < (lane + 1)*LANE_WIDTH/8; b++)
+          if (write.strobes[b]) old[b*8 +: 8] = write.data[b*8 +: 8];
+    return old;
+  endfunction
+
   function automatic logic [1:0] status_of(int address);
     logic [1:0] status = GOOD;
     if (!flips.exists(address)) return GOOD;
@@ -170,22 +180,32 @@
     return status;
   endfunction
 
+  // Without the read-modify-write a partial lane is not written and the
+  // write is counted. With it, a partial lane is merged into the corrected
+  // word, unless the stored lane has a double-bit error, which drops the
+  // new bytes, keeps the error and counts the write.
   function automatic void accept_write(int address, word_t data, logic [DATA_WIDTH/8-1:0] strobes);
-    logic [LANES-1:0] lanes;
-    bit partial = 0;
+    write_t write;
+    bit partial = 0, dropped = 0;
     word_t widened [$];
+    write = '{address, data, '0, 0, strobes};
     for (int lane = 0; lane < LANES; lane++) begin
-      lanes[lane] = &strobes[lane*LANE_WIDTH/8 +: LANE_WIDTH/8];
-      partial |= |strobes[lane*LANE_WIDTH/8 +: LANE_WIDTH/8] && !lanes[lane];
+      bit full, some, bad;
+      full = &strobes[lane*LANE_WIDTH/8 +: LANE_WIDTH/8];
+      some = |strobes[lane*LANE_WIDTH/8 +: LANE_WIDTH/8];
+      bad = flips.exists(address) && flips[address][2*lane +: 2] == 2;
+      partial |= some && !full;
+      dropped |= some && !full && bad;
+      write.lanes[lane] = full || (RMW && some && !bad);
     end
-    if (partial) expected_partial++;
+    if (RMW ? dropped : partial) expected_partial++;
     if (!allowed.exists(address)) allowed[address] = '{'0};
-    foreach (allowed[address][i]) widened.push_back(merge(allowed[address][i], data, lanes));
+    foreach (allowed[address][i]) widened.push_back(apply_write(allowed[address][i], write));
     allowed[address] = widened;
     if (flips.exists(address))
       for (int lane = 0; lane < LANES; lane++)
-        if (lanes[lane]) flips[address][2*lane +: 2] = 0;
-    pending.push_back('{address, data, lanes, 0});
+        if (write.lanes[lane]) flips[address][2*lane +: 2] = 0;
+    pending.push_back(write);
     note_busy(address);
   endfunction
 
@@ -201,26 +221,29 @@
     note_busy(address);
   endfunction
 
-  // A reset may drop any write that has not reached the DFI, so each address
-  // may then hold the memory's word or any pending write's.
+  // A reset may drop any write that has not reached the DFI. Writes to one
+  // address reach it in order, so the address may then hold the memory's
+  // word with any first few of its pending writes applied.
   word_t memory_data [int];
+
+  function automatic void allow(int address, word_t value);
+    bit known = 0;
+    foreach (allowed[address][j]) known |= allowed[address][j] == value;
+    if (!known) allowed[address].push_back(value);
+  endfunction
 
   function automatic void widen_for_reset();
     foreach (pending[i]) begin
       int address;
       word_t now;
-      bit known;
       address = pending[i].address;
       now = '0;
       if (memory_data.exists(address)) now = memory_data[address];
-      known = 0;
-      foreach (allowed[address][j]) known |= allowed[address][j] == now;
-      if (!known) allowed[address].push_back(now);
+      allow(address, now);
       foreach (pending[k])
         if (pending[k].address == address) begin
-          known = 0;
-          foreach (allowed[address][j]) known |= allowed[address][j] == pending[k].data;
-          if (!known) allowed[address].push_back(pending[k].data);
+          now = apply_write(now, pending[k]);
+          allow(address, now);
         end
     end
     busy.delete();
@@ -277,6 +300,7 @@
       command.strobes = '0;
       command.strobes[($urandom % LANES) * LANE_WIDTH/8 +: LANE_WIDTH/8] = '1;
       if ($urandom % 2) command.strobes[$urandom % (DATA_WIDTH/8)] = !command.strobes[0];
+      if (RMW && $urandom % 2) command.strobes = (DATA_WIDTH/8)'($urandom);
     end
     return command;
   endfunction
@@ -429,11 +453,14 @@
 
   function automatic void dfi_write(int address, code_t code, logic [LANES-1:0] mask);
     code_t word = stored(address);
+    word_t old_data = '0;
     int found = -1;
+    if (memory_data.exists(address)) old_data = memory_data[address];
     for (int lane = 0; lane < LANES; lane++)
       if (!mask[lane]) word[lane*LANE_CODE +: LANE_CODE] = code[lane*LANE_CODE +: LANE_CODE];
     store[address] = word;
-    memory_data[address] = data_of(word);
+    if (!memory_data.exists(address)) memory_data[address] = '0;
+    memory_data[address] = merge(memory_data[address], data_of(code), ~mask);
     foreach (pending[i])
       if (found < 0 && pending[i].address == address) found = i;
     if (found >= 0) begin
@@ -442,8 +469,9 @@
       for (int i = 0; i < found; i++) pending[i].passed++;
       if (pending[found].passed > most_passed) most_passed = pending[found].passed;
       if (pending[found].lanes != ~mask) fail($sformatf("write to %0h with lane mask %b", address, mask));
-      else if (data_of(code) != merge(data_of(code), pending[found].data, ~mask))
-        fail($sformatf("write to %0h carries data %h, expected %h", address, data_of(code), pending[found].data));
+      else if (data_of(code) != merge(data_of(code), apply_write(old_data, pending[found]), ~mask))
+        fail($sformatf("write to %0h carries data %h, expected %h", address, data_of(code),
+                       apply_write(old_data, pending[found])));
       busy[address]--;
       pending.delete(found);
     end else begin
@@ -703,7 +731,7 @@
     register_write(8'h00, timing(5, 8, 12));
     core_cycles(40);
     clear_spacing();
-    partial_percent = 5;
+    partial_percent = RMW ? 20 : 5;
     for (int round = 0; round < 8; round++) begin
       $display("memctl_tb: traffic round %0d", round);
       inject_some(2);
@@ -817,6 +845,15 @@
     $display("memctl_tb: host port stalled %0d cycles", stalled);
     register_write(8'h00, timing(4, 4, 10));
     register_write(8'h04, 32'h0000_0803);
+    if (RMW) begin
+      $display("memctl_tb: partial writes among random traffic on %0d addresses", address_pool);
+      partial_percent = 40;
+      read_latency = 20;
+      run_traffic(400);
+      settle(8000);
+      read_latency = 6;
+      partial_percent = 0;
+    end
     check_counters();
   endtask
 
@@ -829,6 +866,279 @@
       push(write, pool_address($urandom % address_pool), random_word());
       while (!holding) core_cycles(1);
     end
+  endtask
+
+  // --------------------------------------------------------------------
+  // read-modify-write cases, run only on the drop that has it
+
+  task automatic push_strobed(int address, word_t data, logic [DATA_WIDTH/8-1:0] strobes);
+    script.push_back('{1'b1, address, data, strobes});
+  endtask
+
+  // some but not all bytes of one lane
+  function automatic logic [DATA_WIDTH/8-1:0] lane_bytes(int lane);
+    logic [DATA_WIDTH/8-1:0] strobes = '0;
+    logic [LANE_WIDTH/8-1:0] bytes;
+    do bytes = (LANE_WIDTH/8)'($urandom); while (&bytes || bytes == '0);
+    strobes[lane*LANE_WIDTH/8 +: LANE_WIDTH/8] = bytes;
+    return strobes;
+  endfunction
+
+  // column commands to an address on the DFI from a log position, R and W
+  function automatic string columns(int address, int from);
+    string order = "";
+    for (int i = from; i < dfi_log.size(); i++)
+      if (dfi_log[i].code[1] == 1'b0 && dfi_log[i].address == address)
+        order = {order, dfi_log[i].code[0] ? "R" : "W"};
+    return order;
+  endfunction
+
+  task automatic expect_columns(int address, int from, string order);
+    checks++;
+    if (columns(address, from) != order)
+      fail($sformatf("column commands to %0h were %s, expected %s", address, columns(address, from), order));
+  endtask
+
+  task automatic wait_dfi_read(int mark);
+    int waited = 0;
+    while (dfi_reads == mark && waited < 2000) begin
+      core_cycles(1);
+      waited++;
+    end
+    checks++;
+    if (waited >= 2000) fail("the read of a read-modify-write never reached the DFI");
+  endtask
+
+  // A reset of one domain alone while a read-modify-write waits for its
+  // data, then a partial write to the same word offered in the first cycle
+  // after the reset and a read of it.
+  task automatic rmw_reset(string domain);
+    int a, mark, from;
+    a = address_of(BANKS - 1, 0, 9);
+    $display("memctl_tb: %s reset with a read-modify-write in flight", domain);
+    traffic = 0;
+    push(1, a, random_word());
+    settle(4000);
+    read_latency = 40;
+    mark = dfi_reads;
+    push_strobed(a, random_word(), lane_bytes(0));
+    wait_dfi_read(mark);
+    core_cycles(3);
+    #(core_period * 0.3);
+    case (domain)
+      "core": begin
+        core_rst_n = 1'b0;
+        foreach (return_old[i]) return_old[i] = 1'b1;
+        widen_for_reset();
+        expected.delete();
+        clear_counts();
+      end
+      "PHY": begin
+        phy_rst_n = 1'b0;
+        widen_for_reset();
+        foreach (expected[i]) expected[i].abort_ok = 1;
+      end
+      default: reg_rst_n = 1'b0;
+    endcase
+    core_cycles(6);
+    push_strobed(a, random_word(), lane_bytes(LANES - 1));
+    push(0, a, '0);
+    while (!holding) core_cycles(1);
+    from = dfi_log.size();
+    case (domain)
+      "core": core_rst_n = 1'b1;
+      "PHY": begin
+        @(negedge phy_side_clk);
+        phy_rst_n = 1'b1;
+      end
+      default: begin
+        @(negedge reg_clk);
+        reg_rst_n = 1'b1;
+      end
+    endcase
+    mark = core_cycle;
+    while (holding) core_cycles(1);
+    $display("memctl_tb: partial write accepted %0d cycles after the release", core_cycle - mark);
+    settle(6000);
+    read_latency = 6;
+    limbo.delete();
+    if (domain == "reg") expect_columns(a, from, "WRWR");
+    else expect_columns(a, from, "RWR");
+  endtask
+
+  // The cases that the read-modify-write model's counterexamples call for.
+  // A and B are in different rows of one bank, C is in another bank.
+  task automatic test_rmw_cases();
+    int a, b, c, from, mark;
+    a = address_of(BANKS - 1, 0, 1);
+    b = address_of(BANKS - 1, 1, 2);
+    c = address_of(0, 0, 3);
+    push(1, a, random_word());
+    push(1, c, random_word());
+    settle(2000);
+    read_latency = 40;
+
+    $display("memctl_tb: case read behind a read-modify-write");
+    from = dfi_log.size();
+    push_strobed(a, random_word(), lane_bytes(0));
+    push(0, a, '0);
+    settle(4000);
+    expect_columns(a, from, "RWR");
+
+    $display("memctl_tb: case read loaded while the read-modify-write reads");
+    from = dfi_log.size();
+    mark = dfi_reads;
+    push_strobed(a, random_word(), lane_bytes(LANES - 1));
+    wait_dfi_read(mark);
+    push(0, a, '0);
+    settle(4000);
+    expect_columns(a, from, "RWR");
+
+    $display("memctl_tb: case write behind a read-modify-write");
+    from = dfi_log.size();
+    push_strobed(a, random_word(), lane_bytes(0));
+    push(1, a, random_word());
+    push(0, a, '0);
+    settle(4000);
+    expect_columns(a, from, "RWWR");
+
+    $display("memctl_tb: case two read-modify-writes to one word");
+    from = dfi_log.size();
+    push_strobed(a, random_word(), lane_bytes(0));
+    push_strobed(a, random_word(), lane_bytes(0));
+    push(0, a, '0);
+    settle(4000);
+    expect_columns(a, from, "RWRWR");
+
+    $display("memctl_tb: case second read-modify-write waits for the first one's data");
+    from = dfi_log.size();
+    push_strobed(a, random_word(), lane_bytes(0));
+    push_strobed(c, random_word(), lane_bytes(LANES - 1));
+    push(0, a, '0);
+    push(0, c, '0);
+    settle(4000);
+    begin
+      int fetch_a = -1, write_a = -1, fetch_c = -1;
+      for (int i = from; i < dfi_log.size(); i++) begin
+        if (dfi_log[i].code == DFI_READ && dfi_log[i].address == a && fetch_a < 0) fetch_a = i;
+        if (dfi_log[i].code == DFI_WRITE && dfi_log[i].address == a && write_a < 0) write_a = i;
+        if (dfi_log[i].code == DFI_READ && dfi_log[i].address == c && fetch_c < 0) fetch_c = i;
+      end
+      checks++;
+      if (fetch_a < 0 || write_a < fetch_a || fetch_c < write_a)
+        fail("the second read-modify-write read before the first one wrote back");
+    end
+
+    $display("memctl_tb: case row hits pass a read-modify-write that waits");
+    register_write(8'h04, 32'h0000_0103);
+    from = dfi_log.size();
+    push_strobed(a, random_word(), lane_bytes(0));
+    for (int i = 0; i < 4; i++) push(0, address_of(BANKS - 1, 0, 4 + i), '0);
+    settle(4000);
+    begin
+      int fetch_a = -1, write_a = -1, between = 0;
+      for (int i = from; i < dfi_log.size(); i++) begin
+        if (dfi_log[i].code[1] == 1'b0 && dfi_log[i].address == a) begin
+          if (fetch_a < 0) fetch_a = i;
+          else if (write_a < 0) write_a = i;
+        end else if (dfi_log[i].code[1] == 1'b0 && fetch_a >= 0 && write_a < 0) begin
+          between++;
+        end
+      end
+      checks++;
+      if (between == 0) fail("no row hit went to the DFI while the read-modify-write waited");
+      $display("memctl_tb: %0d row hits passed the waiting read-modify-write", between);
+    end
+    register_write(8'h04, 32'h0000_0803);
+
+    $display("memctl_tb: case partial write on a word with a double-bit error");
+    read_latency = 6;
+    push(1, b, random_word());
+    settle(2000);
+    checks++;
+    if (!inject(b, 0, 2)) fail("address busy at injection");
+    from = dfi_log.size();
+    push_strobed(b, random_word(), lane_bytes(0) | (LANES > 1 ? lane_bytes(LANES - 1) : '0));
+    push(0, b, '0);
+    settle(2000);
+    expect_columns(b, from, "RWR");
+    push(1, b, random_word());
+    push(0, b, '0);
+    settle(2000);
+
+    $display("memctl_tb: case core reset with read-modify-write data on its way");
+    rmw_reset("core");
+    $display("memctl_tb: case PHY reset with a write-back waiting");
+    // Close the word's row behind its read with a write to B, then keep row
+    // hits to C coming. With STARVE_LIMIT 255 they all go before the
+    // write-back, which needs its row opened again, so the data waits in the
+    // hold register when the PHY reset strikes.
+    register_write(8'h04, 32'h0000_ff03);
+    read_latency = 20;
+    push(1, address_of(0, 0, 0), random_word());
+    settle(2000);
+    from = dfi_log.size();
+    mark = dfi_reads;
+    push_strobed(a, random_word(), lane_bytes(0));
+    push(1, b, random_word());
+    for (int i = 0; i < 40; i++) push(1, address_of(0, 0, 4 + i % 8), random_word());
+    wait_dfi_read(mark);
+    while (return_due.size() != 0) core_cycles(1);
+    core_cycles(16);
+    expect_columns(a, from, "R");
+    #(core_period * 0.3);
+    phy_rst_n = 1'b0;
+    widen_for_reset();
+    foreach (expected[i]) expected[i].abort_ok = 1;
+    core_cycles(6);
+    @(negedge phy_side_clk);
+    phy_rst_n = 1'b1;
+    read_latency = 6;
+    while (!host_cmd_ready) core_cycles(1);
+    register_write(8'h04, 32'h0000_0803);
+
+    // Write the word anew, so that data left in the hold register would
+    // differ from it.
+    from = dfi_log.size();
+    push(1, a, random_word());
+    push_strobed(a, random_word(), lane_bytes(LANES - 1));
+    push(0, a, '0);
+    settle(6000);
+    limbo.delete();
+    expect_columns(a, from, "WRWR");
+  endtask
+
+  // partial writes on stored words with one and two flipped bits, and with
+  // correction switched off
+  task automatic test_rmw_errors();
+    int a = pool_address(5);
+    $display("memctl_tb: read-modify-write on single and double errors");
+    for (int lane = 0; lane < LANES; lane++)
+      for (int count = 1; count <= 2; count++)
+        for (int round = 0; round < 4; round++) begin
+          push(1, a, random_word());
+          settle(1000);
+          checks++;
+          if (!inject(a, lane, count)) fail("address busy at injection");
+          push_strobed(a, random_word(), lane_bytes(lane));
+          push(0, a, '0);
+          settle(1000);
+        end
+    push(1, a, random_word());
+    settle(1000);
+    check_counters();
+    $display("memctl_tb: read-modify-write with correction off");
+    register_write(8'h04, 32'h0000_0802);
+    core_cycles(20);
+    checks++;
+    if (!inject(a, 0, 1)) fail("address busy at injection");
+    push_strobed(a, random_word(), lane_bytes(0));
+    settle(1000);
+    register_write(8'h04, 32'h0000_0803);
+    core_cycles(20);
+    push(0, a, '0);
+    settle(1000);
+    check_counters();
   endtask
 
   task automatic test_core_reset(bit coremux);
@@ -885,6 +1195,7 @@
     checks++;
     if (old_returns == 0) fail("no old read came back after a core reset");
     $display("memctl_tb: %0d old reads came back after core resets and were dropped", old_returns);
+    if (RMW) rmw_reset("core");
     check_counters();
   endtask
 
@@ -956,6 +1267,7 @@
     limbo.delete();
     checks++;
     if (aborted != mark) fail($sformatf("%0d reads aborted though their data had returned", aborted - mark));
+    if (RMW) rmw_reset("PHY");
     check_counters();
   endtask
 
@@ -1019,6 +1331,7 @@
     settle(4000);
     check_spacing(4, 4, 0);
     register_expect(8'h04, 32'h0000_0803);
+    if (RMW) rmw_reset("reg");
     check_counters();
   endtask
 
@@ -1065,6 +1378,7 @@
     end
     settle(4000);
     check_counters();
+    if (RMW) test_rmw_errors();
   endtask
 
   // The cases that the ordering models' counterexamples call for. A and B
@@ -1216,6 +1530,7 @@
       push(0, a, '0);
       settle(2000);
     end
+    if (RMW) test_rmw_cases();
     check_counters();
   endtask
 

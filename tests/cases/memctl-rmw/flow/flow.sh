@@ -1,0 +1,1 @@
+../../memctl/flow/flow.sh

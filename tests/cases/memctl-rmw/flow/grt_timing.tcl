@@ -1,0 +1,1 @@
+../../memctl/flow/grt_timing.tcl

@@ -1,0 +1,1 @@
+../../memctl/flow/macro_place.tcl

@@ -1,0 +1,1 @@
+../../memctl/flow/placement_png.tcl

@@ -1,0 +1,1 @@
+../../memctl/flow/post_cts.tcl

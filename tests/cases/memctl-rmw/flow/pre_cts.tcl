@@ -1,0 +1,1 @@
+../../memctl/flow/pre_cts.tcl

@@ -1,0 +1,1 @@
+../../memctl/flow/start.tcl

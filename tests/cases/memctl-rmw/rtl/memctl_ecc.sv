@@ -1,0 +1,1 @@
+../../memctl/rtl/memctl_ecc.sv

@@ -1,0 +1,1 @@
+../../memctl/sdc/coremux.sdc

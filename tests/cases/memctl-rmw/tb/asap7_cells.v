@@ -1,0 +1,1 @@
+../../memctl/tb/asap7_cells.v

@@ -1,0 +1,1 @@
+../../memctl/tb/count_cells.py

@@ -1,0 +1,25 @@
+// Memory controller smoke test, read-modify-write drop
+
+`timescale 1ns/1ps
+
+module memctl_rmw_tb;
+
+  // the design's default configuration
+  localparam int DATA_WIDTH = 128;
+  localparam int LANE_WIDTH = 64;
+  localparam int ROW_BITS   = 14;
+  localparam int BANK_BITS  = 4;
+  localparam int COL_BITS   = 7;
+  localparam int BUFFER_DEPTH = 64;
+  localparam int QUEUE_DEPTH = 16;
+  localparam int FIFO_DEPTH = 16;
+  localparam int TAG_WIDTH  = 8;
+
+  // partial writes are merged by a read-modify-write
+  localparam bit RMW = 1;
+
+  `include "memctl_tb_body.svh"
+
+  memctl dut (.*);
+
+endmodule

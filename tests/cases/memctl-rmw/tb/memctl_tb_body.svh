@@ -1,0 +1,1 @@
+../../memctl/tb/memctl_tb_body.svh

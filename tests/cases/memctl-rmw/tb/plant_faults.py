@@ -1,0 +1,1 @@
+../../memctl/tb/plant_faults.py
