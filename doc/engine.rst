@@ -234,7 +234,8 @@ fixed by clocking its launching register earlier or its capturing register
 later. The plan has three such moves, taken after the setup moves and before
 the hold step, on the predicted state that the setup moves leave. This engine
 builds ``clock_tap`` only; ``clock_delay`` and ``clock_resize`` are specified
-but not yet made (section What is left out).
+but not yet made (section What is left out). The moves are made only with the block
+option ``clock_moves`` set to 1.
 
 .. list-table::
    :header-rows: 1

@@ -192,8 +192,8 @@ first line is the format line.
      - with 1, the fan-ins' slacks confirm a side way's distance in the
        arrival walk (engine guide, Propagation by arrival)
    * - ``clock_moves``
-     - 1
-     - with 0, the engine makes no clock-arrival move
+     - 0
+     - with 1, the engine makes clock-arrival moves after its setup moves
    * - ``trace``
      - 0
      - with 1, the plan log gets one line for every candidate judged, with

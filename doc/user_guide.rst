@@ -153,8 +153,10 @@ a leaf buffer's last load, and it must keep every hold, transition and setup
 bound in all four scenes. The snapshot's ``clock.tsv`` gives the arrivals it
 is judged on. In the check step an edited clock net keeps its extracted
 parasitics, and the moved pin is timed without a wire until the route.
-Turn the moves off with ``option clock_moves 0`` in the block file, for
-example where your sign-off wants the clock tree exactly as the flow built it.
+The moves are off by default. Turn them on with ``option clock_moves 1`` in
+the block file. On the full-size memory controller they starved the cone
+pass that follows them and left a worse result than the engine without them
+(README, known issues), so try them on your block against a run without.
 Note that the judge's frozen check then no longer compares the clock tree
 (signoff/memctl.toml says why).
 

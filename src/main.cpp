@@ -196,7 +196,7 @@ PlanOptions planOptions(const Design& design, const std::vector<std::string>& ov
   double side = number("side_slack_offsets", 0, 0);
   if (side != 0 && side != 1) throw InputError(source["side_slack_offsets"] + ": option side_slack_offsets: must be 0 or 1");
   options.side_slack_offsets = side == 1;
-  double clock_moves = number("clock_moves", 1, 0);
+  double clock_moves = number("clock_moves", 0, 0);
   if (clock_moves != 0 && clock_moves != 1) throw InputError(source["clock_moves"] + ": option clock_moves: must be 0 or 1");
   options.clock_moves = clock_moves == 1;
   double trace = number("trace", 0, 0);

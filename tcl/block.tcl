@@ -12,7 +12,7 @@ namespace eval eco {
         max_paths 20000
         dont_use {}
         setup_trade_ps 5
-        clock_moves 1
+        clock_moves 0
         trace 0
     }
 }

@@ -31,7 +31,7 @@ struct PlanOptions {
   double setup_trade_ps = 5;          // slow setup an endpoint may lose below min(0, start), never below the start WNS
   bool side_slack_offsets = false;    // fan-in slacks confirm side ways in the arrival walk
   double trade_ratio = 0;             // TNS gain a setup move must show per ps it takes endpoints below their floors
-  bool clock_moves = true;            // clock-arrival moves after the setup moves
+  bool clock_moves = false;           // clock-arrival moves after the setup moves
 };
 
 // One bound a change was accepted on. The check withdraws the change when the re-timed value of
