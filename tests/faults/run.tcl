@@ -231,7 +231,11 @@ proc sync_tree {tree {file ""} {text ""}} {
             file delete $target
             file copy [file join $::root $path] $target
         }
-        file mtime $target $now
+
+        # A link is copied as a link, whose target may not be copied yet
+        if {[file type $target] ne "link"} {
+            file mtime $target $now
+        }
     }
     dict for {path blob} $previous {
         if {![dict exists $wanted $path]} {
