@@ -29,6 +29,7 @@ specification.
 | doc/memctl.rst | the memory controller test block |
 | doc/memctl_ordering.rst | the scheduler's ordering rules and their Murphi models |
 | doc/memctl_flow.rst | the test block's stock flow, constraints and period choice |
+| doc/ecc.rst | the ECC datapath test block |
 
 ## Building and testing
 
@@ -43,7 +44,10 @@ runs the test command:
 `make test` builds the engine, runs the engine unit tests, the memory
 controller's lint, synthesis check and smoke test, builds the reduced memory
 controller through the stock flow, runs the load and export tests on it,
-runs the tool on it and judges the result, and runs the planted faults.
+runs the tool on it and judges the result, runs the two tool tests on routed
+blocks (electrical moves under tighter sign-off limits, and a hold miss
+whose fix conflicts with setup in the other mode), the ECC block's and the
+read-modify-write drop's lint and smoke tests, and the planted faults.
 Every stage reruns only when the content of its inputs changes. Put `build/`
 on a disk with room: a full-size start takes several GB.
 
@@ -58,6 +62,8 @@ Other targets:
 | `make memctl-small-start` | the reduced configuration, into `build/memctl-small/start/` |
 | `make memctl` | the full-size judging run: start, no-edit rerun, stock repair and the tool's result, each judged, with the bar table; `JUDGE_ARGS=--keep-baselines` keeps the rerun and stock repair already made, and `JUDGE_ARGS=--no-stock` leaves the stock repair out |
 | `make faults` | the planted faults |
+| `make ecc-start`, `make ecc` | the ECC block's start and its judge (outside CI); `make ecc-trial PERIOD=...` runs a period trial |
+| `make memctl-rmw-start`, `make memctl-rmw` | the read-modify-write drop's start and its judge (outside CI) |
 
 ## Running the tool
 
@@ -72,32 +78,32 @@ Other targets:
 ## Status
 
 Figures come from the runs named in each row. The CI figures are from a run
-of `.ci/run` with an empty HOME on a clean clone of commit 7a256f2
-(1,099 s). Its engine plans as that of the full-size run below, since the
-two rules added since are options that are off by default (the round-one plan
-on the full-size start is the same byte for byte), and later commits change
-documents only. The CI run passed every stage: 62 of 62 unit tests (four
-listed misses failing on their checks), 11 block tests, 106 tool tests, 3
-of 3 planted faults caught, both freezes, 24 smoke runs and the reduced
-judge with its two listed misses (slow TNS -3,954.5 to -2,043.1 ps). The first release's bars are
-judged on the full-size memory controller
-(runs/memctl-repeat-arrival, tool of 9844f0d): every bar is met there except the setup TNS cut, which is
-68.2% against 80% (known issue 1).
+of `.ci/run` with an empty HOME on a clean clone of commit 78efdc0
+(CI_TIME s); later commits change documents only. The first release's bars
+are judged on the full-size memory controller. The best result is still
+that of runs/memctl-repeat-arrival (tool of 9844f0d, which the current
+engine reproduces with its default options): every bar is met except the
+setup TNS cut, 68.2% against 80% (known issue 1). The clock-arrival moves
+are built (`clock_tap` only), reviewed and unit-tested, and their first
+full-size run is legal but cut TNS by only 41.7%, so they are off by
+default. Release 1.0 has not been run from a clean checkout.
 
 | part | state |
 |---|---|
-| tool specification, snapshot, change list, report | written (doc/specification.rst); pins.tsv now also gives slack and arrival per edge |
+| tool specification, snapshot, change list, report | written (doc/specification.rst); pins.tsv also gives slack and arrival per edge, and clock.tsv every clock pin's arrivals |
 | Tcl layer: load with input checks, export, re-time, apply, held ECO route, extraction, driver with the swaps-alone rule, replay | built; 106 tool tests pass on the gcd block; on the reduced memory controller the export lies within 0.19 ps of the judge on every bar's endpoints (doc/export.rst) |
-| engine: Liberty, library, prediction, moves (like-pin swaps, repeaters and own clones among them), cone pass, acceptance rules, placement, check, report | built; 62 of 62 unit tests pass with the listed misses failing on their checks, and a3_dependants, cone_hold_budget, two_clock_side and slower_upsize are listed misses (known issues 3, 5 and 26) |
+| engine: Liberty, library, prediction, moves (like-pin swaps, repeaters and own clones among them), cone pass, clock taps, acceptance rules, placement, check, report | built; 72 of 72 unit tests run as specified, with a3_dependants, cone_hold_budget, two_clock_side, slower_upsize and clock_tap_launch listed misses failing on their checks (known issues 3, 5, 26 and 31); `clock_delay` and `clock_resize` are not built |
+| tool tests on routed blocks | a fast hold miss in one mode whose endpoint delay would break slow setup in the other mode, on the gcd block: resolved by a side-branch buffer, checked in OpenSTA (passes); electrical moves on the reduced start under sign-off limits tighter than the flow's: fails and is a listed miss (known issue 32) |
 | memory controller RTL, smoke test, ordering models | built; 24 smoke runs pass, `make model` passes 12 of 12 checks |
 | reduced memory controller start | built at 650 ps and frozen; func slow WNS -43.3 ps (runs/memctl-small-start) |
 | tool on the reduced start, judged in CI | fast-corner hold violations 39 to 0, no slew or capacitance violation, slow setup TNS over both modes -3,954.5 to -2,043.1 ps (48.3% cut, bar 80%), WNS -43.3 to -34.5 ps, area +1.2%, replay equal, signoff placement, routing, frozen and equiv pass (CI runs of b8ab62d, df4b9d1, 091e197 and 1016d71) |
 | full-size memory controller start | built at 1,000 ps and frozen; func.slow WNS -64.2 ps (6.4%), TNS -9,188 ps per mode over 339 endpoints, coremux.fast hold -11.0 ps over 26 endpoints, 50,920 cells (runs/memctl-start); rebuilt from the committed sources in 11,529 s (runs/memctl-cone2) and 12,511 s (runs/memctl-cone-stall), each time with every frozen figure equal |
-| full-size tool run | tool of 9844f0d, 3 rounds, round 3 routed and delivered, judged: coremux.fast hold violations 26 to 0, no slew or capacitance violation, slow setup TNS over both modes -18,376.0 to -5,849.5 ps (68.2% cut, bar 80%), WNS -64.2 to -50.6 ps, area +0.05%, signoff placement, routing, frozen, equiv and drc pass, replay equal, 3,681 s, 18.1 GB peak (runs/memctl-repeat-arrival); the engine of 53b2ad8 reached 69.6% in the tool's own view, not judged (runs/memctl-repeat); like-pin swaps on short nets 67.1% (e30338c, runs/memctl-pinswap-local), on any net 65.2% (44bb01b, runs/memctl-pinswap), the engine without them 66.0% (3423afb, runs/memctl-cone2), the engine of dacf19d 65.3% (runs/memctl-cone) and the first engine 10.2% (runs/memctl-tool); the trade exception with confirmed side offsets (49064ca) was stopped in round 1 when its plan fell to 233 changes, and both rules are now options, off by default (runs/memctl-trade-offset) |
-| full-size baselines | no-edit rerun judged equal to the start (runs/memctl-cone2, runs/memctl-repeat-arrival); stock post-route repair on the first build of the start: hold fixed, slow TNS -35,639.4 ps, WNS -112.1 ps, frozen fails (runs/memctl-cone) |
+| full-size tool run | with clock taps (0321f77): 33 taps routed, every signoff check and the replay pass, slow TNS -18,376.0 to -10,713.0 ps (41.7%), because round 1's taps starved the cone pass (runs/memctl-clock-tap); the bound of the taps was 82.7% like for like (runs/memctl-clock-bound); best result: tool of 9844f0d, 3 rounds, round 3 routed and delivered, judged: coremux.fast hold violations 26 to 0, no slew or capacitance violation, slow setup TNS over both modes -18,376.0 to -5,849.5 ps (68.2% cut, bar 80%), WNS -64.2 to -50.6 ps, area +0.05%, signoff placement, routing, frozen, equiv and drc pass, replay equal, 3,681 s, 18.1 GB peak (runs/memctl-repeat-arrival); the engine of 53b2ad8 reached 69.6% in the tool's own view, not judged (runs/memctl-repeat); like-pin swaps on short nets 67.1% (e30338c, runs/memctl-pinswap-local), on any net 65.2% (44bb01b, runs/memctl-pinswap), the engine without them 66.0% (3423afb, runs/memctl-cone2), the engine of dacf19d 65.3% (runs/memctl-cone) and the first engine 10.2% (runs/memctl-tool); the trade exception with confirmed side offsets (49064ca) was stopped in round 1 when its plan fell to 233 changes, and both rules are now options, off by default (runs/memctl-trade-offset) |
+| full-size baselines | no-edit rerun judged equal to the start (runs/memctl-cone2, runs/memctl-repeat-arrival, runs/memctl-clock-tap); stock post-route repair on the first build of the start: hold fixed, slow TNS -35,639.4 ps, WNS -112.1 ps, frozen fails (runs/memctl-cone), which came from changed nets timed with no wire; with global-route parasitics the reduced start goes to -3,326.7 ps and the full-size rerun was stopped before routing (runs/memctl-stock-gr) |
 | planted faults | 3 of 3 caught (engine, Tcl layer, constraints), 2 further rows judged equivalent (tests/faults/faults.tsv) |
-| CI | 1,099 s on a clean clone of 7a256f2 with an empty HOME, within the aim of about 20 minutes (1,146 s on 1016d71) |
-| ECC test block | not started (second release) |
+| CI | CI_TIME s on a clean clone of 78efdc0 with an empty HOME (1,099 s on 7a256f2 before the routed-block tool tests, the ECC and read-modify-write smoke tests) |
+| ECC test block | specification, RTL, smoke test (9 runs), SDCs, flow and judge targets built; 29,418 cells after synthesis; period trials at 550 and 525 ps under way, start not chosen or frozen (known issue 16) |
+| read-modify-write drop | Murphi model (`make model` 20 of 20), specification, RTL and 24 smoke runs built; its start is not built (known issue 15) |
 
 ## Known issues
 
@@ -118,7 +124,16 @@ one, and the cause as far as it is known.
    runs/memctl-repeat), the same with tighter wire bounds and the
    arrival bound (68.2%, runs/memctl-repeat-arrival), and a trade exception
    with confirmed side offsets, stopped in round 1 when its plan fell from
-   5,296 to 233 changes (runs/memctl-trade-offset, known issue 27). On the result of
+   5,296 to 233 changes (runs/memctl-trade-offset, known issue 27), and,
+   as the tenth attempt and the first of another kind, clock taps (41.7%,
+   runs/memctl-clock-tap). Their bound on the delivered result was 82.7%
+   like for like, almost all from moving `u_sched.bank[0][13]` up one level
+   of the clock tree (+2,152.6 ps alone, runs/memctl-clock-bound). The
+   engine predicts that tap at a loss (-193.6 ps on the round-2 snapshot),
+   because it credits an earlier launch only where every near-critical way
+   into a pin takes it and charges the parent net's added load to every
+   sink below, so it never took it, while its three capture-side taps in
+   round 1 starved the cone pass. On the result of
    runs/memctl-pinswap-local, 209 of the 232 endpoints left, with -2,776 of
    the -3,020.7 ps of TNS per mode, share an 11-cell trunk from
    `u_sched.bank[0][13]` through two OR5x2 gates of 64 and 67 ps, whose
@@ -197,8 +212,9 @@ one, and the cause as far as it is known.
    only driver pins in its paths gets no repeater for a load that is not the
    endpoint (E18). E8 and E9 are fixed.
 6. **The reduced and full-size starts have no slew or capacitance
-   violation**, so the electrical moves are exercised only by unit tests, not
-   at block level.
+   violation** under their own SDCs, so the electrical moves are exercised at
+   block level only by the routed-block test with tighter sign-off limits,
+   which the tool fails (known issue 32).
 7. **The stock flow's TNS repair covers the worst 5% of the violating
    endpoints** (`TNS_END_PERCENT = 5`) at full size, because a 100% repair
    after the tree had reached 620 of 3,576 endpoints after 55 minutes. The
@@ -228,10 +244,22 @@ one, and the cause as far as it is known.
     pipeline model takes 157 s against its 300 s limit on a loaded machine.
     The RTL drops a PHY return during a reset, which the models hold
     instead; the smoke test's reset runs cover that variant.
-15. **The memory controller drops a lane with partial byte enables** and
-    counts it, because there is no read-modify-write path yet (second
-    release). Gate-level simulation of the routed netlist was not run.
-16. **The ECC test block** is not started (second release).
+15. **The read-modify-write drop has no start yet.** Its RTL, model and
+    smoke test are built (tests/cases/memctl-rmw), but `make memctl-rmw-start`,
+    its freeze, baselines and the first untuned tool run have not been run.
+    Signoff's mutants check fails before drawing a mutant, because the
+    phy_reset run aborts 58 reads where it asks for 64; the frozen start's
+    bench fails it in the same way, and it was left so as not to change the
+    frozen start's runs. The reset runs inject no ECC errors. Gate-level
+    simulation of the routed netlist was not run.
+16. **The ECC test block's start is not chosen.** Routed trials at 550 and
+    525 ps were under way (placement WNS with ideal clocks: -47.8 ps at 550,
+    -73.9 ps at 525); the SDCs carry 550 ps until a trial lands in the 5 to
+    10% window. Its freeze, baselines, the first untuned tool run and a
+    reduced configuration are not done. `tcl/judge/bars.tcl` names the modes
+    func and coremux, so `make ecc` stops at the bar table until it takes the
+    mode names from the block file. Two of 30 mutants (a lost reset on a
+    skid register's valid bit) survive the smoke test.
 17. **Two unit tests failed once each**: change_list failed in one of four
     runs when OpenSTA exited without its dump while the case's snapshot was
     made, and bad_trade_override failed once in a run of the suite at six
@@ -289,9 +317,14 @@ one, and the cause as far as it is known.
     (runs/memctl-pinswap-local). The check still estimates every edited
     net, although a resized cell's net keeps its topology, and the
     prediction keeps both nets' SPEF wires for a pin swap.
-23. **The stock post-route repair was not run on the rebuilt start**, so
+23. **The stock post-route repair was not judged on the rebuilt start**, so
     its column comes from the first build (runs/memctl-cone), whose frozen
-    figures the rebuild gives again.
+    figures the rebuild gives again. That result's doubled TNS came from the
+    baseline script, which let the resizer time changed nets with no wire
+    (EST-0027); the script now times them on their global routes. The
+    full-size rerun spent 7,489 s in setup repair, reached -45.5 ps WNS in
+    its own view, and was stopped in detailed routing to free memory
+    (runs/memctl-stock-gr).
 24. **An SDC constraint that names an instance pin follows the pin through
     a like-pin swap**, not the signal (a false path through it, case
     analysis, a disabled arc), because the snapshot does not mark such pins
@@ -338,3 +371,28 @@ one, and the cause as far as it is known.
     critical `clone15779`, gets no candidate that moves only `_44728_` and
     `place13943`. Such a split gained 165.7 ps over both modes before
     routing (runs/memctl-trunk-probe), so its absence costs little there.
+31. **Clock-arrival moves are partly built and off by default.** Only
+    `clock_tap` is made; `clock_delay` and `clock_resize` are specified and
+    not built, and the judge's frozen check no longer compares the clock
+    tree, with no exception list of the delivered moves in its place (design
+    review E28). The review findings E22 to E26 are open: the moved sink's
+    setup and hold times at its new clock transition, the common-path credit
+    and branch resistance on the other sinks, the whole parent net that the
+    route reroutes, and signoff's typical-corner clock checks. The derived
+    clock layer range starts at M2 on the reduced start, because pin access
+    puts a tenth of its clock wiring there. Unit case clock_tap_launch is a
+    listed miss: its prediction is 1.03 ps below OpenSTA against the 1 ps
+    it allows.
+32. **Electrical moves under tighter sign-off limits fail** (tool test
+    electrical-test, a listed miss in tests/tool/routed_misses.tsv). With a
+    160 ps slew and 20 fF load limit on the reduced start, 239 slow and 52
+    fast slew violations stay: a load split of a net of 40 to 68 loads puts
+    one buffer over the load limit, upsizing finds no free sites, and the
+    routed round lost 2.8 ps of WNS, so only its Vt swaps were kept. The
+    load limit can only be set on the whole design, so 8 to 9 clock-tree
+    drivers over it at the start are allowed to stay where their load does
+    not grow.
+33. **Release 1.0 has not been run from a clean checkout** (`make
+    memctl-start` and `make memctl` with the stock repair), so the README's
+    figures come from the runs named, not from one release run, and the bar
+    table's four results do not yet come from one start.
