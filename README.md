@@ -109,7 +109,7 @@ default. Release 1.0 has not been run from a clean checkout.
 | full-size baselines | no-edit rerun judged equal to the start (runs/memctl-cone2, runs/memctl-repeat-arrival, runs/memctl-clock-tap); stock post-route repair on the first build of the start: hold fixed, slow TNS -35,639.4 ps, WNS -112.1 ps, frozen fails (runs/memctl-cone), which came from changed nets timed with no wire; with global-route parasitics the reduced start goes to -3,326.7 ps and the full-size rerun was stopped before routing (runs/memctl-stock-gr) |
 | planted faults | 3 of 3 caught (engine, Tcl layer, constraints), 2 further rows judged equivalent (tests/faults/faults.tsv) |
 | CI | 1,356 s on a clean clone of 78efdc0 with an empty HOME (1,099 s on 7a256f2 before the routed-block tool tests, the ECC and read-modify-write smoke tests) |
-| ECC test block | specification, RTL, smoke test (9 runs), SDCs, flow and judge targets built; 29,418 cells after synthesis; period trials at 550 and 525 ps under way, start not chosen or frozen (known issue 16) |
+| ECC test block | specification, RTL, smoke test (9 runs), SDCs, flow and judge targets built; 29,418 cells after synthesis; period 550 ps chosen from routed trials (func.slow WNS -45.2 ps, 8.2%, runs/ecc-trials); start not built by `make ecc-start` or frozen (known issue 16) |
 | read-modify-write drop | Murphi model (`make model` 20 of 20), specification, RTL and 24 smoke runs built; its start is not built (known issue 15) |
 
 ## Known issues
@@ -259,10 +259,11 @@ one, and the cause as far as it is known.
     bench fails it in the same way, and it was left so as not to change the
     frozen start's runs. The reset runs inject no ECC errors. Gate-level
     simulation of the routed netlist was not run.
-16. **The ECC test block's start is not chosen.** Routed trials at 550 and
-    525 ps were under way (placement WNS with ideal clocks: -47.8 ps at 550,
-    -73.9 ps at 525); the SDCs carry 550 ps until a trial lands in the 5 to
-    10% window. Its freeze, baselines, the first untuned tool run and a
+16. **The ECC test block's start is not built or frozen.** The routed trial
+    at 550 ps lands at func.slow WNS -45.2 ps (8.2%) and 525 ps at -101.3 ps
+    (runs/ecc-trials), so 550 ps, which the SDCs carry, is the period, but
+    `make ecc-start` has not built the start from the committed files. The
+    trial's start leaves 172 slow-corner pins over the slew limit. Its freeze, baselines, the first untuned tool run and a
     reduced configuration are not done. `tcl/judge/bars.tcl` names the modes
     func and coremux, so `make ecc` stops at the bar table until it takes the
     mode names from the block file. Two of 30 mutants (a lost reset on a
@@ -403,3 +404,6 @@ one, and the cause as far as it is known.
     memctl-start` and `make memctl` with the stock repair), so the README's
     figures come from the runs named, not from one release run, and the bar
     table's four results do not yet come from one start.
+34. **CI takes 1,356 s**, above the aim of about 20 minutes, since the
+    routed-block tool tests joined it (the electrical test alone took 504 s
+    on the CI run of 78efdc0, most of it the held ECO route at 4 threads).

@@ -25,7 +25,6 @@ standard-cell area, no hold violation in either fast scene, and 172 slow and
 164 fast pins over the 320 ps Liberty slew limit, up to 1,061 ps, which the
 stock flow's repair left.
 
-The p550 trial is not yet the frozen start: `make ecc-start` must rebuild it
-into `build/ecc/start` (its stages match the trial's, so they can be reused),
-and its freeze, per-scene record, baselines and first tool run are still to
+The p550 trial is not yet the frozen start: `make ecc-start` must build it
+into `build/ecc/start` from the committed files, and its freeze, per-scene record, baselines and first tool run are still to
 come. The p575 and placement-only probes are kept in `build/ecc/trials`.
