@@ -23,7 +23,22 @@ proc read_figures {dir} {
         if {$value ne "-" && ![string is double -strict $value]} { fail "$path:$number: $value is not a number" }
         dict set figures $scene $figure $value
     }
-    foreach scene {func.slow func.fast coremux.slow coremux.fast} {
+    return $figures
+}
+
+# The two modes, in the order the measure wrote them
+proc modes_of {figures path} {
+    set modes {}
+    foreach scene [dict keys $figures] {
+        if {[regexp {^(.+)\.slow$} $scene -> mode] && $mode ni $modes} { lappend modes $mode }
+    }
+    if {[llength $modes] != 2} { fail "$path names [llength $modes] modes at the slow corner, not two" }
+    return $modes
+}
+
+# Every figure the bars need, in every scene
+proc check_figures {figures path modes} {
+    foreach scene [concat {*}[lmap mode $modes { list $mode.slow $mode.fast }]] {
         foreach figure {setup_wns setup_tns setup_violators hold_wns hold_violators slew_violators
                 cap_violators fanout_violators pulse_width_violators cell_area_um2} {
             if {![dict exists $figures $scene $figure]} { fail "$path has no $figure for $scene" }
@@ -50,6 +65,12 @@ if {$start_dir eq "" || $result_dir eq ""} { fail "usage: bars.tcl --start DIR \
 set result [read_figures $result_dir]
 set start [read_figures $start_dir]
 set rerun [expr {$rerun_dir eq "" ? "" : [read_figures $rerun_dir]}]
+set modes [modes_of $result $result_dir]
+lassign $modes first second
+set scenes [list $first.slow $first.fast $second.slow $second.fast]
+check_figures $result $result_dir $modes
+check_figures $start $start_dir $modes
+if {$rerun ne ""} { check_figures $rerun $rerun_dir $modes }
 
 proc value {figures scene figure} { return [dict get $figures $scene $figure] }
 proc total {figures pairs} {
@@ -70,13 +91,13 @@ proc bar {name measured start rerun limit met} {
 }
 
 # Hold at the fast corner
-foreach mode {func coremux} {
+foreach mode $modes {
     set count [value $result $mode.fast hold_violators]
     bar "hold $mode.fast violators" $count [value $start $mode.fast hold_violators] - 0 [expr {$count == 0}]
 }
 
 # Slew and capacitance at both corners
-foreach scene {func.slow func.fast coremux.slow coremux.fast} {
+foreach scene $scenes {
     foreach {kind figure} {slew slew_violators cap cap_violators} {
         set count [value $result $scene $figure]
         bar "$kind $scene violators" $count [value $start $scene $figure] - 0 [expr {$count == 0}]
@@ -84,7 +105,7 @@ foreach scene {func.slow func.fast coremux.slow coremux.fast} {
 }
 
 # Setup TNS, summed over both modes at the slow corner
-set pairs {func.slow setup_tns coremux.slow setup_tns}
+set pairs [list $first.slow setup_tns $second.slow setup_tns]
 set tns [total $result $pairs]
 set start_tns [total $start $pairs]
 set limit [expr {0.2 * $start_tns}]
@@ -92,21 +113,20 @@ bar "setup TNS slow, both modes (ps)" [format %.1f $tns] [format %.1f $start_tns
     [expr {$tns >= $limit}]
 
 # Setup WNS per mode at the slow corner
-foreach mode {func coremux} {
+foreach mode $modes {
     set wns [value $result $mode.slow setup_wns]
     set start_wns [value $start $mode.slow setup_wns]
     bar "setup WNS $mode.slow (ps)" $wns $start_wns - ">= $start_wns" [expr {$wns >= $start_wns}]
 }
 
 # Other violations against a rerun with no edits
-set others {
-    "fast-corner setup violators" {func.fast setup_violators coremux.fast setup_violators}
-    "slow-corner hold violators" {func.slow hold_violators coremux.slow hold_violators}
-    "pulse width violators" {func.slow pulse_width_violators func.fast pulse_width_violators coremux.slow pulse_width_violators coremux.fast pulse_width_violators}
-    "fanout violators" {func.slow fanout_violators func.fast fanout_violators coremux.slow fanout_violators coremux.fast fanout_violators}
-    "router markers" {block router_violations}
-    "DRC violations" {block drc_violations}
-}
+set others [list \
+    "fast-corner setup violators" [list $first.fast setup_violators $second.fast setup_violators] \
+    "slow-corner hold violators" [list $first.slow hold_violators $second.slow hold_violators] \
+    "pulse width violators" [concat {*}[lmap scene $scenes { list $scene pulse_width_violators }]] \
+    "fanout violators" [concat {*}[lmap scene $scenes { list $scene fanout_violators }]] \
+    "router markers" {block router_violations} \
+    "DRC violations" {block drc_violations}]
 foreach {name pairs} $others {
     set count [total $result $pairs]
     set start_count [total $start $pairs]
@@ -123,14 +143,14 @@ foreach {name pairs} $others {
 }
 
 # Standard-cell area
-set area [value $result func.slow cell_area_um2]
-set start_area [value $start func.slow cell_area_um2]
+set area [value $result $first.slow cell_area_um2]
+set start_area [value $start $first.slow cell_area_um2]
 set limit [expr {1.03 * $start_area}]
 bar "cell area (um2)" $area $start_area - [format "<= %.2f" $limit] [expr {$area <= $limit}]
 
 # Dont-touch cells and nets, by master and connections
 proc dont_touch_rows {dir} {
-    set path [file join $dir func.slow dont_touch.tsv]
+    set path [file join $dir $::first.slow dont_touch.tsv]
     if {[catch {open $path} channel]} { fail "cannot read $path" }
     set rows [split [string trim [read $channel]] "\n"]
     close $channel

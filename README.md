@@ -264,9 +264,7 @@ one, and the cause as far as it is known.
     (runs/ecc-trials), so 550 ps, which the SDCs carry, is the period, but
     `make ecc-start` has not built the start from the committed files. The
     trial's start leaves 172 slow-corner pins over the slew limit. Its freeze, baselines, the first untuned tool run and a
-    reduced configuration are not done. `tcl/judge/bars.tcl` names the modes
-    func and coremux, so `make ecc` stops at the bar table until it takes the
-    mode names from the block file. Two of 30 mutants (a lost reset on a
+    reduced configuration are not done. Two of 30 mutants (a lost reset on a
     skid register's valid bit) survive the smoke test.
 17. **Two unit tests failed once each**: change_list failed in one of four
     runs when OpenSTA exited without its dump while the case's snapshot was
