@@ -78,8 +78,8 @@ Other targets:
 ## Status
 
 Figures come from the runs named in each row. The CI figures are from a run
-of `.ci/run` with an empty HOME on a clean clone of commit 78efdc0
-(1,356 s, above the aim of about 20 minutes); later commits change documents
+of `.ci/run` with an empty HOME on a clean clone of commit 21bd663
+(1,377 s, above the aim of about 20 minutes); later commits change documents
 only. It passed every stage: 72 of 72 unit tests (five listed misses failing
 on their checks), 11 block tests, 106 tool tests, both routed-block tests
 (the electrical test's result check a listed miss), 3 of 3 planted faults
@@ -108,7 +108,7 @@ default. Release 1.0 has not been run from a clean checkout.
 | full-size tool run | with clock taps (0321f77): 33 taps routed, every signoff check and the replay pass, slow TNS -18,376.0 to -10,713.0 ps (41.7%), because round 1's taps starved the cone pass (runs/memctl-clock-tap); the bound of the taps was 82.7% like for like (runs/memctl-clock-bound); best result: tool of 9844f0d, 3 rounds, round 3 routed and delivered, judged: coremux.fast hold violations 26 to 0, no slew or capacitance violation, slow setup TNS over both modes -18,376.0 to -5,849.5 ps (68.2% cut, bar 80%), WNS -64.2 to -50.6 ps, area +0.05%, signoff placement, routing, frozen, equiv and drc pass, replay equal, 3,681 s, 18.1 GB peak (runs/memctl-repeat-arrival); the engine of 53b2ad8 reached 69.6% in the tool's own view, not judged (runs/memctl-repeat); like-pin swaps on short nets 67.1% (e30338c, runs/memctl-pinswap-local), on any net 65.2% (44bb01b, runs/memctl-pinswap), the engine without them 66.0% (3423afb, runs/memctl-cone2), the engine of dacf19d 65.3% (runs/memctl-cone) and the first engine 10.2% (runs/memctl-tool); the trade exception with confirmed side offsets (49064ca) was stopped in round 1 when its plan fell to 233 changes, and both rules are now options, off by default (runs/memctl-trade-offset) |
 | full-size baselines | no-edit rerun judged equal to the start (runs/memctl-cone2, runs/memctl-repeat-arrival, runs/memctl-clock-tap); stock post-route repair on the first build of the start: hold fixed, slow TNS -35,639.4 ps, WNS -112.1 ps, frozen fails (runs/memctl-cone), which came from changed nets timed with no wire; with global-route parasitics the reduced start goes to -3,326.7 ps and the full-size rerun was stopped before routing (runs/memctl-stock-gr) |
 | planted faults | 3 of 3 caught (engine, Tcl layer, constraints), 2 further rows judged equivalent (tests/faults/faults.tsv) |
-| CI | 1,356 s on a clean clone of 78efdc0 with an empty HOME (1,099 s on 7a256f2 before the routed-block tool tests, the ECC and read-modify-write smoke tests) |
+| CI | 1,377 s on a clean clone of 21bd663 with an empty HOME (1,099 s on 7a256f2 before the routed-block tool tests, the ECC and read-modify-write smoke tests) |
 | ECC test block | specification, RTL, smoke test (9 runs), SDCs, flow and judge targets built; 29,418 cells after synthesis; period 550 ps chosen from routed trials (func.slow WNS -45.2 ps, 8.2%, runs/ecc-trials); start not built by `make ecc-start` or frozen (known issue 16) |
 | read-modify-write drop | Murphi model (`make model` 20 of 20), specification, RTL and 24 smoke runs built; its start is not built (known issue 15) |
 
@@ -402,6 +402,6 @@ one, and the cause as far as it is known.
     memctl-start` and `make memctl` with the stock repair), so the README's
     figures come from the runs named, not from one release run, and the bar
     table's four results do not yet come from one start.
-34. **CI takes 1,356 s**, above the aim of about 20 minutes, since the
-    routed-block tool tests joined it (the electrical test alone took 504 s
-    on the CI run of 78efdc0, most of it the held ECO route at 4 threads).
+34. **CI takes 1,377 s**, above the aim of about 20 minutes, since the
+    routed-block tool tests joined it (the electrical test alone took 530 s
+    on the CI run of 21bd663, most of it the held ECO route at 4 threads).
