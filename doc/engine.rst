@@ -161,7 +161,9 @@ Moves
      - ``buffer``
      - slew, capacitance, setup
      - for an electrical fix, the farther half of the loads behind an RVT
-       buffer up to x8; for setup, every load of a critical net except the
+       buffer up to x8, and clusters of loads around the farthest one that
+       fill 70%, 45% and 25% of the load the buffer may drive (see
+       Electrical splits); for setup, every load of a critical net except the
        next pin of the path, and separately only those of them with positive
        setup slack, behind each of the two smallest RVT buffers up to x4
        that can drive them
@@ -225,6 +227,28 @@ access. With the flow's list every ``HB*xp67`` cell is excluded, so the delay
 cells are ``BUFx2`` to ``BUFx4f`` of each Vt. A cell that the start already
 uses with a ``dont_use`` master is still swapped and resized, but only to
 usable masters.
+
+Electrical splits
+-----------------
+
+A net with a slew or capacitance violation is worked up to 16 times in a
+row. Each time the engine judges an upsizing of the driver, a clone of it
+and load splits, and takes the candidate that lowers the net's worst
+violation the most, until the net is clean or no candidate lowers it.
+
+A load split moves either the farther half of the net's movable loads or
+one cluster of them. A cluster starts at the load farthest from the driver
+and takes the loads nearest to it in turn while their pin capacitance plus
+the star wire from their centre (the layer capacitance of the lowest routing
+layers, times 1.3 for detour) stays within 70%, 45% or 25% of the load that
+the new buffer may drive. That load is the smaller of the buffer's own
+Liberty limit and the limit at the net's driver in the slow scenes, which
+carries the SDC's ``set_max_capacitance``, and the same limit is given to
+the new buffer's output in the prediction. A net of 60 loads under a 20 fF
+limit is therefore split in several clusters, each behind its own buffer,
+while half of the loads behind one buffer would put that buffer over the
+limit. The net that the electrical phase split may be split again within
+the round, and each split depends on the one before.
 
 Clock-arrival moves
 -------------------
@@ -309,8 +333,10 @@ value that already breaks its bound before the move only has to get no worse.
      - slow corner
      - an endpoint falls below the smaller of zero and its start slack, where
        the value is the better of the slow prediction and the start slack
-       less three times the fast corner's loss since the start in the same
-       mode
+       less a ratio times the fast corner's loss since the start in the same
+       mode (the larger of three and the move's own slow loss over its fast
+       loss); a move that lowers slow hold and leaves fast hold is judged by
+       the slow prediction alone
    * - setup
      - fast corner
      - an endpoint falls below the smaller of zero and its start slack
@@ -465,8 +491,10 @@ Every change lists in ``depends`` the earlier changes it relies on:
   the state before the pass and the rule above would compare against the
   wrong state.
 
-Within one round a net or load pin is split at most once, so later changes
-never need a net that an earlier one of the same round created. A like-pin
+Within one round a load pin is moved at most once, and a net is split at
+most once except by the electrical phase, which may split the net it is
+fixing again (see Electrical splits), so later changes never need a net that
+an earlier one of the same round created. A like-pin
 swap owns its cell and its two pins. It is made only on a cell, pins and nets
 that no earlier change of the round touched, because its commands name the
 snapshot's nets, and no later change of the round moves its pins.
@@ -500,7 +528,15 @@ Reports
 
 ``report.tsv`` has one row for every violation the plan leaves in the
 prediction, in every scene, for setup and hold slack at endpoints and for
-slew and capacitance at every pin. A hold endpoint that the plan leaves
+slew and capacitance at every pin. After a cone pass, an endpoint's hold
+slack in the report is its slack when the pass began plus the change that
+each accepted cone move predicted there, which is how the pass budgets hold,
+because every cone move is judged on the state the pass began with and
+committing them one after another piles up their worst cases far below the
+block. Setup slack, slew and capacitance come from the state after every
+commit, because the summed gains of moves on one fan-in overstate what they
+give together, so a setup row after a cone pass can be a violation that the
+block no longer has. A hold endpoint that the plan leaves
 between zero and the hold guard gets no row, because it is not a violation.
 The guard bounds what a move may do to other endpoints, and a hold fix that
 cannot reach the guard within the room is still taken when it improves its
@@ -835,8 +871,9 @@ Limits of the current engine
   hold violation can be fixed only on a side branch.
 * Setup moves use the paths listed in ``paths.tsv``. An endpoint without a
   listed path is not worked.
-* A net or load pin is split at most once per round. Further splits wait for
-  the next round's snapshot.
+* A load pin is moved at most once per round, and a net is split at most
+  once outside the electrical phase. Further splits wait for the next
+  round's snapshot.
 * Plan time grows with the failing setup endpoints, because each one is
   worked with up to eight accepted moves and about 40 candidates a move. On
   the scaling block of the export guide (43,583 instances, 3,536 failing

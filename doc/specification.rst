@@ -542,8 +542,13 @@ prediction:
   its start slack;
 * every slow-corner hold endpoint stays at or above the smaller of zero and
   its start slack. The slow-corner value is the better of two lower bounds:
-  the slow prediction, and the start slack less three times what the fast
-  corner of the same mode has lost since the start;
+  the slow prediction, and the start slack less a ratio times what the fast
+  corner of the same mode has lost since the start. The ratio is the larger
+  of three and the move's own slow loss over its fast loss at that endpoint.
+  Where the move lowers the slow prediction and leaves fast hold where it
+  was, the two corners bind on different paths, and the slow prediction
+  alone counts. A clock-arrival move is always judged by the slow prediction
+  alone;
 * every slow-corner setup endpoint stays at or above its mode's starting WNS;
 * a setup or electrical move lowers no slow-corner setup endpoint more than
   ``setup_trade_ps`` below the smaller of zero and its start slack, and a
@@ -714,3 +719,16 @@ parasitics and final netlist.
    * - legality
      - placement, opens, shorts, equivalence, dont-touch, change-list replay
      - clean, proved, dont-touch objects identical, replay equal
+
+The judge also holds the delivered ``report.tsv`` against its measure
+(``tcl/judge/report_check.tcl``). Every row must name a violation that the
+measure shows in the same scene and check, and its ``final`` value must lie
+within 1 ps of the measure's for setup, hold and slew and within 0.5 fF for
+capacitance. A slow-corner hold value may lie below the measure's by any
+amount, because the tool's timer is pessimistic there (Export and re-time,
+section Loading both modes and both corners). Every violation that the
+measure shows in setup at the slow corner, hold at the fast corner, and slew
+and capacitance in every scene must have a row. Names are compared with every
+backslash removed, and a row whose object is no pin or port of signoff's
+netlist stops the check. The judge's table lists the mismatches as ``report
+rows against the judge``, which is met at zero.

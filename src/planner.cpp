@@ -60,7 +60,12 @@ constexpr double kRepeatWireCap = 3.0;  // fF of wire at the slow corner before 
 // ps of slow TNS, both modes, that a repeater or an own clone must give. Each reroutes a long
 // net, whose delay the prediction bounds only from the old route.
 constexpr double kRepeatGain = 5.0;
-constexpr int kElectricalTries = 4;
+constexpr int kElectricalTries = 16;
+// shares of a new buffer's load limit that a cluster of a split may fill, and the detour of its star wire
+constexpr double kClusterShares[] = {0.7, 0.45, 0.25};
+constexpr double kClusterDetour = 1.3;
+// fast hold slack above the guard below which a load counts as on a short path for a split
+constexpr double kSplitHoldMargin = 60.0;
 constexpr double kConeGain = 1.0;
 // ps of slow TNS, both modes, that a like-pin swap must give in the cone. Both of its nets are
 // rerouted, which moves their wire delays by a few ps on a small driver.
@@ -178,7 +183,7 @@ struct Planner::Impl {
 
   std::vector<const Master*> master;  // current master per cell
   std::vector<int> cell_owner, net_owner;
-  std::vector<char> pin_moved, net_split;
+  std::vector<char> pin_moved, net_split, electrical_split;
   std::unordered_map<long long, std::vector<std::pair<int, double>>> gains;
   std::set<int> reached;
 
@@ -195,6 +200,12 @@ struct Planner::Impl {
   std::vector<DelayUnit> units;
   std::unordered_map<std::string, std::pair<size_t, std::string>> refused;  // by the change count it was judged at
   std::vector<const Master*> split_buffers;
+
+  // The cone judges every move on the state it begins with, and committing them one by one piles
+  // up their worst cases, so the report takes that state plus each move's own change instead.
+  bool in_cone = false, cone_ran = false;
+  std::vector<double> cone_setup, cone_hold;  // per pin and scene
+  std::vector<double> cone_base_setup, cone_base_hold;
 
   Impl(const Design& design, const Design& start_design, const Library& library,
        Predictor& predictor, SiteMap& site_map, const PlanOptions& options, std::ostream& out)
@@ -258,6 +269,7 @@ struct Planner::Impl {
     net_owner.assign(d.nets.size(), 0);
     pin_moved.assign(d.pins.size(), 0);
     net_split.assign(d.nets.size(), 0);
+    electrical_split.assign(d.nets.size(), 0);
 
     for (size_t i = 0; i < d.paths.size(); ++i) {
       const Path& path = d.paths[i];
@@ -323,7 +335,7 @@ struct Planner::Impl {
   }
 
   // Whether a net's loads may be moved to a new driver; counts the refusal
-  bool netEditable(int net, Blockers& blockers) const {
+  bool netEditable(int net, Blockers& blockers, bool again = false) const {
     if (net < 0) return false;
     const Net& n = d.nets[net];
     if (n.clock) {
@@ -334,7 +346,7 @@ struct Planner::Impl {
       ++blockers.dont_touch;
       return false;
     }
-    if (n.special || n.driver < 0 || net_split[net]) return false;
+    if (n.special || n.driver < 0 || (net_split[net] && !again)) return false;
     int driver_cell = d.pins[n.driver].cell;
     if (driver_cell >= 0 && d.cells[driver_cell].dont_touch) {
       ++blockers.dont_touch;
@@ -756,13 +768,22 @@ struct Planner::Impl {
       // near a macro pin with hundreds of ps to spare.
       // A clock move shifts the slow corner by its own arrivals, which the fast corner does not
       // follow, so its slow-corner hold is judged by the slow prediction alone.
+      // Where the move lowers slow hold but not fast hold, the two corners bind on different
+      // paths, so the fast corner says nothing and the slow prediction alone counts. The ratio
+      // is the larger of three and the move's own, since some arcs lose more at SS.
       if (e.hold_slack != kNone && slow && fast_twin[e.scene] >= 0 && c.kind.compare(0, 6, "clock_") != 0) {
         int fast = fast_twin[e.scene];
         auto twin = fast_hold.find(slackKey(e.pin, fast, false));
-        double fast_after = twin != fast_hold.end() ? twin->second : pred.holdSlack(e.pin, fast);
+        double fast_now = pred.holdSlack(e.pin, fast), slow_now = pred.holdSlack(e.pin, e.scene);
+        double fast_after = twin != fast_hold.end() ? twin->second : fast_now;
         double fast_start = startHold(e.pin, fast), slow_start = startHold(e.pin, e.scene);
-        if (fast_after != kNone && fast_start != kNone && slow_start != kNone) {
-          double estimate = std::max(e.hold_slack, slow_start - kSlowHoldRatio * std::max(0.0, fast_start - fast_after));
+        double fast_loss = fast_now != kNone && fast_after != kNone ? fast_now - fast_after : 0.0;
+        double slow_loss = slow_now != kNone ? slow_now - e.hold_slack : 0.0;
+        bool same_path = slow_loss <= kEps || fast_loss > kEps;
+        if (same_path && fast_after != kNone && fast_start != kNone && slow_start != kNone) {
+          double ratio = kSlowHoldRatio;
+          if (fast_loss > kEps && slow_loss > kEps) ratio = std::max(ratio, slow_loss / fast_loss);
+          double estimate = std::max(e.hold_slack, slow_start - ratio * std::max(0.0, fast_start - fast_after));
           double bound = std::min(0.0, slow_start);
           if (estimate < bound - kEps) return fail("hold", e, estimate, bound);
           keep("hold", e, bound, estimate);
@@ -1138,6 +1159,14 @@ struct Planner::Impl {
     }
     for (const auto& e : c.prediction.effects) {
       if (e.pin < 0 || e.pin >= static_cast<int>(d.pins.size()) || !d.pins[e.pin].endpoint) continue;
+      if (in_cone) {
+        size_t key = static_cast<size_t>(e.pin) * d.scenes.size() + e.scene;
+        double before_setup = pred.setupSlack(e.pin, e.scene), before_hold = pred.holdSlack(e.pin, e.scene);
+        if (e.setup_slack != kNone && before_setup != kNone && cone_setup[key] != kNone)
+          cone_setup[key] += e.setup_slack - coneBase(e.pin, e.scene, true);
+        if (e.hold_slack != kNone && before_hold != kNone && cone_hold[key] != kNone)
+          cone_hold[key] += e.hold_slack - coneBase(e.pin, e.scene, false);
+      }
       if (e.setup_slack != kNone) {
         double before = pred.setupSlack(e.pin, e.scene);
         if (before != kNone && e.setup_slack > before + kEps)
@@ -1231,16 +1260,20 @@ struct Planner::Impl {
     return worst;
   }
 
-  // The load a new buffer would drive, against its own limit
-  bool bufferCanDrive(const Master* buffer, const std::vector<int>& loads) const {
-    const LibCell* cell = view(buffer, Slow);
-    if (!cell) return false;
+  // The load a new buffer would drive, against the limit it would have
+  bool bufferCanDrive(const Master* buffer, const std::vector<int>& loads, double limit) const {
+    if (!view(buffer, Slow)) return false;
     double load = 0;
     for (int pin : loads) load += pinCap(pin) + 0.2;
-    for (const auto& pin : cell->pins) {
-      if (pin.direction == "output" && pin.max_capacitance > 0 && load > pin.max_capacitance) return false;
-    }
-    return true;
+    return limit == kNone || load <= limit;
+  }
+
+  bool bufferCanDrive(const Master* buffer, const std::vector<int>& loads) const {
+    double limit = kNone;
+    if (const LibCell* cell = view(buffer, Slow))
+      for (const auto& pin : cell->pins)
+        if (pin.direction == "output" && pin.max_capacitance > 0) limit = std::min(limit, pin.max_capacitance);
+    return bufferCanDrive(buffer, loads, limit);
   }
 
   void electrical() {
@@ -1278,6 +1311,85 @@ struct Planner::Impl {
     }
   }
 
+  // Largest load a new buffer on a net may drive: its own Liberty limit and the limit that applies
+  // at the net's driver, which carries the SDC's
+  double splitLoadLimit(int net, const Master* buffer) const {
+    double limit = kNone;
+    const LibCell* cell = view(buffer, Slow);
+    if (cell) {
+      for (const auto& pin : cell->pins)
+        if (pin.direction == "output" && pin.max_capacitance > 0) limit = std::min(limit, pin.max_capacitance);
+    }
+    int driver = d.nets[net].driver;
+    if (driver >= 0) {
+      for (int s : slow_scenes) {
+        double value = pred.current().pins[driver].max_cap[s];
+        if (value != kNone) limit = std::min(limit, value);
+      }
+    }
+    return limit;
+  }
+
+  double wireCapPerUm() const {
+    double worst = 0;
+    int taken = 0;
+    for (const Layer& layer : d.layers) {
+      if (layer.cap[Slow] < 0.01 || taken == 3) continue;
+      worst = std::max(worst, layer.cap[Slow]);
+      ++taken;
+    }
+    return worst > 0 ? worst : 0.2;
+  }
+
+  // Loads taken in the given order while their pins and the star wire from their centre stay
+  // within a share of the load a buffer may drive
+  std::vector<int> fillGroup(const std::vector<int>& order, double target) const {
+    std::vector<int> group;
+    double per_um = wireCapPerUm() * kClusterDetour;
+    double pins = 0;
+    for (int load : order) {
+      group.push_back(load);
+      double x = 0, y = 0;
+      for (int member : group) {
+        x += d.pins[member].x;
+        y += d.pins[member].y;
+      }
+      x /= group.size();
+      y /= group.size();
+      double star = 0;
+      for (int member : group) star += std::fabs(d.pins[member].x - x) + std::fabs(d.pins[member].y - y);
+      if (pins + pinCap(load) + per_um * star > target && group.size() > 1) {
+        group.pop_back();
+        break;
+      }
+      pins += pinCap(load);
+    }
+    return group;
+  }
+
+  // A group around the first load, the nearest others first. Large nets are split in several
+  // such groups, since one buffer for half of them can be over the limit itself.
+  std::vector<int> loadCluster(const std::vector<int>& loads, double target) const {
+    if (loads.empty()) return {};
+    const Pin& seed = d.pins[loads.front()];
+    std::vector<int> order(loads.begin(), loads.end());
+    std::stable_sort(order.begin(), order.end(), [&](int a, int b) {
+      double da = std::fabs(d.pins[a].x - seed.x) + std::fabs(d.pins[a].y - seed.y);
+      double db = std::fabs(d.pins[b].x - seed.x) + std::fabs(d.pins[b].y - seed.y);
+      return da < db;
+    });
+    return fillGroup(order, target);
+  }
+
+  double fastHold(int pin) const {
+    double worst = kNone;
+    for (int s : fast_scenes) {
+      double slack = pred.holdSlack(pin, s);
+      if (slack != kNone) worst = std::min(worst, slack);
+    }
+    return worst;
+  }
+
   void fixNet(int net, Blockers& blockers) {
     const Net& n = d.nets[net];
     if (n.clock) {
@@ -1297,17 +1409,42 @@ struct Planner::Impl {
       if (driver_cell >= 0 && cellEditable(driver_cell, blockers))
         sizeCandidates(driver_cell, true, 3, purpose, driver, candidates);
 
-      // split the loads or clone the driver
-      if (netEditable(net, blockers)) {
+      // split the loads or clone the driver; a net this step split may be split again
+      if (netEditable(net, blockers, electrical_split[net])) {
         auto loads = loadsByDistance(net);
         std::vector<int> far(loads.begin(), loads.begin() + (loads.size() + 1) / 2);
+        std::set<std::vector<int>> groups;
+        std::vector<int> by_hold;
+        for (int load : loads) {
+          double slack = fastHold(load);
+          if (slack != kNone && slack < opt.hold_guard_ps + kSplitHoldMargin) by_hold.push_back(load);
+        }
+        if (!by_hold.empty()) {
+          by_hold = loads;
+          std::stable_sort(by_hold.begin(), by_hold.end(), [&](int a, int b) { return fastHold(a) < fastHold(b); });
+        }
         for (const Master* buffer : split_buffers) {
           if (buffer->vt != Vt::RVT || buffer->drive_rank > 8) continue;
-          if (!bufferCanDrive(buffer, far)) continue;
-          bufferCandidate(net, far, buffer, purpose, driver, candidates);
+          double limit = splitLoadLimit(net, buffer);
+          if (bufferCanDrive(buffer, far, limit) && groups.insert(far).second)
+            bufferCandidate(net, far, buffer, purpose, driver, candidates);
+          if (limit == kNone || loads.size() < 2) continue;
+          for (double share : kClusterShares) {
+            auto group = loadCluster(loads, share * limit);
+            if (!group.empty() && groups.insert(group).second)
+              bufferCandidate(net, group, buffer, purpose, driver, candidates);
+            // A split speeds the loads left on the driver, so the loads on short hold paths
+            // go behind the buffer first, nearest to the most critical one or by slack.
+            if (!by_hold.empty()) {
+              for (const auto& held : {loadCluster(by_hold, share * limit), fillGroup(by_hold, share * limit)}) {
+                if (!held.empty() && groups.insert(held).second)
+                  bufferCandidate(net, held, buffer, purpose, driver, candidates);
+              }
+            }
+          }
         }
         if (driver_cell >= 0 && loads.size() >= 2 && !d.cells[driver_cell].dont_touch &&
-            editableKind(d.cells[driver_cell].kind) && d.cells[driver_cell].kind != "port") {
+            editableKind(d.cells[driver_cell].kind) && d.cells[driver_cell].kind != "port" && !net_split[net]) {
           int only = -1;
           if (outputPins(driver_cell, &only) == 1 && only == driver)
             cloneCandidate(driver_cell, driver, far, purpose, driver, candidates);
@@ -1333,7 +1470,9 @@ struct Planner::Impl {
         }
       }
       if (!best) return;
+      bool split = best->kind == "buffer";
       accept(*best);
+      if (split) electrical_split[net] = 1;
     }
   }
 
@@ -1521,7 +1660,43 @@ struct Planner::Impl {
   // setup losses are left to the check's re-time. Its hold losses, and every loss of a resize, are summed per endpoint
   // against what the endpoint may lose, since judging each move again after the last commit
   // would pile up the worst case of every committed move. Returns the moves taken.
+  // An endpoint's slack when the cone pass began
+  double coneBase(int pin, int scene, bool setup) const {
+    size_t key = static_cast<size_t>(pin) * d.scenes.size() + scene;
+    return setup ? cone_base_setup[key] : cone_base_hold[key];
+  }
+
+  // Slack for the report. After the cone pass, hold is its starting state plus each cone move's
+  // own loss, which is how the pass budgets it. Setup keeps the committed state, because summed
+  // gains of moves on one fan-in overstate what they give together.
+  double reportSlack(int pin, int scene, bool setup) const {
+    if (!cone_ran || setup) return setup ? pred.setupSlack(pin, scene) : pred.holdSlack(pin, scene);
+    size_t key = static_cast<size_t>(pin) * d.scenes.size() + scene;
+    return setup ? cone_setup[key] : cone_hold[key];
+  }
+
   int setupCone() {
+    // keep the state the pass begins with
+    size_t scenes = d.scenes.size();
+    cone_base_setup.assign(d.pins.size() * scenes, kNone);
+    cone_base_hold.assign(d.pins.size() * scenes, kNone);
+    for (size_t p = 0; p < d.pins.size(); ++p) {
+      if (!d.pins[p].endpoint) continue;
+      for (size_t sc = 0; sc < scenes; ++sc) {
+        cone_base_setup[p * scenes + sc] = pred.setupSlack(p, sc);
+        cone_base_hold[p * scenes + sc] = pred.holdSlack(p, sc);
+      }
+    }
+    cone_setup = cone_base_setup;
+    cone_hold = cone_base_hold;
+    cone_ran = true;
+    in_cone = true;
+    int taken = conePass();
+    in_cone = false;
+    return taken;
+  }
+
+  int conePass() {
     // the cone waives the TNS rule, so earlier refusals do not hold here
     refused.clear();
     auto cells = coneCells();
@@ -2354,7 +2529,7 @@ struct Planner::Impl {
       for (size_t s = 0; s < d.scenes.size(); ++s) {
         std::vector<std::pair<std::string, double>> found;
         if (pin.endpoint) {
-          double setup = pred.setupSlack(p, s), hold = pred.holdSlack(p, s);
+          double setup = reportSlack(p, s, true), hold = reportSlack(p, s, false);
           if (setup != kNone && setup < 0) found.push_back({"setup", setup});
           if (hold != kNone && hold < 0) found.push_back({"hold", hold});
         }

@@ -1364,7 +1364,9 @@ void Predictor::State::modelInsertion(EditModel& model, const Edit& edit) const 
       out_pin.slew = hi.worstSlew();
       out_pin.cap = load_hi;
       out_pin.max_slew = std::min(lower_limit, libraryLimit(*cell.master, corner, cell.out_port, true));
+      // the SDC's load limit holds at every driver, so the split net's driver carries it
       out_pin.max_cap = libraryLimit(*cell.master, corner, cell.out_port, false);
+      if (known(current.pins[driver].max_cap[s])) out_pin.max_cap = std::min(out_pin.max_cap, current.pins[driver].max_cap[s]);
       perturbation.new_pins.push_back(in_pin);
       perturbation.new_pins.push_back(out_pin);
 
