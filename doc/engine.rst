@@ -250,6 +250,24 @@ while half of the loads behind one buffer would put that buffer over the
 limit. The net that the electrical phase split may be split again within
 the round, and each split depends on the one before.
 
+A split speeds up the loads that stay on the driver, which costs hold on
+their short paths. Where any load of the net has fast hold slack less than
+60 ps above the guard, the loads are also grouped from the most critical
+one, nearest first or by slack, so that those loads go behind the buffer.
+
+One cluster can take less load off the driver than the estimate's own
+error, so the net is cleared in steps. A step is taken when it takes at
+least 1 fF off the driver's predicted load and leaves the net's worst
+violation no more than 2% above what it was, and a pin of the net already
+over its slew limit when the round began is held to 2% above that slew,
+not to its value after the last step. The same 2% applies to the input of a
+split's new buffer, which stands at the centre of loads that had that slew.
+The driver's wire after a split is estimated from the extracted wire, scaled
+by the rectilinear spanning tree of the driver and the loads it keeps
+against that of the net before the round, with a 15% margin; from below, it
+is bounded by two thirds of that spanning tree, since a rectilinear Steiner
+tree is never shorter. Nets of more than 400 loads keep the star estimate.
+
 Clock-arrival moves
 -------------------
 

@@ -66,6 +66,10 @@ constexpr double kClusterShares[] = {0.7, 0.45, 0.25};
 constexpr double kClusterDetour = 1.3;
 // fast hold slack above the guard below which a load counts as on a short path for a split
 constexpr double kSplitHoldMargin = 60.0;
+// a split's new input on a net over its slew limit may exceed the net's worst slew by this factor
+constexpr double kSplitInputSlack = 1.02;
+// fF that a step of a split must take off the driver when it leaves the worst pin as it was
+constexpr double kSplitStepLoad = 1.0;
 constexpr double kConeGain = 1.0;
 // ps of slow TNS, both modes, that a like-pin swap must give in the cone. Both of its nets are
 // rerouted, which moves their wire delays by a few ps on a small driver.
@@ -204,6 +208,7 @@ struct Planner::Impl {
   // The cone judges every move on the state it begins with, and committing them one by one piles
   // up their worst cases, so the report takes that state plus each move's own change instead.
   bool in_cone = false, cone_ran = false;
+  int fixing_net = -1;  // the net the electrical phase is working
   std::vector<double> cone_setup, cone_hold;  // per pin and scene
   std::vector<double> cone_base_setup, cone_base_hold;
 
@@ -692,13 +697,16 @@ struct Planner::Impl {
       }
       return kNone;
     }
+    // A net that the electrical phase splits again keeps the violation it had when the round began
+    // as the slew a new input on it may take, since each split lowers it only in part.
     if (c.inserted.empty() || c.net < 0 || port != pinOf(c.inserted.front(), "input")) return kNone;
     double worst = kNone;
     const Net& net = d.nets[c.net];
     std::vector<int> pins = net.loads;
     if (net.driver >= 0) pins.push_back(net.driver);
     for (int pin : pins) {
-      double slew = pred.slew(pin, e.scene);
+      double slew = electrical_split[c.net] ? std::max(pred.slew(pin, e.scene), d.pins[pin].slew[e.scene])
+                                            : pred.slew(pin, e.scene);
       if (slew != kNone && (worst == kNone || slew > worst)) worst = slew;
     }
     return worst;
@@ -748,7 +756,17 @@ struct Planner::Impl {
       double cap_limit = e.max_cap != kNone ? e.max_cap : e.pin >= 0 ? d.pins[e.pin].max_cap[e.scene] : kNone;
       if (e.slew != kNone && slew_limit != kNone) {
         double before = e.pin >= 0 ? pred.slew(e.pin, e.scene) : inputSlewBefore(c, e);
+        // Pins of a net that the electrical phase is splitting in steps keep the slew they had
+        // when the round began as their bound, since one cluster can lower the driver's load
+        // less than the estimate's own error.
+        if (e.pin >= 0 && fixing_net >= 0 && d.pins[e.pin].net == fixing_net && d.pins[e.pin].slew[e.scene] != kNone &&
+            d.pins[e.pin].slew[e.scene] > slew_limit + kEps)
+          before = std::max(before == kNone ? 0.0 : before, d.pins[e.pin].slew[e.scene] * kSplitInputSlack);
         bool was_over = before != kNone && before > slew_limit + kEps;
+        // the input of a split's buffer stands at the centre of loads that already had that
+        // slew, and the estimate of its wire is coarse, so it may come out a little above it
+        if (was_over && e.pin < 0 && c.kind == "buffer" && c.purpose != "setup" && c.purpose != "hold")
+          before *= kSplitInputSlack;
         if (e.slew > slew_limit + kEps && (!was_over || e.slew > before + kEps))
           return fail("slew", e, e.slew, was_over ? before : slew_limit);
         if (before == kNone || e.slew > before + kEps) keep("slew", e, was_over ? before : slew_limit, e.slew);
@@ -1413,7 +1431,6 @@ struct Planner::Impl {
       if (netEditable(net, blockers, electrical_split[net])) {
         auto loads = loadsByDistance(net);
         std::vector<int> far(loads.begin(), loads.begin() + (loads.size() + 1) / 2);
-        std::set<std::vector<int>> groups;
         std::vector<int> by_hold;
         for (int load : loads) {
           double slack = fastHold(load);
@@ -1425,6 +1442,7 @@ struct Planner::Impl {
         }
         for (const Master* buffer : split_buffers) {
           if (buffer->vt != Vt::RVT || buffer->drive_rank > 8) continue;
+          std::set<std::vector<int>> groups;
           double limit = splitLoadLimit(net, buffer);
           if (bufferCanDrive(buffer, far, limit) && groups.insert(far).second)
             bufferCandidate(net, far, buffer, purpose, driver, candidates);
@@ -1452,28 +1470,49 @@ struct Planner::Impl {
       }
       if (candidates.empty()) return;
 
-      // take the largest reduction, then the least area
+      // Take the largest reduction, then the least area. A split that leaves the worst pin as
+      // it was still counts where it takes load off the driver, because the next one may clear it.
+      fixing_net = net;
       Candidate* best = nullptr;
       double best_score = 0;
+      double load_before = driverLoad(net, nullptr);
       for (auto& c : candidates) {
         if (!judge(c, blockers)) continue;
         double after = netExcess(net, &c.prediction, nullptr);
-        if (after >= before - kEps) {
+        double unloaded = c.kind == "buffer" ? load_before - driverLoad(net, &c.prediction) : 0.0;
+        bool stepping = after <= before * kSplitInputSlack + kEps && unloaded >= kSplitStepLoad;
+        if (after >= before - kEps && !stepping) {
           ++blockers.rules;
           blockers.last_rule = "does not reduce the violation on " + n.name;
           continue;
         }
-        double score = (before - after) * 100.0 + (after <= 0 ? 1000.0 : 0.0) - c.area;
+        double score = (before - after) * 100.0 + unloaded + (after <= 0 ? 1000.0 : 0.0) - c.area;
         if (!best || score > best_score) {
           best = &c;
           best_score = score;
         }
       }
+      fixing_net = -1;
       if (!best) return;
       bool split = best->kind == "buffer";
       accept(*best);
       if (split) electrical_split[net] = 1;
     }
+  }
+
+  // The worst predicted load at a net's driver over the slow scenes
+  double driverLoad(int net, const Prediction* prediction) const {
+    int driver = d.nets[net].driver;
+    if (driver < 0) return 0;
+    double worst = 0;
+    for (int s : slow_scenes) {
+      double value = pred.cap(driver, s);
+      if (prediction)
+        for (const auto& e : prediction->effects)
+          if (e.pin == driver && e.scene == s && e.cap != kNone) value = e.cap;
+      if (value != kNone) worst = std::max(worst, value);
+    }
+    return worst;
   }
 
   // ---------------------------------------------------------------- setup

@@ -101,6 +101,10 @@ struct WireRc {
   double r_min = 0, r_max = 0, c_min = 0, c_max = 0;
 };
 
+// loads up to which a split's kept wire is judged by spanning trees, and the margin on that estimate
+constexpr size_t kSpanningLoads = 400;
+constexpr double kSpanningMargin = 1.15;
+
 double manhattan(double x1, double y1, double x2, double y2) { return std::fabs(x1 - x2) + std::fabs(y1 - y2); }
 
 struct Point {
@@ -117,6 +121,29 @@ double hpwl(const std::vector<Point>& points) {
     yh = std::max(yh, p.y);
   }
   return (xh - xl) + (yh - yl);
+}
+
+// Rectilinear minimum spanning tree, which a routed net's length follows more closely than a star
+double spanningLength(const std::vector<Point>& points) {
+  size_t n = points.size();
+  if (n < 2) return 0;
+  std::vector<double> best(n, 1e30);
+  std::vector<char> taken(n, 0);
+  best[0] = 0;
+  double total = 0;
+  for (size_t round = 0; round < n; ++round) {
+    size_t next = n;
+    for (size_t i = 0; i < n; ++i)
+      if (!taken[i] && (next == n || best[i] < best[next])) next = i;
+    taken[next] = 1;
+    total += best[next];
+    for (size_t i = 0; i < n; ++i) {
+      if (taken[i]) continue;
+      double length = manhattan(points[next].x, points[next].y, points[i].x, points[i].y);
+      if (length < best[i]) best[i] = length;
+    }
+  }
+  return total;
 }
 
 // Everything an edit changes in one scene
@@ -194,6 +221,7 @@ struct SideTerm {
 
 struct Predictor::State {
   Design current;
+  std::vector<std::vector<int>> snapshot_loads;  // per net, as extracted
   const Library* library = nullptr;
   std::vector<const Master*> masters;  // per cell
 
@@ -1262,6 +1290,19 @@ void Predictor::State::modelInsertion(EditModel& model, const Edit& edit) const 
   int driver_cell = current.pins[driver].cell;
   Point driver_point = position(driver);
 
+  // Share of the extracted wire that stays with the driver, by spanning tree lengths before the
+  // round and after the move. Nets of many loads are left to the old estimate, for run time.
+  double kept_share = 1.0, kept_length = 0;
+  const std::vector<int>& original = snapshot_loads[edit.net];
+  if (original.size() <= kSpanningLoads && remaining.size() <= kSpanningLoads) {
+    std::vector<Point> before{driver_point}, after{driver_point, first_in};
+    for (int load : original) before.push_back(position(load));
+    for (int load : remaining) after.push_back(position(load));
+    double length = spanningLength(before);
+    kept_length = spanningLength(after);
+    if (length > 0) kept_share = std::min(1.0, kept_length / length);
+  }
+
   for (size_t s = 0; s < current.scenes.size(); ++s) {
     int scene = static_cast<int>(s);
     const Scene& sc = current.scenes[s];
@@ -1281,7 +1322,8 @@ void Predictor::State::modelInsertion(EditModel& model, const Edit& edit) const 
     double old_wire = oldWireCap(driver, scene);
     double step = manhattan(driver_point.x, driver_point.y, last_out.x, last_out.y);
     double detour = detourRatio(driver, scene);
-    double new_hi = moved_cap + std::min(old_wire + rc.c_max * step, detour * rc.c_max * star);
+    double new_hi = moved_cap + std::min({old_wire + rc.c_max * step, detour * rc.c_max * star,
+                                          kSpanningMargin * detour * rc.c_max * spanningLength(new_points)});
     double new_lo = std::min(new_hi, moved_early + rc.c_min * hpwl(new_points));
 
     // the split net keeps the driver, the other loads and the first cell's input
@@ -1306,7 +1348,14 @@ void Predictor::State::modelInsertion(EditModel& model, const Edit& edit) const 
     // A driver that keeps few loads near it loses the old wire, which the star shows.
     double driver_hi = std::max(0.0, old_load - moved_cap) + first_cap + rc.c_max * nearest;
     if (star_known) driver_hi = std::min(driver_hi, remaining_hi + detour * rc.c_max * remaining_star);
-    double driver_lo = std::min(driver_hi, remaining_cap + first_early + rc.c_min * hpwl(split_points));
+    if (star_known && kept_share < 1.0)
+      driver_hi = std::min(driver_hi, remaining_hi + kSpanningMargin * old_wire * kept_share + rc.c_max * nearest);
+    // A rectilinear Steiner tree is at least two thirds of the spanning tree, which bounds the
+    // kept wire from below more closely than its box on nets of many loads.
+    double kept_wire_lo = rc.c_min * hpwl(split_points);
+    if (kept_share < 1.0) kept_wire_lo = std::max({kept_wire_lo, rc.c_min * kept_length * 2.0 / 3.0,
+                                                   old_wire * kept_share / kSpanningMargin});
+    double driver_lo = std::min(driver_hi, remaining_cap + first_early + kept_wire_lo);
 
     Shift slew_shift;
     std::pair<double, double> delay_shift{0, 0};
@@ -2857,6 +2906,8 @@ Predictor::Predictor(const Design& design, const Library& library)
     : design_(design), library_(library), state_(std::make_shared<State>()) {
   State& state = *state_;
   state.current = design;
+  state.snapshot_loads.reserve(design.nets.size());
+  for (const Net& net : design.nets) state.snapshot_loads.push_back(net.loads);
   state.library = &library;
   state.edge_slacks = design.edge_slacks;
   state.arrivals = design.arrivals;

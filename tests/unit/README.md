@@ -126,6 +126,9 @@ Each test then checks its own case. The table gives what each one looks for.
 | clock_resize_floor | `cb_r` keeps its RVT master, although OpenSTA shows each faster Vt raising the slow TNS, because each takes `ff_c/D` on the same leaf more than 2 ps below its floor, and `ff_q/D` is reported |
 | bad_clock_plans | the harness's clock rules pass the tap of `clock_tap_launch` and find each of ten hand-written faults: taps to the mux output, beside the mux, to another tree, off a last load and of a buffer input, a `clock_delay` with two sinks, a `vt_swap` of a clock buffer, and `clock_resize` above the leaves, of the mux and out of the family |
 | cone_enabling_loss | `bp1`, whose swap to a faster Vt slows its driver `d` on the failing path to `ff_x/D`, is swapped in the cone pass with an own gain in `plan.log` below zero and above -1 ps, after every move that gains 1 ps, every cell of both branches into `g` ends at a faster Vt, and an OpenSTA re-time of the plan raises the slow TNS, keeps fast hold at or above the guard and gains more than 1 ps over the same swaps without `bp1` |
+| electrical_cluster | with the capacitance limits of OpenSTA's own check in `pins.tsv`, an OpenSTA re-time of the planned netlist, with an estimated wire on every net the plan edits (section Electrical cluster case), gives `u_drv/Y`, an RVT `BUFx4f` that drives 48 register inputs over 37.8 x 37.8 um under an SDC limit of 20 fF, and every new buffer or clone at most 20 fF in every scene. Every new buffer drives fewer than 24 pins, and no pin goes newly over its slew limit. The test's own rule must find a plan with one `BUFx4f` given all 48 loads |
+| slow_hold_binding | the slow hold of `ff_h/D`, set by the path through `s` while its fast hold is set by the path from `ff_f`, stays at or above the smaller of zero and its start slack in both slow scenes in an OpenSTA re-time of the plan. OpenSTA shows that the SLVT swap of `s` gains at the failing `ff_e/D` and takes that slow hold below zero with fast hold unchanged, and the test's own rule must find that swap |
+| cone_report_rows | after a cone pass of at least four moves into `ff_e/D`, every setup and hold row of `report.tsv` is a violation in an OpenSTA re-time of the plan, with OpenSTA's slack at most 1 ps (hold) or 2 ps plus 10% of the row's value (setup) above the row's final value, and every endpoint that OpenSTA leaves below zero in any scene has a row. The test's own rule must find a spoiled report with a hold row of `ff_h/D` at -20 ps and no setup row of `ff_e/D` in `func.slow` |
 
 The edge slack and arrival refusals must exit with code 2, name `pins.tsv` and
 write nothing but `error.txt`. The specification asks for the line only for
@@ -324,6 +327,81 @@ the test on a RelWithDebInfo build of the engine.
 An engine that refuses every setup move with a gain below zero leaves `bp1`
 unchanged, and the test fails there on the swap of `bp1` and on its
 `plan.log` line.
+
+## Electrical cluster case
+
+`electrical_cluster` places 48 SLVT registers in a grid of eight columns
+5.4 um apart and six rows 7.56 um apart, all on `n_big` from `u_drv`, an RVT
+`BUFx4f` at the left edge half way up. The rows of the registers and of the
+driver are free apart from the cells, and the case has its own `gcells.tsv`
+over the whole area. `generate.tcl` in the case folder writes the netlist,
+`cells.tsv`, `sites.tsv` and `gcells.tsv`, so change the grid there and run it
+with `tclsh`.
+
+The harness takes `max_cap` from the Liberty files alone, so the test times
+the case once more and writes into `pins.tsv` the limit of OpenSTA's own
+capacitance check at every driving pin, as the harness does for `max_slew`.
+The SDC's `set_max_capacitance 20` then reaches the plan. At the start
+`u_drv/Y` drives 77.49 fF in the slow scenes and 83.25 fF in the fast ones,
+and its slow-corner transition of 281.57 ps is over the 160 ps of the SDC.
+
+The harness's re-time takes no new cells, so the test writes the planned
+netlist itself and times it in OpenSTA. A lumped wire is not a route, so
+every net that the plan creates or whose pins it changes is given the length
+of the rectilinear minimum spanning tree over its pins times 0.1845 fF/um,
+the larger capacitance per micron of M2 and M3 in `layers.tsv`, and every
+other net keeps the case's wire. The spanning tree is longer than a Steiner
+route, but the estimate has no detour, and the wires have no resistance. The
+50.0 fF that `case.tcl` gives `n_big` is the same estimate (50.01 fF), so the
+start and the plan are timed alike. A new cell's input takes its net's
+transition, so for the slew rule it is compared with the start slew of that
+net's driver. The engine of commit d993e99 puts the farther 24 loads behind
+one `BUFx8`, which OpenSTA then gives 39.53 fF in the slow scenes, and leaves
+`u_drv/Y` at 42.70 fF.
+
+## Slow hold binding case
+
+In `slow_hold_binding` the RVT `BUFx2` `s` lies on the failing path from
+`ff_l` to `ff_e/D` and, through `u` and input `A` of the `AND2x2` `g`, on a
+path to `ff_h/D`. Input `B` of `g` comes straight from `ff_f`. `ff_h` is
+clocked 103 ps late and `ff_f` 120 ps late at the slow corner only, so
+`ff_h/D` has 25.21 ps of fast hold, set by the path from `ff_f`, and 2.98 ps
+of slow hold, set by the path through `s`. Every other cell is SLVT and no
+site is free. In OpenSTA the LVT and SLVT variants of `s` take the slow hold
+to -3.87 and -7.64 ps, leave the fast hold at 25.21 ps, and raise the setup
+slack of `ff_e/D` in `func.slow` from -28.92 to -21.05 and -16.72 ps. Since
+the fast corner loses nothing, a bound on the slow corner drawn from the
+fast corner's loss keeps the start slack and passes the swap. The engine of
+commit d993e99 takes the SLVT swap, predicts -8.09 ps and fails the test
+there. These figures are printed by a ctest run of the test on a
+RelWithDebInfo build of the engine.
+
+The acceptance tests judge the predicted slow hold again as the better of
+the slow prediction and the start slack less three times the fast loss, so
+the common rules pass that prediction. Only the re-time sees the fault.
+
+## Cone report case
+
+In `cone_report_rows` the RVT branches `bp1` to `bp3` and `br1` to `br4`
+meet at `g` before `ff_e/D`. Branch p starts behind `u`, an LVT `BUFx2` whose
+output also goes straight to `ff_h/D`, which is clocked 16 ps late at the
+fast corner and so starts at 13.05 ps of fast hold. A wire load on `p2` puts
+branch r 0.37 ps behind branch p at `g`, so the setup phase takes one swap on
+branch r and the cone pass starts with p behind. The cone pass then swaps
+`u` and the cells of both branches, and `u` costs `ff_h/D` some of its fast
+hold.
+
+A report row counts as true when OpenSTA's slack is no more than the
+tolerance above the row's final value, so a row may overstate a violation
+only by the tolerance. At this size the state after every commit stays
+within the tolerance of OpenSTA (`ff_e/D` at -20.55 against -16.78 ps in
+`func.slow`, `ff_h/D` fast hold at 11.27 against 11.75 ps), so the case
+does not reproduce the piled-up state of the full-size plan. Setup rows
+taken from the slack when the cone pass began plus each move's own change
+would fail here, because the swaps on branch r gain nothing alone and add
+nothing to that sum, although OpenSTA shows them gaining together. These
+figures are printed by a ctest run of the test on a RelWithDebInfo build of
+the engine.
 
 ## Clock-arrival cases
 
