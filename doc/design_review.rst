@@ -242,11 +242,14 @@ onwards. Later changes of the architecture add rows.
        transitions twice the fast ones. The check then withdraws every change
        with a slow-hold bound there, 16 of them.
      - serious where the slow corner binds hold at the start
-     - Open. Use the fast-corner estimate only where the worst hold path is
-       the same at both corners, and take the ratio per arc from the SS and
-       FF tables. On the full-size start slow hold has 4.8 ps or more at
-       every endpoint and the check re-times it.
-     - not yet covered
+     - A move that lowers the slow prediction and leaves fast hold where it
+       was is judged by the slow prediction alone, and otherwise the ratio
+       is the larger of three and the move's own slow loss over its fast
+       loss at the endpoint. The check keeps re-timing slow hold against
+       every recorded bound.
+     - unit case slow_hold_binding, a swap on the slow-binding path that
+       OpenSTA takes to -7.64 ps slow hold, which the engine before the fix
+       made (-8.09 ps predicted) and now refuses
    * - E8
      - Four BUFx3 resizes each fit an unspent area budget of 0.04 um2 when
        judged, and the cone took all four (0.06 um2).
@@ -265,10 +268,17 @@ onwards. Later changes of the architecture add rows.
        390 SRAM pins per scene as hold violations (-55.22 ps) that OpenSTA
        shows at +20.36 ps or more, with reason no_legal_move.
      - serious for the report, whose reasons must be true
-     - Open. Build the plan's report from the state at the start of the
-       cone pass plus the per-endpoint sums. The delivered report takes its
-       rows from the routed re-time, so only the reasons are affected.
-     - full-size round-one plan
+     - The plan's hold rows after a cone pass come from the state at the
+       start of the pass plus each accepted move's own predicted change,
+       which is how the pass budgets hold. Setup rows keep the committed
+       state, because summed gains of moves on one fan-in overstate what
+       they give together (unit case cone_enabling_loss lost a true row that
+       way). The delivered report takes its rows from the routed re-time, so
+       only its reasons come from the plan.
+     - unit case cone_report_rows (every row a violation in OpenSTA, every
+       OpenSTA violation a row; its cone does not pile up as far as the
+       full-size plan did, so it does not tell the two engines apart); the
+       judge's check of the delivered report against the measure
    * - E11
      - The full-size round-one plan took 8 minutes 27 s and 7.3 GB, 314 s of
        it in the cone pass, against the plan's 2 minutes for the engine.

@@ -12,6 +12,8 @@ namespace eval eco {
         max_paths 20000
         dont_use {}
         setup_trade_ps 5
+        trade_ratio 0
+        side_slack_offsets 0
         clock_moves 0
         trace 0
     }
@@ -225,6 +227,13 @@ proc eco::read_block {file} {
                 }
                 if {$name eq "max_paths" && (![string is integer -strict $value] || $value < 1)} {
                     eco::input_error $file $where "option max_paths needs a whole number of one or more, not '$value'"
+                }
+                if {$name eq "spare_tracks" && $value != floor($value)} {
+                    eco::input_error $file $where "option spare_tracks needs a whole number of tracks, not '$value'"
+                }
+                # switches the engine takes as 0 or 1 only
+                if {$name in {side_slack_offsets clock_moves trace} && $value != 0 && $value != 1} {
+                    eco::input_error $file $where "option $name needs 0 or 1, not '$value'"
                 }
                 lappend option_seen $name
                 dict set block options $name $value
