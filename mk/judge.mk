@@ -6,7 +6,7 @@ JUDGE_CORES ?= 8
 # stock repair already made for this start
 JUDGE_ARGS ?=
 
-.PHONY: memctl memctl-small-judge replay-compare-test
+.PHONY: memctl memctl-small-judge replay-compare-test report-check-test
 
 # Full-size judge, outside CI
 memctl: engine memctl-start
@@ -27,4 +27,8 @@ memctl-small-judge: engine memctl-small-start
 replay-compare-test: tool-gcd-block
 	tests/tool/replay_compare_test.sh $(TOOL_TEST_BLOCK) $(BUILD)/replay-compare-test
 
-TEST_TARGETS += replay-compare-test memctl-small-judge
+# The report check on a hand-made result and its broken copies
+report-check-test:
+	tests/tool/report_check_test.sh $(BUILD)/report-check-test
+
+TEST_TARGETS += replay-compare-test memctl-small-judge report-check-test

@@ -59,8 +59,9 @@ invalidate() {
     local base=${1%%.*}
     case "$1" in
         "$base") rm -f "$stamps/$base".*.hash ;;
-        *.gds) rm -f "$stamps/$base.signoff.hash" "$stamps/$base.measure.hash" ;;
-        *.signoff) rm -f "$stamps/$base.measure.hash" ;;
+        *.gds) rm -f "$stamps/$base.signoff.hash" "$stamps/$base.measure.hash" "$stamps/$base.report_check.hash" ;;
+        *.signoff) rm -f "$stamps/$base.measure.hash" "$stamps/$base.report_check.hash" ;;
+        *.measure) rm -f "$stamps/$base.report_check.hash" ;;
         *.replay) rm -f "$stamps/$base.compare.hash" ;;
     esac
 }
@@ -168,6 +169,16 @@ picture() {
         ECO_PNG_OUT=$out/eco/placement.png openroad -exit -no_splash "$root/tcl/judge/eco_png.tcl"
 }
 
+# The delivered report against the judge's measure. Mismatches exit 1, which
+# the table reports, and 2 stops the stage.
+report_check() {
+    tclsh tcl/judge/report_check.tcl --report "$out/eco/run/final/report.tsv" --measure "$out/eco/measure" \
+        --netlist "$out/eco/signoff/layout/final.v" > "$out/eco/report_check.txt"
+    local code=$?
+    cat "$out/eco/report_check.txt"
+    [ $code -le 1 ]
+}
+
 compare() {
     tclsh tests/tool/replay_compare.tcl --block "$block" --out "$out/eco/compare" \
         "$out/eco/run/final/$top.def" "$out/eco/replay/$top.def" > "$out/eco/compare.txt"
@@ -252,7 +263,7 @@ say "measuring the results"
 running=0
 for name in "${judged[@]}"; do
     if [ -f "$stamps/$name.signoff.hash" ]; then
-        stage $name.measure "$stamps/$name.signoff.hash" "$block" "$start/sdc" "$root/tcl/judge" -- \
+        stage $name.measure "$stamps/$name.signoff.hash" "$block" "$start/sdc" "$root/tcl/judge/measure.tcl" "$root/tcl/judge/scene.tcl" -- \
             measure "$out/$name/signoff" "$out/$name/measure" &
         running=$((running + 1))
         if [ $running -ge $quarter ]; then
@@ -262,6 +273,12 @@ for name in "${judged[@]}"; do
     fi
 done
 wait
+
+# Check the delivered report once its result is measured
+if [ -f "$stamps/eco.measure.hash" ]; then
+    stage eco.report_check "$stamps/eco.measure.hash" "$out/eco/measure" "$out/eco/run/final/report.tsv" \
+        "$out/eco/signoff/layout/final.v" "$root/tcl/judge/report_check.tcl" -- report_check
+fi
 
 # Bar table of the four results, made on every run
 say "bar table"

@@ -129,6 +129,23 @@ if {[file exists [file join $stamps eco.compare.hash]]} {
     }
 }
 
+# The delivered report against the judge's measure
+set report_check "not run"
+if {[file exists [file join $stamps eco.report_check.hash]]} {
+    set text [read_text [file join $out eco report_check.txt]]
+    if {![regexp {report check: (PASS|FAIL), [^\n]*: (\d+) rows not violated in the judge, (\d+) judge violations without a row, (\d+) values outside tolerance, (\d+) unknown reasons} \
+            $text -> verdict not_violated no_row outside unknown]} {
+        fail "$out/eco/report_check.txt holds no verdict"
+    }
+    set mismatches [expr {$not_violated + $no_row + $outside + $unknown}]
+    if {($verdict eq "PASS") != ($mismatches == 0)} {
+        fail "$out/eco/report_check.txt: verdict $verdict with $mismatches mismatches"
+    }
+    set report_check [string tolower $verdict]
+    set report_counts "$not_violated rows not violated in the judge, $no_row judge violations without a row,\
+        $outside values outside tolerance, $unknown unknown reasons"
+}
+
 # Write the table
 set format "%-36s %14s %16s %16s %16s %14s"
 set lines [list [format $format bar start rerun stock eco limit]]
@@ -151,6 +168,11 @@ foreach check $legality {
     lappend lines [format $format {*}$row pass]
 }
 lappend lines [format $format "change-list replay" - - - $replay equal]
+set cell [expr {$report_check eq "pass" ? 0 : $report_check eq "fail" ? "$mismatches MISSED" : $report_check}]
+lappend lines [format $format "report rows against the judge" - - - $cell "0 mismatches"]
+if {$report_check ne "not run"} {
+    lappend lines "    $report_counts (eco/report_check.txt)"
+}
 
 # The tool's verdict: every bar met, every legality check passed, replay equal
 set missed {}
@@ -170,6 +192,9 @@ if {![dict get $judged eco]} {
     }
     if {$replay ne "pass"} {
         lappend missed "change-list replay"
+    }
+    if {$report_check ne "pass"} {
+        lappend missed "report rows against the judge"
     }
 }
 lappend lines ""
