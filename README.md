@@ -205,14 +205,15 @@ one, and the cause as far as it is known.
    where no bound sees it, which the 30 ps margin covers only in part (E5;
    unit case cone_hold_budget, with two swaps that each have a gain, is a
    listed miss); swaps without a gain can lose TNS that the check keeps
-   (E6); the factor of three between slow and fast hold loss fails where the
-   slow corner binds on another path or an arc's ratio is higher, down to
-   -7.48 ps slow hold in a constructed case (E7); the plan's report after a
-   large cone pass gives false hold rows and reasons (E10: 390 SRAM pins per
-   scene at -55 ps, where OpenSTA gives +20 ps or more); and the plan takes
-   up to 390 s and 7.3 GB at full size against the 2 minutes of the plan
-   (E11). For repeaters and own clones, the arrival bound on a moved load's
-   old wire assumes that its driver's arrival is its latest or earliest,
+   (E6); and the full-size round-one plan took 8 minutes 27 s and 7.3 GB against
+   the 2 minutes of the plan (E11). E7 (slow hold judged through the fast
+   corner where the two corners bind on different paths) and E10 (false
+   hold rows in the plan's report after a cone pass) are fixed, with unit
+   cases slow_hold_binding and cone_report_rows; after a cone pass the
+   plan's setup rows still come from the committed state, which can list a
+   violation that the block no longer has, and cone_report_rows does not
+   pile up far enough to show the old fault. For repeaters and own clones,
+   the arrival bound on a moved load's old wire assumes that its driver's arrival is its latest or earliest,
    which a driver with paths of several launch clocks breaks, and a clone's
    own input stub is not timed (E17; unit case repeat_arrival_bound covers
    only a zero bound in a hold scene). A hand-written snapshot that lists
@@ -302,8 +303,11 @@ one, and the cause as far as it is known.
     work).
 21. **The unit harness's own rule checks predate the trade allowance and
     the slow-hold rule**: it holds slow setup at the smaller of zero and the
-    start slack and judges slow hold by the slow figure alone, so a case
-    whose plan uses the 5 ps trade fails there. The acceptance cases judge
+    start slack, and its slow-hold estimate keeps a fixed ratio of three
+    without the exception for a move that leaves fast hold where it was, so
+    a case whose plan uses the 5 ps trade fails there, and a slow-hold fault
+    of the kind of design review E7 is seen only by a case's OpenSTA
+    re-time. The acceptance cases judge
     those two rules themselves, and the trade exception on the plan's summed
     gain and losses, which is weaker than the rule on each move.
 22. **Routed rounds lose part of what their check predicted.** The check
@@ -391,13 +395,21 @@ one, and the cause as far as it is known.
     it allows.
 32. **Electrical moves under tighter sign-off limits fail** (tool test
     electrical-test, a listed miss in tests/tool/routed_misses.tsv). With a
-    160 ps slew and 20 fF load limit on the reduced start, 239 slow and 52
-    fast slew violations stay: a load split of a net of 40 to 68 loads puts
-    one buffer over the load limit, upsizing finds no free sites, and the
-    routed round lost 2.8 ps of WNS, so only its Vt swaps were kept. The
-    load limit can only be set on the whole design, so 8 to 9 clock-tree
-    drivers over it at the start are allowed to stay where their load does
-    not grow.
+    160 ps slew and 20 fF load limit on the reduced start, the tool of
+    32b19ee (splits in clusters, in steps) took slow slew violations from 239
+    to 109 per mode, data-driver load violations from 30 to 13 (slow) and 34
+    to 14 (fast), fast hold violations in coremux from 38 to 10 and slow
+    setup violators from 71 to 59, with the setup WNS bar met, in one round
+    judged by signoff and the measure; the 52 fast slew violations stayed.
+    Before, with half of a net behind one buffer, none was cleared (commit
+    0ab6236), and with clusters in one step only (b730bea) the routed round
+    took 239 to 123 but, in a second run, lost slow WNS and was replaced by
+    its Vt swaps alone. What is left sits on nets of 40 to 68 loads whose
+    next split the prediction refuses for slow hold on the loads kept on the
+    driver, or that find no room (report reasons `no_legal_move` 22 and
+    `no_room` 30 in func.fast). The load limit can only be set on the whole
+    design, so 8 to 9 clock-tree drivers over it at the start are allowed
+    to stay where their load does not grow.
 33. **Release 1.0 has not been run from a clean checkout** (`make
     memctl-start` and `make memctl` with the stock repair), so the README's
     figures come from the runs named, not from one release run, and the bar
@@ -405,3 +417,23 @@ one, and the cause as far as it is known.
 34. **CI takes 1,377 s**, above the aim of about 20 minutes, since the
     routed-block tool tests joined it (the electrical test alone took 530 s
     on the CI run of 21bd663, most of it the held ECO route at 4 threads).
+35. **A judge stage's stamp hashes the tool when the stage starts.** An
+    engine rebuilt in the same checkout while a judge's `eco` stage runs
+    is used by the later rounds, and the stamp still names the earlier
+    build. Full-size judges are therefore run from a clone of their commit
+    with its own `build/engine`, and the record names that commit.
+36. **The judge's check of the delivered report** (every row a violation
+    in the judge's measure, every violation a row) has met real data only
+    for slow setup rows (132 of 132 matched on the reduced judge); its hold,
+    slew and capacitance branches are tested on hand-made inputs
+    (report-check-test), its 0.5 fF capacitance tolerance is not backed by
+    a measured figure, slow-corner hold rows may lie below the judge by any
+    amount (known issue 8), and the report's `start` column is not compared.
+37. **Unit case electrical_cluster is a listed miss**
+    (tests/unit/known_misses.tsv). A net of 48 loads and 77.5 fF under a
+    20 fF limit is split in five steps, each a buffer at the centre of one
+    cluster hung from the driver, and OpenSTA then gives the driver 57.6 fF.
+    The next split would take a load kept on the driver below zero slow
+    hold in the prediction (-24.8 ps, 1.1 ps in OpenSTA). A buffer tree
+    with buffers near the driver for the far clusters, or one change that
+    makes the whole split, is not built.
