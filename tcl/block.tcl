@@ -222,7 +222,8 @@ proc eco::read_block {file} {
                     if {[catch {llength $value}]} {
                         eco::input_error $file $where "option dont_use needs a Tcl list of master patterns"
                     }
-                } elseif {![string is double -strict $value] || $value < 0} {
+                } elseif {![regexp {^([0-9]+\.?[0-9]*|\.[0-9]+)([eE][-+]?[0-9]+)?$} $value]
+                          || ![string is double -strict $value] || $value > 1e300} {
                     eco::input_error $file $where "option $name needs a number of zero or more, not '$value'"
                 }
                 if {$name eq "max_paths" && (![string is integer -strict $value] || $value < 1)} {

@@ -55,7 +55,8 @@ unit_tests(block.tcl block 2400
   block_good block_missing_corner block_missing_mode block_missing_vt
   block_def_verilog block_unplaced block_macro_derate block_missing_file)
 unit_tests(block_options.tcl block 2400
-  block_bad_trade_negative block_bad_trade_text block_trade_good)
+  block_bad_trade_negative block_bad_trade_text block_trade_good
+  block_bad_flag block_bad_tracks block_options_good)
 
 # Listed misses: a test named in known_misses.tsv is expected to fail on its
 # checks, so ctest fails as soon as it passes and the list must be brought up
