@@ -121,9 +121,14 @@ stock() {
         openroad -no_init -no_splash -threads "$half" -exit "$baseline/stock_repair.tcl"
 }
 
+# The tool runs its own copy of the engine, so a rebuild during the run
+# cannot reach the later rounds of a stage whose stamp names this build.
 eco() {
-    rm -rf "$out/eco/run"
-    ELSTER_ECO_THREADS=$half "$root/bin/elster-eco" run "$block" --out "$out/eco/run" --rounds "$rounds"
+    rm -rf "$out/eco/run" "$out/eco/engine"
+    mkdir -p "$out/eco/engine"
+    cp "$root/build/engine/elster-eco-engine" "$out/eco/engine/" || return 1
+    ELSTER_ECO_THREADS=$half ELSTER_ECO_ENGINE=$out/eco/engine/elster-eco-engine \
+        "$root/bin/elster-eco" run "$block" --out "$out/eco/run" --rounds "$rounds"
 }
 
 # Stream a result's GDS from its DEF as the flow streams its own

@@ -417,11 +417,12 @@ one, and the cause as far as it is known.
 34. **CI takes 1,377 s**, above the aim of about 20 minutes, since the
     routed-block tool tests joined it (the electrical test alone took 530 s
     on the CI run of 21bd663, most of it the held ECO route at 4 threads).
-35. **A judge stage's stamp hashes the tool when the stage starts.** An
-    engine rebuilt in the same checkout while a judge's `eco` stage runs
-    is used by the later rounds, and the stamp still names the earlier
-    build. Full-size judges are therefore run from a clone of their commit
-    with its own `build/engine`, and the record names that commit.
+35. **A judge stage's stamp hashes the tool when the stage starts.** The
+    `eco` stage runs a copy of the engine taken as it starts, so a rebuild
+    in the same checkout no longer reaches its later rounds, but the Tcl
+    layer is still read from the checkout during the run. Full-size judges
+    are therefore run from a clone of their commit, and the record names
+    that commit.
 36. **The judge's check of the delivered report** (every row a violation
     in the judge's measure, every violation a row) has met real data only
     for slow setup rows (132 of 132 matched on the reduced judge); its hold,
