@@ -109,7 +109,7 @@ default. Release 1.0 has not been run from a clean checkout.
 | full-size baselines | no-edit rerun judged equal to the start (runs/memctl-cone2, runs/memctl-repeat-arrival, runs/memctl-clock-tap); stock post-route repair on the first build of the start: hold fixed, slow TNS -35,639.4 ps, WNS -112.1 ps, frozen fails (runs/memctl-cone), which came from changed nets timed with no wire; with global-route parasitics the reduced start goes to -3,326.7 ps and the full-size rerun was stopped before routing (runs/memctl-stock-gr) |
 | planted faults | 3 of 3 caught (engine, Tcl layer, constraints), 2 further rows judged equivalent (tests/faults/faults.tsv) |
 | CI | 1,377 s on a clean clone of 21bd663 with an empty HOME (1,099 s on 7a256f2 before the routed-block tool tests, the ECC and read-modify-write smoke tests) |
-| ECC test block | specification, RTL, smoke test (9 runs), SDCs, flow and judge targets built; 29,418 cells after synthesis; period 550 ps chosen from routed trials (func.slow WNS -45.2 ps, 8.2%, runs/ecc-trials); start not built by `make ecc-start` or frozen (known issue 16) |
+| ECC test block | specification, RTL, smoke test (9 runs), SDCs, flow and judge targets built; start built by `make ecc-start` at 550 ps and frozen: func.slow WNS -45.2 ps (8.2%), slow TNS -766.1 and -532.0 ps, 172 slow and 164 fast slew violations left by the stock repair on three nets, 35,450 cells (runs/ecc-start); baselines and the first untuned tool run in progress (known issue 16) |
 | read-modify-write drop | Murphi model (`make model` 20 of 20), specification, RTL and 24 smoke runs built; its start is not built (known issue 15) |
 
 ## Known issues
@@ -260,12 +260,11 @@ one, and the cause as far as it is known.
     bench fails it in the same way, and it was left so as not to change the
     frozen start's runs. The reset runs inject no ECC errors. Gate-level
     simulation of the routed netlist was not run.
-16. **The ECC test block's start is not built or frozen.** The routed trial
-    at 550 ps lands at func.slow WNS -45.2 ps (8.2%) and 525 ps at -101.3 ps
-    (runs/ecc-trials), so 550 ps, which the SDCs carry, is the period, but
-    `make ecc-start` has not built the start from the committed files. The
-    trial's start leaves 172 slow-corner pins over the slew limit. Its freeze, baselines, the first untuned tool run and a
-    reduced configuration are not done. Two of 30 mutants (a lost reset on a
+16. **The ECC test block's baselines and first tool run are not
+    recorded.** Its start is built by `make ecc-start` and frozen
+    (runs/ecc-start); the judge of the four results (start, no-edit rerun,
+    stock repair, and the tool of 84c705e, untuned) has not finished. The
+    block has no reduced configuration. Two of 30 mutants (a lost reset on a
     skid register's valid bit) survive the smoke test.
 17. **Two unit tests failed once each**: change_list failed in one of four
     runs when OpenSTA exited without its dump while the case's snapshot was
