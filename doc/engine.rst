@@ -678,7 +678,12 @@ distance to the new pin, or takes the largest capacitance per micron over the
 sum of the driver-to-load distances, stretched by the old net's detour, where
 that is less, as for a driver that keeps only the new cell's input beside it.
 A net with an output port keeps the old rule, because the port's load is not
-known pin by pin. For a new net it is the smaller of that sum and the old
+known pin by pin. A net driven by an input port has no Liberty arcs at its
+driver, since the SDC's driving cell is not in the snapshot, so after a
+split the port's transition is scaled by its new load over its old one, and
+its delay moves by a third of that transition change, as an RC stage's does.
+The smaller load drives the transition of the loads that stay and the hold
+estimate, the larger one the setup estimate. For a new net it is the smaller of that sum and the old
 net's wire with the step from the old driver. The small
 one takes the smallest capacitance per micron over the half-perimeter of the
 pins. Setup is predicted with the large load and hold
@@ -689,7 +694,10 @@ Propagation to the endpoints
 
 The changed arcs reach the endpoints through the netlist: the connectivity of
 ``nets.tsv`` and the combinational arcs of the Liberty cells, with their
-unateness. The cone stops at registers and macros. The snapshot gives the
+unateness. The cone stops at registers and macros, and at a pin that the
+snapshot gives neither setup nor hold slack in the scene (a net that case
+analysis holds constant, or one that no constrained path passes), since no
+endpoint's slack can change through it there. The snapshot gives the
 worst slack S of the paths through every pin for each edge at the pin, but
 lists only the worst path of each violating endpoint, so the engine bounds the
 paths it cannot see. A pin's S on one edge is a floor for the old slack of

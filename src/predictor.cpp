@@ -104,6 +104,7 @@ struct WireRc {
 // loads up to which a split's kept wire is judged by spanning trees, and the margin on that estimate
 constexpr size_t kSpanningLoads = 400;
 constexpr double kSpanningMargin = 1.15;
+constexpr double kPortDelayShare = 1.0 / 3.0;
 
 double manhattan(double x1, double y1, double x2, double y2) { return std::fabs(x1 - x2) + std::fabs(y1 - y2); }
 
@@ -267,6 +268,10 @@ struct Predictor::State {
   std::vector<std::vector<double>> slack_table;  // index 2 * scene + (setup ? 0 : 1)
   std::vector<std::vector<double>> edge_table;   // index 4 * scene + 2 * (setup ? 0 : 1) + edge
   std::vector<char> is_clock, is_endpoint;
+  // Per pin, a bit for each scene in which the snapshot gives it neither setup nor hold slack: no
+  // constrained path passes it there (a net held constant by case analysis, say), so a change on
+  // it reaches no endpoint through it
+  std::vector<unsigned> untimed;
   std::vector<int> replaced_stamp;
   int replaced_id = 0;
   bool any_replaced = false;
@@ -1362,6 +1367,25 @@ void Predictor::State::modelInsertion(EditModel& model, const Edit& edit) const 
     if (driver_cell >= 0 && masters[driver_cell]) {
       const Master& m = *masters[driver_cell];
       driverChange(model, scene, driver, m, m, driver_lo, driver_hi, {}, slew_shift, delay_shift);
+    } else if (driver_cell < 0 && old_load > 0) {
+      // An input port's driving cell is the SDC's and not known here, so its transition is taken
+      // to follow its load, and its delay to move by a third of that, as an RC stage's does.
+      double old_slew = slewAt(driver, scene);
+      double hi = old_slew * (driver_hi / old_load - 1.0);
+      double lo = old_slew * (std::min(driver_lo / std::max(old_early, 1e-6), driver_hi / old_load) - 1.0);
+      Loss loss;
+      for (int e = 0; e < 2; ++e) {
+        slew_shift.hi[e] = hi;
+        slew_shift.lo[e] = lo;
+        loss.setup[e] = kPortDelayShare * hi * sc.net_late;
+        loss.hold[e] = -kPortDelayShare * lo * sc.net_early;
+      }
+      perturbation.addLocal(driver, loss);
+      Electrical& port = perturbation.electrical[driver];
+      port.slew = std::max(0.0, old_slew + hi);
+      port.cap = driver_hi;
+      port.max_slew = current.pins[driver].max_slew[scene];
+      port.max_cap = current.pins[driver].max_cap[scene];
     }
     for (int load : remaining) loadSlewChange(model, scene, load, slew_shift, nullptr);
     wireChange(model, scene, edit.net, driver_lo - old_early, driver_hi - old_load, moved);
@@ -1819,6 +1843,7 @@ BoundResult Predictor::State::forward(const EditModel& model, int scene, bool se
     // Paths from a source, split into the ones a change reached and the ones it did not. Over a
     // changed arc the unchanged ones become changed paths that have lost only that arc.
     auto contribute = [&](int from, unsigned char mask, const double arc_loss[2], bool changed_arc) {
+      if (untimed[from] >> scene & 1u) return;
       bool seen = visited(from);
       for (int out = 0; out < 2; ++out) {
         for (int in = 0; in < 2; ++in) {
@@ -2593,11 +2618,16 @@ void Predictor::State::resizeScratch() {
   size_t known_pins = is_clock.size();
   is_clock.resize(count, 0);
   is_endpoint.resize(count, 0);
+  untimed.resize(count, 0);
   queued_stamp.resize(count, 0);
   marked_stamp.resize(count, 0);
   for (size_t p = known_pins; p < count; ++p) {
     is_clock[p] = current.pins[p].clock;
     is_endpoint[p] = current.pins[p].endpoint;
+    if (known_pins > 0 || is_clock[p]) continue;
+    const Pin& pin = current.pins[p];
+    for (size_t s = 0; s < current.scenes.size() && s < 32; ++s)
+      if (!known(pin.setup_slack[s]) && !known(pin.hold_slack[s])) untimed[p] |= 1u << s;
   }
   walk_stamp.resize(count, 0);
   walk_queued.resize(count, 0);
