@@ -129,6 +129,8 @@ Each test then checks its own case. The table gives what each one looks for.
 | electrical_cluster | with the capacitance limits of OpenSTA's own check in `pins.tsv`, an OpenSTA re-time of the planned netlist, with an estimated wire on every net the plan edits (section Electrical cluster case), gives `u_drv/Y`, an RVT `BUFx4f` that drives 48 register inputs over 37.8 x 37.8 um under an SDC limit of 20 fF, and every new buffer or clone at most 20 fF in every scene. Every new buffer drives fewer than 24 pins, and no pin goes newly over its slew limit. The test's own rule must find a plan with one `BUFx4f` given all 48 loads |
 | slow_hold_binding | the slow hold of `ff_h/D`, set by the path through `s` while its fast hold is set by the path from `ff_f`, stays at or above the smaller of zero and its start slack in both slow scenes in an OpenSTA re-time of the plan. OpenSTA shows that the SLVT swap of `s` gains at the failing `ff_e/D` and takes that slow hold below zero with fast hold unchanged, and the test's own rule must find that swap |
 | cone_report_rows | after a cone pass of at least four moves into `ff_e/D`, every setup and hold row of `report.tsv` is a violation in an OpenSTA re-time of the plan, with OpenSTA's slack at most 1 ps (hold) or 2 ps plus 10% of the row's value (setup) above the row's final value, and every endpoint that OpenSTA leaves below zero in any scene has a row. The test's own rule must find a spoiled report with a hold row of `ff_h/D` at -20 ps and no setup row of `ff_e/D` in `func.slow` |
+| constant_net_split | `sel`, an input port that `set_case_analysis 0` holds in both modes, drives the `A1` inputs of 48 AO21 gates from an `HB1xp67` driving cell and is over the 100 ps transition limit in every scene, while every register has at most 10 ps of hold above the guard (fast) or zero (slow). At least one `buffer` change moves loads off `sel`, no candidate on `sel` in the trace of `plan.log` is refused by a hold rule and no report row of its loads names one, and an OpenSTA re-time of the planned netlist (section Select port cases) keeps every fast hold endpoint at or above the guard and every slow one at or above the smaller of zero and its start slack, and lowers the worst transition on `sel` in every scene. The test's own rules must find a hold refusal added to the log and the start's transition left unchanged |
+| port_driver_split | the `constant_net_split` block without case analysis, with a 20 ps input delay on `sel` and at least 20 ps of hold above the guard or zero at every register. At least one `buffer` change moves loads off `sel`, and the transition at `sel` that the plan predicts, read from the report rows of the dont-touch loads left on it, lies within 25% of OpenSTA's in a re-time of the planned netlist in every scene. The test's own rule must find the start transition taken as the prediction |
 
 The edge slack and arrival refusals must exit with code 2, name `pins.tsv` and
 write nothing but `error.txt`. The specification asks for the line only for
@@ -402,6 +404,71 @@ would fail here, because the swaps on branch r gain nothing alone and add
 nothing to that sum, although OpenSTA shows them gaining together. These
 figures are printed by a ctest run of the test on a RelWithDebInfo build of
 the engine.
+
+## Select port cases
+
+`generate.tcl` in `constant_net_split` writes the netlist, `cells.tsv`,
+`sites.tsv` and `gcells.tsv` of that case, and the one in
+`port_driver_split` runs it for its own folder, so both cases have the same
+layout. Change the layout there and run both scripts with `tclsh`. Each of 48 units in a grid of
+eight columns 5.4 um apart and six rows 7.56 um apart holds an SLVT register
+`ff_mN` and an RVT `AO21x1` `g_mN` that feeds it. Input `A1` is on `sel`,
+`A2` comes from the register before and `B` from the unit's own register,
+so with `sel` at 0 every register path runs through `B`. The port sits at
+the left edge half way up. The four gates nearest to it (`g_m16`, `g_m17`,
+`g_m24` and `g_m25`) are dont-touch, so their `A1` pins stay on `sel`
+whatever the plan does. Both cases have their own `libraries.tsv` with the AO
+Liberty files added. `case.tcl` gives `sel` 50.5 fF of wire, the spanning-tree
+estimate of the re-time (50.53 fF).
+
+The driving cell is `HB1xp67`, the smallest buffer of the library, so that
+the port stays over the 100 ps limit after the plan has moved every load it
+can. OpenSTA checks no slew limit at an input port, so the snapshot gives
+`sel` no limit and the plan gives it no report row of its own. The predicted
+transition of the port shows only in the rows of the loads left on its net,
+which is why the dont-touch gates are there. Without them the plan moves
+every load and no pin with a limit is left on `sel`.
+
+The harness takes a port's transition and slacks from OpenSTA's port
+properties, which give one edge (1106.35 ps in the slow scenes where the
+loads show 1592.22 ps) and a slack of zero at a port that case analysis
+holds. The tests therefore time the case once more and write into
+`pins.tsv` the transition of the worse edge and the worst path slacks, as
+`elster-eco export` does. OpenSTA's path iterator also gives the held port a
+zero slack, so `constant_net_split` checks only that the loads of `sel` have
+none. The tests set `trace` to 1 to read the refused candidates. The
+re-time writes the planned netlist and times it with the wire estimate of
+`electrical_cluster`.
+
+In `constant_net_split` a hold uncertainty of 54 ps at the slow corner and
+21.5 ps at the fast one leaves every register 4.25 ps of slow hold and
+9.01 ps of fast hold. The plan moves 44 loads behind a `BUFx6f`, a `BUFx8`
+and a `BUFx4`, and OpenSTA then gives the worst transition on `sel` as
+417.77 ps in the slow scenes and 181.99 ps in the fast ones, against 1592.22
+and 709.42 ps at the start, with every hold slack unchanged. The plan
+predicts 328.46 and 144.62 ps at the port, 21.4% and 20.5% below OpenSTA,
+which is the side that hides a slew violation. In `port_driver_split` the
+plan takes the same first two splits, leaves 13 loads on `sel` and predicts
+763.42 ps at the port in the slow scenes and 333.96 ps in the fast ones,
+where OpenSTA gives 639.05 and 282.11 ps (19.5% and 18.4% high). These
+figures are printed by a ctest run of the tests on a RelWithDebInfo build of
+the engine of commit 5fe43d6.
+
+The engine of commit 79d7786, whose prediction keeps a port's transition
+after a split, splits neither net, and both tests fail on the split. With
+the stop at pins that have no slack taken out of the engine of commit
+5fe43d6, the plan of `constant_net_split` refuses splits for slow hold at
+`ff_m0/D` (-129.41 and -185.06 ps against 0) and the test fails there too.
+Both were run by hand with `ECO_ENGINE` naming a RelWithDebInfo build of
+each engine.
+
+The plan of `port_driver_split` stops after two splits because 14 further
+candidates are refused for slow hold at `ff_m0/D` in `func.slow` (-22.87 to
+-68.30 ps against 0), and the test prints these refusals. A re-time by hand
+of `constant_net_split`'s third split on this case, with the same procedure
+as the test, keeps `ff_m0/D` at 58.25 ps of slow hold, set by the path
+through `B`, and leaves the worst path through `sel` 204.07 ps. The refused
+loss is therefore carried by no path. The test does not judge it.
 
 ## Clock-arrival cases
 
