@@ -437,3 +437,14 @@ one, and the cause as far as it is known.
     hold in the prediction (-24.8 ps, 1.1 ps in OpenSTA). A buffer tree
     with buffers near the driver for the far clusters, or one change that
     makes the whole split, is not built.
+38. **Splits of a net driven by an input port are predicted coarsely.**
+    The SDC's driving cell is not in the snapshot, so the port's transition
+    is scaled by its load: in unit case port_driver_split it is predicted
+    19.5% above OpenSTA after two splits, and in constant_net_split 21.4%
+    below it after three, on the side that hides a violation, which only the
+    check's re-time and the routed round catch. In port_driver_split the
+    plan also stops with 13 loads left on the port's net, because further
+    splits are refused for slow hold at `ff_m0/D` (-22.9 to -68.3 ps
+    predicted), where OpenSTA keeps 58.25 ps after the next split; the
+    bound there seems to fall back to the pin's worst slack, set by a path
+    that no split touches, less the loss. This is not yet traced.
