@@ -3,12 +3,12 @@
 set -uo pipefail
 
 usage() {
-    echo "usage: judge.sh --start DIR --top TOP --design JSON --out DIR [--signoff TOML] [--cores N] [--rounds N] [--no-drc] [--no-stock] [--keep-baselines]" >&2
+    echo "usage: judge.sh --start DIR --top TOP --design JSON --out DIR [--signoff TOML] [--cores N] [--rounds N] [--no-drc] [--no-stock] [--keep-baselines] [--eco-run DIR]" >&2
     exit 2
 }
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-start="" top="" design="" out="" config=signoff/memctl.toml cores=8 rounds=3 drc=1 stock=1 keep=0
+start="" top="" design="" out="" config=signoff/memctl.toml cores=8 rounds=3 drc=1 stock=1 keep=0 eco_run=""
 while [ $# -gt 0 ]; do
     case "$1" in
         --start) start=$(realpath "$2"); shift 2 ;;
@@ -21,6 +21,7 @@ while [ $# -gt 0 ]; do
         --no-drc) drc=0; shift ;;
         --no-stock) stock=0; shift ;;
         --keep-baselines) keep=1; shift ;;
+        --eco-run) eco_run=$(realpath "$2"); shift 2 ;;
         *) usage ;;
     esac
 done
@@ -119,6 +120,14 @@ stock() {
         BASELINE_MIN_LAYER=M2 BASELINE_MAX_LAYER=M7 BASELINE_MIN_CLOCK_LAYER=M4 \
         BASELINE_DONT_USE='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*' BASELINE_HOLD_MARGIN=10 \
         openroad -no_init -no_splash -threads "$half" -exit "$baseline/stock_repair.tcl"
+}
+
+# A run made elsewhere (--eco-run) is judged as it is; the record must name
+# the commit that made it.
+eco_given() {
+    rm -rf "$out/eco/run" "$out/eco/engine"
+    [ -f "$eco_run/final/$top.odb" ] || { echo "judge: $eco_run has no final/$top.odb" >&2; return 1; }
+    ln -s "$eco_run" "$out/eco/run"
 }
 
 # The tool runs its own copy of the engine, so a rebuild during the run
@@ -231,7 +240,12 @@ else
 fi
 judged=(start rerun eco)
 [ $stock = 1 ] && judged=(start rerun stock eco)
-stage eco "$start" "${tool_files[@]}" "$rounds" "$half" -- eco &
+if [ -n "$eco_run" ]; then
+    say "the tool's result is taken from $eco_run, not made here"
+    stage eco "$start" "$eco_run/final" -- eco_given &
+else
+    stage eco "$start" "${tool_files[@]}" "$rounds" "$half" -- eco &
+fi
 eco_job=$!
 
 [ -n "$stock_job" ] && wait $stock_job

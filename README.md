@@ -60,7 +60,7 @@ Other targets:
 | `make model` | the Murphi models of the scheduler's ordering (outside CI) |
 | `make memctl-start` | the full-size memory controller through the stock flow, into `build/memctl/start/` |
 | `make memctl-small-start` | the reduced configuration, into `build/memctl-small/start/` |
-| `make memctl` | the full-size judging run: start, no-edit rerun, stock repair and the tool's result, each judged, with the bar table; `JUDGE_ARGS=--keep-baselines` keeps the rerun and stock repair already made, and `JUDGE_ARGS=--no-stock` leaves the stock repair out |
+| `make memctl` | the full-size judging run: start, no-edit rerun, stock repair and the tool's result, each judged, with the bar table; `JUDGE_ARGS=--keep-baselines` keeps the rerun and stock repair already made, and `JUDGE_ARGS=--no-stock` leaves the stock repair out, and `JUDGE_ARGS=--eco-run DIR` judges a tool run made elsewhere instead of running the tool |
 | `make faults` | the planted faults |
 | `make ecc-start`, `make ecc` | the ECC block's start and its judge (outside CI); `make ecc-trial PERIOD=...` runs a period trial |
 | `make memctl-rmw-start`, `make memctl-rmw` | the read-modify-write drop's start and its judge (outside CI) |
