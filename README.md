@@ -78,28 +78,28 @@ Other targets:
 ## Status
 
 Figures come from the runs named in each row. The CI figures are from a run
-of `.ci/run` with an empty HOME on a clean clone of commit 21bd663
-(1,377 s, above the aim of about 20 minutes); later commits change documents
-only. It passed every stage: 72 of 72 unit tests (five listed misses failing
-on their checks), 11 block tests, 106 tool tests, both routed-block tests
-(the electrical test's result check a listed miss), 3 of 3 planted faults
-caught, both freezes, 45 smoke runs (memory controller, read-modify-write
-drop and ECC block) and the reduced judge with its two listed misses (slow
-TNS -3,954.5 to -2,043.1 ps for elster-eco, -3,326.7 ps for the stock
-repair). The first release's bars
-are judged on the full-size memory controller. The best result is still
-that of runs/memctl-repeat-arrival (tool of 9844f0d, which the current
-engine reproduces with its default options): every bar is met except the
-setup TNS cut, 68.2% against 80% (known issue 1). The clock-arrival moves
-are built (`clock_tap` only), reviewed and unit-tested, and their first
-full-size run is legal but cut TNS by only 41.7%, so they are off by
-default. Release 1.0 has not been run from a clean checkout.
+of `.ci/run` with an empty HOME on a clean clone of commit c4d52fd, which
+passed every stage in 5,147 s on a machine that ran two full-size stock
+flows and an ECC judge beside it (at a lower priority): 75 of 75 unit
+tests (six listed misses failing on their checks), 14 block tests, 106 tool
+tests, both routed-block tests (the electrical test's result check a listed
+miss), the report-check test, 3 of 3 planted faults caught, all three
+freezes, 45 smoke runs and the reduced judge with its two listed misses
+(slow TNS -3,954.5 to -2,043.1 ps for elster-eco, -3,326.7 ps for the
+stock repair; report rows 0 mismatches). Later commits are named with
+their checks in the rows below. The first release's bars are judged on
+the full-size memory controller. The best result is still that of
+runs/memctl-repeat-arrival (tool of 9844f0d): every bar is met except the
+setup TNS cut, 68.2% against 80% (known issue 1). Engines after b730bea
+judge slow hold and split nets differently and have not been run at full
+size on the memory controller. Release 1.0 has not been run from a clean
+checkout: the full-size start was being rebuilt for it (known issue 33).
 
 | part | state |
 |---|---|
 | tool specification, snapshot, change list, report | written (doc/specification.rst); pins.tsv also gives slack and arrival per edge, and clock.tsv every clock pin's arrivals |
 | Tcl layer: load with input checks, export, re-time, apply, held ECO route, extraction, driver with the swaps-alone rule, replay | built; 106 tool tests pass on the gcd block; on the reduced memory controller the export lies within 0.19 ps of the judge on every bar's endpoints (doc/export.rst) |
-| engine: Liberty, library, prediction, moves (like-pin swaps, repeaters and own clones among them), cone pass, clock taps, acceptance rules, placement, check, report | built; 72 of 72 unit tests run as specified, with a3_dependants, cone_hold_budget, two_clock_side, slower_upsize and clock_tap_launch listed misses failing on their checks (known issues 3, 5, 26 and 31); `clock_delay` and `clock_resize` are not built |
+| engine: Liberty, library, prediction, moves (like-pin swaps, repeaters and own clones among them), cone pass, clock taps, acceptance rules, placement, check, report | built; 75 unit tests in the CI run of c4d52fd, and constant_net_split and port_driver_split added since (each passes on 185aafa), with a3_dependants, cone_hold_budget, two_clock_side, slower_upsize, clock_tap_launch and electrical_cluster listed misses failing on their checks (known issues 3, 5, 26, 31 and 37); electrical splits go in clusters and in steps, and the prediction stops at pins that carry no timing in a scene; `clock_delay` and `clock_resize` are not built |
 | tool tests on routed blocks | a fast hold miss in one mode whose endpoint delay would break slow setup in the other mode, on the gcd block: resolved by a side-branch buffer, checked in OpenSTA (passes); electrical moves on the reduced start under sign-off limits tighter than the flow's: fails and is a listed miss (known issue 32) |
 | memory controller RTL, smoke test, ordering models | built; 24 smoke runs pass, `make model` passes 12 of 12 checks |
 | reduced memory controller start | built at 650 ps and frozen; func slow WNS -43.3 ps (runs/memctl-small-start) |
@@ -109,7 +109,7 @@ default. Release 1.0 has not been run from a clean checkout.
 | full-size baselines | no-edit rerun judged equal to the start (runs/memctl-cone2, runs/memctl-repeat-arrival, runs/memctl-clock-tap); stock post-route repair on the first build of the start: hold fixed, slow TNS -35,639.4 ps, WNS -112.1 ps, frozen fails (runs/memctl-cone), which came from changed nets timed with no wire; with global-route parasitics the reduced start goes to -3,326.7 ps and the full-size rerun was stopped before routing (runs/memctl-stock-gr) |
 | planted faults | 3 of 3 caught (engine, Tcl layer, constraints), 2 further rows judged equivalent (tests/faults/faults.tsv) |
 | CI | 1,377 s on a clean clone of 21bd663 with an empty HOME (1,099 s on 7a256f2 before the routed-block tool tests, the ECC and read-modify-write smoke tests) |
-| ECC test block | specification, RTL, smoke test (9 runs), SDCs, flow and judge targets built; start built by `make ecc-start` at 550 ps and frozen: func.slow WNS -45.2 ps (8.2%), slow TNS -766.1 and -532.0 ps, 172 slow and 164 fast slew violations left by the stock repair on three nets, 35,450 cells (runs/ecc-start); baselines and the first untuned tool run in progress (known issue 16) |
+| ECC test block | specification, RTL, smoke test (9 runs), SDCs, flow and judge targets built; start built by `make ecc-start` at 550 ps and frozen: func.slow WNS -45.2 ps (8.2%), slow TNS -766.1 and -532.0 ps, 172 slow and 164 fast slew violations on three nets, 35,450 cells (runs/ecc-start); first untuned tool run (84c705e) judged: slow TNS cut 94.5%, hold and area met, slew missed, one routing short (runs/ecc-untuned, known issue 16) |
 | read-modify-write drop | Murphi model (`make model` 20 of 20), specification, RTL and 24 smoke runs built; its start is not built (known issue 15) |
 
 ## Known issues
@@ -260,12 +260,16 @@ one, and the cause as far as it is known.
     bench fails it in the same way, and it was left so as not to change the
     frozen start's runs. The reset runs inject no ECC errors. Gate-level
     simulation of the routed netlist was not run.
-16. **The ECC test block's baselines and first tool run are not
-    recorded.** Its start is built by `make ecc-start` and frozen
-    (runs/ecc-start); the judge of the four results (start, no-edit rerun,
-    stock repair, and the tool of 84c705e, untuned) has not finished. The
-    block has no reduced configuration. Two of 30 mutants (a lost reset on a
-    skid register's valid bit) survive the smoke test.
+16. **The ECC block's slew bar and routing check were missed by its
+    first untuned run** (runs/ecc-untuned, tool of 84c705e, judged): slow
+    setup TNS over both modes -1,298.1 to -72.0 ps (94.5% cut), WNS -45.2
+    to -35.9 ps, hold 0 and area +0.01%, but all 172 slow and 164 fast slew
+    violations stayed, signoff found one M2 short beside a round-3 clone
+    (known issue 39), and one report row is not in the judge (known issue
+    40). The stock repair reached -467.4 ps with WNS -45.3 ps, below the
+    start, and fails its frozen check. The block has no reduced
+    configuration. Two of 30 mutants (a lost reset on a skid register's
+    valid bit) survive the smoke test.
 17. **Two unit tests failed once each**: change_list failed in one of four
     runs when OpenSTA exited without its dump while the case's snapshot was
     made, and bad_trade_override failed once in a run of the suite at six
@@ -448,3 +452,16 @@ one, and the cause as far as it is known.
     predicted), where OpenSTA keeps 58.25 ps after the next split; the
     bound there seems to fall back to the pin's worst slack, set by a path
     that no split touches, less the loss. This is not yet traced.
+39. **The held route can leave a short that signoff finds.** In the ECC
+    block's untuned run (runs/ecc-untuned), round 3's held route of four
+    edited nets reported 0 markers and 0 open nets, and signoff's routing
+    check found a short on M2 between `net7964`, the input net of the new
+    clone `eco_r3_c1`, and `net8004`, 0.4 um from the clone. The cause is
+    not traced; the tool's own route check does not see such a short.
+40. **The export and the judge disagree on what is a setup endpoint at a
+    gate held by case analysis.** The export lists `_27525_/C`, an input of
+    an `OR5x1` whose other input is the ECC block's bypass select, as a
+    setup endpoint (-0.718 ps), which the judge's measure does not list,
+    so the delivered report has a row that the judge's check counts as not
+    violated (runs/ecc-untuned). Which check OpenSTA infers there was not
+    looked into.
