@@ -416,10 +416,21 @@ one, and the cause as far as it is known.
 33. **Release 1.0 has not been run from a clean checkout** (`make
     memctl-start` and `make memctl` with the stock repair), so the README's
     figures come from the runs named, not from one release run, and the bar
-    table's four results do not yet come from one start.
-34. **CI takes 1,377 s**, above the aim of about 20 minutes, since the
-    routed-block tool tests joined it (the electrical test alone took 530 s
-    on the CI run of 21bd663, most of it the held ECO route at 4 threads).
+    table's four results do not yet come from one start. On a machine whose
+    build folder was empty, `make memctl-start` and `make memctl-rmw-start`
+    were started from the clean checkout of d993e99 at 8 cores each beside
+    the ECC block's start, judge and CI, and after about 4.5 hours both
+    were still in the repair after the clock tree (1,560 and 1,170
+    iterations), against 5,827 s for that stage on an idle machine
+    (runs/memctl-start).
+34. **CI takes longer than the aim of about 20 minutes.** On an idle
+    machine it took 1,377 s for 21bd663, since the routed-block tool tests
+    joined it (the electrical test alone took 530 s, most of it the held
+    ECO route at 4 threads). The runs of this release's later commits were
+    made on a machine busy with full-size flows (5,147 s for c4d52fd, the
+    electrical test 2,489 s of it), and the electrical test's tool run now
+    makes 212 changes where it made 13, so its idle time is expected to be
+    longer; it was not measured.
 35. **A judge stage's stamp hashes the tool when the stage starts.** The
     `eco` stage runs a copy of the engine taken as it starts, so a rebuild
     in the same checkout no longer reaches its later rounds, but the Tcl
