@@ -724,7 +724,9 @@ The judge also holds the delivered ``report.tsv`` against its measure
 (``tcl/judge/report_check.tcl``). Every row must name a violation that the
 measure shows in the same scene and check, and its ``final`` value must lie
 within 1 ps of the measure's for setup, hold and slew and within 0.5 fF for
-capacitance. A slow-corner hold value may lie below the measure's by any
+capacitance. A setup or hold row just below zero whose endpoint the measure
+puts at or above zero counts as met when the two lie within that 1 ps. A
+slow-corner hold value may lie below the measure's by any
 amount, because the tool's timer is pessimistic there (Export and re-time,
 section Loading both modes and both corners). Every violation that the
 measure shows in setup at the slow corner, hold at the fast corner, and slew

@@ -221,6 +221,13 @@ foreach line [lrange $lines 1 end] {
     } elseif {![dict exists [netlist_names] $key]} {
         fail "$report_file:$number: $object is no pin or port of $measure_dir/$scene or $netlist_file"
     }
+    # A row a timer's rounding below zero, where the judge is as far above it,
+    # agrees with the judge within the tolerance.
+    if {!$violated && $check in {setup hold} && [dict exists $judge $scene $check $key]
+            && $judged - $final <= [dict get $tolerance $check]} {
+        dict incr tally "$scene $check matched"
+        continue
+    }
     if {!$violated} {
         dict incr tally "$scene $check clean"
         set shown [expr {[dict exists $judge $scene $check $key] ? "judge $judged" : "judge no violation"}]
