@@ -94,6 +94,9 @@ setup TNS cut, 68.2% against 80% (known issue 1). Engines after b730bea
 judge slow hold and split nets differently and have not been run at full
 size on the memory controller. Release 1.0 has not been run from a clean
 checkout: the full-size start was being rebuilt for it (known issue 33).
+On the ECC block the tool's first untuned run cut slow TNS by 94.5% and
+missed the slew bar (runs/ecc-untuned), and the tool of 185aafa met every
+bar there (runs/ecc-tuned).
 
 | part | state |
 |---|---|
@@ -109,7 +112,7 @@ checkout: the full-size start was being rebuilt for it (known issue 33).
 | full-size baselines | no-edit rerun judged equal to the start (runs/memctl-cone2, runs/memctl-repeat-arrival, runs/memctl-clock-tap); stock post-route repair on the first build of the start: hold fixed, slow TNS -35,639.4 ps, WNS -112.1 ps, frozen fails (runs/memctl-cone), which came from changed nets timed with no wire; with global-route parasitics the reduced start goes to -3,326.7 ps and the full-size rerun was stopped before routing (runs/memctl-stock-gr) |
 | planted faults | 3 of 3 caught (engine, Tcl layer, constraints), 2 further rows judged equivalent (tests/faults/faults.tsv) |
 | CI | 1,377 s on a clean clone of 21bd663 with an empty HOME (1,099 s on 7a256f2 before the routed-block tool tests, the ECC and read-modify-write smoke tests) |
-| ECC test block | specification, RTL, smoke test (9 runs), SDCs, flow and judge targets built; start built by `make ecc-start` at 550 ps and frozen: func.slow WNS -45.2 ps (8.2%), slow TNS -766.1 and -532.0 ps, 172 slow and 164 fast slew violations on three nets, 35,450 cells (runs/ecc-start); first untuned tool run (84c705e) judged: slow TNS cut 94.5%, hold and area met, slew missed, one routing short (runs/ecc-untuned, known issue 16) |
+| ECC test block | specification, RTL, smoke test (9 runs), SDCs, flow and judge targets built; start built by `make ecc-start` at 550 ps and frozen: func.slow WNS -45.2 ps (8.2%), slow TNS -766.1 and -532.0 ps, 172 slow and 164 fast slew violations on three nets, 35,450 cells (runs/ecc-start); first untuned tool run (84c705e) judged: slow TNS cut 94.5%, hold and area met, slew missed, one routing short (runs/ecc-untuned, known issue 16); the tool of 185aafa then met every bar: slow TNS -1,298.1 to -90.2 ps (93.1%), WNS -35.6 ps, hold, slew and capacitance clean, area +0.02%, routing, DRC, frozen, equiv and replay passing (runs/ecc-tuned, judged by a script that runs the judge's commands, not by `make ecc`) |
 | read-modify-write drop | Murphi model (`make model` 20 of 20), specification, RTL and 24 smoke runs built; its start is not built (known issue 15) |
 
 ## Known issues
@@ -269,7 +272,10 @@ one, and the cause as far as it is known.
     40). The stock repair reached -467.4 ps with WNS -45.3 ps, below the
     start, and fails its frozen check. The block has no reduced
     configuration. Two of 30 mutants (a lost reset on a skid register's
-    valid bit) survive the smoke test.
+    valid bit) survive the smoke test. The engine was then changed for
+    what the run showed, and the tool of 185aafa met every bar of the block
+    (runs/ecc-tuned); that run is not untuned and was not made by `make
+    ecc` from a clean checkout.
 17. **Two unit tests failed once each**: change_list failed in one of four
     runs when OpenSTA exited without its dump while the case's snapshot was
     made, and bad_trade_override failed once in a run of the suite at six
