@@ -15,7 +15,9 @@ include $(sort $(wildcard mk/*.mk))
 
 # CI entry point. Independent stages run side by side: the reduced flow, the
 # smoke test and the unit tests first, then the judge, the planted faults and
-# the block tests.
+# the block tests. The reduced judge and the electrical test are the longest
+# stages after the reduced flow, so they are listed first to take the first
+# free job slots when it ends.
 TEST_JOBS ?= 4
 TEST_FAULTS_JOBS ?= 4
 .PHONY: test-stages
@@ -23,4 +25,5 @@ test:
 	$(MAKE) -k -j $(TEST_JOBS) --output-sync=line test-stages FAULTS_JOBS=$(TEST_FAULTS_JOBS)
 	@echo "make test: all stages finished"
 
-test-stages: $(TEST_TARGETS)
+CRITICAL_TARGETS := memctl-small-judge electrical-test
+test-stages: $(CRITICAL_TARGETS) $(filter-out $(CRITICAL_TARGETS),$(TEST_TARGETS))
