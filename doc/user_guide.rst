@@ -573,7 +573,14 @@ left to the router's usual 64 iterations. The router cannot move a special wire,
 dont-touch and all other nets keep their wires exactly. The routed nets are
 then checked for router markers and for opens (every pin of a net must be
 joined through its wires and vias), and their wiring is read back into the
-round's block. Signal routing uses the layers from the lowest to the highest
+round's block. The router reports no short or spacing violation between two
+fixed objects, and a held wire is fixed, so the session checks the held wires
+itself before routing. A held wire or via that overlaps a pin or obstruction
+shape of a placed or resized cell, grown by its layer's minimum spacing, is
+not held: its net is routed again with the edited nets and read back with
+them (``covered_nets`` in the round's ``summary.tsv``). Where that net is a
+clock or dont-touch net, the overlap counts as a router marker at the cell,
+so the change that placed or resized the cell is withdrawn as below. Signal routing uses the layers from the lowest to the highest
 that the input's signal wires use, because a DEF does not carry the flow's
 layer range. A clock net that a ``clock_tap`` changed is routed with the rest,
 on the layers from the lowest that carries a tenth of the input's clock

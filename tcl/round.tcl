@@ -299,6 +299,7 @@ proc eco::round_main {settings_file} {
     dict set summary accepted [eco::change_count [file join $route_dir changes.tcl]]
     dict set summary routed_nets [llength [dict get $routed routed]]
     dict set summary released_nets [llength [dict get $routed released]]
+    dict set summary covered_nets [llength [dict get $routed covered]]
     dict set summary route_attempts [dict get $routed attempts]
     dict set summary cell_area_um2 [eco::cell_area]
 

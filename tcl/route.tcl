@@ -459,8 +459,16 @@ proc eco::held_route_session {settings_file} {
     set block [ord::get_db_block]
     dict set times load [eco::seconds_since $start]
 
-    # hold every other routed net
+    # The router reports no short between two fixed objects, so a held wire
+    # across a pin or obstruction of a placed or resized cell must be found
+    # here. Such a net is routed again, or fails the route where it cannot be
+    # released.
     set start [clock milliseconds]
+    set cell_bins [eco::cell_shape_bins [expr {[dict exists $settings cells] ? [dict get $settings cells] : {}}]]
+    set covered {}
+    set blocked {}
+
+    # hold every other routed net
     set text [eco::read_text [dict get $settings def]]
     set held {}
     set held_count 0
@@ -478,6 +486,18 @@ proc eco::held_route_session {settings_file} {
             continue
         }
         set shapes [eco::routing_shapes $words [eco::def_rule $entry]]
+        set crossing [eco::crossing_shape $shapes $cell_bins]
+        if {$crossing ne ""} {
+            if {![eco::net_is_held $net]} {
+                set wire [$net getWire]
+                if {$wire ne "NULL"} {
+                    odb::dbWire_destroy $wire
+                }
+                lappend covered $name
+                continue
+            }
+            lappend blocked [list Short [list $name] {*}$crossing]
+        }
         eco::make_held $net $shapes
         incr held_count
         if {![eco::net_is_held $net]} {
@@ -488,7 +508,15 @@ proc eco::held_route_session {settings_file} {
     }
     unset text
     dict set times hold [eco::seconds_since $start]
+    set route_nets [concat $route_nets $covered]
+    dict set result covered $covered
     puts "elster-eco: route: holding $held_count nets, routing [llength $route_nets]"
+    if {[llength $covered] > 0} {
+        puts "elster-eco: route: [llength $covered] unedited nets cross placed or resized cells and are routed again: [lrange $covered 0 9]"
+    }
+    if {[llength $blocked] > 0} {
+        puts "elster-eco: route: [llength $blocked] clock or dont-touch wires cross placed or resized cells"
+    }
 
     # global and detailed route
     set bottom [dict get $settings bottom]
@@ -514,7 +542,7 @@ proc eco::held_route_session {settings_file} {
     set start [clock milliseconds]
     write_def [file join $dir routed.def]
     if {[dict get $result status] eq "ok"} {
-        set markers [eco::read_markers $drc]
+        set markers [concat [eco::read_markers $drc] $blocked]
         dict set result markers $markers
         set entries [eco::def_entries [eco::def_section [eco::read_text [file join $dir routed.def]] NETS]]
         set opens {}
@@ -543,6 +571,125 @@ proc eco::held_route_session {settings_file} {
     dict set times check [eco::seconds_since $start]
     dict set result times $times
     eco::write_text [file join $dir result.tcl] $result
+}
+
+# Pin and obstruction shapes of cells, each grown by its layer's spacing,
+# in bins of about 2 um: {LAYER column row} -> {xlo ylo xhi yhi ...}
+proc eco::cell_shape_bins {names} {
+    variable shape_bin
+    set block [ord::get_db_block]
+    set shape_bin [expr {2 * [$block getDbUnitsPerMicron]}]
+    set bins [dict create]
+    foreach name $names {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            continue
+        }
+        set boxes {}
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+                continue
+            }
+            foreach geometry [$iterm getGeometries] {
+                lassign $geometry layer rect
+                lappend boxes [list $layer [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+            }
+        }
+
+        # obstructions, in the cell's orientation
+        set master [$inst getMaster]
+        set width [$master getWidth]
+        set height [$master getHeight]
+        set origin [$inst getBBox]
+        set x0 [$origin xMin]
+        set y0 [$origin yMin]
+        set orient [$inst getOrient]
+        foreach box [$master getObstructions] {
+            set layer [$box getTechLayer]
+            if {$layer eq "NULL"} {
+                continue
+            }
+            lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] xlo ylo xhi yhi
+            if {$orient in {MY R180}} {
+                lassign [list [expr {$width - $xhi}] [expr {$width - $xlo}]] xlo xhi
+            }
+            if {$orient in {MX R180}} {
+                lassign [list [expr {$height - $yhi}] [expr {$height - $ylo}]] ylo yhi
+            }
+            if {$orient ni {R0 MX MY R180}} {
+                error "cell $name has orientation $orient, which the route check does not handle"
+            }
+            lappend boxes [list $layer [expr {$x0 + $xlo}] [expr {$y0 + $ylo}] [expr {$x0 + $xhi}] [expr {$y0 + $yhi}]]
+        }
+
+        foreach box $boxes {
+            lassign $box layer xlo ylo xhi yhi
+            set space [$layer getSpacing]
+            set grown [list [expr {$xlo - $space}] [expr {$ylo - $space}] [expr {$xhi + $space}] [expr {$yhi + $space}]]
+            eco::bin_box bins [$layer getName] $grown
+        }
+    }
+    return $bins
+}
+
+proc eco::bin_box {bins_name layer box} {
+    variable shape_bin
+    upvar $bins_name bins
+    lassign $box xlo ylo xhi yhi
+    for {set column [expr {$xlo / $shape_bin}]} {$column <= $xhi / $shape_bin} {incr column} {
+        for {set row [expr {$ylo / $shape_bin}]} {$row <= $yhi / $shape_bin} {incr row} {
+            dict lappend bins [list $layer $column $row] $box
+        }
+    }
+}
+
+# Overlap of the first routing shape that crosses a binned cell shape:
+# {LAYER xlo ylo xhi yhi}, or ""
+proc eco::crossing_shape {shapes bins} {
+    variable shape_bin
+    if {[dict size $bins] == 0} {
+        return ""
+    }
+    foreach shape $shapes {
+        if {[lindex $shape 0] eq "rect"} {
+            set boxes [list [lrange $shape 1 end]]
+        } else {
+            set boxes [eco::via_boxes {*}[lrange $shape 1 end]]
+        }
+        foreach box $boxes {
+            lassign $box layer xlo ylo xhi yhi
+            for {set column [expr {$xlo / $shape_bin}]} {$column <= $xhi / $shape_bin} {incr column} {
+                for {set row [expr {$ylo / $shape_bin}]} {$row <= $yhi / $shape_bin} {incr row} {
+                    set key [list $layer $column $row]
+                    if {![dict exists $bins $key]} {
+                        continue
+                    }
+                    foreach cell [dict get $bins $key] {
+                        lassign $cell cell_xlo cell_ylo cell_xhi cell_yhi
+                        if {$xlo < $cell_xhi && $cell_xlo < $xhi && $ylo < $cell_yhi && $cell_ylo < $yhi} {
+                            return [list $layer [expr {max($xlo, $cell_xlo)}] [expr {max($ylo, $cell_ylo)}] \
+                                [expr {min($xhi, $cell_xhi)}] [expr {min($yhi, $cell_yhi)}]]
+                        }
+                    }
+                }
+            }
+        }
+    }
+    return ""
+}
+
+# Every box of a via placed at x y, cut layer included: {LAYER xlo ylo xhi yhi}
+proc eco::via_boxes {name x y} {
+    set boxes {}
+    foreach box [[eco::find_via $name] getBoxes] {
+        set layer [$box getTechLayer]
+        if {$layer eq "NULL"} {
+            continue
+        }
+        lappend boxes [list [$layer getName] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+            [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+    }
+    return $boxes
 }
 
 # Held nets whose wires cross the gcells around a marker or an open net
@@ -793,13 +940,13 @@ proc eco::change_instances {record} {
 }
 
 # Run one held route in a scratch session
-proc eco::run_held_route {block dir nets bottom top {clock_bottom ""}} {
+proc eco::run_held_route {block dir nets bottom top {clock_bottom ""} {cells {}}} {
     variable tcl_dir
     variable route_threads
     variable route_end_iteration
     file mkdir $dir
     set settings [dict create lef [dict get $block lef] def [file join $dir patched.def] \
-        nets $nets bottom $bottom top $top dir $dir end_iteration $route_end_iteration \
+        nets $nets cells $cells bottom $bottom top $top dir $dir end_iteration $route_end_iteration \
         clock_bottom [expr {$clock_bottom eq "" ? $bottom : $clock_bottom}]]
     eco::write_text [file join $dir settings.tcl] $settings
     set script [file join $dir scratch.tcl]
@@ -842,6 +989,7 @@ proc eco::route_edited {block dir changes} {
     set destroyed {}
     set attempt 0
     set routed {}
+    set covered {}
     set pre_existing {}
     while {1} {
         incr attempt
@@ -889,7 +1037,13 @@ proc eco::route_edited {block dir changes} {
 
         set start [clock milliseconds]
         puts "elster-eco: route: attempt $attempt, [llength $edited] edited and [llength $released] released nets"
-        set result [eco::run_held_route $block $attempt_dir $nets $bottom $top $clock_bottom]
+        set changed_cells {}
+        foreach record $records {
+            lappend changed_cells {*}[dict get $record cells]
+        }
+        set result [eco::run_held_route $block $attempt_dir $nets $bottom $top $clock_bottom \
+            [lsort -unique $changed_cells]]
+        set covered [expr {[dict exists $result covered] ? [dict get $result covered] : {}}]
         dict set times route$attempt [eco::seconds_since $start]
         dict for {name value} [dict get $result times] {
             dict set times route$attempt.$name $value
@@ -900,19 +1054,17 @@ proc eco::route_edited {block dir changes} {
 
         # boxes of the cells that the changes placed or resized
         set cell_boxes {}
-        foreach record $records {
-            foreach name [dict get $record cells] {
-                set inst [$db_block findInst $name]
-                if {$inst ne "NULL"} {
-                    set box [$inst getBBox]
-                    lappend cell_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-                }
+        foreach name $changed_cells {
+            set inst [$db_block findInst $name]
+            if {$inst ne "NULL"} {
+                set box [$inst getBBox]
+                lappend cell_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
             }
         }
 
         # The router may print names without their escapes.
         set plain {}
-        foreach name $nets {
+        foreach name [concat $nets $covered] {
             dict set plain [string map {\\ {}} $name] $name
         }
         foreach marker [dict get $result markers] {
@@ -935,9 +1087,10 @@ proc eco::route_edited {block dir changes} {
         set opens [dict get $result opens]
         puts "elster-eco: route: attempt $attempt: [dict get $result status], [llength $markers] markers, [dict size $opens] open nets"
 
-        # clean route: splice it in
+        # clean route: splice it in, with the unedited nets that crossed cells
         if {[dict get $result status] eq "ok" && [llength $markers] == 0 && [dict size $opens] == 0} {
             set start [clock milliseconds]
+            set nets [lsort -unique [concat $nets $covered]]
             eco::splice_routing [file join $attempt_dir routed.def] $nets $work
             set bare [lmap name $nets {
                 expr {[[$db_block findNet $name] getWire] eq "NULL" ? $name : [continue]}
@@ -1044,7 +1197,7 @@ proc eco::route_edited {block dir changes} {
     if {[llength $pre_existing] > 0} {
         puts "elster-eco: route: [llength $pre_existing] markers between held nets only were left as they were"
     }
-    return [dict create routed $routed withdrawn $withdrawn released $released \
+    return [dict create routed $routed withdrawn $withdrawn released $released covered $covered \
         attempts $attempt layers [list $bottom $top] markers_held [llength $pre_existing] times $times]
 }
 

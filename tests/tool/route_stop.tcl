@@ -15,7 +15,7 @@ eco::filter_changes $changes $accepted [dict keys [dict get $result withdrawn]]
 # does when a pin has no access point. Later routes are real.
 rename eco::run_held_route eco::real_held_route
 set stops 0
-proc eco::run_held_route {block dir nets bottom top {clock_bottom ""}} {
+proc eco::run_held_route {block dir nets bottom top {clock_bottom ""} {cells {}}} {
     global stop_pin stops
     if {$stop_pin ne ""} {
         file mkdir $dir
@@ -24,7 +24,7 @@ proc eco::run_held_route {block dir nets bottom top {clock_bottom ""}} {
         incr stops
         return [dict create status failed error "detailed route: DRT-1231" markers {} opens {} release {} times {}]
     }
-    return [eco::real_held_route $block $dir $nets $bottom $top $clock_bottom]
+    return [eco::real_held_route $block $dir $nets $bottom $top $clock_bottom $cells]
 }
 
 # a stop on a pin of change 6's new cell

@@ -42,6 +42,11 @@ openroad -no_init -no_splash -threads 4 -exit "$root/tests/tool/route_failure.tc
 grep -E '^(PASS|FAIL|test:)' "$TOOL_TEST_OUT/route_failure.log"
 tally "$TOOL_TEST_OUT/route_failure.log" route_failure
 
+echo "tool tests: held wires over placed cells"
+openroad -no_init -no_splash -threads 4 -exit "$root/tests/tool/route_cover.tcl" >"$TOOL_TEST_OUT/route_cover.log" 2>&1
+grep -E '^(PASS|FAIL|test:)' "$TOOL_TEST_OUT/route_cover.log"
+tally "$TOOL_TEST_OUT/route_cover.log" route_cover
+
 echo "tool tests: router stops"
 openroad -no_init -no_splash -threads 4 -exit "$root/tests/tool/route_stop.tcl" >"$TOOL_TEST_OUT/route_stop.log" 2>&1
 grep -E '^(PASS|FAIL|test:)' "$TOOL_TEST_OUT/route_stop.log"

@@ -469,12 +469,19 @@ one, and the cause as far as it is known.
     predicted), where OpenSTA keeps 58.25 ps after the next split; the
     bound there seems to fall back to the pin's worst slack, set by a path
     that no split touches, less the loss. This is not yet traced.
-39. **The held route can leave a short that signoff finds.** In the ECC
-    block's untuned run (runs/ecc-untuned), round 3's held route of four
-    edited nets reported 0 markers and 0 open nets, and signoff's routing
-    check found a short on M2 between `net7964`, the input net of the new
-    clone `eco_r3_c1`, and `net8004`, 0.4 um from the clone. The cause is
-    not traced; the tool's own route check does not see such a short.
+39. **The held route checks held wires against changed cells only.** The
+    router reports no short or spacing violation between two fixed objects,
+    so in the ECC block's untuned run (runs/ecc-untuned) a clone placed
+    under an unedited net's M2 wire (`net8004` over pin B of `eco_r3_c1`, an
+    XNOR2x1 with M2 pin shapes) passed its held route with 0 markers and
+    failed signoff's routing check. The session now finds every held wire
+    or via that overlaps a pin or obstruction of a placed or resized cell
+    and routes that net again, or withdraws the change where the net is a
+    clock or dont-touch net (tool test route_cover). Run again on that
+    round's input and change list, the route found `net8004`, and its new
+    M2 wiring in the written DEF no longer crosses the pin (read from the
+    DEF, not judged by signoff). Other conflicts between two fixed objects still go unseen, and a
+    change list whose changes edit no net skips the check.
 40. **The export and the judge disagree on what is a setup endpoint at a
     gate held by case analysis.** The export lists `_27525_/C`, an input of
     an `OR5x1` whose other input is the ECC block's bypass select, as a
