@@ -19,7 +19,9 @@ include $(sort $(wildcard mk/*.mk))
 # stages after the reduced flow, so they are listed first to take the first
 # free job slots when it ends.
 TEST_JOBS ?= 4
-TEST_FAULTS_JOBS ?= 4
+# The planted faults take one job for each four cores, so eight cores run the
+# unfaulted unit tests beside the tool and constraint copies.
+TEST_FAULTS_JOBS ?= 8
 .PHONY: test-stages
 test:
 	$(MAKE) -k -j $(TEST_JOBS) --output-sync=line test-stages FAULTS_JOBS=$(TEST_FAULTS_JOBS)

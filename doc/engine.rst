@@ -667,7 +667,14 @@ most of the difference between the table lookup and the timer cancels.
        driver's arrival is its latest or earliest. That bound is joined with
        the estimate that errs on the safe side for the check (the net's
        lumped resistance times capacitance above, the star over the
-       Manhattan distance below)
+       Manhattan distance below). The lumped RC of a long net lies far above
+       the delay to any one load. On a net of 68 loads of the reduced
+       memory controller under tight sign-off limits, it charged each load
+       that a split moved with 272 ps of slow-corner hold loss, where the
+       fast corner's arrivals put the loads' wire delays at 4 to 32 ps, and
+       so every split of that net was refused. So in a setup scene the upper
+       estimate also takes the bound from each hold scene's arrivals,
+       scaled by the ratio of the net's lumped RC in the two corners
    * - the load of a clock net
      - the clock of every register below the net moves by the driver's delay
        change, launch and capture separately

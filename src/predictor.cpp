@@ -597,7 +597,8 @@ double Predictor::State::loadAt(int driver, int scene, bool early) const {
 
 // Wire delay from a driver to one load before the edit, from a listed path of the same corner
 // where there is one; otherwise the smallest (star Elmore on the layer RC) or largest (lumped
-// net RC) estimate, so that each check gets its own conservative side
+// net RC, or a hold scene's bound by arrival scaled to this corner) estimate, so that each check
+// gets its own conservative side
 double Predictor::State::oldWireDelay(int driver, int load, int scene, bool upper) const {
   Corner corner = current.scenes[scene].corner;
   for (const auto& [path_index, point] : paths_at[load]) {
@@ -627,10 +628,33 @@ double Predictor::State::oldWireDelay(int driver, int load, int scene, bool uppe
     }
   }
   if (upper) {
-    double res = known(net.wire_res[corner]) ? net.wire_res[corner] : 0.0;
-    double cap = known(net.total_cap[corner]) ? net.total_cap[corner] : 0.0;
-    for (int pin : net.loads) cap += known(net.total_cap[corner]) ? 0.0 : pinCap(pin, corner);
-    return known(by_arrival) ? std::min(by_arrival, res * cap) : res * cap;
+    auto lumped = [&](Corner at) {
+      double res = known(net.wire_res[at]) ? net.wire_res[at] : 0.0;
+      double cap = known(net.total_cap[at]) ? net.total_cap[at] : 0.0;
+      for (int pin : net.loads) cap += known(net.total_cap[at]) ? 0.0 : pinCap(pin, at);
+      return res * cap;
+    };
+    double own = lumped(corner);
+    if (known(by_arrival)) return std::min(by_arrival, own);
+
+    // The lumped RC of a long net is far above the delay to any one load. A scene judged by
+    // early arrivals bounds that delay in its own corner, and the wire scales to this corner
+    // by the ratio of the two lumped RCs.
+    double scaled = kNone;
+    for (size_t other = 0; arrivals && other < current.scenes.size(); ++other) {
+      const Scene& o = current.scenes[other];
+      double other_lumped = lumped(o.corner);
+      if (o.check == "setup" || other_lumped <= 0) continue;
+      double worst = kNone;
+      for (int edge = 0; edge < 2; ++edge) {
+        double at_load = arrival_table[2 * other + edge][load], at_driver = arrival_table[2 * other + edge][driver];
+        if (!known(at_load) || !known(at_driver)) continue;
+        double delay = std::max(0.0, (at_load - at_driver) / (o.net_early > 0 ? o.net_early : 1.0));
+        worst = known(worst) ? std::max(worst, delay) : delay;
+      }
+      if (known(worst)) scaled = std::min(scaled, worst * own / other_lumped);
+    }
+    return known(scaled) ? std::min(scaled, own) : own;
   }
   const WireRc& rc = wire[corner];
   double length = manhattan(current.pins[driver].x, current.pins[driver].y, current.pins[load].x, current.pins[load].y);

@@ -404,21 +404,25 @@ one, and the cause as far as it is known.
     it allows.
 32. **Electrical moves under tighter sign-off limits fail** (tool test
     electrical-test, a listed miss in tests/tool/routed_misses.tsv). With a
-    160 ps slew and 20 fF load limit on the reduced start, the tool of
-    32b19ee (splits in clusters, in steps) took slow slew violations from 239
-    to 109 per mode, data-driver load violations from 30 to 13 (slow) and 34
-    to 14 (fast), fast hold violations in coremux from 38 to 10 and slow
-    setup violators from 71 to 59, with the setup WNS bar met, in one round
-    judged by signoff and the measure; the 52 fast slew violations stayed.
-    Before, with half of a net behind one buffer, none was cleared (commit
-    0ab6236), and with clusters in one step only (b730bea) the routed round
-    took 239 to 123 but, in a second run, lost slow WNS and was replaced by
-    its Vt swaps alone. What is left sits on nets of 40 to 68 loads whose
-    next split the prediction refuses for slow hold on the loads kept on the
-    driver, or that find no room (report reasons `no_legal_move` 22 and
-    `no_room` 30 in func.fast). The load limit can only be set on the whole
-    design, so 8 to 9 clock-tree drivers over it at the start are allowed
-    to stay where their load does not grow.
+    160 ps slew and 20 fF load limit on the reduced start, the engine of
+    this commit, in one round judged by signoff and the measure (the test
+    run on the working tree before this commit, outside CI), took slow
+    slew violations from 239 to 12 per mode, fast ones from 52 to 0,
+    data-driver load violations from 30 to 12 (slow) and from 34 to 16
+    (fast), coremux fast hold violations from 38 to 11 and slow setup
+    violators from 71 to 60, with the setup WNS bar met and signoff's
+    placement and routing checks passing. The tool reports the slew rows
+    left and most load rows as `no_room` and the rest as `no_legal_move`.
+    Before, the slow-corner hold bound of a split charged each moved load
+    with the net's lumped RC as its old wire delay (272 ps on a net of 68
+    loads whose wire delays read 4 to 32 ps by arrival at the fast corner),
+    so every split of the large nets was refused, and the tool of 32b19ee
+    left 109 slow and 52 fast slew violations and 13 and 14 load
+    violations. The 11 hold violations left are SRAM write-data inputs in
+    coremux, where the plan stops at about -3 ps with no improving delay
+    cell. The load limit can only be set on the whole design, so 8 to 9
+    clock-tree drivers over it at the start are allowed to stay where
+    their load does not grow.
 33. **Release 1.0 has not been run from a clean checkout** (`make
     memctl-start` and `make memctl` with the stock repair), so the README's
     figures come from the runs named, not from one release run, and the bar
