@@ -15,9 +15,9 @@ include $(sort $(wildcard mk/*.mk))
 
 # CI entry point. Independent stages run side by side: the reduced flow, the
 # smoke test and the unit tests first, then the judge, the planted faults and
-# the block tests. The reduced judge and the electrical test are the longest
-# stages after the reduced flow, so they are listed first to take the first
-# free job slots when it ends.
+# the block tests. The reduced judge, the electrical test and the planted
+# faults are the longest stages after the reduced flow, so they are listed
+# first to take the first free job slots when it ends.
 TEST_JOBS ?= 4
 # The planted faults take one job for each four cores, so eight cores run the
 # unfaulted unit tests beside the tool and constraint copies.
@@ -27,5 +27,5 @@ test:
 	$(MAKE) -k -j $(TEST_JOBS) --output-sync=line test-stages FAULTS_JOBS=$(TEST_FAULTS_JOBS)
 	@echo "make test: all stages finished"
 
-CRITICAL_TARGETS := memctl-small-judge electrical-test
+CRITICAL_TARGETS := memctl-small-judge electrical-test faults
 test-stages: $(CRITICAL_TARGETS) $(filter-out $(CRITICAL_TARGETS),$(TEST_TARGETS))

@@ -405,8 +405,8 @@ one, and the cause as far as it is known.
 32. **Electrical moves under tighter sign-off limits fail** (tool test
     electrical-test, a listed miss in tests/tool/routed_misses.tsv). With a
     160 ps slew and 20 fF load limit on the reduced start, the engine of
-    this commit, in one round judged by signoff and the measure (the test
-    run on the working tree before this commit, outside CI), took slow
+    83f8895, in one round judged by signoff and the measure (the test run
+    outside CI, on the working tree that became that commit), took slow
     slew violations from 239 to 12 per mode, fast ones from 52 to 0,
     data-driver load violations from 30 to 12 (slow) and from 34 to 16
     (fast), coremux fast hold violations from 38 to 11 and slow setup
