@@ -17,15 +17,15 @@ include $(sort $(wildcard mk/*.mk))
 # smoke test and the unit tests first, then the judge, the planted faults and
 # the block tests. The reduced judge, the electrical test and the planted
 # faults are the longest stages after the reduced flow, so they are listed
-# first to take the first free job slots when it ends.
+# first to take the first free job slots when it ends, and the engine faults,
+# which need no start, run beside the flow.
 TEST_JOBS ?= 4
-# The planted faults take one job for each four cores, so eight cores run the
-# unfaulted unit tests beside the tool and constraint copies.
-TEST_FAULTS_JOBS ?= 8
+# The planted faults take one job for each four cores.
+TEST_FAULTS_JOBS ?= 4
 .PHONY: test-stages
 test:
 	$(MAKE) -k -j $(TEST_JOBS) --output-sync=line test-stages FAULTS_JOBS=$(TEST_FAULTS_JOBS)
 	@echo "make test: all stages finished"
 
-CRITICAL_TARGETS := memctl-small-judge electrical-test faults
+CRITICAL_TARGETS := faults-unit memctl-small-judge electrical-test faults-flow
 test-stages: $(CRITICAL_TARGETS) $(filter-out $(CRITICAL_TARGETS),$(TEST_TARGETS))

@@ -5,7 +5,7 @@ package require Tcl 8.6
 package require json
 package require sha256
 
-set usage "usage: run.tcl \[--table FILE\] \[--out DIR\] \[--jobs N\] \[--only ID\]... \[--gcd-start DIR\]
+set usage "usage: run.tcl \[--table FILE\] \[--out DIR\] \[--jobs N\] \[--only ID\]... \[--catcher NAME\]... \[--gcd-start DIR\]
        \[--signoff-config FILE\] \[--signoff-database FILE\] \[-D NAME=VALUE\]..."
 set here [file dirname [file normalize [info script]]]
 set root [file dirname [file dirname $here]]
@@ -13,6 +13,7 @@ set table [file join $here faults.tsv]
 set out [file join $root build faults]
 set jobs 3
 set only {}
+set catchers {}
 set gcd_start [file join $root build gcd start]
 set small_start [file join $root build memctl-small start]
 set signoff_config signoff/memctl.toml
@@ -26,6 +27,7 @@ for {set i 0} {$i < [llength $argv]} {incr i} {
         --out { set out [file normalize $value] }
         --jobs { set jobs $value }
         --only { lappend only $value }
+        --catcher { lappend catchers $value }
         --gcd-start { set gcd_start [file normalize $value] }
         --signoff-config { set signoff_config $value }
         --signoff-database { set signoff_database [file normalize $value] }
@@ -37,21 +39,6 @@ if {![string is integer -strict $jobs] || $jobs < 1} {
     puts stderr $usage
     exit 2
 }
-# The reduced start runs at its own period, which its flow writes into its
-# SDCs. The catcher writes the same into copies of the tree's SDCs, so that a
-# planted fault reaches the check and the periods match design_small.json.
-set small_period {}
-if {$signoff_config eq "signoff/memctl.toml" && [llength $defines] == 0} {
-    set defines [list result=$small_start start=$small_start top=memctl_small design=tests/cases/memctl/design_small.json]
-    set channel [open [file join $small_start sdc func.sdc]]
-    regexp -line {^set core_period (\d+)$} [read $channel] -> small_period
-    close $channel
-    if {$small_period eq ""} {
-        puts stderr "faults: no core_period in [file join $small_start sdc func.sdc]"
-        exit 2
-    }
-}
-
 # Share the cores: one job for each four cores, each with its share.
 set slots [expr {max(1, $jobs / 4)}]
 set threads [expr {max(1, $jobs / $slots)}]
@@ -139,9 +126,18 @@ foreach id $only {
     }
 }
 
+foreach catcher $catchers {
+    if {![dict exists $operator_list $catcher]} {
+        stop "unknown catcher '$catcher'"
+    }
+}
+
 set live {}
 dict for {id row} $rows {
     if {[llength $only] && $id ni $only} {
+        continue
+    }
+    if {[llength $catchers] && [dict get $row catcher] ni $catchers} {
         continue
     }
     if {[regexp {^(equivalent|removed): } [dict get $row status]]} {
@@ -152,6 +148,22 @@ dict for {id row} $rows {
 }
 if {[llength $live] == 0} {
     stop "no open or caught rows to judge"
+}
+
+# The reduced start runs at its own period, which its flow writes into its
+# SDCs. The catcher writes the same into copies of the tree's SDCs, so that a
+# planted fault reaches the check and the periods match design_small.json.
+set small_period {}
+if {$signoff_config eq "signoff/memctl.toml" && [llength $defines] == 0
+        && "sdc" in [lmap id $live {dict get $rows $id catcher}]} {
+    set defines [list result=$small_start start=$small_start top=memctl_small design=tests/cases/memctl/design_small.json]
+    set channel [open [file join $small_start sdc func.sdc]]
+    regexp -line {^set core_period (\d+)$} [read $channel] -> small_period
+    close $channel
+    if {$small_period eq ""} {
+        puts stderr "faults: no core_period in [file join $small_start sdc func.sdc]"
+        exit 2
+    }
 }
 
 # Tracked files
