@@ -3,7 +3,7 @@
 The electrical test (`tests/tool/electrical_test.sh`, the reduced memory
 controller start under a 160 ps slew and 20 fF load limit, one round) was
 run twice on the same start. The first run is the CI run of commit f237e01
-on a clone (`.ci/run`), whose engine is that of 32b19ee for this purpose.
+on a clone (`.ci/run`), whose engine predates the fix.
 The second is the test run by hand on the working tree that became commit
 83f8895, at 4 threads, on a machine busy with two full-size flows. Both
 results were judged by signoff and the measure script in a fresh process.
