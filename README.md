@@ -78,16 +78,15 @@ Other targets:
 ## Status
 
 Figures come from the runs named in each row. The CI figures are from a run
-of `.ci/run` with an empty HOME on a clean clone of commit 5527c7d, which
-passed every stage in 5,431 s on a machine that ran two full-size stock
-flows beside it (at a lower priority): 77 of 77 unit tests (six listed
-misses failing on their checks), 14 block tests, 106 tool tests, both
+of `.ci/run` with an empty HOME on a clean clone of commit d1b8604, which
+passed every stage in 3,933 s on a machine that ran two full-size stock
+flows beside it (CI at a lower priority): 77 of 77 unit tests (six listed
+misses failing on their checks), 14 block tests, 120 tool tests, both
 routed-block tests (the electrical test's result check a listed miss), the
 report-check test, 3 of 3 planted faults caught, all three freezes, 45 smoke
 runs and the reduced judge with its two listed misses (slow TNS -3,954.5 to
 -2,043.1 ps for elster-eco, -3,326.7 ps for the stock repair; report rows 0
-mismatches). Later commits change the report check's tolerance for rows
-just below zero (its test passes), documents and run records. The first release's bars are judged on
+mismatches). Later commits change documents and run records. The first release's bars are judged on
 the full-size memory controller. The best result is still that of
 runs/memctl-repeat-arrival (tool of 9844f0d): every bar is met except the
 setup TNS cut, 68.2% against 80% (known issue 1). Engines after b730bea
@@ -101,9 +100,9 @@ bar there (runs/ecc-tuned).
 | part | state |
 |---|---|
 | tool specification, snapshot, change list, report | written (doc/specification.rst); pins.tsv also gives slack and arrival per edge, and clock.tsv every clock pin's arrivals |
-| Tcl layer: load with input checks, export, re-time, apply, held ECO route, extraction, driver with the swaps-alone rule, replay | built; 106 tool tests pass on the gcd block; on the reduced memory controller the export lies within 0.19 ps of the judge on every bar's endpoints (doc/export.rst) |
+| Tcl layer: load with input checks, export, re-time, apply, held ECO route, extraction, driver with the swaps-alone rule, replay | built; 120 tool tests pass on the gcd block (run by hand on 01caca2), among them the held route's check of held wires over placed cells (known issue 39); on the reduced memory controller the export lies within 0.19 ps of the judge on every bar's endpoints (doc/export.rst) |
 | engine: Liberty, library, prediction, moves (like-pin swaps, repeaters and own clones among them), cone pass, clock taps, acceptance rules, placement, check, report | built; 77 unit tests in the CI run of 5527c7d, with a3_dependants, cone_hold_budget, two_clock_side, slower_upsize, clock_tap_launch and electrical_cluster listed misses failing on their checks (known issues 3, 5, 26, 31 and 37); electrical splits go in clusters and in steps, and the prediction stops at pins that carry no timing in a scene; `clock_delay` and `clock_resize` are not built |
-| tool tests on routed blocks | a fast hold miss in one mode whose endpoint delay would break slow setup in the other mode, on the gcd block: resolved by a side-branch buffer, checked in OpenSTA (passes); electrical moves on the reduced start under sign-off limits tighter than the flow's: fails and is a listed miss (known issue 32) |
+| tool tests on routed blocks | a fast hold miss in one mode whose endpoint delay would break slow setup in the other mode, on the gcd block: resolved by a side-branch buffer, checked in OpenSTA (passes); electrical moves on the reduced start under sign-off limits tighter than the flow's: slow slew violations 239 to 12 and fast ones 52 to 0 with the engine of 83f8895, still a listed miss (runs/electrical-wire-bound, known issue 32) |
 | memory controller RTL, smoke test, ordering models | built; 24 smoke runs pass, `make model` passes 12 of 12 checks |
 | reduced memory controller start | built at 650 ps and frozen; func slow WNS -43.3 ps (runs/memctl-small-start) |
 | tool on the reduced start, judged in CI | fast-corner hold violations 39 to 0, no slew or capacitance violation, slow setup TNS over both modes -3,954.5 to -2,043.1 ps (48.3% cut, bar 80%), WNS -43.3 to -34.5 ps, area +1.2%, replay equal, signoff placement, routing, frozen and equiv pass (CI runs of b8ab62d, df4b9d1, 091e197 and 1016d71) |
@@ -111,7 +110,7 @@ bar there (runs/ecc-tuned).
 | full-size tool run | with clock taps (0321f77): 33 taps routed, every signoff check and the replay pass, slow TNS -18,376.0 to -10,713.0 ps (41.7%), because round 1's taps starved the cone pass (runs/memctl-clock-tap); the bound of the taps was 82.7% like for like (runs/memctl-clock-bound); best result: tool of 9844f0d, 3 rounds, round 3 routed and delivered, judged: coremux.fast hold violations 26 to 0, no slew or capacitance violation, slow setup TNS over both modes -18,376.0 to -5,849.5 ps (68.2% cut, bar 80%), WNS -64.2 to -50.6 ps, area +0.05%, signoff placement, routing, frozen, equiv and drc pass, replay equal, 3,681 s, 18.1 GB peak (runs/memctl-repeat-arrival); the engine of 53b2ad8 reached 69.6% in the tool's own view, not judged (runs/memctl-repeat); like-pin swaps on short nets 67.1% (e30338c, runs/memctl-pinswap-local), on any net 65.2% (44bb01b, runs/memctl-pinswap), the engine without them 66.0% (3423afb, runs/memctl-cone2), the engine of dacf19d 65.3% (runs/memctl-cone) and the first engine 10.2% (runs/memctl-tool); the trade exception with confirmed side offsets (49064ca) was stopped in round 1 when its plan fell to 233 changes, and both rules are now options, off by default (runs/memctl-trade-offset) |
 | full-size baselines | no-edit rerun judged equal to the start (runs/memctl-cone2, runs/memctl-repeat-arrival, runs/memctl-clock-tap); stock post-route repair on the first build of the start: hold fixed, slow TNS -35,639.4 ps, WNS -112.1 ps, frozen fails (runs/memctl-cone), which came from changed nets timed with no wire; with global-route parasitics the reduced start goes to -3,326.7 ps and the full-size rerun was stopped before routing (runs/memctl-stock-gr) |
 | planted faults | 3 of 3 caught (engine, Tcl layer, constraints), 2 further rows judged equivalent (tests/faults/faults.tsv) |
-| CI | passes on a clean clone with an empty HOME: 5,431 s for 5527c7d on a machine busy with full-size flows; 1,377 s for 21bd663 on an idle machine (known issue 34) |
+| CI | passes on a clean clone with an empty HOME: 3,933 s for d1b8604 and 4,421 s for f237e01 on a machine busy with full-size flows; 1,377 s for 21bd663 on an idle machine (known issue 34) |
 | ECC test block | specification, RTL, smoke test (9 runs), SDCs, flow and judge targets built; start built by `make ecc-start` at 550 ps and frozen: func.slow WNS -45.2 ps (8.2%), slow TNS -766.1 and -532.0 ps, 172 slow and 164 fast slew violations on three nets, 35,450 cells (runs/ecc-start); first untuned tool run (84c705e) judged: slow TNS cut 94.5%, hold and area met, slew missed, one routing short (runs/ecc-untuned, known issue 16); the tool of 185aafa then met every bar: slow TNS -1,298.1 to -90.2 ps (93.1%), WNS -35.6 ps, hold, slew and capacitance clean, area +0.02%, routing, DRC, frozen, equiv and replay passing (runs/ecc-tuned, judged by a script that runs the judge's commands, not by `make ecc`) |
 | read-modify-write drop | Murphi model (`make model` 20 of 20), specification, RTL and 24 smoke runs built; its start is not built (known issue 15) |
 
@@ -434,13 +433,20 @@ one, and the cause as far as it is known.
     iterations), against 5,827 s for that stage on an idle machine
     (runs/memctl-start).
 34. **CI takes longer than the aim of about 20 minutes.** On an idle
-    machine it took 1,377 s for 21bd663, since the routed-block tool tests
-    joined it (the electrical test alone took 530 s, most of it the held
-    ECO route at 4 threads). The runs of this release's later commits were
-    made on a machine busy with full-size flows (5,147 s for c4d52fd, the
-    electrical test 2,489 s of it), and the electrical test's tool run now
-    makes 212 changes where it made 13, so its idle time is expected to be
-    longer; it was not measured.
+    machine it took 1,377 s for 21bd663, before the electrical test's tool
+    run grew from 13 to over 200 changes, and the CI run of the landing of
+    df3de8b took 3,354 s. `.ci/run` now stamps every line with the time of
+    day. On a machine busy with two full-size flows, the run of f237e01
+    (4,421 s) shows the planted faults as the longest stage after the
+    reduced flow (2,729 s, run one job after another), so they were split:
+    the engine faults now run beside the reduced flow, which they do not
+    need, and the reduced judge, the electrical test (now at 8 threads) and
+    the other faults take the first job slots when the flow ends. The run of
+    d1b8604 on the same busy machine took 3,933 s: the reduced flow 25
+    minutes, then the reduced judge 2,269 s (its tool run of three rounds
+    about 1,800 s), which is now the critical path, with the electrical
+    test (1,467 s) and the engine faults ending within minutes of it. The
+    idle-machine time after these changes was not measured.
 35. **A judge stage's stamp hashes the tool when the stage starts.** The
     `eco` stage runs a copy of the engine taken as it starts, so a rebuild
     in the same checkout no longer reaches its later rounds, but the Tcl
