@@ -550,8 +550,8 @@ of its snapshot. Without `ECO_TEST_BLOCK` every block test fails. The
 | block_unplaced | one instance of a copy of the DEF made `UNPLACED` | the instance |
 | block_macro_derate | the fakeram derate lines removed from a copy of the first SDC | `fakeram` |
 | block_missing_file | the slow SPEF pointed at a file that does not exist | the file |
-| block_bad_trade_negative | `option setup_trade_ps -2` | `setup_trade_ps` and its line |
-| block_bad_trade_text | `option setup_trade_ps five` | `setup_trade_ps` and its line |
+| block_bad_trade_negative | `option setup_trade_ps -2` | the block file and `setup_trade_ps` |
+| block_bad_trade_text | `option setup_trade_ps five` | the block file and `setup_trade_ps` |
 | block_trade_good | none (`option setup_trade_ps 3` is valid and must reach `options.tsv`) | none |
 | block_bad_flag | `option clock_moves 2`, `option trace 2` and `option side_slack_offsets 2`, each in a block of its own | the option and its line |
 | block_bad_tracks | `option spare_tracks 1.5` | `spare_tracks` and its line |
