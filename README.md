@@ -418,8 +418,11 @@ one, and the cause as far as it is known.
     so every split of the large nets was refused, and the tool of 32b19ee
     left 109 slow and 52 fast slew violations and 13 and 14 load
     violations. The 11 hold violations left are SRAM write-data inputs in
-    coremux, where the plan stops at about -3 ps with no improving delay
-    cell. The load limit can only be set on the whole design, so 8 to 9
+    coremux, where the plan stops at about -3 ps. For `wd_in[3]` of
+    `g_rob_data[0]` the plan log shows one delay chain on each of the
+    path's two nets and no third candidate: the hold phase splits a net
+    once per round and does not take the new net that its own insertion
+    made (read from the plan log and the code, not tested). The load limit can only be set on the whole design, so 8 to 9
     clock-tree drivers over it at the start are allowed to stay where
     their load does not grow.
 33. **Release 1.0 has not been run from a clean checkout** (`make
