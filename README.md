@@ -113,6 +113,7 @@ bar there (runs/ecc-tuned).
 | CI | passes on a clean clone with an empty HOME: 3,933 s for d1b8604 and 4,421 s for f237e01 on a machine busy with full-size flows; 1,377 s for 21bd663 on an idle machine (known issue 34) |
 | ECC test block | specification, RTL, smoke test (9 runs), SDCs, flow and judge targets built; start built by `make ecc-start` at 550 ps and frozen: func.slow WNS -45.2 ps (8.2%), slow TNS -766.1 and -532.0 ps, 172 slow and 164 fast slew violations on three nets, 35,450 cells (runs/ecc-start); first untuned tool run (84c705e) judged: slow TNS cut 94.5%, hold and area met, slew missed, one routing short (runs/ecc-untuned, known issue 16); the tool of 185aafa then met every bar: slow TNS -1,298.1 to -90.2 ps (93.1%), WNS -35.6 ps, hold, slew and capacitance clean, area +0.02%, routing, DRC, frozen, equiv and replay passing (runs/ecc-tuned, judged by a script that runs the judge's commands, not by `make ecc`) |
 | read-modify-write drop | Murphi model (`make model` 20 of 20), specification, RTL and 24 smoke runs built; its start is not built (known issue 15) |
+| ECC block, current tool | the tool of a5ee094 met every bar, with the figures of the tool of 185aafa (runs/ecc-head, baselines kept from runs/ecc-untuned) |
 
 ## Known issues
 
@@ -255,8 +256,12 @@ one, and the cause as far as it is known.
     The RTL drops a PHY return during a reset, which the models hold
     instead; the smoke test's reset runs cover that variant.
 15. **The read-modify-write drop has no start yet.** Its RTL, model and
-    smoke test are built (tests/cases/memctl-rmw), but `make memctl-rmw-start`,
-    its freeze, baselines and the first untuned tool run have not been run.
+    smoke test are built (tests/cases/memctl-rmw), but its start, freeze,
+    baselines and the first untuned tool run are not done. `make
+    memctl-rmw-start` was run twice beside the release start, and each time
+    the stop ended it in the timing repair after the clock tree (the second
+    time after about 5.5 hours and 1,780 repair iterations, with its own
+    WNS at -41.6 ps), so its clock-tree stage was not kept.
     Signoff's mutants check fails before drawing a mutant, because the
     phy_reset run aborts 58 reads where it asks for 64; the frozen start's
     bench fails it in the same way, and it was left so as not to change the
@@ -428,13 +433,14 @@ one, and the cause as far as it is known.
 33. **Release 1.0 has not been run from a clean checkout** (`make
     memctl-start` and `make memctl` with the stock repair), so the README's
     figures come from the runs named, not from one release run, and the bar
-    table's four results do not yet come from one start. On a machine whose
-    build folder was empty, `make memctl-start` and `make memctl-rmw-start`
-    were started from the clean checkout of d993e99 at 8 cores each beside
-    the ECC block's start, judge and CI, and after about 4.5 hours both
-    were still in the repair after the clock tree (1,560 and 1,170
-    iterations), against 5,827 s for that stage on an idle machine
-    (runs/memctl-start).
+    table's four results do not yet come from one start. `make memctl-start`
+    was started on a clean clone of df3de8b with an empty build folder at 8
+    cores, beside the read-modify-write start and CI runs. Its clock-tree
+    stage took 17,089 s (5,157 s in the rebuild of runs/memctl-cone2),
+    almost all in the timing repair, which ran at 5 to 8 iterations a minute
+    and slowed little when the other flow was paused for five minutes, and
+    the stop came during global routing. The stages kept in that clone's
+    build folder let the next run go on from global routing.
 34. **CI takes longer than the aim of about 20 minutes.** On an idle
     machine it took 1,377 s for 21bd663, before the electrical test's tool
     run grew from 13 to over 200 changes, and the CI run of the landing of
