@@ -254,6 +254,14 @@ A split speeds up the loads that stay on the driver, which costs hold on
 their short paths. Where any load of the net has fast hold slack less than
 60 ps above the guard, the loads are also grouped from the most critical
 one, nearest first or by slack, so that those loads go behind the buffer.
+A load that stays loses the speed-up of the driver's arc and of its own
+wire, and the wire's part is bounded by the delay that the wire had (section
+Slack prediction). Without that bound, the reset net ``u_memctl.core_reset_n``
+of the reduced memory controller (56 loads and 6.25 kohm of extracted
+resistance in the electrical test's round-one snapshot) charged each kept
+load with the resistance times the whole load change, over 100 ps of fast
+hold for a cluster of 20 fF, and every split after the first was refused at
+the removal checks of the loads near the driver.
 
 One cluster can take less load off the driver than the estimate's own
 error, so the net is cleared in steps. A step is taken when it takes at
@@ -413,9 +421,21 @@ shortfall is costed and judged at the same point, up to three times, as long
 as the point's room covers it and the longer chain brings the endpoint at
 least 0.5 ps closer.
 
-When no point passes, or every point that passed was refused by a slow-corner
-setup rule, the endpoint is a hold-setup conflict. The engine then takes the
-point that came closest, follows the worst setup path through it in the
+An endpoint is worked with up to four insertions in a row. A pin of the hold
+path that an earlier delay chain of the same round moved stays an insertion
+point, on the net that the chain's last cell now drives, and a further chain
+there goes between that cell and the pin. Its room is the pin's setup slack
+after the earlier chain, and it depends on that chain. Without this, an
+SRAM write-data input whose path has two nets takes one chain on each and
+stops a few picoseconds short, because both of its path's nets have been
+split. Such a point on an earlier chain's net does not count when the
+engine decides whether the endpoint is a conflict, and it is never the
+closest point below, since a chain that has stopped gaining there shows
+nothing about the room on the path's own nets.
+
+When no point on the path's own nets passes, or every point that passed was
+refused by a slow-corner setup rule, the endpoint is a hold-setup conflict.
+The engine then takes the point on the path's own nets that came closest, follows the worst setup path through it in the
 limiting slow scene (back to its startpoint by the worst input slack and on
 to its endpoint by the worst load slack), and swaps up to four cells of that
 path that are not on the hold path toward SLVT. These swaps are hold moves
@@ -503,16 +523,19 @@ Every change lists in ``depends`` the earlier changes it relies on:
   earlier changes made there (without their gains it would break its floor),
   and likewise a move that lowers a fast hold slack into hold slack that
   earlier changes made;
-* a delay insertion on the Vt swaps of its setup speed-up;
+* a delay insertion on the Vt swaps of its setup speed-up, and a delay chain
+  on the net of an earlier chain on that chain;
 * a move of the cone pass on every change that made fast hold slack at an
   endpoint where the move loses hold, because the cone judges its moves on
   the state before the pass and the rule above would compare against the
   wrong state.
 
 Within one round a load pin is moved at most once, and a net is split at
-most once except by the electrical phase, which may split the net it is
-fixing again (see Electrical splits), so later changes never need a net that
-an earlier one of the same round created. A like-pin
+most once, with two exceptions. The electrical phase may split the net it is
+fixing again (see Electrical splits), and the hold phase may put a further
+delay chain on the net of its own earlier chain, so that the pin moves again
+(see Hold fixes and hold-setup conflicts). No other change needs a net that
+an earlier change of the same round created. A like-pin
 swap owns its cell and its two pins. It is made only on a cell, pins and nets
 that no earlier change of the round touched, because its commands name the
 snapshot's nets, and no later change of the round moves its pins.
@@ -647,7 +670,12 @@ most of the difference between the table lookup and the timer cancels.
        allows for
    * - the wire of a net whose load changes
      - each driver-to-load delay moves by at most the net's SPEF resistance
-       times the change of load, the Elmore bound
+       times the change of load, the Elmore bound. A wire cannot get faster
+       by more than its own old delay, so in a hold scene the gain of each
+       load is also bounded by its old wire delay, upper estimate (see a
+       load moved behind a new cell). On a long net that keeps loads near
+       its driver the lumped bound charges each of them with many times the
+       delay that its wire has
    * - a new net
      - Elmore delay on the RC of the three lowest routing layers of
        ``layers.tsv``, over the Manhattan distance from the new driver to
@@ -905,8 +933,8 @@ Limits of the current engine
 * Setup moves use the paths listed in ``paths.tsv``. An endpoint without a
   listed path is not worked.
 * A load pin is moved at most once per round, and a net is split at most
-  once outside the electrical phase. Further splits wait for the next
-  round's snapshot.
+  once outside the electrical phase, except by a hold chain on the net of
+  an earlier chain. Further splits wait for the next round's snapshot.
 * Plan time grows with the failing setup endpoints, because each one is
   worked with up to eight accepted moves and about 40 candidates a move. On
   the scaling block of the export guide (43,583 instances, 3,536 failing

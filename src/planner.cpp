@@ -188,6 +188,7 @@ struct Planner::Impl {
   std::vector<const Master*> master;  // current master per cell
   std::vector<int> cell_owner, net_owner;
   std::vector<char> pin_moved, net_split, electrical_split;
+  std::unordered_map<int, int> chain_net_owner;  // last net of a delay chain of this round, by its change
   std::unordered_map<long long, std::vector<std::pair<int, double>>> gains;
   std::set<int> reached;
 
@@ -358,6 +359,19 @@ struct Planner::Impl {
       return false;
     }
     return true;
+  }
+
+  // Name of a snapshot net, or of a net that an accepted change of this round created
+  const std::string& netName(int net) const {
+    return net < static_cast<int>(d.nets.size()) ? d.nets[net].name : pred.current().nets[net].name;
+  }
+
+  // The net of a delay chain of this round that drives a moved pin, or -1. The hold phase may put
+  // a further chain on it, because the pin's own net is split once per round.
+  int chainNet(int pin) const {
+    if (!pin_moved[pin]) return -1;
+    int net = pred.current().pins[pin].net;
+    return chain_net_owner.count(net) ? net : -1;
   }
 
   // A load pin that may be moved to a new net
@@ -634,13 +648,13 @@ struct Planner::Impl {
     out.push_back(c);
   }
 
-  void delayCandidate(int pin, const std::vector<const Master*>& chain, int target,
+  void delayCandidate(int pin, int net, const std::vector<const Master*>& chain, int target,
                       std::vector<Candidate>& out) const {
     Candidate c;
     c.kind = "delay";
     c.purpose = "hold";
     c.target = target;
-    c.net = d.pins[pin].net;
+    c.net = net;
     c.loads = {pin};
     c.inserted = chain;
     for (const Master* m : chain) c.area += area(m);
@@ -699,7 +713,9 @@ struct Planner::Impl {
     }
     // A net that the electrical phase splits again keeps the violation it had when the round began
     // as the slew a new input on it may take, since each split lowers it only in part.
-    if (c.inserted.empty() || c.net < 0 || port != pinOf(c.inserted.front(), "input")) return kNone;
+    if (c.inserted.empty() || c.net < 0 || c.net >= static_cast<int>(d.nets.size()) ||
+        port != pinOf(c.inserted.front(), "input"))
+      return kNone;
     double worst = kNone;
     const Net& net = d.nets[c.net];
     std::vector<int> pins = net.loads;
@@ -874,7 +890,7 @@ struct Planner::Impl {
       log << "candidate " << c.purpose << " " << c.kind;
       if (c.cell >= 0) log << " cell=" << d.cells[c.cell].name;
       if (c.to) log << " to=" << c.to->name;
-      if (c.net >= 0) log << " net=" << d.nets[c.net].name;
+      if (c.net >= 0) log << " net=" << netName(c.net);
       if (c.kind == "pin_swap" && c.edit.pin_a >= 0 && c.edit.pin_b >= 0)
         log << " pins=" << d.pins[c.edit.pin_a].port_name << "," << d.pins[c.edit.pin_b].port_name;
       log << " " << (ok ? "ok" : c.failed_rule);
@@ -1028,7 +1044,7 @@ struct Planner::Impl {
       }
       return lines;
     }
-    const std::string& net = d.nets[c.net].name;
+    const std::string& net = netName(c.net);
     if (c.kind == "clone") {
       const std::string& cell = c.edit.new_cells.front();
       const std::string& new_net = c.edit.new_nets.front();
@@ -1118,7 +1134,10 @@ struct Planner::Impl {
         if (d.pins[pin].net >= 0) depends.insert(net_owner[d.pins[pin].net]);
       }
     }
-    if (c.net >= 0) {
+    bool on_chain = c.net >= static_cast<int>(d.nets.size());
+    if (on_chain) {
+      depends.insert(chain_net_owner.at(c.net));
+    } else if (c.net >= 0) {
       depends.insert(net_owner[c.net]);
       int driver = d.nets[c.net].driver;
       if (driver >= 0 && d.pins[driver].cell >= 0) depends.insert(cell_owner[d.pins[driver].cell]);
@@ -1212,10 +1231,15 @@ struct Planner::Impl {
       pin_moved[c.edit.pin_a] = 1;
       pin_moved[c.edit.pin_b] = 1;
     }
-    if (c.net >= 0) {
+    if (c.net >= 0 && !on_chain) {
       net_owner[c.net] = change.id;
       net_split[c.net] = 1;
+    }
+    if (c.net >= 0) {
       for (int load : c.loads) pin_moved[load] = 1;
+    }
+    if (c.kind == "delay") {
+      for (int load : c.loads) chain_net_owner[pred.current().pins[load].net] = change.id;
     }
     for (auto& bound : c.bounds) {
       bound.change = change.id;
@@ -2307,7 +2331,7 @@ struct Planner::Impl {
                         const std::vector<int>& speedups, Blockers& blockers) {
     Insertion result;
     struct Point {
-      int pin;
+      int pin, net;
       double room, cost;
       int scene;
       std::vector<const Master*> chain;
@@ -2320,14 +2344,17 @@ struct Planner::Impl {
     for (size_t k = inputs.size(); k-- > 0;) {
       int pin = inputs[k];
       const Pin& p = d.pins[pin];
-      if (p.cell < 0 || p.direction != "input" || onClock(pin) || !movable(pin)) continue;
-      if (!netEditable(p.net, blockers)) continue;
+      if (p.cell < 0 || p.direction != "input" || onClock(pin)) continue;
+      int net = chainNet(pin);
+      if (net < 0 && !movable(pin)) continue;
+      if (net < 0 && !netEditable(p.net, blockers)) continue;
+      if (net < 0) net = p.net;
       generated = true;
       auto chain = cheapestChain(need_fast, need_slow);
       if (chain.first.empty()) continue;
       int scene = -1;
       double available = room(pin, &scene);
-      points.push_back({pin, available == kNone ? 1e9 : available, chain.second, scene, chain.first});
+      points.push_back({pin, net, available == kNone ? 1e9 : available, chain.second, scene, chain.first});
     }
     if (!generated) return result;
 
@@ -2336,7 +2363,8 @@ struct Planner::Impl {
     Point* closest = nullptr;
     for (auto& point : points) {
       if (point.cost <= std::max(0.0, point.room) + kEps) passing.push_back(&point);
-      if (!closest || point.room - point.cost > closest->room - closest->cost) closest = &point;
+      bool extension = point.net != d.pins[point.pin].net;
+      if (!extension && (!closest || point.room - point.cost > closest->room - closest->cost)) closest = &point;
     }
     // Prefer the shortest chain, then the point with the most setup room left after it, so that a
     // side branch is used before the endpoint spends the room that its own setup path needs.
@@ -2344,7 +2372,10 @@ struct Planner::Impl {
       if (a->chain.size() != b->chain.size()) return a->chain.size() < b->chain.size();
       return a->room - a->cost > b->room - b->cost;
     });
-    bool setup_refused = passing.empty();
+    // A point on an earlier chain's net extends a chain that has stopped gaining, so the endpoint
+    // is still a conflict unless a point on the path's own nets has the room.
+    bool setup_refused = std::none_of(passing.begin(), passing.end(),
+                                      [&](const Point* point) { return point->net == d.pins[point->pin].net; });
     std::vector<Candidate> best;
     double best_value = kNone;
     for (Point* point : passing) {
@@ -2357,7 +2388,7 @@ struct Planner::Impl {
       double extra = 0;
       for (int round = 0; round < kChainRounds; ++round) {
         std::vector<Candidate> candidates;
-        delayCandidate(point->pin, chain, endpoint, candidates);
+        delayCandidate(point->pin, point->net, chain, endpoint, candidates);
         Candidate& c = candidates.front();
         c.extra_depends = speedups;
         if (!judge(c, blockers)) {

@@ -857,13 +857,22 @@ void Predictor::State::wireChange(EditModel& model, int scene, int net, double d
   const Net& n = current.nets[net];
   if (n.driver < 0) return;
   double res = known(n.wire_res[sc.corner]) ? n.wire_res[sc.corner] : 0.0;
-  Loss loss;
-  for (int e = 0; e < 2; ++e) {
-    loss.setup[e] = std::max(0.0, delta_hi) * res * sc.net_late;
-    loss.hold[e] = std::max(0.0, -delta_lo) * res * sc.net_early;
+  double hold_loss = std::max(0.0, -delta_lo) * res * sc.net_early;
+  for (int load : n.loads) {
+    if (skip.count(load)) continue;
+    Loss loss;
+    for (int e = 0; e < 2; ++e) loss.setup[e] = std::max(0.0, delta_hi) * res * sc.net_late;
+
+    // A wire that loses load gets faster by at most the delay it had, which the lumped bound far
+    // exceeds on a long net that keeps loads near its driver.
+    double bound = hold_loss;
+    if (bound > 0) {
+      double old_delay = oldWireDelay(n.driver, load, scene, true);
+      if (known(old_delay)) bound = std::min(bound, old_delay * sc.net_early);
+    }
+    for (int e = 0; e < 2; ++e) loss.hold[e] = bound;
+    model.scenes[scene].addArc(n.driver, load, loss);
   }
-  for (int load : n.loads)
-    if (!skip.count(load)) model.scenes[scene].addArc(n.driver, load, loss);
 }
 
 // A clock net driver that moves by [lo, hi] moves the clock of every register below it. Launch
@@ -1322,7 +1331,9 @@ void Predictor::State::modelInsertion(EditModel& model, const Edit& edit) const 
   // Share of the extracted wire that stays with the driver, by spanning tree lengths before the
   // round and after the move. Nets of many loads are left to the old estimate, for run time.
   double kept_share = 1.0, kept_length = 0;
-  const std::vector<int>& original = snapshot_loads[edit.net];
+  // a net made earlier in the round counts from its present loads
+  const std::vector<int>& original =
+      edit.net < static_cast<int>(snapshot_loads.size()) ? snapshot_loads[edit.net] : net.loads;
   if (original.size() <= kSpanningLoads && remaining.size() <= kSpanningLoads) {
     std::vector<Point> before{driver_point}, after{driver_point, first_in};
     for (int load : original) before.push_back(position(load));

@@ -47,6 +47,7 @@ unit_tests(arrival_bound.tcl unit 900 repeat_arrival_bound)
 unit_tests(cone_enabling.tcl unit 900 cone_enabling_loss)
 unit_tests(review2.tcl unit 900 electrical_cluster slow_hold_binding cone_report_rows)
 unit_tests(review3.tcl unit 900 constant_net_split port_driver_split)
+unit_tests(kept_wire.tcl unit 900 split_kept_wire)
 unit_tests(clock_moves.tcl unit 900
   clock_file clock_tap_launch clock_moves_off clock_tap_hold clock_tap_mux clock_tap_dont_touch
   clock_tap_last_load clock_delay_slew clock_resize_floor bad_clock_plans)

@@ -1,6 +1,12 @@
 # Layout of the electrical_cluster case
 
 set folder [file dirname [file normalize [info script]]]
+set design electrical_cluster
+
+# Write another case's copy when given its folder and design name
+if {$argc == 2} {
+    lassign $argv folder design
+}
 set row_height 0.270
 set site_width 0.054
 set columns 8
@@ -54,7 +60,7 @@ write_lines [file join $folder cells.tsv] $cells
 # write the netlist
 write_lines [file join $folder design.v] [list \
     "// Written by generate.tcl: one BUFx4f driving 48 register inputs over 40 x 40 um" \
-    "module electrical_cluster (clk, d_in);" \
+    "module $design (clk, d_in);" \
     "  input clk;" \
     "  input d_in;" \
     "  wire q_src, n_big;" \

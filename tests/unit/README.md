@@ -131,6 +131,7 @@ Each test then checks its own case. The table gives what each one looks for.
 | cone_report_rows | after a cone pass of at least four moves into `ff_e/D`, every setup and hold row of `report.tsv` is a violation in an OpenSTA re-time of the plan, with OpenSTA's slack at most 1 ps (hold) or 2 ps plus 10% of the row's value (setup) above the row's final value, and every endpoint that OpenSTA leaves below zero in any scene has a row. The test's own rule must find a spoiled report with a hold row of `ff_h/D` at -20 ps and no setup row of `ff_e/D` in `func.slow` |
 | constant_net_split | `sel`, an input port that `set_case_analysis 0` holds in both modes, drives the `A1` inputs of 48 AO21 gates from an `HB1xp67` driving cell and is over the 100 ps transition limit in every scene, while every register has at most 10 ps of hold above the guard (fast) or zero (slow). At least one `buffer` change moves loads off `sel`, no candidate on `sel` in the trace of `plan.log` is refused by a hold rule and no report row of its loads names one, and an OpenSTA re-time of the planned netlist (section Select port cases) keeps every fast hold endpoint at or above the guard and every slow one at or above the smaller of zero and its start slack, and lowers the worst transition on `sel` in every scene. The test's own rules must find a hold refusal added to the log and the start's transition left unchanged |
 | port_driver_split | the `constant_net_split` block without case analysis, with a 20 ps input delay on `sel` and at least 20 ps of hold above the guard or zero at every register. At least one `buffer` change moves loads off `sel`, and the transition at `sel` that the plan predicts, read from the report rows of the dont-touch loads left on it, lies within 25% of OpenSTA's in a re-time of the planned netlist in every scene. The test's own rule must find the start transition taken as the prediction |
+| split_kept_wire | `n_big`, 48 register inputs on 5.0 kohm of wire from an RVT `BUFx4f` under an SDC limit of 20 fF, with every register 30 ps of fast hold above the guard, is split at least once, an OpenSTA re-time of the planned netlist (section Electrical cluster case) gives `u_drv/Y` less load than at the start in every scene, and every load within 10 um of `u_drv/Y` that stays on `n_big` keeps its fast hold at or above the guard |
 
 The edge slack and arrival refusals must exit with code 2, name `pins.tsv` and
 write nothing but `error.txt`. The specification asks for the line only for
@@ -360,6 +361,26 @@ transition, so for the slew rule it is compared with the start slew of that
 net's driver. The engine of commit d993e99 puts the farther 24 loads behind
 one `BUFx8`, which OpenSTA then gives 39.53 fF in the slow scenes, and leaves
 `u_drv/Y` at 42.70 fF.
+
+## Kept-load wire case
+
+`split_kept_wire` is the grid of `electrical_cluster` with 5.0 kohm of
+resistance on `n_big`, the arrival columns, and the registers clocked 30.4 ps
+late at the fast corner and 90 ps late at the slow one, so that every
+register starts at 35.01 ps of fast hold and 33.74 ps of slow hold.
+`generate.tcl` in the case folder writes the layout of `electrical_cluster`
+under the case's name. The lumped resistance
+times a cluster of 20 fF is about 100 ps, far above that room, while the
+arrivals give each load a wire delay of zero, because the harness times
+lumped wires. A split is therefore accepted only where the gain of a kept
+load is bounded by its old wire delay. A RelWithDebInfo build of the current
+engine takes two splits, and OpenSTA then gives `u_drv/Y` 67.15 fF in the
+slow scenes and 71.86 fF in the fast ones (77.49 and 83.25 fF at the start)
+and the kept loads `ff_k16/D` and `ff_k24/D` 29.73 ps of fast hold. The
+driver is still over the limit, as in `electrical_cluster`, and the test
+does not ask for more. The engine of commit 0422e25 makes no split, and the
+test fails there on the split and on the load of `u_drv/Y` in every scene.
+The case does not exercise a non-zero wire delay from the arrivals.
 
 ## Slow hold binding case
 
