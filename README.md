@@ -91,8 +91,9 @@ the full-size memory controller. The best result is still that of
 runs/memctl-repeat-arrival (tool of 9844f0d): every bar is met except the
 setup TNS cut, 68.2% against 80% (known issue 1). Engines after b730bea
 judge slow hold and split nets differently and have not been run at full
-size on the memory controller. Release 1.0 has not been run from a clean
-checkout: the full-size start was being rebuilt for it (known issue 33).
+size on the memory controller. Release 1.0 has not been judged from a clean
+checkout: the full-size start has been rebuilt from one with every frozen
+figure equal, and its judge had not finished (known issue 33).
 On the ECC block the tool's first untuned run cut slow TNS by 94.5% and
 missed the slew bar (runs/ecc-untuned), and the tool of 185aafa met every
 bar there (runs/ecc-tuned).
@@ -102,11 +103,11 @@ bar there (runs/ecc-tuned).
 | tool specification, snapshot, change list, report | written (doc/specification.rst); pins.tsv also gives slack and arrival per edge, and clock.tsv every clock pin's arrivals |
 | Tcl layer: load with input checks, export, re-time, apply, held ECO route, extraction, driver with the swaps-alone rule, replay | built; 120 tool tests pass on the gcd block (run by hand on 01caca2), among them the held route's check of held wires over placed cells (known issue 39); on the reduced memory controller the export lies within 0.19 ps of the judge on every bar's endpoints (doc/export.rst) |
 | engine: Liberty, library, prediction, moves (like-pin swaps, repeaters and own clones among them), cone pass, clock taps, acceptance rules, placement, check, report | built; 77 unit tests in the CI run of 5527c7d, with a3_dependants, cone_hold_budget, two_clock_side, slower_upsize, clock_tap_launch and electrical_cluster listed misses failing on their checks (known issues 3, 5, 26, 31 and 37); electrical splits go in clusters and in steps, and the prediction stops at pins that carry no timing in a scene; `clock_delay` and `clock_resize` are not built |
-| tool tests on routed blocks | a fast hold miss in one mode whose endpoint delay would break slow setup in the other mode, on the gcd block: resolved by a side-branch buffer, checked in OpenSTA (passes); electrical moves on the reduced start under sign-off limits tighter than the flow's: slow slew violations 239 to 12 and fast ones 52 to 0 with the engine of 83f8895, still a listed miss (runs/electrical-wire-bound, known issue 32) |
+| tool tests on routed blocks | a fast hold miss in one mode whose endpoint delay would break slow setup in the other mode, on the gcd block: resolved by a side-branch buffer, checked in OpenSTA (passes); electrical moves on the reduced start under sign-off limits tighter than the flow's: slow slew violations 239 to 34, fast ones 52 to 0, load violations 30 and 34 to 3 and coremux hold 38 to 1 with the engine that extends hold chains, still a listed miss (runs/electrical-chain, known issue 32) |
 | memory controller RTL, smoke test, ordering models | built; 24 smoke runs pass, `make model` passes 12 of 12 checks |
 | reduced memory controller start | built at 650 ps and frozen; func slow WNS -43.3 ps (runs/memctl-small-start) |
 | tool on the reduced start, judged in CI | fast-corner hold violations 39 to 0, no slew or capacitance violation, slow setup TNS over both modes -3,954.5 to -2,043.1 ps (48.3% cut, bar 80%), WNS -43.3 to -34.5 ps, area +1.2%, replay equal, signoff placement, routing, frozen and equiv pass (CI runs of b8ab62d, df4b9d1, 091e197 and 1016d71) |
-| full-size memory controller start | built at 1,000 ps and frozen; func.slow WNS -64.2 ps (6.4%), TNS -9,188 ps per mode over 339 endpoints, coremux.fast hold -11.0 ps over 26 endpoints, 50,920 cells (runs/memctl-start); rebuilt from the committed sources in 11,529 s (runs/memctl-cone2) and 12,511 s (runs/memctl-cone-stall), each time with every frozen figure equal |
+| full-size memory controller start | built at 1,000 ps and frozen; func.slow WNS -64.2 ps (6.4%), TNS -9,188 ps per mode over 339 endpoints, coremux.fast hold -11.0 ps over 26 endpoints, 50,920 cells (runs/memctl-start); rebuilt from the committed sources in 11,529 s (runs/memctl-cone2) and 12,511 s (runs/memctl-cone-stall), and from a clean clone of df3de8b for release 1.0 (known issue 33), each time with every frozen figure equal |
 | full-size tool run | with clock taps (0321f77): 33 taps routed, every signoff check and the replay pass, slow TNS -18,376.0 to -10,713.0 ps (41.7%), because round 1's taps starved the cone pass (runs/memctl-clock-tap); the bound of the taps was 82.7% like for like (runs/memctl-clock-bound); best result: tool of 9844f0d, 3 rounds, round 3 routed and delivered, judged: coremux.fast hold violations 26 to 0, no slew or capacitance violation, slow setup TNS over both modes -18,376.0 to -5,849.5 ps (68.2% cut, bar 80%), WNS -64.2 to -50.6 ps, area +0.05%, signoff placement, routing, frozen, equiv and drc pass, replay equal, 3,681 s, 18.1 GB peak (runs/memctl-repeat-arrival); the engine of 53b2ad8 reached 69.6% in the tool's own view, not judged (runs/memctl-repeat); like-pin swaps on short nets 67.1% (e30338c, runs/memctl-pinswap-local), on any net 65.2% (44bb01b, runs/memctl-pinswap), the engine without them 66.0% (3423afb, runs/memctl-cone2), the engine of dacf19d 65.3% (runs/memctl-cone) and the first engine 10.2% (runs/memctl-tool); the trade exception with confirmed side offsets (49064ca) was stopped in round 1 when its plan fell to 233 changes, and both rules are now options, off by default (runs/memctl-trade-offset) |
 | full-size baselines | no-edit rerun judged equal to the start (runs/memctl-cone2, runs/memctl-repeat-arrival, runs/memctl-clock-tap); stock post-route repair on the first build of the start: hold fixed, slow TNS -35,639.4 ps, WNS -112.1 ps, frozen fails (runs/memctl-cone), which came from changed nets timed with no wire; with global-route parasitics the reduced start goes to -3,326.7 ps and the full-size rerun was stopped before routing (runs/memctl-stock-gr) |
 | planted faults | 3 of 3 caught (engine, Tcl layer, constraints), 2 further rows judged equivalent (tests/faults/faults.tsv) |
@@ -261,7 +262,19 @@ one, and the cause as far as it is known.
     memctl-rmw-start` was run twice beside the release start, and each time
     the stop ended it in the timing repair after the clock tree (the second
     time after about 5.5 hours and 1,780 repair iterations, with its own
-    WNS at -41.6 ps), so its clock-tree stage was not kept.
+    WNS at -41.6 ps), so its clock-tree stage was not kept. A third run,
+    again beside the release start at 6 of 15 cores, reached 610 repair
+    iterations in 95 minutes and was stopped, because at that rate its
+    tree stage alone would have outlasted the working time left. Its
+    synthesis, floorplan and placement stamps are kept. The repair
+    re-times the whole block after each move, and stack samples of the
+    release flow's global-route repair showed the main thread yielding in
+    OpenSTA's parallel search (`BfsIterator::visitParallel` under
+    `Resizer::journalRestore`). That repair ran at about 8 iterations a
+    minute beside the other flow and 16 in the ten minutes after it was
+    stopped, so these stages need the machine to themselves: the rebuild
+    of runs/memctl-cone2 at 12 cores took 5,157 s for the tree and 4,464 s
+    for global routing.
     Signoff's mutants check fails before drawing a mutant, because the
     phy_reset run aborts 58 reads where it asks for 64; the frozen start's
     bench fails it in the same way, and it was left so as not to change the
@@ -408,39 +421,41 @@ one, and the cause as far as it is known.
     it allows.
 32. **Electrical moves under tighter sign-off limits fail** (tool test
     electrical-test, a listed miss in tests/tool/routed_misses.tsv). With a
-    160 ps slew and 20 fF load limit on the reduced start, the engine of
-    83f8895, in one round judged by signoff and the measure (the test run
-    outside CI, on the working tree that became that commit), took slow
-    slew violations from 239 to 12 per mode, fast ones from 52 to 0,
-    data-driver load violations from 30 to 12 (slow) and from 34 to 16
-    (fast), coremux fast hold violations from 38 to 11 and slow setup
-    violators from 71 to 60, with the setup WNS bar met and signoff's
-    placement and routing checks passing. The tool reports the slew rows
-    left and most load rows as `no_room` and the rest as `no_legal_move`.
-    Before, the slow-corner hold bound of a split charged each moved load
-    with the net's lumped RC as its old wire delay (272 ps on a net of 68
-    loads whose wire delays read 4 to 32 ps by arrival at the fast corner),
-    so every split of the large nets was refused, and the tool of 32b19ee
-    left 109 slow and 52 fast slew violations and 13 and 14 load
-    violations. The 11 hold violations left are SRAM write-data inputs in
-    coremux, where the plan stops at about -3 ps. For `wd_in[3]` of
-    `g_rob_data[0]` the plan log shows one delay chain on each of the
-    path's two nets and no third candidate: the hold phase splits a net
-    once per round and does not take the new net that its own insertion
-    made (read from the plan log and the code, not tested). The load limit can only be set on the whole design, so 8 to 9
-    clock-tree drivers over it at the start are allowed to stay where
-    their load does not grow.
-33. **Release 1.0 has not been run from a clean checkout** (`make
-    memctl-start` and `make memctl` with the stock repair), so the README's
-    figures come from the runs named, not from one release run, and the bar
-    table's four results do not yet come from one start. `make memctl-start`
-    was started on a clean clone of df3de8b with an empty build folder at 8
-    cores, beside the read-modify-write start and CI runs. Its clock-tree
-    stage took 17,089 s (5,157 s in the rebuild of runs/memctl-cone2),
-    almost all in the timing repair, which ran at 5 to 8 iterations a minute
-    and slowed little when the other flow was paused for five minutes, and
-    the stop came during global routing. The stages kept in that clone's
-    build folder let the next run go on from global routing.
+    160 ps slew and 20 fF load limit on the reduced start, the engine that
+    extends hold chains and bounds a kept load's wire gain by its old delay,
+    in one round judged by signoff and the measure (the test run outside CI,
+    on the working tree that became the commit of runs/electrical-chain),
+    took slow slew violations from 239 to 34 per mode, fast ones from 52 to
+    0, data-driver load violations from 30 and 34 to 3, coremux fast hold
+    violations from 38 to 1 and slow setup violators from 71 to 62, with
+    the setup WNS bar met and signoff's placement and routing checks
+    passing. The engine of 83f8895 had left 12 slow slew, 12 and 16 load
+    and 11 hold violations (runs/electrical-wire-bound). Every slew
+    violation left is a load of the reset net `core_reset_n`, up to 172 ps,
+    where the plan made the same split as before, so the difference most
+    likely comes from that net's reroute (not traced). Its driver takes one
+    split, and the others are refused for the driver's predicted load or
+    for hold at `core_config_ack/RESETN`. Four clock-tree drivers per
+    corner end above their start load, by coupling to data nets that the
+    round rerouted beside their unchanged wires, which neither the engine
+    nor the route step sees. The hold violation left starts at +0.006 ps,
+    is reached by no change, and lost 0.15 ps to coupling, because the hold
+    phase works only endpoints below zero. The load limit can only be set
+    on the whole design, so 8 to 9 clock-tree drivers over it at the start
+    are allowed to stay where their load does not grow.
+33. **Release 1.0 has not been judged from a clean checkout.** `make
+    memctl-start` on a clean clone of df3de8b with an empty build folder
+    has finished (synthesis 314, floorplan 150, place 705, cts 17,089, grt
+    11,725, route 2,923, finish 200 and gds 13 s, over two working periods,
+    with the tree and global-route stages slowed by a second flow beside
+    them, known issue 15). Its measure (`make memctl-measure`) gives every
+    figure of runs/memctl-start/figures.tsv again, to the last digit. The
+    clone was then moved to 0422e25, whose start inputs are those of
+    df3de8b, and `make memctl` was started there at 12 cores. The stop came
+    during its stock repair and tool stages, so the bar table's four
+    results do not yet come from one start, and the README's figures come
+    from the runs named. The no-edit rerun's stamp is kept, so the judge
+    starts again at the stock repair and tool stages.
 34. **CI takes longer than the aim of about 20 minutes.** On an idle
     machine it took 1,377 s for 21bd663, before the electrical test's tool
     run grew from 13 to over 200 changes, and the CI run of the landing of
@@ -508,3 +523,13 @@ one, and the cause as far as it is known.
     so the delivered report has a row that the judge's check counts as not
     violated (runs/ecc-untuned). Which check OpenSTA infers there was not
     looked into.
+41. **The hold phase's chain on a chain has no unit case.** A pin that a
+    delay chain of the same round moved stays an insertion point on the
+    chain's net (doc/engine.rst, Hold fixes and hold-setup conflicts). It
+    took coremux fast hold in the electrical test from 11 to 1
+    (runs/electrical-chain), but cases written from the specification did
+    not reach it: on a path of two nets with wire loads of 0.3 to 6 fF and
+    40 to 84 ps of setup room the engine placed one chain every time,
+    because the retry at the first point spends, for the need plus the
+    shortfall, the room that a further chain would use. Which stop of that
+    retry leads to a chain on a chain was not worked out.
