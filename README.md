@@ -86,7 +86,7 @@ routed-block tests (the electrical test's result check a listed miss), the
 report-check test, 3 of 3 planted faults caught, all three freezes, 45 smoke
 runs and the reduced judge with its two listed misses (slow TNS -3,954.5 to
 -2,043.1 ps for elster-eco, -3,326.7 ps for the stock repair; report rows 0
-mismatches). Later commits change documents and run records. The first release's bars are judged on
+mismatches). Later commits change documents, run records, the held route (01caca2) and the engine (83f8895, e3c26f0). For e3c26f0 the unit tests (78 of 78), the engine faults, the reduced judge (slow TNS -2,043.1 ps again, both listed misses) and the electrical test (runs/electrical-chain) were run by hand on the working tree, and no CI run on a clean clone was made before landing. The first release's bars are judged on
 the full-size memory controller. The best result is still that of
 runs/memctl-repeat-arrival (tool of 9844f0d): every bar is met except the
 setup TNS cut, 68.2% against 80% (known issue 1). Engines after b730bea
