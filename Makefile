@@ -21,7 +21,7 @@ include $(sort $(wildcard mk/*.mk))
 # which need no start, run beside the flow.
 TEST_JOBS ?= 4
 # The planted faults take one job for each four cores.
-TEST_FAULTS_JOBS ?= 4
+TEST_FAULTS_JOBS ?= 8
 .PHONY: test-stages
 test:
 	$(MAKE) -k -j $(TEST_JOBS) --output-sync=line test-stages FAULTS_JOBS=$(TEST_FAULTS_JOBS)

@@ -39,10 +39,11 @@ if {![string is integer -strict $jobs] || $jobs < 1} {
     puts stderr $usage
     exit 2
 }
-# Share the cores: one job for each four cores, each with its share.
-set slots [expr {max(1, $jobs / 4)}]
-set threads [expr {max(1, $jobs / $slots)}]
 set started [clock seconds]
+
+# Run ctest and make with their own job counts. Under make's jobserver, ctest
+# takes one token and runs the suite one test at a time.
+unset -nocomplain ::env(MAKEFLAGS) ::env(MFLAGS)
 
 proc say {text} {
     puts "faults: $text"
@@ -180,6 +181,20 @@ foreach path $paths blob $hashes {
     dict set manifest $path $blob
 }
 set tree_key [hash $manifest]
+
+# Share the cores: one job for each four cores, each with its share. No more
+# jobs run at once than there are catchers, or rows of one catcher, so the
+# cores go to the jobs that can run.
+set per_catcher {}
+foreach id $live {
+    dict incr per_catcher [dict get $rows $id catcher]
+}
+set width [dict size $per_catcher]
+foreach count [dict values $per_catcher] {
+    set width [expr {max($width, $count)}]
+}
+set slots [expr {min($width, max(1, $jobs / 4))}]
+set threads [expr {max(1, $jobs / $slots)}]
 say "[llength $paths] tracked files, [llength $live] rows to judge, $jobs cores in $slots jobs of $threads"
 
 # Plant a fault: the text of the file with the row's change, or an error.
@@ -413,10 +428,10 @@ proc run_jobs {} {
 
 # Results of each catcher, as dicts from check to pass or fail
 
-proc unit_results {engine expected} {
-    set log [file join $engine Testing Temporary LastTest.log]
+proc unit_results {engine expected {log_name LastTest.log}} {
+    set log [file join $engine Testing Temporary $log_name]
     if {![file exists $log]} {
-        error "ctest wrote no LastTest.log"
+        error "ctest wrote no $log_name"
     }
     set results {}
     set current ""
@@ -479,10 +494,24 @@ proc sdc_results {folder} {
 
 # Catcher scripts
 
-proc unit_script {folder tests} {
+# Build the copy and run the given unit tests. A faulted copy runs its
+# expected check alone first and the rest only when that one still passes,
+# because one failure decides the row and the whole suite takes minutes.
+proc unit_script {folder tests {first ""}} {
     set filter ""
     if {[llength $tests]} {
         set filter "-R [quote ^([join $tests |])\$]"
+    }
+    set first_run ""
+    if {$first ne ""} {
+        set first_run "
+echo \"running $first first\"
+ctest -L unit -R [quote ^$first\$] >../ctest.first.log 2>&1
+mv Testing/Temporary/LastTest.log Testing/Temporary/LastTest.first.log
+if ! grep -q '100% tests passed' ../ctest.first.log; then
+    echo \"$first fails\"
+    exit 0
+fi"
     }
     return [list $folder "
 cd [quote $folder]
@@ -492,7 +521,8 @@ if ! { cmake -S tree -B engine -DCMAKE_BUILD_TYPE=RelWithDebInfo && cmake --buil
     exit 3
 fi
 cd engine
-rm -f Testing/Temporary/LastTest.log
+rm -f Testing/Temporary/LastTest.log Testing/Temporary/LastTest.first.log ../ctest.first.log
+$first_run
 echo \"running the unit tests\"
 ctest -L unit $filter -j $::threads >../ctest.log 2>&1
 grep 'tests passed' ../ctest.log
@@ -641,7 +671,8 @@ proc row_prepare {id} {
     sync_tree [file join $folder tree] [dict get $row file] $text
     set passing [dict keys [dict filter [dict get $base_result results] value pass]]
     if {$catcher eq "unit"} {
-        return [unit_script $folder $passing]
+        set first [expr {[dict get $row check] in $passing ? [dict get $row check] : ""}]
+        return [unit_script $folder $passing $first]
     }
     return [${catcher}_script $folder]
 }
@@ -659,7 +690,16 @@ proc row_finish {id code} {
     } elseif {[catch {
         set passing [dict keys [dict filter [dict get $::base $catcher result results] value pass]]
         switch -- $catcher {
-            unit { set results [unit_results [file join $folder engine] $passing] }
+            unit {
+                set engine [file join $folder engine]
+                set first_log [file join $engine Testing Temporary LastTest.first.log]
+                if {[file exists $first_log] && ![file exists [file join $engine Testing Temporary LastTest.log]]} {
+                    set results [unit_results $engine [dict get $row check] LastTest.first.log]
+                    set passing [list [dict get $row check]]
+                } else {
+                    set results [unit_results $engine $passing]
+                }
+            }
             tool { set results [tool_results $folder] }
             sdc { set results [sdc_results $folder] }
         }

@@ -31,7 +31,7 @@ unit_tests(limits.tcl unit 900
 unit_tests(change_list.tcl unit 900
   change_list)
 unit_tests(bad_snapshot.tcl unit 900
-  snapshot_form bad_format_line bad_missing_column bad_short_row bad_number
+  bad_format_line bad_missing_column bad_short_row bad_number
   bad_edge_worst bad_edge_one_given bad_arrival_without_slack bad_slack_without_arrival
   bad_arrival_no_edges bad_edge_scene_missing bad_arrival_scene_missing bad_edge_number)
 unit_tests(edges.tcl unit 900
@@ -51,6 +51,26 @@ unit_tests(kept_wire.tcl unit 900 split_kept_wire)
 unit_tests(clock_moves.tcl unit 900
   clock_file clock_tap_launch clock_moves_off clock_tap_hold clock_tap_mux clock_tap_dont_touch
   clock_tap_last_load clock_delay_slew clock_resize_floor bad_clock_plans)
+
+# snapshot form, one test for each case
+file(GLOB unit_cases LIST_DIRECTORIES true RELATIVE ${PROJECT_SOURCE_DIR}/tests/cases/unit
+  ${PROJECT_SOURCE_DIR}/tests/cases/unit/*)
+list(SORT unit_cases)
+foreach(case ${unit_cases})
+  if(IS_DIRECTORY ${PROJECT_SOURCE_DIR}/tests/cases/unit/${case} AND NOT case STREQUAL "common")
+    add_test(NAME snapshot_form.${case}
+      COMMAND ${TCLSH} ${CMAKE_CURRENT_SOURCE_DIR}/bad_snapshot.tcl snapshot_form ${case})
+    set_tests_properties(snapshot_form.${case} PROPERTIES
+      LABELS unit
+      ENVIRONMENT "${UNIT_ENVIRONMENT}"
+      TIMEOUT 900)
+  endif()
+endforeach()
+
+# Start the longest tests first. ctest has no timing history in a clean
+# build folder, and these take a minute or more each.
+set_tests_properties(clock_tap_mux constant_net_split port_driver_split pin_swap_unlike
+  setup_trade cone_hold_budget bad_clock_plans PROPERTIES COST 100)
 
 # Tcl layer tests on a routed block named by ECO_TEST_BLOCK
 unit_tests(block.tcl block 2400

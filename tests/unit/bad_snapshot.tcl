@@ -211,14 +211,16 @@ proc test_bad_edge_number {} {
     expect_refusal $snapshot pins.tsv $line
 }
 
-# Check every unit case builds into a snapshot of the specified form.
-proc test_snapshot_form {} {
-    foreach case [lsort [glob -tails -type d -directory $::cases_dir *]] {
-        if {$case eq "common"} {
-            continue
-        }
-        check_snapshot_form [build_snapshot $case $case]
+# Check a unit case builds into a snapshot of the specified form.
+proc test_snapshot_form {case} {
+    if {![file isdirectory [file join $::cases_dir $case]]} {
+        abort "no unit case $case"
     }
+    check_snapshot_form [build_snapshot $case $case]
 }
 
-unit_test [lindex $argv 0] test_[lindex $argv 0]
+set name [lindex $argv 0]
+if {$name eq "snapshot_form"} {
+    unit_test $name.[lindex $argv 1] [list test_snapshot_form [lindex $argv 1]]
+}
+unit_test $name test_$name

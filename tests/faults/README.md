@@ -23,7 +23,7 @@ rather than exit codes.
 
 | catcher | runs | caught when |
 |---|---|---|
-| unit | an incremental build of the copy in `build/faults/ID/engine`, then the ctest tests labelled `unit` that pass on the unfaulted copy | one of them fails |
+| unit | an incremental build of the copy in `build/faults/ID/engine`, then the row's expected check alone, and the other ctest tests labelled `unit` that pass on the unfaulted copy only when that check still passes | one of them fails |
 | tool | `tests/tool/apply_route.tcl` and `tests/tool/driver.sh` on a copy of the gcd start | a check that passes unfaulted fails, or its script ends without a result |
 | sdc | `signoff run --early` on the routed start of the reduced memory controller | an item of the `sdc`, `constrained` or `exceptions` check passes unfaulted and fails |
 

@@ -94,7 +94,7 @@ Each test then checks its own case. The table gives what each one looks for.
 | area_budget | the added area stays within 4.3% of the start and the rest is reported as `area_budget` |
 | full_adder | the fix on `n_con` never names `u_fa/SN` or `n_sn` |
 | change_list | plans with rounds 2 and 3 name their new cells and nets after the round |
-| snapshot_form | every case builds into a snapshot of the specified form |
+| snapshot_form.CASE | the case builds into a snapshot of the specified form (one test for each case folder) |
 | bad_format_line, bad_missing_column, bad_short_row, bad_number | plan exits with code 2, names the file and line, and writes nothing but `error.txt` |
 | edge_setup_swap | with the edge columns `ff_c` is swapped toward SLVT and `ff_c/D` is predicted as a gain within 0.5 ps of an OpenSTA re-time of the plan, while without them `ff_c` is not swapped and `ff_c/D` is reported |
 | arrival_side_gain | with the columns the predicted setup slack of `ff_t/D`, whose side input `g/B` lies on paths to the worse `ff_w/D` but arrives at least 20 ps early, is never above an OpenSTA re-time of the plan and at most 1 ps plus 10% of the arc delay of `g` (and 0.5 ps of rounding) below it, and `ff_w/D` is never predicted above OpenSTA |
