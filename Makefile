@@ -22,9 +22,14 @@ include $(sort $(wildcard mk/*.mk))
 TEST_JOBS ?= 4
 # The planted faults take one job for each four cores.
 TEST_FAULTS_JOBS ?= 8
+# Stages off the critical path (the reduced flow, then the reduced judge and
+# the electrical test) run at a lower priority, so that they take only the
+# cores that the critical stages leave.
+TEST_BACKGROUND ?= nice -n 10
 .PHONY: test-stages
 test:
-	$(MAKE) -k -j $(TEST_JOBS) --output-sync=line test-stages FAULTS_JOBS=$(TEST_FAULTS_JOBS)
+	$(MAKE) -k -j $(TEST_JOBS) --output-sync=line test-stages FAULTS_JOBS=$(TEST_FAULTS_JOBS) \
+	    BACKGROUND="$(TEST_BACKGROUND)"
 	@echo "make test: all stages finished"
 
 CRITICAL_TARGETS := faults-unit memctl-small-judge electrical-test faults-flow

@@ -8,7 +8,7 @@ ECC_CORES ?= $(MEMCTL_CORES)
 
 # Lint and smoke test, in CI
 ecc-smoke:
-	$(MAKE) -f $(ECC_CASE)/Makefile.smoke lint smoke bad-input OUT=$(BUILD)/ecc-rtl CORES=4
+	$(BACKGROUND) $(MAKE) -f $(ECC_CASE)/Makefile.smoke lint smoke bad-input OUT=$(BUILD)/ecc-rtl CORES=4
 
 TEST_TARGETS += ecc-smoke
 

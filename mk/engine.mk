@@ -14,10 +14,10 @@ UNIT_JOBS ?= 8
 BLOCK_JOBS ?= 4
 
 unit: engine
-	cd $(ENGINE_BUILD) && MAKEFLAGS= ctest -L unit --output-on-failure -j $(UNIT_JOBS)
+	cd $(ENGINE_BUILD) && MAKEFLAGS= $(BACKGROUND) ctest -L unit --output-on-failure -j $(UNIT_JOBS)
 
 # export and load tests on the reduced memory controller start
 unit-block: engine memctl-small-start
-	cd $(ENGINE_BUILD) && ECO_TEST_BLOCK=$(BUILD)/memctl-small/start/memctl_small.block MAKEFLAGS= ctest -L block --output-on-failure -j $(BLOCK_JOBS)
+	cd $(ENGINE_BUILD) && ECO_TEST_BLOCK=$(BUILD)/memctl-small/start/memctl_small.block MAKEFLAGS= $(BACKGROUND) ctest -L block --output-on-failure -j $(BLOCK_JOBS)
 
 TEST_TARGETS += unit unit-block

@@ -10,9 +10,9 @@ FAULTS_JOBS ?= $(NPROC)
 faults: faults-unit faults-flow
 
 faults-unit:
-	tclsh tests/faults/run.tcl --jobs $(FAULTS_JOBS) --catcher unit --out $(BUILD)/faults/unit-rows
+	$(BACKGROUND) tclsh tests/faults/run.tcl --jobs $(FAULTS_JOBS) --catcher unit --out $(BUILD)/faults/unit-rows
 
 faults-flow: tool-gcd-block memctl-small-start
-	tclsh tests/faults/run.tcl --jobs $(FAULTS_JOBS) --catcher tool --catcher sdc --out $(BUILD)/faults/flow-rows
+	$(BACKGROUND) tclsh tests/faults/run.tcl --jobs $(FAULTS_JOBS) --catcher tool --catcher sdc --out $(BUILD)/faults/flow-rows
 
 TEST_TARGETS += faults-unit faults-flow

@@ -6,7 +6,7 @@ MEMCTL_RMW_CASE := $(ROOT)/tests/cases/memctl-rmw
 
 # Lint and smoke test of the drop, in CI
 memctl-rmw-smoke:
-	$(MAKE) -f $(MEMCTL_RMW_CASE)/Makefile.smoke lint smoke-full bad-input OUT=$(BUILD)/memctl-rmw-rtl CORES=4
+	$(BACKGROUND) $(MAKE) -f $(MEMCTL_RMW_CASE)/Makefile.smoke lint smoke-full bad-input OUT=$(BUILD)/memctl-rmw-rtl CORES=4
 
 TEST_TARGETS += memctl-rmw-smoke
 

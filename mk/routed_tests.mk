@@ -21,7 +21,7 @@ electrical-test: engine memctl-small-start
 # Hold against setup across modes on the gcd start
 conflict-test: engine tool-gcd-block
 	mkdir -p $(ROUTED_TESTS)
-	ELSTER_ECO_THREADS=2 tests/tool/conflict_test.sh $(TOOL_TEST_BLOCK) $(ROUTED_TESTS)/conflict \
+	ELSTER_ECO_THREADS=2 $(BACKGROUND) tests/tool/conflict_test.sh $(TOOL_TEST_BLOCK) $(ROUTED_TESTS)/conflict \
 	    | tee $(ROUTED_TESTS)/conflict.log; \
 	tclsh tests/tool/routed_misses.tcl conflict $(ROUTED_TESTS)/conflict.log $(ROUTED_MISSES)
 

@@ -2,6 +2,6 @@
 
 .PHONY: smoke
 smoke:
-	$(MAKE) -f $(ROOT)/tests/cases/memctl/Makefile.smoke all bad-input OUT=$(BUILD)/memctl-rtl CORES=4
+	$(BACKGROUND) $(MAKE) -f $(ROOT)/tests/cases/memctl/Makefile.smoke all bad-input OUT=$(BUILD)/memctl-rtl CORES=4
 
 TEST_TARGETS += smoke

@@ -113,13 +113,15 @@ rerun() {
 }
 
 # The stock repair uses the platform's routing layers and the flow's
-# don't-use list and hold margin (HOLD_SLACK_MARGIN of the memctl flow).
+# don't-use list and hold margin (HOLD_SLACK_MARGIN of the memctl flow). It
+# runs at a lower priority than the tool beside it, because the tool's run
+# decides when the judge can go on.
 stock() {
     rm -rf "$out/stock/result"
     BASELINE_BLOCK=$block BASELINE_OUT=$out/stock/result \
         BASELINE_MIN_LAYER=M2 BASELINE_MAX_LAYER=M7 BASELINE_MIN_CLOCK_LAYER=M4 \
         BASELINE_DONT_USE='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*' BASELINE_HOLD_MARGIN=10 \
-        openroad -no_init -no_splash -threads "$half" -exit "$baseline/stock_repair.tcl"
+        nice -n 5 openroad -no_init -no_splash -threads "$half" -exit "$baseline/stock_repair.tcl"
 }
 
 # A run made elsewhere (--eco-run) is judged as it is; the record must name
