@@ -78,22 +78,23 @@ Other targets:
 ## Status
 
 Figures come from the runs named in each row. The CI figures are from a run
-of `.ci/run` with an empty HOME on a clean clone of commit d1b8604, which
-passed every stage in 3,933 s on a machine that ran two full-size stock
-flows beside it (CI at a lower priority): 77 of 77 unit tests (six listed
-misses failing on their checks), 14 block tests, 120 tool tests, both
+of `.ci/run` with an empty HOME on a clean clone of commit 912637d, which
+passed every stage in 3,565 s on a machine that was judging the full-size
+release beside it (CI at a lower priority): 133 of 133 unit tests (six
+listed misses failing on their checks), 14 block tests, 120 tool tests, both
 routed-block tests (the electrical test's result check a listed miss), the
 report-check test, 3 of 3 planted faults caught, all three freezes, 45 smoke
 runs and the reduced judge with its two listed misses (slow TNS -3,954.5 to
 -2,043.1 ps for elster-eco, -3,326.7 ps for the stock repair; report rows 0
-mismatches). Later commits change documents, run records, the held route (01caca2) and the engine (83f8895, e3c26f0). For e3c26f0 the unit tests (78 of 78), the engine faults, the reduced judge (slow TNS -2,043.1 ps again, both listed misses) and the electrical test (runs/electrical-chain) were run by hand on the working tree, and no CI run on a clean clone was made before landing. The first release's bars are judged on
-the full-size memory controller. The best result is still that of
-runs/memctl-repeat-arrival (tool of 9844f0d): every bar is met except the
-setup TNS cut, 68.2% against 80% (known issue 1). Engines after b730bea
-judge slow hold and split nets differently and have not been run at full
-size on the memory controller. Release 1.0 has not been judged from a clean
-checkout: the full-size start has been rebuilt from one with every frozen
-figure equal, and its judge had not finished (known issue 33).
+mismatches). Later commits change documents, run records and the judge's
+hold-trade script, which CI does not run.
+
+Release 1.0 is the tool of commit 0422e25, judged on the full-size memory
+controller from a clean checkout (runs/memctl-release, section Release 1.0
+below). Every bar is met there except the setup TNS cut, 68.3% against 80%
+(known issue 1), and the stock repair's column is not yet made (known issue
+33). The engine of e3c26f0, which came after, changes the electrical and
+hold moves and has not been run at full size.
 On the ECC block the tool's first untuned run cut slow TNS by 94.5% and
 missed the slew bar (runs/ecc-untuned), and the tool of 185aafa met every
 bar there (runs/ecc-tuned).
@@ -102,29 +103,52 @@ bar there (runs/ecc-tuned).
 |---|---|
 | tool specification, snapshot, change list, report | written (doc/specification.rst); pins.tsv also gives slack and arrival per edge, and clock.tsv every clock pin's arrivals |
 | Tcl layer: load with input checks, export, re-time, apply, held ECO route, extraction, driver with the swaps-alone rule, replay | built; 120 tool tests pass on the gcd block (run by hand on 01caca2), among them the held route's check of held wires over placed cells (known issue 39); on the reduced memory controller the export lies within 0.19 ps of the judge on every bar's endpoints (doc/export.rst) |
-| engine: Liberty, library, prediction, moves (like-pin swaps, repeaters and own clones among them), cone pass, clock taps, acceptance rules, placement, check, report | built; 77 unit tests in the CI run of 5527c7d, with a3_dependants, cone_hold_budget, two_clock_side, slower_upsize, clock_tap_launch and electrical_cluster listed misses failing on their checks (known issues 3, 5, 26, 31 and 37); electrical splits go in clusters and in steps, and the prediction stops at pins that carry no timing in a scene; `clock_delay` and `clock_resize` are not built |
+| engine: Liberty, library, prediction, moves (like-pin swaps, repeaters and own clones among them), cone pass, clock taps, acceptance rules, placement, check, report | built; 133 unit tests in the CI run of 912637d (77 engine and harness tests and 56 snapshot-form tests, one for each case), with a3_dependants, cone_hold_budget, two_clock_side, slower_upsize, clock_tap_launch and electrical_cluster listed misses failing on their checks (known issues 3, 5, 26, 31 and 37); electrical splits go in clusters and in steps, and the prediction stops at pins that carry no timing in a scene; `clock_delay` and `clock_resize` are not built |
 | tool tests on routed blocks | a fast hold miss in one mode whose endpoint delay would break slow setup in the other mode, on the gcd block: resolved by a side-branch buffer, checked in OpenSTA (passes); electrical moves on the reduced start under sign-off limits tighter than the flow's: slow slew violations 239 to 34, fast ones 52 to 0, load violations 30 and 34 to 3 and coremux hold 38 to 1 with the engine that extends hold chains, still a listed miss (runs/electrical-chain, known issue 32) |
 | memory controller RTL, smoke test, ordering models | built; 24 smoke runs pass, `make model` passes 12 of 12 checks |
 | reduced memory controller start | built at 650 ps and frozen; func slow WNS -43.3 ps (runs/memctl-small-start) |
 | tool on the reduced start, judged in CI | fast-corner hold violations 39 to 0, no slew or capacitance violation, slow setup TNS over both modes -3,954.5 to -2,043.1 ps (48.3% cut, bar 80%), WNS -43.3 to -34.5 ps, area +1.2%, replay equal, signoff placement, routing, frozen and equiv pass (CI runs of b8ab62d, df4b9d1, 091e197 and 1016d71) |
 | full-size memory controller start | built at 1,000 ps and frozen; func.slow WNS -64.2 ps (6.4%), TNS -9,188 ps per mode over 339 endpoints, coremux.fast hold -11.0 ps over 26 endpoints, 50,920 cells (runs/memctl-start); rebuilt from the committed sources in 11,529 s (runs/memctl-cone2) and 12,511 s (runs/memctl-cone-stall), and from a clean clone of df3de8b for release 1.0 (known issue 33), each time with every frozen figure equal |
-| full-size tool run | with clock taps (0321f77): 33 taps routed, every signoff check and the replay pass, slow TNS -18,376.0 to -10,713.0 ps (41.7%), because round 1's taps starved the cone pass (runs/memctl-clock-tap); the bound of the taps was 82.7% like for like (runs/memctl-clock-bound); best result: tool of 9844f0d, 3 rounds, round 3 routed and delivered, judged: coremux.fast hold violations 26 to 0, no slew or capacitance violation, slow setup TNS over both modes -18,376.0 to -5,849.5 ps (68.2% cut, bar 80%), WNS -64.2 to -50.6 ps, area +0.05%, signoff placement, routing, frozen, equiv and drc pass, replay equal, 3,681 s, 18.1 GB peak (runs/memctl-repeat-arrival); the engine of 53b2ad8 reached 69.6% in the tool's own view, not judged (runs/memctl-repeat); like-pin swaps on short nets 67.1% (e30338c, runs/memctl-pinswap-local), on any net 65.2% (44bb01b, runs/memctl-pinswap), the engine without them 66.0% (3423afb, runs/memctl-cone2), the engine of dacf19d 65.3% (runs/memctl-cone) and the first engine 10.2% (runs/memctl-tool); the trade exception with confirmed side offsets (49064ca) was stopped in round 1 when its plan fell to 233 changes, and both rules are now options, off by default (runs/memctl-trade-offset) |
-| full-size baselines | no-edit rerun judged equal to the start (runs/memctl-cone2, runs/memctl-repeat-arrival, runs/memctl-clock-tap); stock post-route repair on the first build of the start: hold fixed, slow TNS -35,639.4 ps, WNS -112.1 ps, frozen fails (runs/memctl-cone), which came from changed nets timed with no wire; with global-route parasitics the reduced start goes to -3,326.7 ps and the full-size rerun was stopped before routing (runs/memctl-stock-gr) |
+| full-size tool run | release 1.0 (tool of 0422e25, clean checkout, judged): coremux.fast hold violations 26 to 0, no slew or capacitance violation, slow setup TNS over both modes -18,376.0 to -5,825.1 ps (68.3% cut, bar 80%), WNS -64.2 to -44.4 ps, area +0.05%, signoff placement, routing, frozen, equiv and drc pass, replay equal, report rows 0 mismatches, 9,467 s (runs/memctl-release); with clock taps (0321f77): 33 taps routed, every signoff check and the replay pass, slow TNS -18,376.0 to -10,713.0 ps (41.7%), because round 1's taps starved the cone pass (runs/memctl-clock-tap); the bound of the taps was 82.7% like for like (runs/memctl-clock-bound); best result: tool of 9844f0d, 3 rounds, round 3 routed and delivered, judged: coremux.fast hold violations 26 to 0, no slew or capacitance violation, slow setup TNS over both modes -18,376.0 to -5,849.5 ps (68.2% cut, bar 80%), WNS -64.2 to -50.6 ps, area +0.05%, signoff placement, routing, frozen, equiv and drc pass, replay equal, 3,681 s, 18.1 GB peak (runs/memctl-repeat-arrival); the engine of 53b2ad8 reached 69.6% in the tool's own view, not judged (runs/memctl-repeat); like-pin swaps on short nets 67.1% (e30338c, runs/memctl-pinswap-local), on any net 65.2% (44bb01b, runs/memctl-pinswap), the engine without them 66.0% (3423afb, runs/memctl-cone2), the engine of dacf19d 65.3% (runs/memctl-cone) and the first engine 10.2% (runs/memctl-tool); the trade exception with confirmed side offsets (49064ca) was stopped in round 1 when its plan fell to 233 changes, and both rules are now options, off by default (runs/memctl-trade-offset) |
+| full-size baselines | no-edit rerun judged equal to the start (runs/memctl-release, runs/memctl-cone2, runs/memctl-repeat-arrival, runs/memctl-clock-tap); stock post-route repair on the first build of the start: hold fixed, slow TNS -35,639.4 ps, WNS -112.1 ps, frozen fails (runs/memctl-cone), which came from changed nets timed with no wire; with global-route parasitics the reduced start goes to -3,326.7 ps and the full-size rerun was stopped before routing (runs/memctl-stock-gr); the stock repair of the release judge was stopped in its setup repair after 11,080 s, so it has no result (runs/memctl-release, known issue 33) |
 | planted faults | 3 of 3 caught (engine, Tcl layer, constraints), 2 further rows judged equivalent (tests/faults/faults.tsv) |
-| CI | passes on a clean clone with an empty HOME: 3,933 s for d1b8604 and 4,421 s for f237e01 on a machine busy with full-size flows; 1,377 s for 21bd663 on an idle machine (known issue 34) |
+| CI | passes on a clean clone with an empty HOME: 3,565 s for 912637d on a machine busy with the full-size release judge, where the reduced flow (33.5 min) and then the reduced judge (1,644 s) made the critical path; 3,933 s for d1b8604 on a machine busy with full-size flows; 1,377 s for 21bd663 on an idle machine (known issue 34) |
 | ECC test block | specification, RTL, smoke test (9 runs), SDCs, flow and judge targets built; start built by `make ecc-start` at 550 ps and frozen: func.slow WNS -45.2 ps (8.2%), slow TNS -766.1 and -532.0 ps, 172 slow and 164 fast slew violations on three nets, 35,450 cells (runs/ecc-start); first untuned tool run (84c705e) judged: slow TNS cut 94.5%, hold and area met, slew missed, one routing short (runs/ecc-untuned, known issue 16); the tool of 185aafa then met every bar: slow TNS -1,298.1 to -90.2 ps (93.1%), WNS -35.6 ps, hold, slew and capacitance clean, area +0.02%, routing, DRC, frozen, equiv and replay passing (runs/ecc-tuned, judged by a script that runs the judge's commands, not by `make ecc`) |
 | read-modify-write drop | Murphi model (`make model` 20 of 20), specification, RTL and 24 smoke runs built; its start is not built (known issue 15) |
 | ECC block, current tool | the tool of a5ee094 met every bar, with the figures of the tool of 185aafa (runs/ecc-head, baselines kept from runs/ecc-untuned) |
+
+## Release 1.0
+
+Release 1.0 is the tool of commit 0422e25 on the full-size memory
+controller. A clean clone with an empty build folder ran `make
+memctl-start` (runs/memctl-release-start, every frozen figure equal) and
+then `make memctl` with the stock repair on (runs/memctl-release).
+
+| bar | start | elster-eco | limit | met |
+|---|---|---|---|---|
+| fast-corner hold violators, both modes | 26 | 0 | 0 | yes |
+| slew and capacitance violators, every scene | 0 | 0 | 0 | yes |
+| slow setup TNS, both modes (ps) | -18,376.0 | -5,825.1 (68.3% cut) | -3,675.2 (80% cut) | no |
+| slow setup WNS, both modes (ps) | -64.2 | -44.4 | -64.2 | yes |
+| other violations, against the no-edit rerun | 0 | 0 | 0 | yes |
+| cell area (um2) | 7,133.66 | 7,136.90 (+0.05%) | 7,347.67 | yes |
+| placement, routing, frozen, equiv and DRC checks | pass | pass | pass | yes |
+| change-list replay | | equal | equal | yes |
+
+The setup bar is missed (known issue 1). The stock repair's result, the
+fourth column of the judge's table, was not finished (known issue 33), and
+the tool took 9,467 s against the two-hour aim (known issue 42).
 
 ## Known issues
 
 Each entry gives what is missed or open, its best figure where there is
 one, and the cause as far as it is known.
 
-1. **Setup TNS cut on the full-size start is 68.2%, against the 80% bar**
-   (runs/memctl-repeat-arrival: slow TNS over both modes -18,376.0 ps at
-   the start and -5,849.5 ps delivered; every other bar is met). Eight
-   attempts: the moves and acceptance rules as planned (10.2%,
+1. **Setup TNS cut on the full-size start is 68.3%, against the 80% bar**
+   (release 1.0, runs/memctl-release: slow TNS over both modes -18,376.0 ps
+   at the start and -5,825.1 ps delivered, with every other bar met; 68.2%
+   for the tool of 9844f0d, runs/memctl-repeat-arrival). The worst path
+   still starts at `u_sched.bank[0][13]`. Earlier attempts: the moves and acceptance rules as planned (10.2%,
    runs/memctl-tool), the same with slack per edge and prediction by
    arrival (19.8% on the 1,040 ps trial, runs/memctl-p1040-tool), the cone
    pass (65.3%, runs/memctl-cone), round 3 kept as its Vt swaps alone where
@@ -443,34 +467,39 @@ one, and the cause as far as it is known.
     phase works only endpoints below zero. The load limit can only be set
     on the whole design, so 8 to 9 clock-tree drivers over it at the start
     are allowed to stay where their load does not grow.
-33. **Release 1.0 has not been judged from a clean checkout.** `make
-    memctl-start` on a clean clone of df3de8b with an empty build folder
-    has finished (synthesis 314, floorplan 150, place 705, cts 17,089, grt
-    11,725, route 2,923, finish 200 and gds 13 s, over two working periods,
-    with the tree and global-route stages slowed by a second flow beside
-    them, known issue 15). Its measure (`make memctl-measure`) gives every
-    figure of runs/memctl-start/figures.tsv again, to the last digit. The
-    clone was then moved to 0422e25, whose start inputs are those of
-    df3de8b, and `make memctl` was started there at 12 cores. The stop came
-    during its stock repair and tool stages, so the bar table's four
-    results do not yet come from one start, and the README's figures come
-    from the runs named. The no-edit rerun's stamp is kept, so the judge
-    starts again at the stock repair and tool stages.
-34. **CI takes longer than the aim of about 20 minutes.** On an idle
-    machine it took 1,377 s for 21bd663, before the electrical test's tool
-    run grew from 13 to over 200 changes, and the CI run of the landing of
-    df3de8b took 3,354 s. `.ci/run` now stamps every line with the time of
-    day. On a machine busy with two full-size flows, the run of f237e01
-    (4,421 s) shows the planted faults as the longest stage after the
-    reduced flow (2,729 s, run one job after another), so they were split:
-    the engine faults now run beside the reduced flow, which they do not
-    need, and the reduced judge, the electrical test (now at 8 threads) and
-    the other faults take the first job slots when the flow ends. The run of
-    d1b8604 on the same busy machine took 3,933 s: the reduced flow 25
-    minutes, then the reduced judge 2,269 s (its tool run of three rounds
-    about 1,800 s), which is now the critical path, with the electrical
-    test (1,467 s) and the engine faults ending within minutes of it. The
-    idle-machine time after these changes was not measured.
+33. **The release judge has no stock-repair result.** `make memctl` on
+    the clean clone at 0422e25 judged the start, the no-edit rerun and the
+    tool's result (runs/memctl-release), but its stock post-route repair,
+    run beside the tool, was still in setup repair after 11,080 s (977
+    iterations, its own WNS -46.7 ps) with its hold repair and the detailed
+    route of about 2,000 nets to come, and was stopped by hand so that the
+    record could land within the working period. So the bar table's four
+    results do not yet come from one start. Every other stage of that judge
+    is stamped, so `make memctl` in the clone makes only the stock repair and
+    its checks, which need about five hours with the machine to itself
+    (known issue 15 gives why the repair slows beside other work). The
+    earlier stock result on this start's first build doubled slow TNS
+    because the baseline script timed changed nets with no wire, which the
+    script no longer does (runs/memctl-stock-gr).
+34. **CI takes longer than the aim of about 20 minutes.** The CI runs of
+    the last three landings took 3,354, 2,857 and 3,021 s. One cause was
+    found in the time-stamped log of a CI run on a clean clone: ctest,
+    started by make, joined make's jobserver, took one token and ran each
+    unit suite one test at a time (1,798 s for 77 tests whose times add up
+    to 1,905 s, and twice more in the engine faults). ctest now runs
+    outside the jobserver with its own job count, the snapshot form check
+    is one test per case, and a faulted engine copy runs its expected check
+    first, so the engine faults took 372 s on a busy machine against 3,853 s
+    before. The stages off the critical path run at nice 10 and the judge's
+    stock repair at nice 5. The run of 912637d on a machine busy with the
+    full-size release judge took 3,565 s: the reduced flow 33.5 minutes,
+    then the reduced judge 1,644 s (its tool run of three rounds 1,196 s,
+    each round's held route sweeping the whole die in the router's first two
+    iterations whatever the number of nets), with the electrical test (18
+    minutes) ending before it. The reduced flow and the tool's routed rounds
+    in series are now the floor of CI, so the next step is a smaller
+    reduced configuration for CI, with its own frozen start. The time on an
+    idle machine after these changes was not measured.
 35. **A judge stage's stamp hashes the tool when the stage starts.** The
     `eco` stage runs a copy of the engine taken as it starts, so a rebuild
     in the same checkout no longer reaches its later rounds, but the Tcl
@@ -533,3 +562,15 @@ one, and the cause as far as it is known.
     because the retry at the first point spends, for the need plus the
     shortfall, the room that a further chain would use. Which stop of that
     retry leads to a chain on a chain was not worked out.
+42. **The tool's full-size run takes longer than the two-hour aim.** The
+    release run took 9,467 s (runs/memctl-release), against 3,681 s for the
+    tool of 9844f0d on the same start (runs/memctl-repeat-arrival). Each
+    round's export took 689 to 745 s, of which writing `pins.tsv` took
+    578 to 585 s, since the slack and arrival of every pin are read per edge
+    and per path tag through the timer's Tcl interface. Each load read the
+    SDCs for 243 to 339 s, most likely because signoff's port-budget helper,
+    which the SDCs source, times the whole block to find the mean clock
+    arrival. Round 1's plan took 1,107 s and
+    round 2's held route 1,256 s. How much of the export's growth the edge
+    columns explain was not measured, and none of these steps has been made
+    faster yet.
