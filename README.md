@@ -322,9 +322,13 @@ one, and the cause as far as it is known.
     made, and bad_trade_override failed once in a run of the suite at six
     jobs beside a full-size tool run. Both passed alone and in every other
     run; the cause was not found.
-18. **The full-size judge takes 2.3 hours** (8,231 s at 12 cores), most of
-    it the stock repair (6,372 s, whose `repair_timing` repairs every
-    violating endpoint) and four signoff runs of about 1,200 s each. A
+18. **The full-size judge takes hours.** It took 8,231 s at 12 cores on
+    the first build of the start, most of it the stock repair (6,372 s,
+    whose `repair_timing` repairs every violating endpoint) and four signoff
+    runs of about 1,200 s each. The release judge (runs/memctl-release, 14
+    cores) took 13,972 s without a stock result: 9,469 s for the tool beside
+    the stock repair, then three signoff runs of 2,189 to 2,456 s beside a
+    CI run. A
     change of the Tcl layer rebuilds the rerun and the stock repair, so a
     new tool build is judged with `JUDGE_ARGS=--keep-baselines`, which keeps
     the ones already made for the start and says so, or with
