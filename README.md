@@ -49,7 +49,10 @@ blocks (electrical moves under tighter sign-off limits, and a hold miss
 whose fix conflicts with setup in the other mode), the ECC block's and the
 read-modify-write drop's lint and smoke tests, and the planted faults.
 Every stage reruns only when the content of its inputs changes. Put `build/`
-on a disk with room: a full-size start takes several GB.
+on a disk with room: a full-size start takes several GB. Stages run four at
+a time (`TEST_JOBS`), and those off the critical path run at a lower
+priority (`TEST_BACKGROUND`, `nice -n 10` by default). The unit tests run
+eight at a time (`UNIT_JOBS`) outside make's jobserver.
 
 Other targets:
 
