@@ -81,16 +81,14 @@ Other targets:
 ## Status
 
 Figures come from the runs named in each row. The CI figures are from a run
-of `.ci/run` with an empty HOME on a clean clone of commit 912637d, which
-passed every stage in 3,565 s on a machine that was judging the full-size
-release beside it (CI at a lower priority): 133 of 133 unit tests (six
+of `.ci/run` with an empty HOME on a clean clone of commit ab7da91, which
+passed every stage in 3,017 s on an otherwise idle machine: 133 of 133 unit tests (six
 listed misses failing on their checks), 14 block tests, 120 tool tests, both
 routed-block tests (the electrical test's result check a listed miss), the
 report-check test, 3 of 3 planted faults caught, all three freezes, 45 smoke
 runs and the reduced judge with its two listed misses (slow TNS -3,954.5 to
 -2,043.1 ps for elster-eco, -3,326.7 ps for the stock repair; report rows 0
-mismatches). Later commits change documents, run records and the judge's
-hold-trade script, which CI does not run.
+mismatches). Later commits change only documents.
 
 Release 1.0 is the tool of commit 0422e25, judged on the full-size memory
 controller from a clean checkout (runs/memctl-release, section Release 1.0
@@ -115,7 +113,7 @@ bar there (runs/ecc-tuned).
 | full-size tool run | release 1.0 (tool of 0422e25, clean checkout, judged): coremux.fast hold violations 26 to 0, no slew or capacitance violation, slow setup TNS over both modes -18,376.0 to -5,825.1 ps (68.3% cut, bar 80%), WNS -64.2 to -44.4 ps, area +0.05%, signoff placement, routing, frozen, equiv and drc pass, replay equal, report rows 0 mismatches, 9,467 s (runs/memctl-release); with clock taps (0321f77): 33 taps routed, every signoff check and the replay pass, slow TNS -18,376.0 to -10,713.0 ps (41.7%), because round 1's taps starved the cone pass (runs/memctl-clock-tap); the bound of the taps was 82.7% like for like (runs/memctl-clock-bound); best result: tool of 9844f0d, 3 rounds, round 3 routed and delivered, judged: coremux.fast hold violations 26 to 0, no slew or capacitance violation, slow setup TNS over both modes -18,376.0 to -5,849.5 ps (68.2% cut, bar 80%), WNS -64.2 to -50.6 ps, area +0.05%, signoff placement, routing, frozen, equiv and drc pass, replay equal, 3,681 s, 18.1 GB peak (runs/memctl-repeat-arrival); the engine of 53b2ad8 reached 69.6% in the tool's own view, not judged (runs/memctl-repeat); like-pin swaps on short nets 67.1% (e30338c, runs/memctl-pinswap-local), on any net 65.2% (44bb01b, runs/memctl-pinswap), the engine without them 66.0% (3423afb, runs/memctl-cone2), the engine of dacf19d 65.3% (runs/memctl-cone) and the first engine 10.2% (runs/memctl-tool); the trade exception with confirmed side offsets (49064ca) was stopped in round 1 when its plan fell to 233 changes, and both rules are now options, off by default (runs/memctl-trade-offset) |
 | full-size baselines | no-edit rerun judged equal to the start (runs/memctl-release, runs/memctl-cone2, runs/memctl-repeat-arrival, runs/memctl-clock-tap); stock post-route repair on the first build of the start: hold fixed, slow TNS -35,639.4 ps, WNS -112.1 ps, frozen fails (runs/memctl-cone), which came from changed nets timed with no wire; with global-route parasitics the reduced start goes to -3,326.7 ps and the full-size rerun was stopped before routing (runs/memctl-stock-gr); the stock repair of the release judge was stopped in its setup repair after 11,080 s, so it has no result (runs/memctl-release, known issue 33) |
 | planted faults | 3 of 3 caught (engine, Tcl layer, constraints), 2 further rows judged equivalent (tests/faults/faults.tsv) |
-| CI | passes on a clean clone with an empty HOME: 3,565 s for 912637d on a machine busy with the full-size release judge, where the reduced flow (33.5 min) and then the reduced judge (1,644 s) made the critical path; 3,933 s for d1b8604 on a machine busy with full-size flows; 1,377 s for 21bd663 on an idle machine (known issue 34) |
+| CI | passes on a clean clone with an empty HOME: 3,017 s for ab7da91 on an idle machine, where the reduced flow (22 min) and then the reduced judge (1,682 s) made the critical path; 3,565 s for 912637d on a machine busy with the full-size release judge; 3,933 s for d1b8604 on a machine busy with full-size flows; 1,377 s for 21bd663 on an idle machine (known issue 34) |
 | ECC test block | specification, RTL, smoke test (9 runs), SDCs, flow and judge targets built; start built by `make ecc-start` at 550 ps and frozen: func.slow WNS -45.2 ps (8.2%), slow TNS -766.1 and -532.0 ps, 172 slow and 164 fast slew violations on three nets, 35,450 cells (runs/ecc-start); first untuned tool run (84c705e) judged: slow TNS cut 94.5%, hold and area met, slew missed, one routing short (runs/ecc-untuned, known issue 16); the tool of 185aafa then met every bar: slow TNS -1,298.1 to -90.2 ps (93.1%), WNS -35.6 ps, hold, slew and capacitance clean, area +0.02%, routing, DRC, frozen, equiv and replay passing (runs/ecc-tuned, judged by a script that runs the judge's commands, not by `make ecc`) |
 | read-modify-write drop | Murphi model (`make model` 20 of 20), specification, RTL and 24 smoke runs built; its start is not built (known issue 15) |
 | ECC block, current tool | the tool of a5ee094 met every bar, with the figures of the tool of 185aafa (runs/ecc-head, baselines kept from runs/ecc-untuned) |
@@ -302,6 +300,12 @@ one, and the cause as far as it is known.
     stopped, so these stages need the machine to themselves: the rebuild
     of runs/memctl-cone2 at 12 cores took 5,157 s for the tree and 4,464 s
     for global routing.
+    A fourth run, alone at 14 cores after the release judge, started the
+    tree's setup repair at -233.5 ps WNS over 2,768 violating endpoints
+    (the first start had -265.7 ps over 3,453) and made 270 iterations in
+    25 minutes. The first start's tree stage needed about 2,000 setup and
+    1,950 hold iterations, so at that rate the stage alone needs four to six
+    hours, and it was stopped to measure CI on the idle machine instead.
     Signoff's mutants check fails before drawing a mutant, because the
     phy_reset run aborts 58 reads where it asks for 64; the frozen start's
     bench fails it in the same way, and it was left so as not to change the
@@ -503,10 +507,14 @@ one, and the cause as far as it is known.
     then the reduced judge 1,644 s (its tool run of three rounds 1,196 s,
     each round's held route sweeping the whole die in the router's first two
     iterations whatever the number of nets), with the electrical test (18
-    minutes) ending before it. The reduced flow and the tool's routed rounds
-    in series are now the floor of CI, so the next step is a smaller
-    reduced configuration for CI, with its own frozen start. The time on an
-    idle machine after these changes was not measured.
+    minutes) ending before it. On an idle machine the run of ab7da91 took
+    3,017 s, about what the landings took before: the unit tests 250 s and
+    the engine faults 354 s, but the reduced flow 22 minutes (its detailed
+    route 554 s) and then the reduced judge 1,682 s (the rerun 88 s, the
+    tool 1,181 s beside the stock repair, then the signoff runs). The
+    reduced flow and the tool's routed rounds in series are now the floor of
+    CI, so the next step is a smaller reduced configuration for CI, with its
+    own frozen start.
 35. **A judge stage's stamp hashes the tool when the stage starts.** The
     `eco` stage runs a copy of the engine taken as it starts, so a rebuild
     in the same checkout no longer reaches its later rounds, but the Tcl
