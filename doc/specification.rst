@@ -734,3 +734,57 @@ and capacitance in every scene must have a row. Names are compared with every
 backslash removed, and a row whose object is no pin or port of signoff's
 netlist stops the check. The judge's table lists the mismatches as ``report
 rows against the judge``, which is met at zero.
+
+Hold fixes against setup room
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``tcl/judge/hold_trades.tcl`` shows what each hold fix cost at the slow
+corner. You run it with tclsh after the judge:
+
+.. code-block:: text
+
+   hold_trades.tcl START_MEASURE RESULT_MEASURE START_CELLS CHANGES REPORT OUT
+
+``START_MEASURE`` and ``RESULT_MEASURE`` are the measure folders of the
+start and the result. Each holds one folder per scene, named ``MODE.fast``
+or ``MODE.slow``, with ``hold.tsv`` (columns ``endpoint`` and ``slack_ps``
+among others) in each fast scene, and ``setup_slack.tsv`` at the top, which
+has an ``endpoint`` column and one slack column per slow scene.
+``START_CELLS`` is the ``cells.tsv`` of the round-one snapshot,
+``CHANGES`` the delivered change list and ``REPORT`` the delivered
+``report.tsv``.
+
+An endpoint enters the table when its hold slack is below zero in some fast
+scene of the start. Its scene is the one where that slack is lowest. For
+every slow scene the table gives the endpoint's setup slack at the start and
+in the result, and the endpoint has spent room in that scene's mode when its
+slack fell by more than 0.5 ps. The count of broken slacks adds one for
+each slow scene where the slack was at or above zero at the start, is below
+zero in the result and fell by more than 0.5 ps.
+
+The change list's hold changes are taken by their target. A ``delay``
+change counts as a delay chain. A ``vt_swap`` or ``resize`` to a master of
+slower threshold voltage (RVT slower than LVT, LVT slower than SLVT) than
+the cell had at the start counts as a slower cell on the hold path, and any
+other as a setup speed-up. An endpoint is resolved, in this order of
+precedence, as ``reported REASON`` when the report has a hold row on it,
+``left below zero without a row`` when its result slack in its scene is
+still below zero, by the kinds of hold change made for it (``delay chain``,
+``slower Vt on the hold path`` and ``setup speed-up``, in that order,
+joined with ``and``), or by ``other changes``.
+
+The script writes ``OUT`` as a table with one row per endpoint, sorted by
+name, with the columns ``endpoint``, ``scene``, ``hold_start``,
+``hold_result``, ``setup_room_SCENES`` (``before>after`` per slow scene),
+``room_spent_in`` (modes joined with commas, or ``-``), ``delays``,
+``slower``, ``speedups`` and ``resolved``, with every slack as the measure
+wrote it, and prints the counts. It stops with exit code 2 and a message
+naming the file when an input is missing, when a table lacks a column it
+needs or a row has more or fewer fields than its header, when a slack is
+not a number, when the report does not begin with the columns ``scene``,
+``check``, ``object``, ``start``, ``final`` and ``reason`` or a report row
+has fewer than six fields, when an endpoint of the table has no row in
+the start's or the result's ``setup_slack.tsv``, when a hold change names a cell that
+``START_CELLS`` does not list, and when a master has no Vt suffix. A
+measure folder without a fast or a slow scene, and two measure folders with
+different scenes, stop it the same way.

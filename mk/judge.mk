@@ -6,7 +6,7 @@ JUDGE_CORES ?= 8
 # stock repair already made for this start
 JUDGE_ARGS ?=
 
-.PHONY: memctl memctl-small-judge replay-compare-test report-check-test
+.PHONY: memctl memctl-small-judge replay-compare-test report-check-test hold-trades-test
 
 # Full-size judge, outside CI
 memctl: engine memctl-start
@@ -31,4 +31,8 @@ replay-compare-test: tool-gcd-block
 report-check-test:
 	tests/tool/report_check_test.sh $(BUILD)/report-check-test
 
-TEST_TARGETS += replay-compare-test memctl-small-judge report-check-test
+# The hold trades table on hand-made measures and their broken copies
+hold-trades-test:
+	tests/tool/hold_trades_test.sh $(BUILD)/hold-trades-test
+
+TEST_TARGETS += replay-compare-test memctl-small-judge report-check-test hold-trades-test

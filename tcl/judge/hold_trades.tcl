@@ -26,13 +26,15 @@ proc read_text {path} {
 }
 
 # Read a table with a header into {key {column value ...}}.
-proc read_table {path key_column} {
+proc read_table {path key_column {needed {}}} {
     set lines [split [string trimright [read_text $path] "\n"] "\n"]
     set header [split [lindex $lines 0] "\t"]
-    set key_index [lsearch -exact $header $key_column]
-    if {$key_index < 0} {
-        fail "$path has no column $key_column"
+    foreach column [concat [list $key_column] $needed] {
+        if {$column ni $header} {
+            fail "$path has no column $column"
+        }
     }
+    set key_index [lsearch -exact $header $key_column]
     set table {}
     set number 1
     foreach line [lrange $lines 1 end] {
@@ -57,36 +59,37 @@ proc number {value path} {
     return $value
 }
 
-# Fast and slow scenes from the measure folder
-set fast_scenes {}
-set slow_scenes {}
-foreach folder [lsort [glob -nocomplain -type d -directory $start_measure *.*]] {
-    set scene [file tail $folder]
-    switch -glob -- $scene {
-        *.fast { lappend fast_scenes $scene }
-        *.slow { lappend slow_scenes $scene }
+# Fast and slow scenes, the same in both measure folders
+foreach folder [list $start_measure $result_measure] {
+    set fast_scenes {}
+    set slow_scenes {}
+    foreach scene_folder [lsort [glob -nocomplain -type d -directory $folder *.*]] {
+        set scene [file tail $scene_folder]
+        switch -glob -- $scene {
+            *.fast { lappend fast_scenes $scene }
+            *.slow { lappend slow_scenes $scene }
+        }
     }
+    if {[llength $fast_scenes] == 0 || [llength $slow_scenes] == 0} {
+        fail "$folder has no fast or no slow scene folder"
+    }
+    lappend scene_sets [list $fast_scenes $slow_scenes]
 }
-if {[llength $fast_scenes] == 0 || [llength $slow_scenes] == 0} {
-    fail "$start_measure has no fast or no slow scene folder"
+if {[lindex $scene_sets 0] ne [lindex $scene_sets 1]} {
+    fail "$start_measure and $result_measure hold different scenes"
 }
 
 # Hold slack of every endpoint, per fast scene
 foreach side {start result} folder [list $start_measure $result_measure] {
     foreach scene $fast_scenes {
         set path [file join $folder $scene hold.tsv]
-        dict for {endpoint row} [read_table $path endpoint] {
+        dict for {endpoint row} [read_table $path endpoint slack_ps] {
             dict set hold($side) $endpoint $scene [number [dict get $row slack_ps] $path]
         }
     }
     set path [file join $folder setup_slack.tsv]
-    set setup($side) [read_table $path endpoint]
-    foreach scene $slow_scenes {
-        if {[llength [dict keys $setup($side)]] > 0
-                && ![dict exists [lindex [dict values $setup($side)] 0] $scene]} {
-            fail "$path has no column $scene"
-        }
-    }
+    set setup($side) [read_table $path endpoint $slow_scenes]
+    set setup_file($side) $path
 }
 
 # Start masters, from the snapshot's cells.tsv
@@ -102,13 +105,13 @@ if {![dict exists $start_master instance]} {
 }
 
 # Rank of a master's threshold voltage, slowest first
-proc vt_rank {master} {
+proc vt_rank {master path} {
     foreach {suffix rank} {_SL 2 _L 1 _R 0} {
         if {[string match *$suffix $master]} {
             return $rank
         }
     }
-    fail "master $master has no Vt suffix"
+    fail "$path: master $master has no Vt suffix"
 }
 
 # Hold changes of the list by target. A Vt swap or resize to a slower
@@ -127,7 +130,7 @@ foreach line [split [read_text $changes_file] "\n"] {
         if {![dict exists $start_master $cell]} {
             fail "$cell of a hold change is not in $cells_file"
         }
-        set slower [expr {[vt_rank $master] < [vt_rank [dict get $start_master $cell]]}]
+        set slower [expr {[vt_rank $master $changes_file] < [vt_rank [dict get $start_master $cell] $cells_file]}]
         dict lappend changes $target [expr {$slower ? "slower" : "speedup"}]
     }
 }
@@ -135,8 +138,17 @@ foreach line [split [read_text $changes_file] "\n"] {
 # Report rows on hold
 set reported {}
 set lines [split [string trimright [read_text $report_file] "\n"] "\n"]
+if {[lrange [split [lindex $lines 0] "\t"] 0 5] ne {scene check object start final reason}} {
+    fail "$report_file does not begin with the report's columns scene, check, object, start, final and reason"
+}
+set number 1
 foreach line [lrange $lines 1 end] {
-    lassign [split $line "\t"] scene check object start final reason
+    incr number
+    set fields [split $line "\t"]
+    if {[llength $fields] < 6} {
+        fail "$report_file:$number has [llength $fields] fields, a report row at least 6"
+    }
+    lassign $fields scene check object start final reason
     if {$check eq "hold"} {
         dict set reported [string map {\\ {}} $object] $reason
     }
@@ -164,9 +176,14 @@ dict for {endpoint scenes} $hold(start) {
     # room spent in each slow scene
     set spent {}
     set room {}
+    foreach side {start result} {
+        if {![dict exists $setup($side) $endpoint]} {
+            fail "$setup_file($side) has no row for $endpoint"
+        }
+    }
     foreach scene $slow_scenes {
-        set before [expr {[dict exists $setup(start) $endpoint] ? [dict get $setup(start) $endpoint $scene] : "-"}]
-        set after [expr {[dict exists $setup(result) $endpoint] ? [dict get $setup(result) $endpoint $scene] : "-"}]
+        set before [dict get $setup(start) $endpoint $scene]
+        set after [dict get $setup(result) $endpoint $scene]
         lappend room "$before>$after"
         if {$before ne "-" && $after ne "-" && $after < $before - 0.5} {
             lappend spent [lindex [split $scene .] 0]
