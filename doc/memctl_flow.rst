@@ -471,6 +471,18 @@ tool's result with ``tcl/judge/eco_png.tcl`` into ``eco/placement.png``:
 the block pale, the cells that the change list adds in magenta and the cells
 that it swaps or resizes in orange.
 
+The judge runs each result as a stage that it stamps with the hash of its
+inputs, so a judge that is stopped goes on from the last finished stage
+when you run it again. The stock repair is two stages. ``stock-setup``
+runs the setup repair and writes a checkpoint to ``stock/checkpoint``: the
+repaired database and netlist, the start's SPEF without the nets that the
+repair changed, and what the second stage needs (the start's cells and
+nets, the fill and the nets held for the repair). ``stock`` loads the
+checkpoint, times the changed nets on their global routes again, and runs
+the hold repair, the legalization and the ECO route. On the full-size start
+the setup repair alone runs for about five hours (runs/memctl-release), so
+the two stages can run at different times.
+
 Freeze
 ------
 

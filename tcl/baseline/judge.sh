@@ -115,13 +115,22 @@ rerun() {
 # The stock repair uses the platform's routing layers and the flow's
 # don't-use list and hold margin (HOLD_SLACK_MARGIN of the memctl flow). It
 # runs at a lower priority than the tool beside it, because the tool's run
-# decides when the judge can go on.
-stock() {
-    rm -rf "$out/stock/result"
-    BASELINE_BLOCK=$block BASELINE_OUT=$out/stock/result \
+# decides when the judge can go on. It runs as two stages with a checkpoint
+# after the setup repair, which alone runs for hours at full size.
+stock_repair() {
+    BASELINE_PHASE=$1 BASELINE_CHECKPOINT=$out/stock/checkpoint \
+        BASELINE_BLOCK=$block BASELINE_OUT=$out/stock/$2 \
         BASELINE_MIN_LAYER=M2 BASELINE_MAX_LAYER=M7 BASELINE_MIN_CLOCK_LAYER=M4 \
         BASELINE_DONT_USE='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*' BASELINE_HOLD_MARGIN=10 \
         nice -n 5 openroad -no_init -no_splash -threads "$half" -exit "$baseline/stock_repair.tcl"
+}
+stock_setup() {
+    rm -rf "$out/stock/checkpoint" "$out/stock/setup"
+    stock_repair setup setup
+}
+stock() {
+    rm -rf "$out/stock/result"
+    stock_repair finish result
 }
 
 # A run made elsewhere (--eco-run) is judged as it is; the record must name
@@ -223,12 +232,16 @@ else
     stock_job=
     if [ $stock = 1 ]; then
         stage rerun "$start" "${layer[@]}" "$baseline/noedit.tcl" -- rerun
-        stage stock "$start" "${layer[@]}" "$baseline/stock_repair.tcl" "$half" -- stock &
+        (
+            stage stock-setup "$start" "${layer[@]}" "$baseline/stock_repair.tcl" "$half" "$(declare -f stock_repair)" \
+                -- stock_setup &&
+            stage stock "$stamps/stock-setup.hash" "$(declare -f stock_repair)" -- stock
+        ) &
         stock_job=$!
     else
         # without the stock repair's memory the rerun can go beside the tool
         say "the stock repair is left out of this judge (--no-stock), so the table has no stock column"
-        rm -f "$stamps"/stock.*hash "$stamps/stock.hash"
+        rm -f "$stamps"/stock.*hash "$stamps/stock.hash" "$stamps/stock-setup.hash"
         # The start needs no result made, so its signoff run follows the
         # rerun beside the tool, one at a time to bound the memory in use
         start_checks=${checks/,frozen/}

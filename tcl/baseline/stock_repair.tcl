@@ -28,33 +28,103 @@ proc layout_state {} {
     return [dict create cells $cells nets $nets]
 }
 
+# Drop the parasitics of the given nets from a SPEF file, so that the
+# estimator's values stand for them once the rest is read
+proc filter_spef {input output dropped} {
+    set names {}
+    set in [open $input r]
+    set channel [open $output w]
+    set skipping 0
+    while {[gets $in line] >= 0} {
+        if {$skipping} {
+            if {[string match {\*END*} $line]} {
+                set skipping 0
+            }
+            continue
+        }
+        if {[regexp {^\*(\d+)\s+(\S+)} $line -> index name]} {
+            dict set names *$index [string map {\\ {}} $name]
+        } elseif {[regexp {^\*D_NET\s+(\S+)} $line -> token]} {
+            set name [expr {[dict exists $names $token] ? [dict get $names $token] : [string map {\\ {}} $token]}]
+            if {[dict exists $dropped $name]} {
+                set skipping 1
+                continue
+            }
+        }
+        puts $channel $line
+    }
+    close $in
+    close $channel
+}
+
 set times {}
 set out [file normalize $::env(BASELINE_OUT)]
+
+# At full size the setup repair alone runs for hours, so the repair can also
+# run as two processes: BASELINE_PHASE=setup stops after the setup repair
+# with a checkpoint in BASELINE_CHECKPOINT, and BASELINE_PHASE=finish goes
+# on from it.
+set phase [expr {[info exists ::env(BASELINE_PHASE)] ? $::env(BASELINE_PHASE) : "all"}]
+if {$phase ni {all setup finish}} {
+    error "stock repair: BASELINE_PHASE must be all, setup or finish, not $phase"
+}
+set checkpoint ""
+if {$phase ne "all"} {
+    set checkpoint [file normalize $::env(BASELINE_CHECKPOINT)]
+}
 
 # load the block as the tool loads it
 set started [clock milliseconds]
 set block [eco::step "read block file" {eco::read_block $::env(BASELINE_BLOCK)}]
-set block [eco::load_block $block]
 set design [dict get $block design]
+if {$phase eq "finish"} {
+    set state [eco::step "read checkpoint" {
+        set channel [open [file join $checkpoint state.tcl] r]
+        set text [read $channel]
+        close $channel
+        set text
+    }]
+    set spefs {}
+    foreach corner [dict get $block corners] {
+        lappend spefs $corner [file join $checkpoint $corner.spef]
+    }
+    set block [eco::load_block $block -odb [file join $checkpoint $design.odb] \
+        -verilog [file join $checkpoint $design.v] -spef $spefs]
+} else {
+    set block [eco::load_block $block]
+}
 dict set times load [eco::seconds_since $started]
 file delete -force $out
 file mkdir $out
 set db_block [ord::get_db_block]
-set before [layout_state]
-puts "stock repair: [dict size [dict get $before cells]] cells, cell area [format %.2f [eco::cell_area]] um2"
-
-# Remove fill, keeping each filler so that it can stand again where no cell
-# lands. The frozen check then sees the start's fill wherever it is free.
-set fillers {}
-foreach inst [$db_block getInsts] {
-    if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
-        lappend fillers [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] \
-            [$inst getOrient] [$inst getPlacementStatus]]
+if {$phase eq "finish"} {
+    foreach name {before fillers fill_masters workarounds held_names} {
+        set $name [dict get $state $name]
     }
+    dict for {name seconds} [dict get $state times] {
+        dict set times setup.$name $seconds
+    }
+    puts "stock repair: went on from the checkpoint in $checkpoint"
+} else {
+    set before [layout_state]
+    puts "stock repair: [dict size [dict get $before cells]] cells, cell area [format %.2f [eco::cell_area]] um2"
+
+    # Remove fill, keeping each filler so that it can stand again where no
+    # cell lands. The frozen check then sees the start's fill wherever it is
+    # free.
+    set fillers {}
+    foreach inst [$db_block getInsts] {
+        if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+            lappend fillers [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] \
+                [$inst getOrient] [$inst getPlacementStatus]]
+        }
+    }
+    set fill_masters [lsort -unique [lmap filler $fillers {lindex $filler 1}]]
+    remove_fillers
+    puts "stock repair: removed [llength $fillers] fillers"
+    set workarounds {}
+    set held_names {}
 }
-set fill_masters [lsort -unique [lmap filler $fillers {lindex $filler 1}]]
-remove_fillers
-puts "stock repair: removed [llength $fillers] fillers"
 
 # Route settings of the platform, and the flow's repair settings: its
 # don't-use list and its hold margin (HOLD_SLACK_MARGIN).
@@ -103,10 +173,8 @@ timed start_incremental {global_route -start_incremental}
 # has stopped with RSZ-0074 where it could not build a net's tree. Each such
 # net is made dont-touch for the repair and the step is run again. Buffer
 # removal is turned off once a net stops it twice.
-timed repair_design {repair_design -verbose}
-set workarounds {}
-set held {}
-foreach {step arguments} [list repair_setup {-setup} repair_hold [list -hold -hold_margin $hold_margin]] {
+proc repair_step {step arguments} {
+    global held workarounds max_attempts
     set skip {}
     for {set attempt 1} {1} {incr attempt} {
         if {$attempt > $max_attempts} {
@@ -116,7 +184,7 @@ foreach {step arguments} [list repair_setup {-setup} repair_hold [list -hold -ho
         set code [catch {timed $step.$attempt {repair_timing {*}$arguments {*}$skip -verbose}} message]
         set text [utl::teeStringEnd]
         if {!$code} {
-            break
+            return
         }
         if {[regexp {RSZ-0074\] Failed to build tree from global routes for pin '[^']*' and net '([^']+)'} $text -> name]} {
             set net [get_nets $name]
@@ -144,6 +212,67 @@ foreach {step arguments} [list repair_setup {-setup} repair_hold [list -hold -ho
         puts "stock repair: $step stopped on $name, which is now dont-touch for the repair"
     }
 }
+
+# Nets that the setup repair held stay held for the hold repair
+set held {}
+foreach name $held_names {
+    set db_net [$db_block findNet $name]
+    if {$db_net eq "NULL"} {
+        error "stock repair: the checkpoint holds net $name, which the block lacks"
+    }
+    $db_net setDoNotTouch 1
+    lappend held $db_net
+}
+if {$phase ne "finish"} {
+    timed repair_design {repair_design -verbose}
+    repair_step repair_setup -setup
+}
+
+# Write the checkpoint: the repaired netlist and placement, the start's
+# parasitics of every net the repair left alone, and the state that the
+# rest of the repair needs
+if {$phase eq "setup"} {
+    timed checkpoint {
+        set now [layout_state]
+        set touched {}
+        dict for {name state} [dict get $now cells] {
+            if {![dict exists $before cells $name] || [dict get $before cells $name] ne $state} {
+                dict set touched $name 1
+            }
+        }
+        set dropped {}
+        dict for {name pins} [dict get $before nets] {
+            if {![dict exists $now nets $name] || [dict get $now nets $name] ne $pins} {
+                dict set dropped [string map {\\ {}} $name] 1
+            }
+        }
+        dict for {name pins} [dict get $now nets] {
+            foreach pin $pins {
+                if {[dict exists $touched [string range $pin 0 [string last / $pin]-1]]} {
+                    dict set dropped [string map {\\ {}} $name] 1
+                    break
+                }
+            }
+        }
+        file delete -force $checkpoint
+        file mkdir $checkpoint
+        write_db [file join $checkpoint $design.odb]
+        write_verilog -remove_cells [eco::physical_masters] [file join $checkpoint $design.v]
+        foreach corner [dict get $block corners] {
+            filter_spef [dict get $eco::current_spef $corner] [file join $checkpoint $corner.spef] $dropped
+        }
+        set channel [open [file join $checkpoint state.tcl] w]
+        puts $channel [dict create before $before fillers $fillers fill_masters $fill_masters \
+            workarounds $workarounds held_names [lmap db_net $held {$db_net getName}] times $times]
+        close $channel
+    }
+    eco::write_pairs [file join $out times.tsv] $times
+    puts "stock repair: checkpoint after the setup repair in $checkpoint,\
+        [dict size $dropped] nets estimated instead of extracted"
+    exit 0
+}
+
+repair_step repair_hold [list -hold -hold_margin $hold_margin]
 foreach db_net $held {
     $db_net setDoNotTouch 0
 }
