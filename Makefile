@@ -22,9 +22,9 @@ include $(sort $(wildcard mk/*.mk))
 TEST_JOBS ?= 4
 # The planted faults take one job for each four cores.
 TEST_FAULTS_JOBS ?= 8
-# Stages off the critical path (the reduced flow, then the reduced judge and
-# the electrical test) run at a lower priority, so that they take only the
-# cores that the critical stages leave.
+# The critical path is the reduced flow followed by the reduced judge and the
+# electrical test. Every other stage runs at a lower priority, so that it
+# takes only the cores that the critical stages leave.
 TEST_BACKGROUND ?= nice -n 10
 .PHONY: test-stages
 test:

@@ -111,7 +111,7 @@ bar there (runs/ecc-tuned).
 | tool on the reduced start, judged in CI | fast-corner hold violations 39 to 0, no slew or capacitance violation, slow setup TNS over both modes -3,954.5 to -2,043.1 ps (48.3% cut, bar 80%), WNS -43.3 to -34.5 ps, area +1.2%, replay equal, signoff placement, routing, frozen and equiv pass (CI runs of b8ab62d, df4b9d1, 091e197 and 1016d71) |
 | full-size memory controller start | built at 1,000 ps and frozen; func.slow WNS -64.2 ps (6.4%), TNS -9,188 ps per mode over 339 endpoints, coremux.fast hold -11.0 ps over 26 endpoints, 50,920 cells (runs/memctl-start); rebuilt from the committed sources in 11,529 s (runs/memctl-cone2) and 12,511 s (runs/memctl-cone-stall), and from a clean clone of df3de8b for release 1.0 (known issue 33), each time with every frozen figure equal |
 | full-size tool run | release 1.0 (tool of 0422e25, clean checkout, judged): coremux.fast hold violations 26 to 0, no slew or capacitance violation, slow setup TNS over both modes -18,376.0 to -5,825.1 ps (68.3% cut, bar 80%), WNS -64.2 to -44.4 ps, area +0.05%, signoff placement, routing, frozen, equiv and drc pass, replay equal, report rows 0 mismatches, 9,467 s (runs/memctl-release); with clock taps (0321f77): 33 taps routed, every signoff check and the replay pass, slow TNS -18,376.0 to -10,713.0 ps (41.7%), because round 1's taps starved the cone pass (runs/memctl-clock-tap); the bound of the taps was 82.7% like for like (runs/memctl-clock-bound); best result: tool of 9844f0d, 3 rounds, round 3 routed and delivered, judged: coremux.fast hold violations 26 to 0, no slew or capacitance violation, slow setup TNS over both modes -18,376.0 to -5,849.5 ps (68.2% cut, bar 80%), WNS -64.2 to -50.6 ps, area +0.05%, signoff placement, routing, frozen, equiv and drc pass, replay equal, 3,681 s, 18.1 GB peak (runs/memctl-repeat-arrival); the engine of 53b2ad8 reached 69.6% in the tool's own view, not judged (runs/memctl-repeat); like-pin swaps on short nets 67.1% (e30338c, runs/memctl-pinswap-local), on any net 65.2% (44bb01b, runs/memctl-pinswap), the engine without them 66.0% (3423afb, runs/memctl-cone2), the engine of dacf19d 65.3% (runs/memctl-cone) and the first engine 10.2% (runs/memctl-tool); the trade exception with confirmed side offsets (49064ca) was stopped in round 1 when its plan fell to 233 changes, and both rules are now options, off by default (runs/memctl-trade-offset) |
-| full-size baselines | no-edit rerun judged equal to the start (runs/memctl-release, runs/memctl-cone2, runs/memctl-repeat-arrival, runs/memctl-clock-tap); stock post-route repair on the first build of the start: hold fixed, slow TNS -35,639.4 ps, WNS -112.1 ps, frozen fails (runs/memctl-cone), which came from changed nets timed with no wire; with global-route parasitics the reduced start goes to -3,326.7 ps and the full-size rerun was stopped before routing (runs/memctl-stock-gr); the stock repair of the release judge was stopped in its setup repair after 11,080 s, so it has no result (runs/memctl-release, known issue 33) |
+| full-size baselines | no-edit rerun judged equal to the start (runs/memctl-release, runs/memctl-cone2, runs/memctl-repeat-arrival, runs/memctl-clock-tap); stock post-route repair on the first build of the start: hold fixed, slow TNS -35,639.4 ps, WNS -112.1 ps, frozen fails (runs/memctl-cone), which came from changed nets timed with no wire; with global-route parasitics the reduced start goes to -3,326.7 ps and the full-size rerun was stopped before routing (runs/memctl-stock-gr); the stock repair of the release judge was stopped in its setup repair after 11,080 s beside the tool, and again after 46 minutes alone at 6 iterations a minute, so it has no result; it now runs as two judge stages with a checkpoint after its setup repair (runs/memctl-release, known issue 33) |
 | planted faults | 3 of 3 caught (engine, Tcl layer, constraints), 2 further rows judged equivalent (tests/faults/faults.tsv) |
 | CI | passes on a clean clone with an empty HOME: 3,017 s for ab7da91 on an idle machine, where the reduced flow (22 min) and then the reduced judge (1,682 s) made the critical path; 3,565 s for 912637d on a machine busy with the full-size release judge; 3,933 s for d1b8604 on a machine busy with full-size flows; 1,377 s for 21bd663 on an idle machine (known issue 34) |
 | ECC test block | specification, RTL, smoke test (9 runs), SDCs, flow and judge targets built; start built by `make ecc-start` at 550 ps and frozen: func.slow WNS -45.2 ps (8.2%), slow TNS -766.1 and -532.0 ps, 172 slow and 164 fast slew violations on three nets, 35,450 cells (runs/ecc-start); first untuned tool run (84c705e) judged: slow TNS cut 94.5%, hold and area met, slew missed, one routing short (runs/ecc-untuned, known issue 16); the tool of 185aafa then met every bar: slow TNS -1,298.1 to -90.2 ps (93.1%), WNS -35.6 ps, hold, slew and capacitance clean, area +0.02%, routing, DRC, frozen, equiv and replay passing (runs/ecc-tuned, judged by a script that runs the judge's commands, not by `make ecc`) |
@@ -482,16 +482,29 @@ one, and the cause as far as it is known.
     the clean clone at 0422e25 judged the start, the no-edit rerun and the
     tool's result (runs/memctl-release), but its stock post-route repair,
     run beside the tool, was still in setup repair after 11,080 s (977
-    iterations, its own WNS -46.7 ps) with its hold repair and the detailed
-    route of about 2,000 nets to come, and was stopped by hand so that the
-    record could land within the working period. So the bar table's four
-    results do not yet come from one start. Every other stage of that judge
-    is stamped, so `make memctl` in the clone makes only the stock repair and
-    its checks, which need about five hours with the machine to itself
-    (known issue 15 gives why the repair slows beside other work). The
-    earlier stock result on this start's first build doubled slow TNS
-    because the baseline script timed changed nets with no wire, which the
-    script no longer does (runs/memctl-stock-gr).
+    iterations, its own WNS -46.7 ps) and was stopped by hand. Run again in
+    the clone with the machine to itself, it made 200 iterations in its
+    first 33 minutes, 6 a minute. The earlier full-size run of the same
+    script (runs/memctl-stock-gr) made about 1,000 moves in its setup
+    repair, and the stopped run needed 1.7 iterations a move, so the setup
+    repair alone needs about 1,750 iterations, near five hours, and its hold
+    repair (16 attempts there) and detailed route of about 2,000 nets (the
+    ECC block's took 2,929 s) then about two more. That does not fit beside
+    the signoff runs in the time a judge has, so it was stopped again after
+    46 minutes. The stock repair now runs as two judge stages with a
+    checkpoint after its setup repair (`stock-setup`, then `stock`; see the
+    memory controller stock flow and judge, section Judge). On the reduced
+    start the two stages gave the same counts as one session (148 cells
+    added, 18 resized, 16 moved, 1 removed, 308 nets rerouted, 785.847 um2),
+    and a netlist that differs only in the order in which new hold buffers
+    and nets were named, and the reduced judge of bc32e33 (run by hand,
+    2,038 s at 6 cores) gave
+    the stock result -3,320.2 ps slow TNS, -39.1 ps WNS and 809.948 um2,
+    against -3,326.7 ps, -39.1 ps and 809.948 um2 in one session (CI run of
+    ab7da91). So the bar table's four results do not yet come from one
+    start. The earlier stock result on this start's first build doubled
+    slow TNS because the baseline script timed changed nets with no wire,
+    which the script no longer does (runs/memctl-stock-gr).
 34. **CI takes longer than the aim of about 20 minutes.** The CI runs of
     the last three landings took 3,354, 2,857 and 3,021 s. One cause was
     found in the time-stamped log of a CI run on a clean clone: ctest,
@@ -514,7 +527,20 @@ one, and the cause as far as it is known.
     tool 1,181 s beside the stock repair, then the signoff runs). The
     reduced flow and the tool's routed rounds in series are now the floor of
     CI, so the next step is a smaller reduced configuration for CI, with its
-    own frozen start.
+    own frozen start. Two costs in that floor do not shrink with the block.
+    Every OpenROAD process reads the 36 Liberty files of both corners, which
+    took 24 to 26 s alone (the same for unpacked copies), and the reduced
+    flow starts 16 such processes, so about 6.5 of its 22 minutes go to
+    reading Liberty; each of the tool's rounds and each signoff and measure
+    run reads them again. The detailed router sweeps the whole die in each
+    iteration whatever the number of nets: in round 2 of that CI run it took
+    46 s for the first sweep over 10 edited nets. The reduced configuration
+    cannot lose SRAMs without changing the frozen RTL, because each of its
+    six macros comes from one memory of the controller, and the queue's
+    fakeram7_256x32 is 42 um tall, which sets the die's height. The
+    electrical test also runs on the reduced memory controller, after its
+    flow, so moving only the judge to a smaller block would still leave
+    about 40 minutes on the critical path.
 35. **A judge stage's stamp hashes the tool when the stage starts.** The
     `eco` stage runs a copy of the engine taken as it starts, so a rebuild
     in the same checkout no longer reaches its later rounds, but the Tcl
@@ -586,6 +612,15 @@ one, and the cause as far as it is known.
     SDCs for 243 to 339 s, most likely because signoff's port-budget helper,
     which the SDCs source, times the whole block to find the mean clock
     arrival. Round 1's plan took 1,107 s and
-    round 2's held route 1,256 s. How much of the export's growth the edge
-    columns explain was not measured, and none of these steps has been made
-    faster yet.
+    round 2's held route 1,256 s. The release run shared the machine with
+    the stock repair and three signoff runs, and the export code is not
+    slower than that of 9844f0d: on the reduced start, alone beside the
+    stock repair's four threads, the export of 9844f0d and that of 99c392d
+    wrote the same `pins.tsv` in 39.2 and 38.9 s (whole snapshot 58.3 and
+    55.3 s). So the growth is most likely contention, which known issue 15
+    also saw in the stock repair. The reduced start's `pins.tsv` walks
+    940,758 path tags for 18,763 pins, and reading each tag's scene (the
+    timer builds the whole tag string) takes about a quarter of it; a
+    rewrite that keeps the walk but drops the dictionaries took 23.2 s
+    against 21.0 s, so the walk itself is the cost. None of these
+    steps has been made faster yet.

@@ -24,6 +24,16 @@ three results, so the table has no stock column. The tool's stamp is kept,
 and the next `make memctl` in the clone makes the stock repair alone and
 judges it beside these results.
 
+That `make memctl JUDGE_CORES=14` was run in the clone with nothing else on
+the machine. The stock repair's setup repair started at 23:07 and reached
+200 iterations at 23:40, 6 a minute at about 4.5 busy cores, its own WNS
+-56.6 ps and TNS -4,887.0 ps. A profile of 30 s (perf) put most of the time
+in the timer's path search (`VertexPathIterator::findNext`, tag matching
+and `Search::mutateTag`), so each move re-times a large cone in four scenes.
+At that rate the setup repair needs about five hours and the whole repair
+about seven (README, known issue 33), so it was stopped and the stock repair
+was split into two judge stages with a checkpoint between them.
+
 ## Result
 
 From `build/memctl/judge/bars.txt` (each result judged by its own signoff run
@@ -117,7 +127,10 @@ project.
 - The stock repair has no result (above), so the four results of the bar
   table do not yet come from one start.
 - Why the export's `pins.tsv` and round 1's plan take three times longer
-  than in runs/memctl-repeat-arrival was not traced. The per-edge slack and
-  arrival columns, added since, are the likely cause.
+  than in runs/memctl-repeat-arrival was not traced in this run. A later
+  export of the reduced start by the tools of 9844f0d and 99c392d wrote the
+  same `pins.tsv` in 39.2 and 38.9 s, so the per-edge columns are not the
+  cause, and sharing the machine with the stock repair and the signoff runs
+  most likely is (README, known issue 42).
 - Each round's result was judged once; the ECO route decides much of each
   round, and a second run was not made.
