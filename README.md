@@ -470,7 +470,23 @@ one, and the cause as far as it is known.
     where the plan made the same split as before, so the difference most
     likely comes from that net's reroute (not traced). Its driver takes one
     split, and the others are refused for the driver's predicted load or
-    for hold at `core_config_ack/RESETN`. Four clock-tree drivers per
+    for hold at `core_config_ack/RESETN`. That removal check starts at
+    48.1 ps of fast hold, far above the guard, but each split speeds the
+    loads left on the driver: after round one's single split of four loads
+    the plan predicts 25.3 ps and the check's OpenSTA re-time gives 32.1 ps,
+    and the next split is predicted at -0.1 ps (a trace of the plan of the
+    CI run of ab7da91, re-run by hand). So the split's bound on kept loads is
+    about 7 ps pessimistic a step here, and a load that only becomes
+    hold-critical through the split is not put behind the buffer first,
+    because the hold-first grouping orders loads by their slack at the
+    start.
+    Ordering them instead by that slack less their wire delay from the
+    driver (the arrival columns) was tried on the same snapshot: the plan's
+    predicted slow slew violators fell from 47 to 36, but the reset net
+    still took one split, because about 40 of its far loads are exposed in
+    the same way and one buffer under the 20 fF limit takes about ten. So
+    the change was not kept, and the net needs the buffer tree that known
+    issue 37 names. Four clock-tree drivers per
     corner end above their start load, by coupling to data nets that the
     round rerouted beside their unchanged wires, which neither the engine
     nor the route step sees. The hold violation left starts at +0.006 ps,
