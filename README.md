@@ -47,7 +47,9 @@ controller through the stock flow, runs the load and export tests on it,
 runs the tool on it and judges the result, runs the two tool tests on routed
 blocks (electrical moves under tighter sign-off limits, and a hold miss
 whose fix conflicts with setup in the other mode), the ECC block's and the
-read-modify-write drop's lint and smoke tests, and the planted faults.
+read-modify-write drop's lint and smoke tests, the judge scripts' own
+tests on hand-made inputs (report check, hold trades, replay compare), and
+the planted faults.
 Every stage reruns only when the content of its inputs changes. Put `build/`
 on a disk with room: a full-size start takes several GB. Stages run four at
 a time (`TEST_JOBS`), and those off the critical path run at a lower
@@ -63,7 +65,7 @@ Other targets:
 | `make model` | the Murphi models of the scheduler's ordering (outside CI) |
 | `make memctl-start` | the full-size memory controller through the stock flow, into `build/memctl/start/` |
 | `make memctl-small-start` | the reduced configuration, into `build/memctl-small/start/` |
-| `make memctl` | the full-size judging run: start, no-edit rerun, stock repair and the tool's result, each judged, with the bar table; `JUDGE_ARGS=--keep-baselines` keeps the rerun and stock repair already made, and `JUDGE_ARGS=--no-stock` leaves the stock repair out, and `JUDGE_ARGS=--eco-run DIR` judges a tool run made elsewhere instead of running the tool |
+| `make memctl` | the full-size judging run: start, no-edit rerun, stock repair and the tool's result, each judged, with the bar table; `JUDGE_ARGS=--keep-baselines` keeps the rerun and stock repair already made, and `JUDGE_ARGS=--no-stock` leaves the stock repair out, and `JUDGE_ARGS=--eco-run DIR` judges a tool run made elsewhere instead of running the tool; a judge that is stopped goes on from its last finished stage, and the stock repair's setup repair is a stage of its own |
 | `make faults` | the planted faults |
 | `make ecc-start`, `make ecc` | the ECC block's start and its judge (outside CI); `make ecc-trial PERIOD=...` runs a period trial |
 | `make memctl-rmw-start`, `make memctl-rmw` | the read-modify-write drop's start and its judge (outside CI) |
@@ -88,7 +90,10 @@ routed-block tests (the electrical test's result check a listed miss), the
 report-check test, 3 of 3 planted faults caught, all three freezes, 45 smoke
 runs and the reduced judge with its two listed misses (slow TNS -3,954.5 to
 -2,043.1 ps for elster-eco, -3,326.7 ps for the stock repair; report rows 0
-mismatches). Later commits change only documents.
+mismatches). Later commits add the hold trades test (23 cases, passing
+when run by hand on aafe55a) and split the judge's stock repair into two
+stages, whose reduced judge was run by hand on bc32e33 (known issue 33);
+no CI run of them was made before landing.
 
 Release 1.0 is the tool of commit 0422e25, judged on the full-size memory
 controller from a clean checkout (runs/memctl-release, section Release 1.0
