@@ -136,19 +136,21 @@ stock() {
 # A run made elsewhere (--eco-run) is judged as it is; the record must name
 # the commit that made it.
 eco_given() {
-    rm -rf "$out/eco/run" "$out/eco/engine"
+    rm -rf "$out/eco/run" "$out/eco/engine" "$out/eco/tool"
     [ -f "$eco_run/final/$top.odb" ] || { echo "judge: $eco_run has no final/$top.odb" >&2; return 1; }
     ln -s "$eco_run" "$out/eco/run"
 }
 
-# The tool runs its own copy of the engine, so a rebuild during the run
-# cannot reach the later rounds of a stage whose stamp names this build.
+# The tool runs its own copy of the engine and the Tcl layer, so an edit or
+# a rebuild in the checkout during the run cannot reach the later rounds of
+# a stage whose stamp names the tool as it started.
 eco() {
-    rm -rf "$out/eco/run" "$out/eco/engine"
-    mkdir -p "$out/eco/engine"
+    rm -rf "$out/eco/run" "$out/eco/engine" "$out/eco/tool"
+    mkdir -p "$out/eco/engine" "$out/eco/tool"
     cp "$root/build/engine/elster-eco-engine" "$out/eco/engine/" || return 1
+    cp -r "$root/bin" "$root/tcl" "$out/eco/tool/" || return 1
     ELSTER_ECO_THREADS=$half ELSTER_ECO_ENGINE=$out/eco/engine/elster-eco-engine \
-        "$root/bin/elster-eco" run "$block" --out "$out/eco/run" --rounds "$rounds"
+        "$out/eco/tool/bin/elster-eco" run "$block" --out "$out/eco/run" --rounds "$rounds"
 }
 
 # Stream a result's GDS from its DEF as the flow streams its own

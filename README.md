@@ -563,11 +563,12 @@ one, and the cause as far as it is known.
     flow, so moving only the judge to a smaller block would still leave
     about 40 minutes on the critical path.
 35. **A judge stage's stamp hashes the tool when the stage starts.** The
-    `eco` stage runs a copy of the engine taken as it starts, so a rebuild
-    in the same checkout no longer reaches its later rounds, but the Tcl
-    layer is still read from the checkout during the run. Full-size judges
-    are therefore run from a clone of their commit, and the record names
-    that commit.
+    `eco` stage runs copies of the engine and of the Tcl layer taken as it
+    starts, so an edit or a rebuild in the same checkout no longer reaches
+    its later rounds. The rerun, the stock repair's two stages and the
+    replay still read their scripts from the checkout while they run, so
+    full-size judges are still run from a clone of their commit, and the
+    record names that commit.
 36. **The judge's check of the delivered report** (every row a violation
     in the judge's measure, every violation a row) has met real data only
     for slow setup rows (132 of 132 matched on the reduced judge); its hold,
