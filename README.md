@@ -311,6 +311,18 @@ one, and the cause as far as it is known.
     25 minutes. The first start's tree stage needed about 2,000 setup and
     1,950 hold iterations, so at that rate the stage alone needs four to six
     hours, and it was stopped to measure CI on the idle machine instead.
+    A fifth run, alone but for the reduced judges and engine builds of this
+    commit's work, started the tree stage at 23:40 and was still in its
+    setup repair when the working time ran out: 1,700 iterations after 4 h
+    18 min, 6 to 10 a minute, its own WNS from -233.5 to -40.3 ps and TNS
+    on the repaired endpoints from -141,279.6 to -15,449.6 ps. The release
+    start's own tree stage took 17,089 s in its clean rebuild, beside this
+    drop's runs (runs/memctl-release-start). So with the installed OpenROAD
+    the tree stage, whose hold repair took about as many iterations again
+    on the first start, needs more than one working period alone, as the
+    stock repair does (known issue 33). The next step is the same cure: a
+    checkpoint in the tree stage between its setup and hold repair, run as
+    two flow stages with the same commands and settings.
     Signoff's mutants check fails before drawing a mutant, because the
     phy_reset run aborts 58 reads where it asks for 64; the frozen start's
     bench fails it in the same way, and it was left so as not to change the
