@@ -82,15 +82,19 @@ module memctl_sched #(
   // so younger commands to its address wait behind it. Only one may wait
   // for its data, because the core has one hold register.
   logic fetch_busy;
-  logic [N-1:0] eligible, hit, closed;
+  logic [N-1:0] eligible, held_off, ready, hit, closed;
 
   assign fetch_busy = |(valid & waiting);
 
+  // A partial write held off by the hold register is still ready, so that
+  // picks passing it are counted against the starvation limit.
   always_comb
     for (int i = 0; i < N; i++) begin
       eligible[i] = valid[i] && !(|(blocked[i] & valid))
                     && !(partial[i] && !waiting[i] && fetch_busy)
                     && !(waiting[i] && !fetch_ready);
+      held_off[i] = valid[i] && !(|(blocked[i] & valid)) && partial[i] && !waiting[i] && fetch_busy;
+      ready[i] = eligible[i] || held_off[i];
       hit[i] = bank_open[bank[i]] && open_row[bank[i]] == row[i];
       closed[i] = !bank_open[bank[i]];
     end
@@ -102,17 +106,25 @@ module memctl_sched #(
     return result;
   endfunction
 
-  // Take the oldest row hit, unless row hits have passed the oldest command
-  // STARVE_LIMIT times in a row, then take the oldest command.
-  logic [N-1:0] hits, oldest_hit, oldest_any, pick;
+  // Take the oldest row hit until STARVE_LIMIT picks in a row have passed
+  // the oldest ready command (the head), then serve only the head. While
+  // the hold register holds the head off, serve only the partial write
+  // that holds it, up to its write-back.
+  logic [N-1:0] hits, oldest_hit, oldest_any, head, holder, pick;
   logic [7:0] passed;
-  logic prefer_hit;
+  logic starved;
 
   assign hits = eligible & hit;
   assign oldest_hit = oldest(hits, older);
   assign oldest_any = oldest(eligible, older);
-  assign prefer_hit = row_hit_first && |hits && passed < starve_limit;
-  assign pick = prefer_hit ? oldest_hit : oldest_any;
+  assign head = oldest(ready, older);
+  assign holder = valid & waiting & eligible;
+  assign starved = passed >= starve_limit;
+
+  always_comb
+    if (starved) pick = |(head & ~eligible) ? holder : head;
+    else if (row_hit_first && |hits) pick = oldest_hit;
+    else pick = oldest_any;
 
   // fields of the picked entry
   logic pick_write, pick_partial, pick_waiting, pick_hit, pick_closed;
@@ -154,7 +166,7 @@ module memctl_sched #(
       end else if (fence_request) begin
         issue_valid = 1'b1;
         issue_kind = KIND_FENCE;
-      end else if (|eligible) begin
+      end else if (|pick) begin
         issue_valid = 1'b1;
         if (pick_hit) begin
           // a partial write reads first, then writes back
@@ -176,7 +188,9 @@ module memctl_sched #(
   assign fetch = issue_valid && issue_kind == KIND_READ && issue_partial;
   assign retire = issue_valid && (issue_kind == KIND_READ || issue_kind == KIND_WRITE) && !fetch;
 
-  // bank state and the starvation count
+  // Only the head's column command restarts the starvation count. Its
+  // precharge and activate keep the count, because a younger command
+  // picked after them could close or reopen the head's bank again.
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       precharge_all <= 1'b1;
@@ -188,7 +202,11 @@ module memctl_sched #(
         bank_open <= '0;
       end
       if (command_issued) bank_open[pick_bank] <= issue_kind == KIND_ACT;
-      if (retire || fetch || command_issued) passed <= pick == oldest_any ? '0 : passed + 1'b1;
+      if (pick == head) begin
+        if (retire || fetch) passed <= '0;
+      end else if ((retire || fetch || command_issued) && !starved) begin
+        passed <= passed + 1'b1;
+      end
     end
 
   always_ff @(posedge clk)
