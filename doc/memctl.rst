@@ -1073,11 +1073,33 @@ reads the memory after the write-back.
    * - A partial write that waits keeps its valid bit until its write-back
        is issued.
      - Younger commands to its address keep their dependency on it.
+   * - Once the starvation limit below is reached while the hold register
+       holds the oldest ready command off, nothing but the partial write in
+       the hold register is picked until its write-back is issued.
+     - Otherwise a younger partial write takes the hold register again, or
+       a younger command closes or reopens the bank that the oldest ready
+       command needs.
 
-Commands to other addresses are picked while a partial write waits. The
-starvation limit counts the picks that pass the oldest eligible command, so a
-partial write that waits for its data is not passed over, and row hits to
-other addresses may go ahead of it for as long as it waits.
+Commands to other addresses are picked while a partial write waits for its
+data. In this drop the starvation limit of rule 3 of `Ordering rules`_
+counts the picks that pass the oldest ready command, which is the oldest
+command in the window that has no older command to its address and does not
+wait for its own data. A partial write that waits for its data is therefore
+not passed over, and row hits to other addresses may go ahead of it for as
+long as it waits. A partial write that the hold register holds off is ready,
+so every pick that passes it is counted.
+
+The precharge and activate issued for the oldest ready command keep the
+count, and only its column command (a read, a write, or the read or
+write-back of a partial write) restarts it. Once ``STARVE_LIMIT`` picks in a
+row have passed the oldest ready command, the scheduler picks only for that
+command. While the hold register holds it off, the scheduler picks only for
+the partial write that holds the register, up to its write-back, and waits
+for that write's data if it has not come back. At most ``STARVE_LIMIT`` + 3
+picks for other commands therefore go ahead of the column command of the
+oldest ready command: ``STARVE_LIMIT`` counted picks, then the precharge,
+activate and write-back of the partial write in the hold register. With
+``STARVE_LIMIT`` 0 every pick is for the oldest ready command.
 
 Order on one address
 ^^^^^^^^^^^^^^^^^^^^

@@ -150,11 +150,15 @@ commands in issue order and holds one read or fence until the core takes it,
 which may be any later step.
 
 Besides the properties above, the model checks that the memory holds the
-newest write of every address whenever the block is idle, and that a read of
-a word with a double-bit error reports it. A core reset or a PHY reset may
-strike between any two steps. Each resets the core's side at once, and a
-core reset leaves the PHY side's held read or fence, which then returns
-into the drain. A double-bit error may strike a word while the block is idle.
+newest write of every address whenever the block is idle, that a read of a
+word with a double-bit error reports it, and the starvation bound of rule
+17. A ghost count of the picks that pass the oldest ready command, which it
+names by acceptance rank and address rather than by the scheduler's tables,
+must not exceed ``STARVE_LIMIT`` + 3, and the column command of that command
+clears it. A core reset or a PHY reset may strike between any two steps.
+Each resets the core's side at once, and a core reset leaves the PHY side's
+held read or fence, which then returns into the drain. A double-bit error
+may strike a word while the block is idle.
 
 .. list-table::
    :header-rows: 1
@@ -191,7 +195,18 @@ The model leaves out the following, and the testbench must cover them:
 * the reset synchronizers, the epoch and resets that overlap, which the
   message model covers;
 * the reorder buffer's order over more than one read, which the other two
-  models cover.
+  models cover;
+* a younger command that closes or reopens the bank of the oldest ready
+  command, and a partial write in the hold register whose write-back needs
+  a precharge and an activate. With one bank and two window entries no
+  third command can be picked between them. In development runs of copies
+  of the model, the starvation check at ``STARVE_LIMIT`` + 1 found no error,
+  and neither did the design check on a copy in which the precharge and
+  activate of the oldest ready command restart the count (652,152 states
+  each, logs in ``build/model-probes/memctl_rmw-bound-plus-1`` and
+  ``build/model-probes/memctl_rmw-restart-at-activate``). The model
+  therefore reaches only ``STARVE_LIMIT`` + 1 of the bound, and those parts
+  of rule 17 rest on the testbench.
 
 Results
 -------
@@ -212,13 +227,13 @@ under ``build/model``.
      - design
      - no error found
      - 2,465,728
-     - 78 s
+     - 62 s
      - ``memctl_messages-design-f5ba03dfd5c3106b``
    * - pipeline
      - design (``POLICY`` = 0)
      - no error found
      - 606,344
-     - 157 s
+     - 129 s
      - ``memctl_pipeline-design-9940734c5123fd90``
    * - pipeline
      - ``POLICY`` = 1
@@ -229,22 +244,23 @@ under ``build/model``.
    * - read-modify-write
      - design
      - no error found
-     - 511,640
-     - 83 s
-     - ``build/model-rmw/memctl_rmw-design-22c3e58e00320370``
+     - 652,152
+     - 116 s
+     - ``memctl_rmw-design-2a287fe83737dc29``
 
 The runs used 2 threads each on a machine shared with other jobs, so the
 times are only a guide. Every cover property of the message and pipeline
-models was hit,
-so none of the checks above passes for lack of a case: a stale read return
-discarded, a read aborted by a PHY reset, a read waiting behind a write to
-its address, a row hit passing the oldest command and a window entry reused
-while a stale dependency still names it. The read-modify-write model's run
-was made with ``MODEL_BUILD=build/model-rmw`` and hit each of its covers: a
-read and a write waiting behind a partial write to their address, a partial
-write waiting for another's data, a row hit passing a partial write that
-waits, a partial write on a word with a double-bit error, read-modify-write
-data dropped in a drain and a partial write waiting when a reset may strike.
+models was hit, so none of the checks above passes for lack of a case: a
+stale read return discarded, a read aborted by a PHY reset, a read waiting
+behind a write to its address, a row hit passing the oldest command and a
+window entry reused while a stale dependency still names it. The
+read-modify-write model hit each of its covers: a read and a write waiting
+behind a partial write to their address, a partial write waiting for
+another's data, a row hit passing a partial write that waits, the partial
+write in the hold register picked past the starvation limit while it holds
+the oldest ready command off, a partial write on a word with a double-bit
+error, read-modify-write data dropped in a drain and a partial write waiting
+when a reset may strike.
 
 What the models found
 ---------------------
@@ -326,9 +342,37 @@ acceptance, as the pipeline model does. A partial write that waits for its
 data is then the oldest command but cannot be picked, and the check failed
 after one row hit to the other address (29,622 states, a development run
 with that one line changed, log ``build/model-rmw/dev/probe_age.log``). The
-scheduler should not stall the other addresses for a read in flight, so the
-limit was defined on the oldest eligible command (rule 17), and the check was
-changed to match.
+scheduler should not stall the other addresses for a read in flight, so rule
+17 does not count the picks that pass a partial write that waits for its
+data.
+
+Counting only the picks that pass the oldest eligible command, with any pick
+of it restarting the count (``FAULT`` = 8), starves a partial write that the
+hold register holds off. It is not eligible then, so nothing that passes it
+is counted, and each time the register frees, a younger partial write's row
+hit takes it again:
+
+.. code-block:: text
+
+   Rule "write cycle, read cycle", offer: true, kind: READ, addr: Addr_1, ... fired.
+   Rule "write cycle, read cycle", offer: true, kind: PARTIAL, addr: Addr_0, ... fired.
+   Rule "write cycle, read cycle", offer: true, kind: PARTIAL, addr: Addr_1, ... fired.
+   Rule "write cycle, read cycle", offer: false, kind: READ, addr: Addr_1, ..., returned: true fired.
+   Rule "write cycle, read cycle", offer: false, kind: READ, addr: Addr_1, ..., returned: true fired.
+   Rule "write cycle, read cycle", offer: true, kind: PARTIAL, addr: Addr_1, ... fired.
+   Rule "write cycle, read cycle", offer: false, kind: READ, addr: Addr_1, ..., returned: true fired.
+   Rule "write cycle, read cycle", offer: true, kind: READ, addr: Addr_1, ... fired.
+   oldest ready command passed more often than the starvation bound
+
+The trace is shortened to the steps that accept a command or take a return.
+The read opens the row of address 1, and the partial write to address 0
+then waits behind two partial writes to address 1 and a read, whose reads
+and write-backs are the five picks that pass it. With more banks and
+entries than the model has, an activate for a younger command can also undo
+the precharge issued for the old partial write. Rule 17 therefore keeps the
+count through the precharge and activate of the oldest ready command and,
+once the limit is reached, picks only for that command or for the partial
+write in the hold register.
 
 One cover, read-modify-write data dropped in a drain, was first written for
 the time after the fence was sent and was never hit. The core takes the held
@@ -388,8 +432,17 @@ Rules 11 to 17 belong to the read-modify-write drop.
    and both a core reset and a PHY reset clear the hold register.
 #. A lane whose stored word has a double-bit error is masked in the
    write-back, so it keeps its error.
-#. The starvation limit counts picks that pass the oldest eligible command.
-   A partial write that waits for its data is not passed over.
+#. The starvation limit counts the picks that pass the oldest ready
+   command, the oldest entry that has no older entry to its address and
+   does not wait for its own data. A partial write that the hold register
+   holds off is ready and is passed over, and one that waits for its data
+   is not. The precharge and activate of the oldest ready command keep the
+   count, and only its column command restarts it. Once ``STARVE_LIMIT``
+   picks in a row have passed it, only the oldest ready command is picked,
+   or, while the hold register holds it off, only the partial write in the
+   hold register, up to its write-back. At most ``STARVE_LIMIT`` + 3 picks
+   for other commands then go ahead of the column command of the oldest
+   ready command.
 
 Planted faults
 --------------
@@ -410,52 +463,58 @@ caught again in every ``make model`` run.
      - 68
    * - message
      - 3: no drain after a core reset
-     - 26,712
+     - 30,792
    * - message
      - 4: a PHY reset leaves issued reads waiting
-     - 2,351
+     - 2,741
    * - message
      - 5: returns are taken while draining
-     - 22,894
+     - 22,777
    * - message
      - 6: a PHY reset does not end a drain
-     - 20,060
+     - 19,577
    * - pipeline
      - 1: dependencies not masked by valid
-     - 4,430
+     - 4,170
    * - pipeline
      - 2 with ``POLICY`` = 1: a read passes an older write to its address
      - 80
    * - pipeline
      - 3: a load does not clear the reused entry's column
-     - 574
+     - 708
    * - pipeline
      - 4: no starvation limit
-     - 6,537
+     - 1,401
    * - read-modify-write
      - 1: a partial write stops blocking once its read is issued
-     - 4,167
+     - 4,740
    * - read-modify-write
      - 2: a second partial write may read while one waits
-     - 6,281
+     - 22,896
    * - read-modify-write
      - 3: the write-back is eligible before its data has returned
-     - 4,282
+     - 2,788
    * - read-modify-write
      - 4: read-modify-write data is taken while the core drains
-     - 103,501
+     - 9,744
    * - read-modify-write
      - 5: a PHY reset leaves the hold register full
-     - 109,863
+     - 132,757
    * - read-modify-write
      - 6: a word with a double-bit error is merged and written
-     - 14,452
+     - 32,825
    * - read-modify-write
      - 7: a new entry takes no dependency on a partial write that waits
-     - 4,412
+     - 1,398
+   * - read-modify-write
+     - 8: the starvation count passes over a partial write that the hold
+       register holds off
+     - 121,452
 
-Rumur printed these error lines, in the order of the table (run folders
-under ``build/model`` named after the model and fault, path shortened):
+The counts come from the ``make model`` runs of the results above. With 2
+threads the number of states to an error changes from run to run. Rumur
+printed these error lines, in the order of the table (run folders under
+``build/model`` named after the model and fault, path shortened):
 
 .. code-block:: text
 
@@ -468,13 +527,14 @@ under ``build/model`` named after the model and fault, path shortened):
    Assertion failed: .../memctl_pipeline.m:291.11-294.63: same-address command issued ahead of an older one
    invariant "age table agrees with acceptance order" failed
    oldest command passed more often than the starvation limit
-   Assertion failed: .../memctl_rmw.m:431.15-434.67: same-address command issued ahead of an older one
+   Assertion failed: .../memctl_rmw.m:493.15-496.67: same-address command issued ahead of an older one
    read-modify-write data with the hold register full
    write-back issued before its data returned
    read-modify-write data with the hold register full
    read-modify-write data with the hold register full
    invariant "memory holds the newest write once idle" failed
-   Assertion failed: .../memctl_rmw.m:431.15-434.67: same-address command issued ahead of an older one
+   Assertion failed: .../memctl_rmw.m:493.15-496.67: same-address command issued ahead of an older one
+   oldest ready command passed more often than the starvation bound
 
 Testbench cases
 ---------------
@@ -576,6 +636,16 @@ read and W for a write.
      - first starvation check
      - ``STARVE_LIMIT`` 1, partial write A, four reads in A's row
      - at least one read reaches the DFI between A's read and write-back
+   * - partial write held off by the hold register
+     - fault 8
+     - ``CORE_CONFIG`` 0x0403 (``STARVE_LIMIT`` 4), then again with
+       ``STARVE_LIMIT`` 1 and 255. Writes to the rows of B and C open
+       them, then, one command every second cycle, partial write A,
+       followed by groups of a partial write in C's row, a write and a
+       read in B's row and a read in C's row, each group on a new column,
+       for at least 300 groups
+     - A's read reaches the DFI with at most ``STARVE_LIMIT`` + 3 commands
+       for younger commands ahead of it, then R W for A
    * - partial write on a word with a double-bit error
      - fault 6
      - two flipped bits in lane 0 of B, a partial write to lane 0 and the

@@ -17,6 +17,9 @@ const
   -- 6: a word with a double-bit error is merged and written with a new code
   -- 7: a new entry takes no dependency on a read-modify-write whose read
   --    is on its way
+  -- 8: the starvation count passes over a partial write that the hold
+  --    register holds off, and any pick of the oldest eligible command
+  --    restarts it
   FAULT : 0;
 
 type
@@ -124,7 +127,7 @@ var
   -- ghost state of the checks
   newest       : array [Addr] of Word;
   newest_bad   : array [Addr] of boolean;
-  passed_over  : 0..STARVE_LIMIT;
+  passed_over  : 0..STARVE_LIMIT+3;
 
 -- Queries on the registers at the start of the cycle
 
@@ -151,6 +154,20 @@ begin
          & !(exists j: Entry do blocked[i][j] & valid[j] & !(FAULT = 1 & waiting[j]) endexists)
          & !(command[i].kind = PARTIAL & !waiting[i] & fetch_in_flight() & FAULT != 2)
          & !(waiting[i] & !hold_valid & FAULT != 3);
+end;
+
+-- A partial write held off only by the hold register is still ready to be
+-- served, and picks that pass it are counted.
+function held_off(i: Entry): boolean;
+begin
+  return valid[i]
+         & !(exists j: Entry do blocked[i][j] & valid[j] & !(FAULT = 1 & waiting[j]) endexists)
+         & command[i].kind = PARTIAL & !waiting[i] & fetch_in_flight();
+end;
+
+function ready(i: Entry): boolean;
+begin
+  return eligible(i) | held_off(i);
 end;
 
 function hit(i: Entry): boolean;
@@ -182,21 +199,56 @@ begin
   return QUEUE_DEPTH;
 end;
 
-function policy_choice(): Choice;
+-- the oldest ready entry
+function head(): Choice;
 begin
-  if oldest(true) != QUEUE_DEPTH & passed < STARVE_LIMIT then
-    return oldest(true);
+  for i: Entry do
+    if ready(i) & !(exists j: Entry do ready(j) & older[i][j] endexists) then
+      return i;
+    endif;
+  endfor;
+  return QUEUE_DEPTH;
+end;
+
+-- the partial write in the hold register, once its data is there
+function holder(): Choice;
+begin
+  for i: Entry do
+    if valid[i] & waiting[i] & eligible(i) then return i; endif;
+  endfor;
+  return QUEUE_DEPTH;
+end;
+
+-- Once STARVE_LIMIT picks in a row have passed the head, serve only the
+-- head, or the holder while the head is held off.
+function policy_choice(): Choice;
+var h: Choice;
+begin
+  h := head();
+  if FAULT = 8 then
+    if oldest(true) != QUEUE_DEPTH & passed < STARVE_LIMIT then
+      return oldest(true);
+    endif;
+    return oldest(false);
   endif;
+  if passed = STARVE_LIMIT then
+    if h != QUEUE_DEPTH & !eligible(h) then return holder(); endif;
+    return h;
+  endif;
+  if oldest(true) != QUEUE_DEPTH then return oldest(true); endif;
   return oldest(false);
 end;
 
--- ghost: the eligible entry accepted first, by acceptance rank
-function first_eligible(): Choice;
+-- ghost: the ready entry accepted first, by acceptance rank and address
+function first_ready(): Choice;
 var best: Choice;
 begin
   best := QUEUE_DEPTH;
   for i: Entry do
-    if eligible(i) then
+    if valid[i] & !(waiting[i] & !hold_valid)
+       & !(exists j: Entry do
+             valid[j] & command[j].addr = command[i].addr & age[j] < age[i]
+           endexists) then
       if best = QUEUE_DEPTH then
         best := i;
       elsif age[i] < age[best] then
@@ -401,16 +453,26 @@ ruleset offer: boolean; kind: Kind; addr: Addr; position: ByteIndex; returned: b
           picked := next_command(choice);
           issued := command[choice];
 
-          -- count the picks that pass the oldest eligible command
-          if choice = oldest(false) then
-            passed := 0;
+          -- count the picks that pass the head, and restart at its column
+          -- command
+          if FAULT = 8 then
+            if choice = oldest(false) then
+              passed := 0;
+            elsif passed < STARVE_LIMIT then
+              passed := passed + 1;
+            endif;
+          elsif choice = head() then
+            if picked = COL then passed := 0; endif;
           elsif passed < STARVE_LIMIT then
             passed := passed + 1;
           endif;
-          if choice = first_eligible() then
-            passed_over := 0;
-          elsif passed_over = STARVE_LIMIT then
-            error "oldest eligible command passed more often than the starvation limit";
+
+          -- check the bound: STARVE_LIMIT counted picks, then at most the
+          -- precharge, activate and write-back of the holder
+          if choice = first_ready() then
+            if picked = COL then passed_over := 0; endif;
+          elsif passed_over = STARVE_LIMIT + 3 then
+            error "oldest ready command passed more often than the starvation bound";
           else
             passed_over := passed_over + 1;
           endif;
@@ -626,6 +688,9 @@ cover "partial write waits for another's data"
 cover "row hit passes a read-modify-write waiting for its data"
   exists i: Entry do valid[i] & waiting[i] & !hold_valid endexists
   & passed = STARVE_LIMIT;
+
+cover "holder served while the hold register holds the head off"
+  passed_over > STARVE_LIMIT;
 
 cover "partial write on a word with a double-bit error"
   hold_valid & hold_bad;
