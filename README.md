@@ -120,7 +120,7 @@ bar there (runs/ecc-tuned).
 | planted faults | 3 of 3 caught (engine, Tcl layer, constraints), 2 further rows judged equivalent (tests/faults/faults.tsv) |
 | CI | passes on a clean clone with an empty HOME: 3,017 s for ab7da91 on an idle machine, where the reduced flow (22 min) and then the reduced judge (1,682 s) made the critical path; 3,565 s for 912637d on a machine busy with the full-size release judge; 3,933 s for d1b8604 on a machine busy with full-size flows; 1,377 s for 21bd663 on an idle machine (known issue 34) |
 | ECC test block | specification, RTL, smoke test (9 runs), SDCs, flow and judge targets built; start built by `make ecc-start` at 550 ps and frozen: func.slow WNS -45.2 ps (8.2%), slow TNS -766.1 and -532.0 ps, 172 slow and 164 fast slew violations on three nets, 35,450 cells (runs/ecc-start); first untuned tool run (84c705e) judged: slow TNS cut 94.5%, hold and area met, slew missed, one routing short (runs/ecc-untuned, known issue 16); the tool of 185aafa then met every bar: slow TNS -1,298.1 to -90.2 ps (93.1%), WNS -35.6 ps, hold, slew and capacitance clean, area +0.02%, routing, DRC, frozen, equiv and replay passing (runs/ecc-tuned, judged by a script that runs the judge's commands, not by `make ecc`) |
-| read-modify-write drop | Murphi model (`make model` 20 of 20), specification, RTL and 24 smoke runs built; its start is not built (known issue 15) |
+| read-modify-write drop | Murphi model (`make model` 21 of 21), specification, RTL and 24 smoke runs built; its start is not built (known issue 15) |
 | ECC block, current tool | the tool of a5ee094 met every bar, with the figures of the tool of 185aafa (runs/ecc-head, baselines kept from runs/ecc-untuned) |
 
 ## Release 1.0
@@ -323,10 +323,14 @@ one, and the cause as far as it is known.
     stock repair does (known issue 33). The next step is the same cure: a
     checkpoint in the tree stage between its setup and hold repair, run as
     two flow stages with the same commands and settings.
-    Signoff's mutants check fails before drawing a mutant, because the
-    phy_reset run aborts 58 reads where it asks for 64; the frozen start's
-    bench fails it in the same way, and it was left so as not to change the
-    frozen start's runs. The reset runs inject no ECC errors. Gate-level
+    The synthesis, floorplan and placement stamps kept from those runs
+    predate the starvation rule of the drop's scheduler, so the next run
+    starts again at synthesis. Signoff's mutants check passes on the drop
+    (28 of 30, 16 of 20 in control logic), with the phy_reset run aborting
+    74 reads where it asks for 64. Before the starvation rule it aborted 58
+    and the check failed before drawing a mutant, as it still does with the
+    frozen start's bench, which was left so as not to change the frozen
+    start's runs. The reset runs inject no ECC errors. Gate-level
     simulation of the routed netlist was not run.
 16. **The ECC block's slew bar and routing check were missed by its
     first untuned run** (runs/ecc-untuned, tool of 84c705e, judged): slow
