@@ -120,6 +120,11 @@ with 2^r >= L + r + 1, and one overall parity bit. A 64-bit lane therefore
 has 8 check bits (72 bits stored) and a 32-bit lane has 7 (39 bits).
 ``CODE_WIDTH`` is the stored width of one data word, 144 bits at full size.
 
+The data bits take the code positions that are not powers of two, in order
+from 3 upward (data bit 0 at 3, bit 1 at 5, bit 2 at 6). Hamming bit i is the
+XOR of the data bits whose position has bit i set, and the parity bit is the
+XOR of the lane's data and Hamming bits.
+
 Ports
 -----
 
@@ -209,8 +214,9 @@ Writes are posted and get no response. A lane is written only if all of its
 byte enables are set. A lane whose enables are neither all set nor all clear
 is not written, and the write is counted in ``PARTIAL_WRITES``, because a
 partial lane needs a read-modify-write of its code, which this block does not
-have. The read-modify-write drop merges such a lane instead (see
-`Read-modify-write drop`_).
+have. A write with no lane fully enabled still reaches the DFI as one write
+with every lane masked. The read-modify-write drop merges a partial lane
+instead (see `Read-modify-write drop`_).
 
 Host response port (``core_clk``)
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -334,7 +340,8 @@ most, and write data goes out in the same cycle as its write command.
    * - ``dfi_wrdata``
      - out
      - ``CODE_WIDTH``
-     - coded write data, lane 0 in the low bits
+     - coded write data. Lane n takes bits n(L + r + 1) upward: its L data
+       bits, then its r Hamming bits, then the overall parity bit.
    * - ``dfi_wrdata_mask``
      - out
      - ``DATA_WIDTH/LANE_WIDTH``
@@ -350,7 +357,7 @@ most, and write data goes out in the same cycle as its write command.
    * - ``dfi_rddata``
      - in
      - ``CODE_WIDTH``
-     - coded read data
+     - coded read data, with the lanes laid out as in ``dfi_wrdata``
 
 .. list-table::
    :header-rows: 1
@@ -416,9 +423,14 @@ These rules define the order in which commands reach the PHY and the host.
 #. Any other command may be picked in any order. The scheduler picks the
    oldest command whose bank has its row open (a row hit), and otherwise the
    oldest command, for which it issues the precharge or activate that it
-   needs.
-#. Row hits may overtake an older command at most ``STARVE_LIMIT`` times in
-   a row. Then the oldest command is served first.
+   needs. With ``ROW_HIT_FIRST`` clear, the oldest eligible command is always
+   picked.
+#. Row hits may pass the oldest command at most ``STARVE_LIMIT`` times in a
+   row, and the oldest command is then picked. Every pick for the oldest
+   command, its precharge and its activate included, restarts the count.
+   Once its row is open, the oldest command is also the oldest row hit and is
+   picked next, so row hits can pass it at most 2 x ``STARVE_LIMIT`` times
+   before its read or write.
 #. Commands reach the PHY side through one FIFO, so the PHY executes them in
    issue order.
 #. Read responses leave the reorder buffer in acceptance order, whatever the
@@ -549,16 +561,19 @@ the core and PHY side use after their own reset.
    * - 0x14
      - ``ERROR_TAG``
      - ro
-     - [31] set after an uncorrectable read, [``TAG_WIDTH``-1:0] its tag
+     - [31] set after an uncorrectable read, [``TAG_WIDTH``-1:0] the tag of
+       the newest uncorrectable read
 
 The read-only registers are counted in the core. A read of one of them
 requests a copy of all four through a synchronized handshake, holds the copy
 in the register domain and ends in the next cycle, so it waits while the core
 is in reset. A write of ``PHY_TIMING`` or
 ``CORE_CONFIG`` ends at once and starts a handshake that copies the register
-to its domain. A second write waits until the copy is done. The values held
-in the PHY side and the core change only at the end of a handshake, while
-the register file holds them steady.
+to its domain. A second write of the same register waits until its copy is
+done, and a write of the other register ends at once. The values held in the
+PHY side and the core change only at the end of a handshake, while the
+register file holds them steady. Reserved bits read as 0 and are ignored on
+writes.
 
 Resets
 ------
@@ -591,8 +606,10 @@ and a PHY reset clears it.
    * - ``phy_rst_n``
      - The PHY side clears its timers, its outstanding reads and the DFI
        outputs, which go idle. The core drops every command it holds that has
-       not been issued, and every read that has not returned is answered with
-       status aborted, in order. The core's row state is cleared and it
+       not been issued. A read is delivered only if the core stored its data
+       in the reorder buffer before the reset. Every other read, including one
+       whose data is still in the return FIFO, is answered with status
+       aborted, in order. The core's row state is cleared and it
        precharges all banks as soon as the PHY side is out of reset, before
        any other command. ``host_cmd_ready`` is
        low until the PHY side is out of reset. The register file copies
@@ -966,7 +983,7 @@ each behaves as listed there.
      - the drain kept through a PHY reset
      - ``model_cases``
      - caught (the host port stays closed)
-   * - (rule 4 of the ordering chapter) a read whose data came back before
+   * - (rule 4 of the ordering chapter) a read whose data was stored before
        a PHY reset is delivered as usual
      - returned reads aborted too
      - ``model_cases``
