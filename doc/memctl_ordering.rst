@@ -350,8 +350,9 @@ Rules 11 to 17 belong to the read-modify-write drop.
    released while the core still sees the PHY side in reset starts no drain
    and leaves the epoch clear.
 #. A PHY reset drops every command the core holds and answers every read
-   still waiting for its data as aborted, in acceptance order. A read whose
-   data came back before the reset is delivered as usual.
+   still waiting for its data as aborted, in acceptance order. A read is
+   delivered only if the core stored its data in the reorder buffer before
+   the reset. A read whose data is still in the return FIFO is aborted.
 #. The scheduler picks at most once in two cycles, and the picked entry's
    valid bit and the bank state are updated at the end of the cycle of the
    pick. A design that picks in consecutive cycles must keep the next pick
@@ -367,7 +368,9 @@ Rules 11 to 17 belong to the read-modify-write drop.
    with the same address, reads and writes alike, even though the stated
    policy alone would keep them in order.
 #. A pick that passes the oldest command is counted, and after
-   ``STARVE_LIMIT`` such picks in a row the oldest command is picked.
+   ``STARVE_LIMIT`` such picks in a row the oldest command is picked. Every
+   pick for the oldest command, its precharge and its activate included,
+   restarts the count.
 #. While any domain's view of a core or PHY reset is asserted, both FIFOs
    are held empty and take nothing. The model holds a return at the PHY side
    until then. The RTL drops it instead, which is safe because every read
