@@ -113,7 +113,9 @@ Parameters
 
 Lane ``n`` holds data bits ``64n`` to ``64n + 63`` and check bits ``8n`` to
 ``8n + 7``. Within a lane, check bits 0 to 6 are the Hamming bits and bit 7 is
-the overall parity of the lane's data and Hamming bits.
+the overall parity of the lane's data and Hamming bits. The code positions
+and the data bits that each Hamming bit covers are those of the memory
+controller specification (section Parameters).
 
 Ports
 -----
@@ -387,15 +389,20 @@ these steps:
 
 A write-back is dropped when a host write to the same address reaches the
 memory request stage after the scrub read, because the host's word is then
-newer than the corrected one. With no stall on either port and no write-back,
-a scrub read is taken at ``mem_req`` exactly ``scrub_interval + 5`` cycles
-after the response of the scrub before it was taken at ``mem_rsp``.
+newer than the corrected one. With ``mem_req_ready`` and ``host_rsp_ready``
+held high, fewer than ``READ_CREDITS`` reads outstanding (as counted in
+``reads_out``) and no write-back, a scrub read is taken at ``mem_req``
+exactly ``scrub_interval + 5`` cycles after the response of the scrub before
+it was taken at ``mem_rsp``.
 
 Clearing ``scrub_enable`` stops the scrubber once the scrub in progress has
-ended, and the next scrub continues from the next address. A change of
-``scrub_interval`` takes effect at the end of the scrub in progress. A change
-of ``scrub_last`` must come at least two cycles before that end to take
-effect for it.
+ended, and the next scrub continues from the next address. The wait after a
+scrub runs on while ``scrub_enable`` is low, and the next read is requested
+once the wait has run out and ``scrub_enable`` is high. A change of
+``scrub_interval`` takes effect at the end of the scrub in progress, because
+each wait takes ``scrub_interval`` as it is when the scrub before it ends. A
+change of ``scrub_last`` must come at least two cycles before that end to
+take effect for it.
 
 Error counters
 ^^^^^^^^^^^^^^
@@ -432,8 +439,8 @@ The reset clears the error counters, the scrubber's address and pass count,
 and ``scrub_error_valid``. ``host_req_ready`` and ``mem_rsp_ready`` rise after
 the third rising edge of ``clk`` after ``rst_n`` is released, so a request
 held valid across the release is taken on the fourth edge. If
-``scrub_enable`` is high, the first scrub read of address 0 is requested from
-the third edge.
+``scrub_enable`` is high, the first scrub read of address 0 is offered on
+``mem_req`` from the fourth edge, so it is taken on the fifth at the earliest.
 
 Registers
 ---------
