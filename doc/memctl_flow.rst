@@ -396,8 +396,10 @@ its ``--out`` folder, so give every run its own:
        --out build/memctl/judge/eco/signoff
 
 ``[frozen]`` compares a result with the start's database. It keeps the
-ports, the logic (sizes, buffers and clones may differ), the clock tree, the
-placement of every start cell, the pins, their order and the outline. Leave
+ports, the logic (sizes, buffers and clones may differ), the placement of
+every start cell, the pins, their order and the outline. The clock tree is
+not kept, because the tool's clock-arrival moves change which leaf net a sink
+hangs on. Leave
 frozen out when you judge the start itself, since signoff refuses a start
 that is the result. Every result folder needs ``TOP.odb`` and ``TOP.gds``.
 
