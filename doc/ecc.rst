@@ -739,7 +739,7 @@ The settings are in ``tests/cases/ecc/flow/config.mk``.
      - 10 ps
    * - clock tree, global route
      - ``TNS_END_PERCENT``
-     - 5
+     - 100, every violating endpoint
    * - finish
      - ``SKIP_REPORT_METRICS``
      - 1
@@ -758,13 +758,12 @@ sums, of which the scrubber's 20-bit address increment is the widest.
 Floorplan
 ^^^^^^^^^
 
-Synthesis gives 4,289 um2 of standard cells. The flow's buffering, repair and
-clock tree usually add about a quarter, so about 5,360 um2 is expected after
-routing, and 65% utilization needs a core of about 8,250 um2. The core is
-square, 337 rows (90.99 um) by 1,685 sites (90.99 um), 8,279 um2, with a
-margin of 2.16 um on every side. The 2,408 signal pins then stand 0.151 um
-apart on average along the core's 364 um edge, about three tracks of M4 or M5
-each.
+Synthesis gives 4,289 um2 of standard cells, and the flow's buffering,
+repair and clock tree added 14% in the first routed start (4,909.81 um2), so
+65% utilization needs a core of about 7,550 um2. The core is square, 324 rows
+(87.48 um) by 1,620 sites (87.48 um), 7,653 um2, with a margin of 2.16 um on
+every side. The 2,408 signal pins then stand 0.145 um apart on average along
+the core's 350 um edge, about three tracks of M4 or M5 each.
 
 Constraints
 ^^^^^^^^^^^

@@ -30,8 +30,10 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
 
 # floorplan
-export DIE_AREA ?= 0 0 95.31 95.31
-export CORE_AREA ?= 2.16 2.16 93.15 93.15
+# The core is sized for about 65% utilization from the routed standard-cell
+# area, which is about 14% above the synthesized area.
+export DIE_AREA ?= 0 0 91.8 91.8
+export CORE_AREA ?= 2.16 2.16 89.64 89.64
 
 # place
 export PLACE_DENSITY ?= 0.65
@@ -41,9 +43,8 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(ECC_FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(ECC_FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN ?= 10
-# Repair TNS on the worst 5% of the violating endpoints, as the flow
-# suggests for run time.
-export TNS_END_PERCENT ?= 5
+# Repair every violating endpoint
+export TNS_END_PERCENT ?= 100
 
 # finish
 export SKIP_REPORT_METRICS = 1

@@ -120,13 +120,11 @@ module ecc #(
   assign reads_next = reads_out + READ_BITS'(read_issued) - READ_BITS'(read_returned);
 
   always_ff @(posedge clk or negedge reset_n)
-    if (!reset_n) begin
-      reads_out <= '0;
-      credit_free <= 1'b1;
-    end else begin
-      reads_out <= reads_next;
-      credit_free <= reads_next != READ_BITS'(READ_CREDITS);
-    end
+    if (!reset_n) reads_out <= '0;
+    else reads_out <= reads_next;
+
+  // A credit freed by a response is used by an issue in the same cycle
+  assign credit_free = reads_out != READ_BITS'(READ_CREDITS) || read_returned;
 
   // memory response stage
   logic [DATA_WIDTH-1:0] read_data, read_corrected;
