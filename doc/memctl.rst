@@ -565,12 +565,36 @@ Resets
 
 Each domain has its own active-low reset, asserted asynchronously and
 released through a two-stage synchronizer in its own clock. No port accepts a
-transfer while the logic behind it is in reset. A reset of the core or of the
-PHY side flushes both asynchronous FIFOs, whose pointers on both sides are
-held in reset until the reset has been released in both domains.
+transfer while the logic behind it is in reset.
+
+Logic in one domain never samples a register that another domain's reset
+clears asynchronously. A domain that a foreign reset acts on takes its own
+copy of that reset through a pulse catcher (asserted asynchronously, released
+on this domain's clock) and a two-stage synchronizer, so the copy asserts and
+releases on this domain's clock edges, two or three cycles after the reset
+input asserts and four or five cycles after it is released. Registers that running logic of this domain reads are cleared by that
+copy, never by the reset input itself. The copies have no reset of their own,
+so every clock must run while the resets are asserted at power-on.
+
+A reset of the core or of the PHY side flushes both asynchronous FIFOs. Each
+end of a FIFO is held in reset while its own domain is in reset or its copy
+of the other domain's reset is asserted. After its own reset, an end stays in
+reset until it sees that the far end's copy of that reset has asserted, so
+the far end has cleared its pointers before this end reads them again. The
+Gray-code pointers cross through three synchronizer stages, so a pointer that
+one end clears at its own reset reaches no logic at the far end before the far
+end's copy of that reset has cleared the far end too.
+
+The configuration and status handshakes keep their data steady while the
+request is high, but a reset of the sending domain clears the sender's
+registers at once. Every receiver therefore takes a copy only once two
+samples in a row agree, which it checks a cycle later. A copy that such a
+reset cuts short is taken either whole from before the reset or whole from
+after it.
 
 Read tags carry an epoch bit. The core flips it when its reset is released,
-and a PHY reset clears it.
+and a PHY reset clears it. The epoch sees both resets through synchronized
+copies.
 
 .. list-table::
    :header-rows: 1
@@ -596,7 +620,9 @@ and a PHY reset clears it.
        precharges all banks as soon as the PHY side is out of reset, before
        any other command. ``host_cmd_ready`` is
        low until the PHY side is out of reset. The register file copies
-       ``PHY_TIMING`` to the PHY side again.
+       ``PHY_TIMING`` to the PHY side again, and the PHY side issues no
+       command until that copy has arrived, unless the register bus is
+       itself in reset, which leaves the reset values in force.
    * - ``reg_rst_n``
      - The register file returns to its reset values, and both are copied to
        the core and the PHY side when the reset ends. A register access in
@@ -633,16 +659,21 @@ Every crossing uses one of the schemes below. Synchronizer stages are named
    * - ``core_clk``
      - PHY side
      - command FIFO
-     - Gray-code FIFO, pointers through ``sync_ff`` pairs
+     - Gray-code FIFO, pointers through three ``sync_ff`` stages
    * - PHY side
      - ``core_clk``
      - return FIFO
-     - Gray-code FIFO, pointers through ``sync_ff`` pairs
+     - Gray-code FIFO, pointers through three ``sync_ff`` stages
+   * - ``core_clk``, PHY side
+     - PHY side, ``core_clk``
+     - each domain's copy of the other's reset
+     - ``sync_ff`` pair, the acknowledge that releases the far FIFO end
    * - ``reg_clk``
      - ``core_clk``
      - ``CORE_CONFIG``
      - four-phase request and acknowledge through ``sync_ff`` pairs, data
-       held steady while the request is high
+       held steady while the request is high and taken once two samples
+       agree
    * - ``reg_clk``
      - PHY side
      - ``PHY_TIMING``
@@ -652,10 +683,15 @@ Every crossing uses one of the schemes below. Synchronizer stages are named
      - status registers
      - as above, the core holds the copy steady while its acknowledge is high
    * - each reset input
-     - every domain that it acts on
+     - its own domain
      - reset
-     - asynchronous assert, release through a ``sync_ff`` pair, then a
-       second ``sync_ff`` pair where the reset is used as a level
+     - asynchronous assert, release through a ``sync_ff`` pair
+   * - each reset input
+     - every other domain that it acts on
+     - reset
+     - a pulse catcher (asynchronous assert, release through a ``sync_ff``
+       pair), then a second ``sync_ff`` pair, so the copy asserts and
+       releases on the receiving clock
 
 The data of the handshakes and of the FIFO storage is not synchronized. Its
 paths need a maximum delay shorter than two periods of the receiving clock.

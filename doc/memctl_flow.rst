@@ -193,7 +193,7 @@ pairs, and the final report stopped with PSM-0069. The rule moves each macro by 
      - rows of macros
    * - full
      - 9 fakeram7_256x32, 3 fakeram7_64x21
-     - 120.042 x 146.88
+     - 120.042 x 134.19
      - bottom and top
    * - reduced
      - 3 fakeram7_256x32, 3 fakeram7_64x21
@@ -201,12 +201,11 @@ pairs, and the final report stopped with PSM-0069. The rule moves each macro by 
      - bottom
 
 At full size the synthesized standard cells take 6,471 um2 (46,193 cells, in
-the trial at 700 ps).
-The flow's buffering, repair and clock tree usually add about a quarter, so
-about 8,100 um2 is expected after routing. With 3,344 um2 of macros, 65%
-utilization needs a core of about 17,600 um2. The two rows of macros need
-99.2 um of width, and a core of 2,223 sites (120.042 um) by 544 rows
-(146.88 um) gives 17,632 um2 with room to the right of both rows. The core
+the trial at 700 ps). The flow's buffering, repair and clock tree added 10%
+in the first routed start (7,133.66 um2), so with 3,345 um2 of macros, 65%
+utilization needs a core of about 16,120 um2. The two rows of macros need
+99.2 um of width, and a core of 2,223 sites (120.042 um) by 497 rows
+(134.19 um) gives 16,108 um2 with room to the right of both rows. The core
 margin is 2.16 um on every side.
 
 The reduced macros are 42 um tall and need 99.2 um of width in one row, so

@@ -34,18 +34,24 @@ load_ff = 2
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "phy_rst_n", "reg_rst_n"]
-reason = "each reset input is asserted asynchronously and released through a sync_ff pair in every domain that it acts on"
+reason = "each reset input is asserted asynchronously and released through a sync_ff pair in its own domain, and reaches every other domain that it acts on through a pulse catcher and a second sync_ff pair, so that the copy asserts and releases on the receiving clock"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["*u_command_fifo.write_gray", "*u_command_fifo.read_gray", "*u_return_fifo.write_gray", "*u_return_fifo.read_gray",
-        "*u_command_fifo.write_bin", "*u_return_fifo.write_bin",
-        "*core_config_ack", "*status_ack", "*u_phy.config_ack",
-        "*u_regs.core_config_request", "*u_regs.phy_config_request", "*u_regs.status_request"]
-reason = "Gray-code FIFO pointers, whose top bit synthesis shares with the binary count, and the four-phase handshake requests and acknowledges, each into a sync_ff pair"
+        "*u_command_fifo.write_bin", "*u_return_fifo.write_bin"]
+stages = 3
+reason = "Gray-code FIFO pointers, whose top bit synthesis shares with the binary count, each into three sync_ff stages, so that a pointer cleared by the far domain's reset reaches no logic before the receiving end's own copy of that reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["*core_config_ack", "*status_ack", "*u_phy.config_ack",
+        "*u_regs.core_config_request", "*u_regs.phy_config_request", "*u_regs.status_request",
+        "*u_far_sync.sync_ff2"]
+reason = "the four-phase handshake requests and acknowledges, and each domain's copy of the other's reset, returned as the acknowledge that releases a FIFO end, each into a sync_ff pair"
 
 [[crossing]]
 scheme = "qualified"
 from = ["*snapshot_corrected", "*snapshot_uncorrectable", "*snapshot_partial", "*snapshot_error_tag",
         "*u_regs.phy_config", "*u_regs.core_config", "*u_command_fifo.storage", "*u_return_fifo.storage"]
-reason = "status copies, configuration registers and FIFO words, held steady while the far side reads them after a synchronized handshake or pointer"
+reason = "status copies, configuration registers and FIFO words, held steady while the far side reads them after a synchronized handshake or pointer; a handshake's copy is taken once two samples in a row agree, so a reset of the sender cannot leave it half-changed"

@@ -26,8 +26,11 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # floorplan
-export DIE_AREA ?= 0 0 124.362 151.2
-export CORE_AREA ?= 2.16 2.16 122.202 149.04
+# The SRAM rows set the width. The height is sized for about 65%
+# utilization from the routed area of cells and macros, about 10% above the
+# synthesized cell area.
+export DIE_AREA ?= 0 0 124.362 138.51
+export CORE_AREA ?= 2.16 2.16 122.202 136.35
 export MACRO_PLACEMENT_TCL = $(MEMCTL_FLOW_DIR)/macro_place.tcl
 export MEMCTL_SRAM_CHANNEL ?= 6
 export MEMCTL_SRAM_ROWS ?= bottom top

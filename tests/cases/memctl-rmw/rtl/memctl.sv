@@ -82,22 +82,30 @@ module memctl #(
     .clk0(phy_clk), .clk1(core_clk), .select(phy_clk_sel), .clk_out(phy_side_clk));
 
   // core resets
-  logic core_reset_n, core_phy_reset_n, link_reset_n, phy_up;
+  logic core_reset_n, link_reset_n, core_seen_phy_n, phy_seen_core_n, phy_up;
 
   memctl_reset_sync u_core_reset (.clk(core_clk), .rst_n(core_rst_n), .rst_n_out(core_reset_n));
-  memctl_reset_sync u_core_phy_reset (.clk(core_clk), .rst_n(phy_rst_n), .rst_n_out(core_phy_reset_n));
-  memctl_sync #(.RESET_VALUE(1'b1)) u_phy_up_sync (
-    .clk(core_clk), .rst_n(core_reset_n), .d(core_phy_reset_n), .q(phy_up));
 
-  assign link_reset_n = core_reset_n && core_phy_reset_n;
+  memctl_link_reset u_core_link (
+    .clk(core_clk), .own_reset_n(core_reset_n), .far_rst_n(phy_rst_n),
+    .far_seen_own_n(phy_seen_core_n), .own_seen_far_n(core_seen_phy_n), .link_reset_n);
+
+  memctl_sync #(.RESET_VALUE(1'b1)) u_phy_up_sync (
+    .clk(core_clk), .rst_n(core_reset_n), .d(core_seen_phy_n), .q(phy_up));
 
   // PHY side resets
-  logic phy_reset_n, phy_core_reset_n, phy_link_reset_n;
+  logic phy_reset_n, phy_link_reset_n, phy_reg_caught_n, phy_reg_up;
 
   memctl_reset_sync u_phy_reset (.clk(phy_side_clk), .rst_n(phy_rst_n), .rst_n_out(phy_reset_n));
-  memctl_reset_sync u_phy_core_reset (.clk(phy_side_clk), .rst_n(core_rst_n), .rst_n_out(phy_core_reset_n));
 
-  assign phy_link_reset_n = phy_reset_n && phy_core_reset_n;
+  memctl_link_reset u_phy_link (
+    .clk(phy_side_clk), .own_reset_n(phy_reset_n), .far_rst_n(core_rst_n),
+    .far_seen_own_n(core_seen_phy_n), .own_seen_far_n(phy_seen_core_n),
+    .link_reset_n(phy_link_reset_n));
+
+  memctl_reset_sync u_phy_reg_catch (.clk(phy_side_clk), .rst_n(reg_rst_n), .rst_n_out(phy_reg_caught_n));
+  memctl_sync #(.RESET_VALUE(1'b1)) u_phy_reg_sync (
+    .clk(phy_side_clk), .rst_n(phy_reset_n), .d(phy_reg_caught_n), .q(phy_reg_up));
 
   // register file
   logic core_config_request, core_config_ack, phy_config_request, phy_config_ack;
@@ -117,35 +125,53 @@ module memctl #(
     .status_corrected(snapshot_corrected), .status_uncorrectable(snapshot_uncorrectable),
     .status_partial(snapshot_partial), .status_error_tag(snapshot_error_tag));
 
-  // core configuration copy
-  logic config_request_synced, ecc_correct, row_hit_first;
+  // Take the configuration copy once two samples in a row agree, as the PHY
+  // side does with its timing.
+  logic config_request_synced, config_take, ecc_correct, row_hit_first;
+  logic [1:0] config_samples;
+  logic [9:0] config_new, config_old;
   logic [7:0] starve_limit;
 
   memctl_sync u_config_request_sync (
     .clk(core_clk), .rst_n(core_reset_n), .d(core_config_request), .q(config_request_synced));
 
+  assign config_take = config_request_synced && !core_config_ack;
+
+  always_ff @(posedge core_clk)
+    if (config_take) begin
+      config_new <= core_config_reg;
+      config_old <= config_new;
+    end
+
   always_ff @(posedge core_clk or negedge core_reset_n)
     if (!core_reset_n) begin
       core_config_ack <= 1'b0;
+      config_samples <= '0;
       {starve_limit, row_hit_first, ecc_correct} <= {8'd8, 1'b1, 1'b1};
-    end else if (config_request_synced && !core_config_ack) begin
-      core_config_ack <= 1'b1;
-      {starve_limit, row_hit_first, ecc_correct} <= core_config_reg;
-    end else if (!config_request_synced) begin
-      core_config_ack <= 1'b0;
+    end else if (config_take) begin
+      if (config_samples != 2'd2) config_samples <= config_samples + 1'b1;
+      if (config_samples == 2'd2 && config_new == config_old) begin
+        core_config_ack <= 1'b1;
+        {starve_limit, row_hit_first, ecc_correct} <= config_new;
+      end
+    end else begin
+      config_samples <= '0;
+      if (!config_request_synced) core_config_ack <= 1'b0;
     end
 
   // The epoch survives a core reset and flips when it ends, so reads that the
-  // PHY side still holds are told from new ones. A PHY reset clears it.
-  logic core_started, epoch;
+  // PHY side still holds are told from new ones. A PHY reset clears it. Both
+  // are seen through synchronized copies, so the epoch never samples a
+  // register that a reset clears at once.
+  logic core_running, core_was_running, epoch;
 
-  always_ff @(posedge core_clk or negedge core_reset_n)
-    if (!core_reset_n) core_started <= 1'b0;
-    else core_started <= 1'b1;
+  memctl_sync u_core_running_sync (.clk(core_clk), .rst_n(1'b1), .d(core_reset_n), .q(core_running));
 
-  always_ff @(posedge core_clk or negedge core_phy_reset_n)
-    if (!core_phy_reset_n) epoch <= 1'b0;
-    else if (core_reset_n && !core_started) epoch <= !epoch;
+  always_ff @(posedge core_clk) core_was_running <= core_running;
+
+  always_ff @(posedge core_clk or negedge core_seen_phy_n)
+    if (!core_seen_phy_n) epoch <= 1'b0;
+    else if (core_running && !core_was_running) epoch <= !epoch;
 
   // write and read cycles of the single-port SRAMs
   logic phase, write_cycle, read_cycle;
@@ -384,6 +410,7 @@ module memctl #(
   ) u_phy (
     .clk(phy_side_clk), .rst_n(phy_reset_n),
     .config_request(phy_config_request), .config_ack(phy_config_ack), .config_timing(phy_config_reg),
+    .reg_up(phy_reg_up),
     .command_empty, .command, .command_pop,
     .return_push, .return_data(return_in), .return_count,
     .dfi_cs_n, .dfi_ras_n, .dfi_cas_n, .dfi_we_n, .dfi_bank, .dfi_address,

@@ -1,8 +1,9 @@
 // Clock-domain crossing cells
 
-// Two-stage level synchronizer
+// Level synchronizer, two stages or three
 module memctl_sync #(
   parameter int WIDTH = 1,
+  parameter int STAGES = 2,
   parameter logic [WIDTH-1:0] RESET_VALUE = '0
 ) (
   input  logic             clk,
@@ -22,7 +23,17 @@ module memctl_sync #(
       sync_ff2 <= sync_ff1;
     end
 
-  assign q = sync_ff2;
+  if (STAGES == 3) begin : g_third
+    logic [WIDTH-1:0] sync_ff3;
+
+    always_ff @(posedge clk or negedge rst_n)
+      if (!rst_n) sync_ff3 <= RESET_VALUE;
+      else sync_ff3 <= sync_ff2;
+
+    assign q = sync_ff3;
+  end else begin : g_second
+    assign q = sync_ff2;
+  end
 
 endmodule
 
@@ -45,6 +56,36 @@ module memctl_reset_sync (
     end
 
   assign rst_n_out = sync_ff2;
+
+endmodule
+
+// Reset of one end of the FIFOs between the core and the PHY side. A far
+// reset reaches this end through a pulse catcher and a synchronizer, so it
+// asserts and releases on this clock. After its own reset this end stays
+// in reset until it sees the far end's copy of that reset asserted, so the
+// far end has cleared its pointers before this end reads them again. The
+// two synchronizers have no reset, so both clocks must run while the
+// resets are asserted at power-on.
+module memctl_link_reset (
+  input  logic clk,
+  input  logic own_reset_n,
+  input  logic far_rst_n,
+  input  logic far_seen_own_n,
+  output logic own_seen_far_n,
+  output logic link_reset_n
+);
+
+  logic far_caught_n, far_ack_n, hold;
+
+  memctl_reset_sync u_far_catch (.clk, .rst_n(far_rst_n), .rst_n_out(far_caught_n));
+  memctl_sync u_far_sync (.clk, .rst_n(1'b1), .d(far_caught_n), .q(own_seen_far_n));
+  memctl_sync u_ack_sync (.clk, .rst_n(1'b1), .d(far_seen_own_n), .q(far_ack_n));
+
+  always_ff @(posedge clk or negedge own_reset_n)
+    if (!own_reset_n) hold <= 1'b1;
+    else if (!far_ack_n) hold <= 1'b0;
+
+  assign link_reset_n = !hold && own_seen_far_n;
 
 endmodule
 
@@ -97,7 +138,9 @@ module memctl_async_fifo #(
   always_ff @(posedge write_clk)
     if (push && !full) storage[write_bin[PTR-1:0]] <= write_data;
 
-  memctl_sync #(.WIDTH(PTR + 1)) u_read_ptr_sync (
+  // Three stages, so that a pointer that a far reset clears reaches no
+  // logic before this end's own copy of that reset has cleared it.
+  memctl_sync #(.WIDTH(PTR + 1), .STAGES(3)) u_read_ptr_sync (
     .clk(write_clk), .rst_n(write_rst_n), .d(read_gray), .q(read_gray_synced));
 
   assign read_bin_synced = from_gray(read_gray_synced);
@@ -114,7 +157,7 @@ module memctl_async_fifo #(
       read_gray <= to_gray(read_bin + 1'b1);
     end
 
-  memctl_sync #(.WIDTH(PTR + 1)) u_write_ptr_sync (
+  memctl_sync #(.WIDTH(PTR + 1), .STAGES(3)) u_write_ptr_sync (
     .clk(read_clk), .rst_n(read_rst_n), .d(write_gray), .q(write_gray_synced));
 
   assign empty = read_gray == write_gray_synced;

@@ -17,6 +17,7 @@ module memctl_phy #(
   input  logic                     config_request,
   output logic                     config_ack,
   input  logic [14:0]              config_timing,
+  input  logic                     reg_up,
 
   // command FIFO, read side
   input  logic                     command_empty,
@@ -47,21 +48,40 @@ module memctl_phy #(
   localparam int BANKS = 1 << BANK_BITS;
   localparam int COUNT_BITS = $clog2(FIFO_DEPTH) + 1;
 
-  // timing copy
-  logic request_synced;
+  // Take the timing copy once two samples in a row agree, so that a copy cut
+  // short by a register-bus reset, which clears the register file, is never
+  // taken half-changed.
+  logic request_synced, take_sample, timing_loaded;
+  logic [1:0] samples;
+  logic [14:0] sample_new, sample_old;
   logic [4:0] t_rcd, t_rp, t_ras;
 
   memctl_sync u_config_request_sync (.clk(clk), .rst_n(rst_n), .d(config_request), .q(request_synced));
 
+  assign take_sample = request_synced && !config_ack;
+
+  always_ff @(posedge clk)
+    if (take_sample) begin
+      sample_new <= config_timing;
+      sample_old <= sample_new;
+    end
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       config_ack <= 1'b0;
+      samples <= '0;
+      timing_loaded <= 1'b0;
       {t_ras, t_rp, t_rcd} <= {5'd10, 5'd4, 5'd4};
-    end else if (request_synced && !config_ack) begin
-      config_ack <= 1'b1;
-      {t_ras, t_rp, t_rcd} <= config_timing;
-    end else if (!request_synced) begin
-      config_ack <= 1'b0;
+    end else if (take_sample) begin
+      if (samples != 2'd2) samples <= samples + 1'b1;
+      if (samples == 2'd2 && sample_new == sample_old) begin
+        config_ack <= 1'b1;
+        timing_loaded <= 1'b1;
+        {t_ras, t_rp, t_rcd} <= sample_new;
+      end
+    end else begin
+      samples <= '0;
+      if (!request_synced) config_ack <= 1'b0;
     end
 
   // command fields
@@ -109,7 +129,9 @@ module memctl_phy #(
       default:    ready = credit;
     endcase
 
-  assign command_pop = !command_empty && ready;
+  // After a reset, pop nothing until PHY_TIMING has been copied, unless the
+  // register file is itself in reset and so holds the reset values.
+  assign command_pop = !command_empty && ready && (timing_loaded || !reg_up);
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin

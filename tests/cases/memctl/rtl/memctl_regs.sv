@@ -148,26 +148,45 @@ module memctl_regs #(
     end
 
   // Read the status through a handshake, and hold the copy in this domain
-  // for the access that asked for it.
+  // for the access that asked for it. The copy is taken once two samples in
+  // a row agree, so that a copy cut short by a core reset, which clears the
+  // snapshot, is never taken half-changed.
+  logic status_take, status_agree;
+  logic [1:0] status_samples;
+  logic [15:0] first_corrected, first_uncorrectable, first_partial;
+  logic [TAG_WIDTH:0] first_error_tag;
+
+  assign status_take = status_request && status_ack_synced && !status_held;
+  assign status_agree = {first_corrected, first_uncorrectable, first_partial, first_error_tag}
+                        == {held_corrected, held_uncorrectable, held_partial, held_error_tag};
+
   always_ff @(posedge reg_clk or negedge rst_n)
     if (!rst_n) begin
       status_request <= 1'b0;
       status_held <= 1'b0;
+      status_samples <= '0;
     end else if (status_held) begin
       status_request <= 1'b0;
       status_held <= 1'b0;
-    end else if (status_request && status_ack_synced) begin
-      status_held <= 1'b1;
-    end else if (read_status && !status_ack_synced) begin
-      status_request <= 1'b1;
+      status_samples <= '0;
+    end else if (status_take) begin
+      if (status_samples != 2'd2) status_samples <= status_samples + 1'b1;
+      if (status_samples == 2'd2 && status_agree) status_held <= 1'b1;
+    end else begin
+      status_samples <= '0;
+      if (read_status && !status_ack_synced) status_request <= 1'b1;
     end
 
   always_ff @(posedge reg_clk)
-    if (status_request && status_ack_synced && !status_held) begin
-      held_corrected <= status_corrected;
-      held_uncorrectable <= status_uncorrectable;
-      held_partial <= status_partial;
-      held_error_tag <= status_error_tag;
+    if (status_take) begin
+      first_corrected <= status_corrected;
+      first_uncorrectable <= status_uncorrectable;
+      first_partial <= status_partial;
+      first_error_tag <= status_error_tag;
+      held_corrected <= first_corrected;
+      held_uncorrectable <= first_uncorrectable;
+      held_partial <= first_partial;
+      held_error_tag <= first_error_tag;
     end
 
 endmodule

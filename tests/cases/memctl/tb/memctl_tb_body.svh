@@ -207,6 +207,9 @@
         if (write.lanes[lane]) flips[address][2*lane +: 2] = 0;
     pending.push_back(write);
     note_busy(address);
+    // A write taken while phy_rst_n is low, before the core's copy of it has
+    // closed the port, may be dropped like any write held at the reset.
+    if (!phy_rst_n) widen_for_reset();
   endfunction
 
   function automatic void accept_read(int address, logic [TAG_WIDTH-1:0] tag);
@@ -216,7 +219,9 @@
     if (allowed.exists(address)) read.allowed = allowed[address];
     else read.allowed = '{'0};
     read.status = status_of(address);
-    read.abort_ok = 0;
+    // A read taken while phy_rst_n is low, before the core's copy of it has
+    // closed the port, is answered as aborted.
+    read.abort_ok = !phy_rst_n;
     expected.push_back(read);
     note_busy(address);
   endfunction
@@ -247,7 +252,7 @@
         end
     end
     busy.delete();
-    limbo = pending;
+    foreach (pending[i]) limbo.push_back(pending[i]);
     pending.delete();
   endfunction
 
@@ -585,8 +590,14 @@
   // reset rules at the ports, with every reset changed away from clock
   // edges so that the bench and the design agree on the cycle
 
+  // The core sees phy_rst_n through a synchronized copy, which closes the
+  // host port from the third core_clk edge after the reset asserts.
+  int phy_low_edges = 0;
+
+  always @(posedge core_clk) phy_low_edges <= phy_rst_n ? 0 : phy_low_edges + 1;
+
   always @(posedge core_clk) if (core_edges >= 2) begin
-    if ((!core_rst_n || !phy_rst_n) && host_cmd_ready) begin
+    if ((!core_rst_n || phy_low_edges >= 3) && host_cmd_ready) begin
       checks++;
       fail("host port ready while the logic behind it is in reset");
     end
