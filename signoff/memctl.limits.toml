@@ -47,7 +47,7 @@ reason = "Gray-code FIFO pointers, whose top bit synthesis shares with the binar
 scheme = "synchroniser"
 from = ["*core_config_ack", "*status_ack", "*u_phy.config_ack",
         "*u_regs.core_config_request", "*u_regs.phy_config_request", "*u_regs.status_request",
-        "*u_far_sync.sync_ff2"]
+        "*u_far_sync.q"]
 reason = "the four-phase handshake requests and acknowledges, and each domain's copy of the other's reset, returned as the acknowledge that releases a FIFO end, each into a sync_ff pair"
 
 [[crossing]]
