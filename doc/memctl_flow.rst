@@ -30,13 +30,22 @@ You build the starts with make from the top of the checkout.
 
 ``MEMCTL_CORES`` sets the cores given to ORFS (8 by default). The driver,
 ``tests/cases/memctl/flow/flow.sh``, runs the ORFS stages synth, floorplan,
-place, cts, grt, route, finish and gds in turn. Each stage leaves a stamp
+place, cts, grt, route, finish and gds in turn, with the clock tree step's
+hold repair split off as a stage of its own, hold, after cts. Each stage leaves a stamp
 that holds the SHA-256 of its inputs (the RTL, the SDCs, the flow settings
 and hook scripts that the stage reads) chained with the stamp of the stage
 before it. A stage is run again only when that hash changes, so an edit of a
 hook used after the tree keeps synthesis, floorplan and placement. Every ORFS
 database stays in ``RUN/orfs/results``, each stage's log is ``RUN/STAGE.log``
 and its run time in seconds is ``RUN/stamps/STAGE.seconds``.
+
+At full size the tree step's setup and hold repair each take hours with the
+installed OpenROAD, which re-times the block after every move. The two are
+therefore separate stages, so a flow that is stopped during the hold repair
+starts again from the setup repair's database (``4_1_cts.odb``). The hold
+stage runs the same command as the tree step would (``repair_timing`` with
+the flow's margins), after a legalization that the single command would
+have left to its end.
 
 A trial writes its own copies of the two SDCs with ``core_period`` and
 ``phy_period`` set to ``PERIOD`` and ``reg_period`` to twice that, and leaves
@@ -118,7 +127,9 @@ The settings are in ``tests/cases/memctl/flow/config.mk``, and
    * - clock tree
      - ``SKIP_CTS_REPAIR_TIMING``, ``POST_CTS_TCL``
      - 1 and ``post_cts.tcl``, which ties the mux input back, reads the SDC
-       again after ``set ::clock_tree_built 1``, then repairs and legalizes
+       again after ``set ::clock_tree_built 1``, then repairs setup and
+       legalizes; ``tree_hold.tcl`` then repairs hold from that database in
+       the hold stage and legalizes again
    * - clock tree
      - ``HOLD_SLACK_MARGIN``
      - 10 ps

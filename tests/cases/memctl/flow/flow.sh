@@ -31,7 +31,7 @@ case_dir=$(dirname "$flow_dir")
 export FLOW_HOME
 mkdir -p "$run/stamps"
 run=$(cd "$run" && pwd)
-stages="synth floorplan place cts grt route finish gds"
+stages="synth floorplan place cts hold grt route finish gds"
 echo " $stages " | grep -q " $until " || { echo "flow: unknown stage $until" >&2; exit 2; }
 
 # Write the constraints that this run uses
@@ -101,6 +101,8 @@ stage synth "$rtl $run/sdc/func.sdc" orfs do-yosys-canonicalize do-yosys do-1_sy
 [ $finished = 1 ] || stage floorplan "$flow_dir/macro_place.tcl" orfs do-floorplan
 [ $finished = 1 ] || stage place "" orfs do-place
 [ $finished = 1 ] || stage cts "$flow_dir/pre_cts.tcl $flow_dir/post_cts.tcl $run/sdc/func.sdc" orfs do-cts
+[ $finished = 1 ] || stage hold "$flow_dir/tree_hold.tcl" \
+    orfs run RUN_SCRIPT="$flow_dir/tree_hold.tcl" RUN_LOG_NAME_STEM=4_2_hold
 [ $finished = 1 ] || stage grt "" orfs do-5_1_grt
 [ $finished = 1 ] || stage route "" orfs do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 [ $finished = 1 ] || stage finish "" orfs do-finish

@@ -15,7 +15,9 @@ set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
-# Repair and legalize
-repair_timing_helper
+# Repair setup and legalize. The hold repair runs from this stage's
+# database in a stage of its own (tree_hold.tcl), so that a stopped flow
+# keeps the long setup repair.
+repair_timing_helper -setup
 detailed_placement
 check_placement -verbose
