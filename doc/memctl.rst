@@ -1003,6 +1003,7 @@ You run the smoke test from the project's root:
    make -f tests/cases/memctl/Makefile.smoke bad-input     # must report a failure
    make -f tests/cases/memctl/Makefile.smoke model-faults  # planted faults
    make -f tests/cases/memctl/Makefile.smoke cells         # ORFS synthesis counts
+   make -f tests/cases/memctl/Makefile.smoke reset-domains # reset-domain check
 
 The runs are those of the bench in ``tests/cases/memctl/design.json``, so
 signoff's bench check runs the same ones. Each prints its progress and ends
@@ -1018,6 +1019,114 @@ The platform's fakeram7 models OR each write into the old word, which no real
 SRAM does. The smoke test therefore compiles copies of them, made under
 ``build/memctl-rtl/models`` at build time, in which that expression is a
 plain write. Signoff's bench makes the same change.
+
+Reset-domain check
+^^^^^^^^^^^^^^^^^^
+
+The reset-domain check finds every flip-flop that samples a value which
+another domain's reset can change asynchronously. It reads the Yosys netlist
+of a top, flattened to generic cells with the fakeram7 macros kept as black
+boxes, and ``make smoke`` runs it on ``memctl``, ``memctl_small`` and the
+drop's ``memctl``. The drop is checked with its own design file:
+
+.. code-block:: sh
+
+   make -f tests/cases/memctl/Makefile.smoke reset-domains OUT=build/memctl-rmw-rtl \
+       DESIGN=tests/cases/memctl-rmw/design.json RESET_TOPS=memctl
+
+Each net is given the set of reset inputs that can change it asynchronously,
+and the reset inputs are those named by ``reset`` and ``more_resets`` in the
+design file. A reset input's set holds that input, and a gate's output has
+the union of its inputs' sets. A flip-flop with an asynchronous clear or set
+passes the set of that pin's net to its output. A flip-flop without one, and
+a macro output, have an empty set. A flip-flop fails when its D, enable or
+synchronous reset depends on a net whose set holds a reset that is not in
+the set of its own asynchronous pin.
+
+The first stage of a synchronizer is exempt when its name ends in
+``sync_ff1``, it has no enable or synchronous reset, and its D is driven
+through buffers at most by one flip-flop, macro or reset input. A
+synchronizer whose first stages capture two or more bits of one register
+still fails when that register's set holds a reset outside the
+synchronizer's own, unless the chain has a third stage (``sync_ff3``). Such a
+register can change in many bits at once when that reset clears it, and the
+capturing side's own copy of the reset arrives up to two of its cycles later.
+
+The check prints one line for each pair of capturing and sampled register,
+with both sets and the bits involved, then a summary line. It exits with 1 on
+any failure and with 2 when it cannot run: an unreadable netlist, a cell it
+cannot classify, a combinational loop or a top without flip-flops. Note these
+points about how it reads the netlist:
+
+* A flip-flop without a reset has an empty set of its own, so it fails on
+  every source that a reset changes, its own domain's reset included. The
+  FIFO storage, the outstanding-read queue, the scheduler's window fields and
+  the register file's held status are such flip-flops.
+* Macro inputs are not checked, so an SRAM write whose enable or address a
+  reset changes is not reported.
+* Registers are named from the wires that flip-flops drove before
+  flattening. Where Yosys merged two equal flip-flops (the top bits of a FIFO's
+  binary and Gray pointers), the bit is reported under both names. Memory
+  words keep the names that Yosys gives them (``u_command_fifo.storage[3]``).
+* Clock pins are not data inputs. The two clock mux cells are read with their
+  Liberty functions, so flattening turns them into gates.
+
+The check's own cases, in ``tests/cases/reset_domains``, run first in the
+same target, and each must give its exit code and exactly its listed
+failures (``expected.tsv``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - design
+     - result
+   * - ``pair_bad``
+     - a register of domain A copied to domain B through a request
+       handshake, with the copy reset by B's reset alone
+     - fails on the copy
+   * - ``pair_mended``
+     - the same, with the copy also reset by A's reset synchronized in B
+     - passes
+   * - ``bus_bad``
+     - a 4-bit Gray counter of A read in B through two stages
+     - fails on the synchronizer
+   * - ``bus_mended``
+     - the same with three stages
+     - passes
+   * - ``latch_only``, ``gates_only``
+     - a latch, and gates without a flip-flop
+     - exit 2
+   * - ``cut``
+     - the first 4,096 bytes of the ``pair_bad`` netlist
+     - exit 2
+
+The check fails on the present RTL of all three tops (run
+``runs/memctl-reset-domains``, which lists every failure).
+
+.. list-table::
+   :header-rows: 1
+
+   * - top
+     - flip-flops
+     - failing
+     - failing, without a reset
+     - failing registers
+   * - ``memctl``
+     - 7,806
+     - 7,253
+     - 6,649
+     - 108
+   * - ``memctl_small``
+     - 861
+     - 561
+     - 403
+     - 62
+   * - drop ``memctl``
+     - 8,082
+     - 7,511
+     - 6,907
+     - 112
 
 Read-modify-write drop
 ----------------------
