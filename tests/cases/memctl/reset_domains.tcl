@@ -35,42 +35,63 @@ proc bits_text {count width} {
     return " ($count of $width bits)"
 }
 
-# Set of every net bit that a reset changes, depth first without recursion
-proc resolve {start} {
-    global mask driver port_mask inputs expanded top
-    set stack [list $start]
-    while {[llength $stack]} {
-        set bit [lindex $stack end]
-        if {[info exists mask($bit)]} {
+# Net bits that feed the flip-flop pins, each after the bits it depends on.
+# A holder's output depends on nothing here, since its set is settled
+# between passes.
+proc order_of {roots} {
+    global driver inputs top
+    set order {}
+    foreach root $roots {
+        if {[info exists state($root)]} { continue }
+        set state($root) 1
+        set stack [list [list $root 0]]
+        while {[llength $stack]} {
+            lassign [lindex $stack end] bit index
+            if {$bit in {0 1 x z}} {
+                set depends {}
+            } elseif {![info exists driver($bit)]} {
+                fail "$top: net bit $bit has no driver"
+            } elseif {$driver($bit) in {port macro}} {
+                set depends {}
+            } else {
+                set depends $inputs($driver($bit))
+            }
+            if {$index < [llength $depends]} {
+                lset stack end 1 [expr {$index + 1}]
+                set next [lindex $depends $index]
+                if {![info exists state($next)]} {
+                    set state($next) 1
+                    lappend stack [list $next 0]
+                } elseif {$state($next) == 1} {
+                    fail "$top: combinational loop through net bit $next"
+                }
+                continue
+            }
+            set state($bit) 2
+            lappend order $bit
             set stack [lreplace $stack[set stack {}] end end]
-            continue
         }
-        if {![info exists driver($bit)]} { fail "$top: net bit $bit has no driver" }
+    }
+    return $order
+}
+
+# Sets of every ordered net bit, given the holders' present sets
+proc settle_pass {order} {
+    global mask driver inputs port_mask holder_mask
+    foreach bit $order {
+        if {$bit in {0 1 x z}} { continue }
         set source $driver($bit)
         if {$source eq "port"} {
             set mask($bit) $port_mask($bit)
-            continue
-        }
-        if {$source eq "macro"} {
+        } elseif {$source eq "macro"} {
             set mask($bit) 0
-            continue
-        }
-        set missing {}
-        set value 0
-        foreach input $inputs($source) {
-            if {[info exists mask($input)]} {
-                set value [expr {$value | $mask($input)}]
-            } else {
-                lappend missing $input
-            }
-        }
-        if {![llength $missing]} {
+        } elseif {[info exists holder_mask($source)]} {
+            set mask($bit) $holder_mask($source)
+        } else {
+            set value 0
+            foreach input $inputs($source) { set value [expr {$value | $mask($input)}] }
             set mask($bit) $value
-            continue
         }
-        if {[info exists expanded($bit)]} { fail "$top: combinational loop through net bit $bit" }
-        set expanded($bit) 1
-        lappend stack {*}$missing
     }
 }
 
@@ -273,7 +294,7 @@ if {[catch {
             fail "$top: cannot classify cell $name of type $type"
         }
 
-        # flip-flops: Q is driven, the asynchronous pins set Q's set
+        # flip-flops: Q is driven, and the asynchronous pins set Q's set
         if {$kind eq "flop"} {
             set q [lindex [dict get $connections Q] 0]
             if {[info exists driver($q)]} { fail "$top: net bit $q has two drivers" }
@@ -312,10 +333,6 @@ if {[catch {
     puts "reset-domains: $top: $cell_count cells, [llength $flops] flip-flops, $macro_count macros,\
           resets [join $reset_ports {, }]"
 
-    foreach flop $flops {
-        foreach bit [concat $inputs($flop) $flop_data($flop)] { resolve $bit }
-    }
-
     # Register names of the flip-flops. A wire that a flip-flop drove before
     # flattening carries the register attribute. Flip-flops that opt merged
     # carry every such name, and memory bits have only their public name.
@@ -348,13 +365,48 @@ if {[catch {
         lappend direct_loads([root_of $flop_d($flop)]) $flop
     }
 
-    # check every flip-flop
+    # Holders, the flip-flops without an asynchronous pin, take the union of
+    # their data cone's sets. A holder that is a synchronizer's first stage
+    # keeps an empty set, because the crossing is resolved there.
+    set holders {}
+    foreach flop $flops {
+        if {[llength $inputs($flop)]} { continue }
+        lappend holders $flop
+        set holder_mask($flop) 0
+        if {[synchronizer_source $flop] ne ""} { set settled($flop) 1 }
+    }
+    set roots {}
+    foreach flop $flops {
+        lappend roots {*}$inputs($flop) {*}$flop_data($flop)
+    }
+    set order [order_of $roots]
+
+    # settle the holders' sets, which only grow
+    set passes 0
+    while {1} {
+        incr passes
+        settle_pass $order
+        set changed 0
+        foreach flop $holders {
+            if {[info exists settled($flop)]} { continue }
+            set value 0
+            foreach bit $flop_data($flop) { set value [expr {$value | $mask($bit)}] }
+            if {$value != $holder_mask($flop)} {
+                set holder_mask($flop) $value
+                set changed 1
+            }
+        }
+        if {!$changed} { break }
+    }
+    puts "reset-domains: $top: [llength $holders] holders, sets settled in $passes passes"
+
+    # check every flip-flop with an asynchronous pin
     set failing_flops 0
-    set failing_unreset 0
     set exempt 0
     set failures [dict create]
     set buses [dict create]
     foreach flop $flops {
+        if {![llength $inputs($flop)] && ![info exists settled($flop)]} { continue }
         set own 0
         foreach bit $inputs($flop) { set own [expr {$own | $mask($bit)}] }
         set data 0
@@ -374,7 +426,6 @@ if {[catch {
         }
 
         incr failing_flops
-        if {![llength $inputs($flop)]} { incr failing_unreset }
         foreach bit [sources_of $flop $offending] {
             foreach capture [names_of $flop_q($flop)] {
                 foreach source [names_of $bit] {
@@ -426,10 +477,9 @@ if {[catch {
         puts $line
     }
 
-    set summary "flip-flops [llength $flops], failing flip-flops $failing_flops\
-                 ($failing_unreset without a reset), failing registers\
-                 [dict size $registers], register failures [dict size $failures], short bus synchronizers\
-                 $short_buses, exempt synchronizer first stages $exempt"
+    set summary "flip-flops [llength $flops], holders [llength $holders], failing flip-flops $failing_flops,\
+                 failing registers [dict size $registers], register failures [dict size $failures],\
+                 short bus synchronizers $short_buses, exempt synchronizer first stages $exempt"
     if {$failing_flops || $short_buses} {
         puts "reset-domains: $top: FAIL: $summary"
         exit 1

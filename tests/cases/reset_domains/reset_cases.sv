@@ -159,6 +159,64 @@ module bus_mended (
   bus_core #(.STAGES(3)) u_core (.*);
 endmodule
 
+// A holder of domain A (an accumulator, which feeds itself, and its copy)
+// read by a register of domain B, or in the mended version by one of A
+module holder_core #(
+  parameter bit MENDED = 0
+) (
+  input  logic       a_clk,
+  input  logic       a_rst_n,
+  input  logic       b_clk,
+  input  logic       b_rst_n,
+  input  logic       a_load,
+  input  logic [3:0] a_value,
+  output logic [3:0] value
+);
+
+  logic a_reset_n, b_reset_n;
+
+  case_reset_sync u_a_reset (.clk(a_clk), .rst_n(a_rst_n), .rst_n_out(a_reset_n));
+  case_reset_sync u_b_reset (.clk(b_clk), .rst_n(b_rst_n), .rst_n_out(b_reset_n));
+
+  logic [3:0] a_data, a_sum, a_copy;
+
+  always_ff @(posedge a_clk or negedge a_reset_n)
+    if (!a_reset_n) a_data <= '0;
+    else if (a_load) a_data <= a_value;
+
+  always_ff @(posedge a_clk) begin
+    a_sum <= a_sum + a_data;
+    a_copy <= a_sum;
+  end
+
+  if (MENDED) begin : g_same
+    always_ff @(posedge a_clk or negedge a_reset_n)
+      if (!a_reset_n) value <= '0;
+      else value <= a_copy;
+  end else begin : g_other
+    always_ff @(posedge b_clk or negedge b_reset_n)
+      if (!b_reset_n) value <= '0;
+      else value <= a_copy;
+  end
+
+endmodule
+
+module holder_bad (
+  input  logic       a_clk, a_rst_n, b_clk, b_rst_n, a_load,
+  input  logic [3:0] a_value,
+  output logic [3:0] value
+);
+  holder_core #(.MENDED(0)) u_core (.*);
+endmodule
+
+module holder_mended (
+  input  logic       a_clk, a_rst_n, b_clk, b_rst_n, a_load,
+  input  logic [3:0] a_value,
+  output logic [3:0] value
+);
+  holder_core #(.MENDED(1)) u_core (.*);
+endmodule
+
 // inputs the check must refuse
 module latch_only (
   input  logic a_clk, a_rst_n, b_clk, b_rst_n, enable, d,
