@@ -1072,34 +1072,143 @@ drop's ``memctl``. The drop is checked with its own design file:
 
 Each net is given the set of reset inputs that can change it asynchronously,
 and the reset inputs are those named by ``reset`` and ``more_resets`` in the
-design file. A reset input's set holds that input, and a gate's output has
-the union of its inputs' sets. A flip-flop with an asynchronous clear or set
-passes the set of that pin's net to its output. A flip-flop without one, and
-a macro output, have an empty set. A flip-flop fails when its D, enable or
-synchronous reset depends on a net whose set holds a reset that is not in
-the set of its own asynchronous pin.
+design file. A reset input's set holds that input, a gate's output has the
+union of its inputs' sets, and a macro output has an empty set. A flip-flop
+with an asynchronous clear or set passes the set of that pin's net to its
+output. It fails when its D, enable or synchronous reset depends on a net
+whose set holds a reset that is not in the set of its own asynchronous pin.
+
+A flip-flop without an asynchronous pin holds data and belongs to no reset
+domain, so it is not checked itself. Such a holder (a FIFO word, a sample
+register, a scheduler window field) passes to its output the union of the
+sets of its D, enable and synchronous reset. A reset that can corrupt what a
+holder captures therefore counts wherever the holder is read. Holders feed
+each other and themselves, so their sets are settled in passes until none
+grows.
 
 The first stage of a synchronizer is exempt when its name ends in
 ``sync_ff1``, it has no enable or synchronous reset, and its D is driven
-through buffers at most by one flip-flop, macro or reset input. A
-synchronizer whose first stages capture two or more bits of one register
-still fails when that register's set holds a reset outside the
+through buffers at most by one flip-flop, macro or reset input. An exempt
+first stage without an asynchronous pin keeps an empty set, because the
+crossing is resolved there. The link and core-running synchronizers are such
+stages. A synchronizer whose first stages capture two or more bits of one
+register still fails when that register's set holds a reset outside the
 synchronizer's own, unless the chain has a third stage (``sync_ff3``). Such a
 register can change in many bits at once when that reset clears it, and the
 capturing side's own copy of the reset arrives up to two of its cycles later.
 
-The check prints one line for each pair of capturing and sampled register,
-with both sets and the bits involved, then a summary line. It exits with 1 on
-any failure and with 2 when it cannot run: an unreadable netlist, a cell it
-cannot classify, a combinational loop or a top without flip-flops. Note these
-points about how it reads the netlist:
+Accepted crossings
+""""""""""""""""""
 
-* A flip-flop without a reset has an empty set of its own, so it fails on
-  every source that a reset changes, its own domain's reset included. The
-  FIFO storage, the outstanding-read queue, the scheduler's window fields and
-  the register file's held status are such flip-flops.
+The crossings that the sections Resets and Clock-domain crossings explain are
+listed in ``tests/cases/memctl/reset_domains.allow``, which the three
+configurations share. Each entry names the capturing and the sampled
+registers by pattern, as the check prints them and with ``*`` as the only
+wildcard, and gives a scheme and a written reason:
+
+.. code-block:: tcl
+
+   crossing {
+       capture {*u_regs.status_held}
+       sampled {*u_regs.first_* *u_regs.held_*}
+       scheme two_samples
+       reason {...}
+   }
+
+A failure goes to the first entry whose patterns name both of its registers.
+It is accepted only if the check confirms the entry's scheme in the netlist.
+The check knows no clock definitions, so it compares the clock nets of the
+flip-flops after buffers. The PHY side's flip-flops share the output of the
+clock mux.
+
+.. list-table::
+   :header-rows: 1
+
+   * - scheme
+     - meaning
+     - what the check confirms
+   * - ``fifo_word``
+     - a FIFO's storage word, which the far end reads only once its
+       synchronized write pointer shows the word written
+     - The sampled register is a holder inside an instance (its name up to
+       the last dot). That instance has a synchronizer of two or more stages
+       whose first stage is driven by a register of the same instance on the
+       word's clock net, and whose last stage is on the capturing register's
+       clock net.
+   * - ``two_samples``
+     - a handshake copy that the receiver takes only once two samples in a
+       row agree
+     - The sampled register is one of two samples in series (the D of the
+       second is driven by the first) on the capturing register's clock net,
+       and neither is part of the capturing register. Both have an enable
+       whose cone reaches the last stage of one common synchronizer, and an
+       XOR or XNOR gate in the capturing register's data cone compares the
+       two.
+
+A holder that an entry names as capturing takes nothing from the entry's
+sampled registers once the scheme is confirmed. The outstanding-read queue
+keeps each read's tag from a command FIFO word, and the drop's hold register
+keeps a return FIFO word. Without this rule the writing side's reset would
+reach every register that reads them.
+
+An entry that matches no crossing fails the check, and so does an entry
+whose scheme cannot be confirmed for one of its crossings. The crossings of
+such an entry are reported as failures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - sampled registers
+     - capturing registers
+     - scheme
+   * - command FIFO words (``u_command_fifo.storage``)
+     - ``u_phy.dfi_*``, the outstanding-read queue and its counters, the bank
+       timers and the FIFO's read pointer
+     - ``fifo_word``
+   * - return FIFO words (``u_return_fifo.storage``)
+     - ``rob_state`` and ``draining``, in the drop also ``hold_valid``,
+       ``hold_data`` and ``hold_bad``
+     - ``fifo_word``
+   * - ``u_phy.sample_new``, ``u_phy.sample_old``
+     - ``u_phy.t_ras``, ``t_rcd``, ``t_rp``, ``config_ack`` and
+       ``timing_loaded``
+     - ``two_samples``
+   * - ``config_new``, ``config_old``
+     - ``core_config_ack``, ``starve_limit``, ``row_hit_first`` and
+       ``ecc_correct``
+     - ``two_samples``
+   * - ``u_regs.first_*``, ``u_regs.held_*``
+     - ``u_regs.status_held``
+     - ``two_samples``
+
+Output and limits
+"""""""""""""""""
+
+The check prints one ``FAIL`` line for each pair of capturing and sampled
+register, with both sets and the bits involved, then a line for each failing
+allow entry, then an ``ACCEPT`` line with its scheme for each accepted pair,
+and a summary line. An ``ACCEPT`` line of a holder gives the holder's settled
+set in place of its own. The check exits with 1 on any failure and with 2
+when it cannot run: an unreadable netlist or allow list, an allow entry
+without its patterns, scheme or reason, a cell it cannot classify, a
+combinational loop or a top without flip-flops. Note these points about what
+it does not see:
+
+* A holder is checked only where a flip-flop reads it, so a holder that
+  captures another domain's register and is read only by ports or macros is
+  never reported. The register file's ``u_regs.held_*`` are checked only
+  through ``u_regs.status_held``, which reads them in its comparison, and
+  not on their way to ``reg_prdata``.
 * Macro inputs are not checked, so an SRAM write whose enable or address a
   reset changes is not reported.
+* The schemes are confirmed from structure and names alone. For
+  ``fifo_word`` the check does not confirm that the far end reads a word only
+  after the synchronized pointer shows it written, nor that the synchronized
+  register is the write pointer in Gray code. For ``two_samples`` it does not
+  confirm that the sender holds its data steady while the request is high,
+  nor that the commit waits for the second sample.
+* The exemption of a first stage rests on its name and its direct drive, and
+  nothing checks that the first stage feeds only its second.
 * Registers are named from the wires that flip-flops drove before
   flattening. Where Yosys merged two equal flip-flops (the top bits of a FIFO's
   binary and Gray pointers), the bit is reported under both names. Memory
@@ -1107,9 +1216,13 @@ points about how it reads the netlist:
 * Clock pins are not data inputs. The two clock mux cells are read with their
   Liberty functions, so flattening turns them into gates.
 
+Own cases
+"""""""""
+
 The check's own cases, in ``tests/cases/reset_domains``, run first in the
-same target, and each must give its exit code and exactly its listed
-failures (``expected.tsv``).
+same target. Each must give its exit code and exactly its listed failures and
+accepted crossings (``expected.tsv``), with its own allow list where a case
+has one (``<case>.allow``).
 
 .. list-table::
    :header-rows: 1
@@ -1130,39 +1243,104 @@ failures (``expected.tsv``).
    * - ``bus_mended``
      - the same with three stages
      - passes
+   * - ``holder_bad``
+     - an accumulator of A without a reset, which feeds itself, and its copy,
+       read by a register of B
+     - fails on that register
+   * - ``holder_mended``
+     - the same, read by a register of A
+     - passes
+   * - ``copy_listed``
+     - a copy from A to B taken once two samples agree, listed as
+       ``two_samples``
+     - passes with four accepted crossings
+   * - ``copy_uncompared``
+     - the same, taken from the second sample without a comparison
+     - fails, entry not confirmed
+   * - ``copy_one_sample``
+     - the same with one sample register
+     - fails, entry not confirmed
+   * - ``unmatched``
+     - ``pair_mended`` with an entry that matches no crossing
+     - fails
+   * - ``fifo_listed``
+     - a Gray-code FIFO from A to B whose read word a holder of B keeps,
+       listed as ``fifo_word``
+     - passes with four accepted crossings
+   * - ``mailbox_listed``
+     - two words of A read in B after a request handshake, listed as
+       ``fifo_word``
+     - fails, entry not confirmed
    * - ``latch_only``, ``gates_only``
      - a latch, and gates without a flip-flop
      - exit 2
    * - ``cut``
      - the first 4,096 bytes of the ``pair_bad`` netlist
      - exit 2
+   * - ``short_allow``
+     - ``pair_mended`` with an entry that has no sampled registers or reason
+     - exit 2
 
-The check fails on the present RTL of all three tops (run
-``runs/memctl-reset-domains``, which lists every failure).
+Results
+"""""""
+
+The check passes on all three tops of the present RTL, and it fails on the
+RTL of 9193bed, from before the reset of one domain reached the others
+through synchronized copies (run ``runs/memctl-reset-domains``, which groups
+the failures).
 
 .. list-table::
    :header-rows: 1
 
-   * - top
+   * - RTL
+     - top
      - flip-flops
+     - holders
      - failing
-     - failing, without a reset
-     - failing registers
-   * - ``memctl``
+     - accepted crossings
+     - failing allow entries
+   * - present
+     - ``memctl``
+     - 7,956
+     - 6,767
+     - 0
+     - 586
+     - 0
+   * - present
+     - ``memctl_small``
+     - 995
+     - 517
+     - 0
+     - 68
+     - 0
+   * - present
+     - drop ``memctl``
+     - 8,232
+     - 7,025
+     - 0
+     - 634
+     - 0
+   * - 9193bed
+     - ``memctl``
      - 7,806
-     - 7,253
      - 6,649
-     - 108
-   * - ``memctl_small``
+     - 608
+     - 272
+     - 3
+   * - 9193bed
+     - ``memctl_small``
      - 861
-     - 561
      - 403
-     - 62
-   * - drop ``memctl``
+     - 159
+     - 34
+     - 3
+   * - 9193bed
+     - drop ``memctl``
      - 8,082
-     - 7,511
      - 6,907
-     - 112
+     - 608
+     - 272
+     - 3
 
 Read-modify-write drop
 ----------------------

@@ -112,7 +112,7 @@ bar there (runs/ecc-tuned).
 | Tcl layer: load with input checks, export, re-time, apply, held ECO route, extraction, driver with the swaps-alone rule, replay | built; 120 tool tests pass on the gcd block (run by hand on 01caca2), among them the held route's check of held wires over placed cells (known issue 39); on the reduced memory controller the export lies within 0.19 ps of the judge on every bar's endpoints (doc/export.rst) |
 | engine: Liberty, library, prediction, moves (like-pin swaps, repeaters and own clones among them), cone pass, clock taps, acceptance rules, placement, check, report | built; 133 unit tests in the CI run of 912637d (77 engine and harness tests and 56 snapshot-form tests, one for each case), with a3_dependants, cone_hold_budget, two_clock_side, slower_upsize, clock_tap_launch and electrical_cluster listed misses failing on their checks (known issues 3, 5, 26, 31 and 37); electrical splits go in clusters and in steps, and the prediction stops at pins that carry no timing in a scene; `clock_delay` and `clock_resize` are not built |
 | tool tests on routed blocks | a fast hold miss in one mode whose endpoint delay would break slow setup in the other mode, on the gcd block: resolved by a side-branch buffer, checked in OpenSTA (passes); electrical moves on the reduced start under sign-off limits tighter than the flow's: slow slew violations 239 to 34, fast ones 52 to 0, load violations 30 and 34 to 3 and coremux hold 38 to 1 with the engine that extends hold chains, still a listed miss (runs/electrical-chain, known issue 32) |
-| memory controller RTL, smoke test, ordering models | built; 24 smoke runs pass, `make model` passes 12 of 12 checks; the reset-domain check fails on all three tops, so `make smoke` fails (known issue 43) |
+| memory controller RTL, smoke test, ordering models | built; 24 smoke runs pass, `make model` passes 12 of 12 checks; the reset-domain check passes on all three tops with 586, 68 and 634 accepted crossings (runs/memctl-reset-domains) |
 | reduced memory controller start | built at 650 ps and frozen; func slow WNS -43.3 ps (runs/memctl-small-start) |
 | tool on the reduced start, judged in CI | fast-corner hold violations 39 to 0, no slew or capacitance violation, slow setup TNS over both modes -3,954.5 to -2,043.1 ps (48.3% cut, bar 80%), WNS -43.3 to -34.5 ps, area +1.2%, replay equal, signoff placement, routing, frozen and equiv pass (CI runs of b8ab62d, df4b9d1, 091e197 and 1016d71) |
 | full-size memory controller start | built at 1,000 ps and frozen; func.slow WNS -64.2 ps (6.4%), TNS -9,188 ps per mode over 339 endpoints, coremux.fast hold -11.0 ps over 26 endpoints, 50,920 cells (runs/memctl-start); rebuilt from the committed sources in 11,529 s (runs/memctl-cone2) and 12,511 s (runs/memctl-cone-stall), and from a clean clone of df3de8b for release 1.0 (known issue 33), each time with every frozen figure equal |
@@ -659,17 +659,3 @@ one, and the cause as far as it is known.
     rewrite that keeps the walk but drops the dictionaries took 23.2 s
     against 21.0 s, so the walk itself is the cost. None of these
     steps has been made faster yet.
-43. **The reset-domain check fails on the present RTL.** `make smoke` fails
-    in its reset-domain check on `memctl` (7,253 of 7,806 flip-flops),
-    `memctl_small` (561 of 861) and the drop's `memctl` (7,511 of 8,082),
-    while its own cases pass (runs/memctl-reset-domains). The PHY side's DFI,
-    outstanding-read and bank-timer registers sample the command FIFO's read
-    side, which a core reset clears. The core's reorder-buffer state, drain
-    flags and partial-write counter sample the queue counters, the scheduler and
-    the return FIFO, which a PHY reset clears, and the epoch samples the
-    core's reset. Both configuration copies sample the register file's
-    registers, and the register file's held status samples the core's
-    snapshot. Flip-flops without a reset (FIFO storage, the outstanding-read
-    queue and the scheduler's window fields) make up 6,649 of the full-size
-    failures, because the rule gives them an empty set of their own. The RTL
-    has not been changed for the check.
