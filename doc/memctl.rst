@@ -120,6 +120,11 @@ with 2^r >= L + r + 1, and one overall parity bit. A 64-bit lane therefore
 has 8 check bits (72 bits stored) and a 32-bit lane has 7 (39 bits).
 ``CODE_WIDTH`` is the stored width of one data word, 144 bits at full size.
 
+The data bits take the code positions that are not powers of two, in order
+from 3 upward (data bit 0 at 3, bit 1 at 5, bit 2 at 6). Hamming bit i is the
+XOR of the data bits whose position has bit i set, and the parity bit is the
+XOR of the lane's data and Hamming bits.
+
 Ports
 -----
 
@@ -209,8 +214,9 @@ Writes are posted and get no response. A lane is written only if all of its
 byte enables are set. A lane whose enables are neither all set nor all clear
 is not written, and the write is counted in ``PARTIAL_WRITES``, because a
 partial lane needs a read-modify-write of its code, which this block does not
-have. The read-modify-write drop merges such a lane instead (see
-`Read-modify-write drop`_).
+have. A write with no lane fully enabled still reaches the DFI as one write
+with every lane masked. The read-modify-write drop merges a partial lane
+instead (see `Read-modify-write drop`_).
 
 Host response port (``core_clk``)
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -334,7 +340,8 @@ most, and write data goes out in the same cycle as its write command.
    * - ``dfi_wrdata``
      - out
      - ``CODE_WIDTH``
-     - coded write data, lane 0 in the low bits
+     - coded write data. Lane n takes bits n(L + r + 1) upward: its L data
+       bits, then its r Hamming bits, then the overall parity bit.
    * - ``dfi_wrdata_mask``
      - out
      - ``DATA_WIDTH/LANE_WIDTH``
@@ -350,7 +357,7 @@ most, and write data goes out in the same cycle as its write command.
    * - ``dfi_rddata``
      - in
      - ``CODE_WIDTH``
-     - coded read data
+     - coded read data, with the lanes laid out as in ``dfi_wrdata``
 
 .. list-table::
    :header-rows: 1
@@ -416,9 +423,14 @@ These rules define the order in which commands reach the PHY and the host.
 #. Any other command may be picked in any order. The scheduler picks the
    oldest command whose bank has its row open (a row hit), and otherwise the
    oldest command, for which it issues the precharge or activate that it
-   needs.
-#. Row hits may overtake an older command at most ``STARVE_LIMIT`` times in
-   a row. Then the oldest command is served first.
+   needs. With ``ROW_HIT_FIRST`` clear, the oldest eligible command is always
+   picked.
+#. Row hits may pass the oldest command at most ``STARVE_LIMIT`` times in a
+   row, and the oldest command is then picked. Every pick for the oldest
+   command, its precharge and its activate included, restarts the count.
+   Once its row is open, the oldest command is also the oldest row hit and is
+   picked next, so row hits can pass it at most 2 x ``STARVE_LIMIT`` times
+   before its read or write.
 #. Commands reach the PHY side through one FIFO, so the PHY executes them in
    issue order.
 #. Read responses leave the reorder buffer in acceptance order, whatever the
@@ -549,28 +561,55 @@ the core and PHY side use after their own reset.
    * - 0x14
      - ``ERROR_TAG``
      - ro
-     - [31] set after an uncorrectable read, [``TAG_WIDTH``-1:0] its tag
+     - [31] set after an uncorrectable read, [``TAG_WIDTH``-1:0] the tag of
+       the newest uncorrectable read
 
 The read-only registers are counted in the core. A read of one of them
 requests a copy of all four through a synchronized handshake, holds the copy
 in the register domain and ends in the next cycle, so it waits while the core
 is in reset. A write of ``PHY_TIMING`` or
 ``CORE_CONFIG`` ends at once and starts a handshake that copies the register
-to its domain. A second write waits until the copy is done. The values held
-in the PHY side and the core change only at the end of a handshake, while
-the register file holds them steady.
+to its domain. A second write of the same register waits until its copy is
+done, and a write of the other register ends at once. The values held in the
+PHY side and the core change only at the end of a handshake, while the
+register file holds them steady. Reserved bits read as 0 and are ignored on
+writes.
 
 Resets
 ------
 
 Each domain has its own active-low reset, asserted asynchronously and
 released through a two-stage synchronizer in its own clock. No port accepts a
-transfer while the logic behind it is in reset. A reset of the core or of the
-PHY side flushes both asynchronous FIFOs, whose pointers on both sides are
-held in reset until the reset has been released in both domains.
+transfer while the logic behind it is in reset.
+
+Logic in one domain never samples a register that another domain's reset
+clears asynchronously. A domain that a foreign reset acts on takes its own
+copy of that reset through a pulse catcher (asserted asynchronously, released
+on this domain's clock) and a two-stage synchronizer, so the copy asserts and
+releases on this domain's clock edges, two or three cycles after the reset
+input asserts and four or five cycles after it is released. Registers that running logic of this domain reads are cleared by that
+copy, never by the reset input itself. The copies have no reset of their own,
+so every clock must run while the resets are asserted at power-on.
+
+A reset of the core or of the PHY side flushes both asynchronous FIFOs. Each
+end of a FIFO is held in reset while its own domain is in reset or its copy
+of the other domain's reset is asserted. After its own reset, an end stays in
+reset until it sees that the far end's copy of that reset has asserted, so
+the far end has cleared its pointers before this end reads them again. The
+Gray-code pointers cross through three synchronizer stages, so a pointer that
+one end clears at its own reset reaches no logic at the far end before the far
+end's copy of that reset has cleared the far end too.
+
+The configuration and status handshakes keep their data steady while the
+request is high, but a reset of the sending domain clears the sender's
+registers at once. Every receiver therefore takes a copy only once two
+samples in a row agree, which it checks a cycle later. A copy that such a
+reset cuts short is taken either whole from before the reset or whole from
+after it.
 
 Read tags carry an epoch bit. The core flips it when its reset is released,
-and a PHY reset clears it.
+and a PHY reset clears it. The epoch sees both resets through synchronized
+copies.
 
 .. list-table::
    :header-rows: 1
@@ -591,12 +630,16 @@ and a PHY reset clears it.
    * - ``phy_rst_n``
      - The PHY side clears its timers, its outstanding reads and the DFI
        outputs, which go idle. The core drops every command it holds that has
-       not been issued, and every read that has not returned is answered with
-       status aborted, in order. The core's row state is cleared and it
+       not been issued. A read is delivered only if the core stored its data
+       in the reorder buffer before the reset. Every other read, including one
+       whose data is still in the return FIFO, is answered with status
+       aborted, in order. The core's row state is cleared and it
        precharges all banks as soon as the PHY side is out of reset, before
        any other command. ``host_cmd_ready`` is
        low until the PHY side is out of reset. The register file copies
-       ``PHY_TIMING`` to the PHY side again.
+       ``PHY_TIMING`` to the PHY side again, and the PHY side issues no
+       command until that copy has arrived, unless the register bus is
+       itself in reset, which leaves the reset values in force.
    * - ``reg_rst_n``
      - The register file returns to its reset values, and both are copied to
        the core and the PHY side when the reset ends. A register access in
@@ -633,16 +676,21 @@ Every crossing uses one of the schemes below. Synchronizer stages are named
    * - ``core_clk``
      - PHY side
      - command FIFO
-     - Gray-code FIFO, pointers through ``sync_ff`` pairs
+     - Gray-code FIFO, pointers through three ``sync_ff`` stages
    * - PHY side
      - ``core_clk``
      - return FIFO
-     - Gray-code FIFO, pointers through ``sync_ff`` pairs
+     - Gray-code FIFO, pointers through three ``sync_ff`` stages
+   * - ``core_clk``, PHY side
+     - PHY side, ``core_clk``
+     - each domain's copy of the other's reset
+     - ``sync_ff`` pair, the acknowledge that releases the far FIFO end
    * - ``reg_clk``
      - ``core_clk``
      - ``CORE_CONFIG``
      - four-phase request and acknowledge through ``sync_ff`` pairs, data
-       held steady while the request is high
+       held steady while the request is high and taken once two samples
+       agree
    * - ``reg_clk``
      - PHY side
      - ``PHY_TIMING``
@@ -652,10 +700,15 @@ Every crossing uses one of the schemes below. Synchronizer stages are named
      - status registers
      - as above, the core holds the copy steady while its acknowledge is high
    * - each reset input
-     - every domain that it acts on
+     - its own domain
      - reset
-     - asynchronous assert, release through a ``sync_ff`` pair, then a
-       second ``sync_ff`` pair where the reset is used as a level
+     - asynchronous assert, release through a ``sync_ff`` pair
+   * - each reset input
+     - every other domain that it acts on
+     - reset
+     - a pulse catcher (asynchronous assert, release through a ``sync_ff``
+       pair), then a second ``sync_ff`` pair, so the copy asserts and
+       releases on the receiving clock
 
 The data of the handshakes and of the FIFO storage is not synchronized. Its
 paths need a maximum delay shorter than two periods of the receiving clock.
@@ -966,7 +1019,7 @@ each behaves as listed there.
      - the drain kept through a PHY reset
      - ``model_cases``
      - caught (the host port stays closed)
-   * - (rule 4 of the ordering chapter) a read whose data came back before
+   * - (rule 4 of the ordering chapter) a read whose data was stored before
        a PHY reset is delivered as usual
      - returned reads aborted too
      - ``model_cases``
@@ -1003,6 +1056,7 @@ You run the smoke test from the project's root:
    make -f tests/cases/memctl/Makefile.smoke bad-input     # must report a failure
    make -f tests/cases/memctl/Makefile.smoke model-faults  # planted faults
    make -f tests/cases/memctl/Makefile.smoke cells         # ORFS synthesis counts
+   make -f tests/cases/memctl/Makefile.smoke reset-domains # reset-domain check
 
 The runs are those of the bench in ``tests/cases/memctl/design.json``, so
 signoff's bench check runs the same ones. Each prints its progress and ends
@@ -1018,6 +1072,292 @@ The platform's fakeram7 models OR each write into the old word, which no real
 SRAM does. The smoke test therefore compiles copies of them, made under
 ``build/memctl-rtl/models`` at build time, in which that expression is a
 plain write. Signoff's bench makes the same change.
+
+Reset-domain check
+^^^^^^^^^^^^^^^^^^
+
+The reset-domain check finds every flip-flop that samples a value which
+another domain's reset can change asynchronously. It reads the Yosys netlist
+of a top, flattened to generic cells with the fakeram7 macros kept as black
+boxes, and ``make smoke`` runs it on ``memctl``, ``memctl_small`` and the
+drop's ``memctl``. The drop is checked with its own design file:
+
+.. code-block:: sh
+
+   make -f tests/cases/memctl/Makefile.smoke reset-domains OUT=build/memctl-rmw-rtl \
+       DESIGN=tests/cases/memctl-rmw/design.json RESET_TOPS=memctl
+
+Each net is given the set of reset inputs that can change it asynchronously,
+and the reset inputs are those named by ``reset`` and ``more_resets`` in the
+design file. A reset input's set holds that input, a gate's output has the
+union of its inputs' sets, and a macro output has an empty set. A flip-flop
+with an asynchronous clear or set passes the set of that pin's net to its
+output. It fails when its D, enable or synchronous reset depends on a net
+whose set holds a reset that is not in the set of its own asynchronous pin.
+
+A flip-flop without an asynchronous pin holds data and belongs to no reset
+domain, so it is not checked itself. Such a holder (a FIFO word, a sample
+register, a scheduler window field) passes to its output the union of the
+sets of its D, enable and synchronous reset. A reset that can corrupt what a
+holder captures therefore counts wherever the holder is read. Holders feed
+each other and themselves, so their sets are settled in passes until none
+grows.
+
+The first stage of a synchronizer is exempt when its name ends in
+``sync_ff1``, it has no enable or synchronous reset, and its D is driven
+through buffers at most by one flip-flop, macro or reset input. An exempt
+first stage without an asynchronous pin keeps an empty set, because the
+crossing is resolved there. The link and core-running synchronizers are such
+stages. A synchronizer whose first stages capture two or more bits of one
+register still fails when that register's set holds a reset outside the
+synchronizer's own, unless the chain has a third stage (``sync_ff3``). Such a
+register can change in many bits at once when that reset clears it, and the
+capturing side's own copy of the reset arrives up to two of its cycles later.
+
+Accepted crossings
+""""""""""""""""""
+
+The crossings that the sections Resets and Clock-domain crossings explain are
+listed in ``tests/cases/memctl/reset_domains.allow``, which the three
+configurations share. Each entry names the capturing and the sampled
+registers by pattern, as the check prints them and with ``*`` as the only
+wildcard, and gives a scheme and a written reason:
+
+.. code-block:: tcl
+
+   crossing {
+       capture {*u_regs.status_held}
+       sampled {*u_regs.first_* *u_regs.held_*}
+       scheme two_samples
+       reason {...}
+   }
+
+A failure goes to the first entry whose patterns name both of its registers.
+It is accepted only if the check confirms the entry's scheme in the netlist.
+The check knows no clock definitions, so it compares the clock nets of the
+flip-flops after buffers. The PHY side's flip-flops share the output of the
+clock mux.
+
+.. list-table::
+   :header-rows: 1
+
+   * - scheme
+     - meaning
+     - what the check confirms
+   * - ``fifo_word``
+     - a FIFO's storage word, which the far end reads only once its
+       synchronized write pointer shows the word written
+     - The sampled register is a holder inside an instance (its name up to
+       the last dot). That instance has a synchronizer of two or more stages
+       whose first stage is driven by a register of the same instance on the
+       word's clock net, and whose last stage is on the capturing register's
+       clock net.
+   * - ``two_samples``
+     - a handshake copy that the receiver takes only once two samples in a
+       row agree
+     - The sampled register is one of two samples in series (the D of the
+       second is driven by the first) on the capturing register's clock net,
+       and neither is part of the capturing register. Both have an enable
+       whose cone reaches the last stage of one common synchronizer, and an
+       XOR or XNOR gate in the capturing register's data cone compares the
+       two.
+
+A holder that an entry names as capturing takes nothing from the entry's
+sampled registers once the scheme is confirmed. The outstanding-read queue
+keeps each read's tag from a command FIFO word, and the drop's hold register
+keeps a return FIFO word. Without this rule the writing side's reset would
+reach every register that reads them.
+
+An entry that matches no crossing fails the check, and so does an entry
+whose scheme cannot be confirmed for one of its crossings. The crossings of
+such an entry are reported as failures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - sampled registers
+     - capturing registers
+     - scheme
+   * - command FIFO words (``u_command_fifo.storage``)
+     - ``u_phy.dfi_*``, the outstanding-read queue and its counters, the bank
+       timers and the FIFO's read pointer
+     - ``fifo_word``
+   * - return FIFO words (``u_return_fifo.storage``)
+     - ``rob_state`` and ``draining``, in the drop also ``hold_valid``,
+       ``hold_data`` and ``hold_bad``
+     - ``fifo_word``
+   * - ``u_phy.sample_new``, ``u_phy.sample_old``
+     - ``u_phy.t_ras``, ``t_rcd``, ``t_rp``, ``config_ack`` and
+       ``timing_loaded``
+     - ``two_samples``
+   * - ``config_new``, ``config_old``
+     - ``core_config_ack``, ``starve_limit``, ``row_hit_first`` and
+       ``ecc_correct``
+     - ``two_samples``
+   * - ``u_regs.first_*``, ``u_regs.held_*``
+     - ``u_regs.status_held``
+     - ``two_samples``
+
+Output and limits
+"""""""""""""""""
+
+The check prints one ``FAIL`` line for each pair of capturing and sampled
+register, with both sets and the bits involved, then a line for each failing
+allow entry, then an ``ACCEPT`` line with its scheme for each accepted pair,
+and a summary line. An ``ACCEPT`` line of a holder gives the holder's settled
+set in place of its own. The check exits with 1 on any failure and with 2
+when it cannot run: an unreadable netlist or allow list, an allow entry
+without its patterns, scheme or reason, a cell it cannot classify, a
+combinational loop or a top without flip-flops. Note these points about what
+it does not see:
+
+* A holder is checked only where a flip-flop reads it, so a holder that
+  captures another domain's register and is read only by ports or macros is
+  never reported. The register file's ``u_regs.held_*`` are checked only
+  through ``u_regs.status_held``, which reads them in its comparison, and
+  not on their way to ``reg_prdata``.
+* Macro inputs are not checked, so an SRAM write whose enable or address a
+  reset changes is not reported.
+* The schemes are confirmed from structure and names alone. For
+  ``fifo_word`` the check does not confirm that the far end reads a word only
+  after the synchronized pointer shows it written, nor that the synchronized
+  register is the write pointer in Gray code. For ``two_samples`` it does not
+  confirm that the sender holds its data steady while the request is high,
+  nor that the commit waits for the second sample.
+* The exemption of a first stage rests on its name and its direct drive, and
+  nothing checks that the first stage feeds only its second.
+* Registers are named from the wires that flip-flops drove before
+  flattening. Where Yosys merged two equal flip-flops (the top bits of a FIFO's
+  binary and Gray pointers), the bit is reported under both names. Memory
+  words keep the names that Yosys gives them (``u_command_fifo.storage[3]``).
+* Clock pins are not data inputs. The two clock mux cells are read with their
+  Liberty functions, so flattening turns them into gates.
+
+Own cases
+"""""""""
+
+The check's own cases, in ``tests/cases/reset_domains``, run first in the
+same target. Each must give its exit code and exactly its listed failures and
+accepted crossings (``expected.tsv``), with its own allow list where a case
+has one (``<case>.allow``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - design
+     - result
+   * - ``pair_bad``
+     - a register of domain A copied to domain B through a request
+       handshake, with the copy reset by B's reset alone
+     - fails on the copy
+   * - ``pair_mended``
+     - the same, with the copy also reset by A's reset synchronized in B
+     - passes
+   * - ``bus_bad``
+     - a 4-bit Gray counter of A read in B through two stages
+     - fails on the synchronizer
+   * - ``bus_mended``
+     - the same with three stages
+     - passes
+   * - ``holder_bad``
+     - an accumulator of A without a reset, which feeds itself, and its copy,
+       read by a register of B
+     - fails on that register
+   * - ``holder_mended``
+     - the same, read by a register of A
+     - passes
+   * - ``copy_listed``
+     - a copy from A to B taken once two samples agree, listed as
+       ``two_samples``
+     - passes with four accepted crossings
+   * - ``copy_uncompared``
+     - the same, taken from the second sample without a comparison
+     - fails, entry not confirmed
+   * - ``copy_one_sample``
+     - the same with one sample register
+     - fails, entry not confirmed
+   * - ``unmatched``
+     - ``pair_mended`` with an entry that matches no crossing
+     - fails
+   * - ``fifo_listed``
+     - a Gray-code FIFO from A to B whose read word a holder of B keeps,
+       listed as ``fifo_word``
+     - passes with four accepted crossings
+   * - ``mailbox_listed``
+     - two words of A read in B after a request handshake, listed as
+       ``fifo_word``
+     - fails, entry not confirmed
+   * - ``latch_only``, ``gates_only``
+     - a latch, and gates without a flip-flop
+     - exit 2
+   * - ``cut``
+     - the first 4,096 bytes of the ``pair_bad`` netlist
+     - exit 2
+   * - ``short_allow``
+     - ``pair_mended`` with an entry that has no sampled registers or reason
+     - exit 2
+
+Results
+"""""""
+
+The check passes on all three tops of the present RTL, and it fails on the
+RTL of 9193bed, from before the reset of one domain reached the others
+through synchronized copies (run ``runs/memctl-reset-domains``, which groups
+the failures).
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - top
+     - flip-flops
+     - holders
+     - failing
+     - accepted crossings
+     - failing allow entries
+   * - present
+     - ``memctl``
+     - 7,956
+     - 6,767
+     - 0
+     - 586
+     - 0
+   * - present
+     - ``memctl_small``
+     - 995
+     - 517
+     - 0
+     - 68
+     - 0
+   * - present
+     - drop ``memctl``
+     - 8,232
+     - 7,025
+     - 0
+     - 634
+     - 0
+   * - 9193bed
+     - ``memctl``
+     - 7,806
+     - 6,649
+     - 608
+     - 272
+     - 3
+   * - 9193bed
+     - ``memctl_small``
+     - 861
+     - 403
+     - 159
+     - 34
+     - 3
+   * - 9193bed
+     - drop ``memctl``
+     - 8,082
+     - 6,907
+     - 608
+     - 272
+     - 3
 
 Read-modify-write drop
 ----------------------

@@ -30,13 +30,22 @@ You build the starts with make from the top of the checkout.
 
 ``MEMCTL_CORES`` sets the cores given to ORFS (8 by default). The driver,
 ``tests/cases/memctl/flow/flow.sh``, runs the ORFS stages synth, floorplan,
-place, cts, grt, route, finish and gds in turn. Each stage leaves a stamp
+place, cts, grt, route, finish and gds in turn, with the clock tree step's
+hold repair split off as a stage of its own, hold, after cts. Each stage leaves a stamp
 that holds the SHA-256 of its inputs (the RTL, the SDCs, the flow settings
 and hook scripts that the stage reads) chained with the stamp of the stage
 before it. A stage is run again only when that hash changes, so an edit of a
 hook used after the tree keeps synthesis, floorplan and placement. Every ORFS
 database stays in ``RUN/orfs/results``, each stage's log is ``RUN/STAGE.log``
 and its run time in seconds is ``RUN/stamps/STAGE.seconds``.
+
+At full size the tree step's setup and hold repair each take hours with the
+installed OpenROAD, which re-times the block after every move. The two are
+therefore separate stages, so a flow that is stopped during the hold repair
+starts again from the setup repair's database (``4_1_cts.odb``). The hold
+stage runs the same command as the tree step would (``repair_timing`` with
+the flow's margins), after a legalization that the single command would
+have left to its end.
 
 A trial writes its own copies of the two SDCs with ``core_period`` and
 ``phy_period`` set to ``PERIOD`` and ``reg_period`` to twice that, and leaves
@@ -118,7 +127,9 @@ The settings are in ``tests/cases/memctl/flow/config.mk``, and
    * - clock tree
      - ``SKIP_CTS_REPAIR_TIMING``, ``POST_CTS_TCL``
      - 1 and ``post_cts.tcl``, which ties the mux input back, reads the SDC
-       again after ``set ::clock_tree_built 1``, then repairs and legalizes
+       again after ``set ::clock_tree_built 1``, then repairs setup and
+       legalizes; ``tree_hold.tcl`` then repairs hold from that database in
+       the hold stage and legalizes again
    * - clock tree
      - ``HOLD_SLACK_MARGIN``
      - 10 ps
@@ -193,7 +204,7 @@ pairs, and the final report stopped with PSM-0069. The rule moves each macro by 
      - rows of macros
    * - full
      - 9 fakeram7_256x32, 3 fakeram7_64x21
-     - 120.042 x 146.88
+     - 120.042 x 134.19
      - bottom and top
    * - reduced
      - 3 fakeram7_256x32, 3 fakeram7_64x21
@@ -201,12 +212,11 @@ pairs, and the final report stopped with PSM-0069. The rule moves each macro by 
      - bottom
 
 At full size the synthesized standard cells take 6,471 um2 (46,193 cells, in
-the trial at 700 ps).
-The flow's buffering, repair and clock tree usually add about a quarter, so
-about 8,100 um2 is expected after routing. With 3,344 um2 of macros, 65%
-utilization needs a core of about 17,600 um2. The two rows of macros need
-99.2 um of width, and a core of 2,223 sites (120.042 um) by 544 rows
-(146.88 um) gives 17,632 um2 with room to the right of both rows. The core
+the trial at 700 ps). The flow's buffering, repair and clock tree added 10%
+in the first routed start (7,133.66 um2), so with 3,345 um2 of macros, 65%
+utilization needs a core of about 16,120 um2. The two rows of macros need
+99.2 um of width, and a core of 2,223 sites (120.042 um) by 497 rows
+(134.19 um) gives 16,108 um2 with room to the right of both rows. The core
 margin is 2.16 um on every side.
 
 The reduced macros are 42 um tall and need 99.2 um of width in one row, so
@@ -396,8 +406,10 @@ its ``--out`` folder, so give every run its own:
        --out build/memctl/judge/eco/signoff
 
 ``[frozen]`` compares a result with the start's database. It keeps the
-ports, the logic (sizes, buffers and clones may differ), the clock tree, the
-placement of every start cell, the pins, their order and the outline. Leave
+ports, the logic (sizes, buffers and clones may differ), the placement of
+every start cell, the pins, their order and the outline. The clock tree is
+not kept, because the tool's clock-arrival moves change which leaf net a sink
+hangs on. Leave
 frozen out when you judge the start itself, since signoff refuses a start
 that is the result. Every result folder needs ``TOP.odb`` and ``TOP.gds``.
 
