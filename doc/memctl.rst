@@ -1551,10 +1551,10 @@ synthesis run below read the nine files under ``tests/cases/memctl-rmw/rtl``
      - lint, Yosys check and both smoke benches, and with ``model-faults``
        the planted faults below
 
-The counts below come from the flow's synthesis stage (run
-``build/memctl-rmw/flow``, stopped after synthesis, 198 s) and from the
-netlist of the first start (``build/memctl/start/memctl.synth.v``), counted
-alike.
+The counts below come from the flow's synthesis stage, stopped after
+synthesis, on the present RTL of the controller (run
+``build/memctl-synth/flow``, 146 s) and of the drop (run
+``build/memctl-rmw/flow``, 163 s), counted alike.
 
 .. list-table::
    :header-rows: 1
@@ -1564,24 +1564,24 @@ alike.
      - flip-flops
      - cell area (um2)
      - SRAM macros
-   * - first start
-     - 46,464
-     - 7,806
-     - 6,470
+   * - memory controller
+     - 46,465
+     - 7,956
+     - 6,546
      - 12
    * - read-modify-write drop
-     - 50,103
-     - 8,082
-     - 6,940
+     - 50,437
+     - 8,232
+     - 6,998
      - 12
 
-The drop adds 3,639 cells (7.8%). The starvation rule of `Partial writes`_
-accounts for 1,022 of them, since the same stage without it gave 49,081
-cells and 6,859 um2 (run ``build/memctl-rmw-base/flow``). The drop's 276 new
-flip-flops are the hold register (128 data bits, 2 error flags and a valid
-bit), the 64 buffer marks, 2 bits for each of the 16 window entries, one tag
-bit in each of the 16 entries of the command FIFO, the return FIFO and the
-outstanding-read queue, and the issue stage's mark.
+The drop adds 3,972 cells (8.5%). The starvation rule of `Partial writes`_
+accounts for 1,093 of them, since the same stage without it gave 49,344
+cells and 6,926 um2 (run ``build/memctl-rmw-prior/flow``). The drop's 276
+new flip-flops are the hold register (128 data bits, 2 error flags and a
+valid bit), the 64 buffer marks, 2 bits for each of the 16 window entries,
+one tag bit in each of the 16 entries of the command FIFO, the return FIFO
+and the outstanding-read queue, and the issue stage's mark.
 
 Verification of the drop
 ^^^^^^^^^^^^^^^^^^^^^^^^
@@ -1632,31 +1632,28 @@ These results were run on the drop:
      - result
      - folder
    * - ``make -f tests/cases/memctl-rmw/Makefile.smoke all bad-input``
-     - lint of both tops, Yosys check (36,445 cells generic, 3,861 for
+     - lint of both tops, Yosys check (38,105 cells generic, 4,171 for
        ``memctl_small``), 24 of 24 runs pass, the corrupted reference fails
      - ``build/rmw-rtl``
    * - ``signoff run signoff/memctl.toml -D
        design=tests/cases/memctl-rmw/design.json --only
        design,bench,coverage``
-     - pass: design rules, 12 runs (0.64 s of simulation), 425 of 425 lines
-       and 226 of 227 branches (the saturation of ``ECC_UNCORRECTABLE`` is
+     - pass: design rules, 12 runs (0.71 s of simulation), 455 of 455 lines
+       and 248 of 249 branches (the saturation of ``ECC_UNCORRECTABLE`` is
        missed, as in the first start)
      - ``build/rmw-rtl/signoff/dbc``
    * - ``model-faults``
      - the 7 faults below caught, as listed
      - ``build/rmw-rtl/faults``
    * - the same signoff command with ``--only bench,mutants``
-     - pass: 28 of 30 mutants caught and 2 proved equivalent (bar 85%), 16
-       of 20 in control logic (bar 70%). Four survivors are in the logic
-       that records same-address dependencies at a load, one is a write
-       strobe of a reorder buffer SRAM and one is the condition of the
-       configuration copy. They were not analysed further. ``phy_reset``
-       aborts 74 reads where it asks for at least 64. With the earlier
-       starvation count the drop's RTL aborted only 58, so the check failed
-       before any mutant was drawn, and the first start's bench fails that
-       way too (``frozen_mutants`` and ``frozen_orig_mutants`` beside
-       ``build/memctl-rmw-rtl/signoff/mutants``). The margin of that run
-       moves with the order of picks and was not changed here.
+     - pass: 28 of 30 mutants caught and 1 more proved equivalent (bar
+       85%), 17 of 20 in control logic (bar 70%). Two survivors are in the
+       logic that records same-address dependencies at a load, one is a
+       write strobe of a reorder buffer SRAM, one is the hold of the PHY
+       link's reset handshake and one is the sample check of the PHY
+       timing copy. They were not analysed further. ``phy_reset`` aborts
+       exactly the 64 reads that it asks for at least, so that run has no
+       margin left.
      - ``build/rmw-rtl/signoff/mutants``
 
 The faults of the read-modify-write model are planted in copies of the RTL

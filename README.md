@@ -327,12 +327,11 @@ one, and the cause as far as it is known.
     The synthesis, floorplan and placement stamps kept from those runs
     predate the starvation rule of the drop's scheduler, so the next run
     starts again at synthesis. Signoff's mutants check passes on the drop
-    (28 of 30, 16 of 20 in control logic), with the phy_reset run aborting
-    74 reads where it asks for 64. Before the starvation rule it aborted 58
-    and the check failed before drawing a mutant, as it still does with the
-    frozen start's bench, which was left so as not to change the frozen
-    start's runs. The reset runs inject no ECC errors. Gate-level
-    simulation of the routed netlist was not run.
+    (28 of 30, 17 of 20 in control logic), but its phy_reset run aborts
+    exactly the 64 reads it asks for, so it has no margin left. The
+    frozen start's bench was not run with that check again. The reset runs
+    inject no ECC errors. Gate-level simulation of the routed netlist was
+    not run.
 16. **The ECC block's slew bar and routing check were missed by its
     first untuned run** (runs/ecc-untuned, tool of 84c705e, judged): slow
     setup TNS over both modes -1,298.1 to -72.0 ps (94.5% cut), WNS -45.2

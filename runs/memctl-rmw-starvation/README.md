@@ -32,6 +32,10 @@ probe bench outside the tree (`build/probe` on the build machine, not
 kept), with the read-modify-write data back 20 cycles after its read in the
 scenario and 2 to 30 cycles in the random runs.
 
+The model row compares the model before and after this change, and the
+rows below it compare the drop's RTL at daca1ca with the same RTL and the
+changed scheduler.
+
 | run | before | after |
 |---|---|---|
 | scenario, `STARVE_LIMIT` 1 | A not issued in 20,000 cycles, 1,773 younger column commands | A's read after 2 younger column commands |
@@ -39,9 +43,11 @@ scenario and 2 to 30 cycles in the random runs.
 | scenario, `STARVE_LIMIT` 255 | A not issued, 1,908 | after 252 |
 | 300 random runs, check at `STARVE_LIMIT` + 3 picks | 223 fail | none fail, every command retires, most passing picks `STARVE_LIMIT` + 3 for limits 1 to 4 |
 | `make model`, read-modify-write design | 511,640 states, 79 s | 652,152 states, 116 s, faults 1 to 8 caught |
-| smoke test, both benches (`make -f tests/cases/memctl-rmw/Makefile.smoke all`, after also `bad-input model-faults`) | 24 of 24 | 24 of 24, corrupted reference caught, 7 of 7 RTL faults as listed |
-| signoff `--only bench,mutants` | fails, `phy_reset` aborts 58 reads (64 asked), from the earlier run in `build/memctl-rmw-rtl/signoff/mutants` | passes, 74 aborted, 28 of 30 mutants, 16 of 20 in control |
-| ORFS synthesis (`flow.sh --until synth`) | 49,081 cells, 6,859 um2 | 50,103 cells, 6,940 um2 |
+| smoke test (`make -f tests/cases/memctl-rmw/Makefile.smoke`) | `smoke-full` 12 of 12 | `all bad-input model-faults`: 24 of 24, corrupted reference caught, 7 of 7 RTL faults as listed |
+| `phy_reset` run | 64 reads aborted (64 asked) | 64 |
+| reset-domain check of the drop | not run | passes, 634 accepted crossings |
+| signoff `--only bench,mutants` | not run | passes, 28 of 30 mutants, 17 of 20 in control |
+| ORFS synthesis (`flow.sh --until synth`) | 49,344 cells, 6,926 um2 | 50,437 cells, 6,998 um2, 8,232 flip-flops in both |
 
 The model's new fault 8 restores the old count and fails its starvation
 check:
