@@ -6,10 +6,8 @@
   localparam int CODE_WIDTH = LANES * LANE_CODE;
   localparam int BANKS      = 1 << BANK_BITS;
 
-  // memory timing limits, equal to the register reset values
-  localparam int MIN_RCD = 4;
-  localparam int MIN_RP  = 4;
-  localparam int MIN_RAS = 10;
+  // PHY_TIMING after a register bus reset
+  localparam logic [31:0] TIMING_RESET = 32'h000a_0404;
 
   localparam logic [1:0] GOOD = 0, CORRECTED = 1, UNCORRECTABLE = 2, ABORTED = 3;
 
@@ -393,12 +391,80 @@
     end
 
   // --------------------------------------------------------------------
+  // PHY_TIMING in force
+
+  // T_RCD, T_RP and T_RAS in PHY-side cycles, a field of 0 standing for 32
+  typedef struct {
+    int rcd;
+    int rp;
+    int ras;
+  } timing_t;
+
+  function automatic timing_t decode_timing(logic [31:0] value);
+    timing_t result;
+    result.rcd = value[4:0] == 0 ? 32 : int'(value[4:0]);
+    result.rp = value[12:8] == 0 ? 32 : int'(value[12:8]);
+    result.ras = value[20:16] == 0 ? 32 : int'(value[20:16]);
+    return result;
+  endfunction
+
+  function automatic int least(int a, int b);
+    return a < b ? a : b;
+  endfunction
+
+  function automatic timing_t lesser(timing_t a, timing_t b);
+    return '{least(a.rcd, b.rcd), least(a.rp, b.rp), least(a.ras, b.ras)};
+  endfunction
+
+  // The register's value is in force once its copy to the PHY side can have
+  // ended. Until then the PHY side may still use the values before it, so
+  // the lesser of each field is allowed. A PHY reset changes neither.
+  timing_t timing_register = decode_timing(TIMING_RESET);
+  timing_t timing_floor = decode_timing(TIMING_RESET);
+  realtime copy_end = 0;
+  bit copy_held = 0;
+
+  function automatic real phy_side_period();
+    return phy_clk_sel ? core_period : phy_period;
+  endfunction
+
+  function automatic timing_t timing_in_force();
+    if (copy_held || $realtime < copy_end) return timing_floor;
+    return timing_register;
+  endfunction
+
+  function automatic void copy_timing(timing_t value, realtime copied_by);
+    timing_floor = lesser(timing_in_force(), value);
+    timing_register = value;
+    if (copied_by > copy_end) copy_end = copied_by;
+  endfunction
+
+  // A write ends in the cycle before the request rises, which the PHY side
+  // takes through two synchronizer stages and one more edge.
+  always @(posedge reg_clk)
+    if (reg_psel && reg_penable && reg_pready && reg_pwrite && reg_paddr == 8'h00 && !reg_pslverr)
+      copy_timing(decode_timing(reg_pwdata), $realtime + 3 * reg_period + 6 * phy_side_period());
+
+  // After a register bus reset the copy waits for the reset and the PHY
+  // side's state to pass their register bus synchronizers.
+  always @(negedge reg_rst_n) begin
+    copy_timing(decode_timing(TIMING_RESET), 0);
+    copy_held = 1;
+  end
+
+  always @(posedge reg_rst_n) begin
+    copy_held = 0;
+    copy_end = $realtime + 8 * reg_period + 6 * phy_side_period();
+  end
+
+  // --------------------------------------------------------------------
   // memory behind the DFI, with error injection
 
   code_t store [int];
   logic [BANKS-1:0] bank_open = '0;
   int open_row [BANKS];
   longint act_time [BANKS], pre_time [BANKS];
+  timing_t act_timing [BANKS], pre_timing [BANKS];
   longint phy_cycle = 0;
   int reset_cycles = 0;
   int read_latency = 6;
@@ -482,6 +548,18 @@
     end
   endfunction
 
+  // Check one bank timing against the values in force at both commands,
+  // since the PHY side starts each timer from the values it then holds.
+  int timing_breaks = 0;
+
+  function automatic void spaced(string name, int bank, string command, string earlier, longint since, int limit);
+    if (phy_cycle - since < limit) begin
+      timing_breaks++;
+      fail($sformatf("%s broken on bank %0d: %s in PHY cycle %0d, %0d cycles after the %s, %0d in force",
+                     name, bank, command, phy_cycle, phy_cycle - since, earlier, limit));
+    end
+  endfunction
+
   always @(posedge phy_side_clk) begin
     if (!phy_rst_n) begin
       bank_open <= '0;
@@ -502,6 +580,8 @@
       int bank;
       int column;
       int address;
+      timing_t now;
+      now = timing_in_force();
       bank = int'(dfi_bank);
       column = int'(dfi_address) & ((1 << COL_BITS) - 1);
       address = (open_row[bank] << (BANK_BITS + COL_BITS)) | (bank << COL_BITS) | column;
@@ -520,24 +600,28 @@
         case ({dfi_ras_n, dfi_cas_n, dfi_we_n})
           3'b011: begin
             if (bank_open[bank]) fail($sformatf("activate of open bank %0d", bank));
-            if (phy_cycle - pre_time[bank] < MIN_RP) fail($sformatf("tRP broken on bank %0d", bank));
+            spaced("tRP", bank, "activate", "precharge", pre_time[bank], lesser(pre_timing[bank], now).rp);
             if (phy_cycle - pre_time[bank] < min_rp_seen) min_rp_seen = int'(phy_cycle - pre_time[bank]);
             bank_open[bank] <= 1'b1;
             open_row[bank] = int'(dfi_address);
             act_time[bank] = phy_cycle;
+            act_timing[bank] = now;
           end
           3'b010: begin
             for (int b = 0; b < BANKS; b++)
               if (b == bank || dfi_address[10]) begin
-                if (bank_open[b] && phy_cycle - act_time[b] < MIN_RAS) fail($sformatf("tRAS broken on bank %0d", b));
+                if (bank_open[b])
+                  spaced("tRAS", b, dfi_address[10] ? "precharge of all banks" : "precharge", "activate",
+                         act_time[b], lesser(act_timing[b], now).ras);
                 if (bank_open[b] && phy_cycle - act_time[b] < min_ras_seen) min_ras_seen = int'(phy_cycle - act_time[b]);
                 bank_open[b] <= 1'b0;
                 pre_time[b] = phy_cycle;
+                pre_timing[b] = now;
               end
           end
           3'b101, 3'b100: begin
             if (!bank_open[bank]) fail($sformatf("access to closed bank %0d", bank));
-            if (phy_cycle - act_time[bank] < MIN_RCD) fail($sformatf("tRCD broken on bank %0d", bank));
+            spaced("tRCD", bank, dfi_we_n ? "read" : "write", "activate", act_time[bank], lesser(act_timing[bank], now).rcd);
             if (phy_cycle - act_time[bank] < min_rcd_seen) min_rcd_seen = int'(phy_cycle - act_time[bank]);
             if (dfi_we_n) begin
               read_word = stored(address);
