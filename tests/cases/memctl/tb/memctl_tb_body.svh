@@ -1355,6 +1355,109 @@
     check_counters();
   endtask
 
+  // Offer a command in every cycle until count more are accepted.
+  task automatic offer(int count, int most_cycles, string when);
+    int target = accepted_reads + accepted_writes + count, waited = 0;
+    traffic = 1;
+    while (accepted_reads + accepted_writes < target && waited < most_cycles) begin
+      core_cycles(1);
+      waited++;
+    end
+    checks++;
+    if (waited >= most_cycles)
+      fail($sformatf("%0d of %0d commands accepted in %0d cycles %s", count - (target - accepted_reads - accepted_writes),
+                     count, most_cycles, when));
+  endtask
+
+  // Hold the PHY side in reset for two core cycles while commands are
+  // offered, and wait for the first command accepted after it.
+  task automatic pulse_phy_reset();
+    int mark, waited = 0;
+    realtime asserted;
+    #(core_period * 0.3);
+    phy_rst_n = 1'b0;
+    asserted = $realtime;
+    mark = accepted_reads + accepted_writes;
+    widen_for_reset();
+    foreach (expected[i]) expected[i].abort_ok = 1;
+    watch_first = 1;
+    #(core_period * 2);
+    phy_rst_n = 1'b1;
+    while (accepted_reads + accepted_writes == mark && waited < 4000) begin
+      core_cycles(1);
+      waited++;
+    end
+    checks++;
+    if (waited >= 4000) fail("no command accepted after the PHY reset");
+    $display("memctl_tb: PHY reset from %.1f to %.1f ns, first command accepted at %.1f ns",
+             asserted, asserted + 2 * core_period, $realtime);
+  endtask
+
+  // The first commands after a PHY reset, with slow timing programmed
+  task automatic slow_timing_reset(real register_period);
+    int from, breaks, activates = 0, columns = 0;
+    @(negedge reg_clk);
+    reg_period = register_period;
+    $display("memctl_tb: PHY_TIMING 00181414 and a PHY reset, register clock %.3f ns", reg_period);
+    register_write(8'h00, 32'h0018_1414);
+    repeat (100) @(posedge reg_clk);
+    clear_spacing();
+    offer(200, 4000, "before the PHY reset");
+    from = dfi_log.size();
+    breaks = timing_breaks;
+    pulse_phy_reset();
+    offer(300, 20000, "after the PHY reset");
+    traffic = 0;
+    settle(20000);
+    limbo.delete();
+    for (int i = from; i < dfi_log.size(); i++) begin
+      if (dfi_log[i].code == DFI_ACT) activates++;
+      if (dfi_log[i].code[1] == 1'b0) columns++;
+    end
+    checks++;
+    if (watch_first || first_command != 4'b0101)
+      fail($sformatf("first command after the PHY reset is %b, not a precharge of all banks", first_command));
+    if (activates == 0 || columns == 0)
+      fail($sformatf("%0d activates and %0d reads and writes after the PHY reset", activates, columns));
+    $display("memctl_tb: %0d activates and %0d reads and writes after the PHY reset, %0d of them early",
+             activates, columns, timing_breaks - breaks);
+    check_spacing(20, 20, 0);
+  endtask
+
+  // The register bus in reset across a PHY reset: both sides return to the
+  // reset values, and traffic must resume with them.
+  task automatic register_reset_across_phy_reset();
+    $display("memctl_tb: register bus in reset across a PHY reset");
+    offer(100, 4000, "before the resets");
+    @(posedge reg_clk);
+    #(reg_period * 0.3);
+    reg_rst_n = 1'b0;
+    core_cycles(10);
+    clear_spacing();
+    pulse_phy_reset();
+    core_cycles(40);
+    @(negedge reg_clk);
+    reg_rst_n = 1'b1;
+    register_expect(8'h00, TIMING_RESET);
+    offer(300, 20000, "after the register bus reset");
+    traffic = 0;
+    settle(20000);
+    limbo.delete();
+    check_spacing(4, 4, 0);
+  endtask
+
+  task automatic test_phy_timing();
+    real periods [2];
+    start(0);
+    periods = '{reg_period, 4.001 * core_period};
+    valid_percent = 100;
+    ready_percent = 100;
+    foreach (periods[i]) slow_timing_reset(periods[i]);
+    register_reset_across_phy_reset();
+    $display("memctl_tb: %0d reads aborted by PHY resets", aborted);
+    check_counters();
+  endtask
+
   task automatic test_reg_reset();
     logic [31:0] read;
     bit error;
@@ -1629,6 +1732,7 @@
       "core_reset_coremux": test_core_reset(1);
       "phy_reset":    test_phy_reset(0);
       "phy_reset_coremux":  test_phy_reset(1);
+      "phy_timing":   test_phy_timing();
       "reg_reset":    test_reg_reset();
       "ecc":          test_ecc();
       default:        fail($sformatf("unknown test %s", test));
