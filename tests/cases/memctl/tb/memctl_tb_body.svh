@@ -327,6 +327,82 @@
     end
   end
 
+  // --------------------------------------------------------------------
+  // commands followed from acceptance to issue
+
+  // A partial write is issued by its write-back, after the read of its word.
+  typedef struct {
+    longint number;
+    int address;
+    bit write;
+    bit partial;
+    bit fetched;
+    bit returned;
+    longint accepted;
+    int overtaken;
+  } tracked_t;
+
+  tracked_t tracked [$];
+  bit tracking = 0;
+  longint accept_number = 0;
+  int overtake_bound = 0, most_overtaken = 0;
+  bit bound_passed = 0;
+
+  function automatic bit partial_write(logic [DATA_WIDTH/8-1:0] strobes);
+    for (int lane = 0; lane < LANES; lane++)
+      if (|strobes[lane*LANE_WIDTH/8 +: LANE_WIDTH/8] && !(&strobes[lane*LANE_WIDTH/8 +: LANE_WIDTH/8])) return 1;
+    return 0;
+  endfunction
+
+  function automatic string described(tracked_t command);
+    string kind;
+    kind = command.partial ? "partial write" : command.write ? "write" : "read";
+    return $sformatf("%s %0d to %0h (row %0d, bank %0d, column %0d), accepted in core cycle %0d",
+                     kind, command.number, command.address, command.address >> (BANK_BITS + COL_BITS),
+                     (command.address >> COL_BITS) % BANKS, command.address % (1 << COL_BITS), command.accepted);
+  endfunction
+
+  function automatic void track_accept(bit write, int address, logic [DATA_WIDTH/8-1:0] strobes);
+    accept_number++;
+    if (tracking)
+      tracked.push_back('{accept_number, address, write, RMW && write && partial_write(strobes), 0, 0, core_cycle, 0});
+  endfunction
+
+  // Match a DFI read or write to the oldest command to its address, count
+  // it against the oldest command of all unless that one waits for its own
+  // data, and return the number of a partial write whose word it reads.
+  function automatic longint track_column(int address, bit read);
+    int owner = -1;
+    longint fetch = -1;
+    bit done = 0;
+    foreach (tracked[i]) if (owner < 0 && tracked[i].address == address) owner = i;
+    if (owner < 0) return -1;
+    if (read && tracked[owner].partial && !tracked[owner].fetched) begin
+      tracked[owner].fetched = 1;
+      fetch = tracked[owner].number;
+    end else if (read != tracked[owner].write && (!tracked[owner].partial || tracked[owner].fetched)) begin
+      done = 1;
+    end else begin
+      fail($sformatf("DFI %s ahead of the older %s", read ? "read" : "write", described(tracked[owner])));
+      return -1;
+    end
+    if (owner != 0 && !(tracked[0].fetched && !tracked[0].returned)) begin
+      tracked[0].overtaken++;
+      if (tracked[0].overtaken > most_overtaken) most_overtaken = tracked[0].overtaken;
+      if (tracked[0].overtaken > overtake_bound && !bound_passed) begin
+        bound_passed = 1;
+        fail($sformatf("%s is passed by %0d younger reads and writes on the DFI, bound %0d",
+                       described(tracked[0]), tracked[0].overtaken, overtake_bound));
+      end
+    end
+    if (done) tracked.delete(owner);
+    return fetch;
+  endfunction
+
+  function automatic void track_return(longint number);
+    foreach (tracked[i]) if (tracked[i].number == number) tracked[i].returned = 1;
+  endfunction
+
   int stalled = 0, passed_writes = 0, most_passed = 0;
 
   always @(posedge core_clk) begin
@@ -334,6 +410,7 @@
     if (host_cmd_valid && !host_cmd_ready && core_rst_n && phy_rst_n) stalled++;
     if (host_cmd_valid && host_cmd_ready) begin
       if (trace) $display("[%0t] host %s %0h tag %0h", $time, host_cmd_write ? "write" : "read", host_cmd_addr, host_cmd_tag);
+      track_accept(host_cmd_write, int'(host_cmd_addr), host_cmd_wstrb);
       if (host_cmd_write) begin
         accept_write(int'(host_cmd_addr), host_cmd_wdata, host_cmd_wstrb);
         accepted_writes++;
@@ -471,6 +548,7 @@
   code_t return_data [$];
   longint return_due [$];
   bit return_old [$];
+  longint return_owner [$];
   int old_returns = 0, dfi_reads = 0;
   int min_rcd_seen = 1000, min_rp_seen = 1000, min_ras_seen = 1000;
   logic [3:0] first_command = '0;
@@ -570,6 +648,7 @@
       return_data.delete();
       return_due.delete();
       return_old.delete();
+      return_owner.delete();
       dfi_rddata_valid <= 1'b0;
       reset_cycles++;
       if (reset_cycles > 2) begin
@@ -580,6 +659,7 @@
       int bank;
       int column;
       int address;
+      longint fetch;
       timing_t now;
       now = timing_in_force();
       bank = int'(dfi_bank);
@@ -623,6 +703,7 @@
             if (!bank_open[bank]) fail($sformatf("access to closed bank %0d", bank));
             spaced("tRCD", bank, dfi_we_n ? "read" : "write", "activate", act_time[bank], lesser(act_timing[bank], now).rcd);
             if (phy_cycle - act_time[bank] < min_rcd_seen) min_rcd_seen = int'(phy_cycle - act_time[bank]);
+            fetch = track_column(address, dfi_we_n);
             if (dfi_we_n) begin
               read_word = stored(address);
               dfi_reads++;
@@ -630,6 +711,7 @@
               return_data.push_back(read_word);
               return_due.push_back(phy_cycle + read_latency);
               return_old.push_back(1'b0);
+              return_owner.push_back(fetch);
             end else begin
               if (!dfi_wrdata_en) fail("write command without dfi_wrdata_en");
               dfi_write(address, dfi_wrdata, dfi_wrdata_mask);
@@ -646,6 +728,7 @@
         dfi_rddata <= return_data.pop_front();
         void'(return_due.pop_front());
         if (return_old.pop_front()) old_returns++;
+        track_return(return_owner.pop_front());
       end
     end
   end
@@ -1225,6 +1308,72 @@
     check_counters();
   endtask
 
+  // A partial write A to a closed row of bank 1 among groups of younger
+  // commands to open rows: for each column from 2, a partial write to bank
+  // 0, a full write and a read of bank 1 and a read of bank 0, offered at
+  // one command every second core cycle.
+  task automatic starvation_sequence(int limit);
+    int column = 2;
+    longint stop, first;
+    logic [DATA_WIDTH/8-1:0] strobes = '1;
+    register_write(8'h04, {16'd0, 8'(limit), 8'h03});
+
+    // STARVE_LIMIT row hits may go before each of up to nine picks that serve a partial write (precharge, activate
+    // and read, the same for a write-back that holds the hold register, and for its own write-back). The DFI adds a
+    // command FIFO at each end of the wait for its word, and four picks as the word crosses into the core.
+    overtake_bound = 9 * limit + 2 * FIFO_DEPTH + 4;
+    $display("memctl_tb: STARVE_LIMIT %0d, a partial write among younger row hits, bound %0d", limit, overtake_bound);
+
+    // open row 0 of banks 0 and 1, then idle
+    push(1, address_of(0, 0, 0), random_word());
+    push(1, address_of(1, 0, 0), random_word());
+    settle(2000);
+    core_cycles(20);
+
+    tracking = 1;
+    first = accept_number;
+    most_overtaken = 0;
+    bound_passed = 0;
+    strobes[0] = 1'b0;
+    push_strobed(address_of(1, 5, 1), random_word(), strobes);
+    strobes = '1;
+    strobes[1] = 1'b0;
+
+    // offer the groups for long enough to make 4 x bound picks
+    stop = core_cycle + 8 * overtake_bound;
+    while (core_cycle < stop) begin
+      if (script.size() < 4) begin
+        push_strobed(address_of(0, 0, column), random_word(), strobes);
+        push(1, address_of(1, 0, column), random_word());
+        push(0, address_of(1, 0, column), '0);
+        push(0, address_of(0, 0, column), '0);
+        column = column == (1 << COL_BITS) - 1 ? 2 : column + 1;
+      end
+      core_cycles(1);
+    end
+    script.delete();
+    if (tracked.size() != 0)
+      $display("memctl_tb: oldest command at the end of the offer: %s, passed %0d times",
+               described(tracked[0]), tracked[0].overtaken);
+    settle(20000);
+    tracking = 0;
+    checks++;
+    if (tracked.size() != 0) fail($sformatf("%0d commands never issued, the oldest %s", tracked.size(), described(tracked[0])));
+    $display("memctl_tb: %0d commands, at most %0d younger reads and writes ahead of the oldest, bound %0d",
+             accept_number - first, most_overtaken, overtake_bound);
+  endtask
+
+  task automatic test_starvation();
+    int limits [3] = '{4, 1, 255};
+    start(0);
+    checks++;
+    if (!RMW) fail("the starvation run needs the read-modify-write drop");
+    ready_percent = 100;
+    foreach (limits[i]) starvation_sequence(limits[i]);
+    tracked.delete();
+    check_counters();
+  endtask
+
   task automatic test_core_reset(bit coremux);
     start(coremux);
     read_latency = 40;
@@ -1733,6 +1882,7 @@
       "phy_reset":    test_phy_reset(0);
       "phy_reset_coremux":  test_phy_reset(1);
       "phy_timing":   test_phy_timing();
+      "starvation":   test_starvation();
       "reg_reset":    test_reg_reset();
       "ecc":          test_ecc();
       default:        fail($sformatf("unknown test %s", test));
