@@ -12,6 +12,7 @@ module ecc_tb;
   localparam int LANES       = DATA_WIDTH / LANE_WIDTH;
   localparam int CHECK_WIDTH = LANES * CHECK_BITS;
   localparam int POSITIONS   = LANE_WIDTH + CHECK_BITS;
+  localparam int READ_CREDITS = 32;
 
   typedef logic [DATA_WIDTH-1:0] word_t;
   typedef logic [CHECK_WIDTH-1:0] check_t;
@@ -189,6 +190,8 @@ module ecc_tb;
   int scrub_reads = 0, stale_scrubs = 0, host_reads = 0, host_writes = 0, responses_seen = 0;
   int released = 0, first_transfer = 0;
   int outstanding = 0, most_outstanding = 0;
+  int exact_latency = 0;
+  int read_sent [$];
   int scrub_returned = 0, scrub_spacing = 0;
   record_t returned;
 
@@ -271,7 +274,7 @@ module ecc_tb;
     int due = cycle + latency_min + int'($urandom % (latency_max - latency_min + 1));
     outstanding++;
     if (outstanding > most_outstanding) most_outstanding = outstanding;
-    if (outstanding > 32) fail($sformatf("%0d reads outstanding at the memory", outstanding));
+    if (outstanding > READ_CREDITS) fail($sformatf("%0d reads outstanding at the memory", outstanding));
     if (due < last_due) due = last_due;
     last_due = due;
     responses.push_back('{record, due});
@@ -376,14 +379,23 @@ module ecc_tb;
     end
 
     // memory requests
-    if (mem_req_valid && mem_req_ready)
+    if (mem_req_valid && mem_req_ready) begin
       memory_request(mem_req_write, mem_req_scrub, int'(mem_req_addr), mem_req_data, mem_req_check);
+      if (!mem_req_write) read_sent.push_back(cycle);
+    end
     mem_req_ready <= percent(ready_percent);
 
     // memory responses, in the order of the reads
     if (mem_rsp_valid && mem_rsp_ready) begin
+      int sent;
+      sent = read_sent.pop_front();
       returned = responses.pop_front().record;
       outstanding--;
+      if (exact_latency != 0) begin
+        checks++;
+        if (cycle - sent != exact_latency)
+          fail($sformatf("read answered %0d cycles after its request, not %0d", cycle - sent, exact_latency));
+      end
       expected_corrected += $countones(returned.corrected);
       expected_uncorrectable += $countones(returned.uncorrectable);
       if (!returned.scrub) host_records.push_back(returned);
@@ -504,6 +516,7 @@ module ecc_tb;
     expected_error_valid = 0;
     last_due = 0;
     outstanding = 0;
+    read_sent.delete();
   endfunction
 
   task automatic release_reset();
@@ -747,7 +760,8 @@ module ecc_tb;
       random_traffic(200, 128, 0);
       settle();
       checks++;
-      if (most_outstanding != 32) fail($sformatf("at most %0d reads outstanding, expected 32", most_outstanding));
+      if (most_outstanding != READ_CREDITS)
+        fail($sformatf("at most %0d reads outstanding, expected %0d", most_outstanding, READ_CREDITS));
     end
     $display("FIGURE cycles %0d", cycle);
     $display("ecc_tb: %0d host reads, %0d host writes, %0d scrub reads, %0d responses",
@@ -780,6 +794,43 @@ module ecc_tb;
     end
   endtask
 
+  // Reads in every cycle from a memory whose responses transfer exactly the
+  // given latency after their requests, which must keep the port as busy as
+  // the read credits allow.
+  task automatic test_credits();
+    int latency, window, mark, reads;
+    if (!$value$plusargs("latency=%d", latency)) latency = 30;
+    start(0);
+    $display("ecc_tb: reads in every cycle at a memory latency of %0d cycles", latency);
+    for (int addr = 0; addr < 64; addr++) push(1, addr, random_word());
+    settle();
+
+    ready_percent = 100;
+    valid_percent = 100;
+    latency_min = latency - 1;
+    latency_max = latency - 1;
+    exact_latency = latency;
+    most_outstanding = 0;
+    random_traffic(1200, 64, 0);
+    while (host_reads == 0) cycles(1);
+    cycles(4 * (latency + 2));
+
+    // A credit is held for a cycle in each memory stage and the latency.
+    // Over eight such turns each credit carries eight reads, which is one
+    // read a cycle while a turn lasts no more cycles than there are credits.
+    window = 8 * (latency + 2 > READ_CREDITS ? latency + 2 : READ_CREDITS);
+    mark = host_reads;
+    cycles(window);
+    reads = host_reads - mark;
+    checks++;
+    if (reads != 8 * READ_CREDITS)
+      fail($sformatf("%0d reads in %0d cycles at latency %0d, expected %0d", reads, window, latency, 8 * READ_CREDITS));
+    $display("ecc_tb: %0d reads in %0d cycles, at most %0d outstanding", reads, window, most_outstanding);
+    settle();
+    exact_latency = 0;
+    check_counters();
+  endtask
+
   initial begin
     #0.5;
     case (test)
@@ -790,6 +841,7 @@ module ecc_tb;
       "traffic": test_traffic(20);
       "stalls":  test_traffic(70);
       "reset":   test_reset();
+      "credits": test_credits();
       default:   fail($sformatf("unknown test %s", test));
     endcase
     finish_run();
