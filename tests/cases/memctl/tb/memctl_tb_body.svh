@@ -391,7 +391,7 @@
       if (tracked[0].overtaken > most_overtaken) most_overtaken = tracked[0].overtaken;
       if (tracked[0].overtaken > overtake_bound && !bound_passed) begin
         bound_passed = 1;
-        fail($sformatf("%s is passed by %0d younger reads and writes on the DFI, bound %0d",
+        fail($sformatf("%s: passed by %0d younger reads and writes on the DFI, bound %0d",
                        described(tracked[0]), tracked[0].overtaken, overtake_bound));
       end
     end
