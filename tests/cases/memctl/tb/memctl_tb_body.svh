@@ -1504,7 +1504,7 @@
     check_counters();
   endtask
 
-  // Offer a command in every cycle until count more are accepted.
+  // Keep traffic offered until count more commands are accepted.
   task automatic offer(int count, int most_cycles, string when);
     int target = accepted_reads + accepted_writes + count, waited = 0;
     traffic = 1;
