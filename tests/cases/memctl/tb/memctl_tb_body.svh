@@ -1526,12 +1526,12 @@
     #(core_period * 0.3);
     phy_rst_n = 1'b0;
     asserted = $realtime;
-    mark = accepted_reads + accepted_writes;
     widen_for_reset();
     foreach (expected[i]) expected[i].abort_ok = 1;
     watch_first = 1;
     #(core_period * 2);
     phy_rst_n = 1'b1;
+    mark = accepted_reads + accepted_writes;
     while (accepted_reads + accepted_writes == mark && waited < 4000) begin
       core_cycles(1);
       waited++;
