@@ -6,10 +6,8 @@
   localparam int CODE_WIDTH = LANES * LANE_CODE;
   localparam int BANKS      = 1 << BANK_BITS;
 
-  // memory timing limits, equal to the register reset values
-  localparam int MIN_RCD = 4;
-  localparam int MIN_RP  = 4;
-  localparam int MIN_RAS = 10;
+  // PHY_TIMING after a register bus reset
+  localparam logic [31:0] TIMING_RESET = 32'h000a_0404;
 
   localparam logic [1:0] GOOD = 0, CORRECTED = 1, UNCORRECTABLE = 2, ABORTED = 3;
 
@@ -334,6 +332,82 @@
     end
   end
 
+  // --------------------------------------------------------------------
+  // commands followed from acceptance to issue
+
+  // A partial write is issued by its write-back, after the read of its word.
+  typedef struct {
+    longint number;
+    int address;
+    bit write;
+    bit partial;
+    bit fetched;
+    bit returned;
+    longint accepted;
+    int overtaken;
+  } tracked_t;
+
+  tracked_t tracked [$];
+  bit tracking = 0;
+  longint accept_number = 0;
+  int overtake_bound = 0, most_overtaken = 0;
+  bit bound_passed = 0;
+
+  function automatic bit partial_write(logic [DATA_WIDTH/8-1:0] strobes);
+    for (int lane = 0; lane < LANES; lane++)
+      if (|strobes[lane*LANE_WIDTH/8 +: LANE_WIDTH/8] && !(&strobes[lane*LANE_WIDTH/8 +: LANE_WIDTH/8])) return 1;
+    return 0;
+  endfunction
+
+  function automatic string described(tracked_t command);
+    string kind;
+    kind = command.partial ? "partial write" : command.write ? "write" : "read";
+    return $sformatf("%s %0d to %0h (row %0d, bank %0d, column %0d), accepted in core cycle %0d",
+                     kind, command.number, command.address, command.address >> (BANK_BITS + COL_BITS),
+                     (command.address >> COL_BITS) % BANKS, command.address % (1 << COL_BITS), command.accepted);
+  endfunction
+
+  function automatic void track_accept(bit write, int address, logic [DATA_WIDTH/8-1:0] strobes);
+    accept_number++;
+    if (tracking)
+      tracked.push_back('{accept_number, address, write, RMW && write && partial_write(strobes), 0, 0, core_cycle, 0});
+  endfunction
+
+  // Match a DFI read or write to the oldest command to its address, count
+  // it against the oldest command of all unless that one waits for its own
+  // data, and return the number of a partial write whose word it reads.
+  function automatic longint track_column(int address, bit read);
+    int owner = -1;
+    longint fetch = -1;
+    bit done = 0;
+    foreach (tracked[i]) if (owner < 0 && tracked[i].address == address) owner = i;
+    if (owner < 0) return -1;
+    if (read && tracked[owner].partial && !tracked[owner].fetched) begin
+      tracked[owner].fetched = 1;
+      fetch = tracked[owner].number;
+    end else if (read != tracked[owner].write && (!tracked[owner].partial || tracked[owner].fetched)) begin
+      done = 1;
+    end else begin
+      fail($sformatf("DFI %s ahead of the older %s", read ? "read" : "write", described(tracked[owner])));
+      return -1;
+    end
+    if (owner != 0 && !(tracked[0].fetched && !tracked[0].returned)) begin
+      tracked[0].overtaken++;
+      if (tracked[0].overtaken > most_overtaken) most_overtaken = tracked[0].overtaken;
+      if (tracked[0].overtaken > overtake_bound && !bound_passed) begin
+        bound_passed = 1;
+        fail($sformatf("%s: passed by %0d younger reads and writes on the DFI, bound %0d",
+                       described(tracked[0]), tracked[0].overtaken, overtake_bound));
+      end
+    end
+    if (done) tracked.delete(owner);
+    return fetch;
+  endfunction
+
+  function automatic void track_return(longint number);
+    foreach (tracked[i]) if (tracked[i].number == number) tracked[i].returned = 1;
+  endfunction
+
   int stalled = 0, passed_writes = 0, most_passed = 0;
 
   always @(posedge core_clk) begin
@@ -341,6 +415,7 @@
     if (host_cmd_valid && !host_cmd_ready && core_rst_n && phy_rst_n) stalled++;
     if (host_cmd_valid && host_cmd_ready) begin
       if (trace) $display("[%0t] host %s %0h tag %0h", $time, host_cmd_write ? "write" : "read", host_cmd_addr, host_cmd_tag);
+      track_accept(host_cmd_write, int'(host_cmd_addr), host_cmd_wstrb);
       if (host_cmd_write) begin
         accept_write(int'(host_cmd_addr), host_cmd_wdata, host_cmd_wstrb);
         accepted_writes++;
@@ -398,18 +473,87 @@
     end
 
   // --------------------------------------------------------------------
+  // PHY_TIMING in force
+
+  // T_RCD, T_RP and T_RAS in PHY-side cycles, a field of 0 standing for 32
+  typedef struct {
+    int rcd;
+    int rp;
+    int ras;
+  } timing_t;
+
+  function automatic timing_t decode_timing(logic [31:0] value);
+    timing_t result;
+    result.rcd = value[4:0] == 0 ? 32 : int'(value[4:0]);
+    result.rp = value[12:8] == 0 ? 32 : int'(value[12:8]);
+    result.ras = value[20:16] == 0 ? 32 : int'(value[20:16]);
+    return result;
+  endfunction
+
+  function automatic int least(int a, int b);
+    return a < b ? a : b;
+  endfunction
+
+  function automatic timing_t lesser(timing_t a, timing_t b);
+    return '{least(a.rcd, b.rcd), least(a.rp, b.rp), least(a.ras, b.ras)};
+  endfunction
+
+  // The register's value is in force once its copy to the PHY side can have
+  // ended. Until then the PHY side may still use the values before it, so
+  // the lesser of each field is allowed. A PHY reset changes neither.
+  timing_t timing_register = decode_timing(TIMING_RESET);
+  timing_t timing_floor = decode_timing(TIMING_RESET);
+  realtime copy_end = 0;
+  bit copy_held = 0;
+
+  function automatic real phy_side_period();
+    return phy_clk_sel ? core_period : phy_period;
+  endfunction
+
+  function automatic timing_t timing_in_force();
+    if (copy_held || $realtime < copy_end) return timing_floor;
+    return timing_register;
+  endfunction
+
+  function automatic void copy_timing(timing_t value, realtime copied_by);
+    timing_floor = lesser(timing_in_force(), value);
+    timing_register = value;
+    if (copied_by > copy_end) copy_end = copied_by;
+  endfunction
+
+  // A write ends in the cycle before the request rises, which the PHY side
+  // takes through two synchronizer stages and one more edge.
+  always @(posedge reg_clk)
+    if (reg_psel && reg_penable && reg_pready && reg_pwrite && reg_paddr == 8'h00 && !reg_pslverr)
+      copy_timing(decode_timing(reg_pwdata), $realtime + 3 * reg_period + 6 * phy_side_period());
+
+  // After a register bus reset the copy waits for the reset and the PHY
+  // side's state to pass their register bus synchronizers.
+  always @(negedge reg_rst_n) begin
+    copy_timing(decode_timing(TIMING_RESET), 0);
+    copy_held = 1;
+  end
+
+  always @(posedge reg_rst_n) begin
+    copy_held = 0;
+    copy_end = $realtime + 8 * reg_period + 6 * phy_side_period();
+  end
+
+  // --------------------------------------------------------------------
   // memory behind the DFI, with error injection
 
   code_t store [int];
   logic [BANKS-1:0] bank_open = '0;
   int open_row [BANKS];
   longint act_time [BANKS], pre_time [BANKS];
+  timing_t act_timing [BANKS], pre_timing [BANKS];
   longint phy_cycle = 0;
   int reset_cycles = 0;
   int read_latency = 6;
   code_t return_data [$];
   longint return_due [$];
   bit return_old [$];
+  longint return_owner [$];
   int old_returns = 0, dfi_reads = 0;
   int min_rcd_seen = 1000, min_rp_seen = 1000, min_ras_seen = 1000;
   logic [3:0] first_command = '0;
@@ -487,6 +631,18 @@
     end
   endfunction
 
+  // Check one bank timing against the values in force at both commands,
+  // since the PHY side starts each timer from the values it then holds.
+  int timing_breaks = 0;
+
+  function automatic void spaced(string name, int bank, string command, string earlier, longint since, int limit);
+    if (phy_cycle - since < limit) begin
+      timing_breaks++;
+      fail($sformatf("%s broken on bank %0d: %s in PHY cycle %0d, %0d cycles after the %s, %0d in force",
+                     name, bank, command, phy_cycle, phy_cycle - since, earlier, limit));
+    end
+  endfunction
+
   always @(posedge phy_side_clk) begin
     if (!phy_rst_n) begin
       bank_open <= '0;
@@ -497,6 +653,7 @@
       return_data.delete();
       return_due.delete();
       return_old.delete();
+      return_owner.delete();
       dfi_rddata_valid <= 1'b0;
       reset_cycles++;
       if (reset_cycles > 2) begin
@@ -507,6 +664,9 @@
       int bank;
       int column;
       int address;
+      longint fetch;
+      timing_t now;
+      now = timing_in_force();
       bank = int'(dfi_bank);
       column = int'(dfi_address) & ((1 << COL_BITS) - 1);
       address = (open_row[bank] << (BANK_BITS + COL_BITS)) | (bank << COL_BITS) | column;
@@ -525,25 +685,30 @@
         case ({dfi_ras_n, dfi_cas_n, dfi_we_n})
           3'b011: begin
             if (bank_open[bank]) fail($sformatf("activate of open bank %0d", bank));
-            if (phy_cycle - pre_time[bank] < MIN_RP) fail($sformatf("tRP broken on bank %0d", bank));
+            spaced("tRP", bank, "activate", "precharge", pre_time[bank], lesser(pre_timing[bank], now).rp);
             if (phy_cycle - pre_time[bank] < min_rp_seen) min_rp_seen = int'(phy_cycle - pre_time[bank]);
             bank_open[bank] <= 1'b1;
             open_row[bank] = int'(dfi_address);
             act_time[bank] = phy_cycle;
+            act_timing[bank] = now;
           end
           3'b010: begin
             for (int b = 0; b < BANKS; b++)
               if (b == bank || dfi_address[10]) begin
-                if (bank_open[b] && phy_cycle - act_time[b] < MIN_RAS) fail($sformatf("tRAS broken on bank %0d", b));
+                if (bank_open[b])
+                  spaced("tRAS", b, dfi_address[10] ? "precharge of all banks" : "precharge", "activate",
+                         act_time[b], lesser(act_timing[b], now).ras);
                 if (bank_open[b] && phy_cycle - act_time[b] < min_ras_seen) min_ras_seen = int'(phy_cycle - act_time[b]);
                 bank_open[b] <= 1'b0;
                 pre_time[b] = phy_cycle;
+                pre_timing[b] = now;
               end
           end
           3'b101, 3'b100: begin
             if (!bank_open[bank]) fail($sformatf("access to closed bank %0d", bank));
-            if (phy_cycle - act_time[bank] < MIN_RCD) fail($sformatf("tRCD broken on bank %0d", bank));
+            spaced("tRCD", bank, dfi_we_n ? "read" : "write", "activate", act_time[bank], lesser(act_timing[bank], now).rcd);
             if (phy_cycle - act_time[bank] < min_rcd_seen) min_rcd_seen = int'(phy_cycle - act_time[bank]);
+            fetch = track_column(address, dfi_we_n);
             if (dfi_we_n) begin
               read_word = stored(address);
               dfi_reads++;
@@ -551,6 +716,7 @@
               return_data.push_back(read_word);
               return_due.push_back(phy_cycle + read_latency);
               return_old.push_back(1'b0);
+              return_owner.push_back(fetch);
             end else begin
               if (!dfi_wrdata_en) fail("write command without dfi_wrdata_en");
               dfi_write(address, dfi_wrdata, dfi_wrdata_mask);
@@ -567,6 +733,7 @@
         dfi_rddata <= return_data.pop_front();
         void'(return_due.pop_front());
         if (return_old.pop_front()) old_returns++;
+        track_return(return_owner.pop_front());
       end
     end
   end
@@ -1152,6 +1319,72 @@
     check_counters();
   endtask
 
+  // A partial write A to a closed row of bank 1 among groups of younger
+  // commands to open rows: for each column from 2, a partial write to bank
+  // 0, a full write and a read of bank 1 and a read of bank 0, offered at
+  // one command every second core cycle.
+  task automatic starvation_sequence(int limit);
+    int column = 2;
+    longint stop, first;
+    logic [DATA_WIDTH/8-1:0] strobes = '1;
+    register_write(8'h04, {16'd0, 8'(limit), 8'h03});
+
+    // STARVE_LIMIT row hits may go before each of up to nine picks that serve a partial write (precharge, activate
+    // and read, the same for a write-back that holds the hold register, and for its own write-back). The DFI adds a
+    // command FIFO at each end of the wait for its word, and four picks as the word crosses into the core.
+    overtake_bound = 9 * limit + 2 * FIFO_DEPTH + 4;
+    $display("memctl_tb: STARVE_LIMIT %0d, a partial write among younger row hits, bound %0d", limit, overtake_bound);
+
+    // open row 0 of banks 0 and 1, then idle
+    push(1, address_of(0, 0, 0), random_word());
+    push(1, address_of(1, 0, 0), random_word());
+    settle(2000);
+    core_cycles(20);
+
+    tracking = 1;
+    first = accept_number;
+    most_overtaken = 0;
+    bound_passed = 0;
+    strobes[0] = 1'b0;
+    push_strobed(address_of(1, 5, 1), random_word(), strobes);
+    strobes = '1;
+    strobes[1] = 1'b0;
+
+    // offer the groups for long enough to make 4 x bound picks
+    stop = core_cycle + 8 * overtake_bound;
+    while (core_cycle < stop) begin
+      if (script.size() < 4) begin
+        push_strobed(address_of(0, 0, column), random_word(), strobes);
+        push(1, address_of(1, 0, column), random_word());
+        push(0, address_of(1, 0, column), '0);
+        push(0, address_of(0, 0, column), '0);
+        column = column == (1 << COL_BITS) - 1 ? 2 : column + 1;
+      end
+      core_cycles(1);
+    end
+    script.delete();
+    if (tracked.size() != 0)
+      $display("memctl_tb: oldest command at the end of the offer: %s, passed %0d times",
+               described(tracked[0]), tracked[0].overtaken);
+    settle(20000);
+    tracking = 0;
+    checks++;
+    if (tracked.size() != 0) fail($sformatf("%0d commands never issued, the oldest %s", tracked.size(), described(tracked[0])));
+    $display("memctl_tb: %0d commands, at most %0d younger reads and writes ahead of the oldest, bound %0d",
+             accept_number - first, most_overtaken, overtake_bound);
+  endtask
+
+  task automatic test_starvation();
+    int limits [3] = '{4, 1, 255};
+    start(0);
+    checks++;
+    if (!RMW) fail("the starvation run needs the read-modify-write drop");
+    ready_percent = 100;
+    foreach (limits[i]) starvation_sequence(limits[i]);
+    tracked.delete();
+    check_counters();
+  endtask
+
   task automatic test_core_reset(bit coremux);
     start(coremux);
     read_latency = 40;
@@ -1279,6 +1512,109 @@
     checks++;
     if (aborted != mark) fail($sformatf("%0d reads aborted though their data had returned", aborted - mark));
     if (RMW) rmw_reset("PHY");
+    check_counters();
+  endtask
+
+  // Keep traffic offered until count more commands are accepted.
+  task automatic offer(int count, int most_cycles, string when);
+    int target = accepted_reads + accepted_writes + count, waited = 0;
+    traffic = 1;
+    while (accepted_reads + accepted_writes < target && waited < most_cycles) begin
+      core_cycles(1);
+      waited++;
+    end
+    checks++;
+    if (waited >= most_cycles)
+      fail($sformatf("%0d of %0d commands accepted in %0d cycles %s", count - (target - accepted_reads - accepted_writes),
+                     count, most_cycles, when));
+  endtask
+
+  // Hold the PHY side in reset for two core cycles while commands are
+  // offered, and wait for the first command accepted after it.
+  task automatic pulse_phy_reset();
+    int mark, waited = 0;
+    realtime asserted;
+    #(core_period * 0.3);
+    phy_rst_n = 1'b0;
+    asserted = $realtime;
+    widen_for_reset();
+    foreach (expected[i]) expected[i].abort_ok = 1;
+    watch_first = 1;
+    #(core_period * 2);
+    phy_rst_n = 1'b1;
+    mark = accepted_reads + accepted_writes;
+    while (accepted_reads + accepted_writes == mark && waited < 4000) begin
+      core_cycles(1);
+      waited++;
+    end
+    checks++;
+    if (waited >= 4000) fail("no command accepted after the PHY reset");
+    $display("memctl_tb: PHY reset from %.1f to %.1f ns, first command accepted at %.1f ns",
+             asserted, asserted + 2 * core_period, $realtime);
+  endtask
+
+  // The first commands after a PHY reset, with slow timing programmed
+  task automatic slow_timing_reset(real register_period);
+    int from, breaks, activates = 0, columns = 0;
+    @(negedge reg_clk);
+    reg_period = register_period;
+    $display("memctl_tb: PHY_TIMING 00181414 and a PHY reset, register clock %.3f ns", reg_period);
+    register_write(8'h00, 32'h0018_1414);
+    repeat (100) @(posedge reg_clk);
+    clear_spacing();
+    offer(200, 4000, "before the PHY reset");
+    from = dfi_log.size();
+    breaks = timing_breaks;
+    pulse_phy_reset();
+    offer(300, 20000, "after the PHY reset");
+    traffic = 0;
+    settle(20000);
+    limbo.delete();
+    for (int i = from; i < dfi_log.size(); i++) begin
+      if (dfi_log[i].code == DFI_ACT) activates++;
+      if (dfi_log[i].code[1] == 1'b0) columns++;
+    end
+    checks++;
+    if (watch_first || first_command != 4'b0101)
+      fail($sformatf("first command after the PHY reset is %b, not a precharge of all banks", first_command));
+    if (activates == 0 || columns == 0)
+      fail($sformatf("%0d activates and %0d reads and writes after the PHY reset", activates, columns));
+    $display("memctl_tb: %0d activates and %0d reads and writes after the PHY reset, %0d of them early",
+             activates, columns, timing_breaks - breaks);
+    check_spacing(20, 20, 0);
+  endtask
+
+  // The register bus in reset across a PHY reset: both sides return to the
+  // reset values, and traffic must resume with them.
+  task automatic register_reset_across_phy_reset();
+    $display("memctl_tb: register bus in reset across a PHY reset");
+    offer(100, 4000, "before the resets");
+    @(posedge reg_clk);
+    #(reg_period * 0.3);
+    reg_rst_n = 1'b0;
+    core_cycles(10);
+    clear_spacing();
+    pulse_phy_reset();
+    core_cycles(40);
+    @(negedge reg_clk);
+    reg_rst_n = 1'b1;
+    register_expect(8'h00, TIMING_RESET);
+    offer(300, 20000, "after the register bus reset");
+    traffic = 0;
+    settle(20000);
+    limbo.delete();
+    check_spacing(4, 4, 0);
+  endtask
+
+  task automatic test_phy_timing();
+    real periods [2];
+    start(0);
+    periods = '{reg_period, 4.001 * core_period};
+    valid_percent = 100;
+    ready_percent = 100;
+    foreach (periods[i]) slow_timing_reset(periods[i]);
+    register_reset_across_phy_reset();
+    $display("memctl_tb: %0d reads aborted by PHY resets", aborted);
     check_counters();
   endtask
 
@@ -1556,6 +1892,8 @@
       "core_reset_coremux": test_core_reset(1);
       "phy_reset":    test_phy_reset(0);
       "phy_reset_coremux":  test_phy_reset(1);
+      "phy_timing":   test_phy_timing();
+      "starvation":   test_starvation();
       "reg_reset":    test_reg_reset();
       "ecc":          test_ecc();
       default:        fail($sformatf("unknown test %s", test));
