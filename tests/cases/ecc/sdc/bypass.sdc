@@ -60,11 +60,25 @@ set_false_path -hold -from [get_ports rst_n]
 
 # Dont-touch
 # Keep the reset synchronizer's flops (not the tie cells named after them)
-# and the net between its stages exactly as built. Synthesis names the
-# second flop after the module's output, so both are found by instance. Mark them once the clock
-# tree is built, because before it the resizer must buffer the reset net
-# that reaches them and the tree builder must reconnect their clock pins.
+# and the connection between its stages exactly as built. Synthesis names the
+# second flop after the module's output, so both are found by instance. The
+# first stage's inverted output reaches the second through an inverter, which
+# is kept with its net, because the resizer cannot buffer in front of a
+# dont-touch flop and its hold repair stops there (RSZ-3009). Mark them once
+# the clock tree is built, because before it the resizer must buffer the
+# reset net that reaches them and the tree builder must reconnect their clock
+# pins.
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_dont_touch [get_cells *u_reset_sync.* -filter "ref_name =~ DFF*"]
-    set_dont_touch [get_nets -of_objects [get_pins -of_objects [get_cells *sync_ff1* -filter "ref_name =~ DFF*"] -filter "direction == output"]]
+    foreach stage [get_cells *sync_ff1* -filter "ref_name =~ DFF*"] {
+        set between [get_nets -of_objects [get_pins -of_objects $stage -filter "direction == output"]]
+        set_dont_touch $between
+        foreach load [get_pins -of_objects $between -filter "direction == input"] {
+            set cell [get_cells -of_objects $load]
+            if {![string match DFF* [get_property $cell ref_name]]} {
+                set_dont_touch $cell
+                set_dont_touch [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+            }
+        }
+    }
 }

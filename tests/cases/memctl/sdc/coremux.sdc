@@ -85,14 +85,27 @@ foreach {from to bound} [list \
 }
 
 # Dont-touch
-# Keep the synchronizer flops (not the tie cells named after them), the nets
-# between their stages and the PHY clock mux exactly as built. Mark them once
+# Keep the synchronizer flops (not the tie cells named after them), the
+# connections between their stages and the PHY clock mux exactly as built. A
+# stage's inverted output reaches the next stage through an inverter, which is
+# kept with its net, because the resizer cannot buffer in front of a
+# dont-touch flop and its hold repair stops there (RSZ-3009). Mark them once
 # the clock tree is built, because before it the resizer must buffer the
 # reset nets that reach them (RSZ-3006) and the tree builder must reconnect
 # their clock pins (ODB-0370).
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_dont_touch [get_cells *sync_ff* -filter "ref_name =~ DFF*"]
-    set_dont_touch [get_nets -of_objects [get_pins -of_objects [get_cells *sync_ff1* -filter "ref_name =~ DFF*"] -filter "direction == output"]]
+    foreach stage [get_cells {*sync_ff1* *ptr_sync.sync_ff2*} -filter "ref_name =~ DFF*"] {
+        set between [get_nets -of_objects [get_pins -of_objects $stage -filter "direction == output"]]
+        set_dont_touch $between
+        foreach load [get_pins -of_objects $between -filter "direction == input"] {
+            set cell [get_cells -of_objects $load]
+            if {![string match DFF* [get_property $cell ref_name]]} {
+                set_dont_touch $cell
+                set_dont_touch [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+            }
+        }
+    }
     set clock_mux_cells [get_cells {*u_phy_clock_mux.u_mux *u_phy_clock_mux.u_select_inv}]
     set_dont_touch $clock_mux_cells
     set_dont_touch [get_nets -of_objects [get_pins -of_objects $clock_mux_cells]]
