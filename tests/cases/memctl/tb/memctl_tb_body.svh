@@ -1032,6 +1032,7 @@
       read_latency = 6;
       partial_percent = 0;
     end
+    if (RMW) starvation_rounds();
     check_counters();
   endtask
 
@@ -1374,15 +1375,16 @@
              accept_number - first, most_overtaken, overtake_bound);
   endtask
 
-  task automatic test_starvation();
+  // The drop's starvation sequences, with every clock at the core's period
+  task automatic starvation_rounds();
     int limits [3] = '{4, 1, 255};
-    start(0);
-    checks++;
-    if (!RMW) fail("the starvation run needs the read-modify-write drop");
+    @(negedge reg_clk);
+    reg_period = core_period;
+    phy_period = core_period;
+    $display("memctl_tb: starvation of an old partial write, every clock at %.3f ns", core_period);
     ready_percent = 100;
     foreach (limits[i]) starvation_sequence(limits[i]);
     tracked.delete();
-    check_counters();
   endtask
 
   task automatic test_core_reset(bit coremux);
@@ -1512,6 +1514,7 @@
     checks++;
     if (aborted != mark) fail($sformatf("%0d reads aborted though their data had returned", aborted - mark));
     if (RMW) rmw_reset("PHY");
+    if (!coremux) phy_timing_rounds();
     check_counters();
   endtask
 
@@ -1606,16 +1609,19 @@
     check_spacing(4, 4, 0);
   endtask
 
-  task automatic test_phy_timing();
+  // PHY resets with slow timing programmed, at the clocks of the reported
+  // case: the PHY side at 1.123 and the register bus at 7.001 and then 4.001
+  // times the core's period
+  task automatic phy_timing_rounds();
     real periods [2];
-    start(0);
-    periods = '{reg_period, 4.001 * core_period};
+    @(negedge phy_clk);
+    phy_period = 1.123 * core_period;
+    periods = '{7.001 * core_period, 4.001 * core_period};
     valid_percent = 100;
     ready_percent = 100;
     foreach (periods[i]) slow_timing_reset(periods[i]);
     register_reset_across_phy_reset();
     $display("memctl_tb: %0d reads aborted by PHY resets", aborted);
-    check_counters();
   endtask
 
   task automatic test_reg_reset();
@@ -1892,8 +1898,6 @@
       "core_reset_coremux": test_core_reset(1);
       "phy_reset":    test_phy_reset(0);
       "phy_reset_coremux":  test_phy_reset(1);
-      "phy_timing":   test_phy_timing();
-      "starvation":   test_starvation();
       "reg_reset":    test_reg_reset();
       "ecc":          test_ecc();
       default:        fail($sformatf("unknown test %s", test));
