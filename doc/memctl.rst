@@ -1603,7 +1603,10 @@ against ``build/memctl-rmw-frozen-orig``).
      - 20% partial writes, half of them with random byte enables
    * - ``ordering``
      - random traffic on 8 addresses with 40% partial writes and a read
-       latency of 20 cycles
+       latency of 20 cycles, then the starvation sequences of a partial
+       write held off by the hold register (see Memory controller
+       ordering) with ``STARVE_LIMIT`` 4, 1 and 255 and every clock at the
+       core's period
    * - ``core_reset``, ``phy_reset`` (and their ``coremux`` runs),
        ``reg_reset``
      - that reset alone while a partial write waits for its data, then a
@@ -1638,7 +1641,7 @@ These results were run on the drop:
    * - ``signoff run signoff/memctl.toml -D
        design=tests/cases/memctl-rmw/design.json --only
        design,bench,coverage``
-     - pass: design rules, 12 runs (0.71 s of simulation), 455 of 455 lines
+     - pass: design rules, 12 runs (1.34 s of simulation), 455 of 455 lines
        and 248 of 249 branches (the saturation of ``ECC_UNCORRECTABLE`` is
        missed, as in the first start)
      - ``build/rmw-rtl/signoff/dbc``
@@ -1646,14 +1649,12 @@ These results were run on the drop:
      - the 7 faults below caught, as listed
      - ``build/rmw-rtl/faults``
    * - the same signoff command with ``--only bench,mutants``
-     - pass: 28 of 30 mutants caught and 1 more proved equivalent (bar
-       85%), 17 of 20 in control logic (bar 70%). Two survivors are in the
-       logic that records same-address dependencies at a load, one is a
-       write strobe of a reorder buffer SRAM, one is the hold of the PHY
-       link's reset handshake and one is the sample check of the PHY
-       timing copy. They were not analysed further. ``phy_reset`` aborts
-       exactly the 64 reads that it asks for at least, so that run has no
-       margin left.
+     - pass: 29 of 30 mutants caught and 1 more proved equivalent (bar
+       85%), 18 of 20 in control logic (bar 70%). The survivors are a
+       write strobe of a reorder buffer SRAM, the hold of the PHY link's
+       reset handshake and the sample check of the PHY timing copy, and
+       they were not analysed further. ``phy_reset`` aborts exactly the 64
+       reads that it asks for at least, so that run has no margin left.
      - ``build/rmw-rtl/signoff/mutants``
 
 The faults of the read-modify-write model are planted in copies of the RTL

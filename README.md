@@ -327,7 +327,7 @@ one, and the cause as far as it is known.
     The synthesis, floorplan and placement stamps kept from those runs
     predate the starvation rule of the drop's scheduler, so the next run
     starts again at synthesis. Signoff's mutants check passes on the drop
-    (28 of 30, 17 of 20 in control logic), but its phy_reset run aborts
+    (29 of 30, 18 of 20 in control logic), but its phy_reset run aborts
     exactly the 64 reads it asks for, so it has no margin left. The
     frozen start's bench was not run with that check again. The reset runs
     inject no ECC errors. Gate-level simulation of the routed netlist was

@@ -33,8 +33,11 @@ kept), with the read-modify-write data back 20 cycles after its read in the
 scenario and 2 to 30 cycles in the random runs.
 
 The model row compares the model before and after this change, and the
-rows below it compare the drop's RTL at daca1ca with the same RTL and the
-changed scheduler.
+rows below it compare the drop's RTL at c793d68 with the same RTL and the
+changed scheduler (the RTL is the same at daca1ca, where the synthesis
+before was run). The starvation sequences at the end of the drop's
+`ordering` run were written into the bench from the specification,
+independently of this change.
 
 | run | before | after |
 |---|---|---|
@@ -43,10 +46,11 @@ changed scheduler.
 | scenario, `STARVE_LIMIT` 255 | A not issued, 1,908 | after 252 |
 | 300 random runs, check at `STARVE_LIMIT` + 3 picks | 223 fail | none fail, every command retires, most passing picks `STARVE_LIMIT` + 3 for limits 1 to 4 |
 | `make model`, read-modify-write design | 511,640 states, 79 s | 652,152 states, 116 s, faults 1 to 8 caught |
-| smoke test (`make -f tests/cases/memctl-rmw/Makefile.smoke`) | `smoke-full` 12 of 12 | `all bad-input model-faults`: 24 of 24, corrupted reference caught, 7 of 7 RTL faults as listed |
-| `phy_reset` run | 64 reads aborted (64 asked) | 64 |
+| `ordering` run, starvation sequences | fails at `STARVE_LIMIT` 4, 1 and 255: A passed by 73, 46 and 2,332 younger reads and writes on the DFI (bounds 72, 45 and 2,331) | passes: at most 6, 5 and 258 younger reads and writes ahead of the oldest command |
+| smoke test (`make -f tests/cases/memctl-rmw/Makefile.smoke`) | `ordering` alone, as above | `all bad-input model-faults`: 24 of 24, corrupted reference caught, 7 of 7 RTL faults as listed |
+| `phy_reset` run | not run | 64 reads aborted (64 asked) |
 | reset-domain check of the drop | not run | passes, 634 accepted crossings |
-| signoff `--only bench,mutants` | not run | passes, 28 of 30 mutants, 17 of 20 in control |
+| signoff `--only bench,mutants` | not run | passes, 29 of 30 mutants, 18 of 20 in control |
 | ORFS synthesis (`flow.sh --until synth`) | 49,344 cells, 6,926 um2 | 50,437 cells, 6,998 um2, 8,232 flip-flops in both |
 
 The model's new fault 8 restores the old count and fails its starvation
@@ -64,9 +68,7 @@ command retired and at most twice `STARVE_LIMIT` picks passing the oldest.
 
 ## Not checked
 
-The drop's bench has no case for this scenario yet. Its case is specified in
-Memory controller ordering, Testbench cases. The model has one bank and two
-entries, so it reaches `STARVE_LIMIT` + 1 of the bound and cannot show a
-younger command undoing the head's precharge. The drop has no start, so the
-timing of the longer pick path was not measured, and gate-level simulation
-was not run.
+The model has one bank and two entries, so it reaches `STARVE_LIMIT` + 1
+of the bound and cannot show a younger command undoing the head's
+precharge. The drop has no start, so the timing of the longer pick path was
+not measured, and gate-level simulation was not run.
