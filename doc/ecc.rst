@@ -614,6 +614,11 @@ All four handshakes stall at random in every run.
      - six resets in mid-traffic with the scrubber on, every second one with
        the memory stalled so that both request stages hold a word in their
        skid registers, and a request held across each release
+   * - ``credits``, ``credits`` latency 31
+     - a host read offered in every cycle, with both ports ready and the
+       scrubber off, into a memory that answers each read exactly 30 (31)
+       cycles after its request; after warm-up 256 reads must pass in 256
+       (264) cycles, and never more than ``READ_CREDITS`` be outstanding
 
 You run the smoke test from the project's root:
 
@@ -630,7 +635,7 @@ with ``BENCH PASS`` or ``BENCH FAIL``, and the make target fails unless all
 pass. ``bad-input`` runs the traffic test with the reference's overall parity
 bit of lane 0 inverted, and passes only if the bench fails. Outputs go to
 ``build/ecc-rtl``. The run of ``lint``, ``smoke`` and ``bad-input`` with the
-bench rebuilt took 35 s at 4 cores, and all 9 runs passed.
+bench rebuilt took 50 s at 4 cores on a busy machine, and all 11 runs passed.
 
 Signoff's function checks
 ^^^^^^^^^^^^^^^^^^^^^^^^^

@@ -906,13 +906,17 @@ level and a model of the memory behind the DFI, and it checks the following:
 * every response against the values that its address may hold, its tag and
   order against the accepted reads, and its status against the errors
   injected into the stored word;
-* every DFI command against the bank state and the reset values of
-  ``T_RCD``, ``T_RP`` and ``T_RAS``, and every DFI write against the host
-  write that it carries;
-* the reset rules at the ports: ``host_cmd_ready`` low while the core or the
-  PHY side is in reset, no response while the core is in reset, idle DFI
-  outputs while the PHY side is in reset and no completed register transfer
-  while the register bus is in reset;
+* every DFI command against the bank state and the ``T_RCD``, ``T_RP`` and
+  ``T_RAS`` in force, which are the values last written to ``PHY_TIMING`` (the
+  reset values after a register-bus reset), with the lesser of the old and
+  new values accepted while a copy is in flight, and every DFI write against
+  the host write that it carries;
+* the reset rules at the ports: ``host_cmd_ready`` low while the core is in
+  reset and from the third ``core_clk`` edge after ``phy_rst_n`` asserts, no
+  response while the core is in reset, idle DFI outputs while the PHY side is
+  in reset and no completed register transfer while the register bus is in
+  reset. A command taken while ``phy_rst_n`` is low, before the port closes,
+  may be dropped (a write) or aborted (a read);
 * the status registers against the responses that the bench has seen.
 
 Errors are injected only into words that no command in flight touches, so
@@ -947,7 +951,13 @@ the status of every later read is known.
        cycle after the last two, a precharge of all banks as the first DFI
        command (after the first reset with no command waiting), and a fourth
        reset with the reorder buffer full of returned reads, none of which may
-       be aborted
+       be aborted; ``phy_reset`` then programs ``PHY_TIMING`` to 0x00181414
+       (``T_RAS`` 24, ``T_RP`` 20, ``T_RCD`` 20), runs the PHY side at 1.123
+       times the core's period and the register bus at 7.001 and then 4.001
+       times it, offers a command in every cycle and resets the PHY side for
+       two core cycles, and last resets the PHY side while the register bus
+       is itself in reset, after which traffic must resume with the reset
+       values
    * - ``reg_reset``
      - register readback, errors on unused and read-only addresses, a larger
        ``T_RCD`` seen on the DFI, a register reset during a status read and
@@ -1579,7 +1589,12 @@ against ``build/memctl-rmw-frozen-orig``).
      - 20% partial writes, half of them with random byte enables
    * - ``ordering``
      - random traffic on 8 addresses with 40% partial writes and a read
-       latency of 20 cycles
+       latency of 20 cycles, then with every clock at the core's period and
+       ``CORE_CONFIG`` 0x0403, a partial write to row 5 of bank 1 behind which
+       partial writes, full writes and reads of row 0 of banks 0 and 1 keep
+       coming, one every second cycle; every accepted command must reach the
+       DFI, and the old partial write within a bound that the bench derives
+       from the starvation rule, at ``STARVE_LIMIT`` 4, 1 and 255
    * - ``core_reset``, ``phy_reset`` (and their ``coremux`` runs),
        ``reg_reset``
      - that reset alone while a partial write waits for its data, then a
