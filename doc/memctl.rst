@@ -1423,11 +1423,33 @@ reads the memory after the write-back.
    * - A partial write that waits keeps its valid bit until its write-back
        is issued.
      - Younger commands to its address keep their dependency on it.
+   * - Once the starvation limit below is reached while the hold register
+       holds the oldest ready command off, nothing but the partial write in
+       the hold register is picked until its write-back is issued.
+     - Otherwise a younger partial write takes the hold register again, or
+       a younger command closes or reopens the bank that the oldest ready
+       command needs.
 
-Commands to other addresses are picked while a partial write waits. The
-starvation limit counts the picks that pass the oldest eligible command, so a
-partial write that waits for its data is not passed over, and row hits to
-other addresses may go ahead of it for as long as it waits.
+Commands to other addresses are picked while a partial write waits for its
+data. In this drop the starvation limit of rule 3 of `Ordering rules`_
+counts the picks that pass the oldest ready command, which is the oldest
+command in the window that has no older command to its address and does not
+wait for its own data. A partial write that waits for its data is therefore
+not passed over, and row hits to other addresses may go ahead of it for as
+long as it waits. A partial write that the hold register holds off is ready,
+so every pick that passes it is counted.
+
+The precharge and activate issued for the oldest ready command keep the
+count, and only its column command (a read, a write, or the read or
+write-back of a partial write) restarts it. Once ``STARVE_LIMIT`` picks in a
+row have passed the oldest ready command, the scheduler picks only for that
+command. While the hold register holds it off, the scheduler picks only for
+the partial write that holds the register, up to its write-back, and waits
+for that write's data if it has not come back. At most ``STARVE_LIMIT`` + 3
+picks for other commands therefore go ahead of the column command of the
+oldest ready command: ``STARVE_LIMIT`` counted picks, then the precharge,
+activate and write-back of the partial write in the hold register. With
+``STARVE_LIMIT`` 0 every pick is for the oldest ready command.
 
 Order on one address
 ^^^^^^^^^^^^^^^^^^^^
@@ -1539,10 +1561,10 @@ synthesis run below read the nine files under ``tests/cases/memctl-rmw/rtl``
      - lint, Yosys check and both smoke benches, and with ``model-faults``
        the planted faults below
 
-The counts below come from the flow's synthesis stage (run
-``build/memctl-rmw/flow``, stopped after synthesis, 158 s) and from the
-netlist of the first start (``build/memctl/start/memctl.synth.v``), counted
-alike.
+The counts below come from the flow's synthesis stage, stopped after
+synthesis, on the present RTL of the controller (run
+``build/memctl-synth/flow``, 146 s) and of the drop (run
+``build/memctl-rmw/flow``, 163 s), counted alike.
 
 .. list-table::
    :header-rows: 1
@@ -1552,22 +1574,24 @@ alike.
      - flip-flops
      - cell area (um2)
      - SRAM macros
-   * - first start
-     - 46,464
-     - 7,806
-     - 6,470
+   * - memory controller
+     - 46,465
+     - 7,956
+     - 6,546
      - 12
    * - read-modify-write drop
-     - 49,081
-     - 8,082
-     - 6,859
+     - 50,437
+     - 8,232
+     - 6,998
      - 12
 
-The drop adds 2,617 cells (5.6%). Its 276 new flip-flops are the hold
-register (128 data bits, 2 error flags and a valid bit), the 64 buffer marks,
-2 bits for each of the 16 window entries, one tag bit in each of the 16
-entries of the command FIFO, the return FIFO and the outstanding-read queue,
-and the issue stage's mark.
+The drop adds 3,972 cells (8.5%). The starvation rule of `Partial writes`_
+accounts for 1,093 of them, since the same stage without it gave 49,344
+cells and 6,926 um2 (run ``build/memctl-rmw-prior/flow``). The drop's 276
+new flip-flops are the hold register (128 data bits, 2 error flags and a
+valid bit), the 64 buffer marks, 2 bits for each of the 16 window entries,
+one tag bit in each of the 16 entries of the command FIFO, the return FIFO
+and the outstanding-read queue, and the issue stage's mark.
 
 Verification of the drop
 ^^^^^^^^^^^^^^^^^^^^^^^^
@@ -1623,29 +1647,27 @@ These results were run on the drop:
      - result
      - folder
    * - ``make -f tests/cases/memctl-rmw/Makefile.smoke all bad-input``
-     - lint of both tops, Yosys check (36,064 cells generic, 3,776 for
+     - lint of both tops, Yosys check (38,105 cells generic, 4,171 for
        ``memctl_small``), 24 of 24 runs pass, the corrupted reference fails
-     - ``build/memctl-rmw-rtl``
+     - ``build/rmw-rtl``
    * - ``signoff run signoff/memctl.toml -D
        design=tests/cases/memctl-rmw/design.json --only
        design,bench,coverage``
-     - pass: design rules, 12 runs (0.51 s of simulation), 417 of 417 lines
-       and 222 of 223 branches (the saturation of ``ECC_UNCORRECTABLE`` is
+     - pass: design rules, 12 runs (1.34 s of simulation), 455 of 455 lines
+       and 248 of 249 branches (the saturation of ``ECC_UNCORRECTABLE`` is
        missed, as in the first start)
-     - ``build/memctl-rmw-rtl/signoff/dbc``
+     - ``build/rmw-rtl/signoff/dbc``
    * - ``model-faults``
      - the 7 faults below caught, as listed
-     - ``build/memctl-rmw-rtl/faults``
+     - ``build/rmw-rtl/faults``
    * - the same signoff command with ``--only bench,mutants``
-     - fail before any mutant is drawn. With no mutant on, ``phy_reset``
-       fails on the RTL as Yosys reads it, because only 58 reads are
-       aborted where the run asks for at least 64. The first start's bench
-       fails the same way with this signoff, with the bench body before and
-       after the drop (``frozen_mutants`` and ``frozen_orig_mutants`` beside
-       that folder), so the cause is the margin of that run and not the
-       drop. It is not fixed here, since the fix would change the first
-       start's runs.
-     - ``build/memctl-rmw-rtl/signoff/mutants``
+     - pass: 29 of 30 mutants caught and 1 more proved equivalent (bar
+       85%), 18 of 20 in control logic (bar 70%). The survivors are a
+       write strobe of a reorder buffer SRAM, the hold of the PHY link's
+       reset handshake and the sample check of the PHY timing copy, and
+       they were not analysed further. ``phy_reset`` aborts exactly the 64
+       reads that it asks for at least, so that run has no margin left.
+     - ``build/rmw-rtl/signoff/mutants``
 
 The faults of the read-modify-write model are planted in copies of the RTL
 from ``tests/cases/memctl-rmw/tb/model_faults.tsv``. Each is caught by
