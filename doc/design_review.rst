@@ -525,3 +525,160 @@ onwards. Later changes of the architecture add rows.
      - minor
      - Open: not built (engine guide, Limits of the current engine).
      - unit case clock_resize_floor (a refusal only)
+   * - M1
+     - The reset scheme of the memory controller (Memory controller test block,
+       sections Resets and Clock-domain crossings) was reviewed as a change of
+       the architecture. A core reset alone, with the PHY side clock at 0.29 ns
+       and the core clock at 1 ns, holds ``core_rst_n`` low from 136.70 to
+       139.70 ns, 0.10 ns after the core edge at 139.60 ns, and the core clock
+       rises next at 140.60 and 141.60 ns. The PHY side's copy of the reset
+       (``phy_seen_core_n``) is low from 137.11 to 140.59 ns, so it releases 3
+       PHY cycles after the reset input, before the core's first edge. ``hold``
+       in the core's ``memctl_link_reset`` is forced set until ``core_reset_n``
+       releases at 141.60 ns, and it can then clear only on a copy sampled at
+       140.60 ns or later, which is already released. ``link_reset_n`` and
+       ``host_cmd_ready`` stay low for ever (2,000 core cycles seen). A 0.1 ns
+       pulse from 188.37 ns fails the same way, because its copy is low from
+       188.73 to 189.60 ns, between the core edges at 188.60 and 189.60 ns. The
+       short pulse fails at any PHY period below half the core's, a long one
+       below a third, and power-on is the long case when ``core_rst_n`` is
+       released within about 0.13 ns after a core edge.
+     - fatal to the test block's function (the host port stays closed after a
+       core reset alone or at power-on)
+     - Open. Clear the PHY side's catcher of the core reset with
+       ``core_reset_n`` in place of ``core_rst_n``, so that the copy stays
+       asserted until 3 or 4 PHY cycles after the core has left its own reset
+       and the core samples it at any clock ratio. The PHY side's own hold has
+       the same weakness only at PHY periods above twice the core's.
+     - not covered (the bench's core reset runs use equal periods, and its
+       power-on releases ``core_rst_n`` 0.3 core periods after an edge); seen
+       in a Verilator 5.046 simulation of the RTL of 68a17b2, not kept
+   * - M2
+     - Two core resets, with the PHY side clock at 1.4 ns and the core clock at
+       1 ns. The first holds ``core_rst_n`` low from 113.83 to 116.83 ns, and
+       the PHY side's catcher of it releases at 118.67 ns. The second is 0.1 ns
+       long from 120.17 ns, less than one PHY cycle before the PHY side's copy
+       of the first releases, so that copy releases at 121.47 ns for one PHY
+       cycle and asserts again at 122.87 ns. The core's acknowledge
+       synchronizer still shows the first copy, so ``hold`` clears and the core
+       end leaves reset at 122.60 ns, before the PHY side's copy of the second
+       reset asserts. At 122.87 ns the PHY end pushes a read return in the same
+       edge that resets it again, so bit 0 of the return FIFO's Gray write
+       pointer pulses high for the delay of the link reset path while the core
+       end samples it. If the first stage takes the pulse, the core's read
+       pointer runs ahead of the PHY side's write pointer and the core pops
+       stale returns until the next reset.
+     - minor, latent (needs the pulse to be sampled, and only at PHY periods
+       above the core's), but the release rule of the section Resets does not
+       hold
+     - Open. Clear the first stage of each far-reset synchronizer with its
+       catcher's output, so that a copy that has begun to release falls back at
+       once when the reset asserts again and the far end is not released for
+       one cycle.
+     - not covered; the early release was seen in a Verilator 5.046 simulation
+       of the RTL of 68a17b2, not kept, in which the pointer pulse has no width
+   * - M3
+     - The read-modify-write drop's starvation rule (Memory controller test
+       block, section Partial writes, and rule 17 of Memory controller
+       ordering) was reviewed as a change of the architecture. With the core
+       and PHY side clocks at 1 ns, ``STARVE_LIMIT`` 8 and a read latency of 2
+       PHY cycles, the host sends back to back a read of bank 0 row 0, a read
+       of bank 1 row 5, partial writes W1 and W2 to one word of bank 0 row 0, a
+       read H of bank 1 row 9 and reads of bank 1 row 5 on new columns. After
+       W1's read, H is the oldest ready command, and 5 row hits pass it. W1's
+       data returns, W1 becomes the oldest ready command and its write-back
+       restarts the count, then W2 (no longer blocked) does the same with its
+       read. 6 more row hits pass H, W2's write-back restarts the count again,
+       and 8 more pass it before H's precharge, activate and read. From the
+       time H first became the oldest ready command, its read has 22 picks for
+       other commands ahead of it, 19 of them for younger row hits, against
+       ``STARVE_LIMIT`` + 3 = 11. Each older partial write to one word adds up
+       to ``STARVE_LIMIT`` more.
+     - moderate, the stated bound does not hold (no command is lost, and every
+       command is still issued)
+     - Open. Keep the window entry that the count was kept against, restart the
+       count only at that entry's column command, and let an older command that
+       becomes ready take its picks uncounted. Otherwise state the bound for
+       the time between the column commands of successive oldest ready
+       commands. The read-modify-write model's ghost count restarts in the same
+       way, so it cannot see the case.
+     - not covered (the bench counts passes only against the oldest accepted
+       command and not while it waits for its data, and the model has two
+       window entries); seen in a Verilator 5.046 simulation of the drop's RTL
+       of 68a17b2, not kept
+   * - M4
+     - No flip-flop of a running domain samples a value that another domain's
+       reset changes asynchronously. Worked through: each catcher and its
+       ``sync_ff`` pair, the acknowledge synchronizers, the three handshakes'
+       request synchronizers and two-sample holders, the epoch and ``phy_up``,
+       and the FIFO pointers. A pointer that the near end clears at its own
+       reset is first taken on the far end's first or second edge and reaches
+       the third stage's output on its third or fourth, while the far end's
+       copy of that reset asserts on its second or third edge. In the worst
+       pairing (pointer taken on the first edge, copy on the second) the far
+       end is in reset before an edge samples the third stage. ``link_reset_n``
+       combines two flip-flops of its own domain and can pulse high only while
+       it should stay low, with no clock edge in the pulse.
+     - none found
+     - none needed
+     - reset-domain check on the three tops (Memory controller test block,
+       section Reset-domain check)
+   * - M5
+     - A copy that a reset of the sender cuts short is never taken
+       half-changed. Worked through: a register bus reset at each take edge of
+       a ``CORE_CONFIG`` or ``PHY_TIMING`` copy and a core reset at each take
+       edge of a status copy, with the register bus clock 1.3 and 9 times the
+       core's. The sender's registers change once, asynchronously, and change
+       again more than one receiving cycle later at the earliest (a register
+       write needs the register file out of reset, and the core's first
+       snapshot after its reset equals the reset value), so at most one sample
+       in a row is mixed and two agreeing samples are whole. A register bus
+       reset that leaves the far acknowledge high cannot start a new copy
+       early, because the register file's acknowledge and domain-up
+       synchronizers leave reset together, and a status read then needs three
+       take edges of an acknowledge that the core drops within three core
+       cycles.
+     - none found
+     - none needed
+     - bench reg_reset run; metastable mixtures are not simulated
+   * - M6
+     - After a PHY reset no command leaves before ``PHY_TIMING`` has been
+       copied, unless the register bus is in reset. Worked through: a PHY reset
+       with the copy request low, high without an acknowledge, and acknowledged
+       just before the reset; two PHY resets that the register bus domain
+       merges, with and without its one-cycle release between them; a register
+       bus reset across, before and after the PHY reset. ``timing_loaded`` and
+       ``reg_up`` take their reset values from the PHY side's own reset, and
+       the register file sets ``phy_dirty`` for every PHY reset it catches and
+       raises a request only while it sees the PHY side up, so a copy always
+       follows the last PHY reset. The stress runs of M7 checked every pop.
+     - none found
+     - none needed
+     - bench phy_reset run, its PHY timing rounds
+   * - M7
+     - A PHY reset alone or a register bus reset alone, in mid-traffic, lets
+       traffic resume, and the FIFO ends stay consistent apart from M2. Worked
+       through by reasoning and in 200 throwaway stress runs of 40 rounds each
+       (PHY periods 0.29, 0.4, 0.57, 1 and 1.4 and register bus periods 1.3 and
+       9 times the core's), each round with one to three resets of random
+       domains, 0.02 to 10 ns long and overlapping, and checks of FIFO
+       occupancy, of the pop rule of M6 and that every read is answered. Every
+       round that did not resume was M1. Three rounds counted a read that the
+       design no longer held, a miscount of the stress bench when a core reset
+       fell in the same time step as an accept. The runs are not kept.
+     - none found
+     - none needed
+     - bench phy_reset and reg_reset runs
+   * - M8
+     - Every command accepted by the drop is issued. Worked through: the oldest
+       valid window entry is never blocked, so it is ready or waits for its own
+       data, which comes back because only a reset that also clears the window
+       discards a return. Once ready it has no older command to take over the
+       count, so it is issued within ``STARVE_LIMIT`` + 3 picks, and the
+       entries behind it follow in turn. The M3 sequence with one to four
+       partial writes ahead of H, ``STARVE_LIMIT`` 0, 1, 4, 8 and 255 and read
+       latencies of 2, 10 and 30 PHY cycles (75 throwaway runs, not kept)
+       issued every command and answered every read.
+     - none found
+     - none needed
+     - read-modify-write model's liveness property; bench starvation sequences
