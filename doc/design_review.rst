@@ -545,14 +545,14 @@ onwards. Later changes of the architecture add rows.
        released within about 0.13 ns after a core edge.
      - fatal to the test block's function (the host port stays closed after a
        core reset alone or at power-on)
-     - Open. Clear the PHY side's catcher of the core reset with
-       ``core_reset_n`` in place of ``core_rst_n``, so that the copy stays
-       asserted until 3 or 4 PHY cycles after the core has left its own reset
-       and the core samples it at any clock ratio. The PHY side's own hold has
-       the same weakness only at PHY periods above twice the core's.
-     - not covered (the bench's core reset runs use equal periods, and its
-       power-on releases ``core_rst_n`` 0.3 core periods after an edge); seen
-       in a Verilator 5.046 simulation of the RTL of 68a17b2, not kept
+     - Each side's catcher of the far reset now takes the far domain's
+       synchronized reset (``core_reset_n``, ``phy_reset_n``) in place of its
+       reset input, so the far copy stays asserted until 3 or 4 cycles after
+       the near end has left its own reset and the near end samples it at any
+       clock ratio. The same holds for the PHY side's own hold.
+     - bench traffic run at a PHY period of 0.29 ns: quiet core resets of 3
+       cycles and of 0.1 ns released at ten phases of the core clock, each of
+       which must open the host port again within 50 core cycles
    * - M2
      - Two core resets, with the PHY side clock at 1.4 ns and the core clock at
        1 ns. The first holds ``core_rst_n`` low from 113.83 to 116.83 ns, and
@@ -571,10 +571,11 @@ onwards. Later changes of the architecture add rows.
      - minor, latent (needs the pulse to be sampled, and only at PHY periods
        above the core's), but the release rule of the section Resets does not
        hold
-     - Open. Clear the first stage of each far-reset synchronizer with its
-       catcher's output, so that a copy that has begun to release falls back at
-       once when the reset asserts again and the far end is not released for
-       one cycle.
+     - Open (README, known issues). Clearing the first stage of each
+       far-reset synchronizer with its catcher's output would stop a copy that
+       has begun to release from releasing for one cycle, but it leaves a
+       synchronizer whose first stage is cleared at once, which the
+       reset-domain check does not accept as written.
      - not covered; the early release was seen in a Verilator 5.046 simulation
        of the RTL of 68a17b2, not kept, in which the pointer pulse has no width
    * - M3
@@ -596,12 +597,11 @@ onwards. Later changes of the architecture add rows.
        to ``STARVE_LIMIT`` more.
      - moderate, the stated bound does not hold (no command is lost, and every
        command is still issued)
-     - Open. Keep the window entry that the count was kept against, restart the
-       count only at that entry's column command, and let an older command that
-       becomes ready take its picks uncounted. Otherwise state the bound for
-       the time between the column commands of successive oldest ready
-       commands. The read-modify-write model's ghost count restarts in the same
-       way, so it cannot see the case.
+     - The bound is now stated for the time a command stays the oldest ready
+       command, with up to ``STARVE_LIMIT`` + 3 picks more for each older
+       partial write to one word that becomes ready meanwhile (specification,
+       Partial writes; rule 17 of Memory controller ordering). The RTL is
+       unchanged. The model's ghost count checks the bound as now stated.
      - not covered (the bench counts passes only against the oldest accepted
        command and not while it waits for its data, and the model has two
        window entries); seen in a Verilator 5.046 simulation of the drop's RTL

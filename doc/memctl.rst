@@ -585,11 +585,15 @@ transfer while the logic behind it is in reset.
 Logic in one domain never samples a register that another domain's reset
 clears asynchronously. A domain that a foreign reset acts on takes its own
 copy of that reset through a pulse catcher (asserted asynchronously, released
-on this domain's clock) and a two-stage synchronizer, so the copy asserts and
-releases on this domain's clock edges, two or three cycles after the reset
-input asserts and four or five cycles after it is released. Registers that running logic of this domain reads are cleared by that
-copy, never by the reset input itself. The copies have no reset of their own,
-so every clock must run while the resets are asserted at power-on.
+on this domain's clock) and a two-stage synchronizer, so the copy asserts on
+this domain's second or third clock edge after the reset asserts and
+releases on the fourth or fifth edge after it is released. Between the core
+and the PHY side the catcher takes the other domain's synchronized reset,
+not its reset input, so each copy stays asserted until the other domain has
+left its own reset and can see the copy, at any clock ratio. Registers that
+running logic of this domain reads are cleared by that copy, never by the
+reset input itself. The copies have no reset of their own, so every clock
+must run while the resets are asserted at power-on.
 
 A reset of the core or of the PHY side flushes both asynchronous FIFOs. Each
 end of a FIFO is held in reset while its own domain is in reset or its copy
@@ -648,8 +652,9 @@ copies.
 While the PHY side sees a core reset, its end of the return FIFO is held in
 reset, and read data that the memory returns in that time is dropped. Such
 data can only belong to a read from before the reset, which the core would
-discard anyway, and the fence that ends the drain is sent only after both
-ends have left reset.
+discard anyway. The core may push its precharge of all banks and the fence
+that ends the drain while the PHY side's end is still in reset, and the PHY
+side takes them once its end has left reset.
 
 A write that was accepted but had not reached the DFI when a core or PHY
 reset began may or may not have been done, so the memory then holds either
@@ -1445,11 +1450,17 @@ write-back of a partial write) restarts it. Once ``STARVE_LIMIT`` picks in a
 row have passed the oldest ready command, the scheduler picks only for that
 command. While the hold register holds it off, the scheduler picks only for
 the partial write that holds the register, up to its write-back, and waits
-for that write's data if it has not come back. At most ``STARVE_LIMIT`` + 3
-picks for other commands therefore go ahead of the column command of the
-oldest ready command: ``STARVE_LIMIT`` counted picks, then the precharge,
-activate and write-back of the partial write in the hold register. With
-``STARVE_LIMIT`` 0 every pick is for the oldest ready command.
+for that write's data if it has not come back. While a command stays the
+oldest ready command, at most ``STARVE_LIMIT`` + 3 picks for other commands
+therefore go ahead of its column command: ``STARVE_LIMIT`` counted picks,
+then the precharge, activate and write-back of the partial write in the
+hold register. An older command that becomes ready meanwhile (a partial
+write whose data returns, or one that an older write-back unblocks) takes
+over as the oldest ready command, and its column command restarts the
+count. A command can therefore wait ``STARVE_LIMIT`` + 3 picks more for each
+older partial write to one word that becomes ready while it waits, and
+every accepted command is issued. With ``STARVE_LIMIT`` 0 every pick is for
+the oldest ready command.
 
 Order on one address
 ^^^^^^^^^^^^^^^^^^^^

@@ -445,7 +445,10 @@ Rules 11 to 17 belong to the read-modify-write drop.
    or, while the hold register holds it off, only the partial write in the
    hold register, up to its write-back. At most ``STARVE_LIMIT`` + 3 picks
    for other commands then go ahead of the column command of the oldest
-   ready command.
+   ready command, while it stays the oldest ready command. An older command
+   that becomes ready takes over the count, so a command can wait that many
+   picks more for each older partial write to one word that becomes ready
+   while it waits.
 
 Planted faults
 --------------

@@ -82,24 +82,24 @@ module memctl #(
     .clk0(phy_clk), .clk1(core_clk), .select(phy_clk_sel), .clk_out(phy_side_clk));
 
   // core resets
-  logic core_reset_n, link_reset_n, core_seen_phy_n, phy_seen_core_n, phy_up;
+  logic core_reset_n, phy_reset_n, link_reset_n, core_seen_phy_n, phy_seen_core_n, phy_up;
 
   memctl_reset_sync u_core_reset (.clk(core_clk), .rst_n(core_rst_n), .rst_n_out(core_reset_n));
 
   memctl_link_reset u_core_link (
-    .clk(core_clk), .own_reset_n(core_reset_n), .far_rst_n(phy_rst_n),
+    .clk(core_clk), .own_reset_n(core_reset_n), .far_reset_n(phy_reset_n),
     .far_seen_own_n(phy_seen_core_n), .own_seen_far_n(core_seen_phy_n), .link_reset_n);
 
   memctl_sync #(.RESET_VALUE(1'b1)) u_phy_up_sync (
     .clk(core_clk), .rst_n(core_reset_n), .d(core_seen_phy_n), .q(phy_up));
 
   // PHY side resets
-  logic phy_reset_n, phy_link_reset_n, phy_reg_caught_n, phy_reg_up;
+  logic phy_link_reset_n, phy_reg_caught_n, phy_reg_up;
 
   memctl_reset_sync u_phy_reset (.clk(phy_side_clk), .rst_n(phy_rst_n), .rst_n_out(phy_reset_n));
 
   memctl_link_reset u_phy_link (
-    .clk(phy_side_clk), .own_reset_n(phy_reset_n), .far_rst_n(core_rst_n),
+    .clk(phy_side_clk), .own_reset_n(phy_reset_n), .far_reset_n(core_reset_n),
     .far_seen_own_n(core_seen_phy_n), .own_seen_far_n(phy_seen_core_n),
     .link_reset_n(phy_link_reset_n));
 

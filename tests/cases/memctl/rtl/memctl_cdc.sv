@@ -59,17 +59,20 @@ module memctl_reset_sync (
 
 endmodule
 
-// Reset of one end of the FIFOs between the core and the PHY side. A far
-// reset reaches this end through a pulse catcher and a synchronizer, so it
-// asserts and releases on this clock. After its own reset this end stays
-// in reset until it sees the far end's copy of that reset asserted, so the
-// far end has cleared its pointers before this end reads them again. The
-// two synchronizers have no reset, so both clocks must run while the
-// resets are asserted at power-on.
+// Reset of one end of the FIFOs between the core and the PHY side. The far
+// domain's synchronized reset reaches this end through a pulse catcher and
+// a synchronizer, so it asserts and releases on this clock. After its own
+// reset this end stays in reset until it sees the far end's copy of that
+// reset asserted, so the far end has cleared its pointers before this end
+// reads them again. The catcher takes the far domain's synchronized reset,
+// not its reset input, so the far copy of this end's reset stays asserted
+// until after this end has left its own reset and can see it, at any clock
+// ratio. The two synchronizers have no reset, so both clocks must run while
+// the resets are asserted at power-on.
 module memctl_link_reset (
   input  logic clk,
   input  logic own_reset_n,
-  input  logic far_rst_n,
+  input  logic far_reset_n,
   input  logic far_seen_own_n,
   output logic own_seen_far_n,
   output logic link_reset_n
@@ -77,7 +80,7 @@ module memctl_link_reset (
 
   logic far_caught_n, far_ack_n, hold;
 
-  memctl_reset_sync u_far_catch (.clk, .rst_n(far_rst_n), .rst_n_out(far_caught_n));
+  memctl_reset_sync u_far_catch (.clk, .rst_n(far_reset_n), .rst_n_out(far_caught_n));
   memctl_sync u_far_sync (.clk, .rst_n(1'b1), .d(far_caught_n), .q(own_seen_far_n));
   memctl_sync u_ack_sync (.clk, .rst_n(1'b1), .d(far_seen_own_n), .q(far_ack_n));
 

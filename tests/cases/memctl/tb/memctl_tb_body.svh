@@ -904,6 +904,35 @@
       done += inject(pool_address($urandom % address_pool), $urandom % LANES, 1 + ($urandom % 2));
   endtask
 
+  // Quiet core resets released at ten phases of the core clock, each held
+  // for three core cycles and then for 0.1 ns, so that a PHY side much faster
+  // than the core sees the reset end before the core's own next edge. The
+  // host port must open again within 50 core cycles.
+  task automatic quiet_core_resets();
+    for (int phase = 0; phase < 10; phase++)
+      for (int short_pulse = 0; short_pulse < 2; short_pulse++) begin
+        int waited = 0;
+        @(posedge core_clk);
+        #(core_period * (0.05 + 0.1 * phase));
+        core_rst_n = 1'b0;
+        clear_counts();
+        if (short_pulse) #0.1;
+        else begin
+          core_cycles(3);
+          #(core_period * (0.05 + 0.1 * phase));
+        end
+        core_rst_n = 1'b1;
+        while (!host_cmd_ready && waited < 50) begin
+          core_cycles(1);
+          waited++;
+        end
+        checks++;
+        if (!host_cmd_ready)
+          fail($sformatf("host port still closed 50 core cycles after a core reset of %s released at phase %0d",
+                         short_pulse ? "0.1 ns" : "3 cycles", phase));
+      end
+  endtask
+
   task automatic test_traffic(bit coremux);
     start(coremux);
     register_write(8'h00, timing(5, 8, 12));
@@ -920,6 +949,10 @@
     settle(4000);
     check_spacing(5, 8, 0);
     check_counters();
+    if (phy_period < core_period / 2) begin
+      $display("memctl_tb: quiet core resets released at ten phases of the core clock");
+      quiet_core_resets();
+    end
     $display("FIGURE cycles %0d", core_cycle);
     $display("memctl_tb: %0d reads, %0d writes, %0d responses", accepted_reads, accepted_writes, responses);
   endtask
@@ -1453,6 +1486,7 @@
       if (round == 1) begin
         $display("memctl_tb: slow memory, so that every reorder buffer entry waits");
         register_write(8'h00, timing(31, 31, 31));
+        read_latency = 400;
         write_percent = 0;
       end
       traffic = 1;
@@ -1481,7 +1515,10 @@
       checks++;
       if (watch_first || first_command != 4'b0101)
         fail($sformatf("first command after the PHY reset is %b, not a precharge of all banks", first_command));
-      if (round == 1) register_write(8'h00, timing(4, 4, 10));
+      if (round == 1) begin
+        register_write(8'h00, timing(4, 4, 10));
+        read_latency = 6;
+      end
       run_traffic(200);
       settle(6000);
       limbo.delete();
