@@ -37,6 +37,11 @@ from = ["core_rst_n", "phy_rst_n", "reg_rst_n"]
 reason = "each reset input is asserted asynchronously and released through a sync_ff pair in its own domain, and reaches every other domain that it acts on through a pulse catcher and a second sync_ff pair, so that the copy asserts and releases on the receiving clock"
 
 [[crossing]]
+scheme = "reset"
+from = ["*u_core_reset.rst_n_out", "*u_phy_reset.rst_n_out"]
+reason = "the core's and the PHY side's synchronized resets clear the other domain's pulse catcher, whose output passes a sync_ff pair, so the far copy of each reset stays asserted until the near domain has left its own reset"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["*u_command_fifo.write_gray", "*u_command_fifo.read_gray", "*u_return_fifo.write_gray", "*u_return_fifo.read_gray",
         "*u_command_fifo.write_bin", "*u_return_fifo.write_bin"]
