@@ -172,9 +172,11 @@ timed start_incremental {global_route -start_incremental}
 # RSZ-3009 where a hold buffer would go before dont-touch loads only, and
 # has stopped with RSZ-0074 where it could not build a net's tree. Each such
 # net is made dont-touch for the repair and the step is run again. Buffer
-# removal is turned off once a net stops it twice.
+# removal is turned off once a net stops it twice. The incremental global
+# router has stopped the setup repair with an edge usage below zero
+# (GRT-0228), which ends that repair where it stood.
 proc repair_step {step arguments} {
-    global held workarounds max_attempts
+    global held workarounds max_attempts phase
     set skip {}
     for {set attempt 1} {1} {incr attempt} {
         if {$attempt > $max_attempts} {
@@ -192,6 +194,15 @@ proc repair_step {step arguments} {
         } elseif {[regexp {RSZ-3009\] insert_buffer failed on drvr_pin '([^']+)'} $text -> pin]} {
             set net [get_nets -of_objects [get_pins $pin]]
             set stop RSZ-3009
+        } elseif {$phase eq "setup" && [regexp {(GRT-022[89])\] (Horizontal|Vertical) edge usage exceeds} $text -> stop]} {
+            # The incremental global router counted an edge's usage below
+            # zero, and its routes cannot be used or ended any more. The
+            # setup repair ends here: the checkpoint keeps its changes, and
+            # the finish phase routes them again in a process of its own.
+            set iterations [lindex [regexp -all -inline -line {^\s*(\d+)[*+]? \|} $text] end]
+            lappend workarounds "$step: $stop after iteration $iterations, setup repair ended there"
+            puts "stock repair: $step stopped with $stop after iteration $iterations, the setup repair ends there"
+            return
         } else {
             error "stock repair: $step: $message"
         }
