@@ -493,7 +493,11 @@ nets, the fill and the nets held for the repair). ``stock`` loads the
 checkpoint, times the changed nets on their global routes again, and runs
 the hold repair, the legalization and the ECO route. On the full-size start
 the setup repair alone runs for about five hours (runs/memctl-release), so
-the two stages can run at different times.
+the two stages can run at different times. Where the incremental global
+router stops the setup repair by counting an edge's usage below zero
+(GRT-0228), its routes cannot be used or ended any more, so the setup repair
+ends there, the checkpoint keeps what it changed, and the workaround list
+in ``stock/result/workarounds.txt`` says so.
 
 Freeze
 ------

@@ -96,6 +96,18 @@ when run by hand on aafe55a) and split the judge's stock repair into two
 stages, whose reduced judge was run by hand on bc32e33 (known issue 33);
 no CI run of them was made before landing.
 
+The test blocks changed at commit 2eef56f and after: the memory controller's
+reset crossings and its PHY timing after a PHY reset, the ECC block's read
+credit and the drop's starvation rule were mended, the SDCs keep the inverter
+between synchronizer stages, the floorplans are sized for 65% utilization,
+the ECC flow repairs every violating endpoint, and the memory controller's
+tree step has its hold repair as a stage of its own. The reduced start was
+rebuilt from them (runs/memctl-small-start-2) ECC_START_SENTENCE The
+full-size memory controller start of the mended RTL is not built yet (known
+issue 43). Release 1.0, every full-size figure below and the ECC tool runs
+therefore come from starts of the earlier RTL (that of 9193bed and before),
+whose records stay in runs/.
+
 Release 1.0 is the tool of commit 0422e25, judged on the full-size memory
 controller from a clean checkout (runs/memctl-release, section Release 1.0
 below). Every bar is met there except the setup TNS cut, 68.3% against 80%
@@ -112,16 +124,16 @@ bar there (runs/ecc-tuned).
 | Tcl layer: load with input checks, export, re-time, apply, held ECO route, extraction, driver with the swaps-alone rule, replay | built; 120 tool tests pass on the gcd block (run by hand on 01caca2), among them the held route's check of held wires over placed cells (known issue 39); on the reduced memory controller the export lies within 0.19 ps of the judge on every bar's endpoints (doc/export.rst) |
 | engine: Liberty, library, prediction, moves (like-pin swaps, repeaters and own clones among them), cone pass, clock taps, acceptance rules, placement, check, report | built; 133 unit tests in the CI run of 912637d (77 engine and harness tests and 56 snapshot-form tests, one for each case), with a3_dependants, cone_hold_budget, two_clock_side, slower_upsize, clock_tap_launch and electrical_cluster listed misses failing on their checks (known issues 3, 5, 26, 31 and 37); electrical splits go in clusters and in steps, and the prediction stops at pins that carry no timing in a scene; `clock_delay` and `clock_resize` are not built |
 | tool tests on routed blocks | a fast hold miss in one mode whose endpoint delay would break slow setup in the other mode, on the gcd block: resolved by a side-branch buffer, checked in OpenSTA (passes); electrical moves on the reduced start under sign-off limits tighter than the flow's: slow slew violations 239 to 34, fast ones 52 to 0, load violations 30 and 34 to 3 and coremux hold 38 to 1 with the engine that extends hold chains, still a listed miss (runs/electrical-chain, known issue 32) |
-| memory controller RTL, smoke test, ordering models | built; 24 smoke runs pass, `make model` passes 12 of 12 checks; the reset-domain check passes on all three tops with 586, 68 and 634 accepted crossings (runs/memctl-reset-domains) |
-| reduced memory controller start | built at 650 ps and frozen; func slow WNS -43.3 ps (runs/memctl-small-start) |
-| tool on the reduced start, judged in CI | fast-corner hold violations 39 to 0, no slew or capacitance violation, slow setup TNS over both modes -3,954.5 to -2,043.1 ps (48.3% cut, bar 80%), WNS -43.3 to -34.5 ps, area +1.2%, replay equal, signoff placement, routing, frozen and equiv pass (CI runs of b8ab62d, df4b9d1, 091e197 and 1016d71) |
-| full-size memory controller start | built at 1,000 ps and frozen; func.slow WNS -64.2 ps (6.4%), TNS -9,188 ps per mode over 339 endpoints, coremux.fast hold -11.0 ps over 26 endpoints, 50,920 cells (runs/memctl-start); rebuilt from the committed sources in 11,529 s (runs/memctl-cone2) and 12,511 s (runs/memctl-cone-stall), and from a clean clone of df3de8b for release 1.0 (known issue 33), each time with every frozen figure equal |
+| memory controller RTL, smoke test, ordering models | built; 12 runs pass in each bench (memctl and memctl_small, run of a91525a), signoff's bench and coverage checks pass (17 of 17 and 3 of 3 items, run of e8fbb53); the design review of the reset scheme and the drop's starvation rule found a deadlock (mended), an early release (open, known issue 49) and a starvation bound that held only per command (restated) (doc/design_review.rst, M1 to M8), `make model` passes 21 of 21 checks (runs/memctl-rmw-starvation); the reset-domain check passes on all three tops with 586, 68 and 634 accepted crossings and fails on the RTL of 9193bed (runs/memctl-reset-domains) |
+| reduced memory controller start | rebuilt from the mended RTL of a91525a at 650 ps and frozen; func.slow WNS -46.9 ps (7.2%), slow TNS -3,498.9 ps over both modes, 33 coremux.fast hold violators, 878.98 um2, signoff crossings 9 of 9 (runs/memctl-small-start-2); the start of the earlier RTL is in runs/memctl-small-start |
+| tool on the reduced start, judged | on the mended start, by `make memctl-small-judge` at a91525a: fast-corner hold violators 33 to 0, no slew or capacitance violation, slow setup TNS over both modes -3,498.9 to -1,932.4 ps (44.8% cut, bar 80%), WNS -46.9 to -37.5 ps, area +0.7%, replay equal, signoff placement, routing, frozen and equiv pass; stock repair -3,360.8 ps with its setup repair stopped by GRT-0228 (runs/memctl-small-start-2, known issue 48); on the earlier start 48.3% (CI runs of b8ab62d, df4b9d1, 091e197 and 1016d71) |
+| full-size memory controller start | of the mended RTL: not built yet (known issue 43); of the RTL of 9193bed: built at 1,000 ps and frozen; func.slow WNS -64.2 ps (6.4%), TNS -9,188 ps per mode over 339 endpoints, coremux.fast hold -11.0 ps over 26 endpoints, 50,920 cells (runs/memctl-start); rebuilt from the committed sources in 11,529 s (runs/memctl-cone2) and 12,511 s (runs/memctl-cone-stall), and from a clean clone of df3de8b for release 1.0 (known issue 33), each time with every frozen figure equal |
 | full-size tool run | release 1.0 (tool of 0422e25, clean checkout, judged): coremux.fast hold violations 26 to 0, no slew or capacitance violation, slow setup TNS over both modes -18,376.0 to -5,825.1 ps (68.3% cut, bar 80%), WNS -64.2 to -44.4 ps, area +0.05%, signoff placement, routing, frozen, equiv and drc pass, replay equal, report rows 0 mismatches, 9,467 s (runs/memctl-release); with clock taps (0321f77): 33 taps routed, every signoff check and the replay pass, slow TNS -18,376.0 to -10,713.0 ps (41.7%), because round 1's taps starved the cone pass (runs/memctl-clock-tap); the bound of the taps was 82.7% like for like (runs/memctl-clock-bound); best result: tool of 9844f0d, 3 rounds, round 3 routed and delivered, judged: coremux.fast hold violations 26 to 0, no slew or capacitance violation, slow setup TNS over both modes -18,376.0 to -5,849.5 ps (68.2% cut, bar 80%), WNS -64.2 to -50.6 ps, area +0.05%, signoff placement, routing, frozen, equiv and drc pass, replay equal, 3,681 s, 18.1 GB peak (runs/memctl-repeat-arrival); the engine of 53b2ad8 reached 69.6% in the tool's own view, not judged (runs/memctl-repeat); like-pin swaps on short nets 67.1% (e30338c, runs/memctl-pinswap-local), on any net 65.2% (44bb01b, runs/memctl-pinswap), the engine without them 66.0% (3423afb, runs/memctl-cone2), the engine of dacf19d 65.3% (runs/memctl-cone) and the first engine 10.2% (runs/memctl-tool); the trade exception with confirmed side offsets (49064ca) was stopped in round 1 when its plan fell to 233 changes, and both rules are now options, off by default (runs/memctl-trade-offset) |
 | full-size baselines | no-edit rerun judged equal to the start (runs/memctl-release, runs/memctl-cone2, runs/memctl-repeat-arrival, runs/memctl-clock-tap); stock post-route repair on the first build of the start: hold fixed, slow TNS -35,639.4 ps, WNS -112.1 ps, frozen fails (runs/memctl-cone), which came from changed nets timed with no wire; with global-route parasitics the reduced start goes to -3,326.7 ps and the full-size rerun was stopped before routing (runs/memctl-stock-gr); the stock repair of the release judge was stopped in its setup repair after 11,080 s beside the tool, and again after 46 minutes alone at 6 iterations a minute, so it has no result; it now runs as two judge stages with a checkpoint after its setup repair (runs/memctl-release, known issue 33) |
 | planted faults | 3 of 3 caught (engine, Tcl layer, constraints), 2 further rows judged equivalent (tests/faults/faults.tsv) |
 | CI | passes on a clean clone with an empty HOME: 3,017 s for ab7da91 on an idle machine, where the reduced flow (22 min) and then the reduced judge (1,682 s) made the critical path; 3,565 s for 912637d on a machine busy with the full-size release judge; 3,933 s for d1b8604 on a machine busy with full-size flows; 1,377 s for 21bd663 on an idle machine (known issue 34) |
 | ECC test block | specification, RTL, smoke test (9 runs), SDCs, flow and judge targets built; start built by `make ecc-start` at 550 ps and frozen: func.slow WNS -45.2 ps (8.2%), slow TNS -766.1 and -532.0 ps, 172 slow and 164 fast slew violations on three nets, 35,450 cells (runs/ecc-start); first untuned tool run (84c705e) judged: slow TNS cut 94.5%, hold and area met, slew missed, one routing short (runs/ecc-untuned, known issue 16); the tool of 185aafa then met every bar: slow TNS -1,298.1 to -90.2 ps (93.1%), WNS -35.6 ps, hold, slew and capacitance clean, area +0.02%, routing, DRC, frozen, equiv and replay passing (runs/ecc-tuned, judged by a script that runs the judge's commands, not by `make ecc`) |
-| read-modify-write drop | Murphi model (`make model` 21 of 21), specification, RTL and 24 smoke runs built; its start is not built (known issue 15) |
+| read-modify-write drop | Murphi model (`make model` 21 of 21, the starvation count on the bound `STARVE_LIMIT` + 3), specification, RTL with the starvation mend and 24 smoke runs built (runs/memctl-rmw-starvation); its start is not built (known issue 15) |
 | ECC block, current tool | the tool of a5ee094 met every bar, with the figures of the tool of 185aafa (runs/ecc-head, baselines kept from runs/ecc-untuned) |
 
 ## Release 1.0
@@ -199,10 +211,12 @@ one, and the cause as far as it is known.
    because a side endpoint would go 1.9 ps below its floor. Each round's ECO
    route also lands below its check (known issue 22), 247 and 217 ps per
    mode in rounds 2 and 3 of runs/memctl-repeat-arrival.
-2. **Setup TNS cut on the reduced start is 48.3%, against the 80% bar**
-   (slow TNS over both modes -3,954.5 ps at the start, -2,043.1 ps for
-   elster-eco in the CI run of b8ab62d, -3,674.7 ps for the stock post-route
-   repair). Every endpoint
+2. **Setup TNS cut on the reduced start is 44.8%, against the 80% bar**
+   (start of the mended RTL of a91525a: slow TNS over both modes -3,498.9
+   ps, -1,932.4 ps for elster-eco and -3,360.8 ps for the stock post-route
+   repair, runs/memctl-small-start-2). On the start of the earlier RTL the cut was
+   48.3% (-3,954.5 to -2,043.1 ps in the CI run of b8ab62d), and the
+   attempts below were made there. Every endpoint
    left starts at one SRAM read port and runs through the SECDED syndrome
    and correction logic. The flow had already made most cells on those paths
    SLVT, upsizing finds no free sites on the right of the cells, and the
@@ -321,9 +335,11 @@ one, and the cause as far as it is known.
     drop's runs (runs/memctl-release-start). So with the installed OpenROAD
     the tree stage, whose hold repair took about as many iterations again
     on the first start, needs more than one working period alone, as the
-    stock repair does (known issue 33). The next step is the same cure: a
-    checkpoint in the tree stage between its setup and hold repair, run as
-    two flow stages with the same commands and settings.
+    stock repair does (known issue 33). The tree step's hold repair is now a
+    flow stage of its own, after the setup repair's database is written
+    (known issue 43), and the drop's RTL changed with the mends of
+    2eef56f and its starvation rule, so its next flow starts again from
+    synthesis. It has not been run since.
     The synthesis, floorplan and placement stamps kept from those runs
     predate the starvation rule of the drop's scheduler, so the next run
     starts again at synthesis. Signoff's mutants check passes on the drop
@@ -662,3 +678,72 @@ one, and the cause as far as it is known.
     rewrite that keeps the walk but drops the dictionaries took 23.2 s
     against 21.0 s, so the walk itself is the cost. None of these
     steps has been made faster yet.
+43. **The full-size memory controller start of the mended RTL is not built
+    yet**, so it is not frozen (`make frozen` says so) and the tool has not
+    been judged on it. Its flow was started from the committed inputs and
+    did not finish within the working time: with the installed OpenROAD
+    the tree step's repair takes hours at full size (known issue 15). The
+    tree step now ends after its setup repair and writes that database, and
+    the hold repair is a stage of its own, so a stopped flow keeps the
+    setup repair. Release 1.0 and every full-size figure in this file come
+    from the start of the RTL of 9193bed (runs/memctl-start), whose reset
+    crossings the reset-domain check fails.
+44. **Utilization away from 65%.** The full-size memory controller and ECC
+    floorplans are sized for 65% from their first routed starts. The
+    reduced memory controller's core is set by its six macros (42 um tall,
+    99.2 um of width in one row), so its start has 41% (cells and macros
+    over the core, runs/memctl-small-start-2). The read-modify-write drop
+    keeps the full-size floorplan, as a netlist drop would; its synthesized
+    area is 6,998 um2 against the base's 6,471 um2, so it will land above
+    65%, by how much only its start will show.
+45. **The reset-domain check has blind spots.** Macro inputs are not
+    checked, so an SRAM write whose enable a reset changes at once is not
+    reported (the reorder buffer's write enable depends on the return FIFO).
+    A holder that only ports or macros read is never checked. A
+    synchronizer's first stage is exempt on its name and direct drive, and
+    nothing checks that it feeds only its second stage (signoff's crossings
+    check does). The accepted schemes are confirmed only in part: for a
+    FIFO word, not that reads are gated by the synchronized pointer or that
+    the pointer is Gray-coded; for a two-sample copy, not that the sender
+    holds its data or that the commit waits for the second sample
+    (doc/memctl.rst, Reset-domain check).
+46. **The installed OpenROAD's hold repair stops with RSZ-3009 in front of a
+    dont-touch flop.** In the ECC start's tree step with every endpoint
+    repaired, the hold repair reached a 4.3 ps hold path between the reset
+    synchronizer's stages (10 ps margin), tried to buffer the net of the
+    inverter between them, found no load it may move, and stopped the flow.
+    The SDCs now keep that inverter and its net with the stages, as the
+    specification asks of the connection between stages, and the repair
+    then ends clean (1,970 hold buffers, that path at +4.3 ps).
+47. **The bench's time for a PHY_TIMING copy is its own choice.** The
+    specification gives no copy time, so while a copy can be in flight (3
+    register and 6 PHY-side cycles after a write, 8 and 6 after a register
+    bus reset ends) the DFI model accepts the lesser of the old and new
+    values. The drop's starvation check holds the old partial write to a
+    bound of 9 x `STARVE_LIMIT` + 2 x `FIFO_DEPTH` + 4 commands at the DFI,
+    looser than the scheduler's `STARVE_LIMIT` + 3 picks, because the DFI
+    count includes the picks of the partial write that holds the register
+    and the commands already in the FIFO.
+48. **The installed OpenROAD's incremental global router stops the stock
+    repair on the reduced start.** In the judge's stock repair, the setup
+    repair on the start of a91525a stopped after its iteration 136 with
+    GRT-0228 (an edge's usage counted below zero, 65534 in a 16-bit count),
+    in the same place on a second run, and `global_route -end_incremental`
+    then aborted the process. The stock repair's setup phase now ends where
+    the router stopped it and keeps its changes in the checkpoint, and the
+    finish phase routes them again in a process of its own; the judge's
+    workaround list names it. That repair's last iterations had changed
+    nothing (runs/memctl-small-start-2), but on another start the stock
+    column could lose repair that the router stopped.
+49. **A core reset soon after another can release the core's FIFO end a
+    cycle early at slow PHY clocks** (design review, M2, open). With the PHY
+    side at 1.4 ns and the core at 1 ns, a second core reset less than one
+    PHY cycle before the PHY side's copy of the first is released lets that
+    copy release for one PHY cycle, while the core takes the first copy's
+    acknowledge as its own and leaves reset. A read return that the PHY end
+    pushes in that cycle can pulse a bit of the return FIFO's Gray pointer
+    while the core samples it. Clearing the first stage of each copy's
+    synchronizer with its catcher's output would stop the release, but
+    leaves a synchronizer stage that is cleared at once, which the
+    reset-domain check does not accept as written. No bench or probe saw
+    the pulse taken, since it needs a metastable capture.

@@ -59,7 +59,7 @@ The setup bar stays a listed miss (README, known issue 2). Every other bar
 that the reduced judge holds was met, with replay equal and 0 report rows
 against the judge.
 
-The stock repair's setup repair stopped in its iteration 137 with GRT-0228:
+The stock repair's setup repair stopped after its iteration 136 with GRT-0228:
 the incremental global router had counted an edge's usage below zero
 (65534 in a 16-bit count). It did so in the same place on a second run. Its
 routes could then be neither used nor ended (`global_route -end_incremental`
