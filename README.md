@@ -94,7 +94,14 @@ runs and the reduced judge with its two listed misses (slow TNS -3,954.5 to
 mismatches). Later commits add the hold trades test (23 cases, passing
 when run by hand on aafe55a) and split the judge's stock repair into two
 stages, whose reduced judge was run by hand on bc32e33 (known issue 33);
-no CI run of them was made before landing.
+no CI run of them was made before landing. After the test blocks changed,
+`make test` ran on a clean clone of b16d0a8 with an empty HOME (not through
+`.ci/run`, on a machine busy with the full-size memory controller and ECC
+flows) in 1,415 s and passed every stage but the ECC block's freeze, which
+68d7bc0 wrote again for the rebuilt ECC start: the reduced judge with its
+two listed misses (slow TNS -3,498.9 to -1,932.4 ps for elster-eco,
+-3,360.8 ps for the stock repair), the reset-domain check on all three
+tops, the electrical test as its listed miss, and the smoke runs.
 
 The test blocks changed at commit 2eef56f and after: the memory controller's
 reset crossings and its PHY timing after a PHY reset, the ECC block's read
@@ -125,7 +132,7 @@ bar there (runs/ecc-tuned).
 | tool specification, snapshot, change list, report | written (doc/specification.rst); pins.tsv also gives slack and arrival per edge, and clock.tsv every clock pin's arrivals |
 | Tcl layer: load with input checks, export, re-time, apply, held ECO route, extraction, driver with the swaps-alone rule, replay | built; 120 tool tests pass on the gcd block (run by hand on 01caca2), among them the held route's check of held wires over placed cells (known issue 39); on the reduced memory controller the export lies within 0.19 ps of the judge on every bar's endpoints (doc/export.rst) |
 | engine: Liberty, library, prediction, moves (like-pin swaps, repeaters and own clones among them), cone pass, clock taps, acceptance rules, placement, check, report | built; 133 unit tests in the CI run of 912637d (77 engine and harness tests and 56 snapshot-form tests, one for each case), with a3_dependants, cone_hold_budget, two_clock_side, slower_upsize, clock_tap_launch and electrical_cluster listed misses failing on their checks (known issues 3, 5, 26, 31 and 37); electrical splits go in clusters and in steps, and the prediction stops at pins that carry no timing in a scene; `clock_delay` and `clock_resize` are not built |
-| tool tests on routed blocks | a fast hold miss in one mode whose endpoint delay would break slow setup in the other mode, on the gcd block: resolved by a side-branch buffer, checked in OpenSTA (passes); electrical moves on the reduced start under sign-off limits tighter than the flow's: slow slew violations 239 to 34, fast ones 52 to 0, load violations 30 and 34 to 3 and coremux hold 38 to 1 with the engine that extends hold chains, still a listed miss (runs/electrical-chain, known issue 32) |
+| tool tests on routed blocks | a fast hold miss in one mode whose endpoint delay would break slow setup in the other mode, on the gcd block: resolved by a side-branch buffer, checked in OpenSTA (passes); electrical moves on the reduced start of the mended RTL under sign-off limits tighter than the flow's: slow slew violations 513 to 0, fast 84 to 0, data-driver load violations 37 and 42 to 2 and 3, coremux hold 33 to 0, still a listed miss (CI dry run of b16d0a8, known issue 32); on the start of the earlier RTL: slow slew violations 239 to 34, fast ones 52 to 0, load violations 30 and 34 to 3 and coremux hold 38 to 1 with the engine that extends hold chains, still a listed miss (runs/electrical-chain, known issue 32) |
 | memory controller RTL, smoke test, ordering models | built; 12 runs pass in each bench (memctl and memctl_small, run of a91525a), signoff's bench and coverage checks pass (17 of 17 and 3 of 3 items, run of e8fbb53); the design review of the reset scheme and the drop's starvation rule found a deadlock (mended), an early release (open, known issue 49) and a starvation bound that held only per command (restated) (doc/design_review.rst, M1 to M8), `make model` passes 21 of 21 checks (runs/memctl-rmw-starvation); the reset-domain check passes on all three tops with 586, 68 and 634 accepted crossings and fails on the RTL of 9193bed (runs/memctl-reset-domains) |
 | reduced memory controller start | rebuilt from the mended RTL of a91525a at 650 ps and frozen; func.slow WNS -46.9 ps (7.2%), slow TNS -3,498.9 ps over both modes, 33 coremux.fast hold violators, 878.98 um2, signoff crossings 9 of 9 (runs/memctl-small-start-2); the start of the earlier RTL is in runs/memctl-small-start |
 | tool on the reduced start, judged | on the mended start, by `make memctl-small-judge` at a91525a: fast-corner hold violators 33 to 0, no slew or capacitance violation, slow setup TNS over both modes -3,498.9 to -1,932.4 ps (44.8% cut, bar 80%), WNS -46.9 to -37.5 ps, area +0.7%, replay equal, signoff placement, routing, frozen and equiv pass; stock repair -3,360.8 ps with its setup repair stopped by GRT-0228 (runs/memctl-small-start-2, known issue 48); on the earlier start 48.3% (CI runs of b8ab62d, df4b9d1, 091e197 and 1016d71) |
@@ -136,7 +143,7 @@ bar there (runs/ecc-tuned).
 | CI | passes on a clean clone with an empty HOME: 3,017 s for ab7da91 on an idle machine, where the reduced flow (22 min) and then the reduced judge (1,682 s) made the critical path; 3,565 s for 912637d on a machine busy with the full-size release judge; 3,933 s for d1b8604 on a machine busy with full-size flows; 1,377 s for 21bd663 on an idle machine (known issue 34) |
 | ECC test block | specification, RTL, smoke test (11 runs), SDCs, flow and judge targets built; start rebuilt from the mended RTL at 550 ps with every violating endpoint repaired and frozen: func.slow WNS -22.6 ps (4.1%, below the 5 to 10% window, known issue 50), slow TNS -1,423.0 and -428.9 ps, 135 slow and 132 fast slew violations, 35,635 cells, 64.5% utilization (runs/ecc-start-2); judged with the tool of 70d41c4: slow TNS -1,851.9 to -228.1 ps (87.7%), WNS -12.0 ps, hold, slew and capacitance clean, area +0.05%, placement, routing, DRC, frozen, equiv and replay passing, 12 report rows missed (runs/ecc-mended, known issue 40); on the start of the earlier RTL (runs/ecc-start): first untuned tool run (84c705e) judged: slow TNS cut 94.5%, hold and area met, slew missed, one routing short (runs/ecc-untuned, known issue 16); the tool of 185aafa then met every bar: slow TNS -1,298.1 to -90.2 ps (93.1%), WNS -35.6 ps, hold, slew and capacitance clean, area +0.02%, routing, DRC, frozen, equiv and replay passing (runs/ecc-tuned, judged by a script that runs the judge's commands, not by `make ecc`) |
 | read-modify-write drop | Murphi model (`make model` 21 of 21, the starvation count on the bound `STARVE_LIMIT` + 3), specification, RTL with the starvation mend and 24 smoke runs built (runs/memctl-rmw-starvation); its start is not built (known issue 15) |
-| ECC block, current tool | the tool of a5ee094 met every bar, with the figures of the tool of 185aafa (runs/ecc-head, baselines kept from runs/ecc-untuned) |
+| ECC block, current tool | on the start of the earlier RTL, the tool of a5ee094 met every bar, with the figures of the tool of 185aafa (runs/ecc-head, baselines kept from runs/ecc-untuned) |
 
 ## Release 1.0
 
@@ -494,7 +501,13 @@ one, and the cause as far as it is known.
     listed miss: its prediction is 1.03 ps below OpenSTA against the 1 ps
     it allows.
 32. **Electrical moves under tighter sign-off limits fail** (tool test
-    electrical-test, a listed miss in tests/tool/routed_misses.tsv). With a
+    electrical-test, a listed miss in tests/tool/routed_misses.tsv). On the
+    reduced start of the mended RTL (CI dry run of b16d0a8) one round took
+    slow slew violations from 513 to 0, fast ones from 84 to 0 and coremux
+    fast hold from 33 to 0, and left 2 and 3 data-driver load violations in
+    each mode (`_6706_/Y` at 42.0 fF against 20 fF) and clock-tree drivers
+    that gain load by coupling to rerouted nets. The rest of this entry is
+    of the start of the earlier RTL. With a
     160 ps slew and 20 fF load limit on the reduced start, the engine that
     extends hold chains and bounds a kept load's wire gain by its old delay,
     in one round judged by signoff and the measure (the test run outside CI,
