@@ -698,12 +698,16 @@ one, and the cause as far as it is known.
     steps has been made faster yet.
 43. **The full-size memory controller start of the mended RTL is not built
     yet**, so it is not frozen (`make frozen` says so) and the tool has not
-    been judged on it. Its flow was started from the committed inputs and
-    did not finish within the working time: with the installed OpenROAD
-    the tree step's repair takes hours at full size (known issue 15). The
-    tree step now ends after its setup repair and writes that database, and
-    the hold repair is a stage of its own, so a stopped flow keeps the
-    setup repair. Release 1.0 and every full-size figure in this file come
+    been judged on it. Its flow was started from the inputs of a91525a and
+    did not finish within the working time: the tree stage took 5,485 s
+    and ended its setup repair (5% of the violating endpoints) at WNS +0.4
+    ps on placement parasitics, the hold stage took 81 s (743 hold
+    buffers), and global route was repairing setup at WNS -26.1 ps when the
+    time ran out. The tree step now ends after its setup repair and writes
+    that database, and the hold repair is a stage of its own, so a stopped
+    flow keeps the setup repair. With the denser core the start may land
+    below 5% of the 1,000 ps period, as the ECC start did (known issue 50);
+    that is not yet known. Release 1.0 and every full-size figure in this file come
     from the start of the RTL of 9193bed (runs/memctl-start), whose reset
     crossings the reset-domain check fails.
 44. **Utilization away from 65%.** The full-size memory controller and ECC
