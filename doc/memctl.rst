@@ -602,7 +602,11 @@ reset until it sees that the far end's copy of that reset has asserted, so
 the far end has cleared its pointers before this end reads them again. The
 Gray-code pointers cross through three synchronizer stages, so a pointer that
 one end clears at its own reset reaches no logic at the far end before the far
-end's copy of that reset has cleared the far end too.
+end's copy of that reset has cleared the far end too. One case is not covered: when a
+second reset of one end comes less than one far cycle before the far copy of
+the first releases, that copy can release for one far cycle, and the near
+end can take the first copy as the acknowledge of the second and leave its
+reset early (design review, M2).
 
 The configuration and status handshakes keep their data steady while the
 request is high, but a reset of the sending domain clears the sender's
