@@ -705,9 +705,13 @@ one, and the cause as far as it is known.
     buffers), and global route was repairing setup at WNS -26.1 ps when the
     time ran out. The tree step now ends after its setup repair and writes
     that database, and the hold repair is a stage of its own, so a stopped
-    flow keeps the setup repair. With the denser core the start may land
-    below 5% of the 1,000 ps period, as the ECC start did (known issue 50);
-    that is not yet known. Release 1.0 and every full-size figure in this file come
+    flow keeps the setup repair. That run did finish after the record
+    above was written, and it is not a start (runs/memctl-start-65-trial):
+    its func.slow WNS is -28.6 ps, 2.9% of the period, so the next start
+    needs a shorter period, and the measure finds 391 func.fast hold
+    violations at the return FIFO's words that the hold stage, ending at
+    +8.1 ps in its own view, did not see. Why the split hold stage times
+    those input paths differently was not looked into. Release 1.0 and every full-size figure in this file come
     from the start of the RTL of 9193bed (runs/memctl-start), whose reset
     crossings the reset-domain check fails.
 44. **Utilization away from 65%.** The full-size memory controller and ECC
@@ -774,7 +778,6 @@ one, and the cause as far as it is known.
     repair on every violating endpoint and the core sized for 65% left the
     worst path 22.6 ps short at 550 ps, where the first start (5% of the
     endpoints repaired, 59% utilization) left 45.2 ps. A period trial at 530
-    ps was started and did not finish within the working time; the start
-    stays at 550 ps until a trial lands in the window, and the tool's
-    figures on it stand as a start that is easier than the requirements
-    ask.
+    ps gave func.slow WNS -48.3 ps, 9.1% (runs/ecc-trial-530), so the next
+    start is at 530 ps; until it is built and judged, the tool's figures on
+    the 550 ps start stand as a start easier than the requirements ask.
