@@ -698,21 +698,18 @@ one, and the cause as far as it is known.
     steps has been made faster yet.
 43. **The full-size memory controller start of the mended RTL is not built
     yet**, so it is not frozen (`make frozen` says so) and the tool has not
-    been judged on it. Its flow was started from the inputs of a91525a and
-    did not finish within the working time: the tree stage took 5,485 s
-    and ended its setup repair (5% of the violating endpoints) at WNS +0.4
-    ps on placement parasitics, the hold stage took 81 s (743 hold
-    buffers), and global route was repairing setup at WNS -26.1 ps when the
-    time ran out. The tree step now ends after its setup repair and writes
-    that database, and the hold repair is a stage of its own, so a stopped
-    flow keeps the setup repair. That run did finish after the record
-    above was written, and it is not a start (runs/memctl-start-65-trial):
-    its func.slow WNS is -28.6 ps, 2.9% of the period, so the next start
-    needs a shorter period, and the measure finds 391 func.fast hold
-    violations at the return FIFO's words that the hold stage, ending at
-    +8.1 ps in its own view, did not see. Why the split hold stage times
-    those input paths differently was not looked into. Release 1.0 and every full-size figure in this file come
-    from the start of the RTL of 9193bed (runs/memctl-start), whose reset
+    been judged on it. The flow on the inputs of a91525a at 1,000 ps ran to
+    the end (runs/memctl-start-65-trial), but its result is not a start:
+    its func.slow WNS is -28.6 ps, 2.9% of the period, below the window of
+    5 to 10%, so the next start needs a shorter period; and the measure
+    finds 391 func.fast hold violations at the return FIFO's words, which
+    `dfi_rddata` writes, that the hold stage did not see (it ended at +8.1
+    ps in its own view). Why the split hold stage times those input paths
+    differently from the single tree step was not looked into. Its tree
+    stage took 5,485 s and its hold stage 81 s; the tree step ends after its
+    setup repair and writes that database, so a stopped flow keeps the setup
+    repair. Release 1.0 and every full-size figure in this file come from
+    the start of the RTL of 9193bed (runs/memctl-start), whose reset
     crossings the reset-domain check fails.
 44. **Utilization away from 65%.** The full-size memory controller and ECC
     floorplans are sized for 65% from their first routed starts. The
