@@ -1,6 +1,6 @@
 # ECC block constraints, mode func (ps, fF)
 
-set clk_period 550
+set clk_period 530
 
 # Clock
 create_clock -name clk -period $clk_period [get_ports clk]

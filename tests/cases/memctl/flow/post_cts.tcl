@@ -8,12 +8,15 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 
-# Read the SDC again, so that port budgets count from the built tree
-set ::clock_tree_built 1
-source $::env(MEMCTL_SDC)
+# Estimate the tree's wires on M5 first: the SDC picks each port budget's
+# reference register by its clock arrival, so it must see those wires.
 set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
+
+# Read the SDC again, so that port budgets count from the built tree
+set ::clock_tree_built 1
+source $::env(MEMCTL_SDC)
 
 # Repair setup and legalize. The hold repair runs from this stage's
 # database in a stage of its own (tree_hold.tcl), so that a stopped flow

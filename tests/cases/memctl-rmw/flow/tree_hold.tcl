@@ -1,0 +1,1 @@
+../../memctl/flow/tree_hold.tcl
