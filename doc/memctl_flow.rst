@@ -126,10 +126,11 @@ The settings are in ``tests/cases/memctl/flow/config.mk``, and
        ``core_clk`` input taken off the tree (see `Clock mux`_)
    * - clock tree
      - ``SKIP_CTS_REPAIR_TIMING``, ``POST_CTS_TCL``
-     - 1 and ``post_cts.tcl``, which ties the mux input back, reads the SDC
-       again after ``set ::clock_tree_built 1``, then repairs setup and
-       legalizes; ``tree_hold.tcl`` then repairs hold from that database in
-       the hold stage and legalizes again
+     - 1 and ``post_cts.tcl``, which ties the mux input back, estimates
+       the tree's wires on M5, reads the SDC again after
+       ``set ::clock_tree_built 1``, then repairs setup and legalizes;
+       ``tree_hold.tcl`` then repairs hold from that database and the SDC
+       that the tree step wrote in the hold stage, and legalizes again
    * - clock tree
      - ``HOLD_SLACK_MARGIN``
      - 10 ps
@@ -153,6 +154,18 @@ in the floorplan step, the design repair in placement, the setup and hold
 repair after the tree and the design and timing repair after global routing.
 Synthesis may pick LVT and SLVT cells, and the repair steps swap Vt as they
 need. The reduced start has 68% RVT, 11% LVT and 21% SLVT cells.
+
+The SDC counts port budgets from the register whose clock arrival lies
+nearest the mean, so the register it picks depends on what the session has
+estimated when the SDC is read. The tree step therefore estimates the
+tree's wires before it reads the SDC, and the hold stage keeps the SDC that
+the tree step wrote instead of reading it again: read with no wire
+estimated, the SDC picked a return FIFO word whose fast-corner arrival lies
+32 ps after the mean, and the hold repair then missed 391 hold violations
+on the DFI inputs that signoff found (full-size trial at 1,000 ps on the
+65% floorplan, see its run record). Later stages read the written SDC, so
+the register stays the tree step's; signoff picks its own on the routed
+layout, and the 10 ps hold margin is there to cover the difference.
 
 The flow reads only ``func.sdc`` (``SDC_FILE``), so the stock flow times and
 repairs the func mode alone. The coremux mode is timed first by the judge.

@@ -220,10 +220,11 @@ one, and the cause as far as it is known.
    because a side endpoint would go 1.9 ps below its floor. Each round's ECO
    route also lands below its check (known issue 22), 247 and 217 ps per
    mode in rounds 2 and 3 of runs/memctl-repeat-arrival.
-2. **Setup TNS cut on the reduced start is 44.8%, against the 80% bar**
-   (start of the mended RTL of a91525a: slow TNS over both modes -3,498.9
-   ps, -1,932.4 ps for elster-eco and -3,360.8 ps for the stock post-route
-   repair, runs/memctl-small-start-2). On the start of the earlier RTL the cut was
+2. **Setup TNS cut on the reduced start is 45.0%, against the 80% bar**
+   (start of the mended RTL built by the flow of 0d6b8b9: slow TNS over
+   both modes -2,921.1 ps, -1,605.2 ps for elster-eco and -2,963.8 ps for
+   the stock post-route repair, runs/memctl-small-start-3; on the start
+   before it, runs/memctl-small-start-2, 44.8%). On the start of the earlier RTL the cut was
    48.3% (-3,954.5 to -2,043.1 ps in the CI run of b8ab62d), and the
    attempts below were made there. Every endpoint
    left starts at one SRAM read port and runs through the SECDED syndrome
@@ -715,7 +716,7 @@ one, and the cause as far as it is known.
     floorplans are sized for 65% from their first routed starts. The
     reduced memory controller's core is set by its six macros (42 um tall,
     99.2 um of width in one row), so its start has 41% (cells and macros
-    over the core, runs/memctl-small-start-2). The read-modify-write drop
+    over the core, runs/memctl-small-start-3). The read-modify-write drop
     keeps the full-size floorplan, as a netlist drop would; its synthesized
     area is 6,998 um2 against the base's 6,471 um2, so it will land above
     65%, by how much only its start will show.
@@ -757,7 +758,10 @@ one, and the cause as far as it is known.
     finish phase routes them again in a process of its own; the judge's
     workaround list names it. That repair's last iterations had changed
     nothing (runs/memctl-small-start-2), but on another start the stock
-    column could lose repair that the router stopped.
+    column could lose repair that the router stopped. On the next reduced
+    start (runs/memctl-small-start-3) the setup repair stopped after its
+    iteration 60 with GRT-0229, another count error of the same router,
+    and ended there the same way.
 49. **A core reset soon after another can release the core's FIFO end a
     cycle early at slow PHY clocks** (design review, M2, open). With the PHY
     side at 1.4 ns and the core at 1 ns, a second core reset less than one

@@ -38,3 +38,22 @@ Standard-cell area is 7,105.02 um2, 64.6% of the core with the macros.
   start, repaired in one tree step, had none. Why was not looked into; the
   hold stage reads the tree step's written SDC before it reads the block's
   SDC again, which the single step did not.
+
+## Cause of the hold violations at the return FIFO's words
+
+Found afterwards from this run's databases (commit 0d6b8b9 mends it). The
+SDC counts the DFI inputs' budgets from the phy_clk register whose clock
+arrival lies nearest the mean (`at_mean_arrival`, `-reference_pin`). The
+hold stage loaded `4_1_cts.odb` and read the SDC again before estimating
+any wire, and with no wires it picked `u_return_fifo.storage[0][17]`. With
+the tree's wires estimated on M5, that register's arrival lies 31.9 ps
+after the mean at both corners, and `4_cts.sdc` kept it for every later
+stage. Signoff's fast session on the routed layout picked
+`u_return_fifo.storage[6][48]`, whose early arrival is 21.3 ps before
+storage[0][17]'s (164.9 against 186.2 ps), so each DFI input reached the
+return FIFO's words about 21 ps earlier at signoff than in the flow:
+`dfi_rddata[133]` to `storage[1][133]` has -16.4 ps of hold slack at
+signoff and met the flow's 10 ps margin. The probes read `4_cts.odb` with
+both corners loaded (no wire estimate: storage[0][17] chosen; M5 clock
+wires: storage[6][6], 0.24 ps from the mean) and `final.odb` with
+signoff's fast parasitics.
