@@ -132,7 +132,7 @@ bar there (runs/ecc-tuned).
 | tool specification, snapshot, change list, report | written (doc/specification.rst); pins.tsv also gives slack and arrival per edge, and clock.tsv every clock pin's arrivals |
 | Tcl layer: load with input checks, export, re-time, apply, held ECO route, extraction, driver with the swaps-alone rule, replay | built; 120 tool tests pass on the gcd block (run by hand on 01caca2), among them the held route's check of held wires over placed cells (known issue 39); on the reduced memory controller the export lies within 0.19 ps of the judge on every bar's endpoints (doc/export.rst) |
 | engine: Liberty, library, prediction, moves (like-pin swaps, repeaters and own clones among them), cone pass, clock taps, acceptance rules, placement, check, report | built; 133 unit tests in the CI run of 912637d (77 engine and harness tests and 56 snapshot-form tests, one for each case), with a3_dependants, cone_hold_budget, two_clock_side, slower_upsize, clock_tap_launch and electrical_cluster listed misses failing on their checks (known issues 3, 5, 26, 31 and 37); electrical splits go in clusters and in steps, and the prediction stops at pins that carry no timing in a scene; `clock_delay` and `clock_resize` are not built |
-| tool tests on routed blocks | a fast hold miss in one mode whose endpoint delay would break slow setup in the other mode, on the gcd block: resolved by a side-branch buffer, checked in OpenSTA (passes); electrical moves on the reduced start of the mended RTL under sign-off limits tighter than the flow's: slow slew violations 513 to 0, fast 84 to 0, data-driver load violations 37 and 42 to 2 and 3, coremux hold 33 to 0, still a listed miss (CI dry run of b16d0a8, known issue 32); on the start of the earlier RTL: slow slew violations 239 to 34, fast ones 52 to 0, load violations 30 and 34 to 3 and coremux hold 38 to 1 with the engine that extends hold chains, still a listed miss (runs/electrical-chain, known issue 32) |
+| tool tests on routed blocks | a fast hold miss in one mode whose endpoint delay would break slow setup in the other mode, on the gcd block: resolved by a side-branch buffer, checked in OpenSTA (passes); electrical moves on the reduced start of the mended RTL under sign-off limits tighter than the flow's: slow slew violations 522 to 0, fast 72 to 0, data-driver load violations 37 and 45 to 2 and 3, coremux hold 33 to 0, still a listed miss (reduced start of 0d6b8b9's flow, run at b8fab08, known issue 32); on the start of the earlier RTL: slow slew violations 239 to 34, fast ones 52 to 0, load violations 30 and 34 to 3 and coremux hold 38 to 1 with the engine that extends hold chains, still a listed miss (runs/electrical-chain, known issue 32) |
 | memory controller RTL, smoke test, ordering models | built; 12 runs pass in each bench (memctl and memctl_small, run of a91525a), signoff's bench and coverage checks pass (17 of 17 and 3 of 3 items, run of e8fbb53); the design review of the reset scheme and the drop's starvation rule found a deadlock (mended), an early release (open, known issue 49) and a starvation bound that held only per command (restated) (doc/design_review.rst, M1 to M8), `make model` passes 21 of 21 checks (runs/memctl-rmw-starvation); the reset-domain check passes on all three tops with 586, 68 and 634 accepted crossings and fails on the RTL of 9193bed (runs/memctl-reset-domains) |
 | reduced memory controller start | rebuilt from the mended RTL of a91525a at 650 ps and frozen; func.slow WNS -46.9 ps (7.2%), slow TNS -3,498.9 ps over both modes, 33 coremux.fast hold violators, 878.98 um2, signoff crossings 9 of 9 (runs/memctl-small-start-2); the start of the earlier RTL is in runs/memctl-small-start |
 | tool on the reduced start, judged | on the mended start, by `make memctl-small-judge` at a91525a: fast-corner hold violators 33 to 0, no slew or capacitance violation, slow setup TNS over both modes -3,498.9 to -1,932.4 ps (44.8% cut, bar 80%), WNS -46.9 to -37.5 ps, area +0.7%, replay equal, signoff placement, routing, frozen and equiv pass; stock repair -3,360.8 ps with its setup repair stopped by GRT-0228 (runs/memctl-small-start-2, known issue 48); on the earlier start 48.3% (CI runs of b8ab62d, df4b9d1, 091e197 and 1016d71) |
@@ -503,10 +503,11 @@ one, and the cause as far as it is known.
     it allows.
 32. **Electrical moves under tighter sign-off limits fail** (tool test
     electrical-test, a listed miss in tests/tool/routed_misses.tsv). On the
-    reduced start of the mended RTL (CI dry run of b16d0a8) one round took
-    slow slew violations from 513 to 0, fast ones from 84 to 0 and coremux
-    fast hold from 33 to 0, and left 2 and 3 data-driver load violations in
-    each mode (`_6706_/Y` at 42.0 fF against 20 fF) and clock-tree drivers
+    reduced start built by the flow of 0d6b8b9 (`make electrical-test` at
+    b8fab08) one round took slow slew violations from 522 to 0, fast ones
+    from 72 to 0 and coremux fast hold from 33 to 0, and left 2 and 3
+    data-driver load violations in each mode (`_6706_/Y` at 40.5 fF against
+    20 fF) and clock-tree drivers
     that gain load by coupling to rerouted nets. The rest of this entry is
     of the start of the earlier RTL. With a
     160 ps slew and 20 fF load limit on the reduced start, the engine that
