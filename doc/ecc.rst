@@ -505,12 +505,12 @@ cycles. The credit count needs 6 bits.
 
 A scrub of a clean word takes ``scrub_interval + 5`` cycles plus the memory's
 latency. With 2^20 words at the largest interval of 65,535 cycles and a
-550 ps clock, a pass takes about 38 s and the scrubber uses one memory access
+530 ps clock, a pass takes about 36 s and the scrubber uses one memory access
 in 65,536. At an interval of 1,000 a pass takes about 0.6 s. The 16-bit pass
-counter holds 65,535 passes, about 11 hours at that interval.
+counter holds 65,535 passes, about 10 hours at that interval.
 
 The lane counters can gain at most 8 a cycle, so their 32 bits hold at least
-2^29 cycles (about 0.3 s at 550 ps) of the worst case, in which every lane of
+2^29 cycles (about 0.3 s at 530 ps) of the worst case, in which every lane of
 every read fails, and they saturate beyond it. The write-back counter gains at
 most one for each word in a pass, so its 24 bits hold 16 passes in which every
 word is written back.
@@ -819,8 +819,8 @@ Choosing the period
 
 The period is the one at which the routed block's slow-corner setup WNS in
 ``func``, measured by the judge after routing and extraction, is 5 to 10% of
-the period (negative). The committed SDCs, ``design.json`` and the limits
-file carry 550 ps until a routed trial decides.
+the period (negative). The committed SDCs and ``design.json`` carry 530 ps;
+the limits file keeps 550 ps as the longest period it allows.
 
 After placement (ideal clocks, placement parasitics, slow corner, from the
 stage's database), the worst paths run from the memory response stage through
@@ -846,18 +846,37 @@ from the host request stage through the encoder into the memory request stage.
      - -18.9 (3.0%)
      - -327.1
 
-On the memory controller, the repair after the tree and routing won back
-about 7 to 10% of the period between placement and the routed start (-122.6
-to -45.5 ps at 1,040 ps, -169.1 to -64.2 ps at 1,000 ps). The same gain here
-would take a trial at 575 ps to zero or better, outside the window. The gain
-is expected to be smaller here, because the decode and encode paths of all
-eight lanes are nearly equal (placement TNS -35,279.9 ps at 550 ps) and the
-repair works on the worst 5% of the violating endpoints only. The two routed trials therefore run at 550 and
-525 ps. At 550 ps a gain of up to 3.7% of the period keeps the routed WNS in
-the window, and at 525 ps a gain of 4.1 to 9.1%, so between them they cover
-gains from none to about 9%. The routed figures of these trials were not
-available when this guide was written. If both land above -5%, a trial near
-500 ps is the next step.
+Routed, measured by the judge's extraction and measure script (run records
+of the ECC period trials, of the two ECC starts and of the trial at 530 ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - flow settings
+     - period (ps)
+     - routed func.slow WNS (ps)
+     - decision
+   * - first floorplan (59%), TNS repair on the worst 5% of the endpoints
+     - 525
+     - -101.3 (19.3%)
+     - rejected
+   * - same
+     - 550
+     - -45.2 (8.2%)
+     - first start
+   * - 65% floorplan, TNS repair on every violating endpoint
+     - 550
+     - -22.6 (4.1%)
+     - second start, below the window
+   * - same
+     - 530
+     - -48.3 (9.1%)
+     - chosen for the third start
+
+Repairing every violating endpoint took the worst path at 550 ps out of the
+window, so the period was shortened by a trial. At 530 ps the repair runs
+out of moves on the SECDED trees, and far more endpoints fail than at 550
+ps (1,501 against 297 at the slow corner in func).
 
 Judge
 ^^^^^
