@@ -56,9 +56,13 @@ foreach inst [$block getInsts] {
     set name [$inst getName]
     set master [$inst getMaster]
     set master_name [$master getName]
+    # A cell that the list adds and then resizes counts in both sets
     if {[dict exists $added $name]} {
         lappend marked $inst {220 0 200}
         incr found_added
+        if {[dict exists $changed $name]} {
+            incr found_changed
+        }
         continue
     }
     if {[dict exists $changed $name]} {
