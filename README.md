@@ -141,7 +141,7 @@ bar there (runs/ecc-tuned).
 | full-size baselines | no-edit rerun judged equal to the start (runs/memctl-release, runs/memctl-cone2, runs/memctl-repeat-arrival, runs/memctl-clock-tap); stock post-route repair on the first build of the start: hold fixed, slow TNS -35,639.4 ps, WNS -112.1 ps, frozen fails (runs/memctl-cone), which came from changed nets timed with no wire; with global-route parasitics the reduced start goes to -3,326.7 ps and the full-size rerun was stopped before routing (runs/memctl-stock-gr); the stock repair of the release judge was stopped in its setup repair after 11,080 s beside the tool, and again after 46 minutes alone at 6 iterations a minute, so it has no result; it now runs as two judge stages with a checkpoint after its setup repair (runs/memctl-release, known issue 33) |
 | planted faults | 3 of 3 caught (engine, Tcl layer, constraints), 2 further rows judged equivalent (tests/faults/faults.tsv) |
 | CI | passes on a clean clone with an empty HOME: 3,017 s for ab7da91 on an idle machine, where the reduced flow (22 min) and then the reduced judge (1,682 s) made the critical path; 3,565 s for 912637d on a machine busy with the full-size release judge; 3,933 s for d1b8604 on a machine busy with full-size flows; 1,377 s for 21bd663 on an idle machine (known issue 34) |
-| ECC test block | specification, RTL, smoke test (11 runs), SDCs, flow and judge targets built; start rebuilt from the mended RTL at 550 ps with every violating endpoint repaired and frozen: func.slow WNS -22.6 ps (4.1%, below the 5 to 10% window, known issue 50), slow TNS -1,423.0 and -428.9 ps, 135 slow and 132 fast slew violations, 35,635 cells, 64.5% utilization (runs/ecc-start-2); judged with the tool of 70d41c4: slow TNS -1,851.9 to -228.1 ps (87.7%), WNS -12.0 ps, hold, slew and capacitance clean, area +0.05%, placement, routing, DRC, frozen, equiv and replay passing, 12 report rows missed (runs/ecc-mended, known issue 40); on the start of the earlier RTL (runs/ecc-start): first untuned tool run (84c705e) judged: slow TNS cut 94.5%, hold and area met, slew missed, one routing short (runs/ecc-untuned, known issue 16); the tool of 185aafa then met every bar: slow TNS -1,298.1 to -90.2 ps (93.1%), WNS -35.6 ps, hold, slew and capacitance clean, area +0.02%, routing, DRC, frozen, equiv and replay passing (runs/ecc-tuned, judged by a script that runs the judge's commands, not by `make ecc`) |
+| ECC test block | specification, RTL, smoke test (11 runs), SDCs, flow and judge targets built; start rebuilt from the mended RTL at 530 ps with every violating endpoint repaired and frozen: func.slow WNS -48.3 ps (9.1%), slow TNS -14,205.1 and -8,512.7 ps, 141 slow and 175 fast slew violations, 35,787 cells, 64.7% utilization (runs/ecc-start-3); judged with the tool of 0d6b8b9: slow TNS -22,717.8 to -3,440.9 ps (84.9%), WNS -45.9 ps, hold, slew and capacitance clean, area +0.21%, placement, routing, DRC, frozen, equiv and replay passing, 134 report rows missed (runs/ecc-start-3, known issue 40); on the start at 550 ps (4.1% WNS, runs/ecc-start-2) the tool of 70d41c4 cut 87.7% with 12 report rows missed (runs/ecc-mended, known issue 50); on the start of the earlier RTL (runs/ecc-start): first untuned tool run (84c705e) judged: slow TNS cut 94.5%, hold and area met, slew missed, one routing short (runs/ecc-untuned, known issue 16); the tool of 185aafa then met every bar: slow TNS -1,298.1 to -90.2 ps (93.1%), WNS -35.6 ps, hold, slew and capacitance clean, area +0.02%, routing, DRC, frozen, equiv and replay passing (runs/ecc-tuned, judged by a script that runs the judge's commands, not by `make ecc`) |
 | read-modify-write drop | Murphi model (`make model` 21 of 21, the starvation count on the bound `STARVE_LIMIT` + 3), specification, RTL with the starvation mend and 24 smoke runs built (runs/memctl-rmw-starvation); its start is not built (known issue 15) |
 | ECC block, current tool | on the start of the earlier RTL, the tool of a5ee094 met every bar, with the figures of the tool of 185aafa (runs/ecc-head, baselines kept from runs/ecc-untuned) |
 
@@ -665,8 +665,11 @@ one, and the cause as far as it is known.
     violated (runs/ecc-untuned). On the start of the mended RTL there are 12
     such rows (`_27363_/B` at -11.0 ps, `_29823_/C` at -12.0 ps and ten
     more), so the report check fails there, the only bar missed
-    (runs/ecc-mended). Which check OpenSTA infers there was not looked
-    into.
+    (runs/ecc-mended). On the start at 530 ps there are 134 such rows of
+    521, all in func.slow (`_26259_/A1` at -12.9 ps for one), again the
+    only bar missed (runs/ecc-start-3); whether they all sit beside the
+    bypass select was not checked. Which check OpenSTA infers there was
+    not looked into.
 41. **The hold phase's chain on a chain has no unit case.** A pin that a
     delay chain of the same round moved stays an insertion point on the
     chain's net (doc/engine.rst, Hold fixes and hold-setup conflicts). It
@@ -775,11 +778,9 @@ one, and the cause as far as it is known.
     leaves a synchronizer stage that is cleared at once, which the
     reset-domain check does not accept as written. No bench or probe saw
     the pulse taken, since it needs a metastable capture.
-50. **The ECC start's WNS is 4.1% of the period**, below the window of 5 to
-    10% that the requirements give (runs/ecc-start-2). The stock flow's TNS
-    repair on every violating endpoint and the core sized for 65% left the
-    worst path 22.6 ps short at 550 ps, where the first start (5% of the
-    endpoints repaired, 59% utilization) left 45.2 ps. A period trial at 530
-    ps gave func.slow WNS -48.3 ps, 9.1% (runs/ecc-trial-530), so the next
-    start is at 530 ps; until it is built and judged, the tool's figures on
-    the 550 ps start stand as a start easier than the requirements ask.
+50. **The ECC block's judged figures before runs/ecc-start-3 come from
+    easier starts.** The start at 550 ps with every violating endpoint
+    repaired had func.slow WNS -22.6 ps, 4.1% of the period, below the
+    window of 5 to 10% (runs/ecc-start-2, judged in runs/ecc-mended). The
+    start is now built at 530 ps, where WNS is -48.3 ps, 9.1%
+    (runs/ecc-start-3); the earlier records stay as they were made.
