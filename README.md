@@ -94,24 +94,26 @@ runs and the reduced judge with its two listed misses (slow TNS -3,954.5 to
 mismatches). Later commits add the hold trades test (23 cases, passing
 when run by hand on aafe55a) and split the judge's stock repair into two
 stages, whose reduced judge was run by hand on bc32e33 (known issue 33);
-no CI run of them was made before landing. After the test blocks changed,
-`make test` ran on a clean clone of b16d0a8 with an empty HOME (not through
-`.ci/run`, on a machine busy with the full-size memory controller and ECC
-flows) in 1,415 s and passed every stage but the ECC block's freeze, which
-68d7bc0 wrote again for the rebuilt ECC start: the reduced judge with its
-two listed misses (slow TNS -3,498.9 to -1,932.4 ps for elster-eco,
--3,360.8 ps for the stock repair), the reset-domain check on all three
-tops, the electrical test as its listed miss, and the smoke runs.
+no CI run of them was made before landing. After the flow's reading of
+the SDC after the clock tree changed, `make test NPROC=4` ran on a clean
+clone of 9062683 with an empty HOME (not through `.ci/run`, on a machine
+busy with the full-size memory controller flow) in about 1,280 s and passed
+every stage but the ECC block's freeze, which the next commit wrote again
+for the start at 530 ps: the reduced judge with its two listed misses (slow
+TNS -2,921.1 to -1,605.2 ps for elster-eco, -2,963.8 ps for the stock
+repair), the reset-domain check on all three tops, the electrical test as
+its listed miss, and the smoke runs.
 
 The test blocks changed at commit 2eef56f and after: the memory controller's
 reset crossings and its PHY timing after a PHY reset, the ECC block's read
 credit and the drop's starvation rule were mended, the SDCs keep the inverter
 between synchronizer stages, the floorplans are sized for 65% utilization,
 the ECC flow repairs every violating endpoint, and the memory controller's
-tree step has its hold repair as a stage of its own. The reduced start was
-rebuilt from them (runs/memctl-small-start-2), and so was the ECC block's
-(runs/ecc-start-2), on which the tool met every bar but the check of its
-report (runs/ecc-mended, known issue 40). The
+tree step has its hold repair as a stage of its own, which keeps the SDC
+that the tree step read after estimating its wires (0d6b8b9). The reduced
+start was rebuilt from them (runs/memctl-small-start-3), and so was the ECC
+block's at 530 ps (runs/ecc-start-3), on which the tool met every bar but
+the check of its report (known issue 40). The
 full-size memory controller start of the mended RTL is not built yet (known
 issue 43). Release 1.0, every full-size figure below and the earlier ECC tool runs
 therefore come from starts of the earlier RTL (that of 9193bed and before),
@@ -134,8 +136,8 @@ bar there (runs/ecc-tuned).
 | engine: Liberty, library, prediction, moves (like-pin swaps, repeaters and own clones among them), cone pass, clock taps, acceptance rules, placement, check, report | built; 133 unit tests in the CI run of 912637d (77 engine and harness tests and 56 snapshot-form tests, one for each case), with a3_dependants, cone_hold_budget, two_clock_side, slower_upsize, clock_tap_launch and electrical_cluster listed misses failing on their checks (known issues 3, 5, 26, 31 and 37); electrical splits go in clusters and in steps, and the prediction stops at pins that carry no timing in a scene; `clock_delay` and `clock_resize` are not built |
 | tool tests on routed blocks | a fast hold miss in one mode whose endpoint delay would break slow setup in the other mode, on the gcd block: resolved by a side-branch buffer, checked in OpenSTA (passes); electrical moves on the reduced start of the mended RTL under sign-off limits tighter than the flow's: slow slew violations 522 to 0, fast 72 to 0, data-driver load violations 37 and 45 to 2 and 3, coremux hold 33 to 0, still a listed miss (reduced start of 0d6b8b9's flow, run at b8fab08, known issue 32); on the start of the earlier RTL: slow slew violations 239 to 34, fast ones 52 to 0, load violations 30 and 34 to 3 and coremux hold 38 to 1 with the engine that extends hold chains, still a listed miss (runs/electrical-chain, known issue 32) |
 | memory controller RTL, smoke test, ordering models | built; 12 runs pass in each bench (memctl and memctl_small, run of a91525a), signoff's bench and coverage checks pass (17 of 17 and 3 of 3 items, run of e8fbb53); the design review of the reset scheme and the drop's starvation rule found a deadlock (mended), an early release (open, known issue 49) and a starvation bound that held only per command (restated) (doc/design_review.rst, M1 to M8), `make model` passes 21 of 21 checks (runs/memctl-rmw-starvation); the reset-domain check passes on all three tops with 586, 68 and 634 accepted crossings and fails on the RTL of 9193bed (runs/memctl-reset-domains) |
-| reduced memory controller start | rebuilt from the mended RTL of a91525a at 650 ps and frozen; func.slow WNS -46.9 ps (7.2%), slow TNS -3,498.9 ps over both modes, 33 coremux.fast hold violators, 878.98 um2, signoff crossings 9 of 9 (runs/memctl-small-start-2); the start of the earlier RTL is in runs/memctl-small-start |
-| tool on the reduced start, judged | on the mended start, by `make memctl-small-judge` at a91525a: fast-corner hold violators 33 to 0, no slew or capacitance violation, slow setup TNS over both modes -3,498.9 to -1,932.4 ps (44.8% cut, bar 80%), WNS -46.9 to -37.5 ps, area +0.7%, replay equal, signoff placement, routing, frozen and equiv pass; stock repair -3,360.8 ps with its setup repair stopped by GRT-0228 (runs/memctl-small-start-2, known issue 48); on the earlier start 48.3% (CI runs of b8ab62d, df4b9d1, 091e197 and 1016d71) |
+| reduced memory controller start | rebuilt from the mended RTL of a91525a at 650 ps with the flow of 0d6b8b9 (the tree step reads the SDC after its wire estimate) and frozen; func.slow WNS -44.2 ps (6.8%), slow TNS -2,921.1 ps over both modes, 33 coremux.fast hold violators, 880.01 um2, signoff crossings 9 of 9 (runs/memctl-small-start-3); the starts before it are in runs/memctl-small-start-2 and runs/memctl-small-start |
+| tool on the reduced start, judged | on the start of runs/memctl-small-start-3, by `make memctl-small-judge` at 0d6b8b9 and in the clean-clone run of 9062683: fast-corner hold violators 33 to 0, no slew or capacitance violation, slow setup TNS over both modes -2,921.1 to -1,605.2 ps (45.0% cut, bar 80%), WNS -44.2 to -34.8 ps, area +0.7%, replay equal, signoff placement, routing, frozen and equiv pass; stock repair -2,963.8 ps with its setup repair stopped by GRT-0229 (known issue 48); on the start before it 44.8% (runs/memctl-small-start-2), on the start of the earlier RTL 48.3% (CI runs of b8ab62d, df4b9d1, 091e197 and 1016d71) |
 | full-size memory controller start | of the mended RTL: not built yet (known issue 43); of the RTL of 9193bed: built at 1,000 ps and frozen; func.slow WNS -64.2 ps (6.4%), TNS -9,188 ps per mode over 339 endpoints, coremux.fast hold -11.0 ps over 26 endpoints, 50,920 cells (runs/memctl-start); rebuilt from the committed sources in 11,529 s (runs/memctl-cone2) and 12,511 s (runs/memctl-cone-stall), and from a clean clone of df3de8b for release 1.0 (known issue 33), each time with every frozen figure equal |
 | full-size tool run | release 1.0 (tool of 0422e25, clean checkout, judged): coremux.fast hold violations 26 to 0, no slew or capacitance violation, slow setup TNS over both modes -18,376.0 to -5,825.1 ps (68.3% cut, bar 80%), WNS -64.2 to -44.4 ps, area +0.05%, signoff placement, routing, frozen, equiv and drc pass, replay equal, report rows 0 mismatches, 9,467 s (runs/memctl-release); with clock taps (0321f77): 33 taps routed, every signoff check and the replay pass, slow TNS -18,376.0 to -10,713.0 ps (41.7%), because round 1's taps starved the cone pass (runs/memctl-clock-tap); the bound of the taps was 82.7% like for like (runs/memctl-clock-bound); best result: tool of 9844f0d, 3 rounds, round 3 routed and delivered, judged: coremux.fast hold violations 26 to 0, no slew or capacitance violation, slow setup TNS over both modes -18,376.0 to -5,849.5 ps (68.2% cut, bar 80%), WNS -64.2 to -50.6 ps, area +0.05%, signoff placement, routing, frozen, equiv and drc pass, replay equal, 3,681 s, 18.1 GB peak (runs/memctl-repeat-arrival); the engine of 53b2ad8 reached 69.6% in the tool's own view, not judged (runs/memctl-repeat); like-pin swaps on short nets 67.1% (e30338c, runs/memctl-pinswap-local), on any net 65.2% (44bb01b, runs/memctl-pinswap), the engine without them 66.0% (3423afb, runs/memctl-cone2), the engine of dacf19d 65.3% (runs/memctl-cone) and the first engine 10.2% (runs/memctl-tool); the trade exception with confirmed side offsets (49064ca) was stopped in round 1 when its plan fell to 233 changes, and both rules are now options, off by default (runs/memctl-trade-offset) |
 | full-size baselines | no-edit rerun judged equal to the start (runs/memctl-release, runs/memctl-cone2, runs/memctl-repeat-arrival, runs/memctl-clock-tap); stock post-route repair on the first build of the start: hold fixed, slow TNS -35,639.4 ps, WNS -112.1 ps, frozen fails (runs/memctl-cone), which came from changed nets timed with no wire; with global-route parasitics the reduced start goes to -3,326.7 ps and the full-size rerun was stopped before routing (runs/memctl-stock-gr); the stock repair of the release judge was stopped in its setup repair after 11,080 s beside the tool, and again after 46 minutes alone at 6 iterations a minute, so it has no result; it now runs as two judge stages with a checkpoint after its setup repair (runs/memctl-release, known issue 33) |
