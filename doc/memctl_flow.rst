@@ -380,13 +380,22 @@ the tree then recovers 100 to 200 ps, more the longer it runs.
      - 1,000
      - -64.2
      - 6.4%
-     - chosen
+     - first start, RTL of 9193bed, 59% floorplan
+   * - full, mended RTL, 65% floorplan
+     - 1,000
+     - -28.6
+     - 2.9%
+     - rejected (run record of the full-size trial on the 65% floorplan)
 
-The committed SDCs carry the full-size periods: 1,000 ps for ``core_clk``
-and ``phy_clk`` and 2,000 ps for ``reg_clk``. At 1,000 ps the repair after
-the tree took 96 minutes and the repair after global route 73 minutes, both
-on the worst 5% of the violating endpoints, and detailed routing 19 minutes
-at 12 cores (full-size start record).
+The committed SDCs carry 960 ps for ``core_clk`` and ``phy_clk`` and 1,920
+ps for ``reg_clk``, chosen from the 1,000 ps trial on the 65% floorplan as
+the period that should land near the middle of the window; the limits file
+keeps 1,000 and 2,000 ps as the longest periods it allows. On the first
+start at 1,000 ps the repair after the tree took 96 minutes and the repair
+after global route 73 minutes, both on the worst 5% of the violating
+endpoints, and detailed routing 19 minutes at 12 cores (full-size start
+record). At 960 ps on the 65% floorplan the tree step found 3,483 violating
+endpoints and took 12,558 s at 8 cores.
 
 The reduced configuration runs at its own period, 650 ps, because its
 datapath is a quarter as wide and its scheduler window a quarter as deep.

@@ -705,19 +705,23 @@ one, and the cause as far as it is known.
     steps has been made faster yet.
 43. **The full-size memory controller start of the mended RTL is not built
     yet**, so it is not frozen (`make frozen` says so) and the tool has not
-    been judged on it. The flow on the inputs of a91525a at 1,000 ps ran to
-    the end (runs/memctl-start-65-trial), but its result is not a start:
-    its func.slow WNS is -28.6 ps, 2.9% of the period, below the window of
-    5 to 10%, so the next start needs a shorter period; and the measure
-    finds 391 func.fast hold violations at the return FIFO's words, which
-    `dfi_rddata` writes, that the hold stage did not see (it ended at +8.1
-    ps in its own view). Why the split hold stage times those input paths
-    differently from the single tree step was not looked into. Its tree
-    stage took 5,485 s and its hold stage 81 s; the tree step ends after its
-    setup repair and writes that database, so a stopped flow keeps the setup
-    repair. Release 1.0 and every full-size figure in this file come from
-    the start of the RTL of 9193bed (runs/memctl-start), whose reset
-    crossings the reset-domain check fails.
+    been judged on it. The trial at 1,000 ps on the inputs of a91525a
+    (runs/memctl-start-65-trial) gave func.slow WNS -28.6 ps, 2.9%, below
+    the window, and 391 func.fast hold violations at the return FIFO's
+    words that the hold stage had timed against a reference register 32 ps
+    late; 0d6b8b9 mends the flow's reading of the SDC and sets 960 ps. The
+    start at 960 ps (`make memctl-start`, 8 cores, beside the reduced and
+    ECC flows and the ECC judge) was still in global route's repair when
+    these figures were written: its tree step found 3,483 violating
+    endpoints and took 12,558 s to end at WNS -23.0 ps on placement
+    parasitics; its hold stage found 1,972 hold violations, inserted 670
+    buffers and ended with RSZ-0064 at -7.6 ps on the second stage of the
+    command FIFO's read-pointer synchronizer, whose input net the SDC keeps
+    dont-touch; global route's repair stood at -33.2 ps after 47 minutes.
+    Whether signoff sees that synchronizer's hold violation is not known
+    yet. Release 1.0 and every full-size figure in this file come from the
+    start of the RTL of 9193bed (runs/memctl-start), whose reset crossings
+    the reset-domain check fails.
 44. **Utilization away from 65%.** The full-size memory controller and ECC
     floorplans are sized for 65% from their first routed starts. The
     reduced memory controller's core is set by its six macros (42 um tall,
