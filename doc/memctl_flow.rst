@@ -386,10 +386,16 @@ the tree then recovers 100 to 200 ps, more the longer it runs.
      - -28.6
      - 2.9%
      - rejected (run record of the full-size trial on the 65% floorplan)
+   * - same
+     - 960
+     - -38.9
+     - 4.1%
+     - rejected (run record of the full-size trial at 960 ps)
 
 The committed SDCs carry 960 ps for ``core_clk`` and ``phy_clk`` and 1,920
 ps for ``reg_clk``, chosen from the 1,000 ps trial on the 65% floorplan as
-the period that should land near the middle of the window; the limits file
+the period that should land near the middle of the window; it landed below
+it, so the next trial needs a shorter period. The limits file
 keeps 1,000 and 2,000 ps as the longest periods it allows. On the first
 start at 1,000 ps the repair after the tree took 96 minutes and the repair
 after global route 73 minutes, both on the worst 5% of the violating

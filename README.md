@@ -710,16 +710,17 @@ one, and the cause as far as it is known.
     the window, and 391 func.fast hold violations at the return FIFO's
     words that the hold stage had timed against a reference register 32 ps
     late; 0d6b8b9 mends the flow's reading of the SDC and sets 960 ps. The
-    start at 960 ps (`make memctl-start`, 8 cores, beside the reduced and
-    ECC flows and the ECC judge) was still in global route's repair when
-    these figures were written: its tree step found 3,483 violating
-    endpoints and took 12,558 s to end at WNS -23.0 ps on placement
-    parasitics; its hold stage found 1,972 hold violations, inserted 670
-    buffers and ended with RSZ-0064 at -7.6 ps on the second stage of the
-    command FIFO's read-pointer synchronizer, whose input net the SDC keeps
-    dont-touch; global route's repair stood at -33.2 ps after 47 minutes.
-    Whether signoff sees that synchronizer's hold violation is not known
-    yet. Release 1.0 and every full-size figure in this file come from the
+    flow at 960 ps (runs/memctl-trial-960; tree step 12,558 s, global route
+    3,570 s, at 8 cores beside other flows) gave func.slow WNS -38.9 ps,
+    4.1%, still below the window, so the period must be shorter again, and
+    the DFI inputs' hold violations fell from 391 to 0. Its two func.fast
+    hold violations (-4.0 and -3.7 ps) lie between stages of the command
+    FIFO's read-pointer synchronizer, whose connecting net the SDC keeps
+    dont-touch: neither the flow's hold repair (RSZ-0064) nor the tool may
+    buffer there, so a start with them would miss the hold bar. How to
+    keep those stages' skew within their hold margin (placement of the
+    stages, the tree, or what the SDC holds) is not settled yet.
+    Release 1.0 and every full-size figure in this file come from the
     start of the RTL of 9193bed (runs/memctl-start), whose reset crossings
     the reset-domain check fails.
 44. **Utilization away from 65%.** The full-size memory controller and ECC
