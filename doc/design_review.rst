@@ -545,11 +545,11 @@ onwards. Later changes of the architecture add rows.
        released within about 0.13 ns after a core edge.
      - fatal to the test block's function (the host port stays closed after a
        core reset alone or at power-on)
-     - Each side's catcher of the far reset now takes the far domain's
-       synchronized reset (``core_reset_n``, ``phy_reset_n``) in place of its
-       reset input, so the far copy stays asserted until 3 or 4 cycles after
-       the near end has left its own reset and the near end samples it at any
-       clock ratio. The same holds for the PHY side's own hold.
+     - Each side's catcher takes the far end's hold in place of the far reset
+       input. The hold is set by the far domain's synchronized reset and
+       clears only when the far end's exchange of M2 is done, so the copy
+       stays asserted until the far end has seen it, at any clock ratio. The
+       same holds in the other direction.
      - bench traffic run at a PHY period of 0.29 ns: quiet core resets of 3
        cycles and of 0.1 ns released at ten phases of the core clock, each of
        which must open the host port again within 50 core cycles
@@ -571,13 +571,20 @@ onwards. Later changes of the architecture add rows.
      - minor, latent (needs the pulse to be sampled, and only at PHY periods
        above the core's), but the release rule of the section Resets does not
        hold
-     - Open (README, known issues). Clearing the first stage of each
-       far-reset synchronizer with its catcher's output would stop a copy that
-       has begun to release from releasing for one cycle, but it leaves a
-       synchronizer whose first stage is cleared at once, which the
-       reset-domain check does not accept as written.
-     - not covered; the early release was seen in a Verilator 5.046 simulation
-       of the RTL of 68a17b2, not kept, in which the pointer pulse has no width
+     - Each end leaves reset only after a four-phase exchange that belongs to
+       its latest reset (Memory controller test block, section Resets). The
+       reset clears the end's request; the end waits for the far reply low,
+       raises the request and leaves reset on the reply. The far domain raises
+       its reply only while its copy of the end's hold and the synchronizer
+       stage before that copy are both asserted, and the hold stays set
+       through the exchange, so a far copy asserted by an earlier reset never
+       counts and no release of it can come out after the end has left reset.
+     - the bench's FIFO end rule, judged in every run: each end leaves reset
+       only after the far copy of its latest reset has asserted, and that copy
+       never asserts while the end is out of reset; runs core_reset_pairs and
+       phy_reset_pairs (161 pairs each) in both benches and the drop's. On the
+       RTL of 52eed57 the rule failed in 6 of 161 core pairs and in 3 PHY
+       pairs, where the pointer pulse has no width in simulation
    * - M3
      - The read-modify-write drop's starvation rule (Memory controller test
        block, section Partial writes, and rule 17 of Memory controller

@@ -587,26 +587,40 @@ clears asynchronously. A domain that a foreign reset acts on takes its own
 copy of that reset through a pulse catcher (asserted asynchronously, released
 on this domain's clock) and a two-stage synchronizer, so the copy asserts on
 this domain's second or third clock edge after the reset asserts and
-releases on the fourth or fifth edge after it is released. Between the core
-and the PHY side the catcher takes the other domain's synchronized reset,
-not its reset input, so each copy stays asserted until the other domain has
-left its own reset and can see the copy, at any clock ratio. Registers that
+releases on the fourth or fifth edge after it is released. Registers that
 running logic of this domain reads are cleared by that copy, never by the
 reset input itself. The copies have no reset of their own, so every clock
 must run while the resets are asserted at power-on.
 
 A reset of the core or of the PHY side flushes both asynchronous FIFOs. Each
 end of a FIFO is held in reset while its own domain is in reset or its copy
-of the other domain's reset is asserted. After its own reset, an end stays in
-reset until it sees that the far end's copy of that reset has asserted, so
-the far end has cleared its pointers before this end reads them again. The
-Gray-code pointers cross through three synchronizer stages, so a pointer that
-one end clears at its own reset reaches no logic at the far end before the far
-end's copy of that reset has cleared the far end too. One case is not covered: when a
-second reset of one end comes less than one far cycle before the far copy of
-the first releases, that copy can release for one far cycle, and the near
-end can take the first copy as the acknowledge of the second and leave its
-reset early (design review, M2).
+of the other domain's hold is asserted. Each end has a hold, set by its own
+domain's synchronized reset, and the other domain's catcher takes that hold,
+so the far copy of an end's reset stays asserted until that end has left
+reset. After its own reset, an end stays in reset until it sees that the far
+end's copy of that reset has asserted, so the far end has cleared its
+pointers before this end reads them again. The proof is a four-phase exchange
+that belongs to the latest reset:
+
+1. The reset clears the end's request and sets its synchronized copy of the
+   far reply.
+2. The end waits until it sees the far reply low, which the far domain gives
+   once it has seen the request low, and then raises the request.
+3. The far domain raises its reply only while its copy of the end's hold and
+   the first synchronizer stage before that copy are both asserted, so no
+   release of an earlier reset is left inside its synchronizer to come out
+   later.
+4. The end leaves reset when it sees the reply high. The reply stays high
+   until the end's next reset lowers the request.
+
+A far copy that was asserted by an earlier reset therefore never counts for a
+later one, however close together two resets of one domain come. The request
+and the reply each cross through a ``sync_ff`` pair. The Gray-code pointers
+cross through three synchronizer stages, so a pointer that one end clears at
+its own reset reaches no logic at the far end before the far end's copy of
+that reset has cleared the far end too, and a pointer that the far end moves
+in a cycle out of reset before its copy asserts again reaches an end that is
+still in reset.
 
 The configuration and status handshakes keep their data steady while the
 request is high, but a reset of the sending domain clears the sender's
@@ -643,8 +657,12 @@ copies.
        whose data is still in the return FIFO, is answered with status
        aborted, in order. The core's row state is cleared and it
        precharges all banks as soon as the PHY side is out of reset, before
-       any other command. ``host_cmd_ready`` is
-       low until the PHY side is out of reset. The register file copies
+       any other command. ``host_cmd_ready`` goes low with the core's copy
+       of the reset, which asserts on the second or third ``core_clk`` edge
+       after ``phy_rst_n`` asserts, and stays low until the PHY side is out
+       of reset. A command taken before then is one that the core holds at
+       the reset, so a write is dropped and a read is answered aborted. The
+       register file copies
        ``PHY_TIMING`` to the PHY side again, and the PHY side issues no
        command until that copy has arrived, unless the register bus is
        itself in reset, which leaves the reset values in force.
@@ -692,8 +710,14 @@ Every crossing uses one of the schemes below. Synchronizer stages are named
      - Gray-code FIFO, pointers through three ``sync_ff`` stages
    * - ``core_clk``, PHY side
      - PHY side, ``core_clk``
-     - each domain's copy of the other's reset
-     - ``sync_ff`` pair, the acknowledge that releases the far FIFO end
+     - each FIFO end's hold
+     - a pulse catcher (asynchronous assert, release through a ``sync_ff``
+       pair), then a second ``sync_ff`` pair: the far copy of the end's reset
+   * - ``core_clk``, PHY side
+     - PHY side, ``core_clk``
+     - each FIFO end's request and the far domain's reply
+     - four-phase exchange through ``sync_ff`` pairs, which releases the
+       FIFO end
    * - ``reg_clk``
      - ``core_clk``
      - ``CORE_CONFIG``
@@ -920,12 +944,14 @@ level and a model of the memory behind the DFI, and it checks the following:
   reset values after a register-bus reset), with the lesser of the old and
   new values accepted while a copy is in flight, and every DFI write against
   the host write that it carries;
-* the reset rules at the ports: ``host_cmd_ready`` low while the core is in
-  reset and from the third ``core_clk`` edge after ``phy_rst_n`` asserts, no
-  response while the core is in reset, idle DFI outputs while the PHY side is
-  in reset and no completed register transfer while the register bus is in
-  reset. A command taken while ``phy_rst_n`` is low, before the port closes,
-  may be dropped (a write) or aborted (a read);
+* the reset rules at the ports of the table of resets: ``host_cmd_ready``
+  low while the core is in reset and after ``phy_rst_n`` asserts as that
+  table gives, no response while the core is in reset, idle DFI outputs while
+  the PHY side is in reset and no completed register transfer while the
+  register bus is in reset;
+* the FIFO end rule of section Resets, on the controller's internal
+  signals: each end leaves reset only after the far copy of its latest reset
+  has asserted, and that copy never asserts while the end is out of reset;
 * the status registers against the responses that the bench has seen.
 
 Errors are injected only into words that no command in flight touches, so
@@ -967,6 +993,13 @@ the status of every later read is known.
        two core cycles, and last resets the PHY side while the register bus
        is itself in reset, after which traffic must resume with the reset
        values
+   * - ``core_reset_pairs``, ``phy_reset_pairs``
+     - 161 pairs of resets of one domain with a command offered in every
+       cycle and a read latency of 2 to 12 PHY cycles: the reset held for
+       3 ns, then a 0.1 ns pulse 2 to 10 ns after its release in steps of
+       50 ps, with the PHY side at 1.4 ns (core pairs) or 0.6 ns (PHY pairs)
+       against the core's period, the host port open again within 400 core
+       cycles of each pair and 8 commands taken after it
    * - ``reg_reset``
      - register readback, errors on unused and read-only addresses, a larger
        ``T_RCD`` seen on the DFI, a register reset during a status read and

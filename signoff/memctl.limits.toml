@@ -38,8 +38,8 @@ reason = "each reset input is asserted asynchronously and released through a syn
 
 [[crossing]]
 scheme = "reset"
-from = ["*u_core_reset.rst_n_out", "*u_phy_reset.rst_n_out"]
-reason = "the core's and the PHY side's synchronized resets clear the other domain's pulse catcher, whose output passes a sync_ff pair, so the far copy of each reset stays asserted until the near domain has left its own reset"
+from = ["*u_core_link.hold_n", "*u_phy_link.hold_n"]
+reason = "each FIFO end's hold, set by its own domain's synchronized reset, clears the other domain's pulse catcher, whose output passes a sync_ff pair, so the far copy of each end's reset stays asserted until that end has left reset, and the end leaves reset only after a four-phase exchange of request and reply has shown that the far copy of its latest reset is asserted and has no earlier release left in its synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -52,8 +52,8 @@ reason = "Gray-code FIFO pointers, whose top bit synthesis shares with the binar
 scheme = "synchroniser"
 from = ["*core_config_ack", "*status_ack", "*u_phy.config_ack",
         "*u_regs.core_config_request", "*u_regs.phy_config_request", "*u_regs.status_request",
-        "*u_far_sync.q"]
-reason = "the four-phase handshake requests and acknowledges, and each domain's copy of the other's reset, returned as the acknowledge that releases a FIFO end, each into a sync_ff pair"
+        "*u_core_link.request", "*u_phy_link.request", "*u_core_link.reply", "*u_phy_link.reply"]
+reason = "the four-phase handshake requests and acknowledges, and the request and reply of each FIFO end's reset exchange, each into a sync_ff pair"
 
 [[crossing]]
 scheme = "qualified"

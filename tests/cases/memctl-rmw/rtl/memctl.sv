@@ -82,13 +82,15 @@ module memctl #(
     .clk0(phy_clk), .clk1(core_clk), .select(phy_clk_sel), .clk_out(phy_side_clk));
 
   // core resets
-  logic core_reset_n, phy_reset_n, link_reset_n, core_seen_phy_n, phy_seen_core_n, phy_up;
+  logic core_reset_n, phy_reset_n, link_reset_n, core_seen_phy_n, phy_up;
+  logic core_hold_n, phy_hold_n, core_request, phy_request, core_reply, phy_reply;
 
   memctl_reset_sync u_core_reset (.clk(core_clk), .rst_n(core_rst_n), .rst_n_out(core_reset_n));
 
   memctl_link_reset u_core_link (
-    .clk(core_clk), .own_reset_n(core_reset_n), .far_reset_n(phy_reset_n),
-    .far_seen_own_n(phy_seen_core_n), .own_seen_far_n(core_seen_phy_n), .link_reset_n);
+    .clk(core_clk), .own_reset_n(core_reset_n), .hold_n(core_hold_n), .far_hold_n(phy_hold_n),
+    .own_seen_far_n(core_seen_phy_n), .request(core_request), .far_request(phy_request),
+    .reply(core_reply), .far_reply(phy_reply), .link_reset_n);
 
   memctl_sync #(.RESET_VALUE(1'b1)) u_phy_up_sync (
     .clk(core_clk), .rst_n(core_reset_n), .d(core_seen_phy_n), .q(phy_up));
@@ -99,9 +101,9 @@ module memctl #(
   memctl_reset_sync u_phy_reset (.clk(phy_side_clk), .rst_n(phy_rst_n), .rst_n_out(phy_reset_n));
 
   memctl_link_reset u_phy_link (
-    .clk(phy_side_clk), .own_reset_n(phy_reset_n), .far_reset_n(core_reset_n),
-    .far_seen_own_n(core_seen_phy_n), .own_seen_far_n(phy_seen_core_n),
-    .link_reset_n(phy_link_reset_n));
+    .clk(phy_side_clk), .own_reset_n(phy_reset_n), .hold_n(phy_hold_n), .far_hold_n(core_hold_n),
+    .own_seen_far_n(), .request(phy_request), .far_request(core_request),
+    .reply(phy_reply), .far_reply(core_reply), .link_reset_n(phy_link_reset_n));
 
   memctl_reset_sync u_phy_reg_catch (.clk(phy_side_clk), .rst_n(reg_rst_n), .rst_n_out(phy_reg_caught_n));
   memctl_sync #(.RESET_VALUE(1'b1)) u_phy_reg_sync (

@@ -18,6 +18,9 @@ module memctl_small_tb;
   // partial writes are merged by a read-modify-write
   localparam bit RMW = 1;
 
+  // the controller instance, for the FIFO end reset rule
+  `define MEMCTL dut.u_memctl
+
   `include "memctl_tb_body.svh"
 
   memctl_small dut (.*);

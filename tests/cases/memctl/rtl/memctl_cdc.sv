@@ -59,35 +59,71 @@ module memctl_reset_sync (
 
 endmodule
 
-// Reset of one end of the FIFOs between the core and the PHY side. The far
-// domain's synchronized reset reaches this end through a pulse catcher and
-// a synchronizer, so it asserts and releases on this clock. After its own
-// reset this end stays in reset until it sees the far end's copy of that
-// reset asserted, so the far end has cleared its pointers before this end
-// reads them again. The catcher takes the far domain's synchronized reset,
-// not its reset input, so the far copy of this end's reset stays asserted
-// until after this end has left its own reset and can see it, at any clock
-// ratio. The two synchronizers have no reset, so both clocks must run while
-// the resets are asserted at power-on.
+// Reset of one end of the FIFOs between the core and the PHY side.
+//
+// This end holds its FIFO ends in reset (hold) from its own reset until it
+// has proof that the far domain's copy of that reset has asserted, and the
+// far copy stays asserted while this end holds, so each end leaves reset
+// only after the other has cleared its pointers. hold_n reaches the far
+// domain through a pulse catcher and a sync_ff pair without reset, so the
+// copy asserts and releases on the far clock.
+//
+// The proof is a four-phase exchange that belongs to this end's latest
+// reset. The reset clears request and sets the reply's synchronizer. This
+// end waits until it sees the far reply low, which the far domain gives only
+// after it has seen request low, then raises request and waits for the
+// reply. The far domain raises its reply only while its copy of this end's
+// hold and the first stage before it are both low, so no release of an
+// earlier reset is left inside its synchronizer to come out later. A far
+// copy that was low from an earlier reset therefore never counts. The
+// synchronizers of request, of the copy and of the reply to the far end
+// have no reset, so both clocks must run while the resets are asserted at
+// power-on.
 module memctl_link_reset (
   input  logic clk,
   input  logic own_reset_n,
-  input  logic far_reset_n,
-  input  logic far_seen_own_n,
-  output logic own_seen_far_n,
+  output logic hold_n,           // to the far domain
+  input  logic far_hold_n,       // the far end's hold_n
+  output logic own_seen_far_n,   // this clock's copy of the far end's hold
+  output logic request,          // to the far domain
+  input  logic far_request,      // the far end's request
+  output logic reply,            // to the far domain
+  input  logic far_reply,        // the far end's reply to this end's request
   output logic link_reset_n
 );
 
-  logic far_caught_n, far_ack_n, hold;
+  logic hold, far_caught_n, sync_ff1, sync_ff2, far_request_seen, reply_seen;
 
-  memctl_reset_sync u_far_catch (.clk, .rst_n(far_reset_n), .rst_n_out(far_caught_n));
-  memctl_sync u_far_sync (.clk, .rst_n(1'b1), .d(far_caught_n), .q(own_seen_far_n));
-  memctl_sync u_ack_sync (.clk, .rst_n(1'b1), .d(far_seen_own_n), .q(far_ack_n));
+  // this clock's copy of the far end's hold
+  memctl_reset_sync u_far_catch (.clk, .rst_n(far_hold_n), .rst_n_out(far_caught_n));
+
+  always_ff @(posedge clk) begin
+    sync_ff1 <= far_caught_n;
+    sync_ff2 <= sync_ff1;
+  end
+
+  assign own_seen_far_n = sync_ff2;
+
+  // reply to the far end's exchange
+  memctl_sync u_request_sync (.clk, .rst_n(1'b1), .d(far_request), .q(far_request_seen));
+
+  always_ff @(posedge clk)
+    reply <= far_request_seen && (reply || (!sync_ff1 && !sync_ff2));
+
+  // this end's exchange
+  memctl_sync #(.RESET_VALUE(1'b1)) u_reply_sync (
+    .clk, .rst_n(own_reset_n), .d(far_reply), .q(reply_seen));
 
   always_ff @(posedge clk or negedge own_reset_n)
-    if (!own_reset_n) hold <= 1'b1;
-    else if (!far_ack_n) hold <= 1'b0;
+    if (!own_reset_n) begin
+      hold    <= 1'b1;
+      request <= 1'b0;
+    end else if (hold) begin
+      if (!request) request <= !reply_seen;
+      else if (reply_seen) hold <= 1'b0;
+    end
 
+  assign hold_n = !hold;
   assign link_reset_n = !hold && own_seen_far_n;
 
 endmodule

@@ -18,6 +18,9 @@ module memctl_tb;
   // partial lanes are dropped and counted
   localparam bit RMW = 0;
 
+  // the controller instance, for the FIFO end reset rule
+  `define MEMCTL dut
+
   `include "memctl_tb_body.svh"
 
   memctl dut (.*);

@@ -119,6 +119,66 @@
   end
 
   // --------------------------------------------------------------------
+  // FIFO end resets (specification, section Resets)
+  //
+  // Each end of the FIFOs between the core and the PHY side leaves reset
+  // only after the far domain's copy of its latest reset has asserted, and
+  // that copy does not assert again while the end is out of reset, since its
+  // assertion clears the far end's pointers. MEMCTL names the controller
+  // instance in the top that includes this body.
+
+  typedef struct {
+    bit pending;     // this end's own reset has asserted since it last left reset
+    bit seen;        // the far copy has asserted since this end's latest reset
+  } link_watch_t;
+
+  link_watch_t core_watch = '{1, 0}, phy_watch = '{1, 0};
+  int link_rises = 0;
+
+  function automatic void link_rule(string name, ref link_watch_t watch, input logic link_n, logic far_copy_n,
+                                    bit own_fell, bit link_rose, bit copy_fell);
+    if (own_fell) begin
+      watch.pending = 1;
+      watch.seen = !far_copy_n;
+    end
+    if (copy_fell) begin
+      if (link_n && $realtime > 1.0)
+        fail($sformatf("the far copy of the %s end's reset asserted while that end was out of reset", name));
+      watch.seen = 1;
+    end
+    if (link_rose) begin
+      if (watch.pending) begin
+        link_rises++;
+        checks++;
+        if (!watch.seen)
+          fail($sformatf("the %s end left reset before the far copy of its latest reset asserted", name));
+      end
+      watch.pending = 0;
+    end
+  endfunction
+
+  logic core_own_q = 1'b1, core_link_q = 1'b0, core_copy_q = 1'b1;
+  logic phy_own_q = 1'b1, phy_link_q = 1'b0, phy_copy_q = 1'b1;
+
+  always @(`MEMCTL.core_reset_n or `MEMCTL.link_reset_n or `MEMCTL.u_phy_link.own_seen_far_n) begin
+    link_rule("core", core_watch, `MEMCTL.link_reset_n, `MEMCTL.u_phy_link.own_seen_far_n,
+              core_own_q && !`MEMCTL.core_reset_n, !core_link_q && `MEMCTL.link_reset_n,
+              core_copy_q && !`MEMCTL.u_phy_link.own_seen_far_n);
+    core_own_q = `MEMCTL.core_reset_n;
+    core_link_q = `MEMCTL.link_reset_n;
+    core_copy_q = `MEMCTL.u_phy_link.own_seen_far_n;
+  end
+
+  always @(`MEMCTL.phy_reset_n or `MEMCTL.phy_link_reset_n or `MEMCTL.u_core_link.own_seen_far_n) begin
+    link_rule("PHY", phy_watch, `MEMCTL.phy_link_reset_n, `MEMCTL.u_core_link.own_seen_far_n,
+              phy_own_q && !`MEMCTL.phy_reset_n, !phy_link_q && `MEMCTL.phy_link_reset_n,
+              phy_copy_q && !`MEMCTL.u_core_link.own_seen_far_n);
+    phy_own_q = `MEMCTL.phy_reset_n;
+    phy_link_q = `MEMCTL.phy_link_reset_n;
+    phy_copy_q = `MEMCTL.u_core_link.own_seen_far_n;
+  end
+
+  // --------------------------------------------------------------------
   // reference model
 
   typedef struct {
@@ -1555,6 +1615,62 @@
     check_counters();
   endtask
 
+  // Two resets of one domain in a row: the domain's reset held for 3 ns, then
+  // pulsed for 0.1 ns at 2 to 10 ns after its release in steps of 50 ps,
+  // with commands offered in every cycle and a read latency of 2 to 12 PHY
+  // cycles. The FIFO end rule above judges each round; the host port must
+  // open again and the traffic after it must check.
+  task automatic reset_pair(bit phy, real gap);
+    for (int pulse = 0; pulse < 2; pulse++) begin
+      if (phy) begin
+        phy_rst_n = 1'b0;
+        widen_for_reset();
+        foreach (expected[i]) expected[i].abort_ok = 1;
+      end else begin
+        core_rst_n = 1'b0;
+        foreach (return_old[i]) return_old[i] = 1'b1;
+        widen_for_reset();
+        expected.delete();
+        clear_counts();
+      end
+      #(pulse ? 0.1 : 3.0);
+      if (phy) phy_rst_n = 1'b1;
+      else core_rst_n = 1'b1;
+      if (!pulse) #(gap);
+    end
+  endtask
+
+  task automatic test_reset_pairs(bit phy);
+    int rounds = 0, waited;
+    string domain = phy ? "PHY side" : "core";
+    start(0);
+    valid_percent = 100;
+    write_percent = 50;
+    traffic = 1;
+    for (int step = 0; step <= 160; step++) begin
+      read_latency = 2 + $urandom % 11;
+      core_cycles(1 + $urandom % 3);
+      #(core_period * 0.01 * ($urandom % 100));
+      reset_pair(phy, 2.0 + 0.05 * step);
+      waited = 0;
+      while (!host_cmd_ready && waited < 400) begin
+        core_cycles(1);
+        waited++;
+      end
+      checks++;
+      if (!host_cmd_ready) fail($sformatf("host port still closed 400 core cycles after the reset pair of the %s, step %0d",
+                                          domain, step));
+      offer(8, 400, "after a reset pair");
+      rounds++;
+    end
+    traffic = 0;
+    while (holding) core_cycles(1);
+    settle(6000);
+    limbo.delete();
+    $display("memctl_tb: %0d reset pairs of the %s, %0d FIFO end releases judged", rounds, domain, link_rises);
+    check_counters();
+  endtask
+
   // Keep traffic offered until count more commands are accepted.
   task automatic offer(int count, int most_cycles, string when);
     int target = accepted_reads + accepted_writes + count, waited = 0;
@@ -1936,6 +2052,8 @@
       "phy_reset":    test_phy_reset(0);
       "phy_reset_coremux":  test_phy_reset(1);
       "reg_reset":    test_reg_reset();
+      "core_reset_pairs": test_reset_pairs(0);
+      "phy_reset_pairs":  test_reset_pairs(1);
       "ecc":          test_ecc();
       default:        fail($sformatf("unknown test %s", test));
     endcase

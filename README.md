@@ -135,7 +135,7 @@ bar there (runs/ecc-tuned).
 | Tcl layer: load with input checks, export, re-time, apply, held ECO route, extraction, driver with the swaps-alone rule, replay | built; 120 tool tests pass on the gcd block (run by hand on 01caca2), among them the held route's check of held wires over placed cells (known issue 39); on the reduced memory controller the export lies within 0.19 ps of the judge on every bar's endpoints (doc/export.rst) |
 | engine: Liberty, library, prediction, moves (like-pin swaps, repeaters and own clones among them), cone pass, clock taps, acceptance rules, placement, check, report | built; 133 unit tests in the CI run of 912637d (77 engine and harness tests and 56 snapshot-form tests, one for each case), with a3_dependants, cone_hold_budget, two_clock_side, slower_upsize, clock_tap_launch and electrical_cluster listed misses failing on their checks (known issues 3, 5, 26, 31 and 37); electrical splits go in clusters and in steps, and the prediction stops at pins that carry no timing in a scene; `clock_delay` and `clock_resize` are not built |
 | tool tests on routed blocks | a fast hold miss in one mode whose endpoint delay would break slow setup in the other mode, on the gcd block: resolved by a side-branch buffer, checked in OpenSTA (passes); electrical moves on the reduced start of the mended RTL under sign-off limits tighter than the flow's: slow slew violations 522 to 0, fast 72 to 0, data-driver load violations 37 and 45 to 2 and 3, coremux hold 33 to 0, still a listed miss (reduced start of 0d6b8b9's flow, run at b8fab08, known issue 32); on the start of the earlier RTL: slow slew violations 239 to 34, fast ones 52 to 0, load violations 30 and 34 to 3 and coremux hold 38 to 1 with the engine that extends hold chains, still a listed miss (runs/electrical-chain, known issue 32) |
-| memory controller RTL, smoke test, ordering models | built; 12 runs pass in each bench (memctl and memctl_small, run of a91525a), signoff's bench and coverage checks pass (17 of 17 and 3 of 3 items, run of e8fbb53); the design review of the reset scheme and the drop's starvation rule found a deadlock (mended), an early release (open, known issue 49) and a starvation bound that held only per command (restated) (doc/design_review.rst, M1 to M8), `make model` passes 21 of 21 checks (runs/memctl-rmw-starvation); the reset-domain check passes on all three tops with 586, 68 and 634 accepted crossings and fails on the RTL of 9193bed (runs/memctl-reset-domains) |
+| memory controller RTL, smoke test, ordering models | built; 12 runs pass in each bench (memctl and memctl_small, run of a91525a), signoff's bench and coverage checks pass (17 of 17 and 3 of 3 items, run of e8fbb53); the design review of the reset scheme and the drop's starvation rule found a deadlock (mended), an early release (mended by a four-phase exchange at each FIFO end's release, known issue 49) and a starvation bound that held only per command (restated) (doc/design_review.rst, M1 to M8), `make model` passes 21 of 21 checks (runs/memctl-rmw-starvation); the reset-domain check passes on all three tops with 586, 68 and 634 accepted crossings and fails on the RTL of 9193bed (runs/memctl-reset-domains) |
 | reduced memory controller start | rebuilt from the mended RTL of a91525a at 650 ps with the flow of 0d6b8b9 (the tree step reads the SDC after its wire estimate) and frozen; func.slow WNS -44.2 ps (6.8%), slow TNS -2,921.1 ps over both modes, 33 coremux.fast hold violators, 880.01 um2, signoff crossings 9 of 9 (runs/memctl-small-start-3); the starts before it are in runs/memctl-small-start-2 and runs/memctl-small-start |
 | tool on the reduced start, judged | on the start of runs/memctl-small-start-3, by `make memctl-small-judge` at 0d6b8b9 and in the clean-clone run of 9062683: fast-corner hold violators 33 to 0, no slew or capacitance violation, slow setup TNS over both modes -2,921.1 to -1,605.2 ps (45.0% cut, bar 80%), WNS -44.2 to -34.8 ps, area +0.7%, replay equal, signoff placement, routing, frozen and equiv pass; stock repair -2,963.8 ps with its setup repair stopped by GRT-0229 (known issue 48); on the start before it 44.8% (runs/memctl-small-start-2), on the start of the earlier RTL 48.3% (CI runs of b8ab62d, df4b9d1, 091e197 and 1016d71) |
 | full-size memory controller start | of the mended RTL: not built yet (known issue 43); of the RTL of 9193bed: built at 1,000 ps and frozen; func.slow WNS -64.2 ps (6.4%), TNS -9,188 ps per mode over 339 endpoints, coremux.fast hold -11.0 ps over 26 endpoints, 50,920 cells (runs/memctl-start); rebuilt from the committed sources in 11,529 s (runs/memctl-cone2) and 12,511 s (runs/memctl-cone-stall), and from a clean clone of df3de8b for release 1.0 (known issue 33), each time with every frozen figure equal |
@@ -773,18 +773,16 @@ one, and the cause as far as it is known.
     start (runs/memctl-small-start-3) the setup repair stopped after its
     iteration 60 with GRT-0229, another count error of the same router,
     and ended there the same way.
-49. **A core reset soon after another can release the core's FIFO end a
-    cycle early at slow PHY clocks** (design review, M2, open). With the PHY
-    side at 1.4 ns and the core at 1 ns, a second core reset less than one
-    PHY cycle before the PHY side's copy of the first is released lets that
-    copy release for one PHY cycle, while the core takes the first copy's
-    acknowledge as its own and leaves reset. A read return that the PHY end
-    pushes in that cycle can pulse a bit of the return FIFO's Gray pointer
-    while the core samples it. Clearing the first stage of each copy's
-    synchronizer with its catcher's output would stop the release, but
-    leaves a synchronizer stage that is cleared at once, which the
-    reset-domain check does not accept as written. No bench or probe saw
-    the pulse taken, since it needs a metastable capture.
+49. **The FIFO end reset rule is judged in RTL simulation and by reasoning
+    only.** Each end leaves reset through a four-phase exchange with the far
+    domain (memory controller specification, section Resets; design review,
+    M2), and the bench judges the rule in every run on the controller's
+    internal signals, with 161 pairs of core resets and 161 of PHY resets
+    in runs core_reset_pairs and phy_reset_pairs. In RTL simulation a
+    pointer pulse has no width, and no gate-level simulation with the
+    routed delays is run. The far reply samples the first synchronizer
+    stage of its copy one cycle after that stage, like the second stage
+    does, so it relies on the same settling time as any `sync_ff` pair.
 50. **The ECC block's judged figures before runs/ecc-start-3 come from
     easier starts.** The start at 550 ps with every violating endpoint
     repaired had func.slow WNS -22.6 ps, 4.1% of the period, below the
