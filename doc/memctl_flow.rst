@@ -331,6 +331,19 @@ builder must reconnect their clock pins. The flow therefore protects them
 from the repair after the tree on, and a tool that reads the SDC must set
 ``::clock_tree_built`` to 1 first, as signoff does.
 
+Because nothing may buffer between two synchronizer stages, the tree step
+(``tests/cases/memctl/flow/sync_clock.tcl``, before it reads the SDC) moves
+the clock pin of every later stage onto the clock net of its chain's first
+stage. A chain starts at each flop named ``*sync_ff1*`` and follows, through
+at most one inverter or buffer, every flop of the same instance that its
+output reaches. On one clock net the stages see one edge, and a stage's
+clock-to-output delay and the inverter exceed the hold time and the hold
+uncertainty. In the full-size trial at 960 ps, without this step, two
+stages of the command FIFO's read-pointer synchronizer hung on branches of
+the tree 36 ps apart at the fast corner and were left with hold violations
+of -4.0 and -3.7 ps that the hold repair could not buffer (RSZ-0064). Run on
+that trial's tree, the step found 43 chains and moved 18 later stages.
+
 Names in the SDC start with ``*`` (for example ``*u_phy_clock_mux.u_mux``)
 so that the same file serves ``memctl`` and ``memctl_small``, whose
 instances sit under ``u_memctl``. Kit Liberty files must be read before the
@@ -392,10 +405,12 @@ the tree then recovers 100 to 200 ps, more the longer it runs.
      - 4.1%
      - rejected (run record of the full-size trial at 960 ps)
 
-The committed SDCs carry 960 ps for ``core_clk`` and ``phy_clk`` and 1,920
-ps for ``reg_clk``, chosen from the 1,000 ps trial on the 65% floorplan as
-the period that should land near the middle of the window; it landed below
-it, so the next trial needs a shorter period. The limits file
+The committed SDCs carry 880 ps for ``core_clk`` and ``phy_clk`` and 1,760
+ps for ``reg_clk``. From 1,000 to 960 ps the routed WNS grew by 10.3 ps, a
+quarter of the 40 ps taken from the period, because the repair after the
+tree wins back most of it; 880 ps carries that trend to about 6.5%, in the
+middle of the window. It is an estimate, and the run of this period gives
+the figure. The limits file
 keeps 1,000 and 2,000 ps as the longest periods it allows. On the first
 start at 1,000 ps the repair after the tree took 96 minutes and the repair
 after global route 73 minutes, both on the worst 5% of the violating

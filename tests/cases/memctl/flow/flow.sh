@@ -100,7 +100,7 @@ rtl=$(ls "$case_dir"/rtl/*.sv)
 stage synth "$rtl $run/sdc/func.sdc" orfs do-yosys-canonicalize do-yosys do-1_synth
 [ $finished = 1 ] || stage floorplan "$flow_dir/macro_place.tcl" orfs do-floorplan
 [ $finished = 1 ] || stage place "" orfs do-place
-[ $finished = 1 ] || stage cts "$flow_dir/pre_cts.tcl $flow_dir/post_cts.tcl $run/sdc/func.sdc" orfs do-cts
+[ $finished = 1 ] || stage cts "$flow_dir/pre_cts.tcl $flow_dir/post_cts.tcl $flow_dir/sync_clock.tcl $run/sdc/func.sdc" orfs do-cts
 [ $finished = 1 ] || stage hold "$flow_dir/tree_hold.tcl" \
     orfs run RUN_SCRIPT="$flow_dir/tree_hold.tcl" RUN_LOG_NAME_STEM=4_2_hold
 [ $finished = 1 ] || stage grt "" orfs do-5_1_grt

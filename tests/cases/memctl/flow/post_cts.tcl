@@ -8,6 +8,9 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 
+# Clock the later stages of each synchronizer from its first stage's net
+source [file join [file dirname [info script]] sync_clock.tcl]
+
 # Estimate the tree's wires on M5 first: the SDC picks each port budget's
 # reference register by its clock arrival, so it must see those wires.
 set_propagated_clock [all_clocks]

@@ -1,7 +1,7 @@
 # memctl constraints, mode coremux (ps, fF)
 
-set core_period 960
-set reg_period 1920
+set core_period 880
+set reg_period 1760
 
 # Clocks
 create_clock -name core_clk -period $core_period [get_ports core_clk]

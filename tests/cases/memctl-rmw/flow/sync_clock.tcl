@@ -1,0 +1,1 @@
+../../memctl/flow/sync_clock.tcl
