@@ -596,11 +596,11 @@ A reset of the core or of the PHY side flushes both asynchronous FIFOs. Each
 end of a FIFO is held in reset while its own domain is in reset or its copy
 of the other domain's hold is asserted. Each end has a hold, set by its own
 domain's synchronized reset, and the other domain's catcher takes that hold,
-so the far copy of an end's reset stays asserted until that end has left
-reset. After its own reset, an end stays in reset until it sees that the far
-end's copy of that reset has asserted, so the far end has cleared its
-pointers before this end reads them again. The proof is a four-phase exchange
-that belongs to the latest reset:
+so once the far copy of an end's latest reset has asserted, it stays asserted
+until that end has left reset. After its own reset, an end stays in reset
+until it sees that the far end's copy of that reset has asserted, so the far
+end has cleared its pointers before this end reads them again. The proof is a
+four-phase exchange that belongs to the latest reset:
 
 1. The reset clears the end's request and sets its synchronized copy of the
    far reply.
@@ -614,7 +614,13 @@ that belongs to the latest reset:
    until the end's next reset lowers the request.
 
 A far copy that was asserted by an earlier reset therefore never counts for a
-later one, however close together two resets of one domain come. The request
+later one, however close together two resets of one domain come. The release
+of an earlier reset that was already inside the far synchronizer can still
+come out after a new reset, so the far end can be out of reset for a cycle
+before the copy of the new reset asserts. This end is still holding then, so
+nothing that the far end does in that cycle reaches it, and a read return or
+command pushed in that cycle belongs to the time before the reset, which the
+core drops or answers as aborted. The request
 and the reply each cross through a ``sync_ff`` pair. The Gray-code pointers
 cross through three synchronizer stages, so a pointer that one end clears at
 its own reset reaches no logic at the far end before the far end's copy of
@@ -1000,6 +1006,15 @@ the status of every later read is known.
        50 ps, with the PHY side at 1.4 ns (core pairs) or 0.6 ns (PHY pairs)
        against the core's period, the host port open again within 400 core
        cycles of each pair and 8 commands taken after it
+   * - ``reset_storm``
+     - 3,000 bursts of one to six resets of the core, the PHY side and the
+       register bus, 0.02 to 10 ns wide and overlapping or up to 20 ns apart,
+       with commands offered in every cycle, the PHY side at 1.4 or 0.6
+       times the core's period; after each burst the host port must open
+       within a bound derived from the reset scheme, and once traffic has
+       settled each FIFO's write and read pointers and their synchronized
+       copies must agree, and while an end is out of reset its FIFO must hold
+       0 to ``FIFO_DEPTH`` entries
    * - ``reg_reset``
      - register readback, errors on unused and read-only addresses, a larger
        ``T_RCD`` seen on the DFI, a register reset during a status read and

@@ -136,11 +136,14 @@
   int link_rises = 0;
 
   function automatic void link_rule(string name, ref link_watch_t watch, input logic link_n, logic far_copy_n,
-                                    bit own_fell, bit link_rose, bit copy_fell);
+                                    logic hold, bit own_fell, bit link_rose, bit copy_fell, bit copy_rose);
     if (own_fell) begin
       watch.pending = 1;
       watch.seen = !far_copy_n;
     end
+
+    // A copy that releases while the end still holds was an earlier reset's.
+    if (copy_rose && hold) watch.seen = 0;
     if (copy_fell) begin
       if (link_n && $realtime > 1.0)
         fail($sformatf("the far copy of the %s end's reset asserted while that end was out of reset", name));
@@ -160,19 +163,21 @@
   logic core_own_q = 1'b1, core_link_q = 1'b0, core_copy_q = 1'b1;
   logic phy_own_q = 1'b1, phy_link_q = 1'b0, phy_copy_q = 1'b1;
 
-  always @(`MEMCTL.core_reset_n or `MEMCTL.link_reset_n or `MEMCTL.u_phy_link.own_seen_far_n) begin
-    link_rule("core", core_watch, `MEMCTL.link_reset_n, `MEMCTL.u_phy_link.own_seen_far_n,
+  always @(`MEMCTL.core_reset_n or `MEMCTL.link_reset_n or `MEMCTL.u_phy_link.own_seen_far_n
+           or `MEMCTL.u_core_link.hold) begin
+    link_rule("core", core_watch, `MEMCTL.link_reset_n, `MEMCTL.u_phy_link.own_seen_far_n, `MEMCTL.u_core_link.hold,
               core_own_q && !`MEMCTL.core_reset_n, !core_link_q && `MEMCTL.link_reset_n,
-              core_copy_q && !`MEMCTL.u_phy_link.own_seen_far_n);
+              core_copy_q && !`MEMCTL.u_phy_link.own_seen_far_n, !core_copy_q && `MEMCTL.u_phy_link.own_seen_far_n);
     core_own_q = `MEMCTL.core_reset_n;
     core_link_q = `MEMCTL.link_reset_n;
     core_copy_q = `MEMCTL.u_phy_link.own_seen_far_n;
   end
 
-  always @(`MEMCTL.phy_reset_n or `MEMCTL.phy_link_reset_n or `MEMCTL.u_core_link.own_seen_far_n) begin
-    link_rule("PHY", phy_watch, `MEMCTL.phy_link_reset_n, `MEMCTL.u_core_link.own_seen_far_n,
+  always @(`MEMCTL.phy_reset_n or `MEMCTL.phy_link_reset_n or `MEMCTL.u_core_link.own_seen_far_n
+           or `MEMCTL.u_phy_link.hold) begin
+    link_rule("PHY", phy_watch, `MEMCTL.phy_link_reset_n, `MEMCTL.u_core_link.own_seen_far_n, `MEMCTL.u_phy_link.hold,
               phy_own_q && !`MEMCTL.phy_reset_n, !phy_link_q && `MEMCTL.phy_link_reset_n,
-              phy_copy_q && !`MEMCTL.u_core_link.own_seen_far_n);
+              phy_copy_q && !`MEMCTL.u_core_link.own_seen_far_n, !phy_copy_q && `MEMCTL.u_core_link.own_seen_far_n);
     phy_own_q = `MEMCTL.phy_reset_n;
     phy_link_q = `MEMCTL.phy_link_reset_n;
     phy_copy_q = `MEMCTL.u_core_link.own_seen_far_n;
@@ -238,6 +243,17 @@
     return status;
   endfunction
 
+  // The core's copy of a PHY reset closes the host port on the second or
+  // third core_clk edge after phy_rst_n asserts, so a command taken up to the
+  // third edge may be held at the reset, even after a pulse that has ended.
+  realtime phy_fell_at = -1000;
+
+  always @(negedge phy_rst_n) phy_fell_at = $realtime;
+
+  function automatic bit phy_reset_window();
+    return !phy_rst_n || $realtime <= phy_fell_at + 3 * core_period;
+  endfunction
+
   // Without the read-modify-write a partial lane is not written and the
   // write is counted. With it, a partial lane is merged into the corrected
   // word, unless the stored lane has a double-bit error, which drops the
@@ -265,9 +281,9 @@
         if (write.lanes[lane]) flips[address][2*lane +: 2] = 0;
     pending.push_back(write);
     note_busy(address);
-    // A write taken while phy_rst_n is low, before the core's copy of it has
-    // closed the port, may be dropped like any write held at the reset.
-    if (!phy_rst_n) widen_for_reset();
+    // A write taken before the core's copy of a PHY reset has closed the
+    // port may be dropped like any write held at the reset.
+    if (phy_reset_window()) widen_for_reset();
   endfunction
 
   function automatic void accept_read(int address, logic [TAG_WIDTH-1:0] tag);
@@ -277,9 +293,9 @@
     if (allowed.exists(address)) read.allowed = allowed[address];
     else read.allowed = '{'0};
     read.status = status_of(address);
-    // A read taken while phy_rst_n is low, before the core's copy of it has
-    // closed the port, is answered as aborted.
-    read.abort_ok = !phy_rst_n;
+    // A read taken before the core's copy of a PHY reset has closed the
+    // port is answered as aborted.
+    read.abort_ok = phy_reset_window();
     expected.push_back(read);
     note_busy(address);
   endfunction
@@ -703,8 +719,15 @@
     end
   endfunction
 
+  // A PHY reset leaves every bank precharged and no read in flight, even a
+  // pulse that falls between two PHY-side edges.
+  bit memory_reset = 0;
+
+  always @(negedge phy_rst_n) memory_reset = 1;
+
   always @(posedge phy_side_clk) begin
-    if (!phy_rst_n) begin
+    if (!phy_rst_n || memory_reset) begin
+      memory_reset = 0;
       bank_open <= '0;
       for (int b = 0; b < BANKS; b++) begin
         act_time[b] = -1000;
@@ -1685,6 +1708,304 @@
                      count, most_cycles, when));
   endtask
 
+  // --------------------------------------------------------------------
+  // reset storm
+
+  // Keep a reset change 5 ps or more from every rising edge, so that the
+  // bench and the design agree on the cycle in which it acts.
+  realtime core_rise = 0, phy_rise = 0, reg_rise = 0;
+
+  always @(posedge core_clk) core_rise = $realtime;
+  always @(posedge phy_side_clk) phy_rise = $realtime;
+  always @(posedge reg_clk) reg_rise = $realtime;
+
+  function automatic bit near_rise(realtime last, real period);
+    return $realtime - last < 0.005 || last + period - $realtime < 0.005;
+  endfunction
+
+  task automatic clear_of_edges();
+    while (near_rise(core_rise, core_period) || near_rise(phy_rise, phy_side_period())
+           || near_rise(reg_rise, reg_period))
+      #0.001;
+  endtask
+
+  string storm_names [3] = '{"core", "PHY", "reg"};
+
+  typedef struct {
+    int domain;
+    real start;
+    real stop;
+  } pulse_t;
+
+  typedef struct {
+    real at;
+    int domain;
+    bit asserted;
+  } storm_event_t;
+
+  int storm_pulses [3] = '{0, 0, 0};
+  int storm_overlaps = 0, fifo_checks = 0;
+  real longest_wait = 0, tightest_bound = 0;
+
+  // a time from least to most, spread evenly on a log scale, in whole ps
+  function automatic real log_spread(real least, real most);
+    real value;
+    value = least * $exp($ln(most / least) * ($urandom % 10000) / 10000.0);
+    return $floor(value * 1000.0 + 0.5) / 1000.0;
+  endfunction
+
+  // Each pulse is 0.02 to 10 ns wide, spread on a log scale, and starts
+  // within the one before or 0 to 20 ns after its start or its end, so that
+  // pulses of different domains overlap and pulses of one domain merge or
+  // follow each other closely. Every second pulse repeats the domain of the
+  // one before.
+  function automatic void plan_burst(ref storm_event_t events [$], output string plan);
+    pulse_t pulses [$], merged [$];
+    real at = 0;
+    int count;
+    count = 1 + $urandom % 6;
+    plan = "";
+    for (int i = 0; i < count; i++) begin
+      pulse_t pulse;
+      if (i > 0)
+        case ($urandom % 4)
+          0: at += $floor((pulses[i-1].stop - pulses[i-1].start) * ($urandom % 1000)) / 1000.0;
+          1: at += ($urandom % 20001) / 1000.0;
+          default: at += pulses[i-1].stop - pulses[i-1].start + ($urandom % 20001) / 1000.0;
+        endcase
+      pulse.domain = i > 0 && $urandom % 2 ? pulses[i-1].domain : $urandom % 3;
+      pulse.start = at;
+      pulse.stop = at + log_spread(0.02, 10.0);
+      pulses.push_back(pulse);
+      storm_pulses[pulse.domain]++;
+      plan = {plan, $sformatf(" %s %.3f@%.3f", storm_names[pulse.domain], pulse.stop - pulse.start, pulse.start)};
+    end
+
+    // merge the pulses of each domain
+    for (int domain = 0; domain < 3; domain++) begin
+      int last = -1;
+      foreach (pulses[i])
+        if (pulses[i].domain == domain) begin
+          if (last >= 0 && pulses[i].start <= merged[last].stop + 0.02) begin
+            if (pulses[i].stop > merged[last].stop) merged[last].stop = pulses[i].stop;
+          end else begin
+            merged.push_back(pulses[i]);
+            last = merged.size() - 1;
+          end
+        end
+    end
+
+    // count overlaps of different domains
+    foreach (merged[i])
+      for (int j = i + 1; j < merged.size(); j++)
+        if (merged[i].domain != merged[j].domain && merged[i].start < merged[j].stop && merged[j].start < merged[i].stop)
+          storm_overlaps++;
+
+    // order the changes in time
+    events.delete();
+    foreach (merged[i]) begin
+      events.push_back('{merged[i].start, merged[i].domain, 1'b1});
+      events.push_back('{merged[i].stop, merged[i].domain, 1'b0});
+    end
+    for (int i = 1; i < events.size(); i++)
+      for (int j = i; j > 0 && events[j].at < events[j-1].at; j--) begin
+        storm_event_t swap;
+        swap = events[j];
+        events[j] = events[j-1];
+        events[j-1] = swap;
+      end
+  endfunction
+
+  // The host port closes at a core or PHY reset, and its wait is timed from
+  // the release that leaves neither in reset, to the first cycle in which it
+  // is ready again past the edges at which a PHY reset closes it.
+  realtime port_release = -1, port_opened = -1;
+
+  always @(negedge core_clk)
+    if (port_release >= 0 && port_opened < 0 && host_cmd_ready && $realtime > phy_fell_at + 3 * core_period)
+      port_opened = $realtime;
+
+  // Change one reset, and keep the reference model right across it.
+  task automatic storm_reset(int domain, bit asserted);
+    case (domain)
+      0: begin
+        core_rst_n = !asserted;
+        if (asserted) begin
+          foreach (return_old[i]) return_old[i] = 1'b1;
+          widen_for_reset();
+          expected.delete();
+          clear_counts();
+        end
+      end
+      1: begin
+        phy_rst_n = !asserted;
+        if (asserted) begin
+          widen_for_reset();
+          foreach (expected[i]) expected[i].abort_ok = 1;
+        end
+      end
+      default: reg_rst_n = !asserted;
+    endcase
+    if (domain != 2) begin
+      port_opened = -1;
+      port_release = core_rst_n && phy_rst_n ? $realtime : -1;
+    end
+  endtask
+
+  // Play a burst, keeping each domain's changes 20 ps apart or more where
+  // the moves away from clock edges would bring them closer.
+  task automatic play_burst(ref storm_event_t events [$]);
+    realtime origin, changed [3];
+    origin = $realtime;
+    changed = '{-1000, -1000, -1000};
+    foreach (events[i]) begin
+      realtime target;
+      target = origin + events[i].at;
+      if (target < changed[events[i].domain] + 0.02) target = changed[events[i].domain] + 0.02;
+      if (target > $realtime) #(target - $realtime);
+      clear_of_edges();
+      storm_reset(events[i].domain, events[i].asserted);
+      changed[events[i].domain] = $realtime;
+    end
+  endtask
+
+  // From the release that leaves neither the core nor the PHY side in reset,
+  // the port waits at most for the reset synchronizer and both halves of the
+  // four-phase exchange (9 core and 6 PHY-side edges), the far copy's release
+  // and the pointer synchronizer (7 PHY-side edges), the copy of PHY_TIMING
+  // that the PHY side waits for after its reset (6 register and 7 PHY-side
+  // edges), the precharge of all banks after tRAS (12) and the fence behind
+  // the reads that the PHY side holds (FIFO_DEPTH and the read latency), and
+  // the picks, the return crossing and the next write cycle (15 core edges).
+  function automatic real port_bound();
+    return 24 * core_period + (32 + FIFO_DEPTH + read_latency) * phy_side_period() + 6 * reg_period;
+  endfunction
+
+  // Once traffic has settled, each FIFO is empty, and each end's copy of the
+  // other end's pointer equals that pointer.
+  function automatic void fifo_agree(string name, int burst, int write_bin, int write_gray, int write_seen,
+                                     int read_bin, int read_gray, int read_seen);
+    checks++;
+    fifo_checks++;
+    if (write_bin != read_bin || write_gray != (write_bin ^ (write_bin >> 1)) || read_gray != (read_bin ^ (read_bin >> 1))
+        || write_seen != write_gray || read_seen != read_gray)
+      fail($sformatf("%s FIFO after burst %0d: write side at %0d (Gray %0h, sees %0h), read side at %0d (Gray %0h, sees %0h)",
+                     name, burst, write_bin, write_gray, read_seen, read_bin, read_gray, write_seen));
+  endfunction
+
+  task automatic check_fifo_pointers(int burst);
+    repeat (4) @(posedge phy_side_clk);
+    core_cycles(4);
+    fifo_agree("command", burst, int'(`MEMCTL.u_command_fifo.write_bin), int'(`MEMCTL.u_command_fifo.write_gray),
+               int'(`MEMCTL.u_command_fifo.write_gray_synced), int'(`MEMCTL.u_command_fifo.read_bin),
+               int'(`MEMCTL.u_command_fifo.read_gray), int'(`MEMCTL.u_command_fifo.read_gray_synced));
+    fifo_agree("return", burst, int'(`MEMCTL.u_return_fifo.write_bin), int'(`MEMCTL.u_return_fifo.write_gray),
+               int'(`MEMCTL.u_return_fifo.write_gray_synced), int'(`MEMCTL.u_return_fifo.read_bin),
+               int'(`MEMCTL.u_return_fifo.read_gray), int'(`MEMCTL.u_return_fifo.read_gray_synced));
+  endtask
+
+  // While an end is out of reset, its own view of its FIFO holds 0 to
+  // FIFO_DEPTH entries, because a pointer that the far end clears at its
+  // reset reaches no end that its copy of that reset has not cleared too.
+  bit watch_fifo_counts = 0;
+
+  function automatic int from_gray(int gray);
+    for (int shift = 1; shift < 32; shift <<= 1) gray ^= gray >> shift;
+    return gray;
+  endfunction
+
+  function automatic void fifo_count(string name, string side, int newer, int older);
+    int count;
+    count = (newer - older) & (2 * FIFO_DEPTH - 1);
+    checks++;
+    if (count > FIFO_DEPTH)
+      fail($sformatf("the %s end of the %s FIFO sees %0d entries (pointers %0d and %0d)", side, name, count, newer, older));
+  endfunction
+
+  always @(posedge core_clk)
+    if (watch_fifo_counts && `MEMCTL.link_reset_n) begin
+      fifo_count("command", "core", int'(`MEMCTL.u_command_fifo.write_bin),
+                 from_gray(int'(`MEMCTL.u_command_fifo.read_gray_synced)));
+      fifo_count("return", "core", from_gray(int'(`MEMCTL.u_return_fifo.write_gray_synced)),
+                 int'(`MEMCTL.u_return_fifo.read_bin));
+    end
+
+  always @(posedge phy_side_clk)
+    if (watch_fifo_counts && `MEMCTL.phy_link_reset_n) begin
+      fifo_count("command", "PHY", from_gray(int'(`MEMCTL.u_command_fifo.write_gray_synced)),
+                 int'(`MEMCTL.u_command_fifo.read_bin));
+      fifo_count("return", "PHY", int'(`MEMCTL.u_return_fifo.write_bin),
+                 from_gray(int'(`MEMCTL.u_return_fifo.read_gray_synced)));
+    end
+
+  // Random bursts of core, PHY and register bus resets with commands offered
+  // in every cycle, each followed by traffic that must check.
+  task automatic test_reset_storm();
+    int bursts = 3000, rises;
+    storm_event_t events [$];
+    start(0);
+    void'($value$plusargs("bursts=%d", bursts));
+    register_write(8'h00, timing(5, 8, 12));
+    valid_percent = 100;
+    write_percent = 50;
+    rises = link_rises;
+    watch_fifo_counts = 1;
+    for (int burst = 0; burst < bursts; burst++) begin
+      string plan;
+      real bound;
+      int errors_before;
+      bit reg_hit = 0;
+
+      // run traffic, then the burst
+      errors_before = errors;
+      read_latency = 1 + $urandom % 24;
+      ready_percent = 50 + $urandom % 51;
+      traffic = 1;
+      core_cycles(1 + $urandom % 20);
+      #(core_period * 0.01 * ($urandom % 100));
+      plan_burst(events, plan);
+      foreach (events[i]) reg_hit |= events[i].domain == 2;
+      port_release = -1;
+      port_opened = -1;
+      play_burst(events);
+
+      // wait for the host port after a core or PHY reset
+      if (port_release >= 0) begin
+        bound = port_bound();
+        while (port_opened < 0 && $realtime - port_release < bound) core_cycles(1);
+        checks++;
+        if (port_opened < 0)
+          fail($sformatf("host port still closed %.1f ns after burst %0d:%s", bound, burst, plan));
+        else if (port_opened - port_release > longest_wait) begin
+          longest_wait = port_opened - port_release;
+          tightest_bound = bound;
+        end
+        port_release = -1;
+      end
+
+      // offer traffic after it, then settle
+      offer(20, 2000, $sformatf("after burst %0d", burst));
+      traffic = 0;
+      while (holding) core_cycles(1);
+      settle(8000);
+      limbo.delete();
+      check_fifo_pointers(burst);
+      if (reg_hit) register_write(8'h00, timing(5, 8, 12));
+      if (errors != errors_before) $display("memctl_tb: burst %0d failed:%s", burst, plan);
+      if (burst % 250 == 249) $display("memctl_tb: %0d bursts, last one%s", burst + 1, plan);
+    end
+
+    watch_fifo_counts = 0;
+    checks++;
+    if (link_rises == rises) fail("no FIFO end release was judged in the storm");
+    $display("memctl_tb: %0d bursts, %0d core, %0d PHY and %0d register bus resets, %0d overlaps of two domains",
+             bursts, storm_pulses[0], storm_pulses[1], storm_pulses[2], storm_overlaps);
+    $display("memctl_tb: longest wait for the host port %.1f ns, bound there %.1f ns", longest_wait, tightest_bound);
+    $display("memctl_tb: %0d FIFO pointer checks, %0d FIFO end releases judged, %0d reads aborted",
+             fifo_checks, link_rises - rises, aborted);
+    check_counters();
+  endtask
+
   // Hold the PHY side in reset for two core cycles while commands are
   // offered, and wait for the first command accepted after it.
   task automatic pulse_phy_reset();
@@ -2054,6 +2375,7 @@
       "reg_reset":    test_reg_reset();
       "core_reset_pairs": test_reset_pairs(0);
       "phy_reset_pairs":  test_reset_pairs(1);
+      "reset_storm":  test_reset_storm();
       "ecc":          test_ecc();
       default:        fail($sformatf("unknown test %s", test));
     endcase
