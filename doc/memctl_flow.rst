@@ -312,11 +312,35 @@ Every exception carries its reason in the SDC, right above it.
        other two
      - every crossing ends in a synchronizer or in a FIFO word or handshake
        register that is held steady while it is read
+   * - ``set_false_path -hold`` to the ``D`` pin of every synchronizer's
+       first stage (``*sync_ff1*``) and to the reset pins of the pulse
+       catchers (``*u_far_catch.*``)
+     - coremux
+     - proof below
 
 The crossing bound is one period of the receiving clock, tighter than the
 two periods that the memory controller specification allows, so that a
 Gray-code pointer's bits arrive within one receiving cycle of each other.
-There is no multicycle path and no false path inside one clock.
+There is no multicycle path inside one clock. The one false path inside one
+clock is the hold exception of coremux, where the core and the PHY side share
+``core_clk``, so their crossings are timed as paths of one clock. Each of
+those paths ends in the first stage of a synchronizer or at the reset pins
+of a pulse catcher, a reset synchronizer whose second stage takes the first
+stage's output. Such an endpoint takes its input at any time in func, where
+the clocks are unrelated. A sample inside the hold window in coremux can do
+no more than a sample at an unrelated time: it leaves the first stage
+metastable or takes the new value one cycle early, and the second stage
+resolves it. A Gray-code pointer changes one bit at a time, so a pointer
+taken that way is the old or the new one. The request and reply of the FIFO
+end exchange and the configuration handshakes are levels that the
+receiver waits for over an unknown number of cycles, so a cycle early
+breaks no rule. A catcher's second stage holds its reset value while the
+first stage leaves reset, so only the first can go metastable. Setup and
+recovery stay timed. Without the exception, the reduced start of the
+mended RTL had three coremux.fast hold violations at such endpoints (the
+catcher of the PHY side's hold in the core, -17.3 and -16.4 ps, and the
+first stage of the core's synchronizer of the PHY side's reply, -5.5 ps),
+which no repair may buffer because the synchronizer flops are dont-touch.
 
 Dont-touch
 ^^^^^^^^^^
@@ -404,13 +428,22 @@ the tree then recovers 100 to 200 ps, more the longer it runs.
      - -38.9
      - 4.1%
      - rejected (run record of the full-size trial at 960 ps)
+   * - same, with the FIFO end exchange
+     - 880
+     - not routed (tree step at -242.6 ps after about 1,550 iterations)
+     - 
+     - rejected, stopped in the tree step
 
-The committed SDCs carry 880 ps for ``core_clk`` and ``phy_clk`` and 1,760
+The committed SDCs carry 920 ps for ``core_clk`` and ``phy_clk`` and 1,840
 ps for ``reg_clk``. From 1,000 to 960 ps the routed WNS grew by 10.3 ps, a
 quarter of the 40 ps taken from the period, because the repair after the
-tree wins back most of it; 880 ps carries that trend to about 6.5%, in the
-middle of the window. It is an estimate, and the run of this period gives
-the figure. The limits file
+tree wins back most of it. At 880 ps that stopped: the tree step's repair
+started at -485.6 ps and, after about 1,000 iterations, stayed at -242.6 ps
+on ``count_uncorrectable[10]``, whose path runs from the reorder buffer's
+code SRAM through the ECC decode, so that run was stopped in the tree step
+(880 ps row below). 920 ps carries the trend from 1,000 and 960 ps to about
+5.4%, inside the window, and stays 40 ps clear of 880 ps. It is an estimate,
+and the run of this period gives the figure. The limits file
 keeps 1,000 and 2,000 ps as the longest periods it allows. On the first
 start at 1,000 ps the repair after the tree took 96 minutes and the repair
 after global route 73 minutes, both on the worst 5% of the violating

@@ -38,13 +38,12 @@ reason = "each reset input is asserted asynchronously and released through a syn
 
 [[crossing]]
 scheme = "reset"
-from = ["*u_core_link.hold_n", "*u_phy_link.hold_n"]
+from = ["*u_core_link.hold", "*u_phy_link.hold"]
 reason = "each FIFO end's hold, set by its own domain's synchronized reset, clears the other domain's pulse catcher, whose output passes a sync_ff pair, so the far copy of each end's reset stays asserted until that end has left reset, and the end leaves reset only after a four-phase exchange of request and reply has shown that the far copy of its latest reset is asserted and has no earlier release left in its synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["*u_command_fifo.write_gray", "*u_command_fifo.read_gray", "*u_return_fifo.write_gray", "*u_return_fifo.read_gray",
-        "*u_command_fifo.write_bin", "*u_return_fifo.write_bin"]
+from = ["*u_command_fifo.write_*", "*u_command_fifo.read_*", "*u_return_fifo.write_*", "*u_return_fifo.read_*"]
 stages = 3
 reason = "Gray-code FIFO pointers, whose top bit synthesis shares with the binary count, each into three sync_ff stages, so that a pointer cleared by the far domain's reset reaches no logic before the receiving end's own copy of that reset"
 

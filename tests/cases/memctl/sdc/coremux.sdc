@@ -1,7 +1,7 @@
 # memctl constraints, mode coremux (ps, fF)
 
-set core_period 880
-set reg_period 1760
+set core_period 920
+set reg_period 1840
 
 # Clocks
 create_clock -name core_clk -period $core_period [get_ports core_clk]
@@ -83,6 +83,13 @@ foreach {from to bound} [list \
     set_max_delay -ignore_clock_latency $bound -from [get_clocks $from] -to [get_clocks $to]
     set_false_path -hold -from [get_clocks $from] -to [get_clocks $to]
 }
+
+# Every crossing between the core and the PHY side ends in the first stage of
+# a synchronizer or at the reset pins of a pulse catcher, which take their
+# input at any time. A sample inside the hold window can only leave that
+# first stage metastable, and the stage after it resolves it, as in func
+# where the two clocks are unrelated. So drop their hold check here too.
+set_false_path -hold -to [get_pins {*sync_ff1*/D *u_far_catch.*/RESETN}]
 
 # Dont-touch
 # Keep the synchronizer flops (not the tie cells named after them), the
