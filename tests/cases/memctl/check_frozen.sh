@@ -14,7 +14,7 @@ fi
 config=${1:-full}
 case $config in
     full)  list=tests/cases/memctl/frozen.sha256; settings=tests/cases/memctl/flow/config.mk; figures=runs/memctl-start-2/figures.tsv ;;
-    small) list=tests/cases/memctl/frozen_small.sha256; settings="tests/cases/memctl/flow/config.mk tests/cases/memctl/flow/config_small.mk"; figures=runs/memctl-small-start-3/figures.tsv ;;
+    small) list=tests/cases/memctl/frozen_small.sha256; settings="tests/cases/memctl/flow/config.mk tests/cases/memctl/flow/config_small.mk"; figures=runs/memctl-small-start-4/figures.tsv ;;
     ecc)   list=tests/cases/ecc/frozen.sha256; figures=runs/ecc-start-3/figures.tsv ;;
     rmw)   list=tests/cases/memctl-rmw/frozen.sha256; figures=runs/memctl-rmw-start/figures.tsv ;;
     *) echo "check_frozen: unknown configuration '$config' (full, small, ecc or rmw)" >&2; exit 2 ;;

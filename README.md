@@ -110,10 +110,14 @@ credit and the drop's starvation rule were mended, the SDCs keep the inverter
 between synchronizer stages, the floorplans are sized for 65% utilization,
 the ECC flow repairs every violating endpoint, and the memory controller's
 tree step has its hold repair as a stage of its own, which keeps the SDC
-that the tree step read after estimating its wires (0d6b8b9). The reduced
-start was rebuilt from them (runs/memctl-small-start-3), and so was the ECC
-block's at 530 ps (runs/ecc-start-3), on which the tool met every bar but
-the check of its report (known issue 40). The
+that the tree step read after estimating its wires (0d6b8b9). The ECC
+block's start was rebuilt from them at 530 ps (runs/ecc-start-3), on which
+the tool met every bar but the check of its report (known issue 40). Each
+memory controller FIFO end now leaves reset through a four-phase exchange
+with the far domain (8466b8a), the tree step clocks every later
+synchronizer stage from its first stage's clock net (4a0ecfa), and coremux
+drops the hold check into synchronizer first stages and catcher reset pins.
+The reduced start was rebuilt from them (runs/memctl-small-start-4). The
 full-size memory controller start of the mended RTL is not built yet (known
 issue 43). Release 1.0, every full-size figure below and the earlier ECC tool runs
 therefore come from starts of the earlier RTL (that of 9193bed and before),
@@ -134,17 +138,17 @@ bar there (runs/ecc-tuned).
 | tool specification, snapshot, change list, report | written (doc/specification.rst); pins.tsv also gives slack and arrival per edge, and clock.tsv every clock pin's arrivals |
 | Tcl layer: load with input checks, export, re-time, apply, held ECO route, extraction, driver with the swaps-alone rule, replay | built; 120 tool tests pass on the gcd block (run by hand on 01caca2), among them the held route's check of held wires over placed cells (known issue 39); on the reduced memory controller the export lies within 0.19 ps of the judge on every bar's endpoints (doc/export.rst) |
 | engine: Liberty, library, prediction, moves (like-pin swaps, repeaters and own clones among them), cone pass, clock taps, acceptance rules, placement, check, report | built; 133 unit tests in the CI run of 912637d (77 engine and harness tests and 56 snapshot-form tests, one for each case), with a3_dependants, cone_hold_budget, two_clock_side, slower_upsize, clock_tap_launch and electrical_cluster listed misses failing on their checks (known issues 3, 5, 26, 31 and 37); electrical splits go in clusters and in steps, and the prediction stops at pins that carry no timing in a scene; `clock_delay` and `clock_resize` are not built |
-| tool tests on routed blocks | a fast hold miss in one mode whose endpoint delay would break slow setup in the other mode, on the gcd block: resolved by a side-branch buffer, checked in OpenSTA (passes); electrical moves on the reduced start of the mended RTL under sign-off limits tighter than the flow's: slow slew violations 522 to 0, fast 72 to 0, data-driver load violations 37 and 45 to 2 and 3, coremux hold 33 to 0, still a listed miss (reduced start of 0d6b8b9's flow, run at b8fab08, known issue 32); on the start of the earlier RTL: slow slew violations 239 to 34, fast ones 52 to 0, load violations 30 and 34 to 3 and coremux hold 38 to 1 with the engine that extends hold chains, still a listed miss (runs/electrical-chain, known issue 32) |
-| memory controller RTL, smoke test, ordering models | built; 12 runs pass in each bench (memctl and memctl_small, run of a91525a), signoff's bench and coverage checks pass (17 of 17 and 3 of 3 items, run of e8fbb53); the design review of the reset scheme and the drop's starvation rule found a deadlock (mended), an early release (mended by a four-phase exchange at each FIFO end's release, known issue 49) and a starvation bound that held only per command (restated) (doc/design_review.rst, M1 to M8), `make model` passes 21 of 21 checks (runs/memctl-rmw-starvation); the reset-domain check passes on all three tops with 586, 68 and 634 accepted crossings and fails on the RTL of 9193bed (runs/memctl-reset-domains) |
-| reduced memory controller start | rebuilt from the mended RTL of a91525a at 650 ps with the flow of 0d6b8b9 (the tree step reads the SDC after its wire estimate) and frozen; func.slow WNS -44.2 ps (6.8%), slow TNS -2,921.1 ps over both modes, 33 coremux.fast hold violators, 880.01 um2, signoff crossings 9 of 9 (runs/memctl-small-start-3); the starts before it are in runs/memctl-small-start-2 and runs/memctl-small-start |
-| tool on the reduced start, judged | on the start of runs/memctl-small-start-3, by `make memctl-small-judge` at 0d6b8b9 and in the clean-clone run of 9062683: fast-corner hold violators 33 to 0, no slew or capacitance violation, slow setup TNS over both modes -2,921.1 to -1,605.2 ps (45.0% cut, bar 80%), WNS -44.2 to -34.8 ps, area +0.7%, replay equal, signoff placement, routing, frozen and equiv pass; stock repair -2,963.8 ps with its setup repair stopped by GRT-0229 (known issue 48); on the start before it 44.8% (runs/memctl-small-start-2), on the start of the earlier RTL 48.3% (CI runs of b8ab62d, df4b9d1, 091e197 and 1016d71) |
+| tool tests on routed blocks | a fast hold miss in one mode whose endpoint delay would break slow setup in the other mode, on the gcd block: resolved by a side-branch buffer, checked in OpenSTA (passes); electrical moves on the reduced start under sign-off limits tighter than the flow's: slow slew violations 371 to 0, data-driver load violations 38 and 48 to 1, coremux hold 32 to 0, 2 new slow setup violators at -1.0 ps, still a listed miss (runs/memctl-small-start-4, run on the tree of e52b96c, known issue 32); on the start of the earlier RTL: slow slew violations 239 to 34, fast ones 52 to 0, load violations 30 and 34 to 3 and coremux hold 38 to 1 with the engine that extends hold chains, still a listed miss (runs/electrical-chain, known issue 32) |
+| memory controller RTL, smoke test, ordering models | built; 16 runs pass in each bench (memctl and memctl_small), among them 161 core reset pairs, 161 PHY reset pairs and two reset storms of 3,000 bursts judged by the FIFO end rule, signoff's bench and coverage checks pass (17 of 17 and 3 of 3 items, run of e8fbb53); the design review of the reset scheme and the drop's starvation rule found a deadlock (mended), an early release (mended by a four-phase exchange at each FIFO end's release, known issue 49) and a starvation bound that held only per command (restated) (doc/design_review.rst, M1 to M8), `make model` passes 21 of 21 checks (runs/memctl-rmw-starvation); the reset-domain check passes on all three tops with 586, 68 and 634 accepted crossings and fails on the RTL of 9193bed (runs/memctl-reset-domains) |
+| reduced memory controller start | rebuilt from the RTL of 8466b8a (FIFO end exchange) at 650 ps with the flow of 4a0ecfa (later synchronizer stages on their first stage's clock net) and the coremux hold exception into synchronizer first stages, and frozen; func.slow WNS -34.3 ps (5.3%), slow TNS -2,337.4 ps over both modes, 32 coremux.fast hold violators, 908.77 um2, signoff crossings 9 of 9 (runs/memctl-small-start-4); the starts before it are in runs/memctl-small-start-3, runs/memctl-small-start-2 and runs/memctl-small-start |
+| tool on the reduced start, judged | on the start of runs/memctl-small-start-4, by `make memctl-small-judge` with the tool of 4a0ecfa: fast-corner hold violators 32 to 0, no slew or capacitance violation, slow setup TNS over both modes -2,337.4 to -1,256.3 ps (46.3% cut, bar 80%), WNS -34.3 to -25.0 ps, area +0.6%, replay equal, report rows 0 against the judge, signoff placement, routing, frozen and equiv pass; stock repair -2,618.7 ps; before the coremux hold exception the tool left 3 coremux.fast hold violations at a catcher's reset pins and a synchronizer's first stage, which no move may buffer; on the starts before it 45.0% (runs/memctl-small-start-3) and 44.8% (runs/memctl-small-start-2), on the start of the earlier RTL 48.3% (CI runs of b8ab62d, df4b9d1, 091e197 and 1016d71) |
 | full-size memory controller start | of the mended RTL: not built yet (known issue 43); of the RTL of 9193bed: built at 1,000 ps and frozen; func.slow WNS -64.2 ps (6.4%), TNS -9,188 ps per mode over 339 endpoints, coremux.fast hold -11.0 ps over 26 endpoints, 50,920 cells (runs/memctl-start); rebuilt from the committed sources in 11,529 s (runs/memctl-cone2) and 12,511 s (runs/memctl-cone-stall), and from a clean clone of df3de8b for release 1.0 (known issue 33), each time with every frozen figure equal |
 | full-size tool run | release 1.0 (tool of 0422e25, clean checkout, judged): coremux.fast hold violations 26 to 0, no slew or capacitance violation, slow setup TNS over both modes -18,376.0 to -5,825.1 ps (68.3% cut, bar 80%), WNS -64.2 to -44.4 ps, area +0.05%, signoff placement, routing, frozen, equiv and drc pass, replay equal, report rows 0 mismatches, 9,467 s (runs/memctl-release); with clock taps (0321f77): 33 taps routed, every signoff check and the replay pass, slow TNS -18,376.0 to -10,713.0 ps (41.7%), because round 1's taps starved the cone pass (runs/memctl-clock-tap); the bound of the taps was 82.7% like for like (runs/memctl-clock-bound); best result: tool of 9844f0d, 3 rounds, round 3 routed and delivered, judged: coremux.fast hold violations 26 to 0, no slew or capacitance violation, slow setup TNS over both modes -18,376.0 to -5,849.5 ps (68.2% cut, bar 80%), WNS -64.2 to -50.6 ps, area +0.05%, signoff placement, routing, frozen, equiv and drc pass, replay equal, 3,681 s, 18.1 GB peak (runs/memctl-repeat-arrival); the engine of 53b2ad8 reached 69.6% in the tool's own view, not judged (runs/memctl-repeat); like-pin swaps on short nets 67.1% (e30338c, runs/memctl-pinswap-local), on any net 65.2% (44bb01b, runs/memctl-pinswap), the engine without them 66.0% (3423afb, runs/memctl-cone2), the engine of dacf19d 65.3% (runs/memctl-cone) and the first engine 10.2% (runs/memctl-tool); the trade exception with confirmed side offsets (49064ca) was stopped in round 1 when its plan fell to 233 changes, and both rules are now options, off by default (runs/memctl-trade-offset) |
 | full-size baselines | no-edit rerun judged equal to the start (runs/memctl-release, runs/memctl-cone2, runs/memctl-repeat-arrival, runs/memctl-clock-tap); stock post-route repair on the first build of the start: hold fixed, slow TNS -35,639.4 ps, WNS -112.1 ps, frozen fails (runs/memctl-cone), which came from changed nets timed with no wire; with global-route parasitics the reduced start goes to -3,326.7 ps and the full-size rerun was stopped before routing (runs/memctl-stock-gr); the stock repair of the release judge was stopped in its setup repair after 11,080 s beside the tool, and again after 46 minutes alone at 6 iterations a minute, so it has no result; it now runs as two judge stages with a checkpoint after its setup repair (runs/memctl-release, known issue 33) |
 | planted faults | 3 of 3 caught (engine, Tcl layer, constraints), 2 further rows judged equivalent (tests/faults/faults.tsv) |
 | CI | passes on a clean clone with an empty HOME: 3,017 s for ab7da91 on an idle machine, where the reduced flow (22 min) and then the reduced judge (1,682 s) made the critical path; 3,565 s for 912637d on a machine busy with the full-size release judge; 3,933 s for d1b8604 on a machine busy with full-size flows; 1,377 s for 21bd663 on an idle machine (known issue 34) |
 | ECC test block | specification, RTL, smoke test (11 runs), SDCs, flow and judge targets built; start rebuilt from the mended RTL at 530 ps with every violating endpoint repaired and frozen: func.slow WNS -48.3 ps (9.1%), slow TNS -14,205.1 and -8,512.7 ps, 141 slow and 175 fast slew violations, 35,787 cells, 64.7% utilization (runs/ecc-start-3); judged with the tool of 0d6b8b9: slow TNS -22,717.8 to -3,440.9 ps (84.9%), WNS -45.9 ps, hold, slew and capacitance clean, area +0.21%, placement, routing, DRC, frozen, equiv and replay passing, 134 report rows missed (runs/ecc-start-3, known issue 40); on the start at 550 ps (4.1% WNS, runs/ecc-start-2) the tool of 70d41c4 cut 87.7% with 12 report rows missed (runs/ecc-mended, known issue 50); on the start of the earlier RTL (runs/ecc-start): first untuned tool run (84c705e) judged: slow TNS cut 94.5%, hold and area met, slew missed, one routing short (runs/ecc-untuned, known issue 16); the tool of 185aafa then met every bar: slow TNS -1,298.1 to -90.2 ps (93.1%), WNS -35.6 ps, hold, slew and capacitance clean, area +0.02%, routing, DRC, frozen, equiv and replay passing (runs/ecc-tuned, judged by a script that runs the judge's commands, not by `make ecc`) |
-| read-modify-write drop | Murphi model (`make model` 21 of 21, the starvation count on the bound `STARVE_LIMIT` + 3), specification, RTL with the starvation mend and 24 smoke runs built (runs/memctl-rmw-starvation); its start is not built (known issue 15) |
+| read-modify-write drop | Murphi model (`make model` 21 of 21, the starvation count on the bound `STARVE_LIMIT` + 3), specification, RTL with the starvation mend and the FIFO end exchange built, its 16 smoke runs pass (runs/memctl-rmw-starvation for the starvation mend); its start is not built (known issue 15) |
 | ECC block, current tool | on the start of the earlier RTL, the tool of a5ee094 met every bar, with the figures of the tool of 185aafa (runs/ecc-head, baselines kept from runs/ecc-untuned) |
 
 ## Release 1.0
@@ -222,11 +226,12 @@ one, and the cause as far as it is known.
    because a side endpoint would go 1.9 ps below its floor. Each round's ECO
    route also lands below its check (known issue 22), 247 and 217 ps per
    mode in rounds 2 and 3 of runs/memctl-repeat-arrival.
-2. **Setup TNS cut on the reduced start is 45.0%, against the 80% bar**
-   (start of the mended RTL built by the flow of 0d6b8b9: slow TNS over
-   both modes -2,921.1 ps, -1,605.2 ps for elster-eco and -2,963.8 ps for
-   the stock post-route repair, runs/memctl-small-start-3; on the start
-   before it, runs/memctl-small-start-2, 44.8%). On the start of the earlier RTL the cut was
+2. **Setup TNS cut on the reduced start is 46.3%, against the 80% bar**
+   (start of the RTL with the FIFO end exchange: slow TNS over both modes
+   -2,337.4 ps, -1,256.3 ps for elster-eco and -2,618.7 ps for the stock
+   post-route repair, runs/memctl-small-start-4; on the starts before it
+   45.0%, runs/memctl-small-start-3, and 44.8%, runs/memctl-small-start-2).
+   On the start of the earlier RTL the cut was
    48.3% (-3,954.5 to -2,043.1 ps in the CI run of b8ab62d), and the
    attempts below were made there. Every endpoint
    left starts at one SRAM read port and runs through the SECDED syndrome
@@ -315,51 +320,19 @@ one, and the cause as far as it is known.
     instead; the smoke test's reset runs cover that variant.
 15. **The read-modify-write drop has no start yet.** Its RTL, model and
     smoke test are built (tests/cases/memctl-rmw), but its start, freeze,
-    baselines and the first untuned tool run are not done. `make
-    memctl-rmw-start` was run twice beside the release start, and each time
-    the stop ended it in the timing repair after the clock tree (the second
-    time after about 5.5 hours and 1,780 repair iterations, with its own
-    WNS at -41.6 ps), so its clock-tree stage was not kept. A third run,
-    again beside the release start at 6 of 15 cores, reached 610 repair
-    iterations in 95 minutes and was stopped, because at that rate its
-    tree stage alone would have outlasted the working time left. Its
-    synthesis, floorplan and placement stamps are kept. The repair
-    re-times the whole block after each move, and stack samples of the
-    release flow's global-route repair showed the main thread yielding in
-    OpenSTA's parallel search (`BfsIterator::visitParallel` under
-    `Resizer::journalRestore`). That repair ran at about 8 iterations a
-    minute beside the other flow and 16 in the ten minutes after it was
-    stopped, so these stages need the machine to themselves: the rebuild
-    of runs/memctl-cone2 at 12 cores took 5,157 s for the tree and 4,464 s
-    for global routing.
-    A fourth run, alone at 14 cores after the release judge, started the
-    tree's setup repair at -233.5 ps WNS over 2,768 violating endpoints
-    (the first start had -265.7 ps over 3,453) and made 270 iterations in
-    25 minutes. The first start's tree stage needed about 2,000 setup and
-    1,950 hold iterations, so at that rate the stage alone needs four to six
-    hours, and it was stopped to measure CI on the idle machine instead.
-    A fifth run, alone but for the reduced judges and engine builds of this
-    commit's work, started the tree stage at 23:40 and was still in its
-    setup repair when the working time ran out: 1,700 iterations after 4 h
-    18 min, 6 to 10 a minute, its own WNS from -233.5 to -40.3 ps and TNS
-    on the repaired endpoints from -141,279.6 to -15,449.6 ps. The release
-    start's own tree stage took 17,089 s in its clean rebuild, beside this
-    drop's runs (runs/memctl-release-start). So with the installed OpenROAD
-    the tree stage, whose hold repair took about as many iterations again
-    on the first start, needs more than one working period alone, as the
-    stock repair does (known issue 33). The tree step's hold repair is now a
-    flow stage of its own, after the setup repair's database is written
-    (known issue 43), and the drop's RTL changed with the mends of
-    2eef56f and its starvation rule, so its next flow starts again from
-    synthesis. It has not been run since.
-    The synthesis, floorplan and placement stamps kept from those runs
-    predate the starvation rule of the drop's scheduler, so the next run
-    starts again at synthesis. Signoff's mutants check passes on the drop
-    (29 of 30, 18 of 20 in control logic), but its phy_reset run aborts
-    exactly the 64 reads it asks for, so it has no margin left. The
-    frozen start's bench was not run with that check again. The reset runs
-    inject no ECC errors. Gate-level simulation of the routed netlist was
-    not run.
+    baselines and first untuned tool run are not done. Its tree stage needs
+    hours with the machine to itself: the installed OpenROAD's setup repair
+    re-times the whole block after each move (stack samples showed the main
+    thread in OpenSTA's parallel search under `Resizer::journalRestore`), at
+    6 to 10 iterations a minute, and earlier runs of the drop needed about
+    2,000 setup iterations before the hold repair. Every earlier run was
+    ended by the end of its working time inside that stage. A run of the
+    RTL of 8466b8a at 880 ps was stopped with the full-size one (known
+    issue 43), and a run at 920 ps was started beside the full-size flow
+    (STATERMW). Signoff's mutants check passes on the drop (29 of 30, 18 of
+    20 in control logic), but its phy_reset run aborts exactly the 64 reads
+    it asks for, so it has no margin left. The reset runs inject no ECC
+    errors. Gate-level simulation of the routed netlist was not run.
 16. **The ECC block's slew bar and routing check were missed by its
     first untuned run** (runs/ecc-untuned, tool of 84c705e, judged): slow
     setup TNS over both modes -1,298.1 to -72.0 ps (94.5% cut), WNS -45.2
@@ -505,13 +478,14 @@ one, and the cause as far as it is known.
     it allows.
 32. **Electrical moves under tighter sign-off limits fail** (tool test
     electrical-test, a listed miss in tests/tool/routed_misses.tsv). On the
-    reduced start built by the flow of 0d6b8b9 (`make electrical-test` at
-    b8fab08) one round took slow slew violations from 522 to 0, fast ones
-    from 72 to 0 and coremux fast hold from 33 to 0, and left 2 and 3
-    data-driver load violations in each mode (`_6706_/Y` at 40.5 fF against
-    20 fF) and clock-tree drivers
-    that gain load by coupling to rerouted nets. The rest of this entry is
-    of the start of the earlier RTL. With a
+    reduced start of runs/memctl-small-start-4 (`make electrical-test` on
+    the tree of e52b96c) one round took slow slew violations from 371 to 0,
+    data-driver load violations from 38 and 48 to 1 in each mode
+    (`_7083_/Y` at 34.7 fF against 20 fF) and coremux fast hold from 32 to
+    0, added 2 slow setup violators at -1.0 ps (`count_corrected[1]` and
+    `[4]`), and left clock-tree drivers that gain load by coupling to
+    rerouted nets. The rest of this entry is of the start of the earlier
+    RTL. With a
     160 ps slew and 20 fF load limit on the reduced start, the engine that
     extends hold chains and bounds a kept load's wire gain by its old delay,
     in one round judged by signoff and the measure (the test run outside CI,
@@ -705,21 +679,21 @@ one, and the cause as far as it is known.
     steps has been made faster yet.
 43. **The full-size memory controller start of the mended RTL is not built
     yet**, so it is not frozen (`make frozen` says so) and the tool has not
-    been judged on it. The trial at 1,000 ps on the inputs of a91525a
-    (runs/memctl-start-65-trial) gave func.slow WNS -28.6 ps, 2.9%, below
-    the window, and 391 func.fast hold violations at the return FIFO's
-    words that the hold stage had timed against a reference register 32 ps
-    late; 0d6b8b9 mends the flow's reading of the SDC and sets 960 ps. The
-    flow at 960 ps (runs/memctl-trial-960; tree step 12,558 s, global route
-    3,570 s, at 8 cores beside other flows) gave func.slow WNS -38.9 ps,
-    4.1%, still below the window, so the period must be shorter again, and
-    the DFI inputs' hold violations fell from 391 to 0. Its two func.fast
-    hold violations (-4.0 and -3.7 ps) lie between stages of the command
-    FIFO's read-pointer synchronizer, whose connecting net the SDC keeps
-    dont-touch: neither the flow's hold repair (RSZ-0064) nor the tool may
-    buffer there, so a start with them would miss the hold bar. How to
-    keep those stages' skew within their hold margin (placement of the
-    stages, the tree, or what the SDC holds) is not settled yet.
+    been judged on it. The trial at 1,000 ps (runs/memctl-start-65-trial)
+    gave func.slow WNS -28.6 ps, 2.9%, and the one at 960 ps
+    (runs/memctl-trial-960; tree step 12,558 s at 8 cores) -38.9 ps, 4.1%,
+    both below the window of 5 to 10%. The 960 ps layout also had two
+    func.fast hold violations (-4.0 and -3.7 ps) between stages of a
+    synchronizer, whose connecting net is dont-touch, because the tree
+    clocked the two stages from branches 36 ps apart; the tree step now
+    clocks every later stage from its first stage's clock net (4a0ecfa),
+    which is checked on the reduced start only so far. A run at 880 ps of
+    the RTL with the FIFO end exchange (8466b8a) was stopped in the tree
+    step, whose repair had stayed at -242.6 ps on the ECC decode path into
+    `count_uncorrectable[10]` for about 500 of its 1,550 iterations (memctl
+    flow guide, section Choosing the period). The committed period is now
+    920 ps, an estimate from the 1,000 and 960 ps figures; its flow has
+    not finished (STATE920).
     Release 1.0 and every full-size figure in this file come from the
     start of the RTL of 9193bed (runs/memctl-start), whose reset crossings
     the reset-domain check fails.
