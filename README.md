@@ -746,7 +746,8 @@ one, and the cause as far as it is known.
     column could lose repair that the router stopped. On the next reduced
     start (runs/memctl-small-start-3) the setup repair stopped after its
     iteration 60 with GRT-0229, another count error of the same router,
-    and ended there the same way.
+    and ended there the same way. On the start of
+    runs/memctl-small-start-4 it ran to its end.
 49. **The FIFO end reset rule is judged in RTL simulation and by reasoning
     only.** Each end leaves reset through a four-phase exchange with the far
     domain (memory controller specification, section Resets; design review,
@@ -757,9 +758,23 @@ one, and the cause as far as it is known.
     routed delays is run. The far reply samples the first synchronizer
     stage of its copy one cycle after that stage, like the second stage
     does, so it relies on the same settling time as any `sync_ff` pair.
+    The bench also passes with the Gray pointer synchronizers cut from
+    three stages to two (a probe in a scratch copy of the RTL), because in
+    simulation the far copy of a reset and the pointer it clears arrive on
+    one edge, so the third stage's margin rests on reasoning alone.
 50. **The ECC block's judged figures before runs/ecc-start-3 come from
     easier starts.** The start at 550 ps with every violating endpoint
     repaired had func.slow WNS -22.6 ps, 4.1% of the period, below the
     window of 5 to 10% (runs/ecc-start-2, judged in runs/ecc-mended). The
     start is now built at 530 ps, where WNS is -48.3 ps, 9.1%
     (runs/ecc-start-3); the earlier records stay as they were made.
+51. **The tool cannot repair hold at an input of a dont-touch cell.** The
+    engine moves only load pins of editable cells, and adds no buffer
+    behind a driver whose other loads it may not move, so a hold violation
+    at a synchronizer's first stage or at a catcher's reset pin, whose
+    flops are dont-touch, gets `no_legal_move`. On the reduced start of the
+    RTL with the FIFO end exchange, before coremux dropped the hold check
+    there, 3 coremux.fast violations were left this way (-17.3, -16.4 and
+    -5.5 ps; runs/memctl-small-start-4). The judged reduced and ECC
+    results have none left, but a layout whose tree skew puts one at a
+    dont-touch input in a timed check would miss the hold bar.
