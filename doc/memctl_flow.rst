@@ -432,7 +432,7 @@ the tree then recovers 100 to 200 ps, more the longer it runs.
      - 880
      - not routed (tree step at -242.6 ps after about 1,550 iterations)
      - 
-     - rejected, stopped in the tree step
+     - rejected, stopped in the tree step (run record of the full-size flow at 880 ps)
 
 The committed SDCs carry 920 ps for ``core_clk`` and ``phy_clk`` and 1,840
 ps for ``reg_clk``. From 1,000 to 960 ps the routed WNS grew by 10.3 ps, a
@@ -441,7 +441,7 @@ tree wins back most of it. At 880 ps that stopped: the tree step's repair
 started at -485.6 ps and, after about 1,000 iterations, stayed at -242.6 ps
 on ``count_uncorrectable[10]``, whose path runs from the reorder buffer's
 code SRAM through the ECC decode, so that run was stopped in the tree step
-(880 ps row below). 920 ps carries the trend from 1,000 and 960 ps to about
+(run record of the full-size flow at 880 ps, and the 880 ps row below). 920 ps carries the trend from 1,000 and 960 ps to about
 5.4%, inside the window, and stays 40 ps clear of 880 ps. It is an estimate,
 and the run of this period gives the figure. The limits file
 keeps 1,000 and 2,000 ps as the longest periods it allows. On the first
