@@ -441,15 +441,15 @@ tree wins back most of it. At 880 ps that stopped: the tree step's repair
 started at -485.6 ps and, after about 1,000 iterations, stayed at -242.6 ps
 on ``count_uncorrectable[10]``, whose path runs from the reorder buffer's
 code SRAM through the ECC decode, so that run was stopped in the tree step
-(run record of the full-size flow at 880 ps, and the 880 ps row below). 920 ps carries the trend from 1,000 and 960 ps to about
-5.4%, inside the window, and stays 40 ps clear of 880 ps. It is an estimate,
-and the run of this period gives the figure. The limits file
-keeps 1,000 and 2,000 ps as the longest periods it allows. On the first
-start at 1,000 ps the repair after the tree took 96 minutes and the repair
-after global route 73 minutes, both on the worst 5% of the violating
-endpoints, and detailed routing 19 minutes at 12 cores (full-size start
-record). At 960 ps on the 65% floorplan the tree step found 3,483 violating
-endpoints and took 12,558 s at 8 cores.
+(run record of the full-size flow at 880 ps, and the 880 ps row below). 920
+ps carries the trend from 1,000 and 960 ps to about 5.4%, inside the window,
+and stays 40 ps clear of 880 ps. It is an estimate, and the run of this
+period gives the figure. The limits file keeps 1,000 and 2,000 ps as the
+longest periods it allows. On the first start at 1,000 ps the repair after
+the tree took 96 minutes and the repair after global route 73 minutes, both
+on the worst 5% of the violating endpoints, and detailed routing 19 minutes
+at 12 cores (full-size start record). At 960 ps on the 65% floorplan the
+tree step found 3,483 violating endpoints and took 12,558 s at 8 cores.
 
 The reduced configuration runs at its own period, 650 ps, because its
 datapath is a quarter as wide and its scheduler window a quarter as deep.

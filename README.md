@@ -139,7 +139,7 @@ bar there (runs/ecc-tuned).
 | Tcl layer: load with input checks, export, re-time, apply, held ECO route, extraction, driver with the swaps-alone rule, replay | built; 120 tool tests pass on the gcd block (run by hand on 01caca2), among them the held route's check of held wires over placed cells (known issue 39); on the reduced memory controller the export lies within 0.19 ps of the judge on every bar's endpoints (doc/export.rst) |
 | engine: Liberty, library, prediction, moves (like-pin swaps, repeaters and own clones among them), cone pass, clock taps, acceptance rules, placement, check, report | built; 133 unit tests in the CI run of 912637d (77 engine and harness tests and 56 snapshot-form tests, one for each case), with a3_dependants, cone_hold_budget, two_clock_side, slower_upsize, clock_tap_launch and electrical_cluster listed misses failing on their checks (known issues 3, 5, 26, 31 and 37); electrical splits go in clusters and in steps, and the prediction stops at pins that carry no timing in a scene; `clock_delay` and `clock_resize` are not built |
 | tool tests on routed blocks | a fast hold miss in one mode whose endpoint delay would break slow setup in the other mode, on the gcd block: resolved by a side-branch buffer, checked in OpenSTA (passes); electrical moves on the reduced start under sign-off limits tighter than the flow's: slow slew violations 371 to 0, data-driver load violations 38 and 48 to 1, coremux hold 32 to 0, 2 new slow setup violators at -1.0 ps, still a listed miss (runs/memctl-small-start-4, run on the tree of e52b96c, known issue 32); on the start of the earlier RTL: slow slew violations 239 to 34, fast ones 52 to 0, load violations 30 and 34 to 3 and coremux hold 38 to 1 with the engine that extends hold chains, still a listed miss (runs/electrical-chain, known issue 32) |
-| memory controller RTL, smoke test, ordering models | built; 16 runs pass in each bench (memctl and memctl_small), among them 161 core reset pairs, 161 PHY reset pairs and two reset storms of 3,000 bursts judged by the FIFO end rule, signoff's bench and coverage checks pass (17 of 17 and 3 of 3 items, run of e8fbb53); the design review of the reset scheme and the drop's starvation rule found a deadlock (mended), an early release (mended by a four-phase exchange at each FIFO end's release, known issue 49) and a starvation bound that held only per command (restated) (doc/design_review.rst, M1 to M8), `make model` passes 21 of 21 checks (runs/memctl-rmw-starvation); the reset-domain check passes on all three tops with 586, 68 and 634 accepted crossings and fails on the RTL of 9193bed (runs/memctl-reset-domains) |
+| memory controller RTL, smoke test, ordering models | built; 16 runs pass in each bench (memctl and memctl_small), among them 161 core reset pairs, 161 PHY reset pairs and two reset storms of 3,000 bursts judged by the FIFO end rule, signoff's bench and coverage checks pass (21 of 21 and 3 of 3 items, run of d277128); the design review of the reset scheme and the drop's starvation rule found a deadlock (mended), an early release (mended by a four-phase exchange at each FIFO end's release, known issue 49) and a starvation bound that held only per command (restated) (doc/design_review.rst, M1 to M8), `make model` passes 21 of 21 checks (runs/memctl-rmw-starvation); the reset-domain check passes on all three tops with 586, 68 and 634 accepted crossings and fails on the RTL of 9193bed (runs/memctl-reset-domains) |
 | reduced memory controller start | rebuilt from the RTL of 8466b8a (FIFO end exchange) at 650 ps with the flow of 4a0ecfa (later synchronizer stages on their first stage's clock net) and the coremux hold exception into synchronizer first stages, and frozen; func.slow WNS -34.3 ps (5.3%), slow TNS -2,337.4 ps over both modes, 32 coremux.fast hold violators, 908.77 um2, signoff crossings 9 of 9 (runs/memctl-small-start-4); the starts before it are in runs/memctl-small-start-3, runs/memctl-small-start-2 and runs/memctl-small-start |
 | tool on the reduced start, judged | on the start of runs/memctl-small-start-4, by `make memctl-small-judge` with the tool of 4a0ecfa: fast-corner hold violators 32 to 0, no slew or capacitance violation, slow setup TNS over both modes -2,337.4 to -1,256.3 ps (46.3% cut, bar 80%), WNS -34.3 to -25.0 ps, area +0.6%, replay equal, report rows 0 against the judge, signoff placement, routing, frozen and equiv pass; stock repair -2,618.7 ps; before the coremux hold exception the tool left 3 coremux.fast hold violations at a catcher's reset pins and a synchronizer's first stage, which no move may buffer; on the starts before it 45.0% (runs/memctl-small-start-3) and 44.8% (runs/memctl-small-start-2), on the start of the earlier RTL 48.3% (CI runs of b8ab62d, df4b9d1, 091e197 and 1016d71) |
 | full-size memory controller start | of the mended RTL: not built yet (known issue 43); of the RTL of 9193bed: built at 1,000 ps and frozen; func.slow WNS -64.2 ps (6.4%), TNS -9,188 ps per mode over 339 endpoints, coremux.fast hold -11.0 ps over 26 endpoints, 50,920 cells (runs/memctl-start); rebuilt from the committed sources in 11,529 s (runs/memctl-cone2) and 12,511 s (runs/memctl-cone-stall), and from a clean clone of df3de8b for release 1.0 (known issue 33), each time with every frozen figure equal |
