@@ -433,23 +433,35 @@ the tree then recovers 100 to 200 ps, more the longer it runs.
      - not routed (tree step at -242.6 ps after about 1,550 iterations)
      - 
      - rejected, stopped in the tree step (run record of the full-size flow at 880 ps)
+   * - same
+     - 920
+     - not routed (tree step -129.3 ps, global route repair at -133.4 ps)
+     - 
+     - rejected (run record of the full-size flow at 920 ps)
 
-The committed SDCs carry 920 ps for ``core_clk`` and ``phy_clk`` and 1,840
+The committed SDCs carry 940 ps for ``core_clk`` and ``phy_clk`` and 1,880
 ps for ``reg_clk``. From 1,000 to 960 ps the routed WNS grew by 10.3 ps, a
 quarter of the 40 ps taken from the period, because the repair after the
-tree wins back most of it. At 880 ps that stopped: the tree step's repair
-started at -485.6 ps and, after about 1,000 iterations, stayed at -242.6 ps
-on ``count_uncorrectable[10]``, whose path runs from the reorder buffer's
-code SRAM through the ECC decode, so that run was stopped in the tree step
-(run record of the full-size flow at 880 ps, and the 880 ps row below). 920
-ps carries the trend from 1,000 and 960 ps to about 5.4%, inside the window,
-and stays 40 ps clear of 880 ps. It is an estimate, and the run of this
-period gives the figure. The limits file keeps 1,000 and 2,000 ps as the
-longest periods it allows. On the first start at 1,000 ps the repair after
-the tree took 96 minutes and the repair after global route 73 minutes, both
-on the worst 5% of the violating endpoints, and detailed routing 19 minutes
-at 12 cores (full-size start record). At 960 ps on the 65% floorplan the
-tree step found 3,483 violating endpoints and took 12,558 s at 8 cores.
+tree wins back most of it. The runs of the RTL with the FIFO end exchange,
+on the flow with the shared synchronizer clocks, did not follow it. At 880
+ps the tree step's repair stayed at -242.6 ps on the ECC decode path into
+``count_uncorrectable[10]`` and the run was stopped (run record of the full-
+size flow at 880 ps). At 920 ps the tree step ended at -129.3 ps, against
+-22.9 ps at 960 ps on the flow before, and global route's repair was at
+-133.4 ps after 790 iterations, far above the window (run record of the
+full-size flow at 920 ps). On the tree step's database at 960 ps the
+repaired ECC decode path from ``u_rob_code`` took 839 ps; at 920 ps, after
+placement, it took 1,109 ps with ideal clocks, and the repair did not close
+that gap. The cause is not known. Between the trend of 880 and 920 ps (about
+2.8 ps of WNS for each ps of period), which gives about 7.5% at 940 ps, and
+the trend of 1,000 and 960 ps, which gives about 4.7% there, 940 ps is the
+next trial. It is an estimate, and the run of this period gives the figure.
+The limits file keeps 1,000 and 2,000 ps as the longest periods it allows.
+On the first start at 1,000 ps the repair after the tree took 96 minutes and
+the repair after global route 73 minutes, both on the worst 5% of the
+violating endpoints, and detailed routing 19 minutes at 12 cores (full-size
+start record). At 960 ps on the 65% floorplan the tree step found 3,483
+violating endpoints and took 12,558 s at 8 cores.
 
 The reduced configuration runs at its own period, 650 ps, because its
 datapath is a quarter as wide and its scheduler window a quarter as deep.

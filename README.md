@@ -334,8 +334,9 @@ one, and the cause as far as it is known.
     2,000 setup iterations before the hold repair. Every earlier run was
     ended by the end of its working time inside that stage. A run of the
     RTL of 8466b8a at 880 ps was stopped with the full-size one (known
-    issue 43), and a run at 920 ps was started beside the full-size flow
-    (STATERMW). Signoff's mutants check passes on the drop (29 of 30, 18 of
+    issue 43), and a run at 920 ps was stopped in its tree step after 1,990
+    setup repair iterations (3 h 16 min beside the full-size flow) at
+    -109.1 ps, when the full-size run showed 920 ps to be too short. Signoff's mutants check passes on the drop (29 of 30, 18 of
     20 in control logic), but its phy_reset run aborts exactly the 64 reads
     it asks for, so it has no margin left. The reset runs inject no ECC
     errors. Gate-level simulation of the routed netlist was not run.
@@ -693,13 +694,22 @@ one, and the cause as far as it is known.
     synchronizer, whose connecting net is dont-touch, because the tree
     clocked the two stages from branches 36 ps apart; the tree step now
     clocks every later stage from its first stage's clock net (4a0ecfa),
-    which is checked on the reduced start only so far. A run at 880 ps of
+    and the hold stage of the 920 ps run below ended with no synchronizer
+    left. A run at 880 ps of
     the RTL with the FIFO end exchange (8466b8a) was stopped in the tree
     step, whose repair had stayed at -242.6 ps on the ECC decode path into
     `count_uncorrectable[10]` for about 500 of its 1,550 iterations (memctl
-    flow guide, section Choosing the period). The committed period is now
-    920 ps, an estimate from the 1,000 and 960 ps figures; its flow has
-    not finished (STATE920).
+    flow guide, section Choosing the period). At 920 ps the tree step took
+    9,845 s at 8 cores and ended at -129.3 ps on placement parasitics,
+    against -22.9 ps at 960 ps on the flow before, and global route's
+    repair was at -133.2 ps when the working time ended, so that layout
+    lies above the window and was not routed (runs/memctl-trial-920). On
+    the tree step's database at 960 ps the repaired ECC decode path from
+    `u_rob_code` into `count_uncorrectable[0]` took 839 ps; at 920 ps,
+    after placement and with ideal clocks, it took 1,109 ps, and the repair
+    did not close that gap. Why is not known. Its hold stage fixed all
+    1,892 hold violations with 1,277 buffers. The committed period is now 940 ps, between the two trends, and its flow
+    has not been run.
     Release 1.0 and every full-size figure in this file come from the
     start of the RTL of 9193bed (runs/memctl-start), whose reset crossings
     the reset-domain check fails.
