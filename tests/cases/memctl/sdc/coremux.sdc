@@ -1,7 +1,7 @@
 # memctl constraints, mode coremux (ps, fF)
 
-set core_period 940
-set reg_period 1880
+set core_period 1000
+set reg_period 2000
 
 # Clocks
 create_clock -name core_clk -period $core_period [get_ports core_clk]
