@@ -438,30 +438,39 @@ the tree then recovers 100 to 200 ps, more the longer it runs.
      - not routed (tree step -129.3 ps, global route repair at -133.4 ps)
      - 
      - rejected (run record of the full-size flow at 920 ps)
+   * - same
+     - 940, 970, 985
+     - not routed (tree step at -198.5, -154.8 and -129.2 ps when stopped)
+     - 
+     - rejected, stopped in the tree step (run record of the full-size flows at 940, 970 and 985 ps)
+   * - same
+     - 1,000
+     - not routed yet (global route repair at -79.0 ps)
+     - 
+     - committed, the longest period allowed
 
-The committed SDCs carry 940 ps for ``core_clk`` and ``phy_clk`` and 1,880
-ps for ``reg_clk``. From 1,000 to 960 ps the routed WNS grew by 10.3 ps, a
-quarter of the 40 ps taken from the period, because the repair after the
-tree wins back most of it. The runs of the RTL with the FIFO end exchange,
-on the flow with the shared synchronizer clocks, did not follow it. At 880
-ps the tree step's repair stayed at -242.6 ps on the ECC decode path into
-``count_uncorrectable[10]`` and the run was stopped (run record of the full-
-size flow at 880 ps). At 920 ps the tree step ended at -129.3 ps, against
--22.9 ps at 960 ps on the flow before, and global route's repair was at
--133.4 ps after 790 iterations, far above the window (run record of the
-full-size flow at 920 ps). On the tree step's database at 960 ps the
-repaired ECC decode path from ``u_rob_code`` took 839 ps; at 920 ps, after
-placement, it took 1,109 ps with ideal clocks, and the repair did not close
-that gap. The cause is not known. Between the trend of 880 and 920 ps (about
-2.8 ps of WNS for each ps of period), which gives about 7.5% at 940 ps, and
-the trend of 1,000 and 960 ps, which gives about 4.7% there, 940 ps is the
-next trial. It is an estimate, and the run of this period gives the figure.
-The limits file keeps 1,000 and 2,000 ps as the longest periods it allows.
+The committed SDCs carry 1,000 ps for ``core_clk`` and ``phy_clk`` and 2,000
+ps for ``reg_clk``, the longest periods that the limits file allows. The
+runs of the RTL with the FIFO end exchange, on the flow with the shared
+synchronizer clocks, did not follow the trend of the runs before them. After
+placement the worst path arrives 1,190 to 1,220 ps after its clock edge at
+every period tried (ideal clocks), from the scheduler's bank registers
+through the pick and the write-data slot into the address of a write-data
+SRAM. The tree step then loses about 100 ps more, because the tree clocks
+those SRAMs about 90 ps before the registers that launch into them (tree
+of the 1,000 ps trial, run record of the full-size flows at 940, 970 and
+985 ps). Its
+repair ended at -67.7 ps at 1,000 ps, and stayed at -198.5 ps at 940 ps and
+at -129.2 ps at 985 ps on the ECC decode path from the reorder buffer's code
+SRAM into ``count_uncorrectable``, which it could not shorten further. At
+880 and 920 ps it did the same (run records of those flows). So below 1,000
+ps the repair ends far above the window, and how far depends on where it
+stalls more than on the period.
 On the first start at 1,000 ps the repair after the tree took 96 minutes and
 the repair after global route 73 minutes, both on the worst 5% of the
 violating endpoints, and detailed routing 19 minutes at 12 cores (full-size
-start record). At 960 ps on the 65% floorplan the tree step found 3,483
-violating endpoints and took 12,558 s at 8 cores.
+start record). At 1,000 ps on the RTL with the FIFO end exchange the tree
+step took 7,150 s at 8 cores and found 2,563 violating endpoints.
 
 The reduced configuration runs at its own period, 650 ps, because its
 datapath is a quarter as wide and its scheduler window a quarter as deep.

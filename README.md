@@ -108,7 +108,10 @@ result matched runs/memctl-small-start-4 to the printed digit (slow TNS
 -2,337.4 to -1,256.3 ps for elster-eco, -2,618.7 ps for the stock repair,
 coremux hold 32 to 0), the reset-domain check on all three tops, the
 electrical test as its listed miss, 16 of 16 runs in each memory
-controller bench and the drop's, and all freezes.
+controller bench and the drop's, and all freezes. After the full-size
+period became 1,000 ps, `make test NPROC=4` on a clean clone of 860d569
+with an empty HOME (not through `.ci/run`, beside the full-size and drop
+flows) passed every stage in 1,675 s with the same reduced figures.
 
 The test blocks changed at commit 2eef56f and after: the memory controller's
 reset crossings and its PHY timing after a PHY reset, the ECC block's read
@@ -152,7 +155,7 @@ bar there (runs/ecc-tuned).
 | full-size tool run | release 1.0 (tool of 0422e25, clean checkout, judged): coremux.fast hold violations 26 to 0, no slew or capacitance violation, slow setup TNS over both modes -18,376.0 to -5,825.1 ps (68.3% cut, bar 80%), WNS -64.2 to -44.4 ps, area +0.05%, signoff placement, routing, frozen, equiv and drc pass, replay equal, report rows 0 mismatches, 9,467 s (runs/memctl-release); with clock taps (0321f77): 33 taps routed, every signoff check and the replay pass, slow TNS -18,376.0 to -10,713.0 ps (41.7%), because round 1's taps starved the cone pass (runs/memctl-clock-tap); the bound of the taps was 82.7% like for like (runs/memctl-clock-bound); best result: tool of 9844f0d, 3 rounds, round 3 routed and delivered, judged: coremux.fast hold violations 26 to 0, no slew or capacitance violation, slow setup TNS over both modes -18,376.0 to -5,849.5 ps (68.2% cut, bar 80%), WNS -64.2 to -50.6 ps, area +0.05%, signoff placement, routing, frozen, equiv and drc pass, replay equal, 3,681 s, 18.1 GB peak (runs/memctl-repeat-arrival); the engine of 53b2ad8 reached 69.6% in the tool's own view, not judged (runs/memctl-repeat); like-pin swaps on short nets 67.1% (e30338c, runs/memctl-pinswap-local), on any net 65.2% (44bb01b, runs/memctl-pinswap), the engine without them 66.0% (3423afb, runs/memctl-cone2), the engine of dacf19d 65.3% (runs/memctl-cone) and the first engine 10.2% (runs/memctl-tool); the trade exception with confirmed side offsets (49064ca) was stopped in round 1 when its plan fell to 233 changes, and both rules are now options, off by default (runs/memctl-trade-offset) |
 | full-size baselines | no-edit rerun judged equal to the start (runs/memctl-release, runs/memctl-cone2, runs/memctl-repeat-arrival, runs/memctl-clock-tap); stock post-route repair on the first build of the start: hold fixed, slow TNS -35,639.4 ps, WNS -112.1 ps, frozen fails (runs/memctl-cone), which came from changed nets timed with no wire; with global-route parasitics the reduced start goes to -3,326.7 ps and the full-size rerun was stopped before routing (runs/memctl-stock-gr); the stock repair of the release judge was stopped in its setup repair after 11,080 s beside the tool, and again after 46 minutes alone at 6 iterations a minute, so it has no result; it now runs as two judge stages with a checkpoint after its setup repair (runs/memctl-release, known issue 33) |
 | planted faults | 3 of 3 caught (engine, Tcl layer, constraints), 2 further rows judged equivalent (tests/faults/faults.tsv) |
-| CI | passes on a clean clone with an empty HOME: 3,017 s for ab7da91 on an idle machine, where the reduced flow (22 min) and then the reduced judge (1,682 s) made the critical path; 3,565 s for 912637d on a machine busy with the full-size release judge; 3,933 s for d1b8604 on a machine busy with full-size flows; 1,377 s for 21bd663 on an idle machine; 1,646 s for d277128 (make test NPROC=4, not .ci/run) beside two full-size tree steps; 1,407 s for 9cce36f (make test NPROC=6) beside a full-size global route, with the same reduced figures (known issue 34) |
+| CI | passes on a clean clone with an empty HOME: 3,017 s for ab7da91 on an idle machine, where the reduced flow (22 min) and then the reduced judge (1,682 s) made the critical path; 3,565 s for 912637d on a machine busy with the full-size release judge; 3,933 s for d1b8604 on a machine busy with full-size flows; 1,377 s for 21bd663 on an idle machine; 1,646 s for d277128 (make test NPROC=4, not .ci/run) beside two full-size tree steps; 1,407 s for 9cce36f (make test NPROC=6) beside a full-size global route, and 1,675 s for 860d569 (make test NPROC=4) beside the full-size and drop flows, each with the same reduced figures (known issue 34) |
 | ECC test block | specification, RTL, smoke test (11 runs), SDCs, flow and judge targets built; start rebuilt from the mended RTL at 530 ps with every violating endpoint repaired and frozen: func.slow WNS -48.3 ps (9.1%), slow TNS -14,205.1 and -8,512.7 ps, 141 slow and 175 fast slew violations, 35,787 cells, 64.7% utilization (runs/ecc-start-3); judged with the tool of 0d6b8b9: slow TNS -22,717.8 to -3,440.9 ps (84.9%), WNS -45.9 ps, hold, slew and capacitance clean, area +0.21%, placement, routing, DRC, frozen, equiv and replay passing, 134 report rows missed (runs/ecc-start-3, known issue 40); on the start at 550 ps (4.1% WNS, runs/ecc-start-2) the tool of 70d41c4 cut 87.7% with 12 report rows missed (runs/ecc-mended, known issue 50); on the start of the earlier RTL (runs/ecc-start): first untuned tool run (84c705e) judged: slow TNS cut 94.5%, hold and area met, slew missed, one routing short (runs/ecc-untuned, known issue 16); the tool of 185aafa then met every bar: slow TNS -1,298.1 to -90.2 ps (93.1%), WNS -35.6 ps, hold, slew and capacitance clean, area +0.02%, routing, DRC, frozen, equiv and replay passing (runs/ecc-tuned, judged by a script that runs the judge's commands, not by `make ecc`) |
 | read-modify-write drop | Murphi model (`make model` 21 of 21, the starvation count on the bound `STARVE_LIMIT` + 3), specification, RTL with the starvation mend and the FIFO end exchange built, its 16 smoke runs pass (runs/memctl-rmw-starvation for the starvation mend); its start is not built (known issue 15) |
 | ECC block, current tool | on the start of the earlier RTL, the tool of a5ee094 met every bar, with the figures of the tool of 185aafa (runs/ecc-head, baselines kept from runs/ecc-untuned) |
@@ -336,7 +339,10 @@ one, and the cause as far as it is known.
     RTL of 8466b8a at 880 ps was stopped with the full-size one (known
     issue 43), and a run at 920 ps was stopped in its tree step after 1,990
     setup repair iterations (3 h 16 min beside the full-size flow) at
-    -109.1 ps, when the full-size run showed 920 ps to be too short. Signoff's mutants check passes on the drop (29 of 30, 18 of
+    -109.1 ps, when the full-size run showed 920 ps to be too short. At
+    the committed 1,000 ps its flow ran beside the full-size one, and its
+    tree step's setup repair was at -48.9 ps after 1,440 iterations when
+    the working time ended. Signoff's mutants check passes on the drop (29 of 30, 18 of
     20 in control logic), but its phy_reset run aborts exactly the 64 reads
     it asks for, so it has no margin left. The reset runs inject no ECC
     errors. Gate-level simulation of the routed netlist was not run.
@@ -686,33 +692,30 @@ one, and the cause as far as it is known.
     steps has been made faster yet.
 43. **The full-size memory controller start of the mended RTL is not built
     yet**, so it is not frozen (`make frozen` says so) and the tool has not
-    been judged on it. The trial at 1,000 ps (runs/memctl-start-65-trial)
-    gave func.slow WNS -28.6 ps, 2.9%, and the one at 960 ps
-    (runs/memctl-trial-960; tree step 12,558 s at 8 cores) -38.9 ps, 4.1%,
-    both below the window of 5 to 10%. The 960 ps layout also had two
-    func.fast hold violations (-4.0 and -3.7 ps) between stages of a
-    synchronizer, whose connecting net is dont-touch, because the tree
-    clocked the two stages from branches 36 ps apart; the tree step now
-    clocks every later stage from its first stage's clock net (4a0ecfa),
-    and the hold stage of the 920 ps run below ended with no synchronizer
-    left. A run at 880 ps of
-    the RTL with the FIFO end exchange (8466b8a) was stopped in the tree
-    step, whose repair had stayed at -242.6 ps on the ECC decode path into
-    `count_uncorrectable[10]` for about 500 of its 1,550 iterations (memctl
-    flow guide, section Choosing the period). At 920 ps the tree step took
-    9,845 s at 8 cores and ended at -129.3 ps on placement parasitics,
-    against -22.9 ps at 960 ps on the flow before, and global route's
-    repair was at -133.2 ps when the working time ended, so that layout
-    lies above the window and was not routed (runs/memctl-trial-920). On
-    the tree step's database at 960 ps the repaired ECC decode path from
-    `u_rob_code` into `count_uncorrectable[0]` took 839 ps; at 920 ps,
-    after placement and with ideal clocks, it took 1,109 ps, and the repair
-    did not close that gap. Why is not known. Its hold stage fixed all
-    1,892 hold violations with 1,277 buffers. The committed period is now 940 ps, between the two trends, and its flow
-    has not been run.
-    Release 1.0 and every full-size figure in this file come from the
-    start of the RTL of 9193bed (runs/memctl-start), whose reset crossings
-    the reset-domain check fails.
+    been judged on it. Below 1,000 ps the flow of the RTL with the FIFO end
+    exchange (8466b8a) ends far above the window of 5 to 10%. Its tree
+    step's repair stalled at -242.6 ps at 880 ps, -198.5 ps at 940 ps and
+    -129.2 ps at 985 ps, ended at -129.3 ps at 920 ps, and was at -154.8 ps
+    at 970 ps when stopped (runs/memctl-trial-880, runs/memctl-trial-920,
+    runs/memctl-trials-940-985). The committed period is therefore 1,000
+    ps, the longest that the limits file allows. Its flow, run as the
+    trial `build/memctl/trials/p1000` from the inputs of 3e306f1 at that
+    period, ended the tree step at -67.7 ps after 7,150 s, the hold stage
+    repaired all 1,852 hold violations with 1,298 buffers, and global
+    route's setup repair was at -79.0 ps after 3,412 iterations when the
+    working time ended, so the layout was not routed or measured. Part of the gap is the clock
+    tree, which clocks the write-data SRAMs about 90 ps before the registers
+    that launch their addresses and so costs the worst paths about 100 ps
+    against placement (memctl flow guide, section Choosing the period). No
+    setting of the tree builder was tried against it. The earlier trials of
+    the RTL before the exchange ended below the window at 1,000 and 960 ps
+    (2.9% and 4.1%, runs/memctl-start-65-trial, runs/memctl-trial-960). The
+    960 ps layout's two unrepairable hold violations between synchronizer
+    stages, which the tree had clocked from branches 36 ps apart, led to the
+    tree step's shared synchronizer clocks (4a0ecfa), and the hold stages of
+    the 920 and 1,000 ps flows left no hold violation. Release 1.0 and every
+    full-size figure in this file come from the start of the RTL of 9193bed
+    (runs/memctl-start), whose reset crossings the reset-domain check fails.
 44. **Utilization away from 65%.** The full-size memory controller and ECC
     floorplans are sized for 65% from their first routed starts. The
     reduced memory controller's core is set by its six macros (42 um tall,
