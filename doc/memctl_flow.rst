@@ -445,9 +445,9 @@ the tree then recovers 100 to 200 ps, more the longer it runs.
      - rejected, stopped in the tree step (run record of the full-size flows at 940, 970 and 985 ps)
    * - same
      - 1,000
-     - not routed yet (global route repair at -79.0 ps)
-     - 
-     - committed, the longest period allowed
+     - -76.2
+     - 7.6%
+     - second start, the longest period allowed (start record of the mended RTL)
 
 The committed SDCs carry 1,000 ps for ``core_clk`` and ``phy_clk`` and 2,000
 ps for ``reg_clk``, the longest periods that the limits file allows. The

@@ -127,7 +127,8 @@ with the far domain (8466b8a), the tree step clocks every later
 synchronizer stage from its first stage's clock net (4a0ecfa), and coremux
 drops the hold check into synchronizer first stages and catcher reset pins.
 The reduced start was rebuilt from them (runs/memctl-small-start-4). The
-full-size memory controller start of the mended RTL is not built yet (known
+full-size memory controller start was rebuilt from them at 1,000 ps and
+frozen (runs/memctl-start-2), but the tool has not been judged on it (known
 issue 43). Release 1.0, every full-size figure below and the earlier ECC tool runs
 therefore come from starts of the earlier RTL (that of 9193bed and before),
 whose records stay in runs/.
@@ -151,7 +152,7 @@ bar there (runs/ecc-tuned).
 | memory controller RTL, smoke test, ordering models | built; 16 runs pass in each bench (memctl and memctl_small), among them 161 core reset pairs, 161 PHY reset pairs and two reset storms of 3,000 bursts judged by the FIFO end rule, signoff's bench and coverage checks pass (21 of 21 and 3 of 3 items, run of d277128); the design review of the reset scheme and the drop's starvation rule found a deadlock (mended), an early release (mended by a four-phase exchange at each FIFO end's release, known issue 49) and a starvation bound that held only per command (restated) (doc/design_review.rst, M1 to M8), `make model` passes 21 of 21 checks (runs/memctl-rmw-starvation); the reset-domain check passes on all three tops with 586, 68 and 634 accepted crossings and fails on the RTL of 9193bed (runs/memctl-reset-domains) |
 | reduced memory controller start | rebuilt from the RTL of 8466b8a (FIFO end exchange) at 650 ps with the flow of 4a0ecfa (later synchronizer stages on their first stage's clock net) and the coremux hold exception into synchronizer first stages, and frozen; func.slow WNS -34.3 ps (5.3%), slow TNS -2,337.4 ps over both modes, 32 coremux.fast hold violators, 908.77 um2, signoff crossings 9 of 9 (runs/memctl-small-start-4); the starts before it are in runs/memctl-small-start-3, runs/memctl-small-start-2 and runs/memctl-small-start |
 | tool on the reduced start, judged | on the start of runs/memctl-small-start-4, by `make memctl-small-judge` with the tool of 4a0ecfa: fast-corner hold violators 32 to 0, no slew or capacitance violation, slow setup TNS over both modes -2,337.4 to -1,256.3 ps (46.3% cut, bar 80%), WNS -34.3 to -25.0 ps, area +0.6%, replay equal, report rows 0 against the judge, signoff placement, routing, frozen and equiv pass; stock repair -2,618.7 ps; before the coremux hold exception the tool left 3 coremux.fast hold violations at a catcher's reset pins and a synchronizer's first stage, which no move may buffer; on the starts before it 45.0% (runs/memctl-small-start-3) and 44.8% (runs/memctl-small-start-2), on the start of the earlier RTL 48.3% (CI runs of b8ab62d, df4b9d1, 091e197 and 1016d71) |
-| full-size memory controller start | of the mended RTL: not built yet (known issue 43); of the RTL of 9193bed: built at 1,000 ps and frozen; func.slow WNS -64.2 ps (6.4%), TNS -9,188 ps per mode over 339 endpoints, coremux.fast hold -11.0 ps over 26 endpoints, 50,920 cells (runs/memctl-start); rebuilt from the committed sources in 11,529 s (runs/memctl-cone2) and 12,511 s (runs/memctl-cone-stall), and from a clean clone of df3de8b for release 1.0 (known issue 33), each time with every frozen figure equal |
+| full-size memory controller start | of the mended RTL: built at 1,000 ps with the flow of 4a0ecfa and frozen; func.slow WNS -76.2 ps (7.6%), TNS -18,938.6 ps per mode over 462 endpoints, coremux.fast hold -0.8 ps over 5 endpoints, 50,860 cells, 7,185.26 um2, 65.4% utilization with the SRAMs; not judged yet (runs/memctl-start-2, known issue 43); of the RTL of 9193bed: built at 1,000 ps and frozen; func.slow WNS -64.2 ps (6.4%), TNS -9,188 ps per mode over 339 endpoints, coremux.fast hold -11.0 ps over 26 endpoints, 50,920 cells (runs/memctl-start); rebuilt from the committed sources in 11,529 s (runs/memctl-cone2) and 12,511 s (runs/memctl-cone-stall), and from a clean clone of df3de8b for release 1.0 (known issue 33), each time with every frozen figure equal |
 | full-size tool run | release 1.0 (tool of 0422e25, clean checkout, judged): coremux.fast hold violations 26 to 0, no slew or capacitance violation, slow setup TNS over both modes -18,376.0 to -5,825.1 ps (68.3% cut, bar 80%), WNS -64.2 to -44.4 ps, area +0.05%, signoff placement, routing, frozen, equiv and drc pass, replay equal, report rows 0 mismatches, 9,467 s (runs/memctl-release); with clock taps (0321f77): 33 taps routed, every signoff check and the replay pass, slow TNS -18,376.0 to -10,713.0 ps (41.7%), because round 1's taps starved the cone pass (runs/memctl-clock-tap); the bound of the taps was 82.7% like for like (runs/memctl-clock-bound); best result: tool of 9844f0d, 3 rounds, round 3 routed and delivered, judged: coremux.fast hold violations 26 to 0, no slew or capacitance violation, slow setup TNS over both modes -18,376.0 to -5,849.5 ps (68.2% cut, bar 80%), WNS -64.2 to -50.6 ps, area +0.05%, signoff placement, routing, frozen, equiv and drc pass, replay equal, 3,681 s, 18.1 GB peak (runs/memctl-repeat-arrival); the engine of 53b2ad8 reached 69.6% in the tool's own view, not judged (runs/memctl-repeat); like-pin swaps on short nets 67.1% (e30338c, runs/memctl-pinswap-local), on any net 65.2% (44bb01b, runs/memctl-pinswap), the engine without them 66.0% (3423afb, runs/memctl-cone2), the engine of dacf19d 65.3% (runs/memctl-cone) and the first engine 10.2% (runs/memctl-tool); the trade exception with confirmed side offsets (49064ca) was stopped in round 1 when its plan fell to 233 changes, and both rules are now options, off by default (runs/memctl-trade-offset) |
 | full-size baselines | no-edit rerun judged equal to the start (runs/memctl-release, runs/memctl-cone2, runs/memctl-repeat-arrival, runs/memctl-clock-tap); stock post-route repair on the first build of the start: hold fixed, slow TNS -35,639.4 ps, WNS -112.1 ps, frozen fails (runs/memctl-cone), which came from changed nets timed with no wire; with global-route parasitics the reduced start goes to -3,326.7 ps and the full-size rerun was stopped before routing (runs/memctl-stock-gr); the stock repair of the release judge was stopped in its setup repair after 11,080 s beside the tool, and again after 46 minutes alone at 6 iterations a minute, so it has no result; it now runs as two judge stages with a checkpoint after its setup repair (runs/memctl-release, known issue 33) |
 | planted faults | 3 of 3 caught (engine, Tcl layer, constraints), 2 further rows judged equivalent (tests/faults/faults.tsv) |
@@ -341,7 +342,7 @@ one, and the cause as far as it is known.
     setup repair iterations (3 h 16 min beside the full-size flow) at
     -109.1 ps, when the full-size run showed 920 ps to be too short. At
     the committed 1,000 ps its flow ran beside the full-size one, and its
-    tree step's setup repair was at -48.9 ps after 1,440 iterations when
+    tree step's setup repair was at -38.8 ps after 1,800 iterations when
     the working time ended. Signoff's mutants check passes on the drop (29 of 30, 18 of
     20 in control logic), but its phy_reset run aborts exactly the 64 reads
     it asks for, so it has no margin left. The reset runs inject no ECC
@@ -690,34 +691,32 @@ one, and the cause as far as it is known.
     rewrite that keeps the walk but drops the dictionaries took 23.2 s
     against 21.0 s, so the walk itself is the cost. None of these
     steps has been made faster yet.
-43. **The full-size memory controller start of the mended RTL is not built
-    yet**, so it is not frozen (`make frozen` says so) and the tool has not
-    been judged on it. Below 1,000 ps the flow of the RTL with the FIFO end
-    exchange (8466b8a) ends far above the window of 5 to 10%. Its tree
-    step's repair stalled at -242.6 ps at 880 ps, -198.5 ps at 940 ps and
-    -129.2 ps at 985 ps, ended at -129.3 ps at 920 ps, and was at -154.8 ps
-    at 970 ps when stopped (runs/memctl-trial-880, runs/memctl-trial-920,
-    runs/memctl-trials-940-985). The committed period is therefore 1,000
-    ps, the longest that the limits file allows. Its flow, run as the
-    trial `build/memctl/trials/p1000` from the inputs of 3e306f1 at that
-    period, ended the tree step at -67.7 ps after 7,150 s, the hold stage
-    repaired all 1,852 hold violations with 1,298 buffers, and global
-    route's setup repair was at -79.0 ps after 3,412 iterations when the
-    working time ended, so the layout was not routed or measured. Part of the gap is the clock
+43. **The full-size memory controller start of the mended RTL is not judged
+    yet.** It was built at 1,000 ps and frozen (runs/memctl-start-2):
+    func.slow WNS -76.2 ps (7.6%), slow TNS -37,877.3 ps over both modes.
+    Signoff's crossings check, the judge and its baselines were not run on
+    it, and the start still lies in the trial's folder
+    (`build/memctl/trials/p1000/start`). Below 1,000 ps the flow of the RTL
+    with the FIFO end exchange (8466b8a) ends far above the window of 5 to
+    10%. Its tree step's repair stalled at -242.6 ps at 880 ps, -198.5 ps at
+    940 ps and -129.2 ps at 985 ps, ended at -129.3 ps at 920 ps, and was at
+    -154.8 ps at 970 ps when stopped (runs/memctl-trial-880,
+    runs/memctl-trial-920, runs/memctl-trials-940-985). So the committed
+    period is 1,000 ps, the longest that the limits file allows, and the
+    start has no margin left for a longer one. Part of the gap is the clock
     tree, which clocks the write-data SRAMs about 90 ps before the registers
     that launch their addresses and so costs the worst paths about 100 ps
     against placement (memctl flow guide, section Choosing the period). No
-    setting of the tree builder was tried against it. The earlier trials of
-    the RTL before the exchange ended below the window at 1,000 and 960 ps
-    (2.9% and 4.1%, runs/memctl-start-65-trial, runs/memctl-trial-960). The
-    960 ps layout's two unrepairable hold violations between synchronizer
-    stages, which the tree had clocked from branches 36 ps apart, led to the
-    tree step's shared synchronizer clocks (4a0ecfa), and the hold stages of
-    the 920 and 1,000 ps flows left no hold violation. Release 1.0 and every
-    full-size figure in this file come from the start of the RTL of 9193bed
+    setting of the tree builder was tried against it. The 960 ps trial's two
+    unrepairable hold violations between synchronizer stages, which the tree
+    had clocked from branches 36 ps apart (runs/memctl-trial-960), led to
+    the tree step's shared synchronizer clocks (4a0ecfa), and the new start
+    has no func hold violation. Release 1.0 and every full-size figure in
+    this file except this start's come from the start of the RTL of 9193bed
     (runs/memctl-start), whose reset crossings the reset-domain check fails.
 44. **Utilization away from 65%.** The full-size memory controller and ECC
-    floorplans are sized for 65% from their first routed starts. The
+    floorplans are sized for 65% from their first routed starts; the
+    full-size start of the mended RTL has 65.4% (runs/memctl-start-2). The
     reduced memory controller's core is set by its six macros (42 um tall,
     99.2 um of width in one row), so its start has 41% (cells and macros
     over the core, runs/memctl-small-start-3). The read-modify-write drop
