@@ -152,7 +152,7 @@ bar there (runs/ecc-tuned).
 | memory controller RTL, smoke test, ordering models | built; 16 runs pass in each bench (memctl and memctl_small), among them 161 core reset pairs, 161 PHY reset pairs and two reset storms of 3,000 bursts judged by the FIFO end rule, signoff's bench and coverage checks pass (21 of 21 and 3 of 3 items, run of d277128); the design review of the reset scheme and the drop's starvation rule found a deadlock (mended), an early release (mended by a four-phase exchange at each FIFO end's release, known issue 49) and a starvation bound that held only per command (restated) (doc/design_review.rst, M1 to M8), `make model` passes 21 of 21 checks (runs/memctl-rmw-starvation); the reset-domain check passes on all three tops with 586, 68 and 634 accepted crossings and fails on the RTL of 9193bed (runs/memctl-reset-domains) |
 | reduced memory controller start | rebuilt from the RTL of 8466b8a (FIFO end exchange) at 650 ps with the flow of 4a0ecfa (later synchronizer stages on their first stage's clock net) and the coremux hold exception into synchronizer first stages, and frozen; func.slow WNS -34.3 ps (5.3%), slow TNS -2,337.4 ps over both modes, 32 coremux.fast hold violators, 908.77 um2, signoff crossings 9 of 9 (runs/memctl-small-start-4); the starts before it are in runs/memctl-small-start-3, runs/memctl-small-start-2 and runs/memctl-small-start |
 | tool on the reduced start, judged | on the start of runs/memctl-small-start-4, by `make memctl-small-judge` with the tool of 4a0ecfa: fast-corner hold violators 32 to 0, no slew or capacitance violation, slow setup TNS over both modes -2,337.4 to -1,256.3 ps (46.3% cut, bar 80%), WNS -34.3 to -25.0 ps, area +0.6%, replay equal, report rows 0 against the judge, signoff placement, routing, frozen and equiv pass; stock repair -2,618.7 ps; before the coremux hold exception the tool left 3 coremux.fast hold violations at a catcher's reset pins and a synchronizer's first stage, which no move may buffer; on the starts before it 45.0% (runs/memctl-small-start-3) and 44.8% (runs/memctl-small-start-2), on the start of the earlier RTL 48.3% (CI runs of b8ab62d, df4b9d1, 091e197 and 1016d71) |
-| full-size memory controller start | of the mended RTL: built at 1,000 ps with the flow of 4a0ecfa and frozen; func.slow WNS -76.2 ps (7.6%), TNS -18,938.6 ps per mode over 462 endpoints, coremux.fast hold -0.8 ps over 5 endpoints, 50,860 cells, 7,185.26 um2, 65.4% utilization with the SRAMs; not judged yet (runs/memctl-start-2, known issue 43); of the RTL of 9193bed: built at 1,000 ps and frozen; func.slow WNS -64.2 ps (6.4%), TNS -9,188 ps per mode over 339 endpoints, coremux.fast hold -11.0 ps over 26 endpoints, 50,920 cells (runs/memctl-start); rebuilt from the committed sources in 11,529 s (runs/memctl-cone2) and 12,511 s (runs/memctl-cone-stall), and from a clean clone of df3de8b for release 1.0 (known issue 33), each time with every frozen figure equal |
+| full-size memory controller start | of the mended RTL: built at 1,000 ps with the flow of 4a0ecfa and frozen; func.slow WNS -76.2 ps (7.6%), TNS -18,938.6 ps per mode over 462 endpoints, coremux.fast hold -0.8 ps over 5 endpoints, 50,860 cells, 7,185.26 um2, 65.4% utilization with the SRAMs, signoff crossings 9 of 9; not judged yet (runs/memctl-start-2, known issue 43); of the RTL of 9193bed: built at 1,000 ps and frozen; func.slow WNS -64.2 ps (6.4%), TNS -9,188 ps per mode over 339 endpoints, coremux.fast hold -11.0 ps over 26 endpoints, 50,920 cells (runs/memctl-start); rebuilt from the committed sources in 11,529 s (runs/memctl-cone2) and 12,511 s (runs/memctl-cone-stall), and from a clean clone of df3de8b for release 1.0 (known issue 33), each time with every frozen figure equal |
 | full-size tool run | release 1.0 (tool of 0422e25, clean checkout, judged): coremux.fast hold violations 26 to 0, no slew or capacitance violation, slow setup TNS over both modes -18,376.0 to -5,825.1 ps (68.3% cut, bar 80%), WNS -64.2 to -44.4 ps, area +0.05%, signoff placement, routing, frozen, equiv and drc pass, replay equal, report rows 0 mismatches, 9,467 s (runs/memctl-release); with clock taps (0321f77): 33 taps routed, every signoff check and the replay pass, slow TNS -18,376.0 to -10,713.0 ps (41.7%), because round 1's taps starved the cone pass (runs/memctl-clock-tap); the bound of the taps was 82.7% like for like (runs/memctl-clock-bound); best result: tool of 9844f0d, 3 rounds, round 3 routed and delivered, judged: coremux.fast hold violations 26 to 0, no slew or capacitance violation, slow setup TNS over both modes -18,376.0 to -5,849.5 ps (68.2% cut, bar 80%), WNS -64.2 to -50.6 ps, area +0.05%, signoff placement, routing, frozen, equiv and drc pass, replay equal, 3,681 s, 18.1 GB peak (runs/memctl-repeat-arrival); the engine of 53b2ad8 reached 69.6% in the tool's own view, not judged (runs/memctl-repeat); like-pin swaps on short nets 67.1% (e30338c, runs/memctl-pinswap-local), on any net 65.2% (44bb01b, runs/memctl-pinswap), the engine without them 66.0% (3423afb, runs/memctl-cone2), the engine of dacf19d 65.3% (runs/memctl-cone) and the first engine 10.2% (runs/memctl-tool); the trade exception with confirmed side offsets (49064ca) was stopped in round 1 when its plan fell to 233 changes, and both rules are now options, off by default (runs/memctl-trade-offset) |
 | full-size baselines | no-edit rerun judged equal to the start (runs/memctl-release, runs/memctl-cone2, runs/memctl-repeat-arrival, runs/memctl-clock-tap); stock post-route repair on the first build of the start: hold fixed, slow TNS -35,639.4 ps, WNS -112.1 ps, frozen fails (runs/memctl-cone), which came from changed nets timed with no wire; with global-route parasitics the reduced start goes to -3,326.7 ps and the full-size rerun was stopped before routing (runs/memctl-stock-gr); the stock repair of the release judge was stopped in its setup repair after 11,080 s beside the tool, and again after 46 minutes alone at 6 iterations a minute, so it has no result; it now runs as two judge stages with a checkpoint after its setup repair (runs/memctl-release, known issue 33) |
 | planted faults | 3 of 3 caught (engine, Tcl layer, constraints), 2 further rows judged equivalent (tests/faults/faults.tsv) |
@@ -694,8 +694,8 @@ one, and the cause as far as it is known.
 43. **The full-size memory controller start of the mended RTL is not judged
     yet.** It was built at 1,000 ps and frozen (runs/memctl-start-2):
     func.slow WNS -76.2 ps (7.6%), slow TNS -37,877.3 ps over both modes.
-    Signoff's crossings check, the judge and its baselines were not run on
-    it, and the start still lies in the trial's folder
+    Signoff's crossings check passes on it (9 of 9), but the judge and its
+    baselines were not run on it, and the start still lies in the trial's folder
     (`build/memctl/trials/p1000/start`). Below 1,000 ps the flow of the RTL
     with the FIFO end exchange (8466b8a) ends far above the window of 5 to
     10%. Its tree step's repair stalled at -242.6 ps at 880 ps, -198.5 ps at

@@ -53,6 +53,7 @@ u_sched.open_row[9][3]$_DFFE_PP_/D	-75.807
 g_rob_data[3].u_sram.g_256x32.u_macro/wd_in[30]	-0.795
 ```
 
-Not run on this start yet: signoff's crossings check, the judge (`make
-memctl`) and its baselines. The start stays in the trial's folder
+Signoff's crossings check with the limits file of this commit (`--only
+crossings`, its own folder) passed 9 of 9 items in 41 s. Not run on this
+start yet: the judge (`make memctl`) and its baselines. The start stays in the trial's folder
 (`build/memctl/trials/p1000/start`), whose block file names that folder.
