@@ -695,8 +695,8 @@ one, and the cause as far as it is known.
     yet.** It was built at 1,000 ps and frozen (runs/memctl-start-2):
     func.slow WNS -76.2 ps (7.6%), slow TNS -37,877.3 ps over both modes.
     Signoff's crossings check passes on it (9 of 9), but the judge and its
-    baselines were not run on it, and the start still lies in the trial's folder
-    (`build/memctl/trials/p1000/start`). Below 1,000 ps the flow of the RTL
+    baselines were not run on it. `make memctl-start` with the committed
+    files finds every stage of its flow up to date. Below 1,000 ps the flow of the RTL
     with the FIFO end exchange (8466b8a) ends far above the window of 5 to
     10%. Its tree step's repair stalled at -242.6 ps at 880 ps, -198.5 ps at
     940 ps and -129.2 ps at 985 ps, ended at -129.3 ps at 920 ps, and was at
