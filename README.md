@@ -128,10 +128,11 @@ synchronizer stage from its first stage's clock net (4a0ecfa), and coremux
 drops the hold check into synchronizer first stages and catcher reset pins.
 The reduced start was rebuilt from them (runs/memctl-small-start-4). The
 full-size memory controller start was rebuilt from them at 1,000 ps and
-frozen (runs/memctl-start-2), but the tool has not been judged on it (known
-issue 43). Release 1.0, every full-size figure below and the earlier ECC tool runs
-therefore come from starts of the earlier RTL (that of 9193bed and before),
-whose records stay in runs/.
+frozen (runs/memctl-start-2). `make memctl` with the tool of 853e853 judged
+it with all four results (runs/memctl-start-2-judge): every bar is met but
+setup TNS, cut by 35.4% against 80% (known issue 1). Release 1.0, the other
+full-size figures below and the earlier ECC tool runs come from starts of
+the earlier RTL (that of 9193bed and before), whose records stay in runs/.
 
 Release 1.0 is the tool of commit 0422e25, judged on the full-size memory
 controller from a clean checkout (runs/memctl-release, section Release 1.0
@@ -152,9 +153,9 @@ bar there (runs/ecc-tuned).
 | memory controller RTL, smoke test, ordering models | built; 16 runs pass in each bench (memctl and memctl_small), among them 161 core reset pairs, 161 PHY reset pairs and two reset storms of 3,000 bursts judged by the FIFO end rule, signoff's bench and coverage checks pass (21 of 21 and 3 of 3 items, run of d277128); the design review of the reset scheme and the drop's starvation rule found a deadlock (mended), an early release (mended by a four-phase exchange at each FIFO end's release, known issue 49) and a starvation bound that held only per command (restated) (doc/design_review.rst, M1 to M8), `make model` passes 21 of 21 checks (runs/memctl-rmw-starvation); the reset-domain check passes on all three tops with 586, 68 and 634 accepted crossings and fails on the RTL of 9193bed (runs/memctl-reset-domains) |
 | reduced memory controller start | rebuilt from the RTL of 8466b8a (FIFO end exchange) at 650 ps with the flow of 4a0ecfa (later synchronizer stages on their first stage's clock net) and the coremux hold exception into synchronizer first stages, and frozen; func.slow WNS -34.3 ps (5.3%), slow TNS -2,337.4 ps over both modes, 32 coremux.fast hold violators, 908.77 um2, signoff crossings 9 of 9 (runs/memctl-small-start-4); the starts before it are in runs/memctl-small-start-3, runs/memctl-small-start-2 and runs/memctl-small-start |
 | tool on the reduced start, judged | on the start of runs/memctl-small-start-4, by `make memctl-small-judge` with the tool of 4a0ecfa: fast-corner hold violators 32 to 0, no slew or capacitance violation, slow setup TNS over both modes -2,337.4 to -1,256.3 ps (46.3% cut, bar 80%), WNS -34.3 to -25.0 ps, area +0.6%, replay equal, report rows 0 against the judge, signoff placement, routing, frozen and equiv pass; stock repair -2,618.7 ps; before the coremux hold exception the tool left 3 coremux.fast hold violations at a catcher's reset pins and a synchronizer's first stage, which no move may buffer; on the starts before it 45.0% (runs/memctl-small-start-3) and 44.8% (runs/memctl-small-start-2), on the start of the earlier RTL 48.3% (CI runs of b8ab62d, df4b9d1, 091e197 and 1016d71) |
-| full-size memory controller start | of the mended RTL: built at 1,000 ps with the flow of 4a0ecfa and frozen; func.slow WNS -76.2 ps (7.6%), TNS -18,938.6 ps per mode over 462 endpoints, coremux.fast hold -0.8 ps over 5 endpoints, 50,860 cells, 7,185.26 um2, 65.4% utilization with the SRAMs, signoff crossings 9 of 9; not judged yet (runs/memctl-start-2, known issue 43); of the RTL of 9193bed: built at 1,000 ps and frozen; func.slow WNS -64.2 ps (6.4%), TNS -9,188 ps per mode over 339 endpoints, coremux.fast hold -11.0 ps over 26 endpoints, 50,920 cells (runs/memctl-start); rebuilt from the committed sources in 11,529 s (runs/memctl-cone2) and 12,511 s (runs/memctl-cone-stall), and from a clean clone of df3de8b for release 1.0 (known issue 33), each time with every frozen figure equal |
-| full-size tool run | release 1.0 (tool of 0422e25, clean checkout, judged): coremux.fast hold violations 26 to 0, no slew or capacitance violation, slow setup TNS over both modes -18,376.0 to -5,825.1 ps (68.3% cut, bar 80%), WNS -64.2 to -44.4 ps, area +0.05%, signoff placement, routing, frozen, equiv and drc pass, replay equal, report rows 0 mismatches, 9,467 s (runs/memctl-release); with clock taps (0321f77): 33 taps routed, every signoff check and the replay pass, slow TNS -18,376.0 to -10,713.0 ps (41.7%), because round 1's taps starved the cone pass (runs/memctl-clock-tap); the bound of the taps was 82.7% like for like (runs/memctl-clock-bound); best result: tool of 9844f0d, 3 rounds, round 3 routed and delivered, judged: coremux.fast hold violations 26 to 0, no slew or capacitance violation, slow setup TNS over both modes -18,376.0 to -5,849.5 ps (68.2% cut, bar 80%), WNS -64.2 to -50.6 ps, area +0.05%, signoff placement, routing, frozen, equiv and drc pass, replay equal, 3,681 s, 18.1 GB peak (runs/memctl-repeat-arrival); the engine of 53b2ad8 reached 69.6% in the tool's own view, not judged (runs/memctl-repeat); like-pin swaps on short nets 67.1% (e30338c, runs/memctl-pinswap-local), on any net 65.2% (44bb01b, runs/memctl-pinswap), the engine without them 66.0% (3423afb, runs/memctl-cone2), the engine of dacf19d 65.3% (runs/memctl-cone) and the first engine 10.2% (runs/memctl-tool); the trade exception with confirmed side offsets (49064ca) was stopped in round 1 when its plan fell to 233 changes, and both rules are now options, off by default (runs/memctl-trade-offset) |
-| full-size baselines | no-edit rerun judged equal to the start (runs/memctl-release, runs/memctl-cone2, runs/memctl-repeat-arrival, runs/memctl-clock-tap); stock post-route repair on the first build of the start: hold fixed, slow TNS -35,639.4 ps, WNS -112.1 ps, frozen fails (runs/memctl-cone), which came from changed nets timed with no wire; with global-route parasitics the reduced start goes to -3,326.7 ps and the full-size rerun was stopped before routing (runs/memctl-stock-gr); the stock repair of the release judge was stopped in its setup repair after 11,080 s beside the tool, and again after 46 minutes alone at 6 iterations a minute, so it has no result; it now runs as two judge stages with a checkpoint after its setup repair (runs/memctl-release, known issue 33) |
+| full-size memory controller start | of the mended RTL: built at 1,000 ps with the flow of 4a0ecfa and frozen; func.slow WNS -76.2 ps (7.6%), TNS -18,938.6 ps per mode over 462 endpoints, coremux.fast hold -0.8 ps over 5 endpoints, 50,860 cells, 7,185.26 um2, 65.4% utilization with the SRAMs, signoff crossings 9 of 9 (runs/memctl-start-2); of the RTL of 9193bed: built at 1,000 ps and frozen; func.slow WNS -64.2 ps (6.4%), TNS -9,188 ps per mode over 339 endpoints, coremux.fast hold -11.0 ps over 26 endpoints, 50,920 cells (runs/memctl-start); rebuilt from the committed sources in 11,529 s (runs/memctl-cone2) and 12,511 s (runs/memctl-cone-stall), and from a clean clone of df3de8b for release 1.0 (known issue 33), each time with every frozen figure equal |
+| full-size tool run | on the start of the mended RTL (tool of 853e853, judged with the stock repair): coremux.fast hold violations 5 to 0, no slew or capacitance violation, slow setup TNS over both modes -37,877.3 to -24,460.1 ps (35.4% cut, bar 80%), WNS -76.2 to -71.3 ps, area +0.02%, signoff placement, routing, frozen, equiv and drc pass, replay equal, report rows 0 mismatches, 4,680 s (runs/memctl-start-2-judge); on the start of the earlier RTL: release 1.0 (tool of 0422e25, clean checkout, judged): coremux.fast hold violations 26 to 0, no slew or capacitance violation, slow setup TNS over both modes -18,376.0 to -5,825.1 ps (68.3% cut, bar 80%), WNS -64.2 to -44.4 ps, area +0.05%, signoff placement, routing, frozen, equiv and drc pass, replay equal, report rows 0 mismatches, 9,467 s (runs/memctl-release); with clock taps (0321f77): 33 taps routed, every signoff check and the replay pass, slow TNS -18,376.0 to -10,713.0 ps (41.7%), because round 1's taps starved the cone pass (runs/memctl-clock-tap); the bound of the taps was 82.7% like for like (runs/memctl-clock-bound); best result: tool of 9844f0d, 3 rounds, round 3 routed and delivered, judged: coremux.fast hold violations 26 to 0, no slew or capacitance violation, slow setup TNS over both modes -18,376.0 to -5,849.5 ps (68.2% cut, bar 80%), WNS -64.2 to -50.6 ps, area +0.05%, signoff placement, routing, frozen, equiv and drc pass, replay equal, 3,681 s, 18.1 GB peak (runs/memctl-repeat-arrival); the engine of 53b2ad8 reached 69.6% in the tool's own view, not judged (runs/memctl-repeat); like-pin swaps on short nets 67.1% (e30338c, runs/memctl-pinswap-local), on any net 65.2% (44bb01b, runs/memctl-pinswap), the engine without them 66.0% (3423afb, runs/memctl-cone2), the engine of dacf19d 65.3% (runs/memctl-cone) and the first engine 10.2% (runs/memctl-tool); the trade exception with confirmed side offsets (49064ca) was stopped in round 1 when its plan fell to 233 changes, and both rules are now options, off by default (runs/memctl-trade-offset) |
+| full-size baselines | on the start of the mended RTL: no-edit rerun judged equal to the start; stock post-route repair, whose setup stage the incremental global router stopped after 450 iterations (known issue 48): hold fixed, slow TNS -41,313.8 ps, WNS -88.4 ps, frozen fails on 38 moved cells (runs/memctl-start-2-judge); on the start of the earlier RTL: no-edit rerun judged equal to the start (runs/memctl-release, runs/memctl-cone2, runs/memctl-repeat-arrival, runs/memctl-clock-tap); stock post-route repair on the first build of the start: hold fixed, slow TNS -35,639.4 ps, WNS -112.1 ps, frozen fails (runs/memctl-cone), which came from changed nets timed with no wire; with global-route parasitics the reduced start goes to -3,326.7 ps and the full-size rerun was stopped before routing (runs/memctl-stock-gr); the stock repair of the release judge was stopped in its setup repair after 11,080 s beside the tool, and again after 46 minutes alone at 6 iterations a minute, so it has no result; it now runs as two judge stages with a checkpoint after its setup repair (runs/memctl-release, known issue 33) |
 | planted faults | 3 of 3 caught (engine, Tcl layer, constraints), 2 further rows judged equivalent (tests/faults/faults.tsv) |
 | CI | passes on a clean clone with an empty HOME: 3,017 s for ab7da91 on an idle machine, where the reduced flow (22 min) and then the reduced judge (1,682 s) made the critical path; 3,565 s for 912637d on a machine busy with the full-size release judge; 3,933 s for d1b8604 on a machine busy with full-size flows; 1,377 s for 21bd663 on an idle machine; 1,646 s for d277128 (make test NPROC=4, not .ci/run) beside two full-size tree steps; 1,407 s for 9cce36f (make test NPROC=6) beside a full-size global route, and 1,675 s for 860d569 (make test NPROC=4) beside the full-size and drop flows, each with the same reduced figures (known issue 34) |
 | ECC test block | specification, RTL, smoke test (11 runs), SDCs, flow and judge targets built; start rebuilt from the mended RTL at 530 ps with every violating endpoint repaired and frozen: func.slow WNS -48.3 ps (9.1%), slow TNS -14,205.1 and -8,512.7 ps, 141 slow and 175 fast slew violations, 35,787 cells, 64.7% utilization (runs/ecc-start-3); judged with the tool of 0d6b8b9: slow TNS -22,717.8 to -3,440.9 ps (84.9%), WNS -45.9 ps, hold, slew and capacitance clean, area +0.21%, placement, routing, DRC, frozen, equiv and replay passing, 134 report rows missed (runs/ecc-start-3, known issue 40); on the start at 550 ps (4.1% WNS, runs/ecc-start-2) the tool of 70d41c4 cut 87.7% with 12 report rows missed (runs/ecc-mended, known issue 50); on the start of the earlier RTL (runs/ecc-start): first untuned tool run (84c705e) judged: slow TNS cut 94.5%, hold and area met, slew missed, one routing short (runs/ecc-untuned, known issue 16); the tool of 185aafa then met every bar: slow TNS -1,298.1 to -90.2 ps (93.1%), WNS -35.6 ps, hold, slew and capacitance clean, area +0.02%, routing, DRC, frozen, equiv and replay passing (runs/ecc-tuned, judged by a script that runs the judge's commands, not by `make ecc`) |
@@ -188,11 +189,21 @@ the tool took 9,467 s against the two-hour aim (known issue 42).
 Each entry gives what is missed or open, its best figure where there is
 one, and the cause as far as it is known.
 
-1. **Setup TNS cut on the full-size start is 68.3%, against the 80% bar**
+1. **Setup TNS cut on the full-size start is 35.4%, against the 80% bar**
+   (start of the mended RTL, tool of 853e853, runs/memctl-start-2-judge:
+   slow TNS over both modes -37,877.3 ps at the start and -24,460.1 ps
+   delivered, with every other bar met). Of the 327 endpoints left per mode,
+   224 are the scheduler's open-row registers, and 217 are reported as
+   `no_legal_move`, their moves refused by the floor of a write-data SRAM
+   address pin that shares their logic. The worst path runs through 26
+   cells, 21 of them SLVT after the flow's own repair, and 60 to 84 ps of
+   the worst paths is clock skew from the tree, which the tool may not
+   edit. The tool has not been changed for this start; the entries below
+   are attempts on the start of the earlier RTL, where the cut was 68.3%
    (release 1.0, runs/memctl-release: slow TNS over both modes -18,376.0 ps
    at the start and -5,825.1 ps delivered, with every other bar met; 68.2%
-   for the tool of 9844f0d, runs/memctl-repeat-arrival). The worst path
-   still starts at `u_sched.bank[0][13]`. Earlier attempts: the moves and acceptance rules as planned (10.2%,
+   for the tool of 9844f0d, runs/memctl-repeat-arrival). There the worst
+   path starts at `u_sched.bank[0][13]`. Attempts: the moves and acceptance rules as planned (10.2%,
    runs/memctl-tool), the same with slack per edge and prediction by
    arrival (19.8% on the 1,040 ps trial, runs/memctl-p1040-tool), the cone
    pass (65.3%, runs/memctl-cone), round 3 kept as its Vt swaps alone where
@@ -538,7 +549,10 @@ one, and the cause as far as it is known.
     phase works only endpoints below zero. The load limit can only be set
     on the whole design, so 8 to 9 clock-tree drivers over it at the start
     are allowed to stay where their load does not grow.
-33. **The release judge has no stock-repair result.** `make memctl` on
+33. **The release judge has no stock-repair result.** The judge of the
+    start of the mended RTL has one (runs/memctl-start-2-judge), whose setup
+    stage took 2,260 s and its finish stage 1,687 s; the rest of this entry
+    concerns the start of the earlier RTL. `make memctl` on
     the clean clone at 0422e25 judged the start, the no-edit rerun and the
     tool's result (runs/memctl-release), but its stock post-route repair,
     run beside the tool, was still in setup repair after 11,080 s (977
@@ -670,8 +684,8 @@ one, and the cause as far as it is known.
     because the retry at the first point spends, for the need plus the
     shortfall, the room that a further chain would use. Which stop of that
     retry leads to a chain on a chain was not worked out.
-42. **The tool's full-size run takes longer than the two-hour aim.** The
-    release run took 9,467 s (runs/memctl-release), against 3,681 s for the
+42. **The tool's full-size run took longer than the two-hour aim on the
+    start of the earlier RTL.** The release run took 9,467 s (runs/memctl-release), against 3,681 s for the
     tool of 9844f0d on the same start (runs/memctl-repeat-arrival). Each
     round's export took 689 to 745 s, of which writing `pins.tsv` took
     578 to 585 s, since the slack and arrival of every pin are read per edge
@@ -690,13 +704,17 @@ one, and the cause as far as it is known.
     timer builds the whole tag string) takes about a quarter of it; a
     rewrite that keeps the walk but drops the dictionaries took 23.2 s
     against 21.0 s, so the walk itself is the cost. None of these
-    steps has been made faster yet.
-43. **The full-size memory controller start of the mended RTL is not judged
-    yet.** It was built at 1,000 ps and frozen (runs/memctl-start-2):
-    func.slow WNS -76.2 ps (7.6%), slow TNS -37,877.3 ps over both modes.
-    Signoff's crossings check passes on it (9 of 9), but the judge and its
-    baselines were not run on it. `make memctl-start` with the committed
-    files finds every stage of its flow up to date. Below 1,000 ps the flow of the RTL
+    steps has been made faster yet. On the start of the mended RTL the tool
+    took 4,680 s, within the aim, with exports of 247 to 298 s and loads of
+    145 to 181 s a round, beside the stock repair and the drop's flow
+    (runs/memctl-start-2-judge).
+43. **The full-size memory controller start of the mended RTL has no
+    margin in its period.** It was built at 1,000 ps and frozen
+    (runs/memctl-start-2): func.slow WNS -76.2 ps (7.6%), slow TNS
+    -37,877.3 ps over both modes. Signoff's crossings check passes on it (9
+    of 9), and `make memctl` judged it (runs/memctl-start-2-judge, known
+    issue 1). `make memctl-start` with the committed files finds every
+    stage of its flow up to date. Below 1,000 ps the flow of the RTL
     with the FIFO end exchange (8466b8a) ends far above the window of 5 to
     10%. Its tree step's repair stalled at -242.6 ps at 880 ps, -198.5 ps at
     940 ps and -129.2 ps at 985 ps, ended at -129.3 ps at 920 ps, and was at
@@ -712,8 +730,9 @@ one, and the cause as far as it is known.
     had clocked from branches 36 ps apart (runs/memctl-trial-960), led to
     the tree step's shared synchronizer clocks (4a0ecfa), and the new start
     has no func hold violation. Release 1.0 and every full-size figure in
-    this file except this start's come from the start of the RTL of 9193bed
-    (runs/memctl-start), whose reset crossings the reset-domain check fails.
+    this file except those of this start and its judge come from the start
+    of the RTL of 9193bed (runs/memctl-start), whose reset crossings the
+    reset-domain check fails.
 44. **Utilization away from 65%.** The full-size memory controller and ECC
     floorplans are sized for 65% from their first routed starts; the
     full-size start of the mended RTL has 65.4% (runs/memctl-start-2). The
@@ -752,7 +771,7 @@ one, and the cause as far as it is known.
     count includes the picks of the partial write that holds the register
     and the commands already in the FIFO.
 48. **The installed OpenROAD's incremental global router stops the stock
-    repair on the reduced start.** In the judge's stock repair, the setup
+    repair.** In the judge's stock repair, the setup
     repair on the start of a91525a stopped after its iteration 136 with
     GRT-0228 (an edge's usage counted below zero, 65534 in a 16-bit count),
     in the same place on a second run, and `global_route -end_incremental`
@@ -765,7 +784,10 @@ one, and the cause as far as it is known.
     start (runs/memctl-small-start-3) the setup repair stopped after its
     iteration 60 with GRT-0229, another count error of the same router,
     and ended there the same way. On the start of
-    runs/memctl-small-start-4 it ran to its end.
+    runs/memctl-small-start-4 it ran to its end. On the full-size start of
+    runs/memctl-start-2 it stopped after its iteration 450 with GRT-0229
+    and ended there, at its own WNS of -72.4 ps, and the finished stock
+    result judged worse than the start (-41,313.8 against -37,877.3 ps, runs/memctl-start-2-judge).
 49. **The FIFO end reset rule is judged in RTL simulation and by reasoning
     only.** Each end leaves reset through a four-phase exchange with the far
     domain (memory controller specification, section Resets; design review,

@@ -54,8 +54,8 @@ g_rob_data[3].u_sram.g_256x32.u_macro/wd_in[30]	-0.795
 ```
 
 Signoff's crossings check with the limits file of this commit (`--only
-crossings`, its own folder) passed 9 of 9 items in 41 s. Not run on this
-start yet: the judge (`make memctl`) and its baselines.
+crossings`, its own folder) passed 9 of 9 items in 41 s. The judge and its
+baselines are in runs/memctl-start-2-judge.
 
 The trial's folder then became `build/memctl/flow`, and `make memctl-start
 MEMCTL_CORES=8` with the committed files found every stage up to date and
