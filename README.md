@@ -159,7 +159,7 @@ bar there (runs/ecc-tuned).
 | full-size tool run | on the start of the mended RTL (tool of 853e853, judged with the stock repair): coremux.fast hold violations 5 to 0, no slew or capacitance violation, slow setup TNS over both modes -37,877.3 to -24,460.1 ps (35.4% cut, bar 80%), WNS -76.2 to -71.3 ps, area +0.02%, signoff placement, routing, frozen, equiv and drc pass, replay equal, report rows 0 mismatches, 4,680 s (runs/memctl-start-2-judge); on the start of the earlier RTL: release 1.0 (tool of 0422e25, clean checkout, judged): coremux.fast hold violations 26 to 0, no slew or capacitance violation, slow setup TNS over both modes -18,376.0 to -5,825.1 ps (68.3% cut, bar 80%), WNS -64.2 to -44.4 ps, area +0.05%, signoff placement, routing, frozen, equiv and drc pass, replay equal, report rows 0 mismatches, 9,467 s (runs/memctl-release); with clock taps (0321f77): 33 taps routed, every signoff check and the replay pass, slow TNS -18,376.0 to -10,713.0 ps (41.7%), because round 1's taps starved the cone pass (runs/memctl-clock-tap); the bound of the taps was 82.7% like for like (runs/memctl-clock-bound); best result: tool of 9844f0d, 3 rounds, round 3 routed and delivered, judged: coremux.fast hold violations 26 to 0, no slew or capacitance violation, slow setup TNS over both modes -18,376.0 to -5,849.5 ps (68.2% cut, bar 80%), WNS -64.2 to -50.6 ps, area +0.05%, signoff placement, routing, frozen, equiv and drc pass, replay equal, 3,681 s, 18.1 GB peak (runs/memctl-repeat-arrival); the engine of 53b2ad8 reached 69.6% in the tool's own view, not judged (runs/memctl-repeat); like-pin swaps on short nets 67.1% (e30338c, runs/memctl-pinswap-local), on any net 65.2% (44bb01b, runs/memctl-pinswap), the engine without them 66.0% (3423afb, runs/memctl-cone2), the engine of dacf19d 65.3% (runs/memctl-cone) and the first engine 10.2% (runs/memctl-tool); the trade exception with confirmed side offsets (49064ca) was stopped in round 1 when its plan fell to 233 changes, and both rules are now options, off by default (runs/memctl-trade-offset) |
 | full-size baselines | on the start of the mended RTL: no-edit rerun judged equal to the start; stock post-route repair, whose setup stage the incremental global router stopped after 450 iterations (known issue 48): hold fixed, slow TNS -41,313.8 ps, WNS -88.4 ps, frozen fails on 38 moved cells (runs/memctl-start-2-judge); on the start of the earlier RTL: no-edit rerun judged equal to the start (runs/memctl-release, runs/memctl-cone2, runs/memctl-repeat-arrival, runs/memctl-clock-tap); stock post-route repair on the first build of the start: hold fixed, slow TNS -35,639.4 ps, WNS -112.1 ps, frozen fails (runs/memctl-cone), which came from changed nets timed with no wire; with global-route parasitics the reduced start goes to -3,326.7 ps and the full-size rerun was stopped before routing (runs/memctl-stock-gr); the stock repair of the release judge was stopped in its setup repair after 11,080 s beside the tool, and again after 46 minutes alone at 6 iterations a minute, so it has no result; it now runs as two judge stages with a checkpoint after its setup repair (runs/memctl-release, known issue 33) |
 | planted faults | 3 of 3 caught (engine, Tcl layer, constraints), 2 further rows judged equivalent (tests/faults/faults.tsv) |
-| CI | passes on a clean clone with an empty HOME: 3,017 s for ab7da91 on an idle machine, where the reduced flow (22 min) and then the reduced judge (1,682 s) made the critical path; 3,565 s for 912637d on a machine busy with the full-size release judge; 3,933 s for d1b8604 on a machine busy with full-size flows; 1,377 s for 21bd663 on an idle machine; 1,646 s for d277128 (make test NPROC=4, not .ci/run) beside two full-size tree steps; 1,407 s for 9cce36f (make test NPROC=6) beside a full-size global route, 1,675 s for 860d569 (make test NPROC=4) beside the full-size and drop flows, and 1,501 s for e8c0c9f (make test NPROC=4) beside the drop's tree step, each with the same reduced figures (known issue 34) |
+| CI | passes on a clean clone with an empty HOME: 3,017 s for ab7da91 on an idle machine, where the reduced flow (22 min) and then the reduced judge (1,682 s) made the critical path; 3,565 s for 912637d on a machine busy with the full-size release judge; 3,933 s for d1b8604 on a machine busy with full-size flows; 1,377 s for 21bd663 on an idle machine; 1,646 s for d277128 (make test NPROC=4, not .ci/run) beside two full-size tree steps; 1,407 s for 9cce36f (make test NPROC=6) beside a full-size global route, 1,675 s for 860d569 (make test NPROC=4) beside the full-size and drop flows, 1,332 s for 853e853 (.ci/run at its landing), and 1,501 s for e8c0c9f (make test NPROC=4) beside the drop's tree step, each with the same reduced figures (known issue 34) |
 | ECC test block | specification, RTL, smoke test (11 runs), SDCs, flow and judge targets built; start rebuilt from the mended RTL at 530 ps with every violating endpoint repaired and frozen: func.slow WNS -48.3 ps (9.1%), slow TNS -14,205.1 and -8,512.7 ps, 141 slow and 175 fast slew violations, 35,787 cells, 64.7% utilization (runs/ecc-start-3); judged with the tool of 0d6b8b9: slow TNS -22,717.8 to -3,440.9 ps (84.9%), WNS -45.9 ps, hold, slew and capacitance clean, area +0.21%, placement, routing, DRC, frozen, equiv and replay passing, 134 report rows missed (runs/ecc-start-3, known issue 40); on the start at 550 ps (4.1% WNS, runs/ecc-start-2) the tool of 70d41c4 cut 87.7% with 12 report rows missed (runs/ecc-mended, known issue 50); on the start of the earlier RTL (runs/ecc-start): first untuned tool run (84c705e) judged: slow TNS cut 94.5%, hold and area met, slew missed, one routing short (runs/ecc-untuned, known issue 16); the tool of 185aafa then met every bar: slow TNS -1,298.1 to -90.2 ps (93.1%), WNS -35.6 ps, hold, slew and capacitance clean, area +0.02%, routing, DRC, frozen, equiv and replay passing (runs/ecc-tuned, judged by a script that runs the judge's commands, not by `make ecc`) |
 | read-modify-write drop | Murphi model (`make model` 21 of 21, the starvation count on the bound `STARVE_LIMIT` + 3), specification, RTL with the starvation mend and the FIFO end exchange built, its 16 smoke runs pass (runs/memctl-rmw-starvation for the starvation mend); its start is not built (known issue 15) |
 | ECC block, current tool | on the start of the earlier RTL, the tool of a5ee094 met every bar, with the figures of the tool of 185aafa (runs/ecc-head, baselines kept from runs/ecc-untuned) |
