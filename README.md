@@ -354,9 +354,17 @@ one, and the cause as far as it is known.
     issue 43), and a run at 920 ps was stopped in its tree step after 1,990
     setup repair iterations (3 h 16 min beside the full-size flow) at
     -109.1 ps, when the full-size run showed 920 ps to be too short. At
-    the committed 1,000 ps its flow ran beside the full-size one, and its
-    tree step's setup repair was at -38.8 ps after 1,800 iterations when
-    the working time ended. Signoff's mutants check passes on the drop (29 of 30, 18 of
+    the committed 1,000 ps its tree step was stopped twice by the end of
+    the working time: after 1,800 iterations at -38.8 ps, and again after
+    2,930 iterations and 5 h 35 min at -21.0 ps, its WNS unchanged since
+    iteration 2,600 while its TNS still fell (6 to 10 iterations a minute,
+    against about 23 for the full-size start's 2,800). So the tree step
+    alone does not fit in one working period; the installed repair_timing's
+    -max_iterations would let the flow stop and keep it in parts, which is
+    not built. From the tree step to the measure the full-size start lost
+    8.5 ps, so at -21 ps the drop's start may land below the window of 5 to
+    10% at 1,000 ps. Its placement was also made at 960 and 970 ps
+    (`build/memctl-rmw/trials`), not run further. Signoff's mutants check passes on the drop (29 of 30, 18 of
     20 in control logic), but its phy_reset run aborts exactly the 64 reads
     it asks for, so it has no margin left. The reset runs inject no ECC
     errors. Gate-level simulation of the routed netlist was not run.
